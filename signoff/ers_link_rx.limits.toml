@@ -1,0 +1,39 @@
+kind = "block"
+kit = "asap7"
+cells = 5000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.6667
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.020]
