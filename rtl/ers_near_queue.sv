@@ -1,0 +1,266 @@
+module ers_near_queue
+  import ers_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter int BANK_W = $clog2(NUM_BANKS)
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic [TIME_W-1:0]                 now,
+
+  input  logic [NUM_BANKS-1:0]              hold_valid,
+  input  logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc,
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0]   hold_row,
+  output logic [NUM_BANKS-1:0]              hold_take,
+
+  output logic                              acq_valid,
+  output logic [CONN_W-1:0]                 acq_conn,
+  input  logic                              acq_ready,
+  input  logic [NQ_W-1:0]                   acq_idx,
+
+  input  logic                              ev_valid,
+  input  logic [CONN_W-1:0]                 ev_conn,
+
+  input  logic                              pick_enable,
+  input  logic                              pick_all,
+  input  logic [NQ_ENTRIES-1:0]             pick_exclude,
+  output logic                              pick_valid,
+  output logic [NQ_ENTRIES-1:0]             pick_onehot,
+  output logic [CONN_W-1:0]                 pick_conn,
+  output logic [SEQ_W-1:0]                  pick_seq,
+  output logic [TIME_W-1:0]                 pick_due,
+  output logic [BANK_W-1:0]                 pick_bank,
+  output logic [ROW_W-1:0]                  pick_row,
+  output logic [PLANE_W-1:0]                pick_plane,
+  output logic [NQ_W-1:0]                   pick_cache,
+
+  input  logic [CONN_W-1:0]                 match_conn,
+  input  logic [NQ_ENTRIES-1:0]             dec_free,
+  input  logic [NQ_ENTRIES-1:0]             dec_wait,
+  input  logic                              dec_clear,
+
+  output logic                              rescue_cond,
+  output logic                              empty
+);
+
+  // entries
+  logic [NQ_ENTRIES-1:0] valid;
+  logic [NQ_ENTRIES-1:0] waiting;
+  logic [NQ_ENTRIES-1:0] due_passed;
+  logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
+  logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
+  logic [TIME_W-1:0]     entry_due [NQ_ENTRIES];
+  logic [BANK_W-1:0]     entry_bank [NQ_ENTRIES];
+  logic [ROW_W-1:0]      entry_row [NQ_ENTRIES];
+  logic [PLANE_W-1:0]    entry_plane [NQ_ENTRIES];
+  logic [NQ_W-1:0]       entry_cache [NQ_ENTRIES];
+
+  // staging register in front of the cache acquire
+  logic                  stage_valid;
+  logic [CONN_W-1:0]     stage_conn;
+  logic [SEQ_W-1:0]      stage_seq;
+  logic [TIME_W-1:0]     stage_due;
+  logic [BANK_W-1:0]     stage_bank;
+  logic [ROW_W-1:0]      stage_row;
+  logic [PLANE_W-1:0]    stage_plane;
+
+  logic full;
+  logic accept;
+  logic stage_load;
+
+  assign full = &valid;
+  assign empty = ~|valid & ~stage_valid;
+  assign acq_valid = stage_valid & ~full;
+  assign acq_conn = stage_conn;
+  assign accept = acq_valid & acq_ready;
+  assign stage_load = ~stage_valid | accept;
+
+  // round robin over the drainers
+  logic [BANK_W-1:0] rr_next;
+  logic [BANK_W-1:0] winner;
+  logic              any_hold;
+
+  always_comb begin
+    winner = rr_next;
+    any_hold = 1'b0;
+    for (int offset = NUM_BANKS - 1; offset >= 0; offset--) begin
+      if (hold_valid[BANK_W'(rr_next + BANK_W'(offset))]) begin
+        winner = BANK_W'(rr_next + BANK_W'(offset));
+        any_hold = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    hold_take = '0;
+    hold_take[winner] = stage_load & any_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rr_next <= '0;
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= any_hold;
+      if (any_hold) begin
+        rr_next <= winner + BANK_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_conn <= hold_desc[winner][DESC_CONN_LSB +: CONN_W];
+      stage_seq <= hold_desc[winner][DESC_SEQ_LSB +: SEQ_W];
+      stage_due <= hold_desc[winner][DESC_DUE_LSB +: TIME_W];
+      stage_plane <= hold_desc[winner][DESC_PLANE_LSB +: PLANE_W];
+      stage_bank <= winner;
+      stage_row <= hold_row[winner];
+    end
+  end
+
+  // first free entry
+  logic [NQ_ENTRIES-1:0] free_onehot;
+
+  always_comb begin
+    free_onehot = '0;
+    for (int j = NQ_ENTRIES - 1; j >= 0; j--) begin
+      if (!valid[j]) begin
+        free_onehot = '0;
+        free_onehot[j] = 1'b1;
+      end
+    end
+  end
+
+  logic [NQ_ENTRIES-1:0] candidate_raw;
+  logic [NQ_ENTRIES-1:0] candidate;
+  logic [NQ_ENTRIES-1:0] lowest;
+  logic                  stuck;
+
+  // due-time comparisons of the staged cell
+  logic [NQ_ENTRIES-1:0] stage_older;
+  logic [TIME_W-1:0]     stage_lead;
+  logic                  stage_passed;
+
+  for (genvar k = 0; k < NQ_ENTRIES; k++) begin : g_compare
+    logic [TIME_W-1:0] difference;
+    assign difference = stage_due - entry_due[k];
+    assign stage_older[k] = difference[TIME_W-1];
+  end
+
+  assign stage_lead = stage_due - now;
+  assign stage_passed = stage_lead[TIME_W-1] | (stage_lead == '0);
+
+  ers_age_matrix u_age (
+    .clk        (clk),
+    .ins_enable (accept),
+    .ins_onehot (free_onehot),
+    .ins_older  (stage_older),
+    .candidate  (candidate),
+    .pick       (pick_onehot)
+  );
+
+  // wait bits
+  logic                  event_valid;
+  logic [CONN_W-1:0]     event_conn;
+  logic [NQ_ENTRIES-1:0] match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= ev_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_conn <= ev_conn;
+  end
+
+  for (genvar j = 0; j < NQ_ENTRIES; j++) begin : g_entry
+    logic [TIME_W-1:0] lead;
+    logic              clear_event;
+    logic              clear_insert;
+    logic              clear_update;
+    logic              insert;
+
+    assign lead = entry_due[j] - now;
+    assign clear_event = event_valid & (entry_conn[j] == event_conn);
+    assign clear_insert = accept & (entry_conn[j] == stage_conn);
+    assign clear_update = dec_clear & match[j] & ~dec_wait[j];
+    assign insert = accept & free_onehot[j];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid[j] <= 1'b0;
+        waiting[j] <= 1'b0;
+      end else begin
+        valid[j] <= (valid[j] & ~dec_free[j]) | insert;
+        waiting[j] <= ((waiting[j] & ~clear_update) | dec_wait[j]) & ~clear_event & ~clear_insert & ~insert;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      match[j] <= entry_conn[j] == match_conn;
+      if (insert) begin
+        due_passed[j] <= stage_passed;
+        entry_conn[j] <= stage_conn;
+        entry_seq[j] <= stage_seq;
+        entry_due[j] <= stage_due;
+        entry_bank[j] <= stage_bank;
+        entry_row[j] <= stage_row;
+        entry_plane[j] <= stage_plane;
+        entry_cache[j] <= acq_idx;
+      end else begin
+        due_passed[j] <= lead[TIME_W-1] | (lead == '0);
+      end
+    end
+  end
+
+  // candidates; a pick that finds none among candidates falls back to the lowest index
+
+  assign candidate_raw = pick_all ? (valid & ~pick_exclude) : (valid & ~waiting & due_passed & ~pick_exclude);
+  assign candidate = stuck ? (candidate_raw & lowest) : candidate_raw;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stuck <= 1'b0;
+    end else if (pick_enable) begin
+      stuck <= |candidate_raw & ~|pick_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest <= candidate_raw & (~candidate_raw + NQ_ENTRIES'(1));
+  end
+
+  assign pick_valid = pick_enable & |pick_onehot;
+
+  always_comb begin
+    pick_conn = '0;
+    pick_seq = '0;
+    pick_due = '0;
+    pick_bank = '0;
+    pick_row = '0;
+    pick_plane = '0;
+    pick_cache = '0;
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      pick_conn = pick_conn | ({CONN_W{pick_onehot[j]}} & entry_conn[j]);
+      pick_seq = pick_seq | ({SEQ_W{pick_onehot[j]}} & entry_seq[j]);
+      pick_due = pick_due | ({TIME_W{pick_onehot[j]}} & entry_due[j]);
+      pick_bank = pick_bank | ({BANK_W{pick_onehot[j]}} & entry_bank[j]);
+      pick_row = pick_row | ({ROW_W{pick_onehot[j]}} & entry_row[j]);
+      pick_plane = pick_plane | ({PLANE_W{pick_onehot[j]}} & entry_plane[j]);
+      pick_cache = pick_cache | ({NQ_W{pick_onehot[j]}} & entry_cache[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rescue_cond <= 1'b0;
+    end else begin
+      rescue_cond <= full & &waiting;
+    end
+  end
+
+endmodule

@@ -1,0 +1,307 @@
+module ers_sched
+  import ers_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter int BANK_W = $clog2(NUM_BANKS)
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               phase,
+  input  logic [TIME_W-1:0]                  now,
+
+  input  logic                               ins_valid,
+  input  logic [BANK_W-1:0]                  ins_bank,
+  input  logic [ROW_W-1:0]                   ins_row,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the wheel works in 16 ns periods and needs no connection at the store insert
+  input  logic [TIME_W-1:0]                  ins_due,
+  input  logic [CONN_W-1:0]                  ins_conn,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [8:0]                         ins_link,
+
+  output logic [NUM_BANKS-1:0]               dreq_valid,
+  output logic [NUM_BANKS-1:0]               dreq_write,
+  output logic [NUM_BANKS-1:0][ROW_W-1:0]    dreq_row,
+  output logic [NUM_BANKS-1:0][DESC_W-1:0]   dreq_wdata,
+  input  logic [NUM_BANKS-1:0]               dreq_grant,
+  input  logic [NUM_BANKS-1:0]               drsp_valid,
+  input  logic [NUM_BANKS-1:0][DESC_W-1:0]   drsp_data,
+
+  output logic [NUM_BANKS-1:0][ROW_W-1:0]    sq_row,
+  input  logic [NUM_BANKS-1:0][1:0]          sq_state,
+  output logic [BANK_W-1:0]                  own_bank,
+  output logic [ROW_W-1:0]                   own_row,
+  input  logic [1:0]                         own_state,
+  output logic                               su_valid,
+  output logic [BANK_W-1:0]                  su_bank,
+  output logic [ROW_W-1:0]                   su_row,
+  output logic [1:0]                         su_op,
+
+  output logic                               rel_valid,
+  output logic [BANK_W-1:0]                  rel_bank,
+  output logic [ROW_W-1:0]                   rel_row,
+  output logic [CONN_W-1:0]                  rel_conn,
+  output logic [SEQ_W-1:0]                   rel_seq,
+  output logic [PLANE_W-1:0]                 rel_plane,
+
+  output logic                               acq_valid,
+  output logic [CONN_W-1:0]                  acq_conn,
+  input  logic                               acq_ready,
+  input  logic [NQ_W-1:0]                    acq_idx,
+  output logic                               deref_valid,
+  output logic [NQ_W-1:0]                    deref_idx,
+  input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  output logic                               upd_valid,
+  output logic [NQ_W-1:0]                    upd_idx,
+  output logic [SEQ_W-1:0]                   upd_expected,
+
+  input  logic                               ev_valid,
+  input  logic [CONN_W-1:0]                  ev_conn,
+
+  output logic [3:0]                         cnt_missing,
+  output logic                               cnt_late_release,
+  output logic                               cnt_rescue,
+  output logic                               cnt_mismatch_stale,
+  output logic                               cnt_released
+);
+
+  localparam logic [1:0] KIND_NOW = 2'd0;
+  localparam logic [1:0] KIND_FINE = 2'd1;
+  localparam logic [1:0] KIND_COARSE = 2'd2;
+
+  // wheel pointers: fine period and coarse period being drained and walked
+  logic [19:0] fine_ptr;
+  logic [15:0] coarse_ptr;
+  logic        walk_enable;
+
+  logic [NUM_BANKS-1:0] fine_busy;
+  logic [NUM_BANKS-1:0] coarse_busy;
+  logic [NUM_BANKS-1:0] fine_block;
+  logic [NUM_BANKS-1:0] coarse_block;
+
+  logic        fine_advance;
+  logic        coarse_advance;
+  logic [19:0] fine_next;
+  logic [15:0] coarse_next;
+  logic [19:0] walk_lead;
+
+  assign fine_advance = ~|fine_busy & ~|fine_block & ($signed(now[23:4] - fine_ptr) >= 0);
+  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ($signed(now[23:8] - coarse_ptr) >= 0);
+  assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
+  assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
+
+  // a coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list
+  assign walk_lead = {coarse_next, 4'd0} - fine_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fine_ptr <= now[23:4];
+      coarse_ptr <= now[23:8];
+      walk_enable <= 1'b0;
+    end else begin
+      fine_ptr <= fine_next;
+      coarse_ptr <= coarse_next;
+      walk_enable <= walk_lead[19] | (walk_lead < 20'd16);
+    end
+  end
+
+  // store insert
+  logic [1:0]                 ins_kind;
+  logic [NUM_BANKS-1:0]       ins_push;
+  logic [NUM_BANKS-1:0][8:0]  cand_now;
+  logic [NUM_BANKS-1:0][8:0]  cand_fine;
+  logic [NUM_BANKS-1:0][8:0]  cand_coarse;
+  logic [NUM_BANKS-1:0][8:0]  cand_park;
+  logic [8:0]                 ins_head;
+
+  ers_insert_rule u_store_rule (
+    .due_period (ins_due[23:4]),
+    .fine_ptr   (fine_ptr),
+    .coarse_ptr (coarse_ptr),
+    .kind       (ins_kind)
+  );
+
+  always_comb begin
+    ins_push = '0;
+    ins_push[ins_bank] = ins_valid;
+  end
+
+  always_comb begin
+    case (ins_kind)
+      KIND_NOW: ins_head = cand_now[ins_bank];
+      KIND_FINE: ins_head = cand_fine[ins_bank];
+      KIND_COARSE: ins_head = cand_coarse[ins_bank];
+      default: ins_head = cand_park[ins_bank];
+    endcase
+  end
+
+  assign ins_link = {~ins_head[8], ins_head[7:0]};
+
+  // banks
+  logic [NUM_BANKS-1:0]              rescue_req;
+  logic [ROW_W-1:0]                  rescue_row;
+  logic [NUM_BANKS-1:0]              rescue_grant;
+  logic [NUM_BANKS-1:0]              rescue_rsp_valid;
+  logic [NUM_BANKS-1:0][DESC_W-1:0]  rsp_data;
+  logic [NUM_BANKS-1:0]              hold_valid;
+  logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc;
+  logic [NUM_BANKS-1:0][ROW_W-1:0]   hold_row;
+  logic [NUM_BANKS-1:0]              hold_take;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    ers_wheel_bank u_bank (
+      .clk              (clk),
+      .rst              (rst),
+      .fine_ptr         (fine_ptr),
+      .coarse_ptr       (coarse_ptr),
+      .walk_enable      (walk_enable),
+      .ins_push         (ins_push[bank]),
+      .ins_kind         (ins_kind),
+      .ins_fine_index   (ins_due[8:4]),
+      .ins_coarse_index (ins_due[12:8]),
+      .ins_row          (ins_row),
+      .cand_now         (cand_now[bank]),
+      .cand_fine        (cand_fine[bank]),
+      .cand_coarse      (cand_coarse[bank]),
+      .cand_park        (cand_park[bank]),
+      .dreq_valid       (dreq_valid[bank]),
+      .dreq_write       (dreq_write[bank]),
+      .dreq_row         (dreq_row[bank]),
+      .dreq_wdata       (dreq_wdata[bank]),
+      .dreq_grant       (dreq_grant[bank]),
+      .drsp_valid       (drsp_valid[bank]),
+      .drsp_data        (drsp_data[bank]),
+      .rescue_req       (rescue_req[bank]),
+      .rescue_row       (rescue_row),
+      .rescue_grant     (rescue_grant[bank]),
+      .rescue_rsp_valid (rescue_rsp_valid[bank]),
+      .rsp_data         (rsp_data[bank]),
+      .hold_valid       (hold_valid[bank]),
+      .hold_desc        (hold_desc[bank]),
+      .hold_row         (hold_row[bank]),
+      .hold_take        (hold_take[bank]),
+      .fine_busy        (fine_busy[bank]),
+      .coarse_busy      (coarse_busy[bank]),
+      .fine_block       (fine_block[bank]),
+      .coarse_block     (coarse_block[bank])
+    );
+  end
+
+  // near queue
+  logic                  pick_enable;
+  logic                  pick_all;
+  logic [NQ_ENTRIES-1:0] pick_exclude;
+  logic                  pick_valid;
+  logic [NQ_ENTRIES-1:0] pick_onehot;
+  logic [CONN_W-1:0]     pick_conn;
+  logic [SEQ_W-1:0]      pick_seq;
+  logic [TIME_W-1:0]     pick_due;
+  logic [BANK_W-1:0]     pick_bank;
+  logic [ROW_W-1:0]      pick_row;
+  logic [PLANE_W-1:0]    pick_plane;
+  logic [NQ_W-1:0]       pick_cache;
+  logic [CONN_W-1:0]     match_conn;
+  logic [NQ_ENTRIES-1:0] dec_free;
+  logic [NQ_ENTRIES-1:0] dec_wait;
+  logic                  dec_clear;
+  logic                  rescue_cond;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // observed by the testbench only
+  logic                  near_empty;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ers_near_queue #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_near (
+    .clk          (clk),
+    .rst          (rst),
+    .now          (now),
+    .hold_valid   (hold_valid),
+    .hold_desc    (hold_desc),
+    .hold_row     (hold_row),
+    .hold_take    (hold_take),
+    .acq_valid    (acq_valid),
+    .acq_conn     (acq_conn),
+    .acq_ready    (acq_ready),
+    .acq_idx      (acq_idx),
+    .ev_valid     (ev_valid),
+    .ev_conn      (ev_conn),
+    .pick_enable  (pick_enable),
+    .pick_all     (pick_all),
+    .pick_exclude (pick_exclude),
+    .pick_valid   (pick_valid),
+    .pick_onehot  (pick_onehot),
+    .pick_conn    (pick_conn),
+    .pick_seq     (pick_seq),
+    .pick_due     (pick_due),
+    .pick_bank    (pick_bank),
+    .pick_row     (pick_row),
+    .pick_plane   (pick_plane),
+    .pick_cache   (pick_cache),
+    .match_conn   (match_conn),
+    .dec_free     (dec_free),
+    .dec_wait     (dec_wait),
+    .dec_clear    (dec_clear),
+    .rescue_cond  (rescue_cond),
+    .empty        (near_empty)
+  );
+
+  // release decision
+  ers_release_step #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_release (
+    .clk                (clk),
+    .rst                (rst),
+    .phase              (phase),
+    .now                (now),
+    .cache_entry        (cache_entry),
+    .pick_enable        (pick_enable),
+    .pick_all           (pick_all),
+    .pick_exclude       (pick_exclude),
+    .pick_valid         (pick_valid),
+    .pick_onehot        (pick_onehot),
+    .pick_conn          (pick_conn),
+    .pick_seq           (pick_seq),
+    .pick_due           (pick_due),
+    .pick_bank          (pick_bank),
+    .pick_row           (pick_row),
+    .pick_plane         (pick_plane),
+    .pick_cache         (pick_cache),
+    .rescue_cond        (rescue_cond),
+    .match_conn         (match_conn),
+    .dec_free           (dec_free),
+    .dec_wait           (dec_wait),
+    .dec_clear          (dec_clear),
+    .sq_row             (sq_row),
+    .sq_state           (sq_state),
+    .own_bank           (own_bank),
+    .own_row            (own_row),
+    .own_state          (own_state),
+    .su_valid           (su_valid),
+    .su_bank            (su_bank),
+    .su_row             (su_row),
+    .su_op              (su_op),
+    .rel_valid          (rel_valid),
+    .rel_bank           (rel_bank),
+    .rel_row            (rel_row),
+    .rel_conn           (rel_conn),
+    .rel_seq            (rel_seq),
+    .rel_plane          (rel_plane),
+    .upd_valid          (upd_valid),
+    .upd_idx            (upd_idx),
+    .upd_expected       (upd_expected),
+    .deref_valid        (deref_valid),
+    .deref_idx          (deref_idx),
+    .rescue_req         (rescue_req),
+    .rescue_row         (rescue_row),
+    .rescue_grant       (rescue_grant),
+    .rescue_rsp_valid   (rescue_rsp_valid),
+    .rsp_data           (rsp_data),
+    .cnt_missing        (cnt_missing),
+    .cnt_late_release   (cnt_late_release),
+    .cnt_rescue         (cnt_rescue),
+    .cnt_mismatch_stale (cnt_mismatch_stale),
+    .cnt_released       (cnt_released)
+  );
+
+endmodule

@@ -1,0 +1,388 @@
+module ers_wheel_bank
+  import ers_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [19:0]         fine_ptr,
+  input  logic [15:0]         coarse_ptr,
+  input  logic                walk_enable,
+
+  input  logic                ins_push,
+  input  logic [1:0]          ins_kind,
+  input  logic [4:0]          ins_fine_index,
+  input  logic [4:0]          ins_coarse_index,
+  input  logic [ROW_W-1:0]    ins_row,
+  output logic [8:0]          cand_now,
+  output logic [8:0]          cand_fine,
+  output logic [8:0]          cand_coarse,
+  output logic [8:0]          cand_park,
+
+  output logic                dreq_valid,
+  output logic                dreq_write,
+  output logic [ROW_W-1:0]    dreq_row,
+  output logic [DESC_W-1:0]   dreq_wdata,
+  input  logic                dreq_grant,
+  input  logic                drsp_valid,
+  input  logic [DESC_W-1:0]   drsp_data,
+
+  input  logic                rescue_req,
+  input  logic [ROW_W-1:0]    rescue_row,
+  output logic                rescue_grant,
+  output logic                rescue_rsp_valid,
+  output logic [DESC_W-1:0]   rsp_data,
+
+  output logic                hold_valid,
+  output logic [DESC_W-1:0]   hold_desc,
+  output logic [ROW_W-1:0]    hold_row,
+  input  logic                hold_take,
+
+  output logic                fine_busy,
+  output logic                coarse_busy,
+  output logic                fine_block,
+  output logic                coarse_block
+);
+
+  localparam logic [1:0] KIND_NOW = 2'd0;
+  localparam logic [1:0] KIND_FINE = 2'd1;
+  localparam logic [1:0] KIND_COARSE = 2'd2;
+  localparam logic [1:0] KIND_PARK = 2'd3;
+
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_WALK = 2'd1;
+  localparam logic [1:0] TAG_DRAIN = 2'd2;
+  localparam logic [1:0] TAG_RESCUE = 2'd3;
+
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_WAIT = 2'd1;
+  localparam logic [1:0] WALK_TARGET = 2'd2;
+  localparam logic [1:0] WALK_WRITE = 2'd3;
+
+  localparam logic [1:0] DRAIN_IDLE = 2'd0;
+  localparam logic [1:0] DRAIN_WAIT = 2'd1;
+  localparam logic [1:0] DRAIN_HOLD = 2'd2;
+
+  logic [8:0] coarse_head [32];
+  logic [8:0] fine_head [32];
+  logic [8:0] now_head [2];
+  logic       now_input;
+
+  logic [4:0] fine_index;
+  logic [4:0] coarse_index;
+  logic [4:0] park_index;
+
+  assign fine_index = fine_ptr[4:0];
+  assign coarse_index = coarse_ptr[4:0];
+  assign park_index = coarse_ptr[4:0] - 5'd1;
+
+  // store insert candidates
+  assign cand_now = now_head[now_input];
+  assign cand_fine = fine_head[ins_fine_index];
+  assign cand_coarse = coarse_head[ins_coarse_index];
+  assign cand_park = coarse_head[park_index];
+
+  // engines
+  logic [1:0]          walk_state;
+  logic [ROW_W-1:0]    walk_row;
+  logic [DESC_W-1:9]   walk_desc;
+  logic [1:0]          walk_kind;
+  logic [4:0]          walk_index;
+  logic [1:0]          drain_state;
+  logic                drain_from_fine;
+  logic [ROW_W-1:0]    drain_row;
+  logic [DESC_W-1:0]   drain_desc;
+
+  logic [1:0]          tag_pipe [3];
+  logic                resp_valid;
+  logic [1:0]          resp_tag;
+  logic [DESC_W-1:0]   resp_data;
+
+  logic [8:0] drain_list_head;
+  logic [8:0] input_list_head;
+  logic [8:0] walk_list_head;
+  logic [8:0] fine_list_head;
+
+  assign drain_list_head = now_head[~now_input];
+  assign input_list_head = now_head[now_input];
+  assign walk_list_head = coarse_head[coarse_index];
+  assign fine_list_head = fine_head[fine_index];
+
+  logic want_rescue;
+  logic want_walk_write;
+  logic want_drain_now;
+  logic want_drain_fine;
+  logic want_walk_read;
+  logic drain_swap;
+
+  assign want_rescue = rescue_req;
+  assign want_walk_write = walk_state == WALK_WRITE;
+  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_head[8];
+  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_head[8] & input_list_head[8];
+  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_head[8] & ~input_list_head[8] & fine_list_head[8];
+  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_head[8];
+
+  // port arbitration: rescue, walk write, drain read, walk read
+  logic sel_rescue;
+  logic sel_walk_write;
+  logic sel_drain;
+  logic sel_walk_read;
+
+  assign sel_rescue = want_rescue;
+  assign sel_walk_write = ~want_rescue & want_walk_write;
+  assign sel_drain = ~want_rescue & ~want_walk_write & (want_drain_now | want_drain_fine);
+  assign sel_walk_read = ~want_rescue & ~want_walk_write & ~want_drain_now & ~want_drain_fine & want_walk_read;
+
+  logic [8:0] walk_link_head;
+
+  always_comb begin
+    case (walk_kind)
+      KIND_NOW: walk_link_head = input_list_head;
+      KIND_FINE: walk_link_head = fine_head[walk_index];
+      default: walk_link_head = coarse_head[walk_index];
+    endcase
+  end
+
+  assign dreq_valid = sel_rescue | sel_walk_write | sel_drain | sel_walk_read;
+  assign dreq_write = sel_walk_write;
+  assign dreq_wdata = {walk_desc[DESC_W-1:9], ~walk_link_head[8], walk_link_head[7:0]};
+
+  always_comb begin
+    if (sel_rescue) begin
+      dreq_row = rescue_row;
+    end else if (sel_walk_write) begin
+      dreq_row = walk_row;
+    end else if (want_drain_now) begin
+      dreq_row = drain_list_head[7:0];
+    end else if (want_drain_fine) begin
+      dreq_row = fine_list_head[7:0];
+    end else begin
+      dreq_row = walk_list_head[7:0];
+    end
+  end
+
+  logic grant_rescue;
+  logic grant_walk_write;
+  logic grant_drain;
+  logic grant_walk_read;
+  logic [1:0] grant_tag;
+
+  assign grant_rescue = dreq_grant & sel_rescue;
+  assign grant_walk_write = dreq_grant & sel_walk_write;
+  assign grant_drain = dreq_grant & sel_drain;
+  assign grant_walk_read = dreq_grant & sel_walk_read;
+  assign rescue_grant = grant_rescue;
+
+  always_comb begin
+    if (grant_rescue) begin
+      grant_tag = TAG_RESCUE;
+    end else if (grant_drain) begin
+      grant_tag = TAG_DRAIN;
+    end else if (grant_walk_read) begin
+      grant_tag = TAG_WALK;
+    end else begin
+      grant_tag = TAG_NONE;
+    end
+  end
+
+  // read responses, registered on arrival
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_pipe[0] <= TAG_NONE;
+      tag_pipe[1] <= TAG_NONE;
+      tag_pipe[2] <= TAG_NONE;
+      resp_valid <= 1'b0;
+      resp_tag <= TAG_NONE;
+    end else begin
+      tag_pipe[0] <= grant_tag;
+      tag_pipe[1] <= tag_pipe[0];
+      tag_pipe[2] <= tag_pipe[1];
+      resp_valid <= drsp_valid & (tag_pipe[2] != TAG_NONE);
+      resp_tag <= tag_pipe[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resp_data <= drsp_data;
+  end
+
+  assign rescue_rsp_valid = resp_valid & (resp_tag == TAG_RESCUE);
+  assign rsp_data = resp_data;
+
+  logic       walk_pop;
+  logic       drain_pop;
+  logic [8:0] resp_link_head;
+
+  assign walk_pop = resp_valid & (resp_tag == TAG_WALK);
+  assign drain_pop = resp_valid & (resp_tag == TAG_DRAIN);
+  assign resp_link_head = {~resp_data[DESC_LINK_END], resp_data[7:0]};
+
+  // coarse walker
+  logic [1:0] walk_rule_kind;
+
+  ers_insert_rule u_walk_rule (
+    .due_period (walk_desc[DESC_DUE_LSB + 4 +: 20]),
+    .fine_ptr   (fine_ptr),
+    .coarse_ptr (coarse_ptr),
+    .kind       (walk_rule_kind)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_state <= WALK_IDLE;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (grant_walk_read) begin
+            walk_state <= WALK_WAIT;
+          end
+        end
+        WALK_WAIT: begin
+          if (walk_pop) begin
+            walk_state <= WALK_TARGET;
+          end
+        end
+        WALK_TARGET: begin
+          walk_state <= WALK_WRITE;
+        end
+        default: begin
+          if (grant_walk_write) begin
+            walk_state <= WALK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_walk_read) begin
+      walk_row <= walk_list_head[7:0];
+    end
+    if (walk_pop) begin
+      walk_desc <= resp_data[DESC_W-1:9];
+    end
+    if (walk_state == WALK_TARGET) begin
+      walk_kind <= walk_rule_kind;
+      case (walk_rule_kind)
+        KIND_FINE: walk_index <= walk_desc[DESC_DUE_LSB + 4 +: 5];
+        KIND_COARSE: walk_index <= walk_desc[DESC_DUE_LSB + 8 +: 5];
+        default: walk_index <= park_index;
+      endcase
+    end
+  end
+
+  // drainer of the due-now lists and the fine bin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_state <= DRAIN_IDLE;
+      now_input <= 1'b0;
+    end else begin
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (grant_drain) begin
+            drain_state <= DRAIN_WAIT;
+          end
+          if (drain_swap) begin
+            now_input <= ~now_input;
+          end
+        end
+        DRAIN_WAIT: begin
+          if (drain_pop) begin
+            drain_state <= DRAIN_HOLD;
+          end
+        end
+        default: begin
+          if (hold_take) begin
+            drain_state <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_drain) begin
+      drain_from_fine <= ~want_drain_now;
+      drain_row <= dreq_row;
+    end
+    if (drain_pop) begin
+      drain_desc <= resp_data;
+    end
+  end
+
+  assign hold_valid = drain_state == DRAIN_HOLD;
+  assign hold_desc = drain_desc;
+  assign hold_row = drain_row;
+
+  // list heads
+  logic walk_push;
+
+  assign walk_push = grant_walk_write;
+
+  for (genvar bin = 0; bin < 32; bin++) begin : g_bin
+    logic coarse_store;
+    logic coarse_walk;
+    logic coarse_pop;
+    logic fine_store;
+    logic fine_walk;
+    logic fine_pop;
+
+    assign coarse_store = ins_push & (((ins_kind == KIND_COARSE) & (ins_coarse_index == bin)) | ((ins_kind == KIND_PARK) & (park_index == bin)));
+    assign coarse_walk = walk_push & ((walk_kind == KIND_COARSE) | (walk_kind == KIND_PARK)) & (walk_index == bin);
+    assign coarse_pop = walk_pop & (coarse_index == bin);
+    assign fine_store = ins_push & (ins_kind == KIND_FINE) & (ins_fine_index == bin);
+    assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
+    assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        coarse_head[bin] <= 9'd0;
+      end else if (coarse_pop) begin
+        coarse_head[bin] <= resp_link_head;
+      end else if (coarse_store) begin
+        coarse_head[bin] <= {1'b1, ins_row};
+      end else if (coarse_walk) begin
+        coarse_head[bin] <= {1'b1, walk_row};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fine_head[bin] <= 9'd0;
+      end else if (fine_pop) begin
+        fine_head[bin] <= resp_link_head;
+      end else if (fine_store) begin
+        fine_head[bin] <= {1'b1, ins_row};
+      end else if (fine_walk) begin
+        fine_head[bin] <= {1'b1, walk_row};
+      end
+    end
+  end
+
+  for (genvar list = 0; list < 2; list++) begin : g_now
+    logic now_store;
+    logic now_walk;
+    logic now_pop;
+
+    assign now_store = ins_push & (ins_kind == KIND_NOW) & (now_input == list);
+    assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
+    assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        now_head[list] <= 9'd0;
+      end else if (now_pop) begin
+        now_head[list] <= resp_link_head;
+      end else if (now_store) begin
+        now_head[list] <= {1'b1, ins_row};
+      end else if (now_walk) begin
+        now_head[list] <= {1'b1, walk_row};
+      end
+    end
+  end
+
+  // pointer advance conditions
+  assign fine_busy = fine_list_head[8];
+  assign coarse_busy = walk_list_head[8];
+  assign fine_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1));
+  assign coarse_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
+
+endmodule
