@@ -1,0 +1,581 @@
+module ers_classifier
+  import ers_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter int BANK_W = $clog2(NUM_BANKS),
+  parameter int SLOT_W = ROW_W + BANK_W
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              phase,
+  input  logic [TIME_W-1:0]                 timebase,
+  input  logic                              cfg_enable,
+
+  // completed cells
+  input  logic [LINKS-1:0]                  cls_request,
+  input  logic [LINKS-1:0][CONN_W-1:0]      cell_conn,
+  input  logic [LINKS-1:0][SEQ_W-1:0]       cell_seq,
+  input  logic [LINKS-1:0][TIME_W-1:0]      cell_timestamp,
+  input  logic [LINKS-1:0]                  cell_hdr_error,
+  output logic [LINKS-1:0]                  cls_take,
+
+  // outcome per link
+  output logic [LINKS-1:0]                  result_valid,
+  output logic                              result_accept,
+  output logic                              result_retry,
+  output logic [BANK_W-1:0]                 result_bank,
+  output logic [ROW_W-1:0]                  result_row,
+  output logic [TIME_W-1:0]                 result_due,
+
+  // ring table request
+  input  logic                              treq_valid,
+  input  logic                              treq_write,
+  input  logic [CONN_W-1:0]                 treq_conn,
+  input  logic [ENTRY_W-1:0]                treq_wdata,
+  output logic                              tack,
+  output logic [ENTRY_W-1:0]                tack_data,
+  output logic                              tack_refused,
+
+  // connection table
+  output logic                              tbl_read_request,
+  output logic [CONN_W-1:0]                 tbl_read_conn,
+  input  logic                              tbl_read_grant,
+  input  logic [3:0][ENTRY_W-1:0]           tbl_rdata,
+  input  logic [3:0]                        tbl_wr_valid,
+  input  logic [3:0][ROW_W-1:0]             tbl_wr_row,
+  input  logic [3:0][ENTRY_W-1:0]           tbl_wr_data,
+  output logic                              entry_write,
+  output logic [CONN_W-1:0]                 entry_write_conn,
+  output logic [ENTRY_W-1:0]                entry_write_data,
+
+  // connection cache
+  input  logic [NQ_ENTRIES-1:0]             cache_valid,
+  input  logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn,
+  input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  input  logic                              upd_valid,
+  input  logic [NQ_W-1:0]                   upd_idx,
+  input  logic [SEQ_W-1:0]                  upd_expected,
+  output logic                              cache_write,
+  output logic [NQ_W-1:0]                   cache_write_idx,
+  output logic                              pin_valid,
+  output logic [NQ_W-1:0]                   pin_idx,
+
+  // slot state queries, answered one cycle later
+  output logic [ROW_W-1:0]                  query_row,
+  output logic [255:0]                      window_rows,
+  input  logic [NUM_BANKS-1:0][1:0]         query_state,
+  input  logic [NUM_BANKS-1:0]              window_busy,
+  input  logic                              su_valid,
+  input  logic [BANK_W-1:0]                 su_bank,
+  input  logic [ROW_W-1:0]                  su_row,
+  input  logic [1:0]                        su_op,
+
+  // reservation, applied at the end of the odd cycle after the decision
+  output logic                              reserve_valid,
+  output logic [BANK_W-1:0]                 reserve_bank,
+  output logic [ROW_W-1:0]                  reserve_row,
+
+  // events
+  output logic                              credit_valid,
+  output logic [PLANE_W-1:0]                credit_plane,
+  output logic                              count_accept,
+  output logic [PLANE_W-1:0]                count_plane,
+  output logic [5:0]                        count_drop,
+  output logic [SEQ_W-1:0]                  count_missing,
+  output logic                              count_restart,
+  output logic                              count_refused
+);
+
+  localparam int REQUESTERS = LINKS + 1;
+  localparam int RING = LINKS;
+
+  // drop reasons
+  localparam int DROP_HEADER = 0;
+  localparam int DROP_DISABLED = 1;
+  localparam int DROP_EARLY = 2;
+  localparam int DROP_DUPLICATE = 3;
+  localparam int DROP_BEYOND = 4;
+  localparam int DROP_LATE = 5;
+
+  logic even;
+  logic odd;
+
+  assign even = !phase;
+  assign odd = phase;
+
+  // ring handshake state
+  logic ring_busy;
+  logic ring_wait_low;
+  logic ring_ready;
+
+  assign ring_ready = treq_valid && !ring_busy && !ring_wait_low;
+
+  // selection, round robin over links and ring
+  logic [REQUESTERS-1:0] request;
+  logic [2:0] pointer;
+  logic [2:0] pick;
+  logic pick_valid;
+
+  assign request = {ring_ready, cls_request};
+
+  always_comb begin
+    pick = 3'd0;
+    pick_valid = 1'b0;
+    for (int k = REQUESTERS - 1; k >= 0; k--) begin
+      logic [2:0] n;
+      n = pointer + 3'(k);
+      if (n >= 3'(REQUESTERS)) begin
+        n = n - 3'(REQUESTERS);
+      end
+      if (request[n]) begin
+        pick = n;
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    cls_take = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      cls_take[l] = even && pick_valid && (pick == 3'(l));
+    end
+  end
+
+  // stage a: selected operation, table read in the odd cycle
+  logic a_valid;
+  logic a_ring;
+  logic [PLANE_W-1:0] a_link;
+  logic [CONN_W-1:0] a_conn;
+  logic [SEQ_W-1:0] a_seq;
+  logic [TIME_W-1:0] a_timestamp;
+  logic a_hdr_error;
+  logic a_granted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      pointer <= 3'd0;
+    end else if (even) begin
+      a_valid <= pick_valid;
+      if (pick_valid) begin
+        pointer <= (pick == 3'(REQUESTERS - 1)) ? 3'd0 : pick + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even && pick_valid) begin
+      a_ring <= (pick == 3'(RING));
+      a_link <= pick[PLANE_W-1:0];
+      a_conn <= (pick == 3'(RING)) ? treq_conn : cell_conn[pick[PLANE_W-1:0]];
+      a_seq <= cell_seq[pick[PLANE_W-1:0]];
+      a_timestamp <= cell_timestamp[pick[PLANE_W-1:0]];
+      a_hdr_error <= cell_hdr_error[pick[PLANE_W-1:0]] && (pick != 3'(RING));
+    end
+  end
+
+  assign tbl_read_request = a_valid && odd;
+  assign tbl_read_conn = a_conn;
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      a_granted <= tbl_read_grant;
+    end
+  end
+
+  // table writes seen after a read was taken
+  function automatic logic snoop_hit(input logic [CONN_W-1:0] conn, input logic [3:0] wr_valid,
+                                     input logic [3:0][ROW_W-1:0] wr_row);
+    snoop_hit = wr_valid[conn[1:0]] && (wr_row[conn[1:0]] == conn[CONN_W-1:2]);
+  endfunction
+
+  // stage b: entry from the table
+  logic b_valid;
+  logic b_ring;
+  logic [PLANE_W-1:0] b_link;
+  logic [CONN_W-1:0] b_conn;
+  logic [SEQ_W-1:0] b_seq;
+  logic [TIME_W-1:0] b_timestamp;
+  logic b_hdr_error;
+  logic b_granted;
+  logic b_snoop;
+  logic [ENTRY_W-1:0] b_snoop_data;
+  logic [ENTRY_W-1:0] b_entry;
+  logic a_hit;
+  logic b_hit;
+
+  assign a_hit = snoop_hit(a_conn, tbl_wr_valid, tbl_wr_row);
+  assign b_hit = snoop_hit(b_conn, tbl_wr_valid, tbl_wr_row);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else if (even) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even) begin
+      b_ring <= a_ring;
+      b_link <= a_link;
+      b_conn <= a_conn;
+      b_seq <= a_seq;
+      b_timestamp <= a_timestamp;
+      b_hdr_error <= a_hdr_error;
+      b_granted <= a_granted;
+      b_snoop <= a_hit;
+      b_snoop_data <= tbl_wr_data[a_conn[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      if (b_hit) begin
+        b_entry <= tbl_wr_data[b_conn[1:0]];
+      end else if (b_snoop) begin
+        b_entry <= b_snoop_data;
+      end else begin
+        b_entry <= tbl_rdata[b_conn[1:0]];
+      end
+    end
+  end
+
+  // entry fields
+  logic [3:0] size_log;
+  logic [SLOT_W-1:0] slot_mask;
+  logic [SLOT_W-1:0] base;
+  logic [SLOT_W-1:0] slot;
+  logic [15:0] window_mask;
+  logic [ROW_W-1:0] row_care;
+  logic [BANK_W-1:0] bank_care;
+  logic [255:0] row_in_window;
+  logic [NUM_BANKS-1:0] bank_in_window;
+
+  assign size_log = (b_entry[ENT_SIZE_LSB +: 4] > 4'd8) ? 4'd8 : b_entry[ENT_SIZE_LSB +: 4];
+  assign window_mask = ~(16'hffff << size_log);
+  assign slot_mask = window_mask[SLOT_W-1:0];
+  assign base = b_entry[ENT_BASE_LSB +: SLOT_W];
+  assign slot = (base & ~slot_mask) | (b_seq[SLOT_W-1:0] & slot_mask);
+  assign row_care = ~slot_mask[SLOT_W-1:BANK_W];
+  assign bank_care = ~slot_mask[BANK_W-1:0];
+
+  always_comb begin
+    for (int r = 0; r < 256; r++) begin
+      row_in_window[r] = ((8'(r) ^ base[SLOT_W-1:BANK_W]) & row_care) == 8'd0;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_in_window[b] = ((BANK_W'(b) ^ base[BANK_W-1:0]) & bank_care) == '0;
+    end
+  end
+
+  // stage c: slot, due time, window
+  logic c_valid;
+  logic c_ring;
+  logic [PLANE_W-1:0] c_link;
+  logic [CONN_W-1:0] c_conn;
+  logic [SEQ_W-1:0] c_seq;
+  logic c_hdr_error;
+  logic c_granted;
+  logic c_enable;
+  logic [15:0] c_window_mask;
+  logic [BANK_W-1:0] c_bank;
+  logic [ROW_W-1:0] c_row;
+  logic [TIME_W-1:0] c_due;
+  logic [NUM_BANKS-1:0] c_bank_in_window;
+  logic [255:0] c_row_in_window;
+  logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] c_entry_high;
+  logic [ENT_EXP_LSB-1:0] c_entry_low;
+  logic [SEQ_W-1:0] c_table_expected;
+  logic c_hit_now;
+
+  assign c_hit_now = snoop_hit(c_conn, tbl_wr_valid, tbl_wr_row);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+    end else if (even) begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even) begin
+      c_ring <= b_ring;
+      c_link <= b_link;
+      c_conn <= b_conn;
+      c_seq <= b_seq;
+      c_hdr_error <= b_hdr_error;
+      c_granted <= b_granted;
+      c_enable <= b_entry[ENT_ENABLE];
+      c_window_mask <= window_mask;
+      c_bank <= slot[BANK_W-1:0];
+      c_row <= slot[SLOT_W-1:BANK_W];
+      c_due <= b_timestamp + TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
+      c_bank_in_window <= bank_in_window;
+      c_row_in_window <= row_in_window;
+      if (b_hit) begin
+        c_entry_high <= tbl_wr_data[b_conn[1:0]][ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+        c_entry_low <= tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB-1:0];
+      end else begin
+        c_entry_high <= b_entry[ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+        c_entry_low <= b_entry[ENT_EXP_LSB-1:0];
+      end
+      c_table_expected <= b_hit ? tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB +: SEQ_W]
+                                : b_entry[ENT_EXP_LSB +: SEQ_W];
+    end
+  end
+
+  assign query_row = c_row;
+  assign window_rows = c_row_in_window;
+
+  // expected number from the cache, with this cycle's updates forwarded
+  logic [NQ_ENTRIES-1:0] cam_match;
+  logic cam_hit;
+  logic [NQ_W-1:0] cam_idx;
+  logic [SEQ_W-1:0] cam_expected;
+
+  logic o_valid;
+  logic o_cache_write;
+  logic [NQ_W-1:0] o_idx;
+  logic [ENTRY_W-1:0] o_data;
+  logic cache_write_now;
+
+  assign cache_write_now = o_valid && o_cache_write && odd;
+
+  always_comb begin
+    cam_hit = 1'b0;
+    cam_idx = '0;
+    cam_expected = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      logic [SEQ_W-1:0] value;
+      cam_match[i] = cache_valid[i] && (cache_conn[i] == c_conn);
+      value = cache_entry[i][ENT_EXP_LSB +: SEQ_W];
+      if (cache_write_now && (o_idx == NQ_W'(i))) begin
+        value = o_data[ENT_EXP_LSB +: SEQ_W];
+      end
+      if (upd_valid && (upd_idx == NQ_W'(i))) begin
+        value = upd_expected;
+      end
+      cam_hit = cam_hit | cam_match[i];
+      cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
+      cam_expected = cam_expected | (cam_match[i] ? value : '0);
+    end
+  end
+
+  logic c_hit;
+  logic [NQ_W-1:0] c_idx;
+  logic [SEQ_W-1:0] c_expected;
+  logic su_hit;
+  logic [1:0] su_next;
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      c_hit <= cam_hit;
+      c_idx <= cam_idx;
+      if (cam_hit) begin
+        c_expected <= cam_expected;
+      end else if (c_hit_now) begin
+        c_expected <= tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
+      end else begin
+        c_expected <= c_table_expected;
+      end
+    end
+  end
+
+  // slot update of the scheduler in the odd cycle, forwarded to the decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      su_hit <= 1'b0;
+    end else begin
+      su_hit <= su_valid && (su_bank == c_bank) && (su_row == c_row);
+    end
+    su_next <= (su_op == SU_RESCUE) ? SLOT_DONE : SLOT_FREE;
+  end
+
+  assign pin_valid = c_valid && c_hit && even;
+  assign pin_idx = c_idx;
+
+  // decision, even cycle
+  logic ring_stale;
+  logic signed [TIME_W-1:0] delta;
+  logic signed [15:0] coarse;
+  logic [SEQ_W-1:0] distance;
+  logic too_early;
+  logic in_window;
+  logic behind;
+  logic window_empty;
+  logic [1:0] own_state;
+  logic [ENTRY_W-1:0] stored;
+  logic retry;
+  logic accept;
+  logic restart;
+  logic [5:0] drop;
+  logic ring_ok;
+
+  assign delta = c_due - timebase;
+  assign coarse = c_due[TIME_W-1:8] - timebase[TIME_W-1:8];
+  assign too_early = (delta > 24'sd8191) || (coarse >= 16'sd32);
+  assign distance = c_seq - c_expected;
+  assign in_window = (distance & ~c_window_mask) == '0;
+  assign behind = distance[SEQ_W-1];
+  assign window_empty = (window_busy & c_bank_in_window) == '0;
+  assign own_state = su_hit ? su_next : query_state[c_bank];
+  assign stored = {c_entry_high, c_expected, c_entry_low};
+  assign retry = !c_granted || ring_stale;
+
+  always_comb begin
+    drop = '0;
+    accept = 1'b0;
+    restart = 1'b0;
+    if (c_hdr_error) begin
+      drop[DROP_HEADER] = 1'b1;
+    end else if (!cfg_enable || !c_enable) begin
+      drop[DROP_DISABLED] = 1'b1;
+    end else if (too_early) begin
+      drop[DROP_EARLY] = 1'b1;
+    end else if (in_window) begin
+      if (own_state != SLOT_FREE) begin
+        drop[DROP_DUPLICATE] = 1'b1;
+      end else begin
+        accept = 1'b1;
+      end
+    end else if (!behind) begin
+      if (window_empty) begin
+        accept = 1'b1;
+        restart = 1'b1;
+      end else begin
+        drop[DROP_BEYOND] = 1'b1;
+      end
+    end else begin
+      if (window_empty && !delta[TIME_W-1]) begin
+        accept = 1'b1;
+        restart = 1'b1;
+      end else begin
+        drop[DROP_LATE] = 1'b1;
+      end
+    end
+  end
+
+  assign ring_ok = !treq_write || (((treq_wdata ^ stored) >> 1) == '0) || (!stored[ENT_ENABLE] && window_empty);
+
+  // stage o: outcome, applied in the odd cycle
+  logic o_ring;
+  logic o_retry;
+  logic o_accept;
+  logic o_restart;
+  logic o_behind;
+  logic [5:0] o_drop;
+  logic [PLANE_W-1:0] o_link;
+  logic [CONN_W-1:0] o_conn;
+  logic [SEQ_W-1:0] o_missing;
+  logic o_table_write;
+  logic o_tack;
+  logic o_refused;
+  logic [BANK_W-1:0] o_bank;
+  logic [ROW_W-1:0] o_row;
+  logic [TIME_W-1:0] o_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      o_valid <= 1'b0;
+      ring_stale <= 1'b0;
+    end else if (even) begin
+      o_valid <= c_valid;
+      ring_stale <= c_valid && c_ring && !retry && treq_valid && treq_write && ring_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even) begin
+      o_ring <= c_ring;
+      o_retry <= retry;
+      o_accept <= !c_ring && !retry && accept;
+      o_restart <= !c_ring && !retry && restart;
+      o_behind <= behind;
+      o_drop <= (c_ring || retry) ? '0 : drop;
+      o_link <= c_link;
+      o_conn <= c_conn;
+      o_missing <= distance;
+      o_bank <= c_bank;
+      o_row <= c_row;
+      o_due <= c_due;
+      o_idx <= c_idx;
+      if (c_ring) begin
+        o_tack <= !retry && treq_valid;
+        o_refused <= !ring_ok;
+        o_table_write <= !retry && treq_valid && treq_write && ring_ok;
+        o_cache_write <= !retry && treq_valid && treq_write && ring_ok && c_hit;
+        o_data <= (treq_write && ring_ok) ? treq_wdata : stored;
+      end else begin
+        o_tack <= 1'b0;
+        o_refused <= 1'b0;
+        o_table_write <= !retry && restart;
+        o_cache_write <= !retry && restart && c_hit;
+        o_data <= {stored[ENTRY_W-1:ENT_EXP_LSB+SEQ_W], c_seq, stored[ENT_EXP_LSB-1:0]};
+      end
+    end
+  end
+
+  logic apply;
+  logic apply_cell;
+
+  assign apply = o_valid && odd;
+  assign apply_cell = apply && !o_ring;
+
+  always_comb begin
+    result_valid = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      result_valid[l] = apply_cell && (o_link == PLANE_W'(l));
+    end
+  end
+
+  assign result_accept = o_accept;
+  assign result_retry = o_retry;
+  assign result_bank = o_bank;
+  assign result_row = o_row;
+  assign result_due = o_due;
+
+  assign entry_write = apply && o_table_write;
+  assign entry_write_conn = o_conn;
+  assign entry_write_data = o_data;
+  assign cache_write = cache_write_now;
+  assign cache_write_idx = o_idx;
+
+  assign reserve_valid = apply_cell && o_accept;
+  assign reserve_bank = o_bank;
+  assign reserve_row = o_row;
+
+  assign tack = apply && o_ring && o_tack;
+  assign tack_data = o_data;
+  assign tack_refused = o_refused;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_busy <= 1'b0;
+      ring_wait_low <= 1'b0;
+    end else begin
+      if (even && pick_valid && (pick == 3'(RING))) begin
+        ring_busy <= 1'b1;
+      end else if (apply && o_ring) begin
+        ring_busy <= 1'b0;
+      end
+      if (tack) begin
+        ring_wait_low <= 1'b1;
+      end else if (!treq_valid) begin
+        ring_wait_low <= 1'b0;
+      end
+    end
+  end
+
+  // counts and credits
+  assign credit_valid = apply_cell && (o_drop != '0);
+  assign credit_plane = o_link;
+  assign count_accept = apply_cell && o_accept;
+  assign count_plane = o_link;
+  assign count_drop = apply_cell ? o_drop : '0;
+  assign count_missing = (apply_cell && o_restart && !o_behind) ? o_missing : '0;
+  assign count_restart = apply_cell && o_restart && o_behind;
+  assign count_refused = tack && o_refused;
+
+endmodule

@@ -1,0 +1,234 @@
+module ers_conn_cache
+  import ers_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               phase,
+
+  // scheduler side
+  input  logic                               acq_valid,
+  input  logic [CONN_W-1:0]                  acq_conn,
+  output logic                               acq_ready,
+  output logic [NQ_W-1:0]                    acq_idx,
+  input  logic                               deref_valid,
+  input  logic [NQ_W-1:0]                    deref_idx,
+  input  logic                               upd_valid,
+  input  logic [NQ_W-1:0]                    upd_idx,
+  input  logic [SEQ_W-1:0]                   upd_expected,
+  output logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  output logic [NQ_ENTRIES-1:0]              cache_valid,
+  output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
+
+  // classifier side
+  input  logic                               cache_write,
+  input  logic [NQ_W-1:0]                    cache_write_idx,
+  input  logic [ENTRY_W-1:0]                 cache_write_data,
+  input  logic                               pin_valid,
+  input  logic [NQ_W-1:0]                    pin_idx,
+
+  // table side
+  output logic                               wb_request,
+  output logic [CONN_W-1:0]                  wb_conn,
+  output logic [ENTRY_W-1:0]                 wb_data,
+  input  logic                               wb_grant,
+  output logic                               fill_request,
+  output logic [CONN_W-1:0]                  fill_conn,
+  input  logic                               fill_grant,
+  input  logic [3:0][ENTRY_W-1:0]            tbl_rdata,
+  input  logic [3:0]                         tbl_wr_valid,
+  input  logic [3:0][ROW_W-1:0]              tbl_wr_row,
+  input  logic [3:0][ENTRY_W-1:0]            tbl_wr_data
+);
+
+  logic [NQ_ENTRIES-1:0] filling;
+  logic [NQ_ENTRIES-1:0] dirty;
+  logic [NQ_ENTRIES-1:0][5:0] refcount;
+
+  // lookup
+  logic [NQ_ENTRIES-1:0] hit;
+  logic [NQ_ENTRIES-1:0] present;
+
+  always_comb begin
+    acq_idx = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      hit[i] = cache_valid[i] && (cache_conn[i] == acq_conn);
+      present[i] = (cache_valid[i] || filling[i]) && (cache_conn[i] == acq_conn);
+      acq_idx = acq_idx | (hit[i] ? NQ_W'(i) : '0);
+    end
+  end
+
+  assign acq_ready = acq_valid && (hit != '0);
+
+  // victim for a miss, an empty entry first
+  logic [NQ_ENTRIES-1:0] empty;
+  logic [NQ_ENTRIES-1:0] reusable;
+  logic victim_valid;
+  logic [NQ_W-1:0] victim;
+
+  always_comb begin
+    victim_valid = 1'b0;
+    victim = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      empty[i] = !cache_valid[i] && !filling[i];
+      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(pin_valid && (pin_idx == NQ_W'(i)));
+    end
+    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
+      if (reusable[i]) begin
+        victim_valid = 1'b1;
+        victim = NQ_W'(i);
+      end
+    end
+    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
+      if (empty[i]) begin
+        victim_valid = 1'b1;
+        victim = NQ_W'(i);
+      end
+    end
+  end
+
+  // fill, one at a time
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_REQUEST,
+    FILL_WAIT,
+    FILL_DATA
+  } fill_state_t;
+
+  fill_state_t fill_state;
+  logic [NQ_W-1:0] fill_idx;
+  logic fill_snoop;
+  logic [ENTRY_W-1:0] fill_snoop_data;
+  logic fill_hit;
+  logic allocate;
+  logic fill_done;
+  logic [ENTRY_W-1:0] fill_data;
+
+  assign allocate = !phase && acq_valid && (present == '0) && (fill_state == FILL_IDLE) && victim_valid;
+  assign fill_request = (fill_state == FILL_REQUEST);
+  assign fill_hit = tbl_wr_valid[fill_conn[1:0]] && (tbl_wr_row[fill_conn[1:0]] == fill_conn[CONN_W-1:2]);
+  assign fill_done = (fill_state == FILL_DATA);
+
+  always_comb begin
+    if (fill_hit) begin
+      fill_data = tbl_wr_data[fill_conn[1:0]];
+    end else if (fill_snoop) begin
+      fill_data = fill_snoop_data;
+    end else begin
+      fill_data = tbl_rdata[fill_conn[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_state <= FILL_IDLE;
+    end else begin
+      case (fill_state)
+        FILL_IDLE: fill_state <= allocate ? FILL_REQUEST : FILL_IDLE;
+        FILL_REQUEST: fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+        FILL_WAIT: fill_state <= FILL_DATA;
+        default: fill_state <= FILL_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      fill_idx <= victim;
+      fill_conn <= acq_conn;
+    end
+    if (fill_state == FILL_WAIT) begin
+      fill_snoop <= fill_hit;
+      fill_snoop_data <= tbl_wr_data[fill_conn[1:0]];
+    end
+  end
+
+  // write-back candidate, chosen one cycle ahead
+  logic [NQ_ENTRIES-1:0] needs_wb;
+  logic wb_pick_valid;
+  logic [NQ_W-1:0] wb_pick;
+  logic wb_valid;
+  logic [NQ_W-1:0] wb_idx;
+
+  always_comb begin
+    wb_pick_valid = 1'b0;
+    wb_pick = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      needs_wb[i] = cache_valid[i] && dirty[i] && (refcount[i] == 6'd0);
+    end
+    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
+      if (needs_wb[i] && !(wb_grant && (wb_idx == NQ_W'(i)))) begin
+        wb_pick_valid = 1'b1;
+        wb_pick = NQ_W'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid <= 1'b0;
+      wb_idx <= '0;
+    end else begin
+      wb_valid <= wb_pick_valid;
+      wb_idx <= wb_pick;
+    end
+  end
+
+  assign wb_request = wb_valid && needs_wb[wb_idx];
+  assign wb_conn = cache_conn[wb_idx];
+  assign wb_data = cache_entry[wb_idx];
+
+  // entries
+  for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
+    logic take;
+    logic drop;
+    logic update;
+    logic write;
+
+    assign take = acq_ready && hit[i];
+    assign drop = deref_valid && (deref_idx == NQ_W'(i));
+    assign update = upd_valid && (upd_idx == NQ_W'(i));
+    assign write = cache_write && (cache_write_idx == NQ_W'(i));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cache_valid[i] <= 1'b0;
+        filling[i] <= 1'b0;
+        dirty[i] <= 1'b0;
+        refcount[i] <= 6'd0;
+      end else if (allocate && (victim == NQ_W'(i))) begin
+        cache_valid[i] <= 1'b0;
+        filling[i] <= 1'b1;
+        dirty[i] <= 1'b0;
+        refcount[i] <= 6'd0;
+      end else begin
+        if (fill_done && (fill_idx == NQ_W'(i))) begin
+          cache_valid[i] <= 1'b1;
+          filling[i] <= 1'b0;
+        end
+        if (update) begin
+          dirty[i] <= 1'b1;
+        end else if (wb_grant && (wb_idx == NQ_W'(i))) begin
+          dirty[i] <= 1'b0;
+        end
+        refcount[i] <= refcount[i] + 6'(take) - 6'(drop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate && (victim == NQ_W'(i))) begin
+        cache_conn[i] <= acq_conn;
+      end
+      if (fill_done && (fill_idx == NQ_W'(i))) begin
+        cache_entry[i] <= fill_data;
+      end else begin
+        if (write) begin
+          cache_entry[i] <= cache_write_data;
+        end
+        if (update) begin
+          cache_entry[i][ENT_EXP_LSB +: SEQ_W] <= upd_expected;
+        end
+      end
+    end
+  end
+
+endmodule

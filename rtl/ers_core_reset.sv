@@ -1,0 +1,29 @@
+module ers_core_reset (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst,
+  output logic phase
+);
+
+  logic rst_n_sync;
+
+  ers_sync_reset u_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n_in),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n_sync)
+  );
+
+  assign rst = ~rst_n_sync;
+
+  // slot phase, even cycle first after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+endmodule

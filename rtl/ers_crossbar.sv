@@ -1,0 +1,172 @@
+module ers_crossbar
+  import ers_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter int BANK_W = $clog2(NUM_BANKS)
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              phase,
+
+  // accepted cells
+  input  logic [LINKS-1:0]                  store_request,
+  input  logic [LINKS-1:0]                  abandon_request,
+  input  logic [LINKS-1:0][BANK_W-1:0]      slot_bank,
+  input  logic [LINKS-1:0][ROW_W-1:0]       slot_row,
+  input  logic [LINKS-1:0][TIME_W-1:0]      slot_due,
+  input  logic [LINKS-1:0][CONN_W-1:0]      cell_conn,
+  input  logic [LINKS-1:0][SEQ_W-1:0]       cell_seq,
+  input  logic [LINKS-1:0][3:0][127:0]      payload,
+  output logic [LINKS-1:0]                  store_take,
+  output logic [LINKS-1:0]                  abandon_done,
+
+  // store insert
+  output logic                              ins_valid,
+  output logic [BANK_W-1:0]                 ins_bank,
+  output logic [ROW_W-1:0]                  ins_row,
+  output logic [TIME_W-1:0]                 ins_due,
+  output logic [CONN_W-1:0]                 ins_conn,
+  input  logic [8:0]                        ins_link,
+
+  // bank write, data one cycle behind the store command
+  output logic [NUM_BANKS-1:0]              store_valid,
+  output logic [ROW_W-1:0]                  store_row,
+  output logic [3:0][127:0]                 store_payload,
+  output logic [DESC_W-1:0]                 store_desc,
+
+  // slot updates and events
+  output logic                              write_valid,
+  output logic                              abandon_valid,
+  output logic [BANK_W-1:0]                 update_bank,
+  output logic [ROW_W-1:0]                  update_row,
+  output logic                              ev_valid,
+  output logic [CONN_W-1:0]                 ev_conn,
+  output logic                              count_discard,
+  output logic [PLANE_W-1:0]                count_plane
+);
+
+  logic odd;
+
+  assign odd = phase;
+
+  // pick in the odd cycle, abandons first
+  logic [PLANE_W-1:0] pointer;
+  logic [PLANE_W-1:0] store_pick;
+  logic store_any;
+  logic [PLANE_W-1:0] abandon_pick;
+  logic abandon_any;
+
+  always_comb begin
+    store_pick = '0;
+    store_any = 1'b0;
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      logic [PLANE_W-1:0] n;
+      n = pointer + PLANE_W'(k);
+      if (store_request[n]) begin
+        store_pick = n;
+        store_any = 1'b1;
+      end
+    end
+    abandon_pick = '0;
+    abandon_any = 1'b0;
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      if (abandon_request[k]) begin
+        abandon_pick = PLANE_W'(k);
+        abandon_any = 1'b1;
+      end
+    end
+  end
+
+  logic sel_store;
+  logic sel_abandon;
+  logic [PLANE_W-1:0] sel_link;
+  logic [LINKS-1:0] sel_onehot;
+  logic [SEQ_W-1:0] sel_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_store <= 1'b0;
+      sel_abandon <= 1'b0;
+      pointer <= '0;
+    end else if (odd) begin
+      sel_abandon <= abandon_any;
+      sel_store <= !abandon_any && store_any;
+      if (!abandon_any && store_any) begin
+        pointer <= store_pick + PLANE_W'(1);
+      end
+    end else begin
+      sel_abandon <= 1'b0;
+      sel_store <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      sel_link <= abandon_any ? abandon_pick : store_pick;
+      for (int l = 0; l < LINKS; l++) begin
+        sel_onehot[l] <= !abandon_any && (store_pick == PLANE_W'(l));
+      end
+      ins_bank <= slot_bank[abandon_any ? abandon_pick : store_pick];
+      ins_row <= slot_row[abandon_any ? abandon_pick : store_pick];
+      ins_due <= slot_due[abandon_any ? abandon_pick : store_pick];
+      ins_conn <= cell_conn[abandon_any ? abandon_pick : store_pick];
+      sel_seq <= cell_seq[abandon_any ? abandon_pick : store_pick];
+    end
+  end
+
+  always_comb begin
+    store_take = '0;
+    abandon_done = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      store_take[l] = odd && !abandon_any && store_any && (store_pick == PLANE_W'(l));
+      abandon_done[l] = sel_abandon && (sel_link == PLANE_W'(l));
+    end
+  end
+
+  // store in the even cycle
+  assign ins_valid = sel_store;
+
+  always_comb begin
+    store_valid = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      store_valid[b] = sel_store && (ins_bank == BANK_W'(b));
+    end
+  end
+
+  assign store_row = ins_row;
+  assign write_valid = sel_store;
+  assign abandon_valid = sel_abandon;
+  assign update_bank = ins_bank;
+  assign update_row = ins_row;
+  assign ev_valid = sel_store || sel_abandon;
+  assign ev_conn = ins_conn;
+  assign count_discard = sel_abandon;
+  assign count_plane = sel_link;
+
+  // crossbar register toward the banks, one group per slice
+  logic [3:0][127:0] payload_mux;
+
+  always_comb begin
+    payload_mux = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      if (sel_onehot[l]) begin
+        payload_mux = payload_mux | payload[l];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_slice
+    always_ff @(posedge clk) begin
+      if (sel_store) begin
+        store_payload[j] <= payload_mux[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_store) begin
+      store_desc <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000, ins_link};
+    end
+  end
+
+endmodule

@@ -1,0 +1,699 @@
+module ers_slice
+  import ers_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+
+  input  logic                 rx_clk0,
+  input  logic                 rx_rst_n0,
+  input  logic [31:0]          rx_data0,
+  input  logic [1:0]           rx_frame0,
+  input  logic                 rx_clk1,
+  input  logic                 rx_rst_n1,
+  input  logic [31:0]          rx_data1,
+  input  logic [1:0]           rx_frame1,
+  input  logic                 rx_clk2,
+  input  logic                 rx_rst_n2,
+  input  logic [31:0]          rx_data2,
+  input  logic [1:0]           rx_frame2,
+  input  logic                 rx_clk3,
+  input  logic                 rx_rst_n3,
+  input  logic [31:0]          rx_data3,
+  input  logic [1:0]           rx_frame3,
+  output logic [LINKS-1:0]     cr_return,
+
+  input  logic [TIME_W-1:0]    timebase,
+
+  input  logic                 ring_clk,
+  input  logic                 ring_rst_n,
+  input  logic [7:0]           ring_in_data,
+  input  logic                 ring_in_valid,
+  output logic [7:0]           ring_out_data,
+  output logic                 ring_out_valid,
+
+  output logic                 out_valid,
+  output logic [CONN_W-1:0]    out_conn,
+  output logic [PAYLOAD_W-1:0] out_data,
+
+  input  logic                 scan_en,
+  input  logic                 test_mode,
+  // the top's own chains are stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [20:0]          scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [20:0]          scan_out
+);
+
+  localparam int BANK_W = $clog2(NUM_BANKS);
+  localparam int GROUPS = 2;
+
+  // core reset and slot phase
+  logic rst;
+  logic phase;
+
+  ers_core_reset u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (rst),
+    .phase     (phase)
+  );
+
+  logic [TIME_W-1:0] now;
+
+  always_ff @(posedge core_clk) begin
+    now <= timebase;
+  end
+
+  // link receivers
+  logic [LINKS-1:0] rx_clk;
+  logic [LINKS-1:0] rx_rst_n;
+  logic [LINKS-1:0][31:0] rx_data;
+  logic [LINKS-1:0][1:0] rx_frame;
+
+  assign rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
+  assign rx_rst_n = {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0};
+  assign rx_data = {rx_data3, rx_data2, rx_data1, rx_data0};
+  assign rx_frame = {rx_frame3, rx_frame2, rx_frame1, rx_frame0};
+
+  logic [LINKS-1:0] beat_valid;
+  logic [LINKS-1:0][BEAT_W-1:0] beat_data;
+  logic [LINKS-1:0] beat_ready;
+  logic [LINKS-1:0] link_reset;
+  logic [LINKS-1:0] frame_error;
+  logic [LINKS-1:0] crc_error;
+
+  ers_link_rx u_link0 (
+    .rx_clk      (rx_clk[0]),
+    .rx_rst_n    (rx_rst_n[0]),
+    .rx_data     (rx_data[0]),
+    .rx_frame    (rx_frame[0]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .beat_valid  (beat_valid[0]),
+    .beat_data   (beat_data[0]),
+    .beat_ready  (beat_ready[0]),
+    .link_reset  (link_reset[0]),
+    .frame_error (frame_error[0]),
+    .crc_error   (crc_error[0]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[11:9]),
+    .scan_out    (scan_out[11:9])
+  );
+
+  ers_link_rx u_link1 (
+    .rx_clk      (rx_clk[1]),
+    .rx_rst_n    (rx_rst_n[1]),
+    .rx_data     (rx_data[1]),
+    .rx_frame    (rx_frame[1]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .beat_valid  (beat_valid[1]),
+    .beat_data   (beat_data[1]),
+    .beat_ready  (beat_ready[1]),
+    .link_reset  (link_reset[1]),
+    .frame_error (frame_error[1]),
+    .crc_error   (crc_error[1]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[14:12]),
+    .scan_out    (scan_out[14:12])
+  );
+
+  ers_link_rx u_link2 (
+    .rx_clk      (rx_clk[2]),
+    .rx_rst_n    (rx_rst_n[2]),
+    .rx_data     (rx_data[2]),
+    .rx_frame    (rx_frame[2]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .beat_valid  (beat_valid[2]),
+    .beat_data   (beat_data[2]),
+    .beat_ready  (beat_ready[2]),
+    .link_reset  (link_reset[2]),
+    .frame_error (frame_error[2]),
+    .crc_error   (crc_error[2]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[17:15]),
+    .scan_out    (scan_out[17:15])
+  );
+
+  ers_link_rx u_link3 (
+    .rx_clk      (rx_clk[3]),
+    .rx_rst_n    (rx_rst_n[3]),
+    .rx_data     (rx_data[3]),
+    .rx_frame    (rx_frame[3]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .beat_valid  (beat_valid[3]),
+    .beat_data   (beat_data[3]),
+    .beat_ready  (beat_ready[3]),
+    .link_reset  (link_reset[3]),
+    .frame_error (frame_error[3]),
+    .crc_error   (crc_error[3]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[20:18]),
+    .scan_out    (scan_out[20:18])
+  );
+
+  assign scan_out[8:0] = '0;
+
+  // cell assembly
+  logic [LINKS-1:0] cls_request;
+  logic [LINKS-1:0][CONN_W-1:0] cell_conn;
+  logic [LINKS-1:0][SEQ_W-1:0] cell_seq;
+  logic [LINKS-1:0][TIME_W-1:0] cell_timestamp;
+  logic [LINKS-1:0] cell_hdr_error;
+  logic [LINKS-1:0] cls_take;
+  logic [LINKS-1:0] result_valid;
+  logic result_accept;
+  logic result_retry;
+  logic [BANK_W-1:0] result_bank;
+  logic [ROW_W-1:0] result_row;
+  logic [TIME_W-1:0] result_due;
+  logic [LINKS-1:0] store_request;
+  logic [LINKS-1:0] abandon_request;
+  logic [LINKS-1:0][BANK_W-1:0] slot_bank;
+  logic [LINKS-1:0][ROW_W-1:0] slot_row;
+  logic [LINKS-1:0][TIME_W-1:0] slot_due;
+  logic [LINKS-1:0] store_take;
+  logic [LINKS-1:0] abandon_done;
+  logic [LINKS-1:0][3:0][127:0] payload;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_assembly
+    ers_assembly #(
+      .BANK_W (BANK_W)
+    ) u_assembly (
+      .clk             (core_clk),
+      .rst             (rst),
+      .link_reset      (link_reset[l]),
+      .beat_valid      (beat_valid[l]),
+      .beat_data       (beat_data[l]),
+      .beat_ready      (beat_ready[l]),
+      .cls_request     (cls_request[l]),
+      .cell_conn       (cell_conn[l]),
+      .cell_seq        (cell_seq[l]),
+      .cell_timestamp  (cell_timestamp[l]),
+      .cell_hdr_error  (cell_hdr_error[l]),
+      .cls_take        (cls_take[l]),
+      .result_valid    (result_valid[l]),
+      .result_accept   (result_accept),
+      .result_retry    (result_retry),
+      .result_bank     (result_bank),
+      .result_row      (result_row),
+      .result_due      (result_due),
+      .store_request   (store_request[l]),
+      .abandon_request (abandon_request[l]),
+      .slot_bank       (slot_bank[l]),
+      .slot_row        (slot_row[l]),
+      .slot_due        (slot_due[l]),
+      .store_take      (store_take[l]),
+      .abandon_done    (abandon_done[l]),
+      .payload         (payload[l])
+    );
+  end
+
+  // register ring and counters
+  logic cfg_enable;
+  logic treq_valid;
+  logic treq_write;
+  logic [CONN_W-1:0] treq_conn;
+  logic [ENTRY_W-1:0] treq_wdata;
+  logic tack;
+  logic [ENTRY_W-1:0] tack_data;
+  logic tack_refused;
+  logic [CNT_NUM-1:0][CNT_ADD_W-1:0] cnt_inc;
+
+  ers_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rst            (rst),
+    .test_mode      (test_mode),
+    .cfg_enable     (cfg_enable),
+    .treq_valid     (treq_valid),
+    .treq_write     (treq_write),
+    .treq_conn      (treq_conn),
+    .treq_wdata     (treq_wdata),
+    .tack           (tack),
+    .tack_data      (tack_data),
+    .tack_refused   (tack_refused),
+    .cnt_inc        (cnt_inc)
+  );
+
+  // connection table and cache
+  logic tbl_read_request;
+  logic [CONN_W-1:0] tbl_read_conn;
+  logic tbl_read_grant;
+  logic [3:0][ENTRY_W-1:0] tbl_rdata;
+  logic [3:0] tbl_wr_valid;
+  logic [3:0][ROW_W-1:0] tbl_wr_row;
+  logic [3:0][ENTRY_W-1:0] tbl_wr_data;
+  logic entry_write;
+  logic [CONN_W-1:0] entry_write_conn;
+  logic [ENTRY_W-1:0] entry_write_data;
+  logic wb_request;
+  logic [CONN_W-1:0] wb_conn;
+  logic [ENTRY_W-1:0] wb_data;
+  logic wb_grant;
+  logic fill_request;
+  logic [CONN_W-1:0] fill_conn;
+  logic fill_grant;
+
+  ers_conn_table u_table (
+    .clk              (core_clk),
+    .rst              (rst),
+    .entry_write      (entry_write),
+    .entry_write_conn (entry_write_conn),
+    .entry_write_data (entry_write_data),
+    .wb_request       (wb_request),
+    .wb_conn          (wb_conn),
+    .wb_data          (wb_data),
+    .wb_grant         (wb_grant),
+    .fill_request     (fill_request),
+    .fill_conn        (fill_conn),
+    .fill_grant       (fill_grant),
+    .read_request     (tbl_read_request),
+    .read_conn        (tbl_read_conn),
+    .read_grant       (tbl_read_grant),
+    .rdata            (tbl_rdata),
+    .wr_valid         (tbl_wr_valid),
+    .wr_row           (tbl_wr_row),
+    .wr_data          (tbl_wr_data)
+  );
+
+  logic acq_valid;
+  logic [CONN_W-1:0] acq_conn;
+  logic acq_ready;
+  logic [NQ_W-1:0] acq_idx;
+  logic deref_valid;
+  logic [NQ_W-1:0] deref_idx;
+  logic upd_valid;
+  logic [NQ_W-1:0] upd_idx;
+  logic [SEQ_W-1:0] upd_expected;
+  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry;
+  logic [NQ_ENTRIES-1:0] cache_valid;
+  logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
+  logic cache_write;
+  logic [NQ_W-1:0] cache_write_idx;
+  logic pin_valid;
+  logic [NQ_W-1:0] pin_idx;
+
+  ers_conn_cache u_cache (
+    .clk              (core_clk),
+    .rst              (rst),
+    .phase            (phase),
+    .acq_valid        (acq_valid),
+    .acq_conn         (acq_conn),
+    .acq_ready        (acq_ready),
+    .acq_idx          (acq_idx),
+    .deref_valid      (deref_valid),
+    .deref_idx        (deref_idx),
+    .upd_valid        (upd_valid),
+    .upd_idx          (upd_idx),
+    .upd_expected     (upd_expected),
+    .cache_entry      (cache_entry),
+    .cache_valid      (cache_valid),
+    .cache_conn       (cache_conn),
+    .cache_write      (cache_write),
+    .cache_write_idx  (cache_write_idx),
+    .cache_write_data (entry_write_data),
+    .pin_valid        (pin_valid),
+    .pin_idx          (pin_idx),
+    .wb_request       (wb_request),
+    .wb_conn          (wb_conn),
+    .wb_data          (wb_data),
+    .wb_grant         (wb_grant),
+    .fill_request     (fill_request),
+    .fill_conn        (fill_conn),
+    .fill_grant       (fill_grant),
+    .tbl_rdata        (tbl_rdata),
+    .tbl_wr_valid     (tbl_wr_valid),
+    .tbl_wr_row       (tbl_wr_row),
+    .tbl_wr_data      (tbl_wr_data)
+  );
+
+  // classifier
+  logic [ROW_W-1:0] query_row;
+  logic [255:0] window_rows;
+  logic [NUM_BANKS-1:0][1:0] query_state;
+  logic [NUM_BANKS-1:0] window_busy;
+  logic su_valid;
+  logic [BANK_W-1:0] su_bank;
+  logic [ROW_W-1:0] su_row;
+  logic [1:0] su_op;
+  logic reserve_valid;
+  logic [BANK_W-1:0] reserve_bank;
+  logic [ROW_W-1:0] reserve_row;
+  logic drop_credit_valid;
+  logic [PLANE_W-1:0] drop_credit_plane;
+  logic count_accept;
+  logic [PLANE_W-1:0] count_accept_plane;
+  logic [5:0] count_drop;
+  logic [SEQ_W-1:0] count_missing;
+  logic count_restart;
+  logic count_refused;
+
+  ers_classifier #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_classifier (
+    .clk              (core_clk),
+    .rst              (rst),
+    .phase            (phase),
+    .timebase         (now),
+    .cfg_enable       (cfg_enable),
+    .cls_request      (cls_request),
+    .cell_conn        (cell_conn),
+    .cell_seq         (cell_seq),
+    .cell_timestamp   (cell_timestamp),
+    .cell_hdr_error   (cell_hdr_error),
+    .cls_take         (cls_take),
+    .result_valid     (result_valid),
+    .result_accept    (result_accept),
+    .result_retry     (result_retry),
+    .result_bank      (result_bank),
+    .result_row       (result_row),
+    .result_due       (result_due),
+    .treq_valid       (treq_valid),
+    .treq_write       (treq_write),
+    .treq_conn        (treq_conn),
+    .treq_wdata       (treq_wdata),
+    .tack             (tack),
+    .tack_data        (tack_data),
+    .tack_refused     (tack_refused),
+    .tbl_read_request (tbl_read_request),
+    .tbl_read_conn    (tbl_read_conn),
+    .tbl_read_grant   (tbl_read_grant),
+    .tbl_rdata        (tbl_rdata),
+    .tbl_wr_valid     (tbl_wr_valid),
+    .tbl_wr_row       (tbl_wr_row),
+    .tbl_wr_data      (tbl_wr_data),
+    .entry_write      (entry_write),
+    .entry_write_conn (entry_write_conn),
+    .entry_write_data (entry_write_data),
+    .cache_valid      (cache_valid),
+    .cache_conn       (cache_conn),
+    .cache_entry      (cache_entry),
+    .upd_valid        (upd_valid),
+    .upd_idx          (upd_idx),
+    .upd_expected     (upd_expected),
+    .cache_write      (cache_write),
+    .cache_write_idx  (cache_write_idx),
+    .pin_valid        (pin_valid),
+    .pin_idx          (pin_idx),
+    .query_row        (query_row),
+    .window_rows      (window_rows),
+    .query_state      (query_state),
+    .window_busy      (window_busy),
+    .su_valid         (su_valid),
+    .su_bank          (su_bank),
+    .su_row           (su_row),
+    .su_op            (su_op),
+    .reserve_valid    (reserve_valid),
+    .reserve_bank     (reserve_bank),
+    .reserve_row      (reserve_row),
+    .credit_valid     (drop_credit_valid),
+    .credit_plane     (drop_credit_plane),
+    .count_accept     (count_accept),
+    .count_plane      (count_accept_plane),
+    .count_drop       (count_drop),
+    .count_missing    (count_missing),
+    .count_restart    (count_restart),
+    .count_refused    (count_refused)
+  );
+
+  // write crossbar
+  logic ins_valid;
+  logic [BANK_W-1:0] ins_bank;
+  logic [ROW_W-1:0] ins_row;
+  logic [TIME_W-1:0] ins_due;
+  logic [CONN_W-1:0] ins_conn;
+  logic [8:0] ins_link;
+  logic [NUM_BANKS-1:0] store_valid;
+  logic [ROW_W-1:0] store_row;
+  logic [3:0][127:0] store_payload;
+  logic [DESC_W-1:0] store_desc;
+  logic write_valid;
+  logic abandon_valid;
+  logic [BANK_W-1:0] update_bank;
+  logic [ROW_W-1:0] update_row;
+  logic ev_valid;
+  logic [CONN_W-1:0] ev_conn;
+  logic count_discard;
+  logic [PLANE_W-1:0] count_discard_plane;
+
+  ers_crossbar #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_crossbar (
+    .clk             (core_clk),
+    .rst             (rst),
+    .phase           (phase),
+    .store_request   (store_request),
+    .abandon_request (abandon_request),
+    .slot_bank       (slot_bank),
+    .slot_row        (slot_row),
+    .slot_due        (slot_due),
+    .cell_conn       (cell_conn),
+    .cell_seq        (cell_seq),
+    .payload         (payload),
+    .store_take      (store_take),
+    .abandon_done    (abandon_done),
+    .ins_valid       (ins_valid),
+    .ins_bank        (ins_bank),
+    .ins_row         (ins_row),
+    .ins_due         (ins_due),
+    .ins_conn        (ins_conn),
+    .ins_link        (ins_link),
+    .store_valid     (store_valid),
+    .store_row       (store_row),
+    .store_payload   (store_payload),
+    .store_desc      (store_desc),
+    .write_valid     (write_valid),
+    .abandon_valid   (abandon_valid),
+    .update_bank     (update_bank),
+    .update_row      (update_row),
+    .ev_valid        (ev_valid),
+    .ev_conn         (ev_conn),
+    .count_discard   (count_discard),
+    .count_plane     (count_discard_plane)
+  );
+
+  // scheduler
+  logic [NUM_BANKS-1:0] dreq_valid;
+  logic [NUM_BANKS-1:0] dreq_write;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] dreq_row;
+  logic [NUM_BANKS-1:0][DESC_W-1:0] dreq_wdata;
+  logic [NUM_BANKS-1:0] dreq_grant;
+  logic [NUM_BANKS-1:0] drsp_valid;
+  logic [NUM_BANKS-1:0][DESC_W-1:0] drsp_data;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] sq_row;
+  logic [NUM_BANKS-1:0][1:0] sq_state;
+  logic [BANK_W-1:0] own_bank;
+  logic [ROW_W-1:0] own_row;
+  logic [1:0] own_state;
+  logic rel_valid;
+  logic [BANK_W-1:0] rel_bank;
+  logic [ROW_W-1:0] rel_row;
+  logic [CONN_W-1:0] rel_conn;
+  logic [SEQ_W-1:0] rel_seq;
+  logic [PLANE_W-1:0] rel_plane;
+  logic [3:0] cnt_missing;
+  logic cnt_late_release;
+  logic cnt_rescue;
+  logic cnt_mismatch_stale;
+  logic cnt_released;
+
+  ers_sched #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_sched (
+    .clk                (core_clk),
+    .rst                (rst),
+    .phase              (phase),
+    .now                (now),
+    .ins_valid          (ins_valid),
+    .ins_bank           (ins_bank),
+    .ins_row            (ins_row),
+    .ins_due            (ins_due),
+    .ins_conn           (ins_conn),
+    .ins_link           (ins_link),
+    .dreq_valid         (dreq_valid),
+    .dreq_write         (dreq_write),
+    .dreq_row           (dreq_row),
+    .dreq_wdata         (dreq_wdata),
+    .dreq_grant         (dreq_grant),
+    .drsp_valid         (drsp_valid),
+    .drsp_data          (drsp_data),
+    .sq_row             (sq_row),
+    .sq_state           (sq_state),
+    .own_bank           (own_bank),
+    .own_row            (own_row),
+    .own_state          (own_state),
+    .su_valid           (su_valid),
+    .su_bank            (su_bank),
+    .su_row             (su_row),
+    .su_op              (su_op),
+    .rel_valid          (rel_valid),
+    .rel_bank           (rel_bank),
+    .rel_row            (rel_row),
+    .rel_conn           (rel_conn),
+    .rel_seq            (rel_seq),
+    .rel_plane          (rel_plane),
+    .acq_valid          (acq_valid),
+    .acq_conn           (acq_conn),
+    .acq_ready          (acq_ready),
+    .acq_idx            (acq_idx),
+    .deref_valid        (deref_valid),
+    .deref_idx          (deref_idx),
+    .cache_entry        (cache_entry),
+    .upd_valid          (upd_valid),
+    .upd_idx            (upd_idx),
+    .upd_expected       (upd_expected),
+    .ev_valid           (ev_valid),
+    .ev_conn            (ev_conn),
+    .cnt_missing        (cnt_missing),
+    .cnt_late_release   (cnt_late_release),
+    .cnt_rescue         (cnt_rescue),
+    .cnt_mismatch_stale (cnt_mismatch_stale),
+    .cnt_released       (cnt_released)
+  );
+
+  // reorder buffer banks and slot states
+  logic [NUM_BANKS-1:0][1:0] own_state_bank;
+  logic [NUM_BANKS-1:0] capture_valid;
+  logic [NUM_BANKS-1:0][3:0][127:0] capture_payload;
+  logic [NUM_BANKS-1:0][DESC_W-1:0] capture_desc;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    ers_rob_bank u_bank (
+      .clk             (core_clk),
+      .rst             (rst),
+      .store_valid     (store_valid[b]),
+      .store_row       (store_row),
+      .store_payload   (store_payload),
+      .store_desc      (store_desc),
+      .read_valid      (rel_valid && (rel_bank == BANK_W'(b))),
+      .read_row        (rel_row),
+      .dreq_valid      (dreq_valid[b]),
+      .dreq_write      (dreq_write[b]),
+      .dreq_row        (dreq_row[b]),
+      .dreq_wdata      (dreq_wdata[b]),
+      .dreq_grant      (dreq_grant[b]),
+      .drsp_valid      (drsp_valid[b]),
+      .drsp_data       (drsp_data[b]),
+      .capture_valid   (capture_valid[b]),
+      .capture_payload (capture_payload[b]),
+      .capture_desc    (capture_desc[b])
+    );
+
+    ers_slot_states u_slots (
+      .clk           (core_clk),
+      .rst           (rst),
+      .reserve_valid (reserve_valid && (reserve_bank == BANK_W'(b))),
+      .reserve_row   (reserve_row),
+      .write_valid   (write_valid && (update_bank == BANK_W'(b))),
+      .write_row     (update_row),
+      .abandon_valid (abandon_valid && (update_bank == BANK_W'(b))),
+      .abandon_row   (update_row),
+      .su_valid      (su_valid && (su_bank == BANK_W'(b))),
+      .su_row        (su_row),
+      .su_op         (su_op),
+      .sq_row        (sq_row[b]),
+      .sq_state      (sq_state[b]),
+      .own_row       (own_row),
+      .own_state     (own_state_bank[b]),
+      .query_row     (query_row),
+      .query_state   (query_state[b]),
+      .window_rows   (window_rows),
+      .window_busy   (window_busy[b])
+    );
+  end
+
+  assign own_state = own_state_bank[own_bank];
+
+  // read path and output
+  logic [GROUPS-1:0] group_valid;
+  logic [GROUPS-1:0][3:0][127:0] group_payload;
+  logic [GROUPS-1:0][CONN_W+SEQ_W-1:0] group_tag;
+  logic release_credit_valid;
+  logic [PLANE_W-1:0] release_credit_plane;
+  logic count_mismatch;
+
+  ers_read_mux #(
+    .NUM_BANKS (NUM_BANKS),
+    .GROUPS    (GROUPS)
+  ) u_read_mux (
+    .clk             (core_clk),
+    .rst             (rst),
+    .capture_valid   (capture_valid),
+    .capture_payload (capture_payload),
+    .capture_desc    (capture_desc),
+    .group_valid     (group_valid),
+    .group_payload   (group_payload),
+    .group_tag       (group_tag)
+  );
+
+  ers_output #(
+    .GROUPS (GROUPS)
+  ) u_output (
+    .clk            (core_clk),
+    .rst            (rst),
+    .rel_valid      (rel_valid),
+    .rel_conn       (rel_conn),
+    .rel_seq        (rel_seq),
+    .rel_plane      (rel_plane),
+    .group_valid    (group_valid),
+    .group_payload  (group_payload),
+    .group_tag      (group_tag),
+    .out_valid      (out_valid),
+    .out_conn       (out_conn),
+    .out_data       (out_data),
+    .credit_valid   (release_credit_valid),
+    .credit_plane   (release_credit_plane),
+    .count_mismatch (count_mismatch)
+  );
+
+  ers_credit u_credit (
+    .clk           (core_clk),
+    .rst           (rst),
+    .drop_valid    (drop_credit_valid),
+    .drop_plane    (drop_credit_plane),
+    .release_valid (release_credit_valid),
+    .release_plane (release_credit_plane),
+    .cr_return     (cr_return)
+  );
+
+  // counter increments
+  always_comb begin
+    cnt_inc = '0;
+    for (int p = 0; p < LINKS; p++) begin
+      cnt_inc[CNT_ACCEPTED0 + p] = CNT_ADD_W'(count_accept && (count_accept_plane == PLANE_W'(p)));
+      cnt_inc[CNT_LINK_DISCARD0 + p] = CNT_ADD_W'(count_discard && (count_discard_plane == PLANE_W'(p)));
+      cnt_inc[CNT_FRAME_ERROR0 + p] = CNT_ADD_W'(frame_error[p]);
+      cnt_inc[CNT_CRC_ERROR0 + p] = CNT_ADD_W'(crc_error[p]);
+    end
+    cnt_inc[CNT_RELEASED] = CNT_ADD_W'(cnt_released);
+    cnt_inc[CNT_DROP_HEADER] = CNT_ADD_W'(count_drop[0]);
+    cnt_inc[CNT_DROP_DISABLED] = CNT_ADD_W'(count_drop[1]);
+    cnt_inc[CNT_DROP_EARLY] = CNT_ADD_W'(count_drop[2]);
+    cnt_inc[CNT_DROP_DUPLICATE] = CNT_ADD_W'(count_drop[3]);
+    cnt_inc[CNT_DROP_BEYOND] = CNT_ADD_W'(count_drop[4]);
+    cnt_inc[CNT_DROP_LATE] = CNT_ADD_W'(count_drop[5]);
+    cnt_inc[CNT_MISSING] = count_missing + CNT_ADD_W'(cnt_missing);
+    cnt_inc[CNT_RESTART] = CNT_ADD_W'(count_restart);
+    cnt_inc[CNT_LATE_RELEASE] = CNT_ADD_W'(cnt_late_release);
+    cnt_inc[CNT_RESCUE] = CNT_ADD_W'(cnt_rescue);
+    cnt_inc[CNT_MISMATCH] = CNT_ADD_W'(count_mismatch) + CNT_ADD_W'(cnt_mismatch_stale);
+    cnt_inc[CNT_TABLE_REFUSED] = CNT_ADD_W'(count_refused);
+  end
+
+endmodule
