@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
+second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S5. Each row
+names the run that covers it. A row is open until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 14 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - O1
+     - Copies of conn 5, seq 700 arrive on links 0 and 1 about 1 ns apart. The slot was marked only at the write,
+       8 ns later, so both copies were written to one slot, the slot was linked to itself and plane 1 lost a
+       credit. The reverse race counted an accepted cell missing while its write was in flight.
+     - high
+     - Slot states free, reserved, held and done. A slot is reserved at classification, only a free slot is
+       allocated, only a held slot is released, and a reserved slot makes playout wait.
+     - ``test=review_dup``, Murphi pipeline model
+     - open
+   * - O2, L1
+     - With an offset of 2,000 ns a cell with 18 ns of slack was linked into a bin already walked and waited a
+       whole turn. A cell released ahead of its own wheel entry freed a slot still on a list, which was reused,
+       so lists joined or looped and the walk livelocked.
+     - high
+     - A cell whose bin has been walked goes straight to the fine wheel or the due-now list. Releases take the
+       oldest due time first. The rescue leaves its slot done until the slot's own entry retires it, and a cell
+       for a done slot is dropped.
+     - ``test=review_late``, Murphi pipeline model
+     - open
+   * - O3, B2
+     - 64 connections 0, 4, ..., 252 released back to back needed a read and a write on table macro 0 in every
+       slot plus 0.53 arrival reads, 2.53 accesses against 2 cycles.
+     - medium
+     - A 32-entry connection cache, filled when a connection's first cell enters the near queue and written back
+       when its last leaves, read by the classifier first. Sustained use is 1.6 of 2 cycles. A burst of
+       single-cell connections on one macro is still released at 79% of the slot rate and counted late.
+     - ``test=review_table``
+     - open
+   * - O4
+     - Conn 12 with a window of 16 received 20 cells as latency fell. Cells 16 and later were dropped, the
+       window drained, and every later cell was dropped until the sequence wrapped, about 3.3 ms.
+     - high
+     - A cell beyond the window of a connection whose window holds no cell restarts the expected number at its
+       own, and the gap is counted missing. Windows are aligned to their size.
+     - ``test=review_restart``
+     - open
+   * - O5, L2, B3
+     - 64 cells due at once need 84 ns, since 64 ns hold 48 decisions. A list walked at 0.5 cells/ns needed a
+       lead the plan did not give. A wheel span of 4,096 ns equal to the largest offset aliased any timestamp
+       lead into the next turn.
+     - medium
+     - Capacity stated as 48 releases in any 64 ns, with late releases counted. Coarse wheel of 32 bins of
+       256 ns (8,192 ns) and fine wheel with one list per bank. Cells due more than 8,191 ns ahead, or 32
+       coarse bins ahead, are dropped.
+     - ``test=workload``, ``test=review_burst``
+     - open
+   * - L3
+     - A core reset alone zeroed the FIFO read pointer with the write pointer at k, so the core read k stale
+       beats. A link reset alone made the Gray write pointer jump by two bits. Cells discarded by a reset never
+       returned their credits.
+     - medium
+     - A link FIFO is reset as a whole when either domain is reset, with its assembly buffer. Discarded cells
+       return no credit, the specification gives the sequence that restores the credit pools, and accepted cells
+       lost are counted per plane.
+     - ``test=review_reset``
+     - open
+   * - L4
+     - A window resized from 8 to 16 stranded cell 13 in base+5 and later dropped cell 21 as a duplicate. A new
+       connection given a disabled one's base released the old payload under the new number. A ring reset during
+       a synchronized table write changed its address and data under the core.
+     - medium
+     - A window or base changes only while the connection is disabled and holds no cell, and other writes are
+       refused and flagged. The release compares the descriptor with the decision. The core latches a table
+       request and drops it on a ring reset.
+     - ``test=review_reconfig``
+     - open
+   * - L5
+     - The top's cell ceiling of 150,000 against an estimate of 75,000 lets the size check pass at 225,000.
+     - low
+     - None to the limits. The ceiling is twice each level's estimate because synthesis settings alone move the
+       count by half. The synthesis report tracks the count per level and unit against the estimate, and
+       ``NUM_BANKS`` is set from the first synthesis.
+     - first synthesis run record
+     - open
+   * - B1
+     - From the north-edge centre the farthest sinks are 470 um away. An ideal RVT tree for about 22,000
+       flip-flops and 44 SRAM clock pins gives 429 ps at SS and clock gates add 39 to 106 ps, against 380 ps.
+     - medium-high
+     - LVT clock buffers, the trunk on M6 and M7 at double width and spacing, clock gates above the leaf
+       buffers, and a stage budget of 60, 150, 100 and 70 ps checked at the first clock tree.
+     - insertion and skew script on the first routed layout, SS and FF
+     - open
+   * - B4
+     - Choosing the oldest of 64 due times by pairwise compares takes six compare-and-select levels, about
+       2.3 ns at SS, against about 1.1 ns per slot. Pipelining the pick lets consecutive slots take the same
+       entry.
+     - medium
+     - Near queue of 32 entries (24 for a 32-ns horizon plus 8 waiting) with a 32 by 32 age matrix set at
+       insertion, so the pick is a few gate levels.
+     - placed timing of the scheduler at SS, ``test=review_burst``
+     - open
+   * - B5
+     - A receiver flush with the west edge leaves the 144 port buffers to the gaps between receivers. Detours of
+       up to 60 um and loads of 3 to 14 fF spread the lanes by 35 to 40 ps, the whole ±35 ps window.
+     - low-medium
+     - Each receiver sits 5 um inside the edge, and its port buffers are placed by script in a column in front
+       of its pins with equal wires.
+     - per-lane skew table, 136 lanes, SS and FF
+     - open
+   * - R1
+     - With 16 fine bins indexed by due[7:4], a cell relinked into the next coarse bin's k-th fine bin joins the
+       current coarse bin's k-th list, which may already have been drained, and waits 256 ns.
+     - high
+     - 32 fine bins indexed by due bits 8 to 4, a span of 512 ns, so the current and next coarse bins never
+       share a fine bin.
+     - ``test=review_late``
+     - open
+   * - R2
+     - An accepted cell whose link is reset before its write left its slot reserved for ever. The window never
+       emptied and the connection's later cells waited behind a slot that no write would fill.
+     - high
+     - The abandoned cell returns its slot to free, is counted in ``link_discard`` of its plane and returns no
+       credit.
+     - ``test=review_reset``
+     - open
+   * - R3
+     - With the bank taken from the high slot bits, a window lay in one bank. The skip examined one slot per
+       decision and one bank's descriptor port carried a connection's whole traffic.
+     - medium
+     - The bank is the low slot bits, so a window spreads over the banks and a skip examines up to
+       ``NUM_BANKS`` slots in one decision.
+     - ``test=review_restart``
+     - open
+   * - R4
+     - A reset asserted asynchronously into synchronous-reset logic reached flip-flops in different cycles, and
+       the two sides of a link FIFO left reset with stale pointers in their synchronizers.
+     - medium
+     - Every reset is synchronized on assertion and on release in each domain that receives it, and its minimum
+       length is four periods of the slowest receiving clock.
+     - ``test=review_reset``, four-state reset simulation
+     - open
+   * - R5
+     - A delay offset or expected number changed while the connection held cells broke the rule that a
+       connection's oldest due time is its lowest sequence number, so cells left out of order or waited for
+       ever.
+     - high
+     - Changes of the delay offset and the expected number are refused unless the connection is disabled and
+       holds no cell.
+     - ``test=review_reconfig``
+     - open
+   * - R6
+     - After a loss of 2^15 or more cells every new cell looks behind the expected number and is dropped as
+       late, up to 32,768 cells.
+     - high
+     - A cell behind the expected number restarts a connection whose window holds no cell when its due time is
+       still ahead.
+     - ``test=review_restart``
+     - open
+   * - S1
+     - With the restart condition due - T >= 0, a copy of a cell arriving in the nanosecond in which the
+       original was released (due = T) restarted the drained connection and was released a second time.
+     - high
+     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart.
+     - ``test=review_dup``, Murphi message model
+     - open
+   * - S2
+     - A ring write that disables a connection held in the connection cache reached only the table. The
+       classifier kept accepting from the cached copy, and the later write-back restored the enable bit.
+     - high
+     - A ring write to a cached connection updates the cache entry as well as the table, and the refusal test
+       compares with the cached copy.
+     - ``test=review_reconfig``
+     - open
+   * - S3
+     - A coarse walk of bin c that runs past the end of period c finds a newly accepted cell due 31 bins ahead,
+       which the insert rule links into bin c again, so the walk does not end.
+     - medium
+     - None to the logic yet. The walk takes at most 634 of 768 cycles when traffic is spread over the banks,
+       and connections with windows of fewer than ``NUM_BANKS`` slots must have their bases spread over the
+       banks. Limiting acceptance to 30 coarse bins ahead would remove the case at a cost of 256 ns of lead.
+     - no run yet
+     - open
+   * - S4
+     - An assembly buffer held three slots after classification lets a link FIFO's backlog grow without limit at
+       line rate, since the core pops only 0.5 beats per ns faster than they arrive.
+     - high
+     - The assembly buffer is free no later than two slots after classification, which keeps the worst backlog
+       at 10 of 16 entries.
+     - ``test=workload``
+     - open
+   * - S5
+     - At the largest offset the guaranteed timestamp lead is 3,841 ns, not 4,000 ns, because a due time 32
+       coarse bins ahead is dropped, and a lead of 4,000 ns is accepted only while T[7:0] < 97.
+     - low
+     - None. The accepted lead is stated exactly in the specification.
+     - ``test=review_burst``
+     - open

@@ -1,0 +1,10 @@
+==========================
+Gaggenau-ERS documentation
+==========================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,569 @@
+============================================
+Gaggenau-ERS interface specification
+============================================
+
+The slice ``ers_slice`` takes cells from four fabric planes on four source-synchronous links, returns one
+credit per cell to each plane, and hands every cell to the egress framer as one 512-bit word when the chip
+timebase reaches the cell's due time. Its registers are reached through a byte-wide register ring on its own
+clock. This document gives everything that can be seen at the ports and registers. The inside of the slice is
+described in the *Gaggenau-ERS egress resequencer specification*.
+
+Ports
+=====
+
+Core-clock budgets count from the mean clock arrival at the registers, with 20 ps of setup and 8 ps of hold
+uncertainty. The receive budgets count from the clock at the pin, on both edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``rx_clkp``
+     - in
+     - 1
+     -
+     - forwarded clock of link p (p = 0 to 3), 1.0 GHz, data on both edges
+   * - ``rx_datap``
+     - in
+     - 32
+     - ``rx_clkp``
+     - data lanes of link p
+   * - ``rx_framep``
+     - in
+     - 2
+     - ``rx_clkp``
+     - framing lanes of link p
+   * - ``rx_rst_np``
+     - in
+     - 1
+     - none
+     - reset of link p, low active, asynchronous
+   * - ``cr_return``
+     - out
+     - 4
+     - ``core_clk``
+     - one credit per cycle high, bit p to plane p
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.5 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - core reset, low active, asynchronous
+   * - ``timebase``
+     - in
+     - 24
+     - ``core_clk``
+     - chip timebase in ns
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one cycle per released cell
+   * - ``out_conn``
+     - out
+     - 10
+     - ``core_clk``
+     - connection of the released cell
+   * - ``out_data``
+     - out
+     - 512
+     - ``core_clk``
+     - payload of the released cell
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 200 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - ring reset, low active, asynchronous
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - ring input byte
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - ring output byte
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - none
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21, 21
+     - each chain's own
+     - scan chains
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 20 26
+
+   * - interface
+     - edge
+     - clock
+     - external figure
+     - inside the slice
+   * - ``rx_data*``, ``rx_frame*``
+     - west, link 0 north
+     - ``rx_clkp``, both edges
+     - valid 150 ps before and after each edge at the pin
+     - 95 ps setup and 107 ps hold left for the capture flip-flop after uncertainty and ±35 ps lane skew
+   * - ``cr_return``
+     - west, bit p beside link p
+     - ``core_clk``
+     - output delay 360 ps
+     - 287 ps from clock to pin
+   * - ``timebase``
+     - north
+     - ``core_clk``
+     - input delay 330 ps
+     - 317 ps from pin to the first register
+   * - ``out_*``
+     - east
+     - ``core_clk``
+     - output delay 270 ps
+     - 377 ps from clock to pin
+   * - ``ring_in_*``, ``ring_out_*``
+     - north
+     - ``ring_clk``
+     - 2.5 ns in and out
+     - 2.48 ns
+   * - ``core_clk``, ``core_rst_n``
+     - north centre
+     -
+     -
+     -
+   * - test ports
+     - south
+     - each chain's clock
+     -
+     -
+
+Each lane's arrival at its capture flip-flop must lie within ±35 ps of its link clock's arrival, at SS and FF.
+The core clock's insertion delay is at most 380 ps with at most 60 ps of skew, matched by the framer and the
+fabric-control blocks on either side.
+
+Link receive
+============
+
+A beat is one ``rx_clkp`` cycle. The sample of ``rx_datap`` on the rising edge gives beat bits 31:0, and the
+sample on the following falling edge gives bits 63:32. The framing lanes are sampled the same way, giving f0r
+and f0f from ``rx_framep[0]`` and f1r and f1f from ``rx_framep[1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 40
+
+   * - beat
+     - f0r
+     - f0f
+     - f1r
+     - f1f
+     - meaning
+   * - start
+     - 1
+     - 1
+     - 0
+     - 0
+     - beat 0 of a cell
+   * - continuation
+     - 0
+     - 0
+     - 0
+     - 0
+     - beats 1 to 9 of a cell
+   * - idle
+     - 0
+     - 0
+     - 1
+     - 1
+     - no cell
+   * - any other code
+     -
+     -
+     -
+     -
+     - framing error, treated as idle
+
+A cell is ten consecutive beats, a start beat followed by nine continuation beats, and cells may follow each
+other with no idle beat. A start or idle beat before beat 9 truncates the cell, and a continuation beat outside a
+cell is ignored. Each of these, and each beat with another code, counts one ``frame_error`` of the link. A
+truncated cell is discarded and returns no credit.
+
+Beats 0 and 1 carry the header h[127:0], beat 0 as h[127:64] and beat 1 as h[63:0]. Beat 2+k carries payload
+bits p[64k+63:64k], for k = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - header bits
+     - field
+     - use
+   * - 127:118
+     - conn
+     - connection number
+   * - 117:102
+     - seq
+     - sequence number
+   * - 101:78
+     - timestamp
+     - ingress time, ns
+   * - 77:16
+     - reserved
+     - sent as 0, ignored
+   * - 15:0
+     - crc
+     - CRC-16 over h[127:16]
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the
+112 bits h[127:16], most significant bit first. For example, conn 5, seq 700 and timestamp 1,000 give beat 0 =
+0x0140AF0000FA0000 and beat 1 = 0x000000000000A4C8. A cell whose CRC does not match is counted in
+``crc_error`` of its link and in ``drop_header``, and returns its credit.
+
+Within one connection the timestamp must increase strictly with the sequence number. A link carries at most
+one cell per ten beats, which the framing enforces.
+
+Output to the framer
+====================
+
+Each released cell appears for exactly one cycle with ``out_valid`` = 1, ``out_conn`` = conn and ``out_data`` =
+p[511:0]. There is no backpressure. ``out_conn`` and ``out_data`` are meaningful only while ``out_valid`` is 1.
+At most one cell is released per two core cycles.
+
+The cells of one connection appear in sequence order, each at most once. A cell is due at timestamp + offset
+(mod 2^24). The release decision for a cell is made when the registered timebase has reached its due time, and
+``out_valid`` follows five cycles after the decision. Across connections the cells are released in order of due
+time, and the order of equal due times is free. A release whose decision comes 2 ns or more after the due time is
+counted ``late_release``. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
+late, and never lost.
+
+A cell that is missing when a later cell of its connection is due is given up. Its number is counted
+``missing``, and a copy arriving after that is dropped as late.
+
+Credit return
+=============
+
+Every cell received on link p returns exactly one credit as one cycle with ``cr_return[p]`` = 1. A dropped cell
+returns its credit at once and an accepted cell when it is released. The credits of one plane are returned one
+per cycle, so ``cr_return[p]`` can be 1 in consecutive cycles, and credits that coincide are spread over later
+cycles. A plane never has more than two credits pending. Cells discarded by a reset and truncated cells return no
+credit. The sequence that restores the fabric's credit pools after a reset is given in the specification,
+section *Restoring credits*.
+
+Timebase
+========
+
+``timebase`` counts nanoseconds modulo 2^24. It is registered once at the port. In normal use it is monotonic
+and advances by 0 or 1 per core cycle. A jump mis-times releases and can drop cells as early or late, but it
+never releases a cell twice or out of order.
+
+Register ring
+=============
+
+The ring carries packets of 8 bytes, each byte in one ``ring_clk`` cycle with ``ring_in_valid`` = 1. The bytes
+of a packet are sent in consecutive cycles. Between packets ``ring_in_valid`` may be 0 for any number of cycles.
+The first valid byte after a ring reset is byte 0 of a packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - byte
+     - content
+   * - 0
+     - command: bit 7 write, bit 6 done, bit 5 error, bits 4:0 reserved and sent 0
+   * - 1, 2
+     - byte address, little endian
+   * - 3 to 6
+     - data, little endian
+   * - 7
+     - reserved, sent 0
+
+Registers are 32 bits wide at addresses that are multiples of 4. The ring passes two nodes, each of which adds
+one ``ring_clk`` cycle, so a packet leaves on ``ring_out_valid`` and ``ring_out_data`` two cycles after it
+enters. The node that holds the address executes the packet and sets done. A write takes the data, and a read
+replaces the data bytes with the register's value. A packet that already has done set, or whose address no node
+holds, passes unchanged, so an unknown address comes back with done = 0. A write to a read-only register, a read
+of a write-only register and a table or snapshot command while the previous one is busy come back with done and
+error set and change nothing.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0
+     - [0] enable, the global accept enable
+   * - 0x004
+     - ``STATUS``
+     - ro, W1C
+     - 0
+     - [0] table busy, [1] table write refused (sticky, write 1 to clear), [2] core in reset, [3] snapshot
+       busy
+   * - 0x010
+     - ``TBL_ADDR``
+     - rw
+     - 0
+     - [9:0] connection number
+   * - 0x014
+     - ``TBL_DATA_LO``
+     - rw
+     - 0
+     - table entry bits 31:0
+   * - 0x018
+     - ``TBL_DATA_HI``
+     - rw
+     - 0
+     - table entry bits 63:32
+   * - 0x01C
+     - ``TBL_CMD``
+     - wo
+     -
+     - write 1 to read the entry, 2 to write it
+   * - 0x0FC
+     - ``SNAP``
+     - wo
+     -
+     - write 1 to copy every counter into its holding register
+   * - 0x100 + 4i
+     - counter i
+     - ro
+     - 0
+     - value of counter i at the last snapshot
+
+Connection table entry
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - use
+   * - 0
+     - enable
+     - 1 accepts cells of the connection
+   * - 11:1
+     - base
+     - first slot of the window, a multiple of the window size
+   * - 15:12
+     - size
+     - log2 of the window size, 0 to 8 (1 to 256 slots)
+   * - 31:16
+     - expected
+     - next sequence number to release
+   * - 43:32
+     - offset
+     - delay offset, 0 to 4,095 ns
+   * - 63:44
+     - reserved
+     - written 0
+
+The windows of different connections must not overlap. The slot of sequence number s is base + (s mod size),
+and slot bits 2:0 select the bank, so connections with windows of fewer than 8 slots should have their bases
+spread over the banks. The table is not cleared by any reset.
+
+To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and
+reads ``TBL_DATA_LO`` and ``TBL_DATA_HI``. To write one it writes ``TBL_ADDR``, ``TBL_DATA_LO`` and
+``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. After a write the data registers hold the entry as
+stored. A write is accepted when it differs from the current entry in the enable bit only, or when the current
+entry is disabled and its window holds no cell. Otherwise it is refused, refused is set in ``STATUS`` and
+``table_refused`` is counted. The expected number of a connection that carries traffic moves with every release,
+so a connection is disabled after its traffic has stopped, and a refused write may be repeated.
+
+Counters
+--------
+
+Every counter is 32 bits wide, wraps, and is read at 0x100 + 4i from its holding register after a write of 1 to
+``SNAP``. All counters are copied in the same core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - i
+     - address
+     - name
+     - counts
+   * - 0 to 3
+     - 0x100
+     - ``accepted0`` to ``accepted3``
+     - cells accepted from plane 0 to 3
+   * - 4
+     - 0x110
+     - ``released``
+     - cells released, rescues included
+   * - 5
+     - 0x114
+     - ``drop_header``
+     - cells dropped for a header CRC error
+   * - 6
+     - 0x118
+     - ``drop_disabled``
+     - cells dropped because the slice or the connection is disabled
+   * - 7
+     - 0x11C
+     - ``drop_early``
+     - cells due too far ahead
+   * - 8
+     - 0x120
+     - ``drop_duplicate``
+     - cells whose slot is not free
+   * - 9
+     - 0x124
+     - ``drop_beyond``
+     - cells beyond the window of a connection that holds cells
+   * - 10
+     - 0x128
+     - ``drop_late``
+     - cells behind the expected number
+   * - 11
+     - 0x12C
+     - ``missing``
+     - sequence numbers given up
+   * - 12
+     - 0x130
+     - ``restart``
+     - restarts of a connection's expected number
+   * - 13
+     - 0x134
+     - ``late_release``
+     - releases 2 ns or more after the due time
+   * - 14
+     - 0x138
+     - ``rescue``
+     - releases by the rescue of a full near queue
+   * - 15
+     - 0x13C
+     - ``mismatch``
+     - descriptors that did not match the decision, word suppressed
+   * - 16 to 19
+     - 0x140
+     - ``link_discard0`` to ``link_discard3``
+     - accepted cells of plane 0 to 3 discarded by a link reset before their write
+   * - 20 to 23
+     - 0x150
+     - ``frame_error0`` to ``frame_error3``
+     - framing errors of link 0 to 3
+   * - 24 to 27
+     - 0x160
+     - ``crc_error0`` to ``crc_error3``
+     - header CRC errors of link 0 to 3
+   * - 28
+     - 0x170
+     - ``table_refused``
+     - refused table writes
+
+The first address of a group is given, and the others follow at steps of 4. Every received cell is counted in
+exactly one of ``accepted``, ``drop_header``, ``drop_disabled``, ``drop_early``, ``drop_duplicate``,
+``drop_beyond`` and ``drop_late``, or is lost to a reset. Every accepted cell is later counted in exactly one of
+``released`` and ``link_discard``, or is lost to a core reset.
+
+The classification of a cell is given in the specification, section *Connection table and classifier*, and the
+restart rules there decide ``restart`` and ``missing``.
+
+Resets
+======
+
+Each of the six resets is asserted asynchronously and released synchronously inside the slice. The minimum
+lengths and what each reset clears are given in the specification, section *Clocks, modes and resets*. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - seen at the ports
+   * - ``rx_rst_np``
+     - beats on link p are ignored. Accepted cells of link p not yet written are discarded and counted in
+       ``link_discard[p]``. Held cells of plane p are released with their credits.
+   * - ``core_rst_n``
+     - ``out_valid`` and ``cr_return`` are 0 and all links ignore their beats. Every buffered cell is discarded
+       without a credit. ``STATUS`` shows core in reset, table and snapshot requests end without effect, and the
+       counters restart from 0.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. Every register returns to its reset value, so cells
+       are dropped as disabled until ``CTRL`` is written again. Buffered cells are released normally.
+
+In scan shift the resets are held off and every clock runs at 4.0 ns. Chains 0 to 7 are on ``core_clk``, chain 8
+on ``ring_clk``, and link p has chain 9+3p on the rising and chain 10+3p on the falling edge of ``rx_clkp`` and
+chain 11+3p on ``core_clk``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - two copies of one cell (same conn and seq), on two links or one
+     - Exactly one is accepted and released once. Cells are classified one per slot in round-robin order over
+       the links, so the later copy finds the slot reserved or held and is dropped as a duplicate, or finds the
+       cell released and is dropped as late. Each copy returns one credit on its own plane. Which copy is
+       accepted is free.
+   * - a copy of a cell that is released in the same cycle
+     - The copy is dropped as late and never restarts the connection.
+   * - an arrival and a release decision of one connection in the same slot
+     - The classifier decides in the even cycle and the scheduler in the odd one, each seeing the other's
+       previous update. An expected cell classified before the decision makes a later due cell wait. One
+       classified after it has been given up is dropped as late, its number counted ``missing``. Which of the two
+       occurs depends on the cycle and is free at ns resolution.
+   * - a table write from the ring and a release of one connection
+     - A write accepted while the connection holds cells changes only its enable bit, which the release does not
+       use, so the release is made either way. Held cells of a disabled connection are still released.
+   * - a table write from the ring and an arrival of one connection
+     - The arrival is classified with the entry before or after the write, and the order is free. A write that
+       changes the expected number under a restart is refused. For example, a disable that meets a restart
+       either is accepted and the cell is dropped as disabled, or is refused and the cell is accepted.
+   * - two credits on one plane in one cycle
+     - Both are returned, one in each of two cycles, no later than two cycles after the second.
+   * - a store and a release on one bank
+     - They never meet, since stores use even and releases odd cycles.
+   * - a second table command, or a snapshot, while busy
+     - The packet comes back with error set and the command is ignored.
+   * - a counter event in the cycle of a snapshot
+     - The snapshot holds every counter as of one cycle, and the event is in it or in the next one.
+   * - a link reset during a cell
+     - The partial cell is discarded without a credit. An accepted cell of the link not yet written is
+       discarded and counted. The first cell after the reset is received whole from its start beat.
+   * - a core reset during a release
+     - A cell in the read path is lost without its word or its credit. ``out_valid`` stays 0 from the first
+       cycle of the reset.
+   * - a ring reset during a packet
+     - The packet is lost. After the reset the ring starts with byte 0 of a new packet.
+   * - a ring reset during a table write
+     - The write is made whole, with the address and data of the request, or not at all. Busy and refused
+       return to 0, and software reads the entry back to know which.
+   * - a core reset during a table or snapshot request
+     - The request ends without effect and busy returns to 0 once the ring side sees the core in reset. The
+       holding registers keep their previous values.
