@@ -60,10 +60,11 @@ module ers_async_fifo #(
     assign storage[entry] = word;
   end
 
-  // read pointer
+  // read pointer, with a one-hot copy that selects the entry
   logic [PTR_W-1:0] read_bin;
   logic [PTR_W-1:0] read_gray;
   logic [PTR_W-1:0] read_bin_next;
+  logic [DEPTH-1:0] read_select;
   logic [PTR_W-1:0] write_gray_sync;
   logic             empty;
   logic             load;
@@ -76,11 +77,13 @@ module ers_async_fifo #(
     if (read_rst) begin
       read_bin <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
       read_valid <= 1'b0;
     end else begin
       if (load) begin
         read_bin <= read_bin_next;
         read_gray <= read_bin_next ^ (read_bin_next >> 1);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       read_valid <= load || (read_valid && !read_ready);
     end
@@ -96,8 +99,17 @@ module ers_async_fifo #(
     .gclk        (read_data_clk)
   );
 
+  logic [WIDTH-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      read_word = read_word | (storage[entry] & {WIDTH{read_select[entry]}});
+    end
+  end
+
   always_ff @(posedge read_data_clk) begin
-    read_data <= storage[read_bin[ADDR_W-1:0]];
+    read_data <= read_word;
   end
 
   // pointer synchronizers
