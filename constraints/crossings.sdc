@@ -1,0 +1,41 @@
+# raw resets
+# every raw reset is asynchronous and reaches only synchronizer first stages, so it is bounded by
+# one functional core_clk period, which keeps its arrival at the synchronizers of a domain within a cycle
+set_max_delay -ignore_clock_latency $crossing_bound -from $resets
+# an asynchronous reset carries no hold requirement
+set_false_path -hold -from $resets
+
+# synchronizer first stages
+foreach destination [all_clocks] {
+  set name [get_name $destination]
+  set first_stages {}
+  foreach cell [all_registers -clock $name -cells] {
+    if {[string match {*.meta$*} [get_full_name $cell]]} {
+      lappend first_stages $cell
+    }
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne $name} {
+      lappend sources $clock
+    }
+  }
+  if {![llength $first_stages] || ![llength $sources]} {
+    continue
+  }
+  # a first stage samples one bit from another clock, mostly a bit of a Gray count; one functional
+  # core_clk period, the faster clock of every pair in the slice, keeps those bits within a cycle
+  set_max_delay -ignore_clock_latency $crossing_bound -from $sources -to $first_stages
+  # the second stage resolves the sample, so the arrival carries no hold requirement
+  set_false_path -hold -from $sources -to $first_stages
+}
+
+# fifo words
+set words [get_cells -hierarchical -quiet {*.g_entry*.word*}]
+if {[llength $words]} {
+  # a word is written a full rx_clk cycle before its Gray pointer moves and is read two core_clk
+  # cycles after the pointer passes its synchronizer at the earliest, so one core_clk period bounds it
+  set_max_delay -ignore_clock_latency $crossing_bound -from $words -to [get_clocks core_clk]
+  # the word stays unchanged until the read side has taken it, so there is no hold requirement
+  set_false_path -hold -from $words -to [get_clocks core_clk]
+}

@@ -1,0 +1,18 @@
+set core_period 4000.0
+set rx_period 4000.0
+set ring_period 4000.0
+
+# shift mode: every flip-flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# the reset synchronizers are bypassed, so the resets come straight from the ports
+set_case_analysis 1 [get_ports test_mode]
+foreach reset {core_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3} {
+  # resets are held off while the chains shift
+  set_case_analysis 1 [get_ports $reset]
+}
+
+set constraints [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints $::env(CONSTRAINTS_DIR)
+}
+source [file join $constraints ers_slice.sdc]
