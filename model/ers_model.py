@@ -1,0 +1,635 @@
+"""Transaction-level reference model of the egress resequencer slice."""
+
+import heapq
+import math
+import random
+from dataclasses import dataclass, field
+
+SEQ_MOD = 1 << 16
+HALF_SEQ = 1 << 15
+TIME_MOD = 1 << 24
+CONNECTIONS = 1024
+LINKS = 4
+NQ_ENTRIES = 32
+CELL_BEATS = 10
+EARLY_LIMIT_NS = 8191
+COARSE_BINS = 32
+LATE_LIMIT_NS = 1
+SKIP_LIMIT = 8
+
+FREE = 0
+RESERVED = 1
+HELD = 2
+DONE = 3
+
+# counter numbers as the register map gives them (0x100 + 4 * number)
+COUNTERS = {
+    "accepted0": 0,
+    "accepted1": 1,
+    "accepted2": 2,
+    "accepted3": 3,
+    "released": 4,
+    "drop_header": 5,
+    "drop_disabled": 6,
+    "drop_early": 7,
+    "drop_duplicate": 8,
+    "drop_beyond": 9,
+    "drop_late": 10,
+    "missing": 11,
+    "restart": 12,
+    "late_release": 13,
+    "rescue": 14,
+    "mismatch": 15,
+    "link_discard0": 16,
+    "link_discard1": 17,
+    "link_discard2": 18,
+    "link_discard3": 19,
+    "frame_error0": 20,
+    "frame_error1": 21,
+    "frame_error2": 22,
+    "frame_error3": 23,
+    "crc_error0": 24,
+    "crc_error1": 25,
+    "crc_error2": 26,
+    "crc_error3": 27,
+    "table_refused": 28,
+}
+COUNTER_COUNT = 29
+
+# quantities that a check can combine: the counters, then what the testbench counts itself
+QUANTITY_CREDIT0 = 32
+QUANTITY_WORDS = 36
+QUANTITY_SENT0 = 40
+
+
+def crc16(value, bits=112):
+    """CRC-16/CCITT-FALSE, MSB first, over the low `bits` bits of value."""
+    crc = 0xFFFF
+    for position in range(bits - 1, -1, -1):
+        bit = (value >> position) & 1
+        feedback = ((crc >> 15) & 1) ^ bit
+        crc = (crc << 1) & 0xFFFF
+        if feedback:
+            crc ^= 0x1021
+    return crc
+
+
+def header_word(conn, seq, timestamp, reserved=0, corrupt=False):
+    body = (conn << 102) | (seq << 86) | ((timestamp % TIME_MOD) << 62) | (reserved & ((1 << 62) - 1))
+    crc = crc16(body)
+    if corrupt:
+        crc ^= 0x0001
+    return (body << 16) | crc
+
+
+MASK64 = (1 << 64) - 1
+
+
+def mix64(x):
+    z = (x + 0x9E3779B97F4A7C15) & MASK64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+    return z ^ (z >> 31)
+
+
+def payload(tag):
+    word = 0
+    for k in range(8):
+        word |= mix64((tag << 3) | k) << (64 * k)
+    return word
+
+
+def seq_distance(seq, expected):
+    return (seq - expected) % SEQ_MOD
+
+
+@dataclass
+class Entry:
+    enable: int = 0
+    base: int = 0
+    log_size: int = 0
+    expected: int = 0
+    offset: int = 0
+
+    @property
+    def size(self):
+        return 1 << self.log_size
+
+    def encode(self):
+        return (
+            (self.enable & 1)
+            | ((self.base & 0x7FF) << 1)
+            | ((self.log_size & 0xF) << 12)
+            | ((self.expected & 0xFFFF) << 16)
+            | ((self.offset & 0xFFF) << 32)
+        )
+
+    @classmethod
+    def decode(cls, word):
+        return cls(
+            enable=word & 1,
+            base=(word >> 1) & 0x7FF,
+            log_size=(word >> 12) & 0xF,
+            expected=(word >> 16) & 0xFFFF,
+            offset=(word >> 32) & 0xFFF,
+        )
+
+    def copy(self):
+        return Entry(self.enable, self.base, self.log_size, self.expected, self.offset)
+
+    def slot(self, seq):
+        return self.base + (seq % self.size)
+
+    def window(self):
+        return range(self.base, self.base + self.size)
+
+
+def table_write_allowed(stored, new, window_empty):
+    """A write that changes only the enable bit, or one onto a disabled entry whose window is empty."""
+    if (stored.encode() ^ new.encode()) & ~1 == 0:
+        return True
+    return stored.enable == 0 and window_empty
+
+
+@dataclass
+class Cell:
+    """One copy of a cell as it is sent on one link."""
+
+    copy_id: int
+    tag: int
+    link: int
+    conn: int
+    seq: int
+    timestamp: int
+    start_cycle: int
+    t_end: float = 0.0
+    bad_crc: bool = False
+    reserved: int = 0
+    burst: bool = False
+
+    def key(self):
+        return ("cell", self.tag)
+
+
+class Timebase:
+    """Piecewise timebase: from each set point it counts ns at rate 1, or holds at rate 0."""
+
+    def __init__(self, value, start_ns=0.0):
+        self.points = [(start_ns, value, 1)]
+
+    def set(self, t_ns, value, rate=1):
+        self.points.append((t_ns, value, rate))
+        self.points.sort(key=lambda point: point[0])
+
+    def continue_value(self, t_ns):
+        return self.value(t_ns)
+
+    def value(self, t_ns):
+        """Unwrapped value shown at the port after the core edge at time t_ns."""
+        current = self.points[0]
+        for point in self.points:
+            if point[0] <= t_ns + 1e-9:
+                current = point
+            else:
+                break
+        start, value, rate = current
+        if rate == 0:
+            return value
+        return value + int(math.floor(t_ns - start + 1e-9))
+
+    def first_time(self, target):
+        """Earliest time at which the value is at least target (inf if never)."""
+        for index, (start, value, rate) in enumerate(self.points):
+            end = self.points[index + 1][0] if index + 1 < len(self.points) else math.inf
+            if value >= target:
+                return start
+            if rate == 1:
+                t = start + (target - value)
+                if t < end:
+                    return t
+        return math.inf
+
+
+@dataclass
+class Timing:
+    """Latencies the specification leaves to the implementation, as bounds for the variants."""
+
+    core_ns: float = 0.667
+    classify_ns: tuple = (1.0, 16.0)
+    classify_jitter_ns: float = 7.0
+    write_ns: tuple = (1.0, 6.0)
+    queue_ns: tuple = (1.0, 8.0)
+    lag_cycles: tuple = (0, 3)
+    reset_sync_ns: tuple = (0.0, 4.0)
+    seed: int = 0
+    mode: str = "low"
+
+    @property
+    def slot_ns(self):
+        return 2 * self.core_ns
+
+    def pick(self, bounds, rng):
+        low, high = bounds
+        if self.mode == "low":
+            return low
+        if self.mode == "high":
+            return high
+        return rng.uniform(low, high)
+
+
+@dataclass
+class Release:
+    cell: Cell
+    due: int
+    t_decision: float
+    late: bool
+    rescue: bool = False
+
+
+@dataclass
+class Attribution:
+    """Counter increments and credits, each charged with its time to the cell or number that caused it."""
+
+    charges: list = field(default_factory=list)
+    now: float = 0.0
+
+    def add(self, key, quantity, amount=1):
+        self.charges.append((key, quantity, amount, self.now))
+
+
+class Slice:
+    """The slice from the links' cells to released words, credits and counters."""
+
+    def __init__(self, timebase, timing, enable=True):
+        self.timebase = timebase
+        self.timing = timing
+        self.rng = random.Random(timing.seed)
+        self.lag_ns = timing.core_ns * round(timing.pick(timing.lag_cycles, self.rng))
+        self.classify_ns = timing.pick(timing.classify_ns, self.rng)
+        self.table = {}
+        self.table_stored = {}
+        self.enable = enable
+        self.slots = {}
+        self.queue = []
+        self.overflow = []
+        self.queue_order = 0
+        self.refcount = {}
+        self.releases = []
+        self.fates = {}
+        self.attribution = Attribution()
+        self.events = []
+        self.event_order = 0
+        self.table_results = []
+        self.core_epoch = 0
+        self.link_reset_until = [-1.0] * LINKS
+        self.core_reset_until = -1.0
+
+    # configuration
+
+    def configure(self, conn, entry):
+        self.table[conn] = entry.copy()
+        self.table_stored[conn] = entry.expected
+
+    # event queue
+
+    def schedule(self, t, priority, kind, payload):
+        heapq.heappush(self.events, (t, priority, self.event_order, kind, payload))
+        self.event_order += 1
+
+    def T(self, t):
+        return self.timebase.value(t)
+
+    def charge(self, key, name, amount=1):
+        if isinstance(name, int):
+            self.attribution.add(key, name, amount)
+        else:
+            self.attribution.add(key, COUNTERS[name], amount)
+
+    def credit(self, cell):
+        self.attribution.add(cell.key(), QUANTITY_CREDIT0 + cell.link, 1)
+
+    def sent(self, cell):
+        self.attribution.add(cell.key(), QUANTITY_SENT0 + cell.link, 1)
+
+    # slot helpers
+
+    def slot_state(self, slot):
+        return self.slots.get(slot, (FREE, None))[0]
+
+    def window_empty(self, entry):
+        return all(self.slot_state(slot) == FREE for slot in entry.window())
+
+    def clear_waits(self, conn):
+        for item in self.queue:
+            if item["cell"].conn == conn:
+                item["wait"] = False
+
+    # arrivals
+
+    def add_cell(self, cell):
+        jitter = self.timing.classify_jitter_ns
+        latency = self.classify_ns + self.timing.pick((0.0, jitter), self.rng)
+        self.schedule(cell.t_end + latency, 2, "classify", cell)
+
+    def add_reset(self, domains, t_assert, t_release):
+        self.schedule(t_assert, 0, "reset", (domains, t_assert, t_release))
+
+    def add_enable(self, t, value):
+        self.schedule(t, 1, "enable", value)
+
+    def add_table_write(self, t, conn, entry, mask=(1 << 64) - 1, label=None):
+        self.schedule(t, 1, "table", (conn, entry.copy(), mask, label))
+
+    def classify(self, cell, t):
+        key = cell.key()
+        link = cell.link
+        if t < self.link_reset_until[link] or t < self.core_reset_until:
+            self.fates[key] = "lost"
+            return
+        if cell.bad_crc:
+            self.fates[key] = "drop_header"
+            self.charge(key, "drop_header")
+            self.charge(key, f"crc_error{link}")
+            self.credit(cell)
+            return
+        entry = self.table.get(cell.conn)
+        if not self.enable or entry is None or not entry.enable:
+            self.drop(cell, "drop_disabled")
+            return
+        now = self.T(t)
+        due = cell.timestamp + entry.offset
+        ahead = due - now
+        coarse_ahead = (due >> 8) - (now >> 8)
+        if coarse_ahead >= COARSE_BINS or ahead > EARLY_LIMIT_NS:
+            self.drop(cell, "drop_early")
+            return
+        distance = seq_distance(cell.seq, entry.expected)
+        if distance < entry.size:
+            if self.slot_state(entry.slot(cell.seq)) != FREE:
+                self.drop(cell, "drop_duplicate")
+                return
+        elif distance < HALF_SEQ:
+            if not self.window_empty(entry):
+                self.drop(cell, "drop_beyond")
+                return
+            self.charge(key, "missing", distance)
+            self.charge(key, "restart")
+            self.set_expected(cell.conn, cell.seq)
+        else:
+            if not (self.window_empty(entry) and ahead > 0):
+                self.drop(cell, "drop_late")
+                return
+            self.charge(key, "restart")
+            self.set_expected(cell.conn, cell.seq)
+        slot = entry.slot(cell.seq)
+        self.slots[slot] = (RESERVED, cell)
+        self.fates[key] = "accepted"
+        self.charge(key, f"accepted{link}")
+        latency = self.timing.pick(self.timing.write_ns, self.rng)
+        self.schedule(t + latency, 3, "write", (cell, slot, due, self.core_epoch))
+
+    def drop(self, cell, reason):
+        key = cell.key()
+        self.fates[key] = reason
+        self.charge(key, reason)
+        self.credit(cell)
+
+    def set_expected(self, conn, value):
+        entry = self.table[conn]
+        entry.expected = value % SEQ_MOD
+        if self.refcount.get(conn, 0) == 0:
+            self.table_stored[conn] = entry.expected
+        self.clear_waits(conn)
+
+    def write(self, cell, slot, due, epoch, t):
+        if epoch != self.core_epoch:
+            return
+        state, owner = self.slots.get(slot, (FREE, None))
+        if state != RESERVED or owner is not cell:
+            return
+        if t < self.link_reset_until[cell.link]:
+            self.abandon(cell, slot)
+            return
+        self.slots[slot] = (HELD, cell)
+        self.clear_waits(cell.conn)
+        drain = self.timebase.first_time((due & ~15) - 16)
+        latency = self.timing.pick(self.timing.queue_ns, self.rng)
+        ready = max(t + latency, drain + latency)
+        self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch))
+
+    def abandon(self, cell, slot):
+        self.slots[slot] = (FREE, None)
+        self.fates[cell.key()] = "abandoned"
+        self.charge(cell.key(), f"link_discard{cell.link}")
+        self.clear_waits(cell.conn)
+
+    # near queue
+
+    def ready(self, cell, slot, due, epoch):
+        if epoch != self.core_epoch:
+            return
+        item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0}
+        if len(self.queue) < NQ_ENTRIES:
+            self.insert(item)
+        else:
+            self.overflow.append(item)
+
+    def insert(self, item):
+        conn = item["cell"].conn
+        item["order"] = self.queue_order
+        self.queue_order += 1
+        if self.refcount.get(conn, 0) == 0:
+            self.table_stored[conn] = self.table[conn].expected
+        self.refcount[conn] = self.refcount.get(conn, 0) + 1
+        self.queue.append(item)
+        self.clear_waits(conn)
+
+    def remove(self, item):
+        self.queue.remove(item)
+        conn = item["cell"].conn
+        self.refcount[conn] -= 1
+        if self.refcount[conn] == 0:
+            self.table_stored[conn] = self.table[conn].expected
+        if self.overflow:
+            self.overflow.sort(key=lambda other: other["due"])
+            self.insert(self.overflow.pop(0))
+
+    # decisions
+
+    def eligible(self, now):
+        return [item for item in self.queue if not item["wait"] and item["due"] <= now]
+
+    def decide(self, t):
+        now = self.T(t - self.lag_ns)
+        candidates = self.eligible(now)
+        if not candidates:
+            if len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue):
+                self.rescue(t, now)
+                return True
+            return False
+        item = min(candidates, key=lambda other: (other["due"], other["order"]))
+        cell = item["cell"]
+        conn = cell.conn
+        entry = self.table[conn]
+        state = self.slot_state(item["slot"])
+        if state == DONE:
+            self.slots[item["slot"]] = (FREE, None)
+            self.remove(item)
+            return True
+        distance = seq_distance(cell.seq, entry.expected)
+        if distance == 0:
+            if state == HELD:
+                self.release(item, t, now)
+            else:
+                item["wait"] = True
+            return True
+        if distance >= entry.size:
+            self.slots[item["slot"]] = (FREE, None)
+            self.charge(cell.key(), "mismatch")
+            self.fates[cell.key()] = "stale"
+            self.remove(item)
+            return True
+        examined = min(SKIP_LIMIT, distance, entry.size)
+        skipped = 0
+        while skipped < examined and self.slot_state(entry.slot(entry.expected + skipped)) == FREE:
+            skipped += 1
+        for number in range(skipped):
+            self.charge(("missing", conn, (entry.expected + number) % SEQ_MOD), "missing")
+        if skipped:
+            self.set_expected(conn, entry.expected + skipped)
+        if skipped == distance:
+            self.release(item, t, now)
+        elif skipped < examined:
+            item["wait"] = True
+        return True
+
+    def release(self, item, t, now):
+        cell = item["cell"]
+        entry = self.table[cell.conn]
+        late = now - item["due"] > LATE_LIMIT_NS
+        self.slots[item["slot"]] = (FREE, None)
+        self.record_release(cell, item["due"], t, late, False)
+        self.remove(item)
+        self.set_expected(cell.conn, entry.expected + 1)
+
+    def rescue(self, t, now):
+        oldest = min(self.queue, key=lambda other: (other["due"], other["order"]))
+        conn = oldest["cell"].conn
+        entry = self.table[conn]
+        slot = entry.slot(entry.expected)
+        state, owner = self.slots.get(slot, (FREE, None))
+        if state != HELD:
+            return
+        due = owner.timestamp + entry.offset
+        late = now - due > LATE_LIMIT_NS
+        self.slots[slot] = (DONE, owner)
+        self.charge(owner.key(), "rescue")
+        self.record_release(owner, due, t, late, True)
+        self.set_expected(conn, entry.expected + 1)
+
+    def record_release(self, cell, due, t, late, rescue):
+        key = cell.key()
+        self.fates[key] = "released"
+        self.charge(key, "released")
+        self.charge(key, QUANTITY_WORDS)
+        if late:
+            self.charge(key, "late_release")
+        self.credit(cell)
+        self.releases.append(Release(cell, due, t, late, rescue))
+
+    # configuration over the ring
+
+    def table_write(self, conn, value, mask, label, t):
+        stored = self.table.get(conn, Entry())
+        new = Entry.decode((stored.encode() & ~mask) | (value.encode() & mask))
+        allowed = table_write_allowed(stored, new, self.window_empty(stored))
+        if allowed:
+            self.table[conn] = new
+            if self.refcount.get(conn, 0) == 0:
+                self.table_stored[conn] = new.expected
+        else:
+            self.charge(("table", label, conn), "table_refused")
+        self.table_results.append((label, conn, allowed))
+
+    # resets
+
+    def reset(self, domains, t_assert, t_release, t):
+        sync = self.timing.pick(self.timing.reset_sync_ns, self.rng)
+        if "core" in domains:
+            self.core_epoch += 1
+            for slot, (state, owner) in list(self.slots.items()):
+                if owner is not None and state in (RESERVED, HELD, DONE):
+                    self.fates[owner.key()] = "discarded"
+            self.slots = {}
+            self.queue = []
+            self.overflow = []
+            self.refcount = {}
+            for conn, entry in self.table.items():
+                entry.expected = self.table_stored.get(conn, entry.expected)
+            self.core_reset_until = t_release + sync
+        for link in range(LINKS):
+            if f"rx{link}" in domains or "core" in domains:
+                self.link_reset_until[link] = max(self.link_reset_until[link], t_release + sync)
+                for slot, (state, owner) in list(self.slots.items()):
+                    if state == RESERVED and owner.link == link:
+                        self.abandon(owner, slot)
+        if "ring" in domains:
+            self.enable = False
+
+    # main loop
+
+    def run(self, t_stop):
+        slot_ns = self.timing.slot_ns
+        t_slot = 0.0
+        while True:
+            t_event = self.events[0][0] if self.events else math.inf
+            t_decision = self.next_decision(t_slot)
+            if t_decision == math.inf and t_event == math.inf:
+                break
+            if t_decision <= t_event:
+                if t_decision > t_stop:
+                    break
+                self.attribution.now = t_decision
+                self.decide(t_decision)
+                t_slot = t_decision + slot_ns
+                continue
+            if t_event > t_stop:
+                break
+            t, _, _, kind, payload = heapq.heappop(self.events)
+            self.attribution.now = t
+            if kind == "classify":
+                self.classify(payload, t)
+            elif kind == "write":
+                self.write(*payload, t)
+            elif kind == "ready":
+                self.ready(*payload)
+            elif kind == "table":
+                self.table_write(*payload, t)
+            elif kind == "enable":
+                self.enable = payload
+            elif kind == "reset":
+                self.reset(*payload, t)
+        return self
+
+    def next_decision(self, t_slot):
+        if not self.queue:
+            return math.inf
+        slot_ns = self.timing.slot_ns
+        lag = self.lag_ns
+        waiting = [item for item in self.queue if not item["wait"]]
+        if len(self.queue) == NQ_ENTRIES and not waiting:
+            return t_slot
+        if not waiting:
+            return math.inf
+        due = min(item["due"] for item in waiting)
+        t_due = self.timebase.first_time(due) + lag
+        if t_due <= t_slot:
+            return t_slot
+        if t_due == math.inf:
+            return math.inf
+        return t_slot + math.ceil((t_due - t_slot) / slot_ns - 1e-9) * slot_ns
+
+
+def cell_end_time(link_period_ns, link_phase_ns, start_cycle):
+    """Time of the falling edge that samples the last beat of a cell."""
+    return link_phase_ns + (start_cycle + CELL_BEATS - 1) * link_period_ns + link_period_ns / 2

@@ -1,0 +1,731 @@
+module ers_slice_tb;
+
+  import ers_tb_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // run data
+  string name;
+  real period_ns;
+  int core_ps;
+  logic [31:0] params [PARAMS];
+  logic [255:0] expect_table [MAX_EXPECT];
+  logic [255:0] ring_ops [MAX_RING];
+  logic [127:0] timed [MAX_TIMED];
+  logic [255:0] checks [MAX_CHECKS];
+  int expect_count;
+  int ring_count;
+  int timed_count;
+  int check_count;
+
+  // ports
+  logic core_clk;
+  logic core_rst_n;
+  logic [3:0] rx_clk;
+  logic [3:0] rx_rst_n;
+  logic [3:0][31:0] rx_data;
+  logic [3:0][1:0] rx_frame;
+  logic [3:0] cr_return;
+  logic [23:0] timebase;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic out_valid;
+  logic [9:0] out_conn;
+  logic [511:0] out_data;
+  logic [20:0] scan_out;
+
+  ers_slice dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (rx_clk[0]),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_data0       (rx_data[0]),
+    .rx_frame0      (rx_frame[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_data1       (rx_data[1]),
+    .rx_frame1      (rx_frame[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_data2       (rx_data[2]),
+    .rx_frame2      (rx_frame[2]),
+    .rx_clk3        (rx_clk[3]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .rx_data3       (rx_data[3]),
+    .rx_frame3      (rx_frame[3]),
+    .cr_return      (cr_return),
+    .timebase       (timebase),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .out_valid      (out_valid),
+    .out_conn       (out_conn),
+    .out_data       (out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (21'd0),
+    .scan_out       (scan_out)
+  );
+
+  // link drivers
+  int launched [4];
+  int first_cycle [4];
+  int last_cycle [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_link
+    ers_tb_link #(.LINK(p)) u_link (
+      .rx_clk      (rx_clk[p]),
+      .rx_data     (rx_data[p]),
+      .rx_frame    (rx_frame[p]),
+      .launched    (launched[p]),
+      .first_cycle (first_cycle[p]),
+      .last_cycle  (last_cycle[p])
+    );
+  end
+
+  // error reporting
+  int errors;
+  bit finished;
+
+  task automatic fail(input string message);
+    if (finished) return;
+    errors++;
+    $display("BENCH ERROR %0t ps: %s", $time, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, name);
+      finished = 1'b1;
+      $finish;
+    end
+  endtask
+
+  // load the run
+  initial begin
+    errors = 0;
+    finished = 1'b0;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.6667;
+    end
+    core_ps = int'(period_ns * 1000.0);
+    $readmemh(case_file(name, "params.hex"), params);
+    $readmemh(case_file(name, "expect.hex"), expect_table);
+    $readmemh(case_file(name, "ring.hex"), ring_ops);
+    $readmemh(case_file(name, "timed.hex"), timed);
+    $readmemh(case_file(name, "checks.hex"), checks);
+    expect_count = int'(params[P_EXPECT]);
+    ring_count = int'(params[P_RING]);
+    timed_count = int'(params[P_TIMED]);
+    check_count = int'(params[P_CHECKS]);
+    if (params[0] != 32'd1 || ring_count == 0) begin
+      $display("BENCH FAIL: run %s has no readable data in tests/cases", name);
+      $finish;
+    end
+    if (int'(params[P_CORE_PS]) != core_ps) begin
+      $display("note: core period %0d ps, the run was generated for %0d ps", core_ps, params[P_CORE_PS]);
+    end
+    $display("run %s: %0d expected releases, %0d ring operations, ends at %0d ns", name, expect_count, ring_count,
+             params[P_END_NS]);
+  end
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    #1;
+    #(core_ps / 2 - 1);
+    forever begin
+      core_clk = 1'b1;
+      #(core_ps - core_ps / 2);
+      core_clk = 1'b0;
+      #(core_ps / 2);
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1200;
+    forever begin
+      ring_clk = 1'b1;
+      #2500;
+      ring_clk = 1'b0;
+      #2500;
+    end
+  end
+
+  // timebase: a value and a rate of 0 or 1 ns per ns from a set time
+  logic [23:0] timebase_value;
+  int timebase_rate;
+  longint timebase_start;
+
+  initial begin
+    #1;
+    timebase_value = params[P_TIMEBASE][23:0];
+    timebase_rate = 1;
+    timebase_start = 0;
+  end
+
+  function automatic logic [23:0] timebase_at(input longint t);
+    if (timebase_rate == 0) begin
+      return timebase_value;
+    end
+    return timebase_value + 24'((t - timebase_start) / 1000);
+  endfunction
+
+  initial begin
+    timebase = '0;
+  end
+
+  always @(posedge core_clk) begin
+    timebase <= timebase_at($time);
+  end
+
+  // resets and timebase changes at their times
+  initial begin
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    ring_rst_n = 1'b0;
+  end
+
+  task automatic pulse_reset(input logic [7:0] mask, input longint length);
+    if (mask[0]) core_rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[1 + p]) rx_rst_n[p] = 1'b0;
+    end
+    if (mask[5]) ring_rst_n = 1'b0;
+    #(length);
+    if (mask[0]) core_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[1 + p]) rx_rst_n[p] = 1'b1;
+    end
+    if (mask[5]) ring_rst_n = 1'b1;
+  endtask
+
+  initial begin
+    longint at;
+    #1;
+    for (int i = 0; i < timed_count; i++) begin
+      at = longint'(timed[i][127:96]);
+      if (at > $time) begin
+        #(at - $time);
+      end
+      if (int'(timed[i][95:64]) == TIMED_RESET) begin
+        automatic logic [7:0] mask = timed[i][39:32];
+        automatic longint length = longint'(timed[i][31:0]);
+        fork
+          pulse_reset(mask, length);
+        join_none
+      end else if (int'(timed[i][95:64]) == TIMED_TIMEBASE) begin
+        timebase_value = timed[i][55:32];
+        timebase_rate = int'(timed[i][31:0]);
+        timebase_start = $time;
+      end
+    end
+  end
+
+  // credits per plane
+  int credits [4];
+
+  initial begin
+    for (int p = 0; p < 4; p++) credits[p] = 0;
+  end
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (cr_return[p] === 1'b1) begin
+        credits[p]++;
+      end else if (cr_return[p] !== 1'b0 && core_rst_n === 1'b1 && $time > 100000) begin
+        fail($sformatf("cr_return[%0d] is unknown", p));
+      end
+    end
+  end
+
+  // released words against the expected ones
+  int conn_list [1024][$];
+  int conn_position [1024];
+  bit matched [MAX_EXPECT];
+  int words;
+  int late_seen;
+  logic [23:0] sorted_due [256];
+  bit sorted_seen [256];
+  longint burst_first;
+  longint burst_last;
+  int burst_count;
+
+  initial begin
+    #1;
+    words = 0;
+    late_seen = 0;
+    burst_count = 0;
+    for (int c = 0; c < 1024; c++) conn_position[c] = 0;
+    for (int g = 0; g < 256; g++) sorted_seen[g] = 1'b0;
+    for (int i = 0; i < expect_count; i++) begin
+      conn_list[int'(expect_table[i][233:224])].push_back(i);
+      matched[i] = 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] field(input int i, input int word);
+    return expect_table[i][32*word +: 32];
+  endfunction
+
+  task automatic match_word(input logic [9:0] conn, input logic [511:0] data, input longint t_cycle);
+    int found;
+    int position;
+    int i;
+    logic [31:0] tag;
+    logic [31:0] flags;
+    found = -1;
+    position = conn_position[conn];
+    for (int k = position; k < conn_list[conn].size(); k++) begin
+      i = conn_list[conn][k];
+      if (!matched[i] && data == payload(field(i, 5))) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      for (int k = 0; k < position; k++) begin
+        i = conn_list[conn][k];
+        if (!matched[i] && data == payload(field(i, 5))) begin
+          fail($sformatf("conn %0d seq %0d released out of sequence order", conn, field(i, 6)));
+          matched[i] = 1'b1;
+          return;
+        end
+      end
+      for (int k = 0; k < conn_list[conn].size(); k++) begin
+        i = conn_list[conn][k];
+        if (matched[i] && data == payload(field(i, 5))) begin
+          fail($sformatf("conn %0d seq %0d released twice", conn, field(i, 6)));
+          return;
+        end
+      end
+      fail($sformatf("unexpected word on conn %0d (no expected cell has this payload)", conn));
+      return;
+    end
+    for (int k = position; k < found; k++) begin
+      i = conn_list[conn][k];
+      if (!matched[i] && !field(i, 1)[EXPECT_OPTIONAL]) begin
+        fail($sformatf("conn %0d seq %0d skipped: seq %0d released before it", conn, field(i, 6),
+                       field(conn_list[conn][found], 6)));
+        matched[i] = 1'b1;
+      end
+    end
+    i = conn_list[conn][found];
+    matched[i] = 1'b1;
+    conn_position[conn] = found + 1;
+    tag = field(i, 5);
+    flags = field(i, 1);
+    if (t_cycle < longint'(field(i, 3))) begin
+      fail($sformatf("conn %0d seq %0d released at %0d ps, before its due time allows (%0d ps)", conn, field(i, 6),
+                     t_cycle, field(i, 3)));
+    end
+    if (t_cycle > longint'(field(i, 2))) begin
+      fail($sformatf("conn %0d seq %0d released at %0d ps, after the latest allowed %0d ps (due %0d)", conn,
+                     field(i, 6), t_cycle, field(i, 2), field(i, 4)));
+    end
+    if (flags[EXPECT_SORTED]) begin
+      automatic int group = int'(field(i, 0)) & 255;
+      automatic logic [23:0] due = field(i, 4)[23:0];
+      if (sorted_seen[group] && $signed(due - sorted_due[group]) < 0) begin
+        fail($sformatf("conn %0d seq %0d (due %0d) released after a younger cell (due %0d)", conn, field(i, 6), due,
+                       sorted_due[group]));
+      end
+      sorted_seen[group] = 1'b1;
+      sorted_due[group] = due;
+    end
+    if (flags[EXPECT_BURST]) begin
+      if (burst_count == 0) burst_first = t_cycle;
+      burst_last = t_cycle;
+      burst_count++;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (out_valid === 1'b1) begin
+      words++;
+      if (core_rst_n !== 1'b1) begin
+        fail("out_valid during core reset");
+      end
+      match_word(out_conn, out_data, longint'($time) - core_ps / 2);
+    end else if (out_valid !== 1'b0 && $time > 100000) begin
+      fail("out_valid is unknown");
+    end
+  end
+
+  // register ring: packets go out back to back, and their returns are matched in order
+  localparam int RING_PENDING = 64;
+  int ring_sent;
+  int ring_returned;
+  int ring_bytes;
+  logic [7:0] ring_return [8];
+  logic [15:0] pending_addr [RING_PENDING];
+  bit pending_write [RING_PENDING];
+  bit pending_optional [RING_PENDING];
+  logic [31:0] pending_data [RING_PENDING];
+  bit pending_done [RING_PENDING];
+  bit pending_error [RING_PENDING];
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+    ring_sent = 0;
+    ring_returned = 0;
+    ring_bytes = 0;
+  end
+
+  always @(negedge ring_clk) begin
+    automatic int slot;
+    if (ring_rst_n !== 1'b1) begin
+      ring_bytes = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      ring_return[ring_bytes] = ring_out_data;
+      ring_bytes++;
+      if (ring_bytes == 8) begin
+        ring_bytes = 0;
+        if (ring_returned >= ring_sent) begin
+          fail("ring returned a packet that was never sent");
+        end else begin
+          slot = ring_returned % RING_PENDING;
+          pending_done[slot] = ring_return[0][6];
+          pending_error[slot] = ring_return[0][5];
+          pending_data[slot] = {ring_return[6], ring_return[5], ring_return[4], ring_return[3]};
+          if ({ring_return[2], ring_return[1]} != pending_addr[slot] || ring_return[0][7] != pending_write[slot]) begin
+            fail($sformatf("ring packet to 0x%03h came back changed", pending_addr[slot]));
+          end
+          if (!pending_optional[slot] && (!ring_return[0][6] || ring_return[0][5])) begin
+            fail($sformatf("ring %s of 0x%03h came back with done %0d error %0d", pending_write[slot] ? "write" : "read",
+                           pending_addr[slot], ring_return[0][6], ring_return[0][5]));
+          end
+          ring_returned++;
+        end
+      end
+    end else if (ring_bytes != 0) begin
+      fail("ring returned a packet with a gap");
+      ring_bytes = 0;
+    end
+  end
+
+  task automatic ring_send(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit optional,
+                           output int id);
+    logic [7:0] bytes [8];
+    bytes[0] = write ? 8'h80 : 8'h00;
+    bytes[1] = addr[7:0];
+    bytes[2] = addr[15:8];
+    bytes[3] = data[7:0];
+    bytes[4] = data[15:8];
+    bytes[5] = data[23:16];
+    bytes[6] = data[31:24];
+    bytes[7] = 8'h00;
+    while (ring_sent - ring_returned >= RING_PENDING - 1) begin
+      @(posedge ring_clk);
+    end
+    id = ring_sent;
+    pending_addr[id % RING_PENDING] = addr;
+    pending_write[id % RING_PENDING] = write;
+    pending_optional[id % RING_PENDING] = optional;
+    ring_sent++;
+    for (int b = 0; b < 8; b++) begin
+      @(posedge ring_clk);
+      #1000;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[b];
+    end
+    @(posedge ring_clk);
+    #1000;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+  endtask
+
+  // waits for a packet's return; an optional one may be lost to a ring reset
+  task automatic ring_wait(input int id, output bit returned);
+    int cycles;
+    cycles = 0;
+    while (ring_returned <= id && cycles < 16) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    returned = ring_returned > id;
+    if (!returned) begin
+      if (pending_optional[id % RING_PENDING] && ring_sent == id + 1) begin
+        ring_sent = id;
+      end else begin
+        fail($sformatf("ring packet to 0x%03h never came back", pending_addr[id % RING_PENDING]));
+        ring_returned = ring_sent;
+      end
+    end
+  endtask
+
+  task automatic ring_drain();
+    bit returned;
+    if (ring_sent > ring_returned) begin
+      ring_wait(ring_sent - 1, returned);
+    end
+  endtask
+
+  task automatic ring_packet(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit optional,
+                             output logic [31:0] read_data, output bit done, output bit error);
+    int id;
+    bit returned;
+    ring_drain();
+    ring_send(write, addr, data, optional, id);
+    ring_wait(id, returned);
+    done = returned && pending_done[id % RING_PENDING];
+    error = returned && pending_error[id % RING_PENDING];
+    read_data = returned ? pending_data[id % RING_PENDING] : 32'd0;
+  endtask
+
+  task automatic ring_write(input logic [15:0] addr, input logic [31:0] data, input bit optional = 1'b0);
+    logic [31:0] unused;
+    bit done;
+    bit error;
+    int id;
+    if (optional) begin
+      ring_packet(1'b1, addr, data, optional, unused, done, error);
+    end else begin
+      ring_send(1'b1, addr, data, 1'b0, id);
+    end
+  endtask
+
+  task automatic ring_read(input logic [15:0] addr, output logic [31:0] data, input bit optional = 1'b0);
+    bit done;
+    bit error;
+    ring_packet(1'b0, addr, 32'd0, optional, data, done, error);
+  endtask
+
+  task automatic ring_poll(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                           output logic [31:0] data);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ring_read(addr, data);
+      if ((data & mask) == value) begin
+        return;
+      end
+    end
+    fail($sformatf("register 0x%03h never reached 0x%08h under mask 0x%08h (last 0x%08h)", addr, value, mask, data));
+  endtask
+
+  task automatic table_read(input logic [9:0] conn, output logic [63:0] entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    ring_write(ADDR_TBL_ADDR, {22'd0, conn});
+    ring_write(ADDR_TBL_CMD, 32'd1);
+    ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
+    ring_read(ADDR_TBL_LO, low);
+    ring_read(ADDR_TBL_HI, high);
+    entry = {high, low};
+  endtask
+
+  task automatic table_write(input logic [9:0] conn, input logic [63:0] entry, output bit refused);
+    logic [31:0] status;
+    ring_write(ADDR_TBL_ADDR, {22'd0, conn});
+    ring_write(ADDR_TBL_LO, entry[31:0]);
+    ring_write(ADDR_TBL_HI, entry[63:32]);
+    ring_write(ADDR_TBL_CMD, 32'd2);
+    ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
+    refused = status[STATUS_REFUSED];
+    if (refused) begin
+      ring_write(ADDR_STATUS, 32'h2);
+    end
+  endtask
+
+  task automatic table_op(input logic [9:0] conn, input logic [63:0] value, input logic [63:0] mask,
+                          input logic [7:0] flags);
+    logic [63:0] stored;
+    logic [63:0] entry;
+    bit refused;
+
+    // an entry left enabled by the power-up contents is disabled first, then written
+    if (flags[TABLE_PREPARE]) begin
+      table_write(conn, value, refused);
+      if (!refused) return;
+      config_refusals++;
+      table_read(conn, stored);
+      if (stored[0]) begin
+        table_write(conn, stored & ~64'd1, refused);
+        if (refused) begin
+          fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
+        end
+      end
+    end else begin
+      table_read(conn, stored);
+    end
+    entry = (stored & ~mask) | (value & mask);
+    table_write(conn, entry, refused);
+    if (refused != flags[TABLE_REFUSED]) begin
+      fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", conn, entry, stored,
+                     refused ? "refused" : "accepted", flags[TABLE_REFUSED] ? "refused" : "accepted"));
+    end
+  endtask
+
+  int config_refusals = 0;
+
+  // counters and bench quantities against the model's ranges
+  task automatic checkpoint(input int group);
+    logic [31:0] counter [COUNTERS];
+    longint quantity [QUANTITIES];
+    logic [63:0] positive;
+    logic [63:0] negative;
+    longint sum;
+    longint low;
+    longint high;
+    logic [31:0] status;
+    for (int q = 0; q < QUANTITIES; q++) quantity[q] = 0;
+    ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
+    ring_write(ADDR_SNAP, 32'd1);
+    for (int p = 0; p < 4; p++) begin
+      quantity[32 + p] = credits[p];
+      quantity[40 + p] = launched[p];
+    end
+    quantity[36] = words;
+    quantity[37] = config_refusals;
+    ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
+    for (int c = 0; c < COUNTERS; c++) begin
+      ring_read(ADDR_COUNTER + 16'(4 * c), counter[c]);
+      quantity[c] = longint'(counter[c]);
+    end
+    for (int i = 0; i < check_count; i++) begin
+      if (int'(checks[i][63:32]) != group) continue;
+      positive = checks[i][255:192];
+      negative = checks[i][191:128];
+      low = longint'($signed(checks[i][127:96]));
+      high = longint'($signed(checks[i][95:64]));
+      sum = 0;
+      for (int q = 0; q < QUANTITIES; q++) begin
+        if (positive[q]) sum += quantity[q];
+        if (negative[q]) sum -= quantity[q];
+      end
+      if (sum < low || sum > high) begin
+        fail($sformatf("check %0d (tests/cases/%s/checks.txt) at checkpoint %0d: %0d, expected %0d to %0d",
+                       checks[i][31:0], name, group, sum, low, high));
+      end
+    end
+    $display("checkpoint %0d at %0t ps: released %0d, late %0d, missing %0d, credits %0d %0d %0d %0d", group, $time,
+             counter[4], counter[13], counter[11], credits[0], credits[1], credits[2], credits[3]);
+  endtask
+
+  task automatic finish_run();
+    int missed;
+    real figure;
+    real worst;
+    if (finished) return;
+    ring_drain();
+    missed = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if (!matched[i] && !field(i, 1)[EXPECT_OPTIONAL]) begin
+        missed++;
+        if (missed <= 5) begin
+          fail($sformatf("conn %0d seq %0d (due %0d) never released", field(i, 7), field(i, 6), field(i, 4)));
+        end
+      end
+    end
+    if (missed > 5) begin
+      fail($sformatf("%0d expected cells never released", missed));
+    end
+    if (params[P_FIGURES][1]) begin
+      if (burst_count < 2) begin
+        fail("the release burst was not seen");
+      end else begin
+        figure = real'(burst_last - burst_first) / real'(core_ps) / real'(burst_count - 1);
+        $display("FIGURE playout_cycles_per_cell %0.3f", figure);
+      end
+    end
+    if (params[P_FIGURES][0]) begin
+      worst = 0.0;
+      for (int p = 0; p < 4; p++) begin
+        if (credits[p] < 2) begin
+          fail($sformatf("link %0d returned %0d credits", p, credits[p]));
+        end else begin
+          figure = real'(last_cycle[p] - first_cycle[p]) / real'(credits[p] - 1);
+          if (figure > worst) worst = figure;
+        end
+      end
+      $display("FIGURE link_cycles_per_cell %0.3f", worst);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, name);
+    end
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  // ring operations in order, each no earlier than its time
+  initial begin
+    logic [255:0] op;
+    int kind;
+    logic [7:0] flags;
+    logic [15:0] addr;
+    logic [63:0] data;
+    logic [63:0] mask;
+    logic [63:0] expect_value;
+    logic [31:0] read_data;
+    logic [63:0] entry;
+    longint at;
+    longint behind;
+    #2;
+    for (int i = 0; i < ring_count; i++) begin
+      op = ring_ops[i];
+      at = longint'(op[255:224]) * 1000;
+      kind = int'(op[223:216]);
+      flags = op[215:208];
+      addr = op[207:192];
+      data = op[191:128];
+      mask = op[127:64];
+      expect_value = op[63:0];
+      behind = $time - at;
+      if (at > $time) begin
+        #(at - $time);
+      end
+      case (kind)
+        RING_WRITE: ring_write(addr, data[31:0], flags[RING_OPTIONAL]);
+        RING_READ: begin
+          ring_read(addr, read_data, flags[RING_OPTIONAL]);
+          if ((read_data & mask[31:0]) != (expect_value[31:0] & mask[31:0])) begin
+            fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", addr, read_data,
+                           expect_value[31:0], mask[31:0]));
+          end
+        end
+        RING_POLL: ring_poll(addr, expect_value[31:0], mask[31:0], read_data);
+        RING_TABLE: table_op(addr[9:0], data, mask, flags);
+        RING_TABLE_CHECK: begin
+          table_read(addr[9:0], entry);
+          if ((entry & mask) != (data & mask)) begin
+            fail($sformatf("table entry of conn %0d is 0x%016h, expected 0x%016h under mask 0x%016h", addr[9:0], entry,
+                           data, mask));
+          end
+        end
+        RING_CHECKPOINT: checkpoint(int'(addr));
+        RING_WAIT: begin
+          if (behind > 0) begin
+            fail($sformatf("ring work overran its schedule by %0d ns", behind / 1000));
+          end
+        end
+        RING_END: finish_run();
+        default: fail($sformatf("unknown ring operation %0d", kind));
+      endcase
+    end
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(longint'(params[P_WATCHDOG_NS]) * 1000);
+    if (!finished) begin
+      $display("BENCH FAIL: watchdog at %0t ps in run %s", $time, name);
+      finished = 1'b1;
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,123 @@
+module ers_tb_link
+  import ers_tb_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  output logic        rx_clk,
+  output logic [31:0] rx_data,
+  output logic [1:0]  rx_frame,
+  output int          launched,
+  output int          first_cycle,
+  output int          last_cycle
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  logic [31:0] params [PARAMS];
+  logic [127:0] cells [MAX_CELLS];
+  int index [$];
+
+  string name;
+  int period;
+  int quarter;
+  int phase;
+
+  // beat content of one cycle
+  function automatic logic [63:0] cell_beat(input int item, input int beat);
+    logic [127:0] record;
+    logic [127:0] head;
+    logic [61:0] reserved;
+    logic [7:0] flags;
+    logic [511:0] data;
+    record = cells[item];
+    flags = record[63:56];
+    reserved = flags[CELL_RESERVED] ? mix64({32'd0, record[31:0]} ^ 64'h5A5A)[61:0] : 62'd0;
+    if (beat < 2) begin
+      head = header(record[89:80], record[79:64], record[55:32], reserved, flags[CELL_BAD_CRC]);
+      return beat == 0 ? head[127:64] : head[63:0];
+    end
+    data = payload(record[31:0]);
+    return data[64*(beat-2) +: 64];
+  endfunction
+
+  initial begin
+    rx_clk = 1'b0;
+    rx_data = '0;
+    rx_frame = 2'b00;
+    launched = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    $readmemh(case_file(name, "params.hex"), params);
+    $readmemh(case_file(name, "cells.hex"), cells);
+    for (int i = 0; i < int'(params[P_CELLS]); i++) begin
+      if (int'(cells[i][95:94]) == LINK) begin
+        index.push_back(i);
+      end
+    end
+    period = int'(params[P_LINK_PS + LINK]);
+    phase = int'(params[P_LINK_PHASE_PS + LINK]);
+    quarter = period / 4;
+  end
+
+  // clock and data, each half beat centred on its edge
+  initial begin
+    int cycle;
+    int position;
+    int start;
+    int length;
+    int beat;
+    logic [7:0] flags;
+    logic [63:0] word;
+    logic [3:0] code;
+    #1;
+    #(phase - quarter - 1);
+    cycle = 0;
+    position = 0;
+    forever begin
+      word = 64'd0;
+      code = 4'b1100;
+      while (position < index.size() && cycle >= int'(cells[index[position]][127:96]) + 10) begin
+        position++;
+      end
+      if (position < index.size()) begin
+        start = int'(cells[index[position]][127:96]);
+        flags = cells[index[position]][63:56];
+        length = flags[CELL_FRAME] ? 1 : (flags[CELL_TRUNCATE] ? TRUNCATED_BEATS : 10);
+        beat = cycle - start;
+        if (beat >= 0 && beat < length) begin
+          if (flags[CELL_FRAME]) begin
+            code = 4'b0001;
+          end else begin
+            word = cell_beat(index[position], beat);
+            code = beat == 0 ? 4'b0011 : 4'b0000;
+            if (beat == 0) begin
+              launched++;
+              if (first_cycle < 0) begin
+                first_cycle = cycle;
+              end
+              last_cycle = cycle;
+            end
+          end
+        end
+      end
+
+      // code is {f1f, f1r, f0f, f0r}
+      rx_data = word[31:0];
+      rx_frame = {code[2], code[0]};
+      #(quarter);
+      rx_clk = 1'b1;
+      #(quarter);
+      rx_data = word[63:32];
+      rx_frame = {code[3], code[1]};
+      #(quarter);
+      rx_clk = 1'b0;
+      #(period - 3 * quarter);
+      cycle++;
+    end
+  end
+
+endmodule
