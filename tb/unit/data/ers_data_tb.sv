@@ -1,0 +1,431 @@
+`timescale 1ns / 1ps
+
+module ers_data_tb;
+
+  import ers_pkg::*;
+  import ers_data_drive_pkg::*;
+
+  localparam int NUM_BANKS = 8;
+  localparam logic [TIME_W-1:0] T0 = 24'd10000;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [TIME_W-1:0] timebase = T0;
+  logic [LINKS-1:0] cr_return;
+  logic out_valid;
+  logic [CONN_W-1:0] out_conn;
+  logic [PAYLOAD_W-1:0] out_data;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic [20:0] scan_out;
+
+  always #0.333 core_clk = ~core_clk;
+
+  ers_slice #(
+    .NUM_BANKS (NUM_BANKS)
+  ) dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (1'b0),
+    .rx_rst_n0      (1'b1),
+    .rx_data0       (32'd0),
+    .rx_frame0      (2'd0),
+    .rx_clk1        (1'b0),
+    .rx_rst_n1      (1'b1),
+    .rx_data1       (32'd1),
+    .rx_frame1      (2'd0),
+    .rx_clk2        (1'b0),
+    .rx_rst_n2      (1'b1),
+    .rx_data2       (32'd2),
+    .rx_frame2      (2'd0),
+    .rx_clk3        (1'b0),
+    .rx_rst_n3      (1'b1),
+    .rx_data3       (32'd3),
+    .rx_frame3      (2'd0),
+    .cr_return      (cr_return),
+    .timebase       (timebase),
+    .ring_clk       (1'b0),
+    .ring_rst_n     (1'b1),
+    .ring_in_data   (8'd0),
+    .ring_in_valid  (1'b0),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .out_valid      (out_valid),
+    .out_conn       (out_conn),
+    .out_data       (out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (21'd0),
+    .scan_out       (scan_out)
+  );
+
+  int errors = 0;
+  int cycle = 0;
+  int credits [LINKS];
+  int outputs = 0;
+  int out_cycle = 0;
+  logic [CONN_W-1:0] last_out_conn;
+  logic [PAYLOAD_W-1:0] last_out_data;
+  int stores = 0;
+  logic [3:0] last_store_bank;
+  logic [ROW_W-1:0] last_store_row;
+
+  // monitors
+  always @(negedge core_clk) begin
+    cycle <= cycle + 1;
+    for (int p = 0; p < LINKS; p++) begin
+      if (cr_return[p]) begin
+        credits[p] = credits[p] + 1;
+      end
+    end
+    if (out_valid) begin
+      outputs = outputs + 1;
+      out_cycle = cycle;
+      last_out_conn = out_conn;
+      last_out_data = out_data;
+    end
+    if (dut.ins_valid) begin
+      stores = stores + 1;
+      last_store_bank = 4'(dut.ins_bank);
+      last_store_row = dut.ins_row;
+    end
+  end
+
+  bit debug;
+  initial debug = $test$plusargs("debug");
+
+  always @(negedge core_clk) begin
+    if (debug && dut.u_classifier.o_valid && dut.phase) begin
+      $display("%0d outcome ring=%b link=%0d accept=%b retry=%b drop=%b bank=%0d row=%0d", cycle,
+               dut.u_classifier.o_ring, dut.u_classifier.o_link, dut.u_classifier.o_accept,
+               dut.u_classifier.o_retry, dut.u_classifier.o_drop, dut.u_classifier.o_bank, dut.u_classifier.o_row);
+    end
+    if (debug && dut.cls_take != '0) begin
+      $display("%0d take %b", cycle, dut.cls_take);
+    end
+  end
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors = errors + 1;
+      $display("MISS %s (cycle %0d)", what, cycle);
+    end
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  function automatic logic [ENTRY_W-1:0] make_entry(input bit enable, input int base, input int size_log,
+                                                    input int expected, input int offset);
+    make_entry = {20'd0, 12'(offset), 16'(expected), 4'(size_log), 11'(base), enable};
+  endfunction
+
+  function automatic logic [PAYLOAD_W-1:0] make_payload(input int seed);
+    logic [PAYLOAD_W-1:0] value;
+    for (int k = 0; k < 16; k++) begin
+      value[32*k +: 32] = 32'(seed * 32'h9e3779b1 + k * 32'h01000193);
+    end
+    make_payload = value;
+  endfunction
+
+  task automatic send_cell(input int link, input int conn, input int seq, input int timestamp,
+                           input bit hdr_error, input logic [PAYLOAD_W-1:0] payload);
+    logic [127:0] header;
+    header = {10'(conn), 16'(seq), 24'(timestamp), 62'd0, 16'd0};
+    for (int k = 0; k < CELL_BEATS; k++) begin
+      logic [63:0] data;
+      bit ready;
+      if (k == 0) begin
+        data = header[127:64];
+      end else if (k == 1) begin
+        data = header[63:0];
+      end else begin
+        data = payload[64*(k-2) +: 64];
+      end
+      beat_valid[link] = 1'b1;
+      beat_data[link] = {4'(k), hdr_error && (k > 0), k == 0, data};
+      do begin
+        ready = dut.beat_ready[link];
+        @(negedge core_clk);
+      end while (!ready);
+    end
+    beat_valid[link] = 1'b0;
+  endtask
+
+  task automatic table_access(input bit write, input int conn, input logic [ENTRY_W-1:0] data,
+                              output logic [ENTRY_W-1:0] result, output bit refused);
+    int guard;
+    treq_valid = 1'b1;
+    treq_write = write;
+    treq_conn = 10'(conn);
+    treq_wdata = data;
+    guard = 0;
+    while (!dut.tack && guard < 200) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(dut.tack, "table request acknowledged");
+    result = dut.tack_data;
+    refused = dut.tack_refused;
+    @(negedge core_clk);
+    treq_valid = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic acquire(input int conn, output int idx);
+    int guard;
+    acq_valid = 1'b1;
+    acq_conn = 10'(conn);
+    guard = 0;
+    while (!dut.acq_ready && guard < 100) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(dut.acq_ready, "cache acquire ready");
+    idx = int'(dut.acq_idx);
+    @(negedge core_clk);
+    acq_valid = 1'b0;
+  endtask
+
+  task automatic deref(input int idx);
+    deref_valid = 1'b1;
+    deref_idx = 5'(idx);
+    @(negedge core_clk);
+    deref_valid = 1'b0;
+  endtask
+
+  // release command in an odd cycle, with the matching slot and cache updates
+  task automatic release_cell(input int slot, input int conn, input int seq, input int plane,
+                              input int idx, input int expected);
+    while (dut.phase != 1'b1) begin
+      @(negedge core_clk);
+    end
+    rel_valid = 1'b1;
+    rel_bank = 4'(slot % NUM_BANKS);
+    rel_row = 8'(slot / NUM_BANKS);
+    rel_conn = 10'(conn);
+    rel_seq = 16'(seq);
+    rel_plane = 2'(plane);
+    su_valid = 1'b1;
+    su_bank = 4'(slot % NUM_BANKS);
+    su_row = 8'(slot / NUM_BANKS);
+    su_op = SU_RELEASE;
+    upd_valid = idx >= 0;
+    upd_idx = 5'(idx);
+    upd_expected = 16'(expected);
+    @(negedge core_clk);
+    rel_valid = 1'b0;
+    su_valid = 1'b0;
+    upd_valid = 1'b0;
+  endtask
+
+  function automatic logic [1:0] slot_state(input int slot);
+    logic [1:0] value;
+    value = 2'd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b == slot % NUM_BANKS) begin
+        case (b)
+          0: value = dut.g_bank[0].u_slots.state[slot / NUM_BANKS];
+          1: value = dut.g_bank[1].u_slots.state[slot / NUM_BANKS];
+          2: value = dut.g_bank[2].u_slots.state[slot / NUM_BANKS];
+          3: value = dut.g_bank[3].u_slots.state[slot / NUM_BANKS];
+          4: value = dut.g_bank[4].u_slots.state[slot / NUM_BANKS];
+          5: value = dut.g_bank[5].u_slots.state[slot / NUM_BANKS];
+          6: value = dut.g_bank[6].u_slots.state[slot / NUM_BANKS];
+          default: value = dut.g_bank[7].u_slots.state[slot / NUM_BANKS];
+        endcase
+      end
+    end
+    slot_state = value;
+  endfunction
+
+  function automatic int count(input int index);
+    count = int'(counters[index]);
+  endfunction
+
+  // watchdog
+  initial begin
+    #20000;
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "watchdog");
+  end
+
+  initial begin
+    logic [ENTRY_W-1:0] result;
+    bit refused;
+    int idx;
+    int previous;
+    int previous_credits;
+    int plane_101;
+    logic [PAYLOAD_W-1:0] payload_a;
+    logic [PAYLOAD_W-1:0] payload_r;
+
+    beat_valid = '0;
+    beat_data = '0;
+    link_reset = '0;
+    ins_link = 9'h100;
+    rel_valid = 1'b0;
+    su_valid = 1'b0;
+    acq_valid = 1'b0;
+    deref_valid = 1'b0;
+    upd_valid = 1'b0;
+    cfg_enable = 1'b1;
+    treq_valid = 1'b0;
+    treq_write = 1'b0;
+    treq_conn = '0;
+    treq_wdata = '0;
+    rel_bank = '0;
+    rel_row = '0;
+    rel_conn = '0;
+    rel_seq = '0;
+    rel_plane = '0;
+    su_bank = '0;
+    su_row = '0;
+    su_op = '0;
+    acq_conn = '0;
+    deref_idx = '0;
+    upd_idx = '0;
+    upd_expected = '0;
+    for (int p = 0; p < LINKS; p++) begin
+      credits[p] = 0;
+    end
+
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+
+    // configuration
+    table_access(1'b1, 5, make_entry(1'b1, 16, 3, 100, 50), result, refused);
+    check(!refused, "first write of conn 5 taken");
+    table_access(1'b0, 5, '0, result, refused);
+    check(result == make_entry(1'b1, 16, 3, 100, 50), "conn 5 reads back");
+    table_access(1'b1, 9, make_entry(1'b1, 64, 2, 500, 100), result, refused);
+    table_access(1'b1, 10, make_entry(1'b1, 128, 2, 700, 0), result, refused);
+
+    // accept one cell
+    payload_a = make_payload(1);
+    send_cell(0, 5, 100, int'(T0), 1'b0, payload_a);
+    wait_cycles(30);
+    check(count(CNT_ACCEPTED0) == 1, "seq 100 accepted on plane 0");
+    check(slot_state(20) == SLOT_HELD, "slot 20 held after the write");
+    check(stores == 1 && last_store_bank == 4'd4 && last_store_row == 8'd2, "store insert at bank 4 row 2");
+
+    // a second copy is a duplicate and returns its credit
+    send_cell(1, 5, 100, int'(T0), 1'b0, payload_a);
+    wait_cycles(30);
+    check(count(CNT_DROP_DUPLICATE) == 1, "second copy of seq 100 is a duplicate");
+    check(credits[1] == 1, "duplicate returns a credit on plane 1");
+
+    // two copies at once, one is taken
+    fork
+      send_cell(2, 5, 101, int'(T0), 1'b0, make_payload(2));
+      send_cell(3, 5, 101, int'(T0), 1'b0, make_payload(2));
+    join
+    wait_cycles(30);
+    check(count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3) == 1, "one copy of seq 101 accepted");
+    check(count(CNT_DROP_DUPLICATE) == 2, "other copy of seq 101 is a duplicate");
+    check(slot_state(21) == SLOT_HELD, "slot 21 held");
+    plane_101 = (count(CNT_ACCEPTED0 + 2) == 1) ? 2 : 3;
+
+    // outside the window
+    send_cell(0, 5, 108, int'(T0), 1'b0, make_payload(3));
+    send_cell(0, 5, 99, int'(T0), 1'b0, make_payload(4));
+    send_cell(1, 5, 102, int'(T0), 1'b1, make_payload(5));
+    send_cell(1, 6, 1, int'(T0), 1'b0, make_payload(6));
+    send_cell(2, 5, 103, int'(T0) + 9000, 1'b0, make_payload(7));
+    wait_cycles(30);
+    check(count(CNT_DROP_BEYOND) == 1, "seq 108 beyond the window");
+    check(count(CNT_DROP_LATE) == 1, "seq 99 late");
+    check(count(CNT_DROP_HEADER) == 1, "header error dropped");
+    check(count(CNT_DROP_DISABLED) == 1, "disabled connection dropped");
+    check(count(CNT_DROP_EARLY) == 1, "cell due 9050 ns ahead dropped");
+
+    // a base change is refused while cells are held, an enable change is not
+    table_access(1'b1, 5, make_entry(1'b1, 32, 3, 100, 50), result, refused);
+    check(refused, "base change with cells held refused");
+    check(count(CNT_TABLE_REFUSED) == 1, "refusal counted");
+    table_access(1'b1, 5, make_entry(1'b0, 16, 3, 100, 50), result, refused);
+    check(!refused, "disable taken with cells held");
+    send_cell(3, 5, 104, int'(T0), 1'b0, make_payload(8));
+    wait_cycles(30);
+    check(count(CNT_DROP_DISABLED) == 2, "cell of a disabled connection dropped");
+    table_access(1'b1, 5, make_entry(1'b1, 16, 3, 100, 50), result, refused);
+    check(!refused, "enable taken again");
+
+    // playout of seq 100 through the bank, then seq 101
+    acquire(5, idx);
+    check(dut.cache_entry[idx][31:16] == 16'd100, "cache filled with expected 100");
+    previous = outputs;
+    previous_credits = credits[0];
+    release_cell(20, 5, 100, 0, idx, 101);
+    wait_cycles(8);
+    check(outputs == previous + 1, "seq 100 leaves once");
+    check(last_out_conn == 10'd5 && last_out_data == payload_a, "seq 100 payload and connection");
+    check(slot_state(20) == SLOT_FREE, "slot 20 free after release");
+    check(credits[0] == previous_credits + 1, "release returns a credit on plane 0");
+    release_cell(21, 5, 101, plane_101, idx, 102);
+    wait_cycles(8);
+    check(last_out_data == make_payload(2), "seq 101 payload");
+
+    // a wrong descriptor is suppressed
+    previous = outputs;
+    release_cell(21, 5, 77, 1, -1, 0);
+    wait_cycles(8);
+    check(outputs == previous, "mismatching release suppressed");
+    check(count(CNT_MISMATCH) == 1, "mismatch counted");
+    deref(idx);
+    wait_cycles(10);
+    table_access(1'b0, 5, '0, result, refused);
+    check(result[31:16] == 16'd102, "expected 102 written back");
+
+    // restart beyond the window of an empty connection
+    payload_r = make_payload(9);
+    send_cell(0, 5, 200, int'(T0), 1'b0, payload_r);
+    wait_cycles(30);
+    check(count(CNT_MISSING) == 98, "restart counts 98 missing");
+    check(slot_state(16) == SLOT_HELD, "restarted cell held in slot 16");
+    table_access(1'b0, 5, '0, result, refused);
+    check(result[31:16] == 16'd200, "expected moved to 200");
+
+    // behind an empty window: restart while due ahead, late otherwise
+    send_cell(1, 9, 400, int'(T0), 1'b0, make_payload(10));
+    send_cell(2, 10, 600, int'(T0) - 50, 1'b0, make_payload(11));
+    wait_cycles(30);
+    check(count(CNT_RESTART) == 1, "restart event behind an empty window");
+    check(slot_state(64) == SLOT_HELD, "conn 9 seq 400 held in slot 64");
+    check(count(CNT_DROP_LATE) == 2, "conn 10 seq 600 late");
+
+    // a reset of the link before the write returns the reserved slot
+    previous = count(CNT_ACCEPTED0);
+    fork
+      send_cell(0, 9, 401, int'(T0), 1'b0, make_payload(12));
+      begin
+        while (!dut.cls_take[0]) begin
+          @(negedge core_clk);
+        end
+        @(negedge core_clk);
+        link_reset[0] = 1'b1;
+        wait_cycles(12);
+        link_reset[0] = 1'b0;
+      end
+    join
+    wait_cycles(20);
+    check(count(CNT_ACCEPTED0) == previous + 1, "cell accepted before the reset took it");
+    check(count(CNT_LINK_DISCARD0) == 1, "abandoned cell counted");
+    check(slot_state(65) == SLOT_FREE, "abandoned slot free again");
+
+    // the link works after its reset
+    send_cell(0, 9, 401, int'(T0), 1'b0, make_payload(13));
+    wait_cycles(30);
+    check(slot_state(65) == SLOT_HELD, "seq 401 held after the link reset");
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d misses", errors);
+    end
+    $finish;
+  end
+
+endmodule
