@@ -1,0 +1,101 @@
+THREADS ?= 8
+B := build/flow
+include tools/flow.mk
+
+RTL := rtl/ers_pkg.sv $(sort $(filter-out rtl/ers_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
+sdc_of = constraints/$(1)_func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+STAGES := floorplan macros pins pdn scan_swap place
+CORNERS := SS TT FF
+LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+.PHONY: all model FORCE
+all: place-ers_link_rx place-ers_slice
+
+ers_link_rx_MACROS :=
+ers_link_rx_BLOCKS :=
+ers_slice_MACROS := fakeram_256x128 fakeram_256x64
+ers_slice_BLOCKS := ers_link_rx
+
+stage_env = FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$(1) FLOW_BUILD=$(B)/$(1) FLOW_SDC=$(call sdc_of,$(1)) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+# one level: synthesis, then one checkpoint a stage
+define level
+$(1)_SDC := $(call sdc_of,$(1))
+$(1)_BLOCK_KEYS := $(foreach block,$($(1)_BLOCKS),$(B)/$(block)/abstract.key)
+$(1)_BLOCK_LIBS := $(foreach block,$($(1)_BLOCKS),$(B)/$(block)/abstract/$(block)_SS.lib)
+$(1)_MACRO_LIBS := $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(B)/$(1)/synth.key: $$($(1)_BLOCK_KEYS) FORCE
+	@flow/stamp.sh $$@ $$(RTL) $$(CONSTRAINTS) tools/synth.tcl tools/flow.mk $$($(1)_BLOCK_KEYS)
+
+$(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth.key
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1)"
+	@printf '%s\n' $$(RTL) > $(B)/$(1)/synth/files.txt
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(B)/$(1)/synth SYNTH_FILE_LIST=$(B)/$(1)/synth/files.txt \
+	  SYNTH_LIBS="$$(LIBS) $$($(1)_BLOCK_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_BLACKBOX="$$($(1)_BLOCKS)" \
+	  SYNTH_SDC=$$($(1)_SDC) SYNTH_DONT_USE="$$(SYNTH_DONT_USE_$(1))" SYNTH_EFFORT=medium SYNTH_KEEP_UNITS=0 THREADS=$$(THREADS) \
+	  $$(synth_cmd) > $(B)/$(1)/synth/synth.log 2>&1 || (tail -20 $(B)/$(1)/synth/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(B)/$(1)/synth/synth.log || true
+
+synth-$(1): $(B)/$(1)/synth/$(1).v
+
+# cells by unit, from a second synthesis that keeps the hierarchy
+units-$(1): $(B)/$(1)/synth/$(1).v
+	@mkdir -p $(B)/$(1)/units
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(B)/$(1)/units SYNTH_FILE_LIST=$(B)/$(1)/synth/files.txt \
+	  SYNTH_LIBS="$$(LIBS) $$($(1)_BLOCK_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_BLACKBOX="$$($(1)_BLOCKS)" \
+	  SYNTH_SDC=$$($(1)_SDC) SYNTH_DONT_USE="$$(SYNTH_DONT_USE_$(1))" SYNTH_EFFORT=medium SYNTH_KEEP_UNITS=1 THREADS=$$(THREADS) \
+	  $$(synth_cmd) > $(B)/$(1)/units/synth.log 2>&1 || (tail -20 $(B)/$(1)/units/synth.log; exit 1)
+	@flow/units.py $(B)/$(1)/units/cells_by_unit.txt $(1)
+.PHONY: synth-$(1) units-$(1)
+endef
+
+# $(1) level, $(2) stage, $(3) previous checkpoint, $(4) previous key
+define stage
+$(B)/$(1)/$(2).key: $(4) FORCE
+	@flow/stamp.sh $$@ flow/$(2).tcl flow/setup.tcl flow/$(1).cfg $$(CONSTRAINTS) $(4) $$($(1)_BLOCK_KEYS)
+
+$(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).key $(3)
+	@echo "$(2) of $(1)"
+	@$(call stage_env,$(1)) FLOW_IN=$(3) FLOW_OUT=$$@ \
+	  $$(pnr_cmd) flow/$(2).tcl > $(B)/$(1)/$(2).log 2>&1 || (tail -30 $(B)/$(1)/$(2).log; exit 1)
+
+$(2)-$(1): $(B)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+$(foreach lv,ers_link_rx ers_slice,$(eval $(call level,$(lv))))
+$(foreach lv,ers_link_rx ers_slice,$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
+$(foreach lv,ers_link_rx ers_slice,\
+  $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap,\
+    $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
+
+# abstract of the partition, one corner a session, from constraints without driving cells
+$(B)/ers_link_rx/abstract.key: $(B)/ers_link_rx/place.key FORCE
+	@flow/stamp.sh $@ flow/abstract.tcl flow/setup.tcl $(B)/ers_link_rx/place.key
+
+$(B)/ers_link_rx/abstract/ers_link_rx_SS.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/place.odb
+	@mkdir -p $(@D)
+	@echo "abstract of ers_link_rx"
+	for corner in $(CORNERS); do \
+	  $(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$$corner FLOW_IN=$(B)/ers_link_rx/place.odb FLOW_OUT=$(@D) \
+	    $(pnr_cmd) flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || (tail -30 $(@D)/abstract_$$corner.log; exit 1); \
+	done
+
+abstract-ers_link_rx: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+$(B)/ers_link_rx/abstract/ers_link_rx.lef: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+.PHONY: abstract-ers_link_rx
+
+# the top reads the partition's views
+$(B)/ers_slice/synth/ers_slice.v: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+
+model:
+	$(MAKE) -C model/murphi
+
+FORCE:

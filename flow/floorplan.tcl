@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(FLOW_IN)
+
+# size the core from the netlist
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set needed [expr {($cell_area * $area_growth + $fixed_area) / $target_utilization}]
+if {[info exists core_height]} {
+  set height $core_height
+} else {
+  set height [expr {max(sqrt($needed / $aspect_ratio), $least_core_height)}]
+}
+set height [expr {ceil($height / 2.16) * 2.16}]
+set width [expr {ceil($needed / $height / 2.16) * 2.16}]
+if {[info exists aspect_ratio]} {
+  set width [expr {max($width, ceil($height * $aspect_ratio / 2.16) * 2.16)}]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $fixed_area $width $height]
+
+set m $die_margin
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$width + 2 * $m}] [expr {$height + 2 * $m}]] \
+  -core_area [list $m $m [expr {$width + $m}] [expr {$height + $m}]]
+source $platform/openRoad/make_tracks.tcl
+
+save_stage $::env(FLOW_OUT)

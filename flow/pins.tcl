@@ -1,0 +1,100 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(FLOW_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+
+# ports by name, a bus in the order of its bits
+proc ports_matching {pattern} {
+  set found {}
+  if {[regexp {^(.*)\[\*\]$} $pattern -> bus]} {
+    regsub -all {[][\\.*+?(){}^$|]} $bus {\\&} literal
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[regexp "^$literal\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+        lappend found [list $bit $bterm]
+      }
+    }
+    set found [lsort -integer -index 0 $found]
+    return [lmap entry $found {lindex $entry 1}]
+  }
+  set bterm [[ord::get_db_block] findBTerm $pattern]
+  if {$bterm eq "NULL"} {
+    error "pins: no port $pattern"
+  }
+  return [list $bterm]
+}
+
+proc edge_location {edge position} {
+  switch $edge {
+    west  { return [list $::die_x0 $position] }
+    east  { return [list $::die_x1 $position] }
+    south { return [list $position $::die_y0] }
+    north { return [list $position $::die_y1] }
+  }
+}
+
+proc along {edge fraction} {
+  if {$edge in {west east}} {
+    return [expr {$::die_y0 + $fraction * ($::die_y1 - $::die_y0)}]
+  }
+  return [expr {$::die_x0 + $fraction * ($::die_x1 - $::die_x0)}]
+}
+
+# y of the block pin on the same net, for a port that faces a hard block
+proc facing_position {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set box [$iterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    }
+  }
+  error "pins: [$bterm getName] reaches no hard block"
+}
+
+foreach group $pin_groups {
+  lassign $group edge layer mode where patterns
+  set bterms {}
+  foreach pattern $patterns {
+    lappend bterms {*}[ports_matching $pattern]
+  }
+  set count [llength $bterms]
+  set index 0
+  foreach bterm $bterms {
+    switch $mode {
+      even {
+        lassign $where from to
+        set fraction [expr {$count == 1 ? $from : $from + ($to - $from) * $index / double($count - 1)}]
+        set position [along $edge $fraction]
+      }
+      facing {
+        set position [facing_position $bterm]
+      }
+      below {
+        set inst [$block findInst $where]
+        set box [$inst getBBox]
+        set position [expr {[$box yMin] / double($dbu) - $pin_gap_offset - $index * 0.48}]
+      }
+    }
+    place_pin -pin_name [$bterm getName] -layer $layer \
+      -location [edge_location $edge $position] -force_to_die_boundary
+    incr index
+  }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: no place for [join $unplaced { }]"
+}
+
+save_stage $::env(FLOW_OUT)

@@ -1,0 +1,99 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $::env(FLOW_IN)
+hook place_setup
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+
+proc ports_named {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_y {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc at {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# first placement orders the scan chains
+global_placement -density $place_density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# port buffers, none in front of the capture flops
+set held {}
+foreach bterm [ports_named $unbuffered_inputs] {
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  lappend held $net
+}
+buffer_ports -inputs -outputs
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+set_placement_padding -global -left 0 -right 0
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# capture flops at their pins, rising edge first
+proc fixed_cells {} {
+  set cells {}
+  foreach bterm [ports_named $::capture_ports] {
+    set y [pin_y $bterm]
+    set x [expr {$::core_x0 + 0.3}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} {
+        at $inst [expr {$edge eq "H" ? $x : $x + 1.6}] $y
+        lappend cells $inst
+      }
+    }
+  }
+
+  # the top's port buffers midway between a lane's pin and its receiver
+  foreach bterm [ports_named $::facing_ports] {
+    set y [pin_y $bterm]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        at $inst [expr {$::core_x0 + $::link_inset / 2.0}] $y
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+set placed_by_hand [fixed_cells]
+puts "place: [llength $placed_by_hand] cells placed at their pins"
+detailed_placement
+foreach inst $placed_by_hand {
+  $inst setPlacementStatus FIRM
+}
+
+if {$repair_setup} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+}
+check_placement -verbose
+
+save_stage $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
+source $::env(FLOW_DIR)/report.tcl

@@ -1,0 +1,58 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+source $::env(FLOW_DIR)/$level.cfg
+
+proc hook {name} {
+  set path $::env(PNR_HOOK_DIR)/$name.tcl
+  if {[file exists $path]} {
+    uplevel #0 [list source $path]
+  }
+}
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $hard_blocks {
+  read_lef $::env(FLOW_ROOT)/$block/abstract/$block.lef
+}
+
+# one corner a session
+set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach vt {RVT LVT SLVT} {
+  dict for {group date} $dates {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach block $hard_blocks {
+  read_liberty $::env(FLOW_ROOT)/$block/abstract/${block}_$corner.lib
+}
+
+proc load_stage {input {constraints 1}} {
+  if {[string match *.odb $input]} {
+    read_db $input
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  } else {
+    read_verilog $input
+    link_design $::level
+  }
+  if {$constraints} {
+    read_sdc $::env(FLOW_SDC)
+  }
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc save_stage {output} {
+  write_db $output
+}
