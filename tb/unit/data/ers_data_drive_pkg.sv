@@ -33,6 +33,5 @@ package ers_data_drive_pkg;
   logic treq_write;
   logic [CONN_W-1:0] treq_conn;
   logic [ENTRY_W-1:0] treq_wdata;
-  logic [CNT_NUM-1:0][31:0] counters;
 
 endpackage

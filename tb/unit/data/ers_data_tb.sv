@@ -71,6 +71,14 @@ module ers_data_tb;
   logic [ROW_W-1:0] last_store_row;
 
   // monitors
+  int counters [CNT_NUM];
+
+  always @(posedge core_clk) begin
+    for (int i = 0; i < CNT_NUM; i++) begin
+      counters[i] <= dut.rst ? 0 : counters[i] + int'(dut.cnt_inc[i]);
+    end
+  end
+
   always @(negedge core_clk) begin
     cycle <= cycle + 1;
     for (int p = 0; p < LINKS; p++) begin
@@ -241,7 +249,7 @@ module ers_data_tb;
   endfunction
 
   function automatic int count(input int index);
-    count = int'(counters[index]);
+    count = counters[index];
   endfunction
 
   // watchdog
