@@ -219,48 +219,6 @@ module ers_slice
   end
 
   // register ring and counters
-  logic ring_rst_n_sync;
-  logic ring_rst;
-  logic core_rst_n_ring;
-  logic core_in_reset;
-  logic ring_core_rst_n;
-  logic ring_core_rst;
-
-  ers_sync_reset u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_n_sync)
-  );
-
-  assign ring_rst = ~ring_rst_n_sync;
-
-  // the ring's view of the core reset
-  ers_sync_reset u_core_reset_ring (
-    .clk       (ring_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n_ring)
-  );
-
-  assign core_in_reset = ~core_rst_n_ring;
-
-  // core side of the ring handshakes, cleared by either reset
-  ers_sync_reset u_ring_reset_core (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n & core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_core_rst_n)
-  );
-
-  assign ring_core_rst = ~ring_core_rst_n;
-
-  logic ring_enable;
-  logic table_busy;
-  logic table_refused;
-  logic refused_clear;
-  logic ring_mid_valid;
-  logic [7:0] ring_mid_data;
   logic cfg_enable;
   logic treq_valid;
   logic treq_write;
@@ -269,63 +227,28 @@ module ers_slice
   logic tack;
   logic [ENTRY_W-1:0] tack_data;
   logic tack_refused;
-  logic snap_take;
-  logic [CNT_NUM-1:0][31:0] snap_counts;
   logic [CNT_NUM-1:0][CNT_ADD_W-1:0] cnt_inc;
 
-  ers_ring_cfg u_ring_cfg (
-    .ring_clk      (ring_clk),
-    .ring_rst      (ring_rst),
-    .in_valid      (ring_in_valid),
-    .in_data       (ring_in_data),
-    .out_valid     (ring_mid_valid),
-    .out_data      (ring_mid_data),
-    .core_in_reset (core_in_reset),
-    .refused_clear (refused_clear),
-    .enable        (ring_enable),
-    .table_busy    (table_busy),
-    .table_refused (table_refused),
-    .core_clk      (core_clk),
-    .core_rst      (ring_core_rst),
-    .treq_valid    (treq_valid),
-    .treq_write    (treq_write),
-    .treq_conn     (treq_conn),
-    .treq_wdata    (treq_wdata),
-    .tack          (tack),
-    .tack_data     (tack_data),
-    .tack_refused  (tack_refused)
-  );
-
-  ers_ring_cnt u_ring_cnt (
-    .ring_clk      (ring_clk),
-    .ring_rst      (ring_rst),
-    .in_valid      (ring_mid_valid),
-    .in_data       (ring_mid_data),
-    .out_valid     (ring_out_valid),
-    .out_data      (ring_out_data),
-    .core_in_reset (core_in_reset),
-    .table_busy    (table_busy),
-    .table_refused (table_refused),
-    .refused_clear (refused_clear),
-    .core_clk      (core_clk),
-    .core_rst      (ring_core_rst),
-    .snap_take     (snap_take),
-    .snap_counts   (snap_counts)
-  );
-
-  ers_sync_bit u_enable_sync (
-    .clk (core_clk),
-    .rst (rst),
-    .d   (ring_enable),
-    .q   (cfg_enable)
-  );
-
-  ers_counters u_counters (
-    .clk         (core_clk),
-    .rst         (rst),
-    .cnt_inc     (cnt_inc),
-    .snap_take   (snap_take),
-    .snap_counts (snap_counts)
+  ers_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rst            (rst),
+    .test_mode      (test_mode),
+    .cfg_enable     (cfg_enable),
+    .treq_valid     (treq_valid),
+    .treq_write     (treq_write),
+    .treq_conn      (treq_conn),
+    .treq_wdata     (treq_wdata),
+    .tack           (tack),
+    .tack_data      (tack_data),
+    .tack_refused   (tack_refused),
+    .cnt_inc        (cnt_inc)
   );
 
   // connection table and cache

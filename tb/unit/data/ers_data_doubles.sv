@@ -117,61 +117,34 @@ module ers_sched
   assign cnt_released = 1'b0;
 endmodule
 
-module ers_ring_cfg
+module ers_ring
   import ers_pkg::*;
 (
-  input  logic               ring_clk,
-  input  logic               ring_rst,
-  input  logic               in_valid,
-  input  logic [7:0]         in_data,
-  output logic               out_valid,
-  output logic [7:0]         out_data,
-  input  logic               core_in_reset,
-  input  logic               refused_clear,
-  output logic               enable,
-  output logic               table_busy,
-  output logic               table_refused,
-  input  logic               core_clk,
-  input  logic               core_rst,
-  output logic               treq_valid,
-  output logic               treq_write,
-  output logic [CONN_W-1:0]  treq_conn,
-  output logic [ENTRY_W-1:0] treq_wdata,
-  input  logic               tack,
-  input  logic [ENTRY_W-1:0] tack_data,
-  input  logic               tack_refused
+  input  logic                              ring_clk,
+  input  logic                              ring_rst_n,
+  input  logic [7:0]                        ring_in_data,
+  input  logic                              ring_in_valid,
+  output logic [7:0]                        ring_out_data,
+  output logic                              ring_out_valid,
+  input  logic                              core_clk,
+  input  logic                              core_rst_n,
+  input  logic                              rst,
+  input  logic                              test_mode,
+  output logic                              cfg_enable,
+  output logic                              treq_valid,
+  output logic                              treq_write,
+  output logic [CONN_W-1:0]                 treq_conn,
+  output logic [ENTRY_W-1:0]                treq_wdata,
+  input  logic                              tack,
+  input  logic [ENTRY_W-1:0]                tack_data,
+  input  logic                              tack_refused,
+  input  logic [CNT_NUM-1:0][CNT_ADD_W-1:0] cnt_inc
 );
-  assign out_valid = 1'b0;
-  assign out_data = '0;
-  assign enable = ers_data_drive_pkg::cfg_enable;
-  assign table_busy = 1'b0;
-  assign table_refused = 1'b0;
+  assign ring_out_data = '0;
+  assign ring_out_valid = 1'b0;
+  assign cfg_enable = ers_data_drive_pkg::cfg_enable;
   assign treq_valid = ers_data_drive_pkg::treq_valid;
   assign treq_write = ers_data_drive_pkg::treq_write;
   assign treq_conn = ers_data_drive_pkg::treq_conn;
   assign treq_wdata = ers_data_drive_pkg::treq_wdata;
-endmodule
-
-module ers_ring_cnt
-  import ers_pkg::*;
-(
-  input  logic                         ring_clk,
-  input  logic                         ring_rst,
-  input  logic                         in_valid,
-  input  logic [7:0]                   in_data,
-  output logic                         out_valid,
-  output logic [7:0]                   out_data,
-  input  logic                         core_in_reset,
-  input  logic                         table_busy,
-  input  logic                         table_refused,
-  output logic                         refused_clear,
-  input  logic                         core_clk,
-  input  logic                         core_rst,
-  output logic                         snap_take,
-  input  logic [CNT_NUM-1:0][31:0]     snap_counts
-);
-  assign out_valid = 1'b0;
-  assign out_data = '0;
-  assign refused_clear = 1'b0;
-  assign snap_take = 1'b0;
 endmodule
