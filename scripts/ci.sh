@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# the landing checks: function at both levels, the flow at full size, early sign-off on the placed layouts
+# and the floorplan rules; each step is reported and the script fails if any step fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED"
+  fi
+  tail -n 25 "$out/$name.log"
+}
+
+# function: lock, design and bench, at both levels
+step link_function signoff run signoff/ers_link_rx.toml --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/signoff_link_function"
+step slice_function signoff run signoff/ers_slice.toml --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/signoff_slice_function"
+
+# reference model
+step model_tests python3 -m pytest -q model
+
+# flow at full size, as far as it goes at this stage
+step link_flow make place-ers_link_rx THREADS="$threads"
+step slice_flow make place-ers_slice THREADS="$threads"
+
+# early sign-off on the placed layouts
+step link_early signoff run signoff/ers_link_rx.toml --early build/flow/ers_link_rx/place.def --out "$out/signoff_link_early"
+step slice_early signoff run signoff/ers_slice.toml --early build/flow/ers_slice/place.def --out "$out/signoff_slice_early"
+
+# floorplan and scan rules on the placed layouts
+step link_floorplan make check-floorplan-ers_link_rx
+step slice_floorplan make check-floorplan-ers_slice
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
