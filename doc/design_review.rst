@@ -4,7 +4,7 @@ Design review
 
 The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
-second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S5. Each row
+second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. Each row
 names the run that covers it. A row is open until that run passes.
 
 .. list-table::
@@ -167,9 +167,11 @@ names the run that covers it. A row is open until that run passes.
      - open
    * - S1
      - With the restart condition due - T >= 0, a copy of a cell arriving in the nanosecond in which the
-       original was released (due = T) restarted the drained connection and was released a second time.
+       original was released (due = T) restarted the drained connection and was released a second time. The
+       message model finds the trace in 1.7 million states.
      - high
-     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart.
+     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart. The
+       classifier still tests due - T >= 0.
      - ``test=review_dup``, Murphi message model
      - open
    * - S2
@@ -181,20 +183,23 @@ names the run that covers it. A row is open until that run passes.
      - ``test=review_reconfig``
      - open
    * - S3
-     - A coarse walk of bin c that runs past the end of period c finds a newly accepted cell due 31 bins ahead,
-       which the insert rule links into bin c again, so the walk does not end.
+     - With bins chosen from the timebase, a coarse walk of bin c that runs past the end of period c finds a
+       newly accepted cell due 31 bins ahead, which the insert rule links into bin c again, so the walk does not
+       end.
      - medium
-     - None to the logic yet. The walk takes at most 634 of 768 cycles when traffic is spread over the banks,
-       and connections with windows of fewer than ``NUM_BANKS`` slots must have their bases spread over the
-       banks. Limiting acceptance to 30 coarse bins ahead would remove the case at a cost of 256 ns of lead.
-     - no run yet
+     - The wheel runs on a fine and a coarse pointer that advance only over empty bins. Inserts are placed
+       relative to the pointers and never into a bin under a pointer, and a cell beyond the span is parked in
+       the bin walked last.
+     - ``test=review_burst``
      - open
    * - S4
-     - An assembly buffer held three slots after classification lets a link FIFO's backlog grow without limit at
-       line rate, since the core pops only 0.5 beats per ns faster than they arrive.
+     - A single assembly buffer held three slots or more after the classifier takes its cell lets a link FIFO's
+       backlog grow without limit at line rate, since the core pops only 0.5 beats per ns faster than they
+       arrive. The classifier's pipeline alone takes 8 cycles and the buffer is free 11 cycles after the take,
+       so at line rate the FIFO overflows and cells are lost as framing errors.
      - high
-     - The assembly buffer is free no later than two slots after classification, which keeps the worst backlog
-       at 10 of 16 entries.
+     - A second assembly buffer per link, so the next cell is collected while one is classified and written,
+       which keeps the worst backlog at 4 of 16 entries. Not yet in the RTL.
      - ``test=workload``
      - open
    * - S5
@@ -202,5 +207,14 @@ names the run that covers it. A row is open until that run passes.
        coarse bins ahead is dropped, and a lead of 4,000 ns is accepted only while T[7:0] < 97.
      - low
      - None. The accepted lead is stated exactly in the specification.
+     - ``test=review_burst``
+     - open
+   * - S6
+     - A full near queue stops a drainer, so the fine pointer stays behind while the coarse pointer moves on
+       over empty coarse bins. A cell then accepted with a due time before the coarse pointer's next bin and
+       more than 30 fine bins past the fine pointer is parked for a whole turn and released about 8 us late.
+     - low
+     - None yet. It happens only beyond the playout capacity. Holding the coarse pointer within one coarse bin
+       of the fine pointer would remove it.
      - ``test=review_burst``
      - open

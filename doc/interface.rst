@@ -201,9 +201,10 @@ and f0f from ``rx_framep[0]`` and f1r and f1f from ``rx_framep[1]``.
      - framing error, treated as idle
 
 A cell is ten consecutive beats, a start beat followed by nine continuation beats, and cells may follow each
-other with no idle beat. A start or idle beat before beat 9 truncates the cell, and a continuation beat outside a
-cell is ignored. Each of these, and each beat with another code, counts one ``frame_error`` of the link. A
-truncated cell is discarded and returns no credit.
+other with no idle beat. A start beat always begins a new cell. A start or idle beat before beat 9 truncates the
+cell, and a continuation beat outside a cell is ignored. Each of these, and each beat with another code, counts
+one ``frame_error`` of the link. A beat that finds the link's FIFO full is dropped with the rest of its cell and
+also counts one ``frame_error``. A truncated cell is discarded and returns no credit.
 
 Beats 0 and 1 carry the header h[127:0], beat 0 as h[127:64] and beat 1 as h[63:0]. Beat 2+k carries payload
 bits p[64k+63:64k], for k = 0 to 7.
@@ -247,8 +248,10 @@ p[511:0]. There is no backpressure. ``out_conn`` and ``out_data`` are meaningful
 At most one cell is released per two core cycles.
 
 The cells of one connection appear in sequence order, each at most once. A cell is due at timestamp + offset
-(mod 2^24). The release decision for a cell is made when the registered timebase has reached its due time, and
-``out_valid`` follows five cycles after the decision. Across connections the cells are released in order of due
+(mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
+time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
+no older eligible cell appears 9 or 10 core cycles after the cycle in which ``timebase`` first equals its due
+time, and never earlier. Across connections the cells are released in order of due
 time, and the order of equal due times is free. A release whose decision comes 2 ns or more after the due time is
 counted ``late_release``. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
@@ -260,10 +263,10 @@ Credit return
 =============
 
 Every cell received on link p returns exactly one credit as one cycle with ``cr_return[p]`` = 1. A dropped cell
-returns its credit at once and an accepted cell when it is released. The credits of one plane are returned one
-per cycle, so ``cr_return[p]`` can be 1 in consecutive cycles, and credits that coincide are spread over later
-cycles. A plane never has more than two credits pending. Cells discarded by a reset and truncated cells return no
-credit. The sequence that restores the fabric's credit pools after a reset is given in the specification,
+returns its credit when it is classified and an accepted cell when it is released, in both cases two core
+cycles after the event. A released cell's credit leaves three cycles after its release decision and two cycles
+before its word on ``out_valid``. ``cr_return[p]`` can be 1 in consecutive cycles. Cells discarded by a reset and
+truncated cells return no credit. The sequence that restores the fabric's credit pools after a reset is given in the specification,
 section *Restoring credits*.
 
 Timebase
@@ -276,9 +279,9 @@ never releases a cell twice or out of order.
 Register ring
 =============
 
-The ring carries packets of 8 bytes, each byte in one ``ring_clk`` cycle with ``ring_in_valid`` = 1. The bytes
-of a packet are sent in consecutive cycles. Between packets ``ring_in_valid`` may be 0 for any number of cycles.
-The first valid byte after a ring reset is byte 0 of a packet.
+The ring carries packets of 8 bytes, each byte in one ``ring_clk`` cycle with ``ring_in_valid`` = 1. The nodes
+count valid bytes, so ``ring_in_valid`` may be 0 for any number of cycles between packets and between the bytes
+of one packet. The first valid byte after a ring reset is byte 0 of a packet.
 
 .. list-table::
    :header-rows: 1
@@ -295,13 +298,15 @@ The first valid byte after a ring reset is byte 0 of a packet.
    * - 7
      - reserved, sent 0
 
-Registers are 32 bits wide at addresses that are multiples of 4. The ring passes two nodes, each of which adds
-one ``ring_clk`` cycle, so a packet leaves on ``ring_out_valid`` and ``ring_out_data`` two cycles after it
-enters. The node that holds the address executes the packet and sets done. A write takes the data, and a read
-replaces the data bytes with the register's value. A packet that already has done set, or whose address no node
-holds, passes unchanged, so an unknown address comes back with done = 0. A write to a read-only register, a read
-of a write-only register and a table or snapshot command while the previous one is busy come back with done and
-error set and change nothing.
+Registers are 32 bits wide at addresses that are multiples of 4. The ring passes two nodes, each of which
+delays every byte by three ``ring_clk`` cycles, so each byte leaves on ``ring_out_valid`` and ``ring_out_data``
+six cycles after it enters. The node that holds the address executes the packet and sets done. A read returns the
+register's value at the time byte 2 passes the node, in place of the data bytes. A write takes effect after byte
+6 has arrived. A packet that already has done set, or whose address no node holds, passes unchanged, so an
+unknown address comes back with done = 0. A write to a counter, a read of ``TBL_CMD`` or ``SNAP``, and a table or
+snapshot command while the previous one is busy come back with done and error set and change nothing. A write of
+any other value to ``TBL_CMD`` or ``SNAP`` is done and has no effect, and so is a command while ``STATUS`` shows
+the core in reset.
 
 Register map
 ------------
@@ -324,8 +329,8 @@ Register map
      - ``STATUS``
      - ro, W1C
      - 0
-     - [0] table busy, [1] table write refused (sticky, write 1 to clear), [2] core in reset, [3] snapshot
-       busy
+     - [0] table busy, [1] table write refused (sticky, write 1 to clear), [2] core in reset as seen on
+       ``ring_clk``, [3] snapshot busy
    * - 0x010
      - ``TBL_ADDR``
      - rw
@@ -393,7 +398,8 @@ spread over the banks. The table is not cleared by any reset.
 To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and
 reads ``TBL_DATA_LO`` and ``TBL_DATA_HI``. To write one it writes ``TBL_ADDR``, ``TBL_DATA_LO`` and
 ``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. After a write the data registers hold the entry as
-stored. A write is accepted when it differs from the current entry in the enable bit only, or when the current
+stored, and after a refused write the current entry. A read returns the current entry, whose expected number is
+the cached one while the connection has cells in the near queue. A write is accepted when it differs from the current entry in the enable bit only, or when the current
 entry is disabled and its window holds no cell. Otherwise it is refused, refused is set in ``STATUS`` and
 ``table_refused`` is counted. The expected number of a connection that carries traffic moves with every release,
 so a connection is disabled after its traffic has stopped, and a refused write may be repeated.
@@ -402,7 +408,9 @@ Counters
 --------
 
 Every counter is 32 bits wide, wraps, and is read at 0x100 + 4i from its holding register after a write of 1 to
-``SNAP``. All counters are copied in the same core cycle.
+``SNAP`` and the end of snapshot busy. All counters are copied in the same core cycle, and an event is in the
+copy when it happened at least three core cycles before that cycle. A core reset sets the counters to 0 and
+leaves the holding registers as they were.
 
 .. list-table::
    :header-rows: 1
@@ -503,11 +511,12 @@ accepts a transfer while the logic behind it is in reset.
    * - reset
      - seen at the ports
    * - ``rx_rst_np``
-     - beats on link p are ignored. Accepted cells of link p not yet written are discarded and counted in
-       ``link_discard[p]``. Held cells of plane p are released with their credits.
+     - beats on link p are ignored from at most 2 ns after the pin falls until at most 5.7 ns after it rises, or
+       13 ns after it fell, whichever is later. Accepted cells of link p not yet written are discarded and
+       counted in ``link_discard[p]``. Held cells of plane p are released with their credits.
    * - ``core_rst_n``
      - ``out_valid`` and ``cr_return`` are 0 and all links ignore their beats. Every buffered cell is discarded
-       without a credit. ``STATUS`` shows core in reset, table and snapshot requests end without effect, and the
+       without a credit. ``STATUS`` shows core in reset, an outstanding table or snapshot request ends, and the
        counters restart from 0.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. Every register returns to its reset value, so cells
@@ -546,11 +555,14 @@ Requests that meet
        changes the expected number under a restart is refused. For example, a disable that meets a restart
        either is accepted and the cell is dropped as disabled, or is refused and the cell is accepted.
    * - two credits on one plane in one cycle
-     - Both are returned, one in each of two cycles, no later than two cycles after the second.
+     - They cannot coincide. Drop credits are issued in odd cycles and release credits in even cycles, and each
+       appears on ``cr_return[p]`` two cycles after its event, so credits of one plane come out in the order of
+       their events, one per cycle.
    * - a store and a release on one bank
      - They never meet, since stores use even and releases odd cycles.
    * - a second table command, or a snapshot, while busy
-     - The packet comes back with error set and the command is ignored.
+     - The packet comes back with error set and the command is ignored. A table command and a snapshot have
+       handshakes of their own and may be busy together.
    * - a counter event in the cycle of a snapshot
      - The snapshot holds every counter as of one cycle, and the event is in it or in the next one.
    * - a link reset during a cell
@@ -565,5 +577,6 @@ Requests that meet
      - The write is made whole, with the address and data of the request, or not at all. Busy and refused
        return to 0, and software reads the entry back to know which.
    * - a core reset during a table or snapshot request
-     - The request ends without effect and busy returns to 0 once the ring side sees the core in reset. The
-       holding registers keep their previous values.
+     - Busy returns to 0 once the ring side sees the core in reset. A table write may have been made or not,
+       and software reads the entry back to know which. After a snapshot request the holding registers keep
+       their previous values.

@@ -54,11 +54,11 @@ Parameters and rates
      - 48 releases in any 64 ns
      - 64 / 1.333
 
-Every core cycle has a parity. A free-running bit ``phase`` is 0 in the first cycle after the core reset ends
-and toggles every cycle. An even cycle (``phase`` = 0) belongs to cell writes and classification, an odd cycle
-(``phase`` = 1) to playout reads and release decisions. A single-port bank therefore never sees a write and a
-read in the same cycle, and each of the classifier and the scheduler sees the other's updates of slot states and
-expected numbers one cycle after they are made.
+Every core cycle has a parity. A free-running bit ``phase`` (``u_core_reset``) is 0 in the first cycle after the
+core reset ends and toggles every cycle. Cell writes to the banks happen in even cycles (``phase`` = 0) and
+playout reads in odd cycles, so a single-port bank never sees a write and a read in the same cycle. The
+classifier decides in even cycles and the release step in odd cycles, so each sees the other's updates of slot
+states and expected numbers one cycle after they are made.
 
 Cells
 =====
@@ -69,97 +69,117 @@ timestamp (24 bits, in nanoseconds), 62 reserved bits and a CRC-16 over the othe
 framing codes and CRC are given in the *Gaggenau-ERS interface specification*, section *Link receive*.
 
 Within one connection the timestamp increases strictly with the sequence number, since the ingress cuts at
-most one cell of a connection per nanosecond. The design relies on this in one place only, the release rule,
-where the oldest entry of a connection in the near queue must be its lowest sequence number. The payload is
-split into four 128-bit slices. Slice j is carried by beats 2j+2 and 2j+3 and is stored in the j-th data macro
-of the bank.
+most one cell of a connection per nanosecond. The release rule relies on this, because the oldest near-queue
+entry of a connection must be its lowest sequence number. The payload is split into four 128-bit slices. Slice
+j is carried by beats 2j+2 and 2j+3 and is stored in the j-th data macro of the bank.
 
-All times in the design are 24-bit nanosecond counts that wrap. A time difference is taken modulo 2^24 and
-read as a signed number, so two times compare correctly while they are less than 8.39 ms apart.
+All times are 24-bit nanosecond counts that wrap. A time difference is taken modulo 2^24 and read as a signed
+number, so two times compare correctly while they are less than 8.39 ms apart.
 
 Link receiver
 =============
 
 Each of the 34 lanes (32 data, 2 framing) is captured by one rising-edge and one falling-edge flip-flop at the
-partition's west edge, with no logic in front of them. The rising-edge sample gives the low half of the 64-bit
-beat and the following falling-edge sample the high half. The capture flip-flops are clocked from a short
+partition's west edge (``ers_ddr_capture``), with no logic in front of them. The rising-edge sample gives beat
+bits 31:0 and the following falling-edge sample bits 63:32. The capture flip-flops are clocked from a short
 dedicated branch of ``rx_clk``, and each lane's data delay is matched to that branch.
 
-A framing state machine in the ``rx_clk`` domain aligns beats, counts beats within a cell and checks the header
-CRC when beat 1 is complete. A start beat or idle beat before beat 9 truncates the current cell, and a
-continuation beat outside a cell is dropped. Both are counted as framing errors. Every beat of a cell is written
-into the asynchronous FIFO with a start-of-cell flag, a header-error flag and its beat number, 70 bits in all.
-The header-error flag is set on beat 1 and on every later beat of the cell. Idle beats are not written.
+The framer (``ers_link_framer``) registers the beat and its 4-bit framing code, tracks the cell and the beat
+number, and checks the header CRC (``ers_crc16``) when beat 1 is complete. A start beat always begins a new
+cell. A start or idle beat inside a cell truncates it, and a continuation beat outside a cell is dropped. Each
+of these and every unknown code is one framing event. Every beat of a cell is written into the asynchronous FIFO
+with its beat number, a start flag and a header-error flag, 70 bits in all. The header-error flag is set from
+beat 1 on. Idle beats are not written.
 
-The FIFO has 16 entries of 70 bits in flip-flops, with Gray-coded pointers crossing through two-flop
-synchronizers (``ers_sync_bit``). Its read side is on ``core_clk`` inside the partition and drives the 70-bit
-beat interface (``beat_valid``, ``beat_data``, ``beat_ready``). The link has no backpressure, so the FIFO must
-never fill. The depth follows from the core side, which stops popping while a completed cell waits for the
-classifier and for its write:
+The FIFO (``ers_async_fifo``) has 16 entries of 70 bits in clock-gated flip-flops, with Gray-coded pointers
+crossing through two-flop synchronizers and a one-hot copy of the read pointer that selects the output entry.
+Its read side is on ``core_clk`` inside the partition and drives the beat interface (``beat_valid``,
+``beat_data``, ``beat_ready``). The link has no backpressure. A beat that finds the FIFO full is dropped with the
+rest of its cell, and one framing event is counted. Framing and CRC events cross to the core clock through
+``ers_event_sync``, which counts them in Gray code so that events close together are not lost, and leave the
+partition as one-cycle pulses (``frame_error``, ``crc_error``). The partition holds no ring registers.
+
+FIFO depth
+----------
+
+The core pops one beat per core cycle, 1.5 beats per ns against 1 beat per ns arriving, so a backlog shrinks by
+only 0.5 beats per ns. Popping one cell takes 6.67 ns of its 10-ns cell time, which leaves 3.33 ns (5 core
+cycles) for the core to hold a completed cell before it takes the next cell's beats. A cycle model of four links
+at random phases, with the write pointer reaching the read side after three core cycles, gives the worst FIFO
+occupancy below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
-   * - contribution
-     - beats
-   * - write pointer to read side, 1 rx_clk plus 2 core_clk synchronizer stages
-     - 3
-   * - wait for the classifier, at most 3 other links ahead in round-robin order (4 slots)
-     - 5.3
-   * - classification to store write, 2 slots
-     - 2.7
-   * - worst occupancy seen in a cycle model of four links at random phases
-     - 10
-   * - depth
-     - 16
+   * - assembly stage
+     - worst occupancy
+     - bounded
+   * - one buffer, free 4 core cycles after the classifier takes the cell
+     - 10 beats
+     - yes
+   * - one buffer, free 6 core cycles after the take
+     - grows without limit
+     - no
+   * - one buffer, free 11 core cycles after the take (the classifier's own pipeline is 8)
+     - grows without limit
+     - no
+   * - two buffers, the next cell collected while one is classified and written
+     - 4 beats
+     - yes
 
-The core pops one beat per core cycle, 1.5 beats per ns against 1 beat per ns arriving, so a backlog shrinks by
-only 0.5 beats per ns. A cell costs 6.67 ns of popping, which leaves 3.33 ns per 10-ns cell for the wait and the
-store. The backlog stays bounded only if the assembly buffer is free again no later than two slots after the
-cell is classified, since at three slots the cycle model's backlog grew without limit. This is a hard rule for
-the assembly stage. The margin of 6 entries covers the synchronizer uncertainty and a slower core clock than
-nominal.
+The 16 entries therefore hold when the assembly stage collects the next cell while the previous one is
+classified and written, with 12 entries of margin for the synchronizer uncertainty and the core's waits for the
+round robin. With a single buffer the depth cannot help, because the backlog grows by about four beats per cell
+at line rate.
 
-The partition holds no ring registers. It reports each framing error (``frame_error``) and each cell with a
-header CRC error (``crc_error``) to the top as one-cycle ``core_clk`` pulses. Its output ``link_reset`` is 1
-while its FIFO is held in reset as seen in the core domain.
+Link reset handshake
+--------------------
+
+The link's reset pin and the core reset are combined (``rx_rst_n`` AND ``core_rst_n``) and synchronized on
+``core_clk`` only. A four-phase handshake (``ers_link_reset``) then drives the receive side. It requests the
+receive-side reset, waits until the receive side reports that it is in reset, waits for the pin to be released,
+drops the request, and waits until the receive side reports that it has left reset. The FIFO's read side and the
+core's view (``link_reset``) are in reset in every state but the last. The read side thus enters reset before the
+write side and leaves it after the write side, so neither side can see the other's stale pointer. The receive
+side's request passes an ``ers_sync_reset`` on ``rx_clk``, and its state returns through an ``ers_sync_bit``.
 
 Cell assembly and write crossbar
 ================================
 
-One assembly buffer per link collects the ten beats of a cell in the core domain. Payload slice j is stored
-next to the macro row that holds slice j, and the header beside the classifier, so each link's beat bus is
-spread over the bank field rather than routed as one 576-bit bus. A start beat that arrives while a cell is
-partial discards the partial cell. Such a cell was never accepted, so it is not counted as a discard and returns
-no credit (the receiver has already counted the framing error). ``beat_ready`` is 0 from the cycle in which a
-cell completes until the buffer is free.
+One assembly buffer per link (``ers_assembly``) collects the ten beats of a cell in the core domain. Payload
+slice j is stored next to the macro row that holds slice j, and the header beside the classifier, so each link's
+beat bus is spread over the bank field rather than routed as one 576-bit bus. A start beat that arrives while a
+cell is partial discards the partial cell. Such a cell was never accepted, so it is not counted as a discard and
+returns no credit. ``beat_ready`` is 0 while the buffer holds a completed cell, and while ``link_reset`` is 1.
 
-A completed cell requests classification. The classifier takes one completed cell per slot from the links in
-round-robin order. The write crossbar (4 links to ``NUM_BANKS`` banks, 512 payload bits and 64 descriptor bits)
-drives the accepted cell to its bank in an even cycle, and the assembly buffer is then free.
+A completed cell requests classification. When the classifier returns a retry (the table read was not granted,
+or a ring write went ahead of it), the cell requests again. An accepted cell requests the write crossbar
+(``ers_crossbar``, 4 links to ``NUM_BANKS`` banks, 512 payload bits and 64 descriptor bits), which picks one cell
+in each odd cycle in round-robin order, abandons first, and stores it in the following even cycle. A link reset
+between acceptance and the store turns the store into an abandon.
 
 Connection table and classifier
 ===============================
 
-The table holds 1,024 entries of 64 bits in four ``ers_sram_256x64`` macros. The macro is chosen by the
-connection number's two low bits and the row by bits 9 to 2. An entry holds the enable bit, the window base, the
-window size, the expected sequence number and the delay offset. Its bit layout is given in the *Gaggenau-ERS
-interface specification*, section *Connection table entry*. The window base is a slot number aligned to the
-window size, and the size is a power of two from 1 to 256 slots.
+The table (``ers_conn_table``) holds 1,024 entries of 64 bits in four ``ers_sram_256x64`` macros. The macro is
+chosen by the connection number's two low bits and the row by bits 9 to 2. An entry holds the enable bit, the
+window base, the window size, the expected sequence number and the delay offset. Its bit layout is given in the
+*Gaggenau-ERS interface specification*, section *Connection table entry*. The window base is a slot number
+aligned to the window size, and the size is a power of two from 1 to 256 slots.
 
 The window of a connection is the set of slots base + (s mod size). For an arriving cell with sequence number s
-the classifier computes
+the classifier (``ers_classifier``) computes
 
 * the due time, due = timestamp + offset (mod 2^24),
 * the distance d = s - expected (mod 2^16),
 * the slot, base + (s mod size),
-* the distance to the timebase, delta = due - T as a signed 24-bit number, where T is the registered timebase,
+* the distance to the timebase, delta = due - T as a signed 24-bit number, where T is the timebase registered at
+  the port,
 * the coarse distance dc = due[23:8] - T[23:8] (mod 2^16, signed).
 
-It takes the entry from the connection cache when the connection is there and from the table otherwise, and a
-table read that is overlapped by a cache write-back of the same connection takes the write-back's data. The
-tests are made in this order, and the first that applies decides:
+The expected number comes from the connection cache when the connection is there, and from the table otherwise.
+The tests are made in this order, and the first that applies decides:
 
 .. list-table::
    :header-rows: 1
@@ -196,53 +216,88 @@ tests are made in this order, and the first that applies decides:
      - d >= 2^15 otherwise
      - drop, counted ``drop_late``
 
-A restart sets the expected number to s and counts ``restart``. In case 7 the d skipped numbers are added to
+A restart sets the expected number to s and counts ``restart``. In case 7 the d skipped numbers are also added to
 ``missing``. In case 8 the sequence has gone backwards or wrapped after a loss of 2^15 or more cells, the gap
 cannot be counted, and nothing is added to ``missing``. Case 7 keeps a connection alive after a window overrun,
-and case 8 after a long loss. A copy of a cell that has been released always has delta <= 0, since the release
-needed T >= due, so the strict condition delta > 0 keeps such a copy from restarting a drained connection and
-being released a second time. A copy of a cell that was counted missing is older than the cell that was due when
-it was skipped, so it fails the same test.
+and case 8 after a long loss.
+
+The condition delta > 0 in case 8 is strict. A released cell had T >= due when it was released, so every later
+copy of it has delta <= 0 and is dropped as late. With delta >= 0 a copy arriving in the nanosecond of the
+release (delta = 0) restarts the drained connection and is released a second time. The message model finds this
+trace (two copies on two planes, the first released, the second classified with due = T) in 1.7 million states.
+A copy of a cell that was counted missing is older than the cell that was due when it was skipped, so it fails
+the same test.
 
 The early limit is set by the coarse wheel. A due time 32 coarse bins ahead would share its bin with the
 current one, so it is dropped even when delta <= 8,191. The accepted lead therefore lies between 7,936 ns (when
-T[7:0] = 255) and 8,191 ns (when T[7:0] = 0). At the largest offset of 4,095 ns this leaves a guaranteed
-timestamp lead of 3,841 ns.
+T[7:0] = 255) and 8,191 ns (when T[7:0] = 0), and at the largest offset of 4,095 ns the guaranteed timestamp
+lead is 3,841 ns.
 
-An accepted cell's slot becomes reserved at the end of the decision cycle, and the next classification sees
-it. The cell is written in a later even cycle, when its slot becomes held and its descriptor is stored. Every
-dropped cell returns its credit at once.
+An accepted cell's slot becomes reserved in the cycle in which the outcome is applied, and a slot-state query in
+that cycle already sees it, so the next classification cannot take the same slot. The credit of a dropped cell
+is issued in the same cycle.
+
+Ring table accesses share the classifier with the cells. The ring's request is a fifth requester in the round
+robin, and its read or checked write runs through the same stages, so it is ordered with the classifications of
+the same connection. The operation that follows an accepted ring write is retried, since its entry was read
+before the write.
 
 Classifier pipeline
 -------------------
 
-The classifier takes a cell in even cycle C0 and decides in even cycle C2, so it makes one decision per slot.
+Cycles are counted from the even cycle in which the classifier takes an operation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 10 80
 
    * - cycle
+     - parity
      - work
-   * - C0 (even)
-     - round-robin pick, table macro address, cache lookup
-   * - C1 (odd)
-     - table read data, cache or table select with write-back bypass, due, d and slot
-   * - C2 (even)
-     - slot state, window-empty, early test, decision, reservation at the end of the cycle
-   * - C4 (even)
-     - crossbar drives the bank write and the wheel insert, slot becomes held at the end of the cycle
+   * - 0
+     - even
+     - round-robin pick over four links and the ring (``cls_take``)
+   * - 1
+     - odd
+     - table read request, granted unless a higher-priority access uses the macro
+   * - 3
+     - odd
+     - entry from the macro, or from a table write seen since the read
+   * - 4
+     - even
+     - slot, due time, window rows and banks
+   * - 5
+     - odd
+     - slot-state and window query, cache lookup with this cycle's cache updates forwarded, expected number
+   * - 6
+     - even
+     - decision, ring write check
+   * - 7
+     - odd
+     - outcome applied: reservation, drop credit, counters, table and cache write of a restart or a ring write,
+       result to the assembly buffer (``result_valid``)
+   * - 9
+     - odd
+     - crossbar pick (``store_take``)
+   * - 10
+     - even
+     - store: bank address registers, slot held, wheel insert (``ins_valid``), wait bits cleared
+   * - 11
+     -
+     - assembly buffer free
 
-The decision in C2 uses the expected number as updated by a release decision in C1, because the scheduler
-writes the cache at the end of each odd cycle and the classifier reads the cache entry again in C2.
+One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
+slot states as of cycle 5 with the release step's update of cycle 5 forwarded, and the expected number with the
+cache update of cycle 5 forwarded.
 
 Table accesses
 --------------
 
 Every table update is a read-modify-write, since the macros have no bit mask. Each macro has two cycles per
-slot. The arbitration of each macro is, in falling priority, cache write-back, cache fill, classifier read and
-ring access. A connection's accesses all fall on one macro, so the worst case puts all traffic on connections of
-one macro:
+slot. The arbitration of each macro is, in falling priority, an entry write from the classifier (restart or ring
+write), a cache write-back, a cache fill and a classifier read. Read data returns two cycles after the grant, and
+every reader takes the data of a write to the same row that it sees in the meantime. A connection's accesses all
+fall on one macro, so the worst case puts all traffic on connections of one macro:
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +306,8 @@ one macro:
    * - access
      - per cell
      - per slot at line rate
-   * - classifier read (cache miss only)
-     - at most 1
+   * - classifier read
+     - 1
      - 0.53
    * - cache fill when a connection's first cell enters the near queue
      - at most 1
@@ -272,11 +327,11 @@ Restarts and ring accesses use the remaining cycles.
 Reorder buffer
 ==============
 
-The buffer has ``NUM_BANKS`` banks of 256 rows. A bank holds four ``ers_sram_256x128`` data macros, one
-``ers_sram_256x64`` descriptor macro and a slot-state array in flip-flops. The bank of slot s is its low bits,
-s[log2(``NUM_BANKS``)-1:0], and the row the remaining bits. Consecutive slots of a window therefore lie in
-different banks, a window of ``NUM_BANKS`` or more slots spreads its cells evenly over all banks, and the
-release step can examine ``NUM_BANKS`` consecutive slots with one read per bank.
+The buffer has ``NUM_BANKS`` banks of 256 rows (``ers_rob_bank``). A bank holds four ``ers_sram_256x128`` data
+macros, one ``ers_sram_256x64`` descriptor macro and a slot-state array in flip-flops (``ers_slot_states``). The
+bank of slot s is its low bits, s[log2(``NUM_BANKS``)-1:0], and the row the remaining bits. Consecutive slots of
+a window therefore lie in different banks, a window of ``NUM_BANKS`` or more slots spreads its cells evenly over
+all banks, and the release step can examine ``NUM_BANKS`` consecutive slots with one read per bank.
 
 Slot states
 -----------
@@ -310,35 +365,35 @@ Slot states
      - made by
    * - free to reserved
      - accept
-     - classifier, C2
+     - classifier, cycle 7
    * - reserved to held
-     - store write
-     - crossbar, C4
+     - store
+     - crossbar, cycle 10
    * - reserved to free
      - abandon
-     - data path, when the cell's link is reset before its write
+     - crossbar, when the cell's link is reset before its store
    * - held to free
-     - release
-     - scheduler, odd cycle
+     - release, or a stale entry
+     - release step, odd cycle
    * - held to done
      - rescue
-     - scheduler, odd cycle
+     - release step, odd cycle
    * - done to free
      - retire
-     - scheduler, when the done slot's own entry is taken
+     - release step, when the done slot's own entry is taken
 
-Only a free slot is allocated, only a held slot is released, and a done slot becomes free only when its own
-wheel entry retires it. A slot is never relinked while its entry is queued, so the wheel lists cannot join or
-loop. The window-empty test is an OR over the aligned window of all slots that are not free.
+An update that does not fit the slot's state is ignored. Only a free slot is allocated, only a held slot is
+released, and a done slot becomes free only when its own wheel entry retires it. A slot is never relinked while
+its entry is queued, so the wheel lists cannot join or loop. The window-empty test is an OR over the aligned
+window of all slots that are not free, a reservation of the same cycle included.
 
-An abandoned cell returns no credit and is counted in ``link_discard`` of its plane. Abandon and the store write
-of one slot never meet, because the assembly buffer that would feed the write is cleared by the same link reset.
+An abandoned cell returns no credit and is counted in ``link_discard`` of its plane. Abandon and store of one
+slot never meet, because the crossbar takes abandons before stores and a reset link's cell is never stored.
 
 Descriptors
 -----------
 
-The descriptor of a slot is stored in the bank's descriptor macro at the slot's row, in the same even cycle as
-the payload.
+The descriptor of a slot is stored in the bank's descriptor macro at the slot's row, together with the payload.
 
 .. list-table::
    :header-rows: 1
@@ -372,71 +427,85 @@ the payload.
 Bank ports
 ----------
 
-A bank takes at most one cell write (even cycle) and one playout read (odd cycle) per slot. The scheduler uses
-every other cycle of the descriptor macro for its walks, through a request port (``dreq_valid``,
-``dreq_write``, ``dreq_row``, ``dreq_wdata``) that is granted in the same cycle (``dreq_grant``) whenever
-neither a store nor a playout read uses the bank. Read data returns on ``drsp_valid`` and ``drsp_data`` three
-cycles after the granted request. Read data of every macro is captured in flip-flops beside the macro.
+A bank's macros are driven from address and enable registers beside them. A store in an even cycle and a
+playout read in an odd cycle take the bank. In every other cycle the bank grants the scheduler's descriptor
+request (``dreq_valid``, ``dreq_write``, ``dreq_row``, ``dreq_wdata``) in the same cycle (``dreq_grant``). Read
+data returns on ``drsp_valid`` and ``drsp_data`` three cycles after the granted request. Within a bank's wheel
+engine the requests are ranked rescue read, walk write, drain read and walk read.
 
-A cell in its bank costs at most five descriptor accesses: the store write, a coarse-walk read and rewrite, a
-fine-drain read and the playout read. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns,
-75% of the four links' rate. Spread evenly over eight banks, the links use 17% of each descriptor macro. Windows
-of ``NUM_BANKS`` or more slots are spread by the slot mapping. Connections with smaller windows must have their
+A cell in its bank costs at most five descriptor accesses: the store, a coarse-walk read and rewrite, a
+fine-drain read and the playout read. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75%
+of the four links' rate. Spread evenly over eight banks, the links use 17% of each descriptor macro. Windows of
+``NUM_BANKS`` or more slots are spread by the slot mapping. Connections with smaller windows must have their
 bases spread over the banks by software, which is a configuration rule of the slice.
 
 Playout scheduler
 =================
 
-Every accepted cell is entered by its due time in a two-level timing wheel. Each bin holds one linked list per
-bank, threaded through the descriptors' link fields, so the banks' walks run in parallel. A list head is 9 bits
-(valid and row) in flip-flops.
+Every accepted cell is entered by its due time in a two-level timing wheel (``ers_sched``, one
+``ers_wheel_bank`` per bank). Each bin holds one linked list per bank, threaded through the descriptors' link
+fields, so the banks' walks run in parallel. A list head is 9 bits (valid and row) in flip-flops, and a cell is
+always put at the head of its list.
 
 Wheel sizes
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 15 35
+   :widths: 18 12 14 16 14 26
 
    * - wheel
      - bins
      - bin width
      - span
      - bin index
+     - reach of an insert
    * - coarse
      - 32
      - 256 ns
      - 8,192 ns
      - due[12:8]
+     - 1 to 31 bins past the coarse pointer
    * - fine
      - 32
      - 16 ns
      - 512 ns
      - due[8:4]
+     - 1 to 30 bins past the fine pointer
    * - due now
      - 2 per bank
      -
      -
-     - ping-pong
+     -
+     - at or before the fine pointer
 
 The coarse span must cover the largest offset (4,095 ns) plus the timestamp lead that the ingress can have over
 the egress timebase (about 4,000 ns), 8,095 ns in all, against 8,192 ns. The exact accepted lead is given under
 *Connection table and classifier*.
 
-The fine wheel covers the current and the next coarse bin. Its index includes due bit 8, which differs between
-the two, so a cell due in the next coarse bin never shares a list with a cell of the current one. With 16 fine
-bins (index due[7:4]) a cell relinked into the next coarse bin's k-th fine bin would join the current bin's k-th
-list, which may already have been drained.
+The fine wheel must hold the rest of the current coarse bin and all of the next one, up to 31 fine periods. Its
+index includes due bit 8, which differs between two consecutive coarse bins, so a cell due in the next coarse bin
+never shares a list with a cell of the current one. With 16 fine bins (index due[7:4]) a cell relinked into the
+next coarse bin's k-th fine bin would join the current bin's k-th list, which may already have been drained.
 
-The due-now lists hold cells that are due or will be within one fine bin. Each bank has two. Inserts go to the
-input list while the drainer takes the other, and the two swap when the drained one is empty, so an insert
-never races a drain.
+Pointers
+--------
+
+The wheel runs on two pointers rather than on the timebase. The fine pointer F (20 bits, a 16-ns period number)
+names the fine bin that is drained, F mod 32. The coarse pointer C (16 bits, a 256-ns period number) names the
+coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and C = T[23:8].
+
+* F moves to F+1 when no bank has a cell in bin F, no walk is about to link a cell into bin F+1, and
+  T[23:4] - F >= 0. Bin F+1 is thus opened while T is in period F, 16 to 32 ns before its cells are due.
+* C moves to C+1 under the same conditions on the coarse bins, with T[23:8] - C >= 0.
+* Coarse bin C is walked only when 16C - F < 16, so that every cell of it lands in the fine wheel or a due-now
+  list.
 
 Insert rule
 -----------
 
-The same rule places a cell when it is stored and when a walk relinks it. It uses the registered timebase T of
-that cycle, with df = due[23:4] - T[23:4] (mod 2^20, signed).
+The same rule (``ers_insert_rule``) places a cell when it is stored and when a walk relinks it. With
+fd = due[23:4] - F (mod 2^20, signed) and cd = due[23:8] - C (mod 2^16):
 
 .. list-table::
    :header-rows: 1
@@ -444,132 +513,172 @@ that cycle, with df = due[23:4] - T[23:4] (mod 2^20, signed).
 
    * - condition, first that applies
      - list
-   * - delta < 0, or df <= 1
+   * - fd <= 0
      - due-now input list of the bank
-   * - dc <= 1
+   * - 1 <= fd <= 30
      - fine bin due[8:4]
-   * - otherwise
+   * - 1 <= cd <= 31
      - coarse bin due[12:8]
+   * - otherwise
+     - park in coarse bin C-1
 
-A cell is put at the head of its list. At the store the descriptor write carries the old head as its link
-(``ins_link``), and the scheduler updates the head at the end of the same cycle.
+No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert at least
+one bin past C, and the park bin C-1 is the bin walked last, which comes round again only after 31 advances of C.
+The two due-now lists of a bank alternate. Inserts go to the input list while the drainer takes the other, and
+they swap when the drained one is empty. A cell parked because it is more than 31 bins past C is relinked by the
+same rule when its park bin is walked, which happens before its due bin comes under C.
+
+At the store the descriptor write carries the old head of the chosen list as its link (``ins_link``), and the
+scheduler updates the head at the end of the same cycle.
 
 Walks
 -----
 
-Each bank has one coarse walker and one fine drainer, which use the descriptor port in the bank's spare cycles.
+Each bank has one coarse walker and one drainer, which use the descriptor port in the bank's spare cycles.
 
-The coarse walker takes the bins in order. Bin c may be walked from the start of coarse period c-1, that is
-while c - T[12:8] (mod 32) is 0 or 1. A walk step reads the head descriptor, pops it (the head takes its link)
-and relinks the cell by the insert rule with a rewrite of the whole descriptor, which at that time puts it in a
-fine bin or the due-now list. The walker stays on a bin until it is empty. The walk of bin c is planned to end
-within period c-1 and must end before period c+1, because from then on a newly accepted cell due 31 coarse bins
-ahead is linked into bin c again. A walk still running then would find that cell and relink it into the same
-list. With the traffic spread over the banks, the worst walk is 256 cells in one bank, 512 accesses, against the
-634 cycles left in 512 ns after the bank's stores, releases and fine drains.
+A walk step reads the head descriptor of coarse bin C, pops it (the head takes its link) when the data returns
+three cycles later, chooses the target list by the insert rule, and rewrites the whole descriptor with the
+target's head as its link. The drainer takes the due-now drain list first and then fine bin F. It reads the head
+descriptor, pops it and holds the cell until the near queue takes it.
 
-The fine drainer keeps a pointer to the bin it drains. It reads each descriptor of bin f and offers the cell to
-the near queue, holding it until the queue accepts it. It moves to bin f+1 when bin f is empty and f+1 is at
-most one bin ahead of T[8:4]. The due-now output list is drained ahead of the fine bin. Bin f is thus opened 16
-to 32 ns before its cells are due. A drainer held back by a full near queue can still be draining bin f when an
-insert targets it for the next turn, 512 ns later. That cell then enters the near queue early and waits there,
-which costs an entry but not order.
+With the traffic spread over the banks, the largest walk is 256 cells in one bank, 512 accesses, against the 634
+cycles left in 512 ns after the bank's stores, releases and drains.
+
+Under overload the fine pointer can fall behind the coarse pointer, because a drainer waits while the near queue
+is full, while C keeps moving over empty coarse bins. A cell due before C+1 whose fine distance then exceeds 30 is
+parked and is relinked only a full turn later, about 8 us late. This happens only beyond the playout capacity.
 
 Near queue and pick
 -------------------
 
-The near queue has 32 entries. An entry holds valid, wait, conn, seq, due, slot, plane and the connection's
-cache index. A cell enters it 16 to 32 ns before its due time, and the playout capacity releases at most
-0.75 x 32 = 24 cells in such a 32 ns horizon. The remaining 8 entries hold waiting entries and cells that are
-already late. At most one entry is inserted per cycle, chosen round-robin over the banks' drainers, and an
-insert needs both a free entry and a cache entry for its connection.
+The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, bank, row, plane
+and the connection's cache index. A staging register takes one held cell per cycle from the banks' drainers in
+round-robin order. The cell enters an entry when one is free and the connection cache has acquired its
+connection, either by a hit or by a fill. A cell enters the near queue 16 to 32 ns before its due time, and the
+playout capacity releases at most 0.75 x 32 = 24 cells in such a 32-ns horizon. The remaining 8 entries hold
+waiting entries and cells that are already late.
 
-A 32 by 32 age matrix is set when entry i is inserted. Entry j is older than i when due_j - due_i is negative,
-and of two equal due times the one inserted first is older. An entry is eligible when it is valid, not waiting,
-and due - T <= 0. The pick is the eligible entry that no other eligible entry is older than, a few gate levels,
-where a comparison tree over 32 due times would not fit in a slot.
+An age matrix (``ers_age_matrix``) keeps one bit per pair of entries, 496 bits, set when an entry is inserted by
+comparing its due time with every other entry's. Of two equal due times the earlier-inserted entry is older. An
+entry is eligible when it is valid, not waiting, and its due time was reached (due - T <= 0) in the previous
+cycle. The pick is the eligible entry that no other eligible entry is older than, a few gate levels, where a
+comparison tree over 32 due times would not fit in a slot. The entry under decision is excluded from the pick of
+the same cycle.
+
+An entry's wait bit is cleared when a cell of its connection is stored or abandoned, when another entry of its
+connection is inserted, and when its connection's expected number is updated.
 
 Release decision
 ----------------
 
-The scheduler picks in an even cycle and decides in the following odd cycle, one decision per slot. It uses the
-connection's cached entry (expected number e, base, size) and the picked entry's sequence number s and slot.
+The release step (``ers_release_step``) picks in an odd cycle, prepares in the even cycle that follows, and
+decides in the next odd cycle, one decision per slot. Preparation takes the connection's cached entry (expected
+number e, base, size) and computes the gap s - e of the picked entry's sequence number s and the up to
+``NUM_BANKS`` slots from e's slot onwards, one per bank. The decision reads the slot states of the entry's own
+slot and of those slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - case
      - decision
    * - own slot done
      - retire: slot to free, entry freed, no output
-   * - s = e and own slot held
-     - release: payload read, slot to free, e to e+1, entry freed
-   * - s = e and own slot reserved
+   * - own slot reserved
      - entry waits
-   * - s ahead of e, (s - e) mod 2^16 < size
-     - skip: examine the slots of e onwards, see below
-   * - s behind e
-     - retire without output, counted ``mismatch``
+   * - own slot held, s = e
+     - release: payload read, slot to free, e to e+1, entry freed
+   * - own slot held, s ahead of e in the window
+     - skip, see below
+   * - own slot held, s behind e
+     - stale: slot to free, entry freed, no output and no credit, counted ``mismatch``
+   * - own slot free
+     - stale: entry freed, counted ``mismatch``
 
-A skip examines k_max = min(``NUM_BANKS``, s - e, size) slots starting at e's slot, one per bank. The leading
-free slots among them, k in number, are counted ``missing`` and e moves on by k. When all slots from e to s-1 are
-free and s - e <= ``NUM_BANKS``, the cell s is released in the same decision. Otherwise the entry waits. A gap of
-g numbers thus costs ceil(g / ``NUM_BANKS``) decisions, which are counted against the playout capacity.
+A skip examines the slots of e, e+1, up to s-1, at most ``NUM_BANKS`` of them. When s - e <= ``NUM_BANKS`` and
+all of them are free, s is released in the same decision and the s - e numbers are counted ``missing``.
+Otherwise the leading free slots are counted ``missing`` and e moves past them. The entry then waits if a slot
+that is not free was found, and is picked again otherwise. A gap of g numbers costs ceil(g / ``NUM_BANKS``)
+decisions, which count against the playout capacity. The two stale cases cannot occur in correct operation and
+are counted as errors.
 
-The wait bits of a connection's entries are cleared when its expected number changes, when an entry of it is
-inserted, and when a slot in its window is written or abandoned. A release more than one slot after its due time
-(T - due >= 2 ns at the decision) is counted ``late_release``.
+A release more than one slot after its due time (T - due >= 2 ns at the decision) is counted ``late_release``.
 
-When the near queue is full and every valid entry waits, the rescue takes the oldest entry's connection. If
-that connection's expected slot is held, the cell is released directly from it, the slot becomes done, e moves to
-e+1 and ``rescue`` is counted. The done slot is freed when its own wheel entry reaches the near queue and is
-retired. A cell that arrives for a done slot is dropped as a duplicate. A reserved expected slot leaves the
-rescue to the next slot. The rescue happens only beyond the playout capacity.
+Rescue
+------
+
+When the near queue is full and every entry waits, the next pick takes the oldest entry whether it waits or not.
+The release step computes that connection's expected slot from the cache and reads its descriptor through the
+bank's descriptor port at the highest priority. If the descriptor holds the expected connection and number, a
+rescue decision follows in a slot of its own. When the slot is held, the cell is released directly, the slot
+becomes done, e moves to e+1 and ``rescue`` is counted. The done slot is freed when its own entry reaches the
+near queue and is retired. A cell that arrives for a done slot is dropped as a duplicate. A reserved expected
+slot leaves the rescue without effect, and it is tried again while the queue stays blocked. The rescue happens
+only beyond the playout capacity.
 
 Connection cache
 ----------------
 
-The cache has 32 entries, one per near-queue entry. An entry holds valid, conn, the 64-bit table entry, a
-reference count of near-queue entries and a dirty bit. It is filled by a table read when a connection's first
-cell enters the near queue and written back when its count returns to 0 and it is dirty. It then stays as a clean
-copy until it is reallocated. Release decisions update the expected number in the cache only, in odd cycles, so
-back-to-back decisions need no table access. The classifier reads the cache before the table. A ring write to a
-connection that is in the cache is applied to the cache entry as well as to the table, since otherwise the
-classifier would keep using the old copy and a later write-back would undo the ring write.
+The cache (``ers_conn_cache``) has 32 entries, one per near-queue entry. An entry holds valid, conn, the 64-bit
+table entry, a count of near-queue entries and a dirty bit. A miss allocates an empty entry first, or else a
+clean entry with a count of 0, and fills it by a table read, one fill at a time. An entry whose count returns to 0
+and that is dirty is written back, and then stays as a clean copy until it is reallocated. Release decisions
+update the expected number in the cache only, in odd cycles, so back-to-back decisions need no table access.
+
+The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
+is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
+copy and a later write-back would undo the write. A fill takes the data of a table write to its row that it sees
+while its read is in flight.
 
 Scheduler pipeline
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 10 78
 
    * - cycle
+     - parity
      - work
-   * - P0 (even)
-     - eligible vector from the near queue and T, pick through the age matrix
-   * - P1 (odd)
-     - cache entry, own slot state, up to ``NUM_BANKS`` window slot states, decision, slot and cache updates at
-       the end of the cycle, release command (``rel_valid``)
-   * - P1+5
-     - ``out_valid`` at the east edge
+   * - t
+     -
+     - timebase at the port reaches the due time
+   * - t+1
+     -
+     - registered timebase T
+   * - t+2
+     -
+     - entry eligible
+   * - P
+     - odd
+     - pick, the first odd cycle from t+2
+   * - P+1
+     - even
+     - gap, examined slots, expected-number candidates
+   * - P+2
+     - odd
+     - decision, slot and cache updates at the end of the cycle, release command (``rel_valid``)
+   * - P+7
+     -
+     - ``out_valid``
 
 Release path and output stage
 =============================
 
-A release reads the payload and the descriptor of the released slot. The read data passes a read multiplexer
-per macro row and one output register at the east edge. The descriptor's conn and seq are compared with the
-decision. On a mismatch the word is suppressed, ``mismatch`` is counted and the credit is still returned.
+A release reads the payload and the descriptor of the released slot. The read data passes a read multiplexer in
+two levels and one output register at the east edge (``ers_read_mux``, ``ers_output``). The descriptor's conn
+and seq are compared with the decision. On a mismatch the word is suppressed, ``mismatch`` is counted and the
+credit is still returned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 88
 
    * - stage
      - register
    * - 0
-     - release decision (``rel_valid``, odd cycle)
+     - release decision (``rel_valid``, odd cycle R)
    * - 1
      - bank address and chip enable, beside the bank
    * - 2
@@ -577,51 +686,55 @@ decision. On a mismatch the word is suppressed, ``mismatch`` is counted and the 
    * - 3
      - capture flip-flops beside each macro
    * - 4
-     - read multiplexer
+     - first multiplexer level, one register group per four banks
    * - 5
-     - output register at the east edge (``out_valid``)
+     - last multiplexer level, descriptor check, output register at the east edge (``out_valid`` in R+5)
 
 The path uses five cycles from the decision to ``out_valid``, against the limit of six. Stage 4 has a full cycle
-for the multiplexer and for the run of up to 400 um across the bank field, so the far banks need no extra stage.
+for the run of up to 400 um across the bank field, so the far banks need no extra stage.
 
 Credits
 -------
 
-Every cell received on link p returns exactly one credit on ``cr_return[p]``. A dropped cell returns it at
-once, and an accepted cell when it is released, by the playout or by the rescue. A retire returns none, since the
-rescue has returned it. Cells discarded by a reset, abandoned cells included, return none. A truncated cell is
-not a received cell and returns none.
+Every cell received on link p returns exactly one credit on ``cr_return[p]``. A dropped cell returns it when the
+classifier's outcome is applied, and an accepted cell when its release command is given, by the playout or by the
+rescue. A retire returns none, since the rescue has returned it. Cells discarded by a reset, abandoned cells and
+truncated cells return none, and so does the stale case of a held slot.
 
-Each plane has a credit counter that is incremented by every credit event and decremented when
-``cr_return[p]`` is driven high for one cycle. A plane receives at most two credit events per slot, one drop from
-the classifier and one release, while its output returns two per slot, so the counter never holds more than two.
-It is 4 bits wide.
+Each plane has a 4-bit counter of pending credits (``ers_credit``). ``cr_return[p]`` is high for one cycle per
+credit, two cycles after the credit's event. Drop credits arrive in odd cycles (the classifier's cycle 7) and
+release credits in even cycles (cycle R+1), so at most one credit arrives per plane and cycle, the counter never
+holds more than one, and every credit leaves exactly two cycles after its event.
 
 Counters
 ========
 
-All event counters are 32-bit and wrap. They count in the core domain and are copied into ring-side holding
-registers on request. The list and addresses are given in the *Gaggenau-ERS interface specification*, section
-*Counters*. Each unit sends increment pulses with an add value (``cnt_inc``), and ``ers_counters`` sums them, so
-a decision that skips up to ``NUM_BANKS`` missing numbers adds them in one cycle.
+All event counters are 32-bit and wrap. They count in the core domain (``ers_counters``), with the increments
+registered once before they are added, and are copied into ring-side holding registers by a snapshot. The list
+and addresses are given in the *Gaggenau-ERS interface specification*, section *Counters*. Each unit sends
+increment pulses with an add value (``cnt_inc``), so a decision that skips up to ``NUM_BANKS`` missing numbers,
+or a restart that skips up to 2^15 - 1, adds them in one cycle.
 
 Register ring
 =============
 
-All registers are on ``ring_clk`` (200 MHz) and are reached through a byte-wide ring that passes the nodes
-``u_ring_cfg`` (control and table access) and ``u_ring_cnt`` (counters and status) in turn. The packet format and
-register map are given in the *Gaggenau-ERS interface specification*, section *Register ring*.
+All registers are on ``ring_clk`` (200 MHz) in the ring unit ``u_ring`` and are reached through a byte-wide ring
+that passes two nodes in turn, ``u_ring_cfg`` (control and table access) and ``u_ring_cnt`` (status, snapshot
+and counters). The packet format and register map are given in the *Gaggenau-ERS interface specification*,
+section *Register ring*. Each node (``ers_ring_node``) delays the bytes by three ``ring_clk`` cycles, decides
+while byte 2 passes whether it holds the address, and executes a write when byte 6 has arrived.
 
-Configuration that the core uses as a level, the global enable, passes one ``ers_sync_bit`` into the core
-domain. Table accesses use a request and acknowledge handshake. The ring side holds address, data and command
-stable while busy. The core latches them when it sees the synchronized request, performs the read or the
-checked write on the table macro at the lowest priority, and acknowledges. The core drops a latched request when
-a ring reset reaches it, so the table write is made whole or not at all. Counters are copied the same way.
+The global enable crosses into the core domain through one ``ers_sync_bit``. Table accesses and snapshots use a
+four-phase request and acknowledge handshake (``ers_handshake``). The ring side holds the command, address and
+data stable while busy. The core latches them when it sees the synchronized request, performs the read or checked
+write through the classifier, and acknowledges. The ring side copies the result into the data registers, or the
+core's stable snapshot of all counters into the holding registers. The core drops a latched request when a ring
+reset reaches it, so a table write is made whole or not at all.
 
 A table write is accepted when it differs from the current entry in the enable bit only, or when the current
 entry is disabled and its window holds no cell. Otherwise it is refused, the sticky refused flag is set and
-``table_refused`` is counted. The current entry is the cached copy when the connection is in the cache. Note
-that the expected number of a live connection moves with every release, so a connection is disabled after its
+``table_refused`` is counted. The current entry carries the cached expected number when the connection is in the
+cache. The expected number of a live connection moves with every release, so a connection is disabled after its
 traffic has stopped, and a refused write may be repeated.
 
 Clocks, modes and resets
@@ -656,64 +769,95 @@ Reset synchronization
 ---------------------
 
 Each clock domain has its own reset port (``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``, ``ring_rst_n``),
-asserted asynchronously at the port. In every domain that uses a reset, the reset passes an ``ers_sync_reset``
-of two flip-flops on that domain's clock, on assertion as well as on release. No logic flip-flop has an
-asynchronous reset pin. In ``test_mode`` the synchronizer is bypassed by the port.
-
-A raw reset that is low for k periods of a receiving clock gives at least k-1 cycles of synchronized reset in
-that domain, since at most the first sampling edge can be uncertain. Every logic flip-flop with a reset is
-cleared in one such cycle, and the SRAM contents are never reset. Each receiving domain must see at least one
-cycle of reset, and the two sides of every crossing must be in reset together long enough for their
-synchronizers to settle on zero pointers, which needs about 2 ns for a link FIFO. A reset shorter than two
-periods can be missed. The minimum length is therefore set to four periods of the slowest clock that must see
-the reset, which leaves a cycle of margin on each of the two counts above.
+asserted asynchronously at the port. In every domain that samples a reset pin, the pin passes an
+``ers_sync_reset`` of two flip-flops on that domain's clock, on assertion as well as on release. No logic
+flip-flop has an asynchronous reset pin. In ``test_mode`` the synchronizer is bypassed by the port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 22 28
+   :widths: 22 26 52
+
+   * - synchronizer
+     - clock
+     - input
+   * - ``u_core_reset``
+     - ``core_clk``
+     - ``core_rst_n``
+   * - each link's core-side reset
+     - ``core_clk``
+     - ``rx_rst_np`` AND ``core_rst_n``
+   * - each link's receive-side reset
+     - ``rx_clkp``
+     - request of the link reset handshake
+   * - ``u_ring_reset``
+     - ``ring_clk``
+     - ``ring_rst_n``
+   * - ``u_core_view``
+     - ``ring_clk``
+     - ``core_rst_n``, for the ring side's view of the core
+   * - ``u_ring_view``
+     - ``core_clk``
+     - ``ring_rst_n``, for the core side of the handshakes
+
+A pin that is low for k periods of a sampling clock gives at least k-1 cycles of synchronized reset, since at
+most the first sampling edge can be uncertain, and a pulse shorter than two periods can be missed. Every logic
+flip-flop with a reset is cleared in one such cycle, and the SRAM contents are never reset. The minimum length is
+set to four periods of the slowest clock that samples the pin, which leaves a cycle of margin on each count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
 
    * - reset
-     - domains that see it
+     - sampled by
      - minimum length
      - derivation
    * - ``rx_rst_np``
-     - link p rx domain, link p FIFO read side and assembly buffer (core)
+     - ``core_clk``
      - 4 ns
-     - 4 x 1.0 ns (``rx_clk``)
+     - 4 x 0.6667 ns is 2.7 ns, rounded up to 4 link-clock periods
    * - ``core_rst_n``
-     - core, all four link rx domains, ring-side view of the core state
+     - ``core_clk``, ``ring_clk``
      - 20 ns
      - 4 x 5.0 ns (``ring_clk``)
    * - ``ring_rst_n``
-     - ring, core-side table and counter handshakes
+     - ``ring_clk``, ``core_clk``
      - 20 ns
      - 4 x 5.0 ns (``ring_clk``)
+
+A link's receive side needs no pin length of its own, because the handshake holds it in reset until the core side
+has seen it enter. A core reset shorter than 20 ns can be missed by the ring side, which would then wait for an
+acknowledge of a request that the reset has dropped, and would see the request executed again after the reset.
 
 Each reset alone
 ----------------
 
-**Link reset** (``rx_rst_np``). The rx domain of link p takes sync_rx(``rx_rst_np`` AND ``core_rst_n``), and the
-FIFO read side takes sync_core of the same AND, so the FIFO is reset as a whole whichever side is reset. The
-receiver's framing state, CRC and FIFO are cleared and beats on the link are ignored. The core sees
-``link_reset`` for as long as the read side is in reset. It clears link p's assembly buffer and abandons every
-accepted cell of link p that has not been written, returning its slot to free and counting it in
-``link_discard[p]``. Cells of plane p already held are played out normally and return their credits. After the
-release the receiver waits for a start beat. The other links, the core and the ring are not affected.
+**Link reset** (``rx_rst_np``). The handshake resets link p's receive side (framing state, CRC, FIFO write side)
+and its FIFO read side, and holds ``link_reset`` at 1 until both have left reset. Beats on the link are ignored
+from at most three core cycles after the pin falls. The core clears link p's assembly buffer and abandons every
+accepted cell of link p that has not been stored, returning its slot to free and counting it in
+``link_discard[p]``. Cells of plane p already held are played out normally and return their credits. The receive
+side enters reset at most 5.7 ns after the pin falls, and the core side confirms it at most 9.3 ns after. The
+receive side leaves reset at most 5.7 ns after the pin rises (three core cycles to see the pin, one for the
+handshake, three link-clock cycles) or 13 ns after it fell, whichever is later. The first start beat after that
+begins a cell. The core side follows about 3.7 ns later, and beats written in between are kept. The other links,
+the core and the ring are not affected.
 
-**Core reset** (``core_rst_n``). Every core-domain flip-flop is cleared: slot states, wheel heads, near queue,
-age matrix, connection cache, credit counters, core-side counters and the assembly buffers. All buffered cells
-are discarded without credits. Through the AND above all four links are reset with it. The connection table is
-kept, since it lies in SRAM, but the expected numbers written back last can lag the lost cache copies. The
-next cell of each connection then either falls in its window and is accepted, or restarts the connection
-(cases 7 and 8 of the classification), so ``missing`` may include cells released before the reset. The ring
-domain keeps its registers and sees the core state through ``STATUS.core_reset``. A table or counter request
-that is outstanding is abandoned and the ring side ends its busy state. While in reset ``out_valid`` and
-``cr_return`` are 0.
+**Core reset** (``core_rst_n``). Every core-domain flip-flop is cleared: slot states, wheel heads and pointers,
+near queue, age matrix, connection cache, credit counters, counters and assembly buffers. All buffered cells are
+discarded without credits. Through the AND above, every link goes through its reset handshake as well. The
+connection table is kept, since it lies in SRAM, but the expected numbers written back last can lag the lost
+cache copies. The next cell of each connection then either falls in its window and is accepted, or restarts the
+connection (cases 7 and 8 of the classification), so ``missing`` may include cells released before the reset.
+The ring domain keeps its registers and shows the core state in ``STATUS``. An outstanding table or snapshot
+request is abandoned and busy returns to 0, and the holding registers keep their values. While in reset
+``out_valid`` and ``cr_return`` are 0.
 
 **Ring reset** (``ring_rst_n``). Every ring register returns to its reset value, so the global enable is 0 and
-arriving cells are dropped as disabled, returning their credits. The core drops a latched table request, so a
-write in flight is made whole or not at all, and any snapshot request. Cells already held are played out
-normally. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored.
+arriving cells are dropped as disabled, returning their credits. The core side of both handshakes is reset
+through ``u_ring_view``, so a latched table request is dropped and a write in flight is made whole or not at all.
+Cells already held are played out normally. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored,
+and the first valid byte after it is taken as byte 0 of a packet.
 
 Restoring credits
 -----------------
@@ -730,7 +874,18 @@ the following sequence.
    value before this step is the number of cells lost, which is at least the plane's ``link_discard``.
 4. Enable the slice again if a ring reset was involved, and resume the planes.
 
-A ring reset alone loses no cell and needs no step of this sequence.
+A ring reset alone loses no cell and needs no step of this sequence. The same sequence restores the credits of
+truncated cells after framing errors.
+
+Protocol models
+===============
+
+The message model of the resequencer protocol (two connections, two planes, windows of two slots, eight
+sequence numbers, a near queue of two entries, one link reset) checks that credits are conserved, that held cells
+lie in their window, that every written slot has exactly one wheel or queue entry, and that every accepted cell
+is released once. With the restart condition delta >= 0 it finds a cell accepted twice in 1.7 million states
+(17 s). With delta > 0 it found no error in the 14.7 million states that it explored before the five-minute
+limit, which is not a complete search.
 
 Floorplan
 =========
@@ -893,19 +1048,18 @@ registers that drive them, which avoids several hold buffers per pin. The stage 
 clock tree, and the flow's clock wire estimate against the extracted result.
 
 Each link receiver's capture flip-flops are clocked from a short branch of its own ``rx_clk``. The receive
-window at the pin is 150 ps on each side of each edge, so after 20 ps of setup uncertainty and 35 ps of
-allowed lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew
-107 ps for its hold time.
+window at the pin is 150 ps on each side of each edge, so after 20 ps of setup uncertainty and 35 ps of allowed
+lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew 107 ps for
+its hold time.
 
 Power grid
 ==========
 
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops
-add: 2.5% (15.75 mV) at the top and 0.5% (3.15 mV) in the partition. The top's mesh on M8 and M9 is fed from
-power bumps on a 40 um grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core.
-The macros alone draw 158 mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump.
-The logic's share comes from the activity of the testbench's sustained workload and is added in the grid
-analysis.
+add. The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh on M8 and M9 is fed from
+power bumps on a 40 um grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The
+macros alone draw 158 mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump. The
+logic's share comes from the activity of the testbench's sustained workload and is added in the grid analysis.
 
 Budgets
 =======
@@ -928,10 +1082,10 @@ Budgets
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
      - 24 entries for a 32-ns horizon plus 8 for waiting entries
-   * - link FIFO
-     - 10 of 16 entries at worst
+   * - link FIFO, two assembly buffers per link
+     - 4 of 16 entries at worst
    * - credit counter
-     - at most 2 pending of 15
+     - at most 1 pending of 15
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
