@@ -70,7 +70,11 @@ module ers_ring_cnt
       reg_error = !access_write || snap_busy;
     end else if (counter_hit) begin
       reg_error = access_write;
-      reg_rdata = holding[counter_offset[15:2]];
+      for (int i = 0; i < CNT_NUM; i++) begin
+        if (counter_offset[15:2] == 14'(i)) begin
+          reg_rdata = holding[i];
+        end
+      end
     end else begin
       reg_hit = 1'b0;
     end
