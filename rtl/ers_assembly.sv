@@ -32,13 +32,15 @@ module ers_assembly
   output logic [BANK_W-1:0]    slot_bank,
   output logic [ROW_W-1:0]     slot_row,
   output logic [TIME_W-1:0]    slot_due,
+  output logic [CONN_W-1:0]    slot_conn,
+  output logic [SEQ_W-1:0]     slot_seq,
   input  logic                 store_take,
-  input  logic                 abandon_done,
+  input  logic                 abandon_take,
   output logic [3:0][127:0]    payload
 );
 
   typedef enum logic [2:0] {
-    COLLECT,
+    FREE,
     FULL,
     KILLED,
     ACCEPTED,
@@ -46,124 +48,191 @@ module ers_assembly
     ABANDON
   } cell_state_t;
 
-  cell_state_t state;
+  // two cell buffers, so that the next cell is collected while one waits for its write
+  cell_state_t [1:0] state;
+  logic fill;
+  logic first;
   logic [3:0] count;
   logic in_flight;
+  logic flight;
+  logic write_buffer;
+
+  logic [1:0][CONN_W-1:0] conn;
+  logic [1:0][SEQ_W-1:0] seq;
+  logic [1:0][TIME_W-1:0] timestamp;
+  logic [1:0] hdr_error;
+  logic [1:0][BANK_W-1:0] bank;
+  logic [1:0][ROW_W-1:0] row;
+  logic [1:0][TIME_W-1:0] due;
+  logic [1:0][3:0][127:0] slices;
+
+  // beat collection
   logic beat_take;
   logic beat_start;
   logic [3:0] beat_number;
   logic beat_next;
+  logic complete;
 
-  assign beat_ready = (state == COLLECT) && !link_reset;
+  assign beat_ready = (state[fill] == FREE) && !link_reset;
   assign beat_take = beat_valid && beat_ready;
   assign beat_start = beat_data[64];
   assign beat_number = beat_data[69:66];
   assign beat_next = !beat_start && (count != 4'd0) && (beat_number == count);
+  assign complete = beat_take && beat_next && (count == 4'(CELL_BEATS - 1));
 
-  // cell state
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= COLLECT;
       count <= 4'd0;
-      in_flight <= 1'b0;
-    end else begin
-      case (state)
-        COLLECT: begin
-          if (link_reset) begin
-            count <= 4'd0;
-          end else if (beat_take && beat_start) begin
-            count <= (beat_number == 4'd0) ? 4'd1 : 4'd0;
-          end else if (beat_take && beat_next) begin
-            if (count == 4'(CELL_BEATS - 1)) begin
-              count <= 4'd0;
-              state <= FULL;
-            end else begin
-              count <= count + 4'd1;
-            end
-          end
-        end
-        FULL: begin
-          if (result_valid) begin
-            in_flight <= 1'b0;
-            if (result_accept) begin
-              state <= link_reset ? ABANDON : ACCEPTED;
-            end else if (!result_retry || link_reset) begin
-              state <= COLLECT;
-            end
-          end else if (link_reset) begin
-            state <= in_flight ? KILLED : COLLECT;
-          end else if (cls_take) begin
-            in_flight <= 1'b1;
-          end
-        end
-        KILLED: begin
-          if (result_valid) begin
-            in_flight <= 1'b0;
-            state <= result_accept ? ABANDON : COLLECT;
-          end
-        end
-        ACCEPTED: begin
-          if (store_take) begin
-            state <= WRITING;
-          end else if (link_reset) begin
-            state <= ABANDON;
-          end
-        end
-        WRITING: begin
-          state <= COLLECT;
-        end
-        ABANDON: begin
-          if (abandon_done) begin
-            state <= COLLECT;
-          end
-        end
-        default: begin
-          state <= COLLECT;
-        end
-      endcase
+      fill <= 1'b0;
+      first <= 1'b0;
+    end else if (link_reset) begin
+      count <= 4'd0;
+    end else if (beat_take && beat_start) begin
+      count <= (beat_number == 4'd0) ? 4'd1 : 4'd0;
+    end else if (complete) begin
+      count <= 4'd0;
+      fill <= !fill;
+      first <= (state[!fill] == FREE) ? fill : !fill;
+    end else if (beat_take && beat_next) begin
+      count <= count + 4'd1;
     end
   end
 
-  assign cls_request = (state == FULL) && !in_flight && !link_reset;
-  assign store_request = (state == ACCEPTED);
-  assign abandon_request = (state == ABANDON);
+  // oldest completed cell first
+  logic classify_buffer;
+  logic store_buffer;
+  logic abandon_buffer;
 
-  // header fields
-  always_ff @(posedge clk) begin
-    if (beat_take && beat_start) begin
-      cell_conn <= beat_data[63:54];
-      cell_seq <= beat_data[53:38];
-      cell_timestamp <= beat_data[37:14];
-    end
-  end
+  assign classify_buffer = (state[first] == FULL) ? first : !first;
+  assign store_buffer = (state[first] == ACCEPTED) ? first : !first;
+  assign abandon_buffer = (state[0] == ABANDON) ? 1'b0 : 1'b1;
 
+  assign cls_request = (state[classify_buffer] == FULL) && !in_flight && !link_reset;
+  assign cell_conn = conn[classify_buffer];
+  assign cell_seq = seq[classify_buffer];
+  assign cell_timestamp = timestamp[classify_buffer];
+  assign cell_hdr_error = hdr_error[classify_buffer];
+
+  assign abandon_request = (state[abandon_buffer] == ABANDON);
+  assign store_request = (state[store_buffer] == ACCEPTED);
+  assign slot_bank = abandon_request ? bank[abandon_buffer] : bank[store_buffer];
+  assign slot_row = abandon_request ? row[abandon_buffer] : row[store_buffer];
+  assign slot_due = due[store_buffer];
+  assign slot_conn = abandon_request ? conn[abandon_buffer] : conn[store_buffer];
+  assign slot_seq = seq[store_buffer];
+  assign payload = slices[write_buffer];
+
+  // classification in flight, one per link
   always_ff @(posedge clk) begin
     if (rst) begin
-      cell_hdr_error <= 1'b0;
-    end else if (beat_take && beat_start) begin
-      cell_hdr_error <= 1'b0;
-    end else if (beat_take && beat_next) begin
-      cell_hdr_error <= cell_hdr_error | beat_data[65];
+      in_flight <= 1'b0;
+    end else if (result_valid) begin
+      in_flight <= 1'b0;
+    end else if (cls_take) begin
+      in_flight <= 1'b1;
     end
   end
 
-  // reserved slot of an accepted cell
   always_ff @(posedge clk) begin
-    if (result_valid && result_accept) begin
-      slot_bank <= result_bank;
-      slot_row <= result_row;
-      slot_due <= result_due;
+    if (cls_take) begin
+      flight <= classify_buffer;
+    end
+    if (store_take) begin
+      write_buffer <= store_buffer;
     end
   end
 
-  // payload, one register group per slice
-  for (genvar j = 0; j < 4; j++) begin : g_slice
+  // buffer states
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic outcome;
+
+    assign outcome = result_valid && (flight == 1'(b));
+
     always_ff @(posedge clk) begin
-      if (beat_take && beat_next && (beat_number == 4'(2 * j + 2))) begin
-        payload[j][63:0] <= beat_data[63:0];
+      if (rst) begin
+        state[b] <= FREE;
+      end else begin
+        case (state[b])
+          FREE: begin
+            if (complete && (fill == 1'(b))) begin
+              state[b] <= FULL;
+            end
+          end
+          FULL: begin
+            if (outcome) begin
+              if (result_accept) begin
+                state[b] <= link_reset ? ABANDON : ACCEPTED;
+              end else if (!result_retry || link_reset) begin
+                state[b] <= FREE;
+              end
+            end else if (link_reset) begin
+              state[b] <= (in_flight && (flight == 1'(b))) ? KILLED : FREE;
+            end
+          end
+          KILLED: begin
+            if (outcome) begin
+              state[b] <= result_accept ? ABANDON : FREE;
+            end
+          end
+          ACCEPTED: begin
+            if (store_take && (store_buffer == 1'(b))) begin
+              state[b] <= WRITING;
+            end else if (link_reset) begin
+              state[b] <= ABANDON;
+            end
+          end
+          WRITING: begin
+            state[b] <= FREE;
+          end
+          ABANDON: begin
+            if (abandon_take && (abandon_buffer == 1'(b))) begin
+              state[b] <= FREE;
+            end
+          end
+          default: begin
+            state[b] <= FREE;
+          end
+        endcase
       end
-      if (beat_take && beat_next && (beat_number == 4'(2 * j + 3))) begin
-        payload[j][127:64] <= beat_data[63:0];
+    end
+
+    // header fields
+    always_ff @(posedge clk) begin
+      if (beat_take && beat_start && (fill == 1'(b))) begin
+        conn[b] <= beat_data[63:54];
+        seq[b] <= beat_data[53:38];
+        timestamp[b] <= beat_data[37:14];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hdr_error[b] <= 1'b0;
+      end else if (beat_take && beat_start && (fill == 1'(b))) begin
+        hdr_error[b] <= 1'b0;
+      end else if (beat_take && beat_next && (fill == 1'(b))) begin
+        hdr_error[b] <= hdr_error[b] | beat_data[65];
+      end
+    end
+
+    // reserved slot of an accepted cell
+    always_ff @(posedge clk) begin
+      if (outcome && result_accept) begin
+        bank[b] <= result_bank;
+        row[b] <= result_row;
+        due[b] <= result_due;
+      end
+    end
+
+    // payload, one register group per slice
+    for (genvar j = 0; j < 4; j++) begin : g_slice
+      always_ff @(posedge clk) begin
+        if (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(2 * j + 2))) begin
+          slices[b][j][63:0] <= beat_data[63:0];
+        end
+        if (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(2 * j + 3))) begin
+          slices[b][j][127:64] <= beat_data[63:0];
+        end
       end
     end
   end

@@ -14,11 +14,11 @@ module ers_crossbar
   input  logic [LINKS-1:0][BANK_W-1:0]      slot_bank,
   input  logic [LINKS-1:0][ROW_W-1:0]       slot_row,
   input  logic [LINKS-1:0][TIME_W-1:0]      slot_due,
-  input  logic [LINKS-1:0][CONN_W-1:0]      cell_conn,
-  input  logic [LINKS-1:0][SEQ_W-1:0]       cell_seq,
+  input  logic [LINKS-1:0][CONN_W-1:0]      slot_conn,
+  input  logic [LINKS-1:0][SEQ_W-1:0]       slot_seq,
   input  logic [LINKS-1:0][3:0][127:0]      payload,
   output logic [LINKS-1:0]                  store_take,
-  output logic [LINKS-1:0]                  abandon_done,
+  output logic [LINKS-1:0]                  abandon_take,
 
   // store insert
   output logic                              ins_valid,
@@ -109,17 +109,17 @@ module ers_crossbar
       ins_bank <= slot_bank[abandon_any ? abandon_pick : store_pick];
       ins_row <= slot_row[abandon_any ? abandon_pick : store_pick];
       ins_due <= slot_due[abandon_any ? abandon_pick : store_pick];
-      ins_conn <= cell_conn[abandon_any ? abandon_pick : store_pick];
-      sel_seq <= cell_seq[abandon_any ? abandon_pick : store_pick];
+      ins_conn <= slot_conn[abandon_any ? abandon_pick : store_pick];
+      sel_seq <= slot_seq[store_pick];
     end
   end
 
   always_comb begin
     store_take = '0;
-    abandon_done = '0;
+    abandon_take = '0;
     for (int l = 0; l < LINKS; l++) begin
       store_take[l] = odd && !abandon_any && store_any && (store_pick == PLANE_W'(l));
-      abandon_done[l] = sel_abandon && (sel_link == PLANE_W'(l));
+      abandon_take[l] = odd && abandon_any && (abandon_pick == PLANE_W'(l));
     end
   end
 

@@ -182,7 +182,9 @@ module ers_slice
   logic [LINKS-1:0][ROW_W-1:0] slot_row;
   logic [LINKS-1:0][TIME_W-1:0] slot_due;
   logic [LINKS-1:0] store_take;
-  logic [LINKS-1:0] abandon_done;
+  logic [LINKS-1:0][CONN_W-1:0] slot_conn;
+  logic [LINKS-1:0][SEQ_W-1:0] slot_seq;
+  logic [LINKS-1:0] abandon_take;
   logic [LINKS-1:0][3:0][127:0] payload;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_assembly
@@ -212,8 +214,10 @@ module ers_slice
       .slot_bank       (slot_bank[l]),
       .slot_row        (slot_row[l]),
       .slot_due        (slot_due[l]),
+      .slot_conn       (slot_conn[l]),
+      .slot_seq        (slot_seq[l]),
       .store_take      (store_take[l]),
-      .abandon_done    (abandon_done[l]),
+      .abandon_take    (abandon_take[l]),
       .payload         (payload[l])
     );
   end
@@ -463,11 +467,11 @@ module ers_slice
     .slot_bank       (slot_bank),
     .slot_row        (slot_row),
     .slot_due        (slot_due),
-    .cell_conn       (cell_conn),
-    .cell_seq        (cell_seq),
+    .slot_conn       (slot_conn),
+    .slot_seq        (slot_seq),
     .payload         (payload),
     .store_take      (store_take),
-    .abandon_done    (abandon_done),
+    .abandon_take    (abandon_take),
     .ins_valid       (ins_valid),
     .ins_bank        (ins_bank),
     .ins_row         (ins_row),
