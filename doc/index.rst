@@ -8,3 +8,4 @@ Gaggenau-ERS documentation
    specification
    interface
    design_review
+   constraints

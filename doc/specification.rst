@@ -925,48 +925,52 @@ die-to-die interface on the west edge to the framer on the east edge.
      - 417.0 um
      -
 
-The macros take 49% of the core. The outline is recomputed from the placed design's cell area at RTL freeze and
-is then fixed.
+The macros take 49% of the core. The floorplan takes the synthesized cell area with 25% added for the
+buffers of placement and repair, keeps the shape and utilization, makes the core at least 261 um high for the
+three macro rows, and rounds both sides up to the 2.16-um grid of row pairs. The outline is then fixed at RTL
+freeze.
 
 Regions
 -------
 
-From west to east the core holds four regions. The four link receivers sit 5 um inside the west edge, stacked
-north to south with link 0 to the north, and the credit pins lie between them. The strip in front of them holds
-the top's port buffers, placed by script in a column at equal distance from pin to buffer to receiver pin, so
-the top adds the same delay to every lane. The assembly buffers' header parts, the crossbar arbitration and the
-classifier follow. The control region in the middle of the height holds the four connection-table macros, the
-scheduler and the ring nodes. The bank field fills the east part, and the output register lies along the east
-edge in the order of the ``out_data`` pins.
+From west to east the core holds four regions. The four link receivers sit 5 um inside the west edge, each
+centred in its quarter of the height with link 0 to the north, and each credit pin lies just below its link. The
+strip in front of them holds the top's port buffers, placed by script in a column at equal distance from pin to
+buffer to receiver pin, so the top adds the same delay to every lane. The assembly buffers' header parts, the
+crossbar arbitration and the classifier follow. The control region in the middle of the height holds the four
+connection-table macros as one back-to-back pair 80 um from the west edge of the core, two 42-um macros stacked
+in each column, with the scheduler and the ring nodes around them. The bank field lies against the east edge,
+and the output register runs along the east edge in the order of the ``out_data`` pins.
 
 Bank field
 ----------
 
-The bank field holds the 40 bank macros in twelve columns of three 84-um positions (252 um of the 261-um height),
-with two 42-um descriptor macros stacked in one position. The columns form six back-to-back pairs. The west
-column of a pair has its pins on its west edge (R0), the east column is mirrored (MY) so its pins face east, and
-every pin edge faces a logic channel of 15 um. A channel holds the address registers, slot states and capture
-flip-flops of the macros that face it.
+The bank field holds the 40 bank macros in twelve columns of three 84-um rows (252 um of the 261-um height), with
+two 42-um descriptor macros stacked in one position. Rows are counted from the south. The columns form six
+back-to-back pairs. The west column of a pair has its pins on its west edge (R0), the east column is mirrored
+(MY) so its pins face east, and every pin edge faces logic: a 15-um channel between pairs, a 15-um channel along
+the east edge, and the control region for column c0. A channel holds the address registers, slot states and
+capture flip-flops of the macros that face it.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - columns
-     - north position
-     - middle position
-     - south position
+     - row 0 (south)
+     - row 1
+     - row 2 (north)
    * - c0 to c7 (bank b in column b)
      - slice 0
+     - slice 1
      - slice 2
-     - slice 3
    * - c8 to c11
-     - slice 1 of banks 0 to 3
-     - slice 1 of banks 4 to 7
-     - descriptors of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - slice 3 of banks 0 to 3
+     - slice 3 of banks 4 to 7
+     - descriptors, bank b in column 8 + b/2, even banks below
 
-Slices 0, 2 and 3 each keep one row across all banks, so their read data runs east along the row to the output
-register. Slice 1 is split over the two upper rows of the east columns, close to the output register.
+Slices 0, 1 and 2 each keep one row across all banks, so their read data runs east along the row to the output
+register. Slice 3 is split over the two lower rows of the east columns, close to the output register.
 
 .. list-table::
    :header-rows: 1
@@ -978,15 +982,18 @@ register. Slice 1 is split over the two upper rows of the east columns, close to
    * - twelve macro columns
      - 200.6
      - 12 x 16.72
-   * - channels K0 (west of c0) to K6 (east of c11)
-     - 105.0
-     - 7 x 15, five of them faced by two pin edges
+   * - five channels between pairs
+     - 75.0
+     - 5 x 15
+   * - channel along the east edge
+     - 15.0
+     -
    * - bank field
-     - 305.6
+     - 290.6
      -
    * - west regions and control
-     - 111.4
-     - 417.0 - 305.6
+     - 126.4
+     - 417.0 - 290.6
 
 Pins
 ----
@@ -997,18 +1004,20 @@ Pins
 
    * - edge
      - pins
-   * - west
-     - link 0 to link 3 north to south (``rx_clkp``, ``rx_datap``, ``rx_framep``, ``rx_rst_np``), ``cr_return[p]``
-       beside link p
-   * - north
-     - ``core_clk`` and ``core_rst_n`` at the centre, ``timebase``, ring ports, ``ring_clk``, ``ring_rst_n``
-   * - east
-     - ``out_valid``, ``out_conn``, ``out_data[0]`` to ``out_data[511]`` north to south
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west, M4
+     - each link's ``rx_clkp``, ``rx_rst_np``, ``rx_datap`` and ``rx_framep`` facing the receiver's own pins,
+       ``cr_return[p]`` just below link p
+   * - north, M5
+     - ``core_clk`` and ``core_rst_n`` at the centre, ``timebase`` from 14% to 30% and the ring ports from 32%
+       to 42% of the width
+   * - east, M4
+     - ``out_data[0]`` to ``out_data[511]``, ``out_conn`` and ``out_valid``, evenly from 2% to 98% of the height,
+       south to north
+   * - south, M5
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` from 30% to 70% of the width
 
-Signals route on M1 to M7 at both levels. M8 and M9 carry the top's power mesh. The macros' pins are on their
-west edge on M4.
+Signals route on M2 to M7 and clocks on M4 to M7, within the specification's M1 to M7. M8 and M9 carry the top's
+power mesh. The macros' pins are on their west edge on M4, before mirroring.
 
 Clock tree
 ==========
@@ -1056,8 +1065,8 @@ Power grid
 ==========
 
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops
-add. The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh on M8 and M9 is fed from
-power bumps on a 40 um grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The
+add. The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um
+pitch on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The
 macros alone draw 158 mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump. The
 logic's share comes from the activity of the testbench's sustained workload and is added in the grid analysis.
 
