@@ -266,8 +266,8 @@ Every cell received on link p returns exactly one credit as one cycle with ``cr_
 returns its credit when it is classified and an accepted cell when it is released, in both cases two core
 cycles after the event. A released cell's credit leaves three cycles after its release decision and two cycles
 before its word on ``out_valid``. ``cr_return[p]`` can be 1 in consecutive cycles. Cells discarded by a reset and
-truncated cells return no credit. The sequence that restores the fabric's credit pools after a reset is given in the specification,
-section *Restoring credits*.
+truncated cells return no credit. The sequence that restores the fabric's credit pools after a reset is given in
+the specification, section *Restoring credits*.
 
 Timebase
 ========
@@ -399,10 +399,11 @@ To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls `
 reads ``TBL_DATA_LO`` and ``TBL_DATA_HI``. To write one it writes ``TBL_ADDR``, ``TBL_DATA_LO`` and
 ``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. After a write the data registers hold the entry as
 stored, and after a refused write the current entry. A read returns the current entry, whose expected number is
-the cached one while the connection has cells in the near queue. A write is accepted when it differs from the current entry in the enable bit only, or when the current
-entry is disabled and its window holds no cell. Otherwise it is refused, refused is set in ``STATUS`` and
-``table_refused`` is counted. The expected number of a connection that carries traffic moves with every release,
-so a connection is disabled after its traffic has stopped, and a refused write may be repeated.
+the cached one while the connection has cells in the near queue. A write is accepted when it differs from the
+current entry in the enable bit only, or when the current entry is disabled and its window holds no cell.
+Otherwise it is refused, refused is set in ``STATUS`` and ``table_refused`` is counted. The expected number of a
+connection that carries traffic moves with every release, so a connection is disabled after its traffic has
+stopped, and a refused write may be repeated.
 
 Counters
 --------
@@ -492,7 +493,8 @@ leaves the holding registers as they were.
 The first address of a group is given, and the others follow at steps of 4. Every received cell is counted in
 exactly one of ``accepted``, ``drop_header``, ``drop_disabled``, ``drop_early``, ``drop_duplicate``,
 ``drop_beyond`` and ``drop_late``, or is lost to a reset. Every accepted cell is later counted in exactly one of
-``released`` and ``link_discard``, or is lost to a core reset.
+``released`` and ``link_discard``, or is lost to a core reset. A suppressed word is counted in both ``released``
+and ``mismatch``.
 
 The classification of a cell is given in the specification, section *Connection table and classifier*, and the
 restart rules there decide ``restart`` and ``missing``.
@@ -500,7 +502,8 @@ restart rules there decide ``restart`` and ``missing``.
 Resets
 ======
 
-Each of the six resets is asserted asynchronously and released synchronously inside the slice. The minimum
+Each of the six reset pins may be asserted and released at any time, and inside the slice it is synchronized on
+assertion and on release. The minimum
 lengths and what each reset clears are given in the specification, section *Clocks, modes and resets*. No port
 accepts a transfer while the logic behind it is in reset.
 

@@ -1064,11 +1064,12 @@ its hold time.
 Power grid
 ==========
 
-The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops
-add. The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um
-pitch on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The
-macros alone draw 158 mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump. The
-logic's share comes from the activity of the testbench's sustained workload and is added in the grid analysis.
+The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
+The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um pitch
+on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um
+grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The macros alone draw 158
+mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump. The logic's share comes from
+the activity of the testbench's sustained workload and is added in the grid analysis.
 
 Budgets
 =======
