@@ -148,8 +148,10 @@ module ers_near_queue
     assign stage_older[k] = difference[TIME_W-1];
   end
 
+  // entries are offered to the pick up to 3 ns early, which the pick-to-decision latency takes up;
+  // the decision itself waits for the due time
   assign stage_lead = stage_due - now;
-  assign stage_passed = stage_lead[TIME_W-1] | (stage_lead == '0);
+  assign stage_passed = stage_lead[TIME_W-1] | (stage_lead[TIME_W-2:2] == '0);
 
   ers_age_matrix u_age (
     .clk        (clk),
@@ -212,7 +214,7 @@ module ers_near_queue
         entry_plane[j] <= stage_plane;
         entry_cache[j] <= acq_idx;
       end else begin
-        due_passed[j] <= lead[TIME_W-1] | (lead == '0);
+        due_passed[j] <= lead[TIME_W-1] | (lead[TIME_W-2:2] == '0);
       end
     end
   end

@@ -115,6 +115,9 @@ module ers_release_step
   logic [COUNT_W-1:0]             d_gap_count;
   logic [COUNT_W-1:0]             d_examined;
   logic                           d_expected_match;
+  logic                           d_due_passed;
+  logic                           d_due_next;
+  logic                           d_now_parity;
   logic [NUM_BANKS-1:0]           d_exam;
   logic [NUM_BANKS-1:0][BANK_W-1:0] d_position;
   logic [NUM_BANKS-1:0][ROW_W-1:0] d_exam_row;
@@ -154,6 +157,10 @@ module ers_release_step
   assign gap = p_seq - expected;
   assign gap_large = |gap[SEQ_W-1:BANK_W];
   assign in_window = (gap & ~{8'h00, mask}) == '0;
+
+  logic [TIME_W-1:0] due_lead;
+
+  assign due_lead = p_due - now;
 
   // one examined slot per bank: expected + position, position below the gap
   logic [NUM_BANKS-1:0]             exam;
@@ -231,6 +238,9 @@ module ers_release_step
       d_gap_count <= gap[COUNT_W-1:0];
       d_examined <= gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(gap[BANK_W-1:0]);
       d_expected_match <= expected == p_seq;
+      d_due_passed <= p_rescue | due_lead[TIME_W-1] | (due_lead == '0);
+      d_due_next <= due_lead == TIME_W'(1);
+      d_now_parity <= now[0];
       d_exam <= exam;
       d_position <= position;
       d_exam_row <= exam_row;
@@ -243,7 +253,8 @@ module ers_release_step
 
   assign pick_enable = phase & (rescue_state != RESCUE_READY);
   assign pick_all = (rescue_state == RESCUE_IDLE) & rescue_cond;
-  assign pick_exclude = d_valid ? d_onehot : '0;
+  // an entry whose decision waits for its due time may be picked again at once
+  assign pick_exclude = (d_valid & (d_due_passed | d_due_next)) ? d_onehot : '0;
   assign match_conn = p_conn;
 
   // slot queries
@@ -251,15 +262,16 @@ module ers_release_step
   assign own_bank = d_bank;
   assign own_row = d_row;
 
-  // first examined slot that is not free
+  // first examined slot that is reserved or held
   logic [NUM_BANKS-1:0] blocked;
   logic [NUM_BANKS-1:0] blocked_at;
   logic                 any_blocked;
   logic [COUNT_W-1:0]   skip_count;
 
   always_comb begin
+    // a done slot still holds a cell of the previous lap of the window, so its number is missing too
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      blocked[bank] = d_exam[bank] & (sq_state[bank] != SLOT_FREE);
+      blocked[bank] = d_exam[bank] & ((sq_state[bank] == SLOT_RESERVED) | (sq_state[bank] == SLOT_HELD));
     end
     blocked_at = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
@@ -283,6 +295,7 @@ module ers_release_step
   logic own_reserved;
   logic own_held;
   logic own_done;
+  logic due_now;
   logic normal;
   logic rescue_go;
   logic retire;
@@ -305,7 +318,9 @@ module ers_release_step
   assign own_held = own_state == SLOT_HELD;
   assign own_done = own_state == SLOT_DONE;
 
-  assign normal = phase & d_valid & ~d_rescue;
+  // the timebase moves by at most one per cycle, so its lowest bit tells whether it moved since the even cycle
+  assign due_now = d_due_passed | (d_due_next & (now[0] ^ d_now_parity));
+  assign normal = phase & d_valid & ~d_rescue & due_now;
   assign rescue_go = phase & d_valid & d_rescue & d_expected_match & own_held;
 
   assign retire = normal & own_done;
