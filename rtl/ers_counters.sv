@@ -3,6 +3,7 @@ module ers_counters
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_mode,
   input  logic [CNT_NUM-1:0][CNT_ADD_W-1:0] cnt_inc,
   input  logic                             snap_take,
   output logic [CNT_NUM-1:0][31:0]         snap_counts
@@ -25,10 +26,17 @@ module ers_counters
   end
 
   // the copy stays stable for the ring side until the next snapshot
-  always_ff @(posedge clk) begin
-    if (snap_take) begin
-      snap_counts <= counts;
-    end
+  logic snap_clk;
+
+  ers_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (snap_take),
+    .test_enable (test_mode),
+    .gclk        (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_counts <= counts;
   end
 
 endmodule

@@ -95,6 +95,7 @@ module ers_ring
   ers_ring_cnt u_ring_cnt (
     .ring_clk      (ring_clk),
     .ring_rst      (ring_rst),
+    .test_mode     (test_mode),
     .in_valid      (cfg_out_valid),
     .in_data       (cfg_out_data),
     .out_valid     (ring_out_valid),
@@ -113,6 +114,7 @@ module ers_ring
   ers_counters u_counters (
     .clk         (core_clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .cnt_inc     (cnt_inc),
     .snap_take   (snap_take),
     .snap_counts (snap_counts)

@@ -3,6 +3,7 @@ module ers_ring_cnt
 (
   input  logic                         ring_clk,
   input  logic                         ring_rst,
+  input  logic                         test_mode,
   input  logic                         in_valid,
   input  logic [7:0]                   in_data,
   output logic                         out_valid,
@@ -105,10 +106,19 @@ module ers_ring_cnt
     .core_finish  (core_working)
   );
 
-  always_ff @(posedge ring_clk) begin
+  logic holding_clk;
+
+  ers_clock_gate u_holding_gate (
+    .clk         (ring_clk),
+    .enable      (ring_rst || snap_done),
+    .test_enable (test_mode),
+    .gclk        (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (ring_rst) begin
       holding <= '0;
-    end else if (snap_done) begin
+    end else begin
       holding <= snap_counts;
     end
   end

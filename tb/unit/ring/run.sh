@@ -9,6 +9,7 @@ cd "$root"
 verilator --binary --timing -j 2 -Wno-fatal --top-module ers_ring_tb --Mdir "$out" -o ring_tb \
   rtl/ers_pkg.sv rtl/ers_ring.sv rtl/ers_ring_node.sv rtl/ers_ring_cfg.sv rtl/ers_ring_cnt.sv \
   rtl/ers_counters.sv rtl/ers_handshake.sv rtl/lib/ers_sync_bit.sv rtl/lib/ers_sync_reset.sv \
+  rtl/lib/ers_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
   tb/unit/ring/ers_ring_tb.sv > "$out.log" 2>&1 || { cat "$out.log"; exit 1; }
 
 failed=0
