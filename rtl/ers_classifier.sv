@@ -111,12 +111,12 @@ module ers_classifier
   assign ring_ready = treq_valid && !ring_busy && !ring_wait_low;
 
   // selection, round robin over links and ring
-  logic [REQUESTERS-1:0] request;
+  logic [7:0] request;
   logic [2:0] pointer;
   logic [2:0] pick;
   logic pick_valid;
 
-  assign request = {ring_ready, cls_request};
+  assign request = {3'b000, ring_ready, cls_request};
 
   always_comb begin
     pick = 3'd0;

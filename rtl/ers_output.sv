@@ -73,15 +73,16 @@ module ers_output
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_conn <= '0;
       count_mismatch <= 1'b0;
     end else begin
       out_valid <= stage_valid[4] && match;
+      out_conn <= stage_tag[4][CONN_W+SEQ_W-1:SEQ_W];
       count_mismatch <= stage_valid[4] && !match;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_conn <= stage_tag[4][CONN_W+SEQ_W-1:SEQ_W];
     out_data <= payload;
   end
 
