@@ -1,11 +1,12 @@
 `timescale 1ns / 1ps
 
-module ers_data_tb;
+module ers_data_tb #(
+  parameter int NUM_BANKS = 8
+);
 
   import ers_pkg::*;
   import ers_data_drive_pkg::*;
 
-  localparam int NUM_BANKS = 8;
   localparam logic [TIME_W-1:0] T0 = 24'd10000;
 
   logic core_clk = 1'b0;
@@ -228,24 +229,14 @@ module ers_data_tb;
     upd_valid = 1'b0;
   endtask
 
+  logic [NUM_BANKS-1:0][255:0][1:0] states;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_states
+    assign states[b] = dut.g_bank[b].u_slots.state;
+  end
+
   function automatic logic [1:0] slot_state(input int slot);
-    logic [1:0] value;
-    value = 2'd0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (b == slot % NUM_BANKS) begin
-        case (b)
-          0: value = dut.g_bank[0].u_slots.state[slot / NUM_BANKS];
-          1: value = dut.g_bank[1].u_slots.state[slot / NUM_BANKS];
-          2: value = dut.g_bank[2].u_slots.state[slot / NUM_BANKS];
-          3: value = dut.g_bank[3].u_slots.state[slot / NUM_BANKS];
-          4: value = dut.g_bank[4].u_slots.state[slot / NUM_BANKS];
-          5: value = dut.g_bank[5].u_slots.state[slot / NUM_BANKS];
-          6: value = dut.g_bank[6].u_slots.state[slot / NUM_BANKS];
-          default: value = dut.g_bank[7].u_slots.state[slot / NUM_BANKS];
-        endcase
-      end
-    end
-    slot_state = value;
+    slot_state = states[slot % NUM_BANKS][slot / NUM_BANKS];
   endfunction
 
   function automatic int count(input int index);
@@ -317,7 +308,7 @@ module ers_data_tb;
     wait_cycles(30);
     check(count(CNT_ACCEPTED0) == 1, "seq 100 accepted on plane 0");
     check(slot_state(20) == SLOT_HELD, "slot 20 held after the write");
-    check(stores == 1 && last_store_bank == 4'd4 && last_store_row == 8'd2, "store insert at bank 4 row 2");
+    check(stores == 1 && last_store_bank == 4'(20 % NUM_BANKS) && last_store_row == 8'(20 / NUM_BANKS), "store insert of slot 20");
 
     // a second copy is a duplicate and returns its credit
     send_cell(1, 5, 100, int'(T0), 1'b0, payload_a);
