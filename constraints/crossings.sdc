@@ -39,3 +39,21 @@ if {[llength $words]} {
   # the word stays unchanged until the read side has taken it, so there is no hold requirement
   set_false_path -hold -from $words -to [get_clocks core_clk]
 }
+
+# register ring words
+set requests [get_cells -hierarchical -quiet {*u_ring_cfg.request_*}]
+if {[llength $requests]} {
+  # the table request is loaded on the ring edge that raises its request flag, and the core takes
+  # it two core_clk cycles after the flag passes its synchronizer, so one core_clk period bounds it
+  set_max_delay -ignore_clock_latency $crossing_bound -from $requests -to [get_clocks core_clk]
+  # the request stays unchanged until the core acknowledges it, so there is no hold requirement
+  set_false_path -hold -from $requests -to [get_clocks core_clk]
+}
+set answers [get_cells -hierarchical -quiet {*u_ring_cfg.result_* *u_counters.snap_counts*}]
+if {[llength $answers]} {
+  # table answers and counter copies are loaded with the acknowledge that the ring side synchronizes,
+  # which takes at least two ring_clk cycles, so one core_clk period bounds them with wide margin
+  set_max_delay -ignore_clock_latency $crossing_bound -from $answers -to [get_clocks ring_clk]
+  # the core holds the copy until the next request, so there is no hold requirement
+  set_false_path -hold -from $answers -to [get_clocks ring_clk]
+}

@@ -30,10 +30,14 @@ set core_outside [at_mean_arrival core_clk]
 
 # receive lanes
 set lanes [get_ports {rx_data[*] rx_frame[*]}]
-set_input_delay -clock rx_clk -max 350 $lanes
-set_input_delay -clock rx_clk -min 150 $lanes
-set_input_delay -clock rx_clk -clock_fall -max 350 -add_delay $lanes
-set_input_delay -clock rx_clk -clock_fall -min 150 -add_delay $lanes
+set rx_outside [list -clock rx_clk]
+if {!$lanes_at_pin} {
+  set rx_outside [at_mean_arrival rx_clk]
+}
+set_input_delay {*}$rx_outside -max 350 $lanes
+set_input_delay {*}$rx_outside -min 150 $lanes
+set_input_delay {*}$rx_outside -clock_fall -max 350 -add_delay $lanes
+set_input_delay {*}$rx_outside -clock_fall -min 150 -add_delay $lanes
 
 # beat interface and events
 set_input_delay {*}$core_outside -max 400 [get_ports beat_ready]

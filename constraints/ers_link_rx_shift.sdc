@@ -1,5 +1,7 @@
 set core_period 4000.0
 set rx_period 4000.0
+# the lanes carry no data while the chains shift, so they are timed from the mean arrival like the scan ports
+set lanes_at_pin 0
 
 # shift mode: every flip-flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]

@@ -38,10 +38,14 @@ set ring_outside [at_mean_arrival ring_clk]
 # receive lanes
 foreach link {0 1 2 3} {
   set lanes [get_ports "rx_data$link\[*\] rx_frame$link\[*\]"]
-  set_input_delay -clock rx_clk$link -max 350 $lanes
-  set_input_delay -clock rx_clk$link -min 150 $lanes
-  set_input_delay -clock rx_clk$link -clock_fall -max 350 -add_delay $lanes
-  set_input_delay -clock rx_clk$link -clock_fall -min 150 -add_delay $lanes
+  set rx_outside [list -clock rx_clk$link]
+  if {!$lanes_at_pin} {
+    set rx_outside [at_mean_arrival rx_clk$link]
+  }
+  set_input_delay {*}$rx_outside -max 350 $lanes
+  set_input_delay {*}$rx_outside -min 150 $lanes
+  set_input_delay {*}$rx_outside -clock_fall -max 350 -add_delay $lanes
+  set_input_delay {*}$rx_outside -clock_fall -min 150 -add_delay $lanes
 }
 
 # credit return

@@ -1,6 +1,7 @@
 set core_period 666.67
 set rx_period 1000.0
 set ring_period 5000.0
+set lanes_at_pin 1
 
 # scan is off in functional operation
 set_case_analysis 0 [get_ports scan_en]
