@@ -10,7 +10,6 @@ module ers_near_queue
 
   input  logic [NUM_BANKS-1:0]              hold_valid,
   input  logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc,
-  input  logic [NUM_BANKS-1:0][ROW_W-1:0]   hold_row,
   output logic [NUM_BANKS-1:0]              hold_take,
 
   output logic                              acq_valid,
@@ -29,12 +28,10 @@ module ers_near_queue
   output logic [CONN_W-1:0]                 pick_conn,
   output logic [SEQ_W-1:0]                  pick_seq,
   output logic [TIME_W-1:0]                 pick_due,
-  output logic [BANK_W-1:0]                 pick_bank,
-  output logic [ROW_W-1:0]                  pick_row,
   output logic [PLANE_W-1:0]                pick_plane,
   output logic [NQ_W-1:0]                   pick_cache,
 
-  input  logic [CONN_W-1:0]                 match_conn,
+  input  logic [NQ_W-1:0]                   match_cache,
   input  logic [NQ_ENTRIES-1:0]             dec_free,
   input  logic [NQ_ENTRIES-1:0]             dec_wait,
   input  logic                              dec_clear,
@@ -50,8 +47,6 @@ module ers_near_queue
   logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
   logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
   logic [TIME_W-1:0]     entry_due [NQ_ENTRIES];
-  logic [BANK_W-1:0]     entry_bank [NQ_ENTRIES];
-  logic [ROW_W-1:0]      entry_row [NQ_ENTRIES];
   logic [PLANE_W-1:0]    entry_plane [NQ_ENTRIES];
   logic [NQ_W-1:0]       entry_cache [NQ_ENTRIES];
 
@@ -60,8 +55,6 @@ module ers_near_queue
   logic [CONN_W-1:0]     stage_conn;
   logic [SEQ_W-1:0]      stage_seq;
   logic [TIME_W-1:0]     stage_due;
-  logic [BANK_W-1:0]     stage_bank;
-  logic [ROW_W-1:0]      stage_row;
   logic [PLANE_W-1:0]    stage_plane;
 
   logic full;
@@ -114,8 +107,6 @@ module ers_near_queue
       stage_seq <= hold_desc[winner][DESC_SEQ_LSB +: SEQ_W];
       stage_due <= hold_desc[winner][DESC_DUE_LSB +: TIME_W];
       stage_plane <= hold_desc[winner][DESC_PLANE_LSB +: PLANE_W];
-      stage_bank <= winner;
-      stage_row <= hold_row[winner];
     end
   end
 
@@ -188,7 +179,7 @@ module ers_near_queue
 
     assign lead = entry_due[j] - now;
     assign clear_event = event_valid & (entry_conn[j] == event_conn);
-    assign clear_insert = accept & (entry_conn[j] == stage_conn);
+    assign clear_insert = accept & valid[j] & (entry_cache[j] == acq_idx);
     assign clear_update = dec_clear & match[j] & ~dec_wait[j];
     assign insert = accept & free_onehot[j];
 
@@ -203,14 +194,12 @@ module ers_near_queue
     end
 
     always_ff @(posedge clk) begin
-      match[j] <= entry_conn[j] == match_conn;
+      match[j] <= entry_cache[j] == match_cache;
       if (insert) begin
         due_passed[j] <= stage_passed;
         entry_conn[j] <= stage_conn;
         entry_seq[j] <= stage_seq;
         entry_due[j] <= stage_due;
-        entry_bank[j] <= stage_bank;
-        entry_row[j] <= stage_row;
         entry_plane[j] <= stage_plane;
         entry_cache[j] <= acq_idx;
       end else begin
@@ -242,16 +231,12 @@ module ers_near_queue
     pick_conn = '0;
     pick_seq = '0;
     pick_due = '0;
-    pick_bank = '0;
-    pick_row = '0;
     pick_plane = '0;
     pick_cache = '0;
     for (int j = 0; j < NQ_ENTRIES; j++) begin
       pick_conn = pick_conn | ({CONN_W{pick_onehot[j]}} & entry_conn[j]);
       pick_seq = pick_seq | ({SEQ_W{pick_onehot[j]}} & entry_seq[j]);
       pick_due = pick_due | ({TIME_W{pick_onehot[j]}} & entry_due[j]);
-      pick_bank = pick_bank | ({BANK_W{pick_onehot[j]}} & entry_bank[j]);
-      pick_row = pick_row | ({ROW_W{pick_onehot[j]}} & entry_row[j]);
       pick_plane = pick_plane | ({PLANE_W{pick_onehot[j]}} & entry_plane[j]);
       pick_cache = pick_cache | ({NQ_W{pick_onehot[j]}} & entry_cache[j]);
     end

@@ -20,13 +20,11 @@ module ers_release_step
   input  logic [CONN_W-1:0]                 pick_conn,
   input  logic [SEQ_W-1:0]                  pick_seq,
   input  logic [TIME_W-1:0]                 pick_due,
-  input  logic [BANK_W-1:0]                 pick_bank,
-  input  logic [ROW_W-1:0]                  pick_row,
   input  logic [PLANE_W-1:0]                pick_plane,
   input  logic [NQ_W-1:0]                   pick_cache,
   input  logic                              rescue_cond,
 
-  output logic [CONN_W-1:0]                 match_conn,
+  output logic [NQ_W-1:0]                   match_cache,
   output logic [NQ_ENTRIES-1:0]             dec_free,
   output logic [NQ_ENTRIES-1:0]             dec_wait,
   output logic                              dec_clear,
@@ -144,9 +142,11 @@ module ers_release_step
     end
   end
 
-  // slot of the expected number, for the rescue
+  // slot of the picked cell, and of the expected number for the rescue
+  logic [SLOT_W-1:0] own_slot;
   logic [SLOT_W-1:0] expected_slot;
 
+  assign own_slot = base | SLOT_W'(p_seq[ROW_W-1:0] & mask);
   assign expected_slot = base | SLOT_W'(expected[ROW_W-1:0] & mask);
 
   // distance of the picked cell from the expected number
@@ -217,8 +217,6 @@ module ers_release_step
         p_conn <= pick_conn;
         p_seq <= pick_seq;
         p_due <= pick_due;
-        p_bank <= pick_bank;
-        p_row <= pick_row;
         p_plane <= pick_plane;
         p_cache <= pick_cache;
       end
@@ -228,8 +226,13 @@ module ers_release_step
       d_conn <= p_conn;
       d_seq <= p_seq;
       d_due <= p_due;
-      d_bank <= p_bank;
-      d_row <= p_row;
+      if (p_rescue) begin
+        d_bank <= p_bank;
+        d_row <= p_row;
+      end else begin
+        d_bank <= own_slot[BANK_W-1:0];
+        d_row <= own_slot[SLOT_W-1:BANK_W];
+      end
       d_plane <= p_plane;
       d_cache <= p_cache;
       d_in_window <= in_window;
@@ -255,7 +258,7 @@ module ers_release_step
   assign pick_all = (rescue_state == RESCUE_IDLE) & rescue_cond;
   // an entry whose decision waits for its due time may be picked again at once
   assign pick_exclude = (d_valid & (d_due_passed | d_due_next)) ? d_onehot : '0;
-  assign match_conn = p_conn;
+  assign match_cache = p_cache;
 
   // slot queries
   assign sq_row = d_exam_row;

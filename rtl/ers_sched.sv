@@ -85,8 +85,9 @@ module ers_sched
   logic [15:0] coarse_next;
   logic [19:0] walk_lead;
 
-  assign fine_advance = ~|fine_busy & ~|fine_block & ($signed(now[23:4] - fine_ptr) >= 0);
-  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ($signed(now[23:8] - coarse_ptr) >= 0);
+  // a pointer stays while a store insert is in flight, since the store reaches its list a cycle later
+  assign fine_advance = ~|fine_busy & ~|fine_block & ~ins_valid & ($signed(now[23:4] - fine_ptr) >= 0);
+  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ~ins_valid & ($signed(now[23:8] - coarse_ptr) >= 0);
   assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
   assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
 
@@ -145,7 +146,6 @@ module ers_sched
   logic [NUM_BANKS-1:0][DESC_W-1:0]  rsp_data;
   logic [NUM_BANKS-1:0]              hold_valid;
   logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc;
-  logic [NUM_BANKS-1:0][ROW_W-1:0]   hold_row;
   logic [NUM_BANKS-1:0]              hold_take;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
@@ -178,7 +178,6 @@ module ers_sched
       .rsp_data         (rsp_data[bank]),
       .hold_valid       (hold_valid[bank]),
       .hold_desc        (hold_desc[bank]),
-      .hold_row         (hold_row[bank]),
       .hold_take        (hold_take[bank]),
       .fine_busy        (fine_busy[bank]),
       .coarse_busy      (coarse_busy[bank]),
@@ -196,11 +195,9 @@ module ers_sched
   logic [CONN_W-1:0]     pick_conn;
   logic [SEQ_W-1:0]      pick_seq;
   logic [TIME_W-1:0]     pick_due;
-  logic [BANK_W-1:0]     pick_bank;
-  logic [ROW_W-1:0]      pick_row;
   logic [PLANE_W-1:0]    pick_plane;
   logic [NQ_W-1:0]       pick_cache;
-  logic [CONN_W-1:0]     match_conn;
+  logic [NQ_W-1:0]       match_cache;
   logic [NQ_ENTRIES-1:0] dec_free;
   logic [NQ_ENTRIES-1:0] dec_wait;
   logic                  dec_clear;
@@ -218,7 +215,6 @@ module ers_sched
     .now          (now),
     .hold_valid   (hold_valid),
     .hold_desc    (hold_desc),
-    .hold_row     (hold_row),
     .hold_take    (hold_take),
     .acq_valid    (acq_valid),
     .acq_conn     (acq_conn),
@@ -234,11 +230,9 @@ module ers_sched
     .pick_conn    (pick_conn),
     .pick_seq     (pick_seq),
     .pick_due     (pick_due),
-    .pick_bank    (pick_bank),
-    .pick_row     (pick_row),
     .pick_plane   (pick_plane),
     .pick_cache   (pick_cache),
-    .match_conn   (match_conn),
+    .match_cache  (match_cache),
     .dec_free     (dec_free),
     .dec_wait     (dec_wait),
     .dec_clear    (dec_clear),
@@ -263,12 +257,10 @@ module ers_sched
     .pick_conn          (pick_conn),
     .pick_seq           (pick_seq),
     .pick_due           (pick_due),
-    .pick_bank          (pick_bank),
-    .pick_row           (pick_row),
     .pick_plane         (pick_plane),
     .pick_cache         (pick_cache),
     .rescue_cond        (rescue_cond),
-    .match_conn         (match_conn),
+    .match_cache        (match_cache),
     .dec_free           (dec_free),
     .dec_wait           (dec_wait),
     .dec_clear          (dec_clear),

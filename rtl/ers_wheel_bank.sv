@@ -33,7 +33,6 @@ module ers_wheel_bank
 
   output logic                hold_valid,
   output logic [DESC_W-1:0]   hold_desc,
-  output logic [ROW_W-1:0]    hold_row,
   input  logic                hold_take,
 
   output logic                fine_busy,
@@ -74,11 +73,7 @@ module ers_wheel_bank
   assign coarse_index = coarse_ptr[4:0];
   assign park_index = coarse_ptr[4:0] - 5'd1;
 
-  // store insert candidates
-  assign cand_now = now_head[now_input];
-  assign cand_fine = fine_head[ins_fine_index];
-  assign cand_coarse = coarse_head[ins_coarse_index];
-  assign cand_park = coarse_head[park_index];
+  logic                store_pending;
 
   // engines
   logic [1:0]          walk_state;
@@ -88,23 +83,18 @@ module ers_wheel_bank
   logic [4:0]          walk_index;
   logic [1:0]          drain_state;
   logic                drain_from_fine;
-  logic [ROW_W-1:0]    drain_row;
-  logic [DESC_W-1:0]   drain_desc;
+  logic [DESC_W-1:DESC_PLANE_LSB] drain_desc;
 
-  logic [1:0]          tag_pipe [3];
-  logic                resp_valid;
-  logic [1:0]          resp_tag;
-  logic [DESC_W-1:0]   resp_data;
+  // list valid bits for the engines' decisions
+  logic drain_list_valid;
+  logic input_list_valid;
+  logic walk_list_valid;
+  logic fine_list_valid;
 
-  logic [8:0] drain_list_head;
-  logic [8:0] input_list_head;
-  logic [8:0] walk_list_head;
-  logic [8:0] fine_list_head;
-
-  assign drain_list_head = now_head[~now_input];
-  assign input_list_head = now_head[now_input];
-  assign walk_list_head = coarse_head[coarse_index];
-  assign fine_list_head = fine_head[fine_index];
+  assign drain_list_valid = now_head[~now_input][8];
+  assign input_list_valid = now_head[now_input][8];
+  assign walk_list_valid = coarse_head[coarse_index][8];
+  assign fine_list_valid = fine_head[fine_index][8];
 
   logic want_rescue;
   logic want_walk_write;
@@ -114,11 +104,39 @@ module ers_wheel_bank
   logic drain_swap;
 
   assign want_rescue = rescue_req;
-  assign want_walk_write = walk_state == WALK_WRITE;
-  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_head[8];
-  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_head[8] & input_list_head[8];
-  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_head[8] & ~input_list_head[8] & fine_list_head[8];
-  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_head[8];
+  assign want_walk_write = (walk_state == WALK_WRITE) & ~store_pending;
+  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid;
+  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_valid & input_list_valid & ~ins_push;
+  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid;
+  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid;
+
+  // Three read ports per bank. A cycle with a store insert into this bank never grants the
+  // descriptor port, so the store borrows the ports that the engines use in other cycles.
+  logic [4:0] fine_port_index;
+  logic [4:0] coarse_port_index;
+  logic [8:0] fine_port;
+  logic [8:0] coarse_port;
+
+  always_comb begin
+    if (ins_push) begin
+      fine_port_index = ins_fine_index;
+      coarse_port_index = ins_coarse_index;
+    end else if (want_walk_write) begin
+      fine_port_index = walk_index;
+      coarse_port_index = walk_index;
+    end else begin
+      fine_port_index = fine_index;
+      coarse_port_index = coarse_index;
+    end
+  end
+
+  assign fine_port = fine_head[fine_port_index];
+  assign coarse_port = coarse_head[coarse_port_index];
+
+  assign cand_now = now_head[now_input];
+  assign cand_fine = fine_port;
+  assign cand_coarse = coarse_port;
+  assign cand_park = coarse_head[park_index];
 
   // port arbitration: rescue, walk write, drain read, walk read
   logic sel_rescue;
@@ -135,15 +153,15 @@ module ers_wheel_bank
 
   always_comb begin
     case (walk_kind)
-      KIND_NOW: walk_link_head = input_list_head;
-      KIND_FINE: walk_link_head = fine_head[walk_index];
-      default: walk_link_head = coarse_head[walk_index];
+      KIND_NOW: walk_link_head = now_head[now_input];
+      KIND_FINE: walk_link_head = fine_port;
+      default: walk_link_head = coarse_port;
     endcase
   end
 
   assign dreq_valid = sel_rescue | sel_walk_write | sel_drain | sel_walk_read;
   assign dreq_write = sel_walk_write;
-  assign dreq_wdata = {walk_desc[DESC_W-1:9], ~walk_link_head[8], walk_link_head[7:0]};
+  assign dreq_wdata = {walk_desc, ~walk_link_head[8], walk_link_head[7:0]};
 
   always_comb begin
     if (sel_rescue) begin
@@ -151,11 +169,11 @@ module ers_wheel_bank
     end else if (sel_walk_write) begin
       dreq_row = walk_row;
     end else if (want_drain_now) begin
-      dreq_row = drain_list_head[7:0];
+      dreq_row = now_head[~now_input][7:0];
     end else if (want_drain_fine) begin
-      dreq_row = fine_list_head[7:0];
+      dreq_row = fine_port[7:0];
     end else begin
-      dreq_row = walk_list_head[7:0];
+      dreq_row = coarse_port[7:0];
     end
   end
 
@@ -183,29 +201,28 @@ module ers_wheel_bank
     end
   end
 
-  // read responses, registered on arrival
+  // owner of each read in flight; the data returns three cycles after the grant
+  logic [1:0] tag_pipe [3];
+  logic       resp_valid;
+  logic [1:0] resp_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_pipe[0] <= TAG_NONE;
       tag_pipe[1] <= TAG_NONE;
       tag_pipe[2] <= TAG_NONE;
-      resp_valid <= 1'b0;
-      resp_tag <= TAG_NONE;
     end else begin
       tag_pipe[0] <= grant_tag;
       tag_pipe[1] <= tag_pipe[0];
       tag_pipe[2] <= tag_pipe[1];
-      resp_valid <= drsp_valid & (tag_pipe[2] != TAG_NONE);
-      resp_tag <= tag_pipe[2];
     end
   end
 
-  always_ff @(posedge clk) begin
-    resp_data <= drsp_data;
-  end
+  assign resp_valid = drsp_valid & (tag_pipe[2] != TAG_NONE);
+  assign resp_tag = tag_pipe[2];
 
   assign rescue_rsp_valid = resp_valid & (resp_tag == TAG_RESCUE);
-  assign rsp_data = resp_data;
+  assign rsp_data = drsp_data;
 
   logic       walk_pop;
   logic       drain_pop;
@@ -213,7 +230,7 @@ module ers_wheel_bank
 
   assign walk_pop = resp_valid & (resp_tag == TAG_WALK);
   assign drain_pop = resp_valid & (resp_tag == TAG_DRAIN);
-  assign resp_link_head = {~resp_data[DESC_LINK_END], resp_data[7:0]};
+  assign resp_link_head = {~drsp_data[DESC_LINK_END], drsp_data[7:0]};
 
   // coarse walker
   logic [1:0] walk_rule_kind;
@@ -254,10 +271,10 @@ module ers_wheel_bank
 
   always_ff @(posedge clk) begin
     if (grant_walk_read) begin
-      walk_row <= walk_list_head[7:0];
+      walk_row <= coarse_port[7:0];
     end
     if (walk_pop) begin
-      walk_desc <= resp_data[DESC_W-1:9];
+      walk_desc <= drsp_data[DESC_W-1:9];
     end
     if (walk_state == WALK_TARGET) begin
       walk_kind <= walk_rule_kind;
@@ -301,16 +318,41 @@ module ers_wheel_bank
   always_ff @(posedge clk) begin
     if (grant_drain) begin
       drain_from_fine <= ~want_drain_now;
-      drain_row <= dreq_row;
     end
     if (drain_pop) begin
-      drain_desc <= resp_data;
+      drain_desc <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
     end
   end
 
   assign hold_valid = drain_state == DRAIN_HOLD;
-  assign hold_desc = drain_desc;
-  assign hold_row = drain_row;
+  assign hold_desc = {drain_desc, DESC_PLANE_LSB'(0)};
+
+  // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
+  // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move
+  // can hand the list to an engine.
+  logic [1:0]       store_kind;
+  logic [4:0]       store_fine_index;
+  logic [4:0]       store_coarse_index;
+  logic [4:0]       store_park_index;
+  logic [ROW_W-1:0] store_row;
+  logic             store_list;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_pending <= 1'b0;
+    end else begin
+      store_pending <= ins_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_kind <= ins_kind;
+    store_fine_index <= ins_fine_index;
+    store_coarse_index <= ins_coarse_index;
+    store_park_index <= park_index;
+    store_row <= ins_row;
+    store_list <= now_input;
+  end
 
   // list heads
   logic walk_push;
@@ -325,10 +367,10 @@ module ers_wheel_bank
     logic fine_walk;
     logic fine_pop;
 
-    assign coarse_store = ins_push & (((ins_kind == KIND_COARSE) & (ins_coarse_index == bin)) | ((ins_kind == KIND_PARK) & (park_index == bin)));
+    assign coarse_store = store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin)));
     assign coarse_walk = walk_push & ((walk_kind == KIND_COARSE) | (walk_kind == KIND_PARK)) & (walk_index == bin);
     assign coarse_pop = walk_pop & (coarse_index == bin);
-    assign fine_store = ins_push & (ins_kind == KIND_FINE) & (ins_fine_index == bin);
+    assign fine_store = store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin);
     assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
     assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
 
@@ -338,7 +380,7 @@ module ers_wheel_bank
       end else if (coarse_pop) begin
         coarse_head[bin] <= resp_link_head;
       end else if (coarse_store) begin
-        coarse_head[bin] <= {1'b1, ins_row};
+        coarse_head[bin] <= {1'b1, store_row};
       end else if (coarse_walk) begin
         coarse_head[bin] <= {1'b1, walk_row};
       end
@@ -350,7 +392,7 @@ module ers_wheel_bank
       end else if (fine_pop) begin
         fine_head[bin] <= resp_link_head;
       end else if (fine_store) begin
-        fine_head[bin] <= {1'b1, ins_row};
+        fine_head[bin] <= {1'b1, store_row};
       end else if (fine_walk) begin
         fine_head[bin] <= {1'b1, walk_row};
       end
@@ -362,7 +404,7 @@ module ers_wheel_bank
     logic now_walk;
     logic now_pop;
 
-    assign now_store = ins_push & (ins_kind == KIND_NOW) & (now_input == list);
+    assign now_store = store_pending & (store_kind == KIND_NOW) & (store_list == list);
     assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
     assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
 
@@ -372,7 +414,7 @@ module ers_wheel_bank
       end else if (now_pop) begin
         now_head[list] <= resp_link_head;
       end else if (now_store) begin
-        now_head[list] <= {1'b1, ins_row};
+        now_head[list] <= {1'b1, store_row};
       end else if (now_walk) begin
         now_head[list] <= {1'b1, walk_row};
       end
@@ -380,8 +422,8 @@ module ers_wheel_bank
   end
 
   // pointer advance conditions
-  assign fine_busy = fine_list_head[8];
-  assign coarse_busy = walk_list_head[8];
+  assign fine_busy = fine_list_valid;
+  assign coarse_busy = walk_list_valid;
   assign fine_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1));
   assign coarse_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
 
