@@ -99,3 +99,19 @@ model:
 	$(MAKE) -C model/murphi
 
 FORCE:
+
+# pictures of the placed levels
+OPENROAD ?= openroad
+image-%: $(B)/%/place.odb
+	@mkdir -p doc/images
+	@FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(B)/$*/place.def \
+	  FLOW_OUT=doc/images/$*_placed.png IMAGE_WIDTH=$(if $(filter ers_slice,$*),900,400) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
+
+# the placed level against the floorplan and scan targets
+check-%: $(B)/%/place.odb
+	flow/check_floorplan.py --level $* --def $(B)/$*/place.def --settings flow/$*.cfg \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$($*_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach block,$($*_BLOCKS),--lef $(B)/$(block)/abstract/$(block).lef)

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(FLOW_IN)
+load_stage $::env(FLOW_IN) 1
 estimate_parasitics -placement
 
 set out $::env(FLOW_OUT)

@@ -14,9 +14,10 @@ foreach block $hard_blocks {
 }
 read_def $::env(FLOW_IN)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(FLOW_OUT)
+# cells and macros; the grid and the wires would hide them
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M5 false} \
+  -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  $::env(FLOW_OUT)

@@ -14,12 +14,11 @@ proc snap {value grid} {
 }
 
 proc put {inst x y orient} {
-  # pins on M4 stay on track with a y on the 0.048 grid, and M3 to M7 with an x on 0.576
-  place_macro -macro_name [$inst getName] -location [list [snap $x 0.576] [snap $y 0.192]] \
-    -orientation $orient -exact
+  set x [format %.3f $x]
+  set y [format %.3f $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-40s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
-    [snap $x 0.576] [snap $y 0.192] $orient]
+  puts [format "macros: %-52s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
 }
 
 # a level without macros passes through
@@ -30,11 +29,13 @@ if {[llength $macro_masters] || [llength $hard_blocks]} {
   set pair_width [expr {2 * $data_width}]
   set field_width [expr {6 * $pair_width + 5 * $bank_channel}]
   set field_x0 [expr {$core_x1 - $east_channel - $field_width}]
-  set field_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - 3 * $data_height) / 2.0}]
+  # M4 pins stay on track with a y on the 0.048 grid, and M3 to M7 with a pair on 0.576 in x
+  set field_y0 [snap [expr {$core_y0 + ($core_y1 - $core_y0 - 3 * $data_height) / 2.0}] 0.048]
 
   proc column_x {column} {
     set pair [expr {$column / 2}]
-    return [expr {$::field_x0 + $pair * ($::pair_width + $::bank_channel) + ($column % 2) * $::data_width}]
+    set origin [snap [expr {$::field_x0 + $pair * ($::pair_width + $::bank_channel)}] 0.576]
+    return [expr {$origin + ($column % 2) * $::data_width}]
   }
 
   # pins west in even columns, east in odd ones
@@ -45,7 +46,8 @@ if {[llength $macro_masters] || [llength $hard_blocks]} {
   set placed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    set name [$inst getName]
+    # the database escapes the brackets of flattened names
+    set name [string map {\\ {}} [$inst getName]]
     if {$master eq "fakeram_256x128" && [regexp $data_macro_regex $name -> bank slice]} {
       # slices 0 to 2 have a row each; slice 3 shares the east columns of rows 0 and 1
       if {$slice < 3} {
@@ -64,8 +66,8 @@ if {[llength $macro_masters] || [llength $hard_blocks]} {
       incr placed
     } elseif {$master eq "fakeram_256x64" && [regexp $table_macro_regex $name -> table]} {
       # connection table as one back-to-back pair in the middle of the height
-      set x [expr {$core_x0 + $table_x_offset + ($table % 2) * $data_width}]
-      set y [expr {($core_y0 + $core_y1) / 2.0 - $data_height / 2 + ($table / 2) * $data_height / 2}]
+      set x [expr {[snap [expr {$core_x0 + $table_x_offset}] 0.576] + ($table % 2) * $data_width}]
+      set y [expr {[snap [expr {($core_y0 + $core_y1 - $data_height) / 2.0}] 0.048] + ($table / 2) * $data_height / 2}]
       put $inst $x $y [column_orient $table]
       incr placed
     } elseif {[$inst isBlock] && [regexp $link_block_regex $name -> link]} {
@@ -73,7 +75,8 @@ if {[llength $macro_masters] || [llength $hard_blocks]} {
       set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
       set quarter [expr {($core_y1 - $core_y0) / 4.0}]
       set y [expr {$core_y1 - ($link + 0.5) * $quarter - $height / 2}]
-      put $inst [expr {$core_x0 + $link_inset}] $y R0
+      # M6 and M7 of the block stay on track too
+      put $inst [snap [expr {$core_x0 + $link_inset}] 0.576] [snap $y 0.192] R0
       incr placed
     }
   }

@@ -1,11 +1,12 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage $::env(FLOW_IN)
+load_stage $::env(FLOW_IN) 1
 hook place_setup
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
+set die_x0 [expr {[[$block getDieArea] xMin] / double($dbu)}]
 
 proc ports_named {patterns} {
   set found {}
@@ -60,7 +61,7 @@ proc fixed_cells {} {
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
       if {[regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} {
-        at $inst [expr {$edge eq "H" ? $x : $x + 1.6}] $y
+        at $inst [expr {$edge eq "H" ? $x : $x + 1.6}] [expr {$y - 0.135}]
         lappend cells $inst
       }
     }
@@ -71,9 +72,16 @@ proc fixed_cells {} {
     set y [pin_y $bterm]
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        at $inst [expr {$::core_x0 + $::link_inset / 2.0}] $y
-        lappend cells $inst
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[[$load getInst] isBlock]} {
+          set x [expr {([[$load getBBox] xMin] / double($::dbu) + $::die_x0) / 2.0}]
+          set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+          at $inst [expr {$x - $width / 2.0}] [expr {$y - 0.135}]
+          lappend cells $inst
+        }
       }
     }
   }

@@ -3,11 +3,30 @@
 set stem [file rootname $::env(FLOW_OUT)]
 estimate_parasitics -placement
 
-# setup slack by path group, in ps
+# a register's unit is its instance path without indexes, two levels deep
+proc unit_of {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set parts [split [regsub -all {\[[0-9]+\]} $name {}] .]
+  if {[llength $parts] < 2} {
+    return top
+  }
+  return [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]
+}
+
+# setup slack by path group, in ps, and the failing ends by start and end unit
 set groups {}
+set units {}
 foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
   set group [$end path_group_name]
   set slack [expr {[$end slack] * 1e12}]
+  if {$slack < 0 && $group eq "core_clk"} {
+    set key "[unit_of [$end startpoint]] -> [unit_of [$end pin]]"
+    if {![dict exists $units $key]} {
+      dict set units $key [list $slack 0]
+    }
+    lassign [dict get $units $key] worst count
+    dict set units $key [list [expr {min($worst, $slack)}] [incr count]]
+  }
   if {![dict exists $groups $group]} {
     dict set groups $group [list $slack 0.0 0 0]
   }
@@ -25,6 +44,11 @@ dict for {group figures} $groups {
   set line [format "setup %-12s wns %8.1f ps  tns %10.1f ps  failing %5d of %6d" $group $worst $total $failing $count]
   puts $line
   puts $summary $line
+}
+set ranked [lsort -real -index 1 [lmap {key figures} $units {list $key [lindex $figures 0] [lindex $figures 1]}]]
+foreach entry [lrange $ranked 0 24] {
+  lassign $entry key worst count
+  puts $summary [format "failing %-60s wns %8.1f ps  ends %6d" $key $worst $count]
 }
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $summary [format "hold worst %.1f ps" $hold]
@@ -63,7 +87,7 @@ close $summary
 
 # congestion by a trial global route; the routed database is not kept
 if {$report_congestion} {
-  global_route -allow_congestion
+  global_route -allow_congestion -verbose
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-# the constraints would lose the exceptions on flops while they are swapped
-load_stage $::env(FLOW_IN) 0
+load_stage $::env(FLOW_IN)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -38,7 +38,7 @@ foreach block $hard_blocks {
   read_liberty $::env(FLOW_ROOT)/$block/abstract/${block}_$corner.lib
 }
 
-proc load_stage {input {constraints 1}} {
+proc load_stage {input {constraints 0}} {
   if {[string match *.odb $input]} {
     read_db $input
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Holds a placed level and the flow's settings to the floorplan and scan targets."""
+import argparse
+import bisect
+import math
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def read_settings(path):
+    """The level's settings file is Tcl: let tclsh evaluate it and print each variable."""
+    script = (
+        f"source {{{path}}}\n"
+        "foreach name [lsort [info vars]] {\n"
+        "  if {[array exists $name] || $name in {argv argv0 argc env tcl_interactive auto_path"
+        " tcl_library tcl_patchLevel tcl_version tcl_pkgPath tcl_platform errorInfo errorCode}} continue\n"
+        "  puts \"$name\\t[string map {\\n { }} [set $name]]\"\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def tcl_list(text):
+    script = f"foreach item {{{text}}} {{ puts [string map {{\\n {{ }}}} $item] }}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    return result.stdout.splitlines()
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "RECT" and pin not in masters[name]["pins"]:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                masters[name]["pins"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    section = None
+    statement = ""
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("UNITS DISTANCE MICRONS"):
+            design["dbu"] = float(stripped.split()[3])
+        elif stripped.startswith("DIEAREA"):
+            numbers = list(map(float, re.findall(r"-?\d+", stripped)))
+            design["die"] = numbers[:4]
+        elif stripped.startswith("ROW "):
+            words = stripped.split()
+            design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
+        elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
+            section = stripped.split()[0]
+        elif stripped.startswith("END ") and stripped.split()[1] == section:
+            section = None
+        elif section:
+            statement += " " + stripped
+            if stripped.endswith(";"):
+                parse_statement(design, section, statement.strip())
+                statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    if not text.startswith("- "):
+        return
+    words = text.split()
+    name = words[1].replace("\\", "")
+    if section == "COMPONENTS":
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+        design["components"][name] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "origin": (float(place.group(2)), float(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    elif section == "PINS":
+        layer = re.search(r"\+ LAYER (\w+)", text)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        net = re.search(r"\+ NET (\S+)", text)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (float(place.group(2)), float(place.group(3))) if place else None,
+            "net": net.group(1).replace("\\", "") if net else None,
+            "special": "+ SPECIAL" in text,
+        }
+    elif section == "NETS":
+        design["nets"][name] = [
+            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)
+        ]
+    elif section == "SPECIALNETS":
+        design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d)", text))
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, name, passed, detail):
+        print(f"{'pass' if passed else 'FAIL'}  {name:22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def layer_index(layer):
+    return LAYER_ORDER.index(layer)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    masters = read_lefs(arguments.lef)
+    design = read_def(arguments.def_file)
+    dbu = design["dbu"]
+    report = Report()
+
+    # outline
+    die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
+    rows = design["rows"]
+    if not rows:
+        sys.exit("check: the layout has no rows")
+    row_height = 0.27
+    core_x0 = min(x for x, y, count, step in rows) / dbu
+    core_y0 = min(y for x, y, count, step in rows) / dbu
+    core_x1 = max(x + count * step for x, y, count, step in rows) / dbu
+    core_y1 = max(y for x, y, count, step in rows) / dbu + row_height
+    core_w = core_x1 - core_x0
+    core_h = core_y1 - core_y0
+    core_area = core_w * core_h
+    if "aspect_ratio" in settings:
+        ratio = float(settings["aspect_ratio"])
+        report.item("aspect ratio", abs(core_w / core_h - ratio) <= 0.02 * ratio,
+                    f"core {core_w:.2f} x {core_h:.2f} um, {core_w / core_h:.3f} against {ratio}")
+
+    # utilization: cells, taps and macros over the core
+    cell_area = 0.0
+    macro_area = 0.0
+    unplaced = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            sys.exit(f"check: no LEF for {component['master']}")
+        width, height = master["size"]
+        if component["status"] == "UNPLACED":
+            unplaced.append(name)
+        if master["class"].startswith("BLOCK"):
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    utilization = (cell_area + macro_area) / core_area
+    target = float(settings["target_utilization"])
+    report.item("placed", not unplaced, f"{len(unplaced)} unplaced instances")
+    report.item("utilization", target - 0.10 <= utilization <= target + 0.01,
+                f"{100 * utilization:.1f}% placed, target {100 * target:.0f}% once the tree and repairs are in")
+
+    # keep-outs around macros
+    halo = float(settings["macro_halo"])
+    boxes = {}
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK"):
+            continue
+        x, y = (value / dbu for value in component["origin"])
+        width, height = master["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x, y, x + width, y + height, component)
+    intruders = []
+    cells = sorted(
+        ((component["origin"][0] / dbu, component["origin"][1] / dbu, name, component)
+         for name, component in design["components"].items()
+         if not masters[component["master"]]["class"].startswith("BLOCK") and component["origin"]),
+        key=lambda entry: entry[0])
+    xs = [entry[0] for entry in cells]
+    for macro, (x0, y0, x1, y1, _) in boxes.items():
+        start = bisect.bisect_left(xs, x0 - halo - 3.0)
+        stop = bisect.bisect_right(xs, x1 + halo)
+        for x, y, name, component in cells[start:stop]:
+            width, height = masters[component["master"]]["size"]
+            if "TAPCELL" in component["master"]:
+                continue
+            if x < x1 + halo and x + width > x0 - halo and y < y1 + halo and y + height > y0 - halo:
+                intruders.append((name, macro))
+    report.item("keep-outs", not intruders,
+                f"{len(intruders)} cells within {halo} um of a macro"
+                + (f", such as {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
+
+    # macros: memories upright with their pin edge on a free channel, receivers at the west edge
+    least_channel = float(settings.get("bank_channel", "0")) * 0.9
+    blocked = []
+    for name, (x0, y0, x1, y1, component) in boxes.items():
+        if not component["master"].startswith("fakeram"):
+            continue
+        orient = component["orient"]
+        if orient not in ("N", "FN"):
+            blocked.append(f"{name} turned {orient}")
+            continue
+        edge_x0, edge_x1 = (x0 - least_channel, x0) if orient == "N" else (x1, x1 + least_channel)
+        if edge_x0 < core_x0 - 0.01 or edge_x1 > core_x1 + 0.01:
+            blocked.append(f"{name} faces the core edge")
+        for other, (ox0, oy0, ox1, oy1, _) in boxes.items():
+            if other != name and ox0 < edge_x1 and ox1 > edge_x0 and oy0 < y1 and oy1 > y0:
+                blocked.append(f"{name} faces {other}")
+    memories = sum(1 for box in boxes.values() if box[4]["master"].startswith("fakeram"))
+    report.item("macro orientation", not blocked,
+                f"{memories} memories, pin edges on channels of {least_channel:.1f} um or more"
+                + (f"; {blocked[0]}" if blocked else ""))
+
+    if "link_block_regex" in settings:
+        links = sorted((int(re.search(r"(\d+)$", name).group(1)), box)
+                       for name, box in boxes.items() if re.search(settings["link_block_regex"], name))
+        inset = float(settings["link_inset"])
+        misplaced = [f"u_link{index}" for index, box in links
+                     if abs(box[0] - core_x0 - inset) > 1.0 or box[4]["orient"] != "N"]
+        order = [index for index, box in sorted(links, key=lambda entry: -entry[1][1])]
+        report.item("receivers", len(links) == 4 and not misplaced and order == sorted(order),
+                    f"{len(links)} receivers {inset} um inside the west edge, north to south {order}"
+                    + (f"; {misplaced}" if misplaced else ""))
+
+    # pins on their edges, signal pins no higher than the signal layers
+    sides = {}
+    for group in tcl_list(settings["pin_groups"]):
+        fields = tcl_list(group)
+        edge, layer, patterns = fields[0], fields[1], tcl_list(fields[4])
+        for pattern in patterns:
+            regex = "^" + re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]").replace(r"\?", ".") + "$"
+            sides[regex] = edge
+    top_signal = settings["signal_layers"].split("-")[1]
+    wrong_side = []
+    too_high = []
+    unruled = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        x, y = (value / dbu for value in pin["location"])
+        side = min((abs(x - die_x0), "west"), (abs(x - die_x1), "east"),
+                   (abs(y - die_y0), "south"), (abs(y - die_y1), "north"))[1]
+        expected = [edge for regex, edge in sides.items() if re.match(regex, name)]
+        if not expected:
+            unruled.append(name)
+        elif side != expected[0]:
+            wrong_side.append(f"{name} on {side}, not {expected[0]}")
+        if layer_index(pin["layer"]) > layer_index(top_signal):
+            too_high.append(name)
+    report.item("pin sides", not wrong_side and not unruled,
+                f"{len(design['pins'])} pins" + (f"; {wrong_side[0]}" if wrong_side else "")
+                + (f"; no rule for {unruled[0]}" if unruled else ""))
+
+    # routing layers: signals up to the limit, the grid up to its own top layer
+    limit = "M7"
+    power_top = settings["pdn_pin_layer"]
+    special = sorted(design["special_layers"], key=layer_index)
+    report.item("routing layers",
+                layer_index(top_signal) <= layer_index(limit) and not too_high
+                and special and layer_index(special[-1]) <= layer_index(power_top),
+                f"signals {settings['signal_layers']}, clock {settings['clock_layers']}, grid {'-'.join(special[::len(special) - 1])}"
+                + (f"; {too_high[0]} above {top_signal}" if too_high else ""))
+
+    # scan: every flop a scan flop, on a chain from its scan input to its scan output
+    flops = {name: component for name, component in design["components"].items()
+             if re.match(r"(S?DFF|SDF|DFF)", component["master"])}
+    plain = [name for name, component in flops.items() if not component["master"].startswith("SDF")]
+    connected = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            connected[inst][pin] = net
+    open_inputs = [name for name in flops if name not in plain and "SI" not in connected[name]]
+    report.item("scan flops", not plain and not open_inputs,
+                f"{len(flops)} flops, {len(plain)} without scan, {len(open_inputs)} with an open scan input")
+
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if pin in ("QN", "Y", "Q", "H", "L"):
+                drivers[net] = (inst, pin)
+    pin_nets = {name: pin["net"] for name, pin in design["pins"].items()}
+    chains = tcl_list(settings["scan_chains"])
+    broken = []
+    for chain in chains:
+        scan_in, scan_out = tcl_list(chain)[2:4]
+        net = pin_nets.get(scan_out)
+        for _ in range(40):
+            driver = drivers.get(net)
+            if driver is None or driver[1] == "QN":
+                break
+            net = connected[driver[0]].get("A")
+        if driver is None or driver[1] != "QN" or not flops.get(driver[0], {}).get("master", "").startswith("SDF"):
+            broken.append(scan_out)
+    report.item("scan chains", not broken,
+                f"{len(chains)} chains end on a scan flop" + (f"; {broken[0]} does not" if broken else ""))
+
+    # the top's port buffers midway between each lane's pin and its receiver
+    facing = tcl_list(settings.get("facing_ports", ""))
+    if facing:
+        regexes = ["^" + re.escape(p).replace(r"\[\*\]", r"\[\d+\]").replace(r"\?", ".") + "$" for p in facing]
+        lanes = []
+        for name, pin in design["pins"].items():
+            if not any(re.match(regex, name) for regex in regexes):
+                continue
+            px, py = (value / dbu for value in pin["location"])
+            buffers = [inst for inst, p in design["nets"].get(pin["net"], []) if p == "A" and inst != "PIN"]
+            if len(buffers) != 1:
+                lanes.append((name, None))
+                continue
+            buffer = design["components"][buffers[0]]
+            width, height = masters[buffer["master"]]["size"]
+            bx = buffer["origin"][0] / dbu + width / 2
+            by = buffer["origin"][1] / dbu + height / 2
+            sink = [(inst, p) for inst, p in design["nets"].get(connected[buffers[0]]["Y"], [])
+                    if inst in boxes]
+            if len(sink) != 1:
+                lanes.append((name, None))
+                continue
+            block, block_pin = sink[0]
+            bx0, by0 = boxes[block][0], boxes[block][1]
+            rx, ry = masters[design["components"][block]["master"]]["pins"][block_pin]
+            first = math.hypot(bx - px, by - py)
+            second = math.hypot(bx0 + rx - bx, by0 + ry - by)
+            lanes.append((name, (first, second)))
+        missing = [name for name, lengths in lanes if lengths is None]
+        measured = [lengths for name, lengths in lanes if lengths]
+        spreads = [max(values) - min(values) for values in zip(*measured)] if measured else [math.inf] * 2
+        report.item("lane buffers", not missing and max(spreads) <= 0.5,
+                    (f"{len(measured)} lanes, pin to buffer {min(m[0] for m in measured):.2f} to "
+                     f"{max(m[0] for m in measured):.2f} um, buffer to receiver {min(m[1] for m in measured):.2f} "
+                     f"to {max(m[1] for m in measured):.2f} um" if measured else "no lane measured")
+                    + (f"; {missing[0]} has no single buffer" if missing else ""))
+
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
