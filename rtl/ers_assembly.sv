@@ -5,6 +5,7 @@ module ers_assembly
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 link_reset,
 
   // beats from the link
@@ -36,7 +37,8 @@ module ers_assembly
   output logic [SEQ_W-1:0]     slot_seq,
   input  logic                 store_take,
   input  logic                 abandon_take,
-  output logic [3:0][127:0]    payload
+  output logic [1:0]           write_select,
+  output logic [1:0][3:0][127:0] payload
 );
 
   typedef enum logic [2:0] {
@@ -55,7 +57,6 @@ module ers_assembly
   logic [3:0] count;
   logic in_flight;
   logic flight;
-  logic write_buffer;
 
   logic [1:0][CONN_W-1:0] conn;
   logic [1:0][SEQ_W-1:0] seq;
@@ -120,7 +121,7 @@ module ers_assembly
   assign slot_due = due[store_buffer];
   assign slot_conn = abandon_request ? conn[abandon_buffer] : conn[store_buffer];
   assign slot_seq = seq[store_buffer];
-  assign payload = slices[write_buffer];
+  assign payload = slices;
 
   // classification in flight, one per link
   always_ff @(posedge clk) begin
@@ -137,8 +138,15 @@ module ers_assembly
     if (cls_take) begin
       flight <= classify_buffer;
     end
-    if (store_take) begin
-      write_buffer <= store_buffer;
+  end
+
+  // buffer read by the crossbar in the cycle after the take
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= '0;
+    end else begin
+      write_select[0] <= store_take && (store_buffer == 1'b0);
+      write_select[1] <= store_take && (store_buffer == 1'b1);
     end
   end
 
@@ -197,13 +205,24 @@ module ers_assembly
     end
 
     // header fields
-    always_ff @(posedge clk) begin
-      if (beat_take && beat_start && (fill == 1'(b))) begin
-        conn[b] <= beat_data[63:54];
-        seq[b] <= beat_data[53:38];
-        timestamp[b] <= beat_data[37:14];
-      end
+    logic header_clk;
+
+    ers_clock_gate u_gate_header (
+      .clk         (clk),
+      .enable      (beat_take && beat_start && (fill == 1'(b))),
+      .test_enable (scan_en),
+      .gclk        (header_clk)
+    );
+
+    logic [CONN_W+SEQ_W+TIME_W-1:0] header_q;
+
+    always_ff @(posedge header_clk) begin
+      header_q <= beat_data[63:14];
     end
+
+    assign conn[b] = header_q[SEQ_W+TIME_W +: CONN_W];
+    assign seq[b] = header_q[TIME_W +: SEQ_W];
+    assign timestamp[b] = header_q[TIME_W-1:0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -224,16 +243,24 @@ module ers_assembly
       end
     end
 
-    // payload, one register group per slice
-    for (genvar j = 0; j < 4; j++) begin : g_slice
-      always_ff @(posedge clk) begin
-        if (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(2 * j + 2))) begin
-          slices[b][j][63:0] <= beat_data[63:0];
-        end
-        if (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(2 * j + 3))) begin
-          slices[b][j][127:64] <= beat_data[63:0];
-        end
+    // payload, one register group per slice and one clock gate per beat
+    for (genvar k = 2; k < CELL_BEATS; k++) begin : g_beat
+      logic beat_clk;
+
+      ers_clock_gate u_gate_beat (
+        .clk         (clk),
+        .enable      (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(k))),
+        .test_enable (scan_en),
+        .gclk        (beat_clk)
+      );
+
+      logic [63:0] beat_q;
+
+      always_ff @(posedge beat_clk) begin
+        beat_q <= beat_data[63:0];
       end
+
+      assign slices[b][(k - 2) / 2][64 * ((k - 2) % 2) +: 64] = beat_q;
     end
   end
 

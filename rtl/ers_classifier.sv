@@ -7,6 +7,7 @@ module ers_classifier
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic                              phase,
   input  logic [TIME_W-1:0]                 timebase,
   input  logic                              cfg_enable,
@@ -63,7 +64,7 @@ module ers_classifier
   // slot state queries, answered one cycle later
   output logic [ROW_W-1:0]                  query_row,
   output logic [255:0]                      window_rows,
-  input  logic [NUM_BANKS-1:0][1:0]         query_state,
+  input  logic [NUM_BANKS-1:0]              query_busy,
   input  logic [NUM_BANKS-1:0]              window_busy,
   input  logic                              su_valid,
   input  logic [BANK_W-1:0]                 su_bank,
@@ -163,15 +164,22 @@ module ers_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (even && pick_valid) begin
-      a_ring <= (pick == 3'(RING));
-      a_link <= pick[PLANE_W-1:0];
-      a_conn <= (pick == 3'(RING)) ? treq_conn : cell_conn[pick[PLANE_W-1:0]];
-      a_seq <= cell_seq[pick[PLANE_W-1:0]];
-      a_timestamp <= cell_timestamp[pick[PLANE_W-1:0]];
-      a_hdr_error <= cell_hdr_error[pick[PLANE_W-1:0]] && (pick != 3'(RING));
-    end
+  logic a_clk;
+
+  ers_clock_gate u_gate_a (
+    .clk         (clk),
+    .enable      (even && pick_valid),
+    .test_enable (scan_en),
+    .gclk        (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_ring <= (pick == 3'(RING));
+    a_link <= pick[PLANE_W-1:0];
+    a_conn <= (pick == 3'(RING)) ? treq_conn : cell_conn[pick[PLANE_W-1:0]];
+    a_seq <= cell_seq[pick[PLANE_W-1:0]];
+    a_timestamp <= cell_timestamp[pick[PLANE_W-1:0]];
+    a_hdr_error <= cell_hdr_error[pick[PLANE_W-1:0]] && (pick != 3'(RING));
   end
 
   assign tbl_read_request = a_valid && odd;
@@ -215,29 +223,43 @@ module ers_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (even) begin
-      b_ring <= a_ring;
-      b_link <= a_link;
-      b_conn <= a_conn;
-      b_seq <= a_seq;
-      b_timestamp <= a_timestamp;
-      b_hdr_error <= a_hdr_error;
-      b_granted <= a_granted;
-      b_snoop <= a_hit;
-      b_snoop_data <= tbl_wr_data[a_conn[1:0]];
-    end
+  logic b_clk;
+
+  ers_clock_gate u_gate_b (
+    .clk         (clk),
+    .enable      (even && a_valid),
+    .test_enable (scan_en),
+    .gclk        (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_ring <= a_ring;
+    b_link <= a_link;
+    b_conn <= a_conn;
+    b_seq <= a_seq;
+    b_timestamp <= a_timestamp;
+    b_hdr_error <= a_hdr_error;
+    b_granted <= a_granted;
+    b_snoop <= a_hit;
+    b_snoop_data <= tbl_wr_data[a_conn[1:0]];
   end
 
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      if (b_hit) begin
-        b_entry <= tbl_wr_data[b_conn[1:0]];
-      end else if (b_snoop) begin
-        b_entry <= b_snoop_data;
-      end else begin
-        b_entry <= tbl_rdata[b_conn[1:0]];
-      end
+  logic entry_clk;
+
+  ers_clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (odd && b_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (b_hit) begin
+      b_entry <= tbl_wr_data[b_conn[1:0]];
+    end else if (b_snoop) begin
+      b_entry <= b_snoop_data;
+    end else begin
+      b_entry <= tbl_rdata[b_conn[1:0]];
     end
   end
 
@@ -284,6 +306,8 @@ module ers_classifier
   logic [TIME_W-1:0] c_due;
   logic [NUM_BANKS-1:0] c_bank_in_window;
   logic [255:0] c_row_in_window;
+  logic [SLOT_W-1:0] c_base;
+  logic [SLOT_W-1:0] c_slot_mask;
   logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] c_entry_high;
   logic [ENT_EXP_LSB-1:0] c_entry_low;
   logic [SEQ_W-1:0] c_table_expected;
@@ -299,31 +323,40 @@ module ers_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (even) begin
-      c_ring <= b_ring;
-      c_link <= b_link;
-      c_conn <= b_conn;
-      c_seq <= b_seq;
-      c_hdr_error <= b_hdr_error;
-      c_granted <= b_granted;
-      c_enable <= b_entry[ENT_ENABLE];
-      c_window_mask <= window_mask;
-      c_bank <= slot[BANK_W-1:0];
-      c_row <= slot[SLOT_W-1:BANK_W];
-      c_due <= b_timestamp + TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
-      c_bank_in_window <= bank_in_window;
-      c_row_in_window <= row_in_window;
-      if (b_hit) begin
-        c_entry_high <= tbl_wr_data[b_conn[1:0]][ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
-        c_entry_low <= tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB-1:0];
-      end else begin
-        c_entry_high <= b_entry[ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
-        c_entry_low <= b_entry[ENT_EXP_LSB-1:0];
-      end
-      c_table_expected <= b_hit ? tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB +: SEQ_W]
-                                : b_entry[ENT_EXP_LSB +: SEQ_W];
+  logic c_clk;
+
+  ers_clock_gate u_gate_c (
+    .clk         (clk),
+    .enable      (even && b_valid),
+    .test_enable (scan_en),
+    .gclk        (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_ring <= b_ring;
+    c_link <= b_link;
+    c_conn <= b_conn;
+    c_seq <= b_seq;
+    c_hdr_error <= b_hdr_error;
+    c_granted <= b_granted;
+    c_enable <= b_entry[ENT_ENABLE];
+    c_window_mask <= window_mask;
+    c_bank <= slot[BANK_W-1:0];
+    c_row <= slot[SLOT_W-1:BANK_W];
+    c_due <= b_timestamp + TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
+    c_bank_in_window <= bank_in_window;
+    c_row_in_window <= row_in_window;
+    c_base <= base & ~slot_mask;
+    c_slot_mask <= slot_mask;
+    if (b_hit) begin
+      c_entry_high <= tbl_wr_data[b_conn[1:0]][ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+      c_entry_low <= tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB-1:0];
+    end else begin
+      c_entry_high <= b_entry[ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+      c_entry_low <= b_entry[ENT_EXP_LSB-1:0];
     end
+    c_table_expected <= b_hit ? tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB +: SEQ_W]
+                              : b_entry[ENT_EXP_LSB +: SEQ_W];
   end
 
   assign query_row = c_row;
@@ -366,20 +399,38 @@ module ers_classifier
   logic c_hit;
   logic [NQ_W-1:0] c_idx;
   logic [SEQ_W-1:0] c_expected;
+  logic c_reserved;
+  logic c_reserved_in_window;
+  logic o_accept;
+  logic [BANK_W-1:0] o_bank;
+  logic [ROW_W-1:0] o_row;
+  logic reserve_pending;
+
+  // the previous decision's reservation lands at the end of this cycle, after the queries
+  assign reserve_pending = o_valid && o_accept;
   logic su_hit;
   logic [1:0] su_next;
 
-  always_ff @(posedge clk) begin
-    if (odd) begin
-      c_hit <= cam_hit;
-      c_idx <= cam_idx;
-      if (cam_hit) begin
-        c_expected <= cam_expected;
-      end else if (c_hit_now) begin
-        c_expected <= tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
-      end else begin
-        c_expected <= c_table_expected;
-      end
+  logic late_clk;
+
+  ers_clock_gate u_gate_late (
+    .clk         (clk),
+    .enable      (odd && c_valid),
+    .test_enable (scan_en),
+    .gclk        (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    c_hit <= cam_hit;
+    c_idx <= cam_idx;
+    c_reserved <= reserve_pending && (o_bank == c_bank) && (o_row == c_row);
+    c_reserved_in_window <= reserve_pending && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
+    if (cam_hit) begin
+      c_expected <= cam_expected;
+    end else if (c_hit_now) begin
+      c_expected <= tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
+    end else begin
+      c_expected <= c_table_expected;
     end
   end
 
@@ -405,7 +456,7 @@ module ers_classifier
   logic in_window;
   logic behind;
   logic window_empty;
-  logic [1:0] own_state;
+  logic own_busy;
   logic [ENTRY_W-1:0] stored;
   logic retry;
   logic accept;
@@ -419,8 +470,8 @@ module ers_classifier
   assign distance = c_seq - c_expected;
   assign in_window = (distance & ~c_window_mask) == '0;
   assign behind = distance[SEQ_W-1];
-  assign window_empty = (window_busy & c_bank_in_window) == '0;
-  assign own_state = su_hit ? su_next : query_state[c_bank];
+  assign window_empty = ((window_busy & c_bank_in_window) == '0) && !c_reserved_in_window;
+  assign own_busy = su_hit ? (su_next != SLOT_FREE) : (c_reserved || query_busy[c_bank]);
   assign stored = {c_entry_high, c_expected, c_entry_low};
   assign retry = !c_granted || ring_stale;
 
@@ -435,7 +486,7 @@ module ers_classifier
     end else if (too_early) begin
       drop[DROP_EARLY] = 1'b1;
     end else if (in_window) begin
-      if (own_state != SLOT_FREE) begin
+      if (own_busy) begin
         drop[DROP_DUPLICATE] = 1'b1;
       end else begin
         accept = 1'b1;
@@ -462,7 +513,6 @@ module ers_classifier
   // stage o: outcome, applied in the odd cycle
   logic o_ring;
   logic o_retry;
-  logic o_accept;
   logic o_restart;
   logic o_behind;
   logic [5:0] o_drop;
@@ -472,8 +522,6 @@ module ers_classifier
   logic o_table_write;
   logic o_tack;
   logic o_refused;
-  logic [BANK_W-1:0] o_bank;
-  logic [ROW_W-1:0] o_row;
   logic [TIME_W-1:0] o_due;
 
   always_ff @(posedge clk) begin
@@ -486,34 +534,41 @@ module ers_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (even) begin
-      o_ring <= c_ring;
-      o_retry <= retry;
-      o_accept <= !c_ring && !retry && accept;
-      o_restart <= !c_ring && !retry && restart;
-      o_behind <= behind;
-      o_drop <= (c_ring || retry) ? '0 : drop;
-      o_link <= c_link;
-      o_conn <= c_conn;
-      o_missing <= distance;
-      o_bank <= c_bank;
-      o_row <= c_row;
-      o_due <= c_due;
-      o_idx <= c_idx;
-      if (c_ring) begin
-        o_tack <= !retry && treq_valid;
-        o_refused <= !ring_ok;
-        o_table_write <= !retry && treq_valid && treq_write && ring_ok;
-        o_cache_write <= !retry && treq_valid && treq_write && ring_ok && c_hit;
-        o_data <= (treq_write && ring_ok) ? treq_wdata : stored;
-      end else begin
-        o_tack <= 1'b0;
-        o_refused <= 1'b0;
-        o_table_write <= !retry && restart;
-        o_cache_write <= !retry && restart && c_hit;
-        o_data <= {stored[ENTRY_W-1:ENT_EXP_LSB+SEQ_W], c_seq, stored[ENT_EXP_LSB-1:0]};
-      end
+  logic o_clk;
+
+  ers_clock_gate u_gate_o (
+    .clk         (clk),
+    .enable      (even && c_valid),
+    .test_enable (scan_en),
+    .gclk        (o_clk)
+  );
+
+  always_ff @(posedge o_clk) begin
+    o_ring <= c_ring;
+    o_retry <= retry;
+    o_accept <= !c_ring && !retry && accept;
+    o_restart <= !c_ring && !retry && restart;
+    o_behind <= behind;
+    o_drop <= (c_ring || retry) ? '0 : drop;
+    o_link <= c_link;
+    o_conn <= c_conn;
+    o_missing <= distance;
+    o_bank <= c_bank;
+    o_row <= c_row;
+    o_due <= c_due;
+    o_idx <= c_idx;
+    if (c_ring) begin
+      o_tack <= !retry && treq_valid;
+      o_refused <= !ring_ok;
+      o_table_write <= !retry && treq_valid && treq_write && ring_ok;
+      o_cache_write <= !retry && treq_valid && treq_write && ring_ok && c_hit;
+      o_data <= (treq_write && ring_ok) ? treq_wdata : stored;
+    end else begin
+      o_tack <= 1'b0;
+      o_refused <= 1'b0;
+      o_table_write <= !retry && restart;
+      o_cache_write <= !retry && restart && c_hit;
+      o_data <= {stored[ENTRY_W-1:ENT_EXP_LSB+SEQ_W], c_seq, stored[ENT_EXP_LSB-1:0]};
     end
   end
 

@@ -3,6 +3,7 @@ module ers_conn_cache
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
   input  logic                               phase,
 
   // scheduler side
@@ -177,17 +178,25 @@ module ers_conn_cache
   assign wb_conn = cache_conn[wb_idx];
   assign wb_data = cache_entry[wb_idx];
 
-  // entries
+  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;
     logic update;
     logic write;
+    logic fill_here;
+    logic invalidate;
+    logic enable_q;
+    logic [SEQ_W-1:0] expected_q;
+    logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] high_q;
+    logic [ENT_EXP_LSB-1:1] low_q;
 
     assign take = acq_ready && hit[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
     assign update = upd_valid && (upd_idx == NQ_W'(i));
     assign write = cache_write && (cache_write_idx == NQ_W'(i));
+    assign fill_here = fill_done && (fill_idx == NQ_W'(i));
+    assign invalidate = write && (refcount[i] == 6'd0) && !take;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -201,13 +210,15 @@ module ers_conn_cache
         dirty[i] <= 1'b0;
         refcount[i] <= 6'd0;
       end else begin
-        if (fill_done && (fill_idx == NQ_W'(i))) begin
+        if (fill_here) begin
           cache_valid[i] <= 1'b1;
           filling[i] <= 1'b0;
+        end else if (invalidate) begin
+          cache_valid[i] <= 1'b0;
         end
         if (update) begin
           dirty[i] <= 1'b1;
-        end else if (wb_grant && (wb_idx == NQ_W'(i))) begin
+        end else if (invalidate || (wb_grant && (wb_idx == NQ_W'(i)))) begin
           dirty[i] <= 1'b0;
         end
         refcount[i] <= refcount[i] + 6'(take) - 6'(drop);
@@ -218,17 +229,49 @@ module ers_conn_cache
       if (allocate && (victim == NQ_W'(i))) begin
         cache_conn[i] <= acq_conn;
       end
-      if (fill_done && (fill_idx == NQ_W'(i))) begin
-        cache_entry[i] <= fill_data;
-      end else begin
-        if (write) begin
-          cache_entry[i] <= cache_write_data;
-        end
-        if (update) begin
-          cache_entry[i][ENT_EXP_LSB +: SEQ_W] <= upd_expected;
-        end
+      if (fill_here) begin
+        enable_q <= fill_data[ENT_ENABLE];
+      end else if (write) begin
+        enable_q <= cache_write_data[ENT_ENABLE];
       end
     end
+
+    // fields that only a fill changes
+    logic static_clk;
+
+    ers_clock_gate u_gate_static (
+      .clk         (clk),
+      .enable      (fill_here),
+      .test_enable (scan_en),
+      .gclk        (static_clk)
+    );
+
+    always_ff @(posedge static_clk) begin
+      high_q <= fill_data[ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+      low_q <= fill_data[ENT_EXP_LSB-1:1];
+    end
+
+    // expected number, from a fill, the scheduler or the classifier
+    logic expected_clk;
+
+    ers_clock_gate u_gate_expected (
+      .clk         (clk),
+      .enable      (fill_here || update || write),
+      .test_enable (scan_en),
+      .gclk        (expected_clk)
+    );
+
+    always_ff @(posedge expected_clk) begin
+      if (fill_here) begin
+        expected_q <= fill_data[ENT_EXP_LSB +: SEQ_W];
+      end else if (update) begin
+        expected_q <= upd_expected;
+      end else begin
+        expected_q <= cache_write_data[ENT_EXP_LSB +: SEQ_W];
+      end
+    end
+
+    assign cache_entry[i] = {high_q, expected_q, low_q, enable_q};
   end
 
 endmodule

@@ -6,6 +6,7 @@ module ers_crossbar
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic                              phase,
 
   // accepted cells
@@ -16,7 +17,8 @@ module ers_crossbar
   input  logic [LINKS-1:0][TIME_W-1:0]      slot_due,
   input  logic [LINKS-1:0][CONN_W-1:0]      slot_conn,
   input  logic [LINKS-1:0][SEQ_W-1:0]       slot_seq,
-  input  logic [LINKS-1:0][3:0][127:0]      payload,
+  input  logic [LINKS-1:0][1:0]             write_select,
+  input  logic [LINKS-1:0][1:0][3:0][127:0] payload,
   output logic [LINKS-1:0]                  store_take,
   output logic [LINKS-1:0]                  abandon_take,
 
@@ -80,7 +82,6 @@ module ers_crossbar
   logic sel_store;
   logic sel_abandon;
   logic [PLANE_W-1:0] sel_link;
-  logic [LINKS-1:0] sel_onehot;
   logic [SEQ_W-1:0] sel_seq;
 
   always_ff @(posedge clk) begin
@@ -103,9 +104,6 @@ module ers_crossbar
   always_ff @(posedge clk) begin
     if (odd) begin
       sel_link <= abandon_any ? abandon_pick : store_pick;
-      for (int l = 0; l < LINKS; l++) begin
-        sel_onehot[l] <= !abandon_any && (store_pick == PLANE_W'(l));
-      end
       ins_bank <= slot_bank[abandon_any ? abandon_pick : store_pick];
       ins_row <= slot_row[abandon_any ? abandon_pick : store_pick];
       ins_due <= slot_due[abandon_any ? abandon_pick : store_pick];
@@ -149,24 +147,44 @@ module ers_crossbar
   always_comb begin
     payload_mux = '0;
     for (int l = 0; l < LINKS; l++) begin
-      if (sel_onehot[l]) begin
-        payload_mux = payload_mux | payload[l];
+      for (int b = 0; b < 2; b++) begin
+        if (write_select[l][b]) begin
+          payload_mux = payload_mux | payload[l][b];
+        end
       end
     end
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_slice
-    always_ff @(posedge clk) begin
-      if (sel_store) begin
-        store_payload[j] <= payload_mux[j];
-      end
+    logic slice_clk;
+
+    ers_clock_gate u_gate_slice (
+      .clk         (clk),
+      .enable      (sel_store),
+      .test_enable (scan_en),
+      .gclk        (slice_clk)
+    );
+
+    logic [127:0] slice_q;
+
+    always_ff @(posedge slice_clk) begin
+      slice_q <= payload_mux[j];
     end
+
+    assign store_payload[j] = slice_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (sel_store) begin
-      store_desc <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000, ins_link};
-    end
+  logic desc_clk;
+
+  ers_clock_gate u_gate_desc (
+    .clk         (clk),
+    .enable      (sel_store),
+    .test_enable (scan_en),
+    .gclk        (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    store_desc <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000, ins_link};
   end
 
 endmodule

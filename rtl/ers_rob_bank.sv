@@ -112,13 +112,10 @@ module ers_rob_bank
     end
   end
 
+  // read data holds until the next access, so the capture needs no enable
   always_ff @(posedge clk) begin
-    if (read_data_payload) begin
-      capture_payload <= payload_rdata;
-    end
-    if (read_data_payload || read_data_dreq) begin
-      capture_desc <= desc_rdata;
-    end
+    capture_payload <= payload_rdata;
+    capture_desc <= desc_rdata;
   end
 
   assign drsp_data = capture_desc;

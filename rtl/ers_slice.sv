@@ -185,7 +185,8 @@ module ers_slice
   logic [LINKS-1:0][CONN_W-1:0] slot_conn;
   logic [LINKS-1:0][SEQ_W-1:0] slot_seq;
   logic [LINKS-1:0] abandon_take;
-  logic [LINKS-1:0][3:0][127:0] payload;
+  logic [LINKS-1:0][1:0] write_select;
+  logic [LINKS-1:0][1:0][3:0][127:0] payload;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_assembly
     ers_assembly #(
@@ -193,6 +194,7 @@ module ers_slice
     ) u_assembly (
       .clk             (core_clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .link_reset      (link_reset[l]),
       .beat_valid      (beat_valid[l]),
       .beat_data       (beat_data[l]),
@@ -218,6 +220,7 @@ module ers_slice
       .slot_seq        (slot_seq[l]),
       .store_take      (store_take[l]),
       .abandon_take    (abandon_take[l]),
+      .write_select    (write_select[l]),
       .payload         (payload[l])
     );
   end
@@ -316,6 +319,7 @@ module ers_slice
   ers_conn_cache u_cache (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .phase            (phase),
     .acq_valid        (acq_valid),
     .acq_conn         (acq_conn),
@@ -350,7 +354,7 @@ module ers_slice
   // classifier
   logic [ROW_W-1:0] query_row;
   logic [255:0] window_rows;
-  logic [NUM_BANKS-1:0][1:0] query_state;
+  logic [NUM_BANKS-1:0] query_busy;
   logic [NUM_BANKS-1:0] window_busy;
   logic su_valid;
   logic [BANK_W-1:0] su_bank;
@@ -373,6 +377,7 @@ module ers_slice
   ) u_classifier (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .phase            (phase),
     .timebase         (now),
     .cfg_enable       (cfg_enable),
@@ -417,7 +422,7 @@ module ers_slice
     .pin_idx          (pin_idx),
     .query_row        (query_row),
     .window_rows      (window_rows),
-    .query_state      (query_state),
+    .query_busy       (query_busy),
     .window_busy      (window_busy),
     .su_valid         (su_valid),
     .su_bank          (su_bank),
@@ -461,6 +466,7 @@ module ers_slice
   ) u_crossbar (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .phase           (phase),
     .store_request   (store_request),
     .abandon_request (abandon_request),
@@ -469,6 +475,7 @@ module ers_slice
     .slot_due        (slot_due),
     .slot_conn       (slot_conn),
     .slot_seq        (slot_seq),
+    .write_select    (write_select),
     .payload         (payload),
     .store_take      (store_take),
     .abandon_take    (abandon_take),
@@ -604,10 +611,9 @@ module ers_slice
       .rst           (rst),
       .reserve_valid (reserve_valid && (reserve_bank == BANK_W'(b))),
       .reserve_row   (reserve_row),
-      .write_valid   (write_valid && (update_bank == BANK_W'(b))),
-      .write_row     (update_row),
-      .abandon_valid (abandon_valid && (update_bank == BANK_W'(b))),
-      .abandon_row   (update_row),
+      .store_valid   ((write_valid || abandon_valid) && (update_bank == BANK_W'(b))),
+      .store_write   (write_valid),
+      .store_row     (update_row),
       .su_valid      (su_valid && (su_bank == BANK_W'(b))),
       .su_row        (su_row),
       .su_op         (su_op),
@@ -616,7 +622,7 @@ module ers_slice
       .own_row       (own_row),
       .own_state     (own_state_bank[b]),
       .query_row     (query_row),
-      .query_state   (query_state[b]),
+      .query_busy    (query_busy[b]),
       .window_rows   (window_rows),
       .window_busy   (window_busy[b])
     );

@@ -7,15 +7,14 @@ module ers_slot_states
   // updates, applied at the end of the cycle
   input  logic               reserve_valid,
   input  logic [ROW_W-1:0]   reserve_row,
-  input  logic               write_valid,
-  input  logic [ROW_W-1:0]   write_row,
-  input  logic               abandon_valid,
-  input  logic [ROW_W-1:0]   abandon_row,
+  input  logic               store_valid,
+  input  logic               store_write,
+  input  logic [ROW_W-1:0]   store_row,
   input  logic               su_valid,
   input  logic [ROW_W-1:0]   su_row,
   input  logic [1:0]         su_op,
 
-  // scheduler queries, combinational
+  // scheduler queries, combinational, a reservation counts from its own cycle on
   input  logic [ROW_W-1:0]   sq_row,
   output logic [1:0]         sq_state,
   input  logic [ROW_W-1:0]   own_row,
@@ -23,56 +22,74 @@ module ers_slot_states
 
   // classifier queries, registered
   input  logic [ROW_W-1:0]   query_row,
-  output logic [1:0]         query_state,
+  output logic               query_busy,
   input  logic [255:0]       window_rows,
   output logic               window_busy
 );
 
   logic [255:0][1:0] state;
-  logic [255:0][1:0] seen;
   logic [255:0] busy;
 
-  // a reservation counts as made from its own cycle on
   always_comb begin
     for (int r = 0; r < 256; r++) begin
-      seen[r] = (reserve_valid && (reserve_row == ROW_W'(r))) ? SLOT_RESERVED : state[r];
-      busy[r] = (seen[r] != SLOT_FREE) && window_rows[r];
+      busy[r] = state[r] != SLOT_FREE;
     end
   end
 
-  assign sq_state = seen[sq_row];
-  assign own_state = seen[own_row];
+  assign sq_state = (reserve_valid && (reserve_row == sq_row)) ? SLOT_RESERVED : state[sq_row];
+  assign own_state = (reserve_valid && (reserve_row == own_row)) ? SLOT_RESERVED : state[own_row];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      query_state <= SLOT_FREE;
+      query_busy <= 1'b0;
       window_busy <= 1'b0;
     end else begin
-      query_state <= seen[query_row];
-      window_busy <= busy != '0;
+      query_busy <= busy[query_row];
+      window_busy <= (busy & window_rows) != '0;
     end
   end
 
-  // state array, updates that do not fit the state are ignored
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state <= '0;
-    end else begin
-      for (int r = 0; r < 256; r++) begin
-        if (reserve_valid && (reserve_row == ROW_W'(r)) && (state[r] == SLOT_FREE)) begin
-          state[r] <= SLOT_RESERVED;
-        end else if (write_valid && (write_row == ROW_W'(r)) && (state[r] == SLOT_RESERVED)) begin
-          state[r] <= SLOT_HELD;
-        end else if (abandon_valid && (abandon_row == ROW_W'(r)) && (state[r] == SLOT_RESERVED)) begin
-          state[r] <= SLOT_FREE;
-        end else if (su_valid && (su_row == ROW_W'(r))) begin
-          case (su_op)
-            SU_RELEASE: state[r] <= (state[r] == SLOT_HELD) ? SLOT_FREE : state[r];
-            SU_RESCUE: state[r] <= (state[r] == SLOT_HELD) ? SLOT_DONE : state[r];
-            SU_RETIRE: state[r] <= (state[r] == SLOT_DONE) ? SLOT_FREE : state[r];
-            default: state[r] <= state[r];
-          endcase
-        end
+  // row select in two halves, with the new state folded into the upper half
+  logic [15:0] reserve_high;
+  logic [15:0] reserve_low;
+  logic [15:0] store_high;
+  logic [15:0] held_high;
+  logic [15:0] store_low;
+  logic [15:0] su_high;
+  logic [15:0] done_high;
+  logic [15:0] su_low;
+  logic su_done;
+
+  assign su_done = (su_op == SU_RESCUE);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      reserve_high[k] = reserve_valid && (reserve_row[7:4] == 4'(k));
+      reserve_low[k] = reserve_row[3:0] == 4'(k);
+      store_high[k] = store_valid && (store_row[7:4] == 4'(k));
+      held_high[k] = store_valid && store_write && (store_row[7:4] == 4'(k));
+      store_low[k] = store_row[3:0] == 4'(k);
+      su_high[k] = su_valid && (su_row[7:4] == 4'(k));
+      done_high[k] = su_valid && su_done && (su_row[7:4] == 4'(k));
+      su_low[k] = su_row[3:0] == 4'(k);
+    end
+  end
+
+  // state array; the ports never meet on one row
+  for (genvar r = 0; r < 256; r++) begin : g_row
+    logic change;
+    logic [1:0] next;
+
+    assign change = (reserve_high[r / 16] && reserve_low[r % 16]) || (store_high[r / 16] && store_low[r % 16]) ||
+                    (su_high[r / 16] && su_low[r % 16]);
+    assign next[0] = (reserve_high[r / 16] && reserve_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
+    assign next[1] = (held_high[r / 16] && store_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[r] <= SLOT_FREE;
+      end else if (change) begin
+        state[r] <= next;
       end
     end
   end

@@ -301,6 +301,7 @@ module ers_data_tb #(
     check(result == make_entry(1'b1, 16, 3, 100, 50), "conn 5 reads back");
     table_access(1'b1, 9, make_entry(1'b1, 64, 2, 500, 100), result, refused);
     table_access(1'b1, 10, make_entry(1'b1, 128, 2, 700, 0), result, refused);
+    table_access(1'b1, 11, make_entry(1'b1, 192, 2, 800, 50), result, refused);
 
     // accept one cell
     payload_a = make_payload(1);
@@ -394,6 +395,17 @@ module ers_data_tb #(
     check(count(CNT_RESTART) == 1, "restart event behind an empty window");
     check(slot_state(64) == SLOT_HELD, "conn 9 seq 400 held in slot 64");
     check(count(CNT_DROP_LATE) == 2, "conn 10 seq 600 late");
+
+    // a reservation of the slot before counts for the window of the next decision
+    previous = count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
+    previous_credits = count(CNT_DROP_BEYOND) + count(CNT_DROP_LATE);
+    fork
+      send_cell(2, 11, 800, int'(T0), 1'b0, make_payload(14));
+      send_cell(3, 11, 900, int'(T0), 1'b0, make_payload(15));
+    join
+    wait_cycles(30);
+    check(count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3) == previous + 1, "one of two cells on an empty window taken");
+    check(count(CNT_DROP_BEYOND) + count(CNT_DROP_LATE) == previous_credits + 1, "the other dropped, not restarted");
 
     // a reset of the link before the write returns the reserved slot
     previous = count(CNT_ACCEPTED0);
