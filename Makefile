@@ -12,8 +12,12 @@ LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz 
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
-.PHONY: all model FORCE
+.PHONY: all ci model FORCE
 all: place-ers_link_rx place-ers_slice
+
+# the landing checks
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 ers_link_rx_MACROS :=
 ers_link_rx_BLOCKS :=
@@ -109,7 +113,7 @@ image-%: $(B)/%/place.odb
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
 
 # the placed level against the floorplan and scan targets
-check-%: $(B)/%/place.odb
+check-floorplan-%: $(B)/%/place.odb
 	flow/check_floorplan.py --level $* --def $(B)/$*/place.def --settings flow/$*.cfg \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
