@@ -139,8 +139,8 @@ module ers_near_queue
     assign stage_older[k] = difference[TIME_W-1];
   end
 
-  // entries are offered to the pick up to 3 ns early, which the pick-to-decision latency takes up;
-  // the decision itself waits for the due time
+  // Entries are offered to the pick up to 3 ns before their due time (by a timebase one cycle old),
+  // which covers the latency from pick to decision. The decision itself waits for the due time.
   assign stage_lead = stage_due - now;
   assign stage_passed = stage_lead[TIME_W-1] | (stage_lead[TIME_W-2:2] == '0);
 

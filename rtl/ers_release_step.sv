@@ -7,7 +7,7 @@ module ers_release_step
 ) (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic                              phase,
+  input  logic                              phase_in,
   input  logic [TIME_W-1:0]                 now,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
@@ -74,10 +74,25 @@ module ers_release_step
   localparam logic [2:0] RESCUE_WAIT = 3'd3;
   localparam logic [2:0] RESCUE_READY = 3'd4;
 
+  // Local slot phase, equal to the slice's phase bit: 0 in the first cycle after reset. The copy keeps the
+  // slice's register off the enables of this unit.
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  phase_matches: assert property (@(posedge clk) disable iff (rst) phase == phase_in);
+
   // rescue sequencer
   logic [2:0]          rescue_state;
   logic [CONN_W-1:0]   rescue_conn;
   logic [NQ_W-1:0]     rescue_cache;
+  logic [NQ_ENTRIES-1:0] rescue_cache_onehot;
   logic [SEQ_W-1:0]    rescue_seq;
   logic [BANK_W-1:0]   rescue_bank;
   logic [ROW_W-1:0]    rescue_slot_row;
@@ -102,7 +117,6 @@ module ers_release_step
   logic [NQ_ENTRIES-1:0]          d_onehot;
   logic [CONN_W-1:0]              d_conn;
   logic [SEQ_W-1:0]               d_seq;
-  logic [TIME_W-1:0]              d_due;
   logic [BANK_W-1:0]              d_bank;
   logic [ROW_W-1:0]               d_row;
   logic [PLANE_W-1:0]             d_plane;
@@ -116,6 +130,8 @@ module ers_release_step
   logic                           d_due_passed;
   logic                           d_due_next;
   logic                           d_now_parity;
+  logic                           d_late_two;
+  logic                           d_late_one;
   logic [NUM_BANKS-1:0]           d_exam;
   logic [NUM_BANKS-1:0][BANK_W-1:0] d_position;
   logic [NUM_BANKS-1:0][ROW_W-1:0] d_exam_row;
@@ -123,16 +139,35 @@ module ers_release_step
   logic [SEQ_W-1:0]               d_seq_plus;
 
   // cache entry of the picked connection, or of the rescue connection in odd cycles
-  logic [NQ_W-1:0]     entry_select;
+  logic [NQ_ENTRIES-1:0] entry_select;
+  logic [31:0]           entry_fields;
   logic [SLOT_W-1:0]   base;
   logic [3:0]          size_log;
   logic [SEQ_W-1:0]    expected;
   logic [ROW_W-1:0]    mask;
 
-  assign entry_select = phase ? rescue_cache : p_cache;
-  assign base = cache_entry[entry_select][ENT_BASE_LSB +: SLOT_W];
-  assign size_log = cache_entry[entry_select][ENT_SIZE_LSB +: 4];
-  assign expected = cache_entry[entry_select][ENT_EXP_LSB +: SEQ_W];
+  // The select is a one-hot register of its own: the picked cell's entry in even cycles and the rescue
+  // connection's in odd cycles, so neither the phase nor a decoder sits on this path.
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      entry_select <= rescue_cache_onehot;
+    end else if (rescue_state == RESCUE_READY) begin
+      entry_select <= rescue_cache_onehot;
+    end else begin
+      entry_select <= NQ_ENTRIES'(1) << pick_cache;
+    end
+  end
+
+  always_comb begin
+    entry_fields = '0;
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      entry_fields = entry_fields | ({32{entry_select[j]}} & cache_entry[j][31:0]);
+    end
+  end
+
+  assign base = entry_fields[ENT_BASE_LSB +: SLOT_W];
+  assign size_log = entry_fields[ENT_SIZE_LSB +: 4];
+  assign expected = entry_fields[ENT_EXP_LSB +: SEQ_W];
 
   always_comb begin
     if (size_log >= 4'd8) begin
@@ -225,7 +260,6 @@ module ers_release_step
       d_onehot <= p_onehot;
       d_conn <= p_conn;
       d_seq <= p_seq;
-      d_due <= p_due;
       if (p_rescue) begin
         d_bank <= p_bank;
         d_row <= p_row;
@@ -244,6 +278,8 @@ module ers_release_step
       d_due_passed <= p_rescue | due_lead[TIME_W-1] | (due_lead == '0);
       d_due_next <= due_lead == TIME_W'(1);
       d_now_parity <= now[0];
+      d_late_two <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
+      d_late_one <= due_lead == {TIME_W{1'b1}};
       d_exam <= exam;
       d_position <= position;
       d_exam_row <= exam_row;
@@ -298,6 +334,7 @@ module ers_release_step
   logic own_reserved;
   logic own_held;
   logic own_done;
+  logic timebase_moved;
   logic due_now;
   logic normal;
   logic rescue_go;
@@ -313,7 +350,6 @@ module ers_release_step
   logic skip_update;
   logic release_any;
   logic free_entry;
-  logic [TIME_W-1:0] lateness;
   logic late;
 
   assign own_free = own_state == SLOT_FREE;
@@ -322,7 +358,8 @@ module ers_release_step
   assign own_done = own_state == SLOT_DONE;
 
   // the timebase moves by at most one per cycle, so its lowest bit tells whether it moved since the even cycle
-  assign due_now = d_due_passed | (d_due_next & (now[0] ^ d_now_parity));
+  assign timebase_moved = now[0] ^ d_now_parity;
+  assign due_now = d_due_passed | (d_due_next & timebase_moved);
   assign normal = phase & d_valid & ~d_rescue & due_now;
   assign rescue_go = phase & d_valid & d_rescue & d_expected_match & own_held;
 
@@ -340,8 +377,8 @@ module ers_release_step
   assign release_any = release_direct | release_skip | rescue_go;
   assign free_entry = retire | stale_free | stale_held | release_direct | release_skip;
 
-  assign lateness = now - d_due;
-  assign late = ~lateness[TIME_W-1] & (lateness[TIME_W-2:1] != '0);
+  // late is more than 1 ns after the due time at the decision
+  assign late = d_late_two | (d_late_one & timebase_moved);
 
   assign rel_valid = release_any;
   assign rel_bank = d_bank;
@@ -471,6 +508,7 @@ module ers_release_step
     if ((rescue_state == RESCUE_IDLE) && phase) begin
       rescue_conn <= pick_conn;
       rescue_cache <= pick_cache;
+      rescue_cache_onehot <= NQ_ENTRIES'(1) << pick_cache;
     end
     if ((rescue_state == RESCUE_ADDR) && phase) begin
       rescue_seq <= expected;

@@ -69,6 +69,13 @@ module ers_sched
   localparam logic [1:0] KIND_FINE = 2'd1;
   localparam logic [1:0] KIND_COARSE = 2'd2;
 
+  // a local copy of the timebase for the wide fan-out of the wheel pointers and the near queue
+  logic [TIME_W-1:0] now_copy;
+
+  always_ff @(posedge clk) begin
+    now_copy <= now;
+  end
+
   // wheel pointers: fine period and coarse period being drained and walked
   logic [19:0] fine_ptr;
   logic [15:0] coarse_ptr;
@@ -84,15 +91,18 @@ module ers_sched
   logic [19:0] fine_next;
   logic [15:0] coarse_next;
   logic [19:0] walk_lead;
+  logic        walk_enable_next;
 
   // a pointer stays while a store insert is in flight, since the store reaches its list a cycle later
-  assign fine_advance = ~|fine_busy & ~|fine_block & ~ins_valid & ($signed(now[23:4] - fine_ptr) >= 0);
-  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ~ins_valid & ($signed(now[23:8] - coarse_ptr) >= 0);
+  assign fine_advance = ~|fine_busy & ~|fine_block & ~ins_valid & ($signed(now_copy[23:4] - fine_ptr) >= 0);
+  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ~ins_valid & ($signed(now_copy[23:8] - coarse_ptr) >= 0);
   assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
   assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
 
-  // a coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list
-  assign walk_lead = {coarse_next, 4'd0} - fine_next;
+  // A coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list.
+  // The lead is taken against the present fine pointer, which can only be behind the next one.
+  assign walk_lead = {coarse_ptr, 4'd0} - fine_ptr;
+  assign walk_enable_next = coarse_advance ? walk_lead[19] : (walk_lead[19] | (walk_lead < 20'd16));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +112,7 @@ module ers_sched
     end else begin
       fine_ptr <= fine_next;
       coarse_ptr <= coarse_next;
-      walk_enable <= walk_lead[19] | (walk_lead < 20'd16);
+      walk_enable <= walk_enable_next;
     end
   end
 
@@ -212,7 +222,7 @@ module ers_sched
   ) u_near (
     .clk          (clk),
     .rst          (rst),
-    .now          (now),
+    .now          (now_copy),
     .hold_valid   (hold_valid),
     .hold_desc    (hold_desc),
     .hold_take    (hold_take),
@@ -246,7 +256,7 @@ module ers_sched
   ) u_release (
     .clk                (clk),
     .rst                (rst),
-    .phase              (phase),
+    .phase_in           (phase),
     .now                (now),
     .cache_entry        (cache_entry),
     .pick_enable        (pick_enable),

@@ -60,9 +60,23 @@ module ers_wheel_bank
   localparam logic [1:0] DRAIN_WAIT = 2'd1;
   localparam logic [1:0] DRAIN_HOLD = 2'd2;
 
-  logic [8:0] coarse_head [32];
-  logic [8:0] fine_head [32];
-  logic [8:0] now_head [2];
+  logic [8:0]       coarse_head [32];
+  logic [8:0]       fine_head [32];
+  logic [8:0]       now_head [2];
+  logic [31:0]      coarse_valid;
+  logic [31:0]      fine_valid;
+  logic [1:0]       now_valid;
+  logic [ROW_W-1:0] coarse_row [32];
+  logic [ROW_W-1:0] fine_row [32];
+  logic [ROW_W-1:0] now_row [2];
+
+  for (genvar bin = 0; bin < 32; bin++) begin : g_head
+    assign coarse_head[bin] = {coarse_valid[bin], coarse_row[bin]};
+    assign fine_head[bin] = {fine_valid[bin], fine_row[bin]};
+  end
+
+  assign now_head[0] = {now_valid[0], now_row[0]};
+  assign now_head[1] = {now_valid[1], now_row[1]};
   logic       now_input;
 
   logic [4:0] fine_index;
@@ -74,6 +88,10 @@ module ers_wheel_bank
   assign park_index = coarse_ptr[4:0] - 5'd1;
 
   logic                store_pending;
+  logic                grant_rescue;
+  logic                grant_walk_write;
+  logic                grant_drain;
+  logic                grant_walk_read;
 
   // engines
   logic [1:0]          walk_state;
@@ -104,7 +122,12 @@ module ers_wheel_bank
   logic drain_swap;
 
   assign want_rescue = rescue_req;
-  assign want_walk_write = (walk_state == WALK_WRITE) & ~store_pending;
+  // the walker writes with a link it sampled in the cycle before, when no list of this bank changed
+  logic       walk_link_ok;
+  logic [8:0] walk_link;
+  logic       walk_sampling;
+
+  assign want_walk_write = (walk_state == WALK_WRITE) & walk_link_ok & ~store_pending;
   assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid;
   assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_valid & input_list_valid & ~ins_push;
   assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid;
@@ -121,7 +144,7 @@ module ers_wheel_bank
     if (ins_push) begin
       fine_port_index = ins_fine_index;
       coarse_port_index = ins_coarse_index;
-    end else if (want_walk_write) begin
+    end else if (walk_sampling) begin
       fine_port_index = walk_index;
       coarse_port_index = walk_index;
     end else begin
@@ -151,6 +174,8 @@ module ers_wheel_bank
 
   logic [8:0] walk_link_head;
 
+  assign walk_sampling = (walk_state == WALK_WRITE) & ~ins_push & ~(want_drain_fine & ~want_walk_write);
+
   always_comb begin
     case (walk_kind)
       KIND_NOW: walk_link_head = now_head[now_input];
@@ -159,9 +184,21 @@ module ers_wheel_bank
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_link_ok <= 1'b0;
+    end else begin
+      walk_link_ok <= walk_sampling & ~store_pending & ~drain_swap & ~grant_walk_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_link <= walk_link_head;
+  end
+
   assign dreq_valid = sel_rescue | sel_walk_write | sel_drain | sel_walk_read;
   assign dreq_write = sel_walk_write;
-  assign dreq_wdata = {walk_desc, ~walk_link_head[8], walk_link_head[7:0]};
+  assign dreq_wdata = {walk_desc, ~walk_link[8], walk_link[7:0]};
 
   always_comb begin
     if (sel_rescue) begin
@@ -177,10 +214,6 @@ module ers_wheel_bank
     end
   end
 
-  logic grant_rescue;
-  logic grant_walk_write;
-  logic grant_drain;
-  logic grant_walk_read;
   logic [1:0] grant_tag;
 
   assign grant_rescue = dreq_grant & sel_rescue;
@@ -359,64 +392,85 @@ module ers_wheel_bank
 
   assign walk_push = grant_walk_write;
 
+  // a store push and a walker push never fall in one cycle, so both share the row of the new head
+  logic [ROW_W-1:0] push_row;
+
+  assign push_row = store_pending ? store_row : walk_row;
+
+  // only the valid bit of a head is reset
   for (genvar bin = 0; bin < 32; bin++) begin : g_bin
-    logic coarse_store;
-    logic coarse_walk;
+    logic coarse_push;
     logic coarse_pop;
-    logic fine_store;
-    logic fine_walk;
+    logic fine_push;
     logic fine_pop;
 
-    assign coarse_store = store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin)));
-    assign coarse_walk = walk_push & ((walk_kind == KIND_COARSE) | (walk_kind == KIND_PARK)) & (walk_index == bin);
+    assign coarse_push = (store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin))))
+                       | (walk_push & walk_kind[1] & (walk_index == bin));
     assign coarse_pop = walk_pop & (coarse_index == bin);
-    assign fine_store = store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin);
-    assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
+    assign fine_push = (store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin))
+                     | (walk_push & (walk_kind == KIND_FINE) & (walk_index == bin));
     assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        coarse_head[bin] <= 9'd0;
+        coarse_valid[bin] <= 1'b0;
       end else if (coarse_pop) begin
-        coarse_head[bin] <= resp_link_head;
-      end else if (coarse_store) begin
-        coarse_head[bin] <= {1'b1, store_row};
-      end else if (coarse_walk) begin
-        coarse_head[bin] <= {1'b1, walk_row};
+        coarse_valid[bin] <= resp_link_head[8];
+      end else if (coarse_push) begin
+        coarse_valid[bin] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (coarse_pop) begin
+        coarse_row[bin] <= resp_link_head[7:0];
+      end else if (coarse_push) begin
+        coarse_row[bin] <= push_row;
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        fine_head[bin] <= 9'd0;
+        fine_valid[bin] <= 1'b0;
       end else if (fine_pop) begin
-        fine_head[bin] <= resp_link_head;
-      end else if (fine_store) begin
-        fine_head[bin] <= {1'b1, store_row};
-      end else if (fine_walk) begin
-        fine_head[bin] <= {1'b1, walk_row};
+        fine_valid[bin] <= resp_link_head[8];
+      end else if (fine_push) begin
+        fine_valid[bin] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fine_pop) begin
+        fine_row[bin] <= resp_link_head[7:0];
+      end else if (fine_push) begin
+        fine_row[bin] <= push_row;
       end
     end
   end
 
   for (genvar list = 0; list < 2; list++) begin : g_now
-    logic now_store;
-    logic now_walk;
+    logic now_push;
     logic now_pop;
 
-    assign now_store = store_pending & (store_kind == KIND_NOW) & (store_list == list);
-    assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
+    assign now_push = (store_pending & (store_kind == KIND_NOW) & (store_list == list))
+                    | (walk_push & (walk_kind == KIND_NOW) & (now_input == list));
     assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        now_head[list] <= 9'd0;
+        now_valid[list] <= 1'b0;
       end else if (now_pop) begin
-        now_head[list] <= resp_link_head;
-      end else if (now_store) begin
-        now_head[list] <= {1'b1, store_row};
-      end else if (now_walk) begin
-        now_head[list] <= {1'b1, walk_row};
+        now_valid[list] <= resp_link_head[8];
+      end else if (now_push) begin
+        now_valid[list] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (now_pop) begin
+        now_row[list] <= resp_link_head[7:0];
+      end else if (now_push) begin
+        now_row[list] <= push_row;
       end
     end
   end
