@@ -109,72 +109,49 @@ module ers_wheel_bank
   logic walk_list_valid;
   logic fine_list_valid;
 
-  assign drain_list_valid = now_head[~now_input][8];
-  assign input_list_valid = now_head[now_input][8];
-  assign walk_list_valid = coarse_head[coarse_index][8];
-  assign fine_list_valid = fine_head[fine_index][8];
+  assign drain_list_valid = now_valid[~now_input];
+  assign input_list_valid = now_valid[now_input];
+  assign walk_list_valid = coarse_valid[coarse_index];
+  assign fine_list_valid = fine_valid[fine_index];
 
-  logic want_rescue;
-  logic want_walk_write;
-  logic want_drain_now;
-  logic want_drain_fine;
-  logic want_walk_read;
-  logic drain_swap;
-
-  assign want_rescue = rescue_req;
   // the walker writes with a link it sampled in the cycle before, when no list of this bank changed
   logic       walk_link_ok;
   logic [8:0] walk_link;
   logic       walk_sampling;
 
-  assign want_walk_write = (walk_state == WALK_WRITE) & walk_link_ok & ~store_pending;
-  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid;
-  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_valid & input_list_valid & ~ins_push;
-  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid;
-  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid;
+  assign walk_sampling = (walk_state == WALK_WRITE) & ~ins_push;
 
-  // Three read ports per bank. A cycle with a store insert into this bank never grants the
-  // descriptor port, so the store borrows the ports that the engines use in other cycles.
+  // Read ports. A cycle with a store insert into this bank never grants the descriptor port, so the
+  // store borrows the ports of the walker in that cycle.
   logic [4:0] fine_port_index;
   logic [4:0] coarse_port_index;
   logic [8:0] fine_port;
   logic [8:0] coarse_port;
+  logic [7:0] drain_fine_row;
 
   always_comb begin
     if (ins_push) begin
       fine_port_index = ins_fine_index;
       coarse_port_index = ins_coarse_index;
-    end else if (walk_sampling) begin
+    end else if (walk_state == WALK_WRITE) begin
       fine_port_index = walk_index;
       coarse_port_index = walk_index;
     end else begin
-      fine_port_index = fine_index;
+      fine_port_index = walk_index;
       coarse_port_index = coarse_index;
     end
   end
 
   assign fine_port = fine_head[fine_port_index];
   assign coarse_port = coarse_head[coarse_port_index];
+  assign drain_fine_row = fine_row[fine_index];
 
   assign cand_now = now_head[now_input];
   assign cand_fine = fine_port;
   assign cand_coarse = coarse_port;
   assign cand_park = coarse_head[park_index];
 
-  // port arbitration: rescue, walk write, drain read, walk read
-  logic sel_rescue;
-  logic sel_walk_write;
-  logic sel_drain;
-  logic sel_walk_read;
-
-  assign sel_rescue = want_rescue;
-  assign sel_walk_write = ~want_rescue & want_walk_write;
-  assign sel_drain = ~want_rescue & ~want_walk_write & (want_drain_now | want_drain_fine);
-  assign sel_walk_read = ~want_rescue & ~want_walk_write & ~want_drain_now & ~want_drain_fine & want_walk_read;
-
   logic [8:0] walk_link_head;
-
-  assign walk_sampling = (walk_state == WALK_WRITE) & ~ins_push & ~(want_drain_fine & ~want_walk_write);
 
   always_comb begin
     case (walk_kind)
@@ -183,6 +160,10 @@ module ers_wheel_bank
       default: walk_link_head = coarse_port;
     endcase
   end
+
+  logic drain_swap;
+
+  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_valid & input_list_valid & ~ins_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,31 +177,74 @@ module ers_wheel_bank
     walk_link <= walk_link_head;
   end
 
-  assign dreq_valid = sel_rescue | sel_walk_write | sel_drain | sel_walk_read;
-  assign dreq_write = sel_walk_write;
-  assign dreq_wdata = {walk_desc, ~walk_link[8], walk_link[7:0]};
+  // Requests are registered and offered to the bank in the next cycle, so the port leaves from flip-flops.
+  // A request stays valid until granted: nothing but its own engine pops the list it reads.
+  localparam logic [1:0] REQ_RESCUE = 2'd0;
+  localparam logic [1:0] REQ_WALK_WRITE = 2'd1;
+  localparam logic [1:0] REQ_DRAIN = 2'd2;
+  localparam logic [1:0] REQ_WALK_READ = 2'd3;
 
-  always_comb begin
-    if (sel_rescue) begin
-      dreq_row = rescue_row;
-    end else if (sel_walk_write) begin
-      dreq_row = walk_row;
-    end else if (want_drain_now) begin
-      dreq_row = now_head[~now_input][7:0];
-    end else if (want_drain_fine) begin
-      dreq_row = fine_port[7:0];
+  logic             req_valid;
+  logic [1:0]       req_engine;
+  logic [ROW_W-1:0] req_row;
+  logic             req_from_fine;
+  logic             req_granted;
+
+  logic want_rescue;
+  logic want_walk_write;
+  logic want_drain_now;
+  logic want_drain_fine;
+  logic want_walk_read;
+
+  // the engine granted in this cycle asks no more
+  assign want_rescue = rescue_req & ~grant_rescue;
+  assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
+  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid & ~grant_drain;
+  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid & ~grant_drain;
+  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~ins_push & ~grant_walk_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
     end else begin
-      dreq_row = coarse_port[7:0];
+      req_valid <= want_rescue | want_walk_write | want_drain_now | want_drain_fine | want_walk_read;
     end
   end
 
-  logic [1:0] grant_tag;
+  always_ff @(posedge clk) begin
+    req_from_fine <= ~want_drain_now;
+    if (want_rescue) begin
+      req_engine <= REQ_RESCUE;
+      req_row <= rescue_row;
+    end else if (want_walk_write) begin
+      req_engine <= REQ_WALK_WRITE;
+      req_row <= walk_row;
+    end else if (want_drain_now) begin
+      req_engine <= REQ_DRAIN;
+      req_row <= now_row[~now_input];
+    end else if (want_drain_fine) begin
+      req_engine <= REQ_DRAIN;
+      req_row <= drain_fine_row;
+    end else begin
+      req_engine <= REQ_WALK_READ;
+      req_row <= coarse_port[7:0];
+    end
+  end
 
-  assign grant_rescue = dreq_grant & sel_rescue;
-  assign grant_walk_write = dreq_grant & sel_walk_write;
-  assign grant_drain = dreq_grant & sel_drain;
-  assign grant_walk_read = dreq_grant & sel_walk_read;
+  // a walker write also needs a fresh link and no store push in this cycle
+  assign dreq_valid = req_valid & ((req_engine != REQ_WALK_WRITE) | (walk_link_ok & ~store_pending));
+  assign dreq_write = req_engine == REQ_WALK_WRITE;
+  assign dreq_row = req_row;
+  assign dreq_wdata = {walk_desc, ~walk_link[8], walk_link[7:0]};
+
+  assign req_granted = dreq_grant & dreq_valid;
+  assign grant_rescue = req_granted & (req_engine == REQ_RESCUE);
+  assign grant_walk_write = req_granted & (req_engine == REQ_WALK_WRITE);
+  assign grant_drain = req_granted & (req_engine == REQ_DRAIN);
+  assign grant_walk_read = req_granted & (req_engine == REQ_WALK_READ);
   assign rescue_grant = grant_rescue;
+
+  logic [1:0] grant_tag;
 
   always_comb begin
     if (grant_rescue) begin
@@ -304,7 +328,7 @@ module ers_wheel_bank
 
   always_ff @(posedge clk) begin
     if (grant_walk_read) begin
-      walk_row <= coarse_port[7:0];
+      walk_row <= req_row;
     end
     if (walk_pop) begin
       walk_desc <= drsp_data[DESC_W-1:9];
@@ -350,7 +374,7 @@ module ers_wheel_bank
 
   always_ff @(posedge clk) begin
     if (grant_drain) begin
-      drain_from_fine <= ~want_drain_now;
+      drain_from_fine <= req_from_fine;
     end
     if (drain_pop) begin
       drain_desc <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
