@@ -362,7 +362,7 @@ module ers_classifier
   assign query_row = c_row;
   assign window_rows = c_row_in_window;
 
-  // expected number from the cache, with this cycle's updates forwarded
+  // expected number from the cache, with this cycle's own write forwarded
   logic [NQ_ENTRIES-1:0] cam_match;
   logic cam_hit;
   logic [NQ_W-1:0] cam_idx;
@@ -386,9 +386,6 @@ module ers_classifier
       value = cache_entry[i][ENT_EXP_LSB +: SEQ_W];
       if (cache_write_now && (o_idx == NQ_W'(i))) begin
         value = o_data[ENT_EXP_LSB +: SEQ_W];
-      end
-      if (upd_valid && (upd_idx == NQ_W'(i))) begin
-        value = upd_expected;
       end
       cam_hit = cam_hit | cam_match[i];
       cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
@@ -434,7 +431,19 @@ module ers_classifier
     end
   end
 
-  // slot update of the scheduler in the odd cycle, forwarded to the decision
+  // updates of the scheduler in the odd cycle, forwarded to the decision
+  logic upd_hit;
+  logic [SEQ_W-1:0] upd_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_hit <= 1'b0;
+    end else begin
+      upd_hit <= upd_valid && cam_hit && (upd_idx == cam_idx);
+    end
+    upd_value <= upd_expected;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       su_hit <= 1'b0;
@@ -452,6 +461,7 @@ module ers_classifier
   logic signed [TIME_W-1:0] delta;
   logic signed [15:0] coarse;
   logic [SEQ_W-1:0] distance;
+  logic [SEQ_W-1:0] expected_now;
   logic too_early;
   logic in_window;
   logic behind;
@@ -467,12 +477,18 @@ module ers_classifier
   assign delta = c_due - timebase;
   assign coarse = c_due[TIME_W-1:8] - timebase[TIME_W-1:8];
   assign too_early = (delta > 24'sd8191) || (coarse >= 16'sd32);
-  assign distance = c_seq - c_expected;
+  logic [SEQ_W-1:0] distance_cached;
+  logic [SEQ_W-1:0] distance_updated;
+
+  assign distance_cached = c_seq - c_expected;
+  assign distance_updated = c_seq - upd_value;
+  assign distance = upd_hit ? distance_updated : distance_cached;
+  assign expected_now = upd_hit ? upd_value : c_expected;
   assign in_window = (distance & ~c_window_mask) == '0;
   assign behind = distance[SEQ_W-1];
   assign window_empty = ((window_busy & c_bank_in_window) == '0) && !c_reserved_in_window;
   assign own_busy = su_hit ? (su_next != SLOT_FREE) : (c_reserved || query_busy[c_bank]);
-  assign stored = {c_entry_high, c_expected, c_entry_low};
+  assign stored = {c_entry_high, expected_now, c_entry_low};
   assign retry = !c_granted || ring_stale;
 
   always_comb begin

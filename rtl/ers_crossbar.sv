@@ -38,8 +38,7 @@ module ers_crossbar
 
   // slot updates and events
   output logic                              write_valid,
-  output logic                              abandon_valid,
-  output logic [BANK_W-1:0]                 update_bank,
+  output logic [NUM_BANKS-1:0]              update_hot,
   output logic [ROW_W-1:0]                  update_row,
   output logic                              ev_valid,
   output logic [CONN_W-1:0]                 ev_conn,
@@ -83,6 +82,7 @@ module ers_crossbar
   logic sel_abandon;
   logic [PLANE_W-1:0] sel_link;
   logic [SEQ_W-1:0] sel_seq;
+  logic [NUM_BANKS-1:0] sel_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,6 +105,9 @@ module ers_crossbar
     if (odd) begin
       sel_link <= abandon_any ? abandon_pick : store_pick;
       ins_bank <= slot_bank[abandon_any ? abandon_pick : store_pick];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        sel_bank[b] <= slot_bank[abandon_any ? abandon_pick : store_pick] == BANK_W'(b);
+      end
       ins_row <= slot_row[abandon_any ? abandon_pick : store_pick];
       ins_due <= slot_due[abandon_any ? abandon_pick : store_pick];
       ins_conn <= slot_conn[abandon_any ? abandon_pick : store_pick];
@@ -124,17 +127,12 @@ module ers_crossbar
   // store in the even cycle
   assign ins_valid = sel_store;
 
-  always_comb begin
-    store_valid = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      store_valid[b] = sel_store && (ins_bank == BANK_W'(b));
-    end
-  end
+  // bank select kept one-hot, since it fans out to every bank and slot state array
+  assign store_valid = sel_store ? sel_bank : '0;
+  assign update_hot = (sel_store || sel_abandon) ? sel_bank : '0;
 
   assign store_row = ins_row;
   assign write_valid = sel_store;
-  assign abandon_valid = sel_abandon;
-  assign update_bank = ins_bank;
   assign update_row = ins_row;
   assign ev_valid = sel_store || sel_abandon;
   assign ev_conn = ins_conn;

@@ -453,8 +453,7 @@ module ers_slice
   logic [3:0][127:0] store_payload;
   logic [DESC_W-1:0] store_desc;
   logic write_valid;
-  logic abandon_valid;
-  logic [BANK_W-1:0] update_bank;
+  logic [NUM_BANKS-1:0] update_hot;
   logic [ROW_W-1:0] update_row;
   logic ev_valid;
   logic [CONN_W-1:0] ev_conn;
@@ -490,8 +489,7 @@ module ers_slice
     .store_payload   (store_payload),
     .store_desc      (store_desc),
     .write_valid     (write_valid),
-    .abandon_valid   (abandon_valid),
-    .update_bank     (update_bank),
+    .update_hot      (update_hot),
     .update_row      (update_row),
     .ev_valid        (ev_valid),
     .ev_conn         (ev_conn),
@@ -611,7 +609,7 @@ module ers_slice
       .rst           (rst),
       .reserve_valid (reserve_valid && (reserve_bank == BANK_W'(b))),
       .reserve_row   (reserve_row),
-      .store_valid   ((write_valid || abandon_valid) && (update_bank == BANK_W'(b))),
+      .store_valid   (update_hot[b]),
       .store_write   (write_valid),
       .store_row     (update_row),
       .su_valid      (su_valid && (su_bank == BANK_W'(b))),
