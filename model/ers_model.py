@@ -215,12 +215,13 @@ class Timing:
     """Latencies the specification leaves to the implementation, as bounds for the variants."""
 
     core_ns: float = 0.667
-    classify_ns: tuple = (1.0, 16.0)
+    classify_ns: tuple = (3.0, 16.0)
     classify_jitter_ns: float = 7.0
     write_ns: tuple = (1.0, 6.0)
     queue_ns: tuple = (1.0, 8.0)
     lag_cycles: tuple = (0, 3)
     reset_sync_ns: tuple = (0.0, 4.0)
+    enable_ns: tuple = (0.0, 25.0)
     seed: int = 0
     mode: str = "low"
 
@@ -283,6 +284,7 @@ class Slice:
         self.core_epoch = 0
         self.link_reset_until = [-1.0] * LINKS
         self.core_reset_until = -1.0
+        self.seq_owner = {}
 
     # configuration
 
@@ -494,7 +496,8 @@ class Slice:
         while skipped < examined and self.slot_state(entry.slot(entry.expected + skipped)) == FREE:
             skipped += 1
         for number in range(skipped):
-            self.charge(("missing", conn, (entry.expected + number) % SEQ_MOD), "missing")
+            seq = (entry.expected + number) % SEQ_MOD
+            self.charge(self.seq_owner.get((conn, seq), ("missing", conn, seq)), "missing")
         if skipped:
             self.set_expected(conn, entry.expected + skipped)
         if skipped == distance:
@@ -565,7 +568,10 @@ class Slice:
             self.overflow = []
             self.refcount = {}
             for conn, entry in self.table.items():
-                entry.expected = self.table_stored.get(conn, entry.expected)
+                stale = self.table_stored.get(conn, entry.expected)
+                if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):
+                    entry.expected = stale
+                self.table_stored[conn] = entry.expected
             self.core_reset_until = t_release + sync
         for link in range(LINKS):
             if f"rx{link}" in domains or "core" in domains:
@@ -574,7 +580,8 @@ class Slice:
                     if state == RESERVED and owner.link == link:
                         self.abandon(owner, slot)
         if "ring" in domains:
-            self.enable = False
+            delay = self.timing.pick(self.timing.enable_ns, self.rng)
+            self.schedule(t + delay, 1, "enable", False)
 
     # main loop
 

@@ -16,6 +16,8 @@ CORE_PS = 667
 RING_PS = 5000
 LINK_PS = (1000, 996, 1004, 1008)
 LINK_PHASE_PS = (330, 610, 770, 460)
+# the links' first edges after the epoch, as the model assumes them (the testbench's fall within a period)
+MODEL_PHASE_PS = (500, 500, 500, 500)
 
 # minimum reset lengths, each as the specification derives it
 RESET_MIN_PS = {"core": 4 * RING_PS, "rx": 4 * 1008, "ring": 4 * RING_PS}
@@ -27,7 +29,7 @@ TABLE_WRITE_NS = 4 * WRITE_NS + 2 * READ_NS + WRITE_NS
 TABLE_READ_NS = 2 * WRITE_NS + 4 * READ_NS
 TABLE_SET_NS = TABLE_READ_NS + TABLE_WRITE_NS
 TABLE_PREPARE_NS = 3 * TABLE_WRITE_NS + TABLE_READ_NS
-CHECKPOINT_NS = 3 * READ_NS + WRITE_NS + model.COUNTER_COUNT * READ_NS + 100.0
+CHECKPOINT_NS = 3 * READ_NS + WRITE_NS + model.COUNTER_COUNT * WRITE_NS + 100.0
 PACKET_NS = WRITE_NS
 
 # release window: the decision needs the timebase at the due time, and out_valid follows it by five cycles
@@ -51,6 +53,8 @@ RING_TABLE_CHECK = 5
 RING_CHECKPOINT = 6
 RING_WAIT = 7
 RING_END = 8
+RING_EPOCH = 9
+RING_TABLE_RESET = 10
 
 RING_OPTIONAL = 1
 TABLE_REFUSED = 2
@@ -58,6 +62,7 @@ TABLE_PREPARE = 4
 
 TIMED_RESET = 1
 TIMED_TIMEBASE = 2
+TIMED_RESET_LINK = 3
 
 DOMAIN_BITS = {"core": 0, "rx0": 1, "rx1": 2, "rx2": 3, "rx3": 4, "ring": 5}
 
@@ -65,6 +70,8 @@ CELL_BAD_CRC = 1
 CELL_RESERVED = 2
 CELL_FRAME = 4
 CELL_TRUNCATE = 8
+CELL_CONTINUATION = 16
+CELL_MEASURED = 32
 
 EXPECT_OPTIONAL = 1
 EXPECT_BURST = 2
@@ -112,14 +119,15 @@ class Run:
         self.next_seq = {}
         self.burst_index = {}
         self.traffic_ns = 0.0
+        self.power_on_ps = 60000
 
     # clocks
 
     def link_ns(self, link, cycle):
-        return (LINK_PHASE_PS[link] + cycle * LINK_PS[link]) / 1000.0
+        return (MODEL_PHASE_PS[link] + cycle * LINK_PS[link]) / 1000.0
 
     def link_cycle_at(self, link, t_ns):
-        return max(0, math.ceil((t_ns * 1000.0 - LINK_PHASE_PS[link]) / LINK_PS[link]))
+        return max(0, math.ceil((t_ns * 1000.0 - MODEL_PHASE_PS[link]) / LINK_PS[link]))
 
     def T(self, t_ns):
         return self.timebase.value(t_ns)
@@ -132,13 +140,13 @@ class Run:
             value = self.T(t_ns)
         t_ps = self.core_edge_ps(t_ns)
         self.timebase.set(t_ps / 1000.0, value, 0)
-        self.timed.append((t_ps, TIMED_TIMEBASE, (value, 0)))
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_TIMEBASE, (value, 0)))
         return value
 
     def run_timebase(self, t_ns, value):
         t_ps = self.core_edge_ps(t_ns)
         self.timebase.set(t_ps / 1000.0, value, 1)
-        self.timed.append((t_ps, TIMED_TIMEBASE, (value, 1)))
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_TIMEBASE, (value, 1)))
 
     @staticmethod
     def core_edge_ps(t_ns):
@@ -170,7 +178,7 @@ class Run:
             burst=burst,
         )
         cell.flags = flags
-        cell.t_end = model.cell_end_time(LINK_PS[link] / 1000.0, LINK_PHASE_PS[link] / 1000.0, cycle)
+        cell.t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
         self.copy_count += 1
         self.cells.append(cell)
         self.next_cycle[link] = cycle + model.CELL_BEATS
@@ -218,8 +226,9 @@ class Run:
         self.config.append((conn, entry.copy()))
         self.table_set(conn, entry, prepare=True)
 
-    def table_check(self, conn, entry, mask=ENTRY_ALL):
-        self.ring_op(RING_TABLE_CHECK, 0, 0, conn, entry.encode(), mask)
+    def table_check(self, conn, entry=None, mask=ENTRY_ALL):
+        """A table read compared with entry, or with the model's own final entry when entry is None."""
+        self.ring_op(RING_TABLE_CHECK, 0, 0, conn, -1 if entry is None else entry.encode(), mask)
         self.ring_clock_ns += TABLE_READ_NS
 
     def enable(self, value, t_ns=None):
@@ -228,44 +237,57 @@ class Run:
         self.ring_write(ADDR_CTRL, 1 if value else 0)
         self.enables.append((self.ring_clock_ns - WRITE_NS, self.ring_clock_ns + 20.0, value))
 
-    def checkpoint(self, t_ns, quantities=None):
-        """Counters and credits compared with the model at t_ns (a quiet time)."""
-        self.wait_until(t_ns)
+    def checkpoint(self, t_ns, wait=True):
+        """Counters and credits compared with the model at t_ns, or as soon as the ring work before is done."""
+        if wait:
+            self.wait_until(t_ns)
+        else:
+            t_ns = self.ring_clock_ns
         group = len(self.checkpoints)
         self.checkpoints.append((t_ns, group))
         self.ring_op(RING_CHECKPOINT, 0, 0, group)
         self.ring_clock_ns += CHECKPOINT_NS
         return group
 
-    def reset(self, domains, t_ns, length_ps=None):
+    def reset(self, domains, t_ns, length_ps=None, offset_ps=0):
         """Asserts the resets of domains at t_ns for their minimum length (or length_ps)."""
         if length_ps is None:
             length_ps = max(RESET_MIN_PS["rx" if name.startswith("rx") else name] for name in domains)
         mask = 0
         for name in domains:
             mask |= 1 << DOMAIN_BITS[name]
-        t_ps = int(round(t_ns * 1000.0))
-        self.timed.append((t_ps, TIMED_RESET, (mask, length_ps)))
+        t_ps = int(round(t_ns * 1000.0)) + offset_ps
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_RESET, (mask, length_ps)))
         self.resets.append((set(domains), t_ps / 1000.0, (t_ps + length_ps) / 1000.0))
 
     def startup(self, connections, enable=True):
-        """Power-on reset of every domain, the table, then the global enable."""
+        """Table and global enable before the epoch, from which every later time counts."""
         self.entries = {conn: entry.copy() for conn, entry in connections}
         for conn, entry in connections:
             self.next_seq.setdefault(conn, entry.expected)
-        self.reset(["core", "rx0", "rx1", "rx2", "rx3", "ring"], 0.0, 60000)
-        self.ring_clock_ns = 120.0
-        self.wait_until(120.0)
         self.ring_write(ADDR_CTRL, 0)
         self.ring_write(ADDR_STATUS, 0x2)
         for conn, entry in connections:
-            self.configure(conn, entry)
+            self.config.append((conn, entry.copy()))
+            self.ring_op(RING_TABLE, 0, TABLE_PREPARE, conn, entry.encode(), ENTRY_ALL)
         if enable:
             self.ring_write(ADDR_CTRL, 1)
-        start = math.ceil((self.ring_clock_ns + 200.0) / 100.0) * 100.0
-        self.wait_until(start)
-        self.traffic_ns = start
-        return start
+        self.ring_op(RING_EPOCH)
+        self.ring_clock_ns = 0.0
+        self.traffic_ns = 300.0
+        return self.traffic_ns
+
+    def reset_at_link(self, domains, link, cycle, offset_ps, length_ps=None):
+        """A reset placed against a rising edge of one link's clock."""
+        if length_ps is None:
+            length_ps = max(RESET_MIN_PS["rx" if name.startswith("rx") else name] for name in domains)
+        mask = 0
+        for name in domains:
+            mask |= 1 << DOMAIN_BITS[name]
+        t_ns = self.link_ns(link, cycle) + offset_ps / 1000.0
+        self.timed.append((t_ns, cycle, TIMED_RESET_LINK | ((offset_ps & 0xFFFF) << 16), (mask | (link << 8), length_ps)))
+        self.resets.append((set(domains), t_ns, t_ns + length_ps / 1000.0))
+        return t_ns, t_ns + length_ps / 1000.0
 
 
 # model runs
@@ -308,12 +330,18 @@ def simulate(run, mode, seed):
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
     for cell in run.cells:
+        slice_model.seq_owner.setdefault((cell.conn, cell.seq), cell.key())
+    for cell in run.cells:
         slice_model.attribution.now = run.link_ns(cell.link, cell.start_cycle)
         if cell.flags & CELL_FRAME:
             slice_model.fates[cell.key()] = "framing"
             slice_model.charge(cell.key(), f"frame_error{cell.link}")
             continue
         slice_model.sent(cell)
+        if cell.flags & CELL_TRUNCATE:
+            slice_model.fates[cell.key()] = "truncated"
+            slice_model.charge(cell.key(), f"frame_error{cell.link}")
+            continue
         alive, errors = wire_fate(run, cell, mode, rng)
         if not alive:
             slice_model.fates[cell.key()] = "lost"
@@ -329,8 +357,6 @@ def simulate(run, mode, seed):
     for start, end, value in run.enables:
         slice_model.add_enable(pick(mode, rng, end, start + 10.0) if mode != "low" else end, value)
     for start, end, conn, entry, mask, label in run.table_ops:
-        if start < run.traffic_ns:
-            continue
         slice_model.add_table_write(pick(mode, rng, start + PACKET_NS * 3, end), conn, entry, mask, label)
     slice_model.run(run.end_ns)
     return slice_model
@@ -344,25 +370,44 @@ def core_reset_before(run, t_ns):
     return latest
 
 
+# the snapshot is taken within this time after the checkpoint's own time, so events in it may or may not count
+SNAPSHOT_WINDOW_NS = 250.0
+
+
 def quantity_range(run, models, t_ns, terms):
     """Bounds of a sum of signed quantities at t_ns, adding up each cause's own range over the variants."""
     counter_start = core_reset_before(run, t_ns)
     per_key = {}
     for index, slice_model in enumerate(models):
         for key, quantity, amount, t in slice_model.attribution.charges:
-            if quantity not in terms or t >= t_ns:
+            if quantity not in terms or t >= t_ns + SNAPSHOT_WINDOW_NS:
                 continue
             if quantity < 32 and t < counter_start:
                 continue
-            values = per_key.setdefault(key, [0] * len(models))
-            values[index] += terms[quantity] * amount
-    low = sum(min(values) for values in per_key.values())
-    high = sum(max(values) for values in per_key.values())
+            values = per_key.setdefault(key, [[0, 0] for _ in models])
+            weight = terms[quantity] * amount
+            if t >= t_ns:
+                values[index][0 if weight < 0 else 1] += weight
+            else:
+                values[index][0] += weight
+                values[index][1] += weight
+    low = sum(min(value[0] for value in values) for values in per_key.values())
+    high = sum(max(value[1] for value in values) for values in per_key.values())
     return low, high
+
+
+# the slowest path from a cell's last beat to its word, for cells whose arrival rather than due time decides
+ARRIVAL_TO_WORD_NS = (
+    Timing.classify_ns[1] + Timing.classify_jitter_ns + Timing.write_ns[1] + Timing.queue_ns[1]
+    + (Timing.lag_cycles[1] + OUTPUT_CYCLES + 2) * CORE_PS / 1000.0
+)
 
 
 def expected_releases(run, models):
     core_ns = CORE_PS / 1000.0
+    arrival = {}
+    for cell in run.cells:
+        arrival[cell.tag] = min(arrival.get(cell.tag, math.inf), cell.t_end)
     found = {}
     for index, slice_model in enumerate(models):
         for release in slice_model.releases:
@@ -379,6 +424,7 @@ def expected_releases(run, models):
         due = record["due"]
         lower = run.time_of(due) + OUTPUT_CYCLES * core_ns
         upper = record["latest"] + (OUTPUT_CYCLES + 2) * core_ns + RELEASE_MARGIN_NS
+        upper = max(upper, arrival[tag] + ARRIVAL_TO_WORD_NS + RELEASE_MARGIN_NS)
         flags = 0
         if len(record["seen"]) != len(models):
             flags |= EXPECT_OPTIONAL
@@ -386,9 +432,17 @@ def expected_releases(run, models):
             flags |= EXPECT_BURST
         if not record["late"]:
             flags |= EXPECT_ONTIME
-        records.append((due, conn, seq, tag, lower, upper, flags))
+        records.append([due, conn, seq, tag, lower, upper, flags])
     records.sort(key=lambda record: (record[0], record[1], record[2]))
-    return records
+
+    # a cell can leave one slot after its predecessor, however late that one may leave
+    latest = {}
+    for record in records:
+        previous = latest.get(record[1])
+        if previous is not None:
+            record[5] = max(record[5], previous + 2 * core_ns)
+        latest[record[1]] = record[5]
+    return [tuple(record) for record in records]
 
 
 def standard_terms():
@@ -412,6 +466,28 @@ def standard_terms():
     return checks
 
 
+# counts that follow the phase of the decision slots against the timebase: the cells concerned change between the
+# model's variants while their number hardly does, so these take the variants' totals with a margin
+PHASE_BOUND = {COUNTERS["late_release"]: (5, 5, 0.15), COUNTERS["rescue"]: (0, 1, 0.0)}
+
+
+def variant_totals(run, models, t_ns, terms):
+    counter_start = core_reset_before(run, t_ns)
+    totals = []
+    for slice_model in models:
+        total = 0
+        extra = 0
+        for key, quantity, amount, t in slice_model.attribution.charges:
+            if quantity in terms and t < t_ns + SNAPSHOT_WINDOW_NS and (quantity >= 32 or t >= counter_start):
+                if t < t_ns:
+                    total += terms[quantity] * amount
+                else:
+                    extra += terms[quantity] * amount
+        totals.append(total)
+        totals.append(total + extra)
+    return min(totals), max(totals)
+
+
 def evaluate(run):
     models = [simulate(run, mode, seed) for mode, seed in VARIANTS]
     releases = expected_releases(run, models)
@@ -419,6 +495,11 @@ def evaluate(run):
     for t_ns, group in run.checkpoints:
         for label, terms in standard_terms() + run.extra_checks:
             low, high = quantity_range(run, models, t_ns, terms)
+            if len(terms) == 1 and list(terms)[0] in PHASE_BOUND:
+                below, above, share = PHASE_BOUND[list(terms)[0]]
+                least, most = variant_totals(run, models, t_ns, terms)
+                low = max(low, int(math.floor(least - below - share * least)))
+                high = min(high, int(math.ceil(most + above + share * most)))
             checks.append((group, label, terms, low, high))
     return models, releases, checks
 
@@ -476,14 +557,19 @@ def write_run(run, root):
 
     ring_lines = []
     for t_ns, kind, flags, addr, data, mask, expect in run.ring:
+        if kind == RING_TABLE_CHECK and data == -1:
+            finals = {slice_model.table[addr].encode() for slice_model in models}
+            data = models[0].table[addr].encode()
+            if len(finals) > 1:
+                mask &= ~ENTRY_EXPECTED
         ring_lines.append(
             words(t_ns, (kind << 24) | (flags << 16) | addr, data >> 32, data, mask >> 32, mask, expect >> 32, expect)
         )
     ring_lines.append(words(0, RING_END << 24, 0, 0, 0, 0, 0, 0))
 
     timed_lines = []
-    for t_ps, kind, (first, second) in sorted(run.timed):
-        timed_lines.append(words(t_ps, kind, first, second))
+    for _, when, kind, (first, second) in sorted(run.timed, key=lambda item: item[0]):
+        timed_lines.append(words(when, kind, first, second))
 
     check_lines = []
     text_lines = []
@@ -508,6 +594,7 @@ def write_run(run, root):
         run.figures,
         int(run.traffic_ns),
         CORE_PS,
+        run.power_on_ps,
     ]
     write_file(folder, "params.hex", [f"{value & 0xFFFFFFFF:08x}" for value in params])
     write_file(folder, "cells.hex", cell_lines or [words(0, 0, 0, 0)])
@@ -537,7 +624,8 @@ def windows(connections, size, base=0, offset=600, expected=0):
     return entries
 
 
-def spray(run, entries, t_start, t_stop, latency, copies=0.0, links=range(model.LINKS), weights=None, pattern=None):
+def spray(run, entries, t_start, t_stop, latency, copies=0.0, links=range(model.LINKS), weights=None, pattern=None,
+          flags=0):
     """Line-rate traffic: every cycle slot of each link carries a cell, sprayed over the planes.
 
     latency gives each copy's fabric delay as (base per plane, jitter). A share `copies` of the slots
@@ -553,7 +641,7 @@ def spray(run, entries, t_start, t_stop, latency, copies=0.0, links=range(model.
     originals = []
     placed = []
     for link, cycle in slots:
-        t_end = model.cell_end_time(LINK_PS[link] / 1000.0, LINK_PHASE_PS[link] / 1000.0, cycle)
+        t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
         is_copy = run.rng.random() < copies
         placed.append([link, cycle, t_end, is_copy, None])
     for item in placed:
@@ -605,18 +693,18 @@ def spray(run, entries, t_start, t_stop, latency, copies=0.0, links=range(model.
             continue
         if record["ts"] + offsets[record["conn"]] - run.T(t_end) < 40 and not is_copy:
             run.notes.append(f"note: cell {record['conn']}/{record['seq']} has little slack")
-        sent.append(run.send(link, cycle, record["conn"], record["seq"], record["ts"], tag=record["tag"]))
+        sent.append(run.send(link, cycle, record["conn"], record["seq"], record["ts"], tag=record["tag"], flags=flags))
     return sent
 
 
-def burst(run, conns, offset, t_due, links=range(model.LINKS), lead=300.0, spacing=1, mark=True):
+def burst(run, conns, t_due, links=range(model.LINKS), lead=300.0, spacing=1, mark=True):
     """Cells of conns, due within a few ns of t_due (timebase), sent ahead of it over the links."""
     sent = []
     link_list = list(links)
     t_send = run.time_of(t_due) - lead
     for index, conn in enumerate(conns):
         link = link_list[index % len(link_list)]
-        timestamp = t_due - offset + (spacing * run.burst_index.get(conn, 0))
+        timestamp = t_due - run.entries[conn].offset + (spacing * run.burst_index.get(conn, 0))
         run.burst_index[conn] = run.burst_index.get(conn, 0) + 1
         if timestamp <= run.last_timestamp.get(conn, -(1 << 30)):
             raise ValueError(f"{run.name}: burst timestamp of {conn} goes back")
@@ -632,28 +720,513 @@ def burst(run, conns, offset, t_due, links=range(model.LINKS), lead=300.0, spaci
 PLANE_DELAY = ((80.0, 120.0, 160.0, 200.0), 150.0)
 
 
+def send_ending(run, link, t_end, conn, timestamp, seq=None, **options):
+    """Sends a cell on link so that its last beat ends at t_end or just after it."""
+    period = LINK_PS[link] / 1000.0
+    wanted = run.link_cycle_at(link, t_end - (model.CELL_BEATS - 0.5) * period)
+    cycle = max(wanted, run.next_cycle[link])
+    if cycle - wanted > options.pop("slip", 12):
+        raise ValueError(f"{run.name}: link {link} is busy {cycle - wanted} cycles past {t_end:.0f} ns")
+    if seq is None:
+        seq = run.next_seq[conn]
+        run.next_seq[conn] = seq + 1
+    untracked = options.pop("untracked", False)
+    if timestamp <= run.last_timestamp.get(conn, -(1 << 30)) and not options.pop("backwards", False) and not untracked:
+        raise ValueError(f"{run.name}: timestamp of conn {conn} goes back")
+    options.pop("backwards", None)
+    if not untracked:
+        run.last_timestamp[conn] = max(timestamp, run.last_timestamp.get(conn, -(1 << 30)))
+    return run.send(link, cycle, conn, seq, timestamp, **options)
+
+
+def quiet_after(run, margin=300.0):
+    """A time after every cell sent so far has left."""
+    latest = 0.0
+    for cell in run.cells:
+        entry = run.entries.get(cell.conn)
+        latest = max(latest, cell.t_end)
+        if entry is None or cell.flags & (CELL_FRAME | CELL_TRUNCATE | CELL_BAD_CRC):
+            continue
+        due = cell.timestamp + entry.offset
+        if due - run.T(cell.t_end) <= model.EARLY_LIMIT_NS:
+            latest = max(latest, run.time_of(due))
+    return latest + margin
+
+
+def finish(run, t_ns=None, wait=True):
+    run.checkpoint(quiet_after(run) if t_ns is None else t_ns, wait)
+    run.end_ns = run.ring_clock_ns + 300.0
+    return run
+
+
 def run_workload():
     run = Run("workload", 1, timebase_start=0xFFF000)
-    conns = [3, 17, 64, 100, 130, 255, 256, 400, 513, 640, 700, 777, 800, 901, 1000, 1023]
+    conns = [3, 17, 64, 130, 255, 256, 513, 640, 777, 901, 1000, 1023]
     offsets = [500 + 25 * index for index in range(len(conns))]
     starts = [65500 + 7 * index for index in range(len(conns))]
     entries = windows(conns, 64, offset=offsets, expected=starts)
     start = run.startup(entries)
-    stop = start + 5000.0
-    spray(run, entries, start, stop, PLANE_DELAY, copies=0.1)
+    stop = start + 3000.0
+    spray(run, entries, start, stop, PLANE_DELAY, copies=0.1, flags=CELL_MEASURED)
     due = run.T(stop) + 1200
-    for round_index in range(4):
-        burst(run, conns, dict(entries)[conns[0]].offset, due, lead=400.0)
+    for _ in range(4):
+        burst(run, conns + conns[:4], due, lead=400.0)
     run.figures = FIGURE_WORKLOAD | FIGURE_BURST
     run.notes.append("line rate on every link with out-of-order spraying and 10% multicast copies")
-    quiet = run.time_of(due + 40) + 400.0
-    run.checkpoint(quiet)
-    run.end_ns = run.ring_clock_ns + 200.0
-    return run
+    run.notes.append("a burst of 64 cells due within 4 ns measures the playout interval")
+    return finish(run)
+
+
+def run_burst():
+    run = Run("burst", 2, timebase_start=0x3FFC00)
+    conns = list(range(32))
+    entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
+    run.startup(entries)
+
+    # two bursts of 64 cells, each due within 1 ns, 100 ns apart
+    first = run.T(1500.0)
+    for due in (first, first + 100):
+        burst(run, conns + conns, due, lead=350.0)
+
+    # 31 entries of distinct due times and one tie wait in the near queue under a held timebase
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    run.sorted_groups.append((value + 1, value + 31))
+    order = list(range(1, 32)) + [1]
+    run.rng.shuffle(order)
+    for index, lead in enumerate(order):
+        conn = conns[index]
+        send_ending(run, index % 4, t_hold + 40.0 + 10.0 * (index // 4), conn, value + lead - 500)
+    t_jump = t_hold + 200.0
+    run.run_timebase(t_jump, value + 40)
+    run.notes.append("32 near-queue entries made eligible at once by a timebase step of 40 ns")
+    return finish(run)
+
+
+def run_duplicates():
+    run = Run("duplicates", 3, timebase_start=0x001000)
+    conns = list(range(100, 118))
+    entries = windows(conns, 32, offset=600)
+    start = run.startup(entries)
+
+    # copies 0 to 10 ns apart on two links, and on one link 10 ns apart
+    t = start
+    for index in range(66):
+        conn = conns[index % 8]
+        spacing = index % 11
+        first = index % 4
+        second = (first + 1 + (index // 4) % 3) % 4 if index % 6 else first
+        timestamp = run.T(t) - 100
+        cell = send_ending(run, first, t, conn, timestamp)
+        send_ending(run, second, cell.t_end + (spacing if second != first else 10), conn, timestamp, seq=cell.seq,
+                    tag=cell.tag, backwards=True)
+        t += 25.0
+
+    # copies that arrive after the cell was released, some at its release
+    copies = []
+    for index in range(16):
+        conn = conns[8 + index % 4]
+        timestamp = run.T(t) - 100
+        cell = send_ending(run, index % 4, t, conn, timestamp)
+        due_time = run.time_of(timestamp + 600)
+        copies.append((due_time + (index % 8) * 6 - 6, (index + 2) % 4, cell))
+        t += 25.0
+    for t_copy, link, cell in sorted(copies, key=lambda item: item[0]):
+        send_ending(run, link, t_copy, cell.conn, cell.timestamp, seq=cell.seq, tag=cell.tag, backwards=True)
+
+    # the expected cell still in flight when its successor falls due
+    t = quiet_after(run, 100.0)
+    late_ones = []
+    for index in range(36):
+        conn = conns[12 + index % 6]
+        due = run.T(t) + 700
+        seq = run.next_seq[conn]
+        run.next_seq[conn] = seq + 2
+        send_ending(run, index % 4, t, conn, due - 600, seq=seq + 1)
+        late_ones.append((run.time_of(due) - 12.0 + 0.5 * index, (index + 1) % 4, conn, due - 601, seq))
+        t += 17.0
+    for t_late, link, conn, timestamp, seq in sorted(late_ones):
+        send_ending(run, link, t_late, conn, timestamp, seq=seq, backwards=True)
+    run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
+    run.extra_checks.append(("missing - drop_late", {COUNTERS["missing"]: 1, COUNTERS["drop_late"]: -1}))
+    run.notes.append("multicast copies 0 to 10 ns apart, copies after the release, expected cell in flight")
+    return finish(run)
+
+
+def run_late():
+    run = Run("late", 4, timebase_start=0x7FFF00)
+    early = list(range(200, 208))
+    line = list(range(300, 306))
+    rescue_conns = [400, 401]
+    entries = windows(early, 16, offset=300) + windows(line, 64, base=256, offset=1600)
+    entries += windows(rescue_conns, 32, base=768, offset=400)
+    start = run.startup(entries)
+
+    # line-rate coarse bins of about 102 cells each, held 1.5 us
+    t_line = start + 200.0
+    pattern = lambda run, link, cycle: line[(cycle // 10 + link) % len(line)]
+    spray(run, [(conn, run.entries[conn]) for conn in line], t_line, t_line + 800.0, ((50.0, 50.0, 50.0, 50.0), 30.0),
+          pattern=pattern)
+
+    # arrivals from 40 ns before their due time to 40 ns after it
+    spans = [40, 35, 30, 25, 20, 18, 16, 14, 12, 10, 8, 6, 4, 2, 0, -2, -4, -8, -16, -24, -40]
+    t_due = run.T(start + 2000.0)
+    for index in range(104):
+        conn = early[index % 8]
+        lead = spans[index % len(spans)] if index < 2 * len(spans) else run.rng.uniform(-40.0, 40.0)
+        due = t_due + 30 * index + run.rng.randrange(16)
+        send_ending(run, index % 4, run.time_of(due) - lead, conn, due - 300)
+
+    # a full near queue of waiting entries, whose expected cells arrive late, under a held timebase
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    expected_seq = {conn: run.next_seq[conn] for conn in rescue_conns}
+    for conn in rescue_conns:
+        run.next_seq[conn] += 1
+    for index in range(32):
+        conn = rescue_conns[index % 2]
+        send_ending(run, index % 4, t_hold + 30.0 + 10.0 * (index // 4), conn, value + 1 + index // 2 - 400)
+    t_late = t_hold + 200.0
+    for index, conn in enumerate(rescue_conns):
+        send_ending(run, index, t_late, conn, value - 3 + index - 400, seq=expected_seq[conn], backwards=True)
+    run.run_timebase(t_late + 100.0, value)
+    run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
+    return finish(run)
+
+
+def run_macro():
+    run = Run("macro", 5, timebase_start=0x123400)
+    conns = [4 * index for index in range(36)]
+    pair = [900, 904]
+    entries = windows(conns, 16, offset=700) + windows(pair, 128, base=768, offset=700)
+    start = run.startup(entries)
+
+    # every connection on table macro 0, due times 2.5 ns apart at line rate
+    plane = (80.0, 120.0, 160.0, 200.0)
+    due0 = run.T(start) + 600
+    count = 1200
+    for index in range(count):
+        due = due0 + (5 * index) // 2
+        conn = conns[(7 * index) % len(conns)]
+        link = index % 4
+        send_ending(run, link, run.time_of(due - 700) + plane[link], conn, due - 700, slip=40)
+
+    # two connections of 0.2 cells/ns with 128-slot windows, arriving 520 ns early
+    due1 = due0 + (5 * count) // 2 + 700
+    for index in range(800):
+        due = due1 + (5 * index) // 2
+        conn = pair[index % 2]
+        link = index % 4
+        send_ending(run, link, run.time_of(due) - 520.0 - 2.0 * link, conn, due - 700, slip=40)
+    run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
+    return finish(run)
+
+
+def run_overrun():
+    run = Run("overrun", 6, timebase_start=0xFFE000)
+    overrun = 12
+    long_loss = [20, 21, 22, 23, 24]
+    entries = windows([overrun], 16, offset=600) + windows(long_loss, 32, base=64, offset=400)
+    start = run.startup(entries)
+
+    # 40 cells of conn 12 arrive while latency falls: 16 fit the window, 24 go beyond it
+    t = start
+    base_ts = run.T(t)
+    for index in range(40):
+        send_ending(run, index % 4, t + 2.5 * index, overrun, base_ts + 4 * index - 400)
+    t = run.time_of(base_ts + 4 * 40 + 200) + 100.0
+    for index in range(20):
+        send_ending(run, index % 4, t + 10.0 * index, overrun, run.T(t + 10.0 * index) - 300)
+
+
+    # losses of 1,000, 30,000, 40,000 and 65,535 numbers, then traffic again
+    gaps = {20: 1000, 21: 30000, 22: 40000, 23: 65535, 24: 40000}
+    t = start + 900.0
+    for conn in long_loss:
+        for index in range(8):
+            send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+        t += 100.0
+    t = quiet_after(run, 50.0)
+    for conn in long_loss:
+        if conn == 24:
+            continue
+        run.next_seq[conn] = (run.next_seq[conn] + gaps[conn] - 1) % model.SEQ_MOD
+        for index in range(8):
+            send_ending(run, (index + 1) % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+        t += 100.0
+
+    # a long loss that arrives while the window still holds cells is dropped as late, then restarts
+    conn = 24
+    for index in range(4):
+        send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) + 500)
+    run.next_seq[conn] = (run.next_seq[conn] + gaps[conn]) % model.SEQ_MOD
+    send_ending(run, 1, t + 60.0, conn, run.T(t + 60.0) + 520)
+    t = quiet_after(run, 50.0)
+    for index in range(6):
+        send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+
+    # the connections' expected numbers written back to the table
+    t_check = quiet_after(run, 200.0)
+    run.wait_until(t_check)
+    for conn in [overrun] + long_loss:
+        run.table_check(conn)
+    run.notes.append("window overrun of a 16-slot window, losses of up to 65,535 numbers")
+    return finish(run, run.ring_clock_ns + 100.0)
+
+
+def run_span():
+    run = Run("span", 7, timebase_start=0xFFD000)
+    held = list(range(500, 506))
+    short = [520, 521]
+    early = [530]
+    entries = windows(held, 128, offset=500) + windows(short, 64, base=768, offset=100)
+    entries += windows(early, 32, base=896, offset=4095)
+    start = run.startup(entries)
+
+    # timestamps 0, 4,000 and 9,000 ns ahead of the timebase, mixed at line rate for 1.6 us
+    def pattern(run, link, cycle):
+        choice = run.rng.random()
+        if choice < 0.06:
+            return early[0]
+        if choice < 0.3:
+            return short[int(choice * 100) % 2]
+        return held[(cycle // 10 + link) % len(held)]
+
+    sent = spray(run, entries, start, start + 1600.0, ((20.0, 20.0, 20.0, 20.0), 10.0), pattern=pattern)
+
+    # leads per connection, rewritten in sequence order so that timestamps keep increasing
+    for conn in held + short + early:
+        mine = sorted((cell for cell in sent if cell.conn == conn), key=lambda cell: cell.seq)
+        previous = None
+        for cell in mine:
+            lead = 4000 if conn in held else (0 if conn in short else 9000)
+            value = run.T(cell.t_end) + lead
+            if previous is not None and value <= previous:
+                value = previous + 1
+            cell.timestamp = value
+            previous = value
+        if mine:
+            run.last_timestamp[conn] = previous
+    run.notes.append("timestamps 0, 4,000 and 9,000 ns ahead of the timebase across a timebase wrap")
+    return finish(run)
+
+
+def run_reconfig():
+    run = Run("reconfig", 8, timebase_start=0x500000)
+    resize, reuse, newcomer, live_offset, live_expected, spare = 600, 601, 602, 603, 604, 605
+    traffic = [610, 611, 612, 613]
+    entries = windows([resize], 8, base=0, offset=4000) + windows([reuse], 16, base=16, offset=3500)
+    entries += [(newcomer, Entry(0, 32, 4, 0, 300))]
+    entries += windows([live_offset, live_expected], 64, base=64, offset=500)
+    entries += [(spare, Entry(0, 512, 3, 0, 100))]
+    entries += windows(traffic, 64, base=256, offset=400)
+    start = run.startup(entries)
+
+    # cells held in the connections to be changed
+    t = start
+    for index in range(6):
+        send_ending(run, index % 4, t + 12.0 * index, resize, run.T(t) - 100 + index)
+    for index in range(60):
+        conn = (live_offset, live_expected)[index % 2]
+        send_ending(run, index % 4, t + 100.0 + 10.0 * index, conn, run.T(t + 100.0 + 10.0 * index) - 100)
+    t_reuse = start + 2000.0
+    for index in range(6):
+        send_ending(run, (index + 1) % 4, t_reuse + 12.0 * index, reuse, run.T(t_reuse) - 100 + index)
+    held_until = run.time_of(run.T(t_reuse) + 3400 + 6) + 50.0
+
+    # refused while live, enabled or holding cells, accepted after the cells have left
+    run.table_set(live_offset, Entry(0, 0, 0, 0, 800), t_ns=start + 150.0, mask=ENTRY_OFFSET, refused=True,
+                  label="live offset change")
+    run.table_set(live_expected, Entry(0, 0, 0, 5000, 0), mask=ENTRY_EXPECTED, refused=True,
+                  label="live expected change")
+    run.table_set(resize, Entry(1, 0, 4, run.next_seq[resize], 4000), refused=True, label="resize enabled")
+    run.table_set(resize, Entry(0), mask=ENTRY_ENABLE, label="disable with cells held")
+    run.table_set(resize, Entry(0, 0, 4, 0, 4000), refused=True, label="resize disabled with cells held")
+    run.table_set(reuse, Entry(0), t_ns=max(run.ring_clock_ns, t_reuse + 100.0), mask=ENTRY_ENABLE,
+                  label="disable the old owner")
+    run.table_set(newcomer, Entry(1, 16, 4, 0, 300), label="new connection on the old base")
+    end_config = run.ring_clock_ns
+
+    # arrivals of the disabled connection are dropped, the newcomer's meet the old owner's held slots
+    t = end_config + 50.0
+    for index in range(4):
+        send_ending(run, index % 4, t + 15.0 * index, resize, run.T(t) - 100 + 10 + index)
+    for index in range(4):
+        send_ending(run, (index + 2) % 4, t + 60.0 + 15.0 * index, newcomer, run.T(t + 60.0) - 200 + index)
+
+    t_after = max(held_until, quiet_after(run, 100.0))
+    run.wait_until(t_after)
+    run.table_set(resize, Entry(0, 0, 4, 20, 1500), label="resize after the cells left")
+    run.table_set(resize, Entry(1), mask=ENTRY_ENABLE, label="enable")
+    t = run.ring_clock_ns + 50.0
+    run.next_seq[resize] = 20
+    for index in range(16):
+        send_ending(run, index % 4, t + 10.0 * index, resize, run.T(t + 10.0 * index) - 1400)
+
+    # a ring reset in mid-traffic, the enable written again after it
+    t_ring = quiet_after(run, 50.0)
+    spray(run, [(conn, run.entries[conn]) for conn in traffic], t_ring, t_ring + 600.0,
+          ((30.0, 30.0, 30.0, 30.0), 20.0))
+    t_reset = t_ring + 250.0
+    run.reset(["ring"], t_reset)
+    run.wait_until(t_reset + RESET_MIN_PS["ring"] / 1000.0 + 5.0)
+    run.ring_read(ADDR_STATUS, 0, 0, flags=RING_OPTIONAL)
+    run.enable(True)
+    run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
+
+    # ring resets in every ring cycle of a table write's handshake, on a connection without traffic
+    t_sweep = quiet_after(run, 200.0)
+    run.wait_until(t_sweep)
+    for delay in (3, 8, 9, 10, 11, 12, 13, 16):
+        value = Entry(0, 512, 3, delay * 3, 100 + delay)
+        run.ring_op(RING_TABLE_RESET, 0, 0, spare, value.encode(), 0, (RESET_MIN_PS["ring"] << 32) | delay)
+        run.ring_clock_ns += 2 * TABLE_READ_NS + 4 * WRITE_NS + 3 * READ_NS + 300.0
+    run.notes.append("refused and accepted table writes, a ring reset in mid-traffic and 8 in a table write")
+    return finish(run, wait=False)
+
+
+def link_starts(run, link, t_from, t_to):
+    """Start cycles of the cells already placed on a link between two times."""
+    return [cell.start_cycle for cell in run.cells
+            if cell.link == link and t_from <= run.link_ns(link, cell.start_cycle) < t_to]
+
+
+def run_reset_link():
+    run = Run("reset_link", 9, timebase_start=0x200000)
+    conns = list(range(700, 712))
+    entries = windows(conns, 64, offset=500)
+    start = run.startup(entries)
+    spray(run, entries, start, start + 6000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+
+    # each link reset alone, released so that the next start beat falls in the first cycle after it, or up to
+    # 15 ns before, which sweeps the reset over a cell's FIFO transfer, its classification and its write
+    for link in (0, 1, 3):
+        starts = link_starts(run, link, start + 500.0, start + 5500.0)
+        for index in range(6):
+            cycle = starts[(index * 37 + link * 11) % len(starts)]
+            before_ps = 300 + index * 2900 + link * 310
+            length_ps = 4 * LINK_PS[link]
+            run.reset_at_link([f"rx{link}"], link, cycle, -(length_ps + before_ps), length_ps)
+
+    # link 2 reset within 30 ps of a core clock edge, the other links carrying on undisturbed
+    for index in range(5):
+        edge_ps = (CORE_PS - CORE_PS // 2) + CORE_PS * (1200 + 1100 * index)
+        run.reset(["rx2"], edge_ps / 1000.0, 4 * LINK_PS[2], offset_ps=(index % 3 - 1) * 30)
+    run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
+    run.notes.append("link resets of 4 periods alone, swept over a cell and placed at core clock edges")
+    return finish(run)
+
+
+def run_reset_core():
+    run = Run("reset_core", 10, timebase_start=0x654300)
+    conns = list(range(720, 732))
+    entries = windows(conns, 64, offset=400)
+    start = run.startup(entries)
+    spray(run, entries, start, start + 6000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    run.checkpoint(start + 1000.0)
+
+    # core resets of 20 ns in mid-traffic, at core, ring and link phases that move by a fraction of a cycle
+    for index in range(4):
+        t_reset = start + 3000.0 + 700.0 * index + 0.37 * index + 1.9 * index
+        run.reset(["core"], t_reset)
+        run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 0.5)
+        run.ring_read(ADDR_STATUS, 0, 0)
+    run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
+    run.notes.append("core resets of 20 ns alone in mid-traffic, a ring access right after each")
+    return finish(run)
+
+
+def run_reset_all():
+    run = Run("reset_all", 11, timebase_start=0x000100)
+    run.power_on_ps = RESET_MIN_PS["core"]
+    conns = list(range(740, 748))
+    entries = windows(conns, 64, offset=400)
+    start = run.startup(entries)
+    spray(run, entries, start, start + 5000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+
+    # every reset together at the minimum length, twice, then the enable written again
+    for index, t_reset in enumerate((start + 1500.0, start + 3300.7)):
+        run.reset(["core", "rx0", "rx1", "rx2", "rx3", "ring"], t_reset)
+        run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 0.2)
+        run.ring_read(ADDR_STATUS, 0, 0, flags=RING_OPTIONAL)
+        run.enable(True)
+        run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
+    run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
+    run.notes.append("power-on and mid-traffic resets of every domain together at the minimum length")
+    return finish(run)
+
+
+def run_errors():
+    run = Run("errors", 12, timebase_start=0xABC000)
+    conns = [800, 801, 802, 803]
+    off = 804
+    entries = windows(conns, 32, offset=300) + [(off, Entry(0, 128, 4, 0, 300))]
+    start = run.startup(entries)
+
+    t = start
+    for index in range(80):
+        link = index % 4
+        kind = index % 10
+        conn = conns[index % 4]
+        when = t + 12.0 * index
+        if kind == 0:
+            send_ending(run, link, when, conn, run.T(when) - 100, flags=CELL_BAD_CRC, untracked=True)
+            run.next_seq[conn] -= 1
+        elif kind == 1:
+            send_ending(run, link, when, conn, run.T(when) - 100, flags=CELL_RESERVED)
+        elif kind == 2:
+            send_ending(run, link, when, conn, 0, seq=0, flags=CELL_FRAME, tag=0, untracked=True)
+        elif kind == 3:
+            send_ending(run, link, when, conn, 0, seq=0, flags=CELL_FRAME | CELL_CONTINUATION, tag=0,
+                        untracked=True)
+        elif kind == 4:
+            send_ending(run, link, when, conn, run.T(when) - 100, flags=CELL_TRUNCATE, untracked=True)
+            run.next_seq[conn] -= 1
+        elif kind == 5:
+            send_ending(run, link, when, off, run.T(when) - 100, seq=index, untracked=True)
+        elif kind == 6:
+            send_ending(run, link, when, conn, run.T(when) + 9000 - 300, untracked=True)
+            run.next_seq[conn] -= 1
+        else:
+            send_ending(run, link, when, conn, run.T(when) - 100)
+
+    # the global enable off for a while, and cells behind their connection's expected number
+    t_off = t + 1200.0
+    run.enable(False, t_off)
+    t_on = t_off + 400.0
+    for index in range(8):
+        send_ending(run, index % 4, t_off + 100.0 + 20.0 * index, conns[index % 4], run.T(t_off + 100.0 + 20.0 * index) - 100)
+    run.enable(True, t_on)
+    t = t_on + 200.0
+    for index in range(8):
+        conn = conns[index % 4]
+        send_ending(run, index % 4, t + 15.0 * index, conn, run.T(t + 15.0 * index) - 100,
+                    seq=run.next_seq[conn] - 20, untracked=True)
+    for index in range(8):
+        send_ending(run, index % 4, t + 200.0 + 15.0 * index, conns[index % 4], run.T(t + 200.0 + 15.0 * index) - 100)
+    run.notes.append("header CRC errors, framing errors, truncated cells, reserved bits, disabled and early cells")
+    return finish(run)
 
 
 RUNS = {
     "workload": run_workload,
+    "burst": run_burst,
+    "duplicates": run_duplicates,
+    "late": run_late,
+    "macro": run_macro,
+    "overrun": run_overrun,
+    "span": run_span,
+    "reconfig": run_reconfig,
+    "reset_link": run_reset_link,
+    "reset_core": run_reset_core,
+    "reset_all": run_reset_all,
+    "errors": run_errors,
 }
 
 

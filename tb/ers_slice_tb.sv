@@ -75,31 +75,41 @@ module ers_slice_tb;
     .scan_out       (scan_out)
   );
 
+  // every time of the run counts from the epoch, set once the table is configured
+  longint epoch = -1;
+
   // link drivers
   int launched [4];
+  int measured [4];
   int first_cycle [4];
   int last_cycle [4];
+  longint first_rise [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_link
     ers_tb_link #(.LINK(p)) u_link (
       .rx_clk      (rx_clk[p]),
       .rx_data     (rx_data[p]),
       .rx_frame    (rx_frame[p]),
+      .epoch       (epoch),
       .launched    (launched[p]),
+      .measured    (measured[p]),
       .first_cycle (first_cycle[p]),
-      .last_cycle  (last_cycle[p])
+      .last_cycle  (last_cycle[p]),
+      .first_rise  (first_rise[p])
     );
   end
 
   // error reporting
   int errors;
+  bit trace_ring;
+  bit trace_out;
   bit finished;
 
   task automatic fail(input string message);
     if (finished) return;
     errors++;
     $display("BENCH ERROR %0t ps: %s", $time, message);
-    if (errors >= 20) begin
+    if (errors >= 20 && !trace_out) begin
       $display("BENCH FAIL: %0d errors in run %s", errors, name);
       finished = 1'b1;
       $finish;
@@ -169,7 +179,7 @@ module ers_slice_tb;
   initial begin
     #1;
     timebase_value = params[P_TIMEBASE][23:0];
-    timebase_rate = 1;
+    timebase_rate = 0;
     timebase_start = 0;
   end
 
@@ -188,11 +198,16 @@ module ers_slice_tb;
     timebase <= timebase_at($time);
   end
 
-  // resets and timebase changes at their times
+  // power-on reset, then resets and timebase changes at their times
   initial begin
     core_rst_n = 1'b0;
     rx_rst_n = 4'b0000;
     ring_rst_n = 1'b0;
+    #1;
+    #(longint'(params[P_POWER_ON_PS]) - 1);
+    core_rst_n = 1'b1;
+    rx_rst_n = 4'b1111;
+    ring_rst_n = 1'b1;
   end
 
   task automatic pulse_reset(input logic [7:0] mask, input longint length);
@@ -211,19 +226,30 @@ module ers_slice_tb;
 
   initial begin
     longint at;
-    #1;
+    int kind;
+    int link;
+    wait (epoch >= 0);
     for (int i = 0; i < timed_count; i++) begin
-      at = longint'(timed[i][127:96]);
+      kind = int'(timed[i][71:64]);
+      link = int'(timed[i][47:40]);
+      if (kind == TIMED_RESET_LINK) begin
+        wait (first_rise[link] >= 0);
+        at = first_rise[link] + longint'(timed[i][127:96]) * longint'(params[P_LINK_PS + link]);
+      end else begin
+        at = epoch + longint'(timed[i][127:96]);
+      end
+      at += longint'($signed(timed[i][95:80]));
       if (at > $time) begin
         #(at - $time);
       end
-      if (int'(timed[i][95:64]) == TIMED_RESET) begin
+      if (kind == TIMED_RESET || kind == TIMED_RESET_LINK) begin
         automatic logic [7:0] mask = timed[i][39:32];
         automatic longint length = longint'(timed[i][31:0]);
         fork
           pulse_reset(mask, length);
         join_none
-      end else if (int'(timed[i][95:64]) == TIMED_TIMEBASE) begin
+      end else if (kind == TIMED_TIMEBASE) begin
+        @(negedge core_clk);
         timebase_value = timed[i][55:32];
         timebase_rate = int'(timed[i][31:0]);
         timebase_start = $time;
@@ -321,6 +347,10 @@ module ers_slice_tb;
     end
     i = conn_list[conn][found];
     matched[i] = 1'b1;
+    if (trace_out) begin
+      $display("out %0d ps: conn %0d seq %0d due %0d window %0d to %0d ps", t_cycle, conn, field(i, 6), field(i, 4),
+               field(i, 3), field(i, 2));
+    end
     conn_position[conn] = found + 1;
     tag = field(i, 5);
     flags = field(i, 1);
@@ -349,13 +379,23 @@ module ers_slice_tb;
     end
   endtask
 
+  // a cycle that starts with the core reset asserted carries no word and no credit
+  bit reset_cycle;
+
+  always @(posedge core_clk) begin
+    reset_cycle = core_rst_n !== 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_cycle && $time > 100000 && (out_valid !== 1'b0 || cr_return !== 4'b0000)) begin
+      fail($sformatf("out_valid %b, cr_return %b in a cycle of the core reset", out_valid, cr_return));
+    end
+  end
+
   always @(negedge core_clk) begin
     if (out_valid === 1'b1) begin
       words++;
-      if (core_rst_n !== 1'b1) begin
-        fail("out_valid during core reset");
-      end
-      match_word(out_conn, out_data, longint'($time) - core_ps / 2);
+      match_word(out_conn, out_data, longint'($time) - core_ps / 2 - epoch);
     end else if (out_valid !== 1'b0 && $time > 100000) begin
       fail("out_valid is unknown");
     end
@@ -380,6 +420,15 @@ module ers_slice_tb;
     ring_sent = 0;
     ring_returned = 0;
     ring_bytes = 0;
+  end
+
+  initial trace_ring = $test$plusargs("trace_ring");
+  initial trace_out = $test$plusargs("trace_out");
+
+  always @(negedge ring_clk) begin
+    if (trace_ring && (ring_in_valid || ring_out_valid === 1'b1)) begin
+      $display("ring %0t ps: in %0d %02h out %0d %02h", $time, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+    end
   end
 
   always @(negedge ring_clk) begin
@@ -433,9 +482,13 @@ module ers_slice_tb;
     pending_write[id % RING_PENDING] = write;
     pending_optional[id % RING_PENDING] = optional;
     ring_sent++;
+    // a ring reset ends the packet, since the ring starts again with byte 0 after it
     for (int b = 0; b < 8; b++) begin
       @(posedge ring_clk);
       #1000;
+      if (ring_rst_n !== 1'b1) begin
+        break;
+      end
       ring_in_valid = 1'b1;
       ring_in_data = bytes[b];
     end
@@ -566,7 +619,60 @@ module ers_slice_tb;
     end
   endtask
 
+  int table_writes_whole = 0;
+  bit sweep_known = 1'b0;
+  logic [9:0] sweep_conn;
+  logic [63:0] sweep_entry;
   int config_refusals = 0;
+
+  // a table write whose handshake meets a ring reset: the entry must end old or new, never mixed
+  task automatic table_write_reset(input logic [9:0] conn, input logic [63:0] entry, input int delay_cycles,
+                                   input longint length);
+    logic [63:0] previous;
+    logic [63:0] after;
+    logic [31:0] status;
+    int id;
+    bit returned;
+    if (sweep_known && sweep_conn == conn) begin
+      previous = sweep_entry;
+    end else begin
+      table_read(conn, previous);
+    end
+    ring_write(ADDR_TBL_ADDR, {22'd0, conn});
+    ring_write(ADDR_TBL_LO, entry[31:0]);
+    ring_write(ADDR_TBL_HI, entry[63:32]);
+    ring_drain();
+    fork
+      ring_send(1'b1, ADDR_TBL_CMD, 32'd2, 1'b1, id);
+      begin
+        repeat (delay_cycles) @(posedge ring_clk);
+        #2000;
+        ring_rst_n = 1'b0;
+        #(length);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_wait(id, returned);
+
+    // the first ring cycle after the reset carries a packet that may be ignored
+    @(posedge ring_clk);
+    ring_packet(1'b0, ADDR_STATUS, 32'd0, 1'b1, status, returned, returned);
+    ring_write(ADDR_CTRL, 32'd1);
+    ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
+    if (status[STATUS_REFUSED]) begin
+      fail("the refused flag survived a ring reset");
+    end
+    table_read(conn, after);
+    if (after != previous && after != entry) begin
+      fail($sformatf("ring reset %0d cycles into a table write left conn %0d at 0x%016h (old 0x%016h, new 0x%016h)",
+                     delay_cycles, conn, after, previous, entry));
+    end
+    table_writes_whole += (after == entry) ? 1 : 0;
+    sweep_known = 1'b1;
+    sweep_conn = conn;
+    sweep_entry = after;
+  endtask
+
 
   // counters and bench quantities against the model's ranges
   task automatic checkpoint(input int group);
@@ -587,10 +693,21 @@ module ers_slice_tb;
     end
     quantity[36] = words;
     quantity[37] = config_refusals;
+    quantity[38] = table_writes_whole;
     ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
-    for (int c = 0; c < COUNTERS; c++) begin
-      ring_read(ADDR_COUNTER + 16'(4 * c), counter[c]);
-      quantity[c] = longint'(counter[c]);
+
+    // the counter reads go out back to back and their returns are collected after
+    begin
+      int ids [COUNTERS];
+      bit returned;
+      for (int c = 0; c < COUNTERS; c++) begin
+        ring_send(1'b0, ADDR_COUNTER + 16'(4 * c), 32'd0, 1'b0, ids[c]);
+      end
+      for (int c = 0; c < COUNTERS; c++) begin
+        ring_wait(ids[c], returned);
+        counter[c] = pending_data[ids[c] % RING_PENDING];
+        quantity[c] = longint'(counter[c]);
+      end
     end
     for (int i = 0; i < check_count; i++) begin
       if (int'(checks[i][63:32]) != group) continue;
@@ -638,13 +755,15 @@ module ers_slice_tb;
         $display("FIGURE playout_cycles_per_cell %0.3f", figure);
       end
     end
+    // cycles of the measured line-rate cells over the cells the link took, every credit missing counted lost
     if (params[P_FIGURES][0]) begin
       worst = 0.0;
       for (int p = 0; p < 4; p++) begin
-        if (credits[p] < 2) begin
-          fail($sformatf("link %0d returned %0d credits", p, credits[p]));
+        automatic int taken = measured[p] - (launched[p] - credits[p]);
+        if (taken < 2) begin
+          fail($sformatf("link %0d took %0d of its %0d measured cells", p, taken, measured[p]));
         end else begin
-          figure = real'(last_cycle[p] - first_cycle[p]) / real'(credits[p] - 1);
+          figure = real'(last_cycle[p] - first_cycle[p]) / real'(taken - 1);
           if (figure > worst) worst = figure;
         end
       end
@@ -673,9 +792,10 @@ module ers_slice_tb;
     longint at;
     longint behind;
     #2;
+    #(longint'(params[P_POWER_ON_PS]) + 100000);
     for (int i = 0; i < ring_count; i++) begin
       op = ring_ops[i];
-      at = longint'(op[255:224]) * 1000;
+      at = (epoch < 0 ? 0 : epoch) + longint'(op[255:224]) * 1000;
       kind = int'(op[223:216]);
       flags = op[215:208];
       addr = op[207:192];
@@ -711,6 +831,18 @@ module ers_slice_tb;
           end
         end
         RING_END: finish_run();
+        RING_TABLE_RESET: table_write_reset(addr[9:0], data, int'(expect_value[15:0]),
+                                            longint'(expect_value[63:32]));
+        RING_EPOCH: begin
+          ring_drain();
+          at = ($time / 1000000 + 2) * 1000000;
+          #(at - $time);
+          @(negedge core_clk);
+          timebase_start = $time;
+          timebase_rate = 1;
+          epoch = $time;
+          $display("epoch at %0t ps", $time);
+        end
         default: fail($sformatf("unknown ring operation %0d", kind));
       endcase
     end
@@ -719,8 +851,13 @@ module ers_slice_tb;
 
   // watchdog
   initial begin
-    #1;
-    #(longint'(params[P_WATCHDOG_NS]) * 1000);
+    fork
+      wait (epoch >= 0);
+      #400000000;
+    join_any
+    if (epoch >= 0) begin
+      #(longint'(params[P_WATCHDOG_NS]) * 1000);
+    end
     if (!finished) begin
       $display("BENCH FAIL: watchdog at %0t ps in run %s", $time, name);
       finished = 1'b1;

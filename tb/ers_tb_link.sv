@@ -6,9 +6,12 @@ module ers_tb_link
   output logic        rx_clk,
   output logic [31:0] rx_data,
   output logic [1:0]  rx_frame,
+  input  longint      epoch,
   output int          launched,
+  output int          measured,
   output int          first_cycle,
-  output int          last_cycle
+  output int          last_cycle,
+  output longint      first_rise
 );
 
   timeunit 1ps;
@@ -46,8 +49,10 @@ module ers_tb_link
     rx_data = '0;
     rx_frame = 2'b00;
     launched = 0;
+    measured = 0;
     first_cycle = -1;
     last_cycle = -1;
+    first_rise = -1;
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
@@ -73,33 +78,44 @@ module ers_tb_link
     logic [7:0] flags;
     logic [63:0] word;
     logic [3:0] code;
+    longint first;
     #1;
     #(phase - quarter - 1);
     cycle = 0;
+    first = -1;
     position = 0;
     forever begin
       word = 64'd0;
       code = 4'b1100;
-      while (position < index.size() && cycle >= int'(cells[index[position]][127:96]) + 10) begin
+
+      // cell cycles count from the first rising edge after the epoch
+      if (first < 0 && epoch >= 0 && longint'($time) + quarter >= epoch) begin
+        first = cycle;
+        first_rise = longint'($time) + quarter;
+      end
+      while (first >= 0 && position < index.size() && cycle - first >= int'(cells[index[position]][127:96]) + 10) begin
         position++;
       end
-      if (position < index.size()) begin
-        start = int'(cells[index[position]][127:96]);
+      if (first >= 0 && position < index.size()) begin
+        start = int'(cells[index[position]][127:96]) + int'(first);
         flags = cells[index[position]][63:56];
         length = flags[CELL_FRAME] ? 1 : (flags[CELL_TRUNCATE] ? TRUNCATED_BEATS : 10);
         beat = cycle - start;
         if (beat >= 0 && beat < length) begin
           if (flags[CELL_FRAME]) begin
-            code = 4'b0001;
+            code = flags[CELL_CONTINUATION] ? 4'b0000 : 4'b0001;
           end else begin
             word = cell_beat(index[position], beat);
             code = beat == 0 ? 4'b0011 : 4'b0000;
             if (beat == 0) begin
               launched++;
-              if (first_cycle < 0) begin
-                first_cycle = cycle;
+              if (flags[CELL_MEASURED]) begin
+                measured++;
+                if (first_cycle < 0) begin
+                  first_cycle = cycle;
+                end
+                last_cycle = cycle;
               end
-              last_cycle = cycle;
             end
           end
         end

@@ -21,14 +21,17 @@ package ers_tb_pkg;
   localparam int P_LINK_PHASE_PS = 12;
   localparam int P_TIMEBASE = 16;
   localparam int P_FIGURES = 17;
-  localparam int P_TRAFFIC_NS = 18;
+  localparam int P_EPOCH_NS = 18;
   localparam int P_CORE_PS = 19;
+  localparam int P_POWER_ON_PS = 20;
 
   // cell flags
   localparam int CELL_BAD_CRC = 0;
   localparam int CELL_RESERVED = 1;
   localparam int CELL_FRAME = 2;
   localparam int CELL_TRUNCATE = 3;
+  localparam int CELL_CONTINUATION = 4;
+  localparam int CELL_MEASURED = 5;
   localparam int TRUNCATED_BEATS = 5;
 
   // expected release flags
@@ -46,6 +49,8 @@ package ers_tb_pkg;
   localparam int RING_CHECKPOINT = 6;
   localparam int RING_WAIT = 7;
   localparam int RING_END = 8;
+  localparam int RING_EPOCH = 9;
+  localparam int RING_TABLE_RESET = 10;
 
   localparam int RING_OPTIONAL = 0;
   localparam int TABLE_REFUSED = 1;
@@ -54,6 +59,7 @@ package ers_tb_pkg;
   // timed events
   localparam int TIMED_RESET = 1;
   localparam int TIMED_TIMEBASE = 2;
+  localparam int TIMED_RESET_LINK = 3;
 
   // register map
   localparam logic [15:0] ADDR_CTRL = 16'h000;
