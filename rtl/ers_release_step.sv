@@ -126,14 +126,14 @@ module ers_release_step
   logic                           d_gap_small;
   logic [COUNT_W-1:0]             d_gap_count;
   logic [COUNT_W-1:0]             d_examined;
+  logic [NUM_BANKS:0]             d_examined_onehot;
   logic                           d_expected_match;
   logic                           d_due_passed;
   logic                           d_due_next;
   logic                           d_now_parity;
   logic                           d_late_two;
   logic                           d_late_one;
-  logic [NUM_BANKS-1:0]           d_exam;
-  logic [NUM_BANKS-1:0][BANK_W-1:0] d_position;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] d_blocks_at;
   logic [NUM_BANKS-1:0][ROW_W-1:0] d_exam_row;
   logic [NUM_BANKS:1][SEQ_W-1:0]  d_expected_plus;
   logic [SEQ_W-1:0]               d_seq_plus;
@@ -274,14 +274,16 @@ module ers_release_step
       d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
       d_gap_count <= gap[COUNT_W-1:0];
       d_examined <= gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(gap[BANK_W-1:0]);
+      d_examined_onehot <= gap_large ? (NUM_BANKS + 1)'(1) << NUM_BANKS : (NUM_BANKS + 1)'(1) << gap[BANK_W-1:0];
       d_expected_match <= expected == p_seq;
       d_due_passed <= p_rescue | due_lead[TIME_W-1] | (due_lead == '0);
       d_due_next <= due_lead == TIME_W'(1);
       d_now_parity <= now[0];
       d_late_two <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
       d_late_one <= due_lead == {TIME_W{1'b1}};
-      d_exam <= exam;
-      d_position <= position;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        d_blocks_at[bank] <= exam[bank] ? (NUM_BANKS'(1) << position[bank]) : '0;
+      end
       d_exam_row <= exam_row;
       d_seq_plus <= p_seq + SEQ_W'(1);
       for (int k = 1; k <= NUM_BANKS; k++) begin
@@ -307,23 +309,25 @@ module ers_release_step
   logic                 any_blocked;
   logic [COUNT_W-1:0]   skip_count;
 
+  logic [NUM_BANKS:0]   skip_onehot;
+
   always_comb begin
     // a done slot still holds a cell of the previous lap of the window, so its number is missing too
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      blocked[bank] = d_exam[bank] & ((sq_state[bank] == SLOT_RESERVED) | (sq_state[bank] == SLOT_HELD));
+      blocked[bank] = sq_state[bank][0] ^ sq_state[bank][1];
     end
     blocked_at = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (d_position[bank] == BANK_W'(i)) begin
-          blocked_at[i] = blocked_at[i] | blocked[bank];
-        end
+        blocked_at[i] = blocked_at[i] | (blocked[bank] & d_blocks_at[bank][i]);
       end
     end
-    any_blocked = |blocked;
+    any_blocked = |blocked_at;
+    skip_onehot = d_examined_onehot;
     skip_count = d_examined;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
       if (blocked_at[i]) begin
+        skip_onehot = (NUM_BANKS + 1)'(1) << i;
         skip_count = COUNT_W'(i);
       end
     end
@@ -372,7 +376,7 @@ module ers_release_step
   assign ahead = held & ~d_gap_zero & d_in_window;
   assign release_skip = ahead & d_gap_small & ~any_blocked;
   assign skip = ahead & ~release_skip;
-  assign skip_update = skip & (skip_count != '0);
+  assign skip_update = skip & ~skip_onehot[0];
 
   assign release_any = release_direct | release_skip | rescue_go;
   assign free_entry = retire | stale_free | stale_held | release_direct | release_skip;
@@ -405,12 +409,12 @@ module ers_release_step
   assign upd_idx = d_cache;
 
   always_comb begin
-    upd_expected = d_seq_plus;
-    if (!d_rescue && !d_gap_zero && !release_skip) begin
+    if (d_rescue || d_gap_zero || release_skip) begin
+      upd_expected = d_seq_plus;
+    end else begin
+      upd_expected = '0;
       for (int k = 1; k <= NUM_BANKS; k++) begin
-        if (skip_count == COUNT_W'(k)) begin
-          upd_expected = d_expected_plus[k];
-        end
+        upd_expected = upd_expected | ({SEQ_W{skip_onehot[k]}} & d_expected_plus[k]);
       end
     end
   end

@@ -119,36 +119,22 @@ module ers_wheel_bank
   logic [8:0] walk_link;
   logic       walk_sampling;
 
-  assign walk_sampling = (walk_state == WALK_WRITE) & ~ins_push;
+  assign walk_sampling = walk_state == WALK_WRITE;
 
-  // Read ports. A cycle with a store insert into this bank never grants the descriptor port, so the
-  // store borrows the ports of the walker in that cycle.
-  logic [4:0] fine_port_index;
-  logic [4:0] coarse_port_index;
-  logic [8:0] fine_port;
-  logic [8:0] coarse_port;
+  // read ports: the store insert's own, the walker's and the drainer's
+  logic [4:0] walk_coarse_index;
+  logic [8:0] walk_fine_port;
+  logic [8:0] walk_coarse_port;
   logic [7:0] drain_fine_row;
 
-  always_comb begin
-    if (ins_push) begin
-      fine_port_index = ins_fine_index;
-      coarse_port_index = ins_coarse_index;
-    end else if (walk_state == WALK_WRITE) begin
-      fine_port_index = walk_index;
-      coarse_port_index = walk_index;
-    end else begin
-      fine_port_index = walk_index;
-      coarse_port_index = coarse_index;
-    end
-  end
-
-  assign fine_port = fine_head[fine_port_index];
-  assign coarse_port = coarse_head[coarse_port_index];
+  assign walk_coarse_index = walk_sampling ? walk_index : coarse_index;
+  assign walk_fine_port = fine_head[walk_index];
+  assign walk_coarse_port = coarse_head[walk_coarse_index];
   assign drain_fine_row = fine_row[fine_index];
 
   assign cand_now = now_head[now_input];
-  assign cand_fine = fine_port;
-  assign cand_coarse = coarse_port;
+  assign cand_fine = fine_head[ins_fine_index];
+  assign cand_coarse = coarse_head[ins_coarse_index];
   assign cand_park = coarse_head[park_index];
 
   logic [8:0] walk_link_head;
@@ -156,8 +142,8 @@ module ers_wheel_bank
   always_comb begin
     case (walk_kind)
       KIND_NOW: walk_link_head = now_head[now_input];
-      KIND_FINE: walk_link_head = fine_port;
-      default: walk_link_head = coarse_port;
+      KIND_FINE: walk_link_head = walk_fine_port;
+      default: walk_link_head = walk_coarse_port;
     endcase
   end
 
@@ -201,7 +187,7 @@ module ers_wheel_bank
   assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
   assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid & ~grant_drain;
   assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid & ~grant_drain;
-  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~ins_push & ~grant_walk_read;
+  assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~grant_walk_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,7 +213,7 @@ module ers_wheel_bank
       req_row <= drain_fine_row;
     end else begin
       req_engine <= REQ_WALK_READ;
-      req_row <= coarse_port[7:0];
+      req_row <= walk_coarse_port[7:0];
     end
   end
 
@@ -416,23 +402,20 @@ module ers_wheel_bank
 
   assign walk_push = grant_walk_write;
 
-  // a store push and a walker push never fall in one cycle, so both share the row of the new head
-  logic [ROW_W-1:0] push_row;
-
-  assign push_row = store_pending ? store_row : walk_row;
-
   // only the valid bit of a head is reset
   for (genvar bin = 0; bin < 32; bin++) begin : g_bin
-    logic coarse_push;
+    logic coarse_store;
+    logic coarse_walk;
     logic coarse_pop;
-    logic fine_push;
+    logic fine_store;
+    logic fine_walk;
     logic fine_pop;
 
-    assign coarse_push = (store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin))))
-                       | (walk_push & walk_kind[1] & (walk_index == bin));
+    assign coarse_store = store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin)));
+    assign coarse_walk = walk_push & walk_kind[1] & (walk_index == bin);
     assign coarse_pop = walk_pop & (coarse_index == bin);
-    assign fine_push = (store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin))
-                     | (walk_push & (walk_kind == KIND_FINE) & (walk_index == bin));
+    assign fine_store = store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin);
+    assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
     assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
 
     always_ff @(posedge clk) begin
@@ -440,7 +423,7 @@ module ers_wheel_bank
         coarse_valid[bin] <= 1'b0;
       end else if (coarse_pop) begin
         coarse_valid[bin] <= resp_link_head[8];
-      end else if (coarse_push) begin
+      end else if (coarse_store | coarse_walk) begin
         coarse_valid[bin] <= 1'b1;
       end
     end
@@ -448,8 +431,10 @@ module ers_wheel_bank
     always_ff @(posedge clk) begin
       if (coarse_pop) begin
         coarse_row[bin] <= resp_link_head[7:0];
-      end else if (coarse_push) begin
-        coarse_row[bin] <= push_row;
+      end else if (coarse_store) begin
+        coarse_row[bin] <= store_row;
+      end else if (coarse_walk) begin
+        coarse_row[bin] <= walk_row;
       end
     end
 
@@ -458,7 +443,7 @@ module ers_wheel_bank
         fine_valid[bin] <= 1'b0;
       end else if (fine_pop) begin
         fine_valid[bin] <= resp_link_head[8];
-      end else if (fine_push) begin
+      end else if (fine_store | fine_walk) begin
         fine_valid[bin] <= 1'b1;
       end
     end
@@ -466,18 +451,21 @@ module ers_wheel_bank
     always_ff @(posedge clk) begin
       if (fine_pop) begin
         fine_row[bin] <= resp_link_head[7:0];
-      end else if (fine_push) begin
-        fine_row[bin] <= push_row;
+      end else if (fine_store) begin
+        fine_row[bin] <= store_row;
+      end else if (fine_walk) begin
+        fine_row[bin] <= walk_row;
       end
     end
   end
 
   for (genvar list = 0; list < 2; list++) begin : g_now
-    logic now_push;
+    logic now_store;
+    logic now_walk;
     logic now_pop;
 
-    assign now_push = (store_pending & (store_kind == KIND_NOW) & (store_list == list))
-                    | (walk_push & (walk_kind == KIND_NOW) & (now_input == list));
+    assign now_store = store_pending & (store_kind == KIND_NOW) & (store_list == list);
+    assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
     assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
 
     always_ff @(posedge clk) begin
@@ -485,7 +473,7 @@ module ers_wheel_bank
         now_valid[list] <= 1'b0;
       end else if (now_pop) begin
         now_valid[list] <= resp_link_head[8];
-      end else if (now_push) begin
+      end else if (now_store | now_walk) begin
         now_valid[list] <= 1'b1;
       end
     end
@@ -493,8 +481,10 @@ module ers_wheel_bank
     always_ff @(posedge clk) begin
       if (now_pop) begin
         now_row[list] <= resp_link_head[7:0];
-      end else if (now_push) begin
-        now_row[list] <= push_row;
+      end else if (now_store) begin
+        now_row[list] <= store_row;
+      end else if (now_walk) begin
+        now_row[list] <= walk_row;
       end
     end
   end
