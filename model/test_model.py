@@ -1,0 +1,159 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ers_model as model  # noqa: E402
+from ers_model import COUNTERS, Cell, Entry, Slice, Timebase, Timing  # noqa: E402
+
+
+def counts(slice_model):
+    totals = {}
+    for _, quantity, amount, _ in slice_model.attribution.charges:
+        totals[quantity] = totals.get(quantity, 0) + amount
+    return {name: totals.get(number, 0) for name, number in COUNTERS.items()}
+
+
+def cell(tag, conn, seq, timestamp, t_end, link=0):
+    item = Cell(copy_id=tag, tag=tag, link=link, conn=conn, seq=seq, timestamp=timestamp, start_cycle=0)
+    item.t_end = t_end
+    return item
+
+
+def slice_with(entry, conn=5, start=1000):
+    slice_model = Slice(Timebase(start), Timing(mode="low"))
+    slice_model.configure(conn, entry)
+    return slice_model
+
+
+def test_crc_matches_the_interface_example():
+    word = model.header_word(5, 700, 1000)
+    assert word >> 64 == 0x0140AF0000FA0000
+    assert word & ((1 << 64) - 1) == 0x000000000000A4C8
+    assert model.crc16(int.from_bytes(b"123456789", "big"), 72) == 0x29B1
+
+
+def test_entry_fields_round_trip():
+    entry = Entry(1, 0x300, 6, 0xBEEF, 4095)
+    assert Entry.decode(entry.encode()) == entry
+    assert entry.slot(0xBEEF) == 0x300 + (0xBEEF % 64)
+
+
+def test_table_write_rule():
+    live = Entry(1, 64, 4, 10, 300)
+    assert model.table_write_allowed(live, Entry(0, 64, 4, 10, 300), window_empty=False)
+    assert not model.table_write_allowed(live, Entry(1, 64, 4, 10, 800), window_empty=True)
+    idle = Entry(0, 64, 4, 10, 300)
+    assert model.table_write_allowed(idle, Entry(1, 128, 5, 0, 100), window_empty=True)
+    assert not model.table_write_allowed(idle, Entry(1, 128, 5, 0, 100), window_empty=False)
+
+
+def test_in_order_cells_leave_at_their_due_time():
+    slice_model = slice_with(Entry(1, 0, 4, 0, 200))
+    for seq in range(4):
+        slice_model.add_cell(cell(seq + 1, 5, seq, 1000 + 10 * seq, 20.0 + seq))
+    slice_model.run(1000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [0, 1, 2, 3]
+    for release in slice_model.releases:
+        assert slice_model.T(release.t_decision) - release.due < 2
+    assert counts(slice_model)["late_release"] == 0
+
+
+def test_duplicate_copy_is_dropped():
+    slice_model = slice_with(Entry(1, 0, 4, 0, 200))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 20.0, link=0))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 25.0, link=1))
+    slice_model.run(1000.0)
+    assert len(slice_model.releases) == 1
+    assert counts(slice_model)["drop_duplicate"] == 1
+
+
+def test_missing_number_is_skipped_and_a_late_copy_dropped():
+    slice_model = slice_with(Entry(1, 0, 4, 0, 100))
+    slice_model.add_cell(cell(1, 5, 1, 1001, 10.0))
+    slice_model.add_cell(cell(2, 5, 0, 1000, 300.0))
+    slice_model.run(1000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [1]
+    result = counts(slice_model)
+    assert result["missing"] == 1
+    assert result["drop_late"] == 1
+
+
+def test_beyond_window_restarts_only_an_empty_window():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+    slice_model.add_cell(cell(2, 5, 20, 1010, 20.0))
+    slice_model.add_cell(cell(3, 5, 30, 1600, 700.0))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [0, 30]
+    result = counts(slice_model)
+    assert result["drop_beyond"] == 1
+    assert result["restart"] == 1
+    assert result["missing"] == 29
+
+
+def test_long_loss_restarts_only_while_ahead_of_the_timebase():
+    slice_model = slice_with(Entry(1, 0, 3, 100, 300))
+    slice_model.add_cell(cell(1, 5, 100 + 40000, 1100, 50.0))
+    slice_model.add_cell(cell(2, 5, 100 + 40000 - 5, 900, 400.0))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [40100]
+    result = counts(slice_model)
+    assert result["restart"] == 1
+    assert result["missing"] == 0
+    assert result["drop_late"] == 1
+
+
+def test_early_limit_follows_the_coarse_bin():
+    # T[7:0] = 0 accepts a lead of 8,191 ns, T[7:0] = 255 only 7,936 ns; classification is 3 ns after the cell
+    latency = int(Timing().classify_ns[0])
+    for now, lead, dropped in ((0x10000, 8191, 0), (0x10000, 8192, 1), (0x100FF, 7936, 0), (0x100FF, 7937, 1)):
+        slice_model = slice_with(Entry(1, 0, 4, 0, 4095), start=now - latency)
+        slice_model.add_cell(cell(1, 5, 0, now + lead - 4095, 0.0))
+        slice_model.run(20000.0)
+        assert counts(slice_model)["drop_early"] == dropped
+
+
+def test_burst_leaves_one_per_slot():
+    slice_model = Slice(Timebase(1000), Timing(mode="low"))
+    for conn in range(64):
+        slice_model.configure(conn, Entry(1, 8 * conn, 3, 0, 300))
+        slice_model.add_cell(cell(conn + 1, conn, 0, 1000, 10.0 + conn))
+    slice_model.run(2000.0)
+    times = sorted(release.t_decision for release in slice_model.releases)
+    assert len(times) == 64
+    span = times[-1] - times[0]
+    assert abs(span - 63 * slice_model.timing.slot_ns) < 1e-6
+
+
+def test_timebase_hold_and_step():
+    timebase = Timebase(100)
+    timebase.set(50.0, 150, 0)
+    timebase.set(80.0, 190, 1)
+    assert timebase.value(49.5) == 149
+    assert timebase.value(70.0) == 150
+    assert timebase.value(81.2) == 191
+    assert timebase.first_time(170) == 80.0
+    assert timebase.first_time(192) == 82.0
+
+
+def test_a_number_one_window_ahead_is_beyond():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+    slice_model.add_cell(cell(2, 5, 8, 1010, 20.0))
+    slice_model.run(2000.0)
+    result = counts(slice_model)
+    assert result["drop_beyond"] == 1
+    assert result["drop_duplicate"] == 0
+
+
+def test_a_gap_costs_one_decision_per_eight_numbers():
+    for gap, decisions in ((8, 1), (12, 2), (17, 3)):
+        slice_model = slice_with(Entry(1, 0, 5, 0, 100))
+        slice_model.add_cell(cell(1, 5, gap, 1000, 10.0))
+        slice_model.run(1000.0)
+        release = slice_model.releases[0]
+        first = slice_model.timebase.first_time(release.due)
+        slots = round((release.t_decision - first) / slice_model.timing.slot_ns + 0.5)
+        assert slots == decisions
+        assert counts(slice_model)["missing"] == gap
