@@ -515,7 +515,7 @@ module ers_classifier
         drop[DROP_BEYOND] = 1'b1;
       end
     end else begin
-      if (window_empty && !delta[TIME_W-1]) begin
+      if (window_empty && (delta > 24'sd0)) begin
         accept = 1'b1;
         restart = 1'b1;
       end else begin
@@ -646,7 +646,7 @@ module ers_classifier
   assign count_plane = o_link;
   assign count_drop = apply_cell ? o_drop : '0;
   assign count_missing = (apply_cell && o_restart && !o_behind) ? o_missing : '0;
-  assign count_restart = apply_cell && o_restart && o_behind;
+  assign count_restart = apply_cell && o_restart;
   assign count_refused = tack && o_refused;
 
 endmodule

@@ -302,6 +302,7 @@ module ers_data_tb #(
     table_access(1'b1, 9, make_entry(1'b1, 64, 2, 500, 100), result, refused);
     table_access(1'b1, 10, make_entry(1'b1, 128, 2, 700, 0), result, refused);
     table_access(1'b1, 11, make_entry(1'b1, 192, 2, 800, 50), result, refused);
+    table_access(1'b1, 12, make_entry(1'b1, 224, 2, 1000, 0), result, refused);
 
     // accept one cell
     payload_a = make_payload(1);
@@ -384,6 +385,7 @@ module ers_data_tb #(
     send_cell(0, 5, 200, int'(T0), 1'b0, payload_r);
     wait_cycles(30);
     check(count(CNT_MISSING) == 98, "restart counts 98 missing");
+    check(count(CNT_RESTART) == 1, "restart beyond the window counted");
     check(slot_state(16) == SLOT_HELD, "restarted cell held in slot 16");
     table_access(1'b0, 5, '0, result, refused);
     check(result[31:16] == 16'd200, "expected moved to 200");
@@ -392,9 +394,15 @@ module ers_data_tb #(
     send_cell(1, 9, 400, int'(T0), 1'b0, make_payload(10));
     send_cell(2, 10, 600, int'(T0) - 50, 1'b0, make_payload(11));
     wait_cycles(30);
-    check(count(CNT_RESTART) == 1, "restart event behind an empty window");
+    check(count(CNT_RESTART) == 2, "restart behind an empty window counted");
     check(slot_state(64) == SLOT_HELD, "conn 9 seq 400 held in slot 64");
     check(count(CNT_DROP_LATE) == 2, "conn 10 seq 600 late");
+
+    // behind and due in this nanosecond is late, not a restart
+    send_cell(3, 12, 900, int'(T0), 1'b0, make_payload(16));
+    wait_cycles(30);
+    check(count(CNT_DROP_LATE) == 3, "behind with delta 0 late");
+    check(count(CNT_RESTART) == 2, "no restart at delta 0");
 
     // a reservation of the slot before counts for the window of the next decision
     previous = count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
