@@ -44,6 +44,7 @@ module ers_near_queue
   logic [NQ_ENTRIES-1:0] valid;
   logic [NQ_ENTRIES-1:0] waiting;
   logic [NQ_ENTRIES-1:0] due_passed;
+  logic [5:0]            entry_lead [NQ_ENTRIES];
   logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
   logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
   logic [TIME_W-1:0]     entry_due [NQ_ENTRIES];
@@ -139,10 +140,24 @@ module ers_near_queue
     assign stage_older[k] = difference[TIME_W-1];
   end
 
-  // Entries are offered to the pick up to 3 ns before their due time (by a timebase one cycle old),
-  // which covers the latency from pick to decision. The decision itself waits for the due time.
+  // Each entry counts down the nanoseconds to its due time, from at most 63, as the timebase moves
+  // (by at most one a cycle). Entries are offered to the pick from 3 ns before their due time, which
+  // covers the latency from pick to decision. The count is only a hint: the decision itself compares
+  // the full due time with the timebase, so a count that is off after a jump of the timebase mis-times
+  // a pick but never a release.
+  logic [5:0] stage_count;
+  logic       now_parity;
+  logic       now_moved;
+
   assign stage_lead = stage_due - now;
-  assign stage_passed = stage_lead[TIME_W-1] | (stage_lead[TIME_W-2:2] == '0);
+  assign stage_count = stage_lead[TIME_W-1] ? 6'd0 : ((stage_lead[TIME_W-2:6] != '0) ? 6'd63 : stage_lead[5:0]);
+  assign stage_passed = stage_count <= 6'd3;
+
+  always_ff @(posedge clk) begin
+    now_parity <= now[0];
+  end
+
+  assign now_moved = now[0] ^ now_parity;
 
   ers_age_matrix u_age (
     .clk        (clk),
@@ -171,13 +186,13 @@ module ers_near_queue
   end
 
   for (genvar j = 0; j < NQ_ENTRIES; j++) begin : g_entry
-    logic [TIME_W-1:0] lead;
+    logic [5:0] count_next;
     logic              clear_event;
     logic              clear_insert;
     logic              clear_update;
     logic              insert;
 
-    assign lead = entry_due[j] - now;
+    assign count_next = (now_moved && entry_lead[j] != 6'd0) ? entry_lead[j] - 6'd1 : entry_lead[j];
     assign clear_event = event_valid & (entry_conn[j] == event_conn);
     assign clear_insert = accept & valid[j] & (entry_cache[j] == acq_idx);
     assign clear_update = dec_clear & match[j] & ~dec_wait[j];
@@ -197,13 +212,15 @@ module ers_near_queue
       match[j] <= entry_cache[j] == match_cache;
       if (insert) begin
         due_passed[j] <= stage_passed;
+        entry_lead[j] <= stage_count;
         entry_conn[j] <= stage_conn;
         entry_seq[j] <= stage_seq;
         entry_due[j] <= stage_due;
         entry_plane[j] <= stage_plane;
         entry_cache[j] <= acq_idx;
       end else begin
-        due_passed[j] <= lead[TIME_W-1] | (lead[TIME_W-2:2] == '0);
+        due_passed[j] <= count_next <= 6'd3;
+        entry_lead[j] <= count_next;
       end
     end
   end
