@@ -81,6 +81,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary [format "cells %d (taps %d more), cell area %.1f um2, macro area %.1f um2" $cells $taps $cell_area $macro_area]
+
+# where each unit's named cells went (its registers; flat synthesis leaves gates unnamed)
+set centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string first . $name] < 0} {
+    continue
+  }
+  set unit [regsub {\[[0-9]+\]} [lindex [split $name .] 0] {}]
+  lassign [$inst getLocation] x y
+  if {![dict exists $centres $unit]} {
+    dict set centres $unit {0 0.0 0.0}
+  }
+  lassign [dict get $centres $unit] count sum_x sum_y
+  dict set centres $unit [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+dict for {unit figures} $centres {
+  lassign $figures count sum_x sum_y
+  puts $summary [format "unit %-16s named %7d  centre %6.1f %6.1f um" $unit $count \
+    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
 puts $summary [format "core %.1f um2, utilization %.1f%%" $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $summary [format "slvt %.1f%% of cells" [expr {100.0 * $slvt / max($cells, 1)}]]
 close $summary
