@@ -1,8 +1,7 @@
 module ers_near_queue
   import ers_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
-  parameter int BANK_W = $clog2(NUM_BANKS)
+  parameter int NUM_BANKS = 8
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -69,45 +68,51 @@ module ers_near_queue
   assign accept = acq_valid & acq_ready;
   assign stage_load = ~stage_valid | accept;
 
-  // round robin over the drainers
-  logic [BANK_W-1:0] rr_next;
-  logic [BANK_W-1:0] winner;
-  logic              any_hold;
+  // round robin over the drainers: the lowest holding bank above the last winner, else the lowest
+  logic [NUM_BANKS-1:0] rr_above;
+  logic [NUM_BANKS-1:0] hold_above;
+  logic [NUM_BANKS-1:0] winner;
+  logic                 any_hold;
+  logic [DESC_W-1:0]    winner_desc;
+
+  assign hold_above = hold_valid & rr_above;
+  assign any_hold = |hold_valid;
 
   always_comb begin
-    winner = rr_next;
-    any_hold = 1'b0;
-    for (int offset = NUM_BANKS - 1; offset >= 0; offset--) begin
-      if (hold_valid[BANK_W'(rr_next + BANK_W'(offset))]) begin
-        winner = BANK_W'(rr_next + BANK_W'(offset));
-        any_hold = 1'b1;
-      end
+    if (|hold_above) begin
+      winner = hold_above & (~hold_above + NUM_BANKS'(1));
+    end else begin
+      winner = hold_valid & (~hold_valid + NUM_BANKS'(1));
     end
   end
 
   always_comb begin
-    hold_take = '0;
-    hold_take[winner] = stage_load & any_hold;
+    winner_desc = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      winner_desc = winner_desc | ({DESC_W{winner[bank]}} & hold_desc[bank]);
+    end
   end
+
+  assign hold_take = stage_load ? winner : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rr_next <= '0;
+      rr_above <= '0;
       stage_valid <= 1'b0;
     end else if (stage_load) begin
       stage_valid <= any_hold;
       if (any_hold) begin
-        rr_next <= winner + BANK_W'(1);
+        rr_above <= ~(winner | (winner - NUM_BANKS'(1)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_conn <= hold_desc[winner][DESC_CONN_LSB +: CONN_W];
-      stage_seq <= hold_desc[winner][DESC_SEQ_LSB +: SEQ_W];
-      stage_due <= hold_desc[winner][DESC_DUE_LSB +: TIME_W];
-      stage_plane <= hold_desc[winner][DESC_PLANE_LSB +: PLANE_W];
+      stage_conn <= winner_desc[DESC_CONN_LSB +: CONN_W];
+      stage_seq <= winner_desc[DESC_SEQ_LSB +: SEQ_W];
+      stage_due <= winner_desc[DESC_DUE_LSB +: TIME_W];
+      stage_plane <= winner_desc[DESC_PLANE_LSB +: PLANE_W];
     end
   end
 

@@ -88,14 +88,34 @@ module ers_sched
 
   logic        fine_advance;
   logic        coarse_advance;
+  logic        fine_ready;
+  logic        coarse_ready;
+  logic        fine_settled;
+  logic        coarse_settled;
   logic [19:0] fine_next;
   logic [15:0] coarse_next;
   logic [19:0] walk_lead;
   logic        walk_enable_next;
 
-  // a pointer stays while a store insert is in flight, since the store reaches its list a cycle later
-  assign fine_advance = ~|fine_busy & ~|fine_block & ~ins_valid & ($signed(now_copy[23:4] - fine_ptr) >= 0);
-  assign coarse_advance = ~|coarse_busy & ~|coarse_block & ~ins_valid & ($signed(now_copy[23:8] - coarse_ptr) >= 0);
+  // The conditions for a pointer to move are registered, and a pointer moves at most every other cycle,
+  // so they always describe the bin that is still current. A pointer stays while a store insert is in
+  // flight, since the store reaches its list a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fine_ready <= 1'b0;
+      coarse_ready <= 1'b0;
+      fine_settled <= 1'b0;
+      coarse_settled <= 1'b0;
+    end else begin
+      fine_ready <= ~|fine_busy & ~|fine_block & ($signed(now_copy[23:4] - fine_ptr) >= 0);
+      coarse_ready <= ~|coarse_busy & ~|coarse_block & ($signed(now_copy[23:8] - coarse_ptr) >= 0);
+      fine_settled <= ~fine_advance;
+      coarse_settled <= ~coarse_advance;
+    end
+  end
+
+  assign fine_advance = fine_ready & fine_settled & ~ins_valid;
+  assign coarse_advance = coarse_ready & coarse_settled & ~ins_valid;
   assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
   assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
 

@@ -492,7 +492,8 @@ module ers_wheel_bank
   // pointer advance conditions
   assign fine_busy = fine_list_valid;
   assign coarse_busy = walk_list_valid;
-  assign fine_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1));
-  assign coarse_block = (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
+  // a pop makes the walker choose its target in the next cycle, against the pointers of that cycle
+  assign fine_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1));
+  assign coarse_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
 
 endmodule
