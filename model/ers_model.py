@@ -222,6 +222,7 @@ class Timing:
     lag_cycles: tuple = (0, 3)
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
+    read_path_ns: tuple = (0.0, 12.0)
     seed: int = 0
     mode: str = "low"
 
@@ -560,6 +561,7 @@ class Slice:
         sync = self.timing.pick(self.timing.reset_sync_ns, self.rng)
         if "core" in domains:
             self.core_epoch += 1
+            self.lose_read_path(t)
             for slot, (state, owner) in list(self.slots.items()):
                 if owner is not None and state in (RESERVED, HELD, DONE):
                     self.fates[owner.key()] = "discarded"
@@ -582,6 +584,25 @@ class Slice:
         if "ring" in domains:
             delay = self.timing.pick(self.timing.enable_ns, self.rng)
             self.schedule(t + delay, 1, "enable", False)
+
+    def lose_read_path(self, t):
+        """Releases decided shortly before a core reset may lose their word and credit in the read path."""
+        window = self.timing.pick(self.timing.read_path_ns, self.rng)
+        if window <= 0.0:
+            return
+        lost = [release for release in self.releases if release.t_decision >= t - window]
+        if not lost:
+            return
+        keys = {release.cell.key() for release in lost}
+        dropped = {COUNTERS["released"], COUNTERS["late_release"], COUNTERS["rescue"], QUANTITY_WORDS}
+        dropped |= {QUANTITY_CREDIT0 + link for link in range(LINKS)}
+        self.attribution.charges = [
+            charge for charge in self.attribution.charges
+            if not (charge[0] in keys and charge[1] in dropped and charge[3] >= t - window)
+        ]
+        for release in lost:
+            self.releases.remove(release)
+            self.fates[release.cell.key()] = "discarded"
 
     # main loop
 

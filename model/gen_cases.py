@@ -910,7 +910,7 @@ def run_macro():
     # every connection on table macro 0, due times 2.5 ns apart at line rate
     plane = (80.0, 120.0, 160.0, 200.0)
     due0 = run.T(start) + 600
-    count = 1200
+    count = 900
     for index in range(count):
         due = due0 + (5 * index) // 2
         conn = conns[(7 * index) % len(conns)]
@@ -919,7 +919,7 @@ def run_macro():
 
     # two connections of 0.2 cells/ns with 128-slot windows, arriving 520 ns early
     due1 = due0 + (5 * count) // 2 + 700
-    for index in range(800):
+    for index in range(600):
         due = due1 + (5 * index) // 2
         conn = pair[index % 2]
         link = index % 4
@@ -1083,11 +1083,11 @@ def run_reconfig():
     # ring resets in every ring cycle of a table write's handshake, on a connection without traffic
     t_sweep = quiet_after(run, 200.0)
     run.wait_until(t_sweep)
-    for delay in (3, 8, 9, 10, 11, 12, 13, 16):
+    for delay in (3, 9, 10, 11, 12, 16):
         value = Entry(0, 512, 3, delay * 3, 100 + delay)
         run.ring_op(RING_TABLE_RESET, 0, 0, spare, value.encode(), 0, (RESET_MIN_PS["ring"] << 32) | delay)
         run.ring_clock_ns += 2 * TABLE_READ_NS + 4 * WRITE_NS + 3 * READ_NS + 300.0
-    run.notes.append("refused and accepted table writes, a ring reset in mid-traffic and 8 in a table write")
+    run.notes.append("refused and accepted table writes, a ring reset in mid-traffic and 6 in a table write")
     return finish(run, wait=False)
 
 

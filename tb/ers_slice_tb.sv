@@ -105,14 +105,12 @@ module ers_slice_tb;
   bit trace_out;
   bit finished;
 
+  // the run goes on to its end after the first errors, so that its counters and figures are still reported
   task automatic fail(input string message);
     if (finished) return;
     errors++;
-    $display("BENCH ERROR %0t ps: %s", $time, message);
-    if (errors >= 20 && !trace_out) begin
-      $display("BENCH FAIL: %0d errors in run %s", errors, name);
-      finished = 1'b1;
-      $finish;
+    if (errors <= 20 || trace_out) begin
+      $display("BENCH ERROR %0t ps: %s", $time, message);
     end
   endtask
 
@@ -257,15 +255,19 @@ module ers_slice_tb;
     end
   end
 
-  // credits per plane
+  // credits per plane; outputs count once the power-on reset has reached the core from any start state
   int credits [4];
+  bit monitoring;
 
   initial begin
+    monitoring = 1'b0;
     for (int p = 0; p < 4; p++) credits[p] = 0;
+    #10000;
+    monitoring = 1'b1;
   end
 
   always @(negedge core_clk) begin
-    for (int p = 0; p < 4; p++) begin
+    if (monitoring) for (int p = 0; p < 4; p++) begin
       if (cr_return[p] === 1'b1) begin
         credits[p]++;
       end else if (cr_return[p] !== 1'b0 && core_rst_n === 1'b1 && $time > 100000) begin
@@ -387,13 +389,14 @@ module ers_slice_tb;
   end
 
   always @(negedge core_clk) begin
-    if (reset_cycle && $time > 100000 && (out_valid !== 1'b0 || cr_return !== 4'b0000)) begin
+    if (reset_cycle && monitoring && (out_valid !== 1'b0 || cr_return !== 4'b0000)) begin
       fail($sformatf("out_valid %b, cr_return %b in a cycle of the core reset", out_valid, cr_return));
     end
   end
 
   always @(negedge core_clk) begin
-    if (out_valid === 1'b1) begin
+    if (!monitoring) begin
+    end else if (out_valid === 1'b1) begin
       words++;
       match_word(out_conn, out_data, longint'($time) - core_ps / 2 - epoch);
     end else if (out_valid !== 1'b0 && $time > 100000) begin
