@@ -58,8 +58,7 @@ module ers_classifier
   input  logic [SEQ_W-1:0]                  upd_expected,
   output logic                              cache_write,
   output logic [NQ_W-1:0]                   cache_write_idx,
-  output logic                              pin_valid,
-  output logic [NQ_W-1:0]                   pin_idx,
+  output logic [CONN_W-1:0]                 cache_write_conn,
 
   // slot state queries, answered one cycle later
   output logic [ROW_W-1:0]                  query_row,
@@ -453,9 +452,6 @@ module ers_classifier
     su_next <= (su_op == SU_RESCUE) ? SLOT_DONE : SLOT_FREE;
   end
 
-  assign pin_valid = c_valid && c_hit && even;
-  assign pin_idx = c_idx;
-
   // decision, even cycle
   logic ring_stale;
   logic signed [TIME_W-1:0] delta;
@@ -612,6 +608,7 @@ module ers_classifier
   assign entry_write_data = o_data;
   assign cache_write = cache_write_now;
   assign cache_write_idx = o_idx;
+  assign cache_write_conn = o_conn;
 
   assign reserve_valid = apply_cell && o_accept;
   assign reserve_bank = o_bank;

@@ -4,7 +4,6 @@ module ers_conn_cache
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               scan_en,
-  input  logic                               phase,
 
   // scheduler side
   input  logic                               acq_valid,
@@ -23,9 +22,8 @@ module ers_conn_cache
   // classifier side
   input  logic                               cache_write,
   input  logic [NQ_W-1:0]                    cache_write_idx,
+  input  logic [CONN_W-1:0]                  cache_write_conn,
   input  logic [ENTRY_W-1:0]                 cache_write_data,
-  input  logic                               pin_valid,
-  input  logic [NQ_W-1:0]                    pin_idx,
 
   // table side
   output logic                               wb_request,
@@ -45,15 +43,35 @@ module ers_conn_cache
   logic [NQ_ENTRIES-1:0] dirty;
   logic [NQ_ENTRIES-1:0][5:0] refcount;
 
-  // lookup
+  // fill, one at a time; the request goes out in the cycle of the miss
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_REQUEST,
+    FILL_WAIT,
+    FILL_DATA
+  } fill_state_t;
+
+  fill_state_t fill_state;
+  logic [NQ_W-1:0] fill_idx;
+  logic [CONN_W-1:0] fill_conn_q;
+  logic fill_snoop;
+  logic [ENTRY_W-1:0] fill_snoop_data;
+  logic fill_hit;
+  logic allocate;
+  logic fill_done;
+  logic [ENTRY_W-1:0] fill_data;
+
+  // lookup; a connection whose fill data arrives in this cycle is ready at once
   logic [NQ_ENTRIES-1:0] hit;
   logic [NQ_ENTRIES-1:0] present;
 
   always_comb begin
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      hit[i] = (cache_valid[i] || (fill_done && (fill_idx == NQ_W'(i)))) && (cache_conn[i] == acq_conn);
+      present[i] = (cache_valid[i] || filling[i]) && (cache_conn[i] == acq_conn);
+    end
     acq_idx = '0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
-      hit[i] = cache_valid[i] && (cache_conn[i] == acq_conn);
-      present[i] = (cache_valid[i] || filling[i]) && (cache_conn[i] == acq_conn);
       acq_idx = acq_idx | (hit[i] ? NQ_W'(i) : '0);
     end
   end
@@ -71,7 +89,7 @@ module ers_conn_cache
     victim = '0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       empty[i] = !cache_valid[i] && !filling[i];
-      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(pin_valid && (pin_idx == NQ_W'(i)));
+      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i];
     end
     for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
       if (reusable[i]) begin
@@ -87,35 +105,19 @@ module ers_conn_cache
     end
   end
 
-  // fill, one at a time
-  typedef enum logic [1:0] {
-    FILL_IDLE,
-    FILL_REQUEST,
-    FILL_WAIT,
-    FILL_DATA
-  } fill_state_t;
-
-  fill_state_t fill_state;
-  logic [NQ_W-1:0] fill_idx;
-  logic fill_snoop;
-  logic [ENTRY_W-1:0] fill_snoop_data;
-  logic fill_hit;
-  logic allocate;
-  logic fill_done;
-  logic [ENTRY_W-1:0] fill_data;
-
-  assign allocate = !phase && acq_valid && (present == '0) && (fill_state == FILL_IDLE) && victim_valid;
-  assign fill_request = (fill_state == FILL_REQUEST);
-  assign fill_hit = tbl_wr_valid[fill_conn[1:0]] && (tbl_wr_row[fill_conn[1:0]] == fill_conn[CONN_W-1:2]);
+  assign allocate = acq_valid && (present == '0) && (fill_state == FILL_IDLE) && victim_valid;
+  assign fill_request = allocate || (fill_state == FILL_REQUEST);
+  assign fill_conn = (fill_state == FILL_IDLE) ? acq_conn : fill_conn_q;
+  assign fill_hit = tbl_wr_valid[fill_conn_q[1:0]] && (tbl_wr_row[fill_conn_q[1:0]] == fill_conn_q[CONN_W-1:2]);
   assign fill_done = (fill_state == FILL_DATA);
 
   always_comb begin
     if (fill_hit) begin
-      fill_data = tbl_wr_data[fill_conn[1:0]];
+      fill_data = tbl_wr_data[fill_conn_q[1:0]];
     end else if (fill_snoop) begin
       fill_data = fill_snoop_data;
     end else begin
-      fill_data = tbl_rdata[fill_conn[1:0]];
+      fill_data = tbl_rdata[fill_conn_q[1:0]];
     end
   end
 
@@ -124,8 +126,16 @@ module ers_conn_cache
       fill_state <= FILL_IDLE;
     end else begin
       case (fill_state)
-        FILL_IDLE: fill_state <= allocate ? FILL_REQUEST : FILL_IDLE;
-        FILL_REQUEST: fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+        FILL_IDLE: begin
+          if (allocate) begin
+            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+          end
+        end
+        FILL_REQUEST: begin
+          if (fill_grant) begin
+            fill_state <= FILL_WAIT;
+          end
+        end
         FILL_WAIT: fill_state <= FILL_DATA;
         default: fill_state <= FILL_IDLE;
       endcase
@@ -135,11 +145,11 @@ module ers_conn_cache
   always_ff @(posedge clk) begin
     if (allocate) begin
       fill_idx <= victim;
-      fill_conn <= acq_conn;
+      fill_conn_q <= acq_conn;
     end
     if (fill_state == FILL_WAIT) begin
       fill_snoop <= fill_hit;
-      fill_snoop_data <= tbl_wr_data[fill_conn[1:0]];
+      fill_snoop_data <= tbl_wr_data[fill_conn_q[1:0]];
     end
   end
 
@@ -178,7 +188,8 @@ module ers_conn_cache
   assign wb_conn = cache_conn[wb_idx];
   assign wb_data = cache_entry[wb_idx];
 
-  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry
+  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry, and a
+  // write to an entry taken by another connection since the lookup is left out
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;
@@ -194,7 +205,7 @@ module ers_conn_cache
     assign take = acq_ready && hit[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
     assign update = upd_valid && (upd_idx == NQ_W'(i));
-    assign write = cache_write && (cache_write_idx == NQ_W'(i));
+    assign write = cache_write && (cache_write_idx == NQ_W'(i)) && cache_valid[i] && (cache_conn[i] == cache_write_conn);
     assign fill_here = fill_done && (fill_idx == NQ_W'(i));
     assign invalidate = write && (refcount[i] == 6'd0) && !take;
 

@@ -313,14 +313,12 @@ module ers_slice
   logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
   logic cache_write;
   logic [NQ_W-1:0] cache_write_idx;
-  logic pin_valid;
-  logic [NQ_W-1:0] pin_idx;
+  logic [CONN_W-1:0] cache_write_conn;
 
   ers_conn_cache u_cache (
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .phase            (phase),
     .acq_valid        (acq_valid),
     .acq_conn         (acq_conn),
     .acq_ready        (acq_ready),
@@ -335,9 +333,8 @@ module ers_slice
     .cache_conn       (cache_conn),
     .cache_write      (cache_write),
     .cache_write_idx  (cache_write_idx),
+    .cache_write_conn (cache_write_conn),
     .cache_write_data (entry_write_data),
-    .pin_valid        (pin_valid),
-    .pin_idx          (pin_idx),
     .wb_request       (wb_request),
     .wb_conn          (wb_conn),
     .wb_data          (wb_data),
@@ -418,8 +415,7 @@ module ers_slice
     .upd_expected     (upd_expected),
     .cache_write      (cache_write),
     .cache_write_idx  (cache_write_idx),
-    .pin_valid        (pin_valid),
-    .pin_idx          (pin_idx),
+    .cache_write_conn (cache_write_conn),
     .query_row        (query_row),
     .window_rows      (window_rows),
     .query_busy       (query_busy),
