@@ -559,7 +559,7 @@ module ers_slice_tb;
 
   task automatic ring_poll(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
                            output logic [31:0] data);
-    for (int attempt = 0; attempt < 100; attempt++) begin
+    for (int attempt = 0; attempt < 30; attempt++) begin
       ring_read(addr, data);
       if ((data & mask) == value) begin
         return;
