@@ -153,7 +153,7 @@ module ers_conn_cache
     end
   end
 
-  // write-back candidate, chosen one cycle ahead
+  // write-back candidate and its data, taken one cycle ahead; an entry with no reference does not change
   logic [NQ_ENTRIES-1:0] needs_wb;
   logic wb_pick_valid;
   logic [NQ_W-1:0] wb_pick;
@@ -182,11 +182,11 @@ module ers_conn_cache
       wb_valid <= wb_pick_valid;
       wb_idx <= wb_pick;
     end
+    wb_conn <= cache_conn[wb_pick];
+    wb_data <= cache_entry[wb_pick];
   end
 
   assign wb_request = wb_valid && needs_wb[wb_idx];
-  assign wb_conn = cache_conn[wb_idx];
-  assign wb_data = cache_entry[wb_idx];
 
   // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry, and a
   // write to an entry taken by another connection since the lookup is left out

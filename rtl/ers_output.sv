@@ -40,9 +40,7 @@ module ers_output
 
   always_ff @(posedge clk) begin
     stage_tag <= {stage_tag[3:1], {rel_conn, rel_seq}};
-    if (rel_valid) begin
-      stage_plane <= rel_plane;
-    end
+    stage_plane <= rel_plane;
   end
 
   // released cells return their credit at once

@@ -14,7 +14,8 @@ module ers_slot_states
   input  logic [ROW_W-1:0]   su_row,
   input  logic [1:0]         su_op,
 
-  // scheduler queries, combinational, a reservation counts from its own cycle on
+  // scheduler queries, combinational; a reservation counts from its own cycle on, and a release step update
+  // from the cycle after it
   input  logic [ROW_W-1:0]   sq_row,
   output logic [1:0]         sq_state,
   input  logic [ROW_W-1:0]   own_row,
@@ -30,14 +31,39 @@ module ers_slot_states
   logic [255:0][1:0] state;
   logic [255:0] busy;
 
+  // release step updates wait one cycle, so that their late row select stays off the state array
+  logic update_valid;
+  logic [ROW_W-1:0] update_row;
+  logic [1:0] update_state;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= su_valid;
+    end
+    update_row <= su_row;
+    update_state <= (su_op == SU_RESCUE) ? SLOT_DONE : SLOT_FREE;
+  end
+
+  function automatic logic [1:0] seen(input logic [ROW_W-1:0] row, input logic [1:0] value);
+    if (reserve_valid && (reserve_row == row)) begin
+      seen = SLOT_RESERVED;
+    end else if (update_valid && (update_row == row)) begin
+      seen = update_state;
+    end else begin
+      seen = value;
+    end
+  endfunction
+
   always_comb begin
     for (int r = 0; r < 256; r++) begin
       busy[r] = state[r] != SLOT_FREE;
     end
   end
 
-  assign sq_state = (reserve_valid && (reserve_row == sq_row)) ? SLOT_RESERVED : state[sq_row];
-  assign own_state = (reserve_valid && (reserve_row == own_row)) ? SLOT_RESERVED : state[own_row];
+  assign sq_state = seen(sq_row, state[sq_row]);
+  assign own_state = seen(own_row, state[own_row]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,9 +84,6 @@ module ers_slot_states
   logic [15:0] su_high;
   logic [15:0] done_high;
   logic [15:0] su_low;
-  logic su_done;
-
-  assign su_done = (su_op == SU_RESCUE);
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -69,9 +92,9 @@ module ers_slot_states
       store_high[k] = store_valid && (store_row[7:4] == 4'(k));
       held_high[k] = store_valid && store_write && (store_row[7:4] == 4'(k));
       store_low[k] = store_row[3:0] == 4'(k);
-      su_high[k] = su_valid && (su_row[7:4] == 4'(k));
-      done_high[k] = su_valid && su_done && (su_row[7:4] == 4'(k));
-      su_low[k] = su_row[3:0] == 4'(k);
+      su_high[k] = update_valid && (update_row[7:4] == 4'(k));
+      done_high[k] = update_valid && update_state[0] && (update_row[7:4] == 4'(k));
+      su_low[k] = update_row[3:0] == 4'(k);
     end
   end
 
