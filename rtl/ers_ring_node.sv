@@ -17,13 +17,28 @@ module ers_ring_node (
   output logic [31:0] write_data
 );
 
-  // byte position within the packet
+  // framing
+  logic       framed;
+  logic       take;
   logic [2:0] position;
 
+  // a packet whose first byte went by in reset, or before a low valid was seen, is dropped whole, so
+  // the node never takes the tail of one packet for the start of the next
   always_ff @(posedge clk) begin
     if (rst) begin
+      framed <= !in_valid;
+    end else if (!in_valid) begin
+      framed <= 1'b1;
+    end
+  end
+
+  assign take = in_valid && framed;
+
+  // the bytes of a packet come in consecutive cycles, so a low valid always ends the packet
+  always_ff @(posedge clk) begin
+    if (rst || !in_valid) begin
       position <= 3'd0;
-    end else if (in_valid) begin
+    end else if (take) begin
       position <= position + 3'd1;
     end
   end
@@ -35,7 +50,7 @@ module ers_ring_node (
   logic [23:0] data_low;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (take) begin
       case (position)
         3'd0: command <= in_data[7:6];
         3'd1: addr_low <= in_data;
@@ -52,7 +67,7 @@ module ers_ring_node (
   logic execute_write;
   logic execute_read;
 
-  assign access_check = in_valid && position == 3'd2;
+  assign access_check = take && position == 3'd2;
   assign access_addr = {in_data, addr_low};
   assign access_write = command[7];
   assign hit = access_check && reg_hit && !command[6];
@@ -79,7 +94,7 @@ module ers_ring_node (
     end
   end
 
-  assign execute_write = packet_write && in_valid && position == 3'd6;
+  assign execute_write = packet_write && take && position == 3'd6;
   assign execute_read = packet_read;
 
   always_ff @(posedge clk) begin
@@ -108,7 +123,7 @@ module ers_ring_node (
       delay_valid[1] <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      delay_valid[0] <= in_valid;
+      delay_valid[0] <= take;
       delay_valid[1] <= delay_valid[0];
       out_valid <= delay_valid[1];
     end
