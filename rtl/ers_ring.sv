@@ -95,7 +95,6 @@ module ers_ring
   ers_ring_cnt u_ring_cnt (
     .ring_clk      (ring_clk),
     .ring_rst      (ring_rst),
-    .test_mode     (test_mode),
     .in_valid      (cfg_out_valid),
     .in_data       (cfg_out_data),
     .out_valid     (ring_out_valid),
@@ -117,7 +116,7 @@ module ers_ring
     .test_mode   (test_mode),
     .cnt_inc     (cnt_inc),
     .snap_take   (snap_take),
-    .snap_counts (snap_counts)
+    .snapshot    (snap_counts)
   );
 
   ers_sync_bit u_enable_sync (

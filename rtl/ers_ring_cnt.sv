@@ -3,7 +3,6 @@ module ers_ring_cnt
 (
   input  logic                         ring_clk,
   input  logic                         ring_rst,
-  input  logic                         test_mode,
   input  logic                         in_valid,
   input  logic [7:0]                   in_data,
   output logic                         out_valid,
@@ -51,11 +50,11 @@ module ers_ring_cnt
   );
 
   // registers
-  logic                     snap_busy;
-  logic                     snap_done;
-  logic [CNT_NUM-1:0][31:0] holding;
-  logic [15:0]              counter_offset;
-  logic                     counter_hit;
+  logic        snap_busy;
+  logic        snap_done;
+  logic        snap_valid;
+  logic [15:0] counter_offset;
+  logic        counter_hit;
 
   assign counter_offset = access_addr - ADDR_COUNTERS;
   assign counter_hit = access_addr >= ADDR_COUNTERS && access_addr < ADDR_COUNTERS + 16'(4 * CNT_NUM) &&
@@ -70,10 +69,10 @@ module ers_ring_cnt
     end else if (access_addr == ADDR_SNAP) begin
       reg_error = !access_write || snap_busy;
     end else if (counter_hit) begin
-      reg_error = access_write;
+      reg_error = access_write || snap_busy;
       for (int i = 0; i < CNT_NUM; i++) begin
-        if (counter_offset[15:2] == 14'(i)) begin
-          reg_rdata = holding[i];
+        if (counter_offset[15:2] == 14'(i) && snap_valid) begin
+          reg_rdata = snap_counts[i];
         end
       end
     end else begin
@@ -106,20 +105,13 @@ module ers_ring_cnt
     .core_finish  (core_working)
   );
 
-  logic holding_clk;
-
-  ers_clock_gate u_holding_gate (
-    .clk         (ring_clk),
-    .enable      (ring_rst || snap_done),
-    .test_enable (test_mode),
-    .gclk        (holding_clk)
-  );
-
-  always_ff @(posedge holding_clk) begin
+  // counters read the core's copy, which stays unchanged while no snapshot is busy; before the first
+  // snapshot after a ring reset they read 0
+  always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      holding <= '0;
-    end else begin
-      holding <= snap_counts;
+      snap_valid <= 1'b0;
+    end else if (snap_done) begin
+      snap_valid <= 1'b1;
     end
   end
 
