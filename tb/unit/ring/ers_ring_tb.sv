@@ -77,6 +77,7 @@ module ers_ring_tb;
   int          returned_bytes = 0;
   int          valid_in_reset = 0;
   int          reset_edges = 0;
+  bit          cut_packets = 0;
 
   // a packet cut by a ring reset is lost, and the next one starts at byte 0
   always @(posedge ring_clk) begin
@@ -90,6 +91,9 @@ module ers_ring_tb;
         returned.push_back(assembling);
         returned_bytes = 0;
       end
+    end else if (returned_bytes != 0 && !cut_packets) begin
+      check(0, $sformatf("ring returned a packet with a gap after %0d bytes", returned_bytes));
+      returned_bytes = 0;
     end
     // the reset takes effect through two synchronizer flops
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
@@ -236,25 +240,68 @@ module ers_ring_tb;
     entry = {high, low};
   endtask
 
-  // counter stimulus
+  // counter stimulus; a snapshot holds the events of the cycles up to two before the request
   bit          counting = 0;
+  bit          counting_hard = 0;
   logic [31:0] expected_count [CNT_NUM];
+  logic [31:0] expected_before [CNT_NUM];
+  logic [31:0] expected_snapshot [CNT_NUM];
+  int          snapshots_taken = 0;
+  longint      missing_total = 0;
 
   always @(posedge core_clk) begin
     if (rst) begin
       for (int i = 0; i < CNT_NUM; i++) begin
         expected_count[i] = 0;
+        expected_before[i] = 0;
       end
     end
+    if (dut.u_counters.snap_take) begin
+      expected_snapshot = expected_before;
+      snapshots_taken++;
+    end
+    expected_before = expected_count;
     for (int i = 0; i < CNT_NUM; i++) begin
-      if (counting && $urandom_range(3, 0) == 0) begin
-        cnt_inc[i] <= (i == CNT_MISSING) ? CNT_ADD_W'($urandom_range(8, 0)) : CNT_ADD_W'(1);
+      if (counting_hard) begin
+        if (i == CNT_MISSING) begin
+          cnt_inc[i] <= CNT_ADD_W'($urandom_range(16'hFFFF, 16'h8000));
+        end else if (i == CNT_MISMATCH) begin
+          cnt_inc[i] <= CNT_ADD_W'($urandom_range(2, 1));
+        end else begin
+          cnt_inc[i] <= CNT_ADD_W'(1);
+        end
+      end else if (counting && $urandom_range(3, 0) == 0) begin
+        if (i == CNT_MISSING) begin
+          cnt_inc[i] <= CNT_ADD_W'($urandom_range(8, 0));
+        end else if (i == CNT_MISMATCH) begin
+          cnt_inc[i] <= CNT_ADD_W'($urandom_range(2, 0));
+        end else begin
+          cnt_inc[i] <= CNT_ADD_W'(1);
+        end
       end else begin
         cnt_inc[i] <= '0;
       end
       expected_count[i] = expected_count[i] + 32'(cnt_inc[i]);
     end
+    missing_total += longint'(cnt_inc[CNT_MISSING]);
   end
+
+  task automatic snapshot_while_counting(input string what);
+    logic [31:0] status;
+    logic [31:0] value;
+    int          polls = 0;
+    write_reg(16'h00FC, 32'd1, 0);
+    do begin
+      read_reg(16'h0004, status);
+      polls++;
+    end while (status[3] && polls < 40);
+    check(!status[3], $sformatf("%s: snapshot busy never ended", what));
+    for (int i = 0; i < CNT_NUM; i++) begin
+      read_reg(16'h0100 + 16'(4 * i), value);
+      check(value == expected_snapshot[i], $sformatf("%s: counter %0d read %h, expected %h", what, i, value,
+            expected_snapshot[i]));
+    end
+  endtask
 
   task automatic snapshot_and_compare(input string what);
     logic [31:0] status;
@@ -313,8 +360,8 @@ module ers_ring_tb;
     check(latency == 6, $sformatf("latency %0d cycles through two nodes, expected 6", latency));
 
     // control and plain registers
-    expect_reg(16'h0000, 32'h0, "CTRL new_entry reset");
-    check(!cfg_enable, "enable off new_entry reset");
+    expect_reg(16'h0000, 32'h0, "CTRL after reset");
+    check(!cfg_enable, "enable off after reset");
     write_reg(16'h0000, 32'h1, 0);
     expect_reg(16'h0000, 32'h1, "CTRL");
     repeat (4) @(posedge core_clk);
@@ -392,6 +439,26 @@ module ers_ring_tb;
     repeat (20) @(posedge core_clk);
     snapshot_and_compare("second snapshot");
 
+    // long runs carry into the upper halves; snapshots taken while every counter moves
+    counting_hard = 1;
+    repeat (100000) @(posedge core_clk);
+    for (int n = 0; n < 3; n++) begin
+      snapshot_while_counting($sformatf("snapshot %0d while counting", n));
+    end
+    returned.delete();
+    send_packet({8'h00, 32'd1, 16'h00FC, 8'h80});
+    send_packet({8'h00, 32'd0, 16'h0100, 8'h00});
+    repeat (10) @(posedge ring_clk);
+    check(returned.size() == 2 && returned[1][7:0] == 8'h60,
+          $sformatf("counter read while the snapshot is busy: %0d back, command %h", returned.size(),
+                    returned.size() == 2 ? returned[1][7:0] : 8'hFF));
+    returned.delete();
+    counting_hard = 0;
+    repeat (10) @(posedge core_clk);
+    snapshot_and_compare("snapshot after the long run");
+    check(expected_count[CNT_RELEASED] > 32'h1_0000, "a one-bit counter passed 2^16");
+    check(missing_total > 64'h1_0000_0000, $sformatf("missing wrapped (%0d added)", missing_total));
+
     // core reset: busy ends, the holding registers stay, counters restart
     responder_on = 0;
     kept = expected_count[CNT_MISSING];
@@ -408,8 +475,8 @@ module ers_ring_tb;
     responder_on = 1;
     #100;
     expect_reg(16'h0004, 32'h0, "core out of reset");
-    check(!treq_valid, "no request left new_entry the core reset");
-    snapshot_and_compare("new_entry core reset");
+    check(!treq_valid, "no request left after the core reset");
+    snapshot_and_compare("after core reset");
 
     // ring reset in each core cycle of a table write: the write is whole or absent
     responder_delay = 6;
@@ -428,7 +495,7 @@ module ers_ring_tb;
       expect_reg(16'h0004, 32'h0, "busy and refused cleared by the ring reset");
       expect_reg(16'h0000, 32'h0, "CTRL cleared by the ring reset");
       repeat (4) @(posedge core_clk);
-      check(!cfg_enable, "enable off new_entry the ring reset");
+      check(!cfg_enable, "enable off after the ring reset");
       table_read(10'(20 + k), new_entry);
       check(new_entry == old_entry || new_entry == (old_entry ^ 64'h0000_0001_0000_0000),
             $sformatf("table write cut by a ring reset at %0d: %h", k, new_entry));
@@ -439,7 +506,81 @@ module ers_ring_tb;
     end
     $display("ring resets during a table write: %0d of 24 writes not made", writes_lost);
     check(writes_lost > 0 && writes_lost < 24, "ring resets landed both before and after the write");
-    check(!treq_valid, "no request left new_entry the ring resets");
+    check(!treq_valid, "no request left after the ring resets");
+    expect_reg(16'h0100 + 16'(4 * CNT_MISSING), 32'h0, "counters read 0 after a ring reset");
+
+    // packets that start in each cycle around the release of a ring reset: one whose first byte the
+    // nodes did not see is dropped whole, and the ring stays framed
+    for (int k = -6; k < 8; k++) begin
+      int  got;
+      logic [31:0] marker;
+      marker = 32'(k + 100);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (8) @(negedge ring_clk);
+      returned.delete();
+      fork
+        begin
+          repeat (6) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          // byte 0 is sampled on rising edge k + 2 after the release
+          repeat (k + 6) @(negedge ring_clk);
+          send_packet({8'h00, marker, 16'h0010, 8'h80});
+        end
+      join
+      repeat (12) @(posedge ring_clk);
+      got = returned.size();
+      check(got <= 1, $sformatf("release case %0d: %0d packets came back", k, got));
+      if (got == 1) begin
+        check(returned[0] == {8'h00, marker, 16'h0010, 8'hC0},
+              $sformatf("release case %0d: packet came back as %h", k, returned[0]));
+      end
+      returned.delete();
+      read_reg(16'h0010, value);
+      if (got == 1) begin
+        check(value == 32'(marker[9:0]), $sformatf("release case %0d: taken but TBL_ADDR %h", k, value));
+      end else begin
+        check(value == 32'h0, $sformatf("release case %0d: dropped but TBL_ADDR %h", k, value));
+      end
+      // the software rule: ring_in_valid low at the first three rising edges after the release
+      if (k >= 2) begin
+        check(got == 1, $sformatf("release case %0d: a packet that keeps the rule was dropped", k));
+      end
+      if (k <= 0) begin
+        check(got == 0, $sformatf("release case %0d: a packet that started in reset came back", k));
+      end
+      $display("release case %0d: %s", k, got == 1 ? "taken" : "dropped");
+      write_reg(16'h0010, 32'h2A5, 0);
+      expect_reg(16'h0010, 32'h2A5, $sformatf("release case %0d: ring framed afterwards", k));
+    end
+
+    // a packet cut short ends at the gap and comes back as far as it came, and the next one is framed
+    cut_packets = 1;
+    for (int cut = 1; cut < 8; cut++) begin
+      logic [63:0] packet;
+      packet = {8'h00, 32'h0000_0155, 16'h0010, 8'h80};
+      for (int b = 0; b < cut; b++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = packet[8 * b +: 8];
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      repeat (12) @(posedge ring_clk);
+      returned_bytes = 0;
+      check(returned.size() == 0, $sformatf("packet cut after %0d bytes came back whole", cut));
+      returned.delete();
+      if (cut == 7) begin
+        expect_reg(16'h0010, 32'h155, "a write cut after byte 6 is made");
+        write_reg(16'h0010, 32'h2A5, 0);
+      end else begin
+        expect_reg(16'h0010, 32'h2A5, $sformatf("packet cut after %0d bytes wrote TBL_ADDR", cut));
+      end
+      expect_reg(16'h0000, 32'h0, $sformatf("ring framed after a packet cut after %0d bytes", cut));
+    end
+    cut_packets = 0;
 
     $display("ring: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
@@ -451,7 +592,7 @@ module ers_ring_tb;
   end
 
   initial begin
-    #400000;
+    #1500000;
     $display("RING BENCH FAIL watchdog");
     $finish;
   end
