@@ -6,6 +6,7 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 set_false_path -hold -from $resets
 
 # synchronizer first stages
+set synchronized {}
 foreach destination [all_clocks] {
   set name [get_name $destination]
   set first_stages {}
@@ -23,6 +24,7 @@ foreach destination [all_clocks] {
   if {![llength $first_stages] || ![llength $sources]} {
     continue
   }
+  lappend synchronized $name
   # a first stage samples one bit from another clock, mostly a bit of a Gray count; one functional
   # core_clk period, the faster clock of every pair in the slice, keeps those bits within a cycle
   set_max_delay -ignore_clock_latency $crossing_bound -from $sources -to $first_stages

@@ -65,3 +65,9 @@ foreach {chain clock edge} {0 rx_clk rise 1 rx_clk fall 2 core_clk rise} {
 set crossing_bound 666.67
 set resets [get_ports {rx_rst_n core_rst_n}]
 source [file join $constraints crossings.sdc]
+
+# the receiver always holds FIFO words and synchronizers on both clocks, so a query that finds
+# none means they were renamed and their paths would be timed as ordinary ones
+if {![llength $words] || [llength $synchronized] != 2} {
+  error "crossings: found [llength $words] FIFO words and first stages on [llength $synchronized] clocks, expected words and 2"
+}
