@@ -105,8 +105,12 @@ module ers_conn_cache
     end
   end
 
-  assign allocate = acq_valid && (present == '0) && (fill_state == FILL_IDLE) && victim_valid;
-  assign fill_request = allocate || (fill_state == FILL_REQUEST);
+  // with no fill under way a miss is any connection not present; a read without a victim is dropped
+  logic miss;
+
+  assign miss = acq_valid && (present == '0) && (fill_state == FILL_IDLE);
+  assign allocate = miss && victim_valid;
+  assign fill_request = miss || (fill_state == FILL_REQUEST);
   assign fill_conn = (fill_state == FILL_IDLE) ? acq_conn : fill_conn_q;
   assign fill_hit = tbl_wr_valid[fill_conn_q[1:0]] && (tbl_wr_row[fill_conn_q[1:0]] == fill_conn_q[CONN_W-1:2]);
   assign fill_done = (fill_state == FILL_DATA);
@@ -201,6 +205,11 @@ module ers_conn_cache
     logic [SEQ_W-1:0] expected_q;
     logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] high_q;
     logic [ENT_EXP_LSB-1:1] low_q;
+    logic [5:0] refcount_up;
+    logic [5:0] refcount_down;
+
+    assign refcount_up = refcount[i] + 6'd1;
+    assign refcount_down = refcount[i] - 6'd1;
 
     assign take = acq_ready && hit[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
@@ -232,7 +241,11 @@ module ers_conn_cache
         end else if (invalidate || (wb_grant && (wb_idx == NQ_W'(i)))) begin
           dirty[i] <= 1'b0;
         end
-        refcount[i] <= refcount[i] + 6'(take) - 6'(drop);
+        if (take && !drop) begin
+          refcount[i] <= refcount_up;
+        end else if (drop && !take) begin
+          refcount[i] <= refcount_down;
+        end
       end
     end
 
