@@ -46,15 +46,6 @@ module ers_slot_states
     update_state <= (su_op == SU_RESCUE) ? SLOT_DONE : SLOT_FREE;
   end
 
-  function automatic logic [1:0] seen(input logic [ROW_W-1:0] row, input logic [1:0] value);
-    if (reserve_valid && (reserve_row == row)) begin
-      seen = SLOT_RESERVED;
-    end else if (update_valid && (update_row == row)) begin
-      seen = update_state;
-    end else begin
-      seen = value;
-    end
-  endfunction
 
   always_comb begin
     for (int r = 0; r < 256; r++) begin
@@ -62,8 +53,22 @@ module ers_slot_states
     end
   end
 
-  assign sq_state = seen(sq_row, state[sq_row]);
-  assign own_state = seen(own_row, state[own_row]);
+  always_comb begin
+    if (reserve_valid && (reserve_row == sq_row)) begin
+      sq_state = SLOT_RESERVED;
+    end else if (update_valid && (update_row == sq_row)) begin
+      sq_state = update_state;
+    end else begin
+      sq_state = state[sq_row];
+    end
+    if (reserve_valid && (reserve_row == own_row)) begin
+      own_state = SLOT_RESERVED;
+    end else if (update_valid && (update_row == own_row)) begin
+      own_state = update_state;
+    end else begin
+      own_state = state[own_row];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
