@@ -181,8 +181,13 @@ module ers_crossbar
     .gclk        (desc_clk)
   );
 
+  // the scheduler's list link arrives from its own register in the cycle of the descriptor write
+  logic [DESC_W-1:9] desc_q;
+
   always_ff @(posedge desc_clk) begin
-    store_desc <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000, ins_link};
+    desc_q <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000};
   end
+
+  assign store_desc = {desc_q, ins_link};
 
 endmodule

@@ -25,14 +25,16 @@ module ers_insert_rule
   assign fine_fits = (fine_dist[19:5] == 15'd0) & (fine_dist[4:0] != 5'd31);
   assign coarse_fits = (coarse_dist[15:5] == 11'd0) & (coarse_dist[4:0] != 5'd0);
 
-  // a time beyond the coarse span is parked in the bin walked last and relinked from there
+  // A cell goes to the coarse wheel whenever its bin is still to be walked. Lists are pushed at the head,
+  // so the walk's pop and push restore the order of the stores, and a fine bin then drains oldest first.
+  // A time beyond the coarse span is parked in the bin walked last and relinked from there.
   always_comb begin
     if (fine_due) begin
       kind = KIND_NOW;
-    end else if (fine_fits) begin
-      kind = KIND_FINE;
     end else if (coarse_fits) begin
       kind = KIND_COARSE;
+    end else if (fine_fits) begin
+      kind = KIND_FINE;
     end else begin
       kind = KIND_PARK;
     end

@@ -50,23 +50,38 @@ module ers_near_queue
   logic [PLANE_W-1:0]    entry_plane [NQ_ENTRIES];
   logic [NQ_W-1:0]       entry_cache [NQ_ENTRIES];
 
-  // staging register in front of the cache acquire
-  logic                  stage_valid;
-  logic [CONN_W-1:0]     stage_conn;
-  logic [SEQ_W-1:0]      stage_seq;
-  logic [TIME_W-1:0]     stage_due;
-  logic [PLANE_W-1:0]    stage_plane;
+  // Two staging registers in front of the cache acquire. A drainer's cell is taken while a register is
+  // free at the start of the cycle, so the take does not wait for the acquire's answer from the cache.
+  logic [1:0]            stage_valid;
+  logic [CONN_W-1:0]     stage_conn [2];
+  logic [SEQ_W-1:0]      stage_seq [2];
+  logic [TIME_W-1:0]     stage_due [2];
+  logic [PLANE_W-1:0]    stage_plane [2];
+  logic                  stage_head;
+  logic                  stage_tail;
 
-  logic full;
-  logic accept;
-  logic stage_load;
+  // cell accepted by the cache, inserted in the next cycle
+  logic                  ins_valid;
+  logic [CONN_W-1:0]     ins_conn;
+  logic [SEQ_W-1:0]      ins_seq;
+  logic [TIME_W-1:0]     ins_due;
+  logic [PLANE_W-1:0]    ins_plane;
+  logic [NQ_W-1:0]       ins_cache;
 
+  logic [5:0] used;
+  logic       room;
+  logic       full;
+  logic       accept;
+  logic       stage_load;
+
+  // an acquire needs an entry left after the insert still pending
+  assign room = (used <= 6'd30) | ((used == 6'd31) & ~ins_valid);
   assign full = &valid;
-  assign empty = ~|valid & ~stage_valid;
-  assign acq_valid = stage_valid & ~full;
-  assign acq_conn = stage_conn;
+  assign empty = ~|valid & ~|stage_valid & ~ins_valid;
+  assign acq_valid = stage_valid[stage_head] & room;
+  assign acq_conn = stage_conn[stage_head];
   assign accept = acq_valid & acq_ready;
-  assign stage_load = ~stage_valid | accept;
+  assign stage_load = ~&stage_valid;
 
   // round robin over the drainers: the lowest holding bank above the last winner, else the lowest
   logic [NUM_BANKS-1:0] rr_above;
@@ -98,22 +113,43 @@ module ers_near_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_above <= '0;
-      stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= any_hold;
-      if (any_hold) begin
+      stage_valid <= '0;
+      stage_head <= 1'b0;
+      stage_tail <= 1'b0;
+      ins_valid <= 1'b0;
+    end else begin
+      if (stage_load & any_hold) begin
         rr_above <= ~(winner | (winner - NUM_BANKS'(1)));
+        stage_tail <= ~stage_tail;
       end
+      if (accept) begin
+        stage_head <= ~stage_head;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (stage_load & any_hold & (stage_tail == 1'(k))) begin
+          stage_valid[k] <= 1'b1;
+        end else if (accept & (stage_head == 1'(k))) begin
+          stage_valid[k] <= 1'b0;
+        end
+      end
+      ins_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_conn <= winner_desc[DESC_CONN_LSB +: CONN_W];
-      stage_seq <= winner_desc[DESC_SEQ_LSB +: SEQ_W];
-      stage_due <= winner_desc[DESC_DUE_LSB +: TIME_W];
-      stage_plane <= winner_desc[DESC_PLANE_LSB +: PLANE_W];
+    for (int k = 0; k < 2; k++) begin
+      if (stage_load & (stage_tail == 1'(k))) begin
+        stage_conn[k] <= winner_desc[DESC_CONN_LSB +: CONN_W];
+        stage_seq[k] <= winner_desc[DESC_SEQ_LSB +: SEQ_W];
+        stage_due[k] <= winner_desc[DESC_DUE_LSB +: TIME_W];
+        stage_plane[k] <= winner_desc[DESC_PLANE_LSB +: PLANE_W];
+      end
     end
+    ins_conn <= stage_conn[stage_head];
+    ins_seq <= stage_seq[stage_head];
+    ins_due <= stage_due[stage_head];
+    ins_plane <= stage_plane[stage_head];
+    ins_cache <= acq_idx;
   end
 
   // first free entry
@@ -129,34 +165,42 @@ module ers_near_queue
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used <= '0;
+    end else begin
+      used <= used + 6'(ins_valid) - 6'(|dec_free);
+    end
+  end
+
   logic [NQ_ENTRIES-1:0] candidate_raw;
   logic [NQ_ENTRIES-1:0] candidate;
   logic [NQ_ENTRIES-1:0] lowest;
   logic                  stuck;
 
-  // due-time comparisons of the staged cell
-  logic [NQ_ENTRIES-1:0] stage_older;
-  logic [TIME_W-1:0]     stage_lead;
-  logic                  stage_passed;
+  // due-time comparisons of the cell being inserted
+  logic [NQ_ENTRIES-1:0] ins_older;
+  logic [TIME_W-1:0]     ins_lead;
+  logic                  ins_passed;
 
   for (genvar k = 0; k < NQ_ENTRIES; k++) begin : g_compare
     logic [TIME_W-1:0] difference;
-    assign difference = stage_due - entry_due[k];
-    assign stage_older[k] = difference[TIME_W-1];
+    assign difference = ins_due - entry_due[k];
+    assign ins_older[k] = difference[TIME_W-1];
   end
 
   // Each entry counts down the nanoseconds to its due time, from at most 63, as the timebase moves
-  // (by at most one a cycle). Entries are offered to the pick from 3 ns before their due time, which
-  // covers the latency from pick to decision. The count is only a hint: the decision itself compares
-  // the full due time with the timebase, so a count that is off after a jump of the timebase mis-times
-  // a pick but never a release.
-  logic [5:0] stage_count;
+  // (by at most one a cycle). Entries are offered to the pick from 5 ns before their due time by the
+  // delayed timebase copy, which covers the count's own lag and the three cycles from pick to decision.
+  // The count is only a hint: the decision itself compares the full due time with the timebase, so a
+  // count that is off after a jump of the timebase mis-times a pick but never a release.
+  logic [5:0] ins_count;
   logic       now_parity;
   logic       now_moved;
 
-  assign stage_lead = stage_due - now;
-  assign stage_count = stage_lead[TIME_W-1] ? 6'd0 : ((stage_lead[TIME_W-2:6] != '0) ? 6'd63 : stage_lead[5:0]);
-  assign stage_passed = stage_count <= 6'd3;
+  assign ins_lead = ins_due - now;
+  assign ins_count = ins_lead[TIME_W-1] ? 6'd0 : ((ins_lead[TIME_W-2:6] != '0) ? 6'd63 : ins_lead[5:0]);
+  assign ins_passed = ins_count <= 6'd5;
 
   always_ff @(posedge clk) begin
     now_parity <= now[0];
@@ -166,9 +210,9 @@ module ers_near_queue
 
   ers_age_matrix u_age (
     .clk        (clk),
-    .ins_enable (accept),
+    .ins_enable (ins_valid),
     .ins_onehot (free_onehot),
-    .ins_older  (stage_older),
+    .ins_older  (ins_older),
     .candidate  (candidate),
     .pick       (pick_onehot)
   );
@@ -199,9 +243,9 @@ module ers_near_queue
 
     assign count_next = (now_moved && entry_lead[j] != 6'd0) ? entry_lead[j] - 6'd1 : entry_lead[j];
     assign clear_event = event_valid & (entry_conn[j] == event_conn);
-    assign clear_insert = accept & valid[j] & (entry_cache[j] == acq_idx);
+    assign clear_insert = ins_valid & valid[j] & (entry_cache[j] == ins_cache);
     assign clear_update = dec_clear & match[j] & ~dec_wait[j];
-    assign insert = accept & free_onehot[j];
+    assign insert = ins_valid & free_onehot[j];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -216,15 +260,15 @@ module ers_near_queue
     always_ff @(posedge clk) begin
       match[j] <= entry_cache[j] == match_cache;
       if (insert) begin
-        due_passed[j] <= stage_passed;
-        entry_lead[j] <= stage_count;
-        entry_conn[j] <= stage_conn;
-        entry_seq[j] <= stage_seq;
-        entry_due[j] <= stage_due;
-        entry_plane[j] <= stage_plane;
-        entry_cache[j] <= acq_idx;
+        due_passed[j] <= ins_passed;
+        entry_lead[j] <= ins_count;
+        entry_conn[j] <= ins_conn;
+        entry_seq[j] <= ins_seq;
+        entry_due[j] <= ins_due;
+        entry_plane[j] <= ins_plane;
+        entry_cache[j] <= ins_cache;
       end else begin
-        due_passed[j] <= count_next <= 6'd3;
+        due_passed[j] <= count_next <= 6'd5;
         entry_lead[j] <= count_next;
       end
     end

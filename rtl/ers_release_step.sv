@@ -35,6 +35,10 @@ module ers_release_step
   output logic [ROW_W-1:0]                  own_row,
   input  logic [1:0]                        own_state,
 
+  input  logic                              res_valid,
+  input  logic [BANK_W-1:0]                 res_bank,
+  input  logic [ROW_W-1:0]                  res_row,
+
   output logic                              su_valid,
   output logic [BANK_W-1:0]                 su_bank,
   output logic [ROW_W-1:0]                  su_row,
@@ -46,6 +50,7 @@ module ers_release_step
   output logic [CONN_W-1:0]                 rel_conn,
   output logic [SEQ_W-1:0]                  rel_seq,
   output logic [PLANE_W-1:0]                rel_plane,
+  output logic [NUM_BANKS-1:0]              read_busy,
 
   output logic                              upd_valid,
   output logic [NQ_W-1:0]                   upd_idx,
@@ -89,17 +94,17 @@ module ers_release_step
   phase_matches: assert property (@(posedge clk) disable iff (rst) phase == phase_in);
 
   // rescue sequencer
-  logic [2:0]          rescue_state;
-  logic [CONN_W-1:0]   rescue_conn;
-  logic [NQ_W-1:0]     rescue_cache;
+  logic [2:0]            rescue_state;
+  logic [CONN_W-1:0]     rescue_conn;
+  logic [NQ_W-1:0]       rescue_cache;
   logic [NQ_ENTRIES-1:0] rescue_cache_onehot;
-  logic [SEQ_W-1:0]    rescue_seq;
-  logic [BANK_W-1:0]   rescue_bank;
-  logic [ROW_W-1:0]    rescue_slot_row;
-  logic [PLANE_W-1:0]  rescue_plane;
-  logic [TIME_W-1:0]   rescue_due;
+  logic [SEQ_W-1:0]      rescue_seq;
+  logic [BANK_W-1:0]     rescue_bank;
+  logic [ROW_W-1:0]      rescue_slot_row;
+  logic [PLANE_W-1:0]    rescue_plane;
+  logic [TIME_W-1:0]     rescue_due;
 
-  // pick stage
+  // pick stage, odd cycle
   logic                  p_valid;
   logic                  p_rescue;
   logic [NQ_ENTRIES-1:0] p_onehot;
@@ -111,40 +116,43 @@ module ers_release_step
   logic [PLANE_W-1:0]    p_plane;
   logic [NQ_W-1:0]       p_cache;
 
-  // decision stage
-  logic                           d_valid;
-  logic                           d_rescue;
-  logic [NQ_ENTRIES-1:0]          d_onehot;
-  logic [CONN_W-1:0]              d_conn;
-  logic [SEQ_W-1:0]               d_seq;
-  logic [BANK_W-1:0]              d_bank;
-  logic [ROW_W-1:0]               d_row;
-  logic [PLANE_W-1:0]             d_plane;
-  logic [NQ_W-1:0]                d_cache;
-  logic                           d_in_window;
-  logic                           d_gap_zero;
-  logic                           d_gap_small;
-  logic [COUNT_W-1:0]             d_gap_count;
-  logic [COUNT_W-1:0]             d_examined;
-  logic [NUM_BANKS:0]             d_examined_onehot;
-  logic                           d_expected_match;
-  logic                           d_due_passed;
-  logic                           d_due_next;
-  logic                           d_now_parity;
-  logic                           d_late_two;
-  logic                           d_late_one;
+  // prepare stage, even cycle; these registers hold through the query and the decision
+  logic                                d_valid;
+  logic                                d_rescue;
+  logic [NQ_ENTRIES-1:0]               d_onehot;
+  logic [CONN_W-1:0]                   d_conn;
+  logic [SEQ_W-1:0]                    d_seq;
+  logic [BANK_W-1:0]                   d_bank;
+  logic [ROW_W-1:0]                    d_row;
+  logic [PLANE_W-1:0]                  d_plane;
+  logic [NQ_W-1:0]                     d_cache;
+  logic                                d_in_window;
+  logic                                d_gap_zero;
+  logic                                d_gap_small;
+  logic [COUNT_W-1:0]                  d_gap_count;
+  logic [COUNT_W-1:0]                  d_examined;
+  logic [NUM_BANKS:0]                  d_examined_onehot;
+  logic [NUM_BANKS-1:0]                d_exam;
+  logic [NUM_BANKS-1:0][BANK_W-1:0]    d_position;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] d_blocks_at;
-  logic [NUM_BANKS-1:0][ROW_W-1:0] d_exam_row;
-  logic [NUM_BANKS:1][SEQ_W-1:0]  d_expected_plus;
-  logic [SEQ_W-1:0]               d_seq_plus;
+  logic [NUM_BANKS-1:0][ROW_W-1:0]     d_exam_row;
+  logic [NUM_BANKS:1][SEQ_W-1:0]       d_expected_plus;
+  logic [SEQ_W-1:0]                    d_seq_plus;
+  logic [1:0]                          d_now_low;
+  logic                                d_lead_le_m2;
+  logic                                d_lead_eq_m1;
+  logic                                d_lead_le0;
+  logic                                d_lead_eq0;
+  logic                                d_lead_eq1;
+  logic                                d_lead_eq2;
 
   // cache entry of the picked connection, or of the rescue connection in odd cycles
   logic [NQ_ENTRIES-1:0] entry_select;
   logic [31:0]           entry_fields;
-  logic [SLOT_W-1:0]   base;
-  logic [3:0]          size_log;
-  logic [SEQ_W-1:0]    expected;
-  logic [ROW_W-1:0]    mask;
+  logic [SLOT_W-1:0]     base;
+  logic [3:0]            size_log;
+  logic [SEQ_W-1:0]      expected;
+  logic [ROW_W-1:0]      mask;
 
   // The select is a one-hot register of its own: the picked cell's entry in even cycles and the rescue
   // connection's in odd cycles, so neither the phase nor a decoder sits on this path.
@@ -203,14 +211,14 @@ module ers_release_step
   logic [NUM_BANKS-1:0][ROW_W-1:0]  exam_row;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_exam
-    logic              bank_in_window;
-    logic              wraps;
+    logic                    bank_in_window;
+    logic                    wraps;
     logic [ROW_W-BANK_W-1:0] row_offset;
+    logic [BANK_W:0]         position_sum;
 
     assign position[bank] = (BANK_W'(bank) - expected[BANK_W-1:0]) & mask[BANK_W-1:0];
     assign bank_in_window = ((BANK_W'(bank) ^ base[BANK_W-1:0]) & ~mask[BANK_W-1:0]) == '0;
     assign exam[bank] = bank_in_window & (gap_large | (position[bank] < gap[BANK_W-1:0]));
-    logic [BANK_W:0] position_sum;
     assign position_sum = {1'b0, expected[BANK_W-1:0]} + {1'b0, position[bank]};
     assign wraps = position_sum[BANK_W];
     assign row_offset = (expected[ROW_W-1:BANK_W] + (ROW_W-BANK_W)'(wraps)) & mask[ROW_W-1:BANK_W];
@@ -275,12 +283,8 @@ module ers_release_step
       d_gap_count <= gap[COUNT_W-1:0];
       d_examined <= gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(gap[BANK_W-1:0]);
       d_examined_onehot <= gap_large ? (NUM_BANKS + 1)'(1) << NUM_BANKS : (NUM_BANKS + 1)'(1) << gap[BANK_W-1:0];
-      d_expected_match <= expected == p_seq;
-      d_due_passed <= p_rescue | due_lead[TIME_W-1] | (due_lead == '0);
-      d_due_next <= due_lead == TIME_W'(1);
-      d_now_parity <= now[0];
-      d_late_two <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
-      d_late_one <= due_lead == {TIME_W{1'b1}};
+      d_exam <= exam;
+      d_position <= position;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         d_blocks_at[bank] <= exam[bank] ? (NUM_BANKS'(1) << position[bank]) : '0;
       end
@@ -289,32 +293,87 @@ module ers_release_step
       for (int k = 1; k <= NUM_BANKS; k++) begin
         d_expected_plus[k] <= expected + SEQ_W'(k);
       end
+      // the lead against this cycle's timebase; the decision two cycles on adds the timebase's movement since
+      d_now_low <= now[1:0];
+      d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
+      d_lead_eq_m1 <= due_lead == {TIME_W{1'b1}};
+      d_lead_le0 <= due_lead[TIME_W-1] | (due_lead == '0);
+      d_lead_eq0 <= due_lead == '0;
+      d_lead_eq1 <= due_lead == TIME_W'(1);
+      d_lead_eq2 <= due_lead == TIME_W'(2);
     end
   end
 
-  assign pick_enable = phase & (rescue_state != RESCUE_READY);
-  assign pick_all = (rescue_state == RESCUE_IDLE) & rescue_cond;
-  // an entry whose decision waits for its due time may be picked again at once
-  assign pick_exclude = (d_valid & (d_due_passed | d_due_next)) ? d_onehot : '0;
-  assign match_cache = p_cache;
+  // effect stage registers, loaded by the decision in the even cycle and cleared after the odd cycle
+  logic                           e_rel_plain;
+  logic                           e_rel_skip;
+  logic                           e_su_plain;
+  logic                           e_upd_plain;
+  logic                           e_skip_update;
+  logic                           e_free_plain;
+  logic                           e_wait_plain;
+  logic                           e_wait_skip;
+  logic                           e_stale;
+  logic                           e_rescue;
+  logic                           e_late;
+  logic                           e_consumed;
+  logic [COUNT_W-1:0]             e_missing;
+  logic [NUM_BANKS-1:0]           e_skipped;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] e_exam_row;
+  logic [NQ_ENTRIES-1:0]          e_onehot;
+  logic [BANK_W-1:0]              e_bank;
+  logic [ROW_W-1:0]               e_row;
+  logic [CONN_W-1:0]              e_conn;
+  logic [SEQ_W-1:0]               e_seq;
+  logic [PLANE_W-1:0]             e_plane;
+  logic [NQ_W-1:0]                e_cache;
+  logic [1:0]                     e_su_op;
+  logic [SEQ_W-1:0]               e_expected;
 
-  // slot queries
+  // query stage, odd cycle: slot states of the examined and own slots, registered on their return, and the
+  // previous decision, whose updates land at the end of this cycle
+  logic [NUM_BANKS-1:0][1:0] q_state;
+  logic [1:0]                q_own;
+  logic                      q_upd_hit;
+  logic                      q_upd_match;
+  logic                      q_cancel;
+
   assign sq_row = d_exam_row;
   assign own_bank = d_bank;
   assign own_row = d_row;
 
-  // first examined slot that is reserved or held
+  always_ff @(posedge clk) begin
+    q_state <= sq_state;
+    q_own <= own_state;
+    q_upd_hit <= upd_valid & (upd_idx == d_cache);
+    q_upd_match <= upd_expected == d_seq;
+    q_cancel <= e_consumed & |(e_onehot & d_onehot);
+  end
+
+  // Pick exclusions: the entry that the last decision took, and the entry under query once it will be due at
+  // its decision. A lead of one at the prepare stage counts as due, since a timebase at its rate of two
+  // steps in three cycles moves within the two cycles to the decision. Otherwise the entry may be picked
+  // again, so that a decision that finds it not yet due is followed by another in the next slot.
+  logic query_due;
+
+  assign query_due = d_valid & (d_lead_le0 | d_lead_eq1);
+  assign pick_exclude = (e_consumed ? e_onehot : '0) | (query_due ? d_onehot : '0);
+
+  assign pick_enable = phase & (rescue_state != RESCUE_READY);
+  assign pick_all = (rescue_state == RESCUE_IDLE) & rescue_cond;
+  assign match_cache = d_cache;
+
+  // decision, even cycle: first examined slot that is reserved or held
   logic [NUM_BANKS-1:0] blocked;
   logic [NUM_BANKS-1:0] blocked_at;
   logic                 any_blocked;
   logic [COUNT_W-1:0]   skip_count;
-
   logic [NUM_BANKS:0]   skip_onehot;
 
   always_comb begin
     // a done slot still holds a cell of the previous lap of the window, so its number is missing too
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      blocked[bank] = sq_state[bank][0] ^ sq_state[bank][1];
+      blocked[bank] = q_state[bank][0] ^ q_state[bank][1];
     end
     blocked_at = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
@@ -333,97 +392,175 @@ module ers_release_step
     end
   end
 
-  // decision
-  logic own_free;
-  logic own_reserved;
-  logic own_held;
-  logic own_done;
-  logic timebase_moved;
-  logic due_now;
-  logic normal;
-  logic rescue_go;
-  logic retire;
-  logic stale_free;
-  logic wait_reserved;
-  logic held;
-  logic release_direct;
-  logic stale_held;
-  logic ahead;
-  logic release_skip;
-  logic skip;
-  logic skip_update;
-  logic release_any;
-  logic free_entry;
-  logic late;
+  logic [1:0] time_moved;
+  logic       due_now;
+  logic       late;
+  logic       gap_zero;
+  logic       retry;
+  logic       normal;
+  logic       own_free;
+  logic       own_reserved;
+  logic       own_held;
+  logic       own_done;
+  logic       rescue_go;
+  logic       retire;
+  logic       stale_free;
+  logic       wait_reserved;
+  logic       held;
+  logic       release_direct;
+  logic       stale_held;
+  logic       ahead;
+  logic       release_skip;
+  logic       skip;
+  logic       skip_update;
+  logic       skip_wait;
 
-  assign own_free = own_state == SLOT_FREE;
-  assign own_reserved = own_state == SLOT_RESERVED;
-  assign own_held = own_state == SLOT_HELD;
-  assign own_done = own_state == SLOT_DONE;
+  assign own_free = q_own == SLOT_FREE;
+  assign own_reserved = q_own == SLOT_RESERVED;
+  assign own_held = q_own == SLOT_HELD;
+  assign own_done = q_own == SLOT_DONE;
 
-  // the timebase moves by at most one per cycle, so its lowest bit tells whether it moved since the even cycle
-  assign timebase_moved = now[0] ^ d_now_parity;
-  assign due_now = d_due_passed | (d_due_next & timebase_moved);
-  assign normal = phase & d_valid & ~d_rescue & due_now;
-  assign rescue_go = phase & d_valid & d_rescue & d_expected_match & own_held;
+  // the timebase moves by at most one per cycle, so two low bits give its movement since the prepare stage
+  assign time_moved = now[1:0] - d_now_low;
+  assign due_now = d_lead_le0 | (d_lead_eq1 & (time_moved != 2'd0)) | (d_lead_eq2 & (time_moved == 2'd2));
+  assign late = d_lead_le_m2 | (d_lead_eq_m1 & (time_moved != 2'd0)) | (d_lead_eq0 & (time_moved == 2'd2));
+
+  // after an update of the same connection by the previous decision only the in-order case is decided,
+  // since the examined slots were chosen with the old expected number
+  assign gap_zero = q_upd_hit ? q_upd_match : d_gap_zero;
+  assign retry = q_upd_hit & ~q_upd_match;
+  assign normal = d_valid & ~d_rescue & ~q_cancel & ~retry & due_now;
+  assign rescue_go = d_valid & d_rescue & gap_zero & own_held;
 
   assign retire = normal & own_done;
   assign stale_free = normal & own_free;
   assign wait_reserved = normal & own_reserved;
   assign held = normal & own_held;
-  assign release_direct = held & d_gap_zero;
-  assign stale_held = held & ~d_gap_zero & ~d_in_window;
-  assign ahead = held & ~d_gap_zero & d_in_window;
+  assign release_direct = held & gap_zero;
+  assign stale_held = held & ~gap_zero & ~d_in_window;
+  assign ahead = held & ~gap_zero & d_in_window;
   assign release_skip = ahead & d_gap_small & ~any_blocked;
   assign skip = ahead & ~release_skip;
   assign skip_update = skip & ~skip_onehot[0];
+  assign skip_wait = skip & any_blocked;
 
-  assign release_any = release_direct | release_skip | rescue_go;
-  assign free_entry = retire | stale_free | stale_held | release_direct | release_skip;
-
-  // late is more than 1 ns after the due time at the decision
-  assign late = d_late_two | (d_late_one & timebase_moved);
-
-  assign rel_valid = release_any;
-  assign rel_bank = d_bank;
-  assign rel_row = d_row;
-  assign rel_conn = d_conn;
-  assign rel_seq = d_seq;
-  assign rel_plane = d_plane;
-
-  assign su_valid = release_any | retire | stale_held;
-  assign su_bank = d_bank;
-  assign su_row = d_row;
+  logic [SEQ_W-1:0] next_expected;
 
   always_comb begin
-    if (d_rescue) begin
-      su_op = SU_RESCUE;
-    end else if (own_done) begin
-      su_op = SU_RETIRE;
+    if (d_rescue || gap_zero || release_skip) begin
+      next_expected = d_seq_plus;
     end else begin
-      su_op = SU_RELEASE;
-    end
-  end
-
-  assign upd_valid = release_any | skip_update;
-  assign upd_idx = d_cache;
-
-  always_comb begin
-    if (d_rescue || d_gap_zero || release_skip) begin
-      upd_expected = d_seq_plus;
-    end else begin
-      upd_expected = '0;
+      next_expected = '0;
       for (int k = 1; k <= NUM_BANKS; k++) begin
-        upd_expected = upd_expected | ({SEQ_W{skip_onehot[k]}} & d_expected_plus[k]);
+        next_expected = next_expected | ({SEQ_W{skip_onehot[k]}} & d_expected_plus[k]);
       end
     end
   end
 
-  assign dec_free = free_entry ? d_onehot : '0;
-  assign dec_wait = (wait_reserved | (skip & any_blocked)) ? d_onehot : '0;
+  // slots passed over by a skip: the positions below the gap, or below the first blocked one
+  logic [NUM_BANKS-1:0] skipped;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      skipped[bank] = d_exam[bank] & (release_skip | (COUNT_W'(d_position[bank]) < skip_count));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || phase) begin
+      e_rel_plain <= 1'b0;
+      e_rel_skip <= 1'b0;
+      e_su_plain <= 1'b0;
+      e_upd_plain <= 1'b0;
+      e_skip_update <= 1'b0;
+      e_free_plain <= 1'b0;
+      e_wait_plain <= 1'b0;
+      e_wait_skip <= 1'b0;
+      e_stale <= 1'b0;
+      e_rescue <= 1'b0;
+      e_late <= 1'b0;
+      e_consumed <= 1'b0;
+      read_busy <= '0;
+    end else begin
+      e_rel_plain <= release_direct | rescue_go;
+      e_rel_skip <= release_skip;
+      e_su_plain <= release_direct | rescue_go | retire | stale_held;
+      e_upd_plain <= release_direct | rescue_go;
+      e_skip_update <= skip_update;
+      e_free_plain <= retire | stale_free | stale_held | release_direct;
+      e_wait_plain <= wait_reserved | (skip_wait & ~skip_update);
+      e_wait_skip <= skip_wait & skip_update;
+      e_stale <= stale_free | stale_held;
+      e_rescue <= rescue_go;
+      e_late <= late;
+      e_consumed <= retire | stale_free | stale_held | release_direct | release_skip | wait_reserved | skip_wait;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        read_busy[bank] <= (release_direct | rescue_go | release_skip) & (d_bank == BANK_W'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      e_missing <= release_skip ? d_gap_count : skip_count;
+      e_skipped <= skipped;
+      e_exam_row <= d_exam_row;
+      e_onehot <= d_onehot;
+      e_bank <= d_bank;
+      e_row <= d_row;
+      e_conn <= d_conn;
+      e_seq <= d_seq;
+      e_plane <= d_plane;
+      e_cache <= d_cache;
+      e_expected <= next_expected;
+      if (d_rescue) begin
+        e_su_op <= SU_RESCUE;
+      end else if (own_done) begin
+        e_su_op <= SU_RETIRE;
+      end else begin
+        e_su_op <= SU_RELEASE;
+      end
+    end
+  end
+
+  // A reservation by the classifier in the cycle of the updates was decided against the old expected
+  // number, so a skip over its slot would strand the cell behind the window. Such a skip is dropped and
+  // decided again.
+  logic skip_kind;
+  logic res_hit;
+  logic skip_ok;
+
+  assign skip_kind = e_rel_skip | e_skip_update;
+  assign res_hit = res_valid & e_skipped[res_bank] & (e_exam_row[res_bank] == res_row);
+  assign skip_ok = ~res_hit;
+
+  logic release_any;
+  logic free_entry;
+
+  assign release_any = e_rel_plain | (e_rel_skip & skip_ok);
+  assign free_entry = e_free_plain | (e_rel_skip & skip_ok);
+
+  assign rel_valid = release_any;
+  assign rel_bank = e_bank;
+  assign rel_row = e_row;
+  assign rel_conn = e_conn;
+  assign rel_seq = e_seq;
+  assign rel_plane = e_plane;
+
+  assign su_valid = e_su_plain | (e_rel_skip & skip_ok);
+  assign su_bank = e_bank;
+  assign su_row = e_row;
+  assign su_op = e_su_op;
+
+  assign upd_valid = e_upd_plain | (skip_kind & skip_ok);
+  assign upd_idx = e_cache;
+  assign upd_expected = e_expected;
+
+  assign dec_free = free_entry ? e_onehot : '0;
+  assign dec_wait = (e_wait_plain | (e_wait_skip & skip_ok)) ? e_onehot : '0;
   assign dec_clear = upd_valid;
 
-  // counter pulses and the dereference leave one cycle after the decision
+  // counter pulses and the dereference leave one cycle after the updates
   always_ff @(posedge clk) begin
     if (rst) begin
       deref_valid <= 1'b0;
@@ -434,22 +571,16 @@ module ers_release_step
       cnt_released <= 1'b0;
     end else begin
       deref_valid <= free_entry;
-      if (release_skip) begin
-        cnt_missing <= 4'(d_gap_count);
-      end else if (skip_update) begin
-        cnt_missing <= 4'(skip_count);
-      end else begin
-        cnt_missing <= '0;
-      end
-      cnt_late_release <= release_any & late;
-      cnt_rescue <= rescue_go;
-      cnt_mismatch_stale <= stale_free | stale_held;
+      cnt_missing <= (skip_kind & skip_ok) ? 4'(e_missing) : '0;
+      cnt_late_release <= release_any & e_late;
+      cnt_rescue <= e_rescue;
+      cnt_mismatch_stale <= e_stale;
       cnt_released <= release_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    deref_idx <= d_cache;
+    deref_idx <= e_cache;
   end
 
   // rescue: read the descriptor of the expected slot, then release it in a slot of its own

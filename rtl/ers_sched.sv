@@ -32,6 +32,9 @@ module ers_sched
   output logic [BANK_W-1:0]                  own_bank,
   output logic [ROW_W-1:0]                   own_row,
   input  logic [1:0]                         own_state,
+  input  logic                               res_valid,
+  input  logic [BANK_W-1:0]                  res_bank,
+  input  logic [ROW_W-1:0]                   res_row,
   output logic                               su_valid,
   output logic [BANK_W-1:0]                  su_bank,
   output logic [ROW_W-1:0]                   su_row,
@@ -107,7 +110,7 @@ module ers_sched
       fine_settled <= 1'b0;
       coarse_settled <= 1'b0;
     end else begin
-      fine_ready <= ~|fine_busy & ~|fine_block & ($signed(now_copy[23:4] - fine_ptr) >= 0);
+      fine_ready <= ~|fine_busy & ~|fine_block & ($signed(now_copy[23:4] - fine_ptr) >= -20'sd1);
       coarse_ready <= ~|coarse_busy & ~|coarse_block & ($signed(now_copy[23:8] - coarse_ptr) >= 0);
       fine_settled <= ~fine_advance;
       coarse_settled <= ~coarse_advance;
@@ -166,7 +169,10 @@ module ers_sched
     endcase
   end
 
-  assign ins_link = {~ins_head[8], ins_head[7:0]};
+  // the link leaves from a register in the cycle after the store insert, the cycle of the descriptor write
+  always_ff @(posedge clk) begin
+    ins_link <= {~ins_head[8], ins_head[7:0]};
+  end
 
   // banks
   logic [NUM_BANKS-1:0]              rescue_req;
@@ -177,6 +183,7 @@ module ers_sched
   logic [NUM_BANKS-1:0]              hold_valid;
   logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc;
   logic [NUM_BANKS-1:0]              hold_take;
+  logic [NUM_BANKS-1:0]              read_busy;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     ers_wheel_bank u_bank (
@@ -201,6 +208,7 @@ module ers_sched
       .dreq_grant       (dreq_grant[bank]),
       .drsp_valid       (drsp_valid[bank]),
       .drsp_data        (drsp_data[bank]),
+      .read_busy        (read_busy[bank]),
       .rescue_req       (rescue_req[bank]),
       .rescue_row       (rescue_row),
       .rescue_grant     (rescue_grant[bank]),
@@ -299,6 +307,9 @@ module ers_sched
     .own_bank           (own_bank),
     .own_row            (own_row),
     .own_state          (own_state),
+    .res_valid          (res_valid),
+    .res_bank           (res_bank),
+    .res_row            (res_row),
     .su_valid           (su_valid),
     .su_bank            (su_bank),
     .su_row             (su_row),
@@ -309,6 +320,7 @@ module ers_sched
     .rel_conn           (rel_conn),
     .rel_seq            (rel_seq),
     .rel_plane          (rel_plane),
+    .read_busy          (read_busy),
     .upd_valid          (upd_valid),
     .upd_idx            (upd_idx),
     .upd_expected       (upd_expected),

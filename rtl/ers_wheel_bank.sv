@@ -24,6 +24,7 @@ module ers_wheel_bank
   input  logic                dreq_grant,
   input  logic                drsp_valid,
   input  logic [DESC_W-1:0]   drsp_data,
+  input  logic                read_busy,
 
   input  logic                rescue_req,
   input  logic [ROW_W-1:0]    rescue_row,
@@ -56,9 +57,6 @@ module ers_wheel_bank
   localparam logic [1:0] WALK_TARGET = 2'd2;
   localparam logic [1:0] WALK_WRITE = 2'd3;
 
-  localparam logic [1:0] DRAIN_IDLE = 2'd0;
-  localparam logic [1:0] DRAIN_WAIT = 2'd1;
-  localparam logic [1:0] DRAIN_HOLD = 2'd2;
 
   logic [8:0]       coarse_head [32];
   logic [8:0]       fine_head [32];
@@ -99,9 +97,10 @@ module ers_wheel_bank
   logic [DESC_W-1:9]   walk_desc;
   logic [1:0]          walk_kind;
   logic [4:0]          walk_index;
-  logic [1:0]          drain_state;
+  logic                drain_wait;
   logic                drain_from_fine;
-  logic [DESC_W-1:DESC_PLANE_LSB] drain_desc;
+  logic [1:0]          hold_count;
+  logic                hold_room;
 
   // list valid bits for the engines' decisions
   logic drain_list_valid;
@@ -149,7 +148,8 @@ module ers_wheel_bank
 
   logic drain_swap;
 
-  assign drain_swap = (drain_state == DRAIN_IDLE) & ~drain_list_valid & input_list_valid & ~ins_push;
+  assign hold_room = hold_count != 2'd2;
+  assign drain_swap = ~drain_wait & ~drain_list_valid & input_list_valid & ~ins_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,8 +185,8 @@ module ers_wheel_bank
   // the engine granted in this cycle asks no more
   assign want_rescue = rescue_req & ~grant_rescue;
   assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
-  assign want_drain_now = (drain_state == DRAIN_IDLE) & drain_list_valid & ~grant_drain;
-  assign want_drain_fine = (drain_state == DRAIN_IDLE) & ~drain_list_valid & ~input_list_valid & fine_list_valid & ~grant_drain;
+  assign want_drain_now = ~drain_wait & hold_room & drain_list_valid & ~grant_drain;
+  assign want_drain_fine = ~drain_wait & hold_room & ~drain_list_valid & ~input_list_valid & fine_list_valid & ~grant_drain;
   assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~grant_walk_read;
 
   always_ff @(posedge clk) begin
@@ -217,13 +217,17 @@ module ers_wheel_bank
     end
   end
 
-  // a walker write also needs a fresh link and no store push in this cycle
-  assign dreq_valid = req_valid & ((req_engine != REQ_WALK_WRITE) | (walk_link_ok & ~store_pending));
+  // A walker write also needs a fresh link and no store push in this cycle. The port is not asked in the
+  // cycle of a playout read of this bank, and the bank grants every other request except in the cycle of
+  // its store, so the grant is known here from the store insert without the bank's answer.
+  assign dreq_valid = req_valid & ~read_busy & ((req_engine != REQ_WALK_WRITE) | (walk_link_ok & ~store_pending));
   assign dreq_write = req_engine == REQ_WALK_WRITE;
   assign dreq_row = req_row;
   assign dreq_wdata = {walk_desc, ~walk_link[8], walk_link[7:0]};
 
-  assign req_granted = dreq_grant & dreq_valid;
+  assign req_granted = dreq_valid & ~ins_push;
+
+  grant_matches: assert property (@(posedge clk) disable iff (rst) dreq_grant == req_granted);
   assign grant_rescue = req_granted & (req_engine == REQ_RESCUE);
   assign grant_walk_write = req_granted & (req_engine == REQ_WALK_WRITE);
   assign grant_drain = req_granted & (req_engine == REQ_DRAIN);
@@ -329,32 +333,36 @@ module ers_wheel_bank
     end
   end
 
-  // drainer of the due-now lists and the fine bin
+  // Drainer of the due-now lists and the fine bin. Two hold registers let the next read go out while a
+  // drained cell still waits for the near queue; one read is in flight at a time, since it needs the link
+  // of the one before.
+  logic [DESC_W-1:DESC_PLANE_LSB] hold_data [2];
+  logic                           hold_head;
+  logic                           hold_tail;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_state <= DRAIN_IDLE;
+      drain_wait <= 1'b0;
       now_input <= 1'b0;
+      hold_count <= '0;
+      hold_head <= 1'b0;
+      hold_tail <= 1'b0;
     end else begin
-      case (drain_state)
-        DRAIN_IDLE: begin
-          if (grant_drain) begin
-            drain_state <= DRAIN_WAIT;
-          end
-          if (drain_swap) begin
-            now_input <= ~now_input;
-          end
-        end
-        DRAIN_WAIT: begin
-          if (drain_pop) begin
-            drain_state <= DRAIN_HOLD;
-          end
-        end
-        default: begin
-          if (hold_take) begin
-            drain_state <= DRAIN_IDLE;
-          end
-        end
-      endcase
+      if (grant_drain) begin
+        drain_wait <= 1'b1;
+      end else if (drain_pop) begin
+        drain_wait <= 1'b0;
+      end
+      if (drain_swap) begin
+        now_input <= ~now_input;
+      end
+      hold_count <= hold_count + 2'(drain_pop) - 2'(hold_take);
+      if (drain_pop) begin
+        hold_tail <= ~hold_tail;
+      end
+      if (hold_take) begin
+        hold_head <= ~hold_head;
+      end
     end
   end
 
@@ -363,12 +371,12 @@ module ers_wheel_bank
       drain_from_fine <= req_from_fine;
     end
     if (drain_pop) begin
-      drain_desc <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
+      hold_data[hold_tail] <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
     end
   end
 
-  assign hold_valid = drain_state == DRAIN_HOLD;
-  assign hold_desc = {drain_desc, DESC_PLANE_LSB'(0)};
+  assign hold_valid = hold_count != 2'd0;
+  assign hold_desc = {hold_data[hold_head], DESC_PLANE_LSB'(0)};
 
   // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
   // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move

@@ -36,6 +36,9 @@ module ers_sched_tb;
   logic [BANK_W-1:0]                  own_bank;
   logic [ROW_W-1:0]                   own_row;
   logic [1:0]                         own_state;
+  logic                               res_valid = 1'b0;
+  logic [BANK_W-1:0]                  res_bank = '0;
+  logic [ROW_W-1:0]                   res_row = '0;
   logic                               su_valid;
   logic [BANK_W-1:0]                  su_bank;
   logic [ROW_W-1:0]                   su_row;
@@ -89,6 +92,9 @@ module ers_sched_tb;
     .own_bank           (own_bank),
     .own_row            (own_row),
     .own_state          (own_state),
+    .res_valid          (res_valid),
+    .res_bank           (res_bank),
+    .res_row            (res_row),
     .su_valid           (su_valid),
     .su_bank            (su_bank),
     .su_row             (su_row),
@@ -136,12 +142,12 @@ module ers_sched_tb;
   // banks: descriptors, slot states, port model
   logic [DESC_W-1:0] desc_mem [NUM_BANKS][256];
   logic [1:0]        slot_state [NUM_BANKS][256];
-  logic [NUM_BANKS-1:0] port_allow = '1;
-  logic [NUM_BANKS-1:0] read_busy_1 = '0;
-  logic [NUM_BANKS-1:0] read_busy_2 = '0;
   logic [NUM_BANKS-1:0] rsp_pipe_valid [3];
   logic [DESC_W-1:0]    rsp_pipe_data [3][NUM_BANKS];
-  int                   grant_percent = 70;
+  int                   ready_percent = 80;
+  logic                 link_pending = 1'b0;
+  logic [BANK_W-1:0]    link_bank = '0;
+  logic [ROW_W-1:0]     link_row = '0;
 
   initial begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -158,14 +164,16 @@ module ers_sched_tb;
     end
   end
 
+  // the bank grants unless its store or its playout read takes the macros; a reservation counts in its
+  // own cycle
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      dreq_grant[b] = dreq_valid[b] & port_allow[b] & ~(ins_valid & (ins_bank == BANK_W'(b))) & ~(phase & read_busy_2[b]);
-      sq_state[b] = slot_state[b][sq_row[b]];
+      dreq_grant[b] = dreq_valid[b] & ~(ins_valid & (ins_bank == BANK_W'(b))) & ~(rel_valid & (rel_bank == BANK_W'(b)));
+      sq_state[b] = (res_valid && res_bank == BANK_W'(b) && res_row == sq_row[b]) ? SLOT_RESERVED : slot_state[b][sq_row[b]];
       drsp_valid[b] = rsp_pipe_valid[2][b];
       drsp_data[b] = rsp_pipe_data[2][b];
     end
-    own_state = slot_state[own_bank][own_row];
+    own_state = (res_valid && res_bank == own_bank && res_row == own_row) ? SLOT_RESERVED : slot_state[own_bank][own_row];
   end
 
   assign ev_valid = ins_valid;
@@ -370,10 +378,7 @@ module ers_sched_tb;
       phase <= ~phase;
     end
 
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      port_allow[b] <= $urandom_range(0, 99) < grant_percent;
-    end
-    cache_ready_allow <= $urandom_range(0, 99) < 80;
+    cache_ready_allow <= $urandom_range(0, 99) < ready_percent;
 
     rsp_pipe_valid[1] <= rsp_pipe_valid[0];
     rsp_pipe_valid[2] <= rsp_pipe_valid[1];
@@ -398,6 +403,26 @@ module ers_sched_tb;
         end
       end
 
+      // reservation of the classifier, applied at the end of its odd cycle
+      if (res_valid) begin
+        if (!ended_phase) begin
+          fail("reservation in an even cycle");
+        end
+        slot_state[res_bank][res_row] <= SLOT_RESERVED;
+      end
+      res_valid <= 1'b0;
+
+      // descriptor link of the store, one cycle after the insert
+      if (link_pending) begin
+        desc_mem[link_bank][link_row][8:0] <= ins_link;
+        if (ins_link[7:0] != 8'd0 && ins_link[8]) begin
+          fail("end-of-list link with a row");
+        end
+      end
+      link_pending <= ins_valid;
+      link_bank <= ins_bank;
+      link_row <= ins_row;
+
       // store write (even cycles)
       if (ins_valid && verbose) begin
         $display("%0d store %0d/%0d bank %0d row %0d due %0d link %h now %0d", cycle, ins_conn, cur_write.seq, ins_bank, ins_row, ins_due, ins_link, now);
@@ -419,10 +444,7 @@ module ers_sched_tb;
           fail("store into a slot that is not reserved");
         end
         slot_state[ins_bank][ins_row] <= SLOT_HELD;
-        desc_mem[ins_bank][ins_row] <= {ins_conn, cur_write.seq[15:0], ins_due, cur_write.plane[1:0], 3'b000, ins_link};
-        if (ins_link[7:0] != 8'd0 && ins_link[8]) begin
-          fail("end-of-list link with a row");
-        end
+        desc_mem[ins_bank][ins_row] <= {ins_conn, cur_write.seq[15:0], ins_due, cur_write.plane[1:0], 3'b000, 9'd0};
       end
       ins_valid <= 1'b0;
 
@@ -484,15 +506,12 @@ module ers_sched_tb;
         if (su_valid || rel_valid || upd_valid) begin
           fail("decision output in an even cycle");
         end
-        read_busy_2 <= read_busy_1;
       end else begin
         // decision (odd cycles)
         busy_slots++;
-        read_busy_1 <= '0;
         if (rel_valid) begin
           release_slots++;
           check_release();
-          read_busy_1[rel_bank] <= 1'b1;
         end
         if (su_valid) begin
           apply_slot_update();
@@ -558,7 +577,9 @@ module ers_sched_tb;
       dropped++;
       return;
     end
-    slot_state[bank][row] <= SLOT_RESERVED;
+    res_valid <= 1'b1;
+    res_bank <= BANK_W'(bank);
+    res_row <= ROW_W'(row);
     begin
       write_t w;
       w.conn = arrival.conn;
@@ -680,8 +701,11 @@ module ers_sched_tb;
   end
 
   always @(posedge clk) begin
-    if (verbose && dut.u_near.accept) begin
-      $display("%0d near insert %0d/%0d due %0d now %0d", cycle, dut.u_near.stage_conn, dut.u_near.stage_seq, dut.u_near.stage_due, now);
+    if (verbose && dut.u_near.ins_valid) begin
+      $display("%0d near insert %0d/%0d due %0d now %0d", cycle, dut.u_near.ins_conn, dut.u_near.ins_seq, dut.u_near.ins_due, now);
+    end
+    if (verbose && dut.u_near.pick_enable) begin
+      $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_near.candidate_raw, dut.u_near.pick_exclude, dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, now);
     end
     if (verbose && dut.u_near.pick_valid) begin
       $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_near.pick_conn, dut.u_near.pick_seq, dut.u_near.pick_due, now);
@@ -726,7 +750,7 @@ module ers_sched_tb;
       "burst": make_burst(24, 2000);
       "rescue": make_rescue();
       "stall": begin
-        grant_percent = 25;
+        ready_percent = 20;
         make_random(120, 200);
       end
       default: make_random(200, 200);
@@ -765,7 +789,7 @@ module ers_sched_tb;
     if (pending_count != 0) begin
       $display("fine pointer %0d coarse pointer %0d walk enable %0d now %0d", dut.fine_ptr, dut.coarse_ptr, dut.walk_enable, now);
       $display("near valid %h waiting %h passed %h stage %0d rescue state %0d", dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, dut.u_near.stage_valid, dut.u_release.rescue_state);
-      $display("bank 0 walk %0d drain %0d hold %0d now heads %h %h input %0d", dut.g_bank[0].u_bank.walk_state, dut.g_bank[0].u_bank.drain_state,
+      $display("bank 0 walk %0d drain %0d hold %0d now heads %h %h input %0d", dut.g_bank[0].u_bank.walk_state, dut.g_bank[0].u_bank.drain_wait,
                dut.g_bank[0].u_bank.hold_valid, dut.g_bank[0].u_bank.now_head[0], dut.g_bank[0].u_bank.now_head[1], dut.g_bank[0].u_bank.now_input);
       for (int i = 0; i < 32; i++) begin
         $display("bank 0 bin %0d coarse %h fine %h", i, dut.g_bank[0].u_bank.coarse_head[i], dut.g_bank[0].u_bank.fine_head[i]);
