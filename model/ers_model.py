@@ -15,7 +15,11 @@ CELL_BEATS = 10
 EARLY_LIMIT_NS = 8191
 COARSE_BINS = 32
 LATE_LIMIT_NS = 1
-SKIP_LIMIT = 8
+NUM_BANKS = 4
+SLOTS = 256 * NUM_BANKS
+
+# a skip examines one slot per bank in each decision
+SKIP_LIMIT = NUM_BANKS
 
 FREE = 0
 RESERVED = 1
@@ -143,12 +147,26 @@ class Entry:
     def window(self):
         return range(self.base, self.base + self.size)
 
+    def fits(self):
+        return self.base % self.size == 0 and self.base + self.size <= SLOTS
+
+
+def table_write_result(stored, new, window_empty):
+    """The entry a table write leaves, or None when it is refused.
+
+    A disabled entry with an empty window takes every field. Otherwise the write must keep base, size and offset,
+    and only its enable bit is taken: the stored expected number stays, whatever the write carries."""
+    if stored.enable == 0 and window_empty:
+        return new.copy()
+    if (new.base, new.log_size, new.offset) != (stored.base, stored.log_size, stored.offset):
+        return None
+    result = stored.copy()
+    result.enable = new.enable
+    return result
+
 
 def table_write_allowed(stored, new, window_empty):
-    """A write that changes only the enable bit, or one onto a disabled entry whose window is empty."""
-    if (stored.encode() ^ new.encode()) & ~1 == 0:
-        return True
-    return stored.enable == 0 and window_empty
+    return table_write_result(stored, new, window_empty) is not None
 
 
 @dataclass
@@ -479,12 +497,17 @@ class Slice:
             self.slots[item["slot"]] = (FREE, None)
             self.remove(item)
             return True
+        if state == RESERVED:
+            item["wait"] = True
+            return True
+        if state == FREE:
+            self.charge(cell.key(), "mismatch")
+            self.fates[cell.key()] = "stale"
+            self.remove(item)
+            return True
         distance = seq_distance(cell.seq, entry.expected)
         if distance == 0:
-            if state == HELD:
-                self.release(item, t, now)
-            else:
-                item["wait"] = True
+            self.release(item, t, now)
             return True
         if distance >= entry.size:
             self.slots[item["slot"]] = (FREE, None)
@@ -494,7 +517,7 @@ class Slice:
             return True
         examined = min(SKIP_LIMIT, distance, entry.size)
         skipped = 0
-        while skipped < examined and self.slot_state(entry.slot(entry.expected + skipped)) == FREE:
+        while skipped < examined and self.slot_state(entry.slot(entry.expected + skipped)) in (FREE, DONE):
             skipped += 1
         for number in range(skipped):
             seq = (entry.expected + number) % SEQ_MOD
@@ -546,11 +569,12 @@ class Slice:
     def table_write(self, conn, value, mask, label, t):
         stored = self.table.get(conn, Entry())
         new = Entry.decode((stored.encode() & ~mask) | (value.encode() & mask))
-        allowed = table_write_allowed(stored, new, self.window_empty(stored))
+        result = table_write_result(stored, new, self.window_empty(stored))
+        allowed = result is not None
         if allowed:
-            self.table[conn] = new
+            self.table[conn] = result
             if self.refcount.get(conn, 0) == 0:
-                self.table_stored[conn] = new.expected
+                self.table_stored[conn] = result.expected
         else:
             self.charge(("table", label, conn), "table_refused")
         self.table_results.append((label, conn, allowed))

@@ -48,6 +48,14 @@ def test_table_write_rule():
     assert not model.table_write_allowed(idle, Entry(1, 128, 5, 0, 100), window_empty=False)
 
 
+def test_a_live_write_takes_only_the_enable_bit():
+    live = Entry(1, 64, 4, 10, 300)
+    assert model.table_write_result(live, Entry(0, 64, 4, 5000, 300), window_empty=False) == Entry(0, 64, 4, 10, 300)
+    held = Entry(0, 64, 4, 10, 300)
+    assert model.table_write_result(held, Entry(1, 64, 4, 77, 300), window_empty=False) == Entry(1, 64, 4, 10, 300)
+    assert model.table_write_result(held, Entry(0, 64, 5, 10, 300), window_empty=False) is None
+
+
 def test_in_order_cells_leave_at_their_due_time():
     slice_model = slice_with(Entry(1, 0, 4, 0, 200))
     for seq in range(4):
@@ -147,8 +155,9 @@ def test_a_number_one_window_ahead_is_beyond():
     assert result["drop_duplicate"] == 0
 
 
-def test_a_gap_costs_one_decision_per_eight_numbers():
-    for gap, decisions in ((8, 1), (12, 2), (17, 3)):
+def test_a_gap_costs_one_decision_per_bank_count_of_numbers():
+    assert model.SKIP_LIMIT == model.NUM_BANKS == 4
+    for gap, decisions in ((4, 1), (5, 2), (8, 2), (12, 3), (17, 5)):
         slice_model = slice_with(Entry(1, 0, 5, 0, 100))
         slice_model.add_cell(cell(1, 5, gap, 1000, 10.0))
         slice_model.run(1000.0)
@@ -157,3 +166,19 @@ def test_a_gap_costs_one_decision_per_eight_numbers():
         slots = round((release.t_decision - first) / slice_model.timing.slot_ns + 0.5)
         assert slots == decisions
         assert counts(slice_model)["missing"] == gap
+
+
+def test_a_done_slot_in_the_gap_counts_as_missing():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 100))
+    slice_model.slots[1] = (model.DONE, None)
+    slice_model.add_cell(cell(1, 5, 3, 1000, 10.0))
+    slice_model.run(1000.0)
+    assert len(slice_model.releases) == 1
+    assert counts(slice_model)["missing"] == 3
+
+
+def test_windows_fit_four_banks():
+    assert model.SLOTS == 1024
+    assert Entry(1, 768, 8, 0, 0).fits()
+    assert not Entry(1, 1024, 3, 0, 0).fits()
+    assert not Entry(1, 900, 7, 0, 0).fits()
