@@ -32,6 +32,11 @@ TABLE_PREPARE_NS = 3 * TABLE_WRITE_NS + TABLE_READ_NS
 CHECKPOINT_NS = 3 * READ_NS + WRITE_NS + model.COUNTER_COUNT * WRITE_NS + 100.0
 PACKET_NS = WRITE_NS
 
+# after ring_rst_n rises the ring takes packets again four ring cycles later; a packet sent in its first cycle
+# is dropped, and the testbench waits 16 ring cycles to see that it does not come back
+RING_GUARD_NS = 4 * RING_PS / 1000.0
+EARLY_NS = RING_PS / 1000.0 + 8 * RING_PS / 1000.0 + 16 * RING_PS / 1000.0
+
 # release window: the decision needs the timebase at the due time, and out_valid follows it by five cycles
 OUTPUT_CYCLES = 5
 RELEASE_MARGIN_NS = 8 * CORE_PS / 1000.0
@@ -59,6 +64,7 @@ RING_TABLE_RESET = 10
 RING_OPTIONAL = 1
 TABLE_REFUSED = 2
 TABLE_PREPARE = 4
+RING_EARLY = 8
 
 TIMED_RESET = 1
 TIMED_TIMEBASE = 2
@@ -197,13 +203,30 @@ class Run:
     def ring_op(self, kind, t_ns=0.0, flags=0, addr=0, data=0, mask=0, expect=0):
         self.ring.append((int(t_ns), kind, flags, addr, data, mask, expect))
 
+    def ring_guard(self):
+        """The testbench holds a packet back until the ring reset guard has passed."""
+        for domains, t_assert, t_release in self.resets:
+            if "ring" in domains and t_assert - PACKET_NS < self.ring_clock_ns < t_release + RING_GUARD_NS:
+                self.ring_clock_ns = t_release + RING_GUARD_NS + RING_PS / 1000.0
+
     def ring_write(self, addr, data, t_ns=0.0, flags=0):
+        self.ring_guard()
         self.ring_op(RING_WRITE, t_ns, flags, addr, data)
         self.ring_clock_ns += READ_NS if flags & RING_OPTIONAL else WRITE_NS
 
     def ring_read(self, addr, expect, mask=0xFFFFFFFF, t_ns=0.0, flags=0):
+        if flags & RING_EARLY:
+            self.ring_op(RING_READ, t_ns, flags, addr, 0, mask, expect)
+            released = [t_release for domains, _, t_release in self.resets if "ring" in domains]
+            self.ring_clock_ns = max(self.ring_clock_ns, max(released)) + EARLY_NS
+            return
+        self.ring_guard()
         self.ring_op(RING_READ, t_ns, flags, addr, 0, mask, expect)
         self.ring_clock_ns += READ_NS
+
+    def early_read(self, addr):
+        """A read in the first ring cycle after the last ring reset, which the ring must drop whole."""
+        self.ring_read(addr, 0, 0, flags=RING_EARLY)
 
     def wait_until(self, t_ns):
         if self.ring_clock_ns > t_ns:
@@ -215,6 +238,7 @@ class Run:
         """A table write as software does it: read the entry, then write the fields under mask."""
         if t_ns is not None:
             self.wait_until(t_ns)
+        self.ring_guard()
         start = self.ring_clock_ns
         flags = (TABLE_REFUSED if refused else 0) | (TABLE_PREPARE if prepare else 0)
         self.ring_op(RING_TABLE, 0, flags, conn, entry.encode(), mask)
@@ -228,6 +252,7 @@ class Run:
 
     def table_check(self, conn, entry=None, mask=ENTRY_ALL):
         """A table read compared with entry, or with the model's own final entry when entry is None."""
+        self.ring_guard()
         self.ring_op(RING_TABLE_CHECK, 0, 0, conn, -1 if entry is None else entry.encode(), mask)
         self.ring_clock_ns += TABLE_READ_NS
 
@@ -241,7 +266,8 @@ class Run:
         """Counters and credits compared with the model at t_ns, or as soon as the ring work before is done."""
         if wait:
             self.wait_until(t_ns)
-        else:
+        self.ring_guard()
+        if not wait:
             t_ns = self.ring_clock_ns
         group = len(self.checkpoints)
         self.checkpoints.append((t_ns, group))
@@ -263,6 +289,10 @@ class Run:
     def startup(self, connections, enable=True):
         """Table and global enable before the epoch, from which every later time counts."""
         self.entries = {conn: entry.copy() for conn, entry in connections}
+        for conn, entry in connections:
+            if not entry.fits():
+                raise ValueError(f"{self.name}: window of conn {conn} ({entry.base}, {entry.size}) is not aligned "
+                                 f"inside the {model.SLOTS} slots")
         for conn, entry in connections:
             self.next_seq.setdefault(conn, entry.expected)
         self.ring_write(ADDR_CTRL, 0)
@@ -1043,8 +1073,8 @@ def run_reconfig():
     # refused while live, enabled or holding cells, accepted after the cells have left
     run.table_set(live_offset, Entry(0, 0, 0, 0, 800), t_ns=start + 150.0, mask=ENTRY_OFFSET, refused=True,
                   label="live offset change")
-    run.table_set(live_expected, Entry(0, 0, 0, 5000, 0), mask=ENTRY_EXPECTED, refused=True,
-                  label="live expected change")
+    run.table_set(live_expected, Entry(0, 0, 0, 5000, 0), mask=ENTRY_EXPECTED,
+                  label="live expected change, only the enable bit taken")
     run.table_set(resize, Entry(1, 0, 4, run.next_seq[resize], 4000), refused=True, label="resize enabled")
     run.table_set(resize, Entry(0), mask=ENTRY_ENABLE, label="disable with cells held")
     run.table_set(resize, Entry(0, 0, 4, 0, 4000), refused=True, label="resize disabled with cells held")
@@ -1075,10 +1105,11 @@ def run_reconfig():
           ((30.0, 30.0, 30.0, 30.0), 20.0))
     t_reset = t_ring + 250.0
     run.reset(["ring"], t_reset)
-    run.wait_until(t_reset + RESET_MIN_PS["ring"] / 1000.0 + 5.0)
-    run.ring_read(ADDR_STATUS, 0, 0, flags=RING_OPTIONAL)
+    run.wait_until(t_reset + 5.0)
+    run.early_read(ADDR_STATUS)
     run.enable(True)
     run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
+    run.ring_read(ADDR_STATUS, 0, 0)
 
     # ring resets in every ring cycle of a table write's handshake, on a connection without traffic
     t_sweep = quiet_after(run, 200.0)
@@ -1154,7 +1185,7 @@ def run_reset_all():
     for index, t_reset in enumerate((start + 1500.0, start + 3300.7)):
         run.reset(["core", "rx0", "rx1", "rx2", "rx3", "ring"], t_reset)
         run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 0.2)
-        run.ring_read(ADDR_STATUS, 0, 0, flags=RING_OPTIONAL)
+        run.ring_read(ADDR_STATUS, 0, 0)
         run.enable(True)
         run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))

@@ -381,11 +381,25 @@ module ers_slice_tb;
     end
   endtask
 
-  // a cycle that starts with the core reset asserted carries no word and no credit
+  // the core reset reaches the outputs through its two-flop synchronizer: they are 0 from the third rising edge
+  // after core_rst_n falls until the second one after it rises
+  int reset_edges = 0;
+  int release_edges = 0;
   bit reset_cycle;
 
   always @(posedge core_clk) begin
-    reset_cycle = core_rst_n !== 1'b1;
+    if (core_rst_n !== 1'b1) begin
+      if (release_edges > 0) reset_edges = 0;
+      release_edges = 0;
+      if (reset_edges < 3) reset_edges++;
+    end else if (reset_edges > 0) begin
+      release_edges++;
+      if (release_edges > 2) begin
+        reset_edges = 0;
+        release_edges = 0;
+      end
+    end
+    reset_cycle = reset_edges >= 3;
   end
 
   always @(negedge core_clk) begin
@@ -466,8 +480,17 @@ module ers_slice_tb;
     end
   end
 
+  // the ring takes packets again four ring_clk periods after ring_rst_n rises; an early packet is dropped whole
+  localparam longint RING_GUARD_PS = 20000;
+  longint ring_release = 0;
+  longint ring_start;
+
+  always @(posedge ring_rst_n) begin
+    ring_release = $time;
+  end
+
   task automatic ring_send(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit optional,
-                           output int id);
+                           output int id, input bit early = 1'b0);
     logic [7:0] bytes [8];
     bytes[0] = write ? 8'h80 : 8'h00;
     bytes[1] = addr[7:0];
@@ -480,6 +503,11 @@ module ers_slice_tb;
     while (ring_sent - ring_returned >= RING_PENDING - 1) begin
       @(posedge ring_clk);
     end
+    do begin
+      @(posedge ring_clk);
+      #1000;
+    end while (!early && (ring_rst_n !== 1'b1 || $time - ring_release < RING_GUARD_PS));
+    ring_start = $time;
     id = ring_sent;
     pending_addr[id % RING_PENDING] = addr;
     pending_write[id % RING_PENDING] = write;
@@ -487,8 +515,10 @@ module ers_slice_tb;
     ring_sent++;
     // a ring reset ends the packet, since the ring starts again with byte 0 after it
     for (int b = 0; b < 8; b++) begin
-      @(posedge ring_clk);
-      #1000;
+      if (b > 0) begin
+        @(posedge ring_clk);
+        #1000;
+      end
       if (ring_rst_n !== 1'b1) begin
         break;
       end
@@ -555,6 +585,25 @@ module ers_slice_tb;
     bit done;
     bit error;
     ring_packet(1'b0, addr, 32'd0, optional, data, done, error);
+  endtask
+
+  // a read in the first ring cycle after a ring reset, inside the guard: it must be dropped whole, and the ring
+  // must still be framed for the packets after it
+  task automatic ring_early_read(input logic [15:0] addr);
+    int id;
+    bit returned;
+    ring_drain();
+    wait (ring_rst_n === 1'b1);
+    ring_send(1'b0, addr, 32'd0, 1'b1, id, 1'b1);
+    if (ring_start - ring_release > 6000) begin
+      fail($sformatf("the packet meant for the first ring cycle after the reset started %0d ps after it",
+                     ring_start - ring_release));
+    end
+    ring_wait(id, returned);
+    if (returned) begin
+      fail($sformatf("a ring packet to 0x%03h started %0d ps after the ring reset came back (done %0d)", addr,
+                     ring_start - ring_release, pending_done[id % RING_PENDING]));
+    end
   endtask
 
   task automatic ring_poll(input logic [15:0] addr, input logic [31:0] value, input logic [31:0] mask,
@@ -656,10 +705,7 @@ module ers_slice_tb;
       end
     join
     ring_wait(id, returned);
-
-    // the first ring cycle after the reset carries a packet that may be ignored
-    @(posedge ring_clk);
-    ring_packet(1'b0, ADDR_STATUS, 32'd0, 1'b1, status, returned, returned);
+    ring_read(ADDR_STATUS, status);
     ring_write(ADDR_CTRL, 32'd1);
     ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
     if (status[STATUS_REFUSED]) begin
@@ -812,6 +858,10 @@ module ers_slice_tb;
       case (kind)
         RING_WRITE: ring_write(addr, data[31:0], flags[RING_OPTIONAL]);
         RING_READ: begin
+          if (flags[RING_EARLY]) begin
+            ring_early_read(addr);
+            continue;
+          end
           ring_read(addr, read_data, flags[RING_OPTIONAL]);
           if ((read_data & mask[31:0]) != (expect_value[31:0] & mask[31:0])) begin
             fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", addr, read_data,

@@ -53,6 +53,7 @@ package ers_tb_pkg;
   localparam int RING_TABLE_RESET = 10;
 
   localparam int RING_OPTIONAL = 0;
+  localparam int RING_EARLY = 3;
   localparam int TABLE_REFUSED = 1;
   localparam int TABLE_PREPARE = 2;
 
