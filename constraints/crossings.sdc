@@ -33,7 +33,7 @@ foreach destination [all_clocks] {
 }
 
 # fifo words
-set words [get_cells -hierarchical -quiet {*.g_entry*.word*}]
+set words [get_cells -hierarchical -quiet {*u_fifo.g_entry*.word*}]
 if {[llength $words]} {
   # a word is written a full rx_clk cycle before its Gray pointer moves and is read two core_clk
   # cycles after the pointer passes its synchronizer at the earliest, so one core_clk period bounds it

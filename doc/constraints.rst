@@ -315,7 +315,7 @@ keeps the functional figure because its wiring is the same and its clocks are sl
      - a first stage samples one bit, mostly one bit of a Gray count. The bound keeps the bits of a count
        within one cycle of both clocks, so a change is seen whole one cycle late at most.
    * - FIFO words
-     - ``g_entry*.word*`` of ``ers_async_fifo`` to every ``core_clk`` register
+     - ``u_fifo.g_entry*.word*`` of ``ers_async_fifo`` to every ``core_clk`` register
      - a word is written one ``rx_clk`` cycle before its pointer moves, and the read side selects it two
        ``core_clk`` cycles after the pointer passes its synchronizer at the earliest
    * - table requests
@@ -324,8 +324,8 @@ keeps the functional figure because its wiring is the same and its clocks are sl
        ``core_clk`` cycles after the flag passes its synchronizer
    * - table answers and counter copies
      - ``u_ring_cfg.result_*`` and ``u_counters.snap_counts*`` to every ``ring_clk`` register
-     - both are loaded with the acknowledge, which the ring side takes two ``ring_clk`` cycles (10 ns) later
-       at the earliest
+     - both stay unchanged from the acknowledge to the next request, and the ring side uses them only after
+       the acknowledge has passed its synchronizer, two ``ring_clk`` cycles (10 ns) at the earliest
 
 Resets
 ======
@@ -370,7 +370,25 @@ Switches for the flow
      - the folder of the common files, for a flow that reads a copy of a mode file from elsewhere; by default
        they are read beside the mode file
 
+The partition file stops with an error when its queries find no FIFO words, or first stages on fewer than
+both of its clocks, since the receiver always holds them and their paths would otherwise be timed as ordinary
+ones. The slice file makes no such test, because a hardened partition hides them.
+
 The slice file needs no switch for the partition's form. With the partition as a netlist, the crossing queries
 find its synchronizers and FIFO words through the instance names ``u_link0`` to ``u_link3``. With the partition
 as a hardened macro they find none of them, and the top's paths end at the macro's pins, whose checks come from
 the partition's views.
+
+Checks
+======
+
+Synthesis reads the functional files of both levels. Sign-off's early run (constraints, exceptions, budgets,
+drivers, loads and derates in both modes at all three corners) passes on the partition's placed layout and on
+the slice's placed layout, with the port and crossing entries of the levels' sign-off configurations. It also
+passes on trial netlists of the slice with the partition as a black box, as a macro with its views, and as a
+netlist inside the slice. The crossing structure of the partition passes on its placed layout. Slack, clock
+latencies and the reference pins that ``at_mean_arrival`` picks after the clock tree are judged only by a whole
+run on a routed layout, which has not been made yet.
+
+The partition file's own test of its crossing queries was seen to stop the read on a netlist in which the FIFO
+words, and on one in which the first stages, had been renamed.
