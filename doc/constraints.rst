@@ -386,7 +386,8 @@ Synthesis reads the functional files of both levels. Sign-off's early run (const
 drivers, loads and derates in both modes at all three corners) passes on the partition's placed layout and on
 the slice's placed layout, with the port and crossing entries of the levels' sign-off configurations. It also
 passes on trial netlists of the slice with the partition as a black box, as a macro with its views, and as a
-netlist inside the slice. The crossing structure of the partition passes on its placed layout. Slack, clock
+netlist inside the slice. The crossing structure passes on the partition's placed layout and on a trial netlist of the slice with the
+partition as a macro. Slack, clock
 latencies and the reference pins that ``at_mean_arrival`` picks after the clock tree are judged only by a whole
 run on a routed layout, which has not been made yet.
 
