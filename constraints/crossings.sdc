@@ -53,8 +53,9 @@ if {[llength $requests]} {
 }
 set answers [get_cells -hierarchical -quiet {*u_ring_cfg.result_* *u_counters.snap_counts*}]
 if {[llength $answers]} {
-  # table answers and counter copies are loaded with the acknowledge that the ring side synchronizes,
-  # which takes at least two ring_clk cycles, so one core_clk period bounds them with wide margin
+  # table answers and counter copies stay unchanged from the acknowledge to the next request, and the
+  # ring side uses them two ring_clk cycles after the acknowledge at the earliest, so one core_clk
+  # period bounds them with wide margin
   set_max_delay -ignore_clock_latency $crossing_bound -from $answers -to [get_clocks ring_clk]
   # the core holds the copy until the next request, so there is no hold requirement
   set_false_path -hold -from $answers -to [get_clocks ring_clk]
