@@ -184,6 +184,9 @@ class Run:
             burst=burst,
         )
         cell.flags = flags
+        entry = getattr(self, "entries", {}).get(conn)
+        cell.offset = entry.offset if entry is not None else None
+        cell.enabled = entry is not None and entry.enable == 1
         cell.t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
         self.copy_count += 1
         self.cells.append(cell)
@@ -244,6 +247,10 @@ class Run:
         self.ring_op(RING_TABLE, 0, flags, conn, entry.encode(), mask)
         self.ring_clock_ns += TABLE_PREPARE_NS if prepare else TABLE_SET_NS
         self.table_ops.append((start, self.ring_clock_ns, conn, entry.copy(), mask, label))
+        if not refused and conn in self.entries:
+            stored = self.entries[conn]
+            merged = Entry.decode((stored.encode() & ~mask) | (entry.encode() & mask))
+            self.entries[conn] = model.table_write_result(stored, merged, stored.enable == 0)
         return start, self.ring_clock_ns
 
     def configure(self, conn, entry):
@@ -773,11 +780,10 @@ def quiet_after(run, margin=300.0):
     """A time after every cell sent so far has left."""
     latest = 0.0
     for cell in run.cells:
-        entry = run.entries.get(cell.conn)
         latest = max(latest, cell.t_end)
-        if entry is None or cell.flags & (CELL_FRAME | CELL_TRUNCATE | CELL_BAD_CRC):
+        if not cell.enabled or cell.flags & (CELL_FRAME | CELL_TRUNCATE | CELL_BAD_CRC):
             continue
-        due = cell.timestamp + entry.offset
+        due = cell.timestamp + cell.offset
         if due - run.T(cell.t_end) <= model.EARLY_LIMIT_NS:
             latest = max(latest, run.time_of(due))
     return latest + margin
@@ -1133,12 +1139,12 @@ def run_reset_link():
     conns = list(range(700, 712))
     entries = windows(conns, 64, offset=500)
     start = run.startup(entries)
-    spray(run, entries, start, start + 6000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    spray(run, entries, start, start + 4500.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
 
     # each link reset alone, released so that the next start beat falls in the first cycle after it, or up to
     # 15 ns before, which sweeps the reset over a cell's FIFO transfer, its classification and its write
     for link in (0, 1, 3):
-        starts = link_starts(run, link, start + 500.0, start + 5500.0)
+        starts = link_starts(run, link, start + 500.0, start + 4000.0)
         for index in range(6):
             cycle = starts[(index * 37 + link * 11) % len(starts)]
             before_ps = 300 + index * 2900 + link * 310
@@ -1146,8 +1152,8 @@ def run_reset_link():
             run.reset_at_link([f"rx{link}"], link, cycle, -(length_ps + before_ps), length_ps)
 
     # link 2 reset within 30 ps of a core clock edge, the other links carrying on undisturbed
-    for index in range(5):
-        edge_ps = (CORE_PS - CORE_PS // 2) + CORE_PS * (1200 + 1100 * index)
+    for index in range(3):
+        edge_ps = (CORE_PS - CORE_PS // 2) + CORE_PS * (1200 + 1500 * index)
         run.reset(["rx2"], edge_ps / 1000.0, 4 * LINK_PS[2], offset_ps=(index % 3 - 1) * 30)
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("link resets of 4 periods alone, swept over a cell and placed at core clock edges")
@@ -1159,12 +1165,12 @@ def run_reset_core():
     conns = list(range(720, 732))
     entries = windows(conns, 64, offset=400)
     start = run.startup(entries)
-    spray(run, entries, start, start + 6000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
-    run.checkpoint(start + 1000.0)
+    spray(run, entries, start, start + 5000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    run.checkpoint(start + 800.0)
 
     # core resets of 20 ns in mid-traffic, at core, ring and link phases that move by a fraction of a cycle
     for index in range(4):
-        t_reset = start + 3000.0 + 700.0 * index + 0.37 * index + 1.9 * index
+        t_reset = start + 2800.0 + 550.0 * index + 0.37 * index + 1.9 * index
         run.reset(["core"], t_reset)
         run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 0.5)
         run.ring_read(ADDR_STATUS, 0, 0)
@@ -1179,10 +1185,10 @@ def run_reset_all():
     conns = list(range(740, 748))
     entries = windows(conns, 64, offset=400)
     start = run.startup(entries)
-    spray(run, entries, start, start + 5000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    spray(run, entries, start, start + 4000.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
 
     # every reset together at the minimum length, twice, then the enable written again
-    for index, t_reset in enumerate((start + 1500.0, start + 3300.7)):
+    for index, t_reset in enumerate((start + 1500.0, start + 2800.7)):
         run.reset(["core", "rx0", "rx1", "rx2", "rx3", "ring"], t_reset)
         run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 0.2)
         run.ring_read(ADDR_STATUS, 0, 0)

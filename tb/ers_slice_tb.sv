@@ -888,7 +888,7 @@ module ers_slice_tb;
                                             longint'(expect_value[63:32]));
         RING_EPOCH: begin
           ring_drain();
-          at = ($time / 1000000 + 2) * 1000000;
+          at = (($time + 100000) / 1000000 + 1) * 1000000;
           #(at - $time);
           @(negedge core_clk);
           timebase_start = $time;
