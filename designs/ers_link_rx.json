@@ -81,7 +81,18 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=duplicates",
+      "+test=late",
+      "+test=macro",
+      "+test=overrun",
+      "+test=span",
+      "+test=reconfig",
+      "+test=reset_link",
+      "+test=reset_core",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

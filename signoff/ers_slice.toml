@@ -28,3 +28,151 @@ sdc = ["constraints/ers_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ers_slice_shift.sdc"]
+
+[timing]
+max_delay_ns = 0.6667
+
+[[timing.port]]
+name = "rx_data*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rx_frame*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rx_clk*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rx_rst_n*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "timebase*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cr_*"
+load_ff = 20
+
+[[timing.port]]
+name = "out_*"
+load_ff = 3
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_in_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 30]
+load_ff = 3
+
+# the locked budgets bind func only; shift repeats them
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.150, 0.350]
+both_edges = true
+
+[[timing.port]]
+name = "rx_frame*"
+modes = ["shift"]
+input_ns = [0.150, 0.350]
+both_edges = true
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "timebase*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ring_cfg.enable"]
+reason = "global enable, a static level from the ring's control register, one ers_sync_bit into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ring_cfg.u_handshake.request", "u_ring.u_ring_cfg.u_handshake.ack", "u_ring.u_ring_cnt.u_handshake.request", "u_ring.u_ring_cnt.u_handshake.ack"]
+reason = "four-phase request and acknowledge of the table access and the counter snapshot, one ers_sync_bit each way"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_link*.core_rst_n", "u_link*.rx_rst_n"]
+reason = "raw resets into the hardened link receivers, which synchronize them in both of their domains; their own run checks those synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "raw asynchronous resets, asserted and released through two-stage ers_sync_reset synchronizers in each domain that sees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_cfg.request_*"]
+reason = "table request word, held from the request until the acknowledge and taken by the core only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ring_cfg.result_*", "u_ring.u_counters.snap_counts_byte*"]
+reason = "table answer and counter copy, held by the core and taken by the ring only under the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement; scan_en selects their scan input"
