@@ -520,7 +520,15 @@ module ers_classifier
     end
   end
 
-  assign ring_ok = !treq_write || (((treq_wdata ^ stored) >> 1) == '0) || (!stored[ENT_ENABLE] && window_empty);
+  // a live entry takes only the enable bit, and only from a write that keeps its window and offset
+  logic ring_free;
+  logic ring_keeps;
+  logic [ENTRY_W-1:0] ring_entry;
+
+  assign ring_free = !stored[ENT_ENABLE] && window_empty;
+  assign ring_keeps = (treq_wdata[ENT_EXP_LSB-1:ENT_BASE_LSB] == stored[ENT_EXP_LSB-1:ENT_BASE_LSB]) && (treq_wdata[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB] == stored[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB]);
+  assign ring_ok = !treq_write || ring_free || ring_keeps;
+  assign ring_entry = ring_free ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
 
   // stage o: outcome, applied in the odd cycle
   logic o_ring;
@@ -574,7 +582,7 @@ module ers_classifier
       o_refused <= !ring_ok;
       o_table_write <= !retry && treq_valid && treq_write && ring_ok;
       o_cache_write <= !retry && treq_valid && treq_write && ring_ok && c_hit;
-      o_data <= (treq_write && ring_ok) ? treq_wdata : stored;
+      o_data <= (treq_write && ring_ok) ? ring_entry : stored;
     end else begin
       o_tack <= 1'b0;
       o_refused <= 1'b0;
