@@ -6,6 +6,7 @@ module ers_age_matrix
   input  logic [NQ_ENTRIES-1:0] ins_onehot,
   input  logic [NQ_ENTRIES-1:0] ins_older,
   input  logic [NQ_ENTRIES-1:0] candidate,
+  input  logic [NQ_ENTRIES-1:0] prefer,
   output logic [NQ_ENTRIES-1:0] pick
 );
 
@@ -30,16 +31,29 @@ module ers_age_matrix
     end
   end
 
-  // an entry is picked when no older entry is a candidate
+  // An entry is picked when no candidate beats it: a preferred candidate beats one that is not, and between
+  // two of the same kind the older one wins.
+  logic [NQ_ENTRIES-1:0] candidate_preferred;
+
+  assign candidate_preferred = candidate & prefer;
+
   always_comb begin
     for (int j = 0; j < NQ_ENTRIES; j++) begin
       logic beaten;
       beaten = 1'b0;
       for (int k = 0; k < NQ_ENTRIES; k++) begin
+        logic older;
         if (k < j) begin
-          beaten = beaten | (candidate[k] & older_bit[pair(k, j)]);
-        end else if (k > j) begin
-          beaten = beaten | (candidate[k] & ~older_bit[pair(j, k)]);
+          older = older_bit[pair(k, j)];
+        end else begin
+          older = ~older_bit[pair(j, k)];
+        end
+        if (k != j) begin
+          if (prefer[j]) begin
+            beaten = beaten | (candidate_preferred[k] & older);
+          end else begin
+            beaten = beaten | (candidate[k] & (prefer[k] | older));
+          end
         end
       end
       pick[j] = candidate[j] & ~beaten;

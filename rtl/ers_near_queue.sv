@@ -30,6 +30,8 @@ module ers_near_queue
   output logic [PLANE_W-1:0]                pick_plane,
   output logic [NQ_W-1:0]                   pick_cache,
 
+  input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  input  logic [SEQ_W-1:0]                  upd_expected,
   input  logic [NQ_W-1:0]                   match_cache,
   input  logic [NQ_ENTRIES-1:0]             dec_free,
   input  logic [NQ_ENTRIES-1:0]             dec_wait,
@@ -43,6 +45,7 @@ module ers_near_queue
   logic [NQ_ENTRIES-1:0] valid;
   logic [NQ_ENTRIES-1:0] waiting;
   logic [NQ_ENTRIES-1:0] due_passed;
+  logic [NQ_ENTRIES-1:0] in_order;
   logic [5:0]            entry_lead [NQ_ENTRIES];
   logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
   logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
@@ -67,6 +70,7 @@ module ers_near_queue
   logic [TIME_W-1:0]     ins_due;
   logic [PLANE_W-1:0]    ins_plane;
   logic [NQ_W-1:0]       ins_cache;
+  logic                  ins_update;
 
   logic [5:0] used;
   logic       room;
@@ -150,7 +154,25 @@ module ers_near_queue
     ins_due <= stage_due[stage_head];
     ins_plane <= stage_plane[stage_head];
     ins_cache <= acq_idx;
+    ins_update <= acq_idx == match_cache;
   end
+
+  // An entry is in order when it holds its connection's expected number. The pick prefers such entries,
+  // since the others would mostly wait for a cell still in the wheel. It is a hint like the lead count.
+  logic [SEQ_W-1:0] ins_expected;
+  logic             ins_in_order;
+
+  always_comb begin
+    ins_expected = '0;
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      ins_expected = ins_expected | ((ins_cache == NQ_W'(j)) ? cache_entry[j][ENT_EXP_LSB +: SEQ_W] : '0);
+    end
+    if (dec_clear & ins_update) begin
+      ins_expected = upd_expected;
+    end
+  end
+
+  assign ins_in_order = ins_seq == ins_expected;
 
   // first free entry
   logic [NQ_ENTRIES-1:0] free_onehot;
@@ -214,6 +236,7 @@ module ers_near_queue
     .ins_onehot (free_onehot),
     .ins_older  (ins_older),
     .candidate  (candidate),
+    .prefer     (in_order),
     .pick       (pick_onehot)
   );
 
@@ -267,16 +290,27 @@ module ers_near_queue
         entry_due[j] <= ins_due;
         entry_plane[j] <= ins_plane;
         entry_cache[j] <= ins_cache;
+        in_order[j] <= ins_in_order;
       end else begin
+        if (dec_clear & match[j]) begin
+          in_order[j] <= entry_seq[j] == upd_expected;
+        end
         due_passed[j] <= count_next <= 6'd5;
         entry_lead[j] <= count_next;
       end
     end
   end
 
-  // candidates; a pick that finds none among candidates falls back to the lowest index
+  // Candidates, registered a cycle ahead of the pick. Entries change at the end of an odd cycle only by the
+  // decisions, which the pick excludes itself, so the register misses no more than an insert or a wait
+  // cleared in the even cycle before. A pick that finds none among candidates falls back to the lowest index.
+  logic [NQ_ENTRIES-1:0] eligible;
 
-  assign candidate_raw = pick_all ? (valid & ~pick_exclude) : (valid & ~waiting & due_passed & ~pick_exclude);
+  always_ff @(posedge clk) begin
+    eligible <= valid & ~waiting & due_passed;
+  end
+
+  assign candidate_raw = pick_all ? (valid & ~pick_exclude) : (eligible & ~pick_exclude);
   assign candidate = stuck ? (candidate_raw & lowest) : candidate_raw;
 
   always_ff @(posedge clk) begin

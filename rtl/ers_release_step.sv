@@ -129,6 +129,7 @@ module ers_release_step
   logic                                d_in_window;
   logic                                d_gap_zero;
   logic                                d_gap_small;
+  logic                                d_wide;
   logic [COUNT_W-1:0]                  d_gap_count;
   logic [COUNT_W-1:0]                  d_examined;
   logic [NUM_BANKS:0]                  d_examined_onehot;
@@ -138,6 +139,8 @@ module ers_release_step
   logic [NUM_BANKS-1:0][ROW_W-1:0]     d_exam_row;
   logic [NUM_BANKS:1][SEQ_W-1:0]       d_expected_plus;
   logic [SEQ_W-1:0]                    d_seq_plus;
+  logic                                d_spec;
+  logic [SEQ_W-1:0]                    d_used_expected;
   logic [1:0]                          d_now_low;
   logic                                d_lead_le_m2;
   logic                                d_lead_eq_m1;
@@ -192,12 +195,21 @@ module ers_release_step
   assign own_slot = base | SLOT_W'(p_seq[ROW_W-1:0] & mask);
   assign expected_slot = base | SLOT_W'(expected[ROW_W-1:0] & mask);
 
+  // A pick of the entry whose skip of a gap wider than NUM_BANKS is being decided in this cycle is prepared
+  // with the expected number that a full skip leaves. The query stage checks the guess against the update,
+  // so a wide gap costs one decision per NUM_BANKS numbers.
+  logic             spec;
+  logic [SEQ_W-1:0] used_expected;
+
+  assign spec = (p_onehot == d_onehot) & d_valid & ~d_rescue & ~p_rescue & d_wide & (d_lead_le0 | d_lead_eq1);
+  assign used_expected = spec ? expected + SEQ_W'(NUM_BANKS) : expected;
+
   // distance of the picked cell from the expected number
   logic [SEQ_W-1:0] gap;
   logic             gap_large;
   logic             in_window;
 
-  assign gap = p_seq - expected;
+  assign gap = p_seq - used_expected;
   assign gap_large = |gap[SEQ_W-1:BANK_W];
   assign in_window = (gap & ~{8'h00, mask}) == '0;
 
@@ -216,12 +228,12 @@ module ers_release_step
     logic [ROW_W-BANK_W-1:0] row_offset;
     logic [BANK_W:0]         position_sum;
 
-    assign position[bank] = (BANK_W'(bank) - expected[BANK_W-1:0]) & mask[BANK_W-1:0];
+    assign position[bank] = (BANK_W'(bank) - used_expected[BANK_W-1:0]) & mask[BANK_W-1:0];
     assign bank_in_window = ((BANK_W'(bank) ^ base[BANK_W-1:0]) & ~mask[BANK_W-1:0]) == '0;
     assign exam[bank] = bank_in_window & (gap_large | (position[bank] < gap[BANK_W-1:0]));
-    assign position_sum = {1'b0, expected[BANK_W-1:0]} + {1'b0, position[bank]};
+    assign position_sum = {1'b0, used_expected[BANK_W-1:0]} + {1'b0, position[bank]};
     assign wraps = position_sum[BANK_W];
-    assign row_offset = (expected[ROW_W-1:BANK_W] + (ROW_W-BANK_W)'(wraps)) & mask[ROW_W-1:BANK_W];
+    assign row_offset = (used_expected[ROW_W-1:BANK_W] + (ROW_W-BANK_W)'(wraps)) & mask[ROW_W-1:BANK_W];
     assign exam_row[bank] = base[SLOT_W-1:BANK_W] | ROW_W'(row_offset);
   end
 
@@ -280,6 +292,7 @@ module ers_release_step
       d_in_window <= in_window;
       d_gap_zero <= gap == '0;
       d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
+      d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
       d_gap_count <= gap[COUNT_W-1:0];
       d_examined <= gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(gap[BANK_W-1:0]);
       d_examined_onehot <= gap_large ? (NUM_BANKS + 1)'(1) << NUM_BANKS : (NUM_BANKS + 1)'(1) << gap[BANK_W-1:0];
@@ -291,8 +304,10 @@ module ers_release_step
       d_exam_row <= exam_row;
       d_seq_plus <= p_seq + SEQ_W'(1);
       for (int k = 1; k <= NUM_BANKS; k++) begin
-        d_expected_plus[k] <= expected + SEQ_W'(k);
+        d_expected_plus[k] <= used_expected + SEQ_W'(k);
       end
+      d_spec <= spec;
+      d_used_expected <= used_expected;
       // the lead against this cycle's timebase; the decision two cycles on adds the timebase's movement since
       d_now_low <= now[1:0];
       d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
@@ -305,12 +320,12 @@ module ers_release_step
   end
 
   // effect stage registers, loaded by the decision in the even cycle and cleared after the odd cycle
-  logic                           e_rel_plain;
-  logic                           e_rel_skip;
-  logic                           e_su_plain;
+  logic                           e_release;
+  logic                           e_release_skip;
+  logic                           e_su;
   logic                           e_upd_plain;
-  logic                           e_skip_update;
-  logic                           e_free_plain;
+  logic                           e_skip;
+  logic                           e_free;
   logic                           e_wait_plain;
   logic                           e_wait_skip;
   logic                           e_stale;
@@ -336,6 +351,7 @@ module ers_release_step
   logic [1:0]                q_own;
   logic                      q_upd_hit;
   logic                      q_upd_match;
+  logic                      q_spec_match;
   logic                      q_cancel;
 
   assign sq_row = d_exam_row;
@@ -347,16 +363,18 @@ module ers_release_step
     q_own <= own_state;
     q_upd_hit <= upd_valid & (upd_idx == d_cache);
     q_upd_match <= upd_expected == d_seq;
+    q_spec_match <= upd_expected == d_used_expected;
     q_cancel <= e_consumed & |(e_onehot & d_onehot);
   end
 
   // Pick exclusions: the entry that the last decision took, and the entry under query once it will be due at
-  // its decision. A lead of one at the prepare stage counts as due, since a timebase at its rate of two
-  // steps in three cycles moves within the two cycles to the decision. Otherwise the entry may be picked
-  // again, so that a decision that finds it not yet due is followed by another in the next slot.
+  // its decision. A lead of one at the prepare stage counts as due, since a timebase at its rate of two steps
+  // in three cycles moves within the two cycles to the decision. Otherwise the entry may be picked again,
+  // so that a decision that finds it not yet due, or skips part of a wide gap, is followed by another in the
+  // next slot.
   logic query_due;
 
-  assign query_due = d_valid & (d_lead_le0 | d_lead_eq1);
+  assign query_due = d_valid & ~d_wide & (d_lead_le0 | d_lead_eq1);
   assign pick_exclude = (e_consumed ? e_onehot : '0) | (query_due ? d_onehot : '0);
 
   assign pick_enable = phase & (rescue_state != RESCUE_READY);
@@ -425,10 +443,16 @@ module ers_release_step
   assign due_now = d_lead_le0 | (d_lead_eq1 & (time_moved != 2'd0)) | (d_lead_eq2 & (time_moved == 2'd2));
   assign late = d_lead_le_m2 | (d_lead_eq_m1 & (time_moved != 2'd0)) | (d_lead_eq0 & (time_moved == 2'd2));
 
-  // after an update of the same connection by the previous decision only the in-order case is decided,
-  // since the examined slots were chosen with the old expected number
-  assign gap_zero = q_upd_hit ? q_upd_match : d_gap_zero;
-  assign retry = q_upd_hit & ~q_upd_match;
+  // The examined slots were chosen with the expected number of the prepare stage, or with the guess of a
+  // skip. When the previous decision's update of the connection does not match them, only the in-order
+  // case is decided, and otherwise the entry is picked again.
+  logic consistent;
+  logic retry_mark;
+
+  assign consistent = d_spec ? (q_upd_hit & q_spec_match) : ~q_upd_hit;
+  assign gap_zero = consistent ? d_gap_zero : (q_upd_hit & q_upd_match);
+  assign retry = ~consistent & ~(q_upd_hit & q_upd_match);
+  assign retry_mark = d_valid & ~d_rescue & ~q_cancel & retry;
   assign normal = d_valid & ~d_rescue & ~q_cancel & ~retry & due_now;
   assign rescue_go = d_valid & d_rescue & gap_zero & own_held;
 
@@ -468,12 +492,12 @@ module ers_release_step
 
   always_ff @(posedge clk) begin
     if (rst || phase) begin
-      e_rel_plain <= 1'b0;
-      e_rel_skip <= 1'b0;
-      e_su_plain <= 1'b0;
+      e_release <= 1'b0;
+      e_release_skip <= 1'b0;
+      e_su <= 1'b0;
       e_upd_plain <= 1'b0;
-      e_skip_update <= 1'b0;
-      e_free_plain <= 1'b0;
+      e_skip <= 1'b0;
+      e_free <= 1'b0;
       e_wait_plain <= 1'b0;
       e_wait_skip <= 1'b0;
       e_stale <= 1'b0;
@@ -482,18 +506,19 @@ module ers_release_step
       e_consumed <= 1'b0;
       read_busy <= '0;
     end else begin
-      e_rel_plain <= release_direct | rescue_go;
-      e_rel_skip <= release_skip;
-      e_su_plain <= release_direct | rescue_go | retire | stale_held;
+      e_release <= release_direct | rescue_go;
+      e_release_skip <= release_skip;
+      e_su <= release_direct | rescue_go | retire | stale_held;
       e_upd_plain <= release_direct | rescue_go;
-      e_skip_update <= skip_update;
-      e_free_plain <= retire | stale_free | stale_held | release_direct;
+      e_skip <= release_skip | skip_update;
+      e_free <= retire | stale_free | stale_held | release_direct;
       e_wait_plain <= wait_reserved | (skip_wait & ~skip_update);
       e_wait_skip <= skip_wait & skip_update;
       e_stale <= stale_free | stale_held;
       e_rescue <= rescue_go;
       e_late <= late;
-      e_consumed <= retire | stale_free | stale_held | release_direct | release_skip | wait_reserved | skip_wait;
+      e_consumed <= retire | stale_free | stale_held | release_direct | release_skip | wait_reserved | skip_wait |
+                    retry_mark;
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         read_busy[bank] <= (release_direct | rescue_go | release_skip) & (d_bank == BANK_W'(bank));
       end
@@ -526,19 +551,15 @@ module ers_release_step
   // A reservation by the classifier in the cycle of the updates was decided against the old expected
   // number, so a skip over its slot would strand the cell behind the window. Such a skip is dropped and
   // decided again.
-  logic skip_kind;
   logic res_hit;
   logic skip_ok;
 
-  assign skip_kind = e_rel_skip | e_skip_update;
   assign res_hit = res_valid & e_skipped[res_bank] & (e_exam_row[res_bank] == res_row);
   assign skip_ok = ~res_hit;
 
   logic release_any;
-  logic free_entry;
 
-  assign release_any = e_rel_plain | (e_rel_skip & skip_ok);
-  assign free_entry = e_free_plain | (e_rel_skip & skip_ok);
+  assign release_any = e_release | (e_release_skip & skip_ok);
 
   assign rel_valid = release_any;
   assign rel_bank = e_bank;
@@ -547,16 +568,16 @@ module ers_release_step
   assign rel_seq = e_seq;
   assign rel_plane = e_plane;
 
-  assign su_valid = e_su_plain | (e_rel_skip & skip_ok);
+  assign su_valid = e_su | (e_release_skip & skip_ok);
   assign su_bank = e_bank;
   assign su_row = e_row;
   assign su_op = e_su_op;
 
-  assign upd_valid = e_upd_plain | (skip_kind & skip_ok);
+  assign upd_valid = e_upd_plain | (e_skip & skip_ok);
   assign upd_idx = e_cache;
   assign upd_expected = e_expected;
 
-  assign dec_free = free_entry ? e_onehot : '0;
+  assign dec_free = (e_free | (e_release_skip & skip_ok)) ? e_onehot : '0;
   assign dec_wait = (e_wait_plain | (e_wait_skip & skip_ok)) ? e_onehot : '0;
   assign dec_clear = upd_valid;
 
@@ -570,8 +591,8 @@ module ers_release_step
       cnt_mismatch_stale <= 1'b0;
       cnt_released <= 1'b0;
     end else begin
-      deref_valid <= free_entry;
-      cnt_missing <= (skip_kind & skip_ok) ? 4'(e_missing) : '0;
+      deref_valid <= e_free | (e_release_skip & skip_ok);
+      cnt_missing <= (e_skip & skip_ok) ? 4'(e_missing) : '0;
       cnt_late_release <= release_any & e_late;
       cnt_rescue <= e_rescue;
       cnt_mismatch_stale <= e_stale;

@@ -270,6 +270,8 @@ module ers_sched
     .pick_due     (pick_due),
     .pick_plane   (pick_plane),
     .pick_cache   (pick_cache),
+    .cache_entry  (cache_entry),
+    .upd_expected (upd_expected),
     .match_cache  (match_cache),
     .dec_free     (dec_free),
     .dec_wait     (dec_wait),

@@ -289,6 +289,13 @@ module ers_wheel_bank
     .kind       (walk_rule_kind)
   );
 
+  // A cell for the bin after the fine pointer goes to the due-now list instead, since the pointer may move
+  // onto that bin at the end of the cycle that chooses the target. The pointer then needs no hold around a
+  // walk's choice, which four busy walkers would otherwise keep from ever moving.
+  logic walk_next_bin;
+
+  assign walk_next_bin = (walk_rule_kind == KIND_FINE) & (walk_desc[DESC_DUE_LSB + 4 +: 5] == fine_index + 5'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_state <= WALK_IDLE;
@@ -324,7 +331,7 @@ module ers_wheel_bank
       walk_desc <= drsp_data[DESC_W-1:9];
     end
     if (walk_state == WALK_TARGET) begin
-      walk_kind <= walk_rule_kind;
+      walk_kind <= walk_next_bin ? KIND_NOW : walk_rule_kind;
       case (walk_rule_kind)
         KIND_FINE: walk_index <= walk_desc[DESC_DUE_LSB + 4 +: 5];
         KIND_COARSE: walk_index <= walk_desc[DESC_DUE_LSB + 8 +: 5];
@@ -501,7 +508,7 @@ module ers_wheel_bank
   assign fine_busy = fine_list_valid;
   assign coarse_busy = walk_list_valid;
   // a pop makes the walker choose its target in the next cycle, against the pointers of that cycle
-  assign fine_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1));
+  assign fine_block = (walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1);
   assign coarse_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
 
 endmodule

@@ -228,6 +228,7 @@ module ers_sched_tb;
     longint      arrive_ps;
     int          write_delay;
     int          plane;
+    bit          burst;
   } cell_t;
 
   cell_t  cells [$];
@@ -248,6 +249,10 @@ module ers_sched_tb;
 
   // scoreboard
   int     pending [longint];
+  bit     burst_cell [longint];
+  int     burst_count = 0;
+  int     burst_first = 0;
+  int     burst_last = 0;
   int     pending_count = 0;
   int     accepted = 0;
   int     released = 0;
@@ -342,6 +347,32 @@ module ers_sched_tb;
         arrival.plane = c % 4;
         arrival.write_delay = 2;
         arrival.arrive_ps = longint'(due_ns - 1200 + $urandom_range(0, 500)) * 1000;
+        cells.push_back(arrival);
+      end
+    end
+    cells.sort() with (item.arrive_ps);
+  endtask
+
+  // the slice's workload burst: 64 cells of 12 connections due within 8 ns, stored 400 ns ahead
+  task automatic make_playout_burst(input int due_ns);
+    int count [12];
+    for (int c = 0; c < 12; c++) begin
+      setup_conn(c, c * 64, 6, 0);
+      count[c] = 0;
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        cell_t arrival;
+        int    c;
+        c = (k < 12) ? k : k - 12;
+        arrival.conn = c;
+        arrival.seq = count[c];
+        arrival.due = due_ns + count[c];
+        arrival.plane = k % 4;
+        arrival.write_delay = $urandom_range(2, 6);
+        arrival.arrive_ps = longint'(due_ns - 400 + $urandom_range(0, 20)) * 1000;
+        arrival.burst = 1'b1;
+        count[c]++;
         cells.push_back(arrival);
       end
     end
@@ -591,6 +622,9 @@ module ers_sched_tb;
       writes.push_back(w);
     end
     pending[key(arrival.conn, arrival.seq)] = arrival.due;
+    if (arrival.burst) begin
+      burst_cell[key(arrival.conn, arrival.seq)] = 1'b1;
+    end
     pending_count++;
     accepted++;
   endtask
@@ -628,6 +662,13 @@ module ers_sched_tb;
       if (other / 65536 == longint'(rel_conn) && seq_diff(int'(other % 65536), int'(rel_seq)) < 0) begin
         fail($sformatf("release of %0d/%0d ahead of pending %0d", rel_conn, rel_seq, other % 65536));
       end
+    end
+    if (burst_cell.exists(k)) begin
+      if (burst_count == 0) begin
+        burst_first = cycle;
+      end
+      burst_last = cycle;
+      burst_count++;
     end
     pending.delete(k);
     pending_count--;
@@ -712,11 +753,22 @@ module ers_sched_tb;
     end
   end
 
-  // oldest-first check of every pick
+  // oldest-first check of every pick, among the in-order candidates when there are any
   always @(posedge clk) begin
     if (!rst && dut.u_near.pick_valid && !dut.u_near.pick_all && !dut.u_near.stuck) begin
+      bit any_in_order;
+      bit picked_in_order;
+      any_in_order = 1'b0;
+      picked_in_order = |(dut.u_near.pick_onehot & dut.u_near.in_order);
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        if (dut.u_near.candidate[j] && time_diff(int'(dut.u_near.pick_due), int'(dut.u_near.entry_due[j])) > 0) begin
+        any_in_order = any_in_order | (dut.u_near.candidate[j] & dut.u_near.in_order[j]);
+      end
+      if (any_in_order && !picked_in_order) begin
+        fail("pick passes over an in-order candidate");
+      end
+      for (int j = 0; j < NQ_ENTRIES; j++) begin
+        if (dut.u_near.candidate[j] && dut.u_near.in_order[j] == picked_in_order &&
+            time_diff(int'(dut.u_near.pick_due), int'(dut.u_near.entry_due[j])) > 0) begin
           fail("pick is not the oldest candidate");
         end
       end
@@ -748,6 +800,7 @@ module ers_sched_tb;
 
     case (test_name)
       "burst": make_burst(24, 2000);
+      "playout": make_playout_burst(1500);
       "rescue": make_rescue();
       "stall": begin
         ready_percent = 20;
@@ -824,6 +877,18 @@ module ers_sched_tb;
     end
     if (test_name == "rescue" && rescued == 0) begin
       fail("the rescue case made no rescue");
+    end
+    // the burst must leave at one release per slot
+    if (burst_count > 1) begin
+      real figure;
+      figure = real'(burst_last - burst_first) / real'(burst_count - 1);
+      $display("FIGURE playout_cycles_per_cell %0.3f", figure);
+      if (test_name == "playout" && figure > 2.0) begin
+        fail($sformatf("burst left at %0.3f cycles per cell", figure));
+      end
+    end
+    if (test_name == "playout" && burst_count != 64) begin
+      fail($sformatf("%0d of 64 burst cells released", burst_count));
     end
     if (test_name == "burst" && release_slots * 100 < 90 * (accepted)) begin
       fail("burst released too few cells");
