@@ -15,7 +15,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set needed [expr {($cell_area * $area_growth + $fixed_area) / $target_utilization}]
+# taps count as cells, one every tap_distance along each row
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_share [expr {double([$tap getWidth]) / $dbu / $tap_distance}]
+set needed [expr {($cell_area * $area_growth + $fixed_area) / ($target_utilization - $tap_share)}]
 if {[info exists core_height]} {
   set height $core_height
 } else {
@@ -26,8 +29,8 @@ set width [expr {ceil($needed / $height / 2.16) * 2.16}]
 if {[info exists aspect_ratio]} {
   set width [expr {max($width, ceil($height * $aspect_ratio / 2.16) * 2.16)}]
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $fixed_area $width $height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.2f%%, core %.2f x %.2f um" \
+  $cell_area $fixed_area [expr {100 * $tap_share}] $width $height]
 
 set m $die_margin
 initialize_floorplan -site asap7sc7p5t \

@@ -13,6 +13,11 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
 proc put {inst x y orient} {
   set x [format %.3f $x]
   set y [format %.3f $y]
@@ -21,16 +26,72 @@ proc put {inst x y orient} {
   puts [format "macros: %-52s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
 }
 
-# a level without macros passes through
-if {[llength $macro_masters] || [llength $hard_blocks]} {
-  # bank field against the east edge: twelve columns in back-to-back pairs, with channels
-  set data_width 16.72
-  set data_height 84.0
+# macros by query: master, then bank, slice or index from the instance path
+set payload {}
+set descriptors {}
+set tables {}
+set links {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  # the database escapes the brackets of flattened names
+  set name [string map {\\ {}} [$inst getName]]
+  if {$master eq "fakeram_256x128" && [regexp $data_macro_regex $name -> bank slice]} {
+    dict set payload $bank $slice $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp $desc_macro_regex $name -> bank]} {
+    dict set descriptors $bank $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp $table_macro_regex $name -> table]} {
+    dict set tables $table $inst
+  } elseif {[regexp $link_block_regex $name -> link]} {
+    dict set links $link $inst
+  } else {
+    error "macros: no place for $name ($master)"
+  }
+}
+set banks [dict size $payload]
+set placed 0
+
+# receivers stacked from the north, each in its quarter of the height
+dict for {link inst} $links {
+  lassign [size_of $inst] width height
+  set quarter [expr {($core_y1 - $core_y0) / 4.0}]
+  set y [expr {$core_y1 - ($link + 0.5) * $quarter - $height / 2}]
+  # M6 and M7 of the block stay on track too
+  put $inst [snap [expr {$core_x0 + $link_inset}] 0.576] [snap $y 0.192] R0
+  set links_x1 [expr {$core_x0 + $link_inset + $width}]
+  incr placed
+}
+
+if {$banks} {
+  # bank field against the east edge: slice s of bank b in column (s % groups) * banks + b,
+  # macro row s / groups, so each macro row of a group holds one slice across all banks
+  lassign [size_of [dict get $payload 0 0]] data_width data_height
+  set slices [dict size [dict get $payload 0]]
+  set groups [expr {$slices / $payload_rows}]
+  set columns [expr {$groups * $banks}]
   set pair_width [expr {2 * $data_width}]
-  set field_width [expr {6 * $pair_width + 5 * $bank_channel}]
+  set field_width [expr {$columns * $data_width + ($columns / 2 - 1) * $bank_channel}]
   set field_x0 [expr {$core_x1 - $east_channel - $field_width}]
-  # M4 pins stay on track with a y on the 0.048 grid, and M3 to M7 with a pair on 0.576 in x
-  set field_y0 [snap [expr {$core_y0 + ($core_y1 - $core_y0 - 3 * $data_height) / 2.0}] 0.048]
+  set desc_height 0.0
+  if {[dict size $descriptors]} {
+    lassign [size_of [dict get $descriptors 0]] desc_width desc_height
+  }
+  # flush with the south edge, so that no row under the field is too short for taps;
+  # M4 pins stay on track with a y on the 0.048 grid
+  set field_y0 [snap $core_y0 0.048]
+
+  # the descriptor row lies between the lower and upper payload rows, in the middle of the height
+  # beside the scheduler; the east group keeps the same rows and leaves that strip to logic
+  set desc_y [expr {$field_y0 + ($payload_rows / 2) * $data_height}]
+  proc row_y {row} {
+    set y [expr {$::field_y0 + $row * $::data_height}]
+    if {$row >= $::payload_rows / 2} {
+      set y [expr {$y + $::desc_height}]
+    }
+    return $y
+  }
 
   proc column_x {column} {
     set pair [expr {$column / 2}]
@@ -38,58 +99,49 @@ if {[llength $macro_masters] || [llength $hard_blocks]} {
     return [expr {$origin + ($column % 2) * $::data_width}]
   }
 
-  # pins west in even columns, east in odd ones
+  # pins west in even columns, east in odd ones: back-to-back pairs
   proc column_orient {column} {
     return [expr {$column % 2 ? "MY" : "R0"}]
   }
 
-  set placed 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    # the database escapes the brackets of flattened names
-    set name [string map {\\ {}} [$inst getName]]
-    if {$master eq "fakeram_256x128" && [regexp $data_macro_regex $name -> bank slice]} {
-      # slices 0 to 2 have a row each; slice 3 shares the east columns of rows 0 and 1
-      if {$slice < 3} {
-        set column $bank
-        set row $slice
-      } else {
-        set column [expr {8 + $bank % 4}]
-        set row [expr {$bank / 4}]
-      }
-      put $inst [column_x $column] [expr {$field_y0 + $row * $data_height}] [column_orient $column]
-      incr placed
-    } elseif {$master eq "fakeram_256x64" && [regexp $desc_macro_regex $name -> bank]} {
-      set column [expr {8 + $bank / 2}]
-      set y [expr {$field_y0 + 2 * $data_height + ($bank % 2) * $data_height / 2}]
-      put $inst [column_x $column] $y [column_orient $column]
-      incr placed
-    } elseif {$master eq "fakeram_256x64" && [regexp $table_macro_regex $name -> table]} {
-      # connection table as one back-to-back pair in the middle of the height
-      set x [expr {[snap [expr {$core_x0 + $table_x_offset}] 0.576] + ($table % 2) * $data_width}]
-      set y [expr {[snap [expr {($core_y0 + $core_y1 - $data_height) / 2.0}] 0.048] + ($table / 2) * $data_height / 2}]
-      put $inst $x $y [column_orient $table]
-      incr placed
-    } elseif {[$inst isBlock] && [regexp $link_block_regex $name -> link]} {
-      # receivers stacked from the north, each in its quarter of the height
-      set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-      set quarter [expr {($core_y1 - $core_y0) / 4.0}]
-      set y [expr {$core_y1 - ($link + 0.5) * $quarter - $height / 2}]
-      # M6 and M7 of the block stay on track too
-      put $inst [snap [expr {$core_x0 + $link_inset}] 0.576] [snap $y 0.192] R0
+  dict for {bank by_slice} $payload {
+    dict for {slice inst} $by_slice {
+      set column [expr {($slice % $groups) * $banks + $bank}]
+      set row [expr {$slice / $groups}]
+      put $inst [column_x $column] [row_y $row] [column_orient $column]
       incr placed
     }
   }
 
-  set expected 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-      incr expected
+  # each descriptor macro in its bank's column of the west group, pins on the same channel
+  dict for {bank inst} $descriptors {
+    put $inst [column_x $bank] $desc_y [column_orient $bank]
+    incr placed
+  }
+
+  # connection table as one back-to-back pair, two macros a column, in the middle of the height
+  # at the west end of the control region, so that the scheduler, cache and classifier
+  # lie together between it and the bank field
+  if {[dict size $tables]} {
+    lassign [size_of [dict get $tables 0]] table_width table_height
+    set table_x0 [snap [expr {$links_x1 + $table_channel}] 0.576]
+    set table_y0 [snap [expr {($core_y0 + $core_y1) / 2.0 - $table_height}] 0.048]
+    dict for {table inst} $tables {
+      put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
+        [expr {$table_y0 + ($table / 2) * $table_height}] [column_orient $table]
+      incr placed
     }
   }
-  if {$placed != $expected} {
-    error "macros: placed $placed of $expected macros"
+}
+
+set expected 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    incr expected
   }
+}
+if {$placed != $expected} {
+  error "macros: placed $placed of $expected macros"
 }
 
 save_stage $::env(FLOW_OUT)

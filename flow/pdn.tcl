@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $::env(FLOW_IN)
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
