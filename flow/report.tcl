@@ -38,6 +38,8 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoi
   dict set groups $group [list [expr {min($worst, $slack)}] $total $failing [incr count]]
 }
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set summary [open $stem.summary w]
 dict for {group figures} $groups {
   lassign $figures worst total failing count
@@ -50,12 +52,78 @@ foreach entry [lrange $ranked 0 24] {
   lassign $entry key worst count
   puts $summary [format "failing %-60s wns %8.1f ps  ends %6d" $key $worst $count]
 }
+
+# the worst path of each of those unit pairs: delay in long wires and repeaters against the miss;
+# a path whose long wires take less than its miss fails on logic depth wherever it is placed
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set worst_paths {}
+foreach end [find_timing_paths -path_delay max -path_group core_clk -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max 0] {
+  set key "[unit_of [$end startpoint]] -> [unit_of [$end pin]]"
+  if {![dict exists $worst_paths $key] || [$end slack] < [[dict get $worst_paths $key] slack]} {
+    dict set worst_paths $key $end
+  }
+}
+foreach entry [lrange $ranked 0 24] {
+  set key [lindex $entry 0]
+  if {![dict exists $worst_paths $key]} {
+    continue
+  }
+  set end [dict get $worst_paths $key]
+  set cells 0
+  set repeaters 0
+  set interconnect 0.0
+  set wire 0.0
+  set previous {}
+  foreach point [$end points] {
+    set pin [$point pin]
+    set arrival [$point arrival]
+    set xy [pin_xy $pin]
+    if {[llength $previous]} {
+      lassign $previous last_arrival last_xy last_repeater
+      set output [expr {[get_property $pin direction] eq "output"}]
+      set length [expr {abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
+      # a net of more than 10 um from its driver to this load, or a repeater from its input to its output
+      if {(!$output && $length > 10 * $dbu) || ($output && $last_repeater)} {
+        set interconnect [expr {$interconnect + $arrival - $last_arrival}]
+      }
+      set wire [expr {$wire + $length}]
+    }
+    set repeater 0
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell]} {
+      set buffer [regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]
+      if {[get_property $pin direction] eq "input"} {
+        set repeater $buffer
+      } else {
+        incr cells
+        incr repeaters $buffer
+      }
+    }
+    set previous [list $arrival $xy $repeater]
+  }
+  set points [$end points]
+  set start [pin_xy [[lindex $points 0] pin]]
+  set stop [pin_xy [[lindex $points end] pin]]
+  set span [expr {abs([lindex $start 0] - [lindex $stop 0]) + abs([lindex $start 1] - [lindex $stop 1])}]
+  set slack [expr {[$end slack] * 1e12}]
+  set interconnect [expr {$interconnect * 1e12}]
+  puts $summary [format "path %-52s %7.1f ps  cells %3d  repeaters %3d  wires %6.1f ps  wire %5.0f um  span %4.0f um  %s" \
+    $key $slack $cells $repeaters $interconnect [expr {$wire / $dbu}] [expr {$span / $dbu}] \
+    [expr {$interconnect > -$slack ? "distance" : "depth"}]]
+}
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $summary [format "hold worst %.1f ps" $hold]
 
 # area, utilization and threshold mix
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
@@ -120,4 +188,5 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 3 -digits 1 > $stem.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt
 
+hook place_report
 puts "report: [file tail $stem].summary"
