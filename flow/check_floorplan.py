@@ -249,6 +249,53 @@ def main():
                     f"{len(links)} receivers {inset} um inside the west edge, north to south {order}"
                     + (f"; {misplaced}" if misplaced else ""))
 
+    # bank field: each slice in one macro row, banks west to east, slices in bit order from the
+    # south-west, the field against the east edge and each descriptor macro in its bank's column
+    if "data_macro_regex" in settings:
+        payload = {}
+        for name, box in boxes.items():
+            found = re.search(settings["data_macro_regex"], name)
+            if found and box[4]["master"] == "fakeram_256x128":
+                payload[(int(found.group(1)), int(found.group(2)))] = box
+        banks = sorted({bank for bank, slice_ in payload})
+        slices = sorted({slice_ for bank, slice_ in payload})
+        faults = []
+        if not payload or len(payload) != len(banks) * len(slices):
+            faults.append(f"{len(payload)} payload macros for {len(banks)} banks and {len(slices)} slices")
+        for slice_ in slices:
+            row = [payload[(bank, slice_)] for bank in banks if (bank, slice_) in payload]
+            if len({round(box[1], 3) for box in row}) != 1:
+                faults.append(f"slice {slice_} spans several macro rows")
+            if [box[0] for box in row] != sorted(box[0] for box in row):
+                faults.append(f"slice {slice_} has its banks out of order")
+        firsts = [(payload[(banks[0], slice_)][1], payload[(banks[0], slice_)][0], slice_)
+                  for slice_ in slices if (banks[0], slice_) in payload]
+        if [entry[2] for entry in sorted(firsts)] != slices:
+            faults.append("slices are not in bit order from the south-west")
+        east = max((box[2] for box in payload.values()), default=0.0)
+        east_channel = float(settings["east_channel"])
+        if abs(core_x1 - east - east_channel) > 1.0:
+            faults.append(f"field ends {core_x1 - east:.1f} um from the east edge")
+        for name, box in boxes.items():
+            found = re.search(settings.get("desc_macro_regex", "^$"), name)
+            if not found:
+                continue
+            bank = int(found.group(1))
+            column = [other for (other_bank, _), other in payload.items()
+                      if other_bank == bank and abs(other[0] - box[0]) < 0.01 and other[4]["orient"] == box[4]["orient"]]
+            if not any(abs(other[1] - box[3]) < 0.01 or abs(other[3] - box[1]) < 0.01 for other in column):
+                faults.append(f"descriptor of bank {bank} is not in a column of its bank")
+        report.item("bank field", not faults,
+                    f"{len(payload)} payload macros, {len(banks)} banks, {len(slices)} slices, "
+                    f"field {core_x1 - east:.1f} um from the east edge" + (f"; {faults[0]}" if faults else ""))
+
+    if "table_macro_regex" in settings:
+        tables = [box for name, box in boxes.items() if re.search(settings["table_macro_regex"], name)]
+        centre = (min(box[1] for box in tables) + max(box[3] for box in tables)) / 2 if tables else math.inf
+        middle = (core_y0 + core_y1) / 2
+        report.item("table macros", len(tables) == 4 and abs(centre - middle) <= 0.05 * core_h,
+                    f"{len(tables)} macros, centred {centre - middle:+.1f} um from the middle of the height")
+
     # pins on their edges, signal pins no higher than the signal layers
     sides = {}
     for group in tcl_list(settings["pin_groups"]):
@@ -277,6 +324,15 @@ def main():
     report.item("pin sides", not wrong_side and not unruled,
                 f"{len(design['pins'])} pins" + (f"; {wrong_side[0]}" if wrong_side else "")
                 + (f"; no rule for {unruled[0]}" if unruled else ""))
+
+    # the output word's pins in bit order from the south
+    out_data = sorted((int(found.group(1)), pin["location"][1])
+                      for name, pin in design["pins"].items()
+                      for found in [re.match(r"out_data\[(\d+)\]$", name)] if found)
+    if out_data:
+        ys = [y for bit, y in out_data]
+        report.item("output order", ys == sorted(ys) and len(set(ys)) == len(ys),
+                    f"{len(out_data)} out_data pins, bit 0 at {ys[0] / dbu:.1f} um, bit {out_data[-1][0]} at {ys[-1] / dbu:.1f} um")
 
     # routing layers: signals up to the limit, the grid up to its own top layer
     limit = "M7"
@@ -320,6 +376,23 @@ def main():
             broken.append(scan_out)
     report.item("scan chains", not broken,
                 f"{len(chains)} chains end on a scan flop" + (f"; {broken[0]} does not" if broken else ""))
+
+    # capture flops straight on their pins: each lane's net holds its port, one rising and one
+    # falling scan flop, and no other cell
+    capture = tcl_list(settings.get("capture_ports", ""))
+    if capture:
+        regexes = ["^" + re.escape(p).replace(r"\[\*\]", r"\[\d+\]") + "$" for p in capture]
+        lanes = [name for name in design["pins"] if any(re.match(regex, name) for regex in regexes)]
+        buffered = []
+        for name in lanes:
+            loads = [(inst, pin) for inst, pin in design["nets"].get(design["pins"][name]["net"], []) if inst != "PIN"]
+            edges = sorted(design["components"][inst]["master"][:4] for inst, pin in loads
+                           if inst in design["components"] and pin == "D")
+            if len(loads) != 2 or edges != ["SDFH", "SDFL"]:
+                buffered.append(f"{name} reaches {', '.join(inst for inst, pin in loads) or 'nothing'}")
+        report.item("capture paths", lanes and not buffered,
+                    f"{len(lanes)} lanes, each on one rising and one falling scan flop"
+                    + (f"; {buffered[0]}" if buffered else ""))
 
     # the top's port buffers midway between each lane's pin and its receiver
     facing = tcl_list(settings.get("facing_ports", ""))
