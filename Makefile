@@ -60,10 +60,13 @@ units-$(1): $(B)/$(1)/synth/$(1).v
 .PHONY: synth-$(1) units-$(1)
 endef
 
+# scripts that a stage sources besides its own
+stage_sources_place := flow/scan_stitch.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl)
+
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) previous key
 define stage
 $(B)/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ flow/$(2).tcl flow/setup.tcl flow/$(1).cfg $$(CONSTRAINTS) $(4) $$($(1)_BLOCK_KEYS)
+	@flow/stamp.sh $$@ flow/$(2).tcl $$(stage_sources_$(2)) flow/setup.tcl flow/$(1).cfg $$(CONSTRAINTS) $(4) $$($(1)_BLOCK_KEYS)
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).key $(3)
 	@echo "$(2) of $(1)"
@@ -80,24 +83,27 @@ $(foreach lv,ers_link_rx ers_slice,\
   $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap,\
     $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
 
-# abstract of the partition, one corner a session, from constraints without driving cells
+# abstract of the partition: each corner's view in a session of its own, from constraints without
+# driving cells; a view whose session fails is removed, so the next run makes it again
+LINK_VIEWS := $(foreach corner,$(CORNERS),$(B)/ers_link_rx/abstract/ers_link_rx_$(corner).lib)
+
 $(B)/ers_link_rx/abstract.key: $(B)/ers_link_rx/place.key FORCE
 	@flow/stamp.sh $@ flow/abstract.tcl flow/setup.tcl $(B)/ers_link_rx/place.key
 
-$(B)/ers_link_rx/abstract/ers_link_rx_SS.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/place.odb
+$(B)/ers_link_rx/abstract/ers_link_rx_%.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/place.odb
 	@mkdir -p $(@D)
-	@echo "abstract of ers_link_rx"
-	for corner in $(CORNERS); do \
-	  $(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$$corner FLOW_IN=$(B)/ers_link_rx/place.odb FLOW_OUT=$(@D) \
-	    $(pnr_cmd) flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || (tail -30 $(@D)/abstract_$$corner.log; exit 1); \
-	done
+	@echo "abstract of ers_link_rx at $*"
+	@$(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$* FLOW_IN=$(B)/ers_link_rx/place.odb FLOW_OUT=$(@D) \
+	  $(pnr_cmd) flow/abstract.tcl > $(@D)/abstract_$*.log 2>&1 || (rm -f $@; tail -30 $(@D)/abstract_$*.log; exit 1)
 
-abstract-ers_link_rx: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+# the slow session writes the LEF
 $(B)/ers_link_rx/abstract/ers_link_rx.lef: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+
+abstract-ers_link_rx: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 .PHONY: abstract-ers_link_rx
 
 # the top reads the partition's views
-$(B)/ers_slice/synth/ers_slice.v: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+$(B)/ers_slice/synth/ers_slice.v: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 
 model:
 	$(MAKE) -C model/murphi
