@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
 # taps count as cells, one every tap_distance along each row
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_share [expr {double([$tap getWidth]) / $dbu / $tap_distance}]
@@ -24,10 +25,15 @@ if {[info exists core_height]} {
 } else {
   set height [expr {max(sqrt($needed / $aspect_ratio), $least_core_height)}]
 }
-set height [expr {ceil($height / 2.16) * 2.16}]
-set width [expr {ceil($needed / $height / 2.16) * 2.16}]
+
+# whole row pairs; the small offset keeps an exact multiple from rounding up a step
+proc pairs {length} {
+  return [expr {ceil($length / 2.16 - 1e-6) * 2.16}]
+}
+set height [pairs $height]
+set width [pairs [expr {$needed / $height}]]
 if {[info exists aspect_ratio]} {
-  set width [expr {max($width, ceil($height * $aspect_ratio / 2.16) * 2.16)}]
+  set width [expr {max($width, [pairs [expr {$height * $aspect_ratio}]])}]
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.2f%%, core %.2f x %.2f um" \
   $cell_area $fixed_area [expr {100 * $tap_share}] $width $height]
