@@ -3,3 +3,10 @@ place_link_first,ers_link_rx,place,d622ae2,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,
 place_slice_first,ers_slice,place,d622ae2,-492.9,-4453786.0,17.7,0,,223076,30641.3,60.5,20.2,core_clk; rx_clk0 -11.9 on a scan output
 place_slice_scan_pins,ers_slice,place,working tree after d622ae2,-421.4,-2924175.7,19.2,0,,158970,25113.2,61.1,22.0,receivers' scan pins moved to the south-west; rx_clk0 to rx_clk3 51.2 or better
 place_slice_a7a7015,ers_slice,place,a7a7015,-544.8,-3560705.1,15.8,0,,164492,25831.6,61.6,20.7,core_clk; 137927 cells synthesized; rx_clk 51.2 or better
+place_slice_four_banks_first,ers_slice,place,working tree after daca7f5,-160.7,-474344.4,29.6,0,,110015,17831.5,59.9,18.3,descriptors south of the west group and table midway at density 0.55; 2.2% of the die above 100%
+trial_a_before,ers_slice,place,fixed netlist A (working tree after fb50fd6),-176.4,-389705.7,30.0,0,,107553,17668.0,59.7,13.0,first layout on netlist A seed 1; seeds 7 and 11 -107.7 and -130.0
+trial_a_after,ers_slice,place,fixed netlist A (working tree after fb50fd6),-89.3,-41212.5,29.7,0,,107365,17713.1,59.8,13.9,descriptors mid-height and table west at 0.65 seed 1; seed 7 -117.2; 6.0% of the die above 100%
+trial_b_before,ers_slice,place,fixed netlist B (working tree after d8f0609),-78.9,-37676.6,26.5,0,,110344,18064.9,58.9,12.9,first layout on netlist B seed 1; seeds 7 and 11 -84.8 and -109.6
+trial_b_after,ers_slice,place,fixed netlist B (working tree after d8f0609),-138.5,-83866.9,28.1,0,,110027,18050.0,58.9,12.8,committed layout seed 1; seeds 7 and 11 -92.4 and -77.0; within the seed spread
+place_slice_four_banks,ers_slice,place,working tree after dec7d6c,-97.5,-27679.1,17.1,0,,112751,18449.5,59.7,8.8,core_clk; 81 of 101 failing registers meet with their best wires; 6.5% of the die above 100%
+place_link_four_banks,ers_link_rx,place,working tree after dec7d6c,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,core_clk; rx_clk 86.1; capture paths buffer-free
