@@ -894,7 +894,9 @@ Outline
 -------
 
 The outline is 1.6 times as wide (east to west) as it is tall, so that data flows along the long side from the
-die-to-die interface on the west edge to the framer on the east edge.
+die-to-die interface on the west edge to the framer on the east edge. The core is sized for 62% utilization,
+counting cells, taps and macros, from the synthesized cell area with 30% added for the buffers of placement and
+repair, the clock tree and hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -903,32 +905,37 @@ die-to-die interface on the west edge to the framer on the east edge.
    * - item
      - area (um2)
      - note
-   * - 32 x ``fakeram_256x128``, 16.72 x 84.0 um
-     - 44,943
+   * - 16 x ``fakeram_256x128``, 16.72 x 84.0 um
+     - 22,472
+     - payload
+   * - 8 x ``fakeram_256x64``, 16.72 x 42.0 um
+     - 5,618
+     - descriptors and connection table
+   * - 4 x ``ers_link_rx``, 38.88 x 47.52 um
+     - 7,390
      -
-   * - 12 x ``fakeram_256x64``, 16.72 x 42.0 um
-     - 8,427
-     -
-   * - standard cells, estimate
-     - 14,000
-     - about 85,000 cells
+   * - standard cells, synthesized
+     - 15,173
+     - 98,993 cells
+   * - standard cells with growth
+     - 19,725
+     - 15,173 x 1.30
    * - sum
-     - 67,370
+     - 55,205
      -
-   * - core at 62% utilization
-     - 108,662
-     - 67,370 / 0.62
-   * - height, sqrt(108,662 / 1.6)
-     - 260.6 um
-     -
+   * - core at 62%
+     - 89,665
+     - 55,205 / (0.62 - 0.0043), taps take 0.43%
+   * - height, sqrt(89,665 / 1.6)
+     - 236.7 um
+     - 237.60 um, 110 row pairs
    * - width, 1.6 x height
-     - 417.0 um
-     -
+     - 380.2 um
+     - 380.16 um, 176 row pairs
 
-The macros take 49% of the core. The floorplan takes the synthesized cell area with 25% added for the
-buffers of placement and repair, keeps the shape and utilization, makes the core at least 261 um high for the
-three macro rows, and rounds both sides up to the 2.16-um grid of row pairs. The outline is then fixed at RTL
-freeze.
+The taps are 0.108 um wide, one every 25 um of row. The macros and receivers take 39% of the core. Both sides are
+rounded up to the 2.16-um grid of row pairs, and the core is at least 224 um high, which holds the two payload
+rows, the descriptor row and 14 um of rows for taps. The outline is fixed at RTL freeze.
 
 Regions
 -------
@@ -936,64 +943,72 @@ Regions
 From west to east the core holds four regions. The four link receivers sit 5 um inside the west edge, each
 centred in its quarter of the height with link 0 to the north, and each credit pin lies just below its link. The
 strip in front of them holds the top's port buffers, placed by script in a column at equal distance from pin to
-buffer to receiver pin, so the top adds the same delay to every lane. The assembly buffers' header parts, the
-crossbar arbitration and the classifier follow. The control region in the middle of the height holds the four
-connection-table macros as one back-to-back pair 80 um from the west edge of the core, two 42-um macros stacked
-in each column, with the scheduler and the ring nodes around them. The bank field lies against the east edge,
-and the output register runs along the east edge in the order of the ``out_data`` pins.
+buffer to receiver pin, so the top adds the same delay to every lane. The four connection-table macros follow 15
+um east of the receivers in the middle of the height, as one back-to-back pair with two 42-um macros in each
+column. The control region between the table and the bank field holds the classifier, the connection cache, the
+scheduler and the ring nodes, and the assembly buffers and the crossbar lie along the west end of the bank field.
+The bank field lies against the east edge, and the output register runs along the east edge in the order of the
+``out_data`` pins. Cells are placed at a target density of 0.65.
 
 Bank field
 ----------
 
-The bank field holds the 40 bank macros in twelve columns of three 84-um rows (252 um of the 261-um height), with
-two 42-um descriptor macros stacked in one position. Rows are counted from the south. The columns form six
-back-to-back pairs. The west column of a pair has its pins on its west edge (R0), the east column is mirrored
-(MY) so its pins face east, and every pin edge faces logic: a 15-um channel between pairs, a 15-um channel along
-the east edge, and the control region for column c0. A channel holds the address registers, slot states and
-capture flip-flops of the macros that face it.
+The bank field holds the 20 bank macros in two groups of four columns. Columns are counted from the west and
+rows from the south. Slice s of bank b stands in column 4 x (s mod 2) + b and in payload row s / 2, so each macro
+row of a group keeps one slice across the four banks, and the slices follow the bit order from the south-west.
+The descriptor row lies between the two payload rows, beside the scheduler, whose wheel walks read and rewrite
+the descriptors. The east group keeps the same rows and leaves the strip between them to logic. The field stands
+flush with the south edge of the core, so that no row under it is too short for taps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 28 24 24 24
 
    * - columns
-     - row 0 (south)
-     - row 1
-     - row 2 (north)
-   * - c0 to c7 (bank b in column b)
+     - row 0 (south, 84 um)
+     - middle (42 um)
+     - row 1 (north, 84 um)
+   * - c0 to c3 (bank b in column b)
      - slice 0
-     - slice 1
+     - descriptor of bank b
      - slice 2
-   * - c8 to c11
-     - slice 3 of banks 0 to 3
-     - slice 3 of banks 4 to 7
-     - descriptors, bank b in column 8 + b/2, even banks below
+   * - c4 to c7 (bank b in column 4 + b)
+     - slice 1
+     - logic
+     - slice 3
 
-Slices 0, 1 and 2 each keep one row across all banks, so their read data runs east along the row to the output
-register. Slice 3 is split over the two lower rows of the east columns, close to the output register.
+The read data of slices 0 and 1 runs east from the south row to ``out_data[255:0]`` on the south half of the east
+edge, and that of slices 2 and 3 from the north row to ``out_data[511:256]``. The columns form four back-to-back
+pairs. The west column of a pair has its pins on its west edge (R0), the east column is mirrored (MY) so its pins
+face east, and every pin edge faces logic: a 15-um channel between pairs, a 15-um channel along the east edge, and
+the control region for column c0. A channel holds the address registers and capture flip-flops of the macros
+that face it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - item
-     - width (um)
+     - size (um)
      - derivation
-   * - twelve macro columns
-     - 200.6
-     - 12 x 16.72
-   * - five channels between pairs
-     - 75.0
-     - 5 x 15
+   * - eight macro columns
+     - 133.8
+     - 8 x 16.72
+   * - three channels between pairs
+     - 45.0
+     - 3 x 15
    * - channel along the east edge
      - 15.0
      -
-   * - bank field
-     - 290.6
+   * - bank field, width
+     - 193.8
      -
-   * - west regions and control
-     - 126.4
-     - 417.0 - 290.6
+   * - bank field, height
+     - 210.0
+     - 2 x 84 + 42, of the 237.6-um core
+   * - receivers, table and control region
+     - 186.4
+     - 380.16 - 193.8
 
 Pins
 ----
