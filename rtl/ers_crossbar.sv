@@ -181,7 +181,7 @@ module ers_crossbar
     .gclk        (desc_clk)
   );
 
-  // the scheduler's list link arrives from its own register in the cycle of the descriptor write
+  // the scheduler gives the list link in the cycle of the descriptor write, from its own registers
   logic [DESC_W-1:9] desc_q;
 
   always_ff @(posedge desc_clk) begin

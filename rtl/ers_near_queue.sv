@@ -24,11 +24,12 @@ module ers_near_queue
   input  logic [NQ_ENTRIES-1:0]             pick_exclude,
   output logic                              pick_valid,
   output logic [NQ_ENTRIES-1:0]             pick_onehot,
-  output logic [CONN_W-1:0]                 pick_conn,
-  output logic [SEQ_W-1:0]                  pick_seq,
-  output logic [TIME_W-1:0]                 pick_due,
-  output logic [PLANE_W-1:0]                pick_plane,
-  output logic [NQ_W-1:0]                   pick_cache,
+  input  logic [NQ_ENTRIES-1:0]             fetch_onehot,
+  output logic [CONN_W-1:0]                 fetch_conn,
+  output logic [SEQ_W-1:0]                  fetch_seq,
+  output logic [TIME_W-1:0]                 fetch_due,
+  output logic [PLANE_W-1:0]                fetch_plane,
+  output logic [NQ_W-1:0]                   fetch_cache,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
   input  logic [SEQ_W-1:0]                  upd_expected,
@@ -71,6 +72,7 @@ module ers_near_queue
   logic [PLANE_W-1:0]    ins_plane;
   logic [NQ_W-1:0]       ins_cache;
   logic                  ins_update;
+  logic [5:0]            ins_count_taken;
 
   logic [5:0] used;
   logic       room;
@@ -155,6 +157,7 @@ module ers_near_queue
     ins_plane <= stage_plane[stage_head];
     ins_cache <= acq_idx;
     ins_update <= acq_idx == match_cache;
+    ins_count_taken <= stage_count;
   end
 
   // An entry is in order when it holds its connection's expected number. The pick prefers such entries,
@@ -187,11 +190,16 @@ module ers_near_queue
     end
   end
 
+  // the count takes a free one cycle late, which only delays an acquire
+  logic freed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
+      freed <= 1'b0;
     end else begin
-      used <= used + 6'(ins_valid) - 6'(|dec_free);
+      used <= used + 6'(ins_valid) - 6'(freed);
+      freed <= |dec_free;
     end
   end
 
@@ -202,7 +210,6 @@ module ers_near_queue
 
   // due-time comparisons of the cell being inserted
   logic [NQ_ENTRIES-1:0] ins_older;
-  logic [TIME_W-1:0]     ins_lead;
   logic                  ins_passed;
 
   for (genvar k = 0; k < NQ_ENTRIES; k++) begin : g_compare
@@ -212,17 +219,21 @@ module ers_near_queue
   end
 
   // Each entry counts down the nanoseconds to its due time, from at most 63, as the timebase moves
-  // (by at most one a cycle). Entries are offered to the pick from 5 ns before their due time by the
-  // delayed timebase copy, which covers the count's own lag and the three cycles from pick to decision.
-  // The count is only a hint: the decision itself compares the full due time with the timebase, so a
-  // count that is off after a jump of the timebase mis-times a pick but never a release.
-  logic [5:0] ins_count;
-  logic       now_parity;
-  logic       now_moved;
+  // (by at most one a cycle). The count of a staged cell is taken a cycle ahead of its insert. Entries are
+  // offered to the pick from 6 ns before their due time by the delayed timebase copy, which covers the
+  // count's own lag and the four cycles from pick to decision. The count is only a hint: the decision
+  // itself compares the full due time with the timebase, so a count that is off after a jump of the
+  // timebase mis-times a pick but never a release.
+  logic [TIME_W-1:0] stage_lead;
+  logic [5:0]        stage_count;
+  logic [5:0]        ins_count;
+  logic              now_parity;
+  logic              now_moved;
 
-  assign ins_lead = ins_due - now;
-  assign ins_count = ins_lead[TIME_W-1] ? 6'd0 : ((ins_lead[TIME_W-2:6] != '0) ? 6'd63 : ins_lead[5:0]);
-  assign ins_passed = ins_count <= 6'd5;
+  assign stage_lead = stage_due[stage_head] - now;
+  assign stage_count = stage_lead[TIME_W-1] ? 6'd0 : ((stage_lead[TIME_W-2:6] != '0) ? 6'd63 : stage_lead[5:0]);
+  assign ins_count = (now_moved && ins_count_taken != 6'd0) ? ins_count_taken - 6'd1 : ins_count_taken;
+  assign ins_passed = ins_count <= 6'd6;
 
   always_ff @(posedge clk) begin
     now_parity <= now[0];
@@ -295,50 +306,52 @@ module ers_near_queue
         if (dec_clear & match[j]) begin
           in_order[j] <= entry_seq[j] == upd_expected;
         end
-        due_passed[j] <= count_next <= 6'd5;
+        due_passed[j] <= count_next <= 6'd6;
         entry_lead[j] <= count_next;
       end
     end
   end
 
-  // Candidates, registered a cycle ahead of the pick. Entries change at the end of an odd cycle only by the
-  // decisions, which the pick excludes itself, so the register misses no more than an insert or a wait
-  // cleared in the even cycle before. A pick that finds none among candidates falls back to the lowest index.
+  // Candidates, registered a cycle ahead of the pick in an even cycle. Entries change at the end of an odd
+  // cycle by the decisions, which the pick excludes itself, so the register misses no more than that and an
+  // insert or a wait cleared in the cycle before. A pick that finds none among candidates falls back to the
+  // lowest index.
   logic [NQ_ENTRIES-1:0] eligible;
+  logic [NQ_ENTRIES-1:0] offered;
+
+  assign eligible = pick_all ? valid : (valid & ~waiting & due_passed);
 
   always_ff @(posedge clk) begin
-    eligible <= valid & ~waiting & due_passed;
+    lowest <= eligible & (~eligible + NQ_ENTRIES'(1));
+    offered <= stuck ? (eligible & lowest) : eligible;
   end
 
-  assign candidate_raw = pick_all ? (valid & ~pick_exclude) : (eligible & ~pick_exclude);
-  assign candidate = stuck ? (candidate_raw & lowest) : candidate_raw;
+  assign candidate_raw = offered;
+  assign candidate = offered & ~pick_exclude;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stuck <= 1'b0;
     end else if (pick_enable) begin
-      stuck <= |candidate_raw & ~|pick_onehot;
+      stuck <= |candidate & ~|pick_onehot;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    lowest <= candidate_raw & (~candidate_raw + NQ_ENTRIES'(1));
   end
 
   assign pick_valid = pick_enable & |pick_onehot;
 
+  // the picked entry's fields are read in the next cycle; an entry keeps them while it is valid
   always_comb begin
-    pick_conn = '0;
-    pick_seq = '0;
-    pick_due = '0;
-    pick_plane = '0;
-    pick_cache = '0;
+    fetch_conn = '0;
+    fetch_seq = '0;
+    fetch_due = '0;
+    fetch_plane = '0;
+    fetch_cache = '0;
     for (int j = 0; j < NQ_ENTRIES; j++) begin
-      pick_conn = pick_conn | ({CONN_W{pick_onehot[j]}} & entry_conn[j]);
-      pick_seq = pick_seq | ({SEQ_W{pick_onehot[j]}} & entry_seq[j]);
-      pick_due = pick_due | ({TIME_W{pick_onehot[j]}} & entry_due[j]);
-      pick_plane = pick_plane | ({PLANE_W{pick_onehot[j]}} & entry_plane[j]);
-      pick_cache = pick_cache | ({NQ_W{pick_onehot[j]}} & entry_cache[j]);
+      fetch_conn = fetch_conn | ({CONN_W{fetch_onehot[j]}} & entry_conn[j]);
+      fetch_seq = fetch_seq | ({SEQ_W{fetch_onehot[j]}} & entry_seq[j]);
+      fetch_due = fetch_due | ({TIME_W{fetch_onehot[j]}} & entry_due[j]);
+      fetch_plane = fetch_plane | ({PLANE_W{fetch_onehot[j]}} & entry_plane[j]);
+      fetch_cache = fetch_cache | ({NQ_W{fetch_onehot[j]}} & entry_cache[j]);
     end
   end
 

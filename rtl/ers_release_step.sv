@@ -9,6 +9,7 @@ module ers_release_step
   input  logic                              rst,
   input  logic                              phase_in,
   input  logic [TIME_W-1:0]                 now,
+  input  logic [TIME_W-1:0]                 now_delayed,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
 
@@ -17,11 +18,12 @@ module ers_release_step
   output logic [NQ_ENTRIES-1:0]             pick_exclude,
   input  logic                              pick_valid,
   input  logic [NQ_ENTRIES-1:0]             pick_onehot,
-  input  logic [CONN_W-1:0]                 pick_conn,
-  input  logic [SEQ_W-1:0]                  pick_seq,
-  input  logic [TIME_W-1:0]                 pick_due,
-  input  logic [PLANE_W-1:0]                pick_plane,
-  input  logic [NQ_W-1:0]                   pick_cache,
+  output logic [NQ_ENTRIES-1:0]             fetch_onehot,
+  input  logic [CONN_W-1:0]                 fetch_conn,
+  input  logic [SEQ_W-1:0]                  fetch_seq,
+  input  logic [TIME_W-1:0]                 fetch_due,
+  input  logic [PLANE_W-1:0]                fetch_plane,
+  input  logic [NQ_W-1:0]                   fetch_cache,
   input  logic                              rescue_cond,
 
   output logic [NQ_W-1:0]                   match_cache,
@@ -97,14 +99,19 @@ module ers_release_step
   logic [2:0]            rescue_state;
   logic [CONN_W-1:0]     rescue_conn;
   logic [NQ_W-1:0]       rescue_cache;
-  logic [NQ_ENTRIES-1:0] rescue_cache_onehot;
   logic [SEQ_W-1:0]      rescue_seq;
   logic [BANK_W-1:0]     rescue_bank;
   logic [ROW_W-1:0]      rescue_slot_row;
   logic [PLANE_W-1:0]    rescue_plane;
   logic [TIME_W-1:0]     rescue_due;
 
-  // pick stage, odd cycle
+  // pick stage, even cycle
+  logic                  f_valid;
+  logic                  f_all;
+  logic                  f_rescue;
+  logic [NQ_ENTRIES-1:0] f_onehot;
+
+  // fetch stage, odd cycle
   logic                  p_valid;
   logic                  p_rescue;
   logic [NQ_ENTRIES-1:0] p_onehot;
@@ -115,6 +122,12 @@ module ers_release_step
   logic [ROW_W-1:0]      p_row;
   logic [PLANE_W-1:0]    p_plane;
   logic [NQ_W-1:0]       p_cache;
+  logic [SLOT_W-1:0]     p_base;
+  logic [ROW_W-1:0]      p_mask;
+  logic [SEQ_W-1:0]      p_expected;
+  logic                  p_soon;
+  logic                  p_near;
+  logic                  p_twin;
 
   // prepare stage, even cycle; these registers hold through the query and the decision
   logic                                d_valid;
@@ -129,18 +142,13 @@ module ers_release_step
   logic                                d_in_window;
   logic                                d_gap_zero;
   logic                                d_gap_small;
+  logic                                d_gap_large;
   logic                                d_wide;
-  logic [COUNT_W-1:0]                  d_gap_count;
-  logic [COUNT_W-1:0]                  d_examined;
-  logic [NUM_BANKS:0]                  d_examined_onehot;
-  logic [NUM_BANKS-1:0]                d_exam;
-  logic [NUM_BANKS-1:0][BANK_W-1:0]    d_position;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] d_blocks_at;
+  logic [BANK_W:0]                     d_gap_low;
+  logic [BANK_W-1:0]                   d_mask_low;
+  logic [NUM_BANKS-1:0]                d_bank_in_window;
   logic [NUM_BANKS-1:0][ROW_W-1:0]     d_exam_row;
-  logic [NUM_BANKS:1][SEQ_W-1:0]       d_expected_plus;
-  logic [SEQ_W-1:0]                    d_seq_plus;
-  logic                                d_spec;
-  logic [SEQ_W-1:0]                    d_used_expected;
+  logic [SEQ_W-1:0]                    d_expected;
   logic [1:0]                          d_now_low;
   logic                                d_lead_le_m2;
   logic                                d_lead_eq_m1;
@@ -148,26 +156,55 @@ module ers_release_step
   logic                                d_lead_eq0;
   logic                                d_lead_eq1;
   logic                                d_lead_eq2;
+  logic                                d_lead_eq3;
 
-  // cache entry of the picked connection, or of the rescue connection in odd cycles
-  logic [NQ_ENTRIES-1:0] entry_select;
-  logic [31:0]           entry_fields;
-  logic [SLOT_W-1:0]     base;
-  logic [3:0]            size_log;
-  logic [SEQ_W-1:0]      expected;
-  logic [ROW_W-1:0]      mask;
+  // the last update, for the prepare stage after the fetch stage's cache read missed it
+  logic              last_valid;
+  logic [NQ_W-1:0]   last_idx;
+  logic [SEQ_W-1:0]  last_expected;
 
-  // The select is a one-hot register of its own: the picked cell's entry in even cycles and the rescue
-  // connection's in odd cycles, so neither the phase nor a decoder sits on this path.
   always_ff @(posedge clk) begin
-    if (!phase) begin
-      entry_select <= rescue_cache_onehot;
-    end else if (rescue_state == RESCUE_READY) begin
-      entry_select <= rescue_cache_onehot;
-    end else begin
-      entry_select <= NQ_ENTRIES'(1) << pick_cache;
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else if (phase) begin
+      last_valid <= upd_valid;
+    end
+    if (phase) begin
+      last_idx <= upd_idx;
+      last_expected <= upd_expected;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f_valid <= 1'b0;
+      f_all <= 1'b0;
+      f_rescue <= 1'b0;
+    end else if (!phase) begin
+      f_valid <= pick_valid & ~pick_all;
+      f_all <= pick_all & |pick_onehot;
+      f_rescue <= rescue_state == RESCUE_READY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      f_onehot <= pick_onehot;
+    end
+  end
+
+  assign fetch_onehot = f_onehot;
+
+  // cache entry of the fetched cell's connection
+  logic [NQ_W-1:0]       fields_cache;
+  logic [NQ_ENTRIES-1:0] entry_select;
+  logic [31:0]           entry_fields;
+  logic [3:0]            size_log;
+  logic [ROW_W-1:0]      mask;
+  logic [TIME_W-1:0]     fetch_lead;
+
+  assign fields_cache = f_rescue ? rescue_cache : fetch_cache;
+  assign entry_select = NQ_ENTRIES'(1) << fields_cache;
 
   always_comb begin
     entry_fields = '0;
@@ -176,88 +213,26 @@ module ers_release_step
     end
   end
 
-  assign base = entry_fields[ENT_BASE_LSB +: SLOT_W];
   assign size_log = entry_fields[ENT_SIZE_LSB +: 4];
-  assign expected = entry_fields[ENT_EXP_LSB +: SEQ_W];
-
-  always_comb begin
-    if (size_log >= 4'd8) begin
-      mask = 8'hff;
-    end else begin
-      mask = (8'd1 << size_log[2:0]) - 8'd1;
-    end
-  end
-
-  // slot of the picked cell, and of the expected number for the rescue
-  logic [SLOT_W-1:0] own_slot;
-  logic [SLOT_W-1:0] expected_slot;
-
-  assign own_slot = base | SLOT_W'(p_seq[ROW_W-1:0] & mask);
-  assign expected_slot = base | SLOT_W'(expected[ROW_W-1:0] & mask);
-
-  // A pick of the entry whose skip of a gap wider than NUM_BANKS is being decided in this cycle is prepared
-  // with the expected number that a full skip leaves. The query stage checks the guess against the update,
-  // so a wide gap costs one decision per NUM_BANKS numbers.
-  logic             spec;
-  logic [SEQ_W-1:0] used_expected;
-
-  assign spec = (p_onehot == d_onehot) & d_valid & ~d_rescue & ~p_rescue & d_wide & (d_lead_le0 | d_lead_eq1);
-  assign used_expected = spec ? expected + SEQ_W'(NUM_BANKS) : expected;
-
-  // distance of the picked cell from the expected number
-  logic [SEQ_W-1:0] gap;
-  logic             gap_large;
-  logic             in_window;
-
-  assign gap = p_seq - used_expected;
-  assign gap_large = |gap[SEQ_W-1:BANK_W];
-  assign in_window = (gap & ~{8'h00, mask}) == '0;
-
-  logic [TIME_W-1:0] due_lead;
-
-  assign due_lead = p_due - now;
-
-  // one examined slot per bank: expected + position, position below the gap
-  logic [NUM_BANKS-1:0]             exam;
-  logic [NUM_BANKS-1:0][BANK_W-1:0] position;
-  logic [NUM_BANKS-1:0][ROW_W-1:0]  exam_row;
-
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_exam
-    logic                    bank_in_window;
-    logic                    wraps;
-    logic [ROW_W-BANK_W-1:0] row_offset;
-    logic [BANK_W:0]         position_sum;
-
-    assign position[bank] = (BANK_W'(bank) - used_expected[BANK_W-1:0]) & mask[BANK_W-1:0];
-    assign bank_in_window = ((BANK_W'(bank) ^ base[BANK_W-1:0]) & ~mask[BANK_W-1:0]) == '0;
-    assign exam[bank] = bank_in_window & (gap_large | (position[bank] < gap[BANK_W-1:0]));
-    assign position_sum = {1'b0, used_expected[BANK_W-1:0]} + {1'b0, position[bank]};
-    assign wraps = position_sum[BANK_W];
-    assign row_offset = (used_expected[ROW_W-1:BANK_W] + (ROW_W-BANK_W)'(wraps)) & mask[ROW_W-1:BANK_W];
-    assign exam_row[bank] = base[SLOT_W-1:BANK_W] | ROW_W'(row_offset);
-  end
+  assign mask = (size_log >= 4'd8) ? 8'hff : ((8'd1 << size_log[2:0]) - 8'd1);
+  assign fetch_lead = fetch_due - now_delayed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p_valid <= 1'b0;
-      d_valid <= 1'b0;
     end else if (phase) begin
-      if (rescue_state == RESCUE_READY) begin
-        p_valid <= 1'b1;
-      end else if (pick_all) begin
-        p_valid <= 1'b0;
-      end else begin
-        p_valid <= pick_valid;
-      end
-    end else begin
-      d_valid <= p_valid;
+      p_valid <= f_valid | f_rescue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase) begin
-      if (rescue_state == RESCUE_READY) begin
-        p_rescue <= 1'b1;
+      p_rescue <= f_rescue;
+      p_cache <= fields_cache;
+      p_base <= entry_fields[ENT_BASE_LSB +: SLOT_W];
+      p_mask <= mask;
+      p_expected <= entry_fields[ENT_EXP_LSB +: SEQ_W];
+      if (f_rescue) begin
         p_onehot <= '0;
         p_conn <= rescue_conn;
         p_seq <= rescue_seq;
@@ -265,17 +240,61 @@ module ers_release_step
         p_bank <= rescue_bank;
         p_row <= rescue_slot_row;
         p_plane <= rescue_plane;
-        p_cache <= rescue_cache;
+        p_soon <= 1'b0;
+        p_near <= 1'b0;
+        p_twin <= 1'b0;
       end else begin
-        p_rescue <= 1'b0;
-        p_onehot <= pick_onehot;
-        p_conn <= pick_conn;
-        p_seq <= pick_seq;
-        p_due <= pick_due;
-        p_plane <= pick_plane;
-        p_cache <= pick_cache;
+        p_onehot <= f_onehot;
+        p_conn <= fetch_conn;
+        p_seq <= fetch_seq;
+        p_due <= fetch_due;
+        p_plane <= fetch_plane;
+        p_soon <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(2));
+        p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
+        p_twin <= p_valid & (f_onehot == p_onehot);
       end
-    end else begin
+    end
+  end
+
+  // prepare: the expected number with the update that the cache read missed, the gap and the slots
+  logic [SEQ_W-1:0]  expected;
+  logic [SLOT_W-1:0] own_slot;
+  logic [SEQ_W-1:0]  gap;
+  logic              gap_large;
+  logic              in_window;
+  logic [TIME_W-1:0] due_lead;
+
+  assign expected = (last_valid && (last_idx == p_cache)) ? last_expected : p_expected;
+  assign own_slot = p_base | SLOT_W'(p_seq[ROW_W-1:0] & p_mask);
+  assign gap = p_seq - expected;
+  assign gap_large = |gap[SEQ_W-1:BANK_W];
+  assign in_window = (gap & ~{8'h00, p_mask}) == '0;
+  assign due_lead = p_due - now_delayed;
+
+  // one examined slot per bank from the expected number on
+  logic [NUM_BANKS-1:0][ROW_W-1:0] exam_row;
+  logic [NUM_BANKS-1:0]            bank_in_window;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_exam
+    logic                    wraps;
+    logic [ROW_W-BANK_W-1:0] row_offset;
+
+    assign bank_in_window[bank] = ((BANK_W'(bank) ^ p_base[BANK_W-1:0]) & ~p_mask[BANK_W-1:0]) == '0;
+    assign wraps = (BANK_W'(bank) & p_mask[BANK_W-1:0]) < (expected[BANK_W-1:0] & p_mask[BANK_W-1:0]);
+    assign row_offset = (expected[ROW_W-1:BANK_W] + (ROW_W-BANK_W)'(wraps)) & p_mask[ROW_W-1:BANK_W];
+    assign exam_row[bank] = p_base[SLOT_W-1:BANK_W] | ROW_W'(row_offset);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else if (!phase) begin
+      d_valid <= p_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
       d_rescue <= p_rescue;
       d_onehot <= p_onehot;
       d_conn <= p_conn;
@@ -292,30 +311,55 @@ module ers_release_step
       d_in_window <= in_window;
       d_gap_zero <= gap == '0;
       d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
+      d_gap_large <= gap_large;
       d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
-      d_gap_count <= gap[COUNT_W-1:0];
-      d_examined <= gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(gap[BANK_W-1:0]);
-      d_examined_onehot <= gap_large ? (NUM_BANKS + 1)'(1) << NUM_BANKS : (NUM_BANKS + 1)'(1) << gap[BANK_W-1:0];
-      d_exam <= exam;
-      d_position <= position;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        d_blocks_at[bank] <= exam[bank] ? (NUM_BANKS'(1) << position[bank]) : '0;
-      end
+      d_gap_low <= gap[BANK_W:0];
+      d_mask_low <= p_mask[BANK_W-1:0];
+      d_bank_in_window <= bank_in_window;
       d_exam_row <= exam_row;
-      d_seq_plus <= p_seq + SEQ_W'(1);
-      for (int k = 1; k <= NUM_BANKS; k++) begin
-        d_expected_plus[k] <= used_expected + SEQ_W'(k);
-      end
-      d_spec <= spec;
-      d_used_expected <= used_expected;
-      // the lead against this cycle's timebase; the decision two cycles on adds the timebase's movement since
-      d_now_low <= now[1:0];
+      d_expected <= expected;
+      // The lead is taken against the delayed timebase copy, which is one cycle behind the timebase. The
+      // decision adds the timebase's movement since then, at most three.
+      d_now_low <= now_delayed[1:0];
       d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
       d_lead_eq_m1 <= due_lead == {TIME_W{1'b1}};
       d_lead_le0 <= due_lead[TIME_W-1] | (due_lead == '0);
       d_lead_eq0 <= due_lead == '0;
       d_lead_eq1 <= due_lead == TIME_W'(1);
       d_lead_eq2 <= due_lead == TIME_W'(2);
+      d_lead_eq3 <= due_lead == TIME_W'(3);
+    end
+  end
+
+  // query stage, odd cycle: which examined slot each bank holds, and the expected-number candidates
+  logic [NUM_BANKS-1:0]                q_exam;
+  logic [NUM_BANKS-1:0][BANK_W-1:0]    q_position;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] q_blocks_at;
+  logic [COUNT_W-1:0]                  q_gap_count;
+  logic [COUNT_W-1:0]                  q_examined;
+  logic [NUM_BANKS:0]                  q_examined_onehot;
+  logic [NUM_BANKS:1][SEQ_W-1:0]       q_expected_plus;
+  logic [SEQ_W-1:0]                    q_seq_plus;
+
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        logic [BANK_W-1:0] position;
+        logic              exam;
+        position = (BANK_W'(bank) - d_expected[BANK_W-1:0]) & d_mask_low;
+        exam = d_bank_in_window[bank] & (d_gap_large | (position < d_gap_low[BANK_W-1:0]));
+        q_exam[bank] <= exam;
+        q_position[bank] <= position;
+        q_blocks_at[bank] <= exam ? (NUM_BANKS'(1) << position) : '0;
+      end
+      q_gap_count <= COUNT_W'(d_gap_low);
+      q_examined <= d_gap_large ? COUNT_W'(NUM_BANKS) : COUNT_W'(d_gap_low[BANK_W-1:0]);
+      q_examined_onehot <= d_gap_large ? (NUM_BANKS + 1)'(1) << NUM_BANKS :
+                                         (NUM_BANKS + 1)'(1) << d_gap_low[BANK_W-1:0];
+      q_seq_plus <= d_seq + SEQ_W'(1);
+      for (int k = 1; k <= NUM_BANKS; k++) begin
+        q_expected_plus[k] <= d_expected + SEQ_W'(k);
+      end
     end
   end
 
@@ -351,7 +395,6 @@ module ers_release_step
   logic [1:0]                q_own;
   logic                      q_upd_hit;
   logic                      q_upd_match;
-  logic                      q_spec_match;
   logic                      q_cancel;
 
   assign sq_row = d_exam_row;
@@ -363,22 +406,32 @@ module ers_release_step
     q_own <= own_state;
     q_upd_hit <= upd_valid & (upd_idx == d_cache);
     q_upd_match <= upd_expected == d_seq;
-    q_spec_match <= upd_expected == d_used_expected;
-    q_cancel <= e_consumed & |(e_onehot & d_onehot);
+    q_cancel <= (e_consumed & |(e_onehot & d_onehot)) | |(consumed_last & d_onehot);
   end
 
-  // Pick exclusions: the entry that the last decision took, and the entry under query once it will be due at
-  // its decision. A lead of one at the prepare stage counts as due, since a timebase at its rate of two steps
-  // in three cycles moves within the two cycles to the decision. Otherwise the entry may be picked again,
-  // so that a decision that finds it not yet due, or skips part of a wide gap, is followed by another in the
-  // next slot.
-  logic query_due;
+  // Pick exclusions: the entry that the last updates took, and the entries under decision and under
+  // preparation once they will be due at their decisions. A lead of at most two when it was taken counts as
+  // due, since a timebase at its rate of two steps in three cycles moves by two until the decision, and a
+  // lead of three when the entry is also under decision, so one of its two decisions releases it. Otherwise
+  // the entry may be picked again, so that a decision that finds it not yet due, or skips part of a wide
+  // gap, is followed by another soon.
+  logic [NQ_ENTRIES-1:0] consumed_last;
+  logic                  decide_due;
 
-  assign query_due = d_valid & ~d_wide & (d_lead_le0 | d_lead_eq1);
-  assign pick_exclude = (e_consumed ? e_onehot : '0) | (query_due ? d_onehot : '0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consumed_last <= '0;
+    end else if (phase) begin
+      consumed_last <= e_consumed ? e_onehot : '0;
+    end
+  end
 
-  assign pick_enable = phase & (rescue_state != RESCUE_READY);
-  assign pick_all = (rescue_state == RESCUE_IDLE) & rescue_cond;
+  assign decide_due = d_valid & ~d_wide & (d_lead_le0 | d_lead_eq1 | d_lead_eq2);
+  assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
+                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0);
+
+  assign pick_enable = ~phase & (rescue_state != RESCUE_READY);
+  assign pick_all = (rescue_state == RESCUE_IDLE) & ~f_all & rescue_cond;
   assign match_cache = d_cache;
 
   // decision, even cycle: first examined slot that is reserved or held
@@ -396,12 +449,12 @@ module ers_release_step
     blocked_at = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        blocked_at[i] = blocked_at[i] | (blocked[bank] & d_blocks_at[bank][i]);
+        blocked_at[i] = blocked_at[i] | (blocked[bank] & q_blocks_at[bank][i]);
       end
     end
     any_blocked = |blocked_at;
-    skip_onehot = d_examined_onehot;
-    skip_count = d_examined;
+    skip_onehot = q_examined_onehot;
+    skip_count = q_examined;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
       if (blocked_at[i]) begin
         skip_onehot = (NUM_BANKS + 1)'(1) << i;
@@ -438,20 +491,20 @@ module ers_release_step
   assign own_held = q_own == SLOT_HELD;
   assign own_done = q_own == SLOT_DONE;
 
-  // the timebase moves by at most one per cycle, so two low bits give its movement since the prepare stage
+  // the timebase moves by at most one per cycle, so two low bits give its movement since the lead was taken
   assign time_moved = now[1:0] - d_now_low;
-  assign due_now = d_lead_le0 | (d_lead_eq1 & (time_moved != 2'd0)) | (d_lead_eq2 & (time_moved == 2'd2));
-  assign late = d_lead_le_m2 | (d_lead_eq_m1 & (time_moved != 2'd0)) | (d_lead_eq0 & (time_moved == 2'd2));
+  assign due_now = d_lead_le0 | (d_lead_eq1 & (time_moved != 2'd0)) | (d_lead_eq2 & time_moved[1]) |
+                   (d_lead_eq3 & (time_moved == 2'd3));
+  assign late = d_lead_le_m2 | (d_lead_eq_m1 & (time_moved != 2'd0)) | (d_lead_eq0 & time_moved[1]) |
+                (d_lead_eq1 & (time_moved == 2'd3));
 
-  // The examined slots were chosen with the expected number of the prepare stage, or with the guess of a
-  // skip. When the previous decision's update of the connection does not match them, only the in-order
-  // case is decided, and otherwise the entry is picked again.
-  logic consistent;
+  // The examined slots were chosen with the expected number of the prepare stage. When the previous
+  // decision updated the connection, only the in-order case is decided, and otherwise the entry is picked
+  // again.
   logic retry_mark;
 
-  assign consistent = d_spec ? (q_upd_hit & q_spec_match) : ~q_upd_hit;
-  assign gap_zero = consistent ? d_gap_zero : (q_upd_hit & q_upd_match);
-  assign retry = ~consistent & ~(q_upd_hit & q_upd_match);
+  assign gap_zero = q_upd_hit ? q_upd_match : d_gap_zero;
+  assign retry = q_upd_hit & ~q_upd_match;
   assign retry_mark = d_valid & ~d_rescue & ~q_cancel & retry;
   assign normal = d_valid & ~d_rescue & ~q_cancel & ~retry & due_now;
   assign rescue_go = d_valid & d_rescue & gap_zero & own_held;
@@ -472,11 +525,11 @@ module ers_release_step
 
   always_comb begin
     if (d_rescue || gap_zero || release_skip) begin
-      next_expected = d_seq_plus;
+      next_expected = q_seq_plus;
     end else begin
       next_expected = '0;
       for (int k = 1; k <= NUM_BANKS; k++) begin
-        next_expected = next_expected | ({SEQ_W{skip_onehot[k]}} & d_expected_plus[k]);
+        next_expected = next_expected | ({SEQ_W{skip_onehot[k]}} & q_expected_plus[k]);
       end
     end
   end
@@ -486,7 +539,7 @@ module ers_release_step
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      skipped[bank] = d_exam[bank] & (release_skip | (COUNT_W'(d_position[bank]) < skip_count));
+      skipped[bank] = q_exam[bank] & (release_skip | (COUNT_W'(q_position[bank]) < skip_count));
     end
   end
 
@@ -527,7 +580,7 @@ module ers_release_step
 
   always_ff @(posedge clk) begin
     if (!phase) begin
-      e_missing <= release_skip ? d_gap_count : skip_count;
+      e_missing <= release_skip ? q_gap_count : skip_count;
       e_skipped <= skipped;
       e_exam_row <= d_exam_row;
       e_onehot <= d_onehot;
@@ -605,6 +658,29 @@ module ers_release_step
   end
 
   // rescue: read the descriptor of the expected slot, then release it in a slot of its own
+  logic [NQ_ENTRIES-1:0] rescue_select;
+  logic [31:0]           rescue_fields;
+  logic [SLOT_W-1:0]     rescue_base;
+  logic [3:0]            rescue_size_log;
+  logic [SEQ_W-1:0]      rescue_expected;
+  logic [ROW_W-1:0]      rescue_mask;
+  logic [SLOT_W-1:0]     expected_slot;
+
+  assign rescue_select = NQ_ENTRIES'(1) << rescue_cache;
+
+  always_comb begin
+    rescue_fields = '0;
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      rescue_fields = rescue_fields | ({32{rescue_select[j]}} & cache_entry[j][31:0]);
+    end
+  end
+
+  assign rescue_base = rescue_fields[ENT_BASE_LSB +: SLOT_W];
+  assign rescue_size_log = rescue_fields[ENT_SIZE_LSB +: 4];
+  assign rescue_expected = rescue_fields[ENT_EXP_LSB +: SEQ_W];
+  assign rescue_mask = (rescue_size_log >= 4'd8) ? 8'hff : ((8'd1 << rescue_size_log[2:0]) - 8'd1);
+  assign expected_slot = rescue_base | SLOT_W'(rescue_expected[ROW_W-1:0] & rescue_mask);
+
   logic [CONN_W-1:0]  rescue_desc_conn;
   logic [SEQ_W-1:0]   rescue_desc_seq;
   logic [TIME_W-1:0]  rescue_desc_due;
@@ -622,20 +698,19 @@ module ers_release_step
 
   assign rescue_row = rescue_slot_row;
 
+  // the oldest entry's connection comes from the fetch of a pick over every entry
   always_ff @(posedge clk) begin
     if (rst) begin
       rescue_state <= RESCUE_IDLE;
     end else begin
       case (rescue_state)
         RESCUE_IDLE: begin
-          if (phase & pick_all & |pick_onehot) begin
+          if (phase & f_all) begin
             rescue_state <= RESCUE_ADDR;
           end
         end
         RESCUE_ADDR: begin
-          if (phase) begin
-            rescue_state <= RESCUE_REQ;
-          end
+          rescue_state <= RESCUE_REQ;
         end
         RESCUE_REQ: begin
           if (rescue_grant[rescue_bank]) begin
@@ -652,7 +727,7 @@ module ers_release_step
           end
         end
         default: begin
-          if (phase) begin
+          if (!phase) begin
             rescue_state <= RESCUE_IDLE;
           end
         end
@@ -661,13 +736,12 @@ module ers_release_step
   end
 
   always_ff @(posedge clk) begin
-    if ((rescue_state == RESCUE_IDLE) && phase) begin
-      rescue_conn <= pick_conn;
-      rescue_cache <= pick_cache;
-      rescue_cache_onehot <= NQ_ENTRIES'(1) << pick_cache;
+    if ((rescue_state == RESCUE_IDLE) && phase && f_all) begin
+      rescue_conn <= fetch_conn;
+      rescue_cache <= fetch_cache;
     end
-    if ((rescue_state == RESCUE_ADDR) && phase) begin
-      rescue_seq <= expected;
+    if (rescue_state == RESCUE_ADDR) begin
+      rescue_seq <= rescue_expected;
       rescue_bank <= expected_slot[BANK_W-1:0];
       rescue_slot_row <= expected_slot[SLOT_W-1:BANK_W];
     end

@@ -122,22 +122,48 @@ module ers_sched
   assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
   assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
 
-  // A coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list.
-  // The lead is taken against the present fine pointer, which can only be behind the next one.
-  assign walk_lead = {coarse_ptr, 4'd0} - fine_ptr;
-  assign walk_enable_next = coarse_advance ? walk_lead[19] : (walk_lead[19] | (walk_lead < 20'd16));
+  // Copies of the pointers for the walk enable, the store insert and each bank, equal to them in every cycle,
+  // keep the pointers' fan-out off the rules that compare due times with them.
+  logic [19:0] fine_walk;
+  logic [15:0] coarse_walk;
+  logic [19:0] fine_store;
+  logic [15:0] coarse_store;
+  logic [NUM_BANKS-1:0][19:0] fine_bank;
+  logic [NUM_BANKS-1:0][15:0] coarse_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fine_ptr <= now[23:4];
       coarse_ptr <= now[23:8];
+      fine_walk <= now[23:4];
+      coarse_walk <= now[23:8];
+      fine_store <= now[23:4];
+      coarse_store <= now[23:8];
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        fine_bank[bank] <= now[23:4];
+        coarse_bank[bank] <= now[23:8];
+      end
       walk_enable <= 1'b0;
     end else begin
       fine_ptr <= fine_next;
       coarse_ptr <= coarse_next;
+      fine_walk <= fine_next;
+      coarse_walk <= coarse_next;
+      fine_store <= fine_next;
+      coarse_store <= coarse_next;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        fine_bank[bank] <= fine_next;
+        coarse_bank[bank] <= coarse_next;
+      end
       walk_enable <= walk_enable_next;
     end
   end
+
+  // A coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list. The
+  // lead is taken against the present fine pointer, which can only be behind the next one, and the walk
+  // waits one cycle after a move of the coarse pointer.
+  assign walk_lead = {coarse_walk, 4'd0} - fine_walk;
+  assign walk_enable_next = ~coarse_advance & (walk_lead[19] | (walk_lead < 20'd16));
 
   // store insert
   logic [1:0]                 ins_kind;
@@ -150,8 +176,8 @@ module ers_sched
 
   ers_insert_rule u_store_rule (
     .due_period (ins_due[23:4]),
-    .fine_ptr   (fine_ptr),
-    .coarse_ptr (coarse_ptr),
+    .fine_ptr   (fine_store),
+    .coarse_ptr (coarse_store),
     .kind       (ins_kind)
   );
 
@@ -160,19 +186,33 @@ module ers_sched
     ins_push[ins_bank] = ins_valid;
   end
 
+  // The candidate heads of the store's bank and the chosen kind are registered, and the link is selected in
+  // the cycle after the store insert, the cycle of the descriptor write. The lists cannot change in between:
+  // the bank takes no walker write in either cycle and no list under a pointer is a target.
+  logic [1:0] link_kind;
+  logic [8:0] link_now;
+  logic [8:0] link_fine;
+  logic [8:0] link_coarse;
+  logic [8:0] link_park;
+
+  always_ff @(posedge clk) begin
+    link_kind <= ins_kind;
+    link_now <= cand_now[ins_bank];
+    link_fine <= cand_fine[ins_bank];
+    link_coarse <= cand_coarse[ins_bank];
+    link_park <= cand_park[ins_bank];
+  end
+
   always_comb begin
-    case (ins_kind)
-      KIND_NOW: ins_head = cand_now[ins_bank];
-      KIND_FINE: ins_head = cand_fine[ins_bank];
-      KIND_COARSE: ins_head = cand_coarse[ins_bank];
-      default: ins_head = cand_park[ins_bank];
+    case (link_kind)
+      KIND_NOW: ins_head = link_now;
+      KIND_FINE: ins_head = link_fine;
+      KIND_COARSE: ins_head = link_coarse;
+      default: ins_head = link_park;
     endcase
   end
 
-  // the link leaves from a register in the cycle after the store insert, the cycle of the descriptor write
-  always_ff @(posedge clk) begin
-    ins_link <= {~ins_head[8], ins_head[7:0]};
-  end
+  assign ins_link = {~ins_head[8], ins_head[7:0]};
 
   // banks
   logic [NUM_BANKS-1:0]              rescue_req;
@@ -189,8 +229,8 @@ module ers_sched
     ers_wheel_bank u_bank (
       .clk              (clk),
       .rst              (rst),
-      .fine_ptr         (fine_ptr),
-      .coarse_ptr       (coarse_ptr),
+      .fine_ptr         (fine_bank[bank]),
+      .coarse_ptr       (coarse_bank[bank]),
       .walk_enable      (walk_enable),
       .ins_push         (ins_push[bank]),
       .ins_kind         (ins_kind),
@@ -230,11 +270,12 @@ module ers_sched
   logic [NQ_ENTRIES-1:0] pick_exclude;
   logic                  pick_valid;
   logic [NQ_ENTRIES-1:0] pick_onehot;
-  logic [CONN_W-1:0]     pick_conn;
-  logic [SEQ_W-1:0]      pick_seq;
-  logic [TIME_W-1:0]     pick_due;
-  logic [PLANE_W-1:0]    pick_plane;
-  logic [NQ_W-1:0]       pick_cache;
+  logic [NQ_ENTRIES-1:0] fetch_onehot;
+  logic [CONN_W-1:0]     fetch_conn;
+  logic [SEQ_W-1:0]      fetch_seq;
+  logic [TIME_W-1:0]     fetch_due;
+  logic [PLANE_W-1:0]    fetch_plane;
+  logic [NQ_W-1:0]       fetch_cache;
   logic [NQ_W-1:0]       match_cache;
   logic [NQ_ENTRIES-1:0] dec_free;
   logic [NQ_ENTRIES-1:0] dec_wait;
@@ -265,11 +306,12 @@ module ers_sched
     .pick_exclude (pick_exclude),
     .pick_valid   (pick_valid),
     .pick_onehot  (pick_onehot),
-    .pick_conn    (pick_conn),
-    .pick_seq     (pick_seq),
-    .pick_due     (pick_due),
-    .pick_plane   (pick_plane),
-    .pick_cache   (pick_cache),
+    .fetch_onehot (fetch_onehot),
+    .fetch_conn   (fetch_conn),
+    .fetch_seq    (fetch_seq),
+    .fetch_due    (fetch_due),
+    .fetch_plane  (fetch_plane),
+    .fetch_cache  (fetch_cache),
     .cache_entry  (cache_entry),
     .upd_expected (upd_expected),
     .match_cache  (match_cache),
@@ -288,17 +330,19 @@ module ers_sched
     .rst                (rst),
     .phase_in           (phase),
     .now                (now),
+    .now_delayed        (now_copy),
     .cache_entry        (cache_entry),
     .pick_enable        (pick_enable),
     .pick_all           (pick_all),
     .pick_exclude       (pick_exclude),
     .pick_valid         (pick_valid),
     .pick_onehot        (pick_onehot),
-    .pick_conn          (pick_conn),
-    .pick_seq           (pick_seq),
-    .pick_due           (pick_due),
-    .pick_plane         (pick_plane),
-    .pick_cache         (pick_cache),
+    .fetch_onehot       (fetch_onehot),
+    .fetch_conn         (fetch_conn),
+    .fetch_seq          (fetch_seq),
+    .fetch_due          (fetch_due),
+    .fetch_plane        (fetch_plane),
+    .fetch_cache        (fetch_cache),
     .rescue_cond        (rescue_cond),
     .match_cache        (match_cache),
     .dec_free           (dec_free),

@@ -748,8 +748,8 @@ module ers_sched_tb;
     if (verbose && dut.u_near.pick_enable) begin
       $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_near.candidate_raw, dut.u_near.pick_exclude, dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, now);
     end
-    if (verbose && dut.u_near.pick_valid) begin
-      $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_near.pick_conn, dut.u_near.pick_seq, dut.u_near.pick_due, now);
+    if (verbose && dut.u_release.f_valid && dut.u_release.phase) begin
+      $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_near.fetch_conn, dut.u_near.fetch_seq, dut.u_near.fetch_due, now);
     end
   end
 
@@ -758,6 +758,13 @@ module ers_sched_tb;
     if (!rst && dut.u_near.pick_valid && !dut.u_near.pick_all && !dut.u_near.stuck) begin
       bit any_in_order;
       bit picked_in_order;
+      int picked_due;
+      picked_due = 0;
+      for (int j = 0; j < NQ_ENTRIES; j++) begin
+        if (dut.u_near.pick_onehot[j]) begin
+          picked_due = int'(dut.u_near.entry_due[j]);
+        end
+      end
       any_in_order = 1'b0;
       picked_in_order = |(dut.u_near.pick_onehot & dut.u_near.in_order);
       for (int j = 0; j < NQ_ENTRIES; j++) begin
@@ -768,7 +775,7 @@ module ers_sched_tb;
       end
       for (int j = 0; j < NQ_ENTRIES; j++) begin
         if (dut.u_near.candidate[j] && dut.u_near.in_order[j] == picked_in_order &&
-            time_diff(int'(dut.u_near.pick_due), int'(dut.u_near.entry_due[j])) > 0) begin
+            time_diff(picked_due, int'(dut.u_near.entry_due[j])) > 0) begin
           fail("pick is not the oldest candidate");
         end
       end
