@@ -204,7 +204,7 @@ A cell is ten consecutive beats, a start beat followed by nine continuation beat
 other with no idle beat. A start beat always begins a new cell. A start or idle beat before beat 9 truncates the
 cell, and a continuation beat outside a cell is ignored. Each of these, and each beat with another code, counts
 one ``frame_error`` of the link. A beat that finds the link's FIFO full is dropped with the rest of its cell and
-also counts one ``frame_error``. A truncated cell is discarded and returns no credit.
+also counts one ``frame_error``. A beat counts at most one ``frame_error``. A truncated cell is discarded and returns no credit.
 
 Beats 0 and 1 carry the header h[127:0], beat 0 as h[127:64] and beat 1 as h[63:0]. Beat 2+k carries payload
 bits p[64k+63:64k], for k = 0 to 7.
@@ -252,8 +252,8 @@ The cells of one connection appear in sequence order, each at most once. A cell 
 time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
 no older eligible cell appears 9 or 10 core cycles after the cycle in which ``timebase`` first equals its due
 time, and never earlier. Across connections the cells are released in order of due
-time, and the order of equal due times is free. A release whose decision comes 2 ns or more after the due time is
-counted ``late_release``. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
+time, and the order of equal due times is free. A release whose decision comes 2 ns or more after the due time
+(T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
 
 A cell that is missing when a later cell of its connection is due is given up. Its number is counted
@@ -279,9 +279,10 @@ never releases a cell twice or out of order.
 Register ring
 =============
 
-The ring carries packets of 8 bytes, each byte in one ``ring_clk`` cycle with ``ring_in_valid`` = 1. The nodes
-count valid bytes, so ``ring_in_valid`` may be 0 for any number of cycles between packets and between the bytes
-of one packet. The first valid byte after a ring reset is byte 0 of a packet.
+The ring carries packets of 8 bytes, each byte in one ``ring_clk`` cycle with ``ring_in_valid`` = 1. The 8 bytes
+of a packet must come in consecutive cycles, and packets may follow each other with no gap. After ``ring_rst_n``
+rises, ``ring_in_valid`` must stay 0 for four ``ring_clk`` periods (20 ns). A node takes a packet only after it
+has seen ``ring_in_valid`` low since the reset, so a packet started earlier is dropped whole.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +304,12 @@ delays every byte by three ``ring_clk`` cycles, so each byte leaves on ``ring_ou
 six cycles after it enters. The node that holds the address executes the packet and sets done. A read returns the
 register's value at the time byte 2 passes the node, in place of the data bytes. A write takes effect after byte
 6 has arrived. A packet that already has done set, or whose address no node holds, passes unchanged, so an
-unknown address comes back with done = 0. A write to a counter, a read of ``TBL_CMD`` or ``SNAP``, and a table or
-snapshot command while the previous one is busy come back with done and error set and change nothing. A write of
-any other value to ``TBL_CMD`` or ``SNAP`` is done and has no effect, and so is a command while ``STATUS`` shows
-the core in reset.
+unknown address comes back with done = 0. A write to a counter, a read of ``TBL_CMD`` or ``SNAP``, a read of a
+counter while a snapshot is busy, and a table or snapshot command while the previous one of its kind is busy come
+back with done and error set and change nothing. A write to ``TBL_CMD`` of a value other than 1 or 2, a write to
+``SNAP`` with bit 0 clear, and a command while ``STATUS`` shows the core in reset are done without error and have
+no effect. A packet cut by a ring reset leaves the ring as far as it had come, and it has taken effect only when it
+was a write whose byte 6 had arrived.
 
 Register map
 ------------
@@ -355,12 +358,12 @@ Register map
      - ``SNAP``
      - wo
      -
-     - write 1 to copy every counter into its holding register
+     - write with bit 0 set to take a snapshot of every counter
    * - 0x100 + 4i
      - counter i
      - ro
      - 0
-     - value of counter i at the last snapshot
+     - value of counter i at the last snapshot, 0 before the first snapshot after a ring reset
 
 Connection table entry
 ----------------------
@@ -377,10 +380,11 @@ Connection table entry
      - 1 accepts cells of the connection
    * - 11:1
      - base
-     - first slot of the window, a multiple of the window size
+     - first slot of the window, a multiple of the window size. Bit 11 is written 0, since 1,024 slots need 10
+       bits.
    * - 15:12
      - size
-     - log2 of the window size, 0 to 8 (1 to 256 slots)
+     - log2 of the window size, 0 to 8 (1 to 256 slots). Larger codes are taken as 8.
    * - 31:16
      - expected
      - next sequence number to release
@@ -391,27 +395,44 @@ Connection table entry
      - reserved
      - written 0
 
-The windows of different connections must not overlap. The slot of sequence number s is base + (s mod size),
-and slot bits 2:0 select the bank, so connections with windows of fewer than 8 slots should have their bases
-spread over the banks. The table is not cleared by any reset.
+The windows of different connections must not overlap, and a base that is not a multiple of its window size is a
+configuration error that the table write does not detect. The slot of sequence number s is base + (s mod size),
+and slot bits 1:0 select one of the four banks. Connections with windows of fewer than four slots must have their
+bases spread over the banks, since one bank plays out at most 0.3 cells/ns. The table is not cleared by any
+reset.
 
 To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and
 reads ``TBL_DATA_LO`` and ``TBL_DATA_HI``. To write one it writes ``TBL_ADDR``, ``TBL_DATA_LO`` and
-``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. After a write the data registers hold the entry as
-stored, and after a refused write the current entry. A read returns the current entry, whose expected number is
-the cached one while the connection has cells in the near queue. A write is accepted when it differs from the
-current entry in the enable bit only, or when the current entry is disabled and its window holds no cell.
-Otherwise it is refused, refused is set in ``STATUS`` and ``table_refused`` is counted. The expected number of a
-connection that carries traffic moves with every release, so a connection is disabled after its traffic has
-stopped, and a refused write may be repeated.
+``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. The connection and data of a command are copied when the command
+is accepted. After a write the data registers hold the entry as stored, and after a refused write the current
+entry. A read returns the current entry, whose expected number is the cached one while the connection has cells
+in the near queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - current entry
+     - table write
+   * - disabled, and its window holds no cell
+     - accepted, every field written
+   * - enabled, or its window holds a cell, and the write has the same base, size and offset
+     - accepted, only the enable bit is taken and the expected number is kept
+   * - enabled, or its window holds a cell, and the write changes the base, size or offset
+     - refused, refused set in ``STATUS``, ``table_refused`` counted
+
+A connection is therefore enabled or disabled by a read of its entry and a write of the same entry with the
+enable bit changed. Its window, size, offset and expected number change only after it has been disabled and its
+cells have left, and a refused write may be repeated.
 
 Counters
 --------
 
-Every counter is 32 bits wide, wraps, and is read at 0x100 + 4i from its holding register after a write of 1 to
-``SNAP`` and the end of snapshot busy. All counters are copied in the same core cycle, and an event is in the
-copy when it happened at least three core cycles before that cycle. A core reset sets the counters to 0 and
-leaves the holding registers as they were.
+Every counter is 32 bits wide, wraps, and is read at 0x100 + 4i from the snapshot taken by a write of 1 to
+``SNAP``, once snapshot busy has ended. The snapshot shows every counter as of one core cycle, and an event is in
+it when it happened at least three core cycles before that cycle. A core reset sets the counters to 0 and leaves
+the snapshot as it was, or completes a snapshot that it meets, so reads give either the previous snapshot or a
+complete new one. After a ring reset the counters read 0 until the next snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -503,9 +524,27 @@ Resets
 ======
 
 Each of the six reset pins may be asserted and released at any time, and inside the slice it is synchronized on
-assertion and on release. The minimum
-lengths and what each reset clears are given in the specification, section *Clocks, modes and resets*. No port
-accepts a transfer while the logic behind it is in reset.
+assertion and on release. Every clock must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - reset
+     - minimum length
+     - set by
+   * - ``rx_rst_np``
+     - 4 ns
+     - the core-side synchronizer of the link reset
+   * - ``core_rst_n``
+     - 20 ns
+     - four ``ring_clk`` periods, for the ring side's view of the core
+   * - ``ring_rst_n``
+     - 20 ns
+     - four ``ring_clk`` periods
+
+The derivation and what each reset clears are given in the specification, section *Clocks, modes and resets*.
+No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -518,12 +557,13 @@ accepts a transfer while the logic behind it is in reset.
        13 ns after it fell, whichever is later. Accepted cells of link p not yet written are discarded and
        counted in ``link_discard[p]``. Held cells of plane p are released with their credits.
    * - ``core_rst_n``
-     - ``out_valid`` and ``cr_return`` are 0 and all links ignore their beats. Every buffered cell is discarded
-       without a credit. ``STATUS`` shows core in reset, an outstanding table or snapshot request ends, and the
-       counters restart from 0.
+     - ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk`` edge after the pin falls until the reset
+       ends, and all links ignore their beats. Every buffered cell is discarded without a credit. ``STATUS`` shows
+       core in reset, an outstanding table or snapshot request ends, and the counters restart from 0.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. Every register returns to its reset value, so cells
-       are dropped as disabled until ``CTRL`` is written again. Buffered cells are released normally.
+     - ``ring_out_valid`` is 0 and ``ring_in`` is ignored, and ``ring_in_valid`` must stay 0 for 20 ns after the
+       pin rises. Every register returns to its reset value, so cells are dropped as disabled until ``CTRL`` is
+       written again. Buffered cells are released normally. Counters read 0 until the next snapshot.
 
 In scan shift the resets are held off and every clock runs at 4.0 ns. Chains 0 to 7 are on ``core_clk``, chain 8
 on ``ring_clk``, and link p has chain 9+3p on the rising and chain 10+3p on the falling edge of ``rx_clkp`` and
@@ -555,8 +595,9 @@ Requests that meet
        use, so the release is made either way. Held cells of a disabled connection are still released.
    * - a table write from the ring and an arrival of one connection
      - The arrival is classified with the entry before or after the write, and the order is free. A write that
-       changes the expected number under a restart is refused. For example, a disable that meets a restart
-       either is accepted and the cell is dropped as disabled, or is refused and the cell is accepted.
+       keeps base, size and offset takes only its enable bit, so it never undoes a restart's expected number. For
+       example, a disable that meets a restart is accepted either way, and the cell is either dropped as disabled
+       or accepted and later released.
    * - two credits on one plane in one cycle
      - They cannot coincide. Drop credits are issued in odd cycles and release credits in even cycles, and each
        appears on ``cr_return[p]`` two cycles after its event, so credits of one plane come out in the order of
@@ -572,14 +613,19 @@ Requests that meet
      - The partial cell is discarded without a credit. An accepted cell of the link not yet written is
        discarded and counted. The first cell after the reset is received whole from its start beat.
    * - a core reset during a release
-     - A cell in the read path is lost without its word or its credit. ``out_valid`` stays 0 from the first
-       cycle of the reset.
+     - A cell in the read path is lost without its word or its credit, unless its word or credit leaves in the
+       first two cycles. ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk`` edge after
+       ``core_rst_n`` falls.
    * - a ring reset during a packet
-     - The packet is lost. After the reset the ring starts with byte 0 of a new packet.
+     - The part of the packet that has passed a node leaves the ring, and the rest is lost. A write takes effect
+       only when its byte 6 had reached its node. A packet that starts within 20 ns after the reset is dropped
+       whole.
+   * - a counter read during a snapshot
+     - The read comes back with done and error set. Counters are read after snapshot busy has ended.
    * - a ring reset during a table write
      - The write is made whole, with the address and data of the request, or not at all. Busy and refused
        return to 0, and software reads the entry back to know which.
    * - a core reset during a table or snapshot request
      - Busy returns to 0 once the ring side sees the core in reset. A table write may have been made or not,
-       and software reads the entry back to know which. After a snapshot request the holding registers keep
-       their previous values.
+       and software reads the entry back to know which. After a snapshot request the counters read either the
+       previous snapshot or a complete new one.

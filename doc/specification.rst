@@ -9,7 +9,7 @@ offset to the same timestamp, all legs of a multicast connection leave the chip 
 built on ASAP7 for 1.5 GHz at the SS corner (0.63 V, 100 C).
 
 The design has two levels. The link receiver ``ers_link_rx`` is hardened once and placed four times
-(``u_link0`` to ``u_link3``). The top ``ers_slice`` holds the other units flat, with all 44 SRAM macros. Every
+(``u_link0`` to ``u_link3``). The top ``ers_slice`` holds the other units flat, with all 24 SRAM macros. Every
 signal seen at the ports and registers, with its encoding and timing, is given in the *Gaggenau-ERS interface
 specification*. This document gives the inside of the slice.
 
@@ -24,14 +24,20 @@ Parameters and rates
      - value
      - derivation
    * - ``NUM_BANKS``
-     - 8
-     - power of two, 4 and 8 are supported
+     - 4
+     - power of two, 4 and 8 are supported, set from the cell count (see *Size*)
    * - slots
-     - 2,048
+     - 1,024
      - 256 rows per bank times ``NUM_BANKS``
    * - slot number width
-     - 11 bits
+     - 10 bits
      - 8 row bits plus log2(``NUM_BANKS``) bank bits
+   * - window base field of the table entry
+     - 11 bits
+     - wide enough for eight banks, its top bit is written 0 and ignored at four banks
+   * - SRAM macros
+     - 24
+     - 16 ``fakeram_256x128`` for payload, 4 ``fakeram_256x64`` for descriptors and 4 for the connection table
    * - connections
      - 1,024
      - 10-bit connection number
@@ -85,19 +91,21 @@ bits 31:0 and the following falling-edge sample bits 63:32. The capture flip-flo
 dedicated branch of ``rx_clk``, and each lane's data delay is matched to that branch.
 
 The framer (``ers_link_framer``) registers the beat and its 4-bit framing code, tracks the cell and the beat
-number, and checks the header CRC (``ers_crc16``) when beat 1 is complete. A start beat always begins a new
-cell. A start or idle beat inside a cell truncates it, and a continuation beat outside a cell is dropped. Each
-of these and every unknown code is one framing event. Every beat of a cell is written into the asynchronous FIFO
+number, and checks the header CRC (``ers_crc16``) when beat 1 is complete. The receive pipeline has four stages:
+capture, beat register, framing decode with the CRC computed in two halves, and the FIFO write. A start beat
+always begins a new cell. A start or idle beat inside a cell truncates it, and a continuation beat outside a cell
+is dropped. Each of these and every unknown code is one framing event, and a beat causes at most one. Every beat of a cell is written into the asynchronous FIFO
 with its beat number, a start flag and a header-error flag, 70 bits in all. The header-error flag is set from
 beat 1 on. Idle beats are not written.
 
-The FIFO (``ers_async_fifo``) has 16 entries of 70 bits in clock-gated flip-flops, with Gray-coded pointers
-crossing through two-flop synchronizers and a one-hot copy of the read pointer that selects the output entry.
+The FIFO (``ers_async_fifo``) has 16 entries of 70 bits in flip-flops, each entry behind a clock gate of its own
+whose test enable is ``scan_en``. Its Gray-coded pointers cross through two-flop synchronizers, and a one-hot copy
+of the read pointer selects the entry that is loaded into the output register.
 Its read side is on ``core_clk`` inside the partition and drives the beat interface (``beat_valid``,
 ``beat_data``, ``beat_ready``). The link has no backpressure. A beat that finds the FIFO full is dropped with the
 rest of its cell, and one framing event is counted. Framing and CRC events cross to the core clock through
-``ers_event_sync``, which counts them in Gray code so that events close together are not lost, and leave the
-partition as one-cycle pulses (``frame_error``, ``crc_error``). The partition holds no ring registers.
+``ers_event_sync``, which counts them in a 3-bit Gray-coded count so that events close together are not lost, and
+leave the partition as one-cycle pulses (``frame_error``, ``crc_error``). The partition holds no ring registers.
 
 FIFO depth
 ----------
@@ -143,15 +151,19 @@ drops the request, and waits until the receive side reports that it has left res
 core's view (``link_reset``) are in reset in every state but the last. The read side thus enters reset before the
 write side and leaves it after the write side, so neither side can see the other's stale pointer. The receive
 side's request passes an ``ers_sync_reset`` on ``rx_clk``, and its state returns through an ``ers_sync_bit``.
+The handshake needs both clocks, so ``link_reset`` falls only while ``rx_clk`` runs. In ``test_mode`` the receive
+side's reset is taken straight from the AND of the two pins.
 
 Cell assembly and write crossbar
 ================================
 
-One assembly buffer per link (``ers_assembly``) collects the ten beats of a cell in the core domain. Payload
-slice j is stored next to the macro row that holds slice j, and the header beside the classifier, so each link's
-beat bus is spread over the bank field rather than routed as one 576-bit bus. A start beat that arrives while a
-cell is partial discards the partial cell. Such a cell was never accepted, so it is not counted as a discard and
-returns no credit. ``beat_ready`` is 0 while the buffer holds a completed cell, and while ``link_reset`` is 1.
+The assembly stage of each link (``ers_assembly``) has two cell buffers in the core domain. One collects the ten
+beats of the next cell while the other waits for its classification and its write, as the FIFO depth above
+requires. Payload slice j is stored next to the macro row that holds slice j, and the header beside the
+classifier, so each link's beat bus is spread over the bank field rather than routed as one 576-bit bus. A start
+beat that arrives while a cell is partial discards the partial cell. Such a cell was never accepted, so it is not
+counted as a discard and returns no credit. ``beat_ready`` is 0 while the buffer next in turn still holds a cell, and
+while ``link_reset`` is 1.
 
 A completed cell requests classification. When the classifier returns a retry (the table read was not granted,
 or a ring write went ahead of it), the cell requests again. An accepted cell requests the write crossbar
@@ -166,7 +178,10 @@ The table (``ers_conn_table``) holds 1,024 entries of 64 bits in four ``ers_sram
 chosen by the connection number's two low bits and the row by bits 9 to 2. An entry holds the enable bit, the
 window base, the window size, the expected sequence number and the delay offset. Its bit layout is given in the
 *Gaggenau-ERS interface specification*, section *Connection table entry*. The window base is a slot number
-aligned to the window size, and the size is a power of two from 1 to 256 slots.
+aligned to the window size, and the size is a power of two from 1 to 256 slots, given as its log2. A size code
+above 8 is taken as 8. A table write does not check the alignment, and an unaligned base is a configuration error
+whose outcome is not defined, since the slot of sequence number s is formed as base OR (s mod size) on the
+assumption that the base's low bits are 0.
 
 The window of a connection is the set of slots base + (s mod size). For an arriving cell with sequence number s
 the classifier (``ers_classifier``) computes
@@ -435,9 +450,10 @@ engine the requests are ranked rescue read, walk write, drain read and walk read
 
 A cell in its bank costs at most five descriptor accesses: the store, a coarse-walk read and rewrite, a
 fine-drain read and the playout read. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75%
-of the four links' rate. Spread evenly over eight banks, the links use 17% of each descriptor macro. Windows of
-``NUM_BANKS`` or more slots are spread by the slot mapping. Connections with smaller windows must have their
-bases spread over the banks by software, which is a configuration rule of the slice.
+of the four links' rate. Spread evenly over four banks, the links bring 0.1 cells/ns to each bank and use 33% of
+its descriptor macro. Windows of four or more slots are spread by the slot mapping. Connections with smaller
+windows must have their bases spread over the banks by software, which is a configuration rule of the slice,
+because a bank that takes more than 0.3 cells/ns falls behind in its walks.
 
 Playout scheduler
 =================
@@ -541,8 +557,15 @@ three cycles later, chooses the target list by the insert rule, and rewrites the
 target's head as its link. The drainer takes the due-now drain list first and then fine bin F. It reads the head
 descriptor, pops it and holds the cell until the near queue takes it.
 
-With the traffic spread over the banks, the largest walk is 256 cells in one bank, 512 accesses, against the 634
-cycles left in 512 ns after the bank's stores, releases and drains.
+The walk of coarse bin C can start when F reaches 16C - 15, about 256 ns before the bin's period begins, and
+must end before the bin's first fine bin is drained, about 240 ns (360 cycles) later. At line rate a coarse bin
+holds about 102 cells, 26 in each of the four banks, and a bin that holds all that the playout capacity can
+release in 256 ns holds 192, 48 in each bank. Its walk then takes 96 descriptor accesses of a bank. In the same
+360 cycles the bank's stores take 26 cycles at line rate, and the drains and playout reads of the bin before
+take at most 48 each, which leaves 238 cycles for the walk. A walk that has not ended when its cells fall due
+relinks them into the due-now lists, so they are released late but never lost. The largest walk, 256 cells in
+one bank and 512 accesses, occurs only when small windows are not spread over the banks or beyond the playout
+capacity.
 
 Under overload the fine pointer can fall behind the coarse pointer, because a drainer waits while the near queue
 is full, while C keeps moving over empty coarse bins. A cell due before C+1 whose fine distance then exceeds 30 is
@@ -686,7 +709,7 @@ credit is still returned.
    * - 3
      - capture flip-flops beside each macro
    * - 4
-     - first multiplexer level, one register group per four banks
+     - first multiplexer level, one register group per two banks
    * - 5
      - last multiplexer level, descriptor check, output register at the east edge (``out_valid`` in R+5)
 
@@ -710,10 +733,34 @@ Counters
 ========
 
 All event counters are 32-bit and wrap. They count in the core domain (``ers_counters``), with the increments
-registered once before they are added, and are copied into ring-side holding registers by a snapshot. The list
-and addresses are given in the *Gaggenau-ERS interface specification*, section *Counters*. Each unit sends
-increment pulses with an add value (``cnt_inc``), so a decision that skips up to ``NUM_BANKS`` missing numbers,
-or a restart that skips up to 2^15 - 1, adds them in one cycle.
+registered once before they are added. The list and addresses are given in the *Gaggenau-ERS interface
+specification*, section *Counters*. Each unit sends increment pulses with an add value (``cnt_inc``), so a
+decision that skips up to ``NUM_BANKS`` missing numbers, or a restart that skips up to 2^15 - 1, adds them in one
+cycle. The add values are as wide as they are used:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - counter
+     - add width
+     - largest add
+   * - ``missing``
+     - 16 bits
+     - 2^15 - 1, a beyond-window restart
+   * - ``mismatch``
+     - 2 bits
+     - a stale decision and a suppressed word in one cycle
+   * - every other counter
+     - 1 bit
+     - 1
+
+Each counter is a chain of four 8-bit segments. Segment k takes the carry of segment k-1 one cycle after that
+segment added, so no carry runs through more than 8 bits in a cycle. A snapshot loads segment k into the copy k
+cycles after the request, when it holds everything that was on its way from below, so the copy shows every
+counter as of one cycle. There are two copies of the counts in all, the counters and the snapshot copy, both in
+the core domain. The ring reads the copy directly, which does not change while no snapshot is busy. The copy has
+no reset, so a core reset during a snapshot leaves either the previous snapshot or a complete new one.
 
 Register ring
 =============
@@ -724,18 +771,26 @@ and counters). The packet format and register map are given in the *Gaggenau-ERS
 section *Register ring*. Each node (``ers_ring_node``) delays the bytes by three ``ring_clk`` cycles, decides
 while byte 2 passes whether it holds the address, and executes a write when byte 6 has arrived.
 
-The global enable crosses into the core domain through one ``ers_sync_bit``. Table accesses and snapshots use a
-four-phase request and acknowledge handshake (``ers_handshake``). The ring side holds the command, address and
-data stable while busy. The core latches them when it sees the synchronized request, performs the read or checked
-write through the classifier, and acknowledges. The ring side copies the result into the data registers, or the
-core's stable snapshot of all counters into the holding registers. The core drops a latched request when a ring
-reset reaches it, so a table write is made whole or not at all.
+A node takes packets only after it has seen ``ring_in_valid`` low since its reset ended, so a packet already
+under way when a ring reset is released is dropped whole instead of misframing the ring. The 8 bytes of a packet
+come in consecutive cycles. A packet cut by a reset is forwarded as far as it came, and it is executed only when
+it is a write and its byte 6 has arrived.
 
-A table write is accepted when it differs from the current entry in the enable bit only, or when the current
-entry is disabled and its window holds no cell. Otherwise it is refused, the sticky refused flag is set and
-``table_refused`` is counted. The current entry carries the cached expected number when the connection is in the
-cache. The expected number of a live connection moves with every release, so a connection is disabled after its
-traffic has stopped, and a refused write may be repeated.
+The global enable crosses into the core domain through one ``ers_sync_bit``. Table accesses and snapshots use a
+four-phase request and acknowledge handshake (``ers_handshake``). The ring side copies the command, connection
+and data into the request when it accepts the command and holds them stable while busy. The core latches them
+when it sees the synchronized request, performs the read or checked write through the classifier, and
+acknowledges. The ring side then copies the result into the data registers, or marks the core's snapshot copy
+valid. The core drops a latched request when a ring reset reaches it, so a table write is made whole or not at
+all. A command that the ring side accepts while it sees the core in reset ends at once without effect.
+
+A table write to a connection whose stored entry is disabled and whose window holds no cell writes every field.
+When the stored entry is enabled or its window holds a cell, the write is accepted only if its base, size and
+offset equal the stored ones, and then only its enable bit is taken. The stored expected number is kept, whatever
+the write carries. Any other write is refused, the sticky refused flag is set and ``table_refused`` is counted.
+The stored entry carries the cached expected number when the connection is in the cache. A live connection can
+thus be disabled or enabled at any time, while its window, size and offset change only after it is disabled and
+its cells have left.
 
 Clocks, modes and resets
 ========================
@@ -803,6 +858,7 @@ A pin that is low for k periods of a sampling clock gives at least k-1 cycles of
 most the first sampling edge can be uncertain, and a pulse shorter than two periods can be missed. Every logic
 flip-flop with a reset is cleared in one such cycle, and the SRAM contents are never reset. The minimum length is
 set to four periods of the slowest clock that samples the pin, which leaves a cycle of margin on each count.
+Every clock that samples a reset must run while the reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -826,7 +882,9 @@ set to four periods of the slowest clock that samples the pin, which leaves a cy
      - 4 x 5.0 ns (``ring_clk``)
 
 A link's receive side needs no pin length of its own, because the handshake holds it in reset until the core side
-has seen it enter. A core reset shorter than 20 ns can be missed by the ring side, which would then wait for an
+has seen it enter. The link's own logic would need only three core cycles (2 ns), and the 4 ns leave margin for
+the core-side synchronizer. After ``ring_rst_n`` rises, ``ring_in_valid`` must stay 0 for four ``ring_clk``
+periods (20 ns), so that every node has seen it low, and a packet started earlier is dropped whole. A core reset shorter than 20 ns can be missed by the ring side, which would then wait for an
 acknowledge of a request that the reset has dropped, and would see the request executed again after the reset.
 
 Each reset alone
@@ -850,14 +908,17 @@ connection table is kept, since it lies in SRAM, but the expected numbers writte
 cache copies. The next cell of each connection then either falls in its window and is accepted, or restarts the
 connection (cases 7 and 8 of the classification), so ``missing`` may include cells released before the reset.
 The ring domain keeps its registers and shows the core state in ``STATUS``. An outstanding table or snapshot
-request is abandoned and busy returns to 0, and the holding registers keep their values. While in reset
-``out_valid`` and ``cr_return`` are 0.
+request is abandoned and busy returns to 0, and the snapshot copy keeps its values, or is completed when the
+reset came after the request had reached it. ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk``
+edge after ``core_rst_n`` falls until the reset ends, since the assertion passes the two flip-flops of
+``u_core_reset`` and then the output registers. A word or credit in the output stage in the first two cycles may
+still leave.
 
 **Ring reset** (``ring_rst_n``). Every ring register returns to its reset value, so the global enable is 0 and
 arriving cells are dropped as disabled, returning their credits. The core side of both handshakes is reset
 through ``u_ring_view``, so a latched table request is dropped and a write in flight is made whole or not at all.
-Cells already held are played out normally. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored,
-and the first valid byte after it is taken as byte 0 of a packet.
+Cells already held are played out normally. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored.
+Counters read 0 until the first snapshot after the reset.
 
 Restoring credits
 -----------------
@@ -867,8 +928,8 @@ FIFO. The counts in ``link_discard`` are therefore a lower bound, and the fabric
 the following sequence.
 
 1. Stop the affected planes from sending to this egress (all four for a core reset).
-2. Wait for the link flight time plus the longest hold of a cell, 8,191 ns of lead plus 2,731 ns to play out a
-   full buffer of 2,048 cells at 0.75 cells/ns, about 11 us. After this the slice holds no cell of those planes
+2. Wait for the link flight time plus the longest hold of a cell, 8,191 ns of lead plus 1,365 ns to play out a
+   full buffer of 1,024 cells at 0.75 cells/ns, about 10 us. After this the slice holds no cell of those planes
    and every credit that will return has returned.
 3. Set each stopped plane's credit pool for this egress back to its full size. The difference from the pool's
    value before this step is the number of cells lost, which is at least the plane's ``link_discard``.
@@ -886,6 +947,53 @@ lie in their window, that every written slot has exactly one wheel or queue entr
 is released once. With the restart condition delta >= 0 it finds a cell accepted twice in 1.7 million states
 (17 s). With delta > 0 it found no error in the 14.7 million states that it explored before the five-minute
 limit, which is not a complete search.
+
+Size
+====
+
+The plan estimated 75,000 cells for the top and 2,500 for the link receiver, within the slice's target of about
+85,000 standard cells as placed. The eight-bank top at RTL ``a7a7015`` synthesized to 137,927 cells (flat), as
+recorded in the run record *Placement of the slice at RTL a7a7015*. The first synthesis of the full RTL, at
+``d622ae2``, had given 189,151 cells before the slot states and assembly buffers were reworked (run record
+*First placement of the slice*, section *Size*). The largest units at eight banks were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells at eight banks
+   * - scheduler (``ers_sched``)
+     - 49,154
+   * - slot states (``ers_slot_states``, 8 copies)
+     - 26,234
+   * - register ring (``ers_ring``)
+     - 10,664
+   * - write crossbar (``ers_crossbar``)
+     - 6,789
+   * - connection cache (``ers_conn_cache``)
+     - 6,291
+   * - banks (``ers_rob_bank``, 8 copies)
+     - 6,134
+   * - assembly buffers (``ers_assembly``, 4 copies)
+     - 6,046
+   * - read multiplexer (``ers_read_mux``)
+     - 4,284
+   * - classifier (``ers_classifier``)
+     - 3,753
+
+The same RTL at four banks gave 93,742 cells, counted with the hierarchy kept. Four banks is the setting nearest
+the 85,000-cell target, so ``NUM_BANKS`` is 4, and the RTL still builds at 8. The latest synthesis of the
+four-bank top gave 98,993 cells (run record *Placement of the slice at four banks*, section *Result*), 32% above
+the plan's 75,000. The receiver gave 3,088 cells against 2,500 (run record *First placement of the link
+receiver*), most of them in the FIFO's 16 entries of 70 bits.
+
+The count exceeds the plan for three reasons. Each bank's wheel keeps 66 list heads of 9 bits in flip-flops (32
+coarse bins, 32 fine bins and two due-now lists), and every head can be read by the store insert, the coarse
+walker and the drainer, so each bank carries several 64-to-1 read ports beside its heads. Each bank's slot-state
+array of 256 x 2 bits has query ports for the classifier, the release step's examined slots, the own slot and the
+rescue, besides the window-empty tests. And the units carry pipeline registers that 1.5 GHz needs, in the
+classifier, the release step, the counters and the read path, which the plan did not count.
 
 Floorplan
 =========
@@ -1040,8 +1148,8 @@ Clock tree
 The core clock enters at the centre of the north edge. Its trunk, on M6 and M7 with double width and spacing,
 reaches the middle of the die, and a balanced tree of LVT clock buffers spreads from there over about 40 leaf
 regions, with the clock gates (``ers_clock_gate``) above the leaf buffers. Repeated M6 and M7 wire costs 0.38 to
-0.41 ps/um with LVT buffers at SS and 0.45 to 0.49 ps/um with RVT buffers, which on this outline exceeds the
-insertion limit, so the tree uses LVT buffers.
+0.41 ps/um with LVT buffers at SS and 0.45 to 0.49 ps/um with RVT buffers. The tree uses LVT buffers. With RVT buffers
+the trunk and distribution would take up to 209 ps of their 210-ps budget, against 176 ps with LVT.
 
 .. list-table::
    :header-rows: 1
@@ -1052,10 +1160,10 @@ insertion limit, so the tree uses LVT buffers.
      - derivation at SS
    * - trunk
      - 60
-     - 130 um from the north edge to the middle, 53 ps at 0.41 ps/um
+     - 119 um from the north edge to the middle of the 237.6-um core, 49 ps at 0.41 ps/um
    * - distribution
      - 150
-     - 338 um from the middle to a corner (208 + 130), 139 ps at 0.41 ps/um
+     - 309 um from the middle to a corner (190 + 119), 127 ps at 0.41 ps/um
    * - gates, leaf buffers, leaf wires
      - 100
      - clock gate, one leaf buffer and about 30 um of leaf wire
@@ -1066,7 +1174,9 @@ insertion limit, so the tree uses LVT buffers.
      - 380
      -
 
-Skew must stay within 60 ps over every core-clock register and SRAM clock pin, at every level. The SRAMs' inputs
+On the four-bank outline the estimate is 49 + 127 + 100 = 276 ps, which leaves 104 ps against the limit. The
+farthest sink lies 309 um from the middle and 309 + 119 = 428 um from the clock pin. Skew must stay within 60 ps
+over every core-clock register and SRAM clock pin, at every level. The SRAMs' inputs
 need about 50 ps of hold at every corner, so the macros' clock arrival is kept close to that of the channel
 registers that drive them, which avoids several hold buffers per pin. The stage budgets are checked on the first
 clock tree, and the flow's clock wire estimate against the extracted result.
@@ -1082,8 +1192,9 @@ Power grid
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
 The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um pitch
 on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um
-grid with VDD and VSS alternating, which gives each rail about 34 bumps over the core. The macros alone draw 158
-mW (4 mW per 256x128 and 2.5 mW per 256x64 macro), 251 mA, or 7.4 mA per VDD bump. The logic's share comes from
+grid with VDD and VSS alternating, which gives each rail about 28 bumps over the 380.16 x 237.60 um core. The 24
+macros alone draw 84 mW (16 x 4 mW per 256x128 and 8 x 2.5 mW per 256x64 macro), 133 mA, or 4.8 mA per VDD
+bump. The logic's share comes from
 the activity of the testbench's sustained workload and is added in the grid analysis.
 
 Budgets
@@ -1114,6 +1225,6 @@ Budgets
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
-     - 310 ps of stages plus 70 ps margin, against 380 ps
+     - 310 ps of stages plus 70 ps margin, against 380 ps, estimated at 276 ps
    * - IR drop
      - 2.5% top, 0.5% partition
