@@ -5,7 +5,9 @@ Design review
 The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. Each row
-names the run that covers it. A row is open until that run passes.
+names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is open until
+every one of them passes. The protocol models of the specification, section *Protocol models*, check the rules of O1, O2 and
+S1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,8 @@ names the run that covers it. A row is open until that run passes.
      - high
      - Slot states free, reserved, held and done. A slot is reserved at classification, only a free slot is
        allocated, only a held slot is released, and a reserved slot makes playout wait.
-     - ``test=review_dup``, Murphi pipeline model
-     - open
+     - ``test=duplicates``
+     - covered
    * - O2, L1
      - With an offset of 2,000 ns a cell with 18 ns of slack was linked into a bin already walked and waited a
        whole turn. A cell released ahead of its own wheel entry freed a slot still on a list, which was reused,
@@ -34,7 +36,7 @@ names the run that covers it. A row is open until that run passes.
      - A cell whose bin has been walked goes straight to the fine wheel or the due-now list. Releases take the
        oldest due time first. The rescue leaves its slot done until the slot's own entry retires it, and a cell
        for a done slot is dropped.
-     - ``test=review_late``, Murphi pipeline model
+     - ``test=late``
      - open
    * - O3, B2
      - 64 connections 0, 4, ..., 252 released back to back needed a read and a write on table macro 0 in every
@@ -43,7 +45,7 @@ names the run that covers it. A row is open until that run passes.
      - A 32-entry connection cache, filled when a connection's first cell enters the near queue and written back
        when its last leaves, read by the classifier first. Sustained use is 1.6 of 2 cycles. A burst of
        single-cell connections on one macro is still released at 79% of the slot rate and counted late.
-     - ``test=review_table``
+     - ``test=macro``
      - open
    * - O4
      - Conn 12 with a window of 16 received 20 cells as latency fell. Cells 16 and later were dropped, the
@@ -51,8 +53,8 @@ names the run that covers it. A row is open until that run passes.
      - high
      - A cell beyond the window of a connection whose window holds no cell restarts the expected number at its
        own, and the gap is counted missing. Windows are aligned to their size.
-     - ``test=review_restart``
-     - open
+     - ``test=overrun``
+     - covered
    * - O5, L2, B3
      - 64 cells due at once need 84 ns, since 64 ns hold 48 decisions. A list walked at 0.5 cells/ns needed a
        lead the plan did not give. A wheel span of 4,096 ns equal to the largest offset aliased any timestamp
@@ -61,7 +63,7 @@ names the run that covers it. A row is open until that run passes.
      - Capacity stated as 48 releases in any 64 ns, with late releases counted. Coarse wheel of 32 bins of
        256 ns (8,192 ns) and fine wheel with one list per bank. Cells due more than 8,191 ns ahead, or 32
        coarse bins ahead, are dropped.
-     - ``test=workload``, ``test=review_burst``
+     - ``test=workload``, ``test=burst``, ``test=span``
      - open
    * - L3
      - A core reset alone zeroed the FIFO read pointer with the write pointer at k, so the core read k stale
@@ -71,32 +73,35 @@ names the run that covers it. A row is open until that run passes.
      - A link FIFO is reset as a whole when either domain is reset, with its assembly buffer. Discarded cells
        return no credit, the specification gives the sequence that restores the credit pools, and accepted cells
        lost are counted per plane.
-     - ``test=review_reset``
+     - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``
      - open
    * - L4
      - A window resized from 8 to 16 stranded cell 13 in base+5 and later dropped cell 21 as a duplicate. A new
        connection given a disabled one's base released the old payload under the new number. A ring reset during
        a synchronized table write changed its address and data under the core.
      - medium
-     - A window or base changes only while the connection is disabled and holds no cell, and other writes are
-       refused and flagged. The release compares the descriptor with the decision. The core latches a table
-       request and drops it on a ring reset.
-     - ``test=review_reconfig``
+     - A window or base changes only while the connection is disabled and holds no cell. A write to a live
+       connection takes only its enable bit, and one that changes its base, size or offset is refused and
+       flagged. The release compares the descriptor with the decision. The core latches a table request and
+       drops it on a ring reset.
+     - ``test=reconfig``
      - open
    * - L5
      - The top's cell ceiling of 150,000 against an estimate of 75,000 lets the size check pass at 225,000.
      - low
      - None to the limits. The ceiling is twice each level's estimate because synthesis settings alone move the
-       count by half. The synthesis report tracks the count per level and unit against the estimate, and
-       ``NUM_BANKS`` is set from the first synthesis.
-     - first synthesis run record
-     - open
+       count by half. The synthesis report tracks the count per level and unit against the estimate.
+       ``NUM_BANKS`` is 4, set from the synthesis counts of 137,927 cells at eight banks and 93,742 at four.
+     - run records *First placement of the slice* and *Placement of the slice at RTL a7a7015*
+     - covered
    * - B1
      - From the north-edge centre the farthest sinks are 470 um away. An ideal RVT tree for about 22,000
        flip-flops and 44 SRAM clock pins gives 429 ps at SS and clock gates add 39 to 106 ps, against 380 ps.
      - medium-high
      - LVT clock buffers, the trunk on M6 and M7 at double width and spacing, clock gates above the leaf
-       buffers, and a stage budget of 60, 150, 100 and 70 ps checked at the first clock tree.
+       buffers, and a stage budget of 60, 150, 100 and 70 ps checked at the first clock tree. On the four-bank
+       outline of 380.16 x 237.60 um with 24 macros the farthest sink is 428 um from the pin and the estimate
+       is 276 ps.
      - insertion and skew script on the first routed layout, SS and FF
      - open
    * - B4
@@ -106,7 +111,7 @@ names the run that covers it. A row is open until that run passes.
      - medium
      - Near queue of 32 entries (24 for a 32-ns horizon plus 8 waiting) with a 32 by 32 age matrix set at
        insertion, so the pick is a few gate levels.
-     - placed timing of the scheduler at SS, ``test=review_burst``
+     - placed timing of the scheduler at SS, ``test=burst``
      - open
    * - B5
      - A receiver flush with the west edge leaves the 144 port buffers to the gaps between receivers. Detours of
@@ -122,7 +127,7 @@ names the run that covers it. A row is open until that run passes.
      - high
      - 32 fine bins indexed by due bits 8 to 4, a span of 512 ns, so the current and next coarse bins never
        share a fine bin.
-     - ``test=review_late``
+     - ``test=late``
      - open
    * - R2
      - An accepted cell whose link is reset before its write left its slot reserved for ever. The window never
@@ -130,15 +135,16 @@ names the run that covers it. A row is open until that run passes.
      - high
      - The abandoned cell returns its slot to free, is counted in ``link_discard`` of its plane and returns no
        credit.
-     - ``test=review_reset``
+     - ``test=reset_link``
      - open
    * - R3
      - With the bank taken from the high slot bits, a window lay in one bank. The skip examined one slot per
        decision and one bank's descriptor port carried a connection's whole traffic.
      - medium
      - The bank is the low slot bits, so a window spreads over the banks and a skip examines up to
-       ``NUM_BANKS`` slots in one decision.
-     - ``test=review_restart``
+       ``NUM_BANKS`` slots (four) in one decision, one per bank. Windows of fewer than four slots have their
+       bases spread over the banks by software.
+     - ``test=duplicates``, ``test=macro``
      - open
    * - R4
      - A reset asserted asynchronously into synchronous-reset logic reached flip-flops in different cycles, and
@@ -146,16 +152,17 @@ names the run that covers it. A row is open until that run passes.
      - medium
      - Every reset is synchronized on assertion and on release in each domain that receives it, and its minimum
        length is four periods of the slowest receiving clock.
-     - ``test=review_reset``, four-state reset simulation
+     - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``
      - open
    * - R5
      - A delay offset or expected number changed while the connection held cells broke the rule that a
        connection's oldest due time is its lowest sequence number, so cells left out of order or waited for
        ever.
      - high
-     - Changes of the delay offset and the expected number are refused unless the connection is disabled and
-       holds no cell.
-     - ``test=review_reconfig``
+     - A write to a connection that is enabled or holds a cell is accepted only with the stored base, size and
+       offset, and then only its enable bit is taken. The stored expected number is kept whatever the write
+       carries. Other writes are refused.
+     - ``test=reconfig``
      - open
    * - R6
      - After a loss of 2^15 or more cells every new cell looks behind the expected number and is dropped as
@@ -163,24 +170,23 @@ names the run that covers it. A row is open until that run passes.
      - high
      - A cell behind the expected number restarts a connection whose window holds no cell when its due time is
        still ahead.
-     - ``test=review_restart``
-     - open
+     - ``test=overrun``
+     - covered
    * - S1
      - With the restart condition due - T >= 0, a copy of a cell arriving in the nanosecond in which the
        original was released (due = T) restarted the drained connection and was released a second time. The
        message model finds the trace in 1.7 million states.
      - high
-     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart. The
-       classifier still tests due - T >= 0.
-     - ``test=review_dup``, Murphi message model
-     - open
+     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart.
+     - ``test=duplicates``
+     - covered
    * - S2
      - A ring write that disables a connection held in the connection cache reached only the table. The
        classifier kept accepting from the cached copy, and the later write-back restored the enable bit.
      - high
      - A ring write to a cached connection updates the cache entry as well as the table, and the refusal test
        compares with the cached copy.
-     - ``test=review_reconfig``
+     - ``test=reconfig``
      - open
    * - S3
      - With bins chosen from the timebase, a coarse walk of bin c that runs past the end of period c finds a
@@ -190,7 +196,7 @@ names the run that covers it. A row is open until that run passes.
      - The wheel runs on a fine and a coarse pointer that advance only over empty bins. Inserts are placed
        relative to the pointers and never into a bin under a pointer, and a cell beyond the span is parked in
        the bin walked last.
-     - ``test=review_burst``
+     - ``test=burst``
      - open
    * - S4
      - A single assembly buffer held three slots or more after the classifier takes its cell lets a link FIFO's
@@ -198,8 +204,8 @@ names the run that covers it. A row is open until that run passes.
        arrive. The classifier's pipeline alone takes 8 cycles and the buffer is free 11 cycles after the take,
        so at line rate the FIFO overflows and cells are lost as framing errors.
      - high
-     - A second assembly buffer per link, so the next cell is collected while one is classified and written,
-       which keeps the worst backlog at 4 of 16 entries. Not yet in the RTL.
+     - A second cell buffer in each link's assembly stage, so the next cell is collected while one is
+       classified and written, which keeps the worst backlog at 4 of 16 entries.
      - ``test=workload``
      - open
    * - S5
@@ -207,7 +213,7 @@ names the run that covers it. A row is open until that run passes.
        coarse bins ahead is dropped, and a lead of 4,000 ns is accepted only while T[7:0] < 97.
      - low
      - None. The accepted lead is stated exactly in the specification.
-     - ``test=review_burst``
+     - ``test=span``
      - open
    * - S6
      - A full near queue stops a drainer, so the fine pointer stays behind while the coarse pointer moves on
@@ -216,5 +222,5 @@ names the run that covers it. A row is open until that run passes.
      - low
      - None yet. It happens only beyond the playout capacity. Holding the coarse pointer within one coarse bin
        of the fine pointer would remove it.
-     - ``test=review_burst``
+     - ``test=burst``
      - open
