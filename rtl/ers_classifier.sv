@@ -57,11 +57,10 @@ module ers_classifier
   input  logic [NQ_W-1:0]                   upd_idx,
   input  logic [SEQ_W-1:0]                  upd_expected,
   output logic                              cache_write,
-  output logic [NQ_W-1:0]                   cache_write_idx,
-  output logic [CONN_W-1:0]                 cache_write_conn,
+  output logic [NQ_ENTRIES-1:0]             cache_write_hot,
 
   // slot state queries, answered one cycle later
-  output logic [ROW_W-1:0]                  query_row,
+  output logic [NUM_BANKS-1:0][ROW_W-1:0]   query_row,
   output logic [255:0]                      window_rows,
   input  logic [NUM_BANKS-1:0]              query_busy,
   input  logic [NUM_BANKS-1:0]              window_busy,
@@ -72,6 +71,7 @@ module ers_classifier
 
   // reservation, applied at the end of the odd cycle after the decision
   output logic                              reserve_valid,
+  output logic [NUM_BANKS-1:0]              reserve_hot,
   output logic [BANK_W-1:0]                 reserve_bank,
   output logic [ROW_W-1:0]                  reserve_row,
 
@@ -96,6 +96,23 @@ module ers_classifier
   localparam int DROP_DUPLICATE = 3;
   localparam int DROP_BEYOND = 4;
   localparam int DROP_LATE = 5;
+
+  // parallel-prefix sum, so that the time and sequence distances do not ripple
+  function automatic logic [TIME_W-1:0] sum(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b,
+                                            input logic carry);
+    logic [TIME_W-1:0] half;
+    logic [TIME_W-1:0] group_generate;
+    logic [TIME_W-1:0] group_propagate;
+    half = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (half[0] & carry);
+    group_propagate = half;
+    for (int step = 1; step < TIME_W; step = step * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << step));
+      group_propagate = group_propagate & (group_propagate << step);
+    end
+    sum = half ^ {group_generate[TIME_W-2:0], carry};
+  endfunction
 
   logic even;
   logic odd;
@@ -342,7 +359,7 @@ module ers_classifier
     c_window_mask <= window_mask;
     c_bank <= slot[BANK_W-1:0];
     c_row <= slot[SLOT_W-1:BANK_W];
-    c_due <= b_timestamp + TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
+    c_due <= sum(b_timestamp, TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]), 1'b0);
     c_bank_in_window <= bank_in_window;
     c_row_in_window <= row_in_window;
     c_base <= base & ~slot_mask;
@@ -358,22 +375,46 @@ module ers_classifier
                               : b_entry[ENT_EXP_LSB +: SEQ_W];
   end
 
-  assign query_row = c_row;
+  // one row register per bank, beside its slot states
+  logic [NUM_BANKS-1:0][ROW_W-1:0] c_bank_row;
+
+  always_ff @(posedge c_clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      c_bank_row[b] <= slot[SLOT_W-1:BANK_W];
+    end
+  end
+
+  assign query_row = c_bank_row;
   assign window_rows = c_row_in_window;
+
+  // outcome of the previous decision, applied in this odd cycle
+  logic o_retry;
+  logic o_accept;
+  logic [PLANE_W-1:0] o_link;
+  logic [CONN_W-1:0] o_conn;
+  logic [BANK_W-1:0] o_bank;
+  logic [ROW_W-1:0] o_row;
+  logic [TIME_W-1:0] o_due;
+  logic [ENTRY_W-1:0] o_data;
+  logic o_refused;
+  logic [NQ_ENTRIES-1:0] o_hot;
+  logic [LINKS-1:0] apply_result;
+  logic apply_reserve;
+  logic [NUM_BANKS-1:0] apply_reserve_hot;
+  logic apply_credit;
+  logic [5:0] apply_drop;
+  logic [SEQ_W-1:0] apply_missing;
+  logic apply_restart;
+  logic apply_table_write;
+  logic apply_cache_write;
+  logic apply_tack;
+  logic apply_ring;
 
   // expected number from the cache, with this cycle's own write forwarded
   logic [NQ_ENTRIES-1:0] cam_match;
   logic cam_hit;
   logic [NQ_W-1:0] cam_idx;
   logic [SEQ_W-1:0] cam_expected;
-
-  logic o_valid;
-  logic o_cache_write;
-  logic [NQ_W-1:0] o_idx;
-  logic [ENTRY_W-1:0] o_data;
-  logic cache_write_now;
-
-  assign cache_write_now = o_valid && o_cache_write && odd;
 
   always_comb begin
     cam_hit = 1'b0;
@@ -383,7 +424,7 @@ module ers_classifier
       logic [SEQ_W-1:0] value;
       cam_match[i] = cache_valid[i] && (cache_conn[i] == c_conn);
       value = cache_entry[i][ENT_EXP_LSB +: SEQ_W];
-      if (cache_write_now && (o_idx == NQ_W'(i))) begin
+      if (apply_cache_write && o_hot[i]) begin
         value = o_data[ENT_EXP_LSB +: SEQ_W];
       end
       cam_hit = cam_hit | cam_match[i];
@@ -392,18 +433,34 @@ module ers_classifier
     end
   end
 
+  // Time tests for the timebase of this cycle and for one nanosecond later. The decision in the next cycle
+  // takes the one that matches its timebase, and retries a cell after a timebase jump.
+  logic [TIME_W-1:0] time_next;
+  logic [TIME_W-1:0] lead_now;
+  logic [TIME_W-1:0] lead_next;
+  logic [15:0] coarse_now;
+  logic [15:0] coarse_next;
+
+  assign time_next = sum(timebase, TIME_W'(1), 1'b0);
+  assign lead_now = sum(c_due, ~timebase, 1'b1);
+  assign lead_next = sum(c_due, ~timebase, 1'b0);
+  assign coarse_now = 16'(sum(TIME_W'(c_due[TIME_W-1:8]), TIME_W'(~timebase[TIME_W-1:8]), 1'b1));
+  assign coarse_next = 16'(sum(TIME_W'(c_due[TIME_W-1:8]), TIME_W'(~time_next[TIME_W-1:8]), 1'b1));
+
+  // delta > 8191 or dc >= 32, both signed
+  function automatic logic early_test(input logic [TIME_W-1:0] lead, input logic [15:0] coarse);
+    early_test = (!lead[TIME_W-1] && (lead[TIME_W-2:13] != '0)) || (!coarse[15] && ((coarse & 16'h7fe0) != '0));
+  endfunction
+
   logic c_hit;
-  logic [NQ_W-1:0] c_idx;
+  logic [NQ_ENTRIES-1:0] c_match;
   logic [SEQ_W-1:0] c_expected;
   logic c_reserved;
   logic c_reserved_in_window;
-  logic o_accept;
-  logic [BANK_W-1:0] o_bank;
-  logic [ROW_W-1:0] o_row;
-  logic reserve_pending;
-
-  // the previous decision's reservation lands at the end of this cycle, after the queries
-  assign reserve_pending = o_valid && o_accept;
+  logic [TIME_W-1:0] c_time;
+  logic [TIME_W-1:0] c_time_next;
+  logic [1:0] c_early;
+  logic [1:0] c_ahead;
   logic su_hit;
   logic [1:0] su_next;
 
@@ -416,11 +473,12 @@ module ers_classifier
     .gclk        (late_clk)
   );
 
+  // the previous decision's reservation lands at the end of this cycle, after the queries
   always_ff @(posedge late_clk) begin
     c_hit <= cam_hit;
-    c_idx <= cam_idx;
-    c_reserved <= reserve_pending && (o_bank == c_bank) && (o_row == c_row);
-    c_reserved_in_window <= reserve_pending && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
+    c_match <= cam_match;
+    c_reserved <= apply_reserve && (o_bank == c_bank) && (o_row == c_row);
+    c_reserved_in_window <= apply_reserve && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
     if (cam_hit) begin
       c_expected <= cam_expected;
     end else if (c_hit_now) begin
@@ -428,6 +486,10 @@ module ers_classifier
     end else begin
       c_expected <= c_table_expected;
     end
+    c_time <= timebase;
+    c_time_next <= time_next;
+    c_early <= {early_test(lead_next, coarse_next), early_test(lead_now, coarse_now)};
+    c_ahead <= {!lead_next[TIME_W-1] && (lead_next != '0), !lead_now[TIME_W-1] && (lead_now != '0)};
   end
 
   // updates of the scheduler in the odd cycle, forwarded to the decision
@@ -454,11 +516,15 @@ module ers_classifier
 
   // decision, even cycle
   logic ring_stale;
-  logic signed [TIME_W-1:0] delta;
-  logic signed [15:0] coarse;
+  logic time_same;
+  logic time_step;
+  logic time_jump;
+  logic too_early;
+  logic ahead;
+  logic [SEQ_W-1:0] distance_cached;
+  logic [SEQ_W-1:0] distance_updated;
   logic [SEQ_W-1:0] distance;
   logic [SEQ_W-1:0] expected_now;
-  logic too_early;
   logic in_window;
   logic behind;
   logic window_empty;
@@ -470,14 +536,14 @@ module ers_classifier
   logic [5:0] drop;
   logic ring_ok;
 
-  assign delta = c_due - timebase;
-  assign coarse = c_due[TIME_W-1:8] - timebase[TIME_W-1:8];
-  assign too_early = (delta > 24'sd8191) || (coarse >= 16'sd32);
-  logic [SEQ_W-1:0] distance_cached;
-  logic [SEQ_W-1:0] distance_updated;
+  assign time_same = timebase == c_time;
+  assign time_step = timebase == c_time_next;
+  assign time_jump = !time_same && !time_step;
+  assign too_early = time_same ? c_early[0] : c_early[1];
+  assign ahead = time_same ? c_ahead[0] : c_ahead[1];
 
-  assign distance_cached = c_seq - c_expected;
-  assign distance_updated = c_seq - upd_value;
+  assign distance_cached = SEQ_W'(sum(TIME_W'(c_seq), TIME_W'(~c_expected), 1'b1));
+  assign distance_updated = SEQ_W'(sum(TIME_W'(c_seq), TIME_W'(~upd_value), 1'b1));
   assign distance = upd_hit ? distance_updated : distance_cached;
   assign expected_now = upd_hit ? upd_value : c_expected;
   assign in_window = (distance & ~c_window_mask) == '0;
@@ -485,7 +551,7 @@ module ers_classifier
   assign window_empty = ((window_busy & c_bank_in_window) == '0) && !c_reserved_in_window;
   assign own_busy = su_hit ? (su_next != SLOT_FREE) : (c_reserved || query_busy[c_bank]);
   assign stored = {c_entry_high, expected_now, c_entry_low};
-  assign retry = !c_granted || ring_stale;
+  assign retry = !c_granted || ring_stale || (time_jump && !c_ring);
 
   always_comb begin
     drop = '0;
@@ -511,7 +577,7 @@ module ers_classifier
         drop[DROP_BEYOND] = 1'b1;
       end
     end else begin
-      if (window_empty && (delta > 24'sd0)) begin
+      if (window_empty && ahead) begin
         accept = 1'b1;
         restart = 1'b1;
       end else begin
@@ -530,28 +596,51 @@ module ers_classifier
   assign ring_ok = !treq_write || ring_free || ring_keeps;
   assign ring_entry = ring_free ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
 
-  // stage o: outcome, applied in the odd cycle
-  logic o_ring;
-  logic o_retry;
-  logic o_restart;
-  logic o_behind;
-  logic [5:0] o_drop;
-  logic [PLANE_W-1:0] o_link;
-  logic [CONN_W-1:0] o_conn;
-  logic [SEQ_W-1:0] o_missing;
-  logic o_table_write;
-  logic o_tack;
-  logic o_refused;
-  logic [TIME_W-1:0] o_due;
+  // stage o: outcome; the apply registers are loaded in every cycle, so they pulse in the odd cycle
+  logic cell_taken;
+  logic ring_taken;
+  logic ring_write;
+
+  assign cell_taken = even && c_valid && !c_ring && !retry;
+  assign ring_taken = even && c_valid && c_ring && !retry && treq_valid;
+  assign ring_write = ring_taken && treq_write && ring_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      o_valid <= 1'b0;
       ring_stale <= 1'b0;
-    end else if (even) begin
-      o_valid <= c_valid;
-      ring_stale <= c_valid && c_ring && !retry && treq_valid && treq_write && ring_ok;
+      apply_result <= '0;
+      apply_reserve <= 1'b0;
+      apply_reserve_hot <= '0;
+      apply_credit <= 1'b0;
+      apply_drop <= '0;
+      apply_restart <= 1'b0;
+      apply_table_write <= 1'b0;
+      apply_cache_write <= 1'b0;
+      apply_tack <= 1'b0;
+      apply_ring <= 1'b0;
+    end else begin
+      if (even) begin
+        ring_stale <= ring_write;
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        apply_result[l] <= even && c_valid && !c_ring && (c_link == PLANE_W'(l));
+      end
+      apply_reserve <= cell_taken && accept;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        apply_reserve_hot[b] <= cell_taken && accept && (c_bank == BANK_W'(b));
+      end
+      apply_credit <= cell_taken && (drop != '0);
+      apply_drop <= cell_taken ? drop : '0;
+      apply_restart <= cell_taken && restart;
+      apply_table_write <= (cell_taken && restart) || ring_write;
+      apply_cache_write <= ((cell_taken && restart) || ring_write) && c_hit;
+      apply_tack <= ring_taken;
+      apply_ring <= even && c_valid && c_ring;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_missing <= (cell_taken && restart && !behind) ? distance : '0;
   end
 
   logic o_clk;
@@ -564,65 +653,41 @@ module ers_classifier
   );
 
   always_ff @(posedge o_clk) begin
-    o_ring <= c_ring;
     o_retry <= retry;
     o_accept <= !c_ring && !retry && accept;
-    o_restart <= !c_ring && !retry && restart;
-    o_behind <= behind;
-    o_drop <= (c_ring || retry) ? '0 : drop;
     o_link <= c_link;
     o_conn <= c_conn;
-    o_missing <= distance;
     o_bank <= c_bank;
     o_row <= c_row;
     o_due <= c_due;
-    o_idx <= c_idx;
+    o_hot <= c_match;
+    o_refused <= c_ring && !ring_ok;
     if (c_ring) begin
-      o_tack <= !retry && treq_valid;
-      o_refused <= !ring_ok;
-      o_table_write <= !retry && treq_valid && treq_write && ring_ok;
-      o_cache_write <= !retry && treq_valid && treq_write && ring_ok && c_hit;
       o_data <= (treq_write && ring_ok) ? ring_entry : stored;
     end else begin
-      o_tack <= 1'b0;
-      o_refused <= 1'b0;
-      o_table_write <= !retry && restart;
-      o_cache_write <= !retry && restart && c_hit;
       o_data <= {stored[ENTRY_W-1:ENT_EXP_LSB+SEQ_W], c_seq, stored[ENT_EXP_LSB-1:0]};
     end
   end
 
-  logic apply;
-  logic apply_cell;
-
-  assign apply = o_valid && odd;
-  assign apply_cell = apply && !o_ring;
-
-  always_comb begin
-    result_valid = '0;
-    for (int l = 0; l < LINKS; l++) begin
-      result_valid[l] = apply_cell && (o_link == PLANE_W'(l));
-    end
-  end
-
+  assign result_valid = apply_result;
   assign result_accept = o_accept;
   assign result_retry = o_retry;
   assign result_bank = o_bank;
   assign result_row = o_row;
   assign result_due = o_due;
 
-  assign entry_write = apply && o_table_write;
+  assign entry_write = apply_table_write;
   assign entry_write_conn = o_conn;
   assign entry_write_data = o_data;
-  assign cache_write = cache_write_now;
-  assign cache_write_idx = o_idx;
-  assign cache_write_conn = o_conn;
+  assign cache_write = apply_cache_write;
+  assign cache_write_hot = o_hot;
 
-  assign reserve_valid = apply_cell && o_accept;
+  assign reserve_valid = apply_reserve;
+  assign reserve_hot = apply_reserve_hot;
   assign reserve_bank = o_bank;
   assign reserve_row = o_row;
 
-  assign tack = apply && o_ring && o_tack;
+  assign tack = apply_tack;
   assign tack_data = o_data;
   assign tack_refused = o_refused;
 
@@ -633,7 +698,7 @@ module ers_classifier
     end else begin
       if (even && pick_valid && (pick == 3'(RING))) begin
         ring_busy <= 1'b1;
-      end else if (apply && o_ring) begin
+      end else if (apply_ring) begin
         ring_busy <= 1'b0;
       end
       if (tack) begin
@@ -645,13 +710,13 @@ module ers_classifier
   end
 
   // counts and credits
-  assign credit_valid = apply_cell && (o_drop != '0);
+  assign credit_valid = apply_credit;
   assign credit_plane = o_link;
-  assign count_accept = apply_cell && o_accept;
+  assign count_accept = apply_reserve;
   assign count_plane = o_link;
-  assign count_drop = apply_cell ? o_drop : '0;
-  assign count_missing = (apply_cell && o_restart && !o_behind) ? o_missing : '0;
-  assign count_restart = apply_cell && o_restart;
+  assign count_drop = apply_drop;
+  assign count_missing = apply_missing;
+  assign count_restart = apply_restart;
   assign count_refused = tack && o_refused;
 
 endmodule

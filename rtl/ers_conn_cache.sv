@@ -21,9 +21,10 @@ module ers_conn_cache
 
   // classifier side
   input  logic                               cache_write,
-  input  logic [NQ_W-1:0]                    cache_write_idx,
-  input  logic [CONN_W-1:0]                  cache_write_conn,
+  input  logic [NQ_ENTRIES-1:0]              cache_write_hot,
   input  logic [ENTRY_W-1:0]                 cache_write_data,
+  input  logic                               entry_write,
+  input  logic [CONN_W-1:0]                  entry_write_conn,
 
   // table side
   output logic                               wb_request,
@@ -33,17 +34,24 @@ module ers_conn_cache
   output logic                               fill_request,
   output logic [CONN_W-1:0]                  fill_conn,
   input  logic                               fill_grant,
-  input  logic [3:0][ENTRY_W-1:0]            tbl_rdata,
-  input  logic [3:0]                         tbl_wr_valid,
-  input  logic [3:0][ROW_W-1:0]              tbl_wr_row,
-  input  logic [3:0][ENTRY_W-1:0]            tbl_wr_data
+  input  logic [3:0][ENTRY_W-1:0]            tbl_rdata
 );
 
   logic [NQ_ENTRIES-1:0] filling;
   logic [NQ_ENTRIES-1:0] dirty;
   logic [NQ_ENTRIES-1:0][5:0] refcount;
 
-  // fill, one at a time; the request goes out in the cycle of the miss
+  // lowest set bit, in a prefix tree
+  function automatic logic [NQ_ENTRIES-1:0] lowest(input logic [NQ_ENTRIES-1:0] candidates);
+    logic [NQ_ENTRIES-1:0] below;
+    below = candidates << 1;
+    for (int step = 1; step < NQ_ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest = candidates & ~below;
+  endfunction
+
+  // fill, one at a time
   typedef enum logic [1:0] {
     FILL_IDLE,
     FILL_REQUEST,
@@ -52,7 +60,7 @@ module ers_conn_cache
   } fill_state_t;
 
   fill_state_t fill_state;
-  logic [NQ_W-1:0] fill_idx;
+  logic [NQ_ENTRIES-1:0] fill_hot;
   logic [CONN_W-1:0] fill_conn_q;
   logic fill_snoop;
   logic [ENTRY_W-1:0] fill_snoop_data;
@@ -67,7 +75,7 @@ module ers_conn_cache
 
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
-      hit[i] = (cache_valid[i] || (fill_done && (fill_idx == NQ_W'(i)))) && (cache_conn[i] == acq_conn);
+      hit[i] = (cache_valid[i] || (fill_done && fill_hot[i])) && (cache_conn[i] == acq_conn);
       present[i] = (cache_valid[i] || filling[i]) && (cache_conn[i] == acq_conn);
     end
     acq_idx = '0;
@@ -81,43 +89,45 @@ module ers_conn_cache
   // victim for a miss, an empty entry first
   logic [NQ_ENTRIES-1:0] empty;
   logic [NQ_ENTRIES-1:0] reusable;
+  logic [NQ_ENTRIES-1:0] victim_hot;
   logic victim_valid;
-  logic [NQ_W-1:0] victim;
 
   always_comb begin
-    victim_valid = 1'b0;
-    victim = '0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       empty[i] = !cache_valid[i] && !filling[i];
       reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i];
     end
-    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
-      if (reusable[i]) begin
-        victim_valid = 1'b1;
-        victim = NQ_W'(i);
-      end
-    end
-    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
-      if (empty[i]) begin
-        victim_valid = 1'b1;
-        victim = NQ_W'(i);
-      end
-    end
+    victim_hot = lowest((empty != '0) ? empty : reusable);
+    victim_valid = (empty | reusable) != '0;
   end
 
-  // with no fill under way a miss is any connection not present; a read without a victim is dropped
-  logic miss;
+  // A miss is registered and allocated in the next cycle, so that the scheduler's late acquire stays off
+  // the table arbitration. The connection cannot turn present in between, because only this allocation
+  // makes it present; a read without a victim is dropped.
+  logic miss_q;
+  logic [CONN_W-1:0] miss_conn;
 
-  assign miss = acq_valid && (present == '0) && (fill_state == FILL_IDLE);
-  assign allocate = miss && victim_valid;
-  assign fill_request = miss || (fill_state == FILL_REQUEST);
-  assign fill_conn = (fill_state == FILL_IDLE) ? acq_conn : fill_conn_q;
-  assign fill_hit = tbl_wr_valid[fill_conn_q[1:0]] && (tbl_wr_row[fill_conn_q[1:0]] == fill_conn_q[CONN_W-1:2]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_q <= 1'b0;
+    end else begin
+      miss_q <= acq_valid && (present == '0);
+    end
+    miss_conn <= acq_conn;
+  end
+
+  assign allocate = miss_q && victim_valid && (fill_state == FILL_IDLE);
+  assign fill_request = allocate || (fill_state == FILL_REQUEST);
+  assign fill_conn = (fill_state == FILL_IDLE) ? miss_conn : fill_conn_q;
   assign fill_done = (fill_state == FILL_DATA);
+
+  // Only the classifier writes a connection that is being filled: a write-back needs a valid entry, and
+  // a valid entry makes the connection present.
+  assign fill_hit = entry_write && (entry_write_conn == fill_conn_q);
 
   always_comb begin
     if (fill_hit) begin
-      fill_data = tbl_wr_data[fill_conn_q[1:0]];
+      fill_data = cache_write_data;
     end else if (fill_snoop) begin
       fill_data = fill_snoop_data;
     end else begin
@@ -148,52 +158,56 @@ module ers_conn_cache
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      fill_idx <= victim;
-      fill_conn_q <= acq_conn;
+      fill_hot <= victim_hot;
+      fill_conn_q <= miss_conn;
     end
     if (fill_state == FILL_WAIT) begin
       fill_snoop <= fill_hit;
-      fill_snoop_data <= tbl_wr_data[fill_conn_q[1:0]];
+      fill_snoop_data <= cache_write_data;
     end
   end
 
-  // write-back candidate and its data, taken one cycle ahead; an entry with no reference does not change
+  // Write-back candidate and its data, taken one cycle ahead; an entry with no reference does not change.
+  // The candidate moves off the entry in flight whenever another one waits, so that the pick does not
+  // wait for the grant.
   logic [NQ_ENTRIES-1:0] needs_wb;
-  logic wb_pick_valid;
-  logic [NQ_W-1:0] wb_pick;
-  logic wb_valid;
-  logic [NQ_W-1:0] wb_idx;
+  logic [NQ_ENTRIES-1:0] wb_hot;
+  logic [NQ_ENTRIES-1:0] wb_other;
+  logic [NQ_ENTRIES-1:0] wb_candidates;
+  logic [NQ_ENTRIES-1:0] wb_pick;
+  logic [CONN_W-1:0] wb_pick_conn;
+  logic [ENTRY_W-1:0] wb_pick_data;
 
   always_comb begin
-    wb_pick_valid = 1'b0;
-    wb_pick = '0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       needs_wb[i] = cache_valid[i] && dirty[i] && (refcount[i] == 6'd0);
     end
-    for (int i = NQ_ENTRIES - 1; i >= 0; i--) begin
-      if (needs_wb[i] && !(wb_grant && (wb_idx == NQ_W'(i)))) begin
-        wb_pick_valid = 1'b1;
-        wb_pick = NQ_W'(i);
-      end
+    wb_other = needs_wb & ~wb_hot;
+    wb_candidates = (wb_other != '0) ? wb_other : needs_wb;
+    wb_pick = lowest(wb_candidates);
+    wb_pick_conn = '0;
+    wb_pick_data = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      wb_pick_conn = wb_pick_conn | (wb_pick[i] ? cache_conn[i] : '0);
+      wb_pick_data = wb_pick_data | (wb_pick[i] ? cache_entry[i] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_valid <= 1'b0;
-      wb_idx <= '0;
+      wb_hot <= '0;
     end else begin
-      wb_valid <= wb_pick_valid;
-      wb_idx <= wb_pick;
+      wb_hot <= wb_pick;
     end
-    wb_conn <= cache_conn[wb_pick];
-    wb_data <= cache_entry[wb_pick];
+    wb_conn <= wb_pick_conn;
+    wb_data <= wb_pick_data;
   end
 
-  assign wb_request = wb_valid && needs_wb[wb_idx];
+  assign wb_request = (needs_wb & wb_hot) != '0;
 
-  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry, and a
-  // write to an entry taken by another connection since the lookup is left out
+  // Entries. A classifier write to an unused entry drops the copy, since the table holds the new entry. The
+  // classifier's entry was looked up two cycles before its write; an entry reallocated since then is left out
+  // by its valid bit, which stays low for at least the two cycles of the fill after an allocation.
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;
@@ -211,11 +225,11 @@ module ers_conn_cache
     assign refcount_up = refcount[i] + 6'd1;
     assign refcount_down = refcount[i] - 6'd1;
 
-    assign take = acq_ready && hit[i];
+    assign take = acq_valid && hit[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
     assign update = upd_valid && (upd_idx == NQ_W'(i));
-    assign write = cache_write && (cache_write_idx == NQ_W'(i)) && cache_valid[i] && (cache_conn[i] == cache_write_conn);
-    assign fill_here = fill_done && (fill_idx == NQ_W'(i));
+    assign write = cache_write && cache_write_hot[i] && cache_valid[i];
+    assign fill_here = fill_done && fill_hot[i];
     assign invalidate = write && (refcount[i] == 6'd0) && !take;
 
     always_ff @(posedge clk) begin
@@ -224,7 +238,7 @@ module ers_conn_cache
         filling[i] <= 1'b0;
         dirty[i] <= 1'b0;
         refcount[i] <= 6'd0;
-      end else if (allocate && (victim == NQ_W'(i))) begin
+      end else if (allocate && victim_hot[i]) begin
         cache_valid[i] <= 1'b0;
         filling[i] <= 1'b1;
         dirty[i] <= 1'b0;
@@ -238,7 +252,7 @@ module ers_conn_cache
         end
         if (update) begin
           dirty[i] <= 1'b1;
-        end else if (invalidate || (wb_grant && (wb_idx == NQ_W'(i)))) begin
+        end else if (invalidate || (wb_grant && wb_hot[i])) begin
           dirty[i] <= 1'b0;
         end
         if (take && !drop) begin
@@ -250,8 +264,8 @@ module ers_conn_cache
     end
 
     always_ff @(posedge clk) begin
-      if (allocate && (victim == NQ_W'(i))) begin
-        cache_conn[i] <= acq_conn;
+      if (allocate && victim_hot[i]) begin
+        cache_conn[i] <= miss_conn;
       end
       if (fill_here) begin
         enable_q <= fill_data[ENT_ENABLE];

@@ -1,9 +1,11 @@
-module ers_core_reset (
-  input  logic clk,
-  input  logic rst_n_in,
-  input  logic test_mode,
-  output logic rst,
-  output logic phase
+module ers_core_reset #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n_in,
+  input  logic              test_mode,
+  output logic              rst,
+  output logic [COPIES-1:0] phase
 );
 
   logic rst_n_sync;
@@ -17,10 +19,10 @@ module ers_core_reset (
 
   assign rst = ~rst_n_sync;
 
-  // slot phase, even cycle first after reset
+  // slot phase, even cycle first after reset; one register per group of loads
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= 1'b0;
+      phase <= '0;
     end else begin
       phase <= ~phase;
     end

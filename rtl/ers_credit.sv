@@ -11,6 +11,7 @@ module ers_credit
 );
 
   logic [LINKS-1:0][3:0] pending;
+  logic [LINKS-1:0] sent;
 
   // at most two credits arrive per plane and cycle, one leaves
   for (genvar p = 0; p < LINKS; p++) begin : g_plane
@@ -22,13 +23,16 @@ module ers_credit
     assign add_release = release_valid && (release_plane == p);
     assign send = (pending[p] != 4'd0);
 
+    // a second register, whose only load is the pin, so that it can be placed beside it
     always_ff @(posedge clk) begin
       if (rst) begin
         pending[p] <= 4'd0;
+        sent[p] <= 1'b0;
         cr_return[p] <= 1'b0;
       end else begin
         pending[p] <= pending[p] + 4'(add_drop) + 4'(add_release) - 4'(send);
-        cr_return[p] <= send;
+        sent[p] <= send;
+        cr_return[p] <= sent[p];
       end
     end
   end

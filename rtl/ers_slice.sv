@@ -49,11 +49,17 @@ module ers_slice
   localparam int BANK_W = $clog2(NUM_BANKS);
   localparam int GROUPS = 2;
 
-  // core reset and slot phase
-  logic rst;
-  logic phase;
+  // core reset and slot phase, one phase register for each of the scheduler, classifier and crossbar
+  localparam int PHASE_SCHED = 0;
+  localparam int PHASE_CLASSIFIER = 1;
+  localparam int PHASE_CROSSBAR = 2;
 
-  ers_core_reset u_core_reset (
+  logic rst;
+  logic [2:0] phase;
+
+  ers_core_reset #(
+    .COPIES (3)
+  ) u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -312,8 +318,7 @@ module ers_slice
   logic [NQ_ENTRIES-1:0] cache_valid;
   logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
   logic cache_write;
-  logic [NQ_W-1:0] cache_write_idx;
-  logic [CONN_W-1:0] cache_write_conn;
+  logic [NQ_ENTRIES-1:0] cache_write_hot;
 
   ers_conn_cache u_cache (
     .clk              (core_clk),
@@ -332,9 +337,10 @@ module ers_slice
     .cache_valid      (cache_valid),
     .cache_conn       (cache_conn),
     .cache_write      (cache_write),
-    .cache_write_idx  (cache_write_idx),
-    .cache_write_conn (cache_write_conn),
+    .cache_write_hot  (cache_write_hot),
     .cache_write_data (entry_write_data),
+    .entry_write      (entry_write),
+    .entry_write_conn (entry_write_conn),
     .wb_request       (wb_request),
     .wb_conn          (wb_conn),
     .wb_data          (wb_data),
@@ -342,14 +348,11 @@ module ers_slice
     .fill_request     (fill_request),
     .fill_conn        (fill_conn),
     .fill_grant       (fill_grant),
-    .tbl_rdata        (tbl_rdata),
-    .tbl_wr_valid     (tbl_wr_valid),
-    .tbl_wr_row       (tbl_wr_row),
-    .tbl_wr_data      (tbl_wr_data)
+    .tbl_rdata        (tbl_rdata)
   );
 
   // classifier
-  logic [ROW_W-1:0] query_row;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] query_row;
   logic [255:0] window_rows;
   logic [NUM_BANKS-1:0] query_busy;
   logic [NUM_BANKS-1:0] window_busy;
@@ -358,6 +361,7 @@ module ers_slice
   logic [ROW_W-1:0] su_row;
   logic [1:0] su_op;
   logic reserve_valid;
+  logic [NUM_BANKS-1:0] reserve_hot;
   logic [BANK_W-1:0] reserve_bank;
   logic [ROW_W-1:0] reserve_row;
   logic drop_credit_valid;
@@ -375,7 +379,7 @@ module ers_slice
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .phase            (phase),
+    .phase            (phase[PHASE_CLASSIFIER]),
     .timebase         (now),
     .cfg_enable       (cfg_enable),
     .cls_request      (cls_request),
@@ -414,8 +418,7 @@ module ers_slice
     .upd_idx          (upd_idx),
     .upd_expected     (upd_expected),
     .cache_write      (cache_write),
-    .cache_write_idx  (cache_write_idx),
-    .cache_write_conn (cache_write_conn),
+    .cache_write_hot  (cache_write_hot),
     .query_row        (query_row),
     .window_rows      (window_rows),
     .query_busy       (query_busy),
@@ -425,6 +428,7 @@ module ers_slice
     .su_row           (su_row),
     .su_op            (su_op),
     .reserve_valid    (reserve_valid),
+    .reserve_hot      (reserve_hot),
     .reserve_bank     (reserve_bank),
     .reserve_row      (reserve_row),
     .credit_valid     (drop_credit_valid),
@@ -462,7 +466,7 @@ module ers_slice
     .clk             (core_clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .phase           (phase),
+    .phase           (phase[PHASE_CROSSBAR]),
     .store_request   (store_request),
     .abandon_request (abandon_request),
     .slot_bank       (slot_bank),
@@ -523,7 +527,7 @@ module ers_slice
   ) u_sched (
     .clk                (core_clk),
     .rst                (rst),
-    .phase              (phase),
+    .phase              (phase[PHASE_SCHED]),
     .now                (now),
     .ins_valid          (ins_valid),
     .ins_bank           (ins_bank),
@@ -606,7 +610,7 @@ module ers_slice
     ers_slot_states u_slots (
       .clk           (core_clk),
       .rst           (rst),
-      .reserve_valid (reserve_valid && (reserve_bank == BANK_W'(b))),
+      .reserve_valid (reserve_hot[b]),
       .reserve_row   (reserve_row),
       .store_valid   (update_hot[b]),
       .store_write   (write_valid),
@@ -618,7 +622,7 @@ module ers_slice
       .sq_state      (sq_state[b]),
       .own_row       (own_row),
       .own_state     (own_state_bank[b]),
-      .query_row     (query_row),
+      .query_row     (query_row[b]),
       .query_busy    (query_busy[b]),
       .window_rows   (window_rows),
       .window_busy   (window_busy[b])

@@ -104,10 +104,10 @@ module ers_data_tb #(
   initial debug = $test$plusargs("debug");
 
   always @(negedge core_clk) begin
-    if (debug && dut.u_classifier.o_valid && dut.phase) begin
+    if (debug && (dut.u_classifier.apply_result != '0 || dut.u_classifier.apply_ring)) begin
       $display("%0d outcome ring=%b link=%0d accept=%b retry=%b drop=%b bank=%0d row=%0d", cycle,
-               dut.u_classifier.o_ring, dut.u_classifier.o_link, dut.u_classifier.o_accept,
-               dut.u_classifier.o_retry, dut.u_classifier.o_drop, dut.u_classifier.o_bank, dut.u_classifier.o_row);
+               dut.u_classifier.apply_ring, dut.u_classifier.o_link, dut.u_classifier.o_accept,
+               dut.u_classifier.o_retry, dut.u_classifier.apply_drop, dut.u_classifier.o_bank, dut.u_classifier.o_row);
     end
     if (debug && dut.cls_take != '0) begin
       $display("%0d take %b", cycle, dut.cls_take);
@@ -207,7 +207,7 @@ module ers_data_tb #(
   // release command in an odd cycle, with the matching slot and cache updates
   task automatic release_cell(input int slot, input int conn, input int seq, input int plane,
                               input int idx, input int expected);
-    while (dut.phase != 1'b1) begin
+    while (dut.phase[0] != 1'b1) begin
       @(negedge core_clk);
     end
     rel_valid = 1'b1;

@@ -1,9 +1,9 @@
 #!/bin/bash
-# builds and runs the data path unit bench under build/data/unit; BANKS=4 runs it at four banks
+# builds and runs the data path unit bench under build/data/unit (or OUT); BANKS=4 runs it at four banks
 set -e
 cd "$(dirname "$0")/../../.."
 banks=${BANKS:-8}
-out=build/data/unit/banks$banks
+out=${OUT:-build/data/unit}/banks$banks
 mkdir -p $out
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ers_data_tb -GNUM_BANKS=$banks -Mdir $out \
   rtl/ers_pkg.sv tb/unit/data/ers_data_drive_pkg.sv rtl/lib/*.sv tb/models/*.sv tb/unit/data/ers_data_doubles.sv \
