@@ -250,9 +250,10 @@ At most one cell is released per two core cycles.
 The cells of one connection appear in sequence order, each at most once. A cell is due at timestamp + offset
 (mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
 time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
-no older eligible cell appears 9 or 10 core cycles after the cycle in which ``timebase`` first equals its due
-time, and never earlier. Across connections the cells are released in order of due
-time, and the order of equal due times is free. A release whose decision comes 2 ns or more after the due time
+no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
+due time, and never earlier. Across connections the cells that are next in their connections are released in
+order of due time, and the order of equal due times is free. A cell that waits for a missing number of its own
+connection can be released after younger cells of other connections. A release whose decision comes 2 ns or more after the due time
 (T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
 
@@ -586,8 +587,8 @@ Requests that meet
    * - a copy of a cell that is released in the same cycle
      - The copy is dropped as late and never restarts the connection.
    * - an arrival and a release decision of one connection in the same slot
-     - The classifier decides in the even cycle and the scheduler in the odd one, each seeing the other's
-       previous update. An expected cell classified before the decision makes a later due cell wait. One
+     - The classifier and the scheduler update in odd cycles, each seeing the other's updates of the same
+       cycle. An expected cell reserved before the decision makes a later due cell wait. One
        classified after it has been given up is dropped as late, its number counted ``missing``. Which of the two
        occurs depends on the cycle and is free at ns resolution.
    * - a table write from the ring and a release of one connection

@@ -63,8 +63,8 @@ Parameters and rates
 Every core cycle has a parity. A free-running bit ``phase`` (``u_core_reset``) is 0 in the first cycle after the
 core reset ends and toggles every cycle. Cell writes to the banks happen in even cycles (``phase`` = 0) and
 playout reads in odd cycles, so a single-port bank never sees a write and a read in the same cycle. The
-classifier decides in even cycles and the release step in odd cycles, so each sees the other's updates of slot
-states and expected numbers one cycle after they are made.
+classifier and the release step both decide in even cycles and update slot states and expected numbers in odd
+cycles, and each forwards the other's updates into its own queries, as given under *Scheduler pipeline*.
 
 Cells
 =====
@@ -509,13 +509,21 @@ Pointers
 
 The wheel runs on two pointers rather than on the timebase. The fine pointer F (20 bits, a 16-ns period number)
 names the fine bin that is drained, F mod 32. The coarse pointer C (16 bits, a 256-ns period number) names the
-coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and C = T[23:8].
+coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and C = T[23:8]. A pointer moves by
+one when all of the following hold, and at most once in two cycles:
 
-* F moves to F+1 when no bank has a cell in bin F, no walk is about to link a cell into bin F+1, and
-  T[23:4] - F >= 0. Bin F+1 is thus opened while T is in period F, 16 to 32 ns before its cells are due.
-* C moves to C+1 under the same conditions on the coarse bins, with T[23:8] - C >= 0.
-* Coarse bin C is walked only when 16C - F < 16, so that every cell of it lands in the fine wheel or a due-now
-  list.
+* no bank has a cell in its bin,
+* no walker is about to write a cell into the bin after it,
+* no store insert is made in that cycle, and for C none in the cycle before,
+* it is not ahead of the timebase: T[23:4] - F >= -1 for F and T[23:8] - C >= 0 for C, both with the timebase of
+  the cycle before.
+
+Fine bin F+1 is thus opened once T reaches period F-1, 17 to 47 ns before its cells are due. Coarse bin C is
+walked only when 16C - F < 16, so that every cell of it lands in the fine wheel or a due-now list. The conditions
+are registered, so a pointer that has moved waits a cycle for them to describe its new bin. When the walkers keep
+up, the pointers follow the timebase and the lists are those that the timebase alone would choose. After a forward
+jump of the timebase by D ns, F needs about D/8 cycles to catch up. Cells are mis-timed meanwhile, but none is
+lost.
 
 Insert rule
 -----------
@@ -531,12 +539,17 @@ fd = due[23:4] - F (mod 2^20, signed) and cd = due[23:8] - C (mod 2^16):
      - list
    * - fd <= 0
      - due-now input list of the bank
-   * - 1 <= fd <= 30
-     - fine bin due[8:4]
    * - 1 <= cd <= 31
      - coarse bin due[12:8]
+   * - 1 <= fd <= 30
+     - fine bin due[8:4]
    * - otherwise
      - park in coarse bin C-1
+
+A cell goes to the coarse wheel whenever its coarse bin is still to be walked. Lists are pushed at the head, so a
+coarse list holds the newest cell first, and the walk's pops and pushes turn it round again: a fine bin filled by
+a walk drains oldest first. Cells stored straight into a fine bin or a due-now list drain newest first, which is
+harmless, since the near queue orders them by due time.
 
 No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert at least
 one bin past C, and the park bin C-1 is the bin walked last, which comes round again only after 31 advances of C.
@@ -544,28 +557,35 @@ The two due-now lists of a bank alternate. Inserts go to the input list while th
 they swap when the drained one is empty. A cell parked because it is more than 31 bins past C is relinked by the
 same rule when its park bin is walked, which happens before its due bin comes under C.
 
-At the store the descriptor write carries the old head of the chosen list as its link (``ins_link``), and the
-scheduler updates the head at the end of the same cycle.
+The store insert (``ins_valid``) comes in the even cycle of the store. The scheduler registers the chosen list
+and its head, gives the old head as the link (``ins_link``) in the next cycle, in which the descriptor is written
+from the bank's registers, and updates the head at the end of that cycle. Because of this delay the bank's walker
+does not write in either cycle, and neither a due-now swap nor a pointer move can hand the list to an engine.
 
 Walks
 -----
 
-Each bank has one coarse walker and one drainer, which use the descriptor port in the bank's spare cycles.
+Each bank has one coarse walker and one drainer, which use the descriptor port in the bank's spare cycles. The
+port's requests leave from registers.
 
 A walk step reads the head descriptor of coarse bin C, pops it (the head takes its link) when the data returns
-three cycles later, chooses the target list by the insert rule, and rewrites the whole descriptor with the
-target's head as its link. The drainer takes the due-now drain list first and then fine bin F. It reads the head
-descriptor, pops it and holds the cell until the near queue takes it.
+three cycles after the grant, chooses the target list by the insert rule against the pointers of the next cycle,
+and rewrites the whole descriptor with the target's head as its link. A cell for bin F+1 goes to the due-now
+list instead, since F may move onto that bin in the cycle that chooses the target. The walker has one cell in
+flight, so a step takes eight cycles when the port is free.
 
-The walk of coarse bin C can start when F reaches 16C - 15, about 256 ns before the bin's period begins, and
-must end before the bin's first fine bin is drained, about 240 ns (360 cycles) later. At line rate a coarse bin
-holds about 102 cells, 26 in each of the four banks, and a bin that holds all that the playout capacity can
-release in 256 ns holds 192, 48 in each bank. Its walk then takes 96 descriptor accesses of a bank. In the same
-360 cycles the bank's stores take 26 cycles at line rate, and the drains and playout reads of the bin before
-take at most 48 each, which leaves 238 cycles for the walk. A walk that has not ended when its cells fall due
-relinks them into the due-now lists, so they are released late but never lost. The largest walk, 256 cells in
-one bank and 512 accesses, occurs only when small windows are not spread over the banks or beyond the playout
-capacity.
+The drainer takes the due-now drain list first and then fine bin F once both due-now lists are empty. It reads
+the head descriptor, pops it when the data returns, and keeps up to two drained cells in hold registers until the
+near queue takes them. One read is in flight at a time, since each needs the link of the one before, so the
+drainer takes a cell every five cycles when the port is free, 0.3 cells/ns per bank.
+
+The walk of coarse bin C can start when F reaches 16C - 15, about 256 ns before the bin's period begins, and the
+cells due first in the bin must be relinked about 240 ns (360 cycles) later. At line rate a coarse bin holds
+about 102 cells, 26 in each of the four banks, which the walker relinks in 208 cycles (139 ns). A bin that holds
+all that the playout capacity can release in 256 ns holds 192 cells, 48 a bank, and its walk takes 384 cycles,
+so its last cells reach the fine wheel or the due-now list up to about 16 ns after the bin's period has begun, in
+list order rather than due order. Such cells are released late, but none is lost. The largest walk, 256 cells in
+one bank, occurs only when small windows are not spread over the banks or beyond the playout capacity.
 
 Under overload the fine pointer can fall behind the coarse pointer, because a drainer waits while the near queue
 is full, while C keeps moving over empty coarse bins. A cell due before C+1 whose fine distance then exceeds 30 is
@@ -574,19 +594,29 @@ parked and is relinked only a full turn later, about 8 us late. This happens onl
 Near queue and pick
 -------------------
 
-The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, bank, row, plane
-and the connection's cache index. A staging register takes one held cell per cycle from the banks' drainers in
-round-robin order. The cell enters an entry when one is free and the connection cache has acquired its
-connection, either by a hit or by a fill. A cell enters the near queue 16 to 32 ns before its due time, and the
-playout capacity releases at most 0.75 x 32 = 24 cells in such a 32-ns horizon. The remaining 8 entries hold
-waiting entries and cells that are already late.
+The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, plane, the
+connection's cache index, an in-order bit and a 6-bit count of the nanoseconds to its due time. Two staging
+registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
+cycle after the connection cache has acquired its connection, either by a hit or by a fill. A cell enters the
+near queue 17 to 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall due in such a horizon, and at
+the playout capacity 35, more than the 32 entries. The drainers then wait until entries leave, and since the
+queue holds the cells due first, the releases are not delayed.
+
+Each entry's count starts from its lead (at most 63) and counts down as the timebase moves. An entry is offered to
+the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
+cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
+timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
+order when its sequence number is its connection's expected number, as seen at its insert and at every update of
+that number.
 
 An age matrix (``ers_age_matrix``) keeps one bit per pair of entries, 496 bits, set when an entry is inserted by
-comparing its due time with every other entry's. Of two equal due times the earlier-inserted entry is older. An
-entry is eligible when it is valid, not waiting, and its due time was reached (due - T <= 0) in the previous
-cycle. The pick is the eligible entry that no other eligible entry is older than, a few gate levels, where a
-comparison tree over 32 due times would not fit in a slot. The entry under decision is excluded from the pick of
-the same cycle.
+comparing its due time with every other entry's. Of two equal due times the earlier-inserted entry is older. The
+offered entries are registered in the odd cycle before the pick. The pick, in an even cycle, takes the offered
+entry that no other beats, where an in-order entry beats one that is not and of two of the same kind the older
+wins. This is a few gate levels, where a comparison tree over 32 due times would not fit in a slot. The pick
+excludes the entry that the last decision took and the entries under preparation and decision that will be due at
+their own decisions. When offered entries exist and none is picked, the next pick takes the offered entry with the
+lowest index.
 
 An entry's wait bit is cleared when a cell of its connection is stored or abandoned, when another entry of its
 connection is inserted, and when its connection's expected number is updated.
@@ -594,11 +624,12 @@ connection is inserted, and when its connection's expected number is updated.
 Release decision
 ----------------
 
-The release step (``ers_release_step``) picks in an odd cycle, prepares in the even cycle that follows, and
-decides in the next odd cycle, one decision per slot. Preparation takes the connection's cached entry (expected
-number e, base, size) and computes the gap s - e of the picked entry's sequence number s and the up to
-``NUM_BANKS`` slots from e's slot onwards, one per bank. The decision reads the slot states of the entry's own
-slot and of those slots.
+The release step (``ers_release_step``) makes one decision per slot in a pipeline of five stages, given under
+*Scheduler pipeline*. The fetch stage reads the picked entry and its connection's cached entry (expected number
+e, base, size). The prepare stage takes the expected number of the last update when the cache read missed it,
+and computes the entry's own slot, base OR (s mod size) for its sequence number s, the gap s - e and up to
+``NUM_BANKS`` examined slots from e's slot onwards, one per bank. The query stage reads the slot states of the own
+slot and the examined slots. The decision comes in the next cycle:
 
 .. list-table::
    :header-rows: 1
@@ -606,6 +637,10 @@ slot and of those slots.
 
    * - case
      - decision
+   * - not yet due (due - T > 0 at the decision)
+     - none, the entry is picked again
+   * - the last decision changed e, and s is not the new e
+     - none, the entry is picked again
    * - own slot done
      - retire: slot to free, entry freed, no output
    * - own slot reserved
@@ -614,31 +649,35 @@ slot and of those slots.
      - release: payload read, slot to free, e to e+1, entry freed
    * - own slot held, s ahead of e in the window
      - skip, see below
-   * - own slot held, s behind e
+   * - own slot held, s behind e (outside the window)
      - stale: slot to free, entry freed, no output and no credit, counted ``mismatch``
    * - own slot free
      - stale: entry freed, counted ``mismatch``
 
-A skip examines the slots of e, e+1, up to s-1, at most ``NUM_BANKS`` of them. When s - e <= ``NUM_BANKS`` and
-all of them are free, s is released in the same decision and the s - e numbers are counted ``missing``.
-Otherwise the leading free slots are counted ``missing`` and e moves past them. The entry then waits if a slot
-that is not free was found, and is picked again otherwise. A gap of g numbers costs ceil(g / ``NUM_BANKS``)
-decisions, which count against the playout capacity. The two stale cases cannot occur in correct operation and
-are counted as errors.
+A skip examines the slots of e, e+1, up to s-1, at most ``NUM_BANKS`` of them. Free and done slots count as
+missing alike, since a done slot holds a cell from an earlier lap of the window. When s - e <= ``NUM_BANKS`` and
+every examined slot is free or done, s is released in the same decision and the s - e numbers are counted
+``missing``. Otherwise the examination stops at the first reserved or held slot, the slots before it are counted
+``missing`` and e moves past them, and the entry waits. When all four examined slots are free or done and the gap
+is larger than four, e moves by four and the entry stays eligible, so a gap of g numbers costs ceil(g / 4)
+decisions, which count against the playout capacity. A reservation by the classifier in the cycle of the
+updates, on a slot that the skip passes over, cancels the skip, which is decided again. The two stale cases cannot
+occur in correct operation and are counted as errors.
 
-A release more than one slot after its due time (T - due >= 2 ns at the decision) is counted ``late_release``.
+A release whose decision finds T - due >= 2, more than one slot after its due time, is counted
+``late_release``, releases by the rescue included.
 
 Rescue
 ------
 
-When the near queue is full and every entry waits, the next pick takes the oldest entry whether it waits or not.
-The release step computes that connection's expected slot from the cache and reads its descriptor through the
-bank's descriptor port at the highest priority. If the descriptor holds the expected connection and number, a
-rescue decision follows in a slot of its own. When the slot is held, the cell is released directly, the slot
-becomes done, e moves to e+1 and ``rescue`` is counted. The done slot is freed when its own entry reaches the
-near queue and is retired. A cell that arrives for a done slot is dropped as a duplicate. A reserved expected
-slot leaves the rescue without effect, and it is tried again while the queue stays blocked. The rescue happens
-only beyond the playout capacity.
+When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. The
+release step computes that connection's expected slot from the cache and reads its descriptor through the bank's
+descriptor port at the highest priority. If the descriptor holds the expected connection and number, a rescue
+decision follows in a pick slot of its own, with the due time and plane taken from the descriptor. When the slot
+is held and e is unchanged, the cell is released directly, the slot becomes done, e moves to e+1 and ``rescue``
+is counted. The done slot is freed when its own entry reaches the near queue and is retired. A cell that arrives
+for a done slot is dropped as a duplicate. In every other case the rescue has no effect, and it is tried again
+while the queue stays blocked. The rescue happens only beyond the playout capacity.
 
 Connection cache
 ----------------
@@ -657,6 +696,9 @@ while its read is in flight.
 Scheduler pipeline
 ------------------
 
+Cycles are counted from the pick P, which is always an even cycle. Every stage works in one cycle of each slot,
+so five decisions are in flight at once, and the pick exclusions above keep them from taking one entry twice.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 10 78
@@ -664,27 +706,42 @@ Scheduler pipeline
    * - cycle
      - parity
      - work
-   * - t
-     -
-     - timebase at the port reaches the due time
-   * - t+1
-     -
-     - registered timebase T
-   * - t+2
-     -
-     - entry eligible
+   * - P-1
+     - odd
+     - offered entries registered
    * - P
-     - odd
-     - pick, the first odd cycle from t+2
-   * - P+1
      - even
-     - gap, examined slots, expected-number candidates
-   * - P+2
+     - pick (age matrix over the offered entries, in-order entries first)
+   * - P+1
      - odd
-     - decision, slot and cache updates at the end of the cycle, release command (``rel_valid``)
-   * - P+7
-     -
+     - fetch: entry fields and the connection's cached entry
+   * - P+2
+     - even
+     - prepare: expected number with the last update forwarded, own slot, gap, examined rows, lead to the due time
+   * - P+3
+     - odd
+     - query: slot states of the own and examined slots, with a reservation of the same cycle forwarded,
+       registered at the end of the cycle
+   * - P+4
+     - even
+     - decision, with the timebase T of this cycle
+   * - P+5
+     - odd
+     - slot-state update, expected-number update in the cache, entry freed or set waiting, release command
+       (``rel_valid``), all in this cycle
+   * - P+6
+     - even
+     - counter pulses and the cache dereference
+   * - P+10
+     - odd
      - ``out_valid``
+
+The classifier and the release step both decide in even cycles and make their updates in odd cycles. The
+classifier's query forwards the release step's slot-state and cache updates of the same cycle. The release
+step's query forwards the classifier's reservation of the same cycle, and a reservation in the cycle of its own
+updates cancels a skip over that slot. A cell whose timebase value at the port first equals its due time in
+cycle t has T = due from t+1, so its decision comes in the first even cycle from t+1, and ``out_valid`` follows
+in t+7 or t+8 when the cell was already in the near queue and no other entry took the picks.
 
 Release path and output stage
 =============================
@@ -701,7 +758,7 @@ credit is still returned.
    * - stage
      - register
    * - 0
-     - release decision (``rel_valid``, odd cycle R)
+     - release command (``rel_valid``, odd cycle R, the cycle after the decision)
    * - 1
      - bank address and chip enable, beside the bank
    * - 2
