@@ -264,8 +264,8 @@ Credit return
 =============
 
 Every cell received on link p returns exactly one credit as one cycle with ``cr_return[p]`` = 1. A dropped cell
-returns its credit when it is classified and an accepted cell when it is released, in both cases two core
-cycles after the event. A released cell's credit leaves three cycles after its release decision and two cycles
+returns its credit when it is classified and an accepted cell when it is released, in both cases three core
+cycles after the event. A released cell's credit leaves five cycles after its release decision and one cycle
 before its word on ``out_valid``. ``cr_return[p]`` can be 1 in consecutive cycles. Cells discarded by a reset and
 truncated cells return no credit. The sequence that restores the fabric's credit pools after a reset is given in
 the specification, section *Restoring credits*.
@@ -601,7 +601,7 @@ Requests that meet
        or accepted and later released.
    * - two credits on one plane in one cycle
      - They cannot coincide. Drop credits are issued in odd cycles and release credits in even cycles, and each
-       appears on ``cr_return[p]`` two cycles after its event, so credits of one plane come out in the order of
+       appears on ``cr_return[p]`` three cycles after its event, so credits of one plane come out in the order of
        their events, one per cycle.
    * - a store and a release on one bank
      - They never meet, since stores use even and releases odd cycles.

@@ -303,7 +303,9 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
 
 One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
 slot states as of cycle 5 with the release step's update of cycle 5 forwarded, and the expected number with the
-cache update of cycle 5 forwarded.
+cache update of cycle 5 forwarded. The time tests (early, and delta > 0 for a restart) are made in cycle 5 for the
+timebase of that cycle and for one nanosecond later, and the decision takes the one that matches its own
+timebase. A timebase that has moved by more retries the cell.
 
 Table accesses
 --------------
@@ -781,10 +783,11 @@ classifier's outcome is applied, and an accepted cell when its release command i
 rescue. A retire returns none, since the rescue has returned it. Cells discarded by a reset, abandoned cells and
 truncated cells return none, and so does the stale case of a held slot.
 
-Each plane has a 4-bit counter of pending credits (``ers_credit``). ``cr_return[p]`` is high for one cycle per
-credit, two cycles after the credit's event. Drop credits arrive in odd cycles (the classifier's cycle 7) and
-release credits in even cycles (cycle R+1), so at most one credit arrives per plane and cycle, the counter never
-holds more than one, and every credit leaves exactly two cycles after its event.
+Each plane has a 4-bit counter of pending credits (``ers_credit``), followed by a register whose only load is
+the pin, which keeps the output budget. ``cr_return[p]`` is high for one cycle per credit, three cycles after the
+credit's event. Drop credits arrive in odd cycles (the classifier's cycle 7) and release credits in even cycles
+(cycle R+1), so at most one credit arrives per plane and cycle, the counter never holds more than one, and every
+credit leaves exactly three cycles after its event.
 
 Counters
 ========
