@@ -516,7 +516,7 @@ one when all of the following hold, and at most once in two cycles:
 
 * no bank has a cell in its bin,
 * no walker is about to write a cell into the bin after it,
-* no store insert is made in that cycle, and for C none in the cycle before,
+* no store insert is made in that cycle,
 * it is not ahead of the timebase: T[23:4] - F >= -1 for F and T[23:8] - C >= 0 for C, both with the timebase of
   the cycle before.
 
