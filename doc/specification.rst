@@ -1273,12 +1273,12 @@ Budgets
    * - table accesses per slot on one macro, sustained
      - 1.6 of 2
    * - descriptor accesses per cell in its bank
-     - at most 5, 17% of the macro with even spread
+     - at most 5, 33% of the macro with even spread over four banks
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
-     - 24 entries for a 32-ns horizon plus 8 for waiting entries
-   * - link FIFO, two assembly buffers per link
+     - 19 entries at line rate for a 47-ns horizon, 32 in all
+   * - link FIFO, two cell buffers per link
      - 4 of 16 entries at worst
    * - credit counter
      - at most 1 pending of 15
@@ -1287,4 +1287,6 @@ Budgets
    * - core clock insertion
      - 310 ps of stages plus 70 ps margin, against 380 ps, estimated at 276 ps
    * - IR drop
-     - 2.5% top, 0.5% partition
+     - 2.5% top, 0.5% partition, macros 84 mW
+   * - cells of the top
+     - 98,993 synthesized against 75,000 planned
