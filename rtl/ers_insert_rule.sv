@@ -3,6 +3,7 @@ module ers_insert_rule
   input  logic [19:0]       due_period,
   input  logic [19:0]       fine_ptr,
   input  logic [15:0]       coarse_ptr,
+  input  logic              coarse_open,
   output logic [1:0]        kind
 );
 
@@ -23,7 +24,8 @@ module ers_insert_rule
   // the bin under the drainer and every bin behind it go to the due-now list
   assign fine_due = fine_dist[19] | (fine_dist == 20'd0);
   assign fine_fits = (fine_dist[19:5] == 15'd0) & (fine_dist[4:0] != 5'd31);
-  assign coarse_fits = (coarse_dist[15:5] == 11'd0) & (coarse_dist[4:0] != 5'd0);
+  // the bin under the coarse pointer takes cells until its walk is about to begin
+  assign coarse_fits = (coarse_dist[15:5] == 11'd0) & ((coarse_dist[4:0] != 5'd0) | coarse_open);
 
   // A cell goes to the coarse wheel whenever its bin is still to be walked. Lists are pushed at the head,
   // so the walk's pop and push restore the order of the stores, and a fine bin then drains oldest first.

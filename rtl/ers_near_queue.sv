@@ -203,7 +203,6 @@ module ers_near_queue
     end
   end
 
-  logic [NQ_ENTRIES-1:0] candidate_raw;
   logic [NQ_ENTRIES-1:0] candidate;
   logic [NQ_ENTRIES-1:0] lowest;
   logic                  stuck;
@@ -326,7 +325,6 @@ module ers_near_queue
     offered <= stuck ? (eligible & lowest) : eligible;
   end
 
-  assign candidate_raw = offered;
   assign candidate = offered & ~pick_exclude;
 
   always_ff @(posedge clk) begin

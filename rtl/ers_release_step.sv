@@ -8,7 +8,7 @@ module ers_release_step
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              phase_in,
-  input  logic [TIME_W-1:0]                 now,
+  input  logic [1:0]                        now_low,
   input  logic [TIME_W-1:0]                 now_delayed,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
@@ -492,7 +492,7 @@ module ers_release_step
   assign own_done = q_own == SLOT_DONE;
 
   // the timebase moves by at most one per cycle, so two low bits give its movement since the lead was taken
-  assign time_moved = now[1:0] - d_now_low;
+  assign time_moved = now_low - d_now_low;
   assign due_now = d_lead_le0 | (d_lead_eq1 & (time_moved != 2'd0)) | (d_lead_eq2 & time_moved[1]) |
                    (d_lead_eq3 & (time_moved == 2'd3));
   assign late = d_lead_le_m2 | (d_lead_eq_m1 & (time_moved != 2'd0)) | (d_lead_eq0 & time_moved[1]) |

@@ -83,6 +83,8 @@ module ers_sched
   logic [19:0] fine_ptr;
   logic [15:0] coarse_ptr;
   logic        walk_enable;
+  logic        walk_soon;
+  logic        store_pending;
 
   logic [NUM_BANKS-1:0] fine_busy;
   logic [NUM_BANKS-1:0] coarse_busy;
@@ -117,8 +119,18 @@ module ers_sched
     end
   end
 
+  // The coarse pointer also stays in the cycle after a store insert, because a store may go to the bin
+  // under the pointer before its walk, and the bin is seen busy only once the store has reached its list.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_pending <= 1'b0;
+    end else begin
+      store_pending <= ins_valid;
+    end
+  end
+
   assign fine_advance = fine_ready & fine_settled & ~ins_valid;
-  assign coarse_advance = coarse_ready & coarse_settled & ~ins_valid;
+  assign coarse_advance = coarse_ready & coarse_settled & ~ins_valid & ~store_pending;
   assign fine_next = fine_advance ? fine_ptr + 20'd1 : fine_ptr;
   assign coarse_next = coarse_advance ? coarse_ptr + 16'd1 : coarse_ptr;
 
@@ -144,6 +156,7 @@ module ers_sched
         coarse_bank[bank] <= now[23:8];
       end
       walk_enable <= 1'b0;
+      walk_soon <= 1'b0;
     end else begin
       fine_ptr <= fine_next;
       coarse_ptr <= coarse_next;
@@ -155,15 +168,21 @@ module ers_sched
         fine_bank[bank] <= fine_next;
         coarse_bank[bank] <= coarse_next;
       end
-      walk_enable <= walk_enable_next;
+      walk_soon <= walk_enable_next;
+      walk_enable <= walk_soon & ~coarse_advance;
     end
   end
 
-  // A coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list. The
-  // lead is taken against the present fine pointer, which can only be behind the next one, and the walk
-  // waits one cycle after a move of the coarse pointer.
+  // A coarse bin is walked only when every cell of it lands in the fine wheel or the due-now list, from 13
+  // fine periods ahead of the fine pointer, which leaves time for a walk of 25 cells a bank. The lead is
+  // taken against the present fine pointer, which can only be behind the next one. The enable is known a
+  // cycle ahead (walk_soon), so a store still goes to the bin under the pointer while neither is set: its
+  // list update, a cycle after the insert, then comes before the walk's first read.
+  logic coarse_open;
+
   assign walk_lead = {coarse_walk, 4'd0} - fine_walk;
-  assign walk_enable_next = ~coarse_advance & (walk_lead[19] | (walk_lead < 20'd16));
+  assign walk_enable_next = ~coarse_advance & (walk_lead[19] | (walk_lead < 20'd14));
+  assign coarse_open = ~walk_soon & ~walk_enable;
 
   // store insert
   logic [1:0]                 ins_kind;
@@ -178,6 +197,7 @@ module ers_sched
     .due_period (ins_due[23:4]),
     .fine_ptr   (fine_store),
     .coarse_ptr (coarse_store),
+    .coarse_open (coarse_open),
     .kind       (ins_kind)
   );
 
@@ -329,7 +349,7 @@ module ers_sched
     .clk                (clk),
     .rst                (rst),
     .phase_in           (phase),
-    .now                (now),
+    .now_low            (now[1:0]),
     .now_delayed        (now_copy),
     .cache_entry        (cache_entry),
     .pick_enable        (pick_enable),

@@ -286,6 +286,7 @@ module ers_wheel_bank
     .due_period (walk_desc[DESC_DUE_LSB + 4 +: 20]),
     .fine_ptr   (fine_ptr),
     .coarse_ptr (coarse_ptr),
+    .coarse_open (1'b0),
     .kind       (walk_rule_kind)
   );
 

@@ -746,7 +746,7 @@ module ers_sched_tb;
       $display("%0d near insert %0d/%0d due %0d now %0d", cycle, dut.u_near.ins_conn, dut.u_near.ins_seq, dut.u_near.ins_due, now);
     end
     if (verbose && dut.u_near.pick_enable) begin
-      $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_near.candidate_raw, dut.u_near.pick_exclude, dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, now);
+      $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_near.offered, dut.u_near.pick_exclude, dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, now);
     end
     if (verbose && dut.u_release.f_valid && dut.u_release.phase) begin
       $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_near.fetch_conn, dut.u_near.fetch_seq, dut.u_near.fetch_due, now);
