@@ -234,6 +234,24 @@ def main():
             if other != name and ox0 < edge_x1 and ox1 > edge_x0 and oy0 < y1 and oy1 > y0:
                 blocked.append(f"{name} faces {other}")
     memories = sum(1 for box in boxes.values() if box[4]["master"].startswith("fakeram"))
+
+    # macros legal: fixed, inside the core, on the manufacturing grid, apart from each other
+    grid = float(settings.get("manufacturing_grid", "0.001"))
+    illegal = []
+    for name, (x0, y0, x1, y1, component) in boxes.items():
+        if component["status"] not in ("FIXED", "FIRM"):
+            illegal.append(f"{name} is {component['status']}")
+        if x0 < core_x0 - 0.001 or y0 < core_y0 - 0.001 or x1 > core_x1 + 0.001 or y1 > core_y1 + 0.001:
+            illegal.append(f"{name} leaves the core")
+        for value in (x0, y0):
+            if abs(value / grid - round(value / grid)) > 1e-6:
+                illegal.append(f"{name} off the {grid} um grid")
+        for other, (ox0, oy0, ox1, oy1, _) in boxes.items():
+            if other > name and ox0 < x1 - 0.001 and ox1 > x0 + 0.001 and oy0 < y1 - 0.001 and oy1 > y0 + 0.001:
+                illegal.append(f"{name} overlaps {other}")
+    report.item("macros legal", not illegal,
+                f"{len(boxes)} macros fixed, inside the core, on the grid and apart"
+                + (f"; {illegal[0]}" if illegal else ""))
     report.item("macro orientation", not blocked,
                 f"{memories} memories, pin edges on channels of {least_channel:.1f} um or more"
                 + (f"; {blocked[0]}" if blocked else ""))
