@@ -12,8 +12,7 @@ const
   link_resets: 1;
   slots: conns * size;
 
-  -- 0: a behind cell restarts an empty window when (due - T) >= 0
-  -- 1: only when it is beyond the near queue's reach (df >= 2)
+  -- a behind cell restarts an empty window when due - T >= 0 (rule 0) or > 0 (rule 1)
   behind_rule: 1;
 
 type
@@ -129,8 +128,10 @@ begin
   credit[p] := credit[p] + 1;
 end;
 
--- cells of c at or above this index have not reached the near queue
-function near_reach(c: conn_t): count_t;
+-- every released cell is past its due time, rescued ones too, since the
+-- waiting entry that starts a rescue is due and younger; so cells of c below
+-- this index are late and the rest may or may not be
+function released_reach(c: conn_t): count_t;
 var
   n: count_t;
 begin
@@ -138,13 +139,6 @@ begin
   for m: index_t do
     if released[c][m] then
       n := m + 1;
-    endif;
-  endfor;
-  for k: entry_t do
-    if k < queue_fill then
-      if conn_of(queue[k].slot) = c & slot[queue[k].slot].index + 1 > n then
-        n := slot[queue[k].slot].index + 1;
-      endif;
     endif;
   endfor;
   return n;
@@ -200,9 +194,9 @@ begin
   d := distance(cell.seq, expected[c]);
   x := slot_of(c, cell.seq);
   if behind_rule = 0 then
-    on_time := cell.index + 1 > near_reach(c) | (tie & cell.index + 1 = near_reach(c));
+    on_time := tie & cell.index + 1 >= released_reach(c);
   else
-    on_time := cell.index >= near_reach(c);
+    on_time := tie & cell.index >= released_reach(c);
   endif;
 
   if cell.header_error then

@@ -1,0 +1,914 @@
+-- classifier, store, wheel, near queue and connection cache, cycle by cycle
+
+const
+  conns: 2;
+  size: 2;
+  seqs: 16;
+  half: 8;
+  banks: 2;
+  slots: conns * size;
+  rows: slots / banks;
+  links: 2;
+  near: 2;
+  cache_entries: 2;
+  sends: 2;
+  other_sends: 2;
+  copy_modes: 3;
+  ingress_restarts: 0;
+  link_resets: 0;
+
+  -- time counts fine periods, a coarse period is two of them
+  time_max: 1;
+  coarse_bins: 4;
+  fine_bins: 4;
+  coarse_max: 4;
+  due_max: 6;
+
+  -- a cell outside the window restarts an empty window only while due - T >= restart_margin,
+  -- for a cell beyond the window too when beyond_needs_margin is set
+  restart_margin: 1;
+  beyond_needs_margin: true;
+
+type
+  conn_t: 0..conns-1;
+  seq_t: 0..seqs-1;
+  bank_t: 0..banks-1;
+  row_t: 0..rows-1;
+  link_t: 0..rows;
+  slot_t: 0..slots-1;
+  plane_t: 0..links-1;
+  entry_t: 0..near-1;
+  pick_t: 0..near;
+  link_pick_t: 0..links;
+  cache_t: 0..cache_entries-1;
+  refs_t: 0..near;
+  index_t: 0..sends-1;
+  count_t: 0..sends;
+  time_t: 0..time_max;
+  due_t: 0..due_max;
+  coarse_t: 0..coarse_max;
+  fine_t: 0..time_max+2;
+  state_t: enum { FREE, RESERVED, HELD, DONE };
+  buffer_t: enum { EMPTY, ARRIVED, ACCEPTED };
+  fill_t: enum { INVALID, MISSING, ARRIVING, VALID };
+  list_t: enum { NOW_LIST, FINE_LIST, COARSE_LIST };
+
+  cell_t: record
+    conn: conn_t;
+    seq: seq_t;
+    index: index_t;
+    due: due_t;
+    restarted: boolean;
+  end;
+
+  slot_r: record
+    state: state_t;
+    cell: cell_t;
+    link: link_t;
+    payload: cell_t;
+  end;
+
+  buffer_r: record
+    state: buffer_t;
+    cell: cell_t;
+    slot: slot_t;
+  end;
+
+  entry_r: record
+    valid: boolean;
+    wait: boolean;
+    slot: slot_t;
+    cache: cache_t;
+  end;
+
+  cache_r: record
+    state: fill_t;
+    conn: conn_t;
+    expected: seq_t;
+    refs: refs_t;
+    dirty: boolean;
+  end;
+
+var
+  phase: 0..1;
+  time: time_t;
+  ticked: boolean;
+
+  -- ingress
+  sent: array[conn_t] of count_t;
+  source_seq: array[conn_t] of seq_t;
+  last_due: array[conn_t] of due_t;
+  restarts_left: 0..ingress_restarts;
+  restarted: array[conn_t] of boolean;
+  epoch: array[conn_t] of array[index_t] of boolean;
+  resets_left: 0..link_resets;
+  link_reset: array[plane_t] of boolean;
+
+  -- data path
+  buffer: array[plane_t] of buffer_r;
+  table: array[conn_t] of seq_t;
+  slot: array[slot_t] of slot_r;
+  classifier_link: link_pick_t;
+  classifier_data: seq_t;
+  table_write_pending: boolean;
+  table_write_conn: conn_t;
+  table_write_value: seq_t;
+  read_valid: boolean;
+  read_slot: slot_t;
+  read_cell: cell_t;
+  read_age: 0..1;
+
+  -- wheel, one list per bank and bin
+  coarse_head: array[bank_t] of array[0..coarse_bins-1] of link_t;
+  fine_head: array[bank_t] of array[0..fine_bins-1] of link_t;
+  now_head: array[bank_t] of array[0..1] of link_t;
+  now_input: array[bank_t] of 0..1;
+  walk_bin: array[bank_t] of coarse_t;
+  walk_hold: array[bank_t] of link_t;
+  drain_bin: array[bank_t] of fine_t;
+  drain_hold: array[bank_t] of link_t;
+
+  -- near queue and connection cache
+  queue: array[entry_t] of entry_r;
+  older: array[entry_t] of array[entry_t] of boolean;
+  picked: pick_t;
+  cache: array[cache_t] of cache_r;
+
+  -- scoreboard
+  accepted: array[conn_t] of array[index_t] of boolean;
+  released: array[conn_t] of array[index_t] of boolean;
+
+-- connection 0 carries the traffic, the others one cell each to contend for the cache
+function budget(c: conn_t): count_t;
+begin
+  return (c = 0 ? sends : other_sends);
+end;
+
+function slot_of(c: conn_t; s: seq_t): slot_t;
+begin
+  return c * size + s % size;
+end;
+
+function conn_of(x: slot_t): conn_t;
+begin
+  return x / size;
+end;
+
+function bank_of(x: slot_t): bank_t;
+begin
+  return x % banks;
+end;
+
+function row_of(x: slot_t): row_t;
+begin
+  return x / banks;
+end;
+
+function slot_at(b: bank_t; r: row_t): slot_t;
+begin
+  return r * banks + b;
+end;
+
+function distance(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + seqs - b) % seqs;
+end;
+
+function window_empty(c: conn_t): boolean;
+begin
+  for i: 0..size-1 do
+    if slot[c * size + i].state != FREE then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function cache_hit(c: conn_t): pick_t;
+begin
+  for i: cache_t do
+    if cache[i].state != INVALID then
+      if cache[i].conn = c then
+        return i;
+      endif;
+    endif;
+  endfor;
+  return cache_entries;
+end;
+
+procedure free_slot(x: slot_t);
+begin
+  slot[x].state := FREE;
+  undefine slot[x].cell;
+  undefine slot[x].link;
+  if !read_valid | read_slot != x then
+    undefine slot[x].payload;
+  endif;
+end;
+
+procedure clear_waits(c: conn_t);
+begin
+  for i: entry_t do
+    if queue[i].valid then
+      if conn_of(queue[i].slot) = c then
+        queue[i].wait := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure clear_buffer(p: plane_t);
+begin
+  buffer[p].state := EMPTY;
+  undefine buffer[p].cell;
+  undefine buffer[p].slot;
+end;
+
+-- insert rule, shared by the store write and the walker's relink
+procedure insert(x: slot_t);
+var
+  b: bank_t;
+  u: due_t;
+  r: row_t;
+  df: -time_max..due_max;
+  dc: -time_max..due_max;
+begin
+  b := bank_of(x);
+  r := row_of(x);
+  u := slot[x].cell.due;
+  df := u - time;
+  dc := u / 2 - time / 2;
+  if df <= 1 then
+    slot[x].link := now_head[b][now_input[b]];
+    now_head[b][now_input[b]] := r;
+  elsif dc <= 1 then
+    assert u >= drain_bin[b] "insert into a drained fine bin";
+    assert u < drain_bin[b] + fine_bins "fine bin aliased by a lagging drainer";
+    slot[x].link := fine_head[b][u % fine_bins];
+    fine_head[b][u % fine_bins] := r;
+  else
+    assert u / 2 >= walk_bin[b] "insert into a walked coarse bin";
+    assert u / 2 < walk_bin[b] + coarse_bins "coarse bin aliased by a lagging walker";
+    slot[x].link := coarse_head[b][(u / 2) % coarse_bins];
+    coarse_head[b][(u / 2) % coarse_bins] := r;
+  endif;
+end;
+
+procedure deref(i: entry_t);
+var
+  k: cache_t;
+begin
+  k := queue[i].cache;
+  assert cache[k].refs > 0 "cache reference count underflow";
+  cache[k].refs := cache[k].refs - 1;
+  queue[i].valid := false;
+  queue[i].wait := false;
+  undefine queue[i].slot;
+  undefine queue[i].cache;
+  for j: entry_t do
+    older[i][j] := false;
+    older[j][i] := false;
+  endfor;
+end;
+
+procedure release(x: slot_t; rescue: boolean);
+var
+  c: conn_t;
+  n: index_t;
+begin
+  c := conn_of(x);
+  n := slot[x].cell.index;
+  assert slot[x].state = HELD "release of a slot that is not held";
+  assert accepted[c][n] "release of a cell never accepted";
+  assert !released[c][n] "cell released twice";
+  assert forall m: index_t do m <= n | !released[c][m] | epoch[c][m] != slot[x].cell.restarted endforall
+         "cells of a connection released out of order";
+  released[c][n] := true;
+  assert !read_valid "two payload reads in flight";
+  read_valid := true;
+  read_slot := x;
+  read_cell := slot[x].cell;
+  read_age := 0;
+  if rescue then
+    slot[x].state := DONE;
+  else
+    free_slot(x);
+  endif;
+end;
+
+function eligible(i: entry_t): boolean;
+begin
+  return queue[i].valid & !queue[i].wait & slot[queue[i].slot].cell.due <= time;
+end;
+
+function queue_full(): boolean;
+begin
+  return forall i: entry_t do queue[i].valid endforall;
+end;
+
+function quiescent(): boolean;
+begin
+  return (forall c: conn_t do sent[c] = budget(c) endforall)
+       & (forall p: plane_t do buffer[p].state = EMPTY & !link_reset[p] endforall)
+       & (forall i: cache_t do cache[i].state != INVALID -> !cache[i].dirty endforall)
+       & !table_write_pending & classifier_link = links
+       & (forall x: slot_t do slot[x].state = FREE endforall)
+       & (forall i: entry_t do !queue[i].valid endforall)
+       & !read_valid;
+end;
+
+function sum_refs(k: cache_t): refs_t;
+var
+  n: refs_t;
+begin
+  n := 0;
+  for i: entry_t do
+    if queue[i].valid then
+      if queue[i].cache = k then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- expected number as the classifier would see it
+function current_expected(c: conn_t): seq_t;
+var
+  k: pick_t;
+begin
+  k := cache_hit(c);
+  if k != cache_entries then
+    if cache[k].state = VALID | cache[k].state = ARRIVING then
+      return cache[k].expected;
+    endif;
+  endif;
+  if table_write_pending then
+    if table_write_conn = c then
+      return table_write_value;
+    endif;
+  endif;
+  return table[c];
+end;
+
+-- the drainer has a descriptor to read; it takes the port ahead of the walker's reads
+function drainer_has_work(b: bank_t): boolean;
+begin
+  return drain_hold[b] = rows
+       & (now_head[b][1 - now_input[b]] != rows
+          | drain_bin[b] <= time + 1 & fine_head[b][drain_bin[b] % fine_bins] != rows);
+end;
+
+-- list walk used by the list invariant
+function listed(x: slot_t): 0..8;
+var
+  n: 0..8;
+  r: link_t;
+  steps: 0..rows+1;
+  b: bank_t;
+begin
+  n := 0;
+  b := bank_of(x);
+  for l: 0..coarse_bins+fine_bins+1 do
+    if l < coarse_bins then
+      r := coarse_head[b][l];
+    elsif l < coarse_bins + fine_bins then
+      r := fine_head[b][l - coarse_bins];
+    else
+      r := now_head[b][l - coarse_bins - fine_bins];
+    endif;
+    steps := 0;
+    while r != rows do
+      assert steps < rows "wheel list loops";
+      steps := steps + 1;
+      if slot_at(b, r) = x then
+        n := n + 1;
+      endif;
+      r := slot[slot_at(b, r)].link;
+    endwhile;
+  endfor;
+  if walk_hold[b] = row_of(x) then n := n + 1; endif;
+  if drain_hold[b] = row_of(x) then n := n + 1; endif;
+  for i: entry_t do
+    if queue[i].valid then
+      if queue[i].slot = x then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- ingress
+
+ruleset c: conn_t; u: due_t; copies: 1..copy_modes do
+  -- the classifier takes cells in odd cycles only, so arrivals are placed just before one
+  rule "cell arrives"
+    phase = 1 & sent[c] < budget(c) & u + 1 >= time & u <= time_max
+    & (isundefined(last_due[c]) | u > last_due[c])
+    & ((copies & 1) = 0 | buffer[0].state = EMPTY & !link_reset[0])
+    & ((copies & 2) = 0 | buffer[1].state = EMPTY & !link_reset[1])
+  ==>
+  begin
+    for p: plane_t do
+      if (copies / (p + 1)) % 2 = 1 then
+        buffer[p].state := ARRIVED;
+        buffer[p].cell.conn := c;
+        buffer[p].cell.seq := source_seq[c];
+        buffer[p].cell.index := sent[c];
+        buffer[p].cell.due := u;
+        buffer[p].cell.restarted := restarted[c];
+      endif;
+    endfor;
+    epoch[c][sent[c]] := restarted[c];
+    last_due[c] := u;
+    source_seq[c] := (source_seq[c] + 1) % seqs;
+    sent[c] := sent[c] + 1;
+  endrule;
+
+endruleset;
+
+ruleset c: conn_t do
+  rule "cell lost"
+    sent[c] < budget(c)
+  ==>
+  begin
+    source_seq[c] := (source_seq[c] + 1) % seqs;
+    sent[c] := sent[c] + 1;
+  endrule;
+
+  rule "ingress restarts its sequence"
+    restarts_left > 0 & sent[c] < budget(c)
+  ==>
+  begin
+    source_seq[c] := (source_seq[c] + half) % seqs;
+    restarted[c] := true;
+    restarts_left := restarts_left - 1;
+  endrule;
+endruleset;
+
+ruleset p: plane_t do
+  rule "link reset asserted"
+    resets_left > 0 & !link_reset[p]
+  ==>
+  begin
+    link_reset[p] := true;
+    resets_left := resets_left - 1;
+  endrule;
+
+  rule "link reset released"
+    link_reset[p] & buffer[p].state = EMPTY
+  ==>
+  begin
+    link_reset[p] := false;
+  endrule;
+endruleset;
+
+-- T moves on at most once per slot, and only while every walker has left the previous coarse bin
+rule "timebase advances"
+  phase = 1 & !ticked & time < time_max
+  & (forall b: bank_t do walk_bin[b] >= (time + 1) / 2 endforall)
+==>
+begin
+  time := time + 1;
+  ticked := true;
+endrule;
+
+-- one core cycle
+
+ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; insert_bank: bank_t do
+  rule "core cycle"
+    (write_link = links | phase = 0 & buffer[write_link].state = ACCEPTED & !link_reset[write_link])
+    & (class_link = links | phase = 1 & classifier_link = links & buffer[class_link].state = ARRIVED)
+    & (drain_hold[insert_bank] != rows | insert_bank = 0 & forall b: bank_t do drain_hold[b] = rows endforall)
+  ==>
+  var
+    bank_busy: array[bank_t] of boolean;
+    wake: array[conn_t] of boolean;
+    free_entry: pick_t;
+    port_used: boolean;
+    wb_valid: boolean;
+    wb_conn: conn_t;
+    wb_value: seq_t;
+    c: conn_t;
+    x: slot_t;
+    r: link_t;
+    e: seq_t;
+    d: seq_t;
+    k: 0..2;
+    i: entry_t;
+    hit: pick_t;
+    free_run: seq_t;
+    blocked: boolean;
+    cell: cell_t;
+    have: boolean;
+    oldest: pick_t;
+    ready: boolean;
+  begin
+    for b: bank_t do bank_busy[b] := b = stall; endfor;
+    for n: conn_t do wake[n] := false; endfor;
+    port_used := false;
+    wb_valid := false;
+    free_entry := near;
+    for j: entry_t do
+      if !queue[j].valid & free_entry = near then free_entry := j; endif;
+    endfor;
+
+    -- payload read two cycles after the release
+    if read_valid then
+      if read_age = 1 then
+        assert slot[read_slot].payload.conn = read_cell.conn & slot[read_slot].payload.index = read_cell.index
+               "released slot overwritten before its payload was read";
+        x := read_slot;
+        read_valid := false;
+        undefine read_slot;
+        undefine read_cell;
+        undefine read_age;
+        if slot[x].state = FREE then undefine slot[x].payload; endif;
+      else
+        read_age := 1;
+      endif;
+    endif;
+
+    -- table port: write-back, classifier write, fill, classifier read
+    for j: cache_t do
+      if !port_used & cache[j].state = VALID & cache[j].refs = 0 & cache[j].dirty then
+        table[cache[j].conn] := cache[j].expected;
+        cache[j].dirty := false;
+        wb_valid := true;
+        wb_conn := cache[j].conn;
+        wb_value := cache[j].expected;
+        port_used := true;
+      endif;
+    endfor;
+    if !port_used & table_write_pending then
+      table[table_write_conn] := table_write_value;
+      table_write_pending := false;
+      undefine table_write_conn;
+      undefine table_write_value;
+      port_used := true;
+    endif;
+    for j: cache_t do
+      if cache[j].state = ARRIVING then cache[j].state := VALID; endif;
+    endfor;
+    for j: cache_t do
+      if !port_used & cache[j].state = MISSING then
+        cache[j].expected := table[cache[j].conn];
+        cache[j].state := ARRIVING;
+        port_used := true;
+      endif;
+    endfor;
+
+    if phase = 0 then
+
+      -- pick the oldest eligible entry
+      picked := near;
+      for j: entry_t do
+        if eligible(j) & (forall m: entry_t do !(eligible(m) & older[m][j]) endforall) then
+          picked := j;
+        endif;
+      endfor;
+
+      -- classifier decision, cache first
+      if classifier_link != links then
+        cell := buffer[classifier_link].cell;
+        c := cell.conn;
+        hit := cache_hit(c);
+        have := true;
+        if hit != cache_entries & cache[hit].state = VALID then
+          e := cache[hit].expected;
+        elsif isundefined(classifier_data) then
+          have := false;
+        elsif wb_valid & wb_conn = c then
+          e := wb_value;
+        else
+          e := classifier_data;
+        endif;
+        if have then
+          d := distance(cell.seq, e);
+          x := slot_of(c, cell.seq);
+          k := 0;
+          if d < size then
+            if slot[x].state = FREE then k := 1; endif;
+          elsif d < half then
+            if window_empty(c) & (!beyond_needs_margin | cell.due >= time + restart_margin) then k := 2; endif;
+          else
+            if window_empty(c) & cell.due >= time + restart_margin then k := 2; endif;
+          endif;
+          if k = 0 then
+            clear_buffer(classifier_link);
+          else
+            assert slot[x].state = FREE "allocation of a slot that is not free";
+            assert !accepted[c][cell.index] "cell accepted twice";
+            accepted[c][cell.index] := true;
+            slot[x].state := RESERVED;
+            slot[x].cell := cell;
+            buffer[classifier_link].state := ACCEPTED;
+            buffer[classifier_link].slot := x;
+            if k = 2 then
+              wake[c] := true;
+              if hit != cache_entries & cache[hit].state = VALID then
+                cache[hit].expected := cell.seq;
+                cache[hit].dirty := true;
+              else
+                assert hit = cache_entries "restart of a connection whose cache entry is filling";
+                assert !table_write_pending "second table write before the first";
+                table_write_pending := true;
+                table_write_conn := c;
+                table_write_value := cell.seq;
+              endif;
+            endif;
+          endif;
+          classifier_link := links;
+          undefine classifier_data;
+        endif;
+      endif;
+
+      -- store write through the crossbar
+      if write_link != links then
+        x := buffer[write_link].slot;
+        assert slot[x].state = RESERVED "write into a slot that is not reserved";
+        slot[x].state := HELD;
+        slot[x].cell := buffer[write_link].cell;
+        slot[x].payload := buffer[write_link].cell;
+        insert(x);
+        bank_busy[bank_of(x)] := true;
+        wake[conn_of(x)] := true;
+        clear_buffer(write_link);
+      endif;
+
+    else
+
+      -- decision on the entry picked in the even cycle
+      if picked != near then
+        i := picked;
+        x := queue[i].slot;
+        c := conn_of(x);
+        assert cache[queue[i].cache].state = VALID & cache[queue[i].cache].conn = c
+               "near queue entry without its connection in the cache";
+        e := cache[queue[i].cache].expected;
+        if slot[x].state = DONE then
+          deref(i);
+          free_slot(x);
+        else
+          assert slot[x].state = HELD "near queue entry of a free or reserved slot";
+          assert slot[x].cell.conn = c "descriptor of another connection";
+          d := distance(slot[x].cell.seq, e);
+          assert d < size "stale descriptor in the near queue";
+          free_run := 0;
+          blocked := false;
+          for j: 0..size-1 do
+            if j < d & j < banks & !blocked then
+              if slot[slot_of(c, (e + j) % seqs)].state = FREE then
+                free_run := free_run + 1;
+              else
+                blocked := true;
+              endif;
+            endif;
+          endfor;
+          if free_run = d then
+            cache[queue[i].cache].expected := (e + d + 1) % seqs;
+            cache[queue[i].cache].dirty := true;
+            bank_busy[bank_of(x)] := true;
+            release(x, false);
+            deref(i);
+            wake[c] := true;
+          else
+            if free_run > 0 then
+              cache[queue[i].cache].expected := (e + free_run) % seqs;
+              cache[queue[i].cache].dirty := true;
+              wake[c] := true;
+            endif;
+            queue[i].wait := true;
+          endif;
+        endif;
+        picked := near;
+
+      -- rescue when every entry waits
+      elsif queue_full() & (forall j: entry_t do queue[j].wait endforall) then
+        oldest := near;
+        for j: entry_t do
+          if forall m: entry_t do !older[m][j] endforall then oldest := j; endif;
+        endfor;
+        assert oldest != near "age matrix without an oldest entry";
+        c := conn_of(queue[oldest].slot);
+        hit := queue[oldest].cache;
+        e := cache[hit].expected;
+        x := slot_of(c, e);
+        if slot[x].state = HELD then
+          assert slot[x].cell.seq = e "expected slot holds another cell";
+          cache[hit].expected := (e + 1) % seqs;
+          cache[hit].dirty := true;
+          bank_busy[bank_of(x)] := true;
+          release(x, true);
+          wake[c] := true;
+        endif;
+      endif;
+
+      -- classifier takes the next cell
+      if class_link != links then
+        classifier_link := class_link;
+        undefine classifier_data;
+      endif;
+      if classifier_link != links & isundefined(classifier_data) & !port_used then
+        classifier_data := table[buffer[classifier_link].cell.conn];
+        port_used := true;
+      endif;
+    endif;
+
+    -- walkers and drainers in spare descriptor cycles
+    for b: bank_t do
+      if walk_hold[b] = rows & walk_bin[b] <= time / 2 + 1 & walk_bin[b] < coarse_max then
+        if coarse_head[b][walk_bin[b] % coarse_bins] = rows then
+          walk_bin[b] := walk_bin[b] + 1;
+        endif;
+      endif;
+      if drain_hold[b] = rows & now_head[b][1 - now_input[b]] = rows & now_head[b][now_input[b]] != rows then
+        now_input[b] := 1 - now_input[b];
+      elsif drain_hold[b] = rows & now_head[b][1 - now_input[b]] = rows
+            & drain_bin[b] <= time + 1 & drain_bin[b] < time_max + 2 then
+        if fine_head[b][drain_bin[b] % fine_bins] = rows then
+          drain_bin[b] := drain_bin[b] + 1;
+        endif;
+      endif;
+
+      if !bank_busy[b] & (walk_hold[b] != rows | !drainer_has_work(b)) then
+        if walk_hold[b] != rows then
+          x := slot_at(b, walk_hold[b]);
+          insert(x);
+          walk_hold[b] := rows;
+        elsif walk_bin[b] <= time / 2 + 1 & coarse_head[b][walk_bin[b] % coarse_bins] != rows then
+          r := coarse_head[b][walk_bin[b] % coarse_bins];
+          coarse_head[b][walk_bin[b] % coarse_bins] := slot[slot_at(b, r)].link;
+          undefine slot[slot_at(b, r)].link;
+          walk_hold[b] := r;
+        endif;
+      endif;
+
+      if !bank_busy[b] & drainer_has_work(b) then
+        if now_head[b][1 - now_input[b]] != rows then
+          r := now_head[b][1 - now_input[b]];
+          now_head[b][1 - now_input[b]] := slot[slot_at(b, r)].link;
+          undefine slot[slot_at(b, r)].link;
+          drain_hold[b] := r;
+        elsif drain_bin[b] <= time + 1 & fine_head[b][drain_bin[b] % fine_bins] != rows then
+          r := fine_head[b][drain_bin[b] % fine_bins];
+          fine_head[b][drain_bin[b] % fine_bins] := slot[slot_at(b, r)].link;
+          undefine slot[slot_at(b, r)].link;
+          drain_hold[b] := r;
+        endif;
+      endif;
+    endfor;
+
+    -- near queue insertion, one per cycle, needs an entry and the connection in the cache
+    if drain_hold[insert_bank] != rows then
+      x := slot_at(insert_bank, drain_hold[insert_bank]);
+      c := conn_of(x);
+      hit := cache_hit(c);
+      ready := false;
+      if hit != cache_entries then
+        ready := cache[hit].state = VALID;
+      else
+        for j: cache_t do
+          if hit = cache_entries & (cache[j].state = INVALID | cache[j].state = VALID & cache[j].refs = 0 & !cache[j].dirty) then
+            hit := j;
+          endif;
+        endfor;
+        if hit != cache_entries then
+          cache[hit].state := MISSING;
+          cache[hit].conn := c;
+          undefine cache[hit].expected;
+          cache[hit].refs := 0;
+          cache[hit].dirty := false;
+        endif;
+      endif;
+      if ready & free_entry != near then
+        i := free_entry;
+        queue[i].valid := true;
+        queue[i].wait := false;
+        queue[i].slot := x;
+        queue[i].cache := hit;
+        cache[hit].refs := cache[hit].refs + 1;
+        for j: entry_t do
+          if j != i & queue[j].valid then
+            older[i][j] := slot[x].cell.due < slot[queue[j].slot].cell.due;
+            older[j][i] := !older[i][j];
+          endif;
+        endfor;
+        drain_hold[insert_bank] := rows;
+        wake[c] := true;
+      endif;
+    endif;
+
+    -- link reset: discard the buffered cell, abandon an accepted one before its write
+    for p: plane_t do
+      if link_reset[p] then
+        if classifier_link = p then
+          classifier_link := links;
+          undefine classifier_data;
+        endif;
+        if buffer[p].state = ACCEPTED then
+          x := buffer[p].slot;
+          assert slot[x].state = RESERVED "abandon of a slot that is not reserved";
+          accepted[conn_of(x)][buffer[p].cell.index] := false;
+          free_slot(x);
+          wake[conn_of(x)] := true;
+        endif;
+        clear_buffer(p);
+      endif;
+    endfor;
+
+    -- wait bits cleared last, so a clear wins over a wait set in the same cycle
+    for n: conn_t do
+      if wake[n] then clear_waits(n); endif;
+    endfor;
+
+    ticked := false;
+    phase := 1 - phase;
+  endrule;
+endruleset;
+
+startstate
+begin
+  phase := 0;
+  time := 0;
+  ticked := false;
+  restarts_left := ingress_restarts;
+  resets_left := link_resets;
+  for c: conn_t do
+    sent[c] := 0;
+    source_seq[c] := 0;
+    restarted[c] := false;
+    undefine last_due[c];
+    table[c] := 0;
+    for n: index_t do
+      accepted[c][n] := false;
+      released[c][n] := false;
+      epoch[c][n] := false;
+    endfor;
+  endfor;
+  for p: plane_t do
+    link_reset[p] := false;
+    clear_buffer(p);
+  endfor;
+  for x: slot_t do
+    slot[x].state := FREE;
+    undefine slot[x].cell;
+    undefine slot[x].link;
+    undefine slot[x].payload;
+  endfor;
+  classifier_link := links;
+  undefine classifier_data;
+  table_write_pending := false;
+  undefine table_write_conn;
+  undefine table_write_value;
+  read_valid := false;
+  undefine read_slot;
+  undefine read_cell;
+  undefine read_age;
+  for b: bank_t do
+    for l: 0..coarse_bins-1 do coarse_head[b][l] := rows; endfor;
+    for l: 0..fine_bins-1 do fine_head[b][l] := rows; endfor;
+    now_head[b][0] := rows;
+    now_head[b][1] := rows;
+    now_input[b] := 0;
+    walk_bin[b] := 0;
+    walk_hold[b] := rows;
+    drain_bin[b] := 0;
+    drain_hold[b] := rows;
+  endfor;
+  for i: entry_t do
+    queue[i].valid := false;
+    queue[i].wait := false;
+    undefine queue[i].slot;
+    undefine queue[i].cache;
+    for j: entry_t do older[i][j] := false; endfor;
+  endfor;
+  picked := near;
+  for i: cache_t do
+    cache[i].state := INVALID;
+    undefine cache[i].conn;
+    undefine cache[i].expected;
+    cache[i].refs := 0;
+    cache[i].dirty := false;
+  endfor;
+endstartstate;
+
+invariant "written slots sit on exactly one list, hold or entry"
+  forall x: slot_t do
+    listed(x) = (slot[x].state = HELD | slot[x].state = DONE ? 1 : 0)
+  endforall;
+
+invariant "cache references match the near queue"
+  forall j: cache_t do
+    cache[j].refs = (sum_refs(j))
+  endforall;
+
+invariant "held cells lie in their window"
+  forall x: slot_t do
+    slot[x].state != HELD & slot[x].state != RESERVED
+    | distance(slot[x].cell.seq, current_expected(conn_of(x))) < size
+  endforall;
+
+invariant "every accepted cell released once drained"
+  quiescent() ->
+  forall c: conn_t do forall n: index_t do accepted[c][n] = released[c][n] endforall endforall;
+
+liveness "drains"
+  quiescent();
