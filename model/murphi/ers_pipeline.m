@@ -13,6 +13,7 @@ const
   cache_entries: 2;
   sends: 2;
   other_sends: 2;
+  -- copies of a cell: 1 on link 0, 2 on link 1, 3 on both
   copy_modes: 3;
   ingress_restarts: 0;
   link_resets: 0;
@@ -51,7 +52,6 @@ type
   state_t: enum { FREE, RESERVED, HELD, DONE };
   buffer_t: enum { EMPTY, ARRIVED, ACCEPTED };
   fill_t: enum { INVALID, MISSING, ARRIVING, VALID };
-  list_t: enum { NOW_LIST, FINE_LIST, COARSE_LIST };
 
   cell_t: record
     conn: conn_t;
