@@ -55,7 +55,9 @@ module ers_near_queue
   logic [NQ_W-1:0]       entry_cache [NQ_ENTRIES];
 
   // Two staging registers in front of the cache acquire. A drainer's cell is taken while a register is
-  // free at the start of the cycle, so the take does not wait for the acquire's answer from the cache.
+  // free at the start of the cycle, so the take does not wait for the acquire's answer from the cache. The
+  // acquire offers the other register after a miss, so a cell whose connection is cached goes ahead of one
+  // whose fill is under way.
   logic [1:0]            stage_valid;
   logic [CONN_W-1:0]     stage_conn [2];
   logic [SEQ_W-1:0]      stage_seq [2];
@@ -63,6 +65,7 @@ module ers_near_queue
   logic [PLANE_W-1:0]    stage_plane [2];
   logic                  stage_head;
   logic                  stage_tail;
+  logic                  miss;
 
   // cell accepted by the cache, inserted in the next cycle
   logic                  ins_valid;
@@ -87,7 +90,9 @@ module ers_near_queue
   assign acq_valid = stage_valid[stage_head] & room;
   assign acq_conn = stage_conn[stage_head];
   assign accept = acq_valid & acq_ready;
+  assign miss = acq_valid & ~acq_ready;
   assign stage_load = ~&stage_valid;
+  assign stage_tail = stage_valid[0];
 
   // round robin over the drainers: the lowest holding bank above the last winner, else the lowest
   logic [NUM_BANKS-1:0] rr_above;
@@ -121,14 +126,12 @@ module ers_near_queue
       rr_above <= '0;
       stage_valid <= '0;
       stage_head <= 1'b0;
-      stage_tail <= 1'b0;
       ins_valid <= 1'b0;
     end else begin
       if (stage_load & any_hold) begin
         rr_above <= ~(winner | (winner - NUM_BANKS'(1)));
-        stage_tail <= ~stage_tail;
       end
-      if (accept) begin
+      if (accept | miss | ~stage_valid[stage_head]) begin
         stage_head <= ~stage_head;
       end
       for (int k = 0; k < 2; k++) begin
