@@ -97,23 +97,6 @@ module ers_classifier
   localparam int DROP_BEYOND = 4;
   localparam int DROP_LATE = 5;
 
-  // parallel-prefix sum, so that the time and sequence distances do not ripple
-  function automatic logic [TIME_W-1:0] sum(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b,
-                                            input logic carry);
-    logic [TIME_W-1:0] half;
-    logic [TIME_W-1:0] group_generate;
-    logic [TIME_W-1:0] group_propagate;
-    half = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (half[0] & carry);
-    group_propagate = half;
-    for (int step = 1; step < TIME_W; step = step * 2) begin
-      group_generate = group_generate | (group_propagate & (group_generate << step));
-      group_propagate = group_propagate & (group_propagate << step);
-    end
-    sum = half ^ {group_generate[TIME_W-2:0], carry};
-  endfunction
-
   logic even;
   logic odd;
 
@@ -307,6 +290,38 @@ module ers_classifier
     end
   end
 
+  // Expected number from the cache, looked up with the stage's connection. Cache updates of the next odd cycle
+  // are forwarded there; none lands in an even cycle.
+  logic [NQ_ENTRIES-1:0] cam_match;
+  logic cam_hit;
+  logic [NQ_W-1:0] cam_idx;
+  logic [SEQ_W-1:0] cam_expected;
+
+  always_comb begin
+    cam_hit = 1'b0;
+    cam_idx = '0;
+    cam_expected = '0;
+    for (int i = 0; i < NQ_ENTRIES; i++) begin
+      cam_match[i] = cache_valid[i] && (cache_conn[i] == b_conn);
+      cam_hit = cam_hit | cam_match[i];
+      cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
+      cam_expected = cam_expected | (cam_match[i] ? cache_entry[i][ENT_EXP_LSB +: SEQ_W] : '0);
+    end
+  end
+
+  // lead of the due time over this cycle's timebase, timestamp + offset - T in one carry-save step
+  logic [TIME_W-1:0] lead_sum;
+  logic [TIME_W-2:0] lead_carry;
+  logic [TIME_W-1:0] lead;
+
+  always_comb begin
+    logic [TIME_W-1:0] offset;
+    offset = TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
+    lead_sum = b_timestamp ^ offset ^ ~timebase;
+    lead_carry = (TIME_W-1)'((b_timestamp & offset) | (b_timestamp & ~timebase) | (offset & ~timebase));
+    lead = lead_sum + {lead_carry, 1'b1};
+  end
+
   // stage c: slot, due time, window
   logic c_valid;
   logic c_ring;
@@ -328,6 +343,12 @@ module ers_classifier
   logic [ENT_EXP_LSB-1:0] c_entry_low;
   logic [SEQ_W-1:0] c_table_expected;
   logic c_hit_now;
+  logic c_hit;
+  logic [NQ_ENTRIES-1:0] c_match;
+  logic [NQ_W-1:0] c_idx;
+  logic [SEQ_W-1:0] c_cache_expected;
+  logic [TIME_W-1:0] c_lead;
+  logic [TIME_W-1:0] c_time;
 
   assign c_hit_now = snoop_hit(c_conn, tbl_wr_valid, tbl_wr_row);
 
@@ -359,7 +380,13 @@ module ers_classifier
     c_window_mask <= window_mask;
     c_bank <= slot[BANK_W-1:0];
     c_row <= slot[SLOT_W-1:BANK_W];
-    c_due <= sum(b_timestamp, TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]), 1'b0);
+    c_due <= b_timestamp + TIME_W'(b_entry[ENT_OFFSET_LSB +: 12]);
+    c_lead <= lead;
+    c_time <= timebase;
+    c_hit <= cam_hit;
+    c_match <= cam_match;
+    c_idx <= cam_idx;
+    c_cache_expected <= cam_expected;
     c_bank_in_window <= bank_in_window;
     c_row_in_window <= row_in_window;
     c_base <= base & ~slot_mask;
@@ -410,57 +437,46 @@ module ers_classifier
   logic apply_tack;
   logic apply_ring;
 
-  // expected number from the cache, with this cycle's own write forwarded
-  logic [NQ_ENTRIES-1:0] cam_match;
-  logic cam_hit;
-  logic [NQ_W-1:0] cam_idx;
-  logic [SEQ_W-1:0] cam_expected;
+  // Time tests for the timebase of stage c and for one and two nanoseconds later. The decision takes the one
+  // that matches its own timebase, and retries a cell after a timebase jump.
+  function automatic logic early_test(input logic [TIME_W-1:0] value);
+    early_test = !value[TIME_W-1] && (value[TIME_W-2:13] != '0);
+  endfunction
+
+  function automatic logic coarse_test(input logic [15:0] value);
+    coarse_test = !value[15] && ((value & 16'h7fe0) != '0);
+  endfunction
+
+  logic [2:0][TIME_W-1:0] lead_step;
+  logic [SEQ_W-1:0] expected_now_late;
+  logic own_forward;
+
+  assign lead_step[0] = c_lead;
+  assign lead_step[1] = c_lead - TIME_W'(1);
+  assign lead_step[2] = c_lead - TIME_W'(2);
+  assign own_forward = apply_cache_write && ((o_hot & c_match) != '0);
 
   always_comb begin
-    cam_hit = 1'b0;
-    cam_idx = '0;
-    cam_expected = '0;
-    for (int i = 0; i < NQ_ENTRIES; i++) begin
-      logic [SEQ_W-1:0] value;
-      cam_match[i] = cache_valid[i] && (cache_conn[i] == c_conn);
-      value = cache_entry[i][ENT_EXP_LSB +: SEQ_W];
-      if (apply_cache_write && o_hot[i]) begin
-        value = o_data[ENT_EXP_LSB +: SEQ_W];
-      end
-      cam_hit = cam_hit | cam_match[i];
-      cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
-      cam_expected = cam_expected | (cam_match[i] ? value : '0);
+    if (c_hit) begin
+      expected_now_late = own_forward ? o_data[ENT_EXP_LSB +: SEQ_W] : c_cache_expected;
+    end else if (c_hit_now) begin
+      expected_now_late = tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
+    end else begin
+      expected_now_late = c_table_expected;
     end
   end
 
-  // Time tests for the timebase of this cycle and for one nanosecond later. The decision in the next cycle
-  // takes the one that matches its timebase, and retries a cell after a timebase jump.
-  logic [TIME_W-1:0] time_next;
-  logic [TIME_W-1:0] lead_now;
-  logic [TIME_W-1:0] lead_next;
-  logic [15:0] coarse_now;
-  logic [15:0] coarse_next;
-
-  assign time_next = sum(timebase, TIME_W'(1), 1'b0);
-  assign lead_now = sum(c_due, ~timebase, 1'b1);
-  assign lead_next = sum(c_due, ~timebase, 1'b0);
-  assign coarse_now = 16'(sum(TIME_W'(c_due[TIME_W-1:8]), TIME_W'(~timebase[TIME_W-1:8]), 1'b1));
-  assign coarse_next = 16'(sum(TIME_W'(c_due[TIME_W-1:8]), TIME_W'(~time_next[TIME_W-1:8]), 1'b1));
-
-  // delta > 8191 or dc >= 32, both signed
-  function automatic logic early_test(input logic [TIME_W-1:0] lead, input logic [15:0] coarse);
-    early_test = (!lead[TIME_W-1] && (lead[TIME_W-2:13] != '0)) || (!coarse[15] && ((coarse & 16'h7fe0) != '0));
-  endfunction
-
-  logic c_hit;
-  logic [NQ_ENTRIES-1:0] c_match;
   logic [SEQ_W-1:0] c_expected;
+  logic [SEQ_W-1:0] c_distance;
+  logic [SEQ_W-1:0] c_distance_updated;
   logic c_reserved;
   logic c_reserved_in_window;
-  logic [TIME_W-1:0] c_time;
-  logic [TIME_W-1:0] c_time_next;
-  logic [1:0] c_early;
-  logic [1:0] c_ahead;
+  logic [2:0][TIME_W-1:0] c_time_step;
+  logic [2:0] c_early;
+  logic [2:0] c_ahead;
+  logic [15:0] c_coarse;
+  logic [15:0] c_coarse_carry;
+  logic [2:1] c_coarse_wrap;
   logic su_hit;
   logic [1:0] su_next;
 
@@ -475,21 +491,20 @@ module ers_classifier
 
   // the previous decision's reservation lands at the end of this cycle, after the queries
   always_ff @(posedge late_clk) begin
-    c_hit <= cam_hit;
-    c_match <= cam_match;
     c_reserved <= apply_reserve && (o_bank == c_bank) && (o_row == c_row);
     c_reserved_in_window <= apply_reserve && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
-    if (cam_hit) begin
-      c_expected <= cam_expected;
-    end else if (c_hit_now) begin
-      c_expected <= tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
-    end else begin
-      c_expected <= c_table_expected;
+    c_expected <= expected_now_late;
+    c_distance <= c_seq - expected_now_late;
+    c_distance_updated <= c_seq - upd_expected;
+    for (int k = 0; k < 3; k++) begin
+      c_time_step[k] <= c_time + TIME_W'(k);
+      c_early[k] <= early_test(lead_step[k]);
+      c_ahead[k] <= !lead_step[k][TIME_W-1] && (lead_step[k] != '0);
     end
-    c_time <= timebase;
-    c_time_next <= time_next;
-    c_early <= {early_test(lead_next, coarse_next), early_test(lead_now, coarse_now)};
-    c_ahead <= {!lead_next[TIME_W-1] && (lead_next != '0), !lead_now[TIME_W-1] && (lead_now != '0)};
+    c_coarse <= c_due[TIME_W-1:8] - c_time[TIME_W-1:8];
+    c_coarse_carry <= c_due[TIME_W-1:8] + ~c_time[TIME_W-1:8];
+    c_coarse_wrap[1] <= c_time[7:0] == 8'hff;
+    c_coarse_wrap[2] <= c_time[7:1] == 7'h7f;
   end
 
   // updates of the scheduler in the odd cycle, forwarded to the decision
@@ -500,7 +515,7 @@ module ers_classifier
     if (rst) begin
       upd_hit <= 1'b0;
     end else begin
-      upd_hit <= upd_valid && cam_hit && (upd_idx == cam_idx);
+      upd_hit <= upd_valid && c_hit && (upd_idx == c_idx);
     end
     upd_value <= upd_expected;
   end
@@ -516,13 +531,11 @@ module ers_classifier
 
   // decision, even cycle
   logic ring_stale;
-  logic time_same;
-  logic time_step;
+  logic [2:0] time_step;
   logic time_jump;
+  logic coarse_early;
   logic too_early;
   logic ahead;
-  logic [SEQ_W-1:0] distance_cached;
-  logic [SEQ_W-1:0] distance_updated;
   logic [SEQ_W-1:0] distance;
   logic [SEQ_W-1:0] expected_now;
   logic in_window;
@@ -536,15 +549,28 @@ module ers_classifier
   logic [5:0] drop;
   logic ring_ok;
 
-  assign time_same = timebase == c_time;
-  assign time_step = timebase == c_time_next;
-  assign time_jump = !time_same && !time_step;
-  assign too_early = time_same ? c_early[0] : c_early[1];
-  assign ahead = time_same ? c_ahead[0] : c_ahead[1];
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      time_step[k] = timebase == c_time_step[k];
+    end
+    time_jump = time_step == '0;
+    if (time_step[0]) begin
+      coarse_early = coarse_test(c_coarse);
+      too_early = c_early[0];
+      ahead = c_ahead[0];
+    end else if (time_step[1]) begin
+      coarse_early = coarse_test(c_coarse_wrap[1] ? c_coarse_carry : c_coarse);
+      too_early = c_early[1];
+      ahead = c_ahead[1];
+    end else begin
+      coarse_early = coarse_test(c_coarse_wrap[2] ? c_coarse_carry : c_coarse);
+      too_early = c_early[2];
+      ahead = c_ahead[2];
+    end
+    too_early = too_early || coarse_early;
+  end
 
-  assign distance_cached = SEQ_W'(sum(TIME_W'(c_seq), TIME_W'(~c_expected), 1'b1));
-  assign distance_updated = SEQ_W'(sum(TIME_W'(c_seq), TIME_W'(~upd_value), 1'b1));
-  assign distance = upd_hit ? distance_updated : distance_cached;
+  assign distance = upd_hit ? c_distance_updated : c_distance;
   assign expected_now = upd_hit ? upd_value : c_expected;
   assign in_window = (distance & ~c_window_mask) == '0;
   assign behind = distance[SEQ_W-1];
@@ -660,7 +686,7 @@ module ers_classifier
     o_bank <= c_bank;
     o_row <= c_row;
     o_due <= c_due;
-    o_hot <= c_match;
+    o_hot <= c_match & cache_valid;
     o_refused <= c_ring && !ring_ok;
     if (c_ring) begin
       o_data <= (treq_write && ring_ok) ? ring_entry : stored;

@@ -206,8 +206,9 @@ module ers_conn_cache
   assign wb_request = (needs_wb & wb_hot) != '0;
 
   // Entries. A classifier write to an unused entry drops the copy, since the table holds the new entry. The
-  // classifier's entry was looked up two cycles before its write; an entry reallocated since then is left out
-  // by its valid bit, which stays low for at least the two cycles of the fill after an allocation.
+  // classifier looks its entry up three cycles before the write and drops it when it is invalid in the cycle
+  // before; here it is dropped when invalid in the cycle of the write. An allocation keeps the valid bit low
+  // for at least the two cycles of the fill, so an entry reallocated since the lookup is never written.
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;

@@ -22,6 +22,15 @@ module ers_data_tb #(
 
   always #0.333 core_clk = ~core_clk;
 
+  // timebase at 1 ns per ns while running
+  bit timebase_running = 1'b0;
+
+  always #1 begin
+    if (timebase_running) begin
+      timebase = timebase + 24'd1;
+    end
+  end
+
   ers_slice #(
     .NUM_BANKS (NUM_BANKS)
   ) dut (
@@ -111,6 +120,45 @@ module ers_data_tb #(
     end
     if (debug && dut.cls_take != '0) begin
       $display("%0d take %b", cycle, dut.cls_take);
+    end
+  end
+
+  // every decision's time tests against the timebase of its own cycle; after a jump the cell is retried
+  int time_checked [3];
+  int time_sensitive = 0;
+  int time_jumps = 0;
+
+  always @(negedge core_clk) begin
+    if (dut.u_classifier.even && dut.u_classifier.c_valid && !dut.u_classifier.c_ring) begin
+      logic signed [TIME_W-1:0] lead;
+      logic signed [15:0] coarse;
+      bit early;
+      lead = dut.u_classifier.c_due - dut.now;
+      coarse = dut.u_classifier.c_due[TIME_W-1:8] - dut.now[TIME_W-1:8];
+      early = (lead > 24'sd8191) || (coarse >= 16'sd32);
+      begin
+        logic [TIME_W-1:0] earlier;
+        logic signed [TIME_W-1:0] lead_before;
+        logic signed [15:0] coarse_before;
+        earlier = dut.now - 24'd1;
+        lead_before = dut.u_classifier.c_due - earlier;
+        coarse_before = dut.u_classifier.c_due[TIME_W-1:8] - earlier[TIME_W-1:8];
+        if ((((lead_before > 24'sd8191) || (coarse_before >= 16'sd32)) != early) || ((lead_before > 0) != (lead > 0))) begin
+          time_sensitive++;
+        end
+      end
+      if (dut.u_classifier.time_jump) begin
+        time_jumps++;
+        check(dut.u_classifier.retry, "decision after a timebase jump retried");
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          if (dut.u_classifier.time_step[k]) begin
+            time_checked[k]++;
+          end
+        end
+        check(dut.u_classifier.too_early == early, $sformatf("early test at lead %0d, coarse %0d", lead, coarse));
+        check(dut.u_classifier.ahead == (lead > 24'sd0), $sformatf("ahead test at lead %0d", lead));
+      end
     end
   end
 
@@ -438,6 +486,89 @@ module ers_data_tb #(
     send_cell(0, 9, 401, int'(T0), 1'b0, make_payload(13));
     wait_cycles(30);
     check(slot_state(65) == SLOT_HELD, "seq 401 held after the link reset");
+
+    // early limit with a running timebase, due times either side of the start of coarse bin T[23:8] + 32
+    timebase = 24'h010010;
+    timebase_running = 1'b1;
+    for (int l = 0; l < LINKS; l++) begin
+      table_access(1'b1, 30 + l, make_entry(1'b1, 576 + 16 * l, 4, 0, 0), result, refused);
+    end
+    previous = count(CNT_ACCEPTED0) + count(CNT_ACCEPTED0 + 1) + count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
+    previous_credits = count(CNT_DROP_EARLY);
+    for (int l = 0; l < LINKS; l++) begin
+      automatic int link = l;
+      fork
+        for (int k = 0; k < 12; k++) begin
+          send_cell(link, 30 + link, k, int'({timebase[TIME_W-1:8] + 16'd32, 8'h00}) - 7 + (3 * k + link) % 14, 1'b0,
+                    make_payload(20 + k));
+        end
+      join_none
+    end
+    wait fork;
+    wait_cycles(30);
+    idx = count(CNT_ACCEPTED0) + count(CNT_ACCEPTED0 + 1) + count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
+    check(idx > previous && count(CNT_DROP_EARLY) > previous_credits, "cells on both sides of the early limit");
+    check(idx - previous + count(CNT_DROP_EARLY) - previous_credits == 4 * 12, "cells at the early limit accepted or early");
+
+    // Due times at the start of coarse bin T[23:8] + 32 while the low byte of T wraps, from a start set anew
+    // for each cell. A cell decided before the wrap is early, one decided after it is not.
+    table_access(1'b1, 34, make_entry(1'b1, 640, 4, 0, 0), result, refused);
+    previous = count(CNT_ACCEPTED0) + count(CNT_ACCEPTED0 + 1) + count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
+    previous_credits = count(CNT_DROP_EARLY);
+    for (int k = 0; k < 64; k++) begin
+      logic [TIME_W-1:0] start;
+      timebase_running = 1'b0;
+      start = {timebase[TIME_W-1:8] + 16'd1, 8'hf0 + 8'(k % 16)};
+      timebase = start;
+      timebase_running = 1'b1;
+      send_cell(k % LINKS, 34, k % 16, int'({start[TIME_W-1:8] + 16'd32, 8'h00}) + k % 3, 1'b0, make_payload(30 + k));
+      wait_cycles(12);
+    end
+    wait_cycles(30);
+    idx = count(CNT_ACCEPTED0) + count(CNT_ACCEPTED0 + 1) + count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
+    check(idx > previous && count(CNT_DROP_EARLY) > previous_credits, "cells on both sides of the wrap of T");
+
+    // restart behind an empty window around delta 0, one connection each
+    previous = count(CNT_RESTART);
+    previous_credits = count(CNT_DROP_LATE);
+    for (int k = 0; k < 24; k++) begin
+      table_access(1'b1, 40 + k, make_entry(1'b1, 704 + 4 * k, 2, 1000, 0), result, refused);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      automatic int link = l;
+      fork
+        for (int k = 0; k < 6; k++) begin
+          send_cell(link, 40 + 6 * link + k, 500, int'(timebase) + 2 + (3 * k + link) % 14, 1'b0, make_payload(40 + k));
+        end
+      join_none
+    end
+    wait fork;
+    wait_cycles(30);
+    check(count(CNT_RESTART) > previous && count(CNT_DROP_LATE) > previous_credits, "behind cells on both sides of delta 0");
+    check(count(CNT_RESTART) - previous + count(CNT_DROP_LATE) - previous_credits == 24, "behind cells restarted or late");
+    for (int k = 0; k < 48; k++) begin
+      send_cell(k % LINKS, 40, 400, int'(timebase) + 4 + k % 9, 1'b0, make_payload(50 + k));
+    end
+    wait_cycles(30);
+
+    // a timebase jump between the time tests and the decision retries the cell
+    timebase_running = 1'b0;
+    previous = count(CNT_ACCEPTED0 + 1);
+    previous_credits = time_jumps;
+    fork
+      send_cell(1, 30, 15, int'(timebase) + 1000, 1'b0, make_payload(60));
+      begin
+        while (!(dut.u_classifier.c_valid && !dut.u_classifier.c_ring && dut.u_classifier.odd)) begin
+          @(negedge core_clk);
+        end
+        timebase = timebase + 24'd100;
+      end
+    join
+    wait_cycles(30);
+    check(time_jumps > previous_credits, "timebase jump seen by a decision");
+    check(count(CNT_ACCEPTED0 + 1) == previous + 1, "cell accepted after its retry");
+    $display("time tests checked: %0d at T, %0d at T+1, %0d at T+2, %0d where one ns decides, %0d jumps",
+             time_checked[0], time_checked[1], time_checked[2], time_sensitive, time_jumps);
 
     if (errors == 0) begin
       $display("BENCH PASS");
