@@ -50,50 +50,72 @@ module ers_crossbar
 
   assign odd = phase;
 
-  // pick in the odd cycle, abandons first
-  logic [PLANE_W-1:0] pointer;
-  logic [PLANE_W-1:0] store_pick;
-  logic store_any;
-  logic [PLANE_W-1:0] abandon_pick;
+  // pick in the odd cycle, abandons first, stores in round robin from the link after the last one
+  logic [LINKS-1:0] above;
+  logic [LINKS-1:0] store_above;
+  logic [LINKS-1:0] store_hot;
+  logic [LINKS-1:0] abandon_hot;
+  logic [LINKS-1:0] grant;
   logic abandon_any;
+  logic store_any;
+
+  function automatic logic [LINKS-1:0] lowest(input logic [LINKS-1:0] candidates);
+    logic [LINKS-1:0] below;
+    below[0] = 1'b0;
+    for (int l = 1; l < LINKS; l++) begin
+      below[l] = below[l-1] | candidates[l-1];
+    end
+    lowest = candidates & ~below;
+  endfunction
+
+  assign store_above = store_request & above;
+  assign store_hot = lowest((store_above != '0) ? store_above : store_request);
+  assign abandon_hot = lowest(abandon_request);
+  assign abandon_any = abandon_request != '0;
+  assign store_any = store_request != '0;
+  assign grant = abandon_any ? abandon_hot : store_hot;
+
+  // selected cell, one-hot multiplexers
+  logic [PLANE_W-1:0] grant_link;
+  logic [BANK_W-1:0] grant_bank;
+  logic [ROW_W-1:0] grant_row;
+  logic [TIME_W-1:0] grant_due;
+  logic [CONN_W-1:0] grant_conn;
+  logic [SEQ_W-1:0] grant_seq;
 
   always_comb begin
-    store_pick = '0;
-    store_any = 1'b0;
-    for (int k = LINKS - 1; k >= 0; k--) begin
-      logic [PLANE_W-1:0] n;
-      n = pointer + PLANE_W'(k);
-      if (store_request[n]) begin
-        store_pick = n;
-        store_any = 1'b1;
-      end
-    end
-    abandon_pick = '0;
-    abandon_any = 1'b0;
-    for (int k = LINKS - 1; k >= 0; k--) begin
-      if (abandon_request[k]) begin
-        abandon_pick = PLANE_W'(k);
-        abandon_any = 1'b1;
-      end
+    grant_link = '0;
+    grant_bank = '0;
+    grant_row = '0;
+    grant_due = '0;
+    grant_conn = '0;
+    grant_seq = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      grant_link = grant_link | (grant[l] ? PLANE_W'(l) : '0);
+      grant_bank = grant_bank | (grant[l] ? slot_bank[l] : '0);
+      grant_row = grant_row | (grant[l] ? slot_row[l] : '0);
+      grant_due = grant_due | (grant[l] ? slot_due[l] : '0);
+      grant_conn = grant_conn | (grant[l] ? slot_conn[l] : '0);
+      grant_seq = grant_seq | (grant[l] ? slot_seq[l] : '0);
     end
   end
 
   logic sel_store;
   logic sel_abandon;
   logic [PLANE_W-1:0] sel_link;
-  logic [SEQ_W-1:0] sel_seq;
   logic [NUM_BANKS-1:0] sel_bank;
+  logic [ROW_W-1:0] sel_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sel_store <= 1'b0;
       sel_abandon <= 1'b0;
-      pointer <= '0;
+      above <= '0;
     end else if (odd) begin
       sel_abandon <= abandon_any;
       sel_store <= !abandon_any && store_any;
       if (!abandon_any && store_any) begin
-        pointer <= store_pick + PLANE_W'(1);
+        above <= ~(store_hot | (store_hot - LINKS'(1)));
       end
     end else begin
       sel_abandon <= 1'b0;
@@ -101,17 +123,18 @@ module ers_crossbar
     end
   end
 
+  // the insert fields have the scheduler as their only load, the bank and row copies the banks
   always_ff @(posedge clk) begin
     if (odd) begin
-      sel_link <= abandon_any ? abandon_pick : store_pick;
-      ins_bank <= slot_bank[abandon_any ? abandon_pick : store_pick];
+      sel_link <= grant_link;
+      ins_bank <= grant_bank;
+      ins_row <= grant_row;
+      ins_due <= grant_due;
+      ins_conn <= grant_conn;
+      sel_row <= grant_row;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        sel_bank[b] <= slot_bank[abandon_any ? abandon_pick : store_pick] == BANK_W'(b);
+        sel_bank[b] <= grant_bank == BANK_W'(b);
       end
-      ins_row <= slot_row[abandon_any ? abandon_pick : store_pick];
-      ins_due <= slot_due[abandon_any ? abandon_pick : store_pick];
-      ins_conn <= slot_conn[abandon_any ? abandon_pick : store_pick];
-      sel_seq <= slot_seq[store_pick];
     end
   end
 
@@ -119,8 +142,8 @@ module ers_crossbar
     store_take = '0;
     abandon_take = '0;
     for (int l = 0; l < LINKS; l++) begin
-      store_take[l] = odd && !abandon_any && store_any && (store_pick == PLANE_W'(l));
-      abandon_take[l] = odd && abandon_any && (abandon_pick == PLANE_W'(l));
+      store_take[l] = odd && !abandon_any && store_hot[l];
+      abandon_take[l] = odd && abandon_hot[l];
     end
   end
 
@@ -131,9 +154,9 @@ module ers_crossbar
   assign store_valid = sel_store ? sel_bank : '0;
   assign update_hot = (sel_store || sel_abandon) ? sel_bank : '0;
 
-  assign store_row = ins_row;
+  assign store_row = sel_row;
   assign write_valid = sel_store;
-  assign update_row = ins_row;
+  assign update_row = sel_row;
   assign ev_valid = sel_store || sel_abandon;
   assign ev_conn = ins_conn;
   assign count_discard = sel_abandon;
@@ -172,11 +195,13 @@ module ers_crossbar
     assign store_payload[j] = slice_q;
   end
 
+  // Descriptor fields, loaded with the pick. They hold through the data cycle of the write, since the next
+  // pick loads them at the end of it.
   logic desc_clk;
 
   ers_clock_gate u_gate_desc (
     .clk         (clk),
-    .enable      (sel_store),
+    .enable      (odd),
     .test_enable (scan_en),
     .gclk        (desc_clk)
   );
@@ -185,7 +210,7 @@ module ers_crossbar
   logic [DESC_W-1:9] desc_q;
 
   always_ff @(posedge desc_clk) begin
-    desc_q <= {ins_conn, sel_seq, ins_due, sel_link, 3'b000};
+    desc_q <= {grant_conn, grant_seq, grant_due, grant_link, 3'b000};
   end
 
   assign store_desc = {desc_q, ins_link};
