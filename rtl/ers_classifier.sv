@@ -290,8 +290,7 @@ module ers_classifier
     end
   end
 
-  // Expected number from the cache, looked up with the stage's connection. Cache updates of the next odd cycle
-  // are forwarded there; none lands in an even cycle.
+  // cache lookup for stage c; cache updates land only in odd cycles, so those of the next one are forwarded there
   logic [NQ_ENTRIES-1:0] cam_match;
   logic cam_hit;
   logic [NQ_W-1:0] cam_idx;
@@ -437,8 +436,8 @@ module ers_classifier
   logic apply_tack;
   logic apply_ring;
 
-  // Time tests for the timebase of stage c and for one and two nanoseconds later. The decision takes the one
-  // that matches its own timebase, and retries a cell after a timebase jump.
+  // time tests for the timebase of stage c and for one and two ns later; the decision takes the one that
+  // matches its own timebase, and retries a cell after a timebase jump
   function automatic logic early_test(input logic [TIME_W-1:0] value);
     early_test = !value[TIME_W-1] && (value[TIME_W-2:13] != '0);
   endfunction

@@ -101,9 +101,9 @@ module ers_conn_cache
     victim_valid = (empty | reusable) != '0;
   end
 
-  // A miss is registered and allocated in the next cycle, so that the scheduler's late acquire stays off
-  // the table arbitration. The connection cannot turn present in between, because only this allocation
-  // makes it present; a read without a victim is dropped.
+  // a miss is allocated in the next cycle, so that the scheduler's late acquire stays off the table
+  // arbitration; only this allocation can make the connection present in between, and a read without a
+  // victim is dropped
   logic miss_q;
   logic [CONN_W-1:0] miss_conn;
 
@@ -121,8 +121,8 @@ module ers_conn_cache
   assign fill_conn = (fill_state == FILL_IDLE) ? miss_conn : fill_conn_q;
   assign fill_done = (fill_state == FILL_DATA);
 
-  // Only the classifier writes a connection that is being filled: a write-back needs a valid entry, and
-  // a valid entry makes the connection present.
+  // only the classifier writes a connection that is being filled, since a write-back needs a valid entry and
+  // a valid entry makes the connection present
   assign fill_hit = entry_write && (entry_write_conn == fill_conn_q);
 
   always_comb begin
@@ -167,9 +167,8 @@ module ers_conn_cache
     end
   end
 
-  // Write-back candidate and its data, taken one cycle ahead; an entry with no reference does not change.
-  // The candidate moves off the entry in flight whenever another one waits, so that the pick does not
-  // wait for the grant.
+  // write-back candidate and its data, taken one cycle ahead, since an entry with no reference does not
+  // change; the pick moves off the entry in flight when another one waits, so it does not wait for the grant
   logic [NQ_ENTRIES-1:0] needs_wb;
   logic [NQ_ENTRIES-1:0] wb_hot;
   logic [NQ_ENTRIES-1:0] wb_other;
@@ -205,10 +204,10 @@ module ers_conn_cache
 
   assign wb_request = (needs_wb & wb_hot) != '0;
 
-  // Entries. A classifier write to an unused entry drops the copy, since the table holds the new entry. The
+  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry. The
   // classifier looks its entry up three cycles before the write and drops it when it is invalid in the cycle
-  // before; here it is dropped when invalid in the cycle of the write. An allocation keeps the valid bit low
-  // for at least the two cycles of the fill, so an entry reallocated since the lookup is never written.
+  // before, and the entry drops it when invalid in the cycle of the write. An allocation keeps the valid bit
+  // low for the two cycles of the fill at least, so an entry reallocated since the lookup is never written.
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;

@@ -195,8 +195,8 @@ module ers_crossbar
     assign store_payload[j] = slice_q;
   end
 
-  // Descriptor fields, loaded with the pick. They hold through the data cycle of the write, since the next
-  // pick loads them at the end of it.
+  // descriptor fields, loaded with the pick; they hold through the data cycle of the write, since the next
+  // pick loads them at its end
   logic desc_clk;
 
   ers_clock_gate u_gate_desc (
