@@ -51,7 +51,7 @@ module ers_conn_cache
     lowest = candidates & ~below;
   endfunction
 
-  // fill, one at a time
+  // fill, one at a time; the next one is allocated in the data cycle of the last
   typedef enum logic [1:0] {
     FILL_IDLE,
     FILL_REQUEST,
@@ -116,9 +116,9 @@ module ers_conn_cache
     miss_conn <= acq_conn;
   end
 
-  assign allocate = miss_q && victim_valid && (fill_state == FILL_IDLE);
+  assign allocate = miss_q && victim_valid && ((fill_state == FILL_IDLE) || (fill_state == FILL_DATA));
   assign fill_request = allocate || (fill_state == FILL_REQUEST);
-  assign fill_conn = (fill_state == FILL_IDLE) ? miss_conn : fill_conn_q;
+  assign fill_conn = (fill_state == FILL_REQUEST) ? fill_conn_q : miss_conn;
   assign fill_done = (fill_state == FILL_DATA);
 
   // only the classifier writes a connection that is being filled, since a write-back needs a valid entry and
@@ -151,7 +151,13 @@ module ers_conn_cache
           end
         end
         FILL_WAIT: fill_state <= FILL_DATA;
-        default: fill_state <= FILL_IDLE;
+        default: begin
+          if (allocate) begin
+            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+          end else begin
+            fill_state <= FILL_IDLE;
+          end
+        end
       endcase
     end
   end
