@@ -186,6 +186,7 @@ module ers_sched
 
   // store insert
   logic [1:0]                 ins_kind;
+  logic [NUM_BANKS-1:0]       fix_room;
   logic [NUM_BANKS-1:0]       ins_push;
   logic [NUM_BANKS-1:0][8:0]  cand_now;
   logic [NUM_BANKS-1:0][8:0]  cand_fine;
@@ -214,8 +215,11 @@ module ers_sched
   logic [8:0] link_fine;
   logic [8:0] link_coarse;
   logic [8:0] link_park;
+  logic       link_room;
+  logic       link_append;
 
   always_ff @(posedge clk) begin
+    link_room <= fix_room[ins_bank];
     link_kind <= ins_kind;
     link_now <= cand_now[ins_bank];
     link_fine <= cand_fine[ins_bank];
@@ -232,7 +236,9 @@ module ers_sched
     endcase
   end
 
-  assign ins_link = {~ins_head[8], ins_head[7:0]};
+  // a store to a due-now list or fine bin that holds cells goes to its tail while its bank has a fixup free
+  assign link_append = link_room & (((link_kind == KIND_NOW) & link_now[8]) | ((link_kind == KIND_FINE) & link_fine[8]));
+  assign ins_link = link_append ? 9'h100 : {~ins_head[8], ins_head[7:0]};
 
   // banks
   logic [NUM_BANKS-1:0]              rescue_req;
@@ -257,6 +263,8 @@ module ers_sched
       .ins_fine_index   (ins_due[8:4]),
       .ins_coarse_index (ins_due[12:8]),
       .ins_row          (ins_row),
+      .store_append     (link_append),
+      .fix_room         (fix_room[bank]),
       .cand_now         (cand_now[bank]),
       .cand_fine        (cand_fine[bank]),
       .cand_coarse      (cand_coarse[bank]),

@@ -12,6 +12,8 @@ module ers_wheel_bank
   input  logic [4:0]          ins_fine_index,
   input  logic [4:0]          ins_coarse_index,
   input  logic [ROW_W-1:0]    ins_row,
+  input  logic                store_append,
+  output logic                fix_room,
   output logic [8:0]          cand_now,
   output logic [8:0]          cand_fine,
   output logic [8:0]          cand_coarse,
@@ -47,10 +49,15 @@ module ers_wheel_bank
   localparam logic [1:0] KIND_COARSE = 2'd2;
   localparam logic [1:0] KIND_PARK = 2'd3;
 
-  localparam logic [1:0] TAG_NONE = 2'd0;
-  localparam logic [1:0] TAG_WALK = 2'd1;
-  localparam logic [1:0] TAG_DRAIN = 2'd2;
-  localparam logic [1:0] TAG_RESCUE = 2'd3;
+  localparam logic [2:0] TAG_NONE = 3'd0;
+  localparam logic [2:0] TAG_WALK = 3'd1;
+  localparam logic [2:0] TAG_DRAIN = 3'd2;
+  localparam logic [2:0] TAG_RESCUE = 3'd3;
+  localparam logic [2:0] TAG_FIX = 3'd4;
+
+  localparam logic [1:0] FIX_IDLE = 2'd0;
+  localparam logic [1:0] FIX_WAIT = 2'd1;
+  localparam logic [1:0] FIX_WRITE = 2'd2;
 
   localparam logic [1:0] WALK_IDLE = 2'd0;
   localparam logic [1:0] WALK_WAIT = 2'd1;
@@ -90,6 +97,8 @@ module ers_wheel_bank
   logic                grant_walk_write;
   logic                grant_drain;
   logic                grant_walk_read;
+  logic                grant_fix_read;
+  logic                grant_fix_write;
 
   // engines
   logic [1:0]          walk_state;
@@ -102,6 +111,21 @@ module ers_wheel_bank
   logic [1:0]          hold_count;
   logic                hold_room;
 
+  // A store to a non-empty due-now list or fine bin is appended at its tail, so the drainer takes the list
+  // in store order. The old tail's link is set by a fixup that reads its descriptor and writes it back,
+  // since the macro has no write mask. The drainer waits while a fixup of its list is queued.
+  logic [1:0]          fix_valid;
+  logic                fix_head;
+  logic                fix_tail;
+  logic [1:0]          fix_state;
+  logic [5:0]          fix_list [2];
+  logic [ROW_W-1:0]    fix_tail_row [2];
+  logic [ROW_W-1:0]    fix_new_row [2];
+  logic [DESC_W-1:9]   fix_word;
+  logic                fix_pending;
+  logic                fix_on_now;
+  logic                fix_on_fine;
+
   // list valid bits for the engines' decisions
   logic drain_list_valid;
   logic input_list_valid;
@@ -112,6 +136,13 @@ module ers_wheel_bank
   assign input_list_valid = now_valid[now_input];
   assign walk_list_valid = coarse_valid[coarse_index];
   assign fine_list_valid = fine_valid[fine_index];
+
+  assign fix_pending = fix_valid[fix_head];
+  assign fix_room = ~&fix_valid;
+  assign fix_on_now = (fix_valid[0] & (fix_list[0] == {5'b10000, ~now_input})) |
+                      (fix_valid[1] & (fix_list[1] == {5'b10000, ~now_input}));
+  assign fix_on_fine = (fix_valid[0] & (fix_list[0] == {1'b0, fine_index})) |
+                       (fix_valid[1] & (fix_list[1] == {1'b0, fine_index}));
 
   // the walker writes with a link it sampled in the cycle before, when no list of this bank changed
   logic       walk_link_ok;
@@ -165,13 +196,15 @@ module ers_wheel_bank
 
   // Requests are registered and offered to the bank in the next cycle, so the port leaves from flip-flops.
   // A request stays valid until granted: nothing but its own engine pops the list it reads.
-  localparam logic [1:0] REQ_RESCUE = 2'd0;
-  localparam logic [1:0] REQ_WALK_WRITE = 2'd1;
-  localparam logic [1:0] REQ_DRAIN = 2'd2;
-  localparam logic [1:0] REQ_WALK_READ = 2'd3;
+  localparam logic [2:0] REQ_RESCUE = 3'd0;
+  localparam logic [2:0] REQ_WALK_WRITE = 3'd1;
+  localparam logic [2:0] REQ_DRAIN = 3'd2;
+  localparam logic [2:0] REQ_WALK_READ = 3'd3;
+  localparam logic [2:0] REQ_FIX_WRITE = 3'd4;
+  localparam logic [2:0] REQ_FIX_READ = 3'd5;
 
   logic             req_valid;
-  logic [1:0]       req_engine;
+  logic [2:0]       req_engine;
   logic [ROW_W-1:0] req_row;
   logic             req_from_fine;
   logic             req_granted;
@@ -181,19 +214,25 @@ module ers_wheel_bank
   logic want_drain_now;
   logic want_drain_fine;
   logic want_walk_read;
+  logic want_fix_write;
+  logic want_fix_read;
 
   // the engine granted in this cycle asks no more
   assign want_rescue = rescue_req & ~grant_rescue;
   assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
-  assign want_drain_now = ~drain_wait & hold_room & drain_list_valid & ~grant_drain;
-  assign want_drain_fine = ~drain_wait & hold_room & ~drain_list_valid & ~input_list_valid & fine_list_valid & ~grant_drain;
+  assign want_fix_write = (fix_state == FIX_WRITE) & ~grant_fix_write;
+  assign want_fix_read = (fix_state == FIX_IDLE) & fix_pending & ~grant_fix_read;
+  assign want_drain_now = ~drain_wait & hold_room & drain_list_valid & ~fix_on_now & ~grant_drain;
+  assign want_drain_fine = ~drain_wait & hold_room & ~drain_list_valid & ~input_list_valid & fine_list_valid &
+                           ~fix_on_fine & ~grant_drain;
   assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~grant_walk_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
     end else begin
-      req_valid <= want_rescue | want_walk_write | want_drain_now | want_drain_fine | want_walk_read;
+      req_valid <= want_rescue | want_walk_write | want_fix_write | want_fix_read | want_drain_now | want_drain_fine |
+                   want_walk_read;
     end
   end
 
@@ -205,6 +244,12 @@ module ers_wheel_bank
     end else if (want_walk_write) begin
       req_engine <= REQ_WALK_WRITE;
       req_row <= walk_row;
+    end else if (want_fix_write) begin
+      req_engine <= REQ_FIX_WRITE;
+      req_row <= fix_tail_row[fix_head];
+    end else if (want_fix_read) begin
+      req_engine <= REQ_FIX_READ;
+      req_row <= fix_tail_row[fix_head];
     end else if (want_drain_now) begin
       req_engine <= REQ_DRAIN;
       req_row <= now_row[~now_input];
@@ -221,9 +266,10 @@ module ers_wheel_bank
   // cycle of a playout read of this bank, and the bank grants every other request except in the cycle of
   // its store, so the grant is known here from the store insert without the bank's answer.
   assign dreq_valid = req_valid & ~read_busy & ((req_engine != REQ_WALK_WRITE) | (walk_link_ok & ~store_pending));
-  assign dreq_write = req_engine == REQ_WALK_WRITE;
+  assign dreq_write = (req_engine == REQ_WALK_WRITE) | (req_engine == REQ_FIX_WRITE);
   assign dreq_row = req_row;
-  assign dreq_wdata = {walk_desc, ~walk_link[8], walk_link[7:0]};
+  assign dreq_wdata = (req_engine == REQ_FIX_WRITE) ? {fix_word, 1'b0, fix_new_row[fix_head]} :
+                                                     {walk_desc, ~walk_link[8], walk_link[7:0]};
 
   assign req_granted = dreq_valid & ~ins_push;
 
@@ -232,9 +278,11 @@ module ers_wheel_bank
   assign grant_walk_write = req_granted & (req_engine == REQ_WALK_WRITE);
   assign grant_drain = req_granted & (req_engine == REQ_DRAIN);
   assign grant_walk_read = req_granted & (req_engine == REQ_WALK_READ);
+  assign grant_fix_write = req_granted & (req_engine == REQ_FIX_WRITE);
+  assign grant_fix_read = req_granted & (req_engine == REQ_FIX_READ);
   assign rescue_grant = grant_rescue;
 
-  logic [1:0] grant_tag;
+  logic [2:0] grant_tag;
 
   always_comb begin
     if (grant_rescue) begin
@@ -243,15 +291,17 @@ module ers_wheel_bank
       grant_tag = TAG_DRAIN;
     end else if (grant_walk_read) begin
       grant_tag = TAG_WALK;
+    end else if (grant_fix_read) begin
+      grant_tag = TAG_FIX;
     end else begin
       grant_tag = TAG_NONE;
     end
   end
 
   // owner of each read in flight; the data returns three cycles after the grant
-  logic [1:0] tag_pipe [3];
+  logic [2:0] tag_pipe [3];
   logic       resp_valid;
-  logic [1:0] resp_tag;
+  logic [2:0] resp_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -413,6 +463,72 @@ module ers_wheel_bank
     store_list <= now_input;
   end
 
+  // list tails and link fixups
+  logic [ROW_W-1:0] fine_tail [32];
+  logic [ROW_W-1:0] now_tail [2];
+  logic             fix_enqueue;
+  logic [5:0]       store_list_id;
+  logic [ROW_W-1:0] store_old_tail;
+  logic             fix_response;
+
+  assign fix_enqueue = store_pending & store_append;
+  assign store_list_id = (store_kind == KIND_NOW) ? {5'b10000, store_list} : {1'b0, store_fine_index};
+  assign store_old_tail = (store_kind == KIND_NOW) ? now_tail[store_list] : fine_tail[store_fine_index];
+  assign fix_response = resp_valid & (resp_tag == TAG_FIX);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fix_valid <= '0;
+      fix_head <= 1'b0;
+      fix_tail <= 1'b0;
+      fix_state <= FIX_IDLE;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (fix_enqueue & (fix_tail == 1'(k))) begin
+          fix_valid[k] <= 1'b1;
+        end else if (grant_fix_write & (fix_head == 1'(k))) begin
+          fix_valid[k] <= 1'b0;
+        end
+      end
+      if (fix_enqueue) begin
+        fix_tail <= ~fix_tail;
+      end
+      if (grant_fix_write) begin
+        fix_head <= ~fix_head;
+      end
+      case (fix_state)
+        FIX_IDLE: begin
+          if (grant_fix_read) begin
+            fix_state <= FIX_WAIT;
+          end
+        end
+        FIX_WAIT: begin
+          if (fix_response) begin
+            fix_state <= FIX_WRITE;
+          end
+        end
+        default: begin
+          if (grant_fix_write) begin
+            fix_state <= FIX_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (fix_enqueue & (fix_tail == 1'(k))) begin
+        fix_list[k] <= store_list_id;
+        fix_tail_row[k] <= store_old_tail;
+        fix_new_row[k] <= store_row;
+      end
+    end
+    if (fix_response) begin
+      fix_word <= drsp_data[DESC_W-1:9];
+    end
+  end
+
   // list heads
   logic walk_push;
 
@@ -430,7 +546,10 @@ module ers_wheel_bank
     assign coarse_store = store_pending & (((store_kind == KIND_COARSE) & (store_coarse_index == bin)) | ((store_kind == KIND_PARK) & (store_park_index == bin)));
     assign coarse_walk = walk_push & walk_kind[1] & (walk_index == bin);
     assign coarse_pop = walk_pop & (coarse_index == bin);
-    assign fine_store = store_pending & (store_kind == KIND_FINE) & (store_fine_index == bin);
+    logic fine_append;
+
+    assign fine_store = store_pending & ~store_append & (store_kind == KIND_FINE) & (store_fine_index == bin);
+    assign fine_append = store_pending & store_append & (store_kind == KIND_FINE) & (store_fine_index == bin);
     assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
     assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
 
@@ -473,6 +592,15 @@ module ers_wheel_bank
         fine_row[bin] <= walk_row;
       end
     end
+
+    // the tail follows every append and every push onto an empty list
+    always_ff @(posedge clk) begin
+      if (fine_append | (fine_store & ~fine_valid[bin])) begin
+        fine_tail[bin] <= store_row;
+      end else if (fine_walk & ~fine_valid[bin]) begin
+        fine_tail[bin] <= walk_row;
+      end
+    end
   end
 
   for (genvar list = 0; list < 2; list++) begin : g_now
@@ -480,7 +608,10 @@ module ers_wheel_bank
     logic now_walk;
     logic now_pop;
 
-    assign now_store = store_pending & (store_kind == KIND_NOW) & (store_list == list);
+    logic now_append;
+
+    assign now_store = store_pending & ~store_append & (store_kind == KIND_NOW) & (store_list == list);
+    assign now_append = store_pending & store_append & (store_kind == KIND_NOW) & (store_list == list);
     assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
     assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
 
@@ -501,6 +632,14 @@ module ers_wheel_bank
         now_row[list] <= store_row;
       end else if (now_walk) begin
         now_row[list] <= walk_row;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (now_append | (now_store & ~now_valid[list])) begin
+        now_tail[list] <= store_row;
+      end else if (now_walk & ~now_valid[list]) begin
+        now_tail[list] <= walk_row;
       end
     end
   end

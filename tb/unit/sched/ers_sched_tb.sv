@@ -379,6 +379,35 @@ module ers_sched_tb;
     cells.sort() with (item.arrive_ps);
   endtask
 
+  // The slice's workload burst as its links deliver it: one cell every 2.5 ns from 400 ns ahead of the due
+  // time, so most are stored after their coarse bin was walked and go straight to the fine wheel.
+  task automatic make_direct_burst(input int due_ns);
+    int count [12];
+    int index;
+    for (int c = 0; c < 12; c++) begin
+      setup_conn(c, c * 64, 6, 65500 + 7 * c);
+      count[c] = 0;
+    end
+    index = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        cell_t arrival;
+        int    c;
+        c = (k < 12) ? k : k - 12;
+        arrival.conn = c;
+        arrival.seq = (65500 + 7 * c + count[c]) & 16'hffff;
+        arrival.due = due_ns + count[c];
+        arrival.plane = k % 4;
+        arrival.write_delay = $urandom_range(2, 6);
+        arrival.arrive_ps = longint'(due_ns - 400) * 1000 + longint'(index) * 2500;
+        arrival.burst = 1'b1;
+        count[c]++;
+        index++;
+        cells.push_back(arrival);
+      end
+    end
+  endtask
+
   // arrival 0 of connection 0 is written long after its successors, which fill the near queue
   task automatic make_rescue();
     setup_conn(0, 0, 6, 0);
@@ -808,6 +837,7 @@ module ers_sched_tb;
     case (test_name)
       "burst": make_burst(24, 2000);
       "playout": make_playout_burst(1500);
+      "direct": make_direct_burst(1500);
       "rescue": make_rescue();
       "stall": begin
         ready_percent = 20;
@@ -890,11 +920,11 @@ module ers_sched_tb;
       real figure;
       figure = real'(burst_last - burst_first) / real'(burst_count - 1);
       $display("FIGURE playout_cycles_per_cell %0.3f", figure);
-      if (test_name == "playout" && figure > 2.0) begin
+      if ((test_name == "playout" || test_name == "direct") && figure > 2.0) begin
         fail($sformatf("burst left at %0.3f cycles per cell", figure));
       end
     end
-    if (test_name == "playout" && burst_count != 64) begin
+    if ((test_name == "playout" || test_name == "direct") && burst_count != 64) begin
       fail($sformatf("%0d of 64 burst cells released", burst_count));
     end
     if (test_name == "burst" && release_slots * 100 < 90 * (accepted)) begin
