@@ -349,7 +349,6 @@ module ers_classifier
   logic [TIME_W-1:0] c_lead;
   logic [TIME_W-1:0] c_time;
 
-  assign c_hit_now = snoop_hit(c_conn, tbl_wr_valid, tbl_wr_row);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -450,16 +449,26 @@ module ers_classifier
   logic [SEQ_W-1:0] expected_now_late;
   logic own_forward;
 
+  // dc = (lead + T[7:0])[23:8], and one less after a carry out of T[7:0]
+  logic [1:0][TIME_W-1:0] coarse_step;
+
+  assign coarse_step[0] = c_lead + {16'h0000, c_time[7:0]};
+  assign coarse_step[1] = c_lead + {16'hffff, c_time[7:0]};
+
   assign lead_step[0] = c_lead;
   assign lead_step[1] = c_lead - TIME_W'(1);
   assign lead_step[2] = c_lead - TIME_W'(2);
   assign own_forward = apply_cache_write && ((o_hot & c_match) != '0);
 
+  // Without a cache hit in stage c the connection has no dirty entry in this cycle, so the only table write to
+  // it that can land now is this classifier's own.
+  assign c_hit_now = apply_table_write && (o_conn == c_conn);
+
   always_comb begin
     if (c_hit) begin
       expected_now_late = own_forward ? o_data[ENT_EXP_LSB +: SEQ_W] : c_cache_expected;
     end else if (c_hit_now) begin
-      expected_now_late = tbl_wr_data[c_conn[1:0]][ENT_EXP_LSB +: SEQ_W];
+      expected_now_late = o_data[ENT_EXP_LSB +: SEQ_W];
     end else begin
       expected_now_late = c_table_expected;
     end
@@ -500,8 +509,8 @@ module ers_classifier
       c_early[k] <= early_test(lead_step[k]);
       c_ahead[k] <= !lead_step[k][TIME_W-1] && (lead_step[k] != '0);
     end
-    c_coarse <= c_due[TIME_W-1:8] - c_time[TIME_W-1:8];
-    c_coarse_carry <= c_due[TIME_W-1:8] + ~c_time[TIME_W-1:8];
+    c_coarse <= coarse_step[0][TIME_W-1:8];
+    c_coarse_carry <= coarse_step[1][TIME_W-1:8];
     c_coarse_wrap[1] <= c_time[7:0] == 8'hff;
     c_coarse_wrap[2] <= c_time[7:1] == 7'h7f;
   end
