@@ -168,8 +168,9 @@ while ``link_reset`` is 1.
 A completed cell requests classification. When the classifier returns a retry (the table read was not granted,
 or a ring write went ahead of it), the cell requests again. An accepted cell requests the write crossbar
 (``ers_crossbar``, 4 links to ``NUM_BANKS`` banks, 512 payload bits and 64 descriptor bits), which picks one cell
-in each odd cycle in round-robin order, abandons first, and stores it in the following even cycle. A link reset
-between acceptance and the store turns the store into an abandon.
+in each odd cycle in round-robin order, abandons first, and stores it in the following even cycle. An abandon
+follows the level of ``link_reset``. Every accepted cell of the link that has not been stored is abandoned while
+the link is in reset, a cell accepted in the cycle in which the reset rises included.
 
 Connection table and classifier
 ===============================
@@ -219,11 +220,11 @@ The tests are made in this order, and the first that applies decides:
      - d < size and the slot is free
      - accept
    * - 6
-     - size <= d < 2^15 and the window holds a cell
-     - drop, counted ``drop_beyond``
-   * - 7
-     - size <= d < 2^15 and the window holds no cell
+     - size <= d < 2^15, the window holds no cell and delta > 0
      - restart, accept
+   * - 7
+     - size <= d < 2^15 otherwise
+     - drop, counted ``drop_beyond``
    * - 8
      - d >= 2^15, the window holds no cell and delta > 0
      - restart, accept
@@ -231,17 +232,23 @@ The tests are made in this order, and the first that applies decides:
      - d >= 2^15 otherwise
      - drop, counted ``drop_late``
 
-A restart sets the expected number to s and counts ``restart``. In case 7 the d skipped numbers are also added to
+A restart sets the expected number to s and counts ``restart``. In case 6 the d skipped numbers are also added to
 ``missing``. In case 8 the sequence has gone backwards or wrapped after a loss of 2^15 or more cells, the gap
-cannot be counted, and nothing is added to ``missing``. Case 7 keeps a connection alive after a window overrun,
+cannot be counted, and nothing is added to ``missing``. Case 6 keeps a connection alive after a window overrun,
 and case 8 after a long loss.
 
-The condition delta > 0 in case 8 is strict. A released cell had T >= due when it was released, so every later
-copy of it has delta <= 0 and is dropped as late. With delta >= 0 a copy arriving in the nanosecond of the
-release (delta = 0) restarts the drained connection and is released a second time. The message model finds this
-trace (two copies on two planes, the first released, the second classified with due = T) in 1.7 million states.
-A copy of a cell that was counted missing is older than the cell that was due when it was skipped, so it fails
-the same test.
+Both restarts require delta > 0, strictly. A released cell had T >= due when it was released, and a rescued cell
+too, because the entry that starts a rescue is due and younger than the rescued cell. Every later copy of a
+released cell therefore has delta <= 0 and cannot restart the connection. With delta >= 0 in case 8, a copy
+classified in the nanosecond of the release (delta = 0) restarts the drained connection and is released a second
+time. The test is needed in case 6 as well, because after a restart behind the window the cells of the old
+numbering that are still in flight lie beyond the new window. Without it a late copy of an old cell restarts
+the connection forward and is released twice. A copy of a cell that was counted missing is older than the cell
+that was due when it was skipped, so it fails the same test. The traces are given under *Protocol models*.
+
+Note that a connection whose cells always arrive after their due time (an offset too small for the fabric's
+latency) can then no longer restart, and its cells beyond the window are dropped until its numbers come back
+into the window.
 
 The early limit is set by the coarse wheel. A due time 32 coarse bins ahead would share its bin with the
 current one, so it is dropped even when delta <= 8,191. The accepted lead therefore lies between 7,936 ns (when
@@ -250,7 +257,8 @@ lead is 3,841 ns.
 
 An accepted cell's slot becomes reserved in the cycle in which the outcome is applied, and a slot-state query in
 that cycle already sees it, so the next classification cannot take the same slot. The credit of a dropped cell
-is issued in the same cycle.
+is issued in the same cycle. The reservation is also given to the release step (``res_valid``, ``res_bank``,
+``res_row``), whose skips must not pass over it.
 
 Ring table accesses share the classifier with the cells. The ring's request is a fifth requester in the round
 robin, and its read or checked write runs through the same stages, so it is ordered with the classifications of
@@ -280,10 +288,11 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - entry from the macro, or from a table write seen since the read
    * - 4
      - even
-     - slot, due time, window rows and banks
+     - slot, due time, lead over the timebase (due - T), window rows and banks, cache lookup with the updates
+       of cycle 5 forwarded
    * - 5
      - odd
-     - slot-state and window query, cache lookup with this cycle's cache updates forwarded, expected number
+     - slot-state and window query, expected number, sequence distance, time tests for three timebase values
    * - 6
      - even
      - decision, ring write check
@@ -303,9 +312,10 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
 
 One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
 slot states as of cycle 5 with the release step's update of cycle 5 forwarded, and the expected number with the
-cache update of cycle 5 forwarded. The time tests (early, and delta > 0 for a restart) are made in cycle 5 for the
-timebase of that cycle and for one nanosecond later, and the decision takes the one that matches its own
-timebase. A timebase that has moved by more retries the cell.
+cache update of cycle 5 forwarded. The time tests (early, and delta > 0 for a restart) are made in cycle 5 from
+the lead of cycle 4, for the timebase as it stood in cycle 4 and for one and two nanoseconds later. The decision
+takes the result that matches the timebase of cycle 6. A timebase that has moved by more than 2 ns, or
+backwards, matches none of them, and the cell is retried. Every outcome leaves the classifier from registers.
 
 Table accesses
 --------------
@@ -445,15 +455,46 @@ Bank ports
 ----------
 
 A bank's macros are driven from address and enable registers beside them. A store in an even cycle and a
-playout read in an odd cycle take the bank. In every other cycle the bank grants the scheduler's descriptor
-request (``dreq_valid``, ``dreq_write``, ``dreq_row``, ``dreq_wdata``) in the same cycle (``dreq_grant``). Read
+playout read in an odd cycle take the bank. The scheduler's descriptor request (``dreq_valid``, ``dreq_write``,
+``dreq_row``, ``dreq_wdata``) leaves from a register. It is never made in the cycle of a playout read of that
+bank, and the bank grants it in the same cycle (``dreq_grant``) unless a store targets the bank. The scheduler
+therefore knows the grant from its own store insert, and an assertion checks that the bank's grant agrees. Read
 data returns on ``drsp_valid`` and ``drsp_data`` three cycles after the granted request. Within a bank's wheel
-engine the requests are ranked rescue read, walk write, drain read and walk read.
+engine the requests are ranked, in falling priority, rescue read, walk write, fixup write, fixup read, drain
+read and walk read.
 
-A cell in its bank costs at most five descriptor accesses: the store, a coarse-walk read and rewrite, a
-fine-drain read and the playout read. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75%
-of the four links' rate. Spread evenly over four banks, the links bring 0.1 cells/ns to each bank and use 33% of
-its descriptor macro. Windows of four or more slots are spread by the slot mapping. Connections with smaller
+A cell in its bank costs at most five descriptor accesses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - cell stored into a coarse bin
+     - cell appended to a fine bin or a due-now list
+   * - store write, even cycle
+     - 1
+     - 1
+   * - coarse-walk read and rewrite
+     - 2
+     -
+   * - fixup read and write of the old tail
+     -
+     - 2
+   * - drain read
+     - 1
+     - 1
+   * - playout read, odd cycle
+     - 1
+     - 1
+   * - total
+     - 5
+     - 5
+
+A walk relinks to a list head and costs no fixup. A cell parked beyond the coarse span is walked twice and
+costs two accesses more. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75% of the four
+links' rate. Spread evenly over four banks, the links bring 0.1 cells/ns to each bank and use 33% of its
+descriptor macro. Windows of four or more slots are spread by the slot mapping. Connections with smaller
 windows must have their bases spread over the banks by software, which is a configuration rule of the slice,
 because a bank that takes more than 0.3 cells/ns falls behind in its walks.
 
@@ -966,7 +1007,7 @@ near queue, age matrix, connection cache, credit counters, counters and assembly
 discarded without credits. Through the AND above, every link goes through its reset handshake as well. The
 connection table is kept, since it lies in SRAM, but the expected numbers written back last can lag the lost
 cache copies. The next cell of each connection then either falls in its window and is accepted, or restarts the
-connection (cases 7 and 8 of the classification), so ``missing`` may include cells released before the reset.
+connection (cases 6 and 8 of the classification), so ``missing`` may include cells released before the reset.
 The ring domain keeps its registers and shows the core state in ``STATUS``. An outstanding table or snapshot
 request is abandoned and busy returns to 0, and the snapshot copy keeps its values, or is completed when the
 reset came after the request had reached it. ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk``
@@ -1273,7 +1314,7 @@ Budgets
    * - table accesses per slot on one macro, sustained
      - 1.6 of 2
    * - descriptor accesses per cell in its bank
-     - at most 5, 33% of the macro with even spread over four banks
+     - at most 5 with the walk or the tail fixup, 33% of the macro with even spread over four banks
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
