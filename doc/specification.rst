@@ -503,8 +503,8 @@ Playout scheduler
 
 Every accepted cell is entered by its due time in a two-level timing wheel (``ers_sched``, one
 ``ers_wheel_bank`` per bank). Each bin holds one linked list per bank, threaded through the descriptors' link
-fields, so the banks' walks run in parallel. A list head is 9 bits (valid and row) in flip-flops, and a cell is
-always put at the head of its list.
+fields, so the banks' walks run in parallel. A list head is 9 bits (valid and row) in flip-flops. Every fine bin
+and due-now list also has an 8-bit tail register, so that a store can be added at its end.
 
 Wheel sizes
 -----------
@@ -556,17 +556,23 @@ coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and 
 one when all of the following hold, and at most once in two cycles:
 
 * no bank has a cell in its bin,
-* no walker is about to write a cell into the bin after it,
-* no store insert is made in that cycle,
+* no walker is about to write a cell into the bin after it (for C, also no walker holds a popped cell whose
+  target is still to be chosen),
+* no store insert is made in that cycle, and for C none in the cycle before,
 * it is not ahead of the timebase: T[23:4] - F >= -1 for F and T[23:8] - C >= 0 for C, both with the timebase of
   the cycle before.
 
-Fine bin F+1 is thus opened once T reaches period F-1, 17 to 47 ns before its cells are due. Coarse bin C is
-walked only when 16C - F < 16, so that every cell of it lands in the fine wheel or a due-now list. The conditions
-are registered, so a pointer that has moved waits a cycle for them to describe its new bin. When the walkers keep
-up, the pointers follow the timebase and the lists are those that the timebase alone would choose. After a forward
-jump of the timebase by D ns, F needs about D/8 cycles to catch up. Cells are mis-timed meanwhile, but none is
-lost.
+F can thus run up to two periods ahead of T[23:4]. Fine bin F+1 is opened at the earliest when T reaches period
+F-1, so a bin starts to drain 32 to 47 ns before its cells are due. The coarse pointer waits the cycle after a
+store, because a store may go to the bin under C before its walk and the bin shows as busy only once the store
+has reached its list. The conditions are registered, so a pointer that has moved waits a cycle for them to
+describe its new bin. When the walkers keep up, the pointers follow the timebase and the lists are those that
+the timebase alone would choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch
+up. Cells are mis-timed meanwhile, but none is lost.
+
+Coarse bin C is walked from 13 fine periods ahead of F, when 16C - F <= 13, so that every cell of it lands in the
+fine wheel or a due-now list. The walk enable is known a cycle ahead and is held off in the cycle after C moves,
+so a walk starts at the earliest two cycles after its bin came under C.
 
 Insert rule
 -----------
@@ -582,27 +588,39 @@ fd = due[23:4] - F (mod 2^20, signed) and cd = due[23:8] - C (mod 2^16):
      - list
    * - fd <= 0
      - due-now input list of the bank
-   * - 1 <= cd <= 31
+   * - 1 <= cd <= 31, or cd = 0 for a store while the walk of bin C has not been enabled
      - coarse bin due[12:8]
    * - 1 <= fd <= 30
      - fine bin due[8:4]
    * - otherwise
      - park in coarse bin C-1
 
-A cell goes to the coarse wheel whenever its coarse bin is still to be walked. Lists are pushed at the head, so a
-coarse list holds the newest cell first, and the walk's pops and pushes turn it round again: a fine bin filled by
-a walk drains oldest first. Cells stored straight into a fine bin or a due-now list drain newest first, which is
-harmless, since the near queue orders them by due time.
+A cell goes to the coarse wheel whenever its coarse bin is still to be walked, the bin under C included until
+its walk is about to begin. A walk never relinks into bin C. A walk whose rule chooses fine bin F+1 sends the
+cell to the due-now list instead, since F may move onto that bin at the end of the cycle that chooses the
+target.
 
-No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert at least
-one bin past C, and the park bin C-1 is the bin walked last, which comes round again only after 31 advances of C.
+Coarse lists are pushed at the head, so a coarse list holds the newest cell first, and the walk's pops and
+pushes at the head turn it round again: a fine bin filled by a walk drains in store order. A store into a fine
+bin or a due-now list that already holds cells is appended at its tail, so a directly stored list also drains in
+store order. The old tail's link must then be set, and since the descriptor macro has no write mask, a fixup reads
+the old tail's descriptor through the bank's descriptor port and writes it back with the new cell's row as its
+link. Each bank queues two fixups. When both are taken, the store is pushed at the head instead, which leaves
+the list's order approximate but its links sound. The drainer does not read a list while a fixup of that list is
+queued.
+
+No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert past C
+or into C before its walk, and the park bin C-1 is the bin walked last, which comes round again only after 31
+advances of C.
 The two due-now lists of a bank alternate. Inserts go to the input list while the drainer takes the other, and
 they swap when the drained one is empty. A cell parked because it is more than 31 bins past C is relinked by the
 same rule when its park bin is walked, which happens before its due bin comes under C.
 
 The store insert (``ins_valid``) comes in the even cycle of the store. The scheduler registers the chosen list
-and its head, gives the old head as the link (``ins_link``) in the next cycle, in which the descriptor is written
-from the bank's registers, and updates the head at the end of that cycle. Because of this delay the bank's walker
+and its head and gives the link (``ins_link``) in the next cycle, in which the descriptor is written from the
+bank's registers. A push at the head takes the old head as its link, and an appended store takes the
+end-of-list link (``ins_link`` = 0x100). The head, or the tail and the queued fixup, are updated at the end of
+that cycle. Because of this delay the bank's walker
 does not write in either cycle, and neither a due-now swap nor a pointer move can hand the list to an engine.
 
 Walks
@@ -613,21 +631,21 @@ port's requests leave from registers.
 
 A walk step reads the head descriptor of coarse bin C, pops it (the head takes its link) when the data returns
 three cycles after the grant, chooses the target list by the insert rule against the pointers of the next cycle,
-and rewrites the whole descriptor with the target's head as its link. A cell for bin F+1 goes to the due-now
-list instead, since F may move onto that bin in the cycle that chooses the target. The walker has one cell in
-flight, so a step takes eight cycles when the port is free.
+and rewrites the whole descriptor with the target's head as its link. A walk write waits for a cycle without a
+store push in its bank, with a link sampled in the cycle before. The walker has one cell in flight, so a step
+takes eight cycles when the port is free.
 
 The drainer takes the due-now drain list first and then fine bin F once both due-now lists are empty. It reads
 the head descriptor, pops it when the data returns, and keeps up to two drained cells in hold registers until the
 near queue takes them. One read is in flight at a time, since each needs the link of the one before, so the
 drainer takes a cell every five cycles when the port is free, 0.3 cells/ns per bank.
 
-The walk of coarse bin C can start when F reaches 16C - 15, about 256 ns before the bin's period begins, and the
-cells due first in the bin must be relinked about 240 ns (360 cycles) later. At line rate a coarse bin holds
-about 102 cells, 26 in each of the four banks, which the walker relinks in 208 cycles (139 ns). A bin that holds
-all that the playout capacity can release in 256 ns holds 192 cells, 48 a bank, and its walk takes 384 cycles,
-so its last cells reach the fine wheel or the due-now list up to about 16 ns after the bin's period has begun, in
-list order rather than due order. Such cells are released late, but none is lost. The largest walk, 256 cells in
+The walk of coarse bin C can start when F reaches 16C - 13, 208 to 240 ns before the bin's period begins,
+depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 26 in each of the four
+banks, which the walker relinks in 208 cycles (139 ns). A bin that holds all that the playout capacity can
+release in 256 ns holds 192 cells, 48 a bank, and its walk takes 384 cycles (256 ns), so its last cells reach
+the fine wheel or the due-now list 16 to 48 ns after the bin's period has begun, in list order rather than due
+order. Such cells are released late, but none is lost. The largest walk, 256 cells in
 one bank, occurs only when small windows are not spread over the banks or beyond the playout capacity.
 
 Under overload the fine pointer can fall behind the coarse pointer, because a drainer waits while the near queue
@@ -640,8 +658,9 @@ Near queue and pick
 The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, plane, the
 connection's cache index, an in-order bit and a 6-bit count of the nanoseconds to its due time. Two staging
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
-cycle after the connection cache has acquired its connection, either by a hit or by a fill. A cell enters the
-near queue 17 to 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall due in such a horizon, and at
+cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
+acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
+under way. A cell enters the near queue at most 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall due in such a horizon, and at
 the playout capacity 35, more than the 32 entries. The drainers then wait until entries leave, and since the
 queue holds the cells due first, the releases are not delayed.
 
@@ -703,8 +722,11 @@ every examined slot is free or done, s is released in the same decision and the 
 ``missing``. Otherwise the examination stops at the first reserved or held slot, the slots before it are counted
 ``missing`` and e moves past them, and the entry waits. When all four examined slots are free or done and the gap
 is larger than four, e moves by four and the entry stays eligible, so a gap of g numbers costs ceil(g / 4)
-decisions, which count against the playout capacity. A reservation by the classifier in the cycle of the
-updates, on a slot that the skip passes over, cancels the skip, which is decided again. The two stale cases cannot
+decisions, which count against the playout capacity. Each further step of a wide gap comes two slots after the
+one before, because the next prepare must see the moved e. The classifier's reservation (``res_valid``,
+``res_bank``, ``res_row``) of the update cycle was decided against the old e. When it falls on a slot that the
+skip passes over, the skip would strand that cell behind the window, so the skip and its release are dropped
+and the entry is decided again. The two stale cases cannot
 occur in correct operation and are counted as errors.
 
 A release whose decision finds T - due >= 2, more than one slot after its due time, is counted
@@ -720,21 +742,27 @@ decision follows in a pick slot of its own, with the due time and plane taken fr
 is held and e is unchanged, the cell is released directly, the slot becomes done, e moves to e+1 and ``rescue``
 is counted. The done slot is freed when its own entry reaches the near queue and is retired. A cell that arrives
 for a done slot is dropped as a duplicate. In every other case the rescue has no effect, and it is tried again
-while the queue stays blocked. The rescue happens only beyond the playout capacity.
+while the queue stays blocked. A rescue takes about 14 cycles from the pick over every entry to its release
+command. The rescue happens only beyond the playout capacity.
 
 Connection cache
 ----------------
 
 The cache (``ers_conn_cache``) has 32 entries, one per near-queue entry. An entry holds valid, conn, the 64-bit
 table entry, a count of near-queue entries and a dirty bit. A miss allocates an empty entry first, or else a
-clean entry with a count of 0, and fills it by a table read, one fill at a time. An entry whose count returns to 0
-and that is dirty is written back, and then stays as a clean copy until it is reallocated. Release decisions
+clean entry with a count of 0, and fills it by a table read, one fill at a time. The miss is registered, and
+the entry is allocated and its table read requested in the next cycle. The data returns two cycles after the
+grant, and the entry answers the acquire in that cycle, so at the earliest three cycles after the miss. The next
+fill can be allocated in the data cycle of the last. An entry that is dirty and has a count of 0 is written back,
+and then stays as a clean copy until it is reallocated. The write-back candidate is chosen a cycle ahead without
+waiting for the grant, and moves off an entry whose write is in flight when another one waits. Release decisions
 update the expected number in the cache only, in odd cycles, so back-to-back decisions need no table access.
 
 The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
 is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
 copy and a later write-back would undo the write. A fill takes the data of a table write to its row that it sees
-while its read is in flight.
+while its read is in flight. Only the classifier's own write can reach a connection under fill, since a
+write-back needs a valid entry, so the fill's bypass is taken from the classifier's write.
 
 Scheduler pipeline
 ------------------
@@ -784,7 +812,9 @@ classifier's query forwards the release step's slot-state and cache updates of t
 step's query forwards the classifier's reservation of the same cycle, and a reservation in the cycle of its own
 updates cancels a skip over that slot. A cell whose timebase value at the port first equals its due time in
 cycle t has T = due from t+1, so its decision comes in the first even cycle from t+1, and ``out_valid`` follows
-in t+7 or t+8 when the cell was already in the near queue and no other entry took the picks.
+in t+7 or t+8 when the cell was already in the near queue and no other entry took the picks. It never comes
+before t+7. A decision that finds its entry not yet due, and a decision that is cancelled or retried, has no
+effect, and the entry is picked again.
 
 Release path and output stage
 =============================
