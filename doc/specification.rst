@@ -1072,12 +1072,104 @@ truncated cells after framing errors.
 Protocol models
 ===============
 
-The message model of the resequencer protocol (two connections, two planes, windows of two slots, eight
-sequence numbers, a near queue of two entries, one link reset) checks that credits are conserved, that held cells
-lie in their window, that every written slot has exactly one wheel or queue entry, and that every accepted cell
-is released once. With the restart condition delta >= 0 it finds a cell accepted twice in 1.7 million states
-(17 s). With delta > 0 it found no error in the 14.7 million states that it explored before the five-minute
-limit, which is not a complete search.
+Two explicit-state models check the rules by which the slice accepts, orders and releases cells. The message
+model treats each step as one message: a cell arriving, a store write, a wheel entry reaching the near queue, a
+decision, a credit. The pipeline model steps the core cycle by cycle, with one classification and one release
+decision per slot, and holds every table that a release depends on. Their runs are recorded in the run record
+of the protocol models.
+
+Each model asserts that only a free slot is reserved, only a reserved slot is written or abandoned, only a held
+slot is released, and that a done slot is freed only by the retire of its own wheel entry. A cell is accepted at
+most once, an abandoned acceptance is forgotten, and a cell is released at most once. The cells of a connection
+are released in timestamp order, and a released cell is its connection's expected one. In the pipeline model the
+payload read after a release still finds the released cell in its slot. A near-queue entry never refers to a
+free or reserved slot or to a cell behind the expected number. In every state a written slot is on exactly one
+wheel list, walker or drainer hold or near-queue entry, no list loops, and a reserved or held cell lies in its
+window. The pipeline model also holds the cache reference counts equal to the near queue's entries, and the
+message model conserves credits per plane. Once the ingress has sent everything and the slice has drained,
+every accepted cell has been released, and such a drained state must be reachable from every state, which
+covers deadlock and livelock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - model
+     - size
+     - states
+     - time (s)
+   * - message
+     - 2 connections, windows of 2, 2 planes with 2 credits each, 3 cells per connection, near queue of 2, one
+       link reset
+     - 4,991,789
+     - 165
+   * - pipeline
+     - 2 connections with 2 cells each, 2 banks, near queue and cache of 2, due times 0 and 1
+     - 764,627
+     - 81
+   * - pipeline, wheel and reset
+     - 1 connection with 2 cells, due times 0 to 5 over 4 coarse and 4 fine bins, one ingress sequence restart,
+       one link reset
+     - 2,404,070
+     - 181
+   * - pipeline, wheel and loss
+     - 1 connection with 3 cells, due times 0 to 5
+     - 1,972,114
+     - 162
+   * - pipeline, cache
+     - 3 connections (one with 2 cells, two with 1), cache and near queue of 2, single copies
+     - 655,318
+     - 73
+
+Every run is a complete search and reports no error. Run with the rules that the counterexamples below replace,
+the same models stop with an error within seconds. A probe on each path that matters (abandon, both restarts,
+coarse walk and relink to the due-now list, skip with release, wait and duplicate, payload read after the slot
+was reserved again, rescue and retire, cache reallocation) was reached in at least one variant. The
+classifier's use of write-back data was never reached, because an entry that is written back in the cycle of
+the classifier's decision is still valid in the cache, which answers first.
+
+The models found four counterexamples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - counterexample
+     - trace
+     - rule fixed
+   * - behind restart of a copy at its due time
+     - Copies of seq 0 (due 0) on links 0 and 1. The link 0 copy is released in cycle 9 with T = due. The link 1
+       copy, classified in cycle 10 with T still equal to the due time, is behind by one on an empty window,
+       restarts the connection with due - T = 0 and is released a second time.
+     - restart behind the window requires due - T > 0
+   * - late copy after a sequence restart
+     - Copies of seq 0 on links 0 and 1, then the ingress restarts at 0x8001. The link 1 copy is released, seq
+       0x8001 restarts the window behind and is released, and the late link 0 copy of seq 0 then lies beyond
+       the window of the empty connection and restarts it again.
+     - restart beyond the window requires due - T > 0
+   * - surviving copy counted as a second acceptance
+     - A link reset abandons one copy of a multicast cell between accept and write, and the copy on the other
+       link is accepted. The design was right.
+     - none, the model forgets an abandoned acceptance
+   * - old numbers in the new window
+     - With 8 sequence numbers a cell skipped as missing arrived after a sequence restart, fell inside the new
+       window and was released after younger cells.
+     - none, the pipeline model uses 16 numbers and compares order only on one side of a restart
+
+The last case remains open with 16-bit numbers whenever an ingress restarts a connection within one window of
+numbers that it used shortly before. No rule of the slice prevents it, and only the sender's choice of a distant
+start number does.
+
+Neither model has the ring, the counters, table writes from the ring or the descriptor mismatch count, and the
+pipeline model asserts that no mismatch happens. Header errors, disabled connections, early cells and the
+credit counter are in the message model only, where credits return at once. Descriptor reads complete in the
+cycle of their grant instead of three cycles later. Time counts fine periods, a coarse period is two of them,
+and the timebase may step by one fine period once per slot, far faster than the slice allows, while the walkers
+may fall at most one coarse period behind. The rescue, retire and age matrix are checked with due times 0 and 1
+only, the coarse wheel with one connection only, and cache reallocation without multicast copies. The message
+model has no ingress sequence restart, so its restarts behind the window come from duplicates only. Neither
+model has the tail appends of the wheel lists and their fixups, which came later, so the link fixup and its
+descriptor-port priority are not checked by them.
 
 Size
 ====
