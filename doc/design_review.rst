@@ -4,10 +4,13 @@ Design review
 
 The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
-second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. Each row
-names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is open until
-every one of them passes. The protocol models of the specification, section *Protocol models*, check the rules of O1, O2 and
-S1 as well.
+second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
+protocol models of the specification, section *Protocol models*, found M1 and M2, and the slice testbench found
+T1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
+open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well. The
+status is that of the last measure, in which ``test=burst``, ``test=duplicates``, ``test=errors`` and
+``test=overrun`` pass, ``test=workload`` ends with 4 errors, and ``test=late``, ``test=macro``, ``test=span``,
+``test=reconfig``, ``test=reset_link``, ``test=reset_core`` and ``test=reset_all`` fail.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +175,14 @@ S1 as well.
        still ahead.
      - ``test=overrun``
      - covered
-   * - S1
+   * - S1, M1
      - With the restart condition due - T >= 0, a copy of a cell arriving in the nanosecond in which the
-       original was released (due = T) restarted the drained connection and was released a second time. The
-       message model finds the trace in 1.7 million states.
+       original was released (due = T) restarted the drained connection and was released a second time. In the
+       pipeline model the copies of seq 0 (due 0) come on links 0 and 1, the first is released in cycle 9 and
+       the second is classified in cycle 10, behind by one on an empty window with due - T = 0.
      - high
-     - The condition is due - T > 0. A released cell had T >= due, so none of its copies can restart.
+     - A restart behind the window requires due - T > 0. A released cell had T >= due, so none of its copies can
+       restart.
      - ``test=duplicates``
      - covered
    * - S2
@@ -197,7 +202,7 @@ S1 as well.
        relative to the pointers and never into a bin under a pointer, and a cell beyond the span is parked in
        the bin walked last.
      - ``test=burst``
-     - open
+     - covered
    * - S4
      - A single assembly buffer held three slots or more after the classifier takes its cell lets a link FIFO's
        backlog grow without limit at line rate, since the core pops only 0.5 beats per ns faster than they
@@ -223,4 +228,24 @@ S1 as well.
      - None yet. It happens only beyond the playout capacity. Holding the coarse pointer within one coarse bin
        of the fine pointer would remove it.
      - ``test=burst``
+     - open
+   * - M2
+     - Copies of seq 0 (due 0) came on links 0 and 1, and the ingress then restarted its numbering at 0x8001.
+       One copy was released, 0x8001 restarted the window behind and was released, and the late second copy of
+       seq 0 then lay beyond the window of the empty connection. A restart beyond the window had no due-time
+       test, so it restarted the connection again and seq 0 was released twice.
+     - high
+     - A restart beyond the window requires due - T > 0 as well, and a cell beyond an empty window that fails
+       it is dropped as beyond the window. A connection whose cells always arrive after their due time can then
+       no longer restart.
+     - pipeline model with the wheel and reset, a testbench run of the trace
+     - open
+   * - T1
+     - Cells stored straight into a fine bin or a due-now list were pushed at the list head, so the drainer
+       took each list newest first. At line rate the near queue filled with entries that waited for the older
+       numbers of their connections still in the list, and the workload burst took 7.651 core cycles per cell.
+     - high
+     - A store to a fine bin or a due-now list that holds cells is appended at its tail, and a fixup per bank
+       sets the old tail's link through the descriptor port, so the lists drain in store order.
+     - ``test=burst``, ``test=workload``
      - open
