@@ -238,7 +238,9 @@ The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no refle
 ``crc_error`` of its link and in ``drop_header``, and returns its credit.
 
 Within one connection the timestamp must increase strictly with the sequence number. A link carries at most
-one cell per ten beats, which the framing enforces.
+one cell per ten beats, which the framing enforces. An ingress that restarts a connection's numbering must
+start it at least one window away from the numbers it used shortly before. Otherwise an old cell still in flight
+can fall inside the new window and be released after younger cells.
 
 Output to the framer
 ====================
@@ -470,7 +472,7 @@ complete new one. After a ring reset the counters read 0 until the next snapshot
    * - 9
      - 0x124
      - ``drop_beyond``
-     - cells beyond the window of a connection that holds cells
+     - cells beyond the window of a connection that holds cells, or whose due time has passed
    * - 10
      - 0x128
      - ``drop_late``
@@ -586,6 +588,9 @@ Requests that meet
        accepted is free.
    * - a copy of a cell that is released in the same cycle
      - The copy is dropped as late and never restarts the connection.
+   * - a late copy of an old cell after the ingress restarted the connection's numbering
+     - The copy lies beyond the new window or behind it. Its due time has passed, so it cannot restart the
+       connection, and it is dropped as beyond the window or as late.
    * - an arrival and a release decision of one connection in the same slot
      - The classifier and the scheduler update in odd cycles, each seeing the other's updates of the same
        cycle. An expected cell reserved before the decision makes a later due cell wait. One
