@@ -124,12 +124,12 @@ in cycle 18. Its distance ``0 - 10`` is less than half the number space, so it c
 window, the window is empty and it restarts the window again: seq 0 is accepted and released twice.
 After any restart behind, the cells of the old numbering that are still in flight appear beyond the
 window. The rule was wrong. A restart beyond the window must pass the same test as one behind it,
-``(due - T) > 0``, and a late cell beyond an empty window is dropped as late. The variant passes with
+``(due - T) > 0``, and a late cell beyond an empty window is dropped as beyond the window. The variant passes with
 that rule. Note that a connection whose cells always arrive after their due time (offset too small)
 can then no longer restart, and keeps dropping cells beyond its window until its numbers come back
 into the window. Testbench case: as above with seq 0x8001 sent on a third link between the copies,
 the second copy of seq 0 arriving after the release of 0x8001. Expected result: two output words
-(0, 0x8001), one ``restart``, the late copy counted ``drop_late``.
+(0, 0x8001), one ``restart``, the late copy counted ``drop_beyond``.
 
 **A surviving copy counted as a second acceptance (model).** In the message model a link reset
 between accept and write abandoned one copy of a multicast cell, the copy on the other link was then
