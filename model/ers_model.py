@@ -390,7 +390,7 @@ class Slice:
                 self.drop(cell, "drop_duplicate")
                 return
         elif distance < HALF_SEQ:
-            if not self.window_empty(entry):
+            if not (self.window_empty(entry) and ahead > 0):
                 self.drop(cell, "drop_beyond")
                 return
             self.charge(key, "missing", distance)

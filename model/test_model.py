@@ -112,6 +112,18 @@ def test_long_loss_restarts_only_while_ahead_of_the_timebase():
     assert result["drop_late"] == 1
 
 
+def test_beyond_window_restart_needs_a_due_time_ahead():
+    slice_model = slice_with(Entry(1, 0, 3, 100, 300))
+    slice_model.add_cell(cell(1, 5, 100 + 40000, 1100, 50.0))
+    slice_model.add_cell(cell(2, 5, 99, 700, 900.0))
+    slice_model.add_cell(cell(3, 5, 99, 1800, 1000.0, link=1))
+    slice_model.run(3000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [40100, 99]
+    result = counts(slice_model)
+    assert result["restart"] == 2
+    assert result["drop_beyond"] == 1
+
+
 def test_early_limit_follows_the_coarse_bin():
     # T[7:0] = 0 accepts a lead of 8,191 ns, T[7:0] = 255 only 7,936 ns; classification is 3 ns after the cell
     latency = int(Timing().classify_ns[0])

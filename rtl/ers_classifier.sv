@@ -122,13 +122,13 @@ module ers_classifier
     pick = 3'd0;
     pick_valid = 1'b0;
     for (int k = REQUESTERS - 1; k >= 0; k--) begin
-      logic [2:0] n;
-      n = pointer + 3'(k);
-      if (n >= 3'(REQUESTERS)) begin
-        n = n - 3'(REQUESTERS);
+      logic [3:0] n;
+      n = {1'b0, pointer} + 4'(k);
+      if (n >= 4'(REQUESTERS)) begin
+        n = n - 4'(REQUESTERS);
       end
-      if (request[n]) begin
-        pick = n;
+      if (request[n[2:0]]) begin
+        pick = n[2:0];
         pick_valid = 1'b1;
       end
     end
@@ -604,7 +604,7 @@ module ers_classifier
         accept = 1'b1;
       end
     end else if (!behind) begin
-      if (window_empty) begin
+      if (window_empty && ahead) begin
         accept = 1'b1;
         restart = 1'b1;
       end else begin

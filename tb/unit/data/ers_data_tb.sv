@@ -452,6 +452,14 @@ module ers_data_tb #(
     check(count(CNT_DROP_LATE) == 3, "behind with delta 0 late");
     check(count(CNT_RESTART) == 2, "no restart at delta 0");
 
+    // beyond an empty window and due now or earlier is dropped, not restarted; link 3 again right after itself
+    previous = count(CNT_DROP_BEYOND);
+    send_cell(3, 12, 1100, int'(T0), 1'b0, make_payload(17));
+    send_cell(3, 12, 1100, int'(T0) - 20, 1'b0, make_payload(18));
+    wait_cycles(30);
+    check(count(CNT_DROP_BEYOND) == previous + 2, "beyond with delta 0 or less dropped");
+    check(count(CNT_RESTART) == 2, "no restart beyond at delta 0");
+
     // a reservation of the slot before counts for the window of the next decision
     previous = count(CNT_ACCEPTED0 + 2) + count(CNT_ACCEPTED0 + 3);
     previous_credits = count(CNT_DROP_BEYOND) + count(CNT_DROP_LATE);
@@ -546,6 +554,25 @@ module ers_data_tb #(
     wait_cycles(30);
     check(count(CNT_RESTART) > previous && count(CNT_DROP_LATE) > previous_credits, "behind cells on both sides of delta 0");
     check(count(CNT_RESTART) - previous + count(CNT_DROP_LATE) - previous_credits == 24, "behind cells restarted or late");
+
+    // restart beyond an empty window around delta 0
+    previous = count(CNT_RESTART);
+    previous_credits = count(CNT_DROP_BEYOND);
+    for (int k = 0; k < 24; k++) begin
+      table_access(1'b1, 64 + k, make_entry(1'b1, 800 + 4 * k, 2, 1000, 0), result, refused);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      automatic int link = l;
+      fork
+        for (int k = 0; k < 6; k++) begin
+          send_cell(link, 64 + 6 * link + k, 1500, int'(timebase) + 2 + (3 * k + link) % 14, 1'b0, make_payload(70 + k));
+        end
+      join_none
+    end
+    wait fork;
+    wait_cycles(30);
+    check(count(CNT_RESTART) > previous && count(CNT_DROP_BEYOND) > previous_credits, "beyond cells on both sides of delta 0");
+    check(count(CNT_RESTART) - previous + count(CNT_DROP_BEYOND) - previous_credits == 24, "beyond cells restarted or dropped");
     for (int k = 0; k < 48; k++) begin
       send_cell(k % LINKS, 40, 400, int'(timebase) + 4 + k % 9, 1'b0, make_payload(50 + k));
     end
