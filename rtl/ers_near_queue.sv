@@ -37,6 +37,7 @@ module ers_near_queue
   input  logic [NQ_ENTRIES-1:0]             dec_free,
   input  logic [NQ_ENTRIES-1:0]             dec_wait,
   input  logic                              dec_clear,
+  input  logic                              wake_valid,
 
   output logic                              rescue_cond,
   output logic                              empty
@@ -257,6 +258,9 @@ module ers_near_queue
   logic                  event_valid;
   logic [CONN_W-1:0]     event_conn;
   logic [NQ_ENTRIES-1:0] match;
+  logic                  ins_match;
+
+  assign ins_match = ins_cache == match_cache;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,12 +279,14 @@ module ers_near_queue
     logic              clear_event;
     logic              clear_insert;
     logic              clear_update;
+    logic              clear_wake;
     logic              insert;
 
     assign count_next = (now_moved && entry_lead[j] != 6'd0) ? entry_lead[j] - 6'd1 : entry_lead[j];
     assign clear_event = event_valid & (entry_conn[j] == event_conn);
     assign clear_insert = ins_valid & valid[j] & (entry_cache[j] == ins_cache);
     assign clear_update = dec_clear & match[j] & ~dec_wait[j];
+    assign clear_wake = wake_valid & match[j];
     assign insert = ins_valid & free_onehot[j];
 
     always_ff @(posedge clk) begin
@@ -289,12 +295,13 @@ module ers_near_queue
         waiting[j] <= 1'b0;
       end else begin
         valid[j] <= (valid[j] & ~dec_free[j]) | insert;
-        waiting[j] <= ((waiting[j] & ~clear_update) | dec_wait[j]) & ~clear_event & ~clear_insert & ~insert;
+        waiting[j] <= ((waiting[j] & ~clear_update) | dec_wait[j]) & ~clear_event & ~clear_insert & ~clear_wake & ~insert;
       end
     end
 
+    // an entry inserted now must see an update of its connection in the next cycle
     always_ff @(posedge clk) begin
-      match[j] <= entry_cache[j] == match_cache;
+      match[j] <= insert ? ins_match : (entry_cache[j] == match_cache);
       if (insert) begin
         due_passed[j] <= ins_passed;
         entry_lead[j] <= ins_count;

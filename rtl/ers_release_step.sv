@@ -30,6 +30,7 @@ module ers_release_step
   output logic [NQ_ENTRIES-1:0]             dec_free,
   output logic [NQ_ENTRIES-1:0]             dec_wait,
   output logic                              dec_clear,
+  output logic                              wake_valid,
 
   output logic [NUM_BANKS-1:0][ROW_W-1:0]   sq_row,
   input  logic [NUM_BANKS-1:0][1:0]         sq_state,
@@ -108,18 +109,14 @@ module ers_release_step
   // pick stage, even cycle
   logic                  f_valid;
   logic                  f_all;
-  logic                  f_rescue;
   logic [NQ_ENTRIES-1:0] f_onehot;
 
   // fetch stage, odd cycle
   logic                  p_valid;
-  logic                  p_rescue;
   logic [NQ_ENTRIES-1:0] p_onehot;
   logic [CONN_W-1:0]     p_conn;
   logic [SEQ_W-1:0]      p_seq;
   logic [TIME_W-1:0]     p_due;
-  logic [BANK_W-1:0]     p_bank;
-  logic [ROW_W-1:0]      p_row;
   logic [PLANE_W-1:0]    p_plane;
   logic [NQ_W-1:0]       p_cache;
   logic [SLOT_W-1:0]     p_base;
@@ -179,11 +176,9 @@ module ers_release_step
     if (rst) begin
       f_valid <= 1'b0;
       f_all <= 1'b0;
-      f_rescue <= 1'b0;
     end else if (!phase) begin
       f_valid <= pick_valid & ~pick_all;
       f_all <= pick_all & |pick_onehot;
-      f_rescue <= rescue_state == RESCUE_READY;
     end
   end
 
@@ -203,7 +198,7 @@ module ers_release_step
   logic [ROW_W-1:0]      mask;
   logic [TIME_W-1:0]     fetch_lead;
 
-  assign fields_cache = f_rescue ? rescue_cache : fetch_cache;
+  assign fields_cache = fetch_cache;
   assign entry_select = NQ_ENTRIES'(1) << fields_cache;
 
   always_comb begin
@@ -221,38 +216,24 @@ module ers_release_step
     if (rst) begin
       p_valid <= 1'b0;
     end else if (phase) begin
-      p_valid <= f_valid | f_rescue;
+      p_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase) begin
-      p_rescue <= f_rescue;
       p_cache <= fields_cache;
       p_base <= entry_fields[ENT_BASE_LSB +: SLOT_W];
       p_mask <= mask;
       p_expected <= entry_fields[ENT_EXP_LSB +: SEQ_W];
-      if (f_rescue) begin
-        p_onehot <= '0;
-        p_conn <= rescue_conn;
-        p_seq <= rescue_seq;
-        p_due <= rescue_due;
-        p_bank <= rescue_bank;
-        p_row <= rescue_slot_row;
-        p_plane <= rescue_plane;
-        p_soon <= 1'b0;
-        p_near <= 1'b0;
-        p_twin <= 1'b0;
-      end else begin
-        p_onehot <= f_onehot;
-        p_conn <= fetch_conn;
-        p_seq <= fetch_seq;
-        p_due <= fetch_due;
-        p_plane <= fetch_plane;
-        p_soon <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(2));
-        p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
-        p_twin <= p_valid & (f_onehot == p_onehot);
-      end
+      p_onehot <= f_onehot;
+      p_conn <= fetch_conn;
+      p_seq <= fetch_seq;
+      p_due <= fetch_due;
+      p_plane <= fetch_plane;
+      p_soon <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(2));
+      p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
+      p_twin <= p_valid & (f_onehot == p_onehot);
     end
   end
 
@@ -289,45 +270,76 @@ module ers_release_step
     if (rst) begin
       d_valid <= 1'b0;
     end else if (!phase) begin
-      d_valid <= p_valid;
+      d_valid <= p_valid | rescue_load;
     end
   end
 
+  // The rescue enters the decision stage straight from its own registers, in an even cycle in which the
+  // prepare stage is empty because the pick is held for the whole rescue.
+  logic              rescue_load;
+  logic              rescue_same;
+  logic [TIME_W-1:0] rescue_lead;
+  logic              rescue_moved;
+
+  assign rescue_load = ~phase & (rescue_state == RESCUE_READY);
+  assign rescue_lead = rescue_due - now_delayed;
+  assign rescue_moved = last_valid & (last_idx == rescue_cache) & (last_expected != rescue_seq);
+
   always_ff @(posedge clk) begin
     if (!phase) begin
-      d_rescue <= p_rescue;
-      d_onehot <= p_onehot;
-      d_conn <= p_conn;
-      d_seq <= p_seq;
-      if (p_rescue) begin
-        d_bank <= p_bank;
-        d_row <= p_row;
+      d_rescue <= rescue_load;
+      d_now_low <= now_delayed[1:0];
+      if (rescue_load) begin
+        d_onehot <= '0;
+        d_conn <= rescue_conn;
+        d_seq <= rescue_seq;
+        d_bank <= rescue_bank;
+        d_row <= rescue_slot_row;
+        d_plane <= rescue_plane;
+        d_cache <= rescue_cache;
+        d_in_window <= 1'b1;
+        d_gap_zero <= rescue_same & ~rescue_moved;
+        d_gap_small <= 1'b1;
+        d_gap_large <= 1'b0;
+        d_wide <= 1'b0;
+        d_gap_low <= '0;
+        d_bank_in_window <= '0;
+        d_expected <= rescue_seq;
+        d_lead_le_m2 <= rescue_lead[TIME_W-1] & (rescue_lead != {TIME_W{1'b1}});
+        d_lead_eq_m1 <= rescue_lead == {TIME_W{1'b1}};
+        d_lead_le0 <= rescue_lead[TIME_W-1] | (rescue_lead == '0);
+        d_lead_eq0 <= rescue_lead == '0;
+        d_lead_eq1 <= rescue_lead == TIME_W'(1);
+        d_lead_eq2 <= rescue_lead == TIME_W'(2);
+        d_lead_eq3 <= rescue_lead == TIME_W'(3);
       end else begin
+        d_onehot <= p_onehot;
+        d_conn <= p_conn;
+        d_seq <= p_seq;
         d_bank <= own_slot[BANK_W-1:0];
         d_row <= own_slot[SLOT_W-1:BANK_W];
+        d_plane <= p_plane;
+        d_cache <= p_cache;
+        d_in_window <= in_window;
+        d_gap_zero <= gap == '0;
+        d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
+        d_gap_large <= gap_large;
+        d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
+        d_gap_low <= gap[BANK_W:0];
+        d_bank_in_window <= bank_in_window;
+        d_expected <= expected;
+        // The lead is taken against the delayed timebase copy, which is one cycle behind the timebase. The
+        // decision adds the timebase's movement since then, at most three.
+        d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
+        d_lead_eq_m1 <= due_lead == {TIME_W{1'b1}};
+        d_lead_le0 <= due_lead[TIME_W-1] | (due_lead == '0);
+        d_lead_eq0 <= due_lead == '0;
+        d_lead_eq1 <= due_lead == TIME_W'(1);
+        d_lead_eq2 <= due_lead == TIME_W'(2);
+        d_lead_eq3 <= due_lead == TIME_W'(3);
       end
-      d_plane <= p_plane;
-      d_cache <= p_cache;
-      d_in_window <= in_window;
-      d_gap_zero <= gap == '0;
-      d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
-      d_gap_large <= gap_large;
-      d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
-      d_gap_low <= gap[BANK_W:0];
       d_mask_low <= p_mask[BANK_W-1:0];
-      d_bank_in_window <= bank_in_window;
       d_exam_row <= exam_row;
-      d_expected <= expected;
-      // The lead is taken against the delayed timebase copy, which is one cycle behind the timebase. The
-      // decision adds the timebase's movement since then, at most three.
-      d_now_low <= now_delayed[1:0];
-      d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
-      d_lead_eq_m1 <= due_lead == {TIME_W{1'b1}};
-      d_lead_le0 <= due_lead[TIME_W-1] | (due_lead == '0);
-      d_lead_eq0 <= due_lead == '0;
-      d_lead_eq1 <= due_lead == TIME_W'(1);
-      d_lead_eq2 <= due_lead == TIME_W'(2);
-      d_lead_eq3 <= due_lead == TIME_W'(3);
     end
   end
 
@@ -417,6 +429,7 @@ module ers_release_step
   // gap, is followed by another soon.
   logic [NQ_ENTRIES-1:0] consumed_last;
   logic                  decide_due;
+  logic                  wide_stops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -426,12 +439,23 @@ module ers_release_step
     end
   end
 
-  assign decide_due = d_valid & ~d_wide & (d_lead_le0 | d_lead_eq1 | d_lead_eq2);
-  assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
-                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0);
+  // The pick is held from the rescue's start to its decision, and a new rescue waits until the wait bits
+  // show the updates of the last one.
+  logic [2:0] rescue_settle;
 
-  assign pick_enable = ~phase & (rescue_state != RESCUE_READY);
-  assign pick_all = (rescue_state == RESCUE_IDLE) & ~f_all & rescue_cond;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rescue_settle <= '0;
+    end else if (rescue_load) begin
+      rescue_settle <= 3'd3;
+    end else if (rescue_settle != '0) begin
+      rescue_settle <= rescue_settle - 3'd1;
+    end
+  end
+
+  assign pick_enable = ~phase & (rescue_state == RESCUE_IDLE);
+
+  assign pick_all = (rescue_state == RESCUE_IDLE) & ~f_all & rescue_cond & (rescue_settle == '0);
   assign match_cache = d_cache;
 
   // decision, even cycle: first examined slot that is reserved or held
@@ -462,6 +486,13 @@ module ers_release_step
       end
     end
   end
+
+  // A wide gap whose examined slots show a reserved or held one, or whose own slot is not held, waits at
+  // this decision, so it is excluded too; otherwise its next step may be picked now.
+  assign wide_stops = (q_own != SLOT_HELD) | |(q_exam & blocked);
+  assign decide_due = d_valid & (~d_wide | wide_stops) & (d_lead_le0 | d_lead_eq1 | d_lead_eq2);
+  assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
+                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0);
 
   logic [1:0] time_moved;
   logic       due_now;
@@ -509,7 +540,12 @@ module ers_release_step
   assign normal = d_valid & ~d_rescue & ~q_cancel & ~retry & due_now;
   assign rescue_go = d_valid & d_rescue & gap_zero & own_held;
 
-  assign retire = normal & own_done;
+  // A rescue wakes its connection's entries in its decision cycle, a cycle ahead of its update, so that the
+  // next number can be picked in the cycle after. An entry picked then is prepared with the update.
+  assign wake_valid = rescue_go;
+
+  // a done slot stays done until its retire, so the retire needs no current expected number
+  assign retire = d_valid & ~d_rescue & ~q_cancel & due_now & own_done;
   assign stale_free = normal & own_free;
   assign wait_reserved = normal & own_reserved;
   assign held = normal & own_held;
@@ -680,6 +716,10 @@ module ers_release_step
   assign rescue_expected = rescue_fields[ENT_EXP_LSB +: SEQ_W];
   assign rescue_mask = (rescue_size_log >= 4'd8) ? 8'hff : ((8'd1 << rescue_size_log[2:0]) - 8'd1);
   assign expected_slot = rescue_base | SLOT_W'(rescue_expected[ROW_W-1:0] & rescue_mask);
+
+  always_ff @(posedge clk) begin
+    rescue_same <= rescue_expected == rescue_seq;
+  end
 
   logic [CONN_W-1:0]  rescue_desc_conn;
   logic [SEQ_W-1:0]   rescue_desc_seq;

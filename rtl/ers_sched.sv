@@ -308,6 +308,7 @@ module ers_sched
   logic [NQ_ENTRIES-1:0] dec_free;
   logic [NQ_ENTRIES-1:0] dec_wait;
   logic                  dec_clear;
+  logic                  wake_valid;
   logic                  rescue_cond;
   /* verilator lint_off UNUSEDSIGNAL */
   // observed by the testbench only
@@ -346,6 +347,7 @@ module ers_sched
     .dec_free     (dec_free),
     .dec_wait     (dec_wait),
     .dec_clear    (dec_clear),
+    .wake_valid   (wake_valid),
     .rescue_cond  (rescue_cond),
     .empty        (near_empty)
   );
@@ -376,6 +378,7 @@ module ers_sched
     .dec_free           (dec_free),
     .dec_wait           (dec_wait),
     .dec_clear          (dec_clear),
+    .wake_valid         (wake_valid),
     .sq_row             (sq_row),
     .sq_state           (sq_state),
     .own_bank           (own_bank),

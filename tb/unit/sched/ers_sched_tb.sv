@@ -782,6 +782,45 @@ module ers_sched_tb;
     end
   end
 
+  // in-order bits against the cached expected numbers, once no insert or update has come for three cycles
+  int quiet_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst || dut.u_near.ins_valid || upd_valid) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles > 3) begin
+      for (int j = 0; j < NQ_ENTRIES; j++) begin
+        if (dut.u_near.valid[j] && dut.u_near.in_order[j] !=
+            (dut.u_near.entry_seq[j] == entry_expected(cache_mem[dut.u_near.entry_cache[j]]))) begin
+          fail($sformatf("near-queue entry %0d (%0d/%0d) has a stale in-order bit", j, dut.u_near.entry_conn[j],
+                         dut.u_near.entry_seq[j]));
+        end
+      end
+    end
+  end
+
+  // Rescue latency from the descriptor port's grant to the release, and decisions lost to a second pick of
+  // an entry that its first decision sets waiting. Both are checked in the rescue case, where a full queue of
+  // waiting entries with wide gaps is decided again after every store.
+  int rescue_grant_cycle = -1;
+  int rescue_cycles = 0;
+  int cancelled = 0;
+
+  always @(posedge clk) begin
+    if (!rst && |dut.rescue_grant) begin
+      rescue_grant_cycle = cycle;
+    end
+    if (!rst && rel_valid && su_valid && su_op == SU_RESCUE && rescue_grant_cycle >= 0) begin
+      rescue_cycles = cycle - rescue_grant_cycle;
+    end
+    if (!rst && dut.u_release.d_valid && !dut.u_release.phase && dut.u_release.q_cancel) begin
+      cancelled++;
+    end
+  end
+
   // oldest-first check of every pick, among the in-order candidates when there are any
   always @(posedge clk) begin
     if (!rst && dut.u_near.pick_valid && !dut.u_near.pick_all && !dut.u_near.stuck) begin
@@ -914,6 +953,16 @@ module ers_sched_tb;
     end
     if (test_name == "rescue" && rescued == 0) begin
       fail("the rescue case made no rescue");
+    end
+    if (test_name == "rescue") begin
+      $display("FIGURE rescue_cycles %0d", rescue_cycles);
+      $display("FIGURE cancelled_decisions %0d", cancelled);
+      if (rescue_cycles > 8) begin
+        fail($sformatf("rescue released %0d cycles after its descriptor read", rescue_cycles));
+      end
+      if (cancelled != 0) begin
+        fail($sformatf("%0d decisions of entries picked twice", cancelled));
+      end
     end
     // the burst must leave at one release per slot
     if (burst_count > 1) begin
