@@ -48,6 +48,7 @@ module ers_near_queue
   logic [NQ_ENTRIES-1:0] waiting;
   logic [NQ_ENTRIES-1:0] due_passed;
   logic [NQ_ENTRIES-1:0] in_order;
+  logic [NQ_ENTRIES-1:0] due_close;
   logic [5:0]            entry_lead [NQ_ENTRIES];
   logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
   logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
@@ -244,13 +245,15 @@ module ers_near_queue
 
   assign now_moved = now[0] ^ now_parity;
 
+  // Only an in-order entry that is within 3 ns of its due time is preferred. An earlier one would often be
+  // found not yet due at its decision, and the slot is then lost to an older entry that is due.
   ers_age_matrix u_age (
     .clk        (clk),
     .ins_enable (ins_valid),
     .ins_onehot (free_onehot),
     .ins_older  (ins_older),
     .candidate  (candidate),
-    .prefer     (in_order),
+    .prefer     (in_order & due_close),
     .pick       (pick_onehot)
   );
 
@@ -304,6 +307,7 @@ module ers_near_queue
       match[j] <= insert ? ins_match : (entry_cache[j] == match_cache);
       if (insert) begin
         due_passed[j] <= ins_passed;
+        due_close[j] <= ins_count <= 6'd3;
         entry_lead[j] <= ins_count;
         entry_conn[j] <= ins_conn;
         entry_seq[j] <= ins_seq;
@@ -316,6 +320,7 @@ module ers_near_queue
           in_order[j] <= entry_seq[j] == upd_expected;
         end
         due_passed[j] <= count_next <= 6'd6;
+        due_close[j] <= count_next <= 6'd3;
         entry_lead[j] <= count_next;
       end
     end

@@ -821,7 +821,8 @@ module ers_sched_tb;
     end
   end
 
-  // oldest-first check of every pick, among the in-order candidates when there are any
+  // oldest-first check of every pick, among the preferred candidates (in order and close to due) when there
+  // are any
   always @(posedge clk) begin
     if (!rst && dut.u_near.pick_valid && !dut.u_near.pick_all && !dut.u_near.stuck) begin
       bit any_in_order;
@@ -834,15 +835,15 @@ module ers_sched_tb;
         end
       end
       any_in_order = 1'b0;
-      picked_in_order = |(dut.u_near.pick_onehot & dut.u_near.in_order);
+      picked_in_order = |(dut.u_near.pick_onehot & dut.u_near.in_order & dut.u_near.due_close);
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        any_in_order = any_in_order | (dut.u_near.candidate[j] & dut.u_near.in_order[j]);
+        any_in_order = any_in_order | (dut.u_near.candidate[j] & dut.u_near.in_order[j] & dut.u_near.due_close[j]);
       end
       if (any_in_order && !picked_in_order) begin
-        fail("pick passes over an in-order candidate");
+        fail("pick passes over a preferred candidate");
       end
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        if (dut.u_near.candidate[j] && dut.u_near.in_order[j] == picked_in_order &&
+        if (dut.u_near.candidate[j] && (dut.u_near.in_order[j] & dut.u_near.due_close[j]) == picked_in_order &&
             time_diff(picked_due, int'(dut.u_near.entry_due[j])) > 0) begin
           fail("pick is not the oldest candidate");
         end
