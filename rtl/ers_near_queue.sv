@@ -30,6 +30,7 @@ module ers_near_queue
   output logic [TIME_W-1:0]                 fetch_due,
   output logic [PLANE_W-1:0]                fetch_plane,
   output logic [NQ_W-1:0]                   fetch_cache,
+  output logic [NQ_ENTRIES-1:0]             fetch_same,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
   input  logic [SEQ_W-1:0]                  upd_expected,
@@ -365,6 +366,17 @@ module ers_near_queue
       fetch_due = fetch_due | ({TIME_W{fetch_onehot[j]}} & entry_due[j]);
       fetch_plane = fetch_plane | ({PLANE_W{fetch_onehot[j]}} & entry_plane[j]);
       fetch_cache = fetch_cache | ({NQ_W{fetch_onehot[j]}} & entry_cache[j]);
+    end
+  end
+
+  // entries of the fetched cell's connection when that cell is not in order, for the pick in the next cycle
+  logic fetch_in_order;
+
+  assign fetch_in_order = |(fetch_onehot & in_order);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      fetch_same[j] <= (entry_cache[j] == fetch_cache) & ~fetch_in_order;
     end
   end
 

@@ -24,6 +24,7 @@ module ers_release_step
   input  logic [TIME_W-1:0]                 fetch_due,
   input  logic [PLANE_W-1:0]                fetch_plane,
   input  logic [NQ_W-1:0]                   fetch_cache,
+  input  logic [NQ_ENTRIES-1:0]             fetch_same,
   input  logic                              rescue_cond,
 
   output logic [NQ_W-1:0]                   match_cache,
@@ -125,6 +126,8 @@ module ers_release_step
   logic                  p_soon;
   logic                  p_near;
   logic                  p_twin;
+  logic                  p_chain;
+  logic [SEQ_W-1:0]      p_seq_next;
 
   // prepare stage, even cycle; these registers hold through the query and the decision
   logic                                d_valid;
@@ -234,6 +237,8 @@ module ers_release_step
       p_soon <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(2));
       p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
       p_twin <= p_valid & (f_onehot == p_onehot);
+      p_chain <= p_valid & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
+      p_seq_next <= fetch_seq + SEQ_W'(1);
     end
   end
 
@@ -491,8 +496,13 @@ module ers_release_step
   // this decision, so it is excluded too; otherwise its next step may be picked now.
   assign wide_stops = (q_own != SLOT_HELD) | |(q_exam & blocked);
   assign decide_due = d_valid & (~d_wide | wide_stops) & (d_lead_le0 | d_lead_eq1 | d_lead_eq2);
+  // Every entry of the connection under preparation is excluded too when that entry is due and neither in
+  // order nor the successor of the entry before it. Its decision may move the expected number after their
+  // preparation, so their decisions would be taken again. The successor of an entry that is released is
+  // decided with the update instead.
   assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
-                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0);
+                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0) |
+                        ((p_valid & p_soon & ~p_chain) ? fetch_same : '0);
 
   logic [1:0] time_moved;
   logic       due_now;

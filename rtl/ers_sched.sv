@@ -304,6 +304,7 @@ module ers_sched
   logic [TIME_W-1:0]     fetch_due;
   logic [PLANE_W-1:0]    fetch_plane;
   logic [NQ_W-1:0]       fetch_cache;
+  logic [NQ_ENTRIES-1:0] fetch_same;
   logic [NQ_W-1:0]       match_cache;
   logic [NQ_ENTRIES-1:0] dec_free;
   logic [NQ_ENTRIES-1:0] dec_wait;
@@ -341,6 +342,7 @@ module ers_sched
     .fetch_due    (fetch_due),
     .fetch_plane  (fetch_plane),
     .fetch_cache  (fetch_cache),
+    .fetch_same   (fetch_same),
     .cache_entry  (cache_entry),
     .upd_expected (upd_expected),
     .match_cache  (match_cache),
@@ -373,6 +375,7 @@ module ers_sched
     .fetch_due          (fetch_due),
     .fetch_plane        (fetch_plane),
     .fetch_cache        (fetch_cache),
+    .fetch_same         (fetch_same),
     .rescue_cond        (rescue_cond),
     .match_cache        (match_cache),
     .dec_free           (dec_free),

@@ -408,6 +408,28 @@ module ers_sched_tb;
     end
   endtask
 
+  // Eight connections lose 20 numbers each after their first cell, and the cells after each gap fall due
+  // together, so the gaps are skipped while later cells of the same connections wait in the near queue.
+  task automatic make_gaps(input int due_ns);
+    for (int c = 0; c < 8; c++) begin
+      setup_conn(c, c * 64, 6, 0);
+      for (int i = 0; i < 30; i++) begin
+        cell_t arrival;
+        if (i >= 1 && i <= 20) begin
+          continue;
+        end
+        arrival.conn = c;
+        arrival.seq = i;
+        arrival.due = (i == 0) ? due_ns - 100 : due_ns + (i - 21) / 2;
+        arrival.plane = c % 4;
+        arrival.write_delay = 2;
+        arrival.arrive_ps = longint'(due_ns - 300 + 8 * c + i) * 1000;
+        cells.push_back(arrival);
+      end
+    end
+    cells.sort() with (item.arrive_ps);
+  endtask
+
   // arrival 0 of connection 0 is written long after its successors, which fill the near queue
   task automatic make_rescue();
     setup_conn(0, 0, 6, 0);
@@ -808,6 +830,7 @@ module ers_sched_tb;
   int rescue_grant_cycle = -1;
   int rescue_cycles = 0;
   int cancelled = 0;
+  int retried = 0;
 
   always @(posedge clk) begin
     if (!rst && |dut.rescue_grant) begin
@@ -818,6 +841,9 @@ module ers_sched_tb;
     end
     if (!rst && dut.u_release.d_valid && !dut.u_release.phase && dut.u_release.q_cancel) begin
       cancelled++;
+    end
+    if (!rst && !dut.u_release.phase && dut.u_release.retry_mark) begin
+      retried++;
     end
   end
 
@@ -879,6 +905,7 @@ module ers_sched_tb;
       "playout": make_playout_burst(1500);
       "direct": make_direct_burst(1500);
       "rescue": make_rescue();
+      "gaps": make_gaps(1500);
       "stall": begin
         ready_percent = 20;
         make_random(120, 200);
@@ -955,6 +982,10 @@ module ers_sched_tb;
     if (test_name == "rescue" && rescued == 0) begin
       fail("the rescue case made no rescue");
     end
+    // a later cell of a connection whose gap is being skipped must not be decided against the old number
+    if (test_name == "gaps" && retried > 3) begin
+      fail($sformatf("%0d decisions taken again after an update of their connection", retried));
+    end
     if (test_name == "rescue") begin
       $display("FIGURE rescue_cycles %0d", rescue_cycles);
       $display("FIGURE cancelled_decisions %0d", cancelled);
@@ -983,6 +1014,7 @@ module ers_sched_tb;
     $display("dropped late %0d", dropped_late);
     $display("accepted %0d released %0d dropped %0d missing %0d late %0d rescued %0d max lateness %0d ns",
              accepted, released, dropped, missing_counted, late_counted, rescued, max_lateness);
+    $display("FIGURE retried_decisions %0d", retried);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
