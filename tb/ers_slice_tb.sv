@@ -106,11 +106,49 @@ module ers_slice_tb;
   bit finished;
 
   // the run goes on to its end after the first errors, so that its counters and figures are still reported
-  task automatic fail(input string message);
+  localparam int ERRORS_IN_FULL = 20;
+  int error_kinds [string];
+  string error_first [string];
+
+  // an error's kind is its message with every number written as #
+  function automatic string error_kind(input string message);
+    string kind;
+    bit number;
+    kind = "";
+    number = 1'b0;
+    for (int i = 0; i < message.len(); i++) begin
+      if (message[i] >= "0" && message[i] <= "9") begin
+        if (!number) kind = {kind, "#"};
+        number = 1'b1;
+      end else begin
+        kind = {kind, string'(message[i])};
+        number = 1'b0;
+      end
+    end
+    return kind;
+  endfunction
+
+  // checkpoint checks are few and always printed in full; other errors past the first ones are counted by kind
+  task automatic fail(input string message, input bit in_full = 1'b0);
+    string kind;
     if (finished) return;
     errors++;
-    if (errors <= 20 || trace_out) begin
+    kind = error_kind(message);
+    if (!error_kinds.exists(kind)) begin
+      error_kinds[kind] = 0;
+      error_first[kind] = $sformatf("%0t ps: %s", $time, message);
+    end
+    error_kinds[kind]++;
+    if (errors <= ERRORS_IN_FULL || in_full || trace_out) begin
       $display("BENCH ERROR %0t ps: %s", $time, message);
+    end
+  endtask
+
+  task automatic error_summary();
+    if (errors <= ERRORS_IN_FULL) return;
+    $display("errors by kind (%0d in all):", errors);
+    foreach (error_kinds[kind]) begin
+      $display("BENCH ERROR %0d x %s (first at %s)", error_kinds[kind], kind, error_first[kind]);
     end
   endtask
 
@@ -771,7 +809,7 @@ module ers_slice_tb;
       end
       if (sum < low || sum > high) begin
         fail($sformatf("check %0d (tests/cases/%s/checks.txt) at checkpoint %0d: %0d, expected %0d to %0d",
-                       checks[i][31:0], name, group, sum, low, high));
+                       checks[i][31:0], name, group, sum, low, high), 1'b1);
       end
     end
     $display("checkpoint %0d at %0t ps: released %0d, late %0d, missing %0d, credits %0d %0d %0d %0d", group, $time,
@@ -818,6 +856,7 @@ module ers_slice_tb;
       end
       $display("FIGURE link_cycles_per_cell %0.3f", worst);
     end
+    error_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -912,6 +951,7 @@ module ers_slice_tb;
       #(longint'(params[P_WATCHDOG_NS]) * 1000);
     end
     if (!finished) begin
+      error_summary();
       $display("BENCH FAIL: watchdog at %0t ps in run %s", $time, name);
       finished = 1'b1;
     end
