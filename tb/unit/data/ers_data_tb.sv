@@ -245,6 +245,38 @@ module ers_data_tb #(
     acq_valid = 1'b0;
   endtask
 
+  // two misses on one table macro, offered in turn as the near queue does after a miss
+  task automatic acquire_pair(input int conn_a, input int conn_b, output int idx_a, output int idx_b,
+                              output int cycles);
+    bit done_a;
+    bit done_b;
+    bit turn;
+    done_a = 1'b0;
+    done_b = 1'b0;
+    turn = 1'b0;
+    cycles = 0;
+    while (!(done_a && done_b) && cycles < 100) begin
+      acq_valid = 1'b1;
+      acq_conn = 10'((turn && !done_b) || done_a ? conn_b : conn_a);
+      #1;
+      if (dut.acq_ready) begin
+        if (acq_conn == 10'(conn_a)) begin
+          done_a = 1'b1;
+          idx_a = int'(dut.acq_idx);
+        end else begin
+          done_b = 1'b1;
+          idx_b = int'(dut.acq_idx);
+        end
+      end else begin
+        turn = !turn;
+      end
+      @(negedge core_clk);
+      cycles++;
+    end
+    acq_valid = 1'b0;
+    check(done_a && done_b, "both acquires ready");
+  endtask
+
   task automatic deref(input int idx);
     deref_valid = 1'b1;
     deref_idx = 5'(idx);
@@ -416,6 +448,17 @@ module ers_data_tb #(
     release_cell(21, 5, 101, plane_101, idx, 102);
     wait_cycles(8);
     check(last_out_data == make_payload(2), "seq 101 payload");
+
+    // two misses on one macro
+    begin
+      int idx_a;
+      int idx_b;
+      int cycles;
+      acquire_pair(200, 204, idx_a, idx_b, cycles);
+      check(cycles <= 4, $sformatf("two fills on one macro in %0d cycles", cycles));
+      deref(idx_a);
+      deref(idx_b);
+    end
 
     // a wrong descriptor is suppressed
     previous = outputs;
