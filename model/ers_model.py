@@ -241,6 +241,10 @@ class Timing:
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
     read_path_ns: tuple = (0.0, 12.0)
+    rescue_cycles: tuple = (12, 16)
+    wake_cycles: tuple = (4, 7)
+    refill_cycles: tuple = (4, 8)
+    credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
 
@@ -304,6 +308,10 @@ class Slice:
         self.link_reset_until = [-1.0] * LINKS
         self.core_reset_until = -1.0
         self.seq_owner = {}
+        self.rescue_at = None
+        self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
+        self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
+        self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
 
     # configuration
 
@@ -326,8 +334,13 @@ class Slice:
         else:
             self.attribution.add(key, COUNTERS[name], amount)
 
-    def credit(self, cell):
+    def credit(self, cell, cycles=0):
+        # the pin follows the credit's event by three cycles
+        cycles += self.timing.credit_cycles
+        now = self.attribution.now
+        self.attribution.now = now + cycles * self.timing.core_ns
         self.attribution.add(cell.key(), QUANTITY_CREDIT0 + cell.link, 1)
+        self.attribution.now = now
 
     def sent(self, cell):
         self.attribution.add(cell.key(), QUANTITY_SENT0 + cell.link, 1)
@@ -341,9 +354,11 @@ class Slice:
         return all(self.slot_state(slot) == FREE for slot in entry.window())
 
     def clear_waits(self, conn):
+        # a woken entry is offered, picked and decided again, so it waits for the pick pipeline
         for item in self.queue:
-            if item["cell"].conn == conn:
+            if item["cell"].conn == conn and item["wait"]:
                 item["wait"] = False
+                item["ready_at"] = max(item.get("ready_at", 0.0), self.attribution.now + self.wake_ns)
 
     # arrivals
 
@@ -449,7 +464,7 @@ class Slice:
     def ready(self, cell, slot, due, epoch):
         if epoch != self.core_epoch:
             return
-        item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0}
+        item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0, "epoch": epoch}
         if len(self.queue) < NQ_ENTRIES:
             self.insert(item)
         else:
@@ -473,21 +488,43 @@ class Slice:
             self.table_stored[conn] = self.table[conn].expected
         if self.overflow:
             self.overflow.sort(key=lambda other: other["due"])
-            self.insert(self.overflow.pop(0))
+            item = self.overflow.pop(0)
+            self.schedule(self.attribution.now + self.refill_ns, 4, "refill", item)
+
+    def refill(self, item):
+        if item.get("epoch", self.core_epoch) != self.core_epoch:
+            return
+        if len(self.queue) < NQ_ENTRIES:
+            self.insert(item)
+        else:
+            self.overflow.append(item)
 
     # decisions
 
-    def eligible(self, now):
-        return [item for item in self.queue if not item["wait"] and item["due"] <= now]
+    def eligible(self, now, t):
+        return [
+            item for item in self.queue
+            if not item["wait"] and item["due"] <= now and item.get("ready_at", 0.0) <= t + 1e-9
+        ]
+
+    def blocked(self):
+        return len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue)
 
     def decide(self, t):
         now = self.T(t - self.lag_ns)
-        candidates = self.eligible(now)
+        candidates = self.eligible(now, t)
         if not candidates:
-            if len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue):
-                self.rescue(t, now)
+            # the rescue reads the descriptor through the bank port before its own decision
+            if self.blocked():
+                if self.rescue_at is None:
+                    self.rescue_at = t + self.rescue_ns
+                elif t >= self.rescue_at - 1e-9:
+                    self.rescue_at = None
+                    self.rescue(t, now)
                 return True
+            self.rescue_at = None
             return False
+        self.rescue_at = None
         item = min(candidates, key=lambda other: (other["due"], other["order"]))
         cell = item["cell"]
         conn = cell.conn
@@ -528,6 +565,9 @@ class Slice:
             self.release(item, t, now)
         elif skipped < examined:
             item["wait"] = True
+        else:
+            # the next step of a wide gap must see the moved expected number
+            item["ready_at"] = t + 2 * self.timing.slot_ns
         return True
 
     def release(self, item, t, now):
@@ -561,7 +601,7 @@ class Slice:
         self.charge(key, QUANTITY_WORDS)
         if late:
             self.charge(key, "late_release")
-        self.credit(cell)
+        self.credit(cell, 2)
         self.releases.append(Release(cell, due, t, late, rescue))
 
     # configuration over the ring
@@ -593,6 +633,7 @@ class Slice:
             self.queue = []
             self.overflow = []
             self.refcount = {}
+            self.rescue_at = None
             for conn, entry in self.table.items():
                 stale = self.table_stored.get(conn, entry.expected)
                 if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):
@@ -655,6 +696,8 @@ class Slice:
                 self.write(*payload, t)
             elif kind == "ready":
                 self.ready(*payload)
+            elif kind == "refill":
+                self.refill(payload)
             elif kind == "table":
                 self.table_write(*payload, t)
             elif kind == "enable":
@@ -670,11 +713,14 @@ class Slice:
         lag = self.lag_ns
         waiting = [item for item in self.queue if not item["wait"]]
         if len(self.queue) == NQ_ENTRIES and not waiting:
-            return t_slot
+            if self.rescue_at is None or self.rescue_at <= t_slot:
+                return t_slot
+            return t_slot + math.ceil((self.rescue_at - t_slot) / slot_ns - 1e-9) * slot_ns
         if not waiting:
             return math.inf
-        due = min(item["due"] for item in waiting)
-        t_due = self.timebase.first_time(due) + lag
+        t_due = min(
+            max(self.timebase.first_time(item["due"]) + lag, item.get("ready_at", 0.0)) for item in waiting
+        )
         if t_due <= t_slot:
             return t_slot
         if t_due == math.inf:

@@ -39,6 +39,9 @@ EARLY_NS = RING_PS / 1000.0 + 8 * RING_PS / 1000.0 + 16 * RING_PS / 1000.0
 
 # release window: the decision needs the timebase at the due time, and out_valid follows it by five cycles
 OUTPUT_CYCLES = 5
+# the registered timebase reaches the due time a cycle after the port, and out_valid comes six cycles after the
+# decision, so never earlier than seven cycles after the port shows the due time
+DUE_TO_WORD_CYCLES = 7
 RELEASE_MARGIN_NS = 8 * CORE_PS / 1000.0
 
 ADDR_CTRL = 0x000
@@ -459,7 +462,7 @@ def expected_releases(run, models):
     records = []
     for (conn, seq, tag), record in found.items():
         due = record["due"]
-        lower = run.time_of(due) + OUTPUT_CYCLES * core_ns
+        lower = run.time_of(due) + DUE_TO_WORD_CYCLES * core_ns
         upper = record["latest"] + (OUTPUT_CYCLES + 2) * core_ns + RELEASE_MARGIN_NS
         upper = max(upper, arrival[tag] + ARRIVAL_TO_WORD_NS + RELEASE_MARGIN_NS)
         flags = 0
@@ -471,6 +474,13 @@ def expected_releases(run, models):
             flags |= EXPECT_ONTIME
         records.append([due, conn, seq, tag, lower, upper, flags])
     records.sort(key=lambda record: (record[0], record[1], record[2]))
+
+    # the order among equal due times is free, so each of them may leave as late as the last of them
+    last_of_due = {}
+    for record in records:
+        last_of_due[record[0]] = max(last_of_due.get(record[0], 0.0), record[5])
+    for record in records:
+        record[5] = last_of_due[record[0]]
 
     # a cell can leave one slot after its predecessor, however late that one may leave
     latest = {}

@@ -167,7 +167,7 @@ def test_a_number_one_window_ahead_is_beyond():
     assert result["drop_duplicate"] == 0
 
 
-def test_a_gap_costs_one_decision_per_bank_count_of_numbers():
+def test_a_gap_costs_one_decision_per_bank_count_of_numbers_two_slots_apart():
     assert model.SKIP_LIMIT == model.NUM_BANKS == 4
     for gap, decisions in ((4, 1), (5, 2), (8, 2), (12, 3), (17, 5)):
         slice_model = slice_with(Entry(1, 0, 5, 0, 100))
@@ -176,7 +176,8 @@ def test_a_gap_costs_one_decision_per_bank_count_of_numbers():
         release = slice_model.releases[0]
         first = slice_model.timebase.first_time(release.due)
         slots = round((release.t_decision - first) / slice_model.timing.slot_ns + 0.5)
-        assert slots == decisions
+        # each further step of a wide gap comes two slots after the one before
+        assert slots == 2 * decisions - 1
         assert counts(slice_model)["missing"] == gap
 
 

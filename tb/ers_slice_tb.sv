@@ -715,6 +715,11 @@ module ers_slice_tb;
   logic [63:0] sweep_entry;
   int config_refusals = 0;
 
+  // a core reset clears the counters, so the refusals of power-up entries count from the last one
+  always @(negedge core_rst_n) begin
+    config_refusals = 0;
+  end
+
   // a table write whose handshake meets a ring reset: the entry must end old or new, never mixed
   task automatic table_write_reset(input logic [9:0] conn, input logic [63:0] entry, input int delay_cycles,
                                    input longint length);
