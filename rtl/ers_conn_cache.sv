@@ -51,22 +51,21 @@ module ers_conn_cache
     lowest = candidates & ~below;
   endfunction
 
-  // fills, pipelined: one waiting for its grant, and one in each of the two cycles from the grant to the data
-  logic request_valid;
-  logic [NQ_ENTRIES-1:0] request_hot;
-  logic [CONN_W-1:0] request_conn;
-  logic wait_valid;
-  logic [NQ_ENTRIES-1:0] wait_hot;
-  logic [CONN_W-1:0] wait_conn;
-  logic data_valid;
+  // fill, one at a time; the next one is allocated in the data cycle of the last
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_REQUEST,
+    FILL_WAIT,
+    FILL_DATA
+  } fill_state_t;
+
+  fill_state_t fill_state;
   logic [NQ_ENTRIES-1:0] fill_hot;
-  logic [CONN_W-1:0] data_conn;
+  logic [CONN_W-1:0] fill_conn_q;
   logic fill_snoop;
   logic [ENTRY_W-1:0] fill_snoop_data;
   logic fill_hit;
   logic allocate;
-  logic allocate_q;
-  logic [CONN_W-1:0] allocate_conn;
   logic fill_done;
   logic [ENTRY_W-1:0] fill_data;
 
@@ -102,9 +101,9 @@ module ers_conn_cache
     victim_valid = (empty | reusable) != '0;
   end
 
-  // A miss is allocated in the next cycle, so that the scheduler's late acquire stays off the table
-  // arbitration. The allocation of the cycle before is not yet seen by the lookup, so a second miss of that
-  // connection is dropped by a compare with it, as is a miss without a victim or a free request register.
+  // a miss is allocated in the next cycle, so that the scheduler's late acquire stays off the table
+  // arbitration; only this allocation can make the connection present in between, and a read without a
+  // victim is dropped
   logic miss_q;
   logic [CONN_W-1:0] miss_conn;
 
@@ -117,14 +116,14 @@ module ers_conn_cache
     miss_conn <= acq_conn;
   end
 
-  assign allocate = miss_q && victim_valid && (!request_valid || fill_grant) && !(allocate_q && (allocate_conn == miss_conn));
-  assign fill_request = request_valid || allocate;
-  assign fill_conn = request_valid ? request_conn : miss_conn;
-  assign fill_done = data_valid;
+  assign allocate = miss_q && victim_valid && ((fill_state == FILL_IDLE) || (fill_state == FILL_DATA));
+  assign fill_request = allocate || (fill_state == FILL_REQUEST);
+  assign fill_conn = (fill_state == FILL_REQUEST) ? fill_conn_q : miss_conn;
+  assign fill_done = (fill_state == FILL_DATA);
 
   // only the classifier writes a connection that is being filled, since a write-back needs a valid entry and
   // a valid entry makes the connection present
-  assign fill_hit = entry_write && (entry_write_conn == data_conn);
+  assign fill_hit = entry_write && (entry_write_conn == fill_conn_q);
 
   always_comb begin
     if (fill_hit) begin
@@ -132,36 +131,46 @@ module ers_conn_cache
     end else if (fill_snoop) begin
       fill_data = fill_snoop_data;
     end else begin
-      fill_data = tbl_rdata[data_conn[1:0]];
+      fill_data = tbl_rdata[fill_conn_q[1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
-      wait_valid <= 1'b0;
-      data_valid <= 1'b0;
-      allocate_q <= 1'b0;
+      fill_state <= FILL_IDLE;
     end else begin
-      request_valid <= request_valid ? (!fill_grant || allocate) : (allocate && !fill_grant);
-      wait_valid <= fill_request && fill_grant;
-      data_valid <= wait_valid;
-      allocate_q <= allocate;
+      case (fill_state)
+        FILL_IDLE: begin
+          if (allocate) begin
+            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+          end
+        end
+        FILL_REQUEST: begin
+          if (fill_grant) begin
+            fill_state <= FILL_WAIT;
+          end
+        end
+        FILL_WAIT: fill_state <= FILL_DATA;
+        default: begin
+          if (allocate) begin
+            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+          end else begin
+            fill_state <= FILL_IDLE;
+          end
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      request_hot <= victim_hot;
-      request_conn <= miss_conn;
+      fill_hot <= victim_hot;
+      fill_conn_q <= miss_conn;
     end
-    allocate_conn <= miss_conn;
-    wait_hot <= request_valid ? request_hot : victim_hot;
-    wait_conn <= fill_conn;
-    fill_hot <= wait_hot;
-    data_conn <= wait_conn;
-    fill_snoop <= entry_write && (entry_write_conn == wait_conn);
-    fill_snoop_data <= cache_write_data;
+    if (fill_state == FILL_WAIT) begin
+      fill_snoop <= fill_hit;
+      fill_snoop_data <= cache_write_data;
+    end
   end
 
   // write-back candidate and its data, taken one cycle ahead, since an entry with no reference does not
