@@ -5,12 +5,39 @@ Design review
 The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
-protocol models of the specification, section *Protocol models*, found M1 and M2, and the slice testbench found
-T1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
-open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well. The
-status is that of the last measure, in which ``test=burst``, ``test=duplicates``, ``test=errors`` and
-``test=overrun`` pass, ``test=workload`` ends with 4 errors, and ``test=late``, ``test=macro``, ``test=span``,
-``test=reconfig``, ``test=reset_link``, ``test=reset_core`` and ``test=reset_all`` fail.
+protocol models of the specification, section *Protocol models*, found M1 and M2, the slice testbench found
+T1, and the data-path unit testbench found U1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
+open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
+
+The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=burst``, ``test=duplicates``,
+``test=errors``, ``test=overrun``, ``test=span`` and ``test=reset_link`` pass and six runs fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - run
+     - errors
+     - failure
+   * - ``test=workload``
+     - 1
+     - ``late_release`` count above its range
+   * - ``test=late``
+     - 1
+     - ``late_release`` count above its range
+   * - ``test=macro``
+     - 1,140
+     - late releases, held by the supply of drained cells and by the scheduler's decisions rather than by the
+       table macro, which is busy in about 24% of the cycles
+   * - ``test=reconfig``
+     - 4
+     - releases up to 11 ns late around a ring reset in mid-traffic
+   * - ``test=reset_core``
+     - 10
+     - releases 1.7 to 3 ns past their window, and released plus missing cells 336 against 334
+   * - ``test=reset_all``
+     - 11
+     - releases up to 15.7 ns late
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +166,7 @@ status is that of the last measure, in which ``test=burst``, ``test=duplicates``
      - The abandoned cell returns its slot to free, is counted in ``link_discard`` of its plane and returns no
        credit.
      - ``test=reset_link``
-     - open
+     - covered
    * - R3
      - With the bank taken from the high slot bits, a window lay in one bank. The skip examined one slot per
        decision and one bank's descriptor port carried a connection's whole traffic.
@@ -219,7 +246,7 @@ status is that of the last measure, in which ``test=burst``, ``test=duplicates``
      - low
      - None. The accepted lead is stated exactly in the specification.
      - ``test=span``
-     - open
+     - covered
    * - S6
      - A full near queue stops a drainer, so the fine pointer stays behind while the coarse pointer moves on
        over empty coarse bins. A cell then accepted with a due time before the coarse pointer's next bin and
@@ -228,7 +255,7 @@ status is that of the last measure, in which ``test=burst``, ``test=duplicates``
      - None yet. It happens only beyond the playout capacity. Holding the coarse pointer within one coarse bin
        of the fine pointer would remove it.
      - ``test=burst``
-     - open
+     - covered
    * - M2
      - Copies of seq 0 (due 0) came on links 0 and 1, and the ingress then restarted its numbering at 0x8001.
        One copy was released, 0x8001 restarted the window behind and was released, and the late second copy of
@@ -248,4 +275,13 @@ status is that of the last measure, in which ``test=burst``, ``test=duplicates``
      - A store to a fine bin or a due-now list that holds cells is appended at its tail, and a fixup per bank
        sets the old tail's link through the descriptor port, so the lists drain in store order.
      - ``test=burst``, ``test=workload``
+     - open
+   * - U1
+     - After serving link 3 the classifier's round robin added its pointer and the search offset in three bits,
+       so the sum wrapped past link 3 and a waiting cell of link 3 was not served until another requester was.
+       While no other requester had an operation, link 3 was not served at all and its FIFO filled.
+     - high
+     - The sum is taken in four bits before the wrap, so the search visits the four links and the ring in
+       strict rotation (RTL ``ecadb60``).
+     - data-path unit testbench (link 3 served twice in a row), every slice testbench run
      - open

@@ -582,8 +582,8 @@ Requests that meet
    * - case
      - outcome
    * - two copies of one cell (same conn and seq), on two links or one
-     - Exactly one is accepted and released once. Cells are classified one per slot in round-robin order over
-       the links, so the later copy finds the slot reserved or held and is dropped as a duplicate, or finds the
+     - Exactly one is accepted and released once. Cells are classified one per slot in strict rotation over
+       the links and the register ring, so the later copy finds the slot reserved or held and is dropped as a duplicate, or finds the
        cell released and is dropped as late. Each copy returns one credit on its own plane. Which copy is
        accepted is free.
    * - a copy of a cell that is released in the same cycle
@@ -616,8 +616,10 @@ Requests that meet
    * - a counter event in the cycle of a snapshot
      - The snapshot holds every counter as of one cycle, and the event is in it or in the next one.
    * - a link reset during a cell
-     - The partial cell is discarded without a credit. An accepted cell of the link not yet written is
-       discarded and counted. The first cell after the reset is received whole from its start beat.
+     - The partial cell is discarded without a credit. Every cell of the link that has arrived but has not been
+       written when the reset reaches the core is lost. One that still waits for its classification is discarded
+       without a credit, and one that is accepted is counted in ``link_discard``. The first cell after the reset is received whole
+       from its start beat.
    * - a core reset during a release
      - A cell in the read path is lost without its word or its credit, unless its word or credit leaves in the
        first two cycles. ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk`` edge after

@@ -262,7 +262,9 @@ is issued in the same cycle. The reservation is also given to the release step (
 
 Ring table accesses share the classifier with the cells. The ring's request is a fifth requester in the round
 robin, and its read or checked write runs through the same stages, so it is ordered with the classifications of
-the same connection. The operation that follows an accepted ring write is retried, since its entry was read
+the same connection. The round robin serves the four links and the ring in strict rotation. Its search starts at
+the requester after the one served last and wraps from the ring to link 0, so a waiting requester is served
+after at most four others. The operation that follows an accepted ring write is retried, since its entry was read
 before the write.
 
 Classifier pipeline
@@ -660,9 +662,16 @@ connection's cache index, an in-order bit and a 6-bit count of the nanoseconds t
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
 cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
 acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
-under way. A cell enters the near queue at most 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall due in such a horizon, and at
-the playout capacity 35, more than the 32 entries. The drainers then wait until entries leave, and since the
-queue holds the cells due first, the releases are not delayed.
+under way. A cell enters the near queue at most 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall
+due in such a horizon, and at the playout capacity 35, more than the 32 entries. The drainers then wait until
+entries leave, and since the queue holds the cells due first, the releases are not delayed.
+
+Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
+was full, a staged cell
+takes the entry in P+8 when its connection is cached, and in P+11 at the earliest when it needs a fill. The
+refill latency is therefore 4 to 7 cycles from the decision while the fill is granted at once, and every cycle
+that the fill waits for its table macro or for the fill before it adds one. The refilled entry can be picked from
+P+10 or P+14.
 
 Each entry's count starts from its lead (at most 63) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
@@ -674,11 +683,24 @@ that number.
 An age matrix (``ers_age_matrix``) keeps one bit per pair of entries, 496 bits, set when an entry is inserted by
 comparing its due time with every other entry's. Of two equal due times the earlier-inserted entry is older. The
 offered entries are registered in the odd cycle before the pick. The pick, in an even cycle, takes the offered
-entry that no other beats, where an in-order entry beats one that is not and of two of the same kind the older
-wins. This is a few gate levels, where a comparison tree over 32 due times would not fit in a slot. The pick
-excludes the entry that the last decision took and the entries under preparation and decision that will be due at
-their own decisions. When offered entries exist and none is picked, the next pick takes the offered entry with the
-lowest index.
+entry that no other beats. An entry that is in order and within 3 ns of its due time (a count of at most 3)
+beats every entry that is not, and of two of the same kind the older wins. An in-order entry further from its due
+time would often be found not yet due at its decision, and the slot would be lost to an older entry that is due.
+This is a few gate levels, where a comparison tree over 32 due times would not fit in a slot.
+
+The pick excludes the following entries:
+
+* the entry that the last update took,
+* the entry under decision when it will be due at its decision, unless it is a wide gap whose examined slots are
+  all free or done and whose own slot is held, so that the next step of the gap can be picked at once,
+* the entry under preparation when it will be due at its decision,
+* every entry of the connection of the entry under preparation, when that entry will be due and is neither in
+  order nor the successor of the entry prepared before it.
+
+The last exclusion is needed because such a decision can move the connection's expected number after the other
+entries were prepared, and their decisions would then be taken again. The successor of a released entry is
+decided with the update forwarded instead. When offered entries exist and none is picked, the next pick takes
+the offered entry with the lowest index. No entry is picked during a rescue, as given under *Rescue*.
 
 An entry's wait bit is cleared when a cell of its connection is stored or abandoned, when another entry of its
 connection is inserted, and when its connection's expected number is updated.
@@ -701,10 +723,10 @@ slot and the examined slots. The decision comes in the next cycle:
      - decision
    * - not yet due (due - T > 0 at the decision)
      - none, the entry is picked again
+   * - own slot done
+     - retire: slot to free, entry freed, no output, whatever e is
    * - the last decision changed e, and s is not the new e
      - none, the entry is picked again
-   * - own slot done
-     - retire: slot to free, entry freed, no output
    * - own slot reserved
      - entry waits
    * - own slot held, s = e
@@ -716,7 +738,8 @@ slot and the examined slots. The decision comes in the next cycle:
    * - own slot free
      - stale: entry freed, counted ``mismatch``
 
-A skip examines the slots of e, e+1, up to s-1, at most ``NUM_BANKS`` of them. Free and done slots count as
+The cases are tested in the order of the table. A retire needs only the due time, so it is decided even when the
+decision before it updated the connection. A skip examines the slots of e, e+1, up to s-1, at most ``NUM_BANKS`` of them. Free and done slots count as
 missing alike, since a done slot holds a cell from an earlier lap of the window. When s - e <= ``NUM_BANKS`` and
 every examined slot is free or done, s is released in the same decision and the s - e numbers are counted
 ``missing``. Otherwise the examination stops at the first reserved or held slot, the slots before it are counted
@@ -736,14 +759,58 @@ Rescue
 ------
 
 When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. The
-release step computes that connection's expected slot from the cache and reads its descriptor through the bank's
-descriptor port at the highest priority. If the descriptor holds the expected connection and number, a rescue
-decision follows in a pick slot of its own, with the due time and plane taken from the descriptor. When the slot
-is held and e is unchanged, the cell is released directly, the slot becomes done, e moves to e+1 and ``rescue``
-is counted. The done slot is freed when its own entry reaches the near queue and is retired. A cell that arrives
-for a done slot is dropped as a duplicate. In every other case the rescue has no effect, and it is tried again
-while the queue stays blocked. A rescue takes about 14 cycles from the pick over every entry to its release
-command. The rescue happens only beyond the playout capacity.
+release step computes the picked connection's expected slot from the cache and reads its descriptor through the
+bank's descriptor port at the highest priority. No entry is picked from then until the rescue's decision. When
+the descriptor holds the expected connection and number, the rescue takes the place of a prepared pick in the
+first even cycle after the descriptor returns, with the due time and plane taken from the descriptor, and is
+queried and decided like one. Counted from the pick P over every entry, with the descriptor read granted at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - cycle
+     - parity
+     - work
+   * - P
+     - even
+     - pick over every entry
+   * - P+1
+     - odd
+     - fetch of the entry and its connection's cached entry
+   * - P+2
+     - even
+     - expected number and expected slot from the cache
+   * - P+3
+     - odd
+     - descriptor read request, granted unless a store targets the bank
+   * - P+6
+     - even
+     - descriptor returned, compared with the expected connection and number
+   * - P+8
+     - even
+     - rescue loaded in place of a prepared pick
+   * - P+9
+     - odd
+     - query of the expected slot
+   * - P+10
+     - even
+     - decision, connection's entries woken
+   * - P+11
+     - odd
+     - release command (``rel_valid``)
+
+The cell is released when its slot is held and e is unchanged, checked against the cached number read in P+2,
+the connection's last update and an update in the query cycle. The slot becomes done, e moves to e+1 and
+``rescue`` is counted. The rescue clears the wait bits of its connection's entries in its decision cycle, a
+cycle ahead of its update, so that the next number can be picked in the following slot, and it is prepared with
+the update forwarded. The done slot is freed when its own entry reaches the near queue and is retired. A cell that
+arrives for a done slot is dropped as a duplicate.
+
+In every other case the rescue has no effect. An attempt whose descriptor does not match ends in P+6 and has
+held the pick for four pick slots (P to P+6). A rescue that reached its decision is followed by the next pick over
+every entry at the earliest in P+12, once the wait bits show its updates. The rescue is tried again while the
+queue stays blocked, and it happens only beyond the playout capacity.
 
 Connection cache
 ----------------
@@ -1025,7 +1092,13 @@ Each reset alone
 and its FIFO read side, and holds ``link_reset`` at 1 until both have left reset. Beats on the link are ignored
 from at most three core cycles after the pin falls. The core clears link p's assembly buffer and abandons every
 accepted cell of link p that has not been stored, returning its slot to free and counting it in
-``link_discard[p]``. Cells of plane p already held are played out normally and return their credits. The receive
+``link_discard[p]``. The core acts on the reset when ``link_reset`` rises, and every cell of link p that has
+arrived by then but has not been taken by the crossbar is lost. A cell that waits for classification is
+discarded without a credit. A cell under classification still receives its outcome, and it is abandoned when it
+is accepted. An accepted cell is abandoned, the one accepted in the cycle of the rise included. A cell reaches
+its classification request about 5.5 ns after its last beat at the pins (measured once in simulation), so a cell
+that ends on the wire shortly before the reset reaches the core is lost in the same way. Cells of plane p
+already held are played out normally and return their credits. The receive
 side enters reset at most 5.7 ns after the pin falls, and the core side confirms it at most 9.3 ns after. The
 receive side leaves reset at most 5.7 ns after the pin rises (three core cycles to see the pin, one for the
 handshake, three link-clock cycles) or 13 ns after it fell, whichever is later. The first start beat after that
