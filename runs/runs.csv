@@ -13,3 +13,5 @@ place_link_four_banks,ers_link_rx,place,working tree after dec7d6c,69.9,0.0,17.3
 place_slice_4163cd2,ers_slice,place,4163cd2 with the first data path,-253.2,,,0,,,,,,core_clk; 3009 failing ends; logic depth in release step, cache and classifier
 place_slice_afe0344,ers_slice,place,afe0344,16.8,0.0,26.1,0,,110894,18452.9,,,core_clk; 0 of 54749 failing; scheduler and data-path pipelines
 place_slice_3783806,ers_slice,place,3783806 with e3586e3,14.8,0.0,,0,,,,,,core_clk; 0 of 58081 failing; every data-path group +24.8 ps or better
+place_slice_81a2ed2,ers_slice,place,81a2ed2,30.6,0.0,21.8,0,,118826,19738.2,58.7,9.2,core_clk; landing run of make ci from a clean checkout; 107737 cells synthesized; rx_clk 60.1 or better; ring_clk 1661.8
+place_link_81a2ed2,ers_link_rx,place,81a2ed2,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,core_clk; rx_clk 86.1; landing run of make ci
