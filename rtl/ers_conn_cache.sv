@@ -86,7 +86,9 @@ module ers_conn_cache
 
   assign acq_ready = acq_valid && (hit != '0);
 
-  // victim for a miss, an empty entry first
+  // Victim for a miss, an empty entry first. An entry that the acquire takes in this cycle still shows a
+  // count of 0, so it is kept out, since the allocation would otherwise win and hand the new near-queue
+  // entry the index of another connection.
   logic [NQ_ENTRIES-1:0] empty;
   logic [NQ_ENTRIES-1:0] reusable;
   logic [NQ_ENTRIES-1:0] victim_hot;
@@ -95,7 +97,7 @@ module ers_conn_cache
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       empty[i] = !cache_valid[i] && !filling[i];
-      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i];
+      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(acq_valid && hit[i]);
     end
     victim_hot = lowest((empty != '0) ? empty : reusable);
     victim_valid = (empty | reusable) != '0;

@@ -640,6 +640,46 @@ module ers_data_tb #(
     $display("time tests checked: %0d at T, %0d at T+1, %0d at T+2, %0d where one ns decides, %0d jumps",
              time_checked[0], time_checked[1], time_checked[2], time_sensitive, time_jumps);
 
+    // an entry that an acquire takes is not the victim of a miss allocated in the same cycle
+    begin
+      int idx_new;
+      int hit_idx;
+      int hit_conn;
+      int held[$];
+      for (int k = 0; k < 40 && (dut.u_cache.empty != '0 || k < 4); k++) begin
+        acquire(300 + k, idx_new);
+        held.push_back(idx_new);
+      end
+      foreach (held[k]) begin
+        deref(held[k]);
+      end
+      wait_cycles(4);
+      check($countones(dut.u_cache.reusable) >= 2 && dut.u_cache.empty == '0, "two clean entries with no count and none empty");
+      hit_idx = -1;
+      for (int i = 31; i >= 0; i--) begin
+        if (dut.u_cache.reusable[i]) begin
+          hit_idx = i;
+        end
+      end
+      check(hit_idx >= 0, "a clean entry with no count");
+      hit_conn = int'(dut.u_cache.cache_conn[hit_idx]);
+      acq_valid = 1'b1;
+      acq_conn = 10'd400;
+      @(negedge core_clk);
+      acq_conn = 10'(hit_conn);
+      #0.1;
+      check(dut.acq_ready && int'(dut.acq_idx) == hit_idx, "acquire hits the clean entry");
+      check(dut.u_cache.allocate, "miss allocated in the cycle of the hit");
+      @(negedge core_clk);
+      acq_valid = 1'b0;
+      wait_cycles(6);
+      check(int'(dut.u_cache.cache_conn[hit_idx]) == hit_conn, "entry taken by the acquire keeps its connection");
+      acquire(400, idx_new);
+      check(idx_new != hit_idx, "the miss is filled into another entry");
+      deref(hit_idx);
+      deref(idx_new);
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
