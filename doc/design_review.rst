@@ -6,7 +6,7 @@ The plan of the slice was reviewed before design work by reviewers who had only 
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
 protocol models of the specification, section *Protocol models*, found M1 and M2, the slice testbench found
-T1, and the data-path unit testbench found U1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
+T1 and T2, and the data-path unit testbench found U1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
 The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=burst``, ``test=duplicates``,
@@ -27,8 +27,9 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - ``late_release`` count above its range
    * - ``test=macro``
      - 1,140
-     - late releases, held by the supply of drained cells and by the scheduler's decisions rather than by the
-       table macro, which is busy in about 24% of the cycles
+     - late releases: the 36 connections run in step, so number k of every window lies in bank k mod 4 and
+       the cells due at one time come from one bank's drainer, about 0.28 cells/ns against the 0.4 offered;
+       the table macro is busy in only about 24% of the cycles
    * - ``test=reconfig``
      - 4
      - releases up to 11 ns late around a ring reset in mid-traffic
@@ -275,6 +276,16 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - A store to a fine bin or a due-now list that holds cells is appended at its tail, and a fixup per bank
        sets the old tail's link through the descriptor port, so the lists drain in store order.
      - ``test=burst``, ``test=workload``
+     - open
+   * - T2
+     - On the one-table-macro run an entry that the near queue's acquire took in a cycle could be chosen in the
+       same cycle as the victim of another connection's cache miss, since its reference count still read 0. The
+       cell was inserted with the index of an entry refilled for the other connection, its decision read that
+       connection's expected number and window, freed it as stale, and it left 1.7 us late by a rescue while the
+       rest of its connection waited.
+     - high
+     - An entry taken by the acquire in a cycle is no victim in that cycle (RTL ``9ce21fa``).
+     - data-path unit testbench (take and allocation in one cycle), ``test=macro``
      - open
    * - U1
      - After serving link 3 the classifier's round robin added its pointer and the search offset in three bits,
