@@ -15,3 +15,4 @@ place_slice_afe0344,ers_slice,place,afe0344,16.8,0.0,26.1,0,,110894,18452.9,,,co
 place_slice_3783806,ers_slice,place,3783806 with e3586e3,14.8,0.0,,0,,,,,,core_clk; 0 of 58081 failing; every data-path group +24.8 ps or better
 place_slice_81a2ed2,ers_slice,place,81a2ed2,30.6,0.0,21.8,0,,118826,19738.2,58.7,9.2,core_clk; landing run of make ci from a clean checkout; 107737 cells synthesized; rx_clk 60.1 or better; ring_clk 1661.8
 place_link_81a2ed2,ers_link_rx,place,81a2ed2,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,core_clk; rx_clk 86.1; landing run of make ci
+place_slice_9ce21fa,ers_slice,place,9ce21fa,5.4,0.0,29.9,0,,119203,19741.8,58.7,8.9,core_clk; landing run of make ci from a clean checkout; 108410 cells synthesized; worst path in the release step's prepare stage; rx_clk 60.1 or better

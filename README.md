@@ -13,22 +13,22 @@ and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
 ## Targets and measured figures
 
-Figures are from the landing run of `make ci` on RTL commit 81a2ed2 (placement at SS with ideal clocks,
+Figures are from the landing run of `make ci` on RTL commit 9ce21fa (placement at SS with ideal clocks,
 scan flip-flops, clock gates, 5% derates and the specification's uncertainty), unless the row says otherwise.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
-| core_clk at SS, placed | 0.6667 ns, setup slack not negative | slice +30.6 ps, TNS 0; receiver +69.9 ps | met at placement; no clock tree or routing yet |
+| core_clk at SS, placed | 0.6667 ns, setup slack not negative | slice +5.4 ps, TNS 0; receiver +69.9 ps | met at placement; no clock tree or routing yet |
 | rx_clk0 to rx_clk3 at SS, placed | 1.0 ns DDR | slice +60.1 ps or better; receiver +86.1 ps | met at placement |
-| ring_clk at SS, placed | 5.0 ns | +1,661.8 ps | met at placement |
-| hold at SS, placed (ideal clocks) | not negative | slice +21.8 ps, receiver +17.3 ps | no hold at FF yet |
+| ring_clk at SS, placed | 5.0 ns | +1,668.2 ps | met at placement |
+| hold at SS, placed (ideal clocks) | not negative | slice +29.9 ps, receiver +17.3 ps | no hold at FF yet |
 | playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met, but the run fails its late-release count |
 | link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met, but the run fails its late-release count |
 | testbench, 12 runs | all pass | 6 pass, 6 fail | open: see `signoff/pending` |
-| standard cells, top | about 85,000 (plan: 75,000 top at 8 banks) | 107,737 synthesized at `NUM_BANKS` = 4, 118,826 placed | open: above the estimate at the smallest accepted bank count |
+| standard cells, top | about 85,000 (plan: 75,000 top at 8 banks) | 108,410 synthesized at `NUM_BANKS` = 4, 119,203 placed | open: above the estimate at the smallest accepted bank count |
 | standard cells, receiver | plan 2,500 | 3,088 synthesized | above the estimate, within the 5,000 limit |
 | SRAM macros | 44 at 8 banks | 24 at 4 banks | follows the bank count |
-| SLVT share | at most 28% of cells | slice 9.2%, receiver 0.1% | met at placement |
+| SLVT share | at most 28% of cells | slice 8.9%, receiver 0.1% | met at placement |
 | outline | 1.6:1, 62% utilization | core 388.80 x 241.92 um (1.607:1), 58.7% placed | met at placement; fixed at RTL freeze |
 | protocol models | ordering, release, credits, no deadlock | both Murphi models pass (5 runs, 0.66 to 5.0 million states) | met; the run record of the protocol models gives what they leave out |
 | per-lane skew, clock insertion and skew, IR drop, DRC, LVS, setup and hold with parasitics | as specified | not measured | not built yet: needs clock tree, routing and extraction |
@@ -49,10 +49,11 @@ Closed at this commit:
 
 Open at this commit:
 
-- testbench runs workload and late (late-release count above the reference model's range), macro (all
-  traffic on one table macro falls behind and cells are dropped beyond their windows), reconfig, reset_core
-  and reset_all (releases up to 16 ns past their window after a ring or core reset);
-- the cell count, 107,737 at four banks against the planned 85,000, of which the scheduler is 52,029;
+- testbench runs workload and late (late-release count above the reference model's range), macro (its
+  connections run in step, so cells due together come from one bank's drainer, releases fall behind and
+  cells are dropped beyond their windows), reconfig, reset_core and reset_all (releases up to 16 ns past
+  their window after a ring or core reset);
+- the cell count, 108,410 at four banks against the planned 85,000, of which the scheduler is about 52,000;
 - no mutants, coverage, gate-level simulation, equivalence, clock tree, routing or GDS yet.
 
 `NUM_BANKS` is 4 because the first synthesis gave 137,927 cells at 8 banks and 93,742 at 4; the
