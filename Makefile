@@ -4,16 +4,17 @@ include tools/flow.mk
 
 RTL := rtl/ers_pkg.sv $(sort $(filter-out rtl/ers_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
 sdc_of = constraints/$(1)_func.sdc
+flow_sdc_of = constraints/$(1)_flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-STAGES := floorplan macros pins pdn scan_swap place
+STAGES := floorplan macros pins pdn scan_swap place cts grt route final
 CORNERS := SS TT FF
 LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
 .PHONY: all ci model FORCE
-all: place-ers_link_rx place-ers_slice
+all: final-ers_link_rx final-ers_slice
 
 # the landing checks
 ci:
@@ -24,7 +25,7 @@ ers_link_rx_BLOCKS :=
 ers_slice_MACROS := fakeram_256x128 fakeram_256x64
 ers_slice_BLOCKS := ers_link_rx
 
-stage_env = FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$(1) FLOW_BUILD=$(B)/$(1) FLOW_SDC=$(call sdc_of,$(1)) \
+stage_env = FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$(1) FLOW_BUILD=$(B)/$(1) FLOW_SDC=$(call flow_sdc_of,$(1)) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
 # one level: synthesis, then one checkpoint a stage
@@ -61,12 +62,12 @@ units-$(1): $(B)/$(1)/synth/$(1).v
 endef
 
 # scripts that a stage sources besides its own
-stage_sources_place := flow/scan_stitch.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl)
+stage_sources_place := flow/scan_stitch.tcl flow/report.tcl
 
 # $(1) level, $(2) stage, $(3) previous checkpoint, $(4) previous key
 define stage
 $(B)/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ flow/$(2).tcl $$(stage_sources_$(2)) flow/setup.tcl flow/$(1).cfg $$(CONSTRAINTS) $(4) $$($(1)_BLOCK_KEYS)
+	@flow/stamp.sh $$@ flow/$(2).tcl $$(stage_sources_$(2)) $$(wildcard tools/hooks/*.tcl) flow/setup.tcl flow/$(1).cfg $$(CONSTRAINTS) $(4) $$($(1)_BLOCK_KEYS)
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).key $(3)
 	@echo "$(2) of $(1)"
@@ -80,20 +81,21 @@ endef
 $(foreach lv,ers_link_rx ers_slice,$(eval $(call level,$(lv))))
 $(foreach lv,ers_link_rx ers_slice,$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
 $(foreach lv,ers_link_rx ers_slice,\
-  $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap,\
+  $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap cts:place grt:cts route:grt final:route,\
     $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
 
 # abstract of the partition: each corner's view in a session of its own, from constraints without
 # driving cells; a view whose session fails is removed, so the next run makes it again
 LINK_VIEWS := $(foreach corner,$(CORNERS),$(B)/ers_link_rx/abstract/ers_link_rx_$(corner).lib)
 
-$(B)/ers_link_rx/abstract.key: $(B)/ers_link_rx/place.key FORCE
-	@flow/stamp.sh $@ flow/abstract.tcl flow/setup.tcl $(B)/ers_link_rx/place.key
+$(B)/ers_link_rx/abstract.key: $(B)/ers_link_rx/final.key FORCE
+	@flow/stamp.sh $@ flow/abstract.tcl flow/setup.tcl $(B)/ers_link_rx/final.key
 
-$(B)/ers_link_rx/abstract/ers_link_rx_%.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/place.odb
+$(B)/ers_link_rx/abstract/ers_link_rx_%.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/final.odb
 	@mkdir -p $(@D)
 	@echo "abstract of ers_link_rx at $*"
-	@$(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$* FLOW_IN=$(B)/ers_link_rx/place.odb FLOW_OUT=$(@D) \
+	@$(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$* FLOW_IN=$(B)/ers_link_rx/final.odb \
+	  FLOW_SPEF=$(B)/ers_link_rx/final.spef FLOW_OUT=$(@D) \
 	  $(pnr_cmd) flow/abstract.tcl > $(@D)/abstract_$*.log 2>&1 || (rm -f $@; tail -30 $(@D)/abstract_$*.log; exit 1)
 
 # the slow session writes the LEF

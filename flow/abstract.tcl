@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
 load_stage $::env(FLOW_IN) 1
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
 
 set out $::env(FLOW_OUT)
 if {$corner eq "SS"} {

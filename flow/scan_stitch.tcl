@@ -71,6 +71,8 @@ proc by_location {a b} {
 }
 
 set chained 0
+set listing [open $::env(FLOW_BUILD)/scan_chains.tsv w]
+puts $listing "chain\tscan_in\tscan_out\tclock\tedge\tposition\tinstance"
 dict for {domain insts} $domains {
   set chains [lsearch -all -inline -index 0 [lmap chain $scan_chains {list "[lindex $chain 0] [lindex $chain 1]" {*}[lrange $chain 2 3]}] $domain]
   if {[llength $chains] == 0} {
@@ -99,9 +101,12 @@ dict for {domain insts} $domains {
       set previous [odb::dbNet_create $block ${scan_in}_net]
       [$block findBTerm $scan_in] connect $previous
     }
+    set position 0
     foreach inst $members {
       [$inst findITerm SI] connect $previous
       set previous [output_net [$inst findITerm QN]]
+      puts $listing [join [list [regsub {.*\[(\d+)\]$} $scan_in {\1}] $scan_in $scan_out {*}$domain $position [$inst getName]] "\t"]
+      incr position
     }
 
     # the scan output leaves its tie cell for the last flop
@@ -125,6 +130,7 @@ dict for {domain insts} $domains {
     incr chained [llength $members]
   }
 }
+close $listing
 puts "scan: $chained flops in chains"
 
 foreach inst [$block getInsts] {
