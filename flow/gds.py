@@ -153,6 +153,10 @@ if blackboxes:
     note(f"streamed as empty cells: {' '.join(f'{name} ({masters[name]})' for name in blackboxes)}")
 
 
+def shape_count(layout, cell):
+    return sum(cell.shapes(index).size() for index in layout.layer_indexes())
+
+
 # def reading
 technology = db.Technology()
 technology.load(args.lyt)
@@ -188,7 +192,8 @@ for name in masters:
             fail(f"black box {name} holds shapes")
         continue
     reference = library.cell(name)
-    if cell.bbox() != reference.bbox():
+    if (cell.bbox() != reference.bbox() or cell.child_instances() != reference.child_instances()
+            or shape_count(merged, cell) != shape_count(library, reference)):
         fail(f"cell {name} is not the layout of {source_of[name]}")
 if top.is_empty():
     fail("the merged layout is empty")
@@ -288,6 +293,11 @@ if def_vias and sum(cut_shapes.values()) == 0:
     errors.append(f"the DEF has {def_vias} vias and the GDS no cut")
 
 # pins and die
+outline = gds_layer(options.lefdef_config.cell_outline_layer)
+die = db.Box(*[round(value * scale) for value in die_area])
+if outline is None or die not in [shape.bbox() for shape in top.shapes(outline).each()]:
+    errors.append(f"no die outline on {options.lefdef_config.cell_outline_layer}")
+
 label_texts = set()
 for index in result.layer_indexes():
     if result.get_info(index).datatype == 2:
