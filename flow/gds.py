@@ -102,8 +102,8 @@ for path in args.lef:
         size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
         origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
         foreign = re.search(r"^\s*FOREIGN\s+\S+\s+(\S+)\s+(\S+)", body, re.M)
-        for point in (origin, foreign):
-            if point and (float(point.group(1)) != 0 or float(point.group(2)) != 0):
+        for offset in (origin, foreign):
+            if offset and (float(offset.group(1)) != 0 or float(offset.group(2)) != 0):
                 fail(f"macro {match.group(1)} in {path} has an offset ORIGIN or FOREIGN, which the placement check does not follow")
         if not size:
             fail(f"macro {match.group(1)} in {path} has no SIZE")
@@ -197,6 +197,18 @@ for name in masters:
         fail(f"cell {name} is not the layout of {source_of[name]}")
 if top.is_empty():
     fail("the merged layout is empty")
+
+# a block's die against its abstract, since the DEF places it by the LEF's size
+outline_info = options.lefdef_config.layer_map.mapping(
+    options.lefdef_config.layer_map.logical(db.LayerInfo(options.lefdef_config.cell_outline_layer)))
+outline_index = library.find_layer(outline_info.layer, outline_info.datatype)
+for name in masters:
+    if name in blackboxes or outline_index is None:
+        continue
+    width, height = macro_size[name]
+    for shape in library.cell(name).shapes(outline_index).each():
+        if shape.bbox() != db.Box(0, 0, round(width / library.dbu), round(height / library.dbu)):
+            fail(f"the outline of {name} in {source_of[name]} is {shape.bbox().to_dtype(library.dbu)}, its LEF gives {width} by {height}")
 
 
 # output
@@ -299,13 +311,19 @@ if outline is None or die not in [shape.bbox() for shape in top.shapes(outline).
     errors.append(f"no die outline on {options.lefdef_config.cell_outline_layer}")
 
 label_texts = set()
-for index in result.layer_indexes():
-    if result.get_info(index).datatype == 2:
-        for shape in top.shapes(index).each(db.Shapes.STexts):
-            label_texts.add(shape.text_string)
+pin_shapes = 0
+for layer_name in routing_layers:
+    index = gds_layer(layer_name + options.lefdef_config.labels_suffix)
+    if index is not None:
+        label_texts.update(shape.text_string for shape in top.shapes(index).each(db.Shapes.STexts))
+    index = gds_layer(layer_name + options.lefdef_config.pins_suffix)
+    if index is not None:
+        pin_shapes += top.shapes(index).size()
 unlabelled = sorted(pin_names - label_texts)
 if unlabelled:
     errors.append(f"{len(unlabelled)} pins without a label: {' '.join(unlabelled[:10])}")
+if pin_shapes < len(pin_names):
+    errors.append(f"{pin_shapes} pin shapes for {len(pin_names)} pins")
 
 if errors:
     os.remove(partial)
