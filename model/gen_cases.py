@@ -68,10 +68,13 @@ RING_OPTIONAL = 1
 TABLE_REFUSED = 2
 TABLE_PREPARE = 4
 RING_EARLY = 8
+RESET_CORE = 16
 
 TIMED_RESET = 1
 TIMED_TIMEBASE = 2
 TIMED_RESET_LINK = 3
+TIMED_TEST_MODE = 4
+TIMED_CORE_CLOCK = 5
 
 DOMAIN_BITS = {"core": 0, "rx0": 1, "rx1": 2, "rx2": 3, "rx3": 4, "ring": 5}
 
@@ -81,6 +84,8 @@ CELL_FRAME = 4
 CELL_TRUNCATE = 8
 CELL_CONTINUATION = 16
 CELL_MEASURED = 32
+# left out of the model: a cell whose fate the run's own checks bound
+CELL_UNMODELLED = 64
 
 EXPECT_OPTIONAL = 1
 EXPECT_BURST = 2
@@ -118,6 +123,7 @@ class Run:
         self.frame_errors = [0] * model.LINKS
         self.checkpoints = []
         self.extra_checks = []
+        self.group_checks = {}
         self.figures = 0
         self.copy_count = 0
         self.tag_count = 1 + (seed << 20)
@@ -317,6 +323,30 @@ class Run:
         self.traffic_ns = 300.0
         return self.traffic_ns
 
+    def test_mode(self, t_ns, value):
+        t_ps = int(round(t_ns * 1000.0))
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_TEST_MODE, (value, 0)))
+
+    def core_clock(self, t_ns, period_ps):
+        """The core clock period from t_ns on; 0 gives the run's own period back."""
+        t_ps = int(round(t_ns * 1000.0))
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_CORE_CLOCK, (0, period_ps)))
+
+    def table_write_core_reset(self, conn, entry, delay_cycles):
+        """A table write whose handshake meets a core reset delay_cycles ring cycles after its command is sent."""
+        self.ring_guard()
+        length_ps = RESET_MIN_PS["core"]
+        self.ring_op(RING_TABLE_RESET, 0, RESET_CORE, conn, entry.encode(), 0, (length_ps << 32) | delay_cycles)
+        t_reset = self.ring_clock_ns + TABLE_READ_NS + 3 * WRITE_NS + delay_cycles * RING_PS / 1000.0
+        self.resets.append(({"core"}, t_reset, t_reset + length_ps / 1000.0))
+        self.ring_clock_ns += 2 * TABLE_READ_NS + 4 * WRITE_NS + 3 * READ_NS + 300.0
+
+    def checkpoint_only(self, t_ns, checks):
+        """A checkpoint with checks of its own, each the model's range moved by (low, high)."""
+        group = self.checkpoint(t_ns)
+        self.group_checks[group] = checks
+        return group
+
     def reset_at_link(self, domains, link, cycle, offset_ps, length_ps=None):
         """A reset placed against a rising edge of one link's clock."""
         if length_ps is None:
@@ -373,6 +403,8 @@ def simulate(run, mode, seed):
         slice_model.seq_owner.setdefault((cell.conn, cell.seq), cell.key())
     for cell in run.cells:
         slice_model.attribution.now = run.link_ns(cell.link, cell.start_cycle)
+        if cell.flags & CELL_UNMODELLED:
+            continue
         if cell.flags & CELL_FRAME:
             slice_model.fates[cell.key()] = "framing"
             slice_model.charge(cell.key(), f"frame_error{cell.link}")
@@ -540,6 +572,11 @@ def evaluate(run):
     releases = expected_releases(run, models)
     checks = []
     for t_ns, group in run.checkpoints:
+        if group in run.group_checks:
+            for label, terms, below, above in run.group_checks[group]:
+                low, high = quantity_range(run, models, t_ns, terms)
+                checks.append((group, label, terms, low + below, high + above))
+            continue
         for label, terms in standard_terms() + run.extra_checks:
             low, high = quantity_range(run, models, t_ns, terms)
             if len(terms) == 1 and list(terms)[0] in PHASE_BOUND:
@@ -1004,7 +1041,11 @@ def run_overrun():
             continue
         run.next_seq[conn] = (run.next_seq[conn] + gaps[conn] - 1) % model.SEQ_MOD
         for index in range(8):
-            send_ending(run, (index + 1) % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+            cell = send_ending(run, (index + 1) % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+            if index == 0:
+                # a copy of the restarting cell on another link, classified while the restart writes the table
+                send_ending(run, 3, t + 1.0 + 0.7 * (conn - 20), conn, cell.timestamp, seq=cell.seq, tag=cell.tag,
+                            backwards=True)
         t += 100.0
 
     # a long loss that arrives while the window still holds cells is dropped as late, then restarts
@@ -1165,8 +1206,35 @@ def run_reset_link():
     for index in range(3):
         edge_ps = (CORE_PS - CORE_PS // 2) + CORE_PS * (1200 + 1500 * index)
         run.reset(["rx2"], edge_ps / 1000.0, 4 * LINK_PS[2], offset_ps=(index % 3 - 1) * 30)
+
+    # resets that reach the core while a dropped cell is classified: three cells due too early back to back,
+    # the reset released 0.3 to 14.6 ns before the third one starts
+    t = quiet_after(run, 100.0)
+    for index in range(14):
+        for link in (0, 3):
+            conn = conns[link]
+            first = run.link_cycle_at(link, t + 60.0 * index)
+            for beat_cycle in range(3):
+                run.send(link, first + model.CELL_BEATS * beat_cycle, conn, run.next_seq[conn],
+                         run.T(t + 60.0 * index) + 9000 - run.entries[conn].offset)
+            length_ps = 4 * LINK_PS[link]
+            before_ps = 300 + index * 1100 + link * 150
+            run.reset_at_link([f"rx{link}"], link, first + 2 * model.CELL_BEATS, -(length_ps + before_ps), length_ps)
+
+    # a second reset while the first one is still being left: released for 0.4 to 7 ns between two pulses
+    t = quiet_after(run, 100.0)
+    for index in range(12):
+        gap_ps = 400 + 600 * index
+        for link in range(model.LINKS):
+            length_ps = 4 * LINK_PS[link]
+            t_first = t + 60.0 * index + 7.3 * link
+            run.reset([f"rx{link}"], t_first, length_ps)
+            run.reset([f"rx{link}"], t_first + (length_ps + gap_ps) / 1000.0, length_ps)
+    t = quiet_after(run, 60.0) + 60.0 * 12
+    spray(run, entries, t, t + 400.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("link resets of 4 periods alone, swept over a cell and placed at core clock edges")
+    run.notes.append("resets over header-error cells under classification, and pairs of resets 0.4 to 7 ns apart")
     return finish(run)
 
 
@@ -1258,7 +1326,53 @@ def run_errors():
     for index in range(8):
         send_ending(run, index % 4, t + 200.0 + 15.0 * index, conns[index % 4], run.T(t + 200.0 + 15.0 * index) - 100)
     run.notes.append("header CRC errors, framing errors, truncated cells, reserved bits, disabled and early cells")
-    return finish(run)
+    run.checkpoint(quiet_after(run))
+
+    # a live offset change refused, then core resets that meet table writes of the disabled connection
+    run.table_set(conns[0], Entry(0, 0, 0, 0, 900), mask=ENTRY_OFFSET, refused=True, label="live offset change")
+    for delay in (8, 10, 11, 13):
+        run.table_write_core_reset(off, Entry(0, 128, 4, delay, 300 + delay), delay)
+    run.notes.append("a refused table write, and core resets 8 to 13 ring cycles into a table write")
+
+    # every reset together in test mode, which takes the reset pins past their synchronizers
+    t_mode = run.ring_clock_ns + 100.0
+    run.wait_until(t_mode)
+    run.test_mode(t_mode + 10.0, 1)
+    t_reset = t_mode + 50.0
+    run.reset(["core", "rx0", "rx1", "rx2", "rx3", "ring"], t_reset)
+    run.test_mode(t_reset + RESET_MIN_PS["core"] / 1000.0 + 30.0, 0)
+    run.wait_until(t_reset + RESET_MIN_PS["core"] / 1000.0 + 60.0)
+    run.enable(True)
+    run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
+    t = run.ring_clock_ns + 100.0
+    for index in range(16):
+        conn = conns[index % 4]
+        send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+    run.notes.append("every reset together in test mode, then traffic again")
+    run.checkpoint(quiet_after(run))
+
+    # link 0 into a core clock of a quarter rate: its FIFO overflows, and every cell either leaves as a drop
+    # of the disabled connection with its credit or is cut with one framing error
+    t_slow = run.ring_clock_ns + 100.0
+    run.core_clock(t_slow, 4000)
+    cycle = run.link_cycle_at(0, t_slow + 20.0)
+    count = 8
+    for index in range(count):
+        run.send(0, cycle + model.CELL_BEATS * index, off, index, run.T(t_slow) - 100, flags=CELL_UNMODELLED)
+    run.core_clock(t_slow + 20.0 + 10.0 * count + 40.0, 0)
+    frame0 = COUNTERS["frame_error0"]
+    credit0 = model.QUANTITY_CREDIT0
+    sent0 = model.QUANTITY_SENT0
+    run.checkpoint_only(quiet_after(run), [
+        ("sent0 with the section's cells", {sent0: 1}, count, count),
+        ("frame_error0 with at least one overflow", {frame0: 1}, 1, count),
+        ("credits0 + frame_error0 - sent0", {credit0: 1, frame0: 1, sent0: -1}, 0, 0),
+        ("drop_disabled + frame_error0 - sent0", {COUNTERS["drop_disabled"]: 1, frame0: 1, sent0: -1}, 0, 0),
+        ("words", {model.QUANTITY_WORDS: 1}, 0, 0),
+    ])
+    run.end_ns = run.ring_clock_ns + 300.0
+    run.notes.append("a FIFO overflow of link 0 with the core clock at 4 ns")
+    return run
 
 
 RUNS = {

@@ -38,6 +38,7 @@ module ers_slice_tb;
   logic [9:0] out_conn;
   logic [511:0] out_data;
   logic [20:0] scan_out;
+  logic test_mode;
 
   ers_slice dut (
     .core_clk       (core_clk),
@@ -70,7 +71,7 @@ module ers_slice_tb;
     .out_conn       (out_conn),
     .out_data       (out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (21'd0),
     .scan_out       (scan_out)
   );
@@ -163,6 +164,7 @@ module ers_slice_tb;
       period_ns = 0.6667;
     end
     core_ps = int'(period_ns * 1000.0);
+    clock_ps = core_ps;
     $readmemh(case_file(name, "params.hex"), params);
     $readmemh(case_file(name, "expect.hex"), expect_table);
     $readmemh(case_file(name, "ring.hex"), ring_ops);
@@ -183,16 +185,18 @@ module ers_slice_tb;
              params[P_END_NS]);
   end
 
-  // clocks
+  // clocks; a timed event may slow the core clock for a while, every other time still counts in core_ps
+  int clock_ps;
+
   initial begin
     core_clk = 1'b0;
     #1;
-    #(core_ps / 2 - 1);
+    #(clock_ps / 2 - 1);
     forever begin
       core_clk = 1'b1;
-      #(core_ps - core_ps / 2);
+      #(clock_ps - clock_ps / 2);
       core_clk = 1'b0;
-      #(core_ps / 2);
+      #(clock_ps / 2);
     end
   end
 
@@ -236,6 +240,7 @@ module ers_slice_tb;
 
   // power-on reset, then resets and timebase changes at their times
   initial begin
+    test_mode = 1'b0;
     core_rst_n = 1'b0;
     rx_rst_n = 4'b0000;
     ring_rst_n = 1'b0;
@@ -289,6 +294,10 @@ module ers_slice_tb;
         timebase_value = timed[i][55:32];
         timebase_rate = int'(timed[i][31:0]);
         timebase_start = $time;
+      end else if (kind == TIMED_TEST_MODE) begin
+        test_mode = timed[i][32];
+      end else if (kind == TIMED_CORE_CLOCK) begin
+        clock_ps = timed[i][31:0] == 0 ? core_ps : int'(timed[i][31:0]);
       end
     end
   end
@@ -720,9 +729,9 @@ module ers_slice_tb;
     config_refusals = 0;
   end
 
-  // a table write whose handshake meets a ring reset: the entry must end old or new, never mixed
+  // a table write whose handshake meets a ring or a core reset: the entry must end old or new, never mixed
   task automatic table_write_reset(input logic [9:0] conn, input logic [63:0] entry, input int delay_cycles,
-                                   input longint length);
+                                   input longint length, input bit core = 1'b0);
     logic [63:0] previous;
     logic [63:0] after;
     logic [31:0] status;
@@ -742,9 +751,11 @@ module ers_slice_tb;
       begin
         repeat (delay_cycles) @(posedge ring_clk);
         #2000;
-        ring_rst_n = 1'b0;
+        if (core) core_rst_n = 1'b0;
+        else ring_rst_n = 1'b0;
         #(length);
-        ring_rst_n = 1'b1;
+        if (core) core_rst_n = 1'b1;
+        else ring_rst_n = 1'b1;
       end
     join
     ring_wait(id, returned);
@@ -752,12 +763,12 @@ module ers_slice_tb;
     ring_write(ADDR_CTRL, 32'd1);
     ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
     if (status[STATUS_REFUSED]) begin
-      fail("the refused flag survived a ring reset");
+      fail($sformatf("the refused flag survived a %s reset", core ? "core" : "ring"));
     end
     table_read(conn, after);
     if (after != previous && after != entry) begin
-      fail($sformatf("ring reset %0d cycles into a table write left conn %0d at 0x%016h (old 0x%016h, new 0x%016h)",
-                     delay_cycles, conn, after, previous, entry));
+      fail($sformatf("%s reset %0d cycles into a table write left conn %0d at 0x%016h (old 0x%016h, new 0x%016h)",
+                     core ? "core" : "ring", delay_cycles, conn, after, previous, entry));
     end
     table_writes_whole += (after == entry) ? 1 : 0;
     sweep_known = 1'b1;
@@ -929,7 +940,7 @@ module ers_slice_tb;
         end
         RING_END: finish_run();
         RING_TABLE_RESET: table_write_reset(addr[9:0], data, int'(expect_value[15:0]),
-                                            longint'(expect_value[63:32]));
+                                            longint'(expect_value[63:32]), flags[RESET_CORE]);
         RING_EPOCH: begin
           ring_drain();
           at = (($time + 100000) / 1000000 + 1) * 1000000;

@@ -54,6 +54,7 @@ package ers_tb_pkg;
 
   localparam int RING_OPTIONAL = 0;
   localparam int RING_EARLY = 3;
+  localparam int RESET_CORE = 4;
   localparam int TABLE_REFUSED = 1;
   localparam int TABLE_PREPARE = 2;
 
@@ -61,6 +62,8 @@ package ers_tb_pkg;
   localparam int TIMED_RESET = 1;
   localparam int TIMED_TIMEBASE = 2;
   localparam int TIMED_RESET_LINK = 3;
+  localparam int TIMED_TEST_MODE = 4;
+  localparam int TIMED_CORE_CLOCK = 5;
 
   // register map
   localparam logic [15:0] ADDR_CTRL = 16'h000;
