@@ -23,6 +23,7 @@ SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 BUFFER_CELL = re.compile(r"(BUF|HB)")
 INVERTER_CELL = re.compile(r"(INV|CKINV)")
 SCAN_CELL = re.compile(r"SDF[HL]x")
+PLAIN_SEQUENTIAL = re.compile(r"(DFF|DHL|DLL)\w*_ASAP7")
 
 
 class NetlistError(Exception):
@@ -445,6 +446,7 @@ def command_bench(options):
             listed[flop] = chain["name"]
     unlisted = [name for name, (cell, _) in module.instances.items() if SCAN_CELL.match(cell) and name not in listed]
     missing = [flop for flop in listed if "/" not in flop and flop not in module.instances]
+    plain_flops = sorted(name for name, (cell, _) in module.instances.items() if PLAIN_SEQUENTIAL.match(cell))
 
     longest = max(len(chain["flops"]) for chain in chains.values())
     cycles = longest + SNAPSHOTS + MARGIN
@@ -475,7 +477,7 @@ def command_bench(options):
     write_bench(module, chains, cycles, out / "scan_shift_tb.sv")
     plan = {"level": options.top, "netlist": options.label or options.netlist, "netlist_sha256": digest(options.netlist),
             "chains_source": source, "cycles": cycles, "snapshots": SNAPSHOTS,
-            "unlisted_flops": unlisted, "missing_flops": missing,
+            "unlisted_flops": unlisted, "missing_flops": missing, "plain_flops": plain_flops,
             "chains": {name: {key: chain[key] for key in ("name", "scan_in", "scan_out", "clock", "edge", "flops",
                                                           "offset", "trace")} | {"through": chain.get("through", "")}
                        for name, chain in chains.items()}}
@@ -669,6 +671,10 @@ def command_report(options):
             failures.append(f"chain {name}: {item}")
 
     lines.insert(simulated, f"simulation wall time {seconds} s (compile and run)")
+    plain_flops = plan.get("plain_flops", [])
+    lines.append("")
+    lines.append(f"flops and latches without scan at this level: {len(plain_flops)}"
+                 + (f", first {plain_flops[0]}" if plain_flops else ""))
     lines.append("")
     lines.append("netlist trace (diagnosis only)")
     for chain in ordered:

@@ -10,10 +10,10 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 PARTITION_RX := build/flow/ers_link_rx
 
-.PHONY: checks $(addprefix scan-shift-,$(CHECK_LEVELS)) $(addprefix xprop-,$(CHECK_LEVELS))
+.PHONY: sim-checks $(addprefix scan-shift-,$(CHECK_LEVELS)) $(addprefix xprop-,$(CHECK_LEVELS))
 .PHONY: scan-shift-selftest xprop-selftest xprop-diagnosis-ers_slice
 
-checks: $(addprefix scan-shift-,$(CHECK_LEVELS)) $(addprefix xprop-,$(CHECK_LEVELS))
+sim-checks: $(addprefix scan-shift-,$(CHECK_LEVELS)) $(addprefix xprop-,$(CHECK_LEVELS))
 
 $(CELL_MODELS): scripts/sim_cells.py
 	@python3 scripts/sim_cells.py $(CELL_MODEL_DIR) $@
@@ -82,7 +82,7 @@ $(addprefix xprop-,$(CHECK_LEVELS)): xprop-%: $(CELL_MODELS)
 	  $(sim_netlist_options),$$dir/netlist.log,$$dir/netlist.status); \
 	python3 scripts/xprop.py report --level $* --signals '$(xprop_signals_$*)' \
 	  --run RTL $$dir/rtl.log $$dir/rtl.status \
-	  --run 'routed netlist build/flow/$*/$(CHECK_STAGE).v' $$dir/netlist.log $$dir/netlist.status \
+	  --run 'netlist build/flow/$*/$(CHECK_STAGE).v' $$dir/netlist.log $$dir/netlist.status \
 	  --report $(CHECKS_DIR)/$*/xprop.rpt
 
 # the top's netlist around the receiver's RTL, to tell the top's own unknowns from the receiver's
@@ -92,7 +92,7 @@ xprop-diagnosis-ers_slice: $(CELL_MODELS)
 	$(call sim_run,ers_slice_xprop_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(xprop_rtl_ers_link_rx) $$dir/netlist.v \
 	  $(call xprop_bench,ers_slice),$(sim_netlist_options),$$dir/netlist.log,$$dir/netlist.status); \
 	python3 scripts/xprop.py report --level ers_slice --signals '$(xprop_signals_ers_slice)' \
-	  --run 'routed netlist build/flow/ers_slice/$(CHECK_STAGE).v with the receiver RTL' $$dir/netlist.log $$dir/netlist.status \
+	  --run 'top netlist build/flow/ers_slice/$(CHECK_STAGE).v with the receiver RTL' $$dir/netlist.log $$dir/netlist.status \
 	  --report $(CHECKS_DIR)/ers_slice/xprop_diagnosis.rpt
 
 # a copy of the RTL whose credit counters lose their reset must fail on cr_return
