@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Copy of a layout netlist for the equivalence check.
+
+Outputs that the reference also leaves out become plain wires, and instances
+without a single pin (tap, fill and decap cells) are dropped. --swap changes
+the cell of one instance, to see the check fail on a known fault.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|FILL|DECAP)\w*$")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("copy")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--swap", action="append", default=[], metavar="INSTANCE=CELL")
+    args = parser.parse_args()
+
+    text = open(args.netlist).read()
+
+    # the top module alone is edited
+    start = re.search(r"^module\s+%s\b" % re.escape(args.top), text, re.M)
+    if not start:
+        sys.exit(f"{args.netlist}: no module {args.top}")
+    end = text.index("endmodule", start.start())
+    before, body, after = text[: start.start()], text[start.start():end], text[end:]
+
+    # outputs left out of the comparison
+    header_end = body.index(";")
+    header, rest = body[:header_end], body[header_end:]
+    opening, closing = header.index("("), header.rindex(")")
+    ports = [port.strip() for port in header[opening + 1:closing].split(",")]
+    for port in args.remove_output:
+        rest, declared = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+%s\s*;" % re.escape(port),
+                                 r"\1wire\2 %s;" % port, rest, count=1, flags=re.M)
+        if port not in ports or not declared:
+            sys.exit(f"{args.netlist}: output {port} not found in {args.top}")
+        ports.remove(port)
+        print(f"output {port} made a wire")
+    header = header[:opening + 1] + ",\n    ".join(ports) + header[closing:]
+    body = header + rest
+
+    # instances with no pin
+    dropped = Counter()
+
+    def drop(match):
+        cell = match.group(2)
+        if PHYSICAL_ONLY.match(cell):
+            dropped[cell] += 1
+            return ""
+        return match.group(0)
+
+    body = re.sub(r"^(\s*)(\w+)\s+\S+\s*\(\s*\)\s*;[ \t]*\n", drop, body, flags=re.M)
+    for cell, count in sorted(dropped.items()):
+        print(f"dropped {count} {cell}")
+    if not dropped:
+        print("dropped no instance")
+
+    # injected faults
+    for swap in args.swap:
+        instance, cell = swap.split("=", 1)
+        pattern = r"^(\s*)(\w+)(\s+%s\s*\()" % re.escape(instance)
+        match = re.search(pattern, body, re.M)
+        if not match:
+            sys.exit(f"{args.netlist}: no instance {instance}")
+        print(f"fault: {instance} {match.group(2)} -> {cell}")
+        body = body[: match.start(2)] + cell + body[match.end(2):]
+
+    with open(args.copy, "w") as out:
+        out.write(before + body + after)
+
+
+if __name__ == "__main__":
+    main()
