@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cell models of every threshold for netlist simulation, from the platform's RVT models."""
-
 import re
 import sys
 from pathlib import Path

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation: RTL file list of a level, and the report from the simulation log."""
-
 import argparse
 import json
 import re

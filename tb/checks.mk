@@ -1,4 +1,4 @@
-# scan shift and four-state reset simulations of each level; reports in build/checks/LEVEL/
+# scan shift and reset simulations of each level
 
 include tools/sim.mk
 
