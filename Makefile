@@ -127,3 +127,9 @@ check-floorplan-%: $(B)/%/place.odb
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,$($*_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach block,$($*_BLOCKS),--lef $(B)/$(block)/abstract/$(block).lef)
+
+# GDS, and the project's own checks of the routed levels
+include tb/checks.mk
+include flow/gds.mk
+gds-%: $(B)/%/final.gds ;
+.PHONY: gds-ers_link_rx gds-ers_slice

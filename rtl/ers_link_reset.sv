@@ -55,9 +55,10 @@ module ers_link_reset (
 
   assign link_reset_next = state_next != RUN;
 
-  // a reset that arrives while the receive side is leaving its own waits for RELEASE to end
+  // a reset in RELEASE requests the receive side's reset again at once; REQUEST then waits until that
+  // side reports it, and the state is known after the first reset edge whatever it held before
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n && state != RELEASE) begin
+    if (!core_rst_n) begin
       state <= REQUEST;
     end else begin
       state <= state_next;
