@@ -886,6 +886,27 @@ def run_burst():
     t_jump = t_hold + 200.0
     run.run_timebase(t_jump, value + 40)
     run.notes.append("32 near-queue entries made eligible at once by a timebase step of 40 ns")
+
+    # a full near queue of waiting entries, whose expected cells arrive late, under a held timebase: five
+    # connections of 8-slot windows each hold the 7 cells after their missing expected one
+    rescue_conns = conns[:5]
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    expected_seq = {conn: run.next_seq[conn] for conn in rescue_conns}
+    for conn in rescue_conns:
+        run.next_seq[conn] += 1
+    for index in range(35):
+        conn = rescue_conns[index % 5]
+        send_ending(run, index % 4, t_hold + 30.0 + 10.0 * (index // 4), conn, value + 1 + index // 5 - 500)
+    t_late = t_hold + 200.0
+    for index, conn in enumerate(rescue_conns):
+        send_ending(run, index % 4, t_late + 10.0 * (index // 4), conn, value - 5 + index - 500,
+                    seq=expected_seq[conn], backwards=True)
+    run.run_timebase(t_late + 100.0, value)
+    run.notes.append("a full near queue of waiting entries released by the rescue")
     return finish(run)
 
 
@@ -1334,6 +1355,15 @@ def run_errors():
         run.table_write_core_reset(off, Entry(0, 128, 4, delay, 300 + delay), delay)
     run.notes.append("a refused table write, and core resets 8 to 13 ring cycles into a table write")
 
+    # a ring reset alone with a packet in its first ring cycle, which must be dropped whole
+    t_ring = run.ring_clock_ns + 100.0
+    run.wait_until(t_ring)
+    run.reset(["ring"], t_ring + 20.0)
+    run.wait_until(t_ring + 25.0)
+    run.early_read(ADDR_STATUS)
+    run.enable(True)
+    run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
+
     # every reset together in test mode, which takes the reset pins past their synchronizers
     t_mode = run.ring_clock_ns + 100.0
     run.wait_until(t_mode)
@@ -1349,6 +1379,19 @@ def run_errors():
         conn = conns[index % 4]
         send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
     run.notes.append("every reset together in test mode, then traffic again")
+
+    # the largest window, written once with its own size code and once with a larger code that means the same
+    # 256 slots; in-order cells keep to slots that the model, which takes the code as written, finds alike
+    wide = [(806, Entry(1, 512, 8, 0, 300)), (807, Entry(1, 768, 12, 0, 300))]
+    for conn, entry in wide:
+        run.entries[conn] = entry.copy()
+        run.next_seq[conn] = 0
+        run.configure(conn, entry)
+    t = run.ring_clock_ns + 100.0
+    for index in range(16):
+        conn = wide[index % 2][0]
+        send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+    run.notes.append("256-slot windows, one of them with size code 12")
     run.checkpoint(quiet_after(run))
 
     # link 0 into a core clock of a quarter rate: its FIFO overflows, and every cell either leaves as a drop
