@@ -51,17 +51,15 @@ def main():
     dropped = Counter()
 
     def drop(match):
-        cell = match.group(2)
-        if PHYSICAL_ONLY.match(cell):
-            dropped[cell] += 1
+        family = PHYSICAL_ONLY.match(match.group(2))
+        if family:
+            dropped[family.group(1)] += 1
             return ""
         return match.group(0)
 
     body = re.sub(r"^(\s*)(\w+)\s+\S+\s*\(\s*\)\s*;[ \t]*\n", drop, body, flags=re.M)
-    for cell, count in sorted(dropped.items()):
-        print(f"dropped {count} {cell}")
-    if not dropped:
-        print("dropped no instance")
+    summary = ", ".join(f"{family} {count}" for family, count in sorted(dropped.items()))
+    print(f"dropped {sum(dropped.values())} pin-less instances ({summary or 'none'})")
 
     # injected faults
     for swap in args.swap:
