@@ -1,0 +1,28 @@
+# timing, clock and cell checks of the routed levels; reports in build/checks/
+CHECK_STAGE ?= final
+CHECK_JOBS ?= 3
+check_levels := ers_link_rx ers_slice
+check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/sta/checks.py --stage $(CHECK_STAGE) --jobs $(CHECK_JOBS)
+
+.PHONY: sta-checks flat-timing lane-skew clock-tree cell-mix \
+  $(addprefix clock-tree-,$(check_levels)) $(addprefix cell-mix-,$(check_levels))
+
+sta-checks: flat-timing lane-skew clock-tree cell-mix
+
+flat-timing:
+	$(check_cmd) flat-timing
+
+lane-skew:
+	$(check_cmd) lane-skew
+
+clock-tree:
+	$(check_cmd) clock-tree
+
+cell-mix:
+	$(check_cmd) cell-mix
+
+$(addprefix clock-tree-,$(check_levels)): clock-tree-%:
+	$(check_cmd) clock-tree --level $*
+
+$(addprefix cell-mix-,$(check_levels)): cell-mix-%:
+	$(check_cmd) cell-mix --level $*
