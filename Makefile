@@ -131,5 +131,16 @@ check-floorplan-%: $(B)/%/place.odb
 # GDS, and the project's own checks of the routed levels
 include tb/checks.mk
 include flow/gds.mk
-gds-%: $(B)/%/final.gds ;
+$(foreach lv,ers_link_rx ers_slice,$(eval $(B)/$(lv)/final.def $(B)/$(lv)/final.v $(B)/$(lv)/final.spef: $(B)/$(lv)/final.odb ;))
+$(foreach lv,ers_link_rx ers_slice,$(eval gds-$(lv): $(B)/$(lv)/final.gds))
 .PHONY: gds-ers_link_rx gds-ers_slice
+
+# power sources of the top at its bumps, from the routed DEF
+bumps: $(B)/ers_slice/final.def
+	flow/bumps.py --def $< --layer M9 --pitch 40 --out signoff/ers_slice.power.toml
+.PHONY: bumps
+
+# the whole sign-off: layouts of both levels, the sign-off command and the project's own checks
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
+.PHONY: signoff

@@ -84,11 +84,11 @@ if {$banks} {
 
   # the descriptor row lies between the lower and upper payload rows, in the middle of the height
   # beside the scheduler; the east group keeps the same rows and leaves that strip to logic
-  set desc_y [expr {$field_y0 + ($payload_rows / 2) * $data_height}]
+  set desc_y [expr {$field_y0 + ($payload_rows / 2) * ($data_height + $macro_gap)}]
   proc row_y {row} {
-    set y [expr {$::field_y0 + $row * $::data_height}]
+    set y [expr {$::field_y0 + $row * ($::data_height + $::macro_gap)}]
     if {$row >= $::payload_rows / 2} {
-      set y [expr {$y + $::desc_height}]
+      set y [expr {$y + $::desc_height + $::macro_gap}]
     }
     return $y
   }
@@ -125,10 +125,10 @@ if {$banks} {
   if {[dict size $tables]} {
     lassign [size_of [dict get $tables 0]] table_width table_height
     set table_x0 [snap [expr {$links_x1 + $table_channel}] 0.576]
-    set table_y0 [snap [expr {($core_y0 + $core_y1) / 2.0 - $table_height}] 0.048]
+    set table_y0 [snap [expr {($core_y0 + $core_y1 - $macro_gap) / 2.0 - $table_height}] 0.048]
     dict for {table inst} $tables {
       put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
-        [expr {$table_y0 + ($table / 2) * $table_height}] [column_orient $table]
+        [expr {$table_y0 + ($table / 2) * ($table_height + $macro_gap)}] [column_orient $table]
       incr placed
     }
   }

@@ -1,4 +1,4 @@
-include = "signoff/ers_slice.limits.toml"
+include = ["signoff/ers_slice.limits.toml", "signoff/ers_slice.power.toml"]
 design = "designs/ers_slice.json"
 patience = 3
 
@@ -176,3 +176,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement; scan_en selects their scan input"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "ers_assembly"
+text = ["default: begin"]
+reason = "cell_state_t has six codes; state is reset to FREE and every arm loads a named code, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "ers_assembly"
+text = ["count <= (beat_number == 4'd0) ? 4'd1 : 4'd0;"]
+reason = "the receiver writes the start flag only with beat number 0 (ers_link_framer sets out_beat to 0 on every start code) and the FIFO passes the word unchanged, so a start beat with another number, the else arm, never reaches the assembly"
+
+[[coverage.exclude]]
+module = "ers_handshake"
+text = ["default: core_next = CORE_IDLE;"]
+reason = "core_state_t has three codes; core_state is reset to CORE_IDLE and loaded only from core_next, which always holds a named code, so code 3 never occurs"

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# sign-off of both levels from the routed layouts: the sign-off command on each level, then the
+# project's own checks; every step runs and is reported, and the script fails if any step fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+out=build/signoff_steps
+mkdir -p "$out"
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "--- $name passed"
+  else
+    failures+=("$name")
+    echo "--- $name FAILED"
+  fi
+  tail -n 15 "$out/$name.log"
+}
+
+# layouts, GDS and the bumps that feed the top's grid
+step layout make gds-ers_link_rx gds-ers_slice THREADS="$threads"
+step bumps make bumps
+
+# the sign-off command, the partition first, since the top's run reads its verdict
+step signoff_link signoff run signoff/ers_link_rx.toml
+step signoff_slice signoff run signoff/ers_slice.toml
+
+# the project's own checks
+step scan_shift make scan-shift-ers_link_rx scan-shift-ers_slice
+step xprop make xprop-ers_link_rx xprop-ers_slice
+step sta_checks make sta-checks
+step equivalence make equivalence-ers_link_rx equivalence-ers_slice
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+[ "${#failures[@]}" -eq 0 ]
