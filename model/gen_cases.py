@@ -1251,7 +1251,20 @@ def run_reset_link():
             t_first = t + 60.0 * index + 7.3 * link
             run.reset([f"rx{link}"], t_first, length_ps)
             run.reset([f"rx{link}"], t_first + (length_ps + gap_ps) / 1000.0, length_ps)
-    t = quiet_after(run, 60.0) + 60.0 * 12
+
+    # a second pulse of 3 ns, below the 4-ns minimum, 0.8 to 1.8 ns after the first: it reaches the core side
+    # while the receive side leaves its reset and ends before that side reports it has left, so the
+    # handshake must go back from CONFIRM to REQUEST; a pulse of 4 ns or more never ends early enough
+    t += 60.0 * 12
+    for index in range(21):
+        gap_ps = 800 + 50 * index
+        for link in range(model.LINKS):
+            length_ps = 4 * LINK_PS[link]
+            t_first = t + 60.0 * index + 7.3 * link
+            run.reset([f"rx{link}"], t_first, length_ps)
+            run.reset([f"rx{link}"], t_first + (length_ps + gap_ps) / 1000.0, 3000)
+    t += 60.0 * 21
+    t = max(quiet_after(run, 60.0), t + 60.0)
     spray(run, entries, t, t + 400.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("link resets of 4 periods alone, swept over a cell and placed at core clock edges")

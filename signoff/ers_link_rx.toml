@@ -147,9 +147,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement; scan_en selects their scan input"
-
-# coverage exclusions
-[[coverage.exclude]]
-module = "ers_link_reset"
-text = ["if (rx_active_sync) begin"]
-reason = "CONFIRM is entered only once the receive side has been seen in reset, and rx_reset_request stays high through REQUEST and CONFIRM, so the receive side cannot report itself active again before RELEASE drops the request. With test_mode at 0 no input leads there; only a random state before the first reset, or in test_mode a reset pin that glitches faster than core_clk, would take the branch"
