@@ -121,9 +121,10 @@ The overflow check was seen to fail with the core clock left at its own period (
 alone, sweeping the first pulse's phase, the gap and the second pulse's length, reached the branch only with
 a second pulse shorter than 4 ns (up to 3.95 ns), and in 27% of the phases and gaps with one of 3 ns.
 
-The twelve runs take 19.8 s of Verilator in all (``rtl_simulation_s`` of the bench check, after these
-sections), errors 2.3 s and reset_link 1.8 s being the longest of the passing runs. Every run that passed
-before still passes, and the six failing runs fail with the same error counts.
+The twelve runs take 20.6 s of Verilator in all (``rtl_simulation_s`` of the bench check, after these
+sections), burst 2.6 s, errors 2.2 s and reset_link 2.1 s being the longest. Every run that passed before
+still passes. On committed RTL the six failing runs fail with the same error counts as before; the last
+bench check, on the working tree of the last row, also passed the workload run.
 
 Exclusions
 ----------
