@@ -95,7 +95,21 @@ module ers_release_step
     end
   end
 
-  phase_matches: assert property (@(posedge clk) disable iff (rst) phase == phase_in);
+  // Set by the first reset edge and read by the assertion alone, which must not judge a random start state
+  // before it. The initial value holds only in simulation, and synthesis drops the unread flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  phase_matches: assert property (@(posedge clk) disable iff (rst || !reset_seen) phase == phase_in);
 
   // rescue sequencer
   logic [2:0]            rescue_state;

@@ -273,7 +273,21 @@ module ers_wheel_bank
 
   assign req_granted = dreq_valid & ~ins_push;
 
-  grant_matches: assert property (@(posedge clk) disable iff (rst) dreq_grant == req_granted);
+  // Set by the first reset edge and read by the assertion alone, which must not judge a random start state
+  // before it. The initial value holds only in simulation, and synthesis drops the unread flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_matches: assert property (@(posedge clk) disable iff (rst || !reset_seen) dreq_grant == req_granted);
   assign grant_rescue = req_granted & (req_engine == REQ_RESCUE);
   assign grant_walk_write = req_granted & (req_engine == REQ_WALK_WRITE);
   assign grant_drain = req_granted & (req_engine == REQ_DRAIN);
