@@ -690,6 +690,9 @@ class Slice:
                 break
             t, _, _, kind, payload = heapq.heappop(self.events)
             self.attribution.now = t
+            # what an event brings is decided no earlier than the next slot from its own time
+            if t > t_slot:
+                t_slot += math.ceil((t - t_slot) / slot_ns - 1e-9) * slot_ns
             if kind == "classify":
                 self.classify(payload, t)
             elif kind == "write":

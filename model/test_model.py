@@ -67,6 +67,17 @@ def test_in_order_cells_leave_at_their_due_time():
     assert counts(slice_model)["late_release"] == 0
 
 
+def test_a_cell_that_arrives_after_its_due_time_leaves_after_it_and_late():
+    slice_model = slice_with(Entry(1, 0, 4, 0, 200))
+    slice_model.add_cell(cell(1, 5, 0, 900, 300.0))
+    slice_model.run(1000.0)
+    assert len(slice_model.releases) == 1
+    release = slice_model.releases[0]
+    assert release.t_decision > 300.0
+    assert release.late
+    assert counts(slice_model)["late_release"] == 1
+
+
 def test_duplicate_copy_is_dropped():
     slice_model = slice_with(Entry(1, 0, 4, 0, 200))
     slice_model.add_cell(cell(1, 5, 0, 1000, 20.0, link=0))
