@@ -697,6 +697,11 @@ The pick excludes the following entries:
 * every entry of the connection of the entry under preparation, when that entry will be due and is neither in
   order nor the successor of the entry prepared before it.
 
+An entry under preparation counts as due at its decision when its lead at the fetch was at most 2 ns, or 3 ns
+when the timebase stepped in the fetch cycle. At its rate of two steps in three cycles the timebase then moves by
+three until the decision, and by two otherwise. A due entry that stayed eligible would be picked a second time,
+and that decision would find it released and leave its slot unused.
+
 The last exclusion is needed because such a decision can move the connection's expected number after the other
 entries were prepared, and their decisions would then be taken again. The successor of a released entry is
 decided with the update forwarded instead. When offered entries exist and none is picked, the next pick takes

@@ -214,6 +214,7 @@ module ers_release_step
   logic [3:0]            size_log;
   logic [ROW_W-1:0]      mask;
   logic [TIME_W-1:0]     fetch_lead;
+  logic                  time_stepped;
 
   assign fields_cache = fetch_cache;
   assign entry_select = NQ_ENTRIES'(1) << fields_cache;
@@ -228,6 +229,7 @@ module ers_release_step
   assign size_log = entry_fields[ENT_SIZE_LSB +: 4];
   assign mask = (size_log >= 4'd8) ? 8'hff : ((8'd1 << size_log[2:0]) - 8'd1);
   assign fetch_lead = fetch_due - now_delayed;
+  assign time_stepped = now_low[0] ^ now_delayed[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +250,7 @@ module ers_release_step
       p_seq <= fetch_seq;
       p_due <= fetch_due;
       p_plane <= fetch_plane;
-      p_soon <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(2));
+      p_soon <= fetch_lead[TIME_W-1] | ((fetch_lead[TIME_W-2:2] == '0) & (~&fetch_lead[1:0] | time_stepped));
       p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
       p_twin <= p_valid & (f_onehot == p_onehot);
       p_chain <= p_valid & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
@@ -442,8 +444,9 @@ module ers_release_step
 
   // Pick exclusions: the entry that the last updates took, and the entries under decision and under
   // preparation once they will be due at their decisions. A lead of at most two when it was taken counts as
-  // due, since a timebase at its rate of two steps in three cycles moves by two until the decision, and a
-  // lead of three when the entry is also under decision, so one of its two decisions releases it. Otherwise
+  // due, since a timebase at its rate of two steps in three cycles moves by two until the decision, or by
+  // three when it stepped in the fetch cycle, which then makes a lead of three due as well. A lead of three
+  // also counts when the entry is under decision too, so one of its two decisions releases it. Otherwise
   // the entry may be picked again, so that a decision that finds it not yet due, or skips part of a wide
   // gap, is followed by another soon.
   logic [NQ_ENTRIES-1:0] consumed_last;
