@@ -7,7 +7,7 @@ sdc_of = constraints/$(1)_func.sdc
 flow_sdc_of = constraints/$(1)_flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-STAGES := floorplan macros pins pdn scan_swap place cts grt route final
+STAGES := floorplan macros pins pdn scan_swap place cts grt route eco final
 CORNERS := SS TT FF
 LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
@@ -81,7 +81,7 @@ endef
 $(foreach lv,ers_link_rx ers_slice,$(eval $(call level,$(lv))))
 $(foreach lv,ers_link_rx ers_slice,$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
 $(foreach lv,ers_link_rx ers_slice,\
-  $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap cts:place grt:cts route:grt final:route,\
+  $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap cts:place grt:cts route:grt eco:route final:eco,\
     $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
 
 # abstract of the partition: each corner's view in a session of its own, from constraints without
@@ -130,6 +130,8 @@ check-floorplan-%: $(B)/%/place.odb
 
 # GDS, and the project's own checks of the routed levels
 include tb/checks.mk
+include scripts/sta/checks.mk
+include tools/equivalence.mk
 include flow/gds.mk
 $(foreach lv,ers_link_rx ers_slice,$(eval $(B)/$(lv)/final.def $(B)/$(lv)/final.v $(B)/$(lv)/final.spef: $(B)/$(lv)/final.odb ;))
 $(foreach lv,ers_link_rx ers_slice,$(eval gds-$(lv): $(B)/$(lv)/final.gds))

@@ -35,6 +35,11 @@ set width [pairs [expr {$needed / $height}]]
 if {[info exists aspect_ratio]} {
   set width [expr {max($width, [pairs [expr {$height * $aspect_ratio}]])}]
 }
+
+# a frozen outline wins over the estimate
+if {[info exists core_outline]} {
+  lassign $core_outline width height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.2f%%, core %.2f x %.2f um" \
   $cell_area $fixed_area [expr {100 * $tap_share}] $width $height]
 

@@ -243,13 +243,16 @@ module ers_assembly
       end
     end
 
-    // payload, one register group per slice and one clock gate per beat
+    // payload, one register group per slice and one clock gate per beat; a gate opens for any beat
+    // taken at its position, since the enable must not wait for the beat's own flags, which arrive late
+    // from the receiver. A start or out-of-order beat then loads the group too, but it also restarts
+    // or drops the cell being collected, so the group is written again before that buffer completes.
     for (genvar k = 2; k < CELL_BEATS; k++) begin : g_beat
       logic beat_clk;
 
       ers_clock_gate u_gate_beat (
         .clk         (clk),
-        .enable      (beat_take && beat_next && (fill == 1'(b)) && (beat_number == 4'(k))),
+        .enable      (beat_take && (count == 4'(k)) && (fill == 1'(b))),
         .test_enable (scan_en),
         .gclk        (beat_clk)
       );

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the landing checks: function at both levels, the flow at full size, early sign-off on the placed layouts
-# and the floorplan rules; each step is reported and the script fails if any step fails
+# the landing checks: function at both levels, the flow at full size to GDS, router violations and slack
+# of the routed levels, early sign-off on the placed layouts, the floorplan rules and the equivalence of
+# the routed netlists with the RTL; each step is reported and the script fails if any step fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,9 +34,11 @@ step slice_function signoff run signoff/ers_slice.toml --only "${FUNCTION_CHECKS
 # reference model
 step model_tests python3 -m pytest -q model
 
-# flow at full size, as far as it goes at this stage
-step link_flow make place-ers_link_rx THREADS="$threads"
-step slice_flow make place-ers_slice THREADS="$threads"
+# flow at full size to GDS, then router violations and slack that the open items don't list
+step link_flow make gds-ers_link_rx THREADS="$threads"
+step slice_flow make gds-ers_slice THREADS="$threads"
+step link_gate python3 scripts/flow_gate.py --level ers_link_rx
+step slice_gate python3 scripts/flow_gate.py --level ers_slice
 
 # early sign-off on the placed layouts
 step link_early signoff run signoff/ers_link_rx.toml --early build/flow/ers_link_rx/place.def --out "$out/signoff_link_early"
@@ -44,6 +47,10 @@ step slice_early signoff run signoff/ers_slice.toml --early build/flow/ers_slice
 # floorplan and scan rules on the placed layouts
 step link_floorplan make check-floorplan-ers_link_rx
 step slice_floorplan make check-floorplan-ers_slice
+
+# the routed netlists against the RTL
+step link_equivalence make equivalence-ers_link_rx
+step slice_equivalence make equivalence-ers_slice
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
