@@ -1,6 +1,6 @@
 # timing, clock and cell checks of the routed levels; reports in build/checks/
 CHECK_STAGE ?= final
-CHECK_JOBS ?= 3
+CHECK_JOBS ?= 2
 check_levels := ers_link_rx ers_slice
 check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/sta/checks.py --stage $(CHECK_STAGE) --jobs $(CHECK_JOBS)
 

@@ -18,10 +18,11 @@ CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 SCRIPTS = Path(__file__).resolve().parent
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-FLOW = Path("build/flow")
+FLOW = Path(os.environ.get("CHECK_FLOW", "build/flow"))
 OUT = Path(os.environ.get("CHECK_DIR", "build/checks"))
 WORK = OUT / "sta"
-SESSION_SECONDS = 3600
+REUSE = False
+SESSION_SECONDS = int(os.environ.get("CHECK_SESSION_SECONDS", "3600"))
 
 LANE_LIMIT_PS = 35.0
 INSERTION_LIMIT_PS = 380.0
@@ -126,6 +127,12 @@ def session(top, mode, corner, task, stage):
     folder.mkdir(parents=True, exist_ok=True)
     records_path = folder / f"{name}.tsv"
     log = folder / f"{name}.log"
+    inputs = netlists + [path for _, path in spefs] + [SCRIPTS / "session.tcl"]
+    if REUSE and records_path.is_file() \
+            and records_path.stat().st_mtime > max(Path(path).stat().st_mtime for path in inputs):
+        records = parse_records(records_path, (top, mode, corner, stage, task))
+        records["seconds"] = 0.0
+        return annotated(name, records)
     if records_path.exists():
         records_path.unlink()
     environment = dict(
@@ -146,10 +153,14 @@ def session(top, mode, corner, task, stage):
         raise CheckError(f"{name} ended with status {result.returncode}, see {log}")
     check_log(log)
     records = parse_records(records_path, (top, mode, corner, stage, task))
+    records["seconds"] = seconds
+    return annotated(name, records)
+
+
+def annotated(name, records):
     if int(records["annotation"][0][0]) != 0:
         raise CheckError(f"{name}: {records['annotation'][0][0]} loaded drivers without parasitics, "
                          f"such as {records['unannotated'][0][0]}")
-    records["seconds"] = seconds
     return records
 
 
@@ -233,6 +244,14 @@ def listed(rows, check, mode, corner, end):
     return False
 
 
+def place_of(end, crossing):
+    if crossing == "1":
+        return "crossing"
+    if any(end.startswith(copy + "/") for copy in COPIES):
+        return "inside"
+    return "top"
+
+
 def flat_timing(arguments):
     stage = arguments.stage
     specs = [(TOP, mode, corner, "timing", stage) for mode in MODES for corner in CORNERS]
@@ -240,7 +259,7 @@ def flat_timing(arguments):
     pending = read_pending(Path(arguments.pending))
     lines = [f"Flat timing of {TOP} with {len(COPIES)} copies of {PARTITION}: {stage_note(stage)}.", ""]
     lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'fail':>5} "
-                 f"{'hold WNS':>9} {'hold TNS':>9} {'fail':>5} {'crossing fail':>13} {'time s':>7}")
+                 f"{'hold WNS':>9} {'hold TNS':>9} {'fail':>5} {'crossing':>8} {'inside':>6} {'top':>5} {'time s':>7}")
     unlisted = []
     failing_rows = []
     boundary_rows = []
@@ -251,10 +270,10 @@ def flat_timing(arguments):
         if set(figures) != {"setup", "hold"}:
             raise CheckError(f"timing {mode} {corner}: figures missing")
         counts = {"setup": 0, "hold": 0}
-        crossing_failures = 0
+        places = {"crossing": 0, "inside": 0, "top": 0}
         for check, slack, end, start, crossing in records["end"]:
             counts[check] += 1
-            crossing_failures += crossing == "1"
+            places[place_of(end, crossing)] += 1
             failing_rows.append((number(slack), check, mode, corner, end, start, crossing == "1"))
             if not listed(pending, check, mode, corner, end):
                 unlisted.append((number(slack), check, mode, corner, end))
@@ -268,9 +287,11 @@ def flat_timing(arguments):
         setup = figures["setup"]
         hold = figures["hold"]
         lines.append(f"{mode:6} {corner:6} {number(setup[0]):10.1f} {number(setup[1]):11.1f} {int(setup[2]):5d} "
-                     f"{number(hold[0]):9.1f} {number(hold[1]):9.1f} {int(hold[2]):5d} {crossing_failures:13d} "
-                     f"{records['seconds']:7.0f}")
-    lines += ["", "Figures in ps. TNS and failing ends count every end below zero slack.", ""]
+                     f"{number(hold[0]):9.1f} {number(hold[1]):9.1f} {int(hold[2]):5d} {places['crossing']:8d} "
+                     f"{places['inside']:6d} {places['top']:5d} {records['seconds']:7.0f}")
+    lines += ["", "Figures in ps. TNS and failing ends count every end below zero slack. The failing ends are split "
+              "into paths that cross a partition's edge, paths inside one partition, and paths within the top, "
+              "which the top's own sign-off also times with the partition's view.", ""]
 
     lines.append("Worst paths across a partition edge (in: ends inside a partition, out: ends in the top)")
     lines.append(f"{'check':6} {'way':4} {'mode':6} {'corner':6} {'slack':>8}  end / start")
@@ -288,6 +309,16 @@ def flat_timing(arguments):
     for slack, check, mode, corner, end, start, crossing in sorted(failing_rows)[:25]:
         lines.append(f"{check:6} {mode:6} {corner:6} {slack:8.1f}  {end} / {start}"
                      + ("  (crosses a partition edge)" if crossing else ""))
+    lines.append("")
+    lines.append("Failing ends by unit of the end, worst first")
+    units = {}
+    for slack, check, mode, corner, end, start, crossing in failing_rows:
+        unit = re.sub(r"\[\d+\]", "", end.rsplit("/", 1)[0]).split(".")
+        key = (check, mode, corner, ".".join(unit[:2]))
+        worst, count = units.get(key, (0.0, 0))
+        units[key] = (min(worst, slack), count + 1)
+    for (check, mode, corner, unit), (worst, count) in sorted(units.items(), key=lambda item: item[1][0])[:30]:
+        lines.append(f"{check:6} {mode:6} {corner:6} {worst:8.1f} {count:6d}  {unit}")
     if not failing_rows:
         lines.append("none")
     lines.append("")
@@ -586,11 +617,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=("flat-timing", "lane-skew", "clock-tree", "cell-mix"))
     parser.add_argument("--stage", choices=("final", "place"), default="final")
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--pending", default="scripts/flat_timing.pending")
+    parser.add_argument("--reuse", action="store_true", help="report from the last sessions' records where newer than "
+                        "their inputs")
     parser.add_argument("--level", choices=LEVELS, help="one level of clock-tree or cell-mix")
     arguments = parser.parse_args()
     arguments.levels = (arguments.level,) if arguments.level else LEVELS
+    global REUSE
+    REUSE = arguments.reuse
     checks = {"flat-timing": flat_timing, "lane-skew": lane_skew, "clock-tree": clock_tree, "cell-mix": cell_mix}
     try:
         return checks[arguments.check](arguments)
