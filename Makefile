@@ -8,6 +8,8 @@ flow_sdc_of = constraints/$(1)_flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 STAGES := floorplan macros pins pdn scan_swap place cts grt route eco final
+# stages that time the slow and the fast corner together, so that hold is repaired at both
+TWO_CORNER_STAGES := cts grt route eco final
 CORNERS := SS TT FF
 LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
@@ -71,7 +73,7 @@ $(B)/$(1)/$(2).key: $(4) FORCE
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).key $(3)
 	@echo "$(2) of $(1)"
-	@$(call stage_env,$(1)) FLOW_IN=$(3) FLOW_OUT=$$@ \
+	@$(call stage_env,$(1)) FLOW_IN=$(3) FLOW_OUT=$$@ $$(if $$(filter $(2),$$(TWO_CORNER_STAGES)),FLOW_CORNERS="SS FF") \
 	  $$(pnr_cmd) flow/$(2).tcl > $(B)/$(1)/$(2).log 2>&1 || (tail -30 $(B)/$(1)/$(2).log; exit 1)
 
 $(2)-$(1): $(B)/$(1)/$(2).odb
@@ -112,12 +114,12 @@ model:
 
 FORCE:
 
-# pictures of the placed levels
+# pictures of the routed levels
 OPENROAD ?= openroad
-image-%: $(B)/%/place.odb
+image-%: $(B)/%/final.odb
 	@mkdir -p doc/images
-	@FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(B)/$*/place.def \
-	  FLOW_OUT=doc/images/$*_placed.png IMAGE_WIDTH=$(if $(filter ers_slice,$*),900,400) QT_QPA_PLATFORM=offscreen \
+	@FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(B)/$*/final.def \
+	  FLOW_OUT=doc/images/$*_routed.png IMAGE_WIDTH=$(if $(filter ers_slice,$*),900,400) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
 
 # the placed level against the floorplan and scan targets

@@ -68,10 +68,26 @@ if {[llength $capture_buffers]} {
   }
 }
 
+# clocks that a hardened block receives straight from its port, so that the block's own capture
+# branch alone sets the delay that its lanes are matched to
+foreach net $unbuffered_clocks {
+  set_cts_config -skip_nets $net
+}
+
 # trees of LVT buffers, sinks clustered by count and span
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr none
+
+# the tree builder takes a capture buffer for a sink of its port's tree: it is driven from the port again
+foreach name $capture_buffers clock_port [dict keys $capture_branches] {
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  $inst setDoNotTouch 0
+  $input disconnect
+  $input connect [[$block findBTerm $clock_port] getNet]
+  $inst setDoNotTouch 1
+}
 
 # every memory joins the register leaf whose driver is nearest, within the tree of its own clock net
 proc tree_nets {root} {

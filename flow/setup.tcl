@@ -23,19 +23,29 @@ foreach block $hard_blocks {
   read_lef $::env(FLOW_ROOT)/$block/abstract/$block.lef
 }
 
-# one corner a session
+# one corner a session, or the slow and fast ones together where a stage repairs hold at both
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
-foreach vt {RVT LVT SLVT} {
-  dict for {group date} $dates {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+foreach lib_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $lib_corner]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $hard_blocks {
-  read_liberty $::env(FLOW_ROOT)/$block/abstract/${block}_$corner.lib
+  foreach vt {RVT LVT SLVT} {
+    dict for {group date} $dates {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$date.lib.gz
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $hard_blocks {
+    read_liberty {*}$corner_option $::env(FLOW_ROOT)/$block/abstract/${block}_$lib_corner.lib
+  }
 }
 
 proc load_stage {input {constraints 0}} {
