@@ -7,7 +7,11 @@ check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/sta/checks.py --stage $
 .PHONY: sta-checks flat-timing lane-skew clock-tree cell-mix \
   $(addprefix clock-tree-,$(check_levels)) $(addprefix cell-mix-,$(check_levels))
 
-sta-checks: flat-timing lane-skew clock-tree cell-mix
+# every check runs, so that one miss does not hide the others
+sta-checks:
+	@status=0; for check in flat-timing lane-skew clock-tree cell-mix; do \
+	  $(check_cmd) $$check || status=1; \
+	done; exit $$status
 
 flat-timing:
 	$(check_cmd) flat-timing
