@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Timing, clock and cell checks of the routed levels that the sign-off command leaves to the project."""
 import argparse
 import concurrent.futures
 import os

@@ -1,4 +1,3 @@
-# parasitics of a placed level from placement estimates, for timing before the routed files exist
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] libraries.tcl]
 
