@@ -4,7 +4,7 @@ set -uo pipefail
 
 usage() {
   echo "usage: $0 --level LEVEL --netlist FILE --stages DIR --report FILE --work DIR" \
-    "[--box MODULE].. [--lib FILE].. [--hold PORT=VALUE].. [--remove-output PORT].. [--fault INSTANCE=CELL].. -- RTL.." >&2
+    "[--box MODULE].. [--lib FILE].. [--hold PORT=VALUE].. [--remove-output PORT].. [--fault INSTANCE=CELL|@REGISTER].. -- RTL.." >&2
   exit 5
 }
 
@@ -36,6 +36,11 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$level" ] && [ -n "$netlist" ] && [ -n "$stages" ] && [ -n "$report" ] && [ -n "$work" ] || usage
 rtl=("$@")
+
+# one run at a time in a work folder; a second one waits for the first
+mkdir -p "$(dirname "$work")" || exit 5
+exec 9> "$work.lock"
+flock 9
 
 mkdir -p "$(dirname "$report")"
 report=$(cd "$(dirname "$report")" && pwd -P)/$(basename "$report")
@@ -149,24 +154,24 @@ cp out/stdout.txt "$checks/equivalence.log"
 
 # report
 python3 - "$level" "$netlist" "$netlist_path" "$status" "$start" "$prepared" "$finished" "$report" \
-  "${#faults[@]}" "${faults[*]:-}" "${removed[*]:-}" "${held[*]:-}" "${boxes[*]:-}" "$clocks" <<'EOF'
+  "${removed[*]:-}" "${held[*]:-}" "${boxes[*]:-}" "$clocks" <<'EOF'
 import collections, hashlib, json, os, sys
 
 level, netlist, netlist_path, status, start, prepared, finished, report = sys.argv[1:9]
-fault_count, faults, removed, held, boxes, clocks = sys.argv[9:15]
+removed, held, boxes, clocks = sys.argv[9:13]
 status = int(status)
 meaning = {0: "EQUIVALENT", 1: "NOT EQUIVALENT", 2: "NO ANSWER", 3: "CANDIDATE REFUSED",
            4: "JOB, LIBRARY OR REFERENCE REFUSED", 5: "TOOL COULD NOT RUN"}
 rows = [("netlist", netlist),
         ("sha256", hashlib.sha256(open(netlist_path, "rb").read()).hexdigest()[:16])]
-if int(fault_count):
-    rows.append(("fault", faults + " (injected into the copy)"))
+rows += [("fault", line.split(":", 1)[1].strip() + " (in the copy)")
+         for line in open("out/netlist.log") if line.startswith("fault:")]
 rows += [("clocks", clocks), ("held", held or "-"), ("removed", (removed or "-") + " (both sides)"),
          ("boxes", boxes or "-")]
 findings = collections.Counter(line.split()[0] for line in open("in/findings.txt")
                                if line.strip() and not line.startswith(("wire", "module", "memory", "file")))
 rows.append(("findings", ", ".join(f"{kind} {count}" for kind, count in sorted(findings.items())) or "-"))
-rows += [l.strip().split(" ", 1) for l in open("out/netlist.log") if l.startswith("dropped")]
+rows += [line.strip().split(" ", 1) for line in open("out/netlist.log") if line.startswith("dropped")]
 result = None
 if os.path.exists("out/report.json"):
     result = json.load(open("out/report.json"))

@@ -9,6 +9,8 @@ EQ_FAULT ?=
 
 ers_link_rx_NETLIST ?= build/flow/ers_link_rx/final.v
 ers_slice_NETLIST ?= build/flow/ers_slice/final.v
+ers_link_rx_STAGES ?= build/flow/ers_link_rx/synth/stages
+ers_slice_STAGES ?= build/flow/ers_slice/synth/stages
 ers_link_rx_EQ_BOXES :=
 ers_slice_EQ_BOXES := ers_link_rx
 
@@ -16,12 +18,24 @@ ers_slice_EQ_BOXES := ers_link_rx
 EQ_HELD := scan_en=0
 EQ_REMOVED := scan_out
 
-.PHONY: equivalence-ers_link_rx equivalence-ers_slice
+# $(1) level, $(2) report folder, $(3) work folder, $(4) faults
+eq_command = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh --level $(1) \
+  --netlist $($(1)_NETLIST) --stages $($(1)_STAGES) \
+  --report $(2)/$(1)/equivalence.rpt --work $(3) \
+  $(foreach box,$($(1)_EQ_BOXES),--box $(box)) $(foreach lib,$(LIBS) $($(1)_MACRO_LIBS),--lib $(lib)) \
+  $(foreach pair,$(EQ_HELD),--hold $(pair)) $(foreach port,$(EQ_REMOVED),--remove-output $(port)) \
+  $(foreach fault,$(4),--fault '$(fault)') -- $(RTL)
+
+.PHONY: equivalence-ers_link_rx equivalence-ers_slice equivalence-selftest
 equivalence-ers_link_rx equivalence-ers_slice: equivalence-%:
 	@echo "equivalence of $* ($($*_NETLIST))"
-	@EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.sh --level $* \
-	  --netlist $($*_NETLIST) --stages build/flow/$*/synth/stages \
-	  --report $(EQ_CHECKS)/$*/equivalence.rpt --work $(EQ_WORK)/$*$(if $(EQ_FAULT),-fault) \
-	  $(foreach box,$($*_EQ_BOXES),--box $(box)) $(foreach lib,$(LIBS) $($*_MACRO_LIBS),--lib $(lib)) \
-	  $(foreach pair,$(EQ_HELD),--hold $(pair)) $(foreach port,$(EQ_REMOVED),--remove-output $(port)) \
-	  $(foreach fault,$(EQ_FAULT),--fault $(fault)) -- $(RTL)
+	@$(call eq_command,$*,$(EQ_CHECKS),$(EQ_WORK)/$*$(if $(EQ_FAULT),-fault),$(EQ_FAULT))
+
+# passes only if the receiver's check finds the OR put in place of the AND before a beat-number register
+equivalence-selftest:
+	@echo "equivalence of ers_link_rx with a fault ($(ers_link_rx_NETLIST))"
+	@status=0; $(call eq_command,ers_link_rx,$(EQ_CHECKS)/selftest,$(EQ_WORK)/selftest,@u_framer.out_beat[0]) \
+	  > /dev/null || status=$$?; \
+	cat $(EQ_CHECKS)/selftest/ers_link_rx/equivalence.rpt; \
+	if [ $$status -eq 1 ]; then echo "equivalence selftest passed: the fault was found"; \
+	else echo "equivalence selftest FAILED: exit $$status, not 1"; exit 1; fi
