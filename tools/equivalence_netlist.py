@@ -3,7 +3,8 @@
 
 Outputs that the reference also leaves out become plain wires, and instances
 without a single pin (tap, fill and decap cells) are dropped. --swap changes
-the cell of one instance, to see the check fail on a known fault.
+the cell of one instance, or makes an OR of the AND gate before a register, to
+see the check fail on a known fault.
 """
 
 import argparse
@@ -14,13 +15,27 @@ from collections import Counter
 PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|FILL|DECAP)\w*$")
 
 
+def gate_before(body, register):
+    """The AND gate that drives the data pin of a register, and the OR cell of its size."""
+    flop = re.search(r"^\s*\w+\s+\\?%s(\$\S*)?\s*\((.*?)\);" % re.escape(register), body, re.M | re.S)
+    if not flop:
+        sys.exit(f"no register {register}")
+    data = re.search(r"\.D\(\s*([^()]*?)\s*\)", flop.group(2))
+    if not data:
+        sys.exit(f"register {register} has no data pin")
+    gate = re.search(r"^\s*(AND\w+)\s+(\S+)\s*\([^;]*?\.Y\(\s*%s\s*\)" % re.escape(data.group(1)), body, re.M)
+    if not gate:
+        sys.exit(f"the data pin of {register} is not driven by an AND gate")
+    return gate.group(2), "OR" + gate.group(1)[3:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
-    parser.add_argument("--swap", action="append", default=[], metavar="INSTANCE=CELL")
+    parser.add_argument("--swap", action="append", default=[], metavar="INSTANCE=CELL or @REGISTER")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -63,7 +78,10 @@ def main():
 
     # injected faults
     for swap in args.swap:
-        instance, cell = swap.split("=", 1)
+        if swap.startswith("@"):
+            instance, cell = gate_before(body, swap[1:])
+        else:
+            instance, cell = swap.split("=", 1)
         pattern = r"^(\s*)(\w+)(\s+%s\s*\()" % re.escape(instance)
         match = re.search(pattern, body, re.M)
         if not match:
