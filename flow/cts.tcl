@@ -39,6 +39,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $parked] memory clock pins held back"
 
+# a net that a port drives, straight or through its port buffer
+proc from_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getBTermCount] > 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  return [expr {$input ne "NULL" && [$input getBTermCount] > 0}]
+}
+
 # the capture flops take a branch of their own: one buffer beside the clock pin, so that the clock
 # reaches them about as soon as the lanes reach their data pins
 set capture_buffers {}
@@ -46,8 +62,7 @@ foreach {clock_port buffer_cell} $capture_branches {
   set net [[$block findBTerm $clock_port] getNet]
   set loads [get_pins [lmap iterm [$net getITerms] {
     if {![is_register_clock $iterm]} continue
-    set data [[[$iterm getInst] findITerm D] getNet]
-    if {$data eq "NULL" || [$data getBTermCount] == 0} continue
+    if {![from_port [[[$iterm getInst] findITerm D] getNet]]} continue
     string map {[ \\[ ] \\]} [[$iterm getInst] getName]/CLK
   }]]
   set pin_box [[$block findBTerm $clock_port] getBBox]

@@ -55,13 +55,24 @@ repair_design
 # capture flops at their pins, rising edge first
 proc fixed_cells {} {
   set cells {}
+  # each lane's port buffer first, then its two flops
   foreach bterm [ports_named $::capture_ports] {
-    set y [pin_y $bterm]
+    set y [expr {[pin_y $bterm] - 0.135}]
     set x [expr {$::core_x0 + 0.3}]
-    foreach iterm [[$bterm getNet] getITerms] {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        at $inst $x $y
+        lappend cells $inst
+        set x [expr {$x + [[$inst getMaster] getWidth] / double($::dbu) + 0.2}]
+        set net [[$inst getFirstOutput] getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} {
-        at $inst [expr {$edge eq "H" ? $x : $x + 1.6}] [expr {$y - 0.135}]
+        at $inst [expr {$edge eq "H" ? $x : $x + 1.6}] $y
         lappend cells $inst
       }
     }
