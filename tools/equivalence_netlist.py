@@ -16,17 +16,25 @@ PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|FILL|DECAP)\w*$")
 
 
 def gate_before(body, register):
-    """The AND gate that drives the data pin of a register, and the OR cell of its size."""
+    """The AND gate before a register's data pin, past buffers and inverters, and its OR twin."""
     flop = re.search(r"^\s*\w+\s+\\?%s(\$\S*)?\s*\((.*?)\);" % re.escape(register), body, re.M | re.S)
     if not flop:
         sys.exit(f"no register {register}")
     data = re.search(r"\.D\(\s*([^()]*?)\s*\)", flop.group(2))
     if not data:
         sys.exit(f"register {register} has no data pin")
-    gate = re.search(r"^\s*(AND\w+)\s+(\S+)\s*\([^;]*?\.Y\(\s*%s\s*\)" % re.escape(data.group(1)), body, re.M)
-    if not gate:
-        sys.exit(f"the data pin of {register} is not driven by an AND gate")
-    return gate.group(2), "OR" + gate.group(1)[3:]
+    net = data.group(1)
+    for _ in range(16):
+        gate = re.search(r"^\s*(\w+)\s+(\S+)\s*\(([^;]*?)\.Y\(\s*%s\s*\)" % re.escape(net), body, re.M)
+        if not gate:
+            break
+        if gate.group(1).startswith("AND"):
+            return gate.group(2), "OR" + gate.group(1)[3:]
+        source = re.search(r"\.A\(\s*([^()]*?)\s*\)", gate.group(3))
+        if not gate.group(1).startswith(("BUF", "INV", "HB")) or not source:
+            break
+        net = source.group(1)
+    sys.exit(f"the data pin of {register} is not driven by an AND gate")
 
 
 def main():
