@@ -42,9 +42,13 @@ set_input_delay {*}$rx_outside -clock_fall -min 150 -add_delay $lanes
 # beat interface and events
 set_input_delay {*}$core_outside -max 400 [get_ports beat_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports beat_ready]
-set beat_outputs [get_ports {beat_valid beat_data[*] link_reset frame_error crc_error}]
-set_output_delay {*}$core_outside -max 400 $beat_outputs
+# the beat and the link reset feed the top's assembly clock gates, whose enables need the larger share
+set beat_outputs [get_ports {beat_valid beat_data[*] link_reset}]
+set_output_delay {*}$core_outside -max 480 $beat_outputs
 set_output_delay {*}$core_outside -min 0 $beat_outputs
+set event_outputs [get_ports {frame_error crc_error}]
+set_output_delay {*}$core_outside -max 400 $event_outputs
+set_output_delay {*}$core_outside -min 0 $event_outputs
 
 # scan chains
 set period(rx_clk) $rx_period

@@ -245,7 +245,12 @@ classifier and counters on the core side. Its budgets are the project's own and 
      - in 400 / 0
      -
      - ``BUFx2_ASAP7_75t_L``
-   * - ``beat_valid``, ``beat_data``, ``link_reset``, ``frame_error``, ``crc_error``
+   * - ``beat_valid``, ``beat_data``, ``link_reset``
+     - ``core_clk``
+     - out 480 / 0
+     - 3
+     -
+   * - ``frame_error``, ``crc_error``
      - ``core_clk``
      - out 400 / 0
      - 3
@@ -261,10 +266,12 @@ classifier and counters on the core side. Its budgets are the project's own and 
      - 3
      - ``BUFx2_ASAP7_75t_L``
 
-The core side gives the top 400 ps of the 666.67 ps cycle and the partition the rest. The top carries each
-link's beat data from the west edge to assembly buffers that stand beside the rows of bank macros, so it needs
-the larger share. Every partition output leaves a flip-flop, and 246.67 ps cover its clock-to-output, the output
-buffer and 20 ps of uncertainty. ``beat_ready`` leaves 246.67 ps for the FIFO's load decision and its clock gate
+The core side gives the top 480 ps of the 666.67 ps cycle for the beat and the link reset, and the partition
+the rest. The top carries each link's beat data from the west edge to assembly buffers that stand beside the rows
+of bank macros, and the beat's valid and the link reset open the assembly's clock gates, which stand above the
+leaf buffers and need about 115 ps of setup at SS. On the routed slice these enables missed by up to 10 ps with
+the earlier share of 400 ps. Every partition output leaves a flip-flop, and 166.67 ps cover its clock-to-output,
+the output buffer and 20 ps of uncertainty. The framing and CRC events keep 400 ps. ``beat_ready`` leaves 246.67 ps for the FIFO's load decision and its clock gate
 enable. The lane side takes the receive window of the slice unchanged.
 
 Scan ports

@@ -1303,9 +1303,9 @@ Outline
 -------
 
 The outline is 1.6 times as wide (east to west) as it is tall, so that data flows along the long side from the
-die-to-die interface on the west edge to the framer on the east edge. The core is sized for 62% utilization,
-counting cells, taps and macros, from the synthesized cell area with 30% added for the buffers of placement and
-repair, the clock tree and hold repair.
+die-to-die interface on the west edge to the framer on the east edge. It was derived at RTL freeze from the placed
+design, sized for 62% utilization counting cells, taps and macros, and is fixed in the floorplan settings
+(``core_outline``).
 
 .. list-table::
    :header-rows: 1
@@ -1323,28 +1323,29 @@ repair, the clock tree and hold repair.
    * - 4 x ``ers_link_rx``, 38.88 x 47.52 um
      - 7,390
      -
-   * - standard cells, synthesized
-     - 15,173
-     - 98,993 cells
-   * - standard cells with growth
-     - 19,725
-     - 15,173 x 1.30
+   * - standard cells, placed
+     - 19,393
+     - after port buffers and placement repair
+   * - taps
+     - 545
+     - 0.108 um wide, one every 25 um of row
    * - sum
-     - 55,205
+     - 55,418
      -
    * - core at 62%
-     - 89,665
-     - 55,205 / (0.62 - 0.0043), taps take 0.43%
-   * - height, sqrt(89,665 / 1.6)
-     - 236.7 um
-     - 237.60 um, 110 row pairs
+     - 89,383
+     - 55,418 / 0.62
+   * - height, sqrt(89,383 / 1.6)
+     - 236.4 um
+     - 235.44 um, 109 row pairs
    * - width, 1.6 x height
-     - 380.2 um
-     - 380.16 um, 176 row pairs
+     - 376.7 um
+     - 378.00 um, 175 row pairs
 
-The taps are 0.108 um wide, one every 25 um of row. The macros and receivers take 39% of the core. Both sides are
-rounded up to the 2.16-um grid of row pairs, and the core is at least 224 um high, which holds the two payload
-rows, the descriptor row and 14 um of rows for taps. The outline is fixed at RTL freeze.
+The core is 378.00 x 235.44 um (88,996 um2, 1.605:1), so the placed design fills 62.3% of it, and the die, with
+2.16 um on each side, is 382.32 x 239.76 um. The macros and receivers take 40% of the core. Both sides are whole
+2.16-um row pairs. The clock tree, hold repair and repair on the routes add cells after placement, which the
+utilization figure does not count.
 
 Regions
 -------
@@ -1367,7 +1368,9 @@ rows from the south. Slice s of bank b stands in column 4 x (s mod 2) + b and in
 row of a group keeps one slice across the four banks, and the slices follow the bit order from the south-west.
 The descriptor row lies between the two payload rows, beside the scheduler, whose wheel walks read and rewrite
 the descriptors. The east group keeps the same rows and leaves the strip between them to logic. The field stands
-flush with the south edge of the core, so that no row under it is too short for taps.
+flush with the south edge of the core, so that no row under it is too short for taps. Macros stacked in a column
+stand 0.96 um apart, and so do the two rows of the connection table, since the router could not reach the end pins
+of abutted macros without spacing faults.
 
 .. list-table::
    :header-rows: 1
@@ -1413,11 +1416,11 @@ that face it.
      - 193.8
      -
    * - bank field, height
-     - 210.0
-     - 2 x 84 + 42, of the 237.6-um core
+     - 211.9
+     - 2 x 84 + 42 and two gaps of 0.96 um, of the 235.44-um core
    * - receivers, table and control region
-     - 186.4
-     - 380.16 - 193.8
+     - 184.2
+     - 378.00 - 193.8
 
 Pins
 ----
@@ -1461,7 +1464,7 @@ the trunk and distribution would take up to 209 ps of their 210-ps budget, again
      - derivation at SS
    * - trunk
      - 60
-     - 119 um from the north edge to the middle of the 237.6-um core, 49 ps at 0.41 ps/um
+     - 118 um from the north edge to the middle of the 235.44-um core, 48 ps at 0.41 ps/um
    * - distribution
      - 150
      - 309 um from the middle to a corner (190 + 119), 127 ps at 0.41 ps/um
@@ -1493,7 +1496,7 @@ Power grid
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
 The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um pitch
 on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um
-grid with VDD and VSS alternating, which gives each rail about 28 bumps over the 380.16 x 237.60 um core. The 24
+grid with VDD and VSS alternating, which gives each rail 30 bumps over the 382.32 x 239.76 um die. The 24
 macros alone draw 84 mW (16 x 4 mW per 256x128 and 8 x 2.5 mW per 256x64 macro), 133 mA, or 4.8 mA per VDD
 bump. The logic's share comes from
 the activity of the testbench's sustained workload and is added in the grid analysis.

@@ -70,17 +70,17 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "beat_valid"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.480]
 load_ff = 3
 
 [[timing.port]]
 name = "beat_data*"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.480]
 load_ff = 3
 
 [[timing.port]]
 name = "link_reset"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.480]
 load_ff = 3
 
 [[timing.port]]
