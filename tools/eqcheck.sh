@@ -153,17 +153,17 @@ cp out/stdout.txt "$checks/equivalence.log"
 [ -f out/report.json ] && cp out/report.json "$checks/equivalence.json"
 
 # report
-python3 - "$level" "$netlist" "$netlist_path" "$status" "$start" "$prepared" "$finished" "$report" \
+python3 - "$level" "$netlist" "$status" "$start" "$prepared" "$finished" "$report" \
   "${removed[*]:-}" "${held[*]:-}" "${boxes[*]:-}" "$clocks" <<'EOF'
-import collections, hashlib, json, os, sys
+import collections, json, os, sys
 
-level, netlist, netlist_path, status, start, prepared, finished, report = sys.argv[1:9]
-removed, held, boxes, clocks = sys.argv[9:13]
+level, netlist, status, start, prepared, finished, report = sys.argv[1:8]
+removed, held, boxes, clocks = sys.argv[8:12]
 status = int(status)
 meaning = {0: "EQUIVALENT", 1: "NOT EQUIVALENT", 2: "NO ANSWER", 3: "CANDIDATE REFUSED",
            4: "JOB, LIBRARY OR REFERENCE REFUSED", 5: "TOOL COULD NOT RUN"}
-rows = [("netlist", netlist),
-        ("sha256", hashlib.sha256(open(netlist_path, "rb").read()).hexdigest()[:16])]
+rows = [("netlist", netlist)]
+rows += [("sha256", line.split()[-1]) for line in open("out/netlist.log") if line.startswith("source sha256")]
 rows += [("fault", line.split(":", 1)[1].strip() + " (in the copy)")
          for line in open("out/netlist.log") if line.startswith("fault:")]
 rows += [("clocks", clocks), ("held", held or "-"), ("removed", (removed or "-") + " (both sides)"),

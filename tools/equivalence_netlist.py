@@ -8,6 +8,7 @@ see the check fail on a known fault.
 """
 
 import argparse
+import hashlib
 import re
 import sys
 from collections import Counter
@@ -46,7 +47,9 @@ def main():
     parser.add_argument("--swap", action="append", default=[], metavar="INSTANCE=CELL or @REGISTER")
     args = parser.parse_args()
 
-    text = open(args.netlist).read()
+    raw = open(args.netlist, "rb").read()
+    print(f"source sha256 {hashlib.sha256(raw).hexdigest()[:16]}")
+    text = raw.decode()
 
     # the top module alone is edited
     start = re.search(r"^module\s+%s\b" % re.escape(args.top), text, re.M)
