@@ -45,7 +45,7 @@ flock 9
 mkdir -p "$(dirname "$report")"
 report=$(cd "$(dirname "$report")" && pwd -P)/$(basename "$report")
 checks=$(dirname "$report")
-rm -f "$report"
+rm -f "$report" "$checks/equivalence.job" "$checks/equivalence.json" "$checks/equivalence.log"
 
 # a check that cannot run fails with a report that says why
 fail() {
