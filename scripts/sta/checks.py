@@ -125,14 +125,16 @@ def session(top, mode, corner, task, stage):
     folder.mkdir(parents=True, exist_ok=True)
     records_path = folder / f"{name}.tsv"
     log = folder / f"{name}.log"
-    inputs = netlists + [path for _, path in spefs] + [SCRIPTS / "session.tcl"]
-    if REUSE and records_path.is_file() \
-            and records_path.stat().st_mtime > max(Path(path).stat().st_mtime for path in inputs):
+    inputs = netlists + [path for _, path in spefs] + [SCRIPTS / "session.tcl"] + sorted(Path("constraints").glob("*.sdc"))
+    stamp_path = records_path.with_suffix(".inputs")
+    before = fingerprint(inputs)
+    if REUSE and records_path.is_file() and stamp_path.is_file() and stamp_path.read_text() == before:
         records = parse_records(records_path, (top, mode, corner, stage, task))
         records["seconds"] = 0.0
         return annotated(name, records)
-    if records_path.exists():
-        records_path.unlink()
+    for path in (records_path, stamp_path):
+        if path.exists():
+            path.unlink()
     environment = dict(
         os.environ, PLATFORM_DIR=str(PLATFORM), CHECK_TOP=top, CHECK_MODE=mode, CHECK_CORNER=corner,
         CHECK_STAGE=stage, CHECK_TASK=task, CHECK_OUT=str(records_path), CHECK_PARTITIONS=" ".join(copies),
@@ -147,12 +149,24 @@ def session(top, mode, corner, task, stage):
         except subprocess.TimeoutExpired:
             raise CheckError(f"{name} timed out after {SESSION_SECONDS} s, see {log}")
     seconds = time.time() - start
+    if fingerprint(inputs) != before:
+        raise CheckError(f"{name}: its netlists or parasitics changed while it ran")
     if result.returncode != 0:
         raise CheckError(f"{name} ended with status {result.returncode}, see {log}")
     check_log(log)
     records = parse_records(records_path, (top, mode, corner, stage, task))
     records["seconds"] = seconds
+    stamp_path.write_text(before)
     return annotated(name, records)
+
+
+def fingerprint(paths):
+    """Size and time of each input; a layout copied in keeps its old time, so only equality counts."""
+    stamps = []
+    for path in paths:
+        status = Path(path).stat()
+        stamps.append(f"{path}\t{status.st_size}\t{status.st_mtime_ns}")
+    return "\n".join(stamps) + "\n"
 
 
 def annotated(name, records):
@@ -626,8 +640,8 @@ def main():
     parser.add_argument("--stage", choices=("final", "place"), default="final")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--pending", default="scripts/flat_timing.pending")
-    parser.add_argument("--reuse", action="store_true", help="report from the last sessions' records where newer than "
-                        "their inputs")
+    parser.add_argument("--reuse", action="store_true", help="report from the last sessions' records where their "
+                        "inputs are unchanged")
     parser.add_argument("--level", choices=LEVELS, help="one level of clock-tree or cell-mix")
     arguments = parser.parse_args()
     arguments.levels = (arguments.level,) if arguments.level else LEVELS
