@@ -14,10 +14,11 @@ foreach block $hard_blocks {
 }
 read_def $::env(FLOW_IN)
 
-# cells and macros under a map of placement density; the grid and the wires would hide them
+# cells, macros and the routes on M2 and M3; the upper layers and the grid would hide them
 save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M5 false} \
+  -display_option {Layers/M1 false} -display_option {Layers/M4 false} -display_option {Layers/M5 false} \
   -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-  -display_option {{Heat Maps/Placement Density} true} $::env(FLOW_OUT)
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(FLOW_OUT)

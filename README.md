@@ -9,7 +9,7 @@ releases them through a two-level timing wheel with a 32-entry near queue. It is
 1.5 GHz at the SS corner (0.63 V, 100 C), in two levels: the link receiver `ers_link_rx`, hardened once
 and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
-![Placed slice](doc/images/ers_slice_placed.png)
+![Routed slice: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
 
 ## Targets and measured figures
 
