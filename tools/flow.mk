@@ -10,3 +10,6 @@ pnr_cmd = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # settings that the layout scripts read, in the router's own terms
 export PNR_HOOK_DIR := $(CURDIR)/tools/hooks
+
+# folder of the sign-off helper that the constraints source
+export SDC_HELPER_DIR ?= /opt/signoff

@@ -30,7 +30,8 @@ if {$::env(SYNTH_KEEP_UNITS)} {
   set_keep_hierarchy -all -across
 }
 
-read_sdc $::env(SYNTH_SDC)
+# the constraints source the sign-off helper for port budgets at the mean clock arrival
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
