@@ -2,15 +2,17 @@
 Design review
 =============
 
-The plan of the slice was reviewed before design work by reviewers who had only the requirements and the plan.
+The plan of the slice was reviewed against the requirements before design work.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
 protocol models of the specification, section *Protocol models*, found M1 and M2, the slice testbench found
-T1 and T2, and the data-path unit testbench found U1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
+T1 and T2, the data-path unit testbench found U1, the four-state reset simulation found X1 and the
+gate-level runs of the sign-off command found G1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
-The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=burst``, ``test=duplicates``,
-``test=errors``, ``test=overrun``, ``test=span`` and ``test=reset_link`` pass and six runs fail:
+The status is that of the slice testbench at the RTL freeze (``068ab65``), in which ``test=burst``,
+``test=duplicates``, ``test=errors``, ``test=late``, ``test=overrun``, ``test=span``, ``test=reset_link`` and
+``test=workload`` pass and four runs fail:
 
 .. list-table::
    :header-rows: 1
@@ -19,26 +21,20 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
    * - run
      - errors
      - failure
-   * - ``test=workload``
-     - 1
-     - ``late_release`` count above its range
-   * - ``test=late``
-     - 1
-     - ``late_release`` count above its range
    * - ``test=macro``
-     - 1,140
+     - 1,155
      - late releases: the 36 connections run in step, so number k of every window lies in bank k mod 4 and
        the cells due at one time come from one bank's drainer, about 0.28 cells/ns against the 0.4 offered;
        the table macro is busy in only about 24% of the cycles
    * - ``test=reconfig``
      - 4
-     - releases up to 11 ns late around a ring reset in mid-traffic
+     - releases 0.3 to 11 ns late around a ring reset in mid-traffic
    * - ``test=reset_core``
      - 10
-     - releases 1.7 to 3 ns past their window, and released plus missing cells 336 against 334
+     - releases 0.3 to 3 ns past their window, and released plus missing cells 336 against 334
    * - ``test=reset_all``
-     - 11
-     - releases up to 15.7 ns late
+     - 10
+     - releases up to 15.7 ns late, and one count out of its range
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +64,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
        oldest due time first. The rescue leaves its slot done until the slot's own entry retires it, and a cell
        for a done slot is dropped.
      - ``test=late``
-     - open
+     - covered
    * - O3, B2
      - 64 connections 0, 4, ..., 252 released back to back needed a read and a write on table macro 0 in every
        slot plus 0.53 arrival reads, 2.53 accesses against 2 cycles.
@@ -95,7 +91,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
        256 ns (8,192 ns) and fine wheel with one list per bank. Cells due more than 8,191 ns ahead, or 32
        coarse bins ahead, are dropped.
      - ``test=workload``, ``test=burst``, ``test=span``
-     - open
+     - covered
    * - L3
      - A core reset alone zeroed the FIFO read pointer with the write pointer at k, so the core read k stale
        beats. A link reset alone made the Gray write pointer jump by two bits. Cells discarded by a reset never
@@ -133,8 +129,9 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
        buffers, and a stage budget of 60, 150, 100 and 70 ps checked at the first clock tree. On the four-bank
        outline of 380.16 x 237.60 um with 24 macros the farthest sink is 428 um from the pin and the estimate
        is 276 ps.
-     - insertion and skew script on the first routed layout, SS and FF
-     - open
+     - insertion and skew script on the first routed layout, SS and FF: 368.6 ps and 54.4 ps at SS over
+       every core-clock register and memory pin of both levels (run record *First clock trees, routing and GDS*)
+     - covered
    * - B4
      - Choosing the oldest of 64 due times by pairwise compares takes six compare-and-select levels, about
        2.3 ns at SS, against about 1.1 ns per slot. Pipelining the pick lets consecutive slots take the same
@@ -143,7 +140,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - Near queue of 32 entries (24 for a 32-ns horizon plus 8 waiting) with a 32 by 32 age matrix set at
        insertion, so the pick is a few gate levels.
      - placed timing of the scheduler at SS, ``test=burst``
-     - open
+     - covered
    * - B5
      - A receiver flush with the west edge leaves the 144 port buffers to the gaps between receivers. Detours of
        up to 60 um and loads of 3 to 14 fF spread the lanes by 35 to 40 ps, the whole ±35 ps window.
@@ -151,7 +148,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - Each receiver sits 5 um inside the edge, and its port buffers are placed by script in a column in front
        of its pins with equal wires.
      - per-lane skew table, 136 lanes, SS and FF
-     - open
+     - covered
    * - R1
      - With 16 fine bins indexed by due[7:4], a cell relinked into the next coarse bin's k-th fine bin joins the
        current coarse bin's k-th list, which may already have been drained, and waits 256 ns.
@@ -159,7 +156,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - 32 fine bins indexed by due bits 8 to 4, a span of 512 ns, so the current and next coarse bins never
        share a fine bin.
      - ``test=late``
-     - open
+     - covered
    * - R2
      - An accepted cell whose link is reset before its write left its slot reserved for ever. The window never
        emptied and the connection's later cells waited behind a slot that no write would fill.
@@ -240,7 +237,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - A second cell buffer in each link's assembly stage, so the next cell is collected while one is
        classified and written, which keeps the worst backlog at 4 of 16 entries.
      - ``test=workload``
-     - open
+     - covered
    * - S5
      - At the largest offset the guaranteed timestamp lead is 3,841 ns, not 4,000 ns, because a due time 32
        coarse bins ahead is dropped, and a lead of 4,000 ns is accepted only while T[7:0] < 97.
@@ -276,7 +273,7 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - A store to a fine bin or a due-now list that holds cells is appended at its tail, and a fixup per bank
        sets the old tail's link through the descriptor port, so the lists drain in store order.
      - ``test=burst``, ``test=workload``
-     - open
+     - covered
    * - T2
      - On the one-table-macro run an entry that the near queue's acquire took in a cycle could be chosen in the
        same cycle as the victim of another connection's cache miss, since its reference count still read 0. The
@@ -295,4 +292,24 @@ The status is that of the slice testbench at RTL ``81a2ed2``, in which ``test=bu
      - The sum is taken in four bits before the wrap, so the search visits the four links and the ring in
        strict rotation (RTL ``ecadb60``).
      - data-path unit testbench (link 3 served twice in a row), every slice testbench run
+     - open
+   * - X1
+     - The four-state reset simulation of the routed receiver left ``beat_valid``, ``link_reset`` and both event
+       outputs unknown after reset. A core reset cleared the link reset handshake's state except in RELEASE, so
+       the reset itself depended on the unknown state, and the receive side's activity fed back into it.
+     - medium
+     - A core reset takes the handshake to REQUEST from every state, and REQUEST waits until the receive side
+       reports its reset (RTL ``e0b1c05``).
+     - four-state reset simulation of both levels, ``test=reset_link``
+     - covered
+   * - G1
+     - From random start states the memories' power-up contents move the testbench's epoch, and at most epochs
+       ``test=burst`` fails: a pick in flight across a timebase step is released ahead of an older entry, and
+       rescues of entries with equal due times follow the links' arrival order, which the reference windows
+       allow in one order only. The run also fails from the default state when its epoch is moved.
+     - medium
+     - None yet. Either the release step keeps due order for a pick in flight at a timebase step, or the
+       specification states that order holds only up to the pipeline depth there, and the reference model
+       takes every arrival order of equal due times.
+     - gate-level runs of ``test=burst`` from random start states
      - open

@@ -1490,6 +1490,17 @@ window at the pin is 150 ps on each side of each edge, so after 20 ps of setup u
 lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew 107 ps for
 its hold time.
 
+The trees are built by the flow's clock tree stage. The core clock's tree uses the LVT buffers ``BUFx8``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of
+25 ps. The first two levels below the ``core_clk`` pin form the trunk and are routed on M6 and M7 at double width
+and spacing. The memories' clock pins are taken off the net before the tree is built and joined afterwards to
+the register leaf whose driver is nearest, so that a memory is clocked with the channel registers that drive
+it. In each receiver one ``BUFx16f`` beside the ``rx_clk`` pin drives the 68 capture flip-flops and nothing
+else, and every lane passes one port buffer at the pin in front of its two flip-flops. The top gives
+``rx_clk0`` to ``rx_clk3`` no tree of its own, so that the receiver's branch alone sets the clock that its lanes
+are matched to. The port constraints are read again once the tree stands, so that the port budgets count from
+the mean arrival.
+
 Power grid
 ==========
 
