@@ -109,6 +109,30 @@ abstract-ers_link_rx: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 # the top reads the partition's views
 $(B)/ers_slice/synth/ers_slice.v: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 
+# hand-off views of each level: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints; the top's
+# LEF and Liberty are written from the routed database, each corner in a session of its own
+HANDOFF := build/handoff
+$(B)/ers_slice/views/ers_slice_%.lib: $(B)/ers_slice/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "views of ers_slice at $*"
+	@$(call stage_env,ers_slice) FLOW_CORNER=$* FLOW_IN=$(B)/ers_slice/final.odb FLOW_SPEF=$(B)/ers_slice/final.spef \
+	  FLOW_OUT=$(@D) $(pnr_cmd) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (rm -f $@; tail -30 $(@D)/views_$*.log; exit 1)
+$(B)/ers_slice/views/ers_slice.lef: $(B)/ers_slice/views/ers_slice_SS.lib
+
+view_dir_ers_link_rx := abstract
+view_dir_ers_slice := views
+handoff: $(foreach lv,ers_link_rx ers_slice,$(B)/$(lv)/final.gds $(B)/$(lv)/$(view_dir_$(lv))/$(lv).lef \
+    $(foreach corner,$(CORNERS),$(B)/$(lv)/$(view_dir_$(lv))/$(lv)_$(corner).lib))
+	@for lv in ers_link_rx ers_slice; do \
+	  dir=$(HANDOFF)/$$lv; views=$(B)/$$lv/$$(case $$lv in ers_slice) echo views;; *) echo abstract;; esac); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(B)/$$lv/final.gds $$dir/$$lv.gds; cp $(B)/$$lv/final.v $$dir/$$lv.v; cp $(B)/$$lv/final.spef $$dir/$$lv.spef; \
+	  cp $$views/$$lv.lef $$views/$${lv}_*.lib $$dir/; \
+	  cp constraints/$${lv}.sdc constraints/$${lv}_func.sdc constraints/$${lv}_shift.sdc constraints/crossings.sdc $$dir/; \
+	  echo "hand-off of $$lv: $$(ls $$dir | tr '\n' ' ')"; \
+	done
+.PHONY: handoff
+
 model:
 	$(MAKE) -C model/murphi
 
