@@ -12,13 +12,14 @@ with at most one point over and ten under. Pin sides are judged by calling the f
 pin to the side of its group in ``flow/LEVEL.cfg``; its other items are left to it. ``make
 cell-mix-ers_link_rx`` and ``cell-mix-ers_slice`` judge one level.
 
-Routed layouts of 03:22
------------------------
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - layout
+     - level
      - cells
      - RVT
      - LVT
@@ -27,7 +28,8 @@ Routed layouts of 03:22
      - utilization
      - target
      - pin sides
-   * - ers_link_rx
+   * - first
+     - ers_link_rx
      - 3,618
      - 3,426
      - 174
@@ -36,7 +38,8 @@ Routed layouts of 03:22
      - 54.6%
      - 55%
      - 123 pins, pass
-   * - ers_slice
+   * - first
+     - ers_slice
      - 123,272
      - 92,685
      - 17,510
@@ -45,20 +48,44 @@ Routed layouts of 03:22
      - 59.6%
      - 62%
      - 763 pins, pass
-   * - flat
-     - 137,744
-     - 106,389
-     - 18,206
-     - 13,149
-     - 9.5%
+   * - latest
+     - ers_link_rx
+     - 3,742
+     - 3,495
+     - 220
+     - 27
+     - 0.7%
+     - 55.4%
+     - 55%
+     - 123 pins, pass
+   * - latest
+     - ers_slice
+     - 133,185
+     - 96,952
+     - 20,234
+     - 15,999
+     - 12.0%
+     - 63.9%
+     - 62%
+     - 763 pins, pass
+   * - latest
+     - flat
+     - 148,153
+     - 110,932
+     - 21,114
+     - 16,107
+     - 10.9%
      -
      -
      -
 
-The check passed. The top's core is 94,058.5 um2, of which cells take 20,176.0, taps 368.4, macros
-35,479.9 and fill 35,014.5. The routed netlists hold tap, fill and decap instances (some decaps are
-SLVT masters), which is why the count skips them by name. The check takes about 30 s, most of it
-in reading the top's DEF twice.
+The first layouts (receiver of 03:18, slice of 03:22) passed. The latest (receiver of 04:41, slice
+of 04:49) fail on the top's utilization: its outline was frozen at 378.00 by 235.44 um of core
+(88,996.3 um2), of which cells take 20,989.0 um2, taps 357.1 and macros 35,479.9 (the memories and
+the four receivers), 63.9% against the specification's 62%. The SLVT share stays far below the
+limit at both levels. The routed netlists hold tap, fill and decap instances (some decaps are SLVT
+masters), which is why the count skips them by name. The check takes about 40 s, most of it in
+reading the top's DEF twice.
 
 Failure demonstration
 ---------------------

@@ -12,59 +12,99 @@ fails if either level is over 380 ps of insertion or 60 ps of skew at SS, if no 
 if the flat top lacks the memories or a receiver copy among its sinks. FF is reported only.
 ``make clock-tree-ers_link_rx`` and ``clock-tree-ers_slice`` measure one level.
 
-Routed layouts of 03:22
------------------------
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - layout
+     - level
      - corner
      - sinks
      - insertion (ps)
      - least (ps)
      - skew (ps)
      - latest late arrival (ps)
-   * - ers_link_rx
+   * - first
+     - ers_link_rx
      - SS
      - 135
      - 105.9
      - 100.6
      - 5.3
      - 113.5
-   * - ers_link_rx
-     - FF
-     - 135
-     - 64.0
-     - 61.0
-     - 3.1
-     - 68.4
-   * - ers_slice flat
+   * - first
+     - ers_slice flat
      - SS
      - 27,937 (24 memories)
      - 372.4
      - 320.3
      - 52.0
      - 396.1
-   * - ers_slice flat
+   * - first
+     - ers_slice flat
      - FF
-     - 27,937 (24 memories)
+     - 27,937
      - 234.1
      - 196.8
      - 37.3
      - 248.8
+   * - latest
+     - ers_link_rx
+     - SS
+     - 135
+     - 94.6
+     - 88.7
+     - 5.9
+     - 102.2
+   * - latest
+     - ers_link_rx
+     - FF
+     - 135
+     - 57.9
+     - 53.2
+     - 4.7
+     - 62.3
+   * - latest
+     - ers_slice flat
+     - SS
+     - 27,937 (24 memories)
+     - 380.6
+     - 317.7
+     - 62.9
+     - 405.5
+   * - latest
+     - ers_slice flat
+     - FF
+     - 27,937
+     - 237.0
+     - 201.8
+     - 35.2
+     - 252.2
 
-The check passed. At SS the memories are the latest sinks (335.9 to 372.4 ps), the top's registers
-span 320.3 to 355.3 ps and each receiver's core registers 321.8 to 334.3 ps, so the receivers sit
-at the early end of the top's spread. The margin is small: 7.6 ps of insertion and 8 ps of skew at
-SS, and the late arrival with the 5% derate reaches 396.1 ps, which the limit as measured here does
-not judge.
+The first layouts (receiver of 03:18, slice of 03:22) passed with little margin. The latest
+(receiver of 04:41, slice of 04:49) fail at SS: the flat top is 0.6 ps over the insertion limit and
+2.9 ps over the skew limit. The receiver alone passes. The spread at SS, by group::
 
-The flat sessions took about 355 s each and the receiver's 11 s, two at a time, about 6 minutes in
+  memories             SS         24              380.6   344.9   35.7  latest g_bank[1].u_bank.g_payload[1].u_payload.u_macro/clk
+  top registers        SS      27373              370.2   328.6   41.5  latest u_output.out_data[206]$_DFF_P_/CLK
+  u_link0 registers    SS        135              323.6   317.7    5.9  latest u_link0/u_fifo.read_data[0]$_DFF_P_/CLK
+  u_link3 registers    SS        135              330.5   324.6    5.9  latest u_link3/u_fifo.read_data[0]$_DFF_P_/CLK
+
+The memories are the latest sinks and the receivers' core registers the earliest, so the flat skew
+is set by the two groups that the top's own figures leave out (the sign-off command counts only the
+top's registers): the top's registers alone span 41.5 ps. Bringing the memories' clock pins
+earlier, or the receivers' core_clk branch later, would answer both misses. With the 5% late derate
+the latest memory sees 405.5 ps, which the limit as measured here does not judge.
+
+The flat sessions took about 390 s each and the receiver's 10 s, two at a time, about 7 minutes in
 all.
 
 Failure demonstration
 ---------------------
 
 On the placed layouts, whose core clock has no tree yet, the check failed (receiver skew 260.9 ps,
-flat insertion over 30 ns). With a 30 s session limit it failed with ``timed out after 30 s``.
+flat insertion over 30 ns). With a 30 s session limit it failed with ``timed out after 30 s``. In a
+run during which the flow copied a new layout into its folder, both flat sessions failed with
+``its netlists or parasitics changed while it ran``, and the check with them.

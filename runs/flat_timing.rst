@@ -16,16 +16,22 @@ The check fails on any end below zero slack that ``scripts/flat_timing.pending``
 (a row is ``check mode corner end reason``, where only ``*`` is a wildcard), on a pending row that
 matches no failing end, and whenever a session cannot be judged: a missing netlist or SPEF, a SPEF
 older than its netlist, a module that links as a black box (only tap, fill and decap cells may), a
-loaded net without parasitics, a session that ends with an error or runs past its time limit, and
-a record line that it does not parse or a section that is missing.
+loaded net without parasitics, a netlist or SPEF that changes while a session reads it, a session
+that ends with an error or runs past its time limit, and a record line that it does not parse or a
+section that is missing.
 
-Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
----------------------------------------------------------------------------
+Results
+-------
+
+The first routed layouts (receiver and slice of 03:18 and 03:22) failed, and the latest (receiver
+of 04:41, slice of 04:49, built after the receiver's capture branch was driven from its pin again
+and hold was repaired at SS and FF together) pass:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - layout
+     - mode
      - corner
      - setup WNS (ps)
      - setup TNS (ps)
@@ -33,8 +39,8 @@ Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
      - hold WNS (ps)
      - hold TNS (ps)
      - hold ends
-     - crossing an edge
-   * - func
+   * - first
+     - func
      - SS
      - -7.6
      - -15.9
@@ -42,8 +48,8 @@ Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
      - 10.9
      - 0
      - 0
-     - 1
-   * - func
+   * - first
+     - func
      - FF
      - 112.2
      - 0
@@ -51,8 +57,8 @@ Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
      - -26.1
      - -6,443.6
      - 1,011
-     - 0
-   * - shift
+   * - first
+     - shift
      - SS
      - 381.8
      - 0
@@ -60,8 +66,8 @@ Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
      - 13.3
      - 0
      - 0
-     - 0
-   * - shift
+   * - first
+     - shift
      - FF
      - 537.2
      - 0
@@ -69,25 +75,68 @@ Routed layouts of 03:22 (before the receiver's capture branch was rebuilt)
      - -19.7
      - -2,784.5
      - 346
+   * - latest
+     - func
+     - SS
+     - 12.5
+     - 0
+     - 0
+     - 22.5
+     - 0
+     - 0
+   * - latest
+     - func
+     - FF
+     - 112.2
+     - 0
+     - 0
+     - 8.9
+     - 0
+     - 0
+   * - latest
+     - shift
+     - SS
+     - 360.7
+     - 0
+     - 0
+     - 25.1
+     - 0
+     - 0
+   * - latest
+     - shift
+     - FF
+     - 521.3
+     - 0
+     - 0
+     - 9.5
+     - 0
      - 0
 
-One path across a partition edge fails: the receiver's FIFO valid flag into the first assembly
-buffer's clock gate, which the top alone times against the receiver's view::
+On the first layouts one path across a partition edge failed: the receiver's FIFO valid flag into
+the first assembly buffer's clock gate, which the top alone times against the receiver's view::
 
   setup  out  func   SS         -7.6  g_assembly[0].u_assembly.g_buffer[0].g_beat[5].u_gate_beat.u_icg/ENA / u_link0/u_fifo.read_valid$_DFF_P_/QN
   setup  out  func   SS          5.2  g_assembly[0].u_assembly.g_buffer[1].g_beat[5].u_gate_beat.u_icg/ENA / u_link0/u_fifo.read_valid$_DFF_P_/QN
-  setup  out  func   SS          6.3  u_classifier.a_seq[9]$_DFF_P_/D / u_link3/u_link_reset.link_reset$_DFF_P_/QN
 
-The other misses lie within the top: hold at FF into the memories' write data (672 ends in the
-banks, 220 in the table, up to 26.1 ps) and four cache write-back bits at SS (-7.0 ps). The top's
-own sign-off times them too. No path inside a receiver fails flat. The layouts of this run came
-from a flow that repaired hold at SS alone, which is consistent with the FF misses. No pending file
-was written, so the run fails as it should.
+The other misses lay within the top: hold at FF into the memories' write data (672 ends in the
+banks, 220 in the table, up to 26.1 ps) and four cache write-back bits at SS (-7.0 ps), which the
+top's own sign-off times too. No path inside a receiver failed. Those layouts came from a flow that
+repaired hold at SS alone.
 
-Each session took 320 to 390 s on one thread and held 2.7 GB. Two run at a time, so the whole check
-takes about 12 minutes. Most of a session passes before the first report, which is written right
-after the constraints and appeared about 4.5 minutes into each func session. Once the tree is
-built, the constraints' port budgets measure the mean clock arrival over every register.
+On the latest layouts the closest paths across an edge are::
+
+  setup  in   func   SS         87.6  u_link3/u_capture.fall_q[15]$_DFF_N_/D / rx_data3[15]
+  setup  out  func   SS         46.2  u_classifier.a_timestamp[15]$_DFF_P_/D / u_link3/u_link_reset.link_reset$_DFF_P_/QN
+  hold   in   func   FF         21.5  u_link3/u_core_reset.meta$_SDFF_PP0_/SI / scan_in[20]
+  hold   out  func   FF         35.4  u_ring.u_counters.g_count[27].increment$_DFF_P_/D / u_link3/u_crc_event.target_pulse$_DFF_P_/QN
+
+The worst hold, 8.9 ps at FF, is within the top. No pending file is needed.
+
+Each session took 330 to 400 s on one thread and held about 2.7 GB. Two run at a time, so the whole
+check takes about 12 minutes (737 s on the latest layouts). Most of a session passes before the
+first report, which is written right after the constraints and appeared about 4.5 minutes into
+each func session. Once the tree is built, the constraints' port budgets measure the mean clock
+arrival over every register.
 
 Failure demonstration
 ---------------------
