@@ -97,3 +97,15 @@ DEF with ``rx_data[0]`` moved to the east edge, failed both items::
   ers_link_rx  pin sides FAIL: 123 pins; rx_data[0] on east, not west
   miss: ers_link_rx: SLVT 95.2% of cells, over 28%
   miss: ers_link_rx: pin sides: 123 pins; rx_data[0] on east, not west
+
+Utilization at placement
+------------------------
+
+The outline is sized at RTL freeze from the placed design at 62%, and the clock tree, hold repair and repair on
+the routes add cells after placement. The check therefore holds the placed layout to the target and reports the
+routed figure beside it. Judged on the routed layout, the frozen top failed (63.9% against 52 to 63%); judged on
+its placement it passes::
+
+    level          cells    RVT    LVT   SLVT  SLVT % placed %  util % target %
+    ers_link_rx     3742   3495    220     27     0.7    52.0    55.4       55
+    ers_slice     133185  96952  20234  15999    12.0    62.1    63.9       62

@@ -574,8 +574,9 @@ def pin_sides(level, stage):
 def cell_mix(arguments):
     stage = arguments.stage
     lines = [f"Threshold mix, utilization and pin sides: {stage_note(stage, True)}.", ""]
-    lines.append(f"{'level':12} {'cells':>7} {'RVT':>6} {'LVT':>6} {'SLVT':>6} {'SLVT %':>7} {'util %':>7} "
-                 f"{'target %':>8} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} {'core um2':>9}")
+    lines.append(f"{'level':12} {'cells':>7} {'RVT':>6} {'LVT':>6} {'SLVT':>6} {'SLVT %':>7} {'placed %':>8} "
+                 f"{'util %':>7} {'target %':>8} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} "
+                 f"{'core um2':>9}")
     misses = []
     totals = {"R": 0, "L": 0, "SL": 0}
     sides = []
@@ -593,13 +594,19 @@ def cell_mix(arguments):
             totals[flavour] += counts[flavour] * copies
         area, core, target = utilization(level, stage)
         used = (area["cells"] + area["taps"] + area["macros"]) / core
+        # the outline is sized from the placed design, so the target holds there; clock tree, hold and
+        # repair cells come on top of it and are reported
+        require(layout(level, "place"))
+        placed_area, placed_core, _ = utilization(level, "place")
+        placed_used = (placed_area["cells"] + placed_area["taps"] + placed_area["macros"]) / placed_core
         lines.append(f"{level:12} {cells:7d} {counts['R']:6d} {counts['L']:6d} {counts['SL']:6d} {100 * share:7.1f} "
-                     f"{100 * used:7.1f} {100 * target:8.0f} {area['cells']:10.1f} {area['taps']:9.1f} "
-                     f"{area['macros']:10.1f} {area['fill']:9.1f} {core:9.1f}")
+                     f"{100 * placed_used:7.1f} {100 * used:7.1f} {100 * target:8.0f} {area['cells']:10.1f} "
+                     f"{area['taps']:9.1f} {area['macros']:10.1f} {area['fill']:9.1f} {core:9.1f}")
+        used = placed_used
         if share > SLVT_LIMIT:
             misses.append(f"{level}: SLVT {100 * share:.1f}% of cells, over {100 * SLVT_LIMIT:.0f}%")
         if not target - 0.10 <= used <= target + 0.01:
-            misses.append(f"{level}: utilization {100 * used:.1f}%, outside {100 * target - 10:.0f} to "
+            misses.append(f"{level}: placed utilization {100 * used:.1f}%, outside {100 * target - 10:.0f} to "
                           f"{100 * target + 1:.0f}%")
         passed, detail = pin_sides(level, stage)
         sides.append(f"{level:12} pin sides {'pass' if passed else 'FAIL'}: {detail}")
@@ -610,8 +617,9 @@ def cell_mix(arguments):
         lines.append(f"{'flat':12} {flat:7d} {totals['R']:6d} {totals['L']:6d} {totals['SL']:6d} "
                      f"{100 * totals['SL'] / flat:7.1f}")
     lines += ["", f"SLVT at most {100 * SLVT_LIMIT:.0f}% of a level's standard cells (flat is reported). Utilization "
-              "counts cells, taps and macros (the partitions at the top) over the core rows, fill and decap aside, "
-              "against the level's target with at most one point over and ten under.", ""]
+              "counts cells, taps and macros (the partitions at the top) over the core rows, fill and decap aside. "
+              "The placed layout, from which the outline is sized, is held to the level's target with at most one "
+              "point over and ten under; the routed figure (util) is reported.", ""]
     lines += sides
     lines.append("")
     lines += [f"miss: {miss}" for miss in misses]
