@@ -165,7 +165,7 @@ $(foreach lv,ers_link_rx ers_slice,$(eval gds-$(lv): $(B)/$(lv)/final.gds))
 
 # power sources of the top at its bumps, from the routed DEF
 bumps: $(B)/ers_slice/final.def
-	flow/bumps.py --def $< --layer M9 --pitch 40 --out signoff/ers_slice.power.toml
+	flow/bumps.py --def $< --layer M9 --pitch 40 --pad 16 --out signoff/ers_slice.power.toml
 .PHONY: bumps
 
 # the whole sign-off: layouts of both levels, the sign-off command and the project's own checks

@@ -1505,12 +1505,16 @@ Power grid
 ==========
 
 The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
-The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 1.6-um straps on a 20-um pitch
-on M8 and M9 joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed from power bumps on a 40 um
+The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 2.0-um straps on a 6-um pitch
+on M8 and M9 (the widest that M8 allows) joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed
+from power bumps on a 40 um
 grid with VDD and VSS alternating, which gives each rail 30 bumps over the 382.32 x 239.76 um die. The 24
 macros alone draw 84 mW (16 x 4 mW per 256x128 and 8 x 2.5 mW per 256x64 macro), 133 mA, or 4.8 mA per VDD
 bump. The logic's share comes from
-the activity of the testbench's sustained workload and is added in the grid analysis.
+the activity of the testbench's sustained workload and is added in the grid analysis. Each bump's pad, taken as
+16 um across, feeds its rail on every M9 strap of that rail under it. With 1.6-um straps on a 20-um pitch and one
+feed point a bump, the first routed slice dropped 7.95% on VDD and 6.06% on VSS, most of it along the M9 straps
+between the bumps and the M8 crossings.
 
 Budgets
 =======

@@ -92,7 +92,7 @@ foreach net $unbuffered_clocks {
 # trees of LVT buffers, sinks clustered by count and span
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
 # the tree builder takes a capture buffer for a sink of its port's tree: it is driven from the port again
 foreach name $capture_buffers clock_port [dict keys $capture_branches] {
@@ -104,7 +104,7 @@ foreach name $capture_buffers clock_port [dict keys $capture_branches] {
   $inst setDoNotTouch 1
 }
 
-# every memory joins the register leaf whose driver is nearest, within the tree of its own clock net
+# every memory takes a copy of the register leaf buffer that is nearest, within the tree of its own clock net
 proc tree_nets {root} {
   set nets [list $root]
   set found {}
@@ -154,12 +154,28 @@ foreach entry $parked {
     }
   }
   if {$best eq {}} {
-    set best $root
+    $iterm connect $root
+    incr joined
+    continue
   }
-  $iterm connect $best
+
+  # a buffer of the leaf's own size beside it, so that the memory's pin adds no load to the leaf's registers
+  set leaf [[$best getFirstOutput] getInst]
+  set name [$leaf getName]_memory$joined
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$leaf getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
   incr joined
 }
-puts "cts: $joined memory clock pins joined to leaves"
+global_connect
+detailed_placement
+puts "cts: $joined memory clock pins on buffers beside register leaves"
 
 # the trunk of the core clock: its first levels below the port on M6 and M7, double width and spacing
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
