@@ -268,7 +268,8 @@ def main():
                     + (f"; {misplaced}" if misplaced else ""))
 
     # bank field: each slice in one macro row, banks west to east, slices in bit order from the
-    # south-west, the field against the east edge and each descriptor macro in its bank's column
+    # south-west, the field against the east edge and each descriptor macro in its bank's column,
+    # the gap of stacked macros above or below a payload macro of its bank
     if "data_macro_regex" in settings:
         payload = {}
         for name, box in boxes.items():
@@ -294,6 +295,8 @@ def main():
         east_channel = float(settings["east_channel"])
         if abs(core_x1 - east - east_channel) > 1.0:
             faults.append(f"field ends {core_x1 - east:.1f} um from the east edge")
+        # stacked macros stand the settings' gap apart
+        gap = float(settings.get("macro_gap", 0.0))
         for name, box in boxes.items():
             found = re.search(settings.get("desc_macro_regex", "^$"), name)
             if not found:
@@ -301,7 +304,7 @@ def main():
             bank = int(found.group(1))
             column = [other for (other_bank, _), other in payload.items()
                       if other_bank == bank and abs(other[0] - box[0]) < 0.01 and other[4]["orient"] == box[4]["orient"]]
-            if not any(abs(other[1] - box[3]) < 0.01 or abs(other[3] - box[1]) < 0.01 for other in column):
+            if not any(abs(other[1] - box[3] - gap) < 0.01 or abs(box[1] - other[3] - gap) < 0.01 for other in column):
                 faults.append(f"descriptor of bank {bank} is not in a column of its bank")
         report.item("bank field", not faults,
                     f"{len(payload)} payload macros, {len(banks)} banks, {len(slices)} slices, "
@@ -395,22 +398,27 @@ def main():
     report.item("scan chains", not broken,
                 f"{len(chains)} chains end on a scan flop" + (f"; {broken[0]} does not" if broken else ""))
 
-    # capture flops straight on their pins: each lane's net holds its port, one rising and one
-    # falling scan flop, and no other cell
+    # capture flops at their pins: each lane's port drives one port buffer, and the buffer one rising and
+    # one falling scan flop and no other cell
     capture = tcl_list(settings.get("capture_ports", ""))
     if capture:
         regexes = ["^" + re.escape(p).replace(r"\[\*\]", r"\[\d+\]") + "$" for p in capture]
         lanes = [name for name in design["pins"] if any(re.match(regex, name) for regex in regexes)]
-        buffered = []
+        wrong = []
         for name in lanes:
-            loads = [(inst, pin) for inst, pin in design["nets"].get(design["pins"][name]["net"], []) if inst != "PIN"]
+            first = [(inst, pin) for inst, pin in design["nets"].get(design["pins"][name]["net"], []) if inst != "PIN"]
+            if len(first) != 1 or not design["components"].get(first[0][0], {}).get("master", "").startswith("BUF"):
+                wrong.append(f"{name} reaches {', '.join(inst for inst, pin in first) or 'nothing'} and no lone port buffer")
+                continue
+            loads = [(inst, pin) for inst, pin in design["nets"].get(connected[first[0][0]]["Y"], [])
+                     if inst not in ("PIN", first[0][0])]
             edges = sorted(design["components"][inst]["master"][:4] for inst, pin in loads
                            if inst in design["components"] and pin == "D")
             if len(loads) != 2 or edges != ["SDFH", "SDFL"]:
-                buffered.append(f"{name} reaches {', '.join(inst for inst, pin in loads) or 'nothing'}")
-        report.item("capture paths", lanes and not buffered,
-                    f"{len(lanes)} lanes, each on one rising and one falling scan flop"
-                    + (f"; {buffered[0]}" if buffered else ""))
+                wrong.append(f"{name}'s buffer reaches {', '.join(inst for inst, pin in loads) or 'nothing'}")
+        report.item("capture paths", lanes and not wrong,
+                    f"{len(lanes)} lanes, each through one port buffer to one rising and one falling scan flop"
+                    + (f"; {wrong[0]}" if wrong else ""))
 
     # the top's port buffers midway between each lane's pin and its receiver
     facing = tcl_list(settings.get("facing_ports", ""))

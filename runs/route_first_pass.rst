@@ -81,6 +81,31 @@ The flow repaired hold at SS only. The sign-off command's run on that layout fou
 The stages from the clock tree on now time SS and FF together. Hold repair then added 5,035 buffers on the
 global routes and 1,756 on the detailed routes of the slice, mostly into the memories' write data.
 
+Memories on the register leaves
+-------------------------------
+
+The memories' clock pins were first joined to their nearest register leaf net. The project's clock tree check
+on the routed slice then read the memories 345 to 381 ps from the pin at SS against the registers' 329 to 370 ps
+and the receivers' 318 to 331 ps: insertion 380.6 ps and skew 62.9 ps, against 380 and 60. The memory pin
+loaded its leaf. Each memory now takes a copy of its nearest leaf buffer, driven from the leaf's own input. The
+sign-off command's clock check of the same layout also found 36 output registers on one leaf at 68.75 ps of
+slew at TT, against 60, so the trees now aim at 45 ps of slew at SS. Both together gave 333.0 ps of insertion
+and 48.5 ps of skew at SS over every core-clock register and memory of both levels.
+
+Power grid of the top
+---------------------
+
+With 1.6-um straps on a 20-um pitch on M8 and M9 and one feed point a bump, the sign-off command's static
+analysis of the first routed slice read::
+
+    fail drop/VDD: 7.9531 % (at most 2.5), 55.7 mV at clkbuf_5_7_0_core_clk (233.064, 28.89)
+    fail drop/VSS: 6.0597 % (at most 2.5), 42.4 mV at _155388_ (232.308, 88.56)
+
+The drop was 17 mV even beside a bump and rose to 56 mV between bumps in the bank field, so most of it lay in
+the top straps: a 1.6-um M9 strap carries a bump's current along itself to the next M8 crossing 20 um away.
+M8 and M9 now carry 2.0-um straps (the widest that M8 allows) on a 6-um pitch, and each bump's 16-um pad feeds
+every strap of its rail under it (78 VDD and 75 VSS points for 30 bumps each).
+
 Result
 ------
 
