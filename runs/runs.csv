@@ -16,3 +16,10 @@ place_slice_3783806,ers_slice,place,3783806 with e3586e3,14.8,0.0,,0,,,,,,core_c
 place_slice_81a2ed2,ers_slice,place,81a2ed2,30.6,0.0,21.8,0,,118826,19738.2,58.7,9.2,core_clk; landing run of make ci from a clean checkout; 107737 cells synthesized; rx_clk 60.1 or better; ring_clk 1661.8
 place_link_81a2ed2,ers_link_rx,place,81a2ed2,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,core_clk; rx_clk 86.1; landing run of make ci
 place_slice_9ce21fa,ers_slice,place,9ce21fa,5.4,0.0,29.9,0,,119203,19741.8,58.7,8.9,core_clk; landing run of make ci from a clean checkout; 108410 cells synthesized; worst path in the release step's prepare stage; rx_clk 60.1 or better
+route_slice_bd5d3e0,ers_slice,route,9ce21fa,-8.4,-17.4,11.2,217,12,,,,,first routed slice; 10 M4 spacing faults and 2 shorts at the end pins of abutted memories; hold repaired at SS only
+route_slice_8de0352,ers_slice,final,9ce21fa,-8.4,-17.4,11.2,322,0,,,58.9,,memories 0.96 um apart; worst end a beat clock gate enable; sign-off then found 1284 hold misses at FF and 7.95% IR drop
+route_slice_outline,ers_slice,eco,working tree after 8de0352,-46.3,-2219.3,14.6,193,0,,,62.2,,frozen outline before the assembly change; beat clock gate enables
+route_slice_068ab65,ers_slice,eco,068ab65,0.0,0.0,12.5,,0,,,,,beat gates open on position alone; hold at SS only
+route_slice_ec73d1f,ers_slice,final,068ab65,0.0,0.0,9.9,199,0,,,,,SS and FF repaired together; receiver outputs at 480 ps
+route_link_f044861,ers_link_rx,final,068ab65,40.1,0.0,9.2,1,0,3746,817.4,55.5,0.7,sign-off figures; setup at SS; hold at FF; IR 0.25%
+route_slice_f044861,ers_slice,final,068ab65,12.7,0.0,10.1,164,0,135231,21092.1,64.0,10.5,sign-off figures; setup at SS; hold at FF; IR 1.57% VDD and 1.71% VSS; clock 333.0 ps and 48.5 ps

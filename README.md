@@ -13,51 +13,63 @@ and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
 ## Targets and measured figures
 
-Figures are from the landing run of `make ci` on RTL commit 9ce21fa (placement at SS with ideal clocks,
-scan flip-flops, clock gates, 5% derates and the specification's uncertainty), unless the row says otherwise.
+Figures are from the sign-off command's runs (`signoff run`, both modes, SS, TT and FF, extracted
+parasitics) and the project's own checks on the layouts of commit `f044861`, built from RTL `068ab65` (the
+RTL freeze), unless a row says otherwise.
 
 | target | specification | measured | state |
 | --- | --- | --- | --- |
-| core_clk at SS, placed | 0.6667 ns, setup slack not negative | slice +5.4 ps, TNS 0; receiver +69.9 ps | met at placement; no clock tree or routing yet |
-| rx_clk0 to rx_clk3 at SS, placed | 1.0 ns DDR | slice +60.1 ps or better; receiver +86.1 ps | met at placement |
-| ring_clk at SS, placed | 5.0 ns | +1,668.2 ps | met at placement |
-| hold at SS, placed (ideal clocks) | not negative | slice +29.9 ps, receiver +17.3 ps | no hold at FF yet |
-| playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met, but the run fails its late-release count |
-| link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met, but the run fails its late-release count |
-| testbench, 12 runs | all pass | 6 pass, 6 fail | open: see `signoff/pending` |
-| standard cells, top | about 85,000 (plan: 75,000 top at 8 banks) | 108,410 synthesized at `NUM_BANKS` = 4, 119,203 placed | open: above the estimate at the smallest accepted bank count |
-| standard cells, receiver | plan 2,500 | 3,088 synthesized | above the estimate, within the 5,000 limit |
-| SRAM macros | 44 at 8 banks | 24 at 4 banks | follows the bank count |
-| SLVT share | at most 28% of cells | slice 8.9%, receiver 0.1% | met at placement |
-| outline | 1.6:1, 62% utilization | core 388.80 x 241.92 um (1.607:1), 58.7% placed | met at placement; fixed at RTL freeze |
-| protocol models | ordering, release, credits, no deadlock | both Murphi models pass (5 runs, 0.66 to 5.0 million states) | met; the run record of the protocol models gives what they leave out |
-| per-lane skew, clock insertion and skew, IR drop, DRC, LVS, setup and hold with parasitics | as specified | not measured | not built yet: needs clock tree, routing and extraction |
+| setup, all clocks, func and shift | not negative at SS, TT, FF | slice func +12.7 ps at SS, +112.9 ps at FF; shift +210.0 ps at SS; receiver +40.1 ps at SS, +107.1 ps at FF | met |
+| hold, func and shift | not negative at SS, TT, FF | slice +25.0 ps at SS, +10.1 ps at FF in both modes; receiver +25.7 ps at SS, +9.2 ps at FF | met |
+| flat timing across both levels | not negative | func: setup +9.9 ps at SS, hold +9.8 ps at FF; shift met | met |
+| per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | -13.1 to +5.5 ps at SS, -9.9 to -1.2 ps at FF | met |
+| core clock insertion and skew, both levels | at most 380 ps and 60 ps at SS | insertion 333.0 ps, skew 48.5 ps at SS over 27,937 registers and memory pins (FF: 212.7 ps and 29.2 ps) | met |
+| clock pin slew | at most 60 ps at TT | slice 28.4 ps, receiver 36.9 ps at most (sign-off command) | met |
+| static IR drop | 2.5% at the top, 0.5% in the partition | slice 1.57% on VDD and 1.71% on VSS (TT, workload power, 30 bumps a rail); receiver 0.25% (pins ideal); estimates, since the memories have typical views and stated power only | met |
+| DRC, LVS, routing | no marker, no open or short | 0 router violations at both levels; DRC and LVS pass at both levels | met |
+| SLVT share | at most 28% of cells | slice 10.5%, receiver 0.7% | met |
+| outline | 1.6:1, 62% utilization at placement | core 378.00 x 235.44 um (1.605:1), 62.2% placed, 64.0% routed | met, frozen |
+| playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met |
+| link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
+| testbench, 12 runs | all pass | 8 pass, 4 fail (macro, reconfig, reset_core, reset_all) | open: `signoff/pending` |
+| coverage | 90% of lines and branches | not measured by the command while a run fails; over the 6 runs that passed when it was measured, slice 99.3% and 98.0%, receiver 100% and 100% | open |
+| mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts | open |
+| equivalence, routed netlists to RTL | proved | both levels proved (slice in about 30 s) | met |
+| scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice and 3 of the receiver pass; no unknown output at either level | met |
+| standard cells, top | about 85,000 | 108,646 synthesized at `NUM_BANKS` = 4 | open: above the estimate |
+| power (workload, TT) | reported | slice 248.5 mW (memories 189.4 mW), receiver 1.35 mW; estimates, as for IR drop | |
 
 ## Status
 
-The whole design is written at full size and synthesized and placed at both levels on the designed
-floorplan, and placed timing at SS is met at both levels. The design is not signed off: no level has a
-clock tree, routing, GDS or a full run of the sign-off command yet, and six of the twelve testbench runs
-fail. Each miss stands in `signoff/pending` with its figure.
+Both levels are routed, streamed to GDS and run through the whole sign-off command in both modes. The
+receiver's verdict is SIGNOFF OPEN: every physical and timing check passes, and only the testbench's failing
+runs and the checks that need a passing testbench (coverage, mutants, gate-level runs) are open. The slice's
+verdict is also SIGNOFF OPEN: 24 checks pass, and it is open on the same items and on the check of its
+levels, which follows the receiver's OPEN. Every miss stands in `signoff/pending` with its figure, and short
+excerpts of the reports are in [runs/signoff_reports.rst](runs/signoff_reports.rst). Nothing is signed off.
+
+**RTL freeze** is declared at commit `068ab65`, with the outline derived from its placed design: a core of
+378.00 x 235.44 um in a die of 382.32 x 239.76 um, fixed in `flow/ers_slice.cfg`. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 Closed at this commit:
 
-- specification, interface specification and review table in `doc/`, with the fixes of every review finding;
-- both Murphi models pass (`make model`, outside CI);
-- placed timing at SS, within the period at both levels, and the floorplan and scan check;
-- the early sign-off run (constraints, exceptions, taps) passes at both levels.
+- clock trees, routing, repair on the routed database, fill, extraction and GDS of both levels, with no
+  router violation, and setup and hold met at SS and FF in both modes at both levels;
+- the sign-off command's layout, timing and logic checks at both levels (placement, macros, grid, routing,
+  DRC, LVS, slack, electrical, constraints, equivalence, RTL, crossings, structure);
+- the project's own checks: flat timing, lane skew, cell mix, equivalence, scan shift and four-state
+  reset simulations;
+- the testbench runs workload and late, after an RTL fix in the release step and a fix of the reference
+  model's decision time.
 
 Open at this commit:
 
-- testbench runs workload and late (late-release count above the reference model's range), macro (its
-  connections run in step, so cells due together come from one bank's drainer, releases fall behind and
-  cells are dropped beyond their windows), reconfig, reset_core and reset_all (releases up to 16 ns past
-  their window after a ring or core reset);
-- the cell count, 108,410 at four banks against the planned 85,000, of which the scheduler is about 52,000;
-- no mutants, coverage, gate-level simulation, equivalence, clock tree, routing or GDS yet.
-
-`NUM_BANKS` is 4 because the first synthesis gave 137,927 cells at 8 banks and 93,742 at 4; the
-specification's Size section compares the counts with the plan.
+- testbench runs macro (its connections run in step, so the cells due together come from one bank's
+  drainer), reconfig, reset_core and reset_all (releases up to 16 ns past their window after a ring or core
+  reset), and with them coverage, mutants and the gate-level runs;
+- `test=burst` fails from most random start states (design review G1);
+- the cell count, 108,646 at four banks against the planned 85,000, of which the scheduler is about 52,000.
 
 ## Building and testing
 
@@ -66,33 +78,41 @@ The test command is
     make ci
 
 which runs, in this order: the sign-off command's lock, design and bench checks at both levels, the
-reference model's tests, the flow at full size through placement for both levels, the sign-off command's
-early run on each placed layout, and the floorplan and scan check on each placed layout. `bash .ci/run`
-installs what it needs and runs the same command. Other targets:
+reference model's tests, the flow at full size to GDS for both levels, the router violations and slack of
+each routed level against `signoff/pending` (`scripts/flow_gate.py`), the sign-off command's early run on
+each placed layout, the floorplan and scan check on each placed layout, and the equivalence of both routed
+netlists with the RTL. `bash .ci/run` installs what it needs and runs the same command, in about
+17 minutes. Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make place-ers_link_rx`, `make place-ers_slice` | synthesis, floorplan, macros, pins, power grid, scan swap and placement of a level |
+| `make signoff` | both levels to GDS, the sign-off command on the receiver and then the slice, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF and constraints of each level in `build/handoff/` |
+| `make gds-LEVEL`, `make final-LEVEL` | one level to GDS, or to its routed, filled and extracted database |
+| `make sta-checks`, `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL` | the project's own checks, reports in `build/checks/` |
+| `make bumps` | the top's power sources at its bumps (`signoff/ers_slice.power.toml`) from the routed DEF |
 | `make synth-LEVEL`, `make units-LEVEL` | synthesis alone; cells by unit |
 | `make check-floorplan-LEVEL` | the floorplan and scan rules on a placed level |
 | `make image-LEVEL` | the layout picture in `doc/images/` |
 | `make model` | the Murphi protocol models (outside CI) |
 
-Each stage writes a checkpoint under `build/flow/LEVEL/` and is redone only when the content of its inputs
-changes. `build/` is never committed.
+Each stage (synthesis, floorplan, macros, pins, power grid, scan swap, placement, clock tree, global route,
+detailed route, repair on the routes, final) writes a checkpoint under `build/flow/LEVEL/` and is redone only
+when the content of its inputs changes. `build/` is never committed.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off; only
 SIGNOFF PASS is signed off), and the synthesis, place-and-route, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names with their versions and steps. It also uses Verilator, OpenROAD
-for pictures, Python 3 with pytest, and Murphi (Debian package rumur) for `make model`.
+and OpenSTA, KLayout's Python module for the GDS merge, Python 3 with pytest, and Murphi (Debian package
+rumur) for `make model`.
 
 ## Documents
 
 | document | contents |
 | --- | --- |
-| [doc/specification.rst](doc/specification.rst) | the design: units, pipelines, encodings, resets, floorplan and clocking |
+| [doc/specification.rst](doc/specification.rst) | the design: units, pipelines, encodings, resets, floorplan, clock trees and power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, beats, register ring and registers, outcomes of colliding requests |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [doc/constraints.rst](doc/constraints.rst) | the timing constraints and the reasons for each value |
