@@ -95,3 +95,7 @@ max = 2.0
 [[goal]]
 figure = "bench_link_cycles_per_cell"
 max = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 91666
