@@ -788,9 +788,12 @@ queried and decided like one. Counted from the pick P over every entry, with the
      - expected number and expected slot from the cache
    * - P+3
      - odd
-     - descriptor read request, granted unless a store targets the bank
-   * - P+6
+     - descriptor read request registered at the bank's port
+   * - P+4
      - even
+     - descriptor read granted, unless a store to the bank takes the port in this cycle
+   * - P+7
+     - odd
      - descriptor returned, compared with the expected connection and number
    * - P+8
      - even
@@ -805,6 +808,12 @@ queried and decided like one. Counted from the pick P over every entry, with the
      - odd
      - release command (``rel_valid``)
 
+A store to the bank in P+4 moves the grant to P+5. Stores come in even cycles only, so the grant is refused at
+most once, and the rescue is then loaded in P+10, decided in P+12 and released in P+13. The pick over every
+entry comes four cycles after the decision that set the last wait bit, because the bit is set in the update
+cycle, the blocked queue is registered in the next cycle and the offered entries in the odd cycle before the
+pick. A rescue therefore decides 14 or 16 cycles after the decision that blocked the queue.
+
 The cell is released when its slot is held and e is unchanged, checked against the cached number read in P+2,
 the connection's last update and an update in the query cycle. The slot becomes done, e moves to e+1 and
 ``rescue`` is counted. The rescue clears the wait bits of its connection's entries in its decision cycle, a
@@ -812,7 +821,7 @@ cycle ahead of its update, so that the next number can be picked in the followin
 the update forwarded. The done slot is freed when its own entry reaches the near queue and is retired. A cell that
 arrives for a done slot is dropped as a duplicate.
 
-In every other case the rescue has no effect. An attempt whose descriptor does not match ends in P+6 and has
+In every other case the rescue has no effect. An attempt whose descriptor does not match ends in P+7 and has
 held the pick for four pick slots (P to P+6). A rescue that reached its decision is followed by the next pick over
 every entry at the earliest in P+12, once the wait bits show its updates. The rescue is tried again while the
 queue stays blocked, and it happens only beyond the playout capacity.

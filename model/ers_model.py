@@ -241,9 +241,14 @@ class Timing:
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
     read_path_ns: tuple = (0.0, 12.0)
-    rescue_cycles: tuple = (12, 16)
+    # The rescue decides 12 cycles after the first decision slot that finds the queue blocked, which is two
+    # cycles before its pick over every entry, and 14 when a store takes the bank in the cycle of its
+    # descriptor read (Gaggenau-ERS egress resequencer specification, section Rescue).
+    rescue_cycles: tuple = (12, 14)
     wake_cycles: tuple = (4, 7)
-    refill_cycles: tuple = (4, 8)
+    # a freed entry takes a staged cell 4 cycles after its decision, or 7 when the cell needs a cache fill
+    # granted at once (same specification, section Near queue and pick)
+    refill_cycles: tuple = (4, 7)
     credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
