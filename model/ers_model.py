@@ -115,9 +115,11 @@ class Entry:
     expected: int = 0
     offset: int = 0
 
+    # a size code above 8 is taken as 8 (Gaggenau-ERS egress resequencer specification, section Connection
+    # table and classifier); the table keeps the code as written
     @property
     def size(self):
-        return 1 << self.log_size
+        return 1 << min(self.log_size, 8)
 
     def encode(self):
         return (

@@ -1394,7 +1394,7 @@ def run_errors():
     run.notes.append("every reset together in test mode, then traffic again")
 
     # the largest window, written once with its own size code and once with a larger code that means the same
-    # 256 slots; in-order cells keep to slots that the model, which takes the code as written, finds alike
+    # 256 slots; once both have drained, a cell 256 numbers past the expected one restarts each of them
     wide = [(806, Entry(1, 512, 8, 0, 300)), (807, Entry(1, 768, 12, 0, 300))]
     for conn, entry in wide:
         run.entries[conn] = entry.copy()
@@ -1404,7 +1404,12 @@ def run_errors():
     for index in range(16):
         conn = wide[index % 2][0]
         send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
-    run.notes.append("256-slot windows, one of them with size code 12")
+    t = quiet_after(run, 50.0)
+    for index, (conn, _) in enumerate(wide):
+        seq = run.next_seq[conn] + 256
+        run.next_seq[conn] = seq + 1
+        send_ending(run, index, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100, seq=seq)
+    run.notes.append("256-slot windows, one of them with size code 12, each restarted 256 numbers ahead")
     run.checkpoint(quiet_after(run))
 
     # link 0 into a core clock of a quarter rate: its FIFO overflows, and every cell either leaves as a drop

@@ -135,6 +135,17 @@ def test_beyond_window_restart_needs_a_due_time_ahead():
     assert result["drop_beyond"] == 1
 
 
+def test_a_size_code_above_8_is_a_window_of_256():
+    slice_model = slice_with(Entry(1, 768, 12, 0, 400))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+    slice_model.add_cell(cell(2, 5, 257, 1600, 700.0))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [0, 257]
+    result = counts(slice_model)
+    assert result["restart"] == 1
+    assert result["missing"] == 256
+
+
 def test_early_limit_follows_the_coarse_bin():
     # T[7:0] = 0 accepts a lead of 8,191 ns, T[7:0] = 255 only 7,936 ns; classification is 3 ns after the cell
     latency = int(Timing().classify_ns[0])
