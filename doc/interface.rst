@@ -235,7 +235,9 @@ bits p[64k+63:64k], for k = 0 to 7.
 The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the
 112 bits h[127:16], most significant bit first. For example, conn 5, seq 700 and timestamp 1,000 give beat 0 =
 0x0140AF0000FA0000 and beat 1 = 0x000000000000A4C8. A cell whose CRC does not match is counted in
-``crc_error`` of its link and in ``drop_header``, and returns its credit.
+``crc_error`` of its link when its header has been checked, and in ``drop_header`` when it is classified, which
+returns its credit. A link reset can discard the cell in between, and the header then stays counted in
+``crc_error`` alone.
 
 Within one connection the timestamp must increase strictly with the sequence number. A link carries at most
 one cell per ten beats, which the framing enforces. An ingress that restarts a connection's numbering must
@@ -508,7 +510,7 @@ complete new one. After a ring reset the counters read 0 until the next snapshot
    * - 24 to 27
      - 0x160
      - ``crc_error0`` to ``crc_error3``
-     - header CRC errors of link 0 to 3
+     - headers of link 0 to 3 that failed the CRC check, also those of cells that a link reset then discards
    * - 28
      - 0x170
      - ``table_refused``
@@ -558,7 +560,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rx_rst_np``
      - beats on link p are ignored from at most 2 ns after the pin falls until at most 5.7 ns after it rises, or
        13 ns after it fell, whichever is later. Accepted cells of link p not yet written are discarded and
-       counted in ``link_discard[p]``. Held cells of plane p are released with their credits.
+       counted in ``link_discard[p]``. Held cells of plane p are released with their credits. A header CRC error
+       is counted when the pin falls 4.4 ns or more after the first edge of the header's beat 1, and never when it
+       falls 2.3 ns or less after it.
    * - ``core_rst_n``
      - ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk`` edge after the pin falls until the reset
        ends, and all links ignore their beats. Every buffered cell is discarded without a credit. ``STATUS`` shows

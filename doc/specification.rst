@@ -107,6 +107,15 @@ rest of its cell, and one framing event is counted. Framing and CRC events cross
 ``ers_event_sync``, which counts them in a 3-bit Gray-coded count so that events close together are not lost, and
 leave the partition as one-cycle pulses (``frame_error``, ``crc_error``). The partition holds no ring registers.
 
+A CRC event is raised on the third link-clock edge after the first edge of the header's beat 1, and it is counted
+whatever becomes of the cell later, because ``crc_error`` reports the headers that failed on the link rather than
+the cells dropped for them, which ``drop_header`` counts. A cell that a link reset discards after its header was
+checked therefore stays counted in ``crc_error`` and in no drop counter. The core side of ``ers_event_sync`` takes
+the count that it sees while the link is in reset without pulses, since the receive side's count returns to 0
+in the same reset. An event that reaches the core side after the reset has reached it is lost with its cell. The
+reset pin's timing that decides this is given in the *Gaggenau-ERS interface specification*, section *Resets*,
+with one core cycle allowed for each of the two synchronizers.
+
 FIFO depth
 ----------
 

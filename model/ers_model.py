@@ -392,7 +392,6 @@ class Slice:
         if cell.bad_crc:
             self.fates[key] = "drop_header"
             self.charge(key, "drop_header")
-            self.charge(key, f"crc_error{link}")
             self.credit(cell)
             return
         entry = self.table.get(cell.conn)

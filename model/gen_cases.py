@@ -393,6 +393,29 @@ def wire_fate(run, cell, mode, rng):
     return True, 0
 
 
+# A header's CRC event leaves the receive side on the third link edge after beat 1 and is counted about three core
+# cycles later, unless a reset of its link reaches the core side first. The race is decided within two core cycles.
+HEADER_EVENT_CYCLES = 4
+HEADER_RACE_NS = (-0.7, 1.4)
+
+
+def header_error_counted(run, cell, alive, mode):
+    """Whether the header CRC error of a cell that its link's reset may discard is counted."""
+    if alive:
+        return True
+    first = run.link_ns(cell.link, cell.start_cycle) - 0.5
+    last = run.link_ns(cell.link, cell.start_cycle + model.CELL_BEATS - 1) + 1.0
+    t_event = run.link_ns(cell.link, cell.start_cycle + HEADER_EVENT_CYCLES)
+    for domains, t_assert, t_release in run.resets:
+        if not ({f"rx{cell.link}", "core"} & domains) or t_assert > last or t_release < first:
+            continue
+        if t_assert <= first:
+            return False
+        race = pick(mode, random.Random(cell.tag), *HEADER_RACE_NS)
+        return t_assert - t_event > race
+    return False
+
+
 def simulate(run, mode, seed):
     rng = random.Random(seed * 7919 + len(run.name))
     timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed)
@@ -415,6 +438,11 @@ def simulate(run, mode, seed):
             slice_model.charge(cell.key(), f"frame_error{cell.link}")
             continue
         alive, errors = wire_fate(run, cell, mode, rng)
+        if cell.bad_crc and header_error_counted(run, cell, alive, mode):
+            t_counted = run.link_ns(cell.link, cell.start_cycle + HEADER_EVENT_CYCLES) + 3 * CORE_PS / 1000.0
+            slice_model.attribution.now = t_counted
+            slice_model.charge(cell.key(), f"crc_error{cell.link}")
+            slice_model.attribution.now = run.link_ns(cell.link, cell.start_cycle)
         if not alive:
             slice_model.fates[cell.key()] = "lost"
             if errors:
@@ -1410,6 +1438,19 @@ def run_errors():
         run.next_seq[conn] = seq + 1
         send_ending(run, index, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100, seq=seq)
     run.notes.append("256-slot windows, one of them with size code 12, each restarted 256 numbers ahead")
+    run.checkpoint(quiet_after(run))
+
+    # cells with a header CRC error that a link reset then discards: the pin falls 1 to 24 ns after beat 1's
+    # first edge, so the cell dies on the wire, in the FIFO, in its buffer or before its classification
+    t = run.ring_clock_ns + 100.0
+    for index in range(12):
+        for link in (1, 2):
+            conn = conns[link]
+            cycle = run.link_cycle_at(link, t + 60.0 * index)
+            run.send(link, cycle, conn, run.next_seq[conn], run.T(t + 60.0 * index) - 100, flags=CELL_BAD_CRC)
+            offset_ps = 1000 + 2000 * index + 700 * (link - 1)
+            run.reset_at_link([f"rx{link}"], link, cycle + 1, offset_ps, 4 * LINK_PS[link])
+    run.notes.append("header CRC errors of cells that a link reset then discards")
     run.checkpoint(quiet_after(run))
 
     # link 0 into a core clock of a quarter rate: its FIFO overflows, and every cell either leaves as a drop
