@@ -63,6 +63,11 @@ units-$(1): $(B)/$(1)/synth/$(1).v
 .PHONY: synth-$(1) units-$(1)
 endef
 
+# cells by unit of the slice, written into the specification's Size section and doc/size.rst
+size: units-ers_slice synth-ers_link_rx
+	flow/size.py --build $(B) --spec doc/specification.rst --summary doc/size.rst
+.PHONY: size
+
 # scripts that a stage sources besides its own
 stage_sources_place := flow/scan_stitch.tcl flow/report.tcl
 
