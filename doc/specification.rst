@@ -1441,7 +1441,8 @@ Pins
      - ``out_data[0]`` to ``out_data[511]``, ``out_conn`` and ``out_valid``, evenly from 2% to 98% of the height,
        south to north
    * - south, M5
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` from 30% to 70% of the width
+     - ``scan_in`` and ``scan_out`` of the receivers' chains 20 to 9 from 2% to 10% of the width, then
+       ``scan_en``, ``test_mode`` and chains 0 to 8 from 30% to 70%
 
 Signals route on M2 to M7 and clocks on M4 to M7, within the specification's M1 to M7. M8 and M9 carry the top's
 power mesh. The macros' pins are on their west edge on M4, before mirroring.

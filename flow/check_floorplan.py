@@ -9,6 +9,7 @@ import sys
 from collections import defaultdict
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PITCHES = {}
 
 
 def read_settings(path):
@@ -40,11 +41,18 @@ def read_lefs(paths):
     for path in paths:
         name = None
         pin = None
+        layer = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "LAYER" and name is None and len(words) > 1:
+                layer = words[1]
+            elif layer and words[0] == "PITCH":
+                PITCHES[layer] = float(words[1])
+            elif layer and words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif words[0] == "MACRO":
                 name = words[1]
                 masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
             elif name and words[0] == "SIZE":
@@ -132,12 +140,131 @@ def layer_index(layer):
     return LAYER_ORDER.index(layer)
 
 
+def side_of(location, die):
+    x, y = location
+    die_x0, die_y0, die_x1, die_y1 = die
+    return min((abs(x - die_x0), "west"), (abs(x - die_x1), "east"),
+               (abs(y - die_y0), "south"), (abs(y - die_y1), "north"))[1]
+
+
+def expand(pattern):
+    """name[a:b] stands for its bits from a to b, in that order."""
+    found = re.match(r"^(.*)\[(\d+):(\d+)\]$", pattern)
+    if not found:
+        return [pattern]
+    base, first, last = found.group(1), int(found.group(2)), int(found.group(3))
+    step = 1 if last >= first else -1
+    return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def check_pins(design, settings, report):
+    dbu = design["dbu"]
+    die = tuple(value / dbu for value in design["die"])
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    place = {name: tuple(value / dbu for value in pin["location"]) for name, pin in signal_pins.items()}
+
+    # pins on their edges, signal pins no higher than the signal layers
+    sides = {}
+    for group in tcl_list(settings["pin_groups"]):
+        fields = tcl_list(group)
+        edge, layer, patterns = fields[0], fields[1], tcl_list(fields[4])
+        for pattern in patterns:
+            regex = "^" + re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]").replace(r"\?", ".") + "$"
+            sides[regex] = edge
+    top_signal = settings["signal_layers"].split("-")[1]
+    wrong_side = []
+    too_high = []
+    unruled = []
+    for name, pin in signal_pins.items():
+        side = side_of(place[name], die)
+        expected = [edge for regex, edge in sides.items() if re.match(regex, name)]
+        if not expected:
+            unruled.append(name)
+        elif side != expected[0]:
+            wrong_side.append(f"{name} on {side}, not {expected[0]}")
+        if layer_index(pin["layer"]) > layer_index(top_signal):
+            too_high.append(name)
+    report.item("pin sides", not wrong_side and not unruled,
+                f"{len(design['pins'])} pins" + (f"; {wrong_side[0]}" if wrong_side else "")
+                + (f"; no rule for {unruled[0]}" if unruled else ""))
+
+    # the output word's pins in bit order from the south
+    out_data = sorted((int(found.group(1)), pin["location"][1])
+                      for name, pin in design["pins"].items()
+                      for found in [re.match(r"out_data\[(\d+)\]$", name)] if found)
+    if out_data:
+        ys = [y for bit, y in out_data]
+        report.item("output order", ys == sorted(ys) and len(set(ys)) == len(ys),
+                    f"{len(out_data)} out_data pins, bit 0 at {ys[0] / dbu:.1f} um, bit {out_data[-1][0]} at {ys[-1] / dbu:.1f} um")
+
+    if "pin_order" not in settings:
+        return too_high
+
+    # pin order: each edge's pins from its south or west end exactly as listed, on the edge's layer
+    order_faults = []
+    layer_faults = []
+    listed = set()
+    counts = []
+    for rule in tcl_list(settings["pin_order"]):
+        edge, layer, patterns = tcl_list(rule)
+        expected = [name for pattern in tcl_list(patterns) for name in expand(pattern)]
+        listed.update(expected)
+        along = 0 if edge in ("north", "south") else 1
+        found = sorted((place[name][along], name) for name in signal_pins if side_of(place[name], die) == edge)
+        names = [name for position, name in found]
+        counts.append(f"{edge} {len(names)}")
+        missing = [name for name in expected if name not in signal_pins]
+        if missing:
+            order_faults.append(f"{edge}: no pin {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+        for index, (seen, wanted) in enumerate(zip(names, expected)):
+            if seen != wanted:
+                order_faults.append(f"{edge}: pin {index + 1} from the {'west' if along == 0 else 'south'} end "
+                                    f"is {seen}, the order has {wanted}")
+                break
+        else:
+            if len(names) != len(expected):
+                extra = names[len(expected):] or expected[len(names):]
+                order_faults.append(f"{edge}: {len(names)} pins against {len(expected)} in the order, such as {extra[0]}")
+        positions = [position for position, name in found]
+        if len(set(positions)) != len(positions):
+            order_faults.append(f"{edge}: two pins share one position")
+        layer_faults += [f"{name} on {signal_pins[name]['layer']}, not {layer}" for name in expected
+                         if name in signal_pins and signal_pins[name]["layer"] != layer]
+    unlisted = sorted(set(signal_pins) - listed)
+    if unlisted:
+        order_faults.append(f"{unlisted[0]} is in no edge's order" + (f", nor {len(unlisted) - 1} more" if len(unlisted) > 1 else ""))
+    report.item("pin order", not order_faults,
+                f"{', '.join(counts)} pins in the settings' order" + (f"; {order_faults[0]}" if order_faults else ""))
+    report.item("pin layers", not layer_faults,
+                f"{len(listed)} pins on their edge's layer" + (f"; {layer_faults[0]}" if layer_faults else ""))
+
+    # a pin at the middle of its edge, within one track of its layer
+    for rule in tcl_list(settings.get("centre_pins", "")):
+        edge, name = tcl_list(rule)
+        pin = signal_pins.get(name)
+        if pin is None:
+            report.item("centre pin", False, f"no pin {name}")
+            continue
+        along = 0 if edge in ("north", "south") else 1
+        middle = (die[along] + die[along + 2]) / 2
+        offset = place[name][along] - middle
+        pitch = PITCHES.get(pin["layer"])
+        if pitch is None:
+            report.item("centre pin", False, f"{name}: no pitch for {pin['layer']} in the LEFs")
+            continue
+        side = side_of(place[name], die)
+        report.item("centre pin", side == edge and abs(offset) <= pitch,
+                    f"{name} on {side}, {offset:+.3f} um from the middle of the {edge} edge, within {pitch} um")
+    return too_high
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--only", choices=("pins",), help="the pin rules alone, as on a routed layout")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -146,8 +273,12 @@ def main():
     dbu = design["dbu"]
     report = Report()
 
+    if arguments.only == "pins":
+        check_pins(design, settings, report)
+        print(f"{report.failures} failed")
+        return 1 if report.failures else 0
+
     # outline
-    die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
     rows = design["rows"]
     if not rows:
         sys.exit("check: the layout has no rows")
@@ -317,45 +448,10 @@ def main():
         report.item("table macros", len(tables) == 4 and abs(centre - middle) <= 0.05 * core_h,
                     f"{len(tables)} macros, centred {centre - middle:+.1f} um from the middle of the height")
 
-    # pins on their edges, signal pins no higher than the signal layers
-    sides = {}
-    for group in tcl_list(settings["pin_groups"]):
-        fields = tcl_list(group)
-        edge, layer, patterns = fields[0], fields[1], tcl_list(fields[4])
-        for pattern in patterns:
-            regex = "^" + re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]").replace(r"\?", ".") + "$"
-            sides[regex] = edge
-    top_signal = settings["signal_layers"].split("-")[1]
-    wrong_side = []
-    too_high = []
-    unruled = []
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        x, y = (value / dbu for value in pin["location"])
-        side = min((abs(x - die_x0), "west"), (abs(x - die_x1), "east"),
-                   (abs(y - die_y0), "south"), (abs(y - die_y1), "north"))[1]
-        expected = [edge for regex, edge in sides.items() if re.match(regex, name)]
-        if not expected:
-            unruled.append(name)
-        elif side != expected[0]:
-            wrong_side.append(f"{name} on {side}, not {expected[0]}")
-        if layer_index(pin["layer"]) > layer_index(top_signal):
-            too_high.append(name)
-    report.item("pin sides", not wrong_side and not unruled,
-                f"{len(design['pins'])} pins" + (f"; {wrong_side[0]}" if wrong_side else "")
-                + (f"; no rule for {unruled[0]}" if unruled else ""))
-
-    # the output word's pins in bit order from the south
-    out_data = sorted((int(found.group(1)), pin["location"][1])
-                      for name, pin in design["pins"].items()
-                      for found in [re.match(r"out_data\[(\d+)\]$", name)] if found)
-    if out_data:
-        ys = [y for bit, y in out_data]
-        report.item("output order", ys == sorted(ys) and len(set(ys)) == len(ys),
-                    f"{len(out_data)} out_data pins, bit 0 at {ys[0] / dbu:.1f} um, bit {out_data[-1][0]} at {ys[-1] / dbu:.1f} um")
+    too_high = check_pins(design, settings, report)
 
     # routing layers: signals up to the limit, the grid up to its own top layer
+    top_signal = settings["signal_layers"].split("-")[1]
     limit = "M7"
     power_top = settings["pdn_pin_layer"]
     special = sorted(design["special_layers"], key=layer_index)

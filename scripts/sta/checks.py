@@ -559,21 +559,26 @@ def masters_row_height(masters):
     return heights.pop()
 
 
-def pin_sides(level, stage):
-    lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"] + \
-           [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + level_lefs(level)
-    command = [sys.executable, "flow/check_floorplan.py", "--level", level, "--def", str(layout(level, stage)),
-               "--settings", f"flow/{level}.cfg"] + [item for lef in lefs for item in ("--lef", str(lef))]
+def pin_rules(level, stage):
+    """The floorplan check's pin items (sides, order, layers, centre pins) on the level's layout."""
+    lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"] + level_lefs(level)
+    command = [sys.executable, "flow/check_floorplan.py", "--only", "pins", "--level", level,
+               "--def", str(layout(level, stage)), "--settings", f"flow/{level}.cfg"] + \
+              [item for lef in lefs for item in ("--lef", str(lef))]
     result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_SECONDS)
-    found = [line for line in result.stdout.splitlines() if re.match(r"(pass|FAIL)\s+pin sides\s", line)]
-    if len(found) != 1:
-        raise CheckError(f"the floorplan check gave no pin sides line for {level}: {result.stderr.strip()[-300:]}")
-    return found[0].startswith("pass"), found[0].split(None, 3)[-1]
+    items = [re.match(r"(pass|FAIL)\s+(\S+(?: \S+)*)\s{2,}(.*)$", line) for line in result.stdout.splitlines()
+             if re.match(r"(pass|FAIL)\s", line)]
+    if not items or None in items or "pin sides" not in [item.group(2) for item in items] \
+            or not result.stdout.rstrip().endswith("failed"):
+        raise CheckError(f"the floorplan check gave no pin items for {level}: {result.stderr.strip()[-300:]}")
+    if result.returncode != 0 and all(item.group(1) == "pass" for item in items):
+        raise CheckError(f"the floorplan check ended with status {result.returncode} for {level}")
+    return [(item.group(1) == "pass", item.group(2), item.group(3)) for item in items]
 
 
 def cell_mix(arguments):
     stage = arguments.stage
-    lines = [f"Threshold mix, utilization and pin sides: {stage_note(stage, True)}.", ""]
+    lines = [f"Threshold mix, utilization and pin rules: {stage_note(stage, True)}.", ""]
     lines.append(f"{'level':12} {'cells':>7} {'RVT':>6} {'LVT':>6} {'SLVT':>6} {'SLVT %':>7} {'placed %':>8} "
                  f"{'util %':>7} {'target %':>8} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} "
                  f"{'core um2':>9}")
@@ -608,10 +613,10 @@ def cell_mix(arguments):
         if not target - 0.10 <= used <= target + 0.01:
             misses.append(f"{level}: placed utilization {100 * used:.1f}%, outside {100 * target - 10:.0f} to "
                           f"{100 * target + 1:.0f}%")
-        passed, detail = pin_sides(level, stage)
-        sides.append(f"{level:12} pin sides {'pass' if passed else 'FAIL'}: {detail}")
-        if not passed:
-            misses.append(f"{level}: pin sides: {detail}")
+        for passed, item, detail in pin_rules(level, stage):
+            sides.append(f"{level:12} {item} {'pass' if passed else 'FAIL'}: {detail}")
+            if not passed:
+                misses.append(f"{level}: {item}: {detail}")
     flat = sum(totals.values())
     if len(arguments.levels) == len(LEVELS):
         lines.append(f"{'flat':12} {flat:7d} {totals['R']:6d} {totals['L']:6d} {totals['SL']:6d} "
