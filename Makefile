@@ -1,5 +1,8 @@
 THREADS ?= 8
 B := build/flow
+# routed layouts that the hand-off, the pin order and the timing checks read: the flow's own, or a copy
+LAYOUTS ?= $(B)
+CHECK_DIR ?= build/checks
 include tools/flow.mk
 
 RTL := rtl/ers_pkg.sv $(sort $(filter-out rtl/ers_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
@@ -132,6 +135,18 @@ handoff: $(foreach lv,ers_link_rx ers_slice,$(B)/$(lv)/final.gds $(B)/$(lv)/$(vi
 	  echo "hand-off of $$lv: $$(ls $$dir | tr '\n' ' ')"; \
 	done
 .PHONY: handoff
+
+# the pin order of the slice and of its receivers in it, from the routed DEFs, and both routed levels held to it
+pin-order: $(LAYOUTS)/ers_slice/final.def $(LAYOUTS)/ers_link_rx/final.def
+	@flow/pin_order.py --def $(LAYOUTS)/ers_slice/final.def --partition-def $(LAYOUTS)/ers_link_rx/final.def \
+	  --csv doc/pin_order.csv --rst doc/pin_order.rst
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for level in ers_link_rx ers_slice; do \
+	  flow/check_floorplan.py --only pins --level $$level --def $(LAYOUTS)/$$level/final.def --settings flow/$$level.cfg \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(CHECK_DIR)/pin_order_$$level.rpt || status=1; \
+	  echo "$$level:"; cat $(CHECK_DIR)/pin_order_$$level.rpt; \
+	done; exit $$status
+.PHONY: pin-order
 
 model:
 	$(MAKE) -C model/murphi

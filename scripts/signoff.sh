@@ -34,6 +34,7 @@ step signoff_slice signoff run signoff/ers_slice.toml
 step scan_shift make scan-shift-ers_link_rx scan-shift-ers_slice
 step xprop make xprop-ers_link_rx xprop-ers_slice
 step sta_checks make sta-checks
+step pin_order make pin-order
 step equivalence make equivalence-ers_link_rx equivalence-ers_slice
 
 echo "signoff: failed steps: ${failures[*]:-none}"
