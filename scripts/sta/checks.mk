@@ -2,9 +2,10 @@
 CHECK_STAGE ?= final
 CHECK_JOBS ?= 2
 check_levels := ers_link_rx ers_slice
-check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/sta/checks.py --stage $(CHECK_STAGE) --jobs $(CHECK_JOBS)
+check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOW=$(LAYOUTS) CHECK_DIR=$(CHECK_DIR) python3 scripts/sta/checks.py \
+  --stage $(CHECK_STAGE) --jobs $(CHECK_JOBS)
 
-.PHONY: sta-checks flat-timing lane-skew clock-tree cell-mix \
+.PHONY: sta-checks flat-timing lane-skew lane-table clock-tree cell-mix \
   $(addprefix clock-tree-,$(check_levels)) $(addprefix cell-mix-,$(check_levels))
 
 # every check runs, so that one miss does not hide the others
@@ -18,6 +19,10 @@ flat-timing:
 
 lane-skew:
 	$(check_cmd) lane-skew
+
+# the lane table of the hand-off, from the last sessions' records where their inputs are unchanged
+lane-table:
+	$(check_cmd) lane-skew --reuse
 
 clock-tree:
 	$(check_cmd) clock-tree
