@@ -112,28 +112,55 @@ abstract-ers_link_rx: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 # the top reads the partition's views
 $(B)/ers_slice/synth/ers_slice.v: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
 
-# hand-off views of each level: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints; the top's
-# LEF and Liberty are written from the routed database, each corner in a session of its own
+# hand-off of both levels from the routed layouts in LAYOUTS: GDS, netlist and parasitics as built; each corner's
+# Liberty, and at SS the LEF, in a session of its own from constraints without driving cells, as the partition's
+# abstract is written; each mode's constraints as the timer reads them on the layout; the pin order and the lane table
 HANDOFF := build/handoff
-$(B)/ers_slice/views/ers_slice_%.lib: $(B)/ers_slice/final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	@echo "views of ers_slice at $*"
-	@$(call stage_env,ers_slice) FLOW_CORNER=$* FLOW_IN=$(B)/ers_slice/final.odb FLOW_SPEF=$(B)/ers_slice/final.spef \
-	  FLOW_OUT=$(@D) $(pnr_cmd) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (rm -f $@; tail -30 $(@D)/views_$*.log; exit 1)
-$(B)/ers_slice/views/ers_slice.lef: $(B)/ers_slice/views/ers_slice_SS.lib
+MODES := func shift
+handoff_env = FLOW_DIR=flow FLOW_ROOT=$(LAYOUTS) FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_IN=$(LAYOUTS)/$(1)/final.odb
 
-view_dir_ers_link_rx := abstract
-view_dir_ers_slice := views
-handoff: $(foreach lv,ers_link_rx ers_slice,$(B)/$(lv)/final.gds $(B)/$(lv)/$(view_dir_$(lv))/$(lv).lef \
-    $(foreach corner,$(CORNERS),$(B)/$(lv)/$(view_dir_$(lv))/$(lv)_$(corner).lib))
-	@for lv in ers_link_rx ers_slice; do \
-	  dir=$(HANDOFF)/$$lv; views=$(B)/$$lv/$$(case $$lv in ers_slice) echo views;; *) echo abstract;; esac); \
-	  rm -rf $$dir; mkdir -p $$dir; \
-	  cp $(B)/$$lv/final.gds $$dir/$$lv.gds; cp $(B)/$$lv/final.v $$dir/$$lv.v; cp $(B)/$$lv/final.spef $$dir/$$lv.spef; \
-	  cp $$views/$$lv.lef $$views/$${lv}_*.lib $$dir/; \
-	  cp constraints/$${lv}.sdc constraints/$${lv}_func.sdc constraints/$${lv}_shift.sdc constraints/crossings.sdc $$dir/; \
-	  echo "hand-off of $$lv: $$(ls $$dir | tr '\n' ' ')"; \
-	done
+define handoff_level
+$(1)_VIEW_INPUTS := $(LAYOUTS)/$(1)/final.odb flow/setup.tcl flow/$(1).cfg $(CONSTRAINTS) \
+  $(foreach block,$($(1)_BLOCKS),$(LAYOUTS)/$(block)/abstract/$(block).lef \
+    $(foreach corner,$(CORNERS),$(LAYOUTS)/$(block)/abstract/$(block)_$(corner).lib))
+
+# the kit has one extraction rule set, so the flow's extraction serves every corner
+$(HANDOFF)/$(1)/$(1)_%.spef: $(LAYOUTS)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $$($(1)_VIEW_INPUTS) $(HANDOFF)/$(1)/$(1)_%.spef flow/abstract.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@echo "views of $(1) at $$*"
+	@$(call handoff_env,$(1)) SDC_VIEWS=1 FLOW_SDC=$(call flow_sdc_of,$(1)) FLOW_CORNER=$$* \
+	  FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef FLOW_OUT=$$(@D) $$(pnr_cmd) flow/abstract.tcl > $(HANDOFF)/logs/$(1)_$$*.log 2>&1 \
+	  || (rm -f $$@; tail -30 $(HANDOFF)/logs/$(1)_$$*.log; exit 1)
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_SS.lib ;
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $$($(1)_VIEW_INPUTS) $(HANDOFF)/$(1)/$(1)_SS.spef flow/sdc.tcl
+	@mkdir -p $(HANDOFF)/logs
+	@echo "constraints of $(1) in $$*"
+	@$(call handoff_env,$(1)) FLOW_SDC=constraints/$(1)_$$*.sdc FLOW_CORNER=SS FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
+	  FLOW_OUT=$$@ $$(pnr_cmd) flow/sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
+	  || (rm -f $$@; tail -30 $(HANDOFF)/logs/$(1)_$$*_sdc.log; exit 1)
+
+$(HANDOFF)/$(1)/$(1).gds: $(LAYOUTS)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v: $(LAYOUTS)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),_$(mode).sdc))
+endef
+$(foreach lv,ers_link_rx ers_slice,$(eval $(call handoff_level,$(lv))))
+
+handoff: $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory pin-order lane-table
+	@cp doc/pin_order.csv $(CHECK_DIR)/lane_skew.tsv $(CHECK_DIR)/lane_skew.rpt $(HANDOFF)/
+	@python3 flow/handoff.py --folder $(HANDOFF) --layouts $(LAYOUTS)
 .PHONY: handoff
 
 # the pin order of the slice and of its receivers in it, from the routed DEFs, and both routed levels held to it

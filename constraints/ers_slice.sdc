@@ -17,13 +17,17 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # drivers
-set vt [expr {[llength [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]] ? "L" : "R"}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_$vt -pin Y [get_ports {rx_clk? rx_data?[*] rx_frame?[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports rx_rst_n?]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_$vt -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_$vt -pin Y [get_ports {core_rst_n timebase[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports {scan_en test_mode scan_in[*]}]
+# the timing views are written without driving cells, because write_timing_model would count
+# the clock port's driver into every arc and the chip drives these pins with its own cells
+if {!([info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS))} {
+  set vt [expr {[llength [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]] ? "L" : "R"}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_$vt -pin Y [get_ports {rx_clk? rx_data?[*] rx_frame?[*]}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports rx_rst_n?]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_$vt -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_$vt -pin Y [get_ports {core_rst_n timebase[*]}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_$vt -pin Y [get_ports {scan_en test_mode scan_in[*]}]
+}
 
 # loads
 set_load 20 [get_ports {cr_return[*]}]

@@ -370,9 +370,9 @@ Switches for the flow
      - set to 1 by the flow after the clock tree, before the file is read again; the core-clock and ring
        budgets then count from the register nearest the mean arrival
    * - ``SDC_VIEWS`` (environment)
-     - set to 1 while the partition's timing views are written; the partition file then sets no driving cell,
-       because ``write_timing_model`` would count the clock port's driver into every arc of the view, while at
-       the slice the top's own cells drive these pins
+     - set to 1 while a level's timing views are written, for the partition's abstract and for the hand-off;
+       the common file then sets no driving cell, because ``write_timing_model`` would count the clock port's
+       driver into every arc of the view, while the cells around the level drive these pins
    * - ``CONSTRAINTS_DIR`` (environment)
      - the folder of the common files, for a flow that reads a copy of a mode file from elsewhere; by default
        they are read beside the mode file
