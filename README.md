@@ -22,7 +22,7 @@ RTL freeze), unless a row says otherwise.
 | setup, all clocks, func and shift | not negative at SS, TT, FF | slice func +12.7 ps at SS, +112.9 ps at FF; shift +210.0 ps at SS; receiver +40.1 ps at SS, +107.1 ps at FF | met |
 | hold, func and shift | not negative at SS, TT, FF | slice +25.0 ps at SS, +10.1 ps at FF in both modes; receiver +25.7 ps at SS, +9.2 ps at FF | met |
 | flat timing across both levels | not negative | func: setup +9.9 ps at SS, hold +9.8 ps at FF; shift met | met |
-| per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | -13.1 to +5.5 ps at SS, -9.9 to -1.2 ps at FF | met |
+| per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | 136 of 136 lanes within ±35 ps: -13.1 to +5.5 ps at SS, -9.9 to -1.2 ps at FF, at least 21.9 ps of margin (table in [runs/lane_skew.tsv](runs/lane_skew.tsv)) | met |
 | core clock insertion and skew, both levels | at most 380 ps and 60 ps at SS | insertion 333.0 ps, skew 48.5 ps at SS over 27,937 registers and memory pins (FF: 212.7 ps and 29.2 ps) | met |
 | clock pin slew | at most 60 ps at TT | slice 28.4 ps, receiver 36.9 ps at most (sign-off command) | met |
 | static IR drop | 2.5% at the top, 0.5% in the partition | slice 1.57% on VDD and 1.71% on VSS (TT, workload power, 30 bumps a rail); receiver 0.25% (pins ideal); estimates, since the memories have typical views and stated power only | met |
@@ -87,9 +87,10 @@ netlists with the RTL. `bash .ci/run` installs what it needs and runs the same c
 | target | what it does |
 | --- | --- |
 | `make signoff` | both levels to GDS, the sign-off command on the receiver and then the slice, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF and constraints of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and SDC of each mode of both levels, the pin order and the lane table, with a list of the files, in `build/handoff/`; `LAYOUTS=DIR` reads routed layouts from another folder |
+| `make pin-order` | the pin order tables from the routed DEFs, and both routed levels held to the pin order |
 | `make gds-LEVEL`, `make final-LEVEL` | one level to GDS, or to its routed, filled and extracted database |
-| `make sta-checks`, `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL` | the project's own checks, reports in `build/checks/` |
+| `make sta-checks`, `make lane-skew`, `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL` | the project's own checks, reports in `build/checks/`; `make lane-skew` writes the lane table |
 | `make bumps` | the top's power sources at its bumps (`signoff/ers_slice.power.toml`) from the routed DEF |
 | `make synth-LEVEL`, `make units-LEVEL` | synthesis alone; cells by unit |
 | `make check-floorplan-LEVEL` | the floorplan and scan rules on a placed level |
@@ -116,4 +117,6 @@ rumur) for `make model`.
 | [doc/interface.rst](doc/interface.rst) | ports, beats, register ring and registers, outcomes of colliding requests |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that cover them |
 | [doc/constraints.rst](doc/constraints.rst) | the timing constraints and the reasons for each value |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, clocks, port budgets, power, resets, ring, scan, configuration and views |
+| [doc/pin_order.rst](doc/pin_order.rst) | every pin of the slice and of its receivers, with edge, order, coordinates and layer (generated) |
 | [runs/](runs/) | the run table and a record of each run that decided something |
