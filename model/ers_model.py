@@ -237,6 +237,7 @@ class Timing:
     classify_jitter_ns: float = 7.0
     write_ns: tuple = (1.0, 6.0)
     queue_ns: tuple = (1.0, 8.0)
+    drain_lead_ns: tuple = (16.0, 32.0)
     lag_cycles: tuple = (0, 3)
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
@@ -312,6 +313,7 @@ class Slice:
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
+        self.drain_lead = timing.pick(timing.drain_lead_ns, random.Random(timing.seed + 101))
 
     # configuration
 
@@ -448,7 +450,10 @@ class Slice:
             return
         self.slots[slot] = (HELD, cell)
         self.clear_waits(cell.conn)
-        drain = self.timebase.first_time((due & ~15) - 16)
+        # a bin drains from up to 32 ns before its period, since the fine pointer runs up to two periods ahead of
+        # the timebase (specification, section Pointers), so a connection's count of near-queue entries stays up
+        # longer and its write-back to the table comes later
+        drain = self.timebase.first_time((due & ~15) - self.drain_lead)
         latency = self.timing.pick(self.timing.queue_ns, self.rng)
         ready = max(t + latency, drain + latency)
         self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch))
