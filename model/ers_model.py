@@ -512,6 +512,10 @@ class Slice:
             if not item["wait"] and item["due"] <= now and item.get("ready_at", 0.0) <= t + 1e-9
         ]
 
+    def in_order(self, item):
+        cell = item["cell"]
+        return cell.seq == self.table[cell.conn].expected
+
     def blocked(self):
         return len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue)
 
@@ -530,7 +534,9 @@ class Slice:
             self.rescue_at = None
             return False
         self.rescue_at = None
-        item = min(candidates, key=lambda other: (other["due"], other["order"]))
+        # an entry in order beats every entry that is not, and then the oldest wins (specification, section Near
+        # queue and pick), so the skips of a gap wait behind the in-order cells of other connections
+        item = min(candidates, key=lambda other: (not self.in_order(other), other["due"], other["order"]))
         cell = item["cell"]
         conn = cell.conn
         entry = self.table[conn]
