@@ -329,7 +329,7 @@ Register map
    * - 0x000
      - ``CTRL``
      - rw
-     - 0
+     - 0, see *Resets*
      - [0] enable, the global accept enable
    * - 0x004
      - ``STATUS``
@@ -565,8 +565,10 @@ No port accepts a transfer while the logic behind it is in reset.
        core in reset, an outstanding table or snapshot request ends, and the counters restart from 0.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored, and ``ring_in_valid`` must stay 0 for 20 ns after the
-       pin rises. Every register returns to its reset value, so cells are dropped as disabled until ``CTRL`` is
-       written again. Buffered cells are released normally. Counters read 0 until the next snapshot.
+       pin rises. Every register except ``CTRL`` returns to its reset value, and counters read 0 until the next
+       snapshot. ``CTRL`` keeps its enable, so cells are accepted and released as before. It is cleared only when
+       ``core_rst_n`` is low as well for at least one ``ring_clk`` period, as at power-on, and cells are then
+       dropped as disabled until ``CTRL`` is written again.
 
 In scan shift the resets are held off and every clock runs at 4.0 ns. Chains 0 to 7 are on ``core_clk``, chain 8
 on ``ring_clk``, and link p has chain 9+3p on the rising and chain 10+3p on the falling edge of ``rx_clkp`` and

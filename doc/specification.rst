@@ -1123,10 +1123,13 @@ edge after ``core_rst_n`` falls until the reset ends, since the assertion passes
 ``u_core_reset`` and then the output registers. A word or credit in the output stage in the first two cycles may
 still leave.
 
-**Ring reset** (``ring_rst_n``). Every ring register returns to its reset value, so the global enable is 0 and
-arriving cells are dropped as disabled, returning their credits. The core side of both handshakes is reset
-through ``u_ring_view``, so a latched table request is dropped and a write in flight is made whole or not at all.
-Cells already held are played out normally. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored.
+**Ring reset** (``ring_rst_n``). The ring is only the register access path, so a ring reset alone leaves the
+traffic as it was. Every ring register returns to its reset value except the global enable, which is kept, so
+cells are accepted and played out as before. The enable is cleared in a ``ring_clk`` cycle in which the ring
+reset and the ring side's view of the core reset (``u_core_view``) are both asserted, which happens at power-on
+and whenever both pins are low together for at least one ``ring_clk`` period. The core side of both handshakes
+is reset through ``u_ring_view``, so a latched table request is dropped and a write in flight is made whole or
+not at all. While in reset ``ring_out_valid`` is 0 and ``ring_in`` is ignored.
 Counters read 0 until the first snapshot after the reset.
 
 Restoring credits
@@ -1142,7 +1145,7 @@ the following sequence.
    and every credit that will return has returned.
 3. Set each stopped plane's credit pool for this egress back to its full size. The difference from the pool's
    value before this step is the number of cells lost, which is at least the plane's ``link_discard``.
-4. Enable the slice again if a ring reset was involved, and resume the planes.
+4. Enable the slice again if the ring was reset together with the core, and resume the planes.
 
 A ring reset alone loses no cell and needs no step of this sequence. The same sequence restores the credits of
 truncated cells after framing errors.
