@@ -657,7 +657,9 @@ class Slice:
                 for slot, (state, owner) in list(self.slots.items()):
                     if state == RESERVED and owner.link == link:
                         self.abandon(owner, slot)
-        if "ring" in domains:
+        # a ring reset clears the enable only together with a core reset (specification, section Each reset
+        # alone)
+        if "ring" in domains and ("core" in domains or t < self.core_reset_until):
             delay = self.timing.pick(self.timing.enable_ns, self.rng)
             self.schedule(t + delay, 1, "enable", False)
 

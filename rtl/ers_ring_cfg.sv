@@ -86,16 +86,24 @@ module ers_ring_cfg
 
   assign table_start = write_valid && write_addr == ADDR_TBL_CMD && (write_data == 32'd1 || write_data == 32'd2);
 
+  // A ring reset alone keeps the enable, so that traffic goes on while the register path restarts. It is
+  // cleared only when the core is in reset too, as at power-on.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst && core_in_reset) begin
+      enable <= 1'b0;
+    end else if (!ring_rst && write_valid && write_addr == ADDR_CTRL) begin
+      enable <= write_data[0];
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      enable <= 1'b0;
       table_addr <= '0;
       table_data <= '0;
       table_refused <= 1'b0;
     end else begin
       if (write_valid) begin
         case (write_addr)
-          ADDR_CTRL: enable <= write_data[0];
           ADDR_TBL_ADDR: table_addr <= write_data[CONN_W-1:0];
           ADDR_TBL_DATA_LO: table_data[31:0] <= write_data;
           ADDR_TBL_DATA_HI: table_data[63:32] <= write_data;

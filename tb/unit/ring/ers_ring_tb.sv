@@ -493,9 +493,9 @@ module ers_ring_tb;
       #20;
       check(valid_in_reset == 0, "ring output quiet in reset");
       expect_reg(16'h0004, 32'h0, "busy and refused cleared by the ring reset");
-      expect_reg(16'h0000, 32'h0, "CTRL cleared by the ring reset");
+      expect_reg(16'h0000, 32'h1, "CTRL kept by a ring reset alone");
       repeat (4) @(posedge core_clk);
-      check(!cfg_enable, "enable off after the ring reset");
+      check(cfg_enable, "enable kept through the ring reset");
       table_read(10'(20 + k), new_entry);
       check(new_entry == old_entry || new_entry == (old_entry ^ 64'h0000_0001_0000_0000),
             $sformatf("table write cut by a ring reset at %0d: %h", k, new_entry));
@@ -508,6 +508,17 @@ module ers_ring_tb;
     check(writes_lost > 0 && writes_lost < 24, "ring resets landed both before and after the write");
     check(!treq_valid, "no request left after the ring resets");
     expect_reg(16'h0100 + 16'(4 * CNT_MISSING), 32'h0, "counters read 0 after a ring reset");
+
+    // the enable is cleared when the ring and the core are reset together
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #20;
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #20;
+    expect_reg(16'h0000, 32'h0, "CTRL cleared by a ring reset with a core reset");
+    repeat (4) @(posedge core_clk);
+    check(!cfg_enable, "enable off after the ring and core reset");
 
     // packets that start in each cycle around the release of a ring reset: one whose first byte the
     // nodes did not see is dropped whole, and the ring stays framed
