@@ -364,6 +364,11 @@ class Run:
 
 VARIANTS = [("low", 0), ("high", 0), ("mixed", 1), ("mixed", 2), ("mixed", 3), ("mixed", 4), ("mixed", 5)]
 
+# The first cell of each connection accepted after a global enable is written heads the gap of the cells dropped
+# before it, and its release waits for the skips of that gap. Which cell that is follows the time at which the
+# enable takes effect, so runs that write the enable also take the slow variant at these shares of its range.
+ENABLE_SHARES = [step / 8 for step in range(1, 9)]
+
 
 def pick(mode, rng, low, high):
     if mode == "low":
@@ -393,7 +398,7 @@ def wire_fate(run, cell, mode, rng):
     return True, 0
 
 
-def simulate(run, mode, seed):
+def simulate(run, mode, seed, enable_share=None):
     rng = random.Random(seed * 7919 + len(run.name))
     timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed)
     slice_model = Slice(run.timebase, timing, enable=True)
@@ -427,7 +432,11 @@ def simulate(run, mode, seed):
             continue
         slice_model.add_reset(domains, t_assert, t_release)
     for start, end, value in run.enables:
-        slice_model.add_enable(pick(mode, rng, end, start + 10.0) if mode != "low" else end, value)
+        if enable_share is not None:
+            t_enable = start + 10.0 + enable_share * (end - start - 10.0)
+        else:
+            t_enable = pick(mode, rng, end, start + 10.0) if mode != "low" else end
+        slice_model.add_enable(t_enable, value)
     for start, end, conn, entry, mask, label in run.table_ops:
         slice_model.add_table_write(pick(mode, rng, start + PACKET_NS * 3, end), conn, entry, mask, label)
     slice_model.run(run.end_ns)
@@ -569,6 +578,8 @@ def variant_totals(run, models, t_ns, terms):
 
 def evaluate(run):
     models = [simulate(run, mode, seed) for mode, seed in VARIANTS]
+    if run.enables:
+        models += [simulate(run, "high", 0, share) for share in ENABLE_SHARES]
     releases = expected_releases(run, models)
     checks = []
     for t_ns, group in run.checkpoints:
