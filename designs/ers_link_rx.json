@@ -88,9 +88,9 @@
       "+test=macro",
       "+test=overrun",
       "+test=span",
-      "+test=reconfig",
-      "+test=reset_link",
-      "+test=reset_core",
+      "+test=reconfig +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors"
     ]
