@@ -10,9 +10,10 @@ T1 and T2, the data-path unit testbench found U1, the four-state reset simulatio
 gate-level runs of the sign-off command found G1. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
-The status is that of the slice testbench at the RTL freeze (``068ab65``), in which ``test=burst``,
-``test=duplicates``, ``test=errors``, ``test=late``, ``test=overrun``, ``test=span``, ``test=reset_link`` and
-``test=workload`` pass and four runs fail:
+The status is that of the slice testbench in the bench check of the sign-off command at ``6a82dda``, in which
+every run passes except one. At the RTL freeze (``068ab65``) ``test=reconfig``, ``test=reset_core`` and
+``test=reset_all`` failed as well, with releases up to 15.7 ns past their windows after the resets and two counts
+out of their ranges. Their fixes are given in rows L3 and L4.
 
 .. list-table::
    :header-rows: 1
@@ -26,15 +27,6 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - late releases: the 36 connections run in step, so number k of every window lies in bank k mod 4 and
        the cells due at one time come from one bank's drainer, about 0.28 cells/ns against the 0.4 offered;
        the table macro is busy in only about 24% of the cycles
-   * - ``test=reconfig``
-     - 4
-     - releases 0.3 to 11 ns late around a ring reset in mid-traffic
-   * - ``test=reset_core``
-     - 10
-     - releases 0.3 to 3 ns past their window, and released plus missing cells 336 against 334
-   * - ``test=reset_all``
-     - 10
-     - releases up to 15.7 ns late, and one count out of its range
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +91,12 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - medium
      - A link FIFO is reset as a whole when either domain is reset, with its assembly buffer. Discarded cells
        return no credit, the specification gives the sequence that restores the credit pools, and accepted cells
-       lost are counted per plane.
-     - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``
-     - open
+       lost are counted per plane. The reference model lets cells enter the near queue up to 47 ns before their
+       due time and picks in-order entries first, as the slice does, and tries the enable written after a reset
+       at eight times of its range, so its windows after a reset include the table's older expected numbers and
+       the skips over them (``8ecd045``, ``9f72093``, ``938b960``).
+     - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``, each from a random start state
+     - covered
    * - L4
      - A window resized from 8 to 16 stranded cell 13 in base+5 and later dropped cell 21 as a duplicate. A new
        connection given a disabled one's base released the old payload under the new number. A ring reset during
@@ -110,9 +105,10 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - A window or base changes only while the connection is disabled and holds no cell. A write to a live
        connection takes only its enable bit, and one that changes its base, size or offset is refused and
        flagged. The release compares the descriptor with the decision. The core latches a table request and
-       drops it on a ring reset.
-     - ``test=reconfig``
-     - open
+       drops it on a ring reset. A ring reset alone keeps the global enable, which is cleared only together with
+       a core reset, so it drops no cell and delays no release (RTL ``253c45f``).
+     - ``test=reconfig``, ring unit testbench
+     - covered
    * - L5
      - The top's cell ceiling of 150,000 against an estimate of 75,000 lets the size check pass at 225,000.
      - low
@@ -181,7 +177,7 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - Every reset is synchronized on assertion and on release in each domain that receives it, and its minimum
        length is four periods of the slowest receiving clock.
      - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``
-     - open
+     - covered
    * - R5
      - A delay offset or expected number changed while the connection held cells broke the rule that a
        connection's oldest due time is its lowest sequence number, so cells left out of order or waited for
@@ -191,7 +187,7 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
        offset, and then only its enable bit is taken. The stored expected number is kept whatever the write
        carries. Other writes are refused.
      - ``test=reconfig``
-     - open
+     - covered
    * - R6
      - After a loss of 2^15 or more cells every new cell looks behind the expected number and is dropped as
        late, up to 32,768 cells.
@@ -217,7 +213,7 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - A ring write to a cached connection updates the cache entry as well as the table, and the refusal test
        compares with the cached copy.
      - ``test=reconfig``
-     - open
+     - covered
    * - S3
      - With bins chosen from the timebase, a coarse walk of bin c that runs past the end of period c finds a
        newly accepted cell due 31 bins ahead, which the insert rule links into bin c again, so the walk does not
