@@ -31,7 +31,7 @@ RTL freeze), unless a row says otherwise.
 | outline | 1.6:1, 62% utilization at placement | core 378.00 x 235.44 um (1.605:1), 62.2% placed, 64.0% routed | met, frozen |
 | playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met |
 | link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
-| testbench, 12 runs | all pass | 8 pass, 4 fail (macro, reconfig, reset_core, reset_all) | open: `signoff/pending` |
+| testbench, 12 runs | all pass | 11 pass, macro fails (bench check at `6a82dda`) | open: `signoff/pending` |
 | coverage | 90% of lines and branches | not measured by the command while a run fails; over the 6 runs that passed when it was measured, slice 99.3% and 98.0%, receiver 100% and 100% | open |
 | mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts | open |
 | equivalence, routed netlists to RTL | proved | both levels proved (slice in about 30 s) | met |
@@ -65,9 +65,10 @@ Closed at this commit:
 
 Open at this commit:
 
-- testbench runs macro (its connections run in step, so the cells due together come from one bank's
-  drainer), reconfig, reset_core and reset_all (releases up to 16 ns past their window after a ring or core
-  reset), and with them coverage, mutants and the gate-level runs;
+- testbench run macro (its connections run in step, so the cells due together come from one bank's
+  drainer), and with it coverage, mutants and the gate-level runs; reconfig, reset_core and reset_all pass on
+  the RTL since `6a82dda`, after a change of the ring's enable register, and the layouts have not been rebuilt
+  from that RTL;
 - `test=burst` fails from most random start states (design review G1);
 - the cell count, 108,646 at four banks against the planned 85,000, of which the scheduler is about 52,000.
 
