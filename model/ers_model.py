@@ -239,6 +239,7 @@ class Timing:
     classify_jitter_ns: float = 7.0
     write_ns: tuple = (1.0, 6.0)
     queue_ns: tuple = (1.0, 8.0)
+    drain_lead_ns: tuple = (16.0, 32.0)
     lag_cycles: tuple = (0, 3)
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
@@ -319,6 +320,7 @@ class Slice:
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
+        self.drain_lead = timing.pick(timing.drain_lead_ns, random.Random(timing.seed + 101))
 
     # configuration
 
@@ -454,7 +456,10 @@ class Slice:
             return
         self.slots[slot] = (HELD, cell)
         self.clear_waits(cell.conn)
-        drain = self.timebase.first_time((due & ~15) - 16)
+        # a bin drains from up to 32 ns before its period, since the fine pointer runs up to two periods ahead of
+        # the timebase (specification, section Pointers), so a connection's count of near-queue entries stays up
+        # longer and its write-back to the table comes later
+        drain = self.timebase.first_time((due & ~15) - self.drain_lead)
         latency = self.timing.pick(self.timing.queue_ns, self.rng)
         ready = max(t + latency, drain + latency)
         self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch))
@@ -513,6 +518,10 @@ class Slice:
             if not item["wait"] and item["due"] <= now and item.get("ready_at", 0.0) <= t + 1e-9
         ]
 
+    def in_order(self, item):
+        cell = item["cell"]
+        return cell.seq == self.table[cell.conn].expected
+
     def blocked(self):
         return len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue)
 
@@ -531,7 +540,9 @@ class Slice:
             self.rescue_at = None
             return False
         self.rescue_at = None
-        item = min(candidates, key=lambda other: (other["due"], other["order"]))
+        # an entry in order beats every entry that is not, and then the oldest wins (specification, section Near
+        # queue and pick), so the skips of a gap wait behind the in-order cells of other connections
+        item = min(candidates, key=lambda other: (not self.in_order(other), other["due"], other["order"]))
         cell = item["cell"]
         conn = cell.conn
         entry = self.table[conn]
@@ -652,7 +663,9 @@ class Slice:
                 for slot, (state, owner) in list(self.slots.items()):
                     if state == RESERVED and owner.link == link:
                         self.abandon(owner, slot)
-        if "ring" in domains:
+        # a ring reset clears the enable only together with a core reset (specification, section Each reset
+        # alone)
+        if "ring" in domains and ("core" in domains or t < self.core_reset_until):
             delay = self.timing.pick(self.timing.enable_ns, self.rng)
             self.schedule(t + delay, 1, "enable", False)
 
