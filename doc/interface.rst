@@ -428,6 +428,13 @@ A connection is therefore enabled or disabled by a read of its entry and a write
 enable bit changed. Its window, size, offset and expected number change only after it has been disabled and its
 cells have left, and a refused write may be repeated.
 
+The table's contents after power-up are undefined, so an entry that was never written can read as enabled, with
+any window, and a write that changes it would be refused. A cell is classified with its connection's entry as
+stored, so every connection that can receive cells must be written before the global enable is set. Software
+configures a connection by reading its entry, writing the same entry back with the enable bit cleared, which is
+never refused, and then writing the new entry. The sequence takes the same ring packets whatever the power-up
+contents are.
+
 Counters
 --------
 

@@ -527,10 +527,7 @@ def expected_releases(run, models):
 def standard_terms():
     checks = []
     for name, number in COUNTERS.items():
-        if name == "table_refused":
-            checks.append(("table_refused less the refusals of power-up entries", {number: 1, 37: -1}))
-        else:
-            checks.append((name, {number: 1}))
+        checks.append((name, {number: 1}))
     for link in range(model.LINKS):
         checks.append((f"credits{link}", {model.QUANTITY_CREDIT0 + link: 1}))
     checks.append(("words", {model.QUANTITY_WORDS: 1}))

@@ -695,20 +695,14 @@ module ers_slice_tb;
     logic [63:0] entry;
     bit refused;
 
-    // an entry left enabled by the power-up contents is disabled first, then written
+    // The table's power-up contents are undefined, so a configured entry is read, written back disabled and
+    // then written. The sequence is the same for every content, which keeps the epoch off the power-up state.
+    table_read(conn, stored);
     if (flags[TABLE_PREPARE]) begin
-      table_write(conn, value, refused);
-      if (!refused) return;
-      config_refusals++;
-      table_read(conn, stored);
-      if (stored[0]) begin
-        table_write(conn, stored & ~64'd1, refused);
-        if (refused) begin
-          fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
-        end
+      table_write(conn, stored & ~64'd1, refused);
+      if (refused) begin
+        fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
       end
-    end else begin
-      table_read(conn, stored);
     end
     entry = (stored & ~mask) | (value & mask);
     table_write(conn, entry, refused);
@@ -722,12 +716,6 @@ module ers_slice_tb;
   bit sweep_known = 1'b0;
   logic [9:0] sweep_conn;
   logic [63:0] sweep_entry;
-  int config_refusals = 0;
-
-  // a core reset clears the counters, so the refusals of power-up entries count from the last one
-  always @(negedge core_rst_n) begin
-    config_refusals = 0;
-  end
 
   // a table write whose handshake meets a ring or a core reset: the entry must end old or new, never mixed
   task automatic table_write_reset(input logic [9:0] conn, input logic [63:0] entry, input int delay_cycles,
@@ -795,7 +783,6 @@ module ers_slice_tb;
       quantity[40 + p] = launched[p];
     end
     quantity[36] = words;
-    quantity[37] = config_refusals;
     quantity[38] = table_writes_whole;
     ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
 
