@@ -254,7 +254,8 @@ The cells of one connection appear in sequence order, each at most once. A cell 
 time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
 no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
 due time, and never earlier. Across connections the cells that are next in their connections are released in
-order of due time, and the order of equal due times is free. A cell that waits for a missing number of its own
+order of due time, and the order of equal due times is free. The order also holds when the timebase stops or steps
+forward while release decisions are in flight. A cell that waits for a missing number of its own
 connection can be released after younger cells of other connections. A release whose decision comes 2 ns or more after the due time
 (T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
@@ -277,7 +278,8 @@ Timebase
 
 ``timebase`` counts nanoseconds modulo 2^24. It is registered once at the port. In normal use it is monotonic
 and advances by 0 or 1 per core cycle. A jump mis-times releases and can drop cells as early or late, but it
-never releases a cell twice or out of order.
+never releases a cell twice or out of sequence order. Cells that are in the near queue at a forward jump of D ns
+keep their order of due time, and a cell that enters it after the jump can leave ahead of them for up to D ns.
 
 Register ring
 =============

@@ -707,6 +707,16 @@ entries were prepared, and their decisions would then be taken again. The succes
 decided with the update forwarded instead. When offered entries exist and none is picked, the next pick takes
 the offered entry with the lowest index. No entry is picked during a rescue, as given under *Rescue*.
 
+An entry excluded as due at its decision is found not yet due there when the timebase stops, and a pick made
+while it was excluded may have taken a younger entry, which a forward step of the timebase would then release
+first. The decision of a picked entry is therefore dropped, and the entry picked again, when one of the two
+entries excluded at its pick, under decision or under preparation, has an earlier due time and stays offered
+after its own decision, either not yet due or dropped in turn. The fetch stage compares the picked entry's due
+time with those two, and the prepare stage registers the result with the outcome of the decision in its cycle, so
+the drop reaches the decision through the query stage's cancel and the pick gains no logic. An entry whose
+decision is dropped is not excluded from the pick in its decision cycle, so that it is picked again at once and
+the entry behind it is not dropped as well. Equal due times drop nothing, since their order is free.
+
 An entry's wait bit is cleared when a cell of its connection is stored or abandoned, when another entry of its
 connection is inserted, and when its connection's expected number is updated.
 
@@ -1247,7 +1257,9 @@ may fall at most one coarse period behind. The rescue, retire and age matrix are
 only, the coarse wheel with one connection only, and cache reallocation without multicast copies. The message
 model has no ingress sequence restart, so its restarts behind the window come from duplicates only. Neither
 model has the tail appends of the wheel lists and their fixups, which came later, so the link fixup and its
-descriptor-port priority are not checked by them.
+descriptor-port priority are not checked by them. Both pick and decide in one slot without the pick's pipeline
+and its exclusions, so the drop of a decision that would overtake an older entry is checked by the testbench
+alone.
 
 Size
 ====

@@ -142,6 +142,8 @@ module ers_release_step
   logic                  p_twin;
   logic                  p_chain;
   logic [SEQ_W-1:0]      p_seq_next;
+  logic                  p_void_decided;
+  logic                  p_void_prepared;
 
   // prepare stage, even cycle; these registers hold through the query and the decision
   logic                                d_valid;
@@ -171,6 +173,8 @@ module ers_release_step
   logic                                d_lead_eq1;
   logic                                d_lead_eq2;
   logic                                d_lead_eq3;
+  logic                                d_void;
+  logic                                d_lead_due;
 
   // the last update, for the prepare stage after the fetch stage's cache read missed it
   logic              last_valid;
@@ -229,6 +233,25 @@ module ers_release_step
   assign size_log = entry_fields[ENT_SIZE_LSB +: 4];
   assign mask = (size_log >= 4'd8) ? 8'hff : ((8'd1 << size_log[2:0]) - 8'd1);
   assign fetch_lead = fetch_due - now_delayed;
+
+  // A pick that passed over an older entry excluded as due at its decision must not be released ahead of it
+  // when that decision finds it still waiting for the timebase, which happens when the timebase holds or
+  // steps. The fetched due time is compared with those of the entries decided in this slot and in the next.
+  logic              f_behind_decided;
+  logic              f_behind_prepared;
+  logic [TIME_W-1:0] prior_due;
+  logic [TIME_W-1:0] after_decided;
+  logic [TIME_W-1:0] after_prepared;
+
+  assign after_decided = prior_due - fetch_due;
+  assign after_prepared = p_due - fetch_due;
+
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      prior_due <= p_due;
+    end
+  end
+
   assign time_stepped = now_low[0] ^ now_delayed[0];
 
   always_ff @(posedge clk) begin
@@ -255,6 +278,8 @@ module ers_release_step
       p_twin <= p_valid & (f_onehot == p_onehot);
       p_chain <= p_valid & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
       p_seq_next <= fetch_seq + SEQ_W'(1);
+      p_void_decided <= f_behind_decided & after_decided[TIME_W-1];
+      p_void_prepared <= f_behind_prepared & after_prepared[TIME_W-1];
     end
   end
 
@@ -299,12 +324,17 @@ module ers_release_step
   // prepare stage is empty because the pick is held for the whole rescue.
   logic              rescue_load;
   logic              rescue_same;
+  logic              prepare_void;
   logic [TIME_W-1:0] rescue_lead;
   logic              rescue_moved;
 
   assign rescue_load = ~phase & (rescue_state == RESCUE_READY);
   assign rescue_lead = rescue_due - now_delayed;
   assign rescue_moved = last_valid & (last_idx == rescue_cache) & (last_expected != rescue_seq);
+
+  // A decision dropped for the order leaves its entry offered, so that the entry is not excluded from the
+  // pick in its decision cycle and the next decision is not dropped behind it in turn.
+  assign prepare_void = p_void_decided | (p_void_prepared & decide_pending);
 
   always_ff @(posedge clk) begin
     if (!phase) begin
@@ -332,6 +362,7 @@ module ers_release_step
         d_lead_eq0 <= rescue_lead == '0;
         d_lead_eq1 <= rescue_lead == TIME_W'(1);
         d_lead_eq2 <= rescue_lead == TIME_W'(2);
+        d_lead_due <= rescue_lead[TIME_W-1] | (rescue_lead <= TIME_W'(2));
         d_lead_eq3 <= rescue_lead == TIME_W'(3);
       end else begin
         d_onehot <= p_onehot;
@@ -357,10 +388,12 @@ module ers_release_step
         d_lead_eq0 <= due_lead == '0;
         d_lead_eq1 <= due_lead == TIME_W'(1);
         d_lead_eq2 <= due_lead == TIME_W'(2);
+        d_lead_due <= (due_lead[TIME_W-1] | (due_lead <= TIME_W'(2))) & ~prepare_void;
         d_lead_eq3 <= due_lead == TIME_W'(3);
       end
       d_mask_low <= p_mask[BANK_W-1:0];
       d_exam_row <= exam_row;
+      d_void <= ~rescue_load & prepare_void;
     end
   end
 
@@ -429,6 +462,7 @@ module ers_release_step
   logic                      q_upd_hit;
   logic                      q_upd_match;
   logic                      q_cancel;
+  logic                      q_consumed;
 
   assign sq_row = d_exam_row;
   assign own_bank = d_bank;
@@ -439,7 +473,8 @@ module ers_release_step
     q_own <= own_state;
     q_upd_hit <= upd_valid & (upd_idx == d_cache);
     q_upd_match <= upd_expected == d_seq;
-    q_cancel <= (e_consumed & |(e_onehot & d_onehot)) | |(consumed_last & d_onehot);
+    q_consumed <= (e_consumed & |(e_onehot & d_onehot)) | |(consumed_last & d_onehot);
+    q_cancel <= (e_consumed & |(e_onehot & d_onehot)) | |(consumed_last & d_onehot) | d_void;
   end
 
   // Pick exclusions: the entry that the last updates took, and the entries under decision and under
@@ -451,6 +486,8 @@ module ers_release_step
   // gap, is followed by another soon.
   logic [NQ_ENTRIES-1:0] consumed_last;
   logic                  decide_due;
+  logic                  prep_due;
+  logic                  decide_pending;
   logic                  wide_stops;
 
   always_ff @(posedge clk) begin
@@ -512,13 +549,14 @@ module ers_release_step
   // A wide gap whose examined slots show a reserved or held one, or whose own slot is not held, waits at
   // this decision, so it is excluded too; otherwise its next step may be picked now.
   assign wide_stops = (q_own != SLOT_HELD) | |(q_exam & blocked);
-  assign decide_due = d_valid & (~d_wide | wide_stops) & (d_lead_le0 | d_lead_eq1 | d_lead_eq2);
+  assign decide_due = d_valid & (~d_wide | wide_stops) & d_lead_due;
+  assign prep_due = p_valid & (p_soon | (p_near & p_twin & d_valid));
   // Every entry of the connection under preparation is excluded too when that entry is due and neither in
   // order nor the successor of the entry before it. Its decision may move the expected number after their
   // preparation, so their decisions would be taken again. The successor of an entry that is released is
   // decided with the update instead.
   assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
-                        ((p_valid & (p_soon | (p_near & p_twin & d_valid))) ? p_onehot : '0) |
+                        (prep_due ? p_onehot : '0) |
                         ((p_valid & p_soon & ~p_chain) ? fetch_same : '0);
 
   logic [1:0] time_moved;
@@ -560,6 +598,16 @@ module ers_release_step
   // decision updated the connection, only the in-order case is decided, and otherwise the entry is picked
   // again.
   logic retry_mark;
+
+  // the decided entry stays offered: not yet due, or its decision was dropped for the order
+  assign decide_pending = d_valid & ~d_rescue & ~q_consumed & (q_cancel | ~due_now);
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      f_behind_decided <= decide_due & decide_pending;
+      f_behind_prepared <= prep_due;
+    end
+  end
 
   assign gap_zero = q_upd_hit ? q_upd_match : d_gap_zero;
   assign retry = q_upd_hit & ~q_upd_match;
