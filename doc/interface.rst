@@ -253,12 +253,20 @@ The cells of one connection appear in sequence order, each at most once. A cell 
 (mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
 time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
 no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
-due time, and never earlier. Across connections the cells that are next in their connections are released in
-order of due time, and the order of equal due times is free. The order also holds when the timebase stops or steps
+due time, and never earlier. A cell enters the near queue at most 47 ns before its due time. Across connections
+the cells that are next in their connections and in the near queue are released in order of due time, and the
+order of equal due times is free. The order also holds when the timebase stops or steps
 forward while release decisions are in flight. A cell that waits for a missing number of its own
 connection can be released after younger cells of other connections. A release whose decision comes 2 ns or more after the due time
 (T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
+
+While the near queue is full, cells wait in the wheel and enter it as entries are freed, by wheel order rather than
+by due time. Of the cells of different connections that are due within 16 ns of the earliest waiting cell, or are
+already due, any can enter first, so such a cell can leave after younger cells. When every cell in the full near
+queue waits for a missing number of its connection, the rescue releases the next cell of the connection whose cell
+in the queue has the earliest due time. Which of several connections with the same earliest due time is rescued
+first is free.
 
 A cell that is missing when a later cell of its connection is due is given up. Its number is counted
 ``missing``, and a copy arriving after that is dropped as late.

@@ -666,6 +666,12 @@ under way. A cell enters the near queue at most 47 ns before its due time. At li
 due in such a horizon, and at the playout capacity 35, more than the 32 entries. The drainers then wait until
 entries leave, and since the queue holds the cells due first, the releases are not delayed.
 
+The waiting cells then enter in the drainers' order, which is the order of the lists in each bank and round robin
+over the banks. That follows the due time only to the fine bin, and a cell stored late into a due-now list, such as
+an expected cell that arrives after its successors, enters behind cells that were stored before it. Of the cells
+of different connections that are due within 16 ns of the earliest waiting cell, or already due, any can therefore
+enter first, and the order in which they leave is free.
+
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
 was full, a staged cell
 takes the entry in P+8 when its connection is cached, and in P+11 at the earliest when it needs a fill. The
@@ -773,7 +779,9 @@ A release whose decision finds T - due >= 2, more than one slot after its due ti
 Rescue
 ------
 
-When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. The
+When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. It
+takes the entry with the earliest due time, and of equal due times the one inserted first, which follows the
+cells' arrival over the links, so which connection of equal due times is rescued first is free. The
 release step computes the picked connection's expected slot from the cache and reads its descriptor through the
 bank's descriptor port at the highest priority. No entry is picked from then until the rescue's decision. When
 the descriptor holds the expected connection and number, the rescue takes the place of a prepared pick in the

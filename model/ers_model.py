@@ -14,6 +14,7 @@ NQ_ENTRIES = 32
 CELL_BEATS = 10
 EARLY_LIMIT_NS = 8191
 COARSE_BINS = 32
+FINE_BIN_NS = 16
 LATE_LIMIT_NS = 1
 NUM_BANKS = 4
 SLOTS = 256 * NUM_BANKS
@@ -247,6 +248,9 @@ class Timing:
     credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
+    # The order is free among entries of equal due time that the rescue can take, and among cells of different
+    # connections that wait in the wheel for a full near queue. A variant takes the rank-th of them, oldest first.
+    rank: int = 0
 
     @property
     def slot_ns(self):
@@ -487,8 +491,17 @@ class Slice:
         if self.refcount[conn] == 0:
             self.table_stored[conn] = self.table[conn].expected
         if self.overflow:
+            # the next cell of a connection, among those due within a fine bin of the first or already due
             self.overflow.sort(key=lambda other: other["due"])
-            item = self.overflow.pop(0)
+            now = self.T(self.attribution.now)
+            first = self.overflow[0]["due"]
+            heads = []
+            for other in self.overflow:
+                near = other["due"] - first < FINE_BIN_NS or other["due"] <= now
+                if near and all(head["cell"].conn != other["cell"].conn for head in heads):
+                    heads.append(other)
+            item = heads[self.timing.rank % len(heads)]
+            self.overflow.remove(item)
             self.schedule(self.attribution.now + self.refill_ns, 4, "refill", item)
 
     def refill(self, item):
@@ -580,7 +593,9 @@ class Slice:
         self.set_expected(cell.conn, entry.expected + 1)
 
     def rescue(self, t, now):
-        oldest = min(self.queue, key=lambda other: (other["due"], other["order"]))
+        first = min(item["due"] for item in self.queue)
+        tied = sorted((item for item in self.queue if item["due"] == first), key=lambda other: other["order"])
+        oldest = tied[self.timing.rank % len(tied)]
         conn = oldest["cell"].conn
         entry = self.table[conn]
         slot = entry.slot(entry.expected)

@@ -362,7 +362,10 @@ class Run:
 
 # model runs
 
-VARIANTS = [("low", 0), ("high", 0), ("mixed", 1), ("mixed", 2), ("mixed", 3), ("mixed", 4), ("mixed", 5)]
+# timing mode, seed and order rank; the timing extremes are taken again with each other choice of a free order
+VARIANTS = [("low", 0, 0), ("high", 0, 0), ("mixed", 1, 0), ("mixed", 2, 0), ("mixed", 3, 0), ("mixed", 4, 0),
+            ("mixed", 5, 0)]
+VARIANTS += [(mode, 0, rank) for rank in range(1, 7) for mode in ("low", "high")]
 
 
 def pick(mode, rng, low, high):
@@ -393,9 +396,9 @@ def wire_fate(run, cell, mode, rng):
     return True, 0
 
 
-def simulate(run, mode, seed):
+def simulate(run, mode, seed, rank):
     rng = random.Random(seed * 7919 + len(run.name))
-    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed)
+    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank)
     slice_model = Slice(run.timebase, timing, enable=True)
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
@@ -565,7 +568,7 @@ def variant_totals(run, models, t_ns, terms):
 
 
 def evaluate(run):
-    models = [simulate(run, mode, seed) for mode, seed in VARIANTS]
+    models = [simulate(run, mode, seed, rank) for mode, seed, rank in VARIANTS]
     releases = expected_releases(run, models)
     checks = []
     for t_ns, group in run.checkpoints:

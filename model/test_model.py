@@ -157,6 +157,37 @@ def test_burst_leaves_one_per_slot():
     assert abs(span - 63 * slice_model.timing.slot_ns) < 1e-6
 
 
+def test_the_rescue_takes_each_of_equal_due_times_by_its_rank():
+    rescued = set()
+    for rank in range(3):
+        slice_model = Slice(Timebase(1000), Timing(mode="low", rank=rank))
+        for conn in range(3):
+            slice_model.configure(conn, Entry(1, 8 * conn, 3, 0, 100))
+            slice_model.slots[8 * conn] = (model.HELD, cell(conn + 1, conn, 0, 895, 900.0))
+            waiting = cell(conn + 11, conn, 1, 901, 900.0)
+            slice_model.queue.append({"cell": waiting, "slot": 8 * conn + 1, "due": 1001, "wait": True, "order": conn})
+        slice_model.rescue(1010.0, 1010)
+        assert len(slice_model.releases) == 1
+        rescued.add(slice_model.releases[0].cell.conn)
+    assert rescued == {0, 1, 2}
+
+
+def test_a_full_queue_refills_any_connection_due_within_a_fine_bin():
+    taken = []
+    for rank in range(4):
+        slice_model = Slice(Timebase(1000), Timing(mode="low", rank=rank))
+        leaving = {"cell": cell(1, 9, 0, 900, 900.0), "slot": 0, "due": 1000, "wait": False, "order": 0}
+        slice_model.queue.append(leaving)
+        slice_model.refcount[9] = 1
+        slice_model.table[9] = Entry(1, 0, 3, 0, 100)
+        for tag, (conn, seq, due) in enumerate(((1, 0, 1100), (1, 1, 1101), (2, 0, 1110), (3, 0, 1116))):
+            slice_model.overflow.append({"cell": cell(tag + 2, conn, seq, due - 100, 900.0), "due": due})
+        slice_model.remove(leaving)
+        item = slice_model.events[0][4]
+        taken.append((item["cell"].conn, item["cell"].seq))
+    assert taken == [(1, 0), (2, 0), (1, 0), (2, 0)]
+
+
 def test_timebase_hold_and_step():
     timebase = Timebase(100)
     timebase.set(50.0, 150, 0)
