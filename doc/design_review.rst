@@ -303,13 +303,20 @@ The status is that of the slice testbench at the RTL freeze (``068ab65``), in wh
      - four-state reset simulation of both levels, ``test=reset_link``
      - covered
    * - G1
-     - From random start states the memories' power-up contents move the testbench's epoch, and at most epochs
-       ``test=burst`` fails: a pick in flight across a timebase step is released ahead of an older entry, and
-       rescues of entries with equal due times follow the links' arrival order, which the reference windows
-       allow in one order only. The run also fails from the default state when its epoch is moved.
+     - From random start states the connection table's power-up entries, many of them enabled, had the
+       testbench's configuration writes refused, and each refusal added about 1 us of ring work, so the epoch
+       moved in steps of 1 us (10 to 33 us over 12 starts). At most epochs ``test=burst`` failed. A pick taken
+       while an older entry was excluded as due at its decision was released first when the timebase stepped,
+       and the rescue among five connections of equal earliest due time, and the refill after it, followed the
+       links' arrival and the drainers' order, which the reference windows allowed in one order only.
      - medium
-     - None yet. Either the release step keeps due order for a pick in flight at a timebase step, or the
-       specification states that order holds only up to the pipeline depth there, and the reference model
-       takes every arrival order of equal due times.
-     - gate-level runs of ``test=burst`` from random start states
+     - The testbench configures a connection by a read, a disabling write and a write, whatever the table holds,
+       as the interface specification now prescribes. A decision is dropped when one of the two entries excluded
+       at its pick is older and stays offered after its own decision (RTL ``b9fbcc1``, 190 cells more in a
+       synthesis of the release step alone). The order of due times holds across a stopped or stepping timebase,
+       while the rescue's choice among equal due times and the refill order of a full near queue within 16 ns
+       are free, and the reference model's variants take each choice.
+     - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
+       ``+epoch_us=30`` to ``65`` (33 of 36 pass, the other three 3.0 ns past one window after the rescue);
+       gate-level runs of ``test=burst``
      - open

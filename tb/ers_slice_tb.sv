@@ -929,8 +929,17 @@ module ers_slice_tb;
         RING_TABLE_RESET: table_write_reset(addr[9:0], data, int'(expect_value[15:0]),
                                             longint'(expect_value[63:32]), flags[RESET_CORE]);
         RING_EPOCH: begin
+          int epoch_us;
           ring_drain();
           at = (($time + 100000) / 1000000 + 1) * 1000000;
+          // +epoch_us=N moves the epoch later, to N us, so that a run can be repeated at other phases
+          if ($value$plusargs("epoch_us=%d", epoch_us)) begin
+            if (longint'(epoch_us) * 1000000 < at) begin
+              fail($sformatf("+epoch_us=%0d is before the configuration ends (%0d us)", epoch_us, at / 1000000));
+            end else begin
+              at = longint'(epoch_us) * 1000000;
+            end
+          end
           #(at - $time);
           @(negedge core_clk);
           timebase_start = $time;

@@ -33,7 +33,7 @@ RTL freeze), unless a row says otherwise.
 | link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
 | testbench, 12 runs | all pass | 8 pass, 4 fail (macro, reconfig, reset_core, reset_all) | open: `signoff/pending` |
 | coverage | 90% of lines and branches | not measured by the command while a run fails; over the 6 runs that passed when it was measured, slice 99.3% and 98.0%, receiver 100% and 100% | open |
-| mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts | open |
+| mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts, which passes on RTL since the fix of design review G1 and has not been run at gate level since | open |
 | equivalence, routed netlists to RTL | proved | both levels proved (slice in about 30 s) | met |
 | scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice and 3 of the receiver pass; no unknown output at either level | met |
 | standard cells, top | about 85,000 | 108,646 synthesized at `NUM_BANKS` = 4 | open: above the estimate |
@@ -68,7 +68,8 @@ Open at this commit:
 - testbench runs macro (its connections run in step, so the cells due together come from one bank's
   drainer), reconfig, reset_core and reset_all (releases up to 16 ns past their window after a ring or core
   reset), and with them coverage, mutants and the gate-level runs;
-- `test=burst` fails from most random start states (design review G1);
+- `test=burst` from random start states passes on RTL since the fix of design review G1 and waits for gate-level runs on
+  netlists of that RTL;
 - the cell count, 108,646 at four banks against the planned 85,000, of which the scheduler is about 52,000.
 
 ## Building and testing
