@@ -255,11 +255,20 @@ The cells of one connection appear in sequence order, each at most once. A cell 
 (mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
 time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
 no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
-due time, and never earlier. Across connections the cells that are next in their connections are released in
-order of due time, and the order of equal due times is free. A cell that waits for a missing number of its own
+due time, and never earlier. A cell enters the near queue at most 47 ns before its due time. Across connections
+the cells that are next in their connections and in the near queue are released in order of due time, and the
+order of equal due times is free. The order also holds when the timebase stops or steps
+forward while release decisions are in flight. A cell that waits for a missing number of its own
 connection can be released after younger cells of other connections. A release whose decision comes 2 ns or more after the due time
 (T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
 late, and never lost.
+
+While the near queue is full, cells wait in the wheel and enter it as entries are freed, by wheel order rather than
+by due time. Of the cells of different connections that are due within 16 ns of the earliest waiting cell, or are
+already due, any can enter first, so such a cell can leave after younger cells. When every cell in the full near
+queue waits for a missing number of its connection, the rescue releases the next cell of the connection whose cell
+in the queue has the earliest due time. Which of several connections with the same earliest due time is rescued
+first is free.
 
 A cell that is missing when a later cell of its connection is due is given up. Its number is counted
 ``missing``, and a copy arriving after that is dropped as late.
@@ -279,7 +288,8 @@ Timebase
 
 ``timebase`` counts nanoseconds modulo 2^24. It is registered once at the port. In normal use it is monotonic
 and advances by 0 or 1 per core cycle. A jump mis-times releases and can drop cells as early or late, but it
-never releases a cell twice or out of order.
+never releases a cell twice or out of sequence order. Cells that are in the near queue at a forward jump of D ns
+keep their order of due time, and a cell that enters it after the jump can leave ahead of them for up to D ns.
 
 Register ring
 =============
@@ -429,6 +439,13 @@ in the near queue.
 A connection is therefore enabled or disabled by a read of its entry and a write of the same entry with the
 enable bit changed. Its window, size, offset and expected number change only after it has been disabled and its
 cells have left, and a refused write may be repeated.
+
+The table's contents after power-up are undefined, so an entry that was never written can read as enabled, with
+any window, and a write that changes it would be refused. A cell is classified with its connection's entry as
+stored, so every connection that can receive cells must be written before the global enable is set. Software
+configures a connection by reading its entry, writing the same entry back with the enable bit cleared, which is
+never refused, and then writing the new entry. The sequence takes the same ring packets whatever the power-up
+contents are.
 
 Counters
 --------

@@ -675,6 +675,12 @@ under way. A cell enters the near queue at most 47 ns before its due time. At li
 due in such a horizon, and at the playout capacity 35, more than the 32 entries. The drainers then wait until
 entries leave, and since the queue holds the cells due first, the releases are not delayed.
 
+The waiting cells then enter in the drainers' order, which is the order of the lists in each bank and round robin
+over the banks. That follows the due time only to the fine bin, and a cell stored late into a due-now list, such as
+an expected cell that arrives after its successors, enters behind cells that were stored before it. Of the cells
+of different connections that are due within 16 ns of the earliest waiting cell, or already due, any can therefore
+enter first, and the order in which they leave is free.
+
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
 was full, a staged cell
 takes the entry in P+8 when its connection is cached, and in P+11 at the earliest when it needs a fill. The
@@ -715,6 +721,16 @@ The last exclusion is needed because such a decision can move the connection's e
 entries were prepared, and their decisions would then be taken again. The successor of a released entry is
 decided with the update forwarded instead. When offered entries exist and none is picked, the next pick takes
 the offered entry with the lowest index. No entry is picked during a rescue, as given under *Rescue*.
+
+An entry excluded as due at its decision is found not yet due there when the timebase stops, and a pick made
+while it was excluded may have taken a younger entry, which a forward step of the timebase would then release
+first. The decision of a picked entry is therefore dropped, and the entry picked again, when one of the two
+entries excluded at its pick, under decision or under preparation, has an earlier due time and stays offered
+after its own decision, either not yet due or dropped in turn. The fetch stage compares the picked entry's due
+time with those two, and the prepare stage registers the result with the outcome of the decision in its cycle, so
+the drop reaches the decision through the query stage's cancel and the pick gains no logic. An entry whose
+decision is dropped is not excluded from the pick in its decision cycle, so that it is picked again at once and
+the entry behind it is not dropped as well. Equal due times drop nothing, since their order is free.
 
 An entry's wait bit is cleared when a cell of its connection is stored or abandoned, when another entry of its
 connection is inserted, and when its connection's expected number is updated.
@@ -772,7 +788,9 @@ A release whose decision finds T - due >= 2, more than one slot after its due ti
 Rescue
 ------
 
-When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. The
+When the near queue is full and every entry waits, the next pick is made over every entry, waiting or not. It
+takes the entry with the earliest due time, and of equal due times the one inserted first, which follows the
+cells' arrival over the links, so which connection of equal due times is rescued first is free. The
 release step computes the picked connection's expected slot from the cache and reads its descriptor through the
 bank's descriptor port at the highest priority. No entry is picked from then until the rescue's decision. When
 the descriptor holds the expected connection and number, the rescue takes the place of a prepared pick in the
@@ -1268,7 +1286,9 @@ may fall at most one coarse period behind. The rescue, retire and age matrix are
 only, the coarse wheel with one connection only, and cache reallocation without multicast copies. The message
 model has no ingress sequence restart, so its restarts behind the window come from duplicates only. Neither
 model has the tail appends of the wheel lists and their fixups, which came later, so the link fixup and its
-descriptor-port priority are not checked by them.
+descriptor-port priority are not checked by them. Both pick and decide in one slot without the pick's pipeline
+and its exclusions, so the drop of a decision that would overtake an older entry is checked by the testbench
+alone.
 
 Size
 ====

@@ -362,7 +362,10 @@ class Run:
 
 # model runs
 
-VARIANTS = [("low", 0), ("high", 0), ("mixed", 1), ("mixed", 2), ("mixed", 3), ("mixed", 4), ("mixed", 5)]
+# timing mode, seed and order rank; the timing extremes are taken again with each other choice of a free order
+VARIANTS = [("low", 0, 0), ("high", 0, 0), ("mixed", 1, 0), ("mixed", 2, 0), ("mixed", 3, 0), ("mixed", 4, 0),
+            ("mixed", 5, 0)]
+VARIANTS += [(mode, 0, rank) for rank in range(1, 7) for mode in ("low", "high")]
 
 # The first cell of each connection accepted after a global enable is written heads the gap of the cells dropped
 # before it, and its release waits for the skips of that gap. Which cell that is follows the time at which the
@@ -421,9 +424,9 @@ def header_error_counted(run, cell, alive, mode):
     return False
 
 
-def simulate(run, mode, seed, enable_share=None):
+def simulate(run, mode, seed, rank=0, enable_share=None):
     rng = random.Random(seed * 7919 + len(run.name))
-    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed)
+    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank)
     slice_model = Slice(run.timebase, timing, enable=True)
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
@@ -564,10 +567,7 @@ def expected_releases(run, models):
 def standard_terms():
     checks = []
     for name, number in COUNTERS.items():
-        if name == "table_refused":
-            checks.append(("table_refused less the refusals of power-up entries", {number: 1, 37: -1}))
-        else:
-            checks.append((name, {number: 1}))
+        checks.append((name, {number: 1}))
     for link in range(model.LINKS):
         checks.append((f"credits{link}", {model.QUANTITY_CREDIT0 + link: 1}))
     checks.append(("words", {model.QUANTITY_WORDS: 1}))
@@ -605,9 +605,9 @@ def variant_totals(run, models, t_ns, terms):
 
 
 def evaluate(run):
-    models = [simulate(run, mode, seed) for mode, seed in VARIANTS]
+    models = [simulate(run, mode, seed, rank) for mode, seed, rank in VARIANTS]
     if run.enables:
-        models += [simulate(run, "high", 0, share) for share in ENABLE_SHARES]
+        models += [simulate(run, "high", 0, 0, share) for share in ENABLE_SHARES]
     releases = expected_releases(run, models)
     checks = []
     for t_ns, group in run.checkpoints:

@@ -33,7 +33,7 @@ RTL freeze), unless a row says otherwise.
 | link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
 | testbench, 12 runs | all pass | 11 pass, macro fails (bench check at `6a82dda`) | open: `signoff/pending` |
 | coverage | 90% of lines and branches | not measured by the command while a run fails; over the 6 runs that passed when it was measured, slice 99.3% and 98.0%, receiver 100% and 100% | open |
-| mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts | open |
+| mutants, gate-level runs | as specified | mutants not drawn while a run fails; gate-level runs pass except the 4 failing runs and `test=burst` from random starts, which passes on RTL since the fix of design review G1 and has not been run at gate level since | open |
 | equivalence, routed netlists to RTL | proved | both levels proved (slice in about 30 s) | met |
 | scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice and 3 of the receiver pass; no unknown output at either level | met |
 | standard cells, top | about 85,000 | 108,646 synthesized at `NUM_BANKS` = 4 | open: above the estimate |
