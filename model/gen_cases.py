@@ -1060,6 +1060,34 @@ def run_macro():
     return finish(run)
 
 
+def high_window(run, high=30):
+    """A 256-slot window over the top rows of every bank: a window-empty test that rests on one row, then every
+    slot held at once."""
+    # configured once the traffic before has left, since a power-up entry's window may hold its cells
+    run.wait_until(max(quiet_after(run, 50.0), run.ring_clock_ns))
+    entry = Entry(1, 768, 8, 248, 1500)
+    run.entries[high] = entry.copy()
+    run.next_seq[high] = entry.expected
+    run.configure(high, entry)
+    offset = entry.offset
+    t = run.ring_clock_ns + 100.0
+
+    # one held cell in row 254 (slots 1016 to 1019) and a cell beyond the window, which must be dropped
+    held = send_ending(run, 0, t, high, run.T(t) + 400 - offset)
+    send_ending(run, 1, t + 30.0, high, run.T(t + 30.0) + 400 - offset, seq=held.seq + 256 + 8)
+
+    # every slot of the window held at once, then copies of the cells in the top row of each bank
+    t = quiet_after(run, 50.0)
+    first_due = run.T(t) + 700
+    cells = [send_ending(run, index % 4, t + 2.5 * index, high, first_due + 3 * index - offset)
+             for index in range(256)]
+    for index, cell in enumerate(cells[-16:]):
+        send_ending(run, (index + 1) % 4, t + 650.0 + 2.5 * index, high, cell.timestamp, seq=cell.seq, tag=cell.tag,
+                    backwards=True)
+    run.notes.append("a 256-slot window at slot 768: a window-empty test on row 254, every slot held and "
+                     "duplicates in the top rows")
+
+
 def run_overrun():
     run = Run("overrun", 6, timebase_start=0xFFE000)
     overrun = 12
@@ -1106,6 +1134,8 @@ def run_overrun():
     t = quiet_after(run, 50.0)
     for index in range(6):
         send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+
+    high_window(run)
 
     # the connections' expected numbers written back to the table
     t_check = quiet_after(run, 200.0)
