@@ -1088,6 +1088,36 @@ def high_window(run, high=30):
                      "duplicates in the top rows")
 
 
+def fifo_overflow(run, links, count=8):
+    """Links into a core clock of a quarter rate together, with the global enable off: each FIFO overflows, and
+    every cell either leaves as a drop with its credit or is cut with one framing error."""
+    run.enable(False, run.ring_clock_ns + 100.0)
+    t_slow = run.ring_clock_ns + 100.0
+    run.core_clock(t_slow, 4000)
+    for link in links:
+        cycle = run.link_cycle_at(link, t_slow + 20.0)
+        for index in range(count):
+            run.send(link, cycle + model.CELL_BEATS * index, 0, 100 * link + index, run.T(t_slow) - 100,
+                     flags=CELL_UNMODELLED)
+    run.core_clock(t_slow + 20.0 + 10.0 * count + 40.0, 0)
+    checks = []
+    every = {COUNTERS["drop_disabled"]: 1}
+    for link in links:
+        frame = COUNTERS[f"frame_error{link}"]
+        credit = model.QUANTITY_CREDIT0 + link
+        sent = model.QUANTITY_SENT0 + link
+        every[frame] = 1
+        every[sent] = -1
+        checks.append((f"sent{link} with the section's cells", {sent: 1}, count, count))
+        checks.append((f"frame_error{link} with at least one overflow", {frame: 1}, 1, count))
+        checks.append((f"credits{link} + frame_error{link} - sent{link}", {credit: 1, frame: 1, sent: -1}, 0, 0))
+    checks.append(("drop_disabled + frame_error - sent over the links", every, 0, 0))
+    checks.append(("words", {model.QUANTITY_WORDS: 1}, 0, 0))
+    run.checkpoint_only(quiet_after(run), checks)
+    run.end_ns = run.ring_clock_ns + 300.0
+    run.notes.append("FIFO overflows of every link together with the core clock at 4 ns and the enable off")
+
+
 def run_overrun():
     run = Run("overrun", 6, timebase_start=0xFFE000)
     overrun = 12
@@ -1143,7 +1173,9 @@ def run_overrun():
     for conn in [overrun] + long_loss:
         run.table_check(conn)
     run.notes.append("window overrun of a 16-slot window, losses of up to 65,535 numbers")
-    return finish(run, run.ring_clock_ns + 100.0)
+    finish(run, run.ring_clock_ns + 100.0)
+    fifo_overflow(run, range(model.LINKS))
+    return run
 
 
 def run_span():
