@@ -1401,6 +1401,19 @@ def run_reset_all():
     return finish(run)
 
 
+def core_reset_status(run, length_ns=300.0):
+    """STATUS shows the core in reset while core_rst_n is held, and no longer once the ring has seen it end."""
+    t = run.ring_clock_ns + 100.0
+    run.wait_until(t)
+    run.reset(["core"], t + 10.0, int(length_ns * 1000))
+    run.wait_until(t + 60.0)
+    run.ring_read(ADDR_STATUS, 0x4, 0x4)
+    run.wait_until(t + 10.0 + length_ns + 40.0)
+    run.ring_read(ADDR_STATUS, 0x0, 0x4)
+    run.end_ns = run.ring_clock_ns + 300.0
+    run.notes.append("STATUS read for the core in reset during a core reset of 300 ns and after it")
+
+
 def run_errors():
     run = Run("errors", 12, timebase_start=0xABC000)
     conns = [800, 801, 802, 803]
@@ -1536,6 +1549,7 @@ def run_errors():
     ])
     run.end_ns = run.ring_clock_ns + 300.0
     run.notes.append("a FIFO overflow of link 0 with the core clock at 4 ns")
+    core_reset_status(run)
     return run
 
 
