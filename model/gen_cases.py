@@ -888,6 +888,31 @@ def run_workload():
     return finish(run)
 
 
+def unordered_sort(run, conns, first=28, second=19, count=31):
+    """Near-queue entries of which none is in order, each its connection's next cell but one, made eligible
+    together by a timebase step of 40 ns under a held timebase, so that the pick chooses among entries that it
+    does not prefer. Each leaves once with one missing number, in an order that is free. Entries are taken in
+    arrival order, and entry `first` is due just before entry `second`, with eligible entries behind them."""
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    order = [entry for entry in range(count) if entry not in (first, second)]
+    run.rng.shuffle(order)
+    rank = 2 * count // 3
+    order[rank:rank] = [first, second]
+    lead = {entry: position + 1 for position, entry in enumerate(order)}
+    for index in range(count):
+        conn = conns[index]
+        seq = run.next_seq[conn] + 1
+        run.next_seq[conn] = seq + 1
+        send_ending(run, index % 4, t_hold + 40.0 + 10.0 * index, conn,
+                    value + lead[index] - run.entries[conn].offset, seq=seq)
+    run.run_timebase(t_hold + 40.0 + 10.0 * count + 100.0, value + 40)
+    run.notes.append(f"{count} near-queue entries, none of them in order, made eligible at once by a timebase step")
+
+
 def run_burst():
     run = Run("burst", 2, timebase_start=0x3FFC00)
     conns = list(range(32))
@@ -935,6 +960,7 @@ def run_burst():
                     seq=expected_seq[conn], backwards=True)
     run.run_timebase(t_late + 100.0, value)
     run.notes.append("a full near queue of waiting entries released by the rescue")
+    unordered_sort(run, conns)
     return finish(run)
 
 
