@@ -899,6 +899,31 @@ def run_workload():
     return finish(run)
 
 
+def unordered_sort(run, conns, first=28, second=19, count=31):
+    """Near-queue entries of which none is in order, each its connection's next cell but one, made eligible
+    together by a timebase step of 40 ns under a held timebase, so that the pick chooses among entries that it
+    does not prefer. Each leaves once with one missing number, in an order that is free. Entries are taken in
+    arrival order, and entry `first` is due just before entry `second`, with eligible entries behind them."""
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    order = [entry for entry in range(count) if entry not in (first, second)]
+    run.rng.shuffle(order)
+    rank = 2 * count // 3
+    order[rank:rank] = [first, second]
+    lead = {entry: position + 1 for position, entry in enumerate(order)}
+    for index in range(count):
+        conn = conns[index]
+        seq = run.next_seq[conn] + 1
+        run.next_seq[conn] = seq + 1
+        send_ending(run, index % 4, t_hold + 40.0 + 10.0 * index, conn,
+                    value + lead[index] - run.entries[conn].offset, seq=seq)
+    run.run_timebase(t_hold + 40.0 + 10.0 * count + 100.0, value + 40)
+    run.notes.append(f"{count} near-queue entries, none of them in order, made eligible at once by a timebase step")
+
+
 def run_burst():
     run = Run("burst", 2, timebase_start=0x3FFC00)
     conns = list(range(32))
@@ -946,6 +971,7 @@ def run_burst():
                     seq=expected_seq[conn], backwards=True)
     run.run_timebase(t_late + 100.0, value)
     run.notes.append("a full near queue of waiting entries released by the rescue")
+    unordered_sort(run, conns)
     return finish(run)
 
 
@@ -1071,6 +1097,64 @@ def run_macro():
     return finish(run)
 
 
+def high_window(run, high=30):
+    """A 256-slot window over the top rows of every bank: a window-empty test that rests on one row, then every
+    slot held at once."""
+    # configured once the traffic before has left, since a power-up entry's window may hold its cells
+    run.wait_until(max(quiet_after(run, 50.0), run.ring_clock_ns))
+    entry = Entry(1, 768, 8, 248, 1500)
+    run.entries[high] = entry.copy()
+    run.next_seq[high] = entry.expected
+    run.configure(high, entry)
+    offset = entry.offset
+    t = run.ring_clock_ns + 100.0
+
+    # one held cell in row 254 (slots 1016 to 1019) and a cell beyond the window, which must be dropped
+    held = send_ending(run, 0, t, high, run.T(t) + 400 - offset)
+    send_ending(run, 1, t + 30.0, high, run.T(t + 30.0) + 400 - offset, seq=held.seq + 256 + 8)
+
+    # every slot of the window held at once, then copies of the cells in the top row of each bank
+    t = quiet_after(run, 50.0)
+    first_due = run.T(t) + 700
+    cells = [send_ending(run, index % 4, t + 2.5 * index, high, first_due + 3 * index - offset)
+             for index in range(256)]
+    for index, cell in enumerate(cells[-16:]):
+        send_ending(run, (index + 1) % 4, t + 650.0 + 2.5 * index, high, cell.timestamp, seq=cell.seq, tag=cell.tag,
+                    backwards=True)
+    run.notes.append("a 256-slot window at slot 768: a window-empty test on row 254, every slot held and "
+                     "duplicates in the top rows")
+
+
+def fifo_overflow(run, links, count=8):
+    """Links into a core clock of a quarter rate together, with the global enable off: each FIFO overflows, and
+    every cell either leaves as a drop with its credit or is cut with one framing error."""
+    run.enable(False, run.ring_clock_ns + 100.0)
+    t_slow = run.ring_clock_ns + 100.0
+    run.core_clock(t_slow, 4000)
+    for link in links:
+        cycle = run.link_cycle_at(link, t_slow + 20.0)
+        for index in range(count):
+            run.send(link, cycle + model.CELL_BEATS * index, 0, 100 * link + index, run.T(t_slow) - 100,
+                     flags=CELL_UNMODELLED)
+    run.core_clock(t_slow + 20.0 + 10.0 * count + 40.0, 0)
+    checks = []
+    every = {COUNTERS["drop_disabled"]: 1}
+    for link in links:
+        frame = COUNTERS[f"frame_error{link}"]
+        credit = model.QUANTITY_CREDIT0 + link
+        sent = model.QUANTITY_SENT0 + link
+        every[frame] = 1
+        every[sent] = -1
+        checks.append((f"sent{link} with the section's cells", {sent: 1}, count, count))
+        checks.append((f"frame_error{link} with at least one overflow", {frame: 1}, 1, count))
+        checks.append((f"credits{link} + frame_error{link} - sent{link}", {credit: 1, frame: 1, sent: -1}, 0, 0))
+    checks.append(("drop_disabled + frame_error - sent over the links", every, 0, 0))
+    checks.append(("words", {model.QUANTITY_WORDS: 1}, 0, 0))
+    run.checkpoint_only(quiet_after(run), checks)
+    run.end_ns = run.ring_clock_ns + 300.0
+    run.notes.append("FIFO overflows of every link together with the core clock at 4 ns and the enable off")
+
+
 def run_overrun():
     run = Run("overrun", 6, timebase_start=0xFFE000)
     overrun = 12
@@ -1118,13 +1202,17 @@ def run_overrun():
     for index in range(6):
         send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
 
+    high_window(run)
+
     # the connections' expected numbers written back to the table
     t_check = quiet_after(run, 200.0)
     run.wait_until(t_check)
     for conn in [overrun] + long_loss:
         run.table_check(conn)
     run.notes.append("window overrun of a 16-slot window, losses of up to 65,535 numbers")
-    return finish(run, run.ring_clock_ns + 100.0)
+    finish(run, run.ring_clock_ns + 100.0)
+    fifo_overflow(run, range(model.LINKS))
+    return run
 
 
 def run_span():
@@ -1350,6 +1438,19 @@ def run_reset_all():
     return finish(run)
 
 
+def core_reset_status(run, length_ns=300.0):
+    """STATUS shows the core in reset while core_rst_n is held, and no longer once the ring has seen it end."""
+    t = run.ring_clock_ns + 100.0
+    run.wait_until(t)
+    run.reset(["core"], t + 10.0, int(length_ns * 1000))
+    run.wait_until(t + 60.0)
+    run.ring_read(ADDR_STATUS, 0x4, 0x4)
+    run.wait_until(t + 10.0 + length_ns + 40.0)
+    run.ring_read(ADDR_STATUS, 0x0, 0x4)
+    run.end_ns = run.ring_clock_ns + 300.0
+    run.notes.append("STATUS read for the core in reset during a core reset of 300 ns and after it")
+
+
 def run_errors():
     run = Run("errors", 12, timebase_start=0xABC000)
     conns = [800, 801, 802, 803]
@@ -1485,6 +1586,7 @@ def run_errors():
     ])
     run.end_ns = run.ring_clock_ns + 300.0
     run.notes.append("a FIFO overflow of link 0 with the core clock at 4 ns")
+    core_reset_status(run)
     return run
 
 
