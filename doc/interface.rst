@@ -403,7 +403,7 @@ Connection table entry
 The windows of different connections must not overlap, and a base that is not a multiple of its window size is a
 configuration error that the table write does not detect. The slot of sequence number s is base + (s mod size),
 and slot bits 1:0 select one of the four banks. Connections with windows of fewer than four slots must have their
-bases spread over the banks, since one bank plays out at most 0.3 cells/ns. The table is not cleared by any
+bases spread over the banks, since the slot mapping does not spread them. The table is not cleared by any
 reset.
 
 To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and

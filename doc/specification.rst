@@ -503,11 +503,55 @@ A cell in its bank costs at most five descriptor accesses:
      - 5
 
 A walk relinks to a list head and costs no fixup. A cell parked beyond the coarse span is walked twice and
-costs two accesses more. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75% of the four
-links' rate. Spread evenly over four banks, the links bring 0.1 cells/ns to each bank and use 33% of its
-descriptor macro. Windows of four or more slots are spread by the slot mapping. Connections with smaller
-windows must have their bases spread over the banks by software, which is a configuration rule of the slice,
-because a bank that takes more than 0.3 cells/ns falls behind in its walks.
+costs two accesses more. A bank has 1.5 cycles per ns. Spread evenly over four banks, the links bring 0.1
+cells/ns to each bank and use 33% of its descriptor macro.
+
+Load on one bank
+----------------
+
+Evenly spread load is not the worst case. Connections that run in step, such as constant-rate connections set
+up together, carry the same sequence numbers at the same times, and the slot mapping puts number k of every
+window of four or more slots in bank k mod 4, whatever the bases. Every cell that falls due in one interval then
+comes from one bank, at up to the links' 0.4 cells/ns. With N connections in step the interval lasts one
+sequence period of N / 0.4 ns, after which the next bank takes over. Every fine bin of such traffic lies in a
+single bank, so one bank alone must drain the whole line rate.
+
+The drainer therefore keeps two reads in flight, on two different lists (see *Walks*), and takes up to two
+cells every five cycles, 0.6 cells/ns. The worst load on one bank is the line rate with the store, drain and
+playout of that bank at once, which happens when the delay offset is a multiple of four sequence periods plus
+the drain lead. Its descriptor port then carries, per ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - access
+     - cycles per ns
+     - share of the port
+   * - store writes, even cycles
+     - 0.4
+     - 27%
+   * - playout reads, odd cycles
+     - 0.4
+     - 27%
+   * - drain reads
+     - 0.4
+     - 27%
+   * - left for walks and fixups
+     - 0.3
+     - 20%
+
+Fixups that find no port cycle stay queued, and a store that finds both fixups taken is pushed at the head of
+its list. That list then drains out of store order, which the near queue's age matrix puts right, since it
+orders entries by due time. The walks of a bank come 208 to 240 ns before its cells are due, when the bank is
+not draining unless N exceeds 74. The walker relinks a cell every eight cycles, so one coarse bin's share in one
+bank reaches the fine wheel in time while it holds at most 39 cells (312 cycles for 13 fine periods). With more
+than 39 connections in step whose delay offsets exceed the fine wheel's 480 ns, the last cells of each walk
+reach the due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*.
+
+Within those figures the concentration is independent of software. Connections with windows of fewer than four
+slots are not spread by the slot mapping, and their bases must be spread over the banks by software, which is a
+configuration rule of the slice.
 
 Playout scheduler
 =================
@@ -567,14 +611,15 @@ coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and 
 one when all of the following hold, and at most once in two cycles:
 
 * no bank has a cell in its bin,
-* no walker is about to write a cell into the bin after it (for C, also no walker holds a popped cell whose
-  target is still to be chosen),
+* no walker is about to write a cell into the second bin after it (for C, into the bin after it, and no walker
+  holds a popped cell whose target is still to be chosen),
 * no store insert is made in that cycle, and for C none in the cycle before,
 * it is not ahead of the timebase: T[23:4] - F >= -1 for F and T[23:8] - C >= 0 for C, both with the timebase of
   the cycle before.
 
-F can thus run up to two periods ahead of T[23:4]. Fine bin F+1 is opened at the earliest when T reaches period
-F-1, so a bin starts to drain 32 to 47 ns before its cells are due. The coarse pointer waits the cycle after a
+F can thus run up to two periods ahead of T[23:4]. The drainer takes bins F and F+1, and bin F+1 comes under
+the drainer at the earliest when T reaches period F-2, so a bin starts to drain 48 to 63 ns before its cells are
+due. The coarse pointer waits the cycle after a
 store, because a store may go to the bin under C before its walk and the bin shows as busy only once the store
 has reached its list. The conditions are registered, so a pointer that has moved waits a cycle for them to
 describe its new bin. When the walkers keep up, the pointers follow the timebase and the lists are those that
@@ -597,19 +642,19 @@ fd = due[23:4] - F (mod 2^20, signed) and cd = due[23:8] - C (mod 2^16):
 
    * - condition, first that applies
      - list
-   * - fd <= 0
+   * - fd <= 1
      - due-now input list of the bank
    * - 1 <= cd <= 31, or cd = 0 for a store while the walk of bin C has not been enabled
      - coarse bin due[12:8]
-   * - 1 <= fd <= 30
+   * - 2 <= fd <= 30
      - fine bin due[8:4]
    * - otherwise
      - park in coarse bin C-1
 
 A cell goes to the coarse wheel whenever its coarse bin is still to be walked, the bin under C included until
-its walk is about to begin. A walk never relinks into bin C. A walk whose rule chooses fine bin F+1 sends the
-cell to the due-now list instead, since F may move onto that bin at the end of the cycle that chooses the
-target.
+its walk is about to begin. A walk never relinks into bin C. Bin F+1 is drained along with bin F, so it takes no
+insert. A walk whose rule chooses fine bin F+2 sends the cell to the due-now list instead, since F may move at the
+end of the cycle that chooses the target, and bin F+2 then comes under the drainer.
 
 Coarse lists are pushed at the head, so a coarse list holds the newest cell first, and the walk's pops and
 pushes at the head turn it round again: a fine bin filled by a walk drains in store order. A store into a fine
@@ -620,7 +665,7 @@ link. Each bank queues two fixups. When both are taken, the store is pushed at t
 the list's order approximate but its links sound. The drainer does not read a list while a fixup of that list is
 queued.
 
-No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert past C
+No insert ever targets a list under a pointer. A fine insert is at least two bins past F, a coarse insert past C
 or into C before its walk, and the park bin C-1 is the bin walked last, which comes round again only after 31
 advances of C.
 The two due-now lists of a bank alternate. Inserts go to the input list while the drainer takes the other, and
@@ -646,10 +691,18 @@ and rewrites the whole descriptor with the target's head as its link. A walk wri
 store push in its bank, with a link sampled in the cycle before. The walker has one cell in flight, so a step
 takes eight cycles when the port is free.
 
-The drainer takes the due-now drain list first and then fine bin F once both due-now lists are empty. It reads
-the head descriptor, pops it when the data returns, and keeps up to two drained cells in hold registers until the
-near queue takes them. One read is in flight at a time, since each needs the link of the one before, so the
-drainer takes a cell every five cycles when the port is free, 0.3 cells/ns per bank.
+The drainer takes three lists: the due-now drain list, fine bin F once both due-now lists are empty, and fine bin
+F+1. It reads a list's head descriptor, pops it when the data returns, and keeps drained cells in hold registers
+until the near queue takes them. A list has one read in flight at a time, since each read needs the link of the
+one before, but the drainer keeps two reads in flight on two different lists. A new read takes the first list
+in the order above that holds a cell, has no read in flight and no queued fixup. A read is made only while the
+hold registers have room for it and for the read already in flight. A list takes a cell every five cycles when
+the port is free, so the drainer takes 0.6 cells/ns from two lists. A read of bin F+1 is made only while the near
+queue holds at most 24 cells, so that the cells of bin F and the due-now list, which fall due first, always find
+room there.
+
+A read on bin F+1 that is in flight when F moves completes on the same list, which is then bin F. Each read
+records its list, and its pop updates that list.
 
 The walk of coarse bin C can start when F reaches 16C - 13, 208 to 240 ns before the bin's period begins,
 depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 26 in each of the four
@@ -671,9 +724,10 @@ connection's cache index, an in-order bit and a 6-bit count of the nanoseconds t
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
 cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
 acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
-under way. A cell enters the near queue at most 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall
-due in such a horizon, and at the playout capacity 35, more than the 32 entries. The drainers then wait until
-entries leave, and since the queue holds the cells due first, the releases are not delayed.
+under way. A cell enters the near queue at most 63 ns before its due time. At line rate 0.4 x 63 = 25 cells fall
+due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait until
+entries leave. Since bin F+1 is read only while the queue holds at most 24 cells, the queue holds the cells due
+first, and the releases are not delayed.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
 was full, a staged cell
@@ -1644,7 +1698,7 @@ Budgets
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
-     - 19 entries at line rate for a 47-ns horizon, 32 in all
+     - 25 entries at line rate for a 63-ns horizon, 32 in all
    * - link FIFO, two cell buffers per link
      - 4 of 16 entries at worst
    * - credit counter
