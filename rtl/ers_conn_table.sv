@@ -30,20 +30,22 @@ module ers_conn_table
 
   logic [3:0] busy_entry;
   logic [3:0] busy_wb;
-  logic [3:0] busy_fill;
+  logic [3:0] busy_read;
 
-  // per macro arbitration
+  // Per macro arbitration. The classifier's read goes ahead of a cache fill, because a read that waits
+  // holds up the links' cells, while a fill that waits only delays a cell that is still well ahead of its
+  // due time.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       busy_entry[m] = entry_write && (entry_write_conn[1:0] == 2'(m));
       busy_wb[m] = busy_entry[m] || (wb_request && (wb_conn[1:0] == 2'(m)));
-      busy_fill[m] = busy_wb[m] || (fill_request && (fill_conn[1:0] == 2'(m)));
+      busy_read[m] = busy_wb[m] || (read_request && (read_conn[1:0] == 2'(m)));
     end
   end
 
   assign wb_grant = wb_request && !busy_entry[wb_conn[1:0]];
-  assign fill_grant = fill_request && !busy_wb[fill_conn[1:0]];
-  assign read_grant = read_request && !busy_fill[read_conn[1:0]];
+  assign read_grant = read_request && !busy_wb[read_conn[1:0]];
+  assign fill_grant = fill_request && !busy_read[fill_conn[1:0]];
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic access;
@@ -76,10 +78,10 @@ module ers_conn_table
     always_ff @(posedge clk) begin
       if (wr_valid[m]) begin
         access_row <= wr_row[m];
-      end else if (take_fill) begin
-        access_row <= fill_conn[CONN_W-1:2];
-      end else begin
+      end else if (take_read) begin
         access_row <= read_conn[CONN_W-1:2];
+      end else begin
+        access_row <= fill_conn[CONN_W-1:2];
       end
       access_wdata <= wr_data[m];
     end

@@ -21,8 +21,8 @@ module ers_insert_rule
   assign fine_dist = due_period - fine_ptr;
   assign coarse_dist = due_period[19:4] - coarse_ptr;
 
-  // the bin under the drainer and every bin behind it go to the due-now list
-  assign fine_due = fine_dist[19] | (fine_dist == 20'd0);
+  // the two bins under the drainer and every bin behind them go to the due-now list
+  assign fine_due = fine_dist[19] | (fine_dist[19:1] == 19'd0);
   assign fine_fits = (fine_dist[19:5] == 15'd0) & (fine_dist[4:0] != 5'd31);
   // the bin under the coarse pointer takes cells until its walk is about to begin
   assign coarse_fits = (coarse_dist[15:5] == 11'd0) & ((coarse_dist[4:0] != 5'd0) | coarse_open);

@@ -41,6 +41,7 @@ module ers_near_queue
   input  logic                              wake_valid,
 
   output logic                              rescue_cond,
+  output logic                              room_ahead,
   output logic                              empty
 );
 
@@ -50,7 +51,7 @@ module ers_near_queue
   logic [NQ_ENTRIES-1:0] due_passed;
   logic [NQ_ENTRIES-1:0] in_order;
   logic [NQ_ENTRIES-1:0] due_close;
-  logic [5:0]            entry_lead [NQ_ENTRIES];
+  logic [6:0]            entry_lead [NQ_ENTRIES];
   logic [CONN_W-1:0]     entry_conn [NQ_ENTRIES];
   logic [SEQ_W-1:0]      entry_seq [NQ_ENTRIES];
   logic [TIME_W-1:0]     entry_due [NQ_ENTRIES];
@@ -78,7 +79,7 @@ module ers_near_queue
   logic [PLANE_W-1:0]    ins_plane;
   logic [NQ_W-1:0]       ins_cache;
   logic                  ins_update;
-  logic [5:0]            ins_count_taken;
+  logic [6:0]            ins_count_taken;
 
   logic [5:0] used;
   logic       room;
@@ -202,9 +203,11 @@ module ers_near_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       used <= '0;
+      room_ahead <= 1'b0;
       freed <= 1'b0;
     end else begin
       used <= used + 6'(ins_valid) - 6'(freed);
+      room_ahead <= used <= 6'd15;
       freed <= |dec_free;
     end
   end
@@ -223,22 +226,22 @@ module ers_near_queue
     assign ins_older[k] = difference[TIME_W-1];
   end
 
-  // Each entry counts down the nanoseconds to its due time, from at most 63, as the timebase moves
+  // Each entry counts down the nanoseconds to its due time, from at most 127, as the timebase moves
   // (by at most one a cycle). The count of a staged cell is taken a cycle ahead of its insert. Entries are
   // offered to the pick from 6 ns before their due time by the delayed timebase copy, which covers the
   // count's own lag and the four cycles from pick to decision. The count is only a hint: the decision
   // itself compares the full due time with the timebase, so a count that is off after a jump of the
   // timebase mis-times a pick but never a release.
   logic [TIME_W-1:0] stage_lead;
-  logic [5:0]        stage_count;
-  logic [5:0]        ins_count;
+  logic [6:0]        stage_count;
+  logic [6:0]        ins_count;
   logic              now_parity;
   logic              now_moved;
 
   assign stage_lead = stage_due[stage_head] - now;
-  assign stage_count = stage_lead[TIME_W-1] ? 6'd0 : ((stage_lead[TIME_W-2:6] != '0) ? 6'd63 : stage_lead[5:0]);
-  assign ins_count = (now_moved && ins_count_taken != 6'd0) ? ins_count_taken - 6'd1 : ins_count_taken;
-  assign ins_passed = ins_count <= 6'd6;
+  assign stage_count = stage_lead[TIME_W-1] ? 7'd0 : ((stage_lead[TIME_W-2:7] != '0) ? 7'd127 : stage_lead[6:0]);
+  assign ins_count = (now_moved && ins_count_taken != 7'd0) ? ins_count_taken - 7'd1 : ins_count_taken;
+  assign ins_passed = ins_count <= 7'd6;
 
   always_ff @(posedge clk) begin
     now_parity <= now[0];
@@ -279,14 +282,14 @@ module ers_near_queue
   end
 
   for (genvar j = 0; j < NQ_ENTRIES; j++) begin : g_entry
-    logic [5:0] count_next;
+    logic [6:0] count_next;
     logic              clear_event;
     logic              clear_insert;
     logic              clear_update;
     logic              clear_wake;
     logic              insert;
 
-    assign count_next = (now_moved && entry_lead[j] != 6'd0) ? entry_lead[j] - 6'd1 : entry_lead[j];
+    assign count_next = (now_moved && entry_lead[j] != 7'd0) ? entry_lead[j] - 7'd1 : entry_lead[j];
     assign clear_event = event_valid & (entry_conn[j] == event_conn);
     assign clear_insert = ins_valid & valid[j] & (entry_cache[j] == ins_cache);
     assign clear_update = dec_clear & match[j] & ~dec_wait[j];
@@ -308,7 +311,7 @@ module ers_near_queue
       match[j] <= insert ? ins_match : (entry_cache[j] == match_cache);
       if (insert) begin
         due_passed[j] <= ins_passed;
-        due_close[j] <= ins_count <= 6'd3;
+        due_close[j] <= ins_count <= 7'd3;
         entry_lead[j] <= ins_count;
         entry_conn[j] <= ins_conn;
         entry_seq[j] <= ins_seq;
@@ -320,8 +323,8 @@ module ers_near_queue
         if (dec_clear & match[j]) begin
           in_order[j] <= entry_seq[j] == upd_expected;
         end
-        due_passed[j] <= count_next <= 6'd6;
-        due_close[j] <= count_next <= 6'd3;
+        due_passed[j] <= count_next <= 7'd6;
+        due_close[j] <= count_next <= 7'd3;
         entry_lead[j] <= count_next;
       end
     end

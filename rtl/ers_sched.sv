@@ -250,6 +250,7 @@ module ers_sched
   logic [NUM_BANKS-1:0][DESC_W-1:0]  hold_desc;
   logic [NUM_BANKS-1:0]              hold_take;
   logic [NUM_BANKS-1:0]              read_busy;
+  logic                              room_ahead;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     ers_wheel_bank u_bank (
@@ -285,6 +286,7 @@ module ers_sched
       .hold_valid       (hold_valid[bank]),
       .hold_desc        (hold_desc[bank]),
       .hold_take        (hold_take[bank]),
+      .room_ahead       (room_ahead),
       .fine_busy        (fine_busy[bank]),
       .coarse_busy      (coarse_busy[bank]),
       .fine_block       (fine_block[bank]),
@@ -350,6 +352,7 @@ module ers_sched
     .dec_wait     (dec_wait),
     .dec_clear    (dec_clear),
     .wake_valid   (wake_valid),
+    .room_ahead   (room_ahead),
     .rescue_cond  (rescue_cond),
     .empty        (near_empty)
   );

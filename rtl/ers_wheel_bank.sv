@@ -37,6 +37,7 @@ module ers_wheel_bank
   output logic                hold_valid,
   output logic [DESC_W-1:0]   hold_desc,
   input  logic                hold_take,
+  input  logic                room_ahead,
 
   output logic                fine_busy,
   output logic                coarse_busy,
@@ -54,6 +55,7 @@ module ers_wheel_bank
   localparam logic [2:0] TAG_DRAIN = 3'd2;
   localparam logic [2:0] TAG_RESCUE = 3'd3;
   localparam logic [2:0] TAG_FIX = 3'd4;
+  localparam logic [2:0] TAG_DRAIN_SECOND = 3'd5;
 
   localparam logic [1:0] FIX_IDLE = 2'd0;
   localparam logic [1:0] FIX_WAIT = 2'd1;
@@ -85,10 +87,12 @@ module ers_wheel_bank
   logic       now_input;
 
   logic [4:0] fine_index;
+  logic [4:0] ahead_index;
   logic [4:0] coarse_index;
   logic [4:0] park_index;
 
   assign fine_index = fine_ptr[4:0];
+  assign ahead_index = fine_ptr[4:0] + 5'd1;
   assign coarse_index = coarse_ptr[4:0];
   assign park_index = coarse_ptr[4:0] - 5'd1;
 
@@ -106,8 +110,9 @@ module ers_wheel_bank
   logic [DESC_W-1:9]   walk_desc;
   logic [1:0]          walk_kind;
   logic [4:0]          walk_index;
-  logic                drain_wait;
-  logic                drain_from_fine;
+  logic [1:0]          chain_busy;
+  logic [1:0]          chain_now;
+  logic [4:0]          chain_bin [2];
   logic [1:0]          hold_count;
   logic                hold_room;
 
@@ -125,17 +130,20 @@ module ers_wheel_bank
   logic                fix_pending;
   logic                fix_on_now;
   logic                fix_on_fine;
+  logic                fix_on_ahead;
 
   // list valid bits for the engines' decisions
   logic drain_list_valid;
   logic input_list_valid;
   logic walk_list_valid;
   logic fine_list_valid;
+  logic ahead_list_valid;
 
   assign drain_list_valid = now_valid[~now_input];
   assign input_list_valid = now_valid[now_input];
   assign walk_list_valid = coarse_valid[coarse_index];
   assign fine_list_valid = fine_valid[fine_index];
+  assign ahead_list_valid = fine_valid[ahead_index];
 
   assign fix_pending = fix_valid[fix_head];
   assign fix_room = ~&fix_valid;
@@ -143,6 +151,8 @@ module ers_wheel_bank
                       (fix_valid[1] & (fix_list[1] == {5'b10000, ~now_input}));
   assign fix_on_fine = (fix_valid[0] & (fix_list[0] == {1'b0, fine_index})) |
                        (fix_valid[1] & (fix_list[1] == {1'b0, fine_index}));
+  assign fix_on_ahead = (fix_valid[0] & (fix_list[0] == {1'b0, ahead_index})) |
+                        (fix_valid[1] & (fix_list[1] == {1'b0, ahead_index}));
 
   // the walker writes with a link it sampled in the cycle before, when no list of this bank changed
   logic       walk_link_ok;
@@ -156,11 +166,13 @@ module ers_wheel_bank
   logic [8:0] walk_fine_port;
   logic [8:0] walk_coarse_port;
   logic [7:0] drain_fine_row;
+  logic [7:0] drain_ahead_row;
 
   assign walk_coarse_index = walk_sampling ? walk_index : coarse_index;
   assign walk_fine_port = fine_head[walk_index];
   assign walk_coarse_port = coarse_head[walk_coarse_index];
   assign drain_fine_row = fine_row[fine_index];
+  assign drain_ahead_row = fine_row[ahead_index];
 
   assign cand_now = now_head[now_input];
   assign cand_fine = fine_head[ins_fine_index];
@@ -179,8 +191,7 @@ module ers_wheel_bank
 
   logic drain_swap;
 
-  assign hold_room = hold_count != 2'd2;
-  assign drain_swap = ~drain_wait & ~drain_list_valid & input_list_valid & ~ins_push;
+  assign drain_swap = ~now_taken & ~drain_list_valid & input_list_valid & ~ins_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,13 +217,17 @@ module ers_wheel_bank
   logic             req_valid;
   logic [2:0]       req_engine;
   logic [ROW_W-1:0] req_row;
-  logic             req_from_fine;
+  logic             req_now;
+  logic [4:0]       req_bin;
+  logic             req_chain;
   logic             req_granted;
 
   logic want_rescue;
   logic want_walk_write;
   logic want_drain_now;
   logic want_drain_fine;
+  logic want_drain_ahead;
+  logic want_drain;
   logic want_walk_read;
   logic want_fix_write;
   logic want_fix_read;
@@ -222,40 +237,69 @@ module ers_wheel_bank
   assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
   assign want_fix_write = (fix_state == FIX_WRITE) & ~grant_fix_write;
   assign want_fix_read = (fix_state == FIX_IDLE) & fix_pending & ~grant_fix_read;
-  assign want_drain_now = ~drain_wait & hold_room & drain_list_valid & ~fix_on_now & ~grant_drain;
-  assign want_drain_fine = ~drain_wait & hold_room & ~drain_list_valid & ~input_list_valid & fine_list_valid &
-                           ~fix_on_fine & ~grant_drain;
+  // Two drain reads are in flight at most, on two different lists, and each list has one at a time since a
+  // read needs the link of the one before. A list or chain granted in this cycle counts as taken.
+  logic [1:0] chain_taken;
+  logic       now_taken;
+  logic       fine_taken;
+  logic       ahead_taken;
+  logic       chain_free;
+  logic       chain_next;
+
+  for (genvar chain = 0; chain < 2; chain++) begin : g_chain_taken
+    assign chain_taken[chain] = chain_busy[chain] | (grant_drain & (req_chain == 1'(chain)));
+  end
+
+  assign now_taken = (chain_busy[0] & chain_now[0]) | (chain_busy[1] & chain_now[1]) | (grant_drain & req_now);
+  assign fine_taken = (chain_busy[0] & ~chain_now[0] & (chain_bin[0] == fine_index)) |
+                      (chain_busy[1] & ~chain_now[1] & (chain_bin[1] == fine_index)) |
+                      (grant_drain & ~req_now & (req_bin == fine_index));
+  assign ahead_taken = (chain_busy[0] & ~chain_now[0] & (chain_bin[0] == ahead_index)) |
+                       (chain_busy[1] & ~chain_now[1] & (chain_bin[1] == ahead_index)) |
+                       (grant_drain & ~req_now & (req_bin == ahead_index));
+  assign chain_free = ~&chain_taken;
+  assign hold_room = (3'(hold_count) + 3'(chain_taken[0]) + 3'(chain_taken[1])) < 3'd3;
+  assign chain_next = chain_taken[0];
+
+  assign want_drain_now = chain_free & hold_room & drain_list_valid & ~fix_on_now & ~now_taken;
+  assign want_drain_fine = chain_free & hold_room & fine_list_valid & ~fix_on_fine & ~fine_taken;
+  assign want_drain_ahead = chain_free & hold_room & room_ahead & ahead_list_valid & ~fix_on_ahead & ~ahead_taken;
+  assign want_drain = want_drain_now | want_drain_fine | want_drain_ahead;
   assign want_walk_read = (walk_state == WALK_IDLE) & walk_enable & walk_list_valid & ~grant_walk_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
     end else begin
-      req_valid <= want_rescue | want_walk_write | want_fix_write | want_fix_read | want_drain_now | want_drain_fine |
-                   want_walk_read;
+      req_valid <= want_rescue | want_walk_write | want_drain | want_fix_write | want_fix_read | want_walk_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    req_from_fine <= ~want_drain_now;
+    req_now <= want_drain_now;
+    req_bin <= want_drain_fine ? fine_index : ahead_index;
+    req_chain <= chain_next;
     if (want_rescue) begin
       req_engine <= REQ_RESCUE;
       req_row <= rescue_row;
     end else if (want_walk_write) begin
       req_engine <= REQ_WALK_WRITE;
       req_row <= walk_row;
-    end else if (want_fix_write) begin
-      req_engine <= REQ_FIX_WRITE;
-      req_row <= fix_tail_row[fix_head];
-    end else if (want_fix_read) begin
-      req_engine <= REQ_FIX_READ;
-      req_row <= fix_tail_row[fix_head];
     end else if (want_drain_now) begin
       req_engine <= REQ_DRAIN;
       req_row <= now_row[~now_input];
     end else if (want_drain_fine) begin
       req_engine <= REQ_DRAIN;
       req_row <= drain_fine_row;
+    end else if (want_drain_ahead) begin
+      req_engine <= REQ_DRAIN;
+      req_row <= drain_ahead_row;
+    end else if (want_fix_write) begin
+      req_engine <= REQ_FIX_WRITE;
+      req_row <= fix_tail_row[fix_head];
+    end else if (want_fix_read) begin
+      req_engine <= REQ_FIX_READ;
+      req_row <= fix_tail_row[fix_head];
     end else begin
       req_engine <= REQ_WALK_READ;
       req_row <= walk_coarse_port[7:0];
@@ -302,7 +346,7 @@ module ers_wheel_bank
     if (grant_rescue) begin
       grant_tag = TAG_RESCUE;
     end else if (grant_drain) begin
-      grant_tag = TAG_DRAIN;
+      grant_tag = req_chain ? TAG_DRAIN_SECOND : TAG_DRAIN;
     end else if (grant_walk_read) begin
       grant_tag = TAG_WALK;
     end else if (grant_fix_read) begin
@@ -337,10 +381,13 @@ module ers_wheel_bank
 
   logic       walk_pop;
   logic       drain_pop;
+  logic [1:0] chain_pop;
   logic [8:0] resp_link_head;
 
   assign walk_pop = resp_valid & (resp_tag == TAG_WALK);
-  assign drain_pop = resp_valid & (resp_tag == TAG_DRAIN);
+  assign chain_pop[0] = resp_valid & (resp_tag == TAG_DRAIN);
+  assign chain_pop[1] = resp_valid & (resp_tag == TAG_DRAIN_SECOND);
+  assign drain_pop = |chain_pop;
   assign resp_link_head = {~drsp_data[DESC_LINK_END], drsp_data[7:0]};
 
   // coarse walker
@@ -354,12 +401,13 @@ module ers_wheel_bank
     .kind       (walk_rule_kind)
   );
 
-  // A cell for the bin after the fine pointer goes to the due-now list instead, since the pointer may move
-  // onto that bin at the end of the cycle that chooses the target. The pointer then needs no hold around a
-  // walk's choice, which four busy walkers would otherwise keep from ever moving.
+  // A cell for the second bin after the fine pointer goes to the due-now list instead, since the pointer may
+  // move at the end of the cycle that chooses the target, and that bin is then drained with the one before
+  // it. The pointer then needs no hold around a walk's choice, which four busy walkers would otherwise keep
+  // from ever moving.
   logic walk_next_bin;
 
-  assign walk_next_bin = (walk_rule_kind == KIND_FINE) & (walk_desc[DESC_DUE_LSB + 4 +: 5] == fine_index + 5'd1);
+  assign walk_next_bin = (walk_rule_kind == KIND_FINE) & (walk_desc[DESC_DUE_LSB + 4 +: 5] == fine_index + 5'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,42 +453,47 @@ module ers_wheel_bank
     end
   end
 
-  // Drainer of the due-now lists and the fine bin. Two hold registers let the next read go out while a
-  // drained cell still waits for the near queue; one read is in flight at a time, since it needs the link
-  // of the one before.
-  logic [DESC_W-1:DESC_PLANE_LSB] hold_data [2];
-  logic                           hold_head;
-  logic                           hold_tail;
+  // Drainer of the due-now lists and fine bins F and F+1, on two chains. Each chain records the list of its
+  // read, so a read of bin F+1 that is in flight when the pointer moves pops the same list, then bin F. Three
+  // hold registers take the cells of both reads while a drained cell still waits for the near queue.
+  logic [DESC_W-1:DESC_PLANE_LSB] hold_data [3];
+  logic [1:0]                     hold_head;
+  logic [1:0]                     hold_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_wait <= 1'b0;
+      chain_busy <= '0;
       now_input <= 1'b0;
       hold_count <= '0;
-      hold_head <= 1'b0;
-      hold_tail <= 1'b0;
+      hold_head <= '0;
+      hold_tail <= '0;
     end else begin
-      if (grant_drain) begin
-        drain_wait <= 1'b1;
-      end else if (drain_pop) begin
-        drain_wait <= 1'b0;
+      for (int chain = 0; chain < 2; chain++) begin
+        if (grant_drain & (req_chain == 1'(chain))) begin
+          chain_busy[chain] <= 1'b1;
+        end else if (chain_pop[chain]) begin
+          chain_busy[chain] <= 1'b0;
+        end
       end
       if (drain_swap) begin
         now_input <= ~now_input;
       end
       hold_count <= hold_count + 2'(drain_pop) - 2'(hold_take);
       if (drain_pop) begin
-        hold_tail <= ~hold_tail;
+        hold_tail <= (hold_tail == 2'd2) ? 2'd0 : hold_tail + 2'd1;
       end
       if (hold_take) begin
-        hold_head <= ~hold_head;
+        hold_head <= (hold_head == 2'd2) ? 2'd0 : hold_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_drain) begin
-      drain_from_fine <= req_from_fine;
+    for (int chain = 0; chain < 2; chain++) begin
+      if (grant_drain & (req_chain == 1'(chain))) begin
+        chain_now[chain] <= req_now;
+        chain_bin[chain] <= req_bin;
+      end
     end
     if (drain_pop) begin
       hold_data[hold_tail] <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
@@ -565,7 +618,8 @@ module ers_wheel_bank
     assign fine_store = store_pending & ~store_append & (store_kind == KIND_FINE) & (store_fine_index == bin);
     assign fine_append = store_pending & store_append & (store_kind == KIND_FINE) & (store_fine_index == bin);
     assign fine_walk = walk_push & (walk_kind == KIND_FINE) & (walk_index == bin);
-    assign fine_pop = drain_pop & drain_from_fine & (fine_index == bin);
+    assign fine_pop = (chain_pop[0] & ~chain_now[0] & (chain_bin[0] == bin)) |
+                      (chain_pop[1] & ~chain_now[1] & (chain_bin[1] == bin));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -627,7 +681,7 @@ module ers_wheel_bank
     assign now_store = store_pending & ~store_append & (store_kind == KIND_NOW) & (store_list == list);
     assign now_append = store_pending & store_append & (store_kind == KIND_NOW) & (store_list == list);
     assign now_walk = walk_push & (walk_kind == KIND_NOW) & (now_input == list);
-    assign now_pop = drain_pop & ~drain_from_fine & (now_input != list);
+    assign now_pop = ((chain_pop[0] & chain_now[0]) | (chain_pop[1] & chain_now[1])) & (now_input != list);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -662,7 +716,7 @@ module ers_wheel_bank
   assign fine_busy = fine_list_valid;
   assign coarse_busy = walk_list_valid;
   // a pop makes the walker choose its target in the next cycle, against the pointers of that cycle
-  assign fine_block = (walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd1);
+  assign fine_block = (walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd2);
   assign coarse_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
 
 endmodule
