@@ -333,7 +333,9 @@ Table accesses
 
 Every table update is a read-modify-write, since the macros have no bit mask. Each macro has two cycles per
 slot. The arbitration of each macro is, in falling priority, an entry write from the classifier (restart or ring
-write), a cache write-back, a cache fill and a classifier read. Read data returns two cycles after the grant, and
+write), a cache write-back, a classifier read and a cache fill. A classifier read that waits holds up the links'
+cells, whose FIFOs overflow within a few cells, while a fill that waits only delays a cell that is still well
+ahead of its due time, so the read goes first. Read data returns two cycles after the grant, and
 every reader takes the data of a write to the same row that it sees in the meantime. A connection's accesses all
 fall on one macro, so the worst case puts all traffic on connections of one macro:
 
@@ -471,7 +473,7 @@ playout read in an odd cycle take the bank. The scheduler's descriptor request (
 bank, and the bank grants it in the same cycle (``dreq_grant``) unless a store targets the bank. The scheduler
 therefore knows the grant from its own store insert, and an assertion checks that the bank's grant agrees. Read
 data returns on ``drsp_valid`` and ``drsp_data`` three cycles after the granted request. Within a bank's wheel
-engine the requests are ranked, in falling priority, rescue read, walk write, fixup write, fixup read, drain
+engine the requests are ranked, in falling priority, rescue read, walk write, drain reads, fixup write, fixup
 read and walk read.
 
 A cell in its bank costs at most five descriptor accesses:
@@ -517,9 +519,10 @@ sequence period of N / 0.4 ns, after which the next bank takes over. Every fine 
 single bank, so one bank alone must drain the whole line rate.
 
 The drainer therefore keeps two reads in flight, on two different lists (see *Walks*), and takes up to two
-cells every five cycles, 0.6 cells/ns. The worst load on one bank is the line rate with the store, drain and
-playout of that bank at once, which happens when the delay offset is a multiple of four sequence periods plus
-the drain lead. Its descriptor port then carries, per ns:
+cells every five cycles, 0.6 cells/ns, less the cycles that stores and playout reads take from its port. The worst
+load on one bank is the line rate with the store, drain and playout of that bank at once, which happens when the
+delay offset is a multiple of four sequence periods plus the drain lead. Its descriptor port then carries, per
+ns:
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +544,27 @@ the drain lead. Its descriptor port then carries, per ns:
      - 0.3
      - 20%
 
-Fixups that find no port cycle stay queued, and a store that finds both fixups taken is pushed at the head of
-its list. That list then drains out of store order, which the near queue's age matrix puts right, since it
-orders entries by due time. The walks of a bank come 208 to 240 ns before its cells are due, when the bank is
-not draining unless N exceeds 74. The walker relinks a cell every eight cycles, so one coarse bin's share in one
-bank reaches the fine wheel in time while it holds at most 39 cells (312 cycles for 13 fine periods). With more
-than 39 connections in step whose delay offsets exceed the fine wheel's 480 ns, the last cells of each walk
-reach the due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*.
+Stores take 53% of the even cycles and playout reads 53% of the odd cycles, so a list's loop of five cycles
+stretches to about six and the drainer still takes 0.5 cells/ns from two lists. Drain reads rank above fixups.
+Fixups that find no port cycle stay queued, and a store that finds both fixups taken is pushed at the head of its
+list. That list then drains out of store order, which the near queue's age matrix puts right, since it orders
+entries by due time.
 
-Within those figures the concentration is independent of software. Connections with windows of fewer than four
-slots are not spread by the slot mapping, and their bases must be spread over the banks by software, which is a
+Two paths stay at one read at a time. The due-now list is drained one list at a time, so cells stored within two
+fine periods of F (a store lead of less than 48 to 63 ns) pass at up to 0.3 cells/ns per bank. Connections in
+step therefore need a delay offset at least 64 ns longer than their cells' delay through the fabric, which is a
+configuration rule of the slice and one that software keeps by its choice of offsets. The walker relinks a cell
+every eight cycles, and the walk of coarse bin C starts 208 to 240 ns before the bin's period begins. One
+coarse bin's share in one bank reaches the fine wheel in time while it holds at most 36 cells (288 cycles, 192
+ns, which leaves 16 ns for the drain, the near queue and the decision). Cells go to the coarse wheel when their
+delay offset exceeds about 240 ns. N connections in step put up to N cells of one sequence number into one
+coarse bin of one bank, so with more than 36 of them and such offsets the last cells of each walk reach the
+due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. The walks of a bank
+can also meet its drain of the bin before, when a bank's interval straddles a coarse boundary, and then take the
+cycles that the table above leaves them.
+
+Within those figures the concentration is independent of the connections' numbers and bases. Connections with
+windows of fewer than four slots are not spread by the slot mapping, and their bases must be spread over the banks by software, which is a
 configuration rule of the slice.
 
 Playout scheduler
@@ -585,13 +599,13 @@ Wheel sizes
      - 16 ns
      - 512 ns
      - due[8:4]
-     - 1 to 30 bins past the fine pointer
+     - 2 to 30 bins past the fine pointer
    * - due now
      - 2 per bank
      -
      -
      -
-     - at or before the fine pointer
+     - at or before the bin after the fine pointer
 
 The coarse span must cover the largest offset (4,095 ns) plus the timestamp lead that the ingress can have over
 the egress timebase (about 4,000 ns), 8,095 ns in all, against 8,192 ns. The exact accepted lead is given under
@@ -691,18 +705,23 @@ and rewrites the whole descriptor with the target's head as its link. A walk wri
 store push in its bank, with a link sampled in the cycle before. The walker has one cell in flight, so a step
 takes eight cycles when the port is free.
 
-The drainer takes three lists: the due-now drain list, fine bin F once both due-now lists are empty, and fine bin
-F+1. It reads a list's head descriptor, pops it when the data returns, and keeps drained cells in hold registers
-until the near queue takes them. A list has one read in flight at a time, since each read needs the link of the
-one before, but the drainer keeps two reads in flight on two different lists. A new read takes the first list
-in the order above that holds a cell, has no read in flight and no queued fixup. A read is made only while the
-hold registers have room for it and for the read already in flight. A list takes a cell every five cycles when
-the port is free, so the drainer takes 0.6 cells/ns from two lists. A read of bin F+1 is made only while the near
-queue holds at most 24 cells, so that the cells of bin F and the due-now list, which fall due first, always find
-room there.
+The drainer takes three lists: the due-now drain list, fine bin F and fine bin F+1. It reads a list's head
+descriptor, pops it when the data returns, and keeps drained cells in three hold registers until the near queue
+takes them. A list has one read in flight at a time, since each read needs the link of the one before, but the
+drainer keeps two reads in flight on two different lists, each on a chain of its own. A new read takes the first
+list in the order above that holds a cell, has no read in flight and no queued fixup, and is made only while the
+hold registers have room for it and for the read already in flight. A read counts as in flight from its grant to
+its pop, and a list or chain granted in a cycle counts as taken in that cycle. The request itself is chosen anew in
+every cycle until it is granted, so a request that waits for the port never stands beside a second one for the
+same list. A list takes a cell every five cycles when the port is free, so the drainer takes 0.6 cells/ns from two
+lists.
+
+A read of bin F+1 is made only while the near queue holds at most 16 cells. The staging registers (two), the hold
+registers (three a bank) and the reads in flight can hold 14 more cells that the count does not yet show, so the
+cells of bin F and the due-now list, which fall due first, always find room.
 
 A read on bin F+1 that is in flight when F moves completes on the same list, which is then bin F. Each read
-records its list, and its pop updates that list.
+records its list by bin index, and its pop updates that list.
 
 The walk of coarse bin C can start when F reaches 16C - 13, 208 to 240 ns before the bin's period begins,
 depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 26 in each of the four
@@ -724,10 +743,11 @@ connection's cache index, an in-order bit and a 6-bit count of the nanoseconds t
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
 cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
 acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
-under way. A cell enters the near queue at most 63 ns before its due time. At line rate 0.4 x 63 = 25 cells fall
-due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait until
-entries leave. Since bin F+1 is read only while the queue holds at most 24 cells, the queue holds the cells due
-first, and the releases are not delayed.
+under way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
+that a walk sends to the due-now list in place of bin F+2 at most 79 ns before it. At line rate 0.4 x 63 = 25
+cells fall due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait
+until entries leave. Since bin F+1 is read only while the queue holds at most 16 cells, the queue holds the cells
+due first, and the releases are not delayed.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
 was full, a staged cell
@@ -736,7 +756,7 @@ refill latency is therefore 4 to 7 cycles from the decision while the fill is gr
 that the fill waits for its table macro or for the fill before it adds one. The refilled entry can be picked from
 P+10 or P+14.
 
-Each entry's count starts from its lead (at most 63) and counts down as the timebase moves. An entry is offered to
+Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
 cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
 timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
