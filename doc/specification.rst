@@ -333,7 +333,9 @@ Table accesses
 
 Every table update is a read-modify-write, since the macros have no bit mask. Each macro has two cycles per
 slot. The arbitration of each macro is, in falling priority, an entry write from the classifier (restart or ring
-write), a cache write-back, a cache fill and a classifier read. Read data returns two cycles after the grant, and
+write), a cache write-back, a classifier read and a cache fill. A classifier read that waits holds up the links'
+cells, whose FIFOs overflow within a few cells, while a fill that waits only delays a cell that is still well
+ahead of its due time, so the read goes first. Read data returns two cycles after the grant, and
 every reader takes the data of a write to the same row that it sees in the meantime. A connection's accesses all
 fall on one macro, so the worst case puts all traffic on connections of one macro:
 
@@ -471,7 +473,7 @@ playout read in an odd cycle take the bank. The scheduler's descriptor request (
 bank, and the bank grants it in the same cycle (``dreq_grant``) unless a store targets the bank. The scheduler
 therefore knows the grant from its own store insert, and an assertion checks that the bank's grant agrees. Read
 data returns on ``drsp_valid`` and ``drsp_data`` three cycles after the granted request. Within a bank's wheel
-engine the requests are ranked, in falling priority, rescue read, walk write, fixup write, fixup read, drain
+engine the requests are ranked, in falling priority, rescue read, walk write, drain reads, fixup write, fixup
 read and walk read.
 
 A cell in its bank costs at most five descriptor accesses:
@@ -503,11 +505,67 @@ A cell in its bank costs at most five descriptor accesses:
      - 5
 
 A walk relinks to a list head and costs no fixup. A cell parked beyond the coarse span is walked twice and
-costs two accesses more. A bank has 1.5 cycles per ns, so one bank keeps up with 0.3 cells/ns, 75% of the four
-links' rate. Spread evenly over four banks, the links bring 0.1 cells/ns to each bank and use 33% of its
-descriptor macro. Windows of four or more slots are spread by the slot mapping. Connections with smaller
-windows must have their bases spread over the banks by software, which is a configuration rule of the slice,
-because a bank that takes more than 0.3 cells/ns falls behind in its walks.
+costs two accesses more. A bank has 1.5 cycles per ns. Spread evenly over four banks, the links bring 0.1
+cells/ns to each bank and use 33% of its descriptor macro.
+
+Load on one bank
+----------------
+
+Evenly spread load is not the worst case. Connections that run in step, such as constant-rate connections set
+up together, carry the same sequence numbers at the same times, and the slot mapping puts number k of every
+window of four or more slots in bank k mod 4, whatever the bases. Every cell that falls due in one interval then
+comes from one bank, at up to the links' 0.4 cells/ns. With N connections in step the interval lasts one
+sequence period of N / 0.4 ns, after which the next bank takes over. Every fine bin of such traffic lies in a
+single bank, so one bank alone must drain the whole line rate.
+
+The drainer therefore keeps two reads in flight, on two different lists (see *Walks*), and takes up to two
+cells every five cycles, 0.6 cells/ns, less the cycles that stores and playout reads take from its port. The worst
+load on one bank is the line rate with the store, drain and playout of that bank at once, which happens when the
+delay offset is a multiple of four sequence periods plus the drain lead. Its descriptor port then carries, per
+ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - access
+     - cycles per ns
+     - share of the port
+   * - store writes, even cycles
+     - 0.4
+     - 27%
+   * - playout reads, odd cycles
+     - 0.4
+     - 27%
+   * - drain reads
+     - 0.4
+     - 27%
+   * - left for walks and fixups
+     - 0.3
+     - 20%
+
+Stores take 53% of the even cycles and playout reads 53% of the odd cycles, so a list's loop of five cycles
+stretches to about six and the drainer still takes 0.5 cells/ns from two lists. Drain reads rank above fixups.
+Fixups that find no port cycle stay queued, and a store that finds both fixups taken is pushed at the head of its
+list. That list then drains out of store order, which the near queue's age matrix puts right, since it orders
+entries by due time.
+
+Two paths stay at one read at a time. The due-now list is drained one list at a time, so cells stored within two
+fine periods of F (a store lead of less than 48 to 63 ns) pass at up to 0.3 cells/ns per bank. Connections in
+step therefore need a delay offset at least 64 ns longer than their cells' delay through the fabric, which is a
+configuration rule of the slice and one that software keeps by its choice of offsets. The walker relinks a cell
+every eight cycles, and the walk of coarse bin C starts 208 to 240 ns before the bin's period begins. One
+coarse bin's share in one bank reaches the fine wheel in time while it holds at most 36 cells (288 cycles, 192
+ns, which leaves 16 ns for the drain, the near queue and the decision). Cells go to the coarse wheel when their
+delay offset exceeds about 240 ns. N connections in step put up to N cells of one sequence number into one
+coarse bin of one bank, so with more than 36 of them and such offsets the last cells of each walk reach the
+due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. The walks of a bank
+can also meet its drain of the bin before, when a bank's interval straddles a coarse boundary, and then take the
+cycles that the table above leaves them.
+
+Within those figures the concentration is independent of the connections' numbers and bases. Connections with
+windows of fewer than four slots are not spread by the slot mapping, and their bases must be spread over the banks by software, which is a
+configuration rule of the slice.
 
 Playout scheduler
 =================
@@ -541,13 +599,13 @@ Wheel sizes
      - 16 ns
      - 512 ns
      - due[8:4]
-     - 1 to 30 bins past the fine pointer
+     - 2 to 30 bins past the fine pointer
    * - due now
      - 2 per bank
      -
      -
      -
-     - at or before the fine pointer
+     - at or before the bin after the fine pointer
 
 The coarse span must cover the largest offset (4,095 ns) plus the timestamp lead that the ingress can have over
 the egress timebase (about 4,000 ns), 8,095 ns in all, against 8,192 ns. The exact accepted lead is given under
@@ -567,14 +625,15 @@ coarse bin that is walked, C mod 32. At the end of a core reset F = T[23:4] and 
 one when all of the following hold, and at most once in two cycles:
 
 * no bank has a cell in its bin,
-* no walker is about to write a cell into the bin after it (for C, also no walker holds a popped cell whose
-  target is still to be chosen),
+* no walker is about to write a cell into the second bin after it (for C, into the bin after it, and no walker
+  holds a popped cell whose target is still to be chosen),
 * no store insert is made in that cycle, and for C none in the cycle before,
 * it is not ahead of the timebase: T[23:4] - F >= -1 for F and T[23:8] - C >= 0 for C, both with the timebase of
   the cycle before.
 
-F can thus run up to two periods ahead of T[23:4]. Fine bin F+1 is opened at the earliest when T reaches period
-F-1, so a bin starts to drain 32 to 47 ns before its cells are due. The coarse pointer waits the cycle after a
+F can thus run up to two periods ahead of T[23:4]. The drainer takes bins F and F+1, and bin F+1 comes under
+the drainer at the earliest when T reaches period F-2, so a bin starts to drain 48 to 63 ns before its cells are
+due. The coarse pointer waits the cycle after a
 store, because a store may go to the bin under C before its walk and the bin shows as busy only once the store
 has reached its list. The conditions are registered, so a pointer that has moved waits a cycle for them to
 describe its new bin. When the walkers keep up, the pointers follow the timebase and the lists are those that
@@ -597,19 +656,19 @@ fd = due[23:4] - F (mod 2^20, signed) and cd = due[23:8] - C (mod 2^16):
 
    * - condition, first that applies
      - list
-   * - fd <= 0
+   * - fd <= 1
      - due-now input list of the bank
    * - 1 <= cd <= 31, or cd = 0 for a store while the walk of bin C has not been enabled
      - coarse bin due[12:8]
-   * - 1 <= fd <= 30
+   * - 2 <= fd <= 30
      - fine bin due[8:4]
    * - otherwise
      - park in coarse bin C-1
 
 A cell goes to the coarse wheel whenever its coarse bin is still to be walked, the bin under C included until
-its walk is about to begin. A walk never relinks into bin C. A walk whose rule chooses fine bin F+1 sends the
-cell to the due-now list instead, since F may move onto that bin at the end of the cycle that chooses the
-target.
+its walk is about to begin. A walk never relinks into bin C. Bin F+1 is drained along with bin F, so it takes no
+insert. A walk whose rule chooses fine bin F+2 sends the cell to the due-now list instead, since F may move at the
+end of the cycle that chooses the target, and bin F+2 then comes under the drainer.
 
 Coarse lists are pushed at the head, so a coarse list holds the newest cell first, and the walk's pops and
 pushes at the head turn it round again: a fine bin filled by a walk drains in store order. A store into a fine
@@ -620,7 +679,7 @@ link. Each bank queues two fixups. When both are taken, the store is pushed at t
 the list's order approximate but its links sound. The drainer does not read a list while a fixup of that list is
 queued.
 
-No insert ever targets a list under a pointer. A fine insert is at least one bin past F, a coarse insert past C
+No insert ever targets a list under a pointer. A fine insert is at least two bins past F, a coarse insert past C
 or into C before its walk, and the park bin C-1 is the bin walked last, which comes round again only after 31
 advances of C.
 The two due-now lists of a bank alternate. Inserts go to the input list while the drainer takes the other, and
@@ -646,10 +705,23 @@ and rewrites the whole descriptor with the target's head as its link. A walk wri
 store push in its bank, with a link sampled in the cycle before. The walker has one cell in flight, so a step
 takes eight cycles when the port is free.
 
-The drainer takes the due-now drain list first and then fine bin F once both due-now lists are empty. It reads
-the head descriptor, pops it when the data returns, and keeps up to two drained cells in hold registers until the
-near queue takes them. One read is in flight at a time, since each needs the link of the one before, so the
-drainer takes a cell every five cycles when the port is free, 0.3 cells/ns per bank.
+The drainer takes three lists: the due-now drain list, fine bin F and fine bin F+1. It reads a list's head
+descriptor, pops it when the data returns, and keeps drained cells in three hold registers until the near queue
+takes them. A list has one read in flight at a time, since each read needs the link of the one before, but the
+drainer keeps two reads in flight on two different lists, each on a chain of its own. A new read takes the first
+list in the order above that holds a cell, has no read in flight and no queued fixup, and is made only while the
+hold registers have room for it and for the read already in flight. A read counts as in flight from its grant to
+its pop, and a list or chain granted in a cycle counts as taken in that cycle. The request itself is chosen anew in
+every cycle until it is granted, so a request that waits for the port never stands beside a second one for the
+same list. A list takes a cell every five cycles when the port is free, so the drainer takes 0.6 cells/ns from two
+lists.
+
+A read of bin F+1 is made only while the near queue holds at most 16 cells. The staging registers (two), the hold
+registers (three a bank) and the reads in flight can hold 14 more cells that the count does not yet show, so the
+cells of bin F and the due-now list, which fall due first, always find room.
+
+A read on bin F+1 that is in flight when F moves completes on the same list, which is then bin F. Each read
+records its list by bin index, and its pop updates that list.
 
 The walk of coarse bin C can start when F reaches 16C - 13, 208 to 240 ns before the bin's period begins,
 depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 26 in each of the four
@@ -671,9 +743,11 @@ connection's cache index, an in-order bit and a 6-bit count of the nanoseconds t
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
 cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
 acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
-under way. A cell enters the near queue at most 47 ns before its due time. At line rate 0.4 x 47 = 19 cells fall
-due in such a horizon, and at the playout capacity 35, more than the 32 entries. The drainers then wait until
-entries leave, and since the queue holds the cells due first, the releases are not delayed.
+under way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
+that a walk sends to the due-now list in place of bin F+2 at most 79 ns before it. At line rate 0.4 x 63 = 25
+cells fall due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait
+until entries leave. Since bin F+1 is read only while the queue holds at most 16 cells, the queue holds the cells
+due first, and the releases are not delayed.
 
 The waiting cells then enter in the drainers' order, which is the order of the lists in each bank and round robin
 over the banks. That follows the due time only to the fine bin, and a cell stored late into a due-now list, such as
@@ -688,7 +762,7 @@ refill latency is therefore 4 to 7 cycles from the decision while the fill is gr
 that the fill waits for its table macro or for the fill before it adds one. The refilled entry can be picked from
 P+10 or P+14.
 
-Each entry's count starts from its lead (at most 63) and counts down as the timebase moves. An entry is offered to
+Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
 cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
 timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
@@ -1664,7 +1738,7 @@ Budgets
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
-     - 19 entries at line rate for a 47-ns horizon, 32 in all
+     - 25 entries at line rate for a 63-ns horizon, 32 in all
    * - link FIFO, two cell buffers per link
      - 4 of 16 entries at worst
    * - credit counter
