@@ -1243,6 +1243,12 @@ message model conserves credits per plane. Once the ingress has sent everything 
 every accepted cell has been released, and such a drained state must be reachable from every state, which
 covers deadlock and livelock.
 
+The pipeline model's drainer keeps two cells from two different lists among the due-now drain list, bin F and
+bin F+1, and reads bin F+1 only while the near queue is not full. Every insert into a fine bin is asserted to be
+at least two bins past F. A walk chooses its target against F of the cycle before a move of F and writes it in
+a later cycle, so the assertion covers the walks' redirect of bin F+2 and the hold on F while a walk is about to
+write into bin F+2.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 14 14
@@ -1255,29 +1261,35 @@ covers deadlock and livelock.
      - 2 connections, windows of 2, 2 planes with 2 credits each, 3 cells per connection, near queue of 2, one
        link reset
      - 4,991,789
-     - 165
+     - 200
    * - pipeline
      - 2 connections with 2 cells each, 2 banks, near queue and cache of 2, due times 0 and 1
-     - 764,627
-     - 81
+     - 482,940
+     - 71
    * - pipeline, wheel and reset
      - 1 connection with 2 cells, due times 0 to 5 over 4 coarse and 4 fine bins, one ingress sequence restart,
        one link reset
-     - 2,404,070
-     - 181
+     - 1,007,185
+     - 97
    * - pipeline, wheel and loss
      - 1 connection with 3 cells, due times 0 to 5
-     - 1,972,114
-     - 162
+     - 632,278
+     - 68
    * - pipeline, cache
      - 3 connections (one with 2 cells, two with 1), cache and near queue of 2, single copies
-     - 655,318
-     - 73
+     - 415,498
+     - 63
+   * - pipeline, drain
+     - 2 connections (one with 2 cells, one with 1), single copies, due times 0 to 4, so that a bank holds
+       cells on two lists
+     - 396,878
+     - 44
 
 Every run is a complete search and reports no error. Run with the rules that the counterexamples below replace,
 the same models stop with an error within seconds. A probe on each path that matters (abandon, both restarts,
 coarse walk and relink to the due-now list, skip with release, wait and duplicate, payload read after the slot
-was reserved again, rescue and retire, cache reallocation) was reached in at least one variant. The
+was reserved again, rescue and retire, cache reallocation, two drain reads on different lists, a read of bin F+1
+and its hold for a full near queue, a walk's redirect of bin F+2) was reached in at least one variant. The
 classifier's use of write-back data was never reached, because an entry that is written back in the cycle of
 the classifier's decision is still valid in the cache, which answers first.
 

@@ -174,6 +174,97 @@ The specification leaves the following open, and the models assume each of them:
   a popped descriptor writes it back before its next read.
 - The age matrix orders entries by due time, ties by insertion.
 
+Drainer with two reads
+----------------------
+
+The pipeline model was brought to the specification's change of the drainer, which keeps two reads in flight
+on two different lists. Each bank's drainer now has two registers. A read takes the first list, in the order
+due-now drain list, drain bin F (while both due-now lists are empty) and bin F+1 (while the near queue holds at
+most ``ahead_fill`` = 1 of its 2 entries, the scaled form of 24 of 32), that holds a cell and has no cell in the
+other register. The insert rule is taken against F instead of the timebase: the due-now list up to F+1, a fine
+bin from F+2, and a walk that would choose F+2 goes to the due-now list. ``push_fine`` asserts for every store
+and walk that the bin is at least two bins past F. A walk now chooses its target when it pops the cell, against
+F as it stood before a move in the same cycle, and writes it in a later cycle, and F does not move while a
+walk is about to write into bin F+2 or in a cycle with a store in its bank. F runs at most one period ahead of
+the model's time, one less than in the slice, because a coarse period is only two fine periods in the model.
+The old model read a fine bin from one period ahead as well, so the model's horizon grows by one period, as the
+specification's does from 47 to 63 ns. None of the five variants had a bank with cells on two lists at once, so
+the variant ``ers_pipeline_drain`` was added (2 connections, one with 2 cells and one with 1, single copies, due
+times 0 to 4). It is the smallest found that reaches the two-register paths together with a walk, and without
+the fourth due time (``time_max`` = 3) it has no coarse insert.
+
+``make model murphi_threads=3`` took 9 min 45 s, and every verifier reports no error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - verifier
+     - states before
+     - states after
+     - time after (s)
+   * - ers_messages (unchanged)
+     - 4,991,789
+     - 4,991,789
+     - 200
+   * - ers_pipeline
+     - 764,627
+     - 482,940
+     - 71
+   * - ers_pipeline_wheel_reset
+     - 2,404,070
+     - 1,007,185
+     - 97
+   * - ers_pipeline_wheel_loss
+     - 1,972,114
+     - 632,278
+     - 68
+   * - ers_pipeline_cache
+     - 655,318
+     - 415,498
+     - 63
+   * - ers_pipeline_drain
+     -
+     - 396,878
+     - 44
+
+The state counts fell because fewer cells reach fine bins once F runs ahead and inserts keep two bins from it.
+The times are at three threads against four before.
+
+A copy of the model with ``cover`` statements on the new paths was run in every variant (safety only). Reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - reached in
+   * - both drain registers hold cells, a second read beside a held cell
+     - drain
+   * - read of bin F+1, also beside a held cell of bin F or the due-now list
+     - drain, wheel_reset and wheel_loss (alone)
+   * - read of bin F+1 held back by a full near queue
+     - drain
+   * - F moves while a cell read from bin F+1 is held
+     - drain, wheel_reset, wheel_loss
+   * - store into a fine bin
+     - drain, wheel_reset, wheel_loss
+   * - walk target F+2 sent to the due-now list, F moving in the cycle of the choice
+     - drain, wheel_reset, wheel_loss
+   * - walk into a fine bin, written at F+2 after F moved, F held back by it
+     - wheel_reset, wheel_loss
+
+A walk into a fine bin beside two held cells in one bank was not reached; it needs two rows in a bank and due
+times beyond 4. ers_pipeline and the cache variant have due times 0 and 1 only, so all their cells go to the
+due-now lists.
+
+With one rule removed at a time, the assertion ``insert into a fine bin under the drainer`` stops the search
+within a second: without the walk's redirect of bin F+2 (wheel_loss, 4,577 states, and drain), without the hold
+of F for a walk target at F+2 (wheel_loss, 5,748 states), and with stores into fine bins from F+1 as before
+(wheel_loss, 1,122 states, and drain). Without the hold of F in a store's cycle no variant fails, because the
+model's store chooses and writes its list in one step. That rule stays in the model as the specification gives
+it, unchecked. A read in flight on bin F+1 that completes on bin F after a move is not modelled either, since
+reads complete at their grant. As before the change, a walk's write and a drain read of the same bank can fall
+in one model cycle, so the port's contention between them is not checked.
+
 Left out
 --------
 

@@ -25,6 +25,9 @@ const
   coarse_max: 4;
   due_max: 6;
 
+  -- the drainer reads the bin after the drain bin only while the near queue holds at most ahead_fill entries
+  ahead_fill: 1;
+
   -- a cell outside the window restarts an empty window only while due - T >= restart_margin,
   -- for a cell beyond the window too when beyond_needs_margin is set
   restart_margin: 1;
@@ -39,6 +42,7 @@ type
   slot_t: 0..slots-1;
   plane_t: 0..links-1;
   entry_t: 0..near-1;
+  hold_t: 0..1;
   pick_t: 0..near;
   link_pick_t: 0..links;
   cache_t: 0..cache_entries-1;
@@ -125,8 +129,10 @@ var
   now_input: array[bank_t] of 0..1;
   walk_bin: array[bank_t] of coarse_t;
   walk_hold: array[bank_t] of link_t;
+  walk_fine: array[bank_t] of boolean;
   drain_bin: array[bank_t] of fine_t;
-  drain_hold: array[bank_t] of link_t;
+  drain_hold: array[bank_t] of array[hold_t] of link_t;
+  drain_now: array[bank_t] of array[hold_t] of boolean;
 
   -- near queue and connection cache
   queue: array[entry_t] of entry_r;
@@ -224,33 +230,65 @@ begin
   undefine buffer[p].slot;
 end;
 
--- insert rule, shared by the store write and the walker's relink
-procedure insert(x: slot_t);
+-- insert rule against drain bin f: 0 due now, 1 fine bin, 2 coarse bin
+function target(u: due_t; f: fine_t; walk: boolean): 0..2;
+var
+  df: -(time_max+2)..due_max;
+  dc: -time_max..due_max;
+begin
+  df := u - f;
+  dc := u / 2 - time / 2;
+  if df <= 1 then
+    return 0;
+  elsif dc >= 2 then
+    return 2;
+  elsif walk & df = 2 then
+    -- the drain bin may move in the cycle that chooses the target
+    return 0;
+  endif;
+  return 1;
+end;
+
+procedure push_now(x: slot_t);
+var
+  b: bank_t;
+begin
+  b := bank_of(x);
+  slot[x].link := now_head[b][now_input[b]];
+  now_head[b][now_input[b]] := row_of(x);
+end;
+
+procedure push_fine(x: slot_t);
 var
   b: bank_t;
   u: due_t;
-  r: row_t;
-  df: -time_max..due_max;
-  dc: -time_max..due_max;
 begin
   b := bank_of(x);
-  r := row_of(x);
   u := slot[x].cell.due;
-  df := u - time;
-  dc := u / 2 - time / 2;
-  if df <= 1 then
-    slot[x].link := now_head[b][now_input[b]];
-    now_head[b][now_input[b]] := r;
-  elsif dc <= 1 then
-    assert u >= drain_bin[b] "insert into a drained fine bin";
-    assert u < drain_bin[b] + fine_bins "fine bin aliased by a lagging drainer";
-    slot[x].link := fine_head[b][u % fine_bins];
-    fine_head[b][u % fine_bins] := r;
+  assert u >= drain_bin[b] + 2 "insert into a fine bin under the drainer";
+  assert u < drain_bin[b] + fine_bins "fine bin aliased by a lagging drainer";
+  slot[x].link := fine_head[b][u % fine_bins];
+  fine_head[b][u % fine_bins] := row_of(x);
+end;
+
+procedure store_insert(x: slot_t);
+var
+  b: bank_t;
+  u: due_t;
+  k: 0..2;
+begin
+  b := bank_of(x);
+  u := slot[x].cell.due;
+  k := target(u, drain_bin[b], false);
+  if k = 0 then
+    push_now(x);
+  elsif k = 1 then
+    push_fine(x);
   else
     assert u / 2 >= walk_bin[b] "insert into a walked coarse bin";
     assert u / 2 < walk_bin[b] + coarse_bins "coarse bin aliased by a lagging walker";
     slot[x].link := coarse_head[b][(u / 2) % coarse_bins];
-    coarse_head[b][(u / 2) % coarse_bins] := r;
+    coarse_head[b][(u / 2) % coarse_bins] := row_of(x);
   endif;
 end;
 
@@ -349,12 +387,52 @@ begin
   return table[c];
 end;
 
--- the drainer has a descriptor to read; it takes the port ahead of the walker's reads
+function queue_count(): 0..near;
+var
+  n: 0..near;
+begin
+  n := 0;
+  for i: entry_t do
+    if queue[i].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- a drain register holds a cell of fine bin f
+function held_from(b: bank_t; f: fine_t): boolean;
+begin
+  return exists h: hold_t do
+    drain_hold[b][h] != rows & !drain_now[b][h] & slot[slot_at(b, drain_hold[b][h])].cell.due = f
+  endexists;
+end;
+
+-- the list of the drainer's next read: 0 none, 1 the due-now drain list, 2 the drain bin, 3 the bin after it;
+-- it takes the port ahead of the walker's reads
+function drain_choice(b: bank_t): 0..3;
+var
+  f: fine_t;
+begin
+  f := drain_bin[b];
+  if forall h: hold_t do drain_hold[b][h] != rows endforall then
+    return 0;
+  endif;
+  if now_head[b][1 - now_input[b]] != rows
+     & !(exists h: hold_t do drain_hold[b][h] != rows & drain_now[b][h] endexists) then
+    return 1;
+  endif;
+  if now_head[b][0] = rows & now_head[b][1] = rows
+     & fine_head[b][f % fine_bins] != rows & !held_from(b, f) then
+    return 2;
+  endif;
+  if fine_head[b][(f + 1) % fine_bins] != rows & !held_from(b, f + 1) & queue_count() <= ahead_fill then
+    return 3;
+  endif;
+  return 0;
+end;
+
 function drainer_has_work(b: bank_t): boolean;
 begin
-  return drain_hold[b] = rows
-       & (now_head[b][1 - now_input[b]] != rows
-          | drain_bin[b] <= time + 1 & fine_head[b][drain_bin[b] % fine_bins] != rows);
+  return drain_choice(b) != 0;
 end;
 
 -- list walk used by the list invariant
@@ -386,7 +464,9 @@ begin
     endwhile;
   endfor;
   if walk_hold[b] = row_of(x) then n := n + 1; endif;
-  if drain_hold[b] = row_of(x) then n := n + 1; endif;
+  for h: hold_t do
+    if drain_hold[b][h] = row_of(x) then n := n + 1; endif;
+  endfor;
   for i: entry_t do
     if queue[i].valid then
       if queue[i].slot = x then n := n + 1; endif;
@@ -472,14 +552,21 @@ endrule;
 
 -- one core cycle
 
-ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; insert_bank: bank_t do
+ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; insert_bank: bank_t;
+        insert_hold: hold_t do
   rule "core cycle"
     (write_link = links | phase = 0 & buffer[write_link].state = ACCEPTED & !link_reset[write_link])
     & (class_link = links | phase = 1 & classifier_link = links & buffer[class_link].state = ARRIVED)
-    & (drain_hold[insert_bank] != rows | insert_bank = 0 & forall b: bank_t do drain_hold[b] = rows endforall)
+    & (drain_hold[insert_bank][insert_hold] != rows
+       | insert_bank = 0 & insert_hold = 0
+         & forall b: bank_t do forall h: hold_t do drain_hold[b][h] = rows endforall endforall)
   ==>
   var
     bank_busy: array[bank_t] of boolean;
+    stored: array[bank_t] of boolean;
+    bin_before: array[bank_t] of fine_t;
+    h: hold_t;
+    choice: 0..3;
     wake: array[conn_t] of boolean;
     free_entry: pick_t;
     port_used: boolean;
@@ -501,7 +588,11 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
     oldest: pick_t;
     ready: boolean;
   begin
-    for b: bank_t do bank_busy[b] := b = stall; endfor;
+    for b: bank_t do
+      bank_busy[b] := b = stall;
+      stored[b] := false;
+      bin_before[b] := drain_bin[b];
+    endfor;
     for n: conn_t do wake[n] := false; endfor;
     port_used := false;
     wb_valid := false;
@@ -627,8 +718,9 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         slot[x].state := HELD;
         slot[x].cell := buffer[write_link].cell;
         slot[x].payload := buffer[write_link].cell;
-        insert(x);
+        store_insert(x);
         bank_busy[bank_of(x)] := true;
+        stored[bank_of(x)] := true;
         wake[conn_of(x)] := true;
         clear_buffer(write_link);
       endif;
@@ -712,53 +804,66 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
       endif;
     endif;
 
-    -- walkers and drainers in spare descriptor cycles
+    -- walkers and drainers in spare descriptor cycles; the drain bin moves on the conditions of the cycle
+    -- before, so a walk target chosen in this cycle does not hold it back. It runs one period ahead of time
+    -- at most, one less than in the slice, since a coarse period is only two fine ones here
     for b: bank_t do
       if walk_hold[b] = rows & walk_bin[b] <= time / 2 + 1 & walk_bin[b] < coarse_max then
         if coarse_head[b][walk_bin[b] % coarse_bins] = rows then
           walk_bin[b] := walk_bin[b] + 1;
         endif;
       endif;
-      if drain_hold[b] = rows & now_head[b][1 - now_input[b]] = rows & now_head[b][now_input[b]] != rows then
+      if now_head[b][1 - now_input[b]] = rows & now_head[b][now_input[b]] != rows
+         & !(exists j: hold_t do drain_hold[b][j] != rows & drain_now[b][j] endexists) then
         now_input[b] := 1 - now_input[b];
-      elsif drain_hold[b] = rows & now_head[b][1 - now_input[b]] = rows
-            & drain_bin[b] <= time + 1 & drain_bin[b] < time_max + 2 then
-        if fine_head[b][drain_bin[b] % fine_bins] = rows then
-          drain_bin[b] := drain_bin[b] + 1;
-        endif;
+      endif;
+      if !stored[b] & drain_bin[b] <= time
+         & fine_head[b][drain_bin[b] % fine_bins] = rows
+         & !(walk_hold[b] != rows & walk_fine[b]
+             & slot[slot_at(b, walk_hold[b])].cell.due = drain_bin[b] + 2) then
+        drain_bin[b] := drain_bin[b] + 1;
       endif;
 
       if !bank_busy[b] & (walk_hold[b] != rows | !drainer_has_work(b)) then
         if walk_hold[b] != rows then
           x := slot_at(b, walk_hold[b]);
-          insert(x);
+          if walk_fine[b] then
+            push_fine(x);
+          else
+            push_now(x);
+          endif;
           walk_hold[b] := rows;
+          undefine walk_fine[b];
         elsif walk_bin[b] <= time / 2 + 1 & coarse_head[b][walk_bin[b] % coarse_bins] != rows then
           r := coarse_head[b][walk_bin[b] % coarse_bins];
           coarse_head[b][walk_bin[b] % coarse_bins] := slot[slot_at(b, r)].link;
           undefine slot[slot_at(b, r)].link;
           walk_hold[b] := r;
+          k := target(slot[slot_at(b, r)].cell.due, bin_before[b], true);
+          assert k != 2 "walk relinks into a coarse bin";
+          walk_fine[b] := k = 1;
         endif;
       endif;
 
       if !bank_busy[b] & drainer_has_work(b) then
-        if now_head[b][1 - now_input[b]] != rows then
+        choice := drain_choice(b);
+        h := (drain_hold[b][0] = rows ? 0 : 1);
+        if choice = 1 then
           r := now_head[b][1 - now_input[b]];
           now_head[b][1 - now_input[b]] := slot[slot_at(b, r)].link;
-          undefine slot[slot_at(b, r)].link;
-          drain_hold[b] := r;
-        elsif drain_bin[b] <= time + 1 & fine_head[b][drain_bin[b] % fine_bins] != rows then
-          r := fine_head[b][drain_bin[b] % fine_bins];
-          fine_head[b][drain_bin[b] % fine_bins] := slot[slot_at(b, r)].link;
-          undefine slot[slot_at(b, r)].link;
-          drain_hold[b] := r;
+        else
+          r := fine_head[b][(drain_bin[b] + choice - 2) % fine_bins];
+          fine_head[b][(drain_bin[b] + choice - 2) % fine_bins] := slot[slot_at(b, r)].link;
         endif;
+        undefine slot[slot_at(b, r)].link;
+        drain_hold[b][h] := r;
+        drain_now[b][h] := choice = 1;
       endif;
     endfor;
 
     -- near queue insertion, one per cycle, needs an entry and the connection in the cache
-    if drain_hold[insert_bank] != rows then
-      x := slot_at(insert_bank, drain_hold[insert_bank]);
+    if drain_hold[insert_bank][insert_hold] != rows then
+      x := slot_at(insert_bank, drain_hold[insert_bank][insert_hold]);
       c := conn_of(x);
       hit := cache_hit(c);
       ready := false;
@@ -791,7 +896,8 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
             older[j][i] := !older[i][j];
           endif;
         endfor;
-        drain_hold[insert_bank] := rows;
+        drain_hold[insert_bank][insert_hold] := rows;
+        undefine drain_now[insert_bank][insert_hold];
         wake[c] := true;
       endif;
     endif;
@@ -870,8 +976,12 @@ begin
     now_input[b] := 0;
     walk_bin[b] := 0;
     walk_hold[b] := rows;
+    undefine walk_fine[b];
     drain_bin[b] := 0;
-    drain_hold[b] := rows;
+    for h: hold_t do
+      drain_hold[b][h] := rows;
+      undefine drain_now[b][h];
+    endfor;
   endfor;
   for i: entry_t do
     queue[i].valid := false;

@@ -12,8 +12,9 @@ MURPHI_CC ?= cc
 pipeline_wheel_reset := conns=1 cache_entries=1 time_max=5 ingress_restarts=1 link_resets=1
 pipeline_wheel_loss := conns=1 cache_entries=1 sends=3 time_max=5
 pipeline_cache := conns=3 other_sends=1 copy_modes=2
+pipeline_drain := conns=2 other_sends=1 copy_modes=1 time_max=4
 
-murphi_models := ers_messages ers_pipeline ers_pipeline_wheel_reset ers_pipeline_wheel_loss ers_pipeline_cache
+murphi_models := ers_messages ers_pipeline ers_pipeline_wheel_reset ers_pipeline_wheel_loss ers_pipeline_cache ers_pipeline_drain
 
 .PHONY: model $(addprefix model-,$(murphi_models))
 
