@@ -239,7 +239,7 @@ class Timing:
     classify_jitter_ns: float = 7.0
     write_ns: tuple = (1.0, 6.0)
     queue_ns: tuple = (1.0, 8.0)
-    drain_lead_ns: tuple = (16.0, 32.0)
+    drain_lead_ns: tuple = (16.0, 48.0)
     lag_cycles: tuple = (0, 3)
     reset_sync_ns: tuple = (0.0, 4.0)
     enable_ns: tuple = (0.0, 25.0)
@@ -456,9 +456,10 @@ class Slice:
             return
         self.slots[slot] = (HELD, cell)
         self.clear_waits(cell.conn)
-        # a bin drains from up to 32 ns before its period, since the fine pointer runs up to two periods ahead of
-        # the timebase (specification, section Pointers), so a connection's count of near-queue entries stays up
-        # longer and its write-back to the table comes later
+        # a bin drains from up to 48 ns before its period, and a cell enters the near queue up to 63 ns before it
+        # is due, since the drainer also takes the bin after the fine pointer, which runs up to two periods ahead
+        # of the timebase (specification, sections Pointers and Walks), so a connection's count of near-queue
+        # entries stays up longer and its write-back to the table comes later
         drain = self.timebase.first_time((due & ~15) - self.drain_lead)
         latency = self.timing.pick(self.timing.queue_ns, self.rng)
         ready = max(t + latency, drain + latency)

@@ -217,3 +217,18 @@ def test_windows_fit_four_banks():
     assert Entry(1, 768, 8, 0, 0).fits()
     assert not Entry(1, 1024, 3, 0, 0).fits()
     assert not Entry(1, 900, 7, 0, 0).fits()
+
+
+def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
+    # bin 100 begins at 1,600 ns on the timebase, and its last cell is due 15 ns later
+    due = 1600 + 15
+    for mode, lead, latency in (("high", 48, 8.0), ("low", 16, 1.0)):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 4, 0, 600))
+        slice_model.add_cell(cell(1, 5, 0, due - 600, 10.0))
+        t_ready = (1600 - lead) - 1000 + latency
+        slice_model.run(t_ready - 0.1)
+        assert not slice_model.queue
+        slice_model.run(t_ready + 0.1)
+        assert len(slice_model.queue) == 1
+    assert due - (1600 - 48) == 63
