@@ -862,6 +862,17 @@ def send_ending(run, link, t_end, conn, timestamp, seq=None, **options):
     return run.send(link, cycle, conn, seq, timestamp, **options)
 
 
+def in_step(run, conns, t_start, periods, offset):
+    """Line-rate cells of conns in step, due 2.5 ns apart: the n-th cell is of conns[n % len(conns)], so every
+    connection sends one cell in each sequence period of len(conns) / 0.4 ns. A cell's last beat ends when the
+    timebase shows its timestamp."""
+    due0 = run.T(t_start) + offset
+    for index in range(len(conns) * periods):
+        due = due0 + (5 * index) // 2
+        send_ending(run, index % model.LINKS, run.time_of(due - offset), conns[index % len(conns)], due - offset,
+                    slip=40)
+
+
 def quiet_after(run, margin=300.0):
     """A time after every cell sent so far has left."""
     latest = 0.0
@@ -1071,11 +1082,39 @@ def run_macro():
     return finish(run)
 
 
+# Connections in step put number k of every window of four or more slots in bank k mod 4, whatever the bases and
+# starting numbers, so the cells due in one sequence period (39 / 0.4 = 97.5 ns) all come from one bank. With an
+# offset of eight periods and 56 ns, a bank stores the cells of number k + 8 while it drains those of number k
+# (48 to 63 ns before their due time) and then plays them out, and every cell is walked. With 96 ns a cell is
+# stored 70 to 85 ns before its due time into fine bin F+2 to F+4, which comes under the drainer within 40 ns.
+# The walked connections hold nine cells each at a time, so their windows have 16 slots.
+STEP_CONNS = 39
+STEP_PERIOD_NS = STEP_CONNS / 0.4
+WALKED_OFFSET = round(8 * STEP_PERIOD_NS) + 56
+DIRECT_OFFSET = 96
+
+
+def in_step_entries(conns, size, base, offset):
+    """Windows laid in a shuffled order from base, each starting at its own multiple of four."""
+    rng = random.Random(base)
+    order = list(range(len(conns)))
+    rng.shuffle(order)
+    entries = []
+    for index, conn in enumerate(conns):
+        start = 4 * rng.randrange(model.SEQ_MOD // 4)
+        entries.append((conn, Entry(1, base + size * order[index], size.bit_length() - 1, start, offset)))
+    return entries
+
+
 def run_overrun():
     run = Run("overrun", 6, timebase_start=0xFFE000)
     overrun = 12
     long_loss = [20, 21, 22, 23, 24]
+    walked = list(range(100, 100 + STEP_CONNS))
+    direct = list(range(200, 200 + STEP_CONNS))
     entries = windows([overrun], 16, offset=600) + windows(long_loss, 32, base=64, offset=400)
+    entries += in_step_entries(walked, 16, 224, WALKED_OFFSET)
+    entries += in_step_entries(direct, 4, 848, DIRECT_OFFSET)
     start = run.startup(entries)
 
     # 40 cells of conn 12 arrive while latency falls: 16 fit the window, 24 go beyond it
@@ -1124,6 +1163,19 @@ def run_overrun():
     for conn in [overrun] + long_loss:
         run.table_check(conn)
     run.notes.append("window overrun of a 16-slot window, losses of up to 65,535 numbers")
+    run.checkpoint(run.ring_clock_ns + 100.0)
+
+    # 39 connections in step at line rate, walked, with one bank's store, drain and playout at once
+    in_step(run, walked, run.ring_clock_ns + 100.0, 20, WALKED_OFFSET)
+    run.notes.append(f"39 connections in step at line rate, 16-slot windows, offset {WALKED_OFFSET} ns, walked")
+
+    # the same stored straight into fine bins, a microsecond later so that a backlog of the walked cells does
+    # not reach them
+    in_step(run, direct, quiet_after(run, 1000.0), 12, DIRECT_OFFSET)
+    run.notes.append(f"39 connections in step at line rate, 4-slot windows, offset {DIRECT_OFFSET} ns, fine bins")
+    run.wait_until(quiet_after(run, 100.0))
+    run.table_check(walked[0])
+    run.table_check(direct[0])
     return finish(run, run.ring_clock_ns + 100.0)
 
 
