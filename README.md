@@ -41,6 +41,21 @@ RTL freeze), unless a row says otherwise.
 
 ## Status
 
+**Since the freeze (RTL after 068ab65, not yet laid out at this commit).** The figures in the targets table
+come from the layouts of f044861 and do not describe the present RTL. Since then:
+
+- The drainer of each bank keeps two descriptor reads in flight on different lists (due-now list, fine bins F
+  and F+1), and the classifier's table read ranks above a cache fill (specification, *Load on one bank*;
+  design review rows D1 to D7). test=macro, 36 connections in step, passes (1,155 errors before), and so do
+  the worst-case phases of 39 connections in step added to test=overrun. Cost: 110,697 synthesized cells
+  against 108,646 (about 2,050 cells); the drain change alone routed with setup met in the flow's own timing
+  and hold at +10.1 ps. The merged RTL has not been laid out or signed off.
+- test=reconfig, test=burst and the added tests for surviving mutants pass on RTL. test=reset_core still
+  fails with two releases up to 1.7 ns past their windows, so coverage and mutants are not measured
+  (signoff/pending). A diagnostic mutants run with the failing runs left out caught 28 of 30 and 16 of 20.
+- Gate-level runs, the layouts of both levels, make signoff and the release run are still to be done.
+
+
 Both levels are routed, streamed to GDS and run through the whole sign-off command in both modes. The
 receiver's verdict is SIGNOFF OPEN: every physical and timing check passes, and only the testbench's failing
 runs and the checks that need a passing testbench (coverage, mutants, gate-level runs) are open. The slice's
