@@ -501,7 +501,8 @@ module ers_wheel_bank
   end
 
   assign hold_valid = hold_count != 2'd0;
-  assign hold_desc = {hold_data[hold_head], DESC_PLANE_LSB'(0)};
+  // the head counts 0 to 2, and code 3 reads the last entry, so no state of the counter selects past the array
+  assign hold_desc = {hold_head[1] ? hold_data[2] : hold_head[0] ? hold_data[1] : hold_data[0], DESC_PLANE_LSB'(0)};
 
   // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
   // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move

@@ -108,6 +108,19 @@ minutes.
    prepare   2.2 s
    proof     26.6 s
 
+A read past the end of an array
+-------------------------------
+
+The first synthesis of the two-read drainer gave no answer after 210 s (and
+after 780 s on the routed netlist of the same RTL), with the reason that no
+relation between the registers was found. The reference's findings named a
+second x source, a read of the wheel bank's three hold registers at
+``hold_data[hold_head]``. The head counts 0 to 2 from reset, but the claim
+covers every power-up, and with the head at 3 the reference reads x while
+the netlist reads some entry. The select now gives code 3 the last entry, so
+no state reads past the array. The synthesized netlist of that RTL then
+proved in 28.6 s (``053127a6ff8d3451``, 28,398 / 28,331 registers).
+
 Seen to fail
 ------------
 
