@@ -321,6 +321,7 @@ class Slice:
         self.core_reset_until = -1.0
         self.seq_owner = {}
         self.rescue_at = None
+        self.moved = None
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
@@ -542,6 +543,15 @@ class Slice:
     def decide(self, t):
         now = self.T(t - self.lag_ns)
         candidates = self.eligible(now, t)
+        # The decision after one that moved a connection's expected number cannot see the move, so of that
+        # connection it takes only a retire or the new expected cell (specification, section Release decision).
+        # Each step of a gap thus comes two slots after the one before, whichever entry of the connection takes it.
+        if self.moved is not None and t - self.moved[1] < 1.5 * self.timing.slot_ns:
+            candidates = [
+                other for other in candidates
+                if other["cell"].conn != self.moved[0] or self.in_order(other)
+                or self.slot_state(other["slot"]) == DONE
+            ]
         if not candidates:
             # the rescue reads the descriptor through the bank port before its own decision
             if self.blocked():
@@ -592,13 +602,11 @@ class Slice:
             self.charge(self.seq_owner.get((conn, seq), ("missing", conn, seq)), "missing")
         if skipped:
             self.set_expected(conn, entry.expected + skipped)
+            self.moved = (conn, t)
         if skipped == distance:
             self.release(item, t, now)
         elif skipped < examined:
             item["wait"] = True
-        else:
-            # the next step of a wide gap must see the moved expected number
-            item["ready_at"] = t + 2 * self.timing.slot_ns
         return True
 
     def release(self, item, t, now):
@@ -609,6 +617,7 @@ class Slice:
         self.record_release(cell, item["due"], t, late, False)
         self.remove(item)
         self.set_expected(cell.conn, entry.expected + 1)
+        self.moved = (cell.conn, t)
 
     def rescue(self, t, now):
         first = min(item["due"] for item in self.queue)
@@ -626,6 +635,7 @@ class Slice:
         self.charge(owner.key(), "rescue")
         self.record_release(owner, due, t, late, True)
         self.set_expected(conn, entry.expected + 1)
+        self.moved = (conn, t)
 
     def record_release(self, cell, due, t, late, rescue):
         key = cell.key()
@@ -667,6 +677,7 @@ class Slice:
             self.overflow = []
             self.refcount = {}
             self.rescue_at = None
+            self.moved = None
             for conn, entry in self.table.items():
                 stale = self.table_stored.get(conn, entry.expected)
                 if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):

@@ -234,6 +234,18 @@ def test_a_gap_costs_one_decision_per_bank_count_of_numbers_two_slots_apart():
         assert counts(slice_model)["missing"] == gap
 
 
+def test_the_steps_of_a_gap_stay_two_slots_apart_over_several_entries_of_one_connection():
+    slice_model = slice_with(Entry(1, 0, 5, 0, 100))
+    for number in range(3):
+        slice_model.add_cell(cell(1 + number, 5, 17 + number, 1000 + number, 10.0 + number))
+    slice_model.run(1000.0)
+    first = slice_model.releases[0]
+    slots = round((first.t_decision - slice_model.timebase.first_time(first.due)) / slice_model.timing.slot_ns + 0.5)
+    assert first.cell.seq == 17
+    assert slots == 2 * 5 - 1
+    assert counts(slice_model)["missing"] == 17
+
+
 def test_a_done_slot_in_the_gap_counts_as_missing():
     slice_model = slice_with(Entry(1, 0, 3, 0, 100))
     slice_model.slots[1] = (model.DONE, None)
