@@ -940,6 +940,14 @@ and then stays as a clean copy until it is reallocated. The write-back candidate
 waiting for the grant, and moves off an entry whose write is in flight when another one waits. Release decisions
 update the expected number in the cache only, in odd cycles, so back-to-back decisions need no table access.
 
+Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
+brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when
+other write-backs or a classifier write to the same macro go first. A cell of the connection that enters the
+near queue by P+8 is acquired by P+7 and raises the count again before the request, so the entry stays dirty and
+the table keeps the number of the last write-back that was granted. A connection that always returns to the near
+queue within four cycles of the decision that freed its last entry is not written back at all, and a core reset
+then finds that older number.
+
 The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
 is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
 copy and a later write-back would undo the write. A fill takes the data of a table write to its row that it sees

@@ -253,6 +253,10 @@ class Timing:
     # a freed entry takes a staged cell 4 cycles after its decision, or 7 when the cell needs a cache fill
     # granted at once (same specification, section Near queue and pick)
     refill_cycles: tuple = (4, 7)
+    # the write-back of a connection whose last entry was freed is granted 4 cycles after that decision at the
+    # earliest, and a cell of the connection that enters the near queue by then keeps the cached entry dirty
+    # (same specification, section Connection cache)
+    writeback_cycles: int = 4
     credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
@@ -322,6 +326,7 @@ class Slice:
         self.seq_owner = {}
         self.rescue_at = None
         self.moved = None
+        self.writeback_from = {}
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
@@ -492,7 +497,7 @@ class Slice:
         item["order"] = self.queue_order
         self.queue_order += 1
         if self.refcount.get(conn, 0) == 0:
-            self.table_stored[conn] = self.table[conn].expected
+            self.settle_writeback(conn, self.attribution.now)
         self.refcount[conn] = self.refcount.get(conn, 0) + 1
         self.queue.append(item)
         self.clear_waits(conn)
@@ -502,7 +507,7 @@ class Slice:
         conn = item["cell"].conn
         self.refcount[conn] -= 1
         if self.refcount[conn] == 0:
-            self.table_stored[conn] = self.table[conn].expected
+            self.writeback_from[conn] = self.attribution.now
         if self.overflow:
             # the next cell of a connection, among those due within a fine bin of the first or already due
             self.overflow.sort(key=lambda other: other["due"])
@@ -516,6 +521,11 @@ class Slice:
             item = heads[self.timing.rank % len(heads)]
             self.overflow.remove(item)
             self.schedule(self.attribution.now + self.refill_ns, 4, "refill", item)
+
+    def settle_writeback(self, conn, t):
+        start = self.writeback_from.pop(conn, None)
+        if start is not None and t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
+            self.table_stored[conn] = self.table[conn].expected
 
     def refill(self, item):
         if item.get("epoch", self.core_epoch) != self.core_epoch:
@@ -615,8 +625,8 @@ class Slice:
         late = now - item["due"] > LATE_LIMIT_NS
         self.slots[item["slot"]] = (FREE, None)
         self.record_release(cell, item["due"], t, late, False)
-        self.remove(item)
         self.set_expected(cell.conn, entry.expected + 1)
+        self.remove(item)
         self.moved = (cell.conn, t)
 
     def rescue(self, t, now):
@@ -678,6 +688,8 @@ class Slice:
             self.refcount = {}
             self.rescue_at = None
             self.moved = None
+            for conn in list(self.writeback_from):
+                self.settle_writeback(conn, t)
             for conn, entry in self.table.items():
                 stale = self.table_stored.get(conn, entry.expected)
                 if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):

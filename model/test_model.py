@@ -275,3 +275,26 @@ def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
         slice_model.run(t_ready + 0.1)
         assert len(slice_model.queue) == 1
     assert due - (1600 - 48) == 63
+
+
+def test_a_connection_back_in_the_near_queue_within_four_cycles_is_not_written_back():
+    core_ns = Timing().core_ns
+    for cycles, reenter, expected in ((4, True, 7), (5, True, 8), (3, False, 7), (5, False, 8)):
+        slice_model = Slice(Timebase(1000), Timing(mode="high"))
+        slice_model.configure(5, Entry(1, 0, 4, 7, 100))
+        items = [{"cell": cell(1 + k, 5, 7 + k, 500 + k, 10.0), "slot": 7 + k, "due": 1600 + k, "wait": False}
+                 for k in range(2)]
+        slice_model.attribution.now = 100.0
+        slice_model.insert(items[0])
+        slice_model.attribution.now = 200.0
+        slice_model.set_expected(5, 8)
+        slice_model.remove(items[0])
+        t_next = 200.0 + cycles * core_ns
+        if reenter:
+            slice_model.attribution.now = t_next
+            slice_model.insert(items[1])
+        # a core reset keeps the table's number, which the high variant takes
+        slice_model.attribution.now = t_next + (20.0 if reenter else 0.0)
+        slice_model.reset({"core"}, slice_model.attribution.now, slice_model.attribution.now + 20.0,
+                          slice_model.attribution.now)
+        assert slice_model.table[5].expected == expected
