@@ -12,10 +12,11 @@ flight a bank, *Load on one bank* in the specification) was reviewed in the same
 D1 to D6, and its first testbench run found D7. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
-The status is that of the slice testbench in the bench check of the sign-off command at ``6a82dda``, in which
-every run passes except one. At the RTL freeze (``068ab65``) ``test=reconfig``, ``test=reset_core`` and
-``test=reset_all`` failed as well, with releases up to 15.7 ns past their windows after the resets and two counts
-out of their ranges. Their fixes are given in rows L3 and L4.
+The status is that of the slice testbench in the bench check of the sign-off command at ``541c987``, in which
+every run passes at both levels. At the RTL freeze (``068ab65``) ``test=reconfig``, ``test=reset_core`` and
+``test=reset_all`` failed, with releases up to 15.7 ns past their windows after the resets and two counts out of
+their ranges, and after the drain change ``test=reset_core`` released two cells up to 1.7 ns past their windows.
+Their fixes are given in rows L3 and L4.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +96,13 @@ out of their ranges. Their fixes are given in rows L3 and L4.
      - medium
      - A link FIFO is reset as a whole when either domain is reset, with its assembly buffer. Discarded cells
        return no credit, the specification gives the sequence that restores the credit pools, and accepted cells
-       lost are counted per plane. The reference model lets cells enter the near queue up to 47 ns before their
-       due time and picks in-order entries first, as the slice does, and tries the enable written after a reset
-       at eight times of its range, so its windows after a reset include the table's older expected numbers and
-       the skips over them (``8ecd045``, ``9f72093``, ``938b960``).
+       lost are counted per plane. The reference model lets cells enter the near queue up to 63 ns before their
+       due time, writes a connection back to the table only when none of its cells enters the near queue within
+       four cycles of the decision that freed its last entry, keeps the steps of a gap two slots apart whichever
+       entry of the connection takes them, and picks in-order entries first, as the slice does. It tries the
+       enable written after a reset at eight times of its range, so its windows after a reset include the
+       table's older expected numbers and the skips over them (``8ecd045``, ``9f72093``, ``938b960``,
+       ``c25f022``, ``541c987``).
      - ``test=reset_link``, ``test=reset_core``, ``test=reset_all``, each from a random start state
      - covered
    * - L4

@@ -50,8 +50,10 @@ come from the layouts of f044861 and do not describe the present RTL. Since then
   the worst-case phases of 39 connections in step added to test=overrun. Cost: 110,697 synthesized cells
   against 108,646 (about 2,050 cells); the drain change alone routed with setup met in the flow's own timing
   and hold at +10.1 ps. The merged RTL has not been laid out or signed off.
-- test=reconfig, test=burst and the added tests for surviving mutants pass on RTL. test=reset_core still
-  fails with two releases up to 1.7 ns past their windows, so coverage and mutants are not measured
+- test=reconfig, test=burst and the added tests for surviving mutants pass on RTL. test=reset_core passes at
+  both levels since two fixes of the reference model (steps of a gap two slots apart over every entry of a
+  connection, and a table write-back only after the connection has left the near queue for four cycles;
+  specification, *Release decision* and *Connection cache*). Coverage and mutants have not been run since
   (signoff/pending). A diagnostic mutants run with the failing runs left out caught 28 of 30 and 16 of 20.
 - Gate-level runs, the layouts of both levels, make signoff and the release run are still to be done.
 
