@@ -253,6 +253,10 @@ class Timing:
     # a freed entry takes a staged cell 4 cycles after its decision, or 7 when the cell needs a cache fill
     # granted at once (same specification, section Near queue and pick)
     refill_cycles: tuple = (4, 7)
+    # the write-back of a connection whose last entry was freed is granted 4 cycles after that decision at the
+    # earliest, and a cell of the connection that enters the near queue by then keeps the cached entry dirty
+    # (same specification, section Connection cache)
+    writeback_cycles: int = 4
     credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
@@ -321,6 +325,8 @@ class Slice:
         self.core_reset_until = -1.0
         self.seq_owner = {}
         self.rescue_at = None
+        self.moved = None
+        self.writeback_from = {}
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
@@ -491,7 +497,7 @@ class Slice:
         item["order"] = self.queue_order
         self.queue_order += 1
         if self.refcount.get(conn, 0) == 0:
-            self.table_stored[conn] = self.table[conn].expected
+            self.settle_writeback(conn, self.attribution.now)
         self.refcount[conn] = self.refcount.get(conn, 0) + 1
         self.queue.append(item)
         self.clear_waits(conn)
@@ -501,7 +507,7 @@ class Slice:
         conn = item["cell"].conn
         self.refcount[conn] -= 1
         if self.refcount[conn] == 0:
-            self.table_stored[conn] = self.table[conn].expected
+            self.writeback_from[conn] = self.attribution.now
         if self.overflow:
             # the next cell of a connection, among those due within a fine bin of the first or already due
             self.overflow.sort(key=lambda other: other["due"])
@@ -515,6 +521,11 @@ class Slice:
             item = heads[self.timing.rank % len(heads)]
             self.overflow.remove(item)
             self.schedule(self.attribution.now + self.refill_ns, 4, "refill", item)
+
+    def settle_writeback(self, conn, t):
+        start = self.writeback_from.pop(conn, None)
+        if start is not None and t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
+            self.table_stored[conn] = self.table[conn].expected
 
     def refill(self, item):
         if item.get("epoch", self.core_epoch) != self.core_epoch:
@@ -542,6 +553,15 @@ class Slice:
     def decide(self, t):
         now = self.T(t - self.lag_ns)
         candidates = self.eligible(now, t)
+        # The decision after one that moved a connection's expected number cannot see the move, so of that
+        # connection it takes only a retire or the new expected cell (specification, section Release decision).
+        # Each step of a gap thus comes two slots after the one before, whichever entry of the connection takes it.
+        if self.moved is not None and t - self.moved[1] < 1.5 * self.timing.slot_ns:
+            candidates = [
+                other for other in candidates
+                if other["cell"].conn != self.moved[0] or self.in_order(other)
+                or self.slot_state(other["slot"]) == DONE
+            ]
         if not candidates:
             # the rescue reads the descriptor through the bank port before its own decision
             if self.blocked():
@@ -592,13 +612,11 @@ class Slice:
             self.charge(self.seq_owner.get((conn, seq), ("missing", conn, seq)), "missing")
         if skipped:
             self.set_expected(conn, entry.expected + skipped)
+            self.moved = (conn, t)
         if skipped == distance:
             self.release(item, t, now)
         elif skipped < examined:
             item["wait"] = True
-        else:
-            # the next step of a wide gap must see the moved expected number
-            item["ready_at"] = t + 2 * self.timing.slot_ns
         return True
 
     def release(self, item, t, now):
@@ -607,8 +625,9 @@ class Slice:
         late = now - item["due"] > LATE_LIMIT_NS
         self.slots[item["slot"]] = (FREE, None)
         self.record_release(cell, item["due"], t, late, False)
-        self.remove(item)
         self.set_expected(cell.conn, entry.expected + 1)
+        self.remove(item)
+        self.moved = (cell.conn, t)
 
     def rescue(self, t, now):
         first = min(item["due"] for item in self.queue)
@@ -626,6 +645,7 @@ class Slice:
         self.charge(owner.key(), "rescue")
         self.record_release(owner, due, t, late, True)
         self.set_expected(conn, entry.expected + 1)
+        self.moved = (conn, t)
 
     def record_release(self, cell, due, t, late, rescue):
         key = cell.key()
@@ -667,6 +687,9 @@ class Slice:
             self.overflow = []
             self.refcount = {}
             self.rescue_at = None
+            self.moved = None
+            for conn in list(self.writeback_from):
+                self.settle_writeback(conn, t)
             for conn, entry in self.table.items():
                 stale = self.table_stored.get(conn, entry.expected)
                 if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):

@@ -234,6 +234,18 @@ def test_a_gap_costs_one_decision_per_bank_count_of_numbers_two_slots_apart():
         assert counts(slice_model)["missing"] == gap
 
 
+def test_the_steps_of_a_gap_stay_two_slots_apart_over_several_entries_of_one_connection():
+    slice_model = slice_with(Entry(1, 0, 5, 0, 100))
+    for number in range(3):
+        slice_model.add_cell(cell(1 + number, 5, 17 + number, 1000 + number, 10.0 + number))
+    slice_model.run(1000.0)
+    first = slice_model.releases[0]
+    slots = round((first.t_decision - slice_model.timebase.first_time(first.due)) / slice_model.timing.slot_ns + 0.5)
+    assert first.cell.seq == 17
+    assert slots == 2 * 5 - 1
+    assert counts(slice_model)["missing"] == 17
+
+
 def test_a_done_slot_in_the_gap_counts_as_missing():
     slice_model = slice_with(Entry(1, 0, 3, 0, 100))
     slice_model.slots[1] = (model.DONE, None)
@@ -263,3 +275,26 @@ def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
         slice_model.run(t_ready + 0.1)
         assert len(slice_model.queue) == 1
     assert due - (1600 - 48) == 63
+
+
+def test_a_connection_back_in_the_near_queue_within_four_cycles_is_not_written_back():
+    core_ns = Timing().core_ns
+    for cycles, reenter, expected in ((4, True, 7), (5, True, 8), (3, False, 7), (5, False, 8)):
+        slice_model = Slice(Timebase(1000), Timing(mode="high"))
+        slice_model.configure(5, Entry(1, 0, 4, 7, 100))
+        items = [{"cell": cell(1 + k, 5, 7 + k, 500 + k, 10.0), "slot": 7 + k, "due": 1600 + k, "wait": False}
+                 for k in range(2)]
+        slice_model.attribution.now = 100.0
+        slice_model.insert(items[0])
+        slice_model.attribution.now = 200.0
+        slice_model.set_expected(5, 8)
+        slice_model.remove(items[0])
+        t_next = 200.0 + cycles * core_ns
+        if reenter:
+            slice_model.attribution.now = t_next
+            slice_model.insert(items[1])
+        # a core reset keeps the table's number, which the high variant takes
+        slice_model.attribution.now = t_next + (20.0 if reenter else 0.0)
+        slice_model.reset({"core"}, slice_model.attribution.now, slice_model.attribution.now + 20.0,
+                          slice_model.attribution.now)
+        assert slice_model.table[5].expected == expected
