@@ -203,7 +203,7 @@ source $::platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -107,7 +107,7 @@ foreach inst $placed_by_hand {
 
 if {$repair_setup} {
   estimate_parasitics -placement
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup
   detailed_placement
 }
 check_placement -verbose

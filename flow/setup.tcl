@@ -61,6 +61,9 @@ proc load_stage {input {constraints 0}} {
   }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
+  if {[info exists ::area_per_period]} {
+    set_opt_config -area_per_period $::area_per_period
+  }
 }
 
 proc save_stage {output} {
