@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# the landing checks: function at both levels, the flow at full size to GDS, router violations and slack
-# of the routed levels, early sign-off on the placed layouts, the floorplan rules and the equivalence of
-# the routed netlists with the RTL; each step is reported and the script fails if any step fails
+# the landing checks: function at both levels (bench, coverage and mutants, beside the flow), the flow at full
+# size to GDS, router violations and slack of the routed levels, early sign-off on the placed layouts, the
+# floorplan rules and the equivalence of the routed netlists with the RTL; each step is reported and the
+# script fails if any step fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,9 +28,22 @@ step() {
   tail -n 25 "$out/$name.log"
 }
 
-# function: lock, design and bench, at both levels
-step link_function signoff run signoff/ers_link_rx.toml --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/signoff_link_function"
-step slice_function signoff run signoff/ers_slice.toml --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/signoff_slice_function"
+# a background run's status and log
+wait_run() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return "$status"
+}
+
+# function: lock, design, bench, coverage and mutants at both levels, beside the flow, on the seven cores that its eight leave
+function_checks="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+signoff run signoff/ers_link_rx.toml --only "$function_checks" -j "${LINK_FUNCTION_JOBS:-2}" --out "$out/signoff_link_function" \
+  > "$out/link_function.run.log" 2>&1 &
+link_function_pid=$!
+signoff run signoff/ers_slice.toml --only "$function_checks" -j "${SLICE_FUNCTION_JOBS:-5}" --out "$out/signoff_slice_function" \
+  > "$out/slice_function.run.log" 2>&1 &
+slice_function_pid=$!
 
 # reference model
 step model_tests python3 -m pytest -q model
@@ -51,6 +65,9 @@ step slice_floorplan make check-floorplan-ers_slice
 # the routed netlists against the RTL
 step link_equivalence make equivalence-ers_link_rx
 step slice_equivalence make equivalence-ers_slice
+
+step link_function wait_run "$link_function_pid" "$out/link_function.run.log"
+step slice_function wait_run "$slice_function_pid" "$out/slice_function.run.log"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
