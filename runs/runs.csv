@@ -23,3 +23,6 @@ route_slice_068ab65,ers_slice,eco,068ab65,0.0,0.0,12.5,,0,,,,,beat gates open on
 route_slice_ec73d1f,ers_slice,final,068ab65,0.0,0.0,9.9,199,0,,,,,SS and FF repaired together; receiver outputs at 480 ps
 route_link_f044861,ers_link_rx,final,068ab65,40.1,0.0,9.2,1,0,3746,817.4,55.5,0.7,sign-off figures; setup at SS; hold at FF; IR 0.25%
 route_slice_f044861,ers_slice,final,068ab65,12.7,0.0,10.1,164,0,135231,21092.1,64.0,10.5,sign-off figures; setup at SS; hold at FF; IR 1.57% VDD and 1.71% VSS; clock 333.0 ps and 48.5 ps
+route_slice_1381e9f,ers_slice,final,1381e9f,-34.8,-3526.2,1.2,0,0,,,,,flow's own timing; repair stopped on the price of area (RSZ-9933)
+route_slice_7901399,ers_slice,final,1381e9f,0.0,0.0,9.9,0,0,,,,,flow's own timing; area_per_period 20 and pin swaps
+route_link_7901399,ers_link_rx,final,1381e9f,0.0,0.0,10.2,0,0,,,,,flow's own timing; pin swaps
