@@ -1443,6 +1443,18 @@ def run_reset_link():
             run.reset([f"rx{link}"], t_first, length_ps)
             run.reset([f"rx{link}"], t_first + (length_ps + gap_ps) / 1000.0, 3000)
     t += 60.0 * 21
+
+    # Resets of 8 to 28 ns under line-rate traffic. The handshake holds the receive side in reset until the pin
+    # is released, so no cell that starts before the rise may be taken. A longer hold is the only way to see
+    # the CONFIRM state wait for the pin, which a 4-ns reset has left before that side confirms.
+    t = max(quiet_after(run, 60.0), t + 60.0)
+    spray(run, entries, t, t + 60.0 * 12 + 60.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    for index in range(12):
+        for link in range(model.LINKS):
+            length_ps = 8000 + 1700 * index + 230 * link
+            run.reset([f"rx{link}"], t + 30.0 + 60.0 * index + 4.1 * link, length_ps)
+    t += 60.0 * 12 + 60.0
+
     t = max(quiet_after(run, 60.0), t + 60.0)
     spray(run, entries, t, t + 400.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
