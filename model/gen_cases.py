@@ -1077,7 +1077,24 @@ def run_late():
     for index, conn in enumerate(rescue_conns):
         send_ending(run, index, t_late, conn, value - 3 + index - 400, seq=expected_seq[conn], backwards=True)
     run.run_timebase(t_late + 100.0, value)
+
+    # A forward step of the timebase by 30 us over an empty wheel. F needs about 2.5 us to catch up, and C stops
+    # at the first bin that holds a cell, so the cells stored in the first few hundred ns lie over 47 coarse
+    # bins past C and are parked again when their park bin is walked. They are stored at line rate, 2.4 us ahead
+    # of the timebase, and fall due from 4 us after the step, 40 of them in each bank. The probes are due 700 ns
+    # before them, and find no free near-queue entry if parked cells enter it early.
+    t_step = quiet_after(run, 200.0)
+    step = run.T(t_step) + 30000
+    run.run_timebase(t_step, step)
+    for index in range(160):
+        t_send = t_step + 10.0 + 2.5 * index
+        send_ending(run, index % 4, t_send, line[index % len(line)], run.T(t_send) + 2400, slip=40)
+    t_probe = run.time_of(step + 3000)
+    for index in range(16):
+        conn = early[index % 8]
+        send_ending(run, index % 4, t_probe + 10.0 * index, conn, run.T(t_probe + 10.0 * index))
     run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
+    run.notes.append("a forward step of the timebase by 30 us, with cells parked beyond a coarse turn")
     return finish(run)
 
 
