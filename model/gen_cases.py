@@ -1079,10 +1079,10 @@ def run_late():
     run.run_timebase(t_late + 100.0, value)
 
     # A forward step of the timebase by 30 us over an empty wheel. F needs about 2.5 us to catch up, and C stops
-    # at the first bin that holds a cell, so the cells stored in the first few hundred ns lie over 47 coarse
-    # bins past C and are parked again when their park bin is walked. They are stored at line rate, 2.4 us ahead
-    # of the timebase, and fall due from 4 us after the step, 40 of them in each bank. The probes are due 700 ns
-    # before them, and find no free near-queue entry if parked cells enter it early.
+    # some 46 bins on, at the park bin of the first cell stored, until F has reached it. The cells stored in the
+    # first 400 ns thus lie over 63 coarse bins past C, and the walk of their park bin parks them again. They are
+    # stored at line rate, 2.4 us ahead of the timebase, and fall due from 4 us after the step, 40 in each bank.
+    # The probes are due 700 ns before them, and find no free near-queue entry if parked cells enter it early.
     t_step = quiet_after(run, 200.0)
     step = run.T(t_step) + 30000
     run.run_timebase(t_step, step)
@@ -1462,8 +1462,8 @@ def run_reset_link():
     t += 60.0 * 21
 
     # Resets of 8 to 28 ns under line-rate traffic. The handshake holds the receive side in reset until the pin
-    # is released, so no cell that starts before the rise may be taken. A longer hold is the only way to see
-    # the CONFIRM state wait for the pin, which a 4-ns reset has left before that side confirms.
+    # is released, so no cell that starts before the rise may be taken. A 4-ns reset has ended before the
+    # receive side confirms it, so only a longer one makes CONFIRM wait for the pin.
     t = max(quiet_after(run, 60.0), t + 60.0)
     spray(run, entries, t, t + 60.0 * 12 + 60.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
     for index in range(12):
