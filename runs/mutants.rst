@@ -1,0 +1,185 @@
+Surviving mutants of the slice and the receiver
+===============================================
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic at each level, and
+repeats every run of the slice's testbench on each. The receiver's mutants are drawn in its own RTL and simulated
+in the four link instances of the slice's bench. A mutant is caught when a run fails or hangs. On the sources of
+``199cfc5`` (``signoff run signoff/LEVEL.toml --only mutants``) the slice caught 28 of 30 and 16 of 20, and the
+receiver 29 of 30 and 19 of 20, both above the bars of 26 and 14. Eight mutants survived. Two now fail a run.
+The other six change nothing at the slice's ports, or only what a simulation without delays cannot show, or
+latencies that the specification bounds from above.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 30 34
+
+   * - level, number
+     - mutant
+     - change
+     - answer
+   * - slice 25 (all)
+     - ``ers_insert_rule.sv:39``, bank 1's walk rule: bit 1 of the last arm stuck at 0
+     - a walked cell that the rule parks goes to fine bin due[8:4]
+     - caught by the added phase of test=late (163 late releases, 12 cells never released)
+   * - slice 28 (all)
+     - ``ers_clock_gate.sv:8``, core_clk inverted at the gate of ``g_assembly[3]``, buffer 1, beat 4
+     - the beat register takes the same beat at the falling edge before the rising one
+     - not visible: no reader samples the register within a cycle of its write; only delays show it
+   * - slice 101 (control)
+     - ``ers_classifier.sv:642``, ``ring_stale`` inverted
+     - the register holds its complement in even cycles, so its output is wrong in odd cycles only
+     - equivalent: retry is used in even cycles only
+   * - slice 103 (control)
+     - ``ers_conn_cache.sv:244``, reset value of one entry's ``refcount`` 16 instead of 0
+     - the count of an empty entry after reset
+     - equivalent: the allocation clears the count before it can be used
+   * - slice 105 (control)
+     - ``ers_crossbar.sv:128``, ``ins_row`` loaded in even cycles instead of odd ones
+     - the banks take the grant row of the cycle before the pick
+     - equivalent: a store's grant row does not change between the two cycles
+   * - slice 109 (control)
+     - ``ers_wheel_bank.sv:268``, bank 0's ``grant_walk_read`` stuck at 0 in ``want_walk_read``
+     - a second read of the same coarse head in the cycle after the walker's read
+     - equivalent at the ports: the read repeats the pop with the same data
+   * - receiver 4 (all)
+     - ``ers_sync_reset.sv:18``, ``u_core_reset.test_mode`` stuck at 1
+     - the link's core side takes the reset pins without the two synchronizer stages
+     - not tested: two core cycles less latency, within the specification's upper bounds
+   * - receiver 103 (control)
+     - ``ers_link_reset.sv:67``, ``state_next == CONFIRM`` compared with REQUEST
+     - the request to the receive side drops in CONFIRM, before the pin is released
+     - caught by the added phase of test=reset_link (3 unexpected words)
+
+Tests added
+-----------
+
+**test=reset_link.** Every link reset of the run lasted four link periods, so the core side had seen the pin rise
+before the receive side confirmed its reset, and CONFIRM always went on to RELEASE at once. A mutant that drops the
+request in CONFIRM therefore looked correct. The added phase holds each link's reset for 8 to 28 ns, 48 resets in
+all, under line-rate traffic on all four links. While the pin is still low, the mutant releases the receive side in
+CONFIRM, sees it leave reset and requests the reset again, so the receive side toggles. When the pin rises in one
+of those windows, the receive side has already taken the start beat of a cell that began before the rise, and the
+read side delivers it. The reference model loses every cell that starts before the rise::
+
+    BENCH ERROR 20909116 ps: unexpected word on conn 709 (no expected cell has this payload)
+    BENCH ERROR 20965144 ps: unexpected word on conn 701 (no expected cell has this payload)
+    BENCH ERROR 21165244 ps: unexpected word on conn 700 (no expected cell has this payload)
+    BENCH FAIL: 3 errors in run reset_link
+
+**test=late.** The walk's park case needs a cell that lies 32 or more coarse bins past C when its bin is walked. A
+store parks a cell that is 32 or more bins past C in bin C-1, which is walked 31 moves of C later, so the cell must
+have been 63 bins past C at its store while it was at most 32 bins past the timebase. C must thus lag the timebase
+by more than 31 coarse bins, and no run had reached the case in bank 1. The added phase steps the timebase forward
+by 30 us over an empty wheel. C moves over the empty bins, but stops at the first one that holds a cell until F has
+caught up to within 13 fine bins of it, and F needs about 2.5 us for the whole step. The phase stores 160 cells at
+line rate within 400 ns of the step, with timestamps 2.4 us ahead of the timebase on 64-slot windows with an offset
+of 1,600 ns, so they fall due from 4 us after the step, 40 in each bank. They are parked at their store and parked
+again by the walk of their park bin, and released on time. Sixteen probes with an offset of 300 ns fall due 700 ns
+before them. With the mutant, bank 1's 40 cells go to fine bins at the first walk, fill the near queue about 3 us
+before they are due, and the cells behind them wait::
+
+    BENCH ERROR 163 x conn # seq # released at # ps, after the latest allowed # ps (due #)
+        (first at 26545266 ps: conn 300 seq 52 released at 10544270 ps, after the latest allowed 10153741 ps)
+    BENCH ERROR 1 x # expected cells never released (first at 28396200 ps: 12 expected cells never released)
+    BENCH FAIL: 180 errors in run late
+
+Both phases come at the end of their runs, after the runs' own traffic. The kills were first seen by running the
+mutated bench of the reference runs with the new cases (the bench reads ``tests/cases`` at run time), with
+``+signoff_mutant=N`` and without it. Without a mutant both runs pass there, and the mutants runs below confirm the
+kills.
+
+Survivors without a test
+------------------------
+
+**Slice 28.** With CLK inverted, the gate's latch is open while core_clk is high and closes at the falling edge,
+where GCLK rises. The enable and the beat data come from registers on core_clk, so in a simulation without
+delays both still hold the values of the cycle at that edge, and the register takes the same beat half a period
+early. Its only reader is the crossbar's slice register, which takes the buffer in the cycle after store_take,
+while the buffer is WRITING. Beats are taken only into a FREE buffer, and beat 4 follows the start beat by four
+beats, so the register is never written within a cycle of being read. Only a simulation with delays, in which
+the beat path has half a period and the latch is open in the wrong phase, would show the mutant.
+
+**Slice 101.** The inversion sits on the register's output, and the hold arm of its multiplexer takes the
+inverted value, so the register loads its own complement at every odd edge. After an even edge has loaded
+ring_write, the inverted output is the complement of ring_write in the odd cycle and ring_write again in the
+next even cycle, where the true register also holds ring_write. Its only load is retry, which counts only in even
+cycles (cell_taken, ring_taken and the enable of the o-stage clock gate all include even). The one even cycle in
+which the output differs is the first after a core reset, and c_valid is 0 then, since it is loaded only at
+even edges.
+
+**Slice 103.** One entry's count is reset to 16. The count is read only where cache_valid gates it (reusable,
+needs_wb, invalidate) and changes only by an acquire or a dereference. After a reset the entry is empty, and it
+becomes valid only by a fill, whose allocation first loads the count with 0. An acquire needs a valid entry or
+the entry's own fill, and a dereference needs a near-queue entry that acquired this index, and the near queue is
+reset together with the cache.
+
+**Slice 105.** ins_row has one load, the banks' store_row register, which samples it at the end of the store's
+even cycle. The mutant therefore gives the grant row of the even cycle before the pick instead of the pick's
+own odd cycle. The grant depends on each link's store request and buffer row and on the round-robin register
+above. A buffer becomes ACCEPTED, and its row is loaded, on the classifier's outcome, which pulses in odd cycles,
+and it leaves ACCEPTED on store_take (odd) or on link_reset. A link reset makes it ABANDON, and an abandon takes
+the pick, so no store is made. The change from WRITING to FREE and a completed cell change no store request, and
+above changes at odd edges only. The grant row of a store is thus the same in both cycles.
+
+**Slice 109.** want_walk_read stays high in the cycle of its own grant, so when no other engine asks in that
+cycle, a second read of bin C's head is registered for the next cycle. It reads the same row, since no store
+reaches bin C once its walk is enabled and the first read's pop is three cycles away. Its response comes one
+cycle after the pop, while the walker is in WALK_TARGET and ignores it, and its pop writes bin C's head with the
+same link again. C cannot move in that cycle, because the pop and WALK_TARGET block it. Requests are chosen anew
+in every cycle, so the extra read delays no other engine, and only the descriptor macro's pins inside the slice
+change.
+
+**Receiver 4.** The link's core side takes rx_rst_n AND core_rst_n straight as its synchronous reset. Its
+flip-flops sample the pins at the same edges as the synchronizer's first stage, so no pulse is seen or missed
+differently, and entering and leaving reset come two core cycles (1.3 ns) earlier. The specification gives
+these latencies as upper bounds only (beats are ignored from at most three core cycles after the pin falls, and
+the receive side leaves reset at most 5.7 ns after the pin rises), and which cell close to a reset is lost is
+given as measured. After a core reset the handshake needs more than two cycles to reach RUN, so link_reset is
+still 1 when the slice's core leaves reset. A test would need an exact cycle count that the specification does
+not give. The synchronizer also keeps an asynchronous pin off the flip-flops' inputs, which a simulation
+without delays cannot show either.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught
+     - sources of ``199cfc5``
+     - ``4ce11b0``
+   * - slice, all modules
+     - 28 of 30
+     - 29 of 30
+   * - slice, control logic
+     - 16 of 20
+     - 16 of 20
+   * - receiver, all modules
+     - 29 of 30
+     - 29 of 30
+   * - receiver, control logic
+     - 19 of 20
+     - 20 of 20
+
+The figures of ``4ce11b0`` come from ``signoff run signoff/ers_slice.toml --only mutants -j 4`` (2,155 s) and
+the same for ``signoff/ers_link_rx.toml`` (316 s), with the same draw as before. Slice mutant 25 is now caught by
+test=late and receiver mutant 103 by test=reset_link, and every other mutant keeps its place, change and
+verdict. The other five slice survivors are still listed as survivors, not as proved equivalent. The receiver's
+check passes. The slice's check reports one failure, which is not a mutant::
+
+    fail pending/*: nothing fails under the pending row ers_slice:mutants: remove the row
+
+The pending row was left as it is.
+
+``signoff run signoff/ers_slice.toml --only design,bench -j 4`` and the same for the receiver pass every item,
+with all twelve runs passing. Their notes give 46 s and 59 s for the runs in all, on a machine with a load
+average of about 5, and the reference run on ``199cfc5``'s sources noted 56 s. Run one after
+another on one thread with the same bench binary, the twelve runs took 54 s of user time with the cases of
+``199cfc5`` and 48 s with the new ones, so the spread of the machine hides the added work. The simulated time of
+test=late grew from 24 us to 28 us and that of test=reset_link from 23 us to 24 us, about 1.5% of the twelve
+runs' simulated time, which puts the added work at about 0.5 s (an estimate, not a measurement).
+
+Coverage and the gate-level runs were not repeated. The model's tests (``python3 -m pytest -q model``) pass.
