@@ -1077,7 +1077,24 @@ def run_late():
     for index, conn in enumerate(rescue_conns):
         send_ending(run, index, t_late, conn, value - 3 + index - 400, seq=expected_seq[conn], backwards=True)
     run.run_timebase(t_late + 100.0, value)
+
+    # A forward step of the timebase by 30 us over an empty wheel. F needs about 2.5 us to catch up, and C stops
+    # some 46 bins on, at the park bin of the first cell stored, until F has reached it. The cells stored in the
+    # first 400 ns thus lie over 63 coarse bins past C, and the walk of their park bin parks them again. They are
+    # stored at line rate, 2.4 us ahead of the timebase, and fall due from 4 us after the step, 40 in each bank.
+    # The probes are due 700 ns before them, and find no free near-queue entry if parked cells enter it early.
+    t_step = quiet_after(run, 200.0)
+    step = run.T(t_step) + 30000
+    run.run_timebase(t_step, step)
+    for index in range(160):
+        t_send = t_step + 10.0 + 2.5 * index
+        send_ending(run, index % 4, t_send, line[index % len(line)], run.T(t_send) + 2400, slip=40)
+    t_probe = run.time_of(step + 3000)
+    for index in range(16):
+        conn = early[index % 8]
+        send_ending(run, index % 4, t_probe + 10.0 * index, conn, run.T(t_probe + 10.0 * index))
     run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
+    run.notes.append("a forward step of the timebase by 30 us, with cells parked beyond a coarse turn")
     return finish(run)
 
 
@@ -1443,6 +1460,18 @@ def run_reset_link():
             run.reset([f"rx{link}"], t_first, length_ps)
             run.reset([f"rx{link}"], t_first + (length_ps + gap_ps) / 1000.0, 3000)
     t += 60.0 * 21
+
+    # Resets of 8 to 28 ns under line-rate traffic. The handshake holds the receive side in reset until the pin
+    # is released, so no cell that starts before the rise may be taken. A 4-ns reset has ended before the
+    # receive side confirms it, so only a longer one makes CONFIRM wait for the pin.
+    t = max(quiet_after(run, 60.0), t + 60.0)
+    spray(run, entries, t, t + 60.0 * 12 + 60.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
+    for index in range(12):
+        for link in range(model.LINKS):
+            length_ps = 8000 + 1700 * index + 230 * link
+            run.reset([f"rx{link}"], t + 30.0 + 60.0 * index + 4.1 * link, length_ps)
+    t += 60.0 * 12 + 60.0
+
     t = max(quiet_after(run, 60.0), t + 60.0)
     spray(run, entries, t, t + 400.0, ((40.0, 60.0, 80.0, 100.0), 60.0))
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
