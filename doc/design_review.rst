@@ -12,11 +12,12 @@ flight a bank, *Load on one bank* in the specification) was reviewed in the same
 D1 to D6, and its first testbench run found D7. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
-The status is that of the slice testbench in the bench check of the sign-off command at ``541c987``, in which
-every run passes at both levels. At the RTL freeze (``068ab65``) ``test=reconfig``, ``test=reset_core`` and
-``test=reset_all`` failed, with releases up to 15.7 ns past their windows after the resets and two counts out of
-their ranges, and after the drain change ``test=reset_core`` released two cells up to 1.7 ns past their windows.
-Their fixes are given in rows L3 and L4.
+The status is that of the sign-off command's runs at ``a7fe439`` (bench, coverage and mutants) and on the
+layouts of ``7901399`` (gate-level runs), in which every testbench run passes at both levels, on the RTL and on
+the synthesized and routed netlists from three random starts and from all ones. At the RTL freeze (``068ab65``)
+``test=macro``, ``test=reconfig``, ``test=reset_core`` and ``test=reset_all`` failed, and after the drain
+change ``test=reset_core`` released two cells up to 1.7 ns past their windows. Their fixes are given in rows
+D1 to D7, L3 and L4.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,7 @@ Their fixes are given in rows L3 and L4.
        ``NUM_BANKS`` slots (four) in one decision, one per bank. Windows of fewer than four slots have their
        bases spread over the banks by software.
      - ``test=duplicates``, ``test=macro``
-     - open
+     - covered
    * - R4
      - A reset asserted asynchronously into synchronous-reset logic reached flip-flops in different cycles, and
        the two sides of a link FIFO left reset with stale pointers in their synchronizers.
@@ -268,7 +269,7 @@ Their fixes are given in rows L3 and L4.
        it is dropped as beyond the window. A connection whose cells always arrive after their due time can then
        no longer restart.
      - pipeline model with the wheel and reset, a testbench run of the trace
-     - open
+     - covered
    * - T1
      - Cells stored straight into a fine bin or a due-now list were pushed at the list head, so the drainer
        took each list newest first. At line rate the near queue filled with entries that waited for the older
@@ -287,7 +288,7 @@ Their fixes are given in rows L3 and L4.
      - high
      - An entry taken by the acquire in a cycle is no victim in that cycle (RTL ``9ce21fa``).
      - data-path unit testbench (take and allocation in one cycle), ``test=macro``
-     - open
+     - covered
    * - U1
      - After serving link 3 the classifier's round robin added its pointer and the search offset in three bits,
        so the sum wrapped past link 3 and a waiting cell of link 3 was not served until another requester was.
@@ -296,7 +297,7 @@ Their fixes are given in rows L3 and L4.
      - The sum is taken in four bits before the wrap, so the search visits the four links and the ring in
        strict rotation (RTL ``ecadb60``).
      - data-path unit testbench (link 3 served twice in a row), every slice testbench run
-     - open
+     - covered
    * - X1
      - The four-state reset simulation of the routed receiver left ``beat_valid``, ``link_reset`` and both event
        outputs unknown after reset. A core reset cleared the link reset handshake's state except in RELEASE, so
@@ -323,7 +324,7 @@ Their fixes are given in rows L3 and L4.
      - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
        ``+epoch_us=30`` to ``65`` (33 of 36 pass, the other three 3.0 ns past one window after the rescue);
        gate-level runs of ``test=burst``
-     - open
+     - covered
    * - D1
      - 80 connections in step with a store lead under 48 ns put 0.4 cells/ns into one bank's due-now list, which
        is drained one read at a time at 0.3 cells/ns, while bin F waited for both due-now lists to empty and held
@@ -332,14 +333,14 @@ Their fixes are given in rows L3 and L4.
      - Bin F is drained beside the due-now list. The due-now path stays at 0.3 cells/ns a bank, so connections
        in step need a delay offset at least 64 ns longer than their fabric delay, a configuration rule.
      - ``test=macro``, the in-step phases of the directed run
-     - open
+     - covered
    * - D2
      - A walk that chose bin F+2 relinked to the due-now list a cell due 79 ns ahead, beyond the 6-bit lead
        count, which then read 3 at a real lead of 19 ns and took about 12 picks that found it not yet due.
      - medium
      - Lead counts of 7 bits; the specification gives 79 ns for such a cell.
      - ``test=macro``, ``test=burst``
-     - open
+     - covered
    * - D3
      - A near-queue limit of 24 cells for reads of bin F+1 ignored the 10 cells that staging, hold registers and
        reads in flight can add, so bin F's cells could find the queue full of later ones.
@@ -347,7 +348,7 @@ Their fixes are given in rows L3 and L4.
      - The limit is 16 cells, against 14 that the count does not yet show (two staging, three hold registers a
        bank).
      - ``test=macro``, the in-step phases of the directed run
-     - open
+     - covered
    * - D4
      - At the worst in-step load with tail appends, fixups ranked above drain reads took 0.4 to 0.6 of the 0.7
        port cycles per ns that stores and playouts leave, and drains got 0.1 to 0.3 cells/ns.
@@ -355,7 +356,7 @@ Their fixes are given in rows L3 and L4.
      - Drain reads rank above fixups; a fixup that finds no cycle stays queued and later stores are pushed at
        the head. The port table counts the cycles that stores and playouts take.
      - the in-step phase of the directed run with tail appends
-     - open
+     - covered
    * - D5
      - The walk bounds did not follow: 39 cells took exactly the 13 fine periods of lead and left none for the
        drain and decision, stores go to the coarse wheel from an offset of about 240 ns rather than 480, and
@@ -364,7 +365,7 @@ Their fixes are given in rows L3 and L4.
      - The specification gives 36 cells of one bank in one coarse bin, offsets above about 240 ns, and the late
        release of the last cells of a longer walk, 5.3 ns a cell.
      - the walked in-step phase of the directed run
-     - open
+     - covered
    * - D6
      - Stale figures (fine reach, due-now condition, hold register count) and no definition of a read in
        flight; a request refused by a store after a pointer move could have stood beside a second request for
@@ -373,7 +374,7 @@ Their fixes are given in rows L3 and L4.
      - Figures corrected. A read is in flight from grant to pop, and the single request register is chosen anew
        every cycle until granted, so no second request for a list can stand beside it.
      - ``test=macro``
-     - open
+     - covered
    * - D7
      - With the drain at 0.6 cells/ns a bank, ``test=macro`` lost 11 cells to full link FIFOs (frame errors on
        three links): cache fills at the drain's rate ranked above the classifier's table reads and held them
@@ -382,4 +383,4 @@ Their fixes are given in rows L3 and L4.
      - The classifier's table read ranks above a cache fill, since a waiting fill only delays a cell still
        well ahead of its due time.
      - ``test=macro``
-     - open
+     - covered

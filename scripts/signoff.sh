@@ -26,9 +26,14 @@ step() {
 step layout make gds-ers_link_rx gds-ers_slice THREADS="$threads"
 step bumps make bumps
 
-# the sign-off command, the partition first, since the top's run reads its verdict
-step signoff_link signoff run signoff/ers_link_rx.toml
-step signoff_slice signoff run signoff/ers_slice.toml
+# the sign-off command, the partition first, since the top's run reads its verdict; the top at four
+# jobs, at which its run of about 32 GB fits in memory beside the rest
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv in place of comparing them, after a change
+# that moves them
+record=()
+[ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
+step signoff_link signoff run signoff/ers_link_rx.toml -j "${SIGNOFF_LINK_JOBS:-8}" "${record[@]}"
+step signoff_slice signoff run signoff/ers_slice.toml -j "${SIGNOFF_SLICE_JOBS:-4}" "${record[@]}"
 
 # the project's own checks
 step scan_shift make scan-shift-ers_link_rx scan-shift-ers_slice
