@@ -382,31 +382,27 @@ reason for every exception, are in the project's constraint files.
 Not signed off
 ==============
 
-Both levels end SIGNOFF OPEN in the sign-off command, and nothing is signed off. Every layout, timing and logic
-check passes at both levels. Open are four testbench runs (``macro``, ``reconfig``, ``reset_core`` and
-``reset_all``), and with them coverage, mutants and the gate-level runs, where ``burst`` also fails from random
-start states. The slice's check of its levels follows the receiver's OPEN. The synthesized cell count, 108,646
-at four banks, is above the specification's estimate of 85,000. These misses stand in the project's list of
-open items.
+Release 1.0 (commit ``7ba09f4``) ends SIGNOFF PASS at both levels in the sign-off command, on a rebuild from a
+clean checkout, and the project's own checks of that run are listed in its run record *Release 1.0*. Nothing
+is on the project's list of open items.
 
 The following are not checked by the sign-off command or are estimates:
 
 - Timing through the memories rests on typical views with a 10% derate, and their power on stated figures.
 - LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck. At the top the
   memories are taken as their LEF pins, and the receivers are traced to their pins and not checked inside.
-- DRC leaves out the markers of the 11 rules that stock blocks break too.
+- DRC leaves out the markers of the rules that stock blocks break too (15 at the top, 11 in the receiver).
 - Flat timing across both levels, lane skew, the core clock's insertion and skew over both levels, the cell mix
   and the pin order are the project's own checks.
 - The hand-off views are not compared with the views that sign-off timed. The flow's extraction, which the
   views carry, gives the receiver's nets 0.3% to 7.2% less resistance (2.1% at the median) than the sign-off
   command's own extraction of the same layout.
-- The release run, with a rebuild from a clean checkout and SIGNOFF PASS at every level, has not been made.
 
 Figures of the present layouts
 ==============================
 
-These figures come from the routed layouts of commit ``f044861`` (RTL ``068ab65``) and change with every new
-layout. The run that gave each figure is named beside it.
+These figures come from the routed layouts of release 1.0 (commit ``7ba09f4``, RTL ``1381e9f``) and change
+with every new layout. The run that gave each figure is named beside it.
 
 .. list-table::
    :header-rows: 1
@@ -418,70 +414,70 @@ layout. The run that gave each figure is named beside it.
      - FF
      - run
    * - core clock insertion, latest sink of both levels
-     - 333.0 ps
+     - 343.0 ps
      -
-     - 212.7 ps
-     - clock tree check, *Hand-off of the frozen layouts*
+     - 220.6 ps
+     - clock tree check in the release run
    * - core clock, earliest sink
-     - 284.5 ps
+     - 307.9 ps
      -
-     - 183.4 ps
+     - 192.1 ps
      - the same
    * - core clock skew over both levels
-     - 48.5 ps
+     - 35.1 ps
      -
-     - 29.2 ps
+     - 28.5 ps
      - the same
    * - core clock, mean arrival at the slice's port registers
-     - 303.1 ps
-     - 235.7 ps
-     - 198.1 ps
-     - sign-off command, *Hand-off of the frozen layouts*
+     - 325.4 ps
+     - 251.3 ps
+     - 209.7 ps
+     - sign-off command, run record *Release 1.0*
    * - ring clock, mean arrival at the ring's port registers
-     - 148.8 ps
-     - 113.6 ps
-     - 93.2 ps
+     - 139.8 ps
+     - 103.1 ps
+     - 82.5 ps
      - the same
    * - lane skew, 136 lanes
-     - -13.1 to +5.5 ps
+     - -10.5 to +5.6 ps
      -
-     - -9.9 to -1.2 ps
-     - lane check, run record *Receive lane skew*
+     - -8.7 to -1.1 ps
+     - lane check in the release run, lane table of the hand-off
    * - least lane margin to ±35 ps
-     - 21.9 ps
+     - 24.5 ps
      -
      -
      - the same
    * - rx_clk delay, pin to capture flip-flop
-     - 46.7 to 51.6 ps
+     - 46.8 to 51.8 ps
      -
      - 26.8 to 31.4 ps
      - the same
    * - setup slack, ``func``
-     - +12.7 ps
-     -
-     - +112.9 ps
-     - sign-off command on the slice, README and run table row ``route_slice_f044861``
+     - +12.8 ps
+     - +103.8 ps
+     - +112.6 ps
+     - sign-off command on the slice, run record *Release 1.0*
    * - hold slack, ``func`` and ``shift``
-     - +25.0 ps
-     -
-     - +10.1 ps
+     - +21.9 ps
+     - +14.2 ps
+     - +9.7 ps
      - the same
    * - static IR drop, top
      -
-     - 1.57% VDD, 1.71% VSS
+     - 1.80% VDD, 1.68% VSS
      -
-     - sign-off command, README, at workload power
+     - sign-off command, at workload power, run record *Release 1.0*
    * - static IR drop, receiver
      -
-     - 0.25%
+     - 0.22%
      -
-     - sign-off command on the receiver, README, with ideal pins
+     - sign-off command on the receiver, with ideal pins
    * - power, workload
      -
-     - 248.5 mW, memories 189.4 mW, 1.35 mW a receiver
+     - 248.8 mW, memories 188.5 mW, 1.14 mW a receiver
      -
-     - sign-off command, README and run table
+     - sign-off command, run record *Release 1.0*
    * - scan chains 0 to 6, 7, 8
      - 3,422, 3,419 (inverted), 454 flip-flops
      -

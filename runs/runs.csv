@@ -26,3 +26,5 @@ route_slice_f044861,ers_slice,final,068ab65,12.7,0.0,10.1,164,0,135231,21092.1,6
 route_slice_1381e9f,ers_slice,final,1381e9f,-34.8,-3526.2,1.2,0,0,,,,,flow's own timing; repair stopped on the price of area (RSZ-9933)
 route_slice_7901399,ers_slice,final,1381e9f,0.0,0.0,9.9,0,0,,,,,flow's own timing; area_per_period 20 and pin swaps
 route_link_7901399,ers_link_rx,final,1381e9f,0.0,0.0,10.2,0,0,,,,,flow's own timing; pin swaps
+release_link_7ba09f4,ers_link_rx,final,1381e9f,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,release 1.0 sign-off figures; setup at SS; hold at FF; IR 0.22%
+release_slice_7ba09f4,ers_slice,final,1381e9f,12.8,0.0,9.7,0,0,139942,22120.1,65.1,16.7,release 1.0 sign-off figures; setup at SS; hold at FF; IR 1.80% VDD and 1.68% VSS; clock 343.0 ps and 35.1 ps

@@ -1,31 +1,31 @@
 name,figure,value
 ers_link_rx,bench_link_cycles_per_cell,10
 ers_link_rx,bench_playout_cycles_per_cell,2
-ers_link_rx,cell_area_um2,817.413
+ers_link_rx,cell_area_um2,816.932
 ers_link_rx,core_area_um2,1492.99
 ers_link_rx,die_area_um2,1847.58
 ers_link_rx,excepted_endpoints,360
 ers_link_rx,exceptions,12
-ers_link_rx,hold_slack_ns,0.009229
+ers_link_rx,hold_slack_ns,0.009943
 ers_link_rx,max_delays_ns,0.66667
 ers_link_rx,period_ns,0.66667
-ers_link_rx,power_mw,1.35315
-ers_link_rx,setup_slack_ns,0.040125
+ers_link_rx,power_mw,1.1441
+ers_link_rx,setup_slack_ns,0.040971
 ers_link_rx,synth_cells,3089
 ers_link_rx,timed_endpoints,6332
-ers_link_rx,wire_length_um,20689.3
+ers_link_rx,wire_length_um,20745
 ers_slice,bench_link_cycles_per_cell,10
 ers_slice,bench_playout_cycles_per_cell,2
-ers_slice,cell_area_um2,21092.1
+ers_slice,cell_area_um2,22120.1
 ers_slice,core_area_um2,88996.3
 ers_slice,die_area_um2,91665
-ers_slice,excepted_endpoints,738
+ers_slice,excepted_endpoints,736
 ers_slice,exceptions,13
-ers_slice,hold_slack_ns,0.010101
+ers_slice,hold_slack_ns,0.009744
 ers_slice,max_delays_ns,0.66667
 ers_slice,period_ns,0.66667
-ers_slice,power_mw,248.489
-ers_slice,setup_slack_ns,0.012699
-ers_slice,synth_cells,108646
-ers_slice,timed_endpoints,118605
-ers_slice,wire_length_um,1.38182e+06
+ers_slice,power_mw,248.756
+ers_slice,setup_slack_ns,0.012833
+ers_slice,synth_cells,110155
+ers_slice,timed_endpoints,120016
+ers_slice,wire_length_um,1.63305e+06

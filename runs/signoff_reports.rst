@@ -1,9 +1,9 @@
-Sign-off reports of the frozen layouts
-======================================
+Sign-off reports of release 1.0
+===============================
 
-Short excerpts of the sign-off command's runs (``signoff run signoff/LEVEL.toml -j 8 --record``) on the layouts
-of commit ``f044861``, built from RTL ``068ab65``. The full reports are written to ``build/signoff/LEVEL/`` by
-each run; the recorded figures are in ``runs/signoff.csv``.
+Short excerpts of the sign-off command's runs in ``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit
+``7ba09f4`` (run record *Release 1.0*). The full reports are written to ``build/signoff/LEVEL/`` by each run; the
+recorded figures are in ``runs/signoff.csv``.
 
 Receiver
 --------
@@ -11,61 +11,50 @@ Receiver
 Verdict and checks::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   macros       the layout holds no macro
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 4 s
-    PASS  grid         7 of 7 items passed, 16 s
-    PASS  size         2 of 2 items passed, 17 s
-    PASS  structure    6 of 6 items passed, 17 s
-    PASS  parasitics   3 of 3 items passed, 22 s
-    PASS  electrical   13 of 13 items passed, 22 s
-    PASS  slack        30 of 30 items passed, 23 s
-    PASS  corners      11 of 11 items passed, 24 s
-    PASS  design       14 of 14 items passed, 25 s
-    PASS  lvs          7 of 7 items passed, 27 s
-    PASS  crossings    7 of 7 items passed, 28 s
-    PASS  routing      5 of 5 items passed, 44 s
-    PASS  clocks       16 of 16 items passed, 63 s
-    PASS  exceptions   3 of 3 items passed, 63 s
-    PASS  constrained  19 of 19 items passed, 63 s
-    PASS  sdc          23 of 23 items passed, 63 s
-    PASS  equiv        5 of 5 items passed, 84 s
-    PASS  rtl          6 of 6 items passed, 100 s
-    PASS  power        4 of 4 items passed, 116 s
-    OPEN  coverage     1 of 2 items passed, 125 s
-    PASS  ir           2 of 2 items passed, 160 s
-    OPEN  bench        12 of 16 items passed, 175 s
-    PASS  drc          3 of 3 items passed, 226 s
-    OPEN  mutants      0 of 1 items passed, 233 s
-    OPEN  gatesim      14 of 24 items passed, 238 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    6 of 6 items passed, 23 s
+    PASS  grid         7 of 7 items passed, 25 s
+    PASS  parasitics   3 of 3 items passed, 28 s
+    PASS  electrical   13 of 13 items passed, 29 s
+    PASS  slack        30 of 30 items passed, 29 s
+    PASS  corners      11 of 11 items passed, 34 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  lvs          7 of 7 items passed, 36 s
+    PASS  crossings    7 of 7 items passed, 41 s
+    PASS  exceptions   3 of 3 items passed, 53 s
+    PASS  constrained  19 of 19 items passed, 53 s
+    PASS  clocks       16 of 16 items passed, 53 s
+    PASS  sdc          23 of 23 items passed, 53 s
+    PASS  routing      5 of 5 items passed, 61 s
+    PASS  equiv        5 of 5 items passed, 102 s
+    PASS  rtl          6 of 6 items passed, 143 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  bench        16 of 16 items passed, 258 s
+    PASS  drc          3 of 3 items passed, 270 s
+    PASS  power        4 of 4 items passed, 280 s
+    PASS  ir           2 of 2 items passed, 290 s
+    PASS  gatesim      24 of 24 items passed, 301 s
+    PASS  mutants      2 of 2 items passed, 470 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN ers_link_rx (not signed off): 22 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS ers_link_rx: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Selected items::
 
-    PASS  slack        30 of 30 items passed, 23 s
-    PASS  lvs          7 of 7 items passed, 27 s
+    PASS  slack        30 of 30 items passed, 29 s
+    PASS  lvs          7 of 7 items passed, 36 s
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-    PASS  ir           2 of 2 items passed, 160 s
+    PASS  drc          3 of 3 items passed, 270 s
+            note: 8897 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 290 s
             note: static, with ideal supplies: VDD over its 3 pin shapes on M7; VSS over its 4 pin shapes on M7
-    PASS  drc          3 of 3 items passed, 226 s
-            note: 8878 markers lie in 11 rules that stock blocks break too, and are not judged
-    OPEN  gatesim      14 of 24 items passed, 238 s
-            fail synth/test=burst: fails from seed2, seed3, ones: BENCH FAIL: 2 errors in run burst, after: run burst: 200 expected releases, 39 ring operations, ends at 4745 ns; see /var/cache/ers-build/signoff/ers_link_...
-            fail synth/test=macro: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1155 errors in run macro, after: run macro: 1500 expected releases, 45 ring operations, ends at 7577 ns; see /var/cache/ers-build/signof...
-            fail synth/test=reconfig: fails from seed1, seed2, seed3, ones: BENCH FAIL: 4 errors in run reconfig, after: run reconfig: 265 expected releases, 39 ring operations, ends at 18520 ns; see /var/cache/ers-build/...
-            fail synth/test=reset_core: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors in run reset_core, after: run reset_core: 1463 expected releases, 29 ring operations, ends at 7840 ns; see /var/cache/ers...
-            fail synth/test=reset_all,verilator+rand+reset+2,verilator+seed+7: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors in run reset_all, after: run reset_all: 1259 expected releases, 21 ring operations...
-            fail final/test=burst: fails from seed2, seed3, ones: BENCH FAIL: 2 errors in run burst, after: run burst: 200 expected releases, 39 ring operations, ends at 4745 ns; see /var/cache/ers-build/signoff/ers_link_...
-            fail final/test=macro: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1155 errors in run macro, after: run macro: 1500 expected releases, 45 ring operations, ends at 7577 ns; see /var/cache/ers-build/signof...
-            fail final/test=reconfig: fails from seed1, seed2, seed3, ones: BENCH FAIL: 4 errors in run reconfig, after: run reconfig: 265 expected releases, 39 ring operations, ends at 18520 ns; see /var/cache/ers-build/...
-            fail final/test=reset_core: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors in run reset_core, after: run reset_core: 1463 expected releases, 29 ring operations, ends at 7840 ns; see /var/cache/ers...
-            fail final/test=reset_all,verilator+rand+reset+2,verilator+seed+7: fails from seed1, seed2, seed3, ones: BENCH FAIL: 10 errors in run reset_all, after: run reset_all: 1259 expected releases, 21 ring operations...
 
 Slice
 -----
@@ -73,99 +62,64 @@ Slice
 Verdict and checks::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
+    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 57 s
-    OPEN  coverage     1 of 2 items passed, 62 s
-    PASS  placement    4 of 4 items passed, 70 s
-    PASS  design       14 of 14 items passed, 79 s
-    PASS  structure    6 of 6 items passed, 93 s
-    OPEN  bench        16 of 20 items passed, 106 s
-    PASS  grid         7 of 7 items passed, 131 s
-    PASS  equiv        6 of 6 items passed, 288 s
-    PASS  crossings    8 of 8 items passed, 358 s
-    OPEN  mutants      0 of 1 items passed, 782 s
-    PASS  rtl          6 of 6 items passed, 798 s
-    PASS  lvs          7 of 7 items passed, 855 s
-    PASS  electrical   13 of 13 items passed, 1398 s
-    PASS  parasitics   3 of 3 items passed, 1410 s
-    PASS  corners      11 of 11 items passed, 1418 s
-    PASS  slack        36 of 36 items passed, 1419 s
-    PASS  power        8 of 8 items passed, 1869 s
-    PASS  ir           2 of 2 items passed, 2632 s
-    PASS  exceptions   3 of 3 items passed, 2974 s
-    PASS  clocks       16 of 16 items passed, 2975 s
-    PASS  constrained  19 of 19 items passed, 2975 s
-    PASS  sdc          27 of 27 items passed, 2976 s
-    PASS  macros       15 of 15 items passed, 3020 s
-    OPEN  gatesim      14 of 24 items passed, 3058 s
-    PASS  routing      6 of 6 items passed, 3193 s
-    PASS  drc          3 of 3 items passed, 3453 s
-    OPEN  levels       0 of 1 items passed, 0 s
-    PASS  goals        2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 78 s
+    PASS  structure    6 of 6 items passed, 98 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  crossings    8 of 8 items passed, 461 s
+    PASS  coverage     6 of 6 items passed, 608 s
+    PASS  equiv        6 of 6 items passed, 753 s
+    PASS  lvs          7 of 7 items passed, 960 s
+    PASS  rtl          6 of 6 items passed, 2314 s
+    PASS  electrical   13 of 13 items passed, 2423 s
+    PASS  parasitics   3 of 3 items passed, 2430 s
+    PASS  slack        36 of 36 items passed, 2438 s
+    PASS  corners      11 of 11 items passed, 2439 s
+    PASS  bench        20 of 20 items passed, 2605 s
+    PASS  macros       15 of 15 items passed, 2814 s
+    PASS  power        8 of 8 items passed, 3201 s
+    PASS  ir           2 of 2 items passed, 4365 s
+    PASS  exceptions   3 of 3 items passed, 4404 s
+    PASS  clocks       16 of 16 items passed, 4405 s
+    PASS  constrained  19 of 19 items passed, 4405 s
+    PASS  sdc          27 of 27 items passed, 4406 s
+    PASS  routing      6 of 6 items passed, 4960 s
+    PASS  gatesim      24 of 24 items passed, 6815 s
+    PASS  drc          3 of 3 items passed, 8292 s
+    PASS  mutants      2 of 2 items passed, 9036 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN ers_slice (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ers_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Selected items::
 
-    PASS  lvs          7 of 7 items passed, 855 s
+    PASS  lvs          7 of 7 items passed, 960 s
             note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
             note: traced to their pins, and not checked inside: ers_link_rx
-    PASS  electrical   13 of 13 items passed, 1398 s
-            note: neither Liberty nor the SDC limits fanout
-    PASS  slack        36 of 36 items passed, 1419 s
+    PASS  slack        36 of 36 items passed, 2438 s
             note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
             note: timed by the project's Liberty views as given, not flat: ers_link_rx
-    PASS  power        8 of 8 items passed, 1869 s
+    PASS  power        8 of 8 items passed, 3201 s
             note: activity comes from a run without cell delays, so glitch power is left out
-            note: each ers_link_rx counts with the 1.353 mW of its own run
+            note: each ers_link_rx counts with the 1.144 mW of its own run
             note: the power of fakeram_256x128, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-    PASS  ir           2 of 2 items passed, 2632 s
+    PASS  ir           2 of 2 items passed, 4365 s
             note: static, with ideal supplies: VDD at the 78 points of power.sources; VSS at the 75 points of power.sources
-    PASS  clocks       16 of 16 items passed, 2975 s
-    PASS  routing      6 of 6 items passed, 3193 s
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  drc          3 of 3 items passed, 3453 s
+    PASS  drc          3 of 3 items passed, 8292 s
             note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
             note: the deck ran on 188 of the die's 936 windows; --seed draws others
-            note: 219899 markers lie in 16 rules that stock blocks break too, and are not judged
-    OPEN  levels       0 of 1 items passed, 0 s
-            fail ers_link_rx: build/signoff/ers_link_rx/report.json says OPEN [open: listed at the block's level]
-
-Figures
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure (``runs/signoff.csv``)
-     - ``ers_link_rx``
-     - ``ers_slice``
-   * - setup slack, func, SS / FF (ps)
-     - +40.1 / +107.1
-     - +12.7 / +112.9
-   * - setup slack, shift, SS / FF (ps)
-     - +338.6 / +513.1
-     - +210.0 / +445.0
-   * - hold slack, both modes, SS / FF (ps)
-     - +25.7 / +9.2
-     - +25.0 / +10.1
-   * - static IR drop, VDD / VSS
-     - 0.25% (at its pins)
-     - 1.57% / 1.71% (at the bumps)
-   * - power, workload at TT (mW)
-     - 1.35
-     - 248.5, of which memories 189.4
-   * - router violations, DRC markers judged
-     - 0, 0
-     - 0, 0
-   * - placed cells, synthesized cells
-     - 3,746, 3,089
-     - 135,231, 108,646
-
-Power and IR drop rest on the memories' stated power and their typical-only timing views, so they are
-estimates. The slice's IR figures are the solver's worst drops in ``ir/VDD.log`` and ``ir/VSS.log`` of the run.
+            note: 218382 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 9036 s
+            note: survivor 28 (all): rtl/lib/ers_clock_gate.sv:8: g_assembly[0].u_assembly.g_buffer[0].g_beat[2].u_gate_beat.clk inverted at pin CLK of g_assembly[3].u_assembly.g_buffer[1].g_beat[4].u_gate_beat.u_icg
+            note: survivor 101 (control): rtl/ers_classifier.sv:642: u_classifier.ring_stale inverted
+            note: survivor 103 (control): rtl/ers_conn_cache.sv:244: bit 4 of a constant inverted in 'if (rst) begin', in the logic of u_cache.refcount (Yosys's $mux, pin A, bit 4 of 6)
+            note: survivor 105 (control): rtl/ers_crossbar.sv:128: u_crossbar.odd inverted as the condition of 'if (odd) begin', in the logic of u_crossbar.ins_row
+            note: survivor 109 (control): rtl/ers_wheel_bank.sv:268: u_sched.g_bank[0].u_bank.grant_walk_read stuck at 0 in '~grant_walk_read', in the logic of u_sched.g_bank[0].u_bank.want_walk_read
+    PASS  levels       1 of 1 items passed, 0 s

@@ -1,0 +1,63 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``7ba09f4``. It was cloned into an empty folder, with an empty ``build/``, and built
+and judged there with::
+
+   SIGNOFF_RECORD=1 make signoff THREADS=8
+   signoff run signoff/ers_link_rx.toml --release -j 6 --out build/release/ers_link_rx
+   signoff run signoff/ers_slice.toml --release -j 4 --out build/release/ers_slice
+
+``make signoff`` built both levels from the RTL to GDS in about 14 minutes, wrote the top's bump sources
+(unchanged from the committed file), ran the sign-off command on the receiver and then on the slice, each
+with ``--record``, and then the project's own checks. The routed DEF of the slice was the same, byte for
+byte, as that of a build of commit ``7901399`` in another folder, and the receiver's too, so the flow
+repeats exactly at eight threads.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ers_link_rx
+     - ers_slice
+   * - ``make signoff``, sign-off command with ``--record``
+     - SIGNOFF PASS (25 passed, record not compared)
+     - SIGNOFF PASS (28 passed, record not compared)
+   * - ``make signoff``, project's own checks
+     - pass
+     - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
+   * - ``signoff run --release``
+     - SIGNOFF PASS (26 passed, record compared)
+     - not completed: 23 checks passed and none failed when the commit that records this run was made
+
+The slice's release run was still going when this record was written. Its gate-level runs, mutants, DRC and record check had not ended; the same checks passed in the recording run of the same checkout, and the record check compares that run's figures, so its verdict is expected but not shown here.
+
+The two runs of the slice did not run side by side from the start: a first ``--release`` run of the slice,
+started beside the recording run, was stopped after about 15 minutes when the machine had less than 2 GB of
+memory left, and started again later. The figures that the release run compares are those that the
+recording run wrote into ``runs/signoff.csv`` of the same checkout, which is the committed file.
+
+Figures
+-------
+
+The README's targets table gives every figure beside its limit. The recorded figures are in
+``runs/signoff.csv``, the generated pin order in ``doc/pin_order.rst`` and the lane table in
+``runs/lane_skew.tsv``, all from this run.
+
+Slice, func: setup +12.8 ps at SS and +112.6 ps at FF, hold +21.9 ps at SS and +9.7 ps at FF; shift setup
++268.6 ps at SS. Receiver: setup +41.0 ps at SS, hold +9.9 ps at FF. Flat timing: setup +9.7 ps at SS, hold
++9.9 ps at FF. Lanes: -10.5 to +5.6 ps at SS, -8.7 to -1.1 ps at FF, least margin 24.5 ps. Core clock over both
+levels: insertion 343.0 ps, skew 35.1 ps at SS. SLVT 16.7% of the slice's cells, 0.7% of the receiver's.
+Utilization 62.7% placed and 65.1% routed. IR drop 1.80% on VDD and 1.68% on VSS at the top, 0.22% in the
+receiver. Power 248.8 mW at TT (memories 188.5 mW). Synthesized cells 110,155 in the flow. Coverage 99.9% of
+lines and branches; mutants 29 of 30 and 16 of 20 (slice), 29 of 30 and 20 of 20 (receiver).
+
+Not checked
+-----------
+
+Glitches and clock-domain crossings in the equivalence proof, the inside of the memories (black boxes
+traced at their LEF pins), glitch power (activity from a run without delays), and the memories' power
+beyond what their Liberty states, as each report notes.
