@@ -55,6 +55,14 @@ Utilization 62.7% placed and 65.1% routed. IR drop 1.80% on VDD and 1.68% on VSS
 receiver. Power 248.8 mW at TT (memories 188.5 mW). Synthesized cells 110,155 in the flow. Coverage 99.9% of
 lines and branches; mutants 29 of 30 and 16 of 20 (slice), 29 of 30 and 20 of 20 (receiver).
 
+Hand-off
+--------
+
+``make handoff THREADS=1 -j2`` then wrote the views from the same checkout's release layouts in 3 min 38 s: 25
+files in ``build/handoff/`` (for each level GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and the
+SDC of ``func`` and ``shift``, then the pin order, the lane table and its report, and the folder's
+``README.rst``), with every pin item of the floorplan check passing at both levels (0 failed).
+
 Not checked
 -----------
 
