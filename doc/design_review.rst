@@ -17,7 +17,9 @@ layouts of ``7901399`` (gate-level runs), in which every testbench run passes at
 the synthesized and routed netlists from three random starts and from all ones. At the RTL freeze (``068ab65``)
 ``test=macro``, ``test=reconfig``, ``test=reset_core`` and ``test=reset_all`` failed, and after the drain
 change ``test=reset_core`` released two cells up to 1.7 ns past their windows. Their fixes are given in rows
-D1 to D7, L3 and L4.
+D1 to D7, L3 and L4. Row G1 stays open: with the traffic started at later epochs (``+epoch_us``), ``test=burst`` fails at
+17 of 36 epochs and ``test=overrun`` at 3 of 21, on the RTL of release 1.0 (run record *Testbench runs at later
+epochs*).
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +324,10 @@ D1 to D7, L3 and L4.
        while the rescue's choice among equal due times and the refill order of a full near queue within 16 ns
        are free, and the reference model's variants take each choice.
      - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
-       ``+epoch_us=30`` to ``65`` (33 of 36 pass, the other three 3.0 ns past one window after the rescue);
-       gate-level runs of ``test=burst``
-     - covered
+       ``+epoch_us=30`` to ``65`` on the RTL of release 1.0 (19 of 36 pass; the others release the rescued cell
+       0.3 to 5.7 ns after its window, see the run record *Testbench runs at later epochs*); gate-level runs
+       of ``test=burst``
+     - open at later epochs
    * - D1
      - 80 connections in step with a store lead under 48 ns put 0.4 cells/ns into one bank's due-now list, which
        is drained one read at a time at 0.3 cells/ns, while bin F waited for both due-now lists to empty and held

@@ -46,7 +46,7 @@ Figures are from the release run on the layouts of commit `7ba09f4` (RTL `1381e9
 | outline | frozen die 382.32 x 239.76 um (91,665 um2, at most 91,666) | core 378.00 x 235.44 um (1.605:1), 65.1% of the core routed with memories and receivers (cells 22,120 um2, memories 35,480 um2) | met |
 | playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met |
 | link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
-| testbench, 12 runs | all pass | 12 of 12 at both levels; gate-level runs on the synthesized and routed netlists from three random starts and all ones pass | met |
+| testbench, 12 runs | all pass | 12 of 12 at both levels at each run's epoch; gate-level runs on the synthesized and routed netlists from three random starts and all ones pass; with the traffic started at later epochs `test=burst` fails at 17 of 36 and `test=overrun` at 3 of 21 ([runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst)) | met at each run's epoch, open at later epochs |
 | coverage | 90% of lines and branches | slice 99.9% of lines and 99.9% of branches, receiver 100% and 100% | met |
 | mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of 20 | met |
 | equivalence, routed netlists to RTL | proved | both levels proved (slice in 30.6 s, receiver in 3.7 s) | met |
@@ -75,6 +75,11 @@ Closed at release 1.0:
 Open or not judged:
 
 - nothing is on the pending list (`signoff/pending`);
+- the testbench runs at later epochs: started up to 35 us after their own epoch, at other phases of the link
+  clocks, ring clock and timebase against the core clock, `test=burst` releases its rescued cell 0.3 to
+  5.7 ns after its reference window at 17 of 36 epochs, and `test=overrun` counts one to five late releases
+  after its in-step phases at 3 of 21 (design review G1, [runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst));
+  the sign-off command runs each at its own epoch, where both pass;
 - the slice's `signoff run --release` of release 1.0 had passed 23 checks and failed none when this commit landed; its gate-level, mutants, DRC and record checks had not yet run (the same checks passed in `make signoff` of the same checkout);
 - six mutants survive with a written reason and no test (three equivalent, one seen only with delays, one
   a latency that the specification bounds from above, one at the memories' pins only), listed in
