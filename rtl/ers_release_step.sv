@@ -616,8 +616,14 @@ module ers_release_step
   assign rescue_go = d_valid & d_rescue & gap_zero & own_held;
 
   // A rescue wakes its connection's entries in its decision cycle, a cycle ahead of its update, so that the
-  // next number can be picked in the cycle after. An entry picked then is prepared with the update.
-  assign wake_valid = rescue_go;
+  // next number can be picked in the cycle after. An entry picked then is prepared with the update. The wake
+  // is held off in the query cycle, where rescue_go reads the last decision's slot state and the wait bits
+  // would match that decision's connection.
+  assign wake_valid = rescue_go & ~phase;
+
+  // the wait bits match the connection decided a cycle before, which must be the rescued one
+  rescue_wakes_own: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                                     wake_valid |-> d_cache == $past(d_cache));
 
   // a done slot stays done until its retire, so the retire needs no current expected number
   assign retire = d_valid & ~d_rescue & ~q_cancel & due_now & own_done;
