@@ -6,7 +6,7 @@ The plan of the slice was reviewed against the requirements before design work.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
 protocol models of the specification, section *Protocol models*, found M1 and M2, the slice testbench found
-T1 and T2, the data-path unit testbench found U1, the four-state reset simulation found X1 and the
+T1 to T3, the data-path unit testbench found U1, the four-state reset simulation found X1 and the
 gate-level runs of the sign-off command found G1. The change of the drain for connections in step (two reads in
 flight a bank, *Load on one bank* in the specification) was reviewed in the same way before its RTL, which found
 D1 to D6, and its first testbench run found D7. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
@@ -289,6 +289,17 @@ D1 to D7, L3 and L4.
      - An entry taken by the acquire in a cycle is no victim in that cycle (RTL ``9ce21fa``).
      - data-path unit testbench (take and allocation in one cycle), ``test=macro``
      - covered
+   * - T3
+     - ``test=burst`` at ``+epoch_us=30`` to ``65`` on the release RTL passed at 19 of 36 epochs. The rescue
+       woke, in its query cycle, the entries of the connection decided last before it. They were not in order,
+       so each was picked and waited again, three slots after the rescue were lost, and the expected cell
+       refilled last left up to 5.7 ns past its window, with seven more cells late behind it at three epochs.
+     - medium
+     - The wake is taken in the rescue's decision cycle only, and an assertion checks that it matches the
+       rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
+     - ``test=burst`` with ``+epoch_us=30`` to ``65`` (36 of 36 pass), run record *Rescue wake in test=burst
+       at other epochs*
+     - covered
    * - U1
      - After serving link 3 the classifier's round robin added its pointer and the search offset in three bits,
        so the sum wrapped past link 3 and a waiting cell of link 3 was not served until another requester was.
@@ -322,8 +333,7 @@ D1 to D7, L3 and L4.
        while the rescue's choice among equal due times and the refill order of a full near queue within 16 ns
        are free, and the reference model's variants take each choice.
      - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
-       ``+epoch_us=30`` to ``65`` (33 of 36 pass, the other three 3.0 ns past one window after the rescue);
-       gate-level runs of ``test=burst``
+       ``+epoch_us=30`` to ``65`` (36 of 36 pass since T3); gate-level runs of ``test=burst``
      - covered
    * - D1
      - 80 connections in step with a store lead under 48 ns put 0.4 cells/ns into one bank's due-now list, which
