@@ -295,8 +295,8 @@ D1 to D7, L3 and L4.
        so each was picked and waited again, three slots after the rescue were lost, and the expected cell
        refilled last left up to 5.7 ns past its window, with seven more cells late behind it at three epochs.
      - medium
-     - The wake is taken in the rescue's decision cycle only, and an assertion checks that it matches the
-       rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
+     - The wake is taken in the rescue's decision cycle only, and an assertion checks that it comes there and
+       matches the rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
      - ``test=burst`` with ``+epoch_us=30`` to ``65`` (36 of 36 pass), run record *Rescue wake in test=burst
        at other epochs*
      - covered

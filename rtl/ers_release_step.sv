@@ -621,9 +621,9 @@ module ers_release_step
   // would match that decision's connection.
   assign wake_valid = rescue_go & ~phase;
 
-  // the wait bits match the connection decided a cycle before, which must be the rescued one
+  // a wake comes in the decision cycle, and the wait bits match the connection of the cycle before
   rescue_wakes_own: assert property (@(posedge clk) disable iff (rst || !reset_seen)
-                                     wake_valid |-> d_cache == $past(d_cache));
+                                     wake_valid |-> !phase && d_cache == $past(d_cache));
 
   // a done slot stays done until its retire, so the retire needs no current expected number
   assign retire = d_valid & ~d_rescue & ~q_cancel & due_now & own_done;

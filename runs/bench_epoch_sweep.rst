@@ -37,7 +37,8 @@ Fix
 ---
 
 ``wake_valid`` is ``rescue_go`` in the even cycle (RTL ``a6abd48``). An assertion in the release step checks that
-the wait bits of a wake match the connection decided in the cycle before, and it fails on the old RTL at 31 us. A
+a wake comes in the decision cycle and that the wait bits match the connection decided in the cycle before. On
+the old RTL the first part fails in ``test=burst`` at its own epoch and the second at 31 us. A
 synthesis of the release step alone at 667 ps with ``NUM_BANKS`` = 4 gives 4,631 cells against 4,627 (756
 registers in both) and meets with 4 ps to spare.
 
