@@ -946,7 +946,7 @@ module ers_sched_tb;
     if (pending_count != 0) begin
       $display("fine pointer %0d coarse pointer %0d walk enable %0d now %0d", dut.fine_ptr, dut.coarse_ptr, dut.walk_enable, now);
       $display("near valid %h waiting %h passed %h stage %0d rescue state %0d", dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, dut.u_near.stage_valid, dut.u_release.rescue_state);
-      $display("bank 0 walk %0d drain %0d hold %0d now heads %h %h input %0d", dut.g_bank[0].u_bank.walk_state, dut.g_bank[0].u_bank.drain_wait,
+      $display("bank 0 walk %0d chains %b hold %0d now heads %h %h input %0d", dut.g_bank[0].u_bank.walk_state, dut.g_bank[0].u_bank.chain_busy,
                dut.g_bank[0].u_bank.hold_valid, dut.g_bank[0].u_bank.now_head[0], dut.g_bank[0].u_bank.now_head[1], dut.g_bank[0].u_bank.now_input);
       for (int i = 0; i < 32; i++) begin
         $display("bank 0 bin %0d coarse %h fine %h", i, dut.g_bank[0].u_bank.coarse_head[i], dut.g_bank[0].u_bank.fine_head[i]);
