@@ -702,8 +702,9 @@ port's requests leave from registers.
 A walk step reads the head descriptor of coarse bin C, pops it (the head takes its link) when the data returns
 three cycles after the grant, chooses the target list by the insert rule against the pointers of the next cycle,
 and rewrites the whole descriptor with the target's head as its link. A walk write waits for a cycle without a
-store push in its bank, with a link sampled in the cycle before. The walker has one cell in flight, so a step
-takes eight cycles when the port is free.
+store push in its bank, with a link sampled in the cycle before. It is not requested for either of the two cycles
+after a store insert in its bank, so that while it waits the drainer takes the free cycles of the port. The
+walker has one cell in flight, so a step takes eight cycles when the port is free.
 
 The drainer takes three lists: the due-now drain list, fine bin F and fine bin F+1. It reads a list's head
 descriptor, pops it when the data returns, and keeps drained cells in three hold registers until the near queue

@@ -234,7 +234,9 @@ module ers_wheel_bank
 
   // the engine granted in this cycle asks no more
   assign want_rescue = rescue_req & ~grant_rescue;
-  assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write;
+  // A walk write is not asked for either of the two cycles after a store insert, in which it would wait in the
+  // request register and keep the drainer off the free cycles between a burst of stores.
+  assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write & ~store_pending & ~ins_push;
   assign want_fix_write = (fix_state == FIX_WRITE) & ~grant_fix_write;
   assign want_fix_read = (fix_state == FIX_IDLE) & fix_pending & ~grant_fix_read;
   // Two drain reads are in flight at most, on two different lists, and each list has one at a time since a
