@@ -113,6 +113,9 @@ The stores (39), playout reads (36) and drains (39) of the interval are the same
    * - test=overrun, ``+epoch_us`` 79 to 110
      - 25 of 32 pass
      - 32 of 32 pass
+   * - test=overrun, ``+epoch_us`` 111 to 130
+     - 16 of 20 pass (115, 116, 119 and 123 fail on check 56)
+     - 20 of 20 pass
    * - latest word after its due time, walked phase
      - 11.5 ns (epoch 83)
      - 6.0 ns
@@ -127,7 +130,7 @@ The sweep ran ``obj/bench +verilator+seed+1 +test=overrun +period_ns=0.6667 +epo
 binary that sign-off built. The unit bench did not build at ``7ba09f4`` because its end-state dump named a
 signal that the drainer no longer has, and was mended first.
 
-Not run: epochs outside 79 to 110, the other tests at other epochs, gate-level runs, mutants and coverage.
+Not run: epochs outside 79 to 130, the other tests at other epochs, gate-level runs, mutants and coverage.
 
 The walked phase also holds 39 cells of bank 3 from 2 ns after the start of one coarse bin. That is above the
 36 cells that the specification's walk bound brings to the fine wheel in time, and the specification allows
