@@ -126,8 +126,8 @@ The stores (39), playout reads (36) and drains (39) of the interval are the same
      - 42 of 42 pass
      - 42 of 42 pass
 
-The sweep ran ``obj/bench +verilator+seed+1 +test=overrun +period_ns=0.6667 +epoch_us=N +trace_out`` with the
-binary that sign-off built. The unit bench did not build at ``7ba09f4`` because its end-state dump named a
+The sweep ran ``obj/bench +verilator+seed+1 +test=overrun +period_ns=0.6667 +epoch_us=N`` with the binary
+that sign-off built, and with ``+trace_out`` from 79 to 110, which gives the lateness of every word. The unit bench did not build at ``7ba09f4`` because its end-state dump named a
 signal that the drainer no longer has, and was mended first.
 
 Not run: epochs outside 79 to 130, the other tests at other epochs, gate-level runs, mutants and coverage.
