@@ -6,7 +6,7 @@ The plan of the slice was reviewed against the requirements before design work.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the RTL was written. A
 second pass over the fixed plan found the cases R1 to R6, and writing the specification found S1 to S6. The
 protocol models of the specification, section *Protocol models*, found M1 and M2, the slice testbench found
-T1 to T3, the data-path unit testbench found U1, the four-state reset simulation found X1 and the
+T1 to T4, the data-path unit testbench found U1, the four-state reset simulation found X1 and the
 gate-level runs of the sign-off command found G1. The change of the drain for connections in step (two reads in
 flight a bank, *Load on one bank* in the specification) was reviewed in the same way before its RTL, which found
 D1 to D6, and its first testbench run found D7. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
@@ -17,9 +17,9 @@ layouts of ``7901399`` (gate-level runs), in which every testbench run passes at
 the synthesized and routed netlists from three random starts and from all ones. At the RTL freeze (``068ab65``)
 ``test=macro``, ``test=reconfig``, ``test=reset_core`` and ``test=reset_all`` failed, and after the drain
 change ``test=reset_core`` released two cells up to 1.7 ns past their windows. Their fixes are given in rows
-D1 to D7, L3 and L4. Row G1 stays open: with the traffic started at later epochs (``+epoch_us``), ``test=burst`` fails at
-17 of 36 epochs and ``test=overrun`` at 3 of 21, on the RTL of release 1.0 (run record *Testbench runs at later
-epochs*).
+D1 to D7, L3 and L4. With the traffic started at later epochs (``+epoch_us``), ``test=burst`` failed at 17 of 36
+epochs and ``test=overrun`` at 11 of 52 on the RTL of release 1.0. Rows T3 and T4 give the causes and the fixes
+after that release, with which both pass at every epoch swept.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +301,17 @@ epochs*).
        matches the rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
      - ``test=burst`` with ``+epoch_us=30`` to ``65`` (36 of 36 pass), run record *Rescue wake in test=burst
        at other epochs*
+     - covered
+   * - T4
+     - ``test=overrun`` at ``+epoch_us=79`` to ``130`` on the release RTL passed at 41 of 52 epochs. In the walked
+       in-step phase a bank's walk write, waiting in the single request register for a link that no store had
+       changed, held the port off the drainer in the free cycles between bursts of stores. The drainer fell to
+       about 0.3 cells/ns, its lead to 2 ns, and one to five cells left up to 11.5 ns after their due times.
+     - medium
+     - A walk write is not requested for the two cycles after a store insert in its bank, so the drainer takes
+       the free cycles while it waits (RTL ``66f4b52``, 13 cells fewer in a synthesis of the wheel bank alone).
+     - ``test=overrun`` with ``+epoch_us=79`` to ``130`` (52 of 52 pass), run record *Walk writes that
+       held the drainer off a bank's port*
      - covered
    * - U1
      - After serving link 3 the classifier's round robin added its pointer and the search offset in three bits,

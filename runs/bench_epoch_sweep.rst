@@ -53,10 +53,34 @@ step (the specification's section *Load on one bank*), which must stay 0::
 All 1,362 cells are released, and none leaves its reference window, but one to five leave after their due
 times.
 
-State
------
+Causes and fixes
+----------------
 
-Both are open at release 1.0: the sign-off command's bench check runs each run at its own epoch only, where all
-twelve pass. Whether the slice or the reference windows depart from the specification at these phases is not
-yet known. The design review's row G1, which gave 33 of 36 passing epochs of test=burst for an earlier RTL, is
-corrected to these figures.
+Both were faults of the design, and both were fixed after release 1.0 (design review rows T3 and T4). In
+test=burst the rescue woke, in its query cycle, the entries of the connection decided before it (run record
+*Rescue wake in test=burst at other epochs*). In test=overrun a bank's walk write waited in the single request
+register and held the descriptor port off the drainer between bursts of stores (run record *Walk writes that
+held the drainer off a bank's port*). The reference model and the cases did not change.
+
+On the RTL with both fixes (``dceb5b6``) the same sweep, from the binary of ``signoff run signoff/ers_slice.toml
+--only design,bench`` on that commit, passes everywhere:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - runs
+     - release 1.0 (``7ba09f4``)
+     - ``dceb5b6``
+   * - twelve runs, own epoch and 20 later ones each
+     - 240 of 252
+     - 252 of 252
+   * - test=burst, 30 to 65 us
+     - 19 of 36
+     - 36 of 36
+   * - test=overrun, 79 to 130 us
+     - 41 of 52
+     - 52 of 52
+
+The sign-off command's bench check runs each run at its own epoch only, where all twelve passed on both RTLs.
+The sweep is not part of the bench check, and gate-level runs, coverage and mutants at later epochs were not run.
