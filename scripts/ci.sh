@@ -48,6 +48,9 @@ slice_function_pid=$!
 # reference model
 step model_tests python3 -m pytest -q model
 
+# unit testbenches
+step unit_benches scripts/unit_benches.sh
+
 # flow at full size to GDS, then router violations and slack that the open items don't list
 step link_flow make gds-ers_link_rx THREADS="$threads"
 step slice_flow make gds-ers_slice THREADS="$threads"
