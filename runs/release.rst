@@ -31,14 +31,16 @@ Verdicts
      - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
    * - ``signoff run --release``
      - SIGNOFF PASS (26 passed, record compared)
-     - not completed: 23 checks passed and none failed when the commit that records this run was made
+     - SIGNOFF PASS (29 passed, record compared)
 
-The slice's release run was still going when this record was written. Its gate-level runs, mutants, DRC and record check had not ended; the same checks passed in the recording run of the same checkout, and the record check compares that run's figures, so its verdict is expected but not shown here.
-
-The two runs of the slice did not run side by side from the start: a first ``--release`` run of the slice,
-started beside the recording run, was stopped after about 15 minutes when the machine had less than 2 GB of
-memory left, and started again later. The figures that the release run compares are those that the
-recording run wrote into ``runs/signoff.csv`` of the same checkout, which is the committed file.
+Two release runs of the slice were stopped before they ended. The first, started beside the recording run,
+was stopped after about 15 minutes when the machine had less than 2 GB of memory left. The second had passed
+23 checks and failed none when it was stopped. The third, in the same folder and on the same
+layouts, ran at four jobs for 2 h 36 min, beside a build of later commits for its second half, and passed every check, the record check included, which
+compares the figures that the recording run wrote into ``runs/signoff.csv`` of the same checkout (the
+committed file). Its last lines are in the run record *Sign-off reports of release 1.0*. The lock check had
+nothing to compare in the release folder, at both levels, and is N/A there; it passes in the project's own
+checkout.
 
 Figures
 -------
@@ -62,6 +64,14 @@ Hand-off
 files in ``build/handoff/`` (for each level GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and the
 SDC of ``func`` and ``shift``, then the pin order, the lane table and its report, and the folder's
 ``README.rst``), with every pin item of the floorplan check passing at both levels (0 failed).
+
+Faults found after the release
+------------------------------
+
+A sweep of the testbench runs over later epochs, made after these runs, found two faults of the design in
+release 1.0 that the bench check, which runs each run at its own epoch, does not show (design review rows T3 and
+T4, run record *Testbench runs at later epochs*). They are fixed on main after the release, and release 1.0 is
+not changed.
 
 Not checked
 -----------

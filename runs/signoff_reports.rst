@@ -122,3 +122,19 @@ Selected items::
             note: survivor 105 (control): rtl/ers_crossbar.sv:128: u_crossbar.odd inverted as the condition of 'if (odd) begin', in the logic of u_crossbar.ins_row
             note: survivor 109 (control): rtl/ers_wheel_bank.sv:268: u_sched.g_bank[0].u_bank.grant_walk_read stuck at 0 in '~grant_walk_read', in the logic of u_sched.g_bank[0].u_bank.want_walk_read
     PASS  levels       1 of 1 items passed, 0 s
+
+Release run of the slice
+------------------------
+
+The last checks and the verdict of ``signoff run signoff/ers_slice.toml --release -j 4 --out
+build/release/ers_slice`` in the same checkout, which compares the figures that the recording run wrote::
+
+    PASS  routing      6 of 6 items passed, 6403 s
+    PASS  gatesim      24 of 24 items passed, 7014 s
+    PASS  drc          3 of 3 items passed, 8602 s
+    PASS  mutants      2 of 2 items passed, 9329 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ers_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

@@ -18,7 +18,7 @@ checks; then `signoff run --release` ran on each level. The verdicts:
 | run | ers_link_rx | ers_slice |
 | --- | --- | --- |
 | `make signoff` (sign-off command, with `--record`) | SIGNOFF PASS, 25 checks | SIGNOFF PASS, 28 checks |
-| `signoff run --release` | SIGNOFF PASS, 26 checks | not completed before this landing: the run was still going (23 checks passed so far, none failed); see the status |
+| `signoff run --release` | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks |
 | project's own checks in `make signoff` | all pass: scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence | |
 
 The run is recorded in [runs/release.rst](runs/release.rst), with excerpts of the reports in
@@ -80,7 +80,6 @@ Open or not judged:
   5.7 ns after its reference window at 17 of 36 epochs, and `test=overrun` counts one to five late releases
   after its in-step phases at 3 of 21 (design review G1, [runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst));
   the sign-off command runs each at its own epoch, where both pass;
-- the slice's `signoff run --release` of release 1.0 had passed 23 checks and failed none when this commit landed; its gate-level, mutants, DRC and record checks had not yet run (the same checks passed in `make signoff` of the same checkout);
 - six mutants survive with a written reason and no test (three equivalent, one seen only with delays, one
   a latency that the specification bounds from above, one at the memories' pins only), listed in
   [runs/mutants.rst](runs/mutants.rst);
