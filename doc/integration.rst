@@ -382,9 +382,13 @@ reason for every exception, are in the project's constraint files.
 Not signed off
 ==============
 
-Release 1.0 (commit ``7ba09f4``) ends SIGNOFF PASS at both levels in the sign-off command, on a rebuild from a
-clean checkout, and the project's own checks of that run are listed in its run record *Release 1.0*. Nothing
-is on the project's list of open items.
+Release 1.0 (commit ``7ba09f4``) ends SIGNOFF PASS at both levels in the sign-off command, in ``make signoff``
+and in ``signoff run --release``, on a rebuild from a clean checkout, and the project's own checks of that run
+are listed in its run record *Release 1.0*. It carries two faults of the design that later testbench runs found
+(late releases after a rescue, and a drain that falls behind under a walk, design review rows T3 and T4). Main
+fixes both, and ``make signoff`` on a clean checkout of ``dceb5b6`` ends SIGNOFF PASS at both levels with the
+project's own checks passing; the slice's ``--release`` run was not made on those layouts. Nothing is on the
+project's list of open items.
 
 The following are not checked by the sign-off command or are estimates:
 
@@ -402,7 +406,8 @@ Figures of the present layouts
 ==============================
 
 These figures come from the routed layouts of release 1.0 (commit ``7ba09f4``, RTL ``1381e9f``) and change
-with every new layout. The run that gave each figure is named beside it.
+with every new layout. The run that gave each figure is named beside it. The layouts of main after release 1.0,
+which carry two fixes of the RTL, differ in the figures of the second table.
 
 .. list-table::
    :header-rows: 1
@@ -479,12 +484,70 @@ with every new layout. The run that gave each figure is named beside it.
      -
      - sign-off command, run record *Release 1.0*
    * - scan chains 0 to 6, 7, 8
-     - 3,422, 3,419 (inverted), 454 flip-flops
+     - 3,466, 3,464, 454 flip-flops
      -
      -
-     - chain table of the layout, *Hand-off of the frozen layouts*
+     - scan shift check in the release run
    * - receiver chains 9 + 3p, 10 + 3p, 11 + 3p
      - 1,367 (inverted), 34, 135 (inverted)
      -
+     -
+     - the same
+
+The layouts of commit ``dceb5b6``, built from a clean checkout by ``make signoff``, differ from those of release
+1.0 in these figures. The receiver's layout, the lane skew, the rx_clk delays and the scan chains are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - core clock insertion, latest sink of both levels
+     - 365.0 ps
+     -
+     - 234.5 ps
+     - clock tree check of ``make signoff`` at ``dceb5b6``
+   * - core clock, earliest sink
+     - 321.1 ps
+     -
+     - 200.7 ps
+     - the same
+   * - core clock skew over both levels
+     - 43.9 ps
+     -
+     - 33.8 ps
+     - the same
+   * - core clock, mean arrival at the slice's port registers
+     - 341.4 ps
+     - 263.3 ps
+     - 218.8 ps
+     - sign-off command on the slice at ``dceb5b6``
+   * - ring clock, mean arrival at the ring's port registers
+     - 142.8 ps
+     - 110.3 ps
+     - 91.5 ps
+     - the same
+   * - setup slack, ``func``
+     - +14.9 ps
+     - +103.8 ps
+     - +112.7 ps
+     - the same
+   * - hold slack, ``func`` and ``shift``
+     - +22.7 ps
+     - +15.8 ps
+     - +7.7 ps
+     - the same
+   * - static IR drop, top
+     -
+     - 1.60% VDD, 1.61% VSS
+     -
+     - the same, at workload power
+   * - power, workload
+     -
+     - 247.6 mW, memories 188.5 mW, 1.14 mW a receiver
      -
      - the same

@@ -183,3 +183,10 @@ test=late grew from 24 us to 28 us and that of test=reset_link from 23 us to 24 
 runs' simulated time, which puts the added work at about 0.5 s (an estimate, not a measurement).
 
 Coverage and the gate-level runs were not repeated. The model's tests (``python3 -m pytest -q model``) pass.
+
+After release 1.0
+-----------------
+
+``make signoff`` on a clean checkout of ``dceb5b6``, whose RTL carries the fixes of design review rows T3 and T4,
+left the same six survivors, by number and mutation (slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of
+20). Survivor 109 of the slice now stands at ``ers_wheel_bank.sv:270``, two lines further down.

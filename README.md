@@ -22,37 +22,63 @@ checks; then `signoff run --release` ran on each level. The verdicts:
 | project's own checks in `make signoff` | all pass: scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence | |
 
 The run is recorded in [runs/release.rst](runs/release.rst), with excerpts of the reports in
-[runs/signoff_reports.rst](runs/signoff_reports.rst) and the figures in `runs/signoff.csv`. Commits after
-`7ba09f4` hold only the documents and generated files of that run. The layout picture below is of that run.
+[runs/signoff_reports.rst](runs/signoff_reports.rst). Release 1.0 carries two faults of the design that a
+later sweep of the testbench found (next section).
+
+## Main after release 1.0
+
+The testbench runs each run at one epoch, and so at one phase of the link clocks, the ring clock and the
+timebase against the core clock. Repeated at later epochs (`+epoch_us`), `test=burst` failed at 17 of 36
+epochs and `test=overrun` at 11 of 52 on the RTL of release 1.0, and both causes were faults of the design
+([runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst), design review T3 and T4):
+
+- a rescue also woke, in its query cycle, the entries of the connection decided before it, which lost three
+  slots and released a cell up to 5.7 ns after its window; the wake now comes in the decision cycle only,
+  with an assertion that fails on the old RTL at the run's own epoch (RTL `a6abd48`);
+- a bank's walk write waited in the single request register for a store-free link and held the descriptor
+  port off the drainer, whose lead fell to 2 ns, so one to five cells left up to 11.5 ns after their due
+  times; the walk write is no longer requested in the two cycles after a store insert (RTL `66f4b52`).
+
+With both fixes (RTL of `dceb5b6`) all 340 runs of the sweep pass. A clean checkout of `dceb5b6` was laid out
+again and judged by `SIGNOFF_RECORD=1 make signoff THREADS=8`:
+
+| run | ers_link_rx | ers_slice |
+| --- | --- | --- |
+| `make signoff` (sign-off command, with `--record`) | SIGNOFF PASS, 25 checks | SIGNOFF PASS, 28 checks |
+| `signoff run --release` | SIGNOFF PASS, 26 checks | not run (about 2.5 hours at four jobs) |
+| project's own checks in `make signoff` | @@OWN@@ | |
+
+The receiver's layout and figures are the same as at release 1.0. The figures of this run are in the targets
+table below and in `runs/signoff.csv`, and the layout picture below is of this run.
 
 ![Routed slice: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
 
 ## Targets and measured figures
 
-Figures are from the release run on the layouts of commit `7ba09f4` (RTL `1381e9f` with the testbench of
-`a7fe439`): the sign-off command (both modes, SS, TT and FF, extracted parasitics) and the project's own checks.
+The figures of release 1.0 are from its release run on the layouts of commit `7ba09f4` (RTL `1381e9f` with the
+testbench of `a7fe439`); those of main are from `make signoff` on a clean checkout of `dceb5b6`. Both come from
+the sign-off command (both modes, SS, TT and FF, extracted parasitics) and the project's own checks.
 
-| target | specification | measured | state |
-| --- | --- | --- | --- |
-| setup, all clocks, func and shift | not negative at SS, TT, FF | slice func +12.8 ps at SS, +103.8 ps at TT, +112.6 ps at FF; shift +268.6 ps at SS; receiver +41.0 ps at SS, +106.6 ps at FF | met |
-| hold, func and shift | not negative at SS, TT, FF | slice +21.9 ps at SS, +9.7 ps at FF in both modes; receiver +25.6 ps at SS, +9.9 ps at FF | met |
-| flat timing across both levels | not negative | func: setup +9.7 ps at SS, hold +9.9 ps at FF (+21.8 ps at SS); shift: setup +397.3 ps, hold +9.9 ps (`make sta-checks`, flat across the top and four receiver copies) | met |
-| per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | 136 of 136 lanes within ±35 ps: -10.5 to +5.6 ps at SS, -8.7 to -1.1 ps at FF, at least 24.5 ps of margin (table in [runs/lane_skew.tsv](runs/lane_skew.tsv)) | met |
-| core clock insertion and skew, both levels | at most 380 ps and 60 ps at SS | insertion 343.0 ps, skew 35.1 ps at SS over 28,290 registers and memory pins of both levels (`make sta-checks`); the sign-off command gives the slice 325.4 ps mean arrival and 29.9 ps skew over its own registers | met |
-| clock pin slew | at most 60 ps at TT | slice 27.5 ps, receiver 36.9 ps at most (sign-off command) | met |
-| static IR drop | 2.5% at the top, 0.5% in the partition | slice 1.80% on VDD and 1.68% on VSS (TT, workload power, 78 and 75 bump points); receiver 0.22% (pins ideal); estimates, since the memories have typical views and stated power only | met |
-| DRC, LVS, routing | no marker, no open or short | 0 router violations at both levels; DRC and LVS pass at both levels | met |
-| SLVT share | at most 28% of cells | slice 16.7%, receiver 0.7% of standard cells (15.2% flat) | met |
-| outline | frozen die 382.32 x 239.76 um (91,665 um2, at most 91,666) | core 378.00 x 235.44 um (1.605:1), 65.1% of the core routed with memories and receivers (cells 22,120 um2, memories 35,480 um2) | met |
-| playout throughput (workload run) | at most 2.0 core cycles per cell | 2.000 | met |
-| link throughput (workload run) | at most 10.0 rx_clk cycles per cell | 10.000 | met |
-| testbench, 12 runs | all pass | 12 of 12 at both levels at each run's epoch; gate-level runs on the synthesized and routed netlists from three random starts and all ones pass; with the traffic started at later epochs `test=burst` fails at 17 of 36 and `test=overrun` at 3 of 21 ([runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst)) | met at each run's epoch, open at later epochs |
-| coverage | 90% of lines and branches | slice 99.9% of lines and 99.9% of branches, receiver 100% and 100% | met |
-| mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of 20 | met |
-| equivalence, routed netlists to RTL | proved | both levels proved (slice in 30.6 s, receiver in 3.7 s) | met |
-| scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice (34,324 flops) and 3 of the receiver (1,536) shift; no unknown output after reset at either level, on RTL and routed netlists | met |
-| standard cells, top | estimate corrected to the synthesized count | 110,397 synthesized at `NUM_BANKS` = 4 (`make size`), 122,753 with the four receivers; breakdown by unit in [doc/size.rst](doc/size.rst) | closed: estimate corrected in the specification, section *Size* |
-| power (workload, TT) | reported | slice 248.8 mW (memories 188.5 mW), receiver 1.14 mW; estimates, as for IR drop | |
+| target | specification | release 1.0 (`7ba09f4`) | main (`dceb5b6`) | state |
+| --- | --- | --- | --- | --- |
+| setup, all clocks, func and shift | not negative at SS, TT, FF | slice func +12.8 ps at SS, +103.8 ps at TT, +112.6 ps at FF; shift +268.6 ps at SS; receiver +41.0 ps at SS, +106.6 ps at FF | slice func +14.9 ps at SS, +103.8 ps at TT, +112.7 ps at FF; shift +254.2 ps at SS; receiver unchanged | met |
+| hold, func and shift | not negative at SS, TT, FF | slice +21.9 ps at SS, +9.7 ps at FF in both modes; receiver +25.6 ps at SS, +9.9 ps at FF | slice +22.7 ps at SS, +7.7 ps at FF in both modes; receiver unchanged | met |
+| flat timing across both levels (`make sta-checks`, the top and four receiver copies) | not negative | func: setup +9.7 ps at SS, hold +9.9 ps at FF; shift: setup +397.3 ps, hold +9.9 ps | func: setup +12.3 ps at SS, hold +9.5 ps at FF; shift: setup +425.1 ps, hold +10.3 ps | met |
+| per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | -10.5 to +5.6 ps at SS, -8.7 to -1.1 ps at FF, at least 24.5 ps of margin | the same ([runs/lane_skew.tsv](runs/lane_skew.tsv)) | met |
+| core clock insertion and skew over both levels (`make sta-checks`, 28,290 registers and memory pins) | at most 380 ps and 60 ps at SS | 343.0 ps and 35.1 ps; the sign-off command gives the slice's own registers 325.4 ps mean arrival and 29.9 ps skew | 365.0 ps and 43.9 ps; sign-off command 341.4 ps and 28.1 ps | met |
+| clock pin slew | at most 60 ps at TT | slice 27.5 ps, receiver 36.9 ps | slice 30.8 ps, receiver 36.9 ps | met |
+| static IR drop (TT, workload power, 78 and 75 bump points) | 2.5% at the top, 0.5% in the partition | slice 1.80% on VDD and 1.68% on VSS; receiver 0.22% | slice 1.60% on VDD and 1.61% on VSS; receiver 0.22% | met (estimates: the memories have typical views and stated power only) |
+| DRC, LVS, routing | no marker, no open or short | 0 router violations; DRC and LVS pass at both levels | the same | met |
+| SLVT share | at most 28% of cells | slice 16.7%, receiver 0.7% (15.2% flat) | slice 16.1%, receiver 0.7% (14.6% flat) | met |
+| outline | frozen die 382.32 x 239.76 um (91,665 um2, at most 91,666) | core 378.00 x 235.44 um, 62.7% placed and 65.1% routed (cells 22,120 um2, memories 35,480 um2) | 62.5% placed and 64.7% routed (cells 21,772 um2) | met |
+| playout and link throughput (workload run) | at most 2.0 core and 10.0 rx_clk cycles per cell | 2.000 and 10.000 | 2.000 and 10.000 | met |
+| testbench, 12 runs | all pass | 12 of 12 at both levels; gate-level runs from three random starts and all ones pass; at later epochs `test=burst` fails at 17 of 36 and `test=overrun` at 11 of 52 | the same at each run's epoch, and all 340 runs of the later-epoch sweep pass ([runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst)) | release 1.0: met at each run's epoch only; main: met |
+| coverage | 90% of lines and branches | slice 99.9% and 99.9%, receiver 100% and 100% | the same | met |
+| mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of 20 | the same, with the same six survivors | met |
+| equivalence, routed netlists to RTL | proved | both levels proved (slice in 30.6 s, receiver in 3.7 s) | both proved (slice 35.9 s, receiver 3.5 s) | met |
+| scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice (34,324 flops) and 3 of the receiver (1,536) shift; no unknown output after reset on RTL and routed netlists | the same | met |
+| standard cells, top | estimate corrected to the synthesized count | 110,397 synthesized at `NUM_BANKS` = 4 (`make size` at RTL `1381e9f`), 122,753 with the four receivers; breakdown by unit in [doc/size.rst](doc/size.rst); 110,155 in the flow's synthesis | 110,636 in the flow's synthesis, 481 more than at release 1.0; syntheses of the changed units alone give +4 cells (release step) and -13 (wheel bank), so most of the difference comes from mapping the whole top again; `make size` was not rerun | closed: estimate corrected in the specification, section *Size* |
+| power (workload, TT) | reported | slice 248.8 mW (memories 188.5 mW), receiver 1.14 mW | slice 247.6 mW (memories 188.5 mW), receiver 1.14 mW | estimates, as for IR drop |
 
 ## Status
 
@@ -72,26 +98,40 @@ Closed at release 1.0:
 - the cell count, with the estimate corrected to the synthesized count (specification, *Size*);
 - the hand-off: pin order, lane skew table, integration notes and views (`make handoff`).
 
+Closed after release 1.0, on main:
+
+- the two faults that the later-epoch sweep found (design review T3 and T4), with all 340 runs of the sweep
+  passing and `make signoff` passing at both levels on a clean checkout of `dceb5b6`;
+- the unit testbenches (ring, link receiver, data path and scheduler) run in CI; the scheduler's had not built
+  since the drainer change.
+
 Open or not judged:
 
 - nothing is on the pending list (`signoff/pending`);
-- the testbench runs at later epochs: started up to 35 us after their own epoch, at other phases of the link
-  clocks, ring clock and timebase against the core clock, `test=burst` releases its rescued cell 0.3 to
-  5.7 ns after its reference window at 17 of 36 epochs, and `test=overrun` counts one to five late releases
-  after its in-step phases at 3 of 21 (design review G1, [runs/bench_epoch_sweep.rst](runs/bench_epoch_sweep.rst));
-  the sign-off command runs each at its own epoch, where both pass;
+- release 1.0 (`7ba09f4`) carries faults T3 and T4, which main fixes; the slice's `signoff run --release` has
+  not been run on main's layouts (its `make signoff` and the receiver's `--release` pass);
+- the later-epoch sweep is a recorded run, not part of the sign-off command's bench check, which runs each run
+  at its own epoch; the assertion added for T3 catches that fault at `test=burst`'s own epoch, while T4 is
+  caught only by the sweep; gate-level runs, coverage and mutants were not run at later epochs;
+- the reference model's refill order and its in-order timing after a release are narrower than the
+  specification allows, and its windows hold the slice's orders by their margin of eight cycles
+  ([runs/bench_epoch_rescue_wake.rst](runs/bench_epoch_rescue_wake.rst)); check 56 of `test=overrun` rests on
+  a walk that starts 235 ns before its bin, and is stricter than the 36-cell walk bound for a later start
+  ([runs/bench_epoch_walk_write.rst](runs/bench_epoch_walk_write.rst));
 - six mutants survive with a written reason and no test (three equivalent, one seen only with delays, one
   a latency that the specification bounds from above, one at the memories' pins only), listed in
-  [runs/mutants.rst](runs/mutants.rst);
+  [runs/mutants.rst](runs/mutants.rst); the same six survive on main;
 - the reference model does not model the 79 ns near-queue lead of walked due-now cells (it reaches 63 ns);
   the leads seen in the runs stay under 55 ns;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   *Load on one bank*);
 - power and IR drop are estimates, since the memories have typical views and stated power only;
-- the testbench runs take 55 to 59 s together, over the 40 s that the sign-off command advises for its
+- the testbench runs take 50 to 59 s together, over the 40 s that the sign-off command advises for its
   gate-level and mutants runs;
-- CI's time with mutants and coverage: the function checks alone took 30.4 minutes for the slice (five jobs) and 12.0 for the receiver (two jobs) in a clean folder beside other runs, so CI takes about 31 minutes, set by the slice's mutants; the landing run of CI gives the exact figure.
+- CI's time: the landing run of release 1.0's documents took 31.1 minutes (1,868 s), set by the slice's
+  mutants at five jobs, just over the 30 minutes aimed at; the unit testbenches add about 2.5 minutes of
+  work beside the flow.
 
 ## Building and testing
 
@@ -101,11 +141,11 @@ The test command is
 
 which runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels in the
 background (five cores for the slice, two for the receiver) and, beside them, the reference model's tests, the
-flow at full size to GDS for both levels on eight threads, the router violations and slack of each routed level
+unit testbenches (`scripts/unit_benches.sh`), the flow at full size to GDS for both levels on eight threads, the router violations and slack of each routed level
 against `signoff/pending` (`scripts/flow_gate.py`), the sign-off command's early run on each placed layout, the
 floorplan and scan check on each placed layout, and the equivalence of both routed netlists with the RTL.
-`bash .ci/run` installs what it needs and runs the same command. The mutants of the slice are the longest step
-(36 to 38 minutes at four jobs beside other runs, see the CI time in the status). Other targets:
+`bash .ci/run` installs what it needs and runs the same command. The slice's function checks, mutants above all, are the longest step
+(about 30 minutes at five jobs, see the CI time in the status). Other targets:
 
 | target | what it does |
 | --- | --- |
