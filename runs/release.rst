@@ -46,8 +46,10 @@ Figures
 -------
 
 The README's targets table gives every figure beside its limit. The recorded figures are in
-``runs/signoff.csv``, the generated pin order in ``doc/pin_order.rst`` and the lane table in
-``runs/lane_skew.tsv``, all from this run.
+``runs/signoff.csv`` of commit ``7ba09f4``, the generated pin order in ``doc/pin_order.rst`` and the lane table in
+``runs/lane_skew.tsv``, all from this run. On main after the release, ``runs/signoff.csv`` holds the figures that
+``SIGNOFF_RECORD=1 make signoff`` recorded on the layouts of main's RTL (``dceb5b6``), whose slice figures differ
+(README, *Main after release 1.0*); the lane table is still that of this run, and main's lane range is the same.
 
 Slice, func: setup +12.8 ps at SS and +112.6 ps at FF, hold +21.9 ps at SS and +9.7 ps at FF; shift setup
 +268.6 ps at SS. Receiver: setup +41.0 ps at SS, hold +9.9 ps at FF. Flat timing: setup +9.7 ps at SS, hold

@@ -30,3 +30,5 @@ release_link_7ba09f4,ers_link_rx,final,1381e9f,41.0,0.0,9.9,0,0,3745,816.9,55.5,
 release_slice_7ba09f4,ers_slice,final,1381e9f,12.8,0.0,9.7,0,0,139942,22120.1,65.1,16.7,release 1.0 sign-off figures; setup at SS; hold at FF; IR 1.80% VDD and 1.68% VSS; clock 343.0 ps and 35.1 ps
 main_link_dceb5b6,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,make signoff on a clean checkout; same layout as release 1.0; setup at SS; hold at FF
 main_slice_dceb5b6,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,make signoff on a clean checkout; fixes T3 and T4; setup at SS; hold at FF; IR 1.60% VDD and 1.61% VSS; clock 365.0 ps and 43.9 ps
+main_link_1ce092c,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,make signoff repeated on a clean checkout of 1ce092c (RTL and flow of dceb5b6); same figures
+main_slice_1ce092c,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,make signoff repeated on a clean checkout of 1ce092c (RTL and flow of dceb5b6); same figures; runs/signoff.csv and the layout picture from this run

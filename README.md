@@ -40,26 +40,32 @@ epochs and `test=overrun` at 11 of 52 on the RTL of release 1.0, and both causes
   times; the walk write is no longer requested in the two cycles after a store insert (RTL `66f4b52`).
 
 With both fixes (RTL of `dceb5b6`) all 340 runs of the sweep pass. A clean checkout of `dceb5b6` was laid out
-again and judged by `SIGNOFF_RECORD=1 make signoff THREADS=8`:
+again and judged by `SIGNOFF_RECORD=1 make signoff THREADS=8`; its sign-off runs passed at both levels, and its
+folder was lost with its machine before the run's files were committed. The same command was then run on a clean
+checkout of `1ce092c`, whose RTL, constraints, flow and checks are those of `dceb5b6` (later commits change
+documents, run records and the CI's unit testbench step only). Its sign-off figures equal the first run's (slack,
+cells, cell area and power), and the verdicts, the committed `runs/signoff.csv`, the layout picture and main's
+figures below are from it:
 
 | run | ers_link_rx | ers_slice |
 | --- | --- | --- |
 | `make signoff` (sign-off command, with `--record`) | SIGNOFF PASS, 25 checks | SIGNOFF PASS, 28 checks |
 | `signoff run --release` | SIGNOFF PASS, 26 checks | not run (about 2.5 hours at four jobs) |
-| project's own checks in `make signoff` | @@OWN@@ | |
+| project's own checks in `make signoff` | all pass: scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence | |
 
-The receiver's layout and figures are the same as at release 1.0. The figures of this run are in the targets
-table below and in `runs/signoff.csv`, and the layout picture below is of this run.
+The receiver's layout and figures are the same as at release 1.0. The figures of these runs are in the targets
+table below and in `runs/signoff.csv` (release 1.0's recorded figures are in that file at `7ba09f4`), and the
+layout picture below is of the run on `1ce092c`.
 
 ![Routed slice: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
 
 ## Targets and measured figures
 
 The figures of release 1.0 are from its release run on the layouts of commit `7ba09f4` (RTL `1381e9f` with the
-testbench of `a7fe439`); those of main are from `make signoff` on a clean checkout of `dceb5b6`. Both come from
+testbench of `a7fe439`); those of main are from `make signoff` on a clean checkout of `1ce092c` (RTL and flow of `dceb5b6`). Both come from
 the sign-off command (both modes, SS, TT and FF, extracted parasitics) and the project's own checks.
 
-| target | specification | release 1.0 (`7ba09f4`) | main (`dceb5b6`) | state |
+| target | specification | release 1.0 (`7ba09f4`) | main (RTL `dceb5b6`, run on `1ce092c`) | state |
 | --- | --- | --- | --- | --- |
 | setup, all clocks, func and shift | not negative at SS, TT, FF | slice func +12.8 ps at SS, +103.8 ps at TT, +112.6 ps at FF; shift +268.6 ps at SS; receiver +41.0 ps at SS, +106.6 ps at FF | slice func +14.9 ps at SS, +103.8 ps at TT, +112.7 ps at FF; shift +254.2 ps at SS; receiver unchanged | met |
 | hold, func and shift | not negative at SS, TT, FF | slice +21.9 ps at SS, +9.7 ps at FF in both modes; receiver +25.6 ps at SS, +9.9 ps at FF | slice +22.7 ps at SS, +7.7 ps at FF in both modes; receiver unchanged | met |
