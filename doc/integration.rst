@@ -386,8 +386,9 @@ Release 1.0 (commit ``7ba09f4``) ends SIGNOFF PASS at both levels in the sign-of
 and in ``signoff run --release``, on a rebuild from a clean checkout, and the project's own checks of that run
 are listed in its run record *Release 1.0*. It carries two faults of the design that later testbench runs found
 (late releases after a rescue, and a drain that falls behind under a walk, design review rows T3 and T4). Main
-fixes both, and ``make signoff`` on a clean checkout of ``dceb5b6`` ends SIGNOFF PASS at both levels with the
-project's own checks passing; the slice's ``--release`` run was not made on those layouts. Nothing is on the
+fixes both, and ``make signoff`` on a clean checkout of ``dceb5b6``, repeated on one of ``1ce092c`` (same RTL and
+flow), ends SIGNOFF PASS at both levels with the project's own checks passing, as does ``signoff run --release``
+at both levels on those layouts. Nothing is on the
 project's list of open items.
 
 The following are not checked by the sign-off command or are estimates:

@@ -32,3 +32,4 @@ main_link_dceb5b6,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7
 main_slice_dceb5b6,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,make signoff on a clean checkout; fixes T3 and T4; setup at SS; hold at FF; IR 1.60% VDD and 1.61% VSS; clock 365.0 ps and 43.9 ps
 main_link_1ce092c,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,make signoff repeated on a clean checkout of 1ce092c (RTL and flow of dceb5b6); same figures
 main_slice_1ce092c,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,make signoff repeated on a clean checkout of 1ce092c (RTL and flow of dceb5b6); same figures; runs/signoff.csv and the layout picture from this run
+main_slice_1ce092c_release,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,signoff run --release on the layouts of the run on 1ce092c: SIGNOFF PASS 29 checks; record compared against runs/signoff.csv; 2 h 18 min at four jobs

@@ -138,3 +138,19 @@ build/release/ers_slice`` in the same checkout, which compares the figures that 
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ers_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release run of the slice on main
+--------------------------------
+
+The last checks and the verdict of the same command on the layouts of ``SIGNOFF_RECORD=1 make signoff`` on a clean
+checkout of ``1ce092c`` (RTL and flow of ``dceb5b6``), in that checkout, which compares the figures that its
+recording run wrote::
+
+    PASS  routing      6 of 6 items passed, 5131 s
+    PASS  gatesim      24 of 24 items passed, 6046 s
+    PASS  drc          3 of 3 items passed, 7459 s
+    PASS  mutants      2 of 2 items passed, 8282 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ers_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

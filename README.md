@@ -50,7 +50,7 @@ figures below are from it:
 | run | ers_link_rx | ers_slice |
 | --- | --- | --- |
 | `make signoff` (sign-off command, with `--record`) | SIGNOFF PASS, 25 checks | SIGNOFF PASS, 28 checks |
-| `signoff run --release` | SIGNOFF PASS, 26 checks | not run (about 2.5 hours at four jobs) |
+| `signoff run --release` | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks, record compared (on `1ce092c`'s layouts, 2 h 18 min at four jobs) |
 | project's own checks in `make signoff` | all pass: scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence | |
 
 The receiver's layout and figures are the same as at release 1.0. The figures of these runs are in the targets
@@ -114,8 +114,8 @@ Closed after release 1.0, on main:
 Open or not judged:
 
 - nothing is on the pending list (`signoff/pending`);
-- release 1.0 (`7ba09f4`) carries faults T3 and T4, which main fixes; the slice's `signoff run --release` has
-  not been run on main's layouts (its `make signoff` and the receiver's `--release` pass);
+- release 1.0 (`7ba09f4`) carries faults T3 and T4, which main fixes; main is not a release, though its
+  `make signoff` and `signoff run --release` pass at both levels;
 - the later-epoch sweep is a recorded run, not part of the sign-off command's bench check, which runs each run
   at its own epoch; the assertion added for T3 catches that fault at `test=burst`'s own epoch, while T4 is
   caught only by the sweep; gate-level runs, coverage and mutants were not run at later epochs;
