@@ -16,6 +16,11 @@ EARLY_LIMIT_NS = 8191
 COARSE_BINS = 32
 FINE_BIN_NS = 16
 LATE_LIMIT_NS = 1
+# the walk of coarse bin C starts this long before the bin's period begins, and relinks a cell every eight cycles
+WALK_START_NS = (208, 240)
+WALK_STEP_CYCLES = 8
+# cells of one bank in one coarse bin that the walk relinks in time
+WALK_IN_TIME = 36
 NUM_BANKS = 4
 SLOTS = 256 * NUM_BANKS
 
@@ -257,6 +262,15 @@ class Timing:
     # earliest, and a cell of the connection that enters the near queue by then keeps the cached entry dirty
     # (same specification, section Connection cache)
     writeback_cycles: int = 4
+    # The pick sees a connection's new expected number as in order in the pick after the update or in the one
+    # after that, when the in-order bits are registered with the offered entries, so from the entry decided three
+    # or four slots after the release. Until then the successor is ranked by age only (same specification,
+    # sections Near queue and pick and Scheduler pipeline).
+    in_order_cycles: tuple = (6, 8)
+    # A walked cell sent to the due-now list in place of bin F+2 enters the near queue up to 79 ns before it is
+    # due, 16 ns earlier than a drained one (same specification, section Near queue and pick). A variant takes
+    # this share of the 16 ns, or none when the walks choose fine bins.
+    walk_early_share: float = 1.0
     credit_cycles: int = 3
     seed: int = 0
     mode: str = "low"
@@ -327,10 +341,17 @@ class Slice:
         self.rescue_at = None
         self.moved = None
         self.writeback_from = {}
+        self.expected_at = {}
+        # lateness that a walk of more than 36 cells of one bank may add to a cell, by tag, set by the case writer
+        self.walk_late = {}
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
         self.drain_lead = timing.pick(timing.drain_lead_ns, random.Random(timing.seed + 101))
+        self.walk_lead = self.drain_lead + timing.walk_early_share * FINE_BIN_NS
+        self.walk_share = {"low": 0.0, "high": 1.0}.get(timing.mode, random.Random(timing.seed + 404).random())
+        self.refill_rng = random.Random(timing.seed + 202)
+        self.in_order_ns = timing.core_ns * round(timing.pick(timing.in_order_cycles, random.Random(timing.seed + 303)))
 
     # configuration
 
@@ -451,6 +472,7 @@ class Slice:
     def set_expected(self, conn, value):
         entry = self.table[conn]
         entry.expected = value % SEQ_MOD
+        self.expected_at[conn] = self.attribution.now
         if self.refcount.get(conn, 0) == 0:
             self.table_stored[conn] = entry.expected
         self.clear_waits(conn)
@@ -470,10 +492,19 @@ class Slice:
         # is due, since the drainer also takes the bin after the fine pointer, which runs up to two periods ahead
         # of the timebase (specification, sections Pointers and Walks), so a connection's count of near-queue
         # entries stays up longer and its write-back to the table comes later
-        drain = self.timebase.first_time((due & ~15) - self.drain_lead)
+        lead = self.walk_lead if self.walked(due, t) else self.drain_lead
+        drain = self.timebase.first_time((due & ~15) - lead)
         latency = self.timing.pick(self.timing.queue_ns, self.rng)
         ready = max(t + latency, drain + latency)
-        self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch))
+        late = self.walk_late.get(cell.tag, 0.0) * self.walk_share
+        if late > 0.0:
+            ready = max(ready, self.timebase.first_time(due) + late)
+        self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch, t))
+
+    def walked(self, due, t):
+        """Whether the store may go to the coarse wheel: the walk of a coarse bin starts 208 to 240 ns before the
+        bin's period, and a cell stored before it is relinked by the walk."""
+        return self.T(t) < ((due >> 8) << 8) - WALK_START_NS[0]
 
     def abandon(self, cell, slot):
         self.slots[slot] = (FREE, None)
@@ -483,10 +514,10 @@ class Slice:
 
     # near queue
 
-    def ready(self, cell, slot, due, epoch):
+    def ready(self, cell, slot, due, epoch, stored=0.0):
         if epoch != self.core_epoch:
             return
-        item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0, "epoch": epoch}
+        item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0, "epoch": epoch, "stored": stored}
         if len(self.queue) < NQ_ENTRIES:
             self.insert(item)
         else:
@@ -509,18 +540,34 @@ class Slice:
         if self.refcount[conn] == 0:
             self.writeback_from[conn] = self.attribution.now
         if self.overflow:
-            # the next cell of a connection, among those due within a fine bin of the first or already due
-            self.overflow.sort(key=lambda other: other["due"])
-            now = self.T(self.attribution.now)
-            first = self.overflow[0]["due"]
-            heads = []
-            for other in self.overflow:
-                near = other["due"] - first < FINE_BIN_NS or other["due"] <= now
-                if near and all(head["cell"].conn != other["cell"].conn for head in heads):
-                    heads.append(other)
-            item = heads[self.timing.rank % len(heads)]
+            heads = self.refill_candidates()
+            if self.timing.mode == "mixed":
+                item = self.refill_rng.choice(heads)
+            else:
+                item = heads[self.timing.rank % len(heads)]
             self.overflow.remove(item)
             self.schedule(self.attribution.now + self.refill_ns, 4, "refill", item)
+
+    def refill_candidates(self):
+        """Waiting cells that a freed entry can take, oldest first.
+
+        Any cell due within 16 ns of the earliest waiting cell, or already due, can enter first, except behind an
+        earlier cell of its own connection that was stored before it, since a list drains in store order."""
+        self.overflow.sort(key=lambda other: (other["due"], other["order"]))
+        now = self.T(self.attribution.now)
+        first = self.overflow[0]["due"]
+        near = [other for other in self.overflow if other["due"] - first <= FINE_BIN_NS or other["due"] <= now]
+        heads = []
+        for other in near:
+            conn = other["cell"].conn
+            ahead = [
+                earlier for earlier in self.overflow
+                if earlier["cell"].conn == conn and earlier["due"] < other["due"]
+                and earlier.get("stored", 0.0) <= other.get("stored", 0.0)
+            ]
+            if not ahead:
+                heads.append(other)
+        return heads
 
     def settle_writeback(self, conn, t):
         start = self.writeback_from.pop(conn, None)
@@ -546,6 +593,12 @@ class Slice:
     def in_order(self, item):
         cell = item["cell"]
         return cell.seq == self.table[cell.conn].expected
+
+    def ranked_in_order(self, item, t):
+        """In order as the pick ranks it: the in-order bit of a new expected number reaches the pick only later."""
+        conn = item["cell"].conn
+        since = self.expected_at.get(conn, -math.inf)
+        return self.in_order(item) and t - since >= self.in_order_ns - 1e-9
 
     def blocked(self):
         return len(self.queue) == NQ_ENTRIES and all(item["wait"] for item in self.queue)
@@ -576,7 +629,7 @@ class Slice:
         self.rescue_at = None
         # an entry in order beats every entry that is not, and then the oldest wins (specification, section Near
         # queue and pick), so the skips of a gap wait behind the in-order cells of other connections
-        item = min(candidates, key=lambda other: (not self.in_order(other), other["due"], other["order"]))
+        item = min(candidates, key=lambda other: (not self.ranked_in_order(other, t), other["due"], other["order"]))
         cell = item["cell"]
         conn = cell.conn
         entry = self.table[conn]

@@ -362,10 +362,13 @@ class Run:
 
 # model runs
 
-# timing mode, seed and order rank; the timing extremes are taken again with each other choice of a free order
+# timing mode, seed, order rank and the share of the walked cells' earlier lead; the timing extremes are taken
+# again with each other choice of a free order, and every variant is taken with walks into fine bins and into the
+# due-now list
 VARIANTS = [("low", 0, 0), ("high", 0, 0), ("mixed", 1, 0), ("mixed", 2, 0), ("mixed", 3, 0), ("mixed", 4, 0),
             ("mixed", 5, 0)]
-VARIANTS += [(mode, 0, rank) for rank in range(1, 7) for mode in ("low", "high")]
+VARIANTS += [(mode, 0, rank) for rank in (*range(1, 7), -1, -2, -3) for mode in ("low", "high")]
+VARIANTS = [(*variant, share) for share in (0.0, 1.0) for variant in VARIANTS]
 
 # The first cell of each connection accepted after a global enable is written heads the gap of the cells dropped
 # before it, and its release waits for the skips of that gap. Which cell that is follows the time at which the
@@ -424,10 +427,50 @@ def header_error_counted(run, cell, alive, mode):
     return False
 
 
-def simulate(run, mode, seed, rank=0, enable_share=None):
+# store order within a bank is taken as known only for cells that ended this far apart on the links, as the
+# classification of a cell may start that much later than another's
+WALK_ORDER_NS = Timing.classify_jitter_ns
+
+
+def walk_lateness(run):
+    """The lateness by tag that a walk of more than 36 cells of one bank in one coarse bin allows.
+
+    A walk pops its list from the head, newest store first, and relinks a cell every eight cycles from 208 ns
+    before the bin's period at the latest. Its k-th cell thus reaches its list 8k cycles after the start, and is
+    late by that less the 192 ns that leave 16 ns for the drain, the near queue and the decision before the
+    cell's due time, when that is positive."""
+    step_ns = model.WALK_STEP_CYCLES * CORE_PS / 1000.0
+    in_time_ns = model.WALK_START_NS[0] - (model.WALK_START_NS[0] - model.WALK_IN_TIME * step_ns)
+    groups = {}
+    seen = set()
+    for cell in sorted(run.cells, key=lambda item: item.t_end):
+        entry = run.entries.get(cell.conn)
+        if entry is None or cell.tag in seen or cell.flags & (CELL_FRAME | CELL_TRUNCATE | CELL_UNMODELLED):
+            continue
+        seen.add(cell.tag)
+        due = cell.timestamp + entry.offset
+        bin_start = (due >> 8) << 8
+        if run.T(cell.t_end) >= bin_start - model.WALK_START_NS[0]:
+            continue
+        groups.setdefault((due >> 8, entry.slot(cell.seq) % model.NUM_BANKS), []).append((cell, due - bin_start))
+    lateness = {}
+    for members in groups.values():
+        if len(members) <= model.WALK_IN_TIME:
+            continue
+        for cell, into_bin in members:
+            before = sum(1 for other, _ in members if other.t_end < cell.t_end - WALK_ORDER_NS)
+            position = len(members) - before
+            late = position * step_ns - in_time_ns - into_bin
+            if late > 0.0:
+                lateness[cell.tag] = late
+    return lateness
+
+
+def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_late=None):
     rng = random.Random(seed * 7919 + len(run.name))
-    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank)
+    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank, walk_early_share=walk_early)
     slice_model = Slice(run.timebase, timing, enable=True)
+    slice_model.walk_late = walk_late if walk_late is not None else walk_lateness(run)
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
     for cell in run.cells:
@@ -605,9 +648,10 @@ def variant_totals(run, models, t_ns, terms):
 
 
 def evaluate(run):
-    models = [simulate(run, mode, seed, rank) for mode, seed, rank in VARIANTS]
+    walk_late = walk_lateness(run)
+    models = [simulate(run, *variant, walk_late=walk_late) for variant in VARIANTS]
     if run.enables:
-        models += [simulate(run, "high", 0, 0, share) for share in ENABLE_SHARES]
+        models += [simulate(run, "high", 0, 0, early, share, walk_late) for share in ENABLE_SHARES for early in (0.0, 1.0)]
     releases = expected_releases(run, models)
     checks = []
     for t_ns, group in run.checkpoints:

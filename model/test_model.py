@@ -184,19 +184,28 @@ def test_the_rescue_takes_each_of_equal_due_times_by_its_rank():
 
 
 def test_a_full_queue_refills_any_connection_due_within_a_fine_bin():
-    taken = []
-    for rank in range(4):
+    def taken(rank, stored):
         slice_model = Slice(Timebase(1000), Timing(mode="low", rank=rank))
         leaving = {"cell": cell(1, 9, 0, 900, 900.0), "slot": 0, "due": 1000, "wait": False, "order": 0}
         slice_model.queue.append(leaving)
         slice_model.refcount[9] = 1
         slice_model.table[9] = Entry(1, 0, 3, 0, 100)
-        for tag, (conn, seq, due) in enumerate(((1, 0, 1100), (1, 1, 1101), (2, 0, 1110), (3, 0, 1116))):
-            slice_model.overflow.append({"cell": cell(tag + 2, conn, seq, due - 100, 900.0), "due": due})
+        waiting = ((1, 0, 1100), (1, 1, 1101), (2, 0, 1110), (3, 0, 1116), (4, 0, 1117))
+        for tag, (conn, seq, due) in enumerate(waiting):
+            slice_model.overflow.append(
+                {"cell": cell(tag + 2, conn, seq, due - 100, 900.0), "due": due, "stored": stored[tag], "order": tag}
+            )
         slice_model.remove(leaving)
         item = slice_model.events[0][4]
-        taken.append((item["cell"].conn, item["cell"].seq))
-    assert taken == [(1, 0), (2, 0), (1, 0), (2, 0)]
+        return item["cell"].conn, item["cell"].seq
+
+    in_store_order = [100.0, 101.0, 102.0, 103.0, 104.0]
+    assert [taken(rank, in_store_order) for rank in range(4)] == [(1, 0), (2, 0), (3, 0), (1, 0)]
+    assert taken(-1, in_store_order) == (3, 0)
+
+    # an expected cell stored after its successor drains behind it
+    successor_first = [101.0, 100.0, 102.0, 103.0, 104.0]
+    assert [taken(rank, successor_first) for rank in range(4)] == [(1, 0), (1, 1), (2, 0), (3, 0)]
 
 
 def test_timebase_hold_and_step():
@@ -263,10 +272,25 @@ def test_windows_fit_four_banks():
 
 
 def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
-    # bin 100 begins at 1,600 ns on the timebase, and its last cell is due 15 ns later
+    # bin 100 begins at 1,600 ns on the timebase, and its last cell is due 15 ns later; a store from 1,400 ns comes
+    # after the walk of coarse bin 6 (1,536 ns) has begun and goes straight to a fine bin
     due = 1600 + 15
     for mode, lead, latency in (("high", 48, 8.0), ("low", 16, 1.0)):
-        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model = Slice(Timebase(1400), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 4, 0, 200))
+        slice_model.add_cell(cell(1, 5, 0, due - 200, 10.0))
+        t_ready = (1600 - lead) - 1400 + latency
+        slice_model.run(t_ready - 0.1)
+        assert not slice_model.queue
+        slice_model.run(t_ready + 0.1)
+        assert len(slice_model.queue) == 1
+    assert due - (1600 - 48) == 63
+
+
+def test_a_walked_cell_enters_the_near_queue_at_most_79_ns_before_it_is_due():
+    due = 1600 + 15
+    for mode, share, lead, latency in (("high", 1.0, 64, 8.0), ("high", 0.0, 48, 8.0), ("low", 0.0, 16, 1.0)):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode, walk_early_share=share))
         slice_model.configure(5, Entry(1, 0, 4, 0, 600))
         slice_model.add_cell(cell(1, 5, 0, due - 600, 10.0))
         t_ready = (1600 - lead) - 1000 + latency
@@ -274,7 +298,39 @@ def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
         assert not slice_model.queue
         slice_model.run(t_ready + 0.1)
         assert len(slice_model.queue) == 1
-    assert due - (1600 - 48) == 63
+    assert due - (1600 - 64) == 79
+
+
+def test_a_cell_walked_after_the_36th_leaves_late_and_is_counted():
+    for mode, late in (("low", 0.0), ("high", 14.0)):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 4, 0, 600))
+        slice_model.walk_late = {1: 14.0}
+        slice_model.add_cell(cell(1, 5, 0, 1002, 10.0))
+        slice_model.run(1000.0)
+        release = slice_model.releases[0]
+        lateness = release.t_decision - slice_model.timebase.first_time(release.due)
+        assert late <= lateness < late + 2 * slice_model.timing.slot_ns
+        assert counts(slice_model)["late_release"] == (1 if late else 0)
+
+
+def test_a_successor_is_ranked_in_order_four_slots_after_the_release():
+    slots = {}
+    for cycles in (8, 6, 0):
+        slice_model = slice_with(Entry(1, 0, 4, 0, 100))
+        slice_model.in_order_ns = cycles * slice_model.timing.core_ns
+        slice_model.configure(7, Entry(1, 16, 4, 8, 100))
+        slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+        slice_model.add_cell(cell(2, 5, 1, 1001, 10.5))
+        # an older entry of another connection whose expected cell is still being written
+        slice_model.add_cell(cell(3, 7, 9, 1000, 11.0))
+        slice_model.slots[16 + 8] = (model.RESERVED, cell(4, 7, 8, 999, 12.0))
+        slice_model.run(1200.0)
+        first, second = slice_model.releases[:2]
+        assert (first.cell.conn, first.cell.seq, second.cell.conn, second.cell.seq) == (5, 0, 5, 1)
+        slots[cycles] = round((second.t_decision - first.t_decision) / slice_model.timing.slot_ns)
+    # the older entry of connection 7 takes the slot after the release, and the successor the one after
+    assert slots == {8: 2, 6: 2, 0: 1}
 
 
 def test_a_connection_back_in_the_near_queue_within_four_cycles_is_not_written_back():
