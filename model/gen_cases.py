@@ -440,7 +440,7 @@ def walk_lateness(run):
     late by that less the 192 ns that leave 16 ns for the drain, the near queue and the decision before the
     cell's due time, when that is positive."""
     step_ns = model.WALK_STEP_CYCLES * CORE_PS / 1000.0
-    in_time_ns = model.WALK_START_NS[0] - (model.WALK_START_NS[0] - model.WALK_IN_TIME * step_ns)
+    in_time_ns = model.WALK_IN_TIME * step_ns
     groups = {}
     seen = set()
     for cell in sorted(run.cells, key=lambda item: item.t_end):
