@@ -559,7 +559,9 @@ coarse bin's share in one bank reaches the fine wheel in time while it holds at 
 ns, which leaves 16 ns for the drain, the near queue and the decision). Cells go to the coarse wheel when their
 delay offset exceeds about 240 ns. N connections in step put up to N cells of one sequence number into one
 coarse bin of one bank, so with more than 36 of them and such offsets the last cells of each walk reach the
-due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. The walks of a bank
+due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. A walk begins at the
+latest 208 ns before its bin's period and relinks its k-th cell 8k cycles later, so a cell due d ns into the period
+can be released up to 5.33k - 192 - d ns after its due time. The walks of a bank
 can also meet its drain of the bin before, when a bank's interval straddles a coarse boundary, and then take the
 cycles that the table above leaves them.
 
