@@ -1,5 +1,5 @@
-Testbench bounds of the rescue, the refill, the CRC count and the window size code
-==================================================================================
+Testbench bounds of the rescue, the refill, the CRC count, the window size code and the release windows
+======================================================================================================
 
 The reference model gave the rescue 12 to 16 cycles and a refill of a full near queue 4 to 8 cycles, against
 the figures of the specification's sections *Rescue* and *Near queue and pick*. It took a window size code above
@@ -79,3 +79,103 @@ The four failing runs fail as listed in ``signoff/pending``, and their error lin
 same, line for line, as before the first, so none of them comes from the narrowed bounds. The receiver's
 configuration, ``signoff run signoff/ers_link_rx.toml --only design,bench``, runs the same bench and gives the same
 result.
+
+Release windows
+---------------
+
+Four release windows of the reference model were narrower than the specification, so that a legal change of the
+design could fail the bench. Each now follows the specification, and the cases are generated again by
+``model/gen_cases.py`` at ``c4e6ac4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 22 8
+
+   * - window
+     - before
+     - specification
+     - now
+     - exact
+   * - a successor's rank after a release
+     - in order from the next slot, ahead of every older entry
+     - the pick sees the in-order bit only after the update (*Near queue and pick*, *Scheduler pipeline*)
+     - ranked by age until the decision 6 or 8 cycles after the release, one variant for each
+     - yes
+   * - refill order of a full near queue
+     - the earliest waiting cell of each connection due less than 16 ns after the first, ranks 0 to 6
+     - any cell due within 16 ns of the earliest or already due, and a cell stored late behind cells stored
+       before it (*Near queue and pick*)
+     - that set, oldest first at ranks 0 to 6, newest first at ranks 1 to 3, a random choice in the mixed
+       variants
+     - set yes, orders sampled
+   * - near-queue lead of a walked cell
+     - 63 ns
+     - 79 ns when the walk chose bin F+2 (*Near queue and pick*)
+     - 79 ns for a cell stored more than 208 ns before its coarse bin, every variant also run at 63 ns
+     - yes
+   * - a walk of more than 36 cells of one bank
+     - none late
+     - the k-th cell relinked 8k cycles after a start at most 208 ns before the bin (*Load on one bank*)
+     - released up to 5.33k - 192 - d ns late at its latest position, d its due time into the bin
+     - cell yes, count no
+
+The store order within a bank, which sets a cell's position in its walk, is taken as known only for cells that
+ended more than 7 ns apart on the links, the model's own jitter of the classification. In test=overrun 13 of the
+walked phase's bank and bin groups hold 38 or 39 cells. Four cells can be late, by up to 14.0, 5.7, 1.0 and 0.7 ns,
+and check 56 (``group 1 late_release``) is now 0 to 4 instead of 0 to 0. The count adds each cell's own bound,
+while two of them need the same walk position, so 3 is the tightest bound and 4 is one above it. The RTL
+released the four cells 0.6 to 0.9 ns after the earliest allowed time (``+trace_out``).
+
+The specification's section *Load on one bank* now gives the lateness of the k-th cell, which the 5.3 ns a cell
+stated only for a cell due at the start of its bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - run
+     - windows wider
+     - windows narrower
+     - checks changed
+   * - burst
+     - 70, up to 5.3 ns
+     - 0
+     -
+   * - overrun
+     - 5, up to 12.0 ns
+     - 0
+     - check 56 late_release 0 to 0 becomes 0 to 4
+   * - workload
+     - 85, up to 30.7 ns
+     - 16, up to 2.7 ns
+     - late_release 227 to 329 becomes 226 to 326
+   * - late, reconfig, span
+     - 67, up to 2.7 ns
+     - 13, up to 1.3 ns
+     - late_release by 1 to 3
+   * - reset_core, reset_all, reset_link
+     - 389, up to 24.0 ns
+     - 182, up to 14.7 ns
+     - late_release, missing, released and credits by 1 to 82
+   * - duplicates, errors, macro
+     - 0
+     - 0
+     -
+
+The windows are the union over the model's variants, now 52 and 16 more for runs that write the enable, and
+generation takes 2 minutes instead of 40 s. Where traffic and resets interleave the variants' outcomes move with
+any change of the model, so some windows narrowed while the bounds behind them widened. A first version took the
+79-ns lead in every slow variant and left no variant at 63 ns. test=reset_all then failed on main's RTL::
+
+    BENCH ERROR 10301148 ps: conn 746 seq 93 released at 2300150 ps, after the latest allowed 2299149 ps (due 2519)
+
+Every variant is therefore run at both leads, and all twelve runs pass.
+
+In test=burst the windows of the rescue phase widened by 1.3 to 4.0 ns. Conn 4 seq 9 may now leave until
+2,591.3 ns (before 2,590.0) and seq 10 until 2,600.6 ns (before 2,598.0). A wake of the wrong connection by the
+rescue that costs three slots, 1.0 and 1.7 ns on these cells, now lies within the windows, and only its delay of
+5.7 ns is caught by them.
+
+``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on main's RTL with the new cases passes 12 of 12
+runs, and ``python3 -m pytest -q model`` passes 27 tests. The bench was not run at other epochs
+(``+epoch_us``).
