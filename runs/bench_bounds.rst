@@ -177,5 +177,5 @@ rescue that costs three slots, 1.0 and 1.7 ns on these cells, now lies within th
 5.7 ns is caught by them.
 
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on main's RTL with the new cases passes 12 of 12
-runs, and ``python3 -m pytest -q model`` passes 27 tests. The bench was not run at other epochs
-(``+epoch_us``).
+runs, and ``python3 -m pytest -q model`` passes 27 tests. The same binary passes test=burst at ``+epoch_us=31``,
+44, 52 and 57, test=overrun at 83, 87, 99 and 107 and test=macro at 40. No full sweep of the epochs was run.
