@@ -75,6 +75,7 @@ TIMED_TIMEBASE = 2
 TIMED_RESET_LINK = 3
 TIMED_TEST_MODE = 4
 TIMED_CORE_CLOCK = 5
+TIMED_RESET_FIRST = 6
 
 DOMAIN_BITS = {"core": 0, "rx0": 1, "rx1": 2, "rx2": 3, "rx3": 4, "ring": 5}
 
@@ -86,6 +87,8 @@ CELL_CONTINUATION = 16
 CELL_MEASURED = 32
 # left out of the model: a cell whose fate the run's own checks bound
 CELL_UNMODELLED = 64
+# sent in the first cycle at which its link may take a beat after a reset, or in the cycle before
+CELL_AFTER_RESET = 128
 
 EXPECT_OPTIONAL = 1
 EXPECT_BURST = 2
@@ -359,6 +362,20 @@ class Run:
         self.resets.append((set(domains), t_ns, t_ns + length_ps / 1000.0))
         return t_ns, t_ns + length_ps / 1000.0
 
+    def reset_first_beat(self, domains, t_ns, length_ps, probes, early):
+        """A reset after which the links in probes each send their next cell at the first edge at which they may
+        take a beat, and those in early one edge before; the testbench finds that edge when the reset ends."""
+        mask = 0
+        for name in domains:
+            mask |= 1 << DOMAIN_BITS[name]
+        for link in probes:
+            mask |= 1 << (8 + link)
+        for link in early:
+            mask |= 1 << (12 + link)
+        t_ps = int(round(t_ns * 1000.0))
+        self.timed.append((t_ps / 1000.0, t_ps, TIMED_RESET_FIRST, (mask, length_ps)))
+        self.resets.append((set(domains), t_ps / 1000.0, (t_ps + length_ps) / 1000.0))
+
 
 # model runs
 
@@ -383,6 +400,8 @@ def pick(mode, rng, low, high):
 
 def wire_fate(run, cell, mode, rng):
     """Whether a cell survives the resets of its link on the wire, and the framing errors it leaves."""
+    if cell.flags & CELL_AFTER_RESET:
+        return first_beat_fate(cell, mode)
     beats = [run.link_ns(cell.link, cell.start_cycle + beat) for beat in range(model.CELL_BEATS)]
     first = beats[0] - 0.5
     last = beats[-1] + 1.0
@@ -1402,6 +1421,47 @@ def link_starts(run, link, t_from, t_to):
             if cell.link == link and t_from <= run.link_ns(link, cell.start_cycle) < t_to]
 
 
+def first_beat_fate(cell, mode):
+    """A cell sent at the first edge after a reset is taken whole. One sent an edge earlier loses its start beat,
+    and each of its nine other beats may be a framing error."""
+    if cell.after_reset == "first":
+        return True, 0
+    return False, 0 if mode == "low" else model.CELL_BEATS - 1
+
+
+def first_beat_resets(run, conns, domains_of, lengths_ps, spacing=60.0, lead=100):
+    """Resets on an idle slice after the run's last checkpoint, each followed by a cell on every link that it
+    resets. Half of the links send at the first edge at which they may take a beat and the others an edge before,
+    and the next reset swaps them. A cell sent early carries the number of the link's next cell, so if it were
+    taken, that cell would be a duplicate as well. Only the releases judge these cells."""
+    t_ns = run.ring_clock_ns + 20.0
+    t_due = -math.inf
+    for index, (domains, length_ps) in enumerate(zip(domains_of, lengths_ps)):
+        t_reset = t_ns + spacing * index + 0.29 * index
+        t_release = t_reset + length_ps / 1000.0
+        if "core" in domains and t_reset < t_due + 20.0:
+            raise ValueError(f"{run.name}: a core reset at {t_reset:.0f} ns discards cells due at {t_due:.0f} ns")
+        t_due = t_release + lead
+        links = [link for link in range(model.LINKS) if "core" in domains or f"rx{link}" in domains]
+        early = [link for link in links if (link + index) % 2 == 0]
+        run.reset_first_beat(domains, t_reset, length_ps, links, early)
+        for link in links:
+            conn = conns[link]
+            offset = run.entries[conn].offset
+            cycle = max(run.link_cycle_at(link, t_release + 3.0), run.next_cycle[link])
+            timestamp = max(run.T(t_release) + lead - offset, run.last_timestamp.get(conn, -(1 << 30)) + 1)
+            cell = run.send(link, cycle, conn, run.next_seq[conn], timestamp, flags=CELL_AFTER_RESET)
+            cell.after_reset = "early" if link in early else "first"
+            if link not in early:
+                run.next_seq[conn] += 1
+            run.last_timestamp[conn] = timestamp
+            # the testbench may start the cell a few cycles off the model's estimate
+            run.next_cycle[link] = cycle + model.CELL_BEATS + 4
+    run.wait_until(quiet_after(run, 30.0))
+    run.end_ns = run.ring_clock_ns + 300.0
+    return run
+
+
 def run_reset_link():
     run = Run("reset_link", 9, timebase_start=0x200000)
     conns = list(range(700, 712))
@@ -1477,7 +1537,12 @@ def run_reset_link():
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("link resets of 4 periods alone, swept over a cell and placed at core clock edges")
     run.notes.append("resets over header-error cells under classification, and pairs of resets 0.4 to 7 ns apart")
-    return finish(run)
+    finish(run)
+
+    # link resets of the minimum length and of 12 ns, each with a cell in the first cycle after it
+    links = [f"rx{link}" for link in range(model.LINKS)]
+    run.notes.append("a cell in the first cycle after link resets of 4 and 12 ns, and one in the cycle before")
+    return first_beat_resets(run, conns, [links] * 4, [RESET_MIN_PS["rx"]] * 2 + [12000] * 2)
 
 
 def run_reset_core():
@@ -1496,7 +1561,11 @@ def run_reset_core():
         run.ring_read(ADDR_STATUS, 0, 0)
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("core resets of 20 ns alone in mid-traffic, a ring access right after each")
-    return finish(run)
+    finish(run)
+
+    # the core reset discards held cells, so each cell is due before the next reset
+    run.notes.append("a cell in the first cycle after core resets of 20 ns, and one in the cycle before")
+    return first_beat_resets(run, conns, [["core"]] * 2, [RESET_MIN_PS["core"]] * 2, spacing=100.0, lead=60)
 
 
 def run_reset_all():
@@ -1516,7 +1585,13 @@ def run_reset_all():
         run.enables[-1] = (run.ring_clock_ns - 20.0, run.ring_clock_ns + 60.0, True)
     run.extra_checks.append(("released + missing over the cells", {COUNTERS["released"]: 1, COUNTERS["missing"]: 1}))
     run.notes.append("power-on and mid-traffic resets of every domain together at the minimum length")
-    return finish(run)
+    finish(run)
+
+    # The core and every link together, with the ring left out: a ring reset together with the core clears the
+    # enable, and the cells would then be dropped rather than released.
+    both = ["core"] + [f"rx{link}" for link in range(model.LINKS)]
+    run.notes.append("a cell in the first cycle after resets of the core and the links together, and one before")
+    return first_beat_resets(run, conns, [both] * 2, [RESET_MIN_PS["core"]] * 2, spacing=100.0, lead=60)
 
 
 def core_reset_status(run, length_ns=300.0):

@@ -85,18 +85,22 @@ module ers_slice_tb;
   int first_cycle [4];
   int last_cycle [4];
   longint first_rise [4];
+  longint probe_edge [4] = '{-1, -1, -1, -1};
+  int probe_launched [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_link
     ers_tb_link #(.LINK(p)) u_link (
-      .rx_clk      (rx_clk[p]),
-      .rx_data     (rx_data[p]),
-      .rx_frame    (rx_frame[p]),
-      .epoch       (epoch),
-      .launched    (launched[p]),
-      .measured    (measured[p]),
-      .first_cycle (first_cycle[p]),
-      .last_cycle  (last_cycle[p]),
-      .first_rise  (first_rise[p])
+      .rx_clk         (rx_clk[p]),
+      .rx_data        (rx_data[p]),
+      .rx_frame       (rx_frame[p]),
+      .epoch          (epoch),
+      .probe_edge     (probe_edge[p]),
+      .probe_launched (probe_launched[p]),
+      .launched       (launched[p]),
+      .measured       (measured[p]),
+      .first_cycle    (first_cycle[p]),
+      .last_cycle     (last_cycle[p]),
+      .first_rise     (first_rise[p])
     );
   end
 
@@ -251,18 +255,117 @@ module ers_slice_tb;
     ring_rst_n = 1'b1;
   end
 
+  task automatic drive_resets(input logic [7:0] mask, input logic level);
+    if (mask[0]) core_rst_n = level;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[1 + p]) rx_rst_n[p] = level;
+    end
+    if (mask[5]) ring_rst_n = level;
+  endtask
+
   task automatic pulse_reset(input logic [7:0] mask, input longint length);
-    if (mask[0]) core_rst_n = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      if (mask[1 + p]) rx_rst_n[p] = 1'b0;
-    end
-    if (mask[5]) ring_rst_n = 1'b0;
+    drive_resets(mask, 1'b0);
     #(length);
-    if (mask[0]) core_rst_n = 1'b1;
-    for (int p = 0; p < 4; p++) begin
-      if (mask[1 + p]) rx_rst_n[p] = 1'b1;
+    drive_resets(mask, 1'b1);
+  endtask
+
+  // rising edges of the core and link clocks, for the first cycle in which a link may take a beat after a reset
+  longint core_rise = 0;
+  longint rx_rise [4] = '{0, 0, 0, 0};
+
+  always @(posedge core_clk) core_rise = $time;
+
+  for (genvar p = 0; p < 4; p++) begin : g_rise
+    always @(posedge rx_clk[p]) rx_rise[p] = $time;
+  end
+
+  // the first rising edge after t, or -1 when one falls on t itself, since the order of the two is then not defined
+  function automatic longint core_edge_after(input longint t);
+    longint since;
+    since = t - core_rise;
+    if (since % clock_ps == 0) return -1;
+    return core_rise + (since / clock_ps + 1) * clock_ps;
+  endfunction
+
+  function automatic longint rx_edge_after(input int p, input longint t);
+    longint period;
+    longint since;
+    period = longint'(params[P_LINK_PS + p]);
+    since = t - rx_rise[p];
+    if (t < 0 || since % period == 0) return -1;
+    return rx_rise[p] + (since / period + 1) * period;
+  endfunction
+
+  // The link's core side samples rx_rst_n AND core_rst_n in the edge after the fall (a) and after the rise (d),
+  // requests the receive side's reset two core edges after a, sees that side report it through the core edge
+  // (c) that follows three link edges, and drops the request three core edges after the later of c and d. The
+  // first beat taken is the one at the first link edge after that.
+  function automatic longint link_confirm(input int p, input longint fall);
+    longint a;
+    longint b;
+    a = core_edge_after(fall);
+    b = a < 0 ? -1 : rx_edge_after(p, a + 2 * clock_ps);
+    return b < 0 ? -1 : core_edge_after(b + 2 * longint'(params[P_LINK_PS + p]));
+  endfunction
+
+  function automatic longint link_first_edge(input int p, input longint confirm, input longint rise);
+    longint d;
+    d = core_edge_after(rise);
+    if (confirm < 0 || d < 0) return -1;
+    return rx_edge_after(p, (confirm > d ? confirm : d) + 3 * clock_ps);
+  endfunction
+
+  // A reset after which each link in probes offers its next cell in the first cycle at which it may take one, or
+  // in the cycle before for the links in early. A pin edge that meets a clock edge leaves that cycle undefined,
+  // so the pins wait half a core period then.
+  task automatic first_beat_reset(input logic [7:0] mask, input longint length, input logic [3:0] probes,
+                                  input logic [3:0] early);
+    longint confirm [4];
+    longint edge_ps [4];
+    longint latest;
+    int offered [4];
+    bit defined;
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      defined = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        confirm[p] = link_confirm(p, $time);
+        if (probes[p] && (confirm[p] < 0 || rx_edge_after(p, confirm[p] + 3 * clock_ps) < 0)) defined = 1'b0;
+      end
+      if (defined) break;
+      #(clock_ps / 2);
     end
-    if (mask[5]) ring_rst_n = 1'b1;
+    drive_resets(mask, 1'b0);
+    #(length);
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      defined = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        edge_ps[p] = link_first_edge(p, confirm[p], $time);
+        if (probes[p] && edge_ps[p] < 0) defined = 1'b0;
+      end
+      if (defined) break;
+      #(clock_ps / 2);
+    end
+    drive_resets(mask, 1'b1);
+    if (!defined) begin
+      fail("the first cycle after a reset stays undefined at every pin time tried");
+      return;
+    end
+
+    latest = $time;
+    for (int p = 0; p < 4; p++) begin
+      if (!probes[p]) continue;
+      offered[p] = probe_launched[p];
+      probe_edge[p] = edge_ps[p] - (early[p] ? longint'(params[P_LINK_PS + p]) : 0);
+      if (probe_edge[p] > latest) latest = probe_edge[p];
+    end
+    #(latest + 1 - $time);
+    for (int p = 0; p < 4; p++) begin
+      if (probes[p] && probe_launched[p] == offered[p]) begin
+        fail($sformatf("link %0d had no cell ready for the edge at %0d ps after its reset", p, probe_edge[p]));
+      end
+    end
   endtask
 
   initial begin
@@ -288,6 +391,14 @@ module ers_slice_tb;
         automatic longint length = longint'(timed[i][31:0]);
         fork
           pulse_reset(mask, length);
+        join_none
+      end else if (kind == TIMED_RESET_FIRST) begin
+        automatic logic [7:0] mask = timed[i][39:32];
+        automatic logic [3:0] probes = timed[i][43:40];
+        automatic logic [3:0] early = timed[i][47:44];
+        automatic longint length = longint'(timed[i][31:0]);
+        fork
+          first_beat_reset(mask, length, probes, early);
         join_none
       end else if (kind == TIMED_TIMEBASE) begin
         @(negedge core_clk);

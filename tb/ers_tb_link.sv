@@ -7,6 +7,8 @@ module ers_tb_link
   output logic [31:0] rx_data,
   output logic [1:0]  rx_frame,
   input  longint      epoch,
+  input  longint      probe_edge,
+  output int          probe_launched,
   output int          launched,
   output int          measured,
   output int          first_cycle,
@@ -25,6 +27,16 @@ module ers_tb_link
   int period;
   int quarter;
   int phase;
+
+  // a cell after a reset starts at the rising edge that the testbench names once the reset has ended
+  int probe_start;
+
+  function automatic int start_of(input int position, input longint first);
+    if (cells[index[position]][56 + CELL_AFTER_RESET]) begin
+      return probe_start < 0 ? 32'h3FFF_FFFF : probe_start;
+    end
+    return int'(cells[index[position]][127:96]) + int'(first);
+  endfunction
 
   // beat content of one cycle
   function automatic logic [63:0] cell_beat(input int item, input int beat);
@@ -53,6 +65,8 @@ module ers_tb_link
     first_cycle = -1;
     last_cycle = -1;
     first_rise = -1;
+    probe_launched = 0;
+    probe_start = -1;
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
@@ -93,11 +107,16 @@ module ers_tb_link
         first = cycle;
         first_rise = longint'($time) + quarter;
       end
-      while (first >= 0 && position < index.size() && cycle - first >= int'(cells[index[position]][127:96]) + 10) begin
+      if (first >= 0 && position < index.size() && cells[index[position]][56 + CELL_AFTER_RESET] && probe_start < 0
+          && longint'($time) + quarter == probe_edge) begin
+        probe_start = cycle;
+      end
+      while (first >= 0 && position < index.size() && cycle >= start_of(position, first) + 10) begin
+        if (cells[index[position]][56 + CELL_AFTER_RESET]) probe_start = -1;
         position++;
       end
       if (first >= 0 && position < index.size()) begin
-        start = int'(cells[index[position]][127:96]) + int'(first);
+        start = start_of(position, first);
         flags = cells[index[position]][63:56];
         length = flags[CELL_FRAME] ? 1 : (flags[CELL_TRUNCATE] ? TRUNCATED_BEATS : 10);
         beat = cycle - start;
@@ -109,6 +128,7 @@ module ers_tb_link
             code = beat == 0 ? 4'b0011 : 4'b0000;
             if (beat == 0) begin
               launched++;
+              if (flags[CELL_AFTER_RESET]) probe_launched++;
               if (flags[CELL_MEASURED]) begin
                 measured++;
                 if (first_cycle < 0) begin

@@ -32,6 +32,7 @@ package ers_tb_pkg;
   localparam int CELL_TRUNCATE = 3;
   localparam int CELL_CONTINUATION = 4;
   localparam int CELL_MEASURED = 5;
+  localparam int CELL_AFTER_RESET = 7;
   localparam int TRUNCATED_BEATS = 5;
 
   // expected release flags
@@ -64,6 +65,7 @@ package ers_tb_pkg;
   localparam int TIMED_RESET_LINK = 3;
   localparam int TIMED_TEST_MODE = 4;
   localparam int TIMED_CORE_CLOCK = 5;
+  localparam int TIMED_RESET_FIRST = 6;
 
   // register map
   localparam logic [15:0] ADDR_CTRL = 16'h000;
