@@ -576,15 +576,16 @@ No port accepts a transfer while the logic behind it is in reset.
    * - reset
      - seen at the ports
    * - ``rx_rst_np``
-     - beats on link p are ignored from at most 2 ns after the pin falls until at most 5.7 ns after it rises, or
-       13 ns after it fell, whichever is later. Accepted cells of link p not yet written are discarded and
-       counted in ``link_discard[p]``. Held cells of plane p are released with their credits. A header CRC error
+     - beats on link p are ignored from at most 2 ns after the pin falls until the first beat given in *First
+       beat after a reset* below. Accepted cells of link p not yet written are discarded and counted in
+       ``link_discard[p]``. Held cells of plane p are released with their credits. A header CRC error
        is counted when the pin falls 4.4 ns or more after the first edge of the header's beat 1, and never when it
        falls 2.3 ns or less after it.
    * - ``core_rst_n``
      - ``out_valid`` and ``cr_return`` are 0 from the third ``core_clk`` edge after the pin falls until the reset
-       ends, and all links ignore their beats. Every buffered cell is discarded without a credit. ``STATUS`` shows
-       core in reset, an outstanding table or snapshot request ends, and the counters restart from 0.
+       ends, and all links ignore their beats until their first beat after the reset. Every buffered cell is
+       discarded without a credit. ``STATUS`` shows core in reset, an outstanding table or snapshot request ends,
+       and the counters restart from 0.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored, and ``ring_in_valid`` must stay 0 for 20 ns after the
        pin rises. Every register except ``CTRL`` returns to its reset value, and counters read 0 until the next
@@ -595,6 +596,48 @@ No port accepts a transfer while the logic behind it is in reset.
 In scan shift the resets are held off and every clock runs at 4.0 ns. Chains 0 to 7 are on ``core_clk``, chain 8
 on ``ring_clk``, and link p has chain 9+3p on the rising and chain 10+3p on the falling edge of ``rx_clkp`` and
 chain 11+3p on ``core_clk``.
+
+First beat after a reset
+------------------------
+
+Each link leaves its reset through a handshake between its core side and its receive side, which runs from the
+AND of ``rx_rst_np`` and ``core_rst_n``. A core reset thus ends for every link as a link reset does, and when
+both pins are low the later rise counts. The first beat that link p takes is set by these rising clock edges,
+counted from the pin changes of that AND:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - definition
+     - time
+   * - a
+     - first ``core_clk`` edge at which the pin is sampled low
+     - up to 0.67 ns after the fall
+   * - b
+     - first ``rx_clkp`` edge more than 2 core periods after a, at which the receive side samples its reset
+       request
+     - 1.3 to 3.0 ns after the fall
+   * - c
+     - first ``core_clk`` edge more than 2 link periods after b, at which the core side samples the receive
+       side's report that it is in reset
+     - 3.3 to 5.7 ns after the fall
+   * - d
+     - first ``core_clk`` edge at which the pin is sampled high
+     - up to 0.67 ns after the rise
+   * - e
+     - first ``rx_clkp`` edge more than 3 core periods after the later of c and d
+     - see below
+
+The beat whose first half is sampled at edge e is the first that the link takes, so a start beat at e begins a
+cell. The beats before it are ignored, that at e - 1 included, so a cell that starts at e - 1 is lost. When
+the pin was low for 5.7 ns or more, d is the later edge and e lies more than 2.0 ns and at most 3.7 ns after the
+rise. After a shorter pulse c can decide, and e then lies 5.3 to 8.7 ns after the fall. A core reset is always
+long enough for d to decide.
+
+These edges hold for a synchronizer that takes a change at the first edge after it, as in RTL simulation. In
+silicon a change within a flip-flop's aperture can be taken one edge later at each of the four crossings.
 
 Requests that meet
 ==================

@@ -1224,9 +1224,9 @@ its classification request about 5.5 ns after its last beat at the pins (measure
 that ends on the wire shortly before the reset reaches the core is lost in the same way. Cells of plane p
 already held are played out normally and return their credits. The receive
 side enters reset at most 5.7 ns after the pin falls, and the core side confirms it at most 9.3 ns after. The
-receive side leaves reset at most 5.7 ns after the pin rises (three core cycles to see the pin, one for the
-handshake, three link-clock cycles) or 13 ns after it fell, whichever is later. The first start beat after that
-begins a cell. The core side follows about 3.7 ns later, and beats written in between are kept. The other links,
+link clock edge of the first beat that the receive side takes after the reset is given in the *Gaggenau-ERS
+interface specification*, section *First beat after a reset*, and a start beat there begins a cell. The core side
+follows about 3.7 ns later, and beats written in between are kept. The other links,
 the core and the ring are not affected.
 
 **Core reset** (``core_rst_n``). Every core-domain flip-flop is cleared: slot states, wheel heads and pointers,
