@@ -5,9 +5,8 @@ The sign-off's mutants check draws 30 mutants over all modules and 20 more in co
 repeats every run of the slice's testbench on each. The receiver's mutants are drawn in its own RTL and simulated
 in the four link instances of the slice's bench. A mutant is caught when a run fails or hangs. On the sources of
 ``199cfc5`` (``signoff run signoff/LEVEL.toml --only mutants``) the slice caught 28 of 30 and 16 of 20, and the
-receiver 29 of 30 and 19 of 20, both above the bars of 26 and 14. Eight mutants survived. Two now fail a run.
-The other six change nothing at the slice's ports, or only what a simulation without delays cannot show, or
-latencies that the specification bounds from above.
+receiver 29 of 30 and 19 of 20, both above the bars of 26 and 14. Eight mutants survived. Three now fail a run.
+The other five change nothing at the slice's ports, or only what a simulation without delays cannot show.
 
 Survivors
 ---------
@@ -47,7 +46,8 @@ Survivors
    * - receiver 4 (all)
      - ``ers_sync_reset.sv:18``, ``u_core_reset.test_mode`` stuck at 1
      - the link's core side takes the reset pins without the two synchronizer stages
-     - not tested: two core cycles less latency, within the specification's upper bounds
+     - caught by the added first-beat phases of test=reset_link, test=reset_core and test=reset_all (4 to 14
+       errors)
    * - receiver 103 (control)
      - ``ers_link_reset.sv:67``, ``state_next == CONFIRM`` compared with REQUEST
      - the request to the receive side drops in CONFIRM, before the pin is released
@@ -91,6 +91,40 @@ mutated bench of the reference runs with the new cases (the bench reads ``tests/
 ``+signoff_mutant=N`` and without it. Without a mutant both runs pass there, and the mutants runs below confirm the
 kills.
 
+**test=reset_link, test=reset_core and test=reset_all, first beat.** Receiver mutant 4 takes the reset pins
+straight into the link's reset handshake, so the link takes its first beat after a reset two core cycles early.
+The interface specification bounded that beat from above only. It now gives its ``rx_clkp`` edge e (section
+*First beat after a reset*), and the testbench works the edge out from the clock edges around each pin change.
+After the run's last checkpoint, reset_link resets all four links four times (4 and 12 ns), and reset_core and
+reset_all reset the core, or the core and every link, twice for 20 ns. After each reset every link sends one cell,
+two links at edge e and the other two at edge e - 1, and the next reset swaps them. A cell at e must be released on
+time. A cell at e - 1 carries the number of the link's next cell, so if it were taken it would leave as an
+unexpected word, and the cell at e of the next reset would be a duplicate. With the mutant the cells at e - 1 are
+taken::
+
+    BENCH ERROR 14647987 ps: unexpected word on conn 740 (no expected cell has this payload)
+    BENCH ERROR 14649321 ps: unexpected word on conn 742 (no expected cell has this payload)
+    BENCH ERROR 14745369 ps: unexpected word on conn 741 (no expected cell has this payload)
+    BENCH ERROR 14746703 ps: unexpected word on conn 743 (no expected cell has this payload)
+    BENCH FAIL: 4 errors in run reset_all
+
+The mutants check names test=reset_all. Run by hand with ``+signoff_mutant=4``, test=reset_core fails with the
+same 4 errors and test=reset_link with 14 (8 unexpected words and 6 cells never released). Without the mutant all
+three runs pass. With the two edges swapped in the testbench, each of the three runs fails with unexpected words
+and cells never released, so both halves of the check are seen to fail.
+
+The first-beat phases also come after the runs' own traffic, for a reason of the reference model. Placed first,
+before the traffic, their cells shifted the model's random draws for every later cell, and with the new draws
+test=reset_link failed on main's RTL::
+
+    BENCH ERROR 13485406 ps: conn 708 seq 24 skipped: seq 25 released before it
+    BENCH ERROR 14822074 ps: conn 708 seq 70 skipped: seq 71 released before it
+
+Seq 24 ends on link 3 about 5 ns before a link reset falls, which the RTL loses. With the old draws one variant lost
+it as well and the cell was optional, and with the new ones none did. Which of the cells close to a link reset
+may be lost thus rests on the variants' draws rather than on bounds, which is a weakness of those runs that this
+change leaves as it is.
+
 Survivors without a test
 ------------------------
 
@@ -132,16 +166,6 @@ same link again. C cannot move in that cycle, because the pop and WALK_TARGET bl
 in every cycle, so the extra read delays no other engine, and only the descriptor macro's pins inside the slice
 change.
 
-**Receiver 4.** The link's core side takes rx_rst_n AND core_rst_n straight as its synchronous reset. Its
-flip-flops sample the pins at the same edges as the synchronizer's first stage, so no pulse is seen or missed
-differently, and entering and leaving reset come two core cycles (1.3 ns) earlier. The specification gives
-these latencies as upper bounds only (beats are ignored from at most three core cycles after the pin falls, and
-the receive side leaves reset at most 5.7 ns after the pin rises), and which cell close to a reset is lost is
-given as measured. After a core reset the handshake needs more than two cycles to reach RUN, so link_reset is
-still 1 when the slice's core leaves reset. A test would need an exact cycle count that the specification does
-not give. The synchronizer also keeps an asynchronous pin off the flip-flops' inputs, which a simulation
-without delays cannot show either.
-
 Results
 -------
 
@@ -151,17 +175,22 @@ Results
    * - mutants caught
      - sources of ``199cfc5``
      - ``4ce11b0``
+     - ``8186967``
    * - slice, all modules
      - 28 of 30
      - 29 of 30
+     - not run
    * - slice, control logic
      - 16 of 20
      - 16 of 20
+     - not run
    * - receiver, all modules
      - 29 of 30
      - 29 of 30
+     - 30 of 30
    * - receiver, control logic
      - 19 of 20
+     - 20 of 20
      - 20 of 20
 
 The figures of ``4ce11b0`` come from ``signoff run signoff/ers_slice.toml --only mutants -j 4`` (2,155 s) and
@@ -183,6 +212,15 @@ test=late grew from 24 us to 28 us and that of test=reset_link from 23 us to 24 
 runs' simulated time, which puts the added work at about 0.5 s (an estimate, not a measurement).
 
 Coverage and the gate-level runs were not repeated. The model's tests (``python3 -m pytest -q model``) pass.
+
+The figures of ``8186967`` come from ``signoff run signoff/ers_link_rx.toml --only design,bench,mutants -j 3``
+(mutants 351 s), which passes every item. Receiver mutant 4 is caught by test=reset_all, and every other receiver
+mutant keeps its change and verdict, 103 now being named with test=reset_all as well. Mutant 24 (``!full`` stuck
+at 1 at one FIFO entry's clock gate) is reported as proved equivalent and left out of the 30. The slice's mutants
+were not run. ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` and the same for the receiver pass
+every item on ``8186967``, with all twelve runs passing. The three reset runs end 0.34, 0.23 and 0.23 us later
+than before (the generator's end times), about 0.8 us in all, or some 0.14 s of bench time. The runs' CPU times
+moved by more than that between two runs on a loaded machine, so the figure is an estimate.
 
 After release 1.0
 -----------------
