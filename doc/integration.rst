@@ -234,8 +234,8 @@ held. No port accepts a transfer while the logic behind it is in reset.
      - 4 ns
      - link p's framing, CRC and FIFO, and its assembly buffer. Accepted cells of link p not yet written are
        discarded and counted in ``link_discard[p]``, and cells waiting for classification are lost. Held cells
-       of plane p are released with their credits. Beats on link p are ignored until at most 5.7 ns after the pin
-       rises, or 13 ns after it fell, whichever is later.
+       of plane p are released with their credits. Link p takes its first beat after the reset at the
+       ``rx_clkp`` edge given in the interface specification, section *First beat after a reset*.
    * - ``core_rst_n``
      - ``core_clk``, ``ring_clk``
      - 20 ns
