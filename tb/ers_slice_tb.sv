@@ -712,6 +712,118 @@ module ers_slice_tb;
     end
   endtask
 
+  // Configuration before the epoch sends its packets back to back, as the ring allows, and polls STATUS two idle
+  // cycles after each table command rather than after the command's return. A write leaves TBL_ADDR and, after a
+  // read, the data registers as the entry read, so the disabling write sends TBL_DATA_LO and the command only.
+  // Every power-up content of the table takes the same packets, so the epoch does not move with it.
+  localparam int COMMAND_IDLE_CYCLES = 2;
+
+  task automatic stream_send(input bit write, input logic [15:0] addr, input logic [31:0] data, output int id);
+    logic [7:0] bytes [8];
+    bytes[0] = write ? 8'h80 : 8'h00;
+    bytes[1] = addr[7:0];
+    bytes[2] = addr[15:8];
+    bytes[3] = data[7:0];
+    bytes[4] = data[15:8];
+    bytes[5] = data[23:16];
+    bytes[6] = data[31:24];
+    bytes[7] = 8'h00;
+    id = ring_sent;
+    pending_addr[id % RING_PENDING] = addr;
+    pending_write[id % RING_PENDING] = write;
+    pending_optional[id % RING_PENDING] = 1'b0;
+    ring_sent++;
+    for (int b = 0; b < 8; b++) begin
+      @(posedge ring_clk);
+      #1000;
+      if (b == 0) ring_start = $time;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[b];
+    end
+  endtask
+
+  task automatic stream_idle(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge ring_clk);
+      #1000;
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'd0;
+    end
+  endtask
+
+  task automatic stream_collect(input int id, output logic [31:0] data);
+    bit returned;
+    ring_wait(id, returned);
+    data = returned ? pending_data[id % RING_PENDING] : 32'd0;
+  endtask
+
+  // a table command, then STATUS polled with the data registers read behind it
+  task automatic stream_command(input logic [31:0] command, input bit read_data, output logic [31:0] status,
+                                output logic [63:0] data);
+    int ids [3];
+    stream_send(1'b1, ADDR_TBL_CMD, command, ids[0]);
+    stream_idle(COMMAND_IDLE_CYCLES);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
+      if (read_data) begin
+        stream_send(1'b0, ADDR_TBL_LO, 32'd0, ids[1]);
+        stream_send(1'b0, ADDR_TBL_HI, 32'd0, ids[2]);
+      end
+      stream_idle(1);
+      stream_collect(ids[0], status);
+      if (read_data) begin
+        stream_collect(ids[1], data[31:0]);
+        stream_collect(ids[2], data[63:32]);
+      end
+      if (!status[STATUS_BUSY]) return;
+    end
+    fail($sformatf("register 0x%03h never reached 0x%08h under mask 0x%08h (last 0x%08h)", ADDR_STATUS, 32'd0, 32'h1,
+                   status));
+  endtask
+
+  task automatic stream_refused(input logic [31:0] status, output bit refused);
+    refused = status[STATUS_REFUSED];
+    if (refused) begin
+      ring_write(ADDR_STATUS, 32'h2);
+      ring_drain();
+    end
+  endtask
+
+  // the table sequence of table_op with the flag TABLE_PREPARE
+  task automatic configure(input logic [9:0] conn, input logic [63:0] value, input logic [63:0] mask,
+                           input logic [7:0] flags);
+    logic [31:0] status;
+    logic [63:0] stored;
+    logic [63:0] entry;
+    logic [63:0] unused;
+    bit refused;
+    int id;
+    ring_drain();
+
+    // read
+    stream_send(1'b1, ADDR_TBL_ADDR, {22'd0, conn}, id);
+    stream_command(32'd1, 1'b1, status, stored);
+
+    // disabling write
+    stream_send(1'b1, ADDR_TBL_LO, stored[31:0] & ~32'd1, id);
+    stream_command(32'd2, 1'b0, status, unused);
+    stream_refused(status, refused);
+    if (refused) begin
+      fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
+    end
+
+    // write
+    entry = (stored & ~mask) | (value & mask);
+    stream_send(1'b1, ADDR_TBL_LO, entry[31:0], id);
+    stream_send(1'b1, ADDR_TBL_HI, entry[63:32], id);
+    stream_command(32'd2, 1'b0, status, unused);
+    stream_refused(status, refused);
+    if (refused != flags[TABLE_REFUSED]) begin
+      fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", conn, entry, stored,
+                     refused ? "refused" : "accepted", flags[TABLE_REFUSED] ? "refused" : "accepted"));
+    end
+  endtask
+
   int table_writes_whole = 0;
   bit sweep_known = 1'b0;
   logic [9:0] sweep_conn;
@@ -911,7 +1023,10 @@ module ers_slice_tb;
           end
         end
         RING_POLL: ring_poll(addr, expect_value[31:0], mask[31:0], read_data);
-        RING_TABLE: table_op(addr[9:0], data, mask, flags);
+        RING_TABLE: begin
+          if (epoch < 0 && flags[TABLE_PREPARE]) configure(addr[9:0], data, mask, flags);
+          else table_op(addr[9:0], data, mask, flags);
+        end
         RING_TABLE_CHECK: begin
           table_read(addr[9:0], entry);
           if ((entry & mask) != (data & mask)) begin
