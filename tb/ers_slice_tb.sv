@@ -715,7 +715,8 @@ module ers_slice_tb;
   // Configuration before the epoch sends its packets back to back, as the ring allows, and polls STATUS two idle
   // cycles after each table command rather than after the command's return. A write leaves TBL_ADDR and, after a
   // read, the data registers as the entry read, so the disabling write sends TBL_DATA_LO and the command only.
-  // Every power-up content of the table takes the same packets, so the epoch does not move with it.
+  // Packets that need the command to have ended follow its poll at once, and are sent again after a poll that
+  // still finds it busy. Every power-up content of the table takes the same packets, so the epoch stays put.
   localparam int COMMAND_IDLE_CYCLES = 2;
 
   task automatic stream_send(input bit write, input logic [15:0] addr, input logic [31:0] data, output int id);
@@ -757,35 +758,48 @@ module ers_slice_tb;
     data = returned ? pending_data[id % RING_PENDING] : 32'd0;
   endtask
 
-  // a table command, then STATUS polled with the data registers read behind it
-  task automatic stream_command(input logic [31:0] command, input bit read_data, output logic [31:0] status,
-                                output logic [63:0] data);
-    int ids [3];
-    stream_send(1'b1, ADDR_TBL_CMD, command, ids[0]);
+  task automatic stream_command(input logic [31:0] command);
+    int id;
+    stream_send(1'b1, ADDR_TBL_CMD, command, id);
     stream_idle(COMMAND_IDLE_CYCLES);
-    for (int attempt = 0; attempt < 30; attempt++) begin
-      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
-      if (read_data) begin
-        stream_send(1'b0, ADDR_TBL_LO, 32'd0, ids[1]);
-        stream_send(1'b0, ADDR_TBL_HI, 32'd0, ids[2]);
-      end
-      stream_idle(1);
-      stream_collect(ids[0], status);
-      if (read_data) begin
-        stream_collect(ids[1], data[31:0]);
-        stream_collect(ids[2], data[63:32]);
-      end
-      if (!status[STATUS_BUSY]) return;
-    end
-    fail($sformatf("register 0x%03h never reached 0x%08h under mask 0x%08h (last 0x%08h)", ADDR_STATUS, 32'd0, 32'h1,
-                   status));
   endtask
 
-  task automatic stream_refused(input logic [31:0] status, output bit refused);
+  task automatic stream_busy(input int attempt, input logic [31:0] status);
+    if (attempt == 29) begin
+      fail($sformatf("register 0x%03h never reached 0x%08h under mask 0x%08h (last 0x%08h)", ADDR_STATUS, 32'd0,
+                     32'h1, status));
+    end
+  endtask
+
+  // the last write's poll, collected once the next connection's TBL_ADDR has gone out
+  int stream_status = -1;
+  logic [9:0] stream_conn;
+  logic [63:0] stream_entry;
+  logic [63:0] stream_stored;
+  logic [7:0] stream_flags;
+
+  task automatic stream_settle(input bit idle);
+    logic [31:0] status;
+    bit refused;
+    if (stream_status < 0) return;
+    if (idle) stream_idle(1);
+    stream_collect(stream_status, status);
+    for (int attempt = 0; attempt < 30 && status[STATUS_BUSY]; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, stream_status);
+      stream_idle(1);
+      stream_collect(stream_status, status);
+      stream_busy(attempt, status);
+    end
+    stream_status = -1;
     refused = status[STATUS_REFUSED];
     if (refused) begin
       ring_write(ADDR_STATUS, 32'h2);
       ring_drain();
+    end
+    if (refused != stream_flags[TABLE_REFUSED]) begin
+      fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", stream_conn, stream_entry,
+                     stream_stored, refused ? "refused" : "accepted",
+                     stream_flags[TABLE_REFUSED] ? "refused" : "accepted"));
     end
   endtask
 
@@ -795,33 +809,51 @@ module ers_slice_tb;
     logic [31:0] status;
     logic [63:0] stored;
     logic [63:0] entry;
-    logic [63:0] unused;
-    bit refused;
-    int id;
-    ring_drain();
+    int ids [3];
+    if (stream_status < 0) ring_drain();
+    stream_send(1'b1, ADDR_TBL_ADDR, {22'd0, conn}, ids[0]);
+    stream_settle(1'b0);
 
     // read
-    stream_send(1'b1, ADDR_TBL_ADDR, {22'd0, conn}, id);
-    stream_command(32'd1, 1'b1, status, stored);
+    stream_command(32'd1);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
+      stream_send(1'b0, ADDR_TBL_LO, 32'd0, ids[1]);
+      stream_send(1'b0, ADDR_TBL_HI, 32'd0, ids[2]);
+      stream_idle(1);
+      stream_collect(ids[0], status);
+      stream_collect(ids[1], stored[31:0]);
+      stream_collect(ids[2], stored[63:32]);
+      if (!status[STATUS_BUSY]) break;
+      stream_busy(attempt, status);
+    end
 
-    // disabling write
-    stream_send(1'b1, ADDR_TBL_LO, stored[31:0] & ~32'd1, id);
-    stream_command(32'd2, 1'b0, status, unused);
-    stream_refused(status, refused);
-    if (refused) begin
+    // disabling write, with the new entry's data behind its poll
+    entry = (stored & ~mask) | (value & mask);
+    stream_send(1'b1, ADDR_TBL_LO, stored[31:0] & ~32'd1, ids[0]);
+    stream_command(32'd2);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
+      stream_send(1'b1, ADDR_TBL_LO, entry[31:0], ids[1]);
+      stream_send(1'b1, ADDR_TBL_HI, entry[63:32], ids[2]);
+      stream_collect(ids[0], status);
+      if (!status[STATUS_BUSY]) break;
+      stream_busy(attempt, status);
+    end
+    if (status[STATUS_REFUSED]) begin
       fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
+      stream_idle(1);
+      ring_write(ADDR_STATUS, 32'h2);
+      ring_drain();
     end
 
     // write
-    entry = (stored & ~mask) | (value & mask);
-    stream_send(1'b1, ADDR_TBL_LO, entry[31:0], id);
-    stream_send(1'b1, ADDR_TBL_HI, entry[63:32], id);
-    stream_command(32'd2, 1'b0, status, unused);
-    stream_refused(status, refused);
-    if (refused != flags[TABLE_REFUSED]) begin
-      fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", conn, entry, stored,
-                     refused ? "refused" : "accepted", flags[TABLE_REFUSED] ? "refused" : "accepted"));
-    end
+    stream_command(32'd2);
+    stream_send(1'b0, ADDR_STATUS, 32'd0, stream_status);
+    stream_conn = conn;
+    stream_entry = entry;
+    stream_stored = stored;
+    stream_flags = flags;
   endtask
 
   int table_writes_whole = 0;
@@ -1006,6 +1038,9 @@ module ers_slice_tb;
       mask = op[127:64];
       expect_value = op[63:0];
       behind = $time - at;
+      if (kind != RING_TABLE || epoch >= 0 || !flags[TABLE_PREPARE]) begin
+        stream_settle(1'b1);
+      end
       if (at > $time) begin
         #(at - $time);
       end
