@@ -1081,7 +1081,7 @@ module ers_slice_tb;
         RING_EPOCH: begin
           int epoch_us;
           ring_drain();
-          at = (($time + 100000) / 1000000 + 1) * 1000000;
+          at = (($time + 100000) / 100000 + 1) * 100000;
           // +epoch_us=N moves the epoch later, to N us, so that a run can be repeated at other phases
           if ($value$plusargs("epoch_us=%d", epoch_us)) begin
             if (longint'(epoch_us) * 1000000 < at) begin
