@@ -78,6 +78,8 @@ module ers_slice_tb;
 
   // every time of the run counts from the epoch, set once the table is configured
   longint epoch = -1;
+  // no earlier than this time, known once the configuration has ended
+  longint epoch_after = -1;
 
   // link drivers
   int launched [4];
@@ -92,6 +94,7 @@ module ers_slice_tb;
       .rx_data     (rx_data[p]),
       .rx_frame    (rx_frame[p]),
       .epoch       (epoch),
+      .epoch_after (epoch_after),
       .launched    (launched[p]),
       .measured    (measured[p]),
       .first_cycle (first_cycle[p]),
@@ -1090,6 +1093,7 @@ module ers_slice_tb;
               at = longint'(epoch_us) * 1000000;
             end
           end
+          epoch_after = at;
           #(at - $time);
           @(negedge core_clk);
           timebase_start = $time;

@@ -7,6 +7,7 @@ module ers_tb_link
   output logic [31:0] rx_data,
   output logic [1:0]  rx_frame,
   input  longint      epoch,
+  input  longint      epoch_after,
   output int          launched,
   output int          measured,
   output int          first_cycle,
@@ -122,17 +123,31 @@ module ers_tb_link
       end
 
       // code is {f1f, f1r, f0f, f0r}
+      // a half beat that changes nothing takes no time step of its own, which saves simulation time
       rx_data = word[31:0];
       rx_frame = {code[2], code[0]};
       #(quarter);
       rx_clk = 1'b1;
-      #(quarter);
-      rx_data = word[63:32];
-      rx_frame = {code[3], code[1]};
-      #(quarter);
+      if (word[63:32] != word[31:0] || code[3] != code[2] || code[1] != code[0]) begin
+        #(quarter);
+        rx_data = word[63:32];
+        rx_frame = {code[3], code[1]};
+        #(quarter);
+      end else begin
+        #(2 * quarter);
+      end
       rx_clk = 1'b0;
-      #(period - 3 * quarter);
       cycle++;
+
+      // idle cycles that end before the epoch can fall need no time step for their data either
+      while (first < 0 && epoch < 0 && (epoch_after < 0 || longint'($time) + period - 3 * quarter < epoch_after)) begin
+        #(period - 2 * quarter);
+        rx_clk = 1'b1;
+        #(2 * quarter);
+        rx_clk = 1'b0;
+        cycle++;
+      end
+      #(period - 3 * quarter);
     end
   end
 
