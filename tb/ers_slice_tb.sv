@@ -817,24 +817,23 @@ module ers_slice_tb;
     stream_send(1'b1, ADDR_TBL_ADDR, {22'd0, conn}, ids[0]);
     stream_settle(1'b0);
 
-    // read
+    // read; the poll and the low word are back before the high word has gone out
     stream_command(32'd1);
     for (int attempt = 0; attempt < 30; attempt++) begin
       stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
       stream_send(1'b0, ADDR_TBL_LO, 32'd0, ids[1]);
       stream_send(1'b0, ADDR_TBL_HI, 32'd0, ids[2]);
-      stream_idle(1);
       stream_collect(ids[0], status);
       stream_collect(ids[1], stored[31:0]);
-      stream_collect(ids[2], stored[63:32]);
       if (!status[STATUS_BUSY]) break;
       stream_busy(attempt, status);
     end
 
     // disabling write, with the new entry's data behind its poll
-    entry = (stored & ~mask) | (value & mask);
     stream_send(1'b1, ADDR_TBL_LO, stored[31:0] & ~32'd1, ids[0]);
     stream_command(32'd2);
+    stream_collect(ids[2], stored[63:32]);
+    entry = (stored & ~mask) | (value & mask);
     for (int attempt = 0; attempt < 30; attempt++) begin
       stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
       stream_send(1'b1, ADDR_TBL_LO, entry[31:0], ids[1]);
