@@ -932,13 +932,14 @@ module ers_slice_tb;
     quantity[38] = table_writes_whole;
     ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
 
-    // the counter reads go out back to back and their returns are collected after
+    // the counter reads go out with no idle cycle between them and their returns are collected after
     begin
       int ids [COUNTERS];
       bit returned;
       for (int c = 0; c < COUNTERS; c++) begin
-        ring_send(1'b0, ADDR_COUNTER + 16'(4 * c), 32'd0, 1'b0, ids[c]);
+        stream_send(1'b0, ADDR_COUNTER + 16'(4 * c), 32'd0, ids[c]);
       end
+      stream_idle(1);
       for (int c = 0; c < COUNTERS; c++) begin
         ring_wait(ids[c], returned);
         counter[c] = pending_data[ids[c] % RING_PENDING];
