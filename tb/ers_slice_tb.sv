@@ -801,8 +801,8 @@ module ers_slice_tb;
     end
     if (refused != stream_flags[TABLE_REFUSED]) begin
       fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", stream_conn, stream_entry,
-                     stream_stored, refused ? "refused" : "accepted",
-                     stream_flags[TABLE_REFUSED] ? "refused" : "accepted"));
+                     stream_stored, refused ? string'("refused") : string'("accepted"),
+                     stream_flags[TABLE_REFUSED] ? string'("refused") : string'("accepted")));
     end
   endtask
 
