@@ -1,0 +1,232 @@
+Testbench run time
+==================
+
+The twelve runs of the slice's testbench simulate about 6 to 8 us of time per second of Verilator, whether the
+slice is busy or idle, since most of the work is the evaluation of the design at every edge of the core and link
+clocks. On main (``b0af6a6``) 245 of the 374 simulated microseconds were configuration before the epoch. Every
+run configures each of its connections by a read, a disabling write and a write (design review G1), 256
+connections over the twelve runs, and each took about 0.9 us:
+
+- the sequence sent 15 ring packets, with TBL_ADDR and TBL_DATA_HI written again for each of the two writes;
+- each packet was followed by an idle ring cycle, so it took 9 cycles where the ring takes packets back to back;
+- each read and each poll of STATUS first waited for every earlier packet to come back, and then for its own
+  return, about 15 ring cycles for one read.
+
+The epoch then fell on the next whole microsecond at least 100 ns after the configuration, 0.6 us later on
+average. The phases after the epoch (129 us) are the runs' traffic, their waits for due times and their
+checkpoints, and were left as they are.
+
+Changes
+-------
+
+All changes are in the testbench (``tb/ers_slice_tb.sv``, ``tb/ers_tb_link.sv``). The reference model, the case
+generator and the cases are unchanged: ``python3 model/gen_cases.py`` writes the same files as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - commit
+     - change
+   * - ``69cf41e``
+     - The configuration before the epoch sends its packets back to back and polls STATUS two idle cycles after
+       each table command, with the table's data registers read behind the poll. The disabling write sends
+       TBL_DATA_LO and the command only, since TBL_ADDR holds the connection and the data registers hold the
+       entry just read (interface, *Connection table entry*). 12 packets a connection instead of 15.
+   * - ``9cc3387``
+     - The packets that need the command to have ended (the new entry's data, the next connection's TBL_ADDR)
+       follow its poll at once, and are sent again if that poll still finds the table busy.
+   * - ``5a13442``
+     - The epoch falls on the next 100 ns at least 100 ns after the configuration. 100 ns is a multiple of the
+       ring, timebase and link 0 periods, as a microsecond is. ``+epoch_us`` is unchanged.
+   * - ``e57e745``
+     - A link driver's half beat that changes nothing, and an idle cycle that ends before the epoch can fall,
+       no longer take a time step of their own. test=span takes 13% fewer instructions (callgrind, 6.64 against
+       5.79 billion).
+   * - ``1f0e121``
+     - The disabling write goes out as soon as the poll and the low word of the read are back.
+   * - ``71442d8``
+     - A checkpoint's 29 counter reads go out with no idle cycle between them.
+
+Two idle cycles after a command are the fewest with which the first poll finds the table idle. With one idle
+cycle the first polls of the workload run found it busy and were sent again. A busy poll only costs a repeat, so
+the sequence stays correct if the handshake becomes slower.
+
+What the runs still check
+-------------------------
+
+The cases, and so every check, window, counter range and checkpoint, are those of main. Each packet of the
+configuration is still checked on its return (done set, no error), as is every refused or accepted table write,
+and a poll that never clears fails the run. The check of a refused configuration write was seen to fail once: with
+the disabling write made to keep the enable bit (testbench of ``71442d8``), the workload run from all ones
+failed at every connection::
+
+    BENCH ERROR 901200 ps: table write of conn 3 (0x000001f4ffdc6001 over 0xffffffffffffffff) was  refused, expected accepted
+
+The doubled space in that message is gone since ``6e648f8``. The link drivers' change
+was checked with ``+trace_out``, which prints every released word with its time: the output of all twelve runs
+is the same before and after it, line for line.
+
+The epoch moved earlier in every run and no longer depends on the power-up state: test=overrun starts its
+traffic at 46.3 us (then 43.4 us after ``1f0e121``) from the default state, from all ones
+(``+verilator+rand+reset+1``) and from random starts 4 and 11. At ``6e648f8`` each run passes at its own epoch
+and at the next three whole microseconds after it (36 of 36, ``+epoch_us``). The faults after release 1.0 were
+put back one at a time into copies of the tree and run at the runs' own epochs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - fault put back
+     - testbench of ``b0af6a6``
+     - testbench of ``6e648f8``
+   * - T3 (rescue wake, ``a6abd48``), test=burst
+     - caught at 30.0 us, assertion ``rescue_wakes_own`` fails
+     - caught at 16.9 us, the same assertion fails
+   * - T4 (walk write, ``66f4b52``), test=overrun
+     - passes at 78.0 us
+     - passes at 43.4 us
+
+T4 is caught only at later epochs, as before (run record *Testbench runs at later epochs*).
+
+Results
+-------
+
+``signoff run signoff/ers_slice.toml --only design,bench -j 3``, on ``b0af6a6`` and right after on ``71442d8``,
+on a machine shared with other work. The times are each run's Verilator CPU time, and epoch and end are the
+simulated times of the traffic's start and of the run's end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - run
+     - before, s
+     - epoch, us
+     - end, us
+     - after, s
+     - epoch, us
+     - end, us
+   * - workload
+     - 2.1
+     - 12.0
+     - 18
+     - 1.4
+     - 6.7
+     - 13
+   * - burst
+     - 4.1
+     - 30.0
+     - 35
+     - 2.2
+     - 16.9
+     - 22
+   * - duplicates
+     - 3.1
+     - 17.0
+     - 27
+     - 1.9
+     - 9.7
+     - 19
+   * - late
+     - 4.1
+     - 16.0
+     - 28
+     - 2.4
+     - 8.7
+     - 21
+   * - macro
+     - 5.5
+     - 36.0
+     - 43
+     - 3.2
+     - 19.9
+     - 27
+   * - overrun
+     - 12.0
+     - 78.0
+     - 96
+     - 6.9
+     - 43.4
+     - 61
+   * - span
+     - 2.0
+     - 9.0
+     - 17
+     - 1.9
+     - 5.1
+     - 13
+   * - reconfig
+     - 3.0
+     - 10.0
+     - 26
+     - 2.4
+     - 5.6
+     - 21
+   * - reset_link
+     - 4.1
+     - 12.0
+     - 24
+     - 2.5
+     - 6.7
+     - 19
+   * - reset_core
+     - 2.6
+     - 12.0
+     - 19
+     - 1.6
+     - 6.7
+     - 14
+   * - reset_all
+     - 1.9
+     - 8.0
+     - 14
+     - 1.1
+     - 4.6
+     - 11
+   * - errors
+     - 3.5
+     - 5.0
+     - 27
+     - 2.5
+     - 3.1
+     - 25
+   * - all (``rtl_simulation_s``)
+     - 48.0
+     - 245
+     - 374
+     - 30.0
+     - 137
+     - 266
+
+The machine's load moves these times by 10 to 20%. Earlier runs of the same command gave 59.3 s on
+``b0af6a6`` and 33.7 s and 29.4 s on ``71442d8``, and 32.6 s on ``6e648f8``, every run passing. Against main
+the runs take 37% less time in the paired measurement, which would bring main's 61 s at four jobs to about
+38 s.
+
+CI
+--
+
+CI's long pole, the slice's bench, coverage and mutants at five jobs beside the flow, repeats the twelve runs
+once for the bench, once for coverage and once for each of the 50 mutants and the run without one. At the last
+landing CI took 1,590 s. If the builds, the mutants' proofs and the checks take 250 to 500 s of it and the rest
+scales with the runs' time (0.63), that step takes 1,100 to 1,200 s, 18 to 20 minutes, so the flow beside it
+(which ended within the old 1,590 s) now sets CI's time. CI should land within 27 minutes, with more than three
+minutes to spare. ``scripts/ci.sh`` needs no other job counts. This is an estimate: CI and the mutants were not
+run.
+
+Not done
+--------
+
+- The 34 s aimed at was met in absolute figures at three jobs on this machine (29.4 to 33.7 s), but not in
+  proportion to main's 61 s. The configuration is now about 0.52 us a connection, against a floor of 0.48 us for the
+  12 packets of 40 ns that the procedure needs, so it can give little more. The traffic, waits and
+  checkpoints after the epoch (129 us, as before) hold the runs' checks and were not cut.
+- Reading only TBL_DATA_LO in the configuration's read would save about 10 us of simulated time over the
+  twelve runs (about 3%), but the interface's read takes both data registers, and the high word was kept.
+- The ring work after the epoch keeps its pacing (``WRITE_NS``, ``READ_NS``, ``TABLE_SET_NS``,
+  ``CHECKPOINT_NS``). Streaming it would save an estimated 7 us of the runs' ends, and needs new cases.
+- Coverage, mutants and gate-level runs were not repeated with the earlier epochs. The mutants caught at main
+  may be caught by other runs or not at all, since each run now starts its traffic at another phase.
+- ``make model`` builds the Murphi model only (and fails here, where rumur is missing); the cases come from
+  ``python3 model/gen_cases.py``.

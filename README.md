@@ -133,8 +133,10 @@ Open or not judged:
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   *Load on one bank*);
 - power and IR drop are estimates, since the memories have typical views and stated power only;
-- the testbench runs take 50 to 59 s together, over the 40 s that the sign-off command advises for its
-  gate-level and mutants runs;
+- the testbench runs take 29 to 34 s together at three jobs, under the 40 s that the sign-off command advises
+  for its gate-level and mutants runs, after a shorter configuration moved every run's epoch earlier (48.0 s
+  before in the same conditions); coverage, mutants and gate-level runs were not repeated at the new epochs
+  ([runs/bench_time.rst](runs/bench_time.rst));
 - CI's time: the landing run of release 1.0's documents took 31.1 minutes (1,868 s), set by the slice's
   mutants at five jobs, just over the 30 minutes aimed at; the unit testbenches add about 2.5 minutes of
   work beside the flow.
