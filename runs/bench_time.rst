@@ -93,8 +93,9 @@ Results
 -------
 
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3``, on ``b0af6a6`` and right after on ``71442d8``,
-on a machine shared with other work. The times are each run's Verilator CPU time, and epoch and end are the
-simulated times of the traffic's start and of the run's end.
+on a machine shared with other work. The times are each run's walltime as Verilator reports it (its CPU time
+is within 0.01 s), and epoch and end are the simulated times of the traffic's start and of the run's end. The
+command was run at three jobs rather than four, to keep to three cores.
 
 .. list-table::
    :header-rows: 1
