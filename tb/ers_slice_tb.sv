@@ -78,6 +78,8 @@ module ers_slice_tb;
 
   // every time of the run counts from the epoch, set once the table is configured
   longint epoch = -1;
+  // no earlier than this time, known once the configuration has ended
+  longint epoch_after = -1;
 
   // link drivers
   int launched [4];
@@ -94,6 +96,7 @@ module ers_slice_tb;
       .rx_data        (rx_data[p]),
       .rx_frame       (rx_frame[p]),
       .epoch          (epoch),
+      .epoch_after    (epoch_after),
       .probe_edge     (probe_edge[p]),
       .probe_launched (probe_launched[p]),
       .launched       (launched[p]),
@@ -823,6 +826,149 @@ module ers_slice_tb;
     end
   endtask
 
+  // Configuration before the epoch sends its packets back to back, as the ring allows, and polls STATUS two idle
+  // cycles after each table command rather than after the command's return. A write leaves TBL_ADDR and, after a
+  // read, the data registers as the entry read, so the disabling write sends TBL_DATA_LO and the command only.
+  // Packets that need the command to have ended follow its poll at once, and are sent again after a poll that
+  // still finds it busy. Every power-up content of the table takes the same packets, so the epoch stays put.
+  localparam int COMMAND_IDLE_CYCLES = 2;
+
+  task automatic stream_send(input bit write, input logic [15:0] addr, input logic [31:0] data, output int id);
+    logic [7:0] bytes [8];
+    bytes[0] = write ? 8'h80 : 8'h00;
+    bytes[1] = addr[7:0];
+    bytes[2] = addr[15:8];
+    bytes[3] = data[7:0];
+    bytes[4] = data[15:8];
+    bytes[5] = data[23:16];
+    bytes[6] = data[31:24];
+    bytes[7] = 8'h00;
+    id = ring_sent;
+    pending_addr[id % RING_PENDING] = addr;
+    pending_write[id % RING_PENDING] = write;
+    pending_optional[id % RING_PENDING] = 1'b0;
+    ring_sent++;
+    for (int b = 0; b < 8; b++) begin
+      @(posedge ring_clk);
+      #1000;
+      if (b == 0) ring_start = $time;
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[b];
+    end
+  endtask
+
+  task automatic stream_idle(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge ring_clk);
+      #1000;
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'd0;
+    end
+  endtask
+
+  task automatic stream_collect(input int id, output logic [31:0] data);
+    bit returned;
+    ring_wait(id, returned);
+    data = returned ? pending_data[id % RING_PENDING] : 32'd0;
+  endtask
+
+  task automatic stream_command(input logic [31:0] command);
+    int id;
+    stream_send(1'b1, ADDR_TBL_CMD, command, id);
+    stream_idle(COMMAND_IDLE_CYCLES);
+  endtask
+
+  task automatic stream_busy(input int attempt, input logic [31:0] status);
+    if (attempt == 29) begin
+      fail($sformatf("register 0x%03h never reached 0x%08h under mask 0x%08h (last 0x%08h)", ADDR_STATUS, 32'd0,
+                     32'h1, status));
+    end
+  endtask
+
+  // the last write's poll, collected once the next connection's TBL_ADDR has gone out
+  int stream_status = -1;
+  logic [9:0] stream_conn;
+  logic [63:0] stream_entry;
+  logic [63:0] stream_stored;
+  logic [7:0] stream_flags;
+
+  task automatic stream_settle(input bit idle);
+    logic [31:0] status;
+    bit refused;
+    if (stream_status < 0) return;
+    if (idle) stream_idle(1);
+    stream_collect(stream_status, status);
+    for (int attempt = 0; attempt < 30 && status[STATUS_BUSY]; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, stream_status);
+      stream_idle(1);
+      stream_collect(stream_status, status);
+      stream_busy(attempt, status);
+    end
+    stream_status = -1;
+    refused = status[STATUS_REFUSED];
+    if (refused) begin
+      ring_write(ADDR_STATUS, 32'h2);
+      ring_drain();
+    end
+    if (refused != stream_flags[TABLE_REFUSED]) begin
+      fail($sformatf("table write of conn %0d (0x%016h over 0x%016h) was %s, expected %s", stream_conn, stream_entry,
+                     stream_stored, refused ? string'("refused") : string'("accepted"),
+                     stream_flags[TABLE_REFUSED] ? string'("refused") : string'("accepted")));
+    end
+  endtask
+
+  // the table sequence of table_op with the flag TABLE_PREPARE
+  task automatic configure(input logic [9:0] conn, input logic [63:0] value, input logic [63:0] mask,
+                           input logic [7:0] flags);
+    logic [31:0] status;
+    logic [63:0] stored;
+    logic [63:0] entry;
+    int ids [3];
+    if (stream_status < 0) ring_drain();
+    stream_send(1'b1, ADDR_TBL_ADDR, {22'd0, conn}, ids[0]);
+    stream_settle(1'b0);
+
+    // read; the poll and the low word are back before the high word has gone out
+    stream_command(32'd1);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
+      stream_send(1'b0, ADDR_TBL_LO, 32'd0, ids[1]);
+      stream_send(1'b0, ADDR_TBL_HI, 32'd0, ids[2]);
+      stream_collect(ids[0], status);
+      stream_collect(ids[1], stored[31:0]);
+      if (!status[STATUS_BUSY]) break;
+      stream_busy(attempt, status);
+    end
+
+    // disabling write, with the new entry's data behind its poll
+    stream_send(1'b1, ADDR_TBL_LO, stored[31:0] & ~32'd1, ids[0]);
+    stream_command(32'd2);
+    stream_collect(ids[2], stored[63:32]);
+    entry = (stored & ~mask) | (value & mask);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      stream_send(1'b0, ADDR_STATUS, 32'd0, ids[0]);
+      stream_send(1'b1, ADDR_TBL_LO, entry[31:0], ids[1]);
+      stream_send(1'b1, ADDR_TBL_HI, entry[63:32], ids[2]);
+      stream_collect(ids[0], status);
+      if (!status[STATUS_BUSY]) break;
+      stream_busy(attempt, status);
+    end
+    if (status[STATUS_REFUSED]) begin
+      fail($sformatf("disabling conn %0d (entry 0x%016h) was refused", conn, stored));
+      stream_idle(1);
+      ring_write(ADDR_STATUS, 32'h2);
+      ring_drain();
+    end
+
+    // write
+    stream_command(32'd2);
+    stream_send(1'b0, ADDR_STATUS, 32'd0, stream_status);
+    stream_conn = conn;
+    stream_entry = entry;
+    stream_stored = stored;
+    stream_flags = flags;
+  endtask
+
   int table_writes_whole = 0;
   bit sweep_known = 1'b0;
   logic [9:0] sweep_conn;
@@ -897,13 +1043,14 @@ module ers_slice_tb;
     quantity[38] = table_writes_whole;
     ring_poll(ADDR_STATUS, 32'd0, 32'h8, status);
 
-    // the counter reads go out back to back and their returns are collected after
+    // the counter reads go out with no idle cycle between them and their returns are collected after
     begin
       int ids [COUNTERS];
       bit returned;
       for (int c = 0; c < COUNTERS; c++) begin
-        ring_send(1'b0, ADDR_COUNTER + 16'(4 * c), 32'd0, 1'b0, ids[c]);
+        stream_send(1'b0, ADDR_COUNTER + 16'(4 * c), 32'd0, ids[c]);
       end
+      stream_idle(1);
       for (int c = 0; c < COUNTERS; c++) begin
         ring_wait(ids[c], returned);
         counter[c] = pending_data[ids[c] % RING_PENDING];
@@ -1005,6 +1152,9 @@ module ers_slice_tb;
       mask = op[127:64];
       expect_value = op[63:0];
       behind = $time - at;
+      if (kind != RING_TABLE || epoch >= 0 || !flags[TABLE_PREPARE]) begin
+        stream_settle(1'b1);
+      end
       if (at > $time) begin
         #(at - $time);
       end
@@ -1022,7 +1172,10 @@ module ers_slice_tb;
           end
         end
         RING_POLL: ring_poll(addr, expect_value[31:0], mask[31:0], read_data);
-        RING_TABLE: table_op(addr[9:0], data, mask, flags);
+        RING_TABLE: begin
+          if (epoch < 0 && flags[TABLE_PREPARE]) configure(addr[9:0], data, mask, flags);
+          else table_op(addr[9:0], data, mask, flags);
+        end
         RING_TABLE_CHECK: begin
           table_read(addr[9:0], entry);
           if ((entry & mask) != (data & mask)) begin
@@ -1042,7 +1195,7 @@ module ers_slice_tb;
         RING_EPOCH: begin
           int epoch_us;
           ring_drain();
-          at = (($time + 100000) / 1000000 + 1) * 1000000;
+          at = (($time + 100000) / 100000 + 1) * 100000;
           // +epoch_us=N moves the epoch later, to N us, so that a run can be repeated at other phases
           if ($value$plusargs("epoch_us=%d", epoch_us)) begin
             if (longint'(epoch_us) * 1000000 < at) begin
@@ -1051,6 +1204,7 @@ module ers_slice_tb;
               at = longint'(epoch_us) * 1000000;
             end
           end
+          epoch_after = at;
           #(at - $time);
           @(negedge core_clk);
           timebase_start = $time;
