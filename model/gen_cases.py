@@ -135,6 +135,8 @@ class Run:
         self.burst_index = {}
         self.traffic_ns = 0.0
         self.power_on_ps = 60000
+        self.link_pins_ps = None
+        self.pin_edge = 0
 
     # clocks
 
@@ -718,6 +720,9 @@ def write_run(run, root):
         int(run.traffic_ns),
         CORE_PS,
         run.power_on_ps,
+        0 if run.link_pins_ps is None else 1,
+        *(run.link_pins_ps or (0,) * model.LINKS),
+        run.pin_edge,
     ]
     write_file(folder, "params.hex", [f"{value & 0xFFFFFFFF:08x}" for value in params])
     write_file(folder, "cells.hex", cell_lines or [words(0, 0, 0, 0)])
@@ -838,6 +843,23 @@ def burst(run, conns, t_due, links=range(model.LINKS), lead=300.0, spacing=1, ma
     return sent
 
 
+def pin_links(run, epoch_us):
+    """The links' first rising edges after the epoch and the count of core edges before it, even or odd, as the
+    free-running testbench clocks had them at an epoch of epoch_us, so that the run keeps those phases against
+    the core clock, its two-cycle slots and the timebase however long its configuration takes."""
+    edges = math.ceil(epoch_us * 1000000 / CORE_PS)
+    epoch_ps = edges * CORE_PS
+    run.pin_edge = edges % 2
+    pins = []
+    for link in range(model.LINKS):
+        # the testbench takes the first edge whose cycle, a quarter period ahead of it, starts after the epoch
+        quarter = LINK_PS[link] // 4
+        pins.append(quarter + (LINK_PHASE_PS[link] - epoch_ps - quarter) % LINK_PS[link])
+    run.link_pins_ps = tuple(pins)
+    run.notes.append(f"phases of an epoch at {epoch_us} us: first link edges {run.link_pins_ps} ps after it, "
+                     f"{'odd' if run.pin_edge else 'even'} core edge")
+
+
 # runs
 
 PLANE_DELAY = ((80.0, 120.0, 160.0, 200.0), 150.0)
@@ -940,6 +962,7 @@ def run_burst():
     conns = list(range(32))
     entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
     run.startup(entries)
+    pin_links(run, 44)
 
     # two bursts of 64 cells, each due within 1 ns, 100 ns apart
     first = run.T(1500.0)
@@ -1192,8 +1215,12 @@ def fifo_overflow(run, links, count=8):
 # The walked connections hold nine cells each at a time, so their windows have 16 slots.
 STEP_CONNS = 39
 STEP_PERIOD_NS = STEP_CONNS / 0.4
-WALKED_OFFSET = round(8 * STEP_PERIOD_NS) + 56
 DIRECT_OFFSET = 96
+
+# The walked phase has 36 connections, the most whose cells of one coarse bin in one bank the specification's walk
+# bound brings to the fine wheel in time, so none of its releases may be late, whatever the phases.
+WALKED_CONNS = 36
+WALKED_OFFSET = round(8 * WALKED_CONNS / 0.4) + 56
 
 
 def in_step_entries(conns, size, base, offset):
@@ -1212,12 +1239,13 @@ def run_overrun():
     run = Run("overrun", 6, timebase_start=0xFFE000)
     overrun = 12
     long_loss = [20, 21, 22, 23, 24]
-    walked = list(range(100, 100 + STEP_CONNS))
+    walked = list(range(100, 100 + WALKED_CONNS))
     direct = list(range(200, 200 + STEP_CONNS))
     entries = windows([overrun], 16, offset=600) + windows(long_loss, 32, base=64, offset=400)
     entries += in_step_entries(walked, 16, 224, WALKED_OFFSET)
     entries += in_step_entries(direct, 4, 848, DIRECT_OFFSET)
     start = run.startup(entries)
+    pin_links(run, 87)
 
     # 40 cells of conn 12 arrive while latency falls: 16 fit the window, 24 go beyond it
     t = start
@@ -1270,7 +1298,8 @@ def run_overrun():
 
     # 39 connections in step at line rate, walked, with one bank's store, drain and playout at once
     in_step(run, walked, run.ring_clock_ns + 100.0, 20, WALKED_OFFSET)
-    run.notes.append(f"39 connections in step at line rate, 16-slot windows, offset {WALKED_OFFSET} ns, walked")
+    run.notes.append(f"{WALKED_CONNS} connections in step at line rate, 16-slot windows, offset {WALKED_OFFSET} ns, "
+                     "walked")
 
     # the same stored straight into fine bins, a microsecond later so that a backlog of the walked cells does
     # not reach them

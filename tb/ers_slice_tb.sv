@@ -76,8 +76,10 @@ module ers_slice_tb;
     .scan_out       (scan_out)
   );
 
-  // every time of the run counts from the epoch, set once the table is configured
+  // every time of the run counts from the epoch, set once the table is configured; epoch_next is the epoch's
+  // core edge, known a little earlier
   longint epoch = -1;
+  longint epoch_next = -1;
 
   // link drivers
   int launched [4];
@@ -92,6 +94,7 @@ module ers_slice_tb;
       .rx_data     (rx_data[p]),
       .rx_frame    (rx_frame[p]),
       .epoch       (epoch),
+      .epoch_next  (epoch_next),
       .launched    (launched[p]),
       .measured    (measured[p]),
       .first_cycle (first_cycle[p]),
@@ -165,6 +168,7 @@ module ers_slice_tb;
     end
     core_ps = int'(period_ns * 1000.0);
     clock_ps = core_ps;
+    foreach (params[i]) params[i] = '0;
     $readmemh(case_file(name, "params.hex"), params);
     $readmemh(case_file(name, "expect.hex"), expect_table);
     $readmemh(case_file(name, "ring.hex"), ring_ops);
@@ -187,6 +191,14 @@ module ers_slice_tb;
 
   // clocks; a timed event may slow the core clock for a while, every other time still counts in core_ps
   int clock_ps;
+
+  longint last_fall = 0;
+  longint falls = 0;
+
+  always @(negedge core_clk) begin
+    last_fall = $time;
+    falls++;
+  end
 
   initial begin
     core_clk = 1'b0;
@@ -940,12 +952,28 @@ module ers_slice_tb;
               at = longint'(epoch_us) * 1000000;
             end
           end
-          #(at - $time);
+          // The epoch is the first falling core edge after at, announced to the links that pin their phases to
+          // it. A pinned run also keeps the count of falling edges even or odd, which sets the phase of the
+          // core's two-cycle slots.
+          begin
+            longint edges;
+            edges = (at - last_fall + clock_ps - 1) / clock_ps;
+            if (params[P_PINNED] != 0 && (falls + edges) % 2 != longint'(params[P_PIN_EDGE] % 2)) edges++;
+            epoch_next = last_fall + edges * clock_ps;
+          end
+          if (params[P_PINNED] != 0) begin
+            #(epoch_next - clock_ps / 2 - $time);
+          end else begin
+            #(at - $time);
+          end
           @(negedge core_clk);
           timebase_start = $time;
           timebase_rate = 1;
           epoch = $time;
           $display("epoch at %0t ps", $time);
+          if (epoch != epoch_next) begin
+            fail($sformatf("the epoch came at %0t ps, announced for %0t ps", epoch, epoch_next));
+          end
         end
         default: fail($sformatf("unknown ring operation %0d", kind));
       endcase

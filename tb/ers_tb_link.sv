@@ -7,6 +7,7 @@ module ers_tb_link
   output logic [31:0] rx_data,
   output logic [1:0]  rx_frame,
   input  longint      epoch,
+  input  longint      epoch_next,
   output int          launched,
   output int          measured,
   output int          first_cycle,
@@ -25,6 +26,8 @@ module ers_tb_link
   int period;
   int quarter;
   int phase;
+  bit pinned;
+  int pin;
 
   // beat content of one cycle
   function automatic logic [63:0] cell_beat(input int item, input int beat);
@@ -56,6 +59,7 @@ module ers_tb_link
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
+    foreach (params[i]) params[i] = '0;
     $readmemh(case_file(name, "params.hex"), params);
     $readmemh(case_file(name, "cells.hex"), cells);
     for (int i = 0; i < int'(params[P_CELLS]); i++) begin
@@ -66,6 +70,8 @@ module ers_tb_link
     period = int'(params[P_LINK_PS + LINK]);
     phase = int'(params[P_LINK_PHASE_PS + LINK]);
     quarter = period / 4;
+    pinned = params[P_PINNED] != 0;
+    pin = int'(params[P_PIN_PS + LINK]);
   end
 
   // clock and data, each half beat centred on its edge
@@ -87,6 +93,15 @@ module ers_tb_link
     forever begin
       word = 64'd0;
       code = 4'b1100;
+
+      // A pinned run places the first rising edge after the epoch at its own phase, whatever the time of the
+      // epoch, by stretching the low phase of the cycle that would hold it. The traffic then meets the core
+      // clock and the timebase as in the run that the phases were taken from.
+      if (pinned && first < 0 && epoch_next >= 0 && longint'($time) + period > epoch_next + pin - quarter) begin
+        #(epoch_next + pin - quarter - longint'($time));
+        first = cycle;
+        first_rise = longint'($time) + quarter;
+      end
 
       // cell cycles count from the first rising edge after the epoch
       if (first < 0 && epoch >= 0 && longint'($time) + quarter >= epoch) begin

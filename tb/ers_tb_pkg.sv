@@ -24,6 +24,9 @@ package ers_tb_pkg;
   localparam int P_EPOCH_NS = 18;
   localparam int P_CORE_PS = 19;
   localparam int P_POWER_ON_PS = 20;
+  localparam int P_PINNED = 21;
+  localparam int P_PIN_PS = 22;
+  localparam int P_PIN_EDGE = 26;
 
   // cell flags
   localparam int CELL_BAD_CRC = 0;
