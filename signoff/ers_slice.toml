@@ -192,3 +192,39 @@ reason = "the receiver writes the start flag only with beat number 0 (ers_link_f
 module = "ers_handshake"
 text = ["default: core_next = CORE_IDLE;"]
 reason = "core_state_t has three codes; core_state is reset to CORE_IDLE and loaded only from core_next, which always holds a named code, so code 3 never occurs"
+
+# design faults of the review rows, each restored by its patch
+[[fault]]
+name = "rescue_wake_query_cycle"
+patch = "tests/faults/rescue_wake_query_cycle.patch"
+fails = "bench:run/test=burst"
+
+[[fault]]
+name = "walk_write_holds_port"
+patch = "tests/faults/walk_write_holds_port.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "cache_victim_taken_entry"
+patch = "tests/faults/cache_victim_taken_entry.patch"
+fails = "bench"
+
+[[fault]]
+name = "round_robin_three_bits"
+patch = "tests/faults/round_robin_three_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "restart_behind_due_now"
+patch = "tests/faults/restart_behind_due_now.patch"
+fails = "bench:run/test=duplicates"
+
+[[fault]]
+name = "ring_reset_clears_enable"
+patch = "tests/faults/ring_reset_clears_enable.patch"
+fails = "bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9"
+
+[[fault]]
+name = "fill_above_table_read"
+patch = "tests/faults/fill_above_table_read.patch"
+fails = "bench:run/test=macro"
