@@ -299,8 +299,8 @@ after that release, with which both pass at every epoch swept.
      - medium
      - The wake is taken in the rescue's decision cycle only, and an assertion checks that it comes there and
        matches the rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
-     - ``test=burst`` with ``+epoch_us=30`` to ``65`` (36 of 36 pass), run record *Rescue wake in test=burst
-       at other epochs*
+     - ``test=burst``, which keeps the phases of an epoch at 44 us, and with ``+epoch_us=30`` to ``65`` (36 of
+       36 pass), run record *Rescue wake in test=burst at other epochs*
      - covered
    * - T4
      - ``test=overrun`` at ``+epoch_us=79`` to ``130`` on the release RTL passed at 41 of 52 epochs. In the walked
@@ -310,7 +310,8 @@ after that release, with which both pass at every epoch swept.
      - medium
      - A walk write is not requested for the two cycles after a store insert in its bank, so the drainer takes
        the free cycles while it waits (RTL ``66f4b52``, 13 cells fewer in a synthesis of the wheel bank alone).
-     - ``test=overrun`` with ``+epoch_us=79`` to ``130`` (52 of 52 pass), run record *Walk writes that
+     - ``test=overrun``, which keeps the phases of an epoch at 87 us, and with ``+epoch_us=79`` to ``130``
+       (52 of 52 pass, before its walked phase went from 39 to 36 connections), run record *Walk writes that
        held the drainer off a bank's port*
      - covered
    * - U1
@@ -407,3 +408,67 @@ after that release, with which both pass at every epoch swept.
        well ahead of its due time.
      - ``test=macro``
      - covered
+
+Planted faults
+--------------
+
+A fault of a row is planted in the sign-off when its fix is a small change to the RTL and a testbench run of
+the slice or the receiver fails with the fault put back. Each fault is a patch in ``tests/faults`` that restores
+the RTL before the fix, and a ``[[fault]]`` of the slice's sign-off configuration names the testbench run
+that must fail. T3 and T4 passed every run at its own epoch, so ``test=burst`` and
+``test=overrun`` now keep the link and core clock phases of an epoch at which the sweep caught them (44 us and
+87 us), whatever the configuration before the epoch takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 25 35
+
+   * - row
+     - fault
+     - failing run
+     - error
+   * - T2
+     - ``cache_victim_taken_entry``
+     - ``test=macro``, ``test=overrun``
+     - cells skipped, and released up to 31 ns past their windows
+   * - T3
+     - ``rescue_wake_query_cycle``
+     - ``test=burst``
+     - conn 4 seq 9 5.7 ns past its window, seven cells late behind it
+   * - T4
+     - ``walk_write_holds_port``
+     - ``test=overrun``
+     - check 56, four late releases where none is allowed
+   * - U1
+     - ``round_robin_three_bits``
+     - ``test=duplicates``, ``test=macro``
+     - cells skipped, and released up to 244 ns past their windows (``test=macro``)
+   * - S1, M1
+     - ``restart_behind_due_now``
+     - ``test=duplicates``
+     - cells released twice
+   * - L4
+     - ``ring_reset_clears_enable``
+     - ``test=reconfig``
+     - 255 of 325 cells released, and numbers skipped
+   * - D7
+     - ``fill_above_table_read``
+     - ``test=macro``
+     - 1,491 of 1,500 cells released, and numbers skipped
+
+The other rows have no planted fault:
+
+- O1 to O5, L1 to L3, R1 to R6, S2 to S4, T1, D1, D3, D5 and D6: the fix changed the plan, the structure, the
+  specification or a configuration rule, not a line or two of the RTL.
+- B1, B4 and B5: the layout and timing checks cover them.
+- L5, S5 and S6: low severity, with no change to the RTL.
+- M2: with the due-time test of a restart beyond the window taken out, all twelve runs pass. The pipeline
+  model finds it, and no committed testbench run does.
+- G1: with the dropped decision taken out, all twelve runs pass. It showed only from random start states and
+  at other epochs, which the sign-off's runs do not use.
+- D2: lead counts that stop at 63 ns let all twelve runs pass, since the pick only finds such a cell not yet
+  due and tries again, and no run loads the near queue enough for the lost picks to show.
+- D4: with fixups ranked above drain reads all twelve runs pass, so no committed run catches it.
+- X1: with the core reset held off in RELEASE, the receiver's own testbench runs pass, since two-state
+  simulation starts the handshake from a known state. The four-state reset simulation found it on the routed
+  netlist, and was not run with the fault.
