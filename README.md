@@ -117,13 +117,15 @@ Open or not judged:
 - release 1.0 (`7ba09f4`) carries faults T3 and T4, which main fixes; main is not a release, though its
   `make signoff` and `signoff run --release` pass at both levels;
 - the later-epoch sweep is a recorded run, not part of the sign-off command's bench check, which runs each run
-  at its own epoch; the assertion added for T3 catches that fault at `test=burst`'s own epoch, while T4 is
-  caught only by the sweep; gate-level runs, coverage and mutants were not run at later epochs;
+  at its own epoch; `test=burst` and `test=overrun` now keep the clock phases of a failing epoch of the sweep,
+  so the bench check catches both faults, which the sign-off plants with five more
+  ([runs/bench_faults.rst](runs/bench_faults.rst)); gate-level runs, coverage and mutants were not run at later
+  epochs;
 - the reference model's refill order and its in-order timing after a release are narrower than the
   specification allows, and its windows hold the slice's orders by their margin of eight cycles
-  ([runs/bench_epoch_rescue_wake.rst](runs/bench_epoch_rescue_wake.rst)); check 56 of `test=overrun` rests on
-  a walk that starts 235 ns before its bin, and is stricter than the 36-cell walk bound for a later start
-  ([runs/bench_epoch_walk_write.rst](runs/bench_epoch_walk_write.rst));
+  ([runs/bench_epoch_rescue_wake.rst](runs/bench_epoch_rescue_wake.rst)); the walked phase of `test=overrun`
+  has 36 connections in step, within the 36-cell walk bound, so its check 56 (no late release) is the
+  specification's own ([runs/bench_faults.rst](runs/bench_faults.rst));
 - six mutants survive with a written reason and no test (three equivalent, one seen only with delays, one
   a latency that the specification bounds from above, one at the memories' pins only), listed in
   [runs/mutants.rst](runs/mutants.rst); the same six survive on main;
