@@ -1296,7 +1296,7 @@ def run_overrun():
     run.notes.append("window overrun of a 16-slot window, losses of up to 65,535 numbers")
     run.checkpoint(run.ring_clock_ns + 100.0)
 
-    # 39 connections in step at line rate, walked, with one bank's store, drain and playout at once
+    # connections in step at line rate, walked, with one bank's store, drain and playout at once
     in_step(run, walked, run.ring_clock_ns + 100.0, 20, WALKED_OFFSET)
     run.notes.append(f"{WALKED_CONNS} connections in step at line rate, 16-slot windows, offset {WALKED_OFFSET} ns, "
                      "walked")
