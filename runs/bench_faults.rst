@@ -99,6 +99,17 @@ windows (the latest 5.5 ns after the start of its window), so only check 56 catc
 unchanged 36-connection case fails on the release RTL at 79, 83, 87, 91 and 95 us (1 to 4 late releases) and
 passes on main at all 21 epochs from 78 to 98 us.
 
+The sign-off's own check, ``signoff run signoff/ers_slice.toml --only faults -j 2`` at ``950d2f9``, plants each
+fault in a copy of the project and passes all seven, each caught by the run that its entry names, in 9 min 43 s.
+The summary line and two of the items of its ``report.json``::
+
+   PASS  faults       7 of 7 items passed, 582 s
+   rescue_wake_query_cycle: caught by bench:run/test=burst: BENCH FAIL: 8 errors in run burst, ...
+   walk_write_holds_port: caught by bench:run/test=overrun: BENCH FAIL: 1 errors in run overrun, ...
+
+With ``--release`` the command refuses ``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``),
+and a whole release run on layouts was not made.
+
 Faults tried and not planted, since all twelve runs pass with them: a restart beyond the window without the
 due-time test (M2), no dropped decision (G1), lead counts that stop at 63 ns (D2), fixups ranked above drain reads
 (D4), and, in the receiver's own run of ``signoff/ers_link_rx.toml``, a core reset that leaves the handshake in
