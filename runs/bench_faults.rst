@@ -1,5 +1,5 @@
 Planted faults and testbench runs with pinned phases
-===================================================
+====================================================
 
 The sign-off plants each fault of the design that a design review row describes and whose fix was a small change
 of the RTL. A patch in ``tests/faults`` restores the RTL before the fix, and its ``[[fault]]`` in
