@@ -10,6 +10,7 @@ module ers_tb_link
   input  longint      probe_edge,
   output int          probe_launched,
   input  longint      epoch_after,
+  input  longint      epoch_next,
   output int          launched,
   output int          measured,
   output int          first_cycle,
@@ -28,6 +29,8 @@ module ers_tb_link
   int period;
   int quarter;
   int phase;
+  bit pinned;
+  int pin;
 
   // a cell after a reset starts at the rising edge that the testbench names once the reset has ended
   int probe_start;
@@ -71,6 +74,7 @@ module ers_tb_link
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
+    foreach (params[i]) params[i] = '0;
     $readmemh(case_file(name, "params.hex"), params);
     $readmemh(case_file(name, "cells.hex"), cells);
     for (int i = 0; i < int'(params[P_CELLS]); i++) begin
@@ -81,6 +85,8 @@ module ers_tb_link
     period = int'(params[P_LINK_PS + LINK]);
     phase = int'(params[P_LINK_PHASE_PS + LINK]);
     quarter = period / 4;
+    pinned = params[P_PINNED] != 0;
+    pin = int'(params[P_PIN_PS + LINK]);
   end
 
   // clock and data, each half beat centred on its edge
@@ -102,6 +108,15 @@ module ers_tb_link
     forever begin
       word = 64'd0;
       code = 4'b1100;
+
+      // A pinned run places the first rising edge after the epoch at its own phase, whatever the time of the
+      // epoch, by stretching the low phase of the cycle that would hold it. The traffic then meets the core
+      // clock and the timebase as in the run that the phases were taken from.
+      if (pinned && first < 0 && epoch_next >= 0 && longint'($time) + period > epoch_next + pin - quarter) begin
+        #(epoch_next + pin - quarter - longint'($time));
+        first = cycle;
+        first_rise = longint'($time) + quarter;
+      end
 
       // cell cycles count from the first rising edge after the epoch
       if (first < 0 && epoch >= 0 && longint'($time) + quarter >= epoch) begin
@@ -159,8 +174,10 @@ module ers_tb_link
       rx_clk = 1'b0;
       cycle++;
 
-      // idle cycles that end before the epoch can fall need no time step for their data either
-      while (first < 0 && epoch < 0 && (epoch_after < 0 || longint'($time) + period - 3 * quarter < epoch_after)) begin
+      // Idle cycles that end before the epoch can fall need no time step for their data either. They stop a cycle
+      // and a quarter early, so that a pinned first edge, which can come a quarter before epoch_after, is never
+      // inside a skipped cycle.
+      while (first < 0 && epoch < 0 && (epoch_after < 0 || longint'($time) + 2 * period - 2 * quarter < epoch_after)) begin
         #(period - 2 * quarter);
         rx_clk = 1'b1;
         #(2 * quarter);
