@@ -382,13 +382,10 @@ reason for every exception, are in the project's constraint files.
 Not signed off
 ==============
 
-Release 1.0 (commit ``7ba09f4``) ends SIGNOFF PASS at both levels in the sign-off command, in ``make signoff``
-and in ``signoff run --release``, on a rebuild from a clean checkout, and the project's own checks of that run
-are listed in its run record *Release 1.0*. It carries two faults of the design that later testbench runs found
-(late releases after a rescue, and a drain that falls behind under a walk, design review rows T3 and T4). Main
-fixes both, and ``make signoff`` on a clean checkout of ``dceb5b6``, repeated on one of ``1ce092c`` (same RTL and
-flow), ends SIGNOFF PASS at both levels with the project's own checks passing, as does ``signoff run --release``
-at both levels on those layouts. Nothing is on the
+Release 1.1 carries the RTL, constraints and flow of commit ``dceb5b6``, which fix the two faults of release
+1.0 (commit ``7ba09f4``) that later testbench runs found (late releases after a rescue, and a drain that falls
+behind under a walk, design review rows T3 and T4). Its sign-off plants those faults and five more of the design
+review, and fails if one comes back. The release run is listed in the run record *Releases*. Nothing is on the
 project's list of open items.
 
 The following are not checked by the sign-off command or are estimates:
@@ -406,97 +403,10 @@ The following are not checked by the sign-off command or are estimates:
 Figures of the present layouts
 ==============================
 
-These figures come from the routed layouts of release 1.0 (commit ``7ba09f4``, RTL ``1381e9f``) and change
-with every new layout. The run that gave each figure is named beside it. The layouts of main after release 1.0,
-which carry two fixes of the RTL, differ in the figures of the second table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 14 14 24
-
-   * - figure
-     - SS
-     - TT
-     - FF
-     - run
-   * - core clock insertion, latest sink of both levels
-     - 343.0 ps
-     -
-     - 220.6 ps
-     - clock tree check in the release run
-   * - core clock, earliest sink
-     - 307.9 ps
-     -
-     - 192.1 ps
-     - the same
-   * - core clock skew over both levels
-     - 35.1 ps
-     -
-     - 28.5 ps
-     - the same
-   * - core clock, mean arrival at the slice's port registers
-     - 325.4 ps
-     - 251.3 ps
-     - 209.7 ps
-     - sign-off command, run record *Release 1.0*
-   * - ring clock, mean arrival at the ring's port registers
-     - 139.8 ps
-     - 103.1 ps
-     - 82.5 ps
-     - the same
-   * - lane skew, 136 lanes
-     - -10.5 to +5.6 ps
-     -
-     - -8.7 to -1.1 ps
-     - lane check in the release run, lane table of the hand-off
-   * - least lane margin to ±35 ps
-     - 24.5 ps
-     -
-     -
-     - the same
-   * - rx_clk delay, pin to capture flip-flop
-     - 46.8 to 51.8 ps
-     -
-     - 26.8 to 31.4 ps
-     - the same
-   * - setup slack, ``func``
-     - +12.8 ps
-     - +103.8 ps
-     - +112.6 ps
-     - sign-off command on the slice, run record *Release 1.0*
-   * - hold slack, ``func`` and ``shift``
-     - +21.9 ps
-     - +14.2 ps
-     - +9.7 ps
-     - the same
-   * - static IR drop, top
-     -
-     - 1.80% VDD, 1.68% VSS
-     -
-     - sign-off command, at workload power, run record *Release 1.0*
-   * - static IR drop, receiver
-     -
-     - 0.22%
-     -
-     - sign-off command on the receiver, with ideal pins
-   * - power, workload
-     -
-     - 248.8 mW, memories 188.5 mW, 1.14 mW a receiver
-     -
-     - sign-off command, run record *Release 1.0*
-   * - scan chains 0 to 6, 7, 8
-     - 3,466, 3,464, 454 flip-flops
-     -
-     -
-     - scan shift check in the release run
-   * - receiver chains 9 + 3p, 10 + 3p, 11 + 3p
-     - 1,367 (inverted), 34, 135 (inverted)
-     -
-     -
-     - the same
-
-The layouts of commit ``dceb5b6``, built from a clean checkout by ``make signoff``, differ from those of release
-1.0 in these figures. The receiver's layout, the lane skew, the rx_clk delays and the scan chains are the same.
+These figures come from the routed layouts of the RTL and flow of commit ``dceb5b6`` (release 1.1), built from
+a clean checkout of ``1ce092c`` (the same RTL, constraints and flow) by ``make signoff``, and change with every
+new layout. The run that gave each figure is named beside it. The integration notes of commit ``7ba09f4`` give
+those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +421,7 @@ The layouts of commit ``dceb5b6``, built from a clean checkout by ``make signoff
      - 365.0 ps
      -
      - 234.5 ps
-     - clock tree check of ``make signoff`` at ``dceb5b6``
+     - clock tree check of ``make signoff``
    * - core clock, earliest sink
      - 321.1 ps
      -
@@ -526,17 +436,32 @@ The layouts of commit ``dceb5b6``, built from a clean checkout by ``make signoff
      - 341.4 ps
      - 263.3 ps
      - 218.8 ps
-     - sign-off command on the slice at ``dceb5b6``
+     - sign-off command on the slice
    * - ring clock, mean arrival at the ring's port registers
      - 142.8 ps
      - 110.3 ps
      - 91.5 ps
      - the same
+   * - lane skew, 136 lanes
+     - -10.5 to +5.6 ps
+     -
+     - -8.7 to -1.1 ps
+     - lane check of ``make signoff``, lane table of the hand-off
+   * - least lane margin to ±35 ps
+     - 24.5 ps
+     -
+     -
+     - the same
+   * - rx_clk delay, pin to capture flip-flop
+     - 46.8 to 51.8 ps
+     -
+     - 26.8 to 31.4 ps
+     - the same
    * - setup slack, ``func``
      - +14.9 ps
      - +103.8 ps
      - +112.7 ps
-     - the same
+     - sign-off command on the slice
    * - hold slack, ``func`` and ``shift``
      - +22.7 ps
      - +15.8 ps
@@ -547,8 +472,23 @@ The layouts of commit ``dceb5b6``, built from a clean checkout by ``make signoff
      - 1.60% VDD, 1.61% VSS
      -
      - the same, at workload power
+   * - static IR drop, receiver
+     -
+     - 0.22%
+     -
+     - sign-off command on the receiver, with ideal pins
    * - power, workload
      -
      - 247.6 mW, memories 188.5 mW, 1.14 mW a receiver
+     -
+     - sign-off command on the slice
+   * - scan chains 0 to 6, 7, 8
+     - 3,466, 3,464, 454 flip-flops
+     -
+     -
+     - scan shift check of ``make signoff``
+   * - receiver chains 9 + 3p, 10 + 3p, 11 + 3p
+     - 1,367 (inverted), 34, 135 (inverted)
+     -
      -
      - the same

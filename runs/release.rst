@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``7ba09f4``. It was cloned into an empty folder, with an empty ``build/``, and built
 and judged there with::
@@ -15,7 +18,7 @@ byte, as that of a build of commit ``7901399`` in another folder, and the receiv
 repeats exactly at eight threads.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +46,13 @@ nothing to compare in the release folder, at both levels, and is N/A there; it p
 checkout.
 
 Figures
--------
+~~~~~~~
 
-The README's targets table gives every figure beside its limit. The recorded figures are in
+The README of ``7ba09f4`` gives every figure beside its limit, and the table at the end of this record repeats them. The recorded figures are in
 ``runs/signoff.csv`` of commit ``7ba09f4``, the generated pin order in ``doc/pin_order.rst`` and the lane table in
 ``runs/lane_skew.tsv``, all from this run. On main after the release, ``runs/signoff.csv`` holds the figures that
 ``SIGNOFF_RECORD=1 make signoff`` recorded on the layouts of main's RTL (``dceb5b6``), whose slice figures differ
-(README, *Main after release 1.0*); the lane table is still that of this run, and main's lane range is the same.
+(section *Main after release 1.0* below); the lane table is still that of this run, and main's lane range is the same.
 
 Slice, func: setup +12.8 ps at SS and +112.6 ps at FF, hold +21.9 ps at SS and +9.7 ps at FF; shift setup
 +268.6 ps at SS. Receiver: setup +41.0 ps at SS, hold +9.9 ps at FF. Flat timing: setup +9.7 ps at SS, hold
@@ -60,7 +63,7 @@ receiver. Power 248.8 mW at TT (memories 188.5 mW). Synthesized cells 110,155 in
 lines and branches; mutants 29 of 30 and 16 of 20 (slice), 29 of 30 and 20 of 20 (receiver).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff THREADS=1 -j2`` then wrote the views from the same checkout's release layouts in 3 min 38 s: 25
 files in ``build/handoff/`` (for each level GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and the
@@ -68,7 +71,7 @@ SDC of ``func`` and ``shift``, then the pin order, the lane table and its report
 ``README.rst``), with every pin item of the floorplan check passing at both levels (0 failed).
 
 Faults found after the release
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sweep of the testbench runs over later epochs, made after these runs, found two faults of the design in
 release 1.0 that the bench check, which runs each run at its own epoch, does not show (design review rows T3 and
@@ -76,8 +79,109 @@ T4, run record *Testbench runs at later epochs*). They are fixed on main after t
 not changed.
 
 Not checked
------------
+~~~~~~~~~~~
 
 Glitches and clock-domain crossings in the equivalence proof, the inside of the memories (black boxes
 traced at their LEF pins), glitch power (activity from a run without delays), and the memories' power
 beyond what their Liberty states, as each report notes.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is rebuilt from its commit alone, in an empty folder with an empty ``build/``::
+
+   git clone REPOSITORY ers-1.0 && cd ers-1.0 && git checkout 7ba09f4
+   SIGNOFF_RECORD=1 make signoff THREADS=8
+   signoff run signoff/ers_link_rx.toml --release -j 6 --out build/release/ers_link_rx
+   signoff run signoff/ers_slice.toml --release -j 4 --out build/release/ers_slice
+
+The flow repeats exactly at eight threads, so the layouts and the figures above come back. The README of that
+commit gives the figures of release 1.0 beside the specification's limits. A clone of ``7ba09f4`` was checked
+again with the sign-off command of version 1.6d (``signoff run signoff/ers_slice.toml --only lock,design,bench``):
+design and bench pass, the twelve runs taking 52 s; its layouts were not rebuilt in that check.
+
+Main after release 1.0
+----------------------
+
+The testbench runs each run at one epoch, and so at one phase of the link clocks, the ring clock and the
+timebase against the core clock. Repeated at later epochs (``+epoch_us``), ``test=burst`` failed at 17 of 36
+epochs and ``test=overrun`` at 11 of 52 on the RTL of release 1.0, and both causes were faults of the design
+(run record *Testbench runs at later epochs*, design review T3 and T4):
+
+- a rescue also woke, in its query cycle, the entries of the connection decided before it, which lost three
+  slots and released a cell up to 5.7 ns after its window; the wake now comes in the decision cycle only,
+  with an assertion (RTL ``a6abd48``);
+- a bank's walk write waited in the single request register for a store-free link and held the descriptor
+  port off the drainer, whose lead fell to 2 ns, so one to five cells left up to 11.5 ns after their due
+  times; the walk write is no longer requested in the two cycles after a store insert (RTL ``66f4b52``).
+
+With both fixes (RTL of ``dceb5b6``) all 340 runs of the sweep pass. A clean checkout of ``dceb5b6`` was laid
+out again and judged by ``SIGNOFF_RECORD=1 make signoff THREADS=8``; its sign-off runs passed at both levels,
+and its folder was lost with its machine before its files were committed. The same command was then run on a
+clean checkout of ``1ce092c``, whose RTL, constraints, flow and checks are those of ``dceb5b6``, with the same
+sign-off figures (slack, cells, cell area and power). ``signoff run --release`` then ran on those layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on ``1ce092c``
+     - ers_link_rx
+     - ers_slice
+   * - ``make signoff``, sign-off command with ``--record``
+     - SIGNOFF PASS (25 passed)
+     - SIGNOFF PASS (28 passed)
+   * - ``make signoff``, project's own checks
+     - pass
+     - pass
+   * - ``signoff run --release``
+     - SIGNOFF PASS (26 passed, on release 1.0's identical receiver layout)
+     - SIGNOFF PASS (29 passed, record compared, 2 h 18 min at four jobs)
+
+Figures of release 1.0 and of main's run on ``1ce092c``, from the sign-off command (both modes, SS, TT and FF,
+extracted parasitics) and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``7ba09f4``)
+     - main (run on ``1ce092c``)
+   * - slice setup, func
+     - +12.8 ps SS, +103.8 ps TT, +112.6 ps FF
+     - +14.9 ps SS, +103.8 ps TT, +112.7 ps FF
+   * - slice setup, shift
+     - +268.6 ps SS, +473.3 ps FF
+     - +254.2 ps SS, +467.6 ps FF
+   * - slice hold, both modes
+     - +21.9 ps SS, +9.7 ps FF
+     - +22.7 ps SS, +7.7 ps FF
+   * - receiver setup and hold
+     - +41.0 ps SS, +106.6 ps FF; hold +25.6 ps SS, +9.9 ps FF
+     - the same
+   * - flat timing, func and shift
+     - setup +9.7 ps, hold +9.9 ps; shift setup +397.3 ps, hold +9.9 ps
+     - setup +12.3 ps, hold +9.5 ps; shift setup +425.1 ps, hold +10.3 ps
+   * - lanes, 136 at SS and FF
+     - -10.5 to +5.6 ps SS, -8.7 to -1.1 ps FF
+     - the same
+   * - core clock over both levels, SS
+     - 343.0 ps insertion, 35.1 ps skew
+     - 365.0 ps insertion, 43.9 ps skew
+   * - clock pin slew, TT
+     - slice 27.5 ps, receiver 36.9 ps
+     - slice 30.8 ps, receiver 36.9 ps
+   * - static IR drop at the top, VDD and VSS
+     - 1.80% and 1.68%
+     - 1.60% and 1.61%
+   * - SLVT share, slice
+     - 16.7%
+     - 16.1%
+   * - utilization, placed and routed
+     - 62.7% and 65.1%
+     - 62.5% and 64.7%
+   * - power, workload at TT
+     - 248.8 mW
+     - 247.6 mW
+   * - cells in the flow's synthesis
+     - 110,155
+     - 110,636
