@@ -137,5 +137,8 @@ Bench time
 The wall times come from runs at four jobs on a shared machine and vary by about 10%. The overrun run is shorter
 because three fewer connections are configured.
 
-Not run: gate-level runs, coverage and mutants with the changed cases, and the receiver's four-state reset
-simulation with X1's fault.
+With the testbench and cases of ``3d64d75``, ``signoff run signoff/ers_slice.toml --only coverage -j 3`` passes with
+99.89% of lines and 99.86% of branches (89 s), and ``--only mutants -j 4`` catches 29 of 30 and 16 of 20 (2,008
+s), with the same survivors 28, 101, 103, 105 and 109 as in the run record *Surviving mutants of the slice and the receiver*.
+
+Not run: gate-level runs with the changed cases, and the receiver's four-state reset simulation with X1's fault.
