@@ -1106,6 +1106,7 @@ def run_duplicates():
     # the expected cell still in flight when its successor falls due
     t = quiet_after(run, 100.0)
     late_ones = []
+    restarted = conns[0]
     for index in range(36):
         conn = conns[12 + index % 6]
         due = run.T(t) + 700
@@ -1113,6 +1114,20 @@ def run_duplicates():
         run.next_seq[conn] = seq + 2
         send_ending(run, index % 4, t, conn, due - 600, seq=seq + 1)
         late_ones.append((run.time_of(due) - 12.0 + 0.5 * index, (index + 1) % 4, conn, due - 601, seq))
+
+        # Meanwhile, on the link that is idle, a cell is released, a cell half the numbers away restarts the
+        # empty connection behind it, and a late copy of the first then lies beyond the new window. The copy is
+        # due already, so it must be dropped and must not restart the connection again.
+        t_free = t + 8.5
+        if index == 2:
+            first = send_ending(run, (index + 2) % 4, t_free, restarted, run.T(t_free) - 500)
+        elif index == 10:
+            seq = (first.seq + model.SEQ_MOD // 2 + 1) % model.SEQ_MOD
+            send_ending(run, (index + 2) % 4, t_free, restarted, run.T(t_free) - 540, seq=seq)
+            run.next_seq[restarted] = seq + 1
+        elif index == 18:
+            send_ending(run, (index + 2) % 4, t_free, restarted, first.timestamp, seq=first.seq, tag=first.tag,
+                        backwards=True)
         t += 17.0
     for t_late, link, conn, timestamp, seq in sorted(late_ones):
         send_ending(run, link, t_late, conn, timestamp, seq=seq, backwards=True)

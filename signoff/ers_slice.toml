@@ -228,3 +228,8 @@ fails = "bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9"
 name = "fill_above_table_read"
 patch = "tests/faults/fill_above_table_read.patch"
 fails = "bench:run/test=macro"
+
+[[fault]]
+name = "restart_beyond_due_passed"
+patch = "tests/faults/restart_beyond_due_passed.patch"
+fails = "bench:run/test=duplicates"
