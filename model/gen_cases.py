@@ -1020,20 +1020,10 @@ def unordered_sort(run, conns, first=28, second=19, count=31):
     run.notes.append(f"{count} near-queue entries, none of them in order, made eligible at once by a timebase step")
 
 
-def run_burst():
-    run = Run("burst", 2, timebase_start=0x3FFC00)
-    conns = list(range(32))
-    entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
-    run.startup(entries)
-    pin_links(run, 44)
-
-    # two bursts of 64 cells, each due within 1 ns, 100 ns apart
-    first = run.T(1500.0)
-    for due in (first, first + 100):
-        burst(run, conns + conns, due, lead=350.0)
-
-    # 31 entries of distinct due times and one tie wait in the near queue under a held timebase
-    t_hold = quiet_after(run, 200.0)
+def stepped_entries(run, conns, later=0.0):
+    """31 entries of distinct due times and one tie wait in the near queue under a held timebase, until a step
+    of 40 ns makes them eligible at once."""
+    t_hold = quiet_after(run, 200.0 + later)
     value = run.T(t_hold)
     value += (-value) % 16
     t_hold = run.time_of(value)
@@ -1047,6 +1037,21 @@ def run_burst():
     t_jump = t_hold + 200.0
     run.run_timebase(t_jump, value + 40)
     run.notes.append("32 near-queue entries made eligible at once by a timebase step of 40 ns")
+
+
+def run_burst():
+    run = Run("burst", 2, timebase_start=0x3FFC00)
+    conns = list(range(32))
+    entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
+    run.startup(entries)
+    pin_links(run, 44)
+
+    # two bursts of 64 cells, each due within 1 ns, 100 ns apart
+    first = run.T(1500.0)
+    for due in (first, first + 100):
+        burst(run, conns + conns, due, lead=350.0)
+
+    stepped_entries(run, conns)
 
     # a full near queue of waiting entries, whose expected cells arrive late, under a held timebase: five
     # connections of 8-slot windows each hold the 7 cells after their missing expected one
@@ -1069,6 +1074,11 @@ def run_burst():
     run.run_timebase(t_late + 100.0, value)
     run.notes.append("a full near queue of waiting entries released by the rescue")
     unordered_sort(run, conns)
+
+    # The step is made once more, 112 ns further on, at which the links' phases let a pick pass over an older
+    # entry still waiting for the timebase. The first step does not, and without the dropped decision the
+    # younger pick would be released first.
+    stepped_entries(run, conns, 112.0)
     return finish(run)
 
 

@@ -233,3 +233,8 @@ fails = "bench:run/test=macro"
 name = "restart_beyond_due_passed"
 patch = "tests/faults/restart_beyond_due_passed.patch"
 fails = "bench:run/test=duplicates"
+
+[[fault]]
+name = "pick_passes_waiting_entry"
+patch = "tests/faults/pick_passes_waiting_entry.patch"
+fails = "bench:run/test=burst"
