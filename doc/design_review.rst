@@ -270,7 +270,7 @@ after that release, with which both pass at every epoch swept.
      - A restart beyond the window requires due - T > 0 as well, and a cell beyond an empty window that fails
        it is dropped as beyond the window. A connection whose cells always arrive after their due time can then
        no longer restart.
-     - pipeline model with the wheel and reset, a testbench run of the trace
+     - pipeline model with the wheel and reset, ``test=duplicates`` (the trace on conn 100)
      - covered
    * - T1
      - Cells stored straight into a fine bin or a due-now list were pushed at the list head, so the drainer
@@ -330,7 +330,8 @@ after that release, with which both pass at every epoch swept.
      - medium
      - A core reset takes the handshake to REQUEST from every state, and REQUEST waits until the receive side
        reports its reset (RTL ``e0b1c05``).
-     - four-state reset simulation of both levels, ``test=reset_link``
+     - four-state reset simulation of the routed receiver (not run with the fault); the RTL's four-state run
+       and ``test=reset_link`` pass with it
      - covered
    * - G1
      - From random start states the connection table's power-up entries, many of them enabled, had the
@@ -347,7 +348,8 @@ after that release, with which both pass at every epoch swept.
        while the rescue's choice among equal due times and the refill order of a full near queue within 16 ns
        are free, and the reference model's variants take each choice.
      - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
-       ``+epoch_us=30`` to ``65`` (36 of 36 pass since T3); gate-level runs of ``test=burst``
+       ``+epoch_us=30`` to ``65`` (36 of 36 pass since T3); gate-level runs of ``test=burst``; the repeated
+       timebase step of ``test=burst`` fails without the dropped decision
      - covered
    * - D1
      - 80 connections in step with a store lead under 48 ns put 0.4 cells/ns into one bank's due-now list, which
@@ -363,8 +365,8 @@ after that release, with which both pass at every epoch swept.
        count, which then read 3 at a real lead of 19 ns and took about 12 picks that found it not yet due.
      - medium
      - Lead counts of 7 bits; the specification gives 79 ns for such a cell.
-     - ``test=macro``, ``test=burst``
-     - covered
+     - none committed; ``test=macro`` and ``test=burst`` pass with 6-bit counts
+     - not covered
    * - D3
      - A near-queue limit of 24 cells for reads of bin F+1 ignored the 10 cells that staging, hold registers and
        reads in flight can add, so bin F's cells could find the queue full of later ones.
@@ -379,8 +381,8 @@ after that release, with which both pass at every epoch swept.
      - medium
      - Drain reads rank above fixups; a fixup that finds no cycle stays queued and later stores are pushed at
        the head. The port table counts the cycles that stores and playouts take.
-     - the in-step phase of the directed run with tail appends
-     - covered
+     - none committed; the in-step phases of ``test=overrun`` pass with fixups ranked first
+     - not covered
    * - D5
      - The walk bounds did not follow: 39 cells took exactly the 13 fine periods of lead and left none for the
        drain and decision, stores go to the coarse wheel from an offset of about 240 ns rather than 480, and
@@ -443,6 +445,14 @@ that must fail. T3 and T4 passed every run at its own epoch, so ``test=burst`` a
      - ``round_robin_three_bits``
      - ``test=duplicates``, ``test=macro``
      - cells skipped, and released up to 244 ns past their windows (``test=macro``)
+   * - M2
+     - ``restart_beyond_due_passed``
+     - ``test=duplicates``
+     - the trace of the row, seq 9 of conn 100 released twice
+   * - G1
+     - ``pick_passes_waiting_entry``
+     - ``test=burst``
+     - a younger cell released ahead of an older one after the repeated timebase step
    * - S1, M1
      - ``restart_behind_due_now``
      - ``test=duplicates``
@@ -462,13 +472,14 @@ The other rows have no planted fault:
   specification or a configuration rule, not a line or two of the RTL.
 - B1, B4 and B5: the layout and timing checks cover them.
 - L5, S5 and S6: low severity, with no change to the RTL.
-- M2: with the due-time test of a restart beyond the window taken out, all twelve runs pass. The pipeline
-  model finds it, and no committed testbench run does.
-- G1: with the dropped decision taken out, all twelve runs pass. It showed only from random start states and
-  at other epochs, which the sign-off's runs do not use.
-- D2: lead counts that stop at 63 ns let all twelve runs pass, since the pick only finds such a cell not yet
-  due and tries again, and no run loads the near queue enough for the lost picks to show.
-- D4: with fixups ranked above drain reads all twelve runs pass, so no committed run catches it.
-- X1: with the core reset held off in RELEASE, the receiver's own testbench runs pass, since two-state
-  simulation starts the handshake from a known state. The four-state reset simulation found it on the routed
-  netlist, and was not run with the fault.
+- D2: lead counts that stop at 63 ns let all twelve runs pass. Only a cell that a walk sends to the due-now
+  list more than 63 ns ahead gets a short count, and by the RTL its false preference costs picks only while
+  entries that are due but not preferred wait beside it. No run arranges both, and no phase was tried for it.
+- D4: with fixups ranked above drain reads all twelve runs pass. In the fine-bin phase of ``test=overrun`` a
+  bank stores and plays out in different sequence periods. Added phases of 12 to 24 walked connections stored
+  straight into fine bins, at store leads from four sequence periods less 10 ns to four periods and 56 ns,
+  passed with the fault as well, so none was kept.
+- X1: with the core reset held off in RELEASE all twelve runs pass, and so does the receiver's four-state
+  reset simulation on RTL, where an unknown state reaches REQUEST through the default arm of the next-state
+  logic. In two states a reset in RELEASE only delays the handshake until the receive side is active. The
+  fault showed on the routed netlist, whose four-state run was not made with it.

@@ -110,10 +110,82 @@ The summary line and two of the items of its ``report.json``::
 With ``--release`` the command refuses ``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``),
 and a whole release run on layouts was not made.
 
-Faults tried and not planted, since all twelve runs pass with them: a restart beyond the window without the
-due-time test (M2), no dropped decision (G1), lead counts that stop at 63 ns (D2), fixups ranked above drain reads
-(D4), and, in the receiver's own run of ``signoff/ers_link_rx.toml``, a core reset that leaves the handshake in
-RELEASE (X1).
+Rows M2 and G1
+--------------
+
+Five rows whose fix was a small change of the RTL passed all twelve runs with the fault put back: M2, G1, D2, D4
+and X1. Directed traffic inside the existing runs now catches M2 and G1.
+
+``test=duplicates`` replays the trace of M2 on conn 100 while its phase of expected cells in flight runs, on the
+link that is idle between that phase's cells, so the run ends at the same time. Seq 9 is released, seq 0x800A
+(half the numbers away) restarts the empty connection behind it, and a copy of seq 9 then arrives 172 ns after
+its due time, beyond the new window. The reference model drops it as beyond the window (check 9, ``drop_beyond``,
+goes from 1 to 2 and check 12, ``restart``, from 0 to 1). Without the due-time test the copy restarts the
+connection and leaves again::
+
+   BENCH ERROR 13009168 ps: conn 100 seq 9 released twice
+   BENCH ERROR 19141200 ps: check 11 (tests/cases/duplicates/checks.txt) at checkpoint 0: 32794, expected 18 to 36
+
+For G1 the 32 entries that a 40-ns timebase step makes eligible in ``test=burst`` were tried at the pinned phases
+of every epoch from 30 to 65 us. Without the dropped decision the run failed at 16 of the 36 (31, 32, 34, 37, 39,
+42, 45, 48, 50, 53, 55, 56, 58, 61 and 64 us), but not at 44 us, and T3's fault passed at every one of them that
+was tried (31, 34, 37, 39, 42 and 45). The pin stays at 44 us, and the section is repeated once after the rest of
+the run, ``later`` ns after the traffic before it has left. Of ``later`` = 0 to 240 in steps of 16, the fault
+failed at 112, 128 and 240, and 112 was kept. The run is 512 ns longer, and its cases before the added section
+are unchanged::
+
+   BENCH ERROR 20588956 ps: conn 14 seq 13 (due 4195889) released after a younger cell (due 4195890)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - fault
+     - row
+     - failing run
+     - first error
+   * - ``restart_beyond_due_passed``
+     - M2
+     - ``test=duplicates``
+     - ``conn 100 seq 9 released twice`` (6 errors)
+   * - ``pick_passes_waiting_entry``
+     - G1
+     - ``test=burst``
+     - ``conn 14 seq 13 (due 4195889) released after a younger cell (due 4195890)``
+
+Main passes all twelve runs with the new cases (``signoff run signoff/ers_slice.toml --only design,bench -j 4`` at
+``2c710cc``). The sign-off's check of the planted faults, ``signoff run signoff/ers_slice.toml --only faults -j 3``
+at the same commit, passes all nine in 404 s::
+
+   PASS  faults       9 of 9 items passed, 404 s
+   restart_beyond_due_passed: caught by bench:run/test=duplicates: BENCH FAIL: 6 errors in run duplicates, ...
+   pick_passes_waiting_entry: caught by bench:run/test=burst: BENCH FAIL: 1 errors in run burst, ...
+   rescue_wake_query_cycle: caught by bench:run/test=burst: BENCH FAIL: 1 errors in run burst, ...
+
+T3's fault now gives one error in ``test=burst`` (``conn 4 seq 9 released at 2595631 ps, after the latest allowed
+2591296 ps``), as it does on the cases of ``c1863d9``, whose reference windows are those of the specification.
+
+Rows without a fault
+--------------------
+
+D2, D4 and X1 still pass every committed run with the fault put back, and the design review now says so in the
+rows' column of what covers them.
+
+With lead counts of 6 bits only a cell that a walk sends to the due-now list more than 63 ns ahead is offered
+early, and by the RTL it costs picks only while entries that are due but not preferred wait beside it. No phase
+was tried for it.
+
+With fixups ranked above drain reads, the scheduler probe (``tb/probe/ers_bank_probe.sv``, bank 1) gives the
+same least drain lead of 26 ns in the fine-bin phase of ``test=overrun`` as main, since there a bank stores and
+plays out in different sequence periods. Phases added after it, of 12 to 24 of the walked connections stored
+straight into fine bins at store leads of four sequence periods less 10 ns up to four periods and 56 ns (16 to
+24 periods each), passed with the fault, and the least lead of bank 1 moved from 28 to 24 ns with 18
+connections. None was kept.
+
+The receiver's fault (a core reset held off in RELEASE) passes all twelve runs and the receiver's four-state
+reset simulation on RTL (the RTL half of ``make xprop-ers_link_rx`` with the faulty ``ers_link_reset.sv``,
+``XPROP PASS``), since an unknown state reaches REQUEST through the default arm of the next-state logic. The
+routed netlist's four-state run, which found it, was not made with the fault.
 
 Bench time
 ----------
@@ -137,5 +209,12 @@ Bench time
 The wall times come from runs at four jobs on a shared machine and vary by about 10%. The overrun run is shorter
 because three fewer connections are configured.
 
-Not run: gate-level runs, coverage and mutants with the changed cases, and the receiver's four-state reset
-simulation with X1's fault.
+The trace of M2 adds no simulated time to ``test=duplicates`` (it ends at 19.14 us before and after), and the
+repeated step of G1 adds 510 ns to ``test=burst`` (21.79 to 22.30 us), about 0.09 s at the usual 0.17 s per
+simulated microsecond. The bench check of ``2c710cc`` reported 50 s for the twelve runs at four jobs, against 45 s
+for ``c1863d9`` in the same hour, at a load average of 9 to 15 on the machine, so neither figure is the quiet
+machine's. Three serial runs of each case on one binary gave 2.8 to 4.0 s for the old ``test=burst`` and 2.7 to
+3.4 s for the new, within the noise.
+
+Not run: gate-level runs, coverage and mutants with the changed cases, and the four-state reset simulation of
+the routed receiver with X1's fault.
