@@ -481,5 +481,7 @@ The other rows have no planted fault:
   passed with the fault as well, so none was kept.
 - X1: with the core reset held off in RELEASE all twelve runs pass, and so does the receiver's four-state
   reset simulation on RTL, where an unknown state reaches REQUEST through the default arm of the next-state
-  logic. In two states a reset in RELEASE only delays the handshake until the receive side is active. The
-  fault showed on the routed netlist, whose four-state run was not made with it.
+  logic. In two states a reset in RELEASE only delays the request until the receive side reports that it has
+  left its reset, and by the handshake's timing a core reset of at least 20 ns still reaches CONFIRM before it
+  ends, so the first beat after it is taken at the same edge. The fault showed on the routed netlist, whose
+  four-state run was not made with it.

@@ -184,8 +184,11 @@ connections. None was kept.
 
 The receiver's fault (a core reset held off in RELEASE) passes all twelve runs and the receiver's four-state
 reset simulation on RTL (the RTL half of ``make xprop-ers_link_rx`` with the faulty ``ers_link_reset.sv``,
-``XPROP PASS``), since an unknown state reaches REQUEST through the default arm of the next-state logic. The
-routed netlist's four-state run, which found it, was not made with the fault.
+``XPROP PASS``), since an unknown state reaches REQUEST through the default arm of the next-state logic. In two states the
+fault only delays the request until the receive side reports that it has left its reset, and a core reset of the
+minimum 20 ns still reaches CONFIRM before it ends, so the testbench's first-beat cells cannot tell the two apart.
+That follows from the handshake's timing and was not run. The routed netlist's four-state run, which found the
+row, was not made with the fault.
 
 Bench time
 ----------
