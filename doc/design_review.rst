@@ -474,7 +474,8 @@ The other rows have no planted fault:
 - L5, S5 and S6: low severity, with no change to the RTL.
 - D2: lead counts that stop at 63 ns let all twelve runs pass. Only a cell that a walk sends to the due-now
   list more than 63 ns ahead gets a short count, and by the RTL its false preference costs picks only while
-  entries that are due but not preferred wait beside it. No run arranges both, and no phase was tried for it.
+  entries that are due but not preferred wait beside it. No run arranges both, and ``test=burst`` and
+  ``test=overrun`` pass with the fault at every pinned epoch tried.
 - D4: with fixups ranked above drain reads all twelve runs pass. In the fine-bin phase of ``test=overrun`` a
   bank stores and plays out in different sequence periods. Added phases of 12 to 24 walked connections stored
   straight into fine bins, at store leads from four sequence periods less 10 ns to four periods and 56 ns,

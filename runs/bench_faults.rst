@@ -173,14 +173,16 @@ rows' column of what covers them.
 
 With lead counts of 6 bits only a cell that a walk sends to the due-now list more than 63 ns ahead is offered
 early, and by the RTL it costs picks only while entries that are due but not preferred wait beside it. No phase
-was tried for it.
+was written for it. With the fault, ``test=burst`` pinned at each epoch from 30 to 65 us and ``test=overrun``
+pinned at every even epoch from 76 to 98 us all pass.
 
 With fixups ranked above drain reads, the scheduler probe (``tb/probe/ers_bank_probe.sv``, bank 1) gives the
 same least drain lead of 26 ns in the fine-bin phase of ``test=overrun`` as main, since there a bank stores and
 plays out in different sequence periods. Phases added after it, of 12 to 24 of the walked connections stored
 straight into fine bins at store leads of four sequence periods less 10 ns up to four periods and 56 ns (16 to
 24 periods each), passed with the fault, and the least lead of bank 1 moved from 28 to 24 ns with 18
-connections. None was kept.
+connections. None was kept. ``test=overrun`` pinned at every even epoch from 76 to 98 us passes with the fault as
+well.
 
 The receiver's fault (a core reset held off in RELEASE) passes all twelve runs and the receiver's four-state
 reset simulation on RTL (the RTL half of ``make xprop-ers_link_rx`` with the faulty ``ers_link_reset.sv``,
