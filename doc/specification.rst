@@ -742,7 +742,7 @@ Near queue and pick
 -------------------
 
 The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, plane, the
-connection's cache index, an in-order bit and a 6-bit count of the nanoseconds to its due time. Two staging
+connection's cache index, an in-order bit and a 7-bit count of the nanoseconds to its due time. Two staging
 registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
 cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
 acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
