@@ -43,9 +43,13 @@ checks; the last column names the check. The release run of 1.1 is recorded in
 ## Status
 
 Closed: every target above, with nothing on the pending list (`signoff/pending`). The two faults of the design
-found after release 1.0 (design review T3 and T4) are fixed, and with the other faults of the review whose fix
-is a small RTL change they are planted faults of the sign-off, so that `signoff run --release` fails if one
-comes back.
+found after release 1.0 (design review T3 and T4) are fixed. They and seven more faults of the review (T2, U1,
+S1/M1, M2, L4, D7, G1) are planted faults of the sign-off: each patch in `tests/faults` puts one back, and the
+testbench run that its entry in `signoff/ers_slice.toml` names must then fail
+([runs/bench_faults.rst](runs/bench_faults.rst)). `test=burst` and `test=overrun` keep the clock phases of
+epochs at which the release 1.0 RTL failed, however long their configuration takes. The reference model's
+windows are the specification's (the bench record [runs/bench_bounds.rst](runs/bench_bounds.rst) says which are
+exact), and the first beat that a link takes after a reset is stated and tested in its first cycle.
 
 Open:
 
@@ -53,7 +57,14 @@ Open:
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   section *Load on one bank*);
 - power and IR drop are estimates, since the memories have typical views and stated power only;
-- the mutants that survive, each with its reason, are listed in [runs/mutants.rst](runs/mutants.rst).
+- the mutants that survive, each with its reason, are listed in [runs/mutants.rst](runs/mutants.rst);
+- three review rows whose fix was a small RTL change have no planted fault, since every committed run passes
+  with the fault put back: D2 (lead counts of 6 bits), D4 (fixups ranked above drain reads) and X1 (a core
+  reset that leaves the link reset handshake in RELEASE, seen only in the four-state run of the routed
+  receiver); the design review, section *Planted faults*, gives the reasons;
+- which cells completed shortly before a link reset may be lost depends on the reference model's sampled
+  variants rather than on a stated bound ([runs/mutants.rst](runs/mutants.rst));
+- the refill orders of a full near queue are sampled by the model's variants, not enumerated.
 
 Release 1.0 (`7ba09f4`) carries faults T3 and T4; its figures and how to rebuild it are in
 [runs/release.rst](runs/release.rst).
