@@ -179,3 +179,8 @@ rescue that costs three slots, 1.0 and 1.7 ns on these cells, now lies within th
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on main's RTL with the new cases passes 12 of 12
 runs, and ``python3 -m pytest -q model`` passes 27 tests. The same binary passes test=burst at ``+epoch_us=31``,
 44, 52 and 57, test=overrun at 83, 87, 99 and 107 and test=macro at 40. No full sweep of the epochs was run.
+
+The cases of release 1.1 (``15fccda``) put 36 connections in step into the walked phase of test=overrun in place
+of 39 (run record *Planted faults and testbench runs with pinned phases*), so no bank holds more than 36 cells
+of one coarse bin, no walked cell may be late, and the model writes check 56 as 0 to 0 again, the
+specification's own bound. The bench check of ``15fccda`` passes all twelve runs with these cases.

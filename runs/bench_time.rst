@@ -227,7 +227,70 @@ Not done
   twelve runs (about 3%), but the interface's read takes both data registers, and the high word was kept.
 - The ring work after the epoch keeps its pacing (``WRITE_NS``, ``READ_NS``, ``TABLE_SET_NS``,
   ``CHECKPOINT_NS``). Streaming it would save an estimated 7 us of the runs' ends, and needs new cases.
-- Coverage, mutants and gate-level runs were not repeated with the earlier epochs. The mutants caught at main
-  may be caught by other runs or not at all, since each run now starts its traffic at another phase.
+- Coverage, mutants and gate-level runs were not repeated with these changes alone; section *Release 1.1* gives
+  coverage and mutants of the merged cases, and the release run the gate-level runs.
 - ``make model`` builds the Murphi model only (and fails here, where rumur is missing); the cases come from
   ``python3 model/gen_cases.py``.
+
+Release 1.1
+-----------
+
+The merged cases of release 1.1 (``15fccda``) add the pinned phases of test=burst and test=overrun, the
+overrun run's 36 walked connections in place of 39, the traces of planted faults M2 and G1 and the probes of the
+first beat after each reset (run record *Planted faults and testbench runs with pinned phases*). The epoch stays
+on the 100 ns grid, since test=burst now pins its phases. Mutant 6, which the 100 ns grid let survive in the
+burst run before it was pinned, is caught with the merged cases (below). ``signoff run signoff/ers_slice.toml
+--only design,bench -j 3`` on ``15fccda``, at a load average of about 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - s
+     - end, us
+   * - workload
+     - 1.3
+     - 13
+   * - burst
+     - 2.3
+     - 22
+   * - duplicates
+     - 2.1
+     - 19
+   * - late
+     - 2.2
+     - 21
+   * - macro
+     - 2.9
+     - 27
+   * - overrun
+     - 6.1
+     - 59
+   * - span
+     - 1.4
+     - 13
+   * - reconfig
+     - 2.2
+     - 21
+   * - reset_link
+     - 2.0
+     - 19
+   * - reset_core
+     - 1.7
+     - 14
+   * - reset_all
+     - 1.2
+     - 11
+   * - errors
+     - 2.5
+     - 25
+   * - all
+     - 27.9
+     - 264
+
+The same commit's function checks, as CI runs them (``--only design,bench,coverage,mutants``, the slice at five
+jobs and the receiver at two, beside the release run's layout flow and receiver sign-off), took 19 min 28 s for
+the slice (mutants 1,166 s) and 8 min 31 s for the receiver. Slice: coverage 99.89% of lines and 99.86% of
+branches, mutants 29 of 30 and 16 of 20 with survivors 28, 101, 103, 105 and 109. Receiver: coverage 100% and
+100%, mutants 30 of 30 and 20 of 20.
+
