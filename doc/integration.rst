@@ -403,9 +403,8 @@ The following are not checked by the sign-off command or are estimates:
 Figures of the present layouts
 ==============================
 
-These figures come from the routed layouts of the RTL and flow of commit ``dceb5b6`` (release 1.1), built from
-a clean checkout of ``1ce092c`` (the same RTL, constraints and flow) by ``make signoff``, and change with every
-new layout. The run that gave each figure is named beside it. The integration notes of commit ``7ba09f4`` give
+These figures come from the routed layouts of release 1.1 (commit ``15fccda``, RTL and flow of ``dceb5b6``),
+built from a clean checkout by ``make signoff`` in its release run, and change with every new layout. The run that gave each figure is named beside it. The integration notes of commit ``7ba09f4`` give
 those of release 1.0.
 
 .. list-table::
@@ -474,12 +473,12 @@ those of release 1.0.
      - the same, at workload power
    * - static IR drop, receiver
      -
-     - 0.22%
+     - 0.20% VDD, 0.23% VSS
      -
      - sign-off command on the receiver, with ideal pins
    * - power, workload
      -
-     - 247.6 mW, memories 188.5 mW, 1.14 mW a receiver
+     - 249.4 mW, 1.26 mW a receiver
      -
      - sign-off command on the slice
    * - scan chains 0 to 6, 7, 8

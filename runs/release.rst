@@ -185,3 +185,98 @@ extracted parasitics) and the project's own checks:
    * - cells in the flow's synthesis
      - 110,155
      - 110,636
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``15fccda``. Its RTL, constraints and flow are those of ``dceb5b6``, which fix faults T3
+and T4 of release 1.0. Its testbench keeps the clock phases of epochs at which the release 1.0 RTL failed
+(``test=burst`` and ``test=overrun``), its reference model gives the specification's windows, its bench tests the
+first beat after each reset, and its sign-off plants nine faults of the design review (run records *Planted
+faults and testbench runs with pinned phases*, *Testbench run time* and *Testbench bounds of the rescue, the refill, the CRC count, the window size code and the release windows*). It was cloned into
+an empty folder, with ``build/`` a link to an empty folder, and built and judged there with::
+
+   SIGNOFF_RECORD=1 make signoff THREADS=8
+   signoff run signoff/ers_link_rx.toml --release -j 4 --out build/release/ers_link_rx
+   signoff run signoff/ers_slice.toml --release -j 3 --out build/release/ers_slice
+
+The release runs were started while ``make signoff`` still ran, the receiver's after the receiver's sign-off step
+and the slice's an hour into the slice's, so that all fit in one working session; the slice's at three jobs, so
+that both fit in memory. ``make signoff`` took 160 minutes: the flow built both levels in about 10 minutes, the
+receiver's sign-off took 10 and the slice's 2 hours, and the project's own checks the rest. The routed DEFs of
+both levels are the same, byte for byte, as those of the run on ``1ce092c``, and so is the layout picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ers_link_rx
+     - ers_slice
+   * - ``make signoff``, sign-off command with ``--record``
+     - SIGNOFF PASS (26 passed, lock compared)
+     - SIGNOFF PASS (30 passed, lock compared, nine planted faults caught)
+   * - ``make signoff``, project's own checks
+     - pass
+     - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
+   * - ``signoff run --release``
+     - SIGNOFF PASS (27 passed, lock and record compared, 9 min 50 s at four jobs)
+     - @@SLICE_RELEASE@@
+
+The faults check of the slice in ``make signoff`` planted each fault of ``signoff/ers_slice.toml`` in a copy of the
+project and ran the bench there (362 s); every fault failed the run that its entry names, and all twelve runs
+pass without one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - review row
+     - failing run
+     - errors
+   * - ``rescue_wake_query_cycle``
+     - T3
+     - ``test=burst``
+     - 1 error
+   * - ``walk_write_holds_port``
+     - T4
+     - ``test=overrun``
+     - 1 error (check 56)
+   * - ``cache_victim_taken_entry``
+     - T2
+     - ``test=macro``
+     - 187 errors
+   * - ``round_robin_three_bits``
+     - U1
+     - ``test=macro``
+     - 17 errors
+   * - ``restart_behind_due_now``
+     - S1, M1
+     - ``test=duplicates``
+     - 14 errors
+   * - ``restart_beyond_due_passed``
+     - M2
+     - ``test=duplicates``
+     - 6 errors
+   * - ``ring_reset_clears_enable``
+     - L4
+     - ``test=reconfig``
+     - 88 errors
+   * - ``fill_above_table_read``
+     - D7
+     - ``test=macro``
+     - 20 errors
+   * - ``pick_passes_waiting_entry``
+     - G1
+     - ``test=burst``
+     - 1 error
+
+Figures
+~~~~~~~
+
+The README's targets table gives every figure of the release beside its limit. The slack, clock, lane, cell and
+area figures equal those of the run on ``1ce092c`` (section *Main after release 1.0*); the power of the workload
+run moved with the new testbench, to 249.4 mW at the slice (247.6 before) and 1.26 mW a receiver (1.14), and the
+static IR drop to 1.60% on VDD and 1.61% on VSS at the top and 0.23% in the receiver. ``runs/signoff.csv``,
+``runs/lane_skew.tsv`` and the layout picture are from this run. Coverage is 99.89% of lines and 99.86% of
+branches at the slice and 100% at the receiver, and the mutants 29 of 30 and 16 of 20 at the slice (survivors
+28, 101, 103, 105 and 109) and 30 of 30 and 20 of 20 at the receiver.

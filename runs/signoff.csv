@@ -9,7 +9,7 @@ ers_link_rx,exceptions,12
 ers_link_rx,hold_slack_ns,0.009943
 ers_link_rx,max_delays_ns,0.66667
 ers_link_rx,period_ns,0.66667
-ers_link_rx,power_mw,1.1441
+ers_link_rx,power_mw,1.25693
 ers_link_rx,setup_slack_ns,0.040971
 ers_link_rx,synth_cells,3089
 ers_link_rx,timed_endpoints,6332
@@ -24,7 +24,7 @@ ers_slice,exceptions,13
 ers_slice,hold_slack_ns,0.007713
 ers_slice,max_delays_ns,0.66667
 ers_slice,period_ns,0.66667
-ers_slice,power_mw,247.646
+ers_slice,power_mw,249.387
 ers_slice,setup_slack_ns,0.01493
 ers_slice,synth_cells,110636
 ers_slice,timed_endpoints,120017

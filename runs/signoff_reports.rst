@@ -154,3 +154,66 @@ recording run wrote::
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ers_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.1
+-----------
+
+Excerpts of the release run of commit ``15fccda`` (run record *Releases*, section *Release 1.1*). The slice's
+sign-off step of ``SIGNOFF_RECORD=1 make signoff``, verdict and checks::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  structure    6 of 6 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 172 s
+    PASS  crossings    8 of 8 items passed, 393 s
+    PASS  lvs          7 of 7 items passed, 870 s
+    PASS  equiv        6 of 6 items passed, 1162 s
+    PASS  coverage     6 of 6 items passed, 1419 s
+    PASS  rtl          6 of 6 items passed, 1828 s
+    PASS  macros       15 of 15 items passed, 1936 s
+    PASS  bench        20 of 20 items passed, 1937 s
+    PASS  electrical   13 of 13 items passed, 2253 s
+    PASS  parasitics   3 of 3 items passed, 2257 s
+    PASS  slack        36 of 36 items passed, 2262 s
+    PASS  corners      11 of 11 items passed, 2264 s
+    PASS  power        8 of 8 items passed, 2863 s
+    PASS  exceptions   3 of 3 items passed, 3900 s
+    PASS  clocks       16 of 16 items passed, 3901 s
+    PASS  constrained  19 of 19 items passed, 3901 s
+    PASS  sdc          27 of 27 items passed, 3902 s
+    PASS  ir           2 of 2 items passed, 3954 s
+    PASS  routing      6 of 6 items passed, 4881 s
+    PASS  gatesim      24 of 24 items passed, 5013 s
+    PASS  drc          3 of 3 items passed, 6646 s
+    PASS  mutants      2 of 2 items passed, 6970 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 362 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ers_slice: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its faults check, each planted fault and the run that caught it (``report.json``, the log paths cut)::
+
+    rescue_wake_query_cycle: caught by bench:run/test=burst: BENCH FAIL: 1 errors in run burst
+    walk_write_holds_port: caught by bench:run/test=overrun: BENCH FAIL: 1 errors in run overrun
+    cache_victim_taken_entry: caught by bench:run/test=macro: BENCH FAIL: 187 errors in run macro
+    round_robin_three_bits: caught by bench:run/test=macro: BENCH FAIL: 17 errors in run macro
+    ring_reset_clears_enable: caught by bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9: BENCH FAIL: 88 errors in run reconfig
+    fill_above_table_read: caught by bench:run/test=macro: BENCH FAIL: 20 errors in run macro
+    restart_behind_due_now: caught by bench:run/test=duplicates: BENCH FAIL: 14 errors in run duplicates
+    restart_beyond_due_passed: caught by bench:run/test=duplicates: BENCH FAIL: 6 errors in run duplicates
+    pick_passes_waiting_entry: caught by bench:run/test=burst: BENCH FAIL: 1 errors in run burst
+
+The last lines of the receiver's release run::
+
+    PASS  mutants      2 of 2 items passed, 588 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ers_link_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

@@ -13,11 +13,10 @@ and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
 ## Targets
 
-The figures are those of release 1.1, whose RTL, constraints and flow are those of commit `dceb5b6`. They come
-from `SIGNOFF_RECORD=1 make signoff THREADS=8` on a clean checkout of `1ce092c` (the same RTL, constraints and
-flow), which ran the sign-off command (both modes, SS, TT and FF, extracted parasitics) and the project's own
-checks; the last column names the check. The release run of 1.1 is recorded in
-[runs/release.rst](runs/release.rst).
+The figures are those of release 1.1 (commit `15fccda`), from its release run: `SIGNOFF_RECORD=1 make signoff
+THREADS=8` on a clean checkout with an empty `build/`, which ran the sign-off command at both levels (both modes,
+SS, TT and FF, extracted parasitics) and the project's own checks, then `signoff run --release` at each level
+([runs/release.rst](runs/release.rst), section *Release 1.1*). The last column names the check.
 
 | target | specification | release 1.1 | run | state |
 | --- | --- | --- | --- | --- |
@@ -27,18 +26,19 @@ checks; the last column names the check. The release run of 1.1 is recorded in
 | per-lane skew, 136 lanes, pin to capture flop | within ±35 ps at SS and FF | -10.5 to +5.6 ps at SS, -8.7 to -1.1 ps at FF ([runs/lane_skew.tsv](runs/lane_skew.tsv)) | `make sta-checks` | met |
 | core clock insertion and skew over both levels | at most 380 ps and 60 ps at SS | 365.0 ps and 43.9 ps over 28,290 registers and memory pins | `make sta-checks` | met |
 | clock pin slew | at most 60 ps at TT | slice 30.8 ps, receiver 36.9 ps | `make sta-checks` | met |
-| static IR drop (TT, workload power) | 2.5% at the top, 0.5% in the partition | slice 1.60% on VDD and 1.61% on VSS; receiver 0.22% | sign-off command, ir | met (estimate: typical memory views) |
+| static IR drop (TT, workload power) | 2.5% at the top, 0.5% in the partition | slice 1.60% on VDD and 1.61% on VSS; receiver 0.20% on VDD and 0.23% on VSS | sign-off command, ir | met (estimate: typical memory views) |
 | DRC, LVS, routing | no marker, no open or short | 0 router violations; DRC and LVS pass at both levels | sign-off command | met |
 | SLVT share | at most 28% of cells | slice 16.1%, receiver 0.7% (14.6% flat) | `make sta-checks` | met |
 | outline | die 382.32 x 239.76 um (91,665 um2, at most 91,666) | 62.5% placed and 64.7% routed | sign-off command, placement | met |
 | playout and link throughput | at most 2.0 core and 10.0 rx_clk cycles per cell | 2.000 and 10.000 | sign-off command, bench (workload) | met |
-| testbench, 12 runs | all pass | 12 of 12 at both levels, on RTL and on the synthesized and routed netlists from three random starts and all ones | sign-off command, bench and gatesim | met |
-| coverage | 90% of lines and branches | slice 99.9% and 99.9%, receiver 100% and 100% | sign-off command, coverage | met |
-| mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of 20 | sign-off command, mutants | met |
+| testbench, 12 runs | all pass | 12 of 12 at both levels, on RTL and on the synthesized and routed netlists from three random starts and all ones; 27.9 s for the twelve runs ([runs/bench_time.rst](runs/bench_time.rst)) | sign-off command, bench and gatesim | met |
+| coverage | 90% of lines and branches | slice 99.89% and 99.86%, receiver 100% and 100% | sign-off command, coverage | met |
+| mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 30 of 30 and 20 of 20 | sign-off command, mutants | met |
+| planted faults | each caught by the run its entry names | 9 of 9 at the slice | sign-off command, faults | met |
 | equivalence, routed netlists to RTL | proved | both levels proved | `make equivalence-LEVEL` | met |
 | scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice (34,324 flops) and 3 of the receiver (1,536); no unknown output after reset | `make scan-shift-LEVEL`, `make xprop-LEVEL` | met |
 | standard cells | estimate corrected to the synthesized count | 110,636 in the flow's synthesis; breakdown by unit in [doc/size.rst](doc/size.rst) | sign-off command, size | closed (specification, section *Size*) |
-| power (workload, TT) | reported | slice 247.6 mW (memories 188.5 mW), receiver 1.14 mW | sign-off command, power | estimate |
+| power (workload, TT) | reported | slice 249.4 mW, receiver 1.26 mW | sign-off command, power | estimate |
 
 ## Status
 
