@@ -220,7 +220,7 @@ both levels are the same, byte for byte, as those of the run on ``1ce092c``, and
      - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
    * - ``signoff run --release``
      - SIGNOFF PASS (27 passed, lock and record compared, 9 min 50 s at four jobs)
-     - @@SLICE_RELEASE@@
+     - running when this record was written
 
 The faults check of the slice in ``make signoff`` planted each fault of ``signoff/ers_slice.toml`` in a copy of the
 project and ran the bench there (362 s); every fault failed the run that its entry names, and all twelve runs
