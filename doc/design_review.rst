@@ -12,9 +12,9 @@ flight a bank, *Load on one bank* in the specification) was reviewed in the same
 D1 to D6, and its first testbench run found D7. Each row names the testbench runs (``test=NAME``), run records or layout checks that cover it, and it is
 open until every one of them passes. The protocol models check the rules of O1, O2, S1, M1 and M2 as well.
 
-The status is that of the sign-off command's runs at ``a7fe439`` (bench, coverage and mutants) and on the
-layouts of ``7901399`` (gate-level runs), and for T3 and T4 of ``make signoff`` at ``dceb5b6``, in which every testbench run passes at both levels, on the RTL and on
-the synthesized and routed netlists from three random starts and from all ones. At the RTL freeze (``068ab65``)
+The status is that of the release run of release 1.1 (``15fccda``, ``make signoff``), in which every testbench
+run passes at both levels, on the RTL and on the synthesized and routed netlists from three random starts and
+from all ones, and each planted fault fails the run that its entry names (section *Planted faults*). At the RTL freeze (``068ab65``)
 ``test=macro``, ``test=reconfig``, ``test=reset_core`` and ``test=reset_all`` failed, and after the drain
 change ``test=reset_core`` released two cells up to 1.7 ns past their windows. Their fixes are given in rows
 D1 to D7, L3 and L4. With the traffic started at later epochs (``+epoch_us``), ``test=burst`` failed at 17 of 36
