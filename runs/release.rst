@@ -220,7 +220,14 @@ both levels are the same, byte for byte, as those of the run on ``1ce092c``, and
      - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
    * - ``signoff run --release``
      - SIGNOFF PASS (27 passed, lock and record compared, 9 min 50 s at four jobs)
-     - running when this record was written
+     - not run to its end (below)
+
+The slice's release run did not end in the working session. The first try, at three jobs beside ``make
+signoff``, was stopped after 1 h 50 min with 20 checks passed and none failed, when its remaining DRC windows and
+mutants could no longer end in the session. The second, at eight jobs on the same layouts after ``make signoff``,
+was stopped at the end of the session with 18 checks passed and none failed half an hour before the stop. It is repeated on these layouts
+before release 1.1 is declared signed off by both release runs. The slice's ``make signoff`` run above passed its 30
+checks, the planted faults included; the receiver's release run added the comparison with the record to its 26.
 
 The faults check of the slice in ``make signoff`` planted each fault of ``signoff/ers_slice.toml`` in a copy of the
 project and ran the bench there (362 s); every fault failed the run that its entry names, and all twelve runs

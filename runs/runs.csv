@@ -10,7 +10,7 @@ trial_b_before,ers_slice,place,fixed netlist B (working tree after d8f0609),-78.
 trial_b_after,ers_slice,place,fixed netlist B (working tree after d8f0609),-138.5,-83866.9,28.1,0,,110027,18050.0,58.9,12.8,committed layout seed 1; seeds 7 and 11 -92.4 and -77.0; within the seed spread
 place_slice_four_banks,ers_slice,place,working tree after dec7d6c,-97.5,-27679.1,17.1,0,,112751,18449.5,59.7,8.8,core_clk; 81 of 101 failing registers meet with their best wires; 6.5% of the die above 100%
 place_link_four_banks,ers_link_rx,place,working tree after dec7d6c,69.9,0.0,17.3,0,,3369,768.9,51.5,0.1,core_clk; rx_clk 86.1; capture paths buffer-free
-place_slice_4163cd2,ers_slice,place,4163cd2 with the first data path,-253.2,,,0,,,,,,core_clk; 3009 failing ends; logic depth in release step, cache and classifier
+place_slice_4163cd2,ers_slice,place,4163cd2 with the first data path,-253.2,,,0,,,,,,"core_clk; 3009 failing ends; logic depth in release step, cache and classifier"
 place_slice_afe0344,ers_slice,place,afe0344,16.8,0.0,26.1,0,,110894,18452.9,,,core_clk; 0 of 54749 failing; scheduler and data-path pipelines
 place_slice_3783806,ers_slice,place,3783806 with e3586e3,14.8,0.0,,0,,,,,,core_clk; 0 of 58081 failing; every data-path group +24.8 ps or better
 place_slice_81a2ed2,ers_slice,place,81a2ed2,30.6,0.0,21.8,0,,118826,19738.2,58.7,9.2,core_clk; landing run of make ci from a clean checkout; 107737 cells synthesized; rx_clk 60.1 or better; ring_clk 1661.8

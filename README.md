@@ -53,8 +53,10 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open:
 
-- the slice's `signoff run --release` of release 1.1 was still running when these figures were committed
-  (the receiver's passed);
+- the slice's `signoff run --release` of release 1.1 has not yet run to its end: two tries on the release
+  run's layouts, beside and after `make signoff`, were stopped at the end of the working session with every
+  check so far passing (section *Release 1.1* of [runs/release.rst](runs/release.rst)); the receiver's passed,
+  and the slice's `make signoff` run, with the same checks and the planted faults, passed;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   section *Load on one bank*);
