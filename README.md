@@ -15,8 +15,8 @@ and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
 The figures are those of release 1.1 (commit `15fccda`), from its release run: `SIGNOFF_RECORD=1 make signoff
 THREADS=8` on a clean checkout with an empty `build/`, which ran the sign-off command at both levels (both modes,
-SS, TT and FF, extracted parasitics) and the project's own checks, then `signoff run --release` at each level
-([runs/release.rst](runs/release.rst), section *Release 1.1*). The last column names the check.
+SS, TT and FF, extracted parasitics) and the project's own checks; the receiver's `signoff run --release` passed
+as well ([runs/release.rst](runs/release.rst), section *Release 1.1*). The last column names the check.
 
 | target | specification | release 1.1 | run | state |
 | --- | --- | --- | --- | --- |
@@ -54,8 +54,8 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 Open:
 
 - the slice's `signoff run --release` of release 1.1 has not yet run to its end: two tries on the release
-  run's layouts, beside and after `make signoff`, were stopped at the end of the working session with every
-  check so far passing (section *Release 1.1* of [runs/release.rst](runs/release.rst)); the receiver's passed,
+  run's layouts, beside and after `make signoff`, were stopped before their end with every check so far
+  passing (section *Release 1.1* of [runs/release.rst](runs/release.rst)); the receiver's passed,
   and the slice's `make signoff` run, with the same checks and the planted faults, passed;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
