@@ -223,7 +223,7 @@ both levels are the same, byte for byte, as those of the run on ``1ce092c``, and
      - not run to its end (below)
 
 The slice's release run was not run to its end. The first try, at three jobs beside ``make signoff``, was
-stopped after 1 h 50 min with 20 checks passed and none failed, since its remaining DRC windows and mutants would
+stopped after 1 h 50 min with 25 checks passed and none failed, since its remaining DRC windows and mutants would
 have taken about two hours more. The second, at eight jobs on the same layouts after ``make signoff``, was
 stopped after 35 minutes with 18 checks passed and none failed, for the same reason. It is repeated on these layouts
 before release 1.1 is declared signed off by both release runs. The slice's ``make signoff`` run above passed its 30
