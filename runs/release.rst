@@ -198,11 +198,10 @@ an empty folder, with ``build/`` a link to an empty folder, and built and judged
 
    SIGNOFF_RECORD=1 make signoff THREADS=8
    signoff run signoff/ers_link_rx.toml --release -j 4 --out build/release/ers_link_rx
-   signoff run signoff/ers_slice.toml --release -j 3 --out build/release/ers_slice
+   signoff run signoff/ers_slice.toml --release -j 6 --out build/release/ers_slice
 
-The release runs were started while ``make signoff`` still ran, the receiver's after the receiver's sign-off step
-and the slice's an hour into the slice's, to save time; the slice's at three jobs, so
-that both fit in memory. ``make signoff`` took 160 minutes: the flow built both levels in about 10 minutes, the
+The receiver's release run was started while ``make signoff`` still ran, after the receiver's sign-off step.
+``make signoff`` took 160 minutes: the flow built both levels in about 10 minutes, the
 receiver's sign-off took 10 and the slice's 2 hours, and the project's own checks the rest. The routed DEFs of
 both levels are the same, byte for byte, as those of the run on ``1ce092c``, and so is the layout picture.
 
@@ -220,14 +219,17 @@ both levels are the same, byte for byte, as those of the run on ``1ce092c``, and
      - pass (scan shift, four-state reset, flat timing, lane skew, clock tree, cell mix, pin order, equivalence)
    * - ``signoff run --release``
      - SIGNOFF PASS (27 passed, lock and record compared, 9 min 50 s at four jobs)
-     - not run to its end (below)
+     - SIGNOFF PASS (31 passed, lock and record compared, nine planted faults caught, 73 min 46 s at six jobs)
 
-The slice's release run was not run to its end. The first try, at three jobs beside ``make signoff``, was
-stopped after 1 h 50 min with 25 checks passed and none failed, since its remaining DRC windows and mutants would
-have taken about two hours more. The second, at eight jobs on the same layouts after ``make signoff``, was
-stopped after 35 minutes with 18 checks passed and none failed, for the same reason. It is repeated on these layouts
-before release 1.1 is declared signed off by both release runs. The slice's ``make signoff`` run above passed its 30
-checks, the planted faults included; the receiver's release run added the comparison with the record to its 26.
+The slice's release run ran on the layouts of the same checkout after ``make signoff``, alone on the machine.
+Two earlier tries on these layouts were stopped before their end, with every check so far passing, because they
+could not end within their sessions: the first, at three jobs beside ``make signoff``, after 1 h 50 min with 25
+checks passed; the second, at eight jobs, after 35 minutes with 18 checks passed. The third, at six jobs, passed
+all 31 checks: the release run adds the lock and record comparisons to the checks of ``make signoff``, and its
+record check compares the figures that the recording run wrote into ``runs/signoff.csv`` of the same checkout
+(17 of 17 equal). Its faults check caught the nine planted faults with the same runs and error counts as below
+(327 s). Its DRC check ran the deck on 188 of the die's 936 windows, drawn by the command. The receiver's release
+run likewise added the comparison with the record to its 26 checks.
 
 The faults check of the slice in ``make signoff`` planted each fault of ``signoff/ers_slice.toml`` in a copy of the
 project and ran the bench there (362 s); every fault failed the run that its entry names, and all twelve runs

@@ -34,4 +34,4 @@ main_link_1ce092c,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7
 main_slice_1ce092c,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,make signoff repeated on a clean checkout of 1ce092c (RTL and flow of dceb5b6); same figures; runs/signoff.csv and the layout picture from this run
 main_slice_1ce092c_release,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,signoff run --release on the layouts of the run on 1ce092c: SIGNOFF PASS 29 checks; record compared against runs/signoff.csv; 2 h 18 min at four jobs
 rel11_link_15fccda,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,release 1.1: SIGNOFF_RECORD=1 make signoff on a clean checkout of 15fccda: SIGNOFF PASS 26 checks; signoff run --release PASS 27 checks; routed DEF identical to the run on 1ce092c; power 1.257 mW from release 1.1's workload run
-rel11_slice_15fccda,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,release 1.1: the same make signoff: SIGNOFF PASS 30 checks with 9 of 9 planted faults caught; own checks pass; routed DEF identical to the run on 1ce092c; power 249.4 mW; IR 1.60% VDD and 1.61% VSS; 160 min in all
+rel11_slice_15fccda,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,release 1.1: the same make signoff: SIGNOFF PASS 30 checks with 9 of 9 planted faults caught; signoff run --release -j 6 PASS 31 checks (lock and record compared; 9 of 9 faults; 73 min 46 s); own checks pass; routed DEF identical to the run on 1ce092c; power 249.4 mW; IR 1.60% VDD and 1.61% VSS; 160 min in all

@@ -217,3 +217,44 @@ The last lines of the receiver's release run::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ers_link_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The slice's release run, ``signoff run signoff/ers_slice.toml --release -j 6 --out build/release/ers_slice``
+in the same checkout after ``make signoff`` (73 min 46 s), its checks and verdict; the DRC check ran the deck on
+188 of the die's 936 windows, and the faults check caught the nine planted faults with the same runs and error
+counts as above (327 s)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  bench        20 of 20 items passed, 189 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  coverage     6 of 6 items passed, 240 s
+    PASS  crossings    8 of 8 items passed, 307 s
+    PASS  lvs          7 of 7 items passed, 570 s
+    PASS  rtl          6 of 6 items passed, 712 s
+    PASS  parasitics   3 of 3 items passed, 1182 s
+    PASS  electrical   13 of 13 items passed, 1183 s
+    PASS  slack        36 of 36 items passed, 1187 s
+    PASS  corners      11 of 11 items passed, 1187 s
+    PASS  power        8 of 8 items passed, 1198 s
+    PASS  macros       15 of 15 items passed, 1219 s
+    PASS  ir           2 of 2 items passed, 1741 s
+    PASS  clocks       16 of 16 items passed, 2480 s
+    PASS  exceptions   3 of 3 items passed, 2480 s
+    PASS  constrained  19 of 19 items passed, 2480 s
+    PASS  sdc          27 of 27 items passed, 2481 s
+    PASS  routing      6 of 6 items passed, 3007 s
+    PASS  gatesim      24 of 24 items passed, 3016 s
+    PASS  drc          3 of 3 items passed, 3716 s
+    PASS  mutants      2 of 2 items passed, 4075 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 327 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ers_slice: 31 passed; not applicable: frozen, antenna, rebuilt

@@ -15,8 +15,9 @@ and placed four times, and the flat top `ers_slice` with the SRAM macros.
 
 The figures are those of release 1.1 (commit `15fccda`), from its release run: `SIGNOFF_RECORD=1 make signoff
 THREADS=8` on a clean checkout with an empty `build/`, which ran the sign-off command at both levels (both modes,
-SS, TT and FF, extracted parasitics) and the project's own checks; the receiver's `signoff run --release` passed
-as well ([runs/release.rst](runs/release.rst), section *Release 1.1*). The last column names the check.
+SS, TT and FF, extracted parasitics) and the project's own checks, then `signoff run --release` at each level,
+which passed as well (receiver 27 checks, slice 31, lock and record compared; [runs/release.rst](runs/release.rst),
+section *Release 1.1*). The last column names the check.
 
 | target | specification | release 1.1 | run | state |
 | --- | --- | --- | --- | --- |
@@ -42,7 +43,8 @@ as well ([runs/release.rst](runs/release.rst), section *Release 1.1*). The last 
 
 ## Status
 
-Closed: every target above, with nothing on the pending list (`signoff/pending`). The two faults of the design
+Closed: every target above, with nothing on the pending list (`signoff/pending`). Release 1.1 (`15fccda`) is
+signed off: SIGNOFF PASS at both levels in its clean-checkout `make signoff` and in `signoff run --release`. The two faults of the design
 found after release 1.0 (design review T3 and T4) are fixed. They and seven more faults of the review (T2, U1,
 S1/M1, M2, L4, D7, G1) are planted faults of the sign-off: each patch in `tests/faults` puts one back, and the
 testbench run that its entry in `signoff/ers_slice.toml` names must then fail
@@ -53,10 +55,6 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open:
 
-- the slice's `signoff run --release` of release 1.1 has not yet run to its end: two tries on the release
-  run's layouts, beside and after `make signoff`, were stopped before their end with every check so far
-  passing (section *Release 1.1* of [runs/release.rst](runs/release.rst)); the receiver's passed,
-  and the slice's `make signoff` run, with the same checks and the planted faults, passed;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   section *Load on one bank*);
