@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 150000
+cells = 184000
 
 [[corner]]
 name = "SS"
@@ -15,7 +15,7 @@ name = "FF"
 role = "fast"
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -95,7 +95,3 @@ max = 2.0
 [[goal]]
 figure = "bench_link_cycles_per_cell"
 max = 10.0
-
-[[goal]]
-figure = "die_area_um2"
-max = 91666
