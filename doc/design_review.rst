@@ -411,6 +411,89 @@ after that release, with which both pass at every epoch swept.
      - ``test=macro``
      - covered
 
+Eight-bank derivative
+---------------------
+
+The derivative at eight banks hardens the logic that scales with the banks as a third level, ``ers_bank``
+(specification, sections *Bank level*, *Floorplan* and *Clock tree*). Its plan was reviewed before its RTL. The
+first pass found E1 to E5, and the plan was fixed as the table says. Each row is open until the runs that it names
+pass at eight banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - Release 1.1 decides in P+4 and raises ``out_valid`` in P+10, so it already uses the six cycles that the
+       specification allows for decision, release command, bank address, SRAM read, capture, group register and
+       output register. A spine register for the far banks gave ``out_valid`` in P+11.
+     - high
+     - No added stage. A bank that is not read drives zeros from its capture flip-flops, and an AND-OR chain
+       along the spine merges the read data into the group register at the east end. The far path, about 470 um
+       and four merge gates from the westmost bank, must fit one cycle at SS.
+     - the testbench's latency check from decision to ``out_valid``; setup at SS on the path from the westmost
+       bank's capture flip-flops, placed and routed
+     - open
+   * - E2
+     - Two rows of 97 x 127 um banks left a 52-um spine with about 1,900 east-west tracks on M4 and M6. With a
+       multiplexer at the east end, the cut west of the last bank column carried six banks' read data (3,234
+       wires), the write bus (586) and the shared slot-state and wheel inputs (about 356, of which the 256 window
+       row bits), 4,176 wires or 220% of the tracks.
+     - high
+     - One merged 539-bit read bus at every cut (E1), the window sent as base and size, and the bank shape,
+       the spine's width and the layers that a bank leaves free over its macros chosen from a count of wires
+       against tracks at every cut before the RTL freeze.
+     - the track count in the specification, section *Floorplan*; global route of the top at its first
+       placement without overflow
+     - open
+   * - E3
+     - The fine pointer moves at most every other cycle on the banks' busy condition. With that condition
+       registered at the bank's output and again in the top, a move at t+2 was judged on bin 100's state at t
+       while the pointer already stood at 101. In a burst of 32 cells due in each of two 16-ns periods, bin 101
+       still held about 30 cells when the pointer moved on, and they left about 496 ns late. A forward timebase
+       step skipped bins the same way.
+     - high
+     - The top sends the next pointer value straight into bank registers, and the bank registers its busy and
+       block conditions for that value, so the loop stays two cycles on current conditions.
+     - ``test=burst`` (two-bin burst and timebase-step sections) with no late release; the Murphi pipeline
+       model with the registered conditions
+     - open
+   * - E4
+     - Release 1.1's tree measured 365.0 ps at SS on a longest route of 428 um, about 0.62 ps/um beyond 100 ps
+       of gates and leaves, against the 0.41 ps/um of the first plan. The derivative's longest route from the
+       north-edge pin to a bank's far corner is 500 to 570 um, which gives 410 to 455 ps. A bank's 110-ps stage
+       for about 3,000 sinks is below what the receiver's tree took for 135 sinks (94.6 ps).
+     - medium
+     - Budgets from the measured rate, SLVT buffers on the trunk and spine distribution, each bank's clock pin at
+       the middle of its spine-facing edge with its clock gates at its root, both rows' macros facing the spine,
+       and a trial tree with the placed banks on the first floorplan before the RTL freeze. The floorplan or the
+       bank shape changes until the trial meets 380 ps.
+     - the project's insertion and skew check over all three levels at SS and FF, at the trial tree and at every
+       routed layout
+     - open
+   * - E5
+     - The release step registers its slot-state answers at the end of P+3 and feeds them to the decision and
+       the pick exclusion in P+4, the slice's worst path (14.9 ps of setup slack at SS in release 1.1). With
+       that register in the bank, its output buffer, 105 to 197 um of spine (43 to 81 ps) and an eight-way
+       select cost about 55 to 95 ps at SS. A second register in the spine moved the decision to P+5 and broke
+       the even-odd slot.
+     - medium
+     - The release step answers its queries from a copy of the slot states in the spine, which every top-side
+       update keeps exact, about 1,500 cells a bank. The testbench asserts that the copy equals each bank's
+       array.
+     - the copy-equality assertion in every testbench run; setup at SS on the decision path at placement
+     - open
+
+The review's recomputed budgets were 4 x 3,100 + 8 x 11,300 + 92,000, about 195,000 cells; 53,370 um2 of macros;
+a core of about 155,000 um2 at 62%; about 1,650 bank pins on a 97-um edge, which fit on three layers; and an IR
+drop on a bank's cells of 2.0 + 1.0 = 3.0%, the whole limit.
+
 Planted faults
 --------------
 

@@ -8,8 +8,10 @@ offset, and then hands the cell to the egress framer as one 512-bit word. Becaus
 offset to the same timestamp, all legs of a multicast connection leave the chip at the same time. The slice is
 built on ASAP7 for 1.5 GHz at the SS corner (0.63 V, 100 C).
 
-The design has two levels. The link receiver ``ers_link_rx`` is hardened once and placed four times
-(``u_link0`` to ``u_link3``). The top ``ers_slice`` holds the other units flat, with all 24 SRAM macros. Every
+The design has three levels. The link receiver ``ers_link_rx`` is hardened once and placed four times
+(``u_link0`` to ``u_link3``), and the reorder-buffer bank ``ers_bank`` is hardened once and placed eight times
+with its five SRAM macros. The top ``ers_slice`` holds the other units flat, with the four connection-table
+macros. Every
 signal seen at the ports and registers, with its encoding and timing, is given in the *Gaggenau-ERS interface
 specification*. This document gives the inside of the slice.
 
@@ -1526,223 +1528,256 @@ receiver's 3,089 cells against 2,500 are mostly its FIFO of 16 entries of 70 bit
 Floorplan
 =========
 
+The slice is built in three levels. The four link receivers and the eight banks are hardened blocks placed by
+the top, and the top holds the rest of the logic flat with the four connection-table macros. The floorplan keeps
+the data flow of the slice along its long side, from the die-to-die interface on the west edge to the framer on
+the east edge, and puts the banks on both sides of a spine that carries the write bus west to east and the merged
+read data to the output register.
+
 Outline
 -------
 
-The outline is 1.6 times as wide (east to west) as it is tall, so that data flows along the long side from the
-die-to-die interface on the west edge to the framer on the east edge. It was derived at RTL freeze from the placed
-design, sized for 62% utilization counting cells, taps and macros, and is fixed in the floorplan settings
-(``core_outline``).
+The outline is 1.6 times as wide as it is tall and is sized for 62% utilization, counted flat as every standard
+cell and SRAM of all three levels over the top's core area, so that hardening a unit does not change it. The
+estimate below takes the cells per level from the plan and the placed area per cell of release 1.1 (19,393 um2
+for 110,636 synthesized cells, 0.175 um2), with 10% added for the port buffers, scan and clock cells of the three
+levels. The outline is fixed at the RTL freeze from the placed design, when the synthesized counts replace the
+estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 36
 
    * - item
      - area (um2)
      - note
-   * - 16 x ``fakeram_256x128``, 16.72 x 84.0 um
-     - 22,472
-     - payload
-   * - 8 x ``fakeram_256x64``, 16.72 x 42.0 um
-     - 5,618
-     - descriptors and connection table
-   * - 4 x ``ers_link_rx``, 38.88 x 47.52 um
-     - 7,390
+   * - 32 x ``fakeram_256x128``, 16.72 x 84.0 um
+     - 44,944
+     - payload, four a bank
+   * - 12 x ``fakeram_256x64``, 16.72 x 42.0 um
+     - 8,427
+     - one descriptor macro a bank, four for the connection table
+   * - top, 92,000 cells
+     - 17,710
+     - 92,000 x 0.175 x 1.1
+   * - banks, 8 x 11,300 cells
+     - 17,402
      -
-   * - standard cells, placed
-     - 19,393
-     - after port buffers and placement repair
+   * - receivers, 4 x 3,100 cells
+     - 2,387
+     -
    * - taps
-     - 545
-     - 0.108 um wide, one every 25 um of row
+     - 1,100
+     -
    * - sum
-     - 55,418
+     - 91,970
      -
    * - core at 62%
-     - 89,383
-     - 55,418 / 0.62
-   * - height, sqrt(89,383 / 1.6)
-     - 236.4 um
-     - 235.44 um, 109 row pairs
+     - 148,340
+     - 91,970 / 0.62
+   * - height, sqrt(148,340 / 1.6)
+     - 304.5 um
+     -
    * - width, 1.6 x height
-     - 376.7 um
-     - 378.00 um, 175 row pairs
+     - 487.2 um
+     -
 
-The core is 378.00 x 235.44 um (88,996 um2, 1.605:1), so the placed design fills 62.3% of it, and the die, with
-2.16 um on each side, is 382.32 x 239.76 um. The macros and receivers take 40% of the core. Both sides are whole
-2.16-um row pairs. The clock tree, hold repair and repair on the routes add cells after placement, which the
-utilization figure does not count.
+A core of about 487 x 305 um holds two rows of four banks and a spine between them, with the receivers, the
+assembly buffers, the crossbar and the table macros in a west region about 95 um wide.
 
 Regions
 -------
 
-From west to east the core holds four regions. The four link receivers sit 5 um inside the west edge, each
-centred in its quarter of the height with link 0 to the north, and each credit pin lies just below its link. The
-strip in front of them holds the top's port buffers, placed by script in a column at equal distance from pin to
-buffer to receiver pin, so the top adds the same delay to every lane. The four connection-table macros follow 15
-um east of the receivers in the middle of the height, as one back-to-back pair with two 42-um macros in each
-column. The control region between the table and the bank field holds the classifier, the connection cache, the
-scheduler and the ring nodes, and the assembly buffers and the crossbar lie along the west end of the bank field.
-The bank field lies against the east edge, and the output register runs along the east edge in the order of the
-``out_data`` pins. Cells are placed at a target density of 0.65.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Bank field
-----------
+   * - region
+     - contents
+   * - west
+     - the four receivers 5 um inside the west edge, each centred in its quarter of the height with link 0 to the
+       north, their port-buffer columns in front of them, the assembly buffers and the crossbar east of them
+   * - spine, west end
+     - the write bus register of the crossbar, the classifier and the four table macros as one back-to-back pair
+   * - spine, middle
+     - the scheduler's shared parts: wheel pointers and store insert, near queue and age matrix, connection
+       cache, release step with its copy of the slot states, counters and ring nodes
+   * - spine, east end
+     - the last stages of the read merge, the group register and the output register, along the ``out_data``
+       pins
+   * - bank rows
+     - banks 0 to 3 south of the spine and 4 to 7 north of it, column c holding banks c and c + 4, counted from
+       the west
+   * - channel
+     - a north-south channel between the north row's columns 0 and 1 that carries ``core_clk``, ``timebase`` and
+       the ring ports from the north edge to the spine
 
-The bank field holds the 20 bank macros in two groups of four columns. Columns are counted from the west and
-rows from the south. Slice s of bank b stands in column 4 x (s mod 2) + b and in payload row s / 2, so each macro
-row of a group keeps one slice across the four banks, and the slices follow the bit order from the south-west.
-The descriptor row lies between the two payload rows, beside the scheduler, whose wheel walks read and rewrite
-the descriptors. The east group keeps the same rows and leaves the strip between them to logic. The field stands
-flush with the south edge of the core, so that no row under it is too short for taps. Macros stacked in a column
-stand 0.96 um apart, and so do the two rows of the connection table, since the router could not reach the end pins
-of abutted macros without spacing faults.
+Bank
+----
+
+A bank (``ers_bank``) is about 97 um east to west and 122 um north to south. Its pins lie on the edge that faces
+the spine, with ``core_clk`` at that edge's middle. Its five macros are turned so that their pin edge, the long
+edge that carries every pin on M4, runs east to west and faces the spine, and they are stacked one above the
+other, 0.96 um apart so that the router can reach the pins of each. The bank's logic lies in a strip of about 32
+um between the macros and its pin edge, with the address, enable and write-data registers of each macro and the
+capture flip-flops closest to the macro pins. The descriptor macro stands nearest the strip, since the wheel
+engine reads and writes it most.
+
+The south row is placed as drawn (R0), with its pin edge to the north, and the north row mirrored about the
+x axis (MX), so that both rows' pin edges and macros face the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - columns
-     - row 0 (south, 84 um)
-     - middle (42 um)
-     - row 1 (north, 84 um)
-   * - c0 to c3 (bank b in column b)
-     - slice 0
-     - descriptor of bank b
-     - slice 2
-   * - c4 to c7 (bank b in column 4 + b)
-     - slice 1
-     - logic
-     - slice 3
-
-The read data of slices 0 and 1 runs east from the south row to ``out_data[255:0]`` on the south half of the east
-edge, and that of slices 2 and 3 from the north row to ``out_data[511:256]``. The columns form four back-to-back
-pairs. The west column of a pair has its pins on its west edge (R0), the east column is mirrored (MY) so its pins
-face east, and every pin edge faces logic: a 15-um channel between pairs, a 15-um channel along the east edge, and
-the control region for column c0. A channel holds the address registers and capture flip-flops of the macros
-that face it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 18 36
 
    * - item
      - size (um)
      - derivation
-   * - eight macro columns
-     - 133.8
-     - 8 x 16.72
-   * - three channels between pairs
-     - 45.0
-     - 3 x 15
-   * - channel along the east edge
-     - 15.0
+   * - macro stack
+     - 88.4
+     - 5 x 16.72 + 5 x 0.96
+   * - logic strip
+     - 32
+     - about 11,300 cells at 0.19 um2 in 97 um of width at 70%
+   * - bank, north to south
+     - 122
      -
-   * - bank field, width
-     - 193.8
-     -
-   * - bank field, height
-     - 211.9
-     - 2 x 84 + 42 and two gaps of 0.96 um, of the 235.44-um core
-   * - receivers, table and control region
-     - 184.2
-     - 378.00 - 193.8
+   * - bank, east to west
+     - 97
+     - the 84-um macro edge and 6.5 um on each side for the power grid and the macro halo
 
-Pins
-----
+The bank routes its signals on M2 to M7. Over its macros it uses M5 and M7, the vertical layers on which the
+lower macros' pins reach the strip, and leaves M6 free, so that the top can route east to west over the bank
+rows. The bank's own grid has no ring, and the top's M8 and M9 mesh joins its M7 straps (section *Power grid*).
+
+Spine track count
+-----------------
+
+The spine's height is what the outline leaves between the bank rows, about 305 - 2 x 122 = 61 um. Wires run east
+to west on M2, M4 and M6. At 61 um M4 gives 1,270 tracks and M6 953, of which the power straps take 18%, and the
+cells leave about 30% of M2's 1,694 to routing. With the flow's 25% capacity reduction for global routing, about
+1,940 tracks are usable at every cut of the spine.
+
+The count below is taken at the cuts between bank columns, west to east. The write bus comes from the crossbar at
+the west end and passes every bank. The merged read data runs from the westmost column to the east end. The
+shared scheduler inputs leave the middle of the spine for every bank, and each bank's own outputs to the
+scheduler run from its column to the middle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 34 16 16 16 18
 
-   * - edge
-     - pins
-   * - west, M4
-     - each link's ``rx_clkp``, ``rx_rst_np``, ``rx_datap`` and ``rx_framep`` facing the receiver's own pins,
-       ``cr_return[p]`` just below link p
-   * - north, M5
-     - ``core_clk`` and ``core_rst_n`` at the centre, ``timebase`` from 14% to 30% and the ring ports from 32%
-       to 42% of the width
-   * - east, M4
-     - ``out_data[0]`` to ``out_data[511]``, ``out_conn`` and ``out_valid``, evenly from 2% to 98% of the height,
-       south to north
-   * - south, M5
-     - ``scan_in`` and ``scan_out`` of the receivers' chains 20 to 9 from 2% to 10% of the width, then
-       ``scan_en``, ``test_mode`` and chains 0 to 8 from 30% to 70%
+   * - wires crossing the cut
+     - west of c0
+     - c0 to c1
+     - c1 to c2
+     - c2 to c3
+   * - write bus and store enables
+     - WRITE
+     - WRITE
+     - WRITE
+     - WRITE
+   * - merged read data
+     - 0
+     - READ
+     - READ
+     - READ
+   * - shared scheduler and classifier inputs
+     - SHARED
+     - SHARED
+     - SHARED
+     - SHARED
+   * - banks' outputs to the scheduler
+     - 0
+     - OWN2
+     - OWN4
+     - OWN2
+   * - sum
+     - ...
+     - ...
+     - ...
+     - ...
+   * - share of 1,940 tracks
+     - ...
+     - ...
+     - ...
+     - ...
 
-Signals route on M2 to M7 and clocks on M4 to M7, within the specification's M1 to M7. M8 and M9 carry the top's
-power mesh. The macros' pins are on their west edge on M4, before mirroring.
+At the 52-um spine of the first plan the merged read bus alone left the middle cut at ... of its tracks, and
+eight separate read buses to an east-end multiplexer (3,234 wires west of the last column) could not fit at all.
+The channel carries 24 timebase bits, 20 ring wires and the clock, about 50 wires on 25 um.
 
 Clock tree
 ==========
 
-The core clock enters at the centre of the north edge. Its trunk, on M6 and M7 with double width and spacing,
-reaches the middle of the die, and a balanced tree of LVT clock buffers spreads from there over about 40 leaf
-regions, with the clock gates (``ers_clock_gate``) above the leaf buffers. Repeated M6 and M7 wire costs 0.38 to
-0.41 ps/um with LVT buffers at SS and 0.45 to 0.49 ps/um with RVT buffers. The tree uses LVT buffers. With RVT buffers
-the trunk and distribution would take up to 209 ps of their 210-ps budget, against 176 ps with LVT.
+The core clock enters at the north edge above the channel between the north row's bank columns 0 and 1. Its trunk
+runs down the channel to the spine, and a tree along the spine feeds the top's leaf regions, the receivers' clock
+pins and the eight bank clock pins. Each bank's clock pin lies at the middle of its spine-facing edge, and the
+bank's own tree starts with its clock gates at its root. The top's tree matches its arrival at the bank pins to
+the bank's insertion, so that a bank's registers and the top's registers that talk to them see the same edge
+within the skew limit. Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and SRAM
+clock pin of all three levels at SS.
+
+Release 1.1's tree measured 365.0 ps at SS on a longest route of 428 um from the clock pin, which is 100 ps of clock
+gates, leaf buffers and leaf wire and about 0.62 ps for each um of route, against the 0.41 that its plan assumed.
+The channel stands between columns 0 and 1, rather than at the middle of the die, because the receivers'
+core-side registers at the west edge and the far bank of the east column then lie at about the same distance.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 34 14 52
 
    * - stage
-     - budget (ps)
-     - derivation at SS
+     - route (um)
+     - derivation
    * - trunk
-     - 60
-     - 118 um from the north edge to the middle of the 235.44-um core, 48 ps at 0.41 ps/um
-   * - distribution
-     - 150
-     - 309 um from the middle to a corner (190 + 119), 127 ps at 0.41 ps/um
-   * - gates, leaf buffers, leaf wires
-     - 100
-     - clock gate, one leaf buffer and about 30 um of leaf wire
-   * - margin
-     - 70
-     -
-   * - insertion limit
-     - 380
-     -
+     - 152
+     - north edge to the middle of the 305-um core, in the channel
+   * - spine distribution
+     - 273
+     - 242 um east from the channel to the middle of column 3, and 31 um across the spine to the south row's pin edge
+   * - bank
+     - 147
+     - 42 um from the middle of the pin edge to a macro's clock pin at the end of its pin edge, and 105 um down
+       the stack to the farthest macro
+   * - longest route
+     - 572
+     - the westmost receiver's clock pin is 413 um from the clock pin, with its own tree of 95 ps after it
 
-On the four-bank outline the estimate is 49 + 127 + 100 = 276 ps, which leaves 104 ps against the limit. The
-farthest sink lies 309 um from the middle and 309 + 119 = 428 um from the clock pin. Skew must stay within 60 ps
-over every core-clock register and SRAM clock pin, at every level. The SRAMs' inputs
-need about 50 ps of hold at every corner, so the macros' clock arrival is kept close to that of the channel
-registers that drive them, which avoids several hold buffers per pin. The stage budgets are checked on the first
-clock tree, and the flow's clock wire estimate against the extracted result.
+At release 1.1's rate the longest route gives 100 + 0.62 x 572 = 455 ps, 75 ps over the limit. The derivative's
+tree therefore uses SLVT buffers on the trunk and the spine distribution, and routes them on M7 and M6 at double
+width and spacing. With SLVT buffers about 13% faster, the estimate is 87 + 0.54 x 572 = 396 ps, still 16 ps over.
+The bank's share is the part that the bank shape can change, so a trial tree of the top with the placed banks is
+built on the first floorplan, before the RTL freeze, and its insertion and skew are measured over all three levels
+at SS. If the trial exceeds 380 ps or 60 ps, the floorplan or the bank shape changes until it doesn't, in this
+order: the clock wire model and layers of the tree, the channel's position and the bank's clock pin, and then the
+depth of the bank's macro stack.
+
+The SRAMs' inputs need about 50 ps of hold at every corner. Inside a bank the macros' clock pins are taken off the
+net before the bank's tree is built and joined afterwards to the register leaf nearest to them, as at release 1.1,
+so that a macro is clocked with the registers that drive it.
 
 Each link receiver's capture flip-flops are clocked from a short branch of its own ``rx_clk``. The receive
 window at the pin is 150 ps on each side of each edge, so after 20 ps of setup uncertainty and 35 ps of allowed
 lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew 107 ps for
-its hold time.
-
-The trees are built by the flow's clock tree stage. The core clock's tree uses the LVT buffers ``BUFx8``,
-``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of
-25 ps. The first two levels below the ``core_clk`` pin form the trunk and are routed on M6 and M7 at double width
-and spacing. The memories' clock pins are taken off the net before the tree is built and joined afterwards to
-the register leaf whose driver is nearest, so that a memory is clocked with the channel registers that drive
-it. In each receiver one ``BUFx16f`` beside the ``rx_clk`` pin drives the 68 capture flip-flops and nothing
-else, and every lane passes one port buffer at the pin in front of its two flip-flops. The top gives
-``rx_clk0`` to ``rx_clk3`` no tree of its own, so that the receiver's branch alone sets the clock that its lanes
-are matched to. The port constraints are read again once the tree stands, so that the port budgets count from
-the mean arrival.
+its hold time. The top gives ``rx_clk0`` to ``rx_clk3`` no tree of its own, so that the receiver's branch alone
+sets the clock that its lanes are matched to.
 
 Power grid
 ==========
 
-The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
-The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 2.0-um straps on a 6-um pitch
-on M8 and M9 (the widest that M8 allows) joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed
-from power bumps on a 40 um
-grid with VDD and VSS alternating, which gives each rail 30 bumps over the 382.32 x 239.76 um die. The 24
-macros alone draw 84 mW (16 x 4 mW per 256x128 and 8 x 2.5 mW per 256x64 macro), 133 mA, or 4.8 mA per VDD
-bump. The logic's share comes from
-the activity of the testbench's sustained workload and is added in the grid analysis. Each bump's pad, taken as
-16 um across, feeds its rail on every M9 strap of that rail under it. With 1.6-um straps on a 20-um pitch and one
-feed point a bump, the first routed slice dropped 7.95% on VDD and 6.06% on VSS, most of it along the M9 straps
-between the bumps and the M8 crossings.
+The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add:
+2.0% (12.6 mV) at the top, 1.0% (6.3 mV) in each bank and 0.5% (3.15 mV) in each receiver. A bank's cells see
+the top's drop and their own, 3.0% together, the whole limit. The top's mesh of 2.0-um straps on a 6-um pitch on
+M8 and M9 crosses the bank rows and joins each bank's M7 straps and each receiver's M7 straps from M8. A bank has
+no power ring. It is fed from its own straps on M5 to M7 and the standard-cell rails, and its macros join its grid
+on M4 and M5. The mesh is fed from power bumps on a 40-um grid with VDD and VSS alternating.
+
+The 44 macros draw 158 mW by their stated power (32 x 4 mW and 12 x 2.5 mW), 251 mA at 0.63 V, and a bank's five
+macros 18.5 mW. The logic's share comes from the activity of the testbench's sustained workload, each bank's and
+receiver's from its own instance in that run. At release 1.1 the four-bank top drew 249.4 mW on a 382.32 x 239.76
+um die and dropped 1.60% on its mesh. The derivative's estimated 1.6 to 1.7 times the power on 1.66 times the
+area keeps about the same power density, so the top's drop is expected near 1.6%, within its 2.0%.
 
 Budgets
 =======
@@ -1754,13 +1789,13 @@ Budgets
    * - item
      - figure
    * - read path
-     - 5 of 6 cycles
+     - 6 of 6 cycles, decision in P+4 and ``out_valid`` in P+10
    * - write slots used at line rate
      - 53%
    * - table accesses per slot on one macro, sustained
      - 1.6 of 2
    * - descriptor accesses per cell in its bank
-     - at most 5 with the walk or the tail fixup, 33% of the macro with even spread over four banks
+     - at most 5 with the walk or the tail fixup, 17% of the macro with even spread over eight banks
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
@@ -1772,8 +1807,8 @@ Budgets
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
-     - 310 ps of stages plus 70 ps margin, against 380 ps, estimated at 276 ps
+     - 380 ps; estimated at 396 ps with SLVT trunk and spine buffers on a 572-um route, decided by the trial tree
    * - IR drop
-     - 2.5% top, 0.5% partition, macros 84 mW
+     - 2.0% top, 1.0% bank, 0.5% receiver, macros 158 mW
    * - standard cells
      - as synthesized, given by unit under *Size*

@@ -289,3 +289,29 @@ static IR drop to 1.60% on VDD and 1.61% on VSS at the top and 0.23% in the rece
 ``runs/lane_skew.tsv`` and the layout picture are from this run. Coverage is 99.89% of lines and 99.86% of
 branches at the slice and 100% at the receiver, and the mutants 29 of 30 and 16 of 20 at the slice (survivors
 28, 101, 103, 105 and 109) and 30 of 30 and 20 of 20 at the receiver.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is the signed-off release of the slice. It is rebuilt from its commit alone, in an empty folder with an
+empty ``build/``::
+
+   git clone REPOSITORY ers-1.1 && cd ers-1.1 && git checkout 15fccda
+   SIGNOFF_RECORD=1 make signoff THREADS=8
+   signoff run signoff/ers_link_rx.toml --release -j 4 --out build/release/ers_link_rx
+   signoff run signoff/ers_slice.toml --release -j 6 --out build/release/ers_slice
+
+The flow repeats exactly at eight threads, so the layouts and the figures above come back. The specification's
+limits were changed for the eight-bank derivative after the release: the slice's IR drop share went from 2.5% to
+2.0%, its cells ceiling from 150,000 to 184,000, its outline goal was taken out, and the bank level's limits were
+added. The sign-off command's lock check therefore reports those two files as changed on a checkout of
+``15fccda`` (``signoff lock``: 2 of 3 locked files missing or changed, run on 2026-12-25), and the release's
+verdicts stand as recorded above, against the limits committed with it. Its layouts met the new top share as well
+(1.60% on VDD, 1.61% on VSS).
+
+Main after release 1.1
+----------------------
+
+Main carries the eight-bank derivative as its one design: ``NUM_BANKS`` is 8, and the bank is hardened as a
+third level, ``ers_bank``, placed eight times (specification, sections *Bank level* and *Floorplan*). Its state
+and figures are in the README and in the run table; it is not signed off.
