@@ -1654,58 +1654,66 @@ Spine track count
 -----------------
 
 The spine's height is what the outline leaves between the bank rows, about 305 - 2 x 122 = 61 um. Wires run east
-to west on M2, M4 and M6. At 61 um M4 gives 1,270 tracks and M6 953, of which the power straps take 18%, and the
+to west on M2, M4 and M6. At 61 um M4 gives 1,271 tracks and M6 953, of which the power straps take 18%, and the
 cells leave about 30% of M2's 1,694 to routing. With the flow's 25% capacity reduction for global routing, about
-1,940 tracks are usable at every cut of the spine.
+1,920 tracks are usable at every cut of the spine.
 
-The count below is taken at the cuts between bank columns, west to east. The write bus comes from the crossbar at
-the west end and passes every bank. The merged read data runs from the westmost column to the east end. The
-shared scheduler inputs leave the middle of the spine for every bank, and each bank's own outputs to the
-scheduler run from its column to the middle.
+The count is taken from the bank's ports (section *Bank level*) at the cuts between bank columns, west to east.
+The write bus (payload, descriptor fields, row, list kind and period, 583 wires) comes from the crossbar at the
+west end and passes every bank, with a store and an abandon enable for each bank east of the cut. The merged read
+data (539 wires) runs from column 0 to the east end. The classifier's shared inputs (reservation and query rows,
+window base and size, 27 wires) leave the west end with a reservation enable for each bank, and each bank returns
+its two query answers. The scheduler's shared inputs (release and update rows, pointers, walk and rescue, 63
+wires) leave the middle of the spine with six enables for each bank, and each bank's own outputs to the scheduler
+(held descriptor, drain and rescue valid, the two hold conditions, 56 wires) run from its column to the middle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 40 20 20 20
 
    * - wires crossing the cut
-     - west of c0
      - c0 to c1
      - c1 to c2
      - c2 to c3
    * - write bus and store enables
-     - WRITE
-     - WRITE
-     - WRITE
-     - WRITE
+     - 595
+     - 591
+     - 587
    * - merged read data
-     - 0
-     - READ
-     - READ
-     - READ
-   * - shared scheduler and classifier inputs
-     - SHARED
-     - SHARED
-     - SHARED
-     - SHARED
+     - 539
+     - 539
+     - 539
+   * - classifier inputs and answers
+     - 45
+     - 39
+     - 33
+   * - scheduler inputs
+     - 75
+     - 87
+     - 75
    * - banks' outputs to the scheduler
-     - 0
-     - OWN2
-     - OWN4
-     - OWN2
+     - 112
+     - 224
+     - 112
    * - sum
-     - ...
-     - ...
-     - ...
-     - ...
-   * - share of 1,940 tracks
-     - ...
-     - ...
-     - ...
-     - ...
+     - 1,366
+     - 1,480
+     - 1,346
+   * - share of 1,920 usable tracks
+     - 71%
+     - 77%
+     - 70%
 
-At the 52-um spine of the first plan the merged read bus alone left the middle cut at ... of its tracks, and
-eight separate read buses to an east-end multiplexer (3,234 wires west of the last column) could not fit at all.
-The channel carries 24 timebase bits, 20 ring wires and the clock, about 50 wires on 25 um.
+A spine of 52 um, as in the first plan, gives about 1,640 usable tracks, and the middle cut would need 90% of
+them. Eight separate read buses to a multiplexer at the east end would put 3,234 read wires alone at the cut west
+of the last column, twice the spine's tracks. The banks leave M6 free over their macros, which gives the top about
+1,300 more east-west tracks over each bank row for its long nets that do not touch the banks, such as the
+receivers' beats to the assembly buffers and the ring. The channel carries 24 timebase bits, 20 ring wires and the
+clock, about 50 wires.
+
+A bank has about 1,290 pins: 583 for the write bus, 539 for the read data, and the rest for the slot states, the
+wheel, the clock, the reset and scan. On its 97-um spine-facing edge the vertical layers give 2,020 tracks on M5
+and 1,515 on M7, so the pins fit on those two layers at every other track.
 
 Clock tree
 ==========
