@@ -1298,6 +1298,21 @@ at least two bins past F. A walk chooses its target against F of the cycle befor
 a later cycle, so the assertion covers the walks' redirect of bin F+2 and the hold on F while a walk is about to
 write into bin F+2.
 
+A third model steps the wheel pointers of the eight-bank slice, in which every output of a bank comes from a
+register. Each bank registers a pointer's busy and block conditions for the next pointer value, which the top
+sends straight into the bank, so that a pointer that moves at most every other cycle still moves on its own
+bin's state of the cycle before. The model has stores in flight, the coarse walker's reads, the walk enable and
+a forward step of the timebase, and it holds that no pointer passes a bin that still holds a cell. With the
+conditions registered at the bank's output and again in the top, a pointer moves two cycles after a move on
+the state of the bin that it has just left, and the model's fine pointer passes a stored cell in this way. The
+model also found that the coarse pointer can pass a store into bin C, which reaches its list at the end of the
+cycle after its insert, in the same cycle as the bank registers the bin as empty. C waits only in the cycle of
+the insert and the cycle after it, so it can move past the cell in the next. This needs C at or behind the
+timebase's coarse period while the walk of its bin is not enabled, as after a forward step of the timebase by
+more than 224 ns, and the cell then waits 8,192 ns for C to come round. The bank's coarse busy register must
+therefore also count a store that reaches the bin in that cycle, which the model assumes. The rule under
+*Pointers* that C waits the cycle after a store falls one cycle short in the four-bank slice for the same reason.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 50 14 14
@@ -1333,6 +1348,11 @@ write into bin F+2.
        cells on two lists
      - 396,878
      - 44
+   * - wheel pointers
+     - 1 bank with 2 cells, due times 0 to 11, coarse periods of 4 fine periods, one timebase step of 2 to 6
+       periods
+     - 1,174,963
+     - 25
 
 Every run is a complete search and reports no error. Run with the rules that the counterexamples below replace,
 the same models stop with an error within seconds. A probe on each path that matters (abandon, both restarts,

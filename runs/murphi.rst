@@ -5,9 +5,11 @@ Two explicit-state models check the rules by which the slice accepts, orders and
 ``model/murphi/ers_messages.m`` treats each step as one message: a cell arriving, a store write, a
 wheel entry reaching the near queue, a decision, a credit. ``model/murphi/ers_pipeline.m`` steps the
 core cycle by cycle, with the classifier deciding in even cycles and the scheduler in odd cycles, and
-holds every table that the release depends on. ``make model`` builds them with rumur
-(v2025.02.02, C compiled with ``-O2 -mcx16``, 4 threads) in ``build/murphi/`` and fails on any error,
-time-out (300 s per verifier) or missing summary. It does not run in CI.
+holds every table that the release depends on. A third model, ``model/murphi/ers_wheel.m``, steps the
+wheel pointers of the eight-bank slice (section *Wheel pointers of the eight-bank slice*). ``make model``
+builds them with rumur (v2025.02.02, C compiled with ``-O2 -mcx16``, 4 threads) in ``build/murphi/`` and
+fails on any error, time-out (300 s per verifier) or missing summary, and on a variant that must fail
+but ends without the trace of its own property. It does not run in CI.
 
 Each model asserts, at the point where the event happens:
 
@@ -279,3 +281,161 @@ them). The variants split the state space: the rescue, retire and age matrix are
 times 0 and 1 only, the coarse wheel with one connection only, and cache reallocation without
 multicast copies. The message model has no ingress sequence restart, so its restarts behind the
 window come from duplicates only.
+
+Run with the Debian package
+---------------------------
+
+On the present machine rumur comes from Debian's package (``rumur --version``: v2025.02.02-1). Before the
+wheel pointer model was added, ``make model murphi_threads=3`` at ``cbe2406`` took 8 min 30 s, and every
+verifier reports no error with the state counts of the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - verifier
+     - states
+     - time (s)
+   * - ers_messages
+     - 4,991,789
+     - 164
+   * - ers_pipeline
+     - 482,940
+     - 65
+   * - ers_pipeline_wheel_reset
+     - 1,007,185
+     - 91
+   * - ers_pipeline_wheel_loss
+     - 632,278
+     - 65
+   * - ers_pipeline_cache
+     - 415,498
+     - 56
+   * - ers_pipeline_drain
+     - 396,878
+     - 38
+
+Wheel pointers of the eight-bank slice
+--------------------------------------
+
+In the eight-bank slice every output of a bank comes from a register. ``ers_wheel.m`` steps the wheel
+pointers as that slice builds them. The top's fine pointer F and coarse pointer C each move by one at most
+every other cycle, on the banks' busy and block conditions and the timebase. Each bank registers its
+conditions for the next pointer value, which the top sends straight into the bank. A store insert chooses
+its list against the pointers of its cycle, and the cell reaches the list at the end of the next cycle. The
+coarse walker asks for the head of bin C, pops it three cycles after its grant, chooses its target in the
+next cycle (bin F+2 goes to the due-now list) and writes it when its port allows. The walk enable, the block
+conditions and the hold of C in the cycle of a store insert and the cycle after it are as in the
+specification. The drainers take a cell of the due-now list or of bins F and F+1 at any time, which stands
+for every order of their port and near-queue waits.
+
+Time counts fine periods, and a coarse period is four of them. Bin C is walked from three fine periods ahead
+of F, as the slice walks it from 13 of 16. The timebase moves by one period at most once a slot and steps
+forward once by 2 to 6 periods. One bank takes two cells, with any due time from 0 to 11, and no store is
+made before cycle 4 after the reset. Bins are numbered by their period rather than modulo the wheel, so that
+a bin left behind shows at once.
+
+The invariants require that no cell on a fine list is due before F and no cell on a coarse list lies in a bin
+before C. Assertions check that a fine insert, by a store or a walk, lands at least two bins past F, that a
+store never lands on a walked coarse bin or on the list that the walker has asked for or reads, that a walk
+pops the list it read, and that a walk never targets a coarse bin. A drained state must be reachable from
+every state. Nine ``cover`` statements must each be reached, or the verifier reports an error: F moving onto
+a bin that holds a cell, F moving while two periods behind the timebase, C moving while a period behind it,
+F held by a walk into bin F+2 alone, C held by a store that reaches its bin, a walk that sends bin F+2 to the
+due-now list, a walk into a fine bin, a store into a fine bin and a store into bin C before its walk.
+
+Three constants select the variants that must fail, which ``make model`` runs on one thread, so that each
+trace is the shortest. ``make model murphi_threads=3`` at ``26f2e63`` took 9 min 8 s, with a 31-s run of a
+copy of the wheel model beside it for part of the time. The six verifiers of the ordering models report no
+error with the state counts above, in 168, 66, 91, 63, 56 and 39 s, and the wheel model's four give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - verifier
+     - setting
+     - result
+     - states
+     - time (s)
+   * - ers_wheel
+     - conditions for the next pointer value, a landing store counted busy
+     - no error, all nine covers reached
+     - 1,174,963
+     - 25
+   * - ers_wheel_naive
+     - both pointers' conditions registered at the bank's output and again in the top
+     - ``coarse pointer passes a bin that still holds cells``
+     - 15,397
+     - 0
+   * - ers_wheel_naive_fine
+     - the fine pointer's conditions only registered twice
+     - ``fine pointer passes a bin that still holds cells``
+     - 29,144
+     - 1
+   * - ers_wheel_store
+     - coarse busy register without the landing store
+     - ``coarse pointer passes a bin that still holds cells``
+     - 15,757
+     - 0
+
+**Conditions registered twice (fine pointer).** In the trace of ``ers_wheel_naive_fine`` cycles are counted
+from the first after the reset, F and C start at 0, and a pointer that moves in a cycle holds its new value
+from the next.
+
+#. Before cycle 0 the timebase steps from period 0 to period 3.
+#. F moves in cycles 1 and 3, to 2, and C in cycle 1, to 1. The walk of bin 1 is enabled from cycle 4.
+#. In cycle 4 a cell due in period 4 is inserted against F = 2. Its coarse bin is under its walk, so it goes
+   to fine bin 4, and it reaches the list at the end of cycle 5.
+#. F moves in cycle 5, to 3, and in cycle 7, to 4, onto the cell's bin.
+#. In cycle 8, with F at 4, the bank's output register is written with bin 4's state, busy, and the top's
+   register with the bank's output of cycle 8, which is bin 3's state of cycle 7.
+#. In cycle 9 F moves to 5 on bin 3's state and passes the cell. The top would have seen bin 4 busy in
+   cycle 10.
+
+In the slice the same happens after a burst has held F on a full bin while the timebase moved on. When the
+bin empties, F moves to the next bin, and two cycles later it moves again on the emptied bin's state while
+the next bin may still hold most of its cells, which then wait 32 fine periods. A forward step of the
+timebase starts the same catch-up, in which every other bin is judged on the state of the bin before it.
+``ers_wheel_naive`` stops on the coarse pointer instead, with the trace below and one more register stage,
+because the coarse case is shorter.
+
+**Coarse pointer past a store in flight.** The model found this with the conditions for the next pointer
+value taken from the list heads alone, which is also the timing of release 1.1, whose top registers the
+banks' conditions for the present pointer once. The trace of ``ers_wheel_store``:
+
+#. Before cycle 0 the timebase steps from period 0 to period 6, coarse period 1, so that C lies two bins
+   behind its place one coarse period ahead of the timebase.
+#. The timebase reaches period 7 before cycle 1 and period 8, coarse period 2, before cycle 3.
+#. C moves in cycle 1, to 1, and in cycle 3, to 2. A move clears both stages of the walk enable, so bin 2
+   still takes stores in cycle 4.
+#. In cycle 4 a cell due in period 8 is inserted against C = 2, goes to coarse bin 2 since its walk is not
+   enabled, and reaches the list at the end of cycle 5. C waits in cycle 4 for the insert and in cycle 5
+   for the cycle after it.
+#. The bank's busy register, written in cycle 5 from the list heads of cycle 5, takes bin 2 as empty.
+#. In cycle 6 C moves to 3, which the timebase in coarse period 2 allows, and passes the cell.
+
+With the coarse invariant taken out, the same variant stops after 452,978 states on ``walk pops a list that
+it did not read``. There F has fallen so far behind that the walk of bin 2 is enabled only in the cycle of
+the move, the walker asks for bin 2's head in that cycle and pops bin 3's list three cycles after its grant.
+In the slice, bin 3 would lose its cells and bin 2's head would keep the popped cell.
+
+C can pass a store in this way when it moves in the cycle after the store reaches its list, which needs C at
+or behind the timebase's coarse period while the walk of its bin is not enabled. That happens after a
+forward step of the timebase by more than 224 ns (F then lags the timebase by 14 fine periods, or C lags by a
+coarse period), and under a backlog of that size beyond the playout capacity. The cell then waits on the
+coarse list until C returns to its bin 32 coarse periods (8,192 ns) later. The model's rule is that the
+bank's coarse busy register also counts a store that reaches the bin under the next pointer value in that
+cycle (``busy_sees_store``). Holding C for two cycles after a store insert instead of one passes as well
+(1,453,590 states, 31 s). The fine pointer needs neither, because a fine insert lands at least two bins past
+F.
+
+Each rule of the loop was also taken out once in a copy of the model. Without the walk's redirect of bin F+2
+(234,212 states) or without the fine block condition (188,417 states) the search stops on ``insert into a
+fine bin under the drainer``. Without the coarse block condition it reports no error (1,159,227 states),
+since the model has no parked cells and no walks into coarse bins, which that condition covers.
+
+The wheel model leaves out the due-now lists' swap, the tail appends with their fixups, the drainers' chains,
+hold registers and the near queue's room, the park bin and every walk into a coarse bin, the rescue and the
+descriptor port's priorities, which it replaces by free choice of the grant cycles. Its bank's pointer copies
+equal the top's pointers. It has one bank. With two banks and two cells the search of the safety properties
+ended without error at about 4.84 million states (117 s), and the run was stopped in its liveness pass.
+With three cells in one bank the run was stopped after 255 s and 23.9 million states without a result.
