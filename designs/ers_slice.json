@@ -10,6 +10,7 @@
     "rtl/ers_age_matrix.sv",
     "rtl/ers_assembly.sv",
     "rtl/ers_async_fifo.sv",
+    "rtl/ers_bank.sv",
     "rtl/ers_classifier.sv",
     "rtl/ers_conn_cache.sv",
     "rtl/ers_conn_table.sv",
@@ -19,6 +20,7 @@
     "rtl/ers_credit.sv",
     "rtl/ers_crossbar.sv",
     "rtl/ers_ddr_capture.sv",
+    "rtl/ers_drain_hold.sv",
     "rtl/ers_event_sync.sv",
     "rtl/ers_handshake.sv",
     "rtl/ers_insert_rule.sv",
@@ -27,7 +29,6 @@
     "rtl/ers_link_rx.sv",
     "rtl/ers_near_queue.sv",
     "rtl/ers_output.sv",
-    "rtl/ers_read_mux.sv",
     "rtl/ers_release_step.sv",
     "rtl/ers_ring.sv",
     "rtl/ers_ring_cfg.sv",
@@ -36,6 +37,7 @@
     "rtl/ers_rob_bank.sv",
     "rtl/ers_sched.sv",
     "rtl/ers_slice.sv",
+    "rtl/ers_slot_copy.sv",
     "rtl/ers_slot_states.sv",
     "rtl/ers_wheel_bank.sv"
   ],

@@ -59,9 +59,11 @@ module ers_classifier
   output logic                              cache_write,
   output logic [NQ_ENTRIES-1:0]             cache_write_hot,
 
-  // slot state queries, answered one cycle later
-  output logic [NUM_BANKS-1:0][ROW_W-1:0]   query_row,
-  output logic [255:0]                      window_rows,
+  // slot state queries, registered in the banks at the end of the even cycle and answered from their registers
+  // in the next even cycle
+  output logic [ROW_W-1:0]                  query_row,
+  output logic [ROW_W-1:0]                  window_base,
+  output logic [2:0]                        window_size,
   input  logic [NUM_BANKS-1:0]              query_busy,
   input  logic [NUM_BANKS-1:0]              window_busy,
   input  logic                              su_valid,
@@ -268,9 +270,7 @@ module ers_classifier
   logic [SLOT_W-1:0] base;
   logic [SLOT_W-1:0] slot;
   logic [15:0] window_mask;
-  logic [ROW_W-1:0] row_care;
   logic [BANK_W-1:0] bank_care;
-  logic [255:0] row_in_window;
   logic [NUM_BANKS-1:0] bank_in_window;
 
   assign size_log = (b_entry[ENT_SIZE_LSB +: 4] > 4'd8) ? 4'd8 : b_entry[ENT_SIZE_LSB +: 4];
@@ -278,13 +278,15 @@ module ers_classifier
   assign slot_mask = window_mask[SLOT_W-1:0];
   assign base = b_entry[ENT_BASE_LSB +: SLOT_W];
   assign slot = (base & ~slot_mask) | (b_seq[SLOT_W-1:0] & slot_mask);
-  assign row_care = ~slot_mask[SLOT_W-1:BANK_W];
   assign bank_care = ~slot_mask[BANK_W-1:0];
 
+  // A bank takes the row of the cell's slot and the window's rows as a base and a log2 size, registers them at
+  // the end of this even cycle, and answers in the next even cycle, as for the registers of stage c.
+  assign query_row = slot[SLOT_W-1:BANK_W];
+  assign window_base = base[SLOT_W-1:BANK_W];
+  assign window_size = (size_log > 4'(BANK_W)) ? 3'(size_log - 4'(BANK_W)) : 3'd0;
+
   always_comb begin
-    for (int r = 0; r < 256; r++) begin
-      row_in_window[r] = ((8'(r) ^ base[SLOT_W-1:BANK_W]) & row_care) == 8'd0;
-    end
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_in_window[b] = ((BANK_W'(b) ^ base[BANK_W-1:0]) & bank_care) == '0;
     end
@@ -335,7 +337,6 @@ module ers_classifier
   logic [ROW_W-1:0] c_row;
   logic [TIME_W-1:0] c_due;
   logic [NUM_BANKS-1:0] c_bank_in_window;
-  logic [255:0] c_row_in_window;
   logic [SLOT_W-1:0] c_base;
   logic [SLOT_W-1:0] c_slot_mask;
   logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] c_entry_high;
@@ -386,7 +387,6 @@ module ers_classifier
     c_idx <= cam_idx;
     c_cache_expected <= cam_expected;
     c_bank_in_window <= bank_in_window;
-    c_row_in_window <= row_in_window;
     c_base <= base & ~slot_mask;
     c_slot_mask <= slot_mask;
     if (b_hit) begin
@@ -399,18 +399,6 @@ module ers_classifier
     c_table_expected <= b_hit ? tbl_wr_data[b_conn[1:0]][ENT_EXP_LSB +: SEQ_W]
                               : b_entry[ENT_EXP_LSB +: SEQ_W];
   end
-
-  // one row register per bank, beside its slot states
-  logic [NUM_BANKS-1:0][ROW_W-1:0] c_bank_row;
-
-  always_ff @(posedge c_clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      c_bank_row[b] <= slot[SLOT_W-1:BANK_W];
-    end
-  end
-
-  assign query_row = c_bank_row;
-  assign window_rows = c_row_in_window;
 
   // outcome of the previous decision, applied in this odd cycle
   logic o_retry;

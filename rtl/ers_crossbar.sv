@@ -24,22 +24,16 @@ module ers_crossbar
 
   // store insert
   output logic                              ins_valid,
-  output logic [BANK_W-1:0]                 ins_bank,
-  output logic [ROW_W-1:0]                  ins_row,
   output logic [TIME_W-1:0]                 ins_due,
-  output logic [CONN_W-1:0]                 ins_conn,
-  input  logic [8:0]                        ins_link,
 
-  // bank write, data one cycle behind the store command
+  // bank write, registered in the bank of the store; the bank adds the list link
   output logic [NUM_BANKS-1:0]              store_valid,
+  output logic [NUM_BANKS-1:0]              abandon_valid,
   output logic [ROW_W-1:0]                  store_row,
   output logic [3:0][127:0]                 store_payload,
-  output logic [DESC_W-1:0]                 store_desc,
+  output logic [DESC_W-1:DESC_PLANE_LSB]    store_fields,
 
-  // slot updates and events
-  output logic                              write_valid,
-  output logic [NUM_BANKS-1:0]              update_hot,
-  output logic [ROW_W-1:0]                  update_row,
+  // events
   output logic                              ev_valid,
   output logic [CONN_W-1:0]                 ev_conn,
   output logic                              count_discard,
@@ -123,12 +117,12 @@ module ers_crossbar
     end
   end
 
-  // the insert fields have the scheduler as their only load, the bank and row copies the banks
+  // the insert fields and the row are kept apart, since the row fans out to every bank
+  logic [CONN_W-1:0] ins_conn;
+
   always_ff @(posedge clk) begin
     if (odd) begin
       sel_link <= grant_link;
-      ins_bank <= grant_bank;
-      ins_row <= grant_row;
       ins_due <= grant_due;
       ins_conn <= grant_conn;
       sel_row <= grant_row;
@@ -150,53 +144,30 @@ module ers_crossbar
   // store in the even cycle
   assign ins_valid = sel_store;
 
-  // bank select kept one-hot, since it fans out to every bank and slot state array
+  // bank select kept one-hot, since it fans out to every bank and the slot-state copy
   assign store_valid = sel_store ? sel_bank : '0;
-  assign update_hot = (sel_store || sel_abandon) ? sel_bank : '0;
+  assign abandon_valid = sel_abandon ? sel_bank : '0;
 
   assign store_row = sel_row;
-  assign write_valid = sel_store;
-  assign update_row = sel_row;
   assign ev_valid = sel_store || sel_abandon;
   assign ev_conn = ins_conn;
   assign count_discard = sel_abandon;
   assign count_plane = sel_link;
 
-  // crossbar register toward the banks, one group per slice
-  logic [3:0][127:0] payload_mux;
-
+  // The payload of the cell is selected in the cycle of its store and registered in its bank, so the bus
+  // that passes every bank leaves from the assembly registers through this multiplexer.
   always_comb begin
-    payload_mux = '0;
+    store_payload = '0;
     for (int l = 0; l < LINKS; l++) begin
       for (int b = 0; b < 2; b++) begin
         if (write_select[l][b]) begin
-          payload_mux = payload_mux | payload[l][b];
+          store_payload = store_payload | payload[l][b];
         end
       end
     end
   end
 
-  for (genvar j = 0; j < 4; j++) begin : g_slice
-    logic slice_clk;
-
-    ers_clock_gate u_gate_slice (
-      .clk         (clk),
-      .enable      (sel_store),
-      .test_enable (scan_en),
-      .gclk        (slice_clk)
-    );
-
-    logic [127:0] slice_q;
-
-    always_ff @(posedge slice_clk) begin
-      slice_q <= payload_mux[j];
-    end
-
-    assign store_payload[j] = slice_q;
-  end
-
-  // descriptor fields, loaded with the pick; they hold through the data cycle of the write, since the next
-  // pick loads them at its end
+  // descriptor fields, loaded with the pick and registered in the bank at the end of the store
   logic desc_clk;
 
   ers_clock_gate u_gate_desc (
@@ -206,13 +177,8 @@ module ers_crossbar
     .gclk        (desc_clk)
   );
 
-  // the scheduler gives the list link in the cycle of the descriptor write, from its own registers
-  logic [DESC_W-1:9] desc_q;
-
   always_ff @(posedge desc_clk) begin
-    desc_q <= {grant_conn, grant_seq, grant_due, grant_link, 3'b000};
+    store_fields <= {grant_conn, grant_seq, grant_due, grant_link};
   end
-
-  assign store_desc = {desc_q, ins_link};
 
 endmodule

@@ -1,8 +1,6 @@
 module ers_output
   import ers_pkg::*;
-#(
-  parameter int GROUPS = 2
-) (
+(
   input  logic                                clk,
   input  logic                                rst,
 
@@ -12,10 +10,10 @@ module ers_output
   input  logic [SEQ_W-1:0]                    rel_seq,
   input  logic [PLANE_W-1:0]                  rel_plane,
 
-  // read data, four cycles after the command
-  input  logic [GROUPS-1:0]                   group_valid,
-  input  logic [GROUPS-1:0][3:0][127:0]       group_payload,
-  input  logic [GROUPS-1:0][CONN_W+SEQ_W-1:0] group_tag,
+  // read data merged along the spine, three cycles after the command
+  input  logic                                read_valid,
+  input  logic [CONN_W+SEQ_W-1:0]             read_tag,
+  input  logic [3:0][127:0]                   read_payload,
 
   output logic                                out_valid,
   output logic [CONN_W-1:0]                   out_conn,
@@ -47,26 +45,28 @@ module ers_output
   assign credit_valid = stage_valid[1];
   assign credit_plane = stage_plane;
 
-  // last level of the read mux and the descriptor check
-  logic any;
-  logic [3:0][127:0] payload;
-  logic [CONN_W+SEQ_W-1:0] tag;
-  logic match;
+  // group register at the east end
+  logic group_valid;
+  logic [CONN_W+SEQ_W-1:0] group_tag;
+  logic [3:0][127:0] group_payload;
 
-  always_comb begin
-    any = 1'b0;
-    payload = '0;
-    tag = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (group_valid[g]) begin
-        any = 1'b1;
-        payload = payload | group_payload[g];
-        tag = tag | group_tag[g];
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= read_valid;
     end
   end
 
-  assign match = any && (tag == stage_tag[4]);
+  always_ff @(posedge clk) begin
+    group_tag <= read_tag;
+    group_payload <= read_payload;
+  end
+
+  // descriptor check and output register
+  logic match;
+
+  assign match = group_valid && (group_tag == stage_tag[4]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +81,7 @@ module ers_output
   end
 
   always_ff @(posedge clk) begin
-    out_data <= payload;
+    out_data <= group_payload;
   end
 
 endmodule

@@ -64,9 +64,8 @@ module ers_release_step
 
   output logic [NUM_BANKS-1:0]              rescue_req,
   output logic [ROW_W-1:0]                  rescue_row,
-  input  logic [NUM_BANKS-1:0]              rescue_grant,
-  input  logic [NUM_BANKS-1:0]              rescue_rsp_valid,
-  input  logic [NUM_BANKS-1:0][DESC_W-1:0]  rsp_data,
+  input  logic [NUM_BANKS-1:0]              rescue_valid,
+  input  logic [NUM_BANKS-1:0][DESC_W-1:DESC_PLANE_LSB] desc_data,
 
   output logic [3:0]                        cnt_missing,
   output logic                              cnt_late_release,
@@ -807,10 +806,10 @@ module ers_release_step
   logic [TIME_W-1:0]  rescue_desc_due;
   logic [PLANE_W-1:0] rescue_desc_plane;
 
-  assign rescue_desc_conn = rsp_data[rescue_bank][DESC_CONN_LSB +: CONN_W];
-  assign rescue_desc_seq = rsp_data[rescue_bank][DESC_SEQ_LSB +: SEQ_W];
-  assign rescue_desc_due = rsp_data[rescue_bank][DESC_DUE_LSB +: TIME_W];
-  assign rescue_desc_plane = rsp_data[rescue_bank][DESC_PLANE_LSB +: PLANE_W];
+  assign rescue_desc_conn = desc_data[rescue_bank][DESC_CONN_LSB +: CONN_W];
+  assign rescue_desc_seq = desc_data[rescue_bank][DESC_SEQ_LSB +: SEQ_W];
+  assign rescue_desc_due = desc_data[rescue_bank][DESC_DUE_LSB +: TIME_W];
+  assign rescue_desc_plane = desc_data[rescue_bank][DESC_PLANE_LSB +: PLANE_W];
 
   always_comb begin
     rescue_req = '0;
@@ -833,13 +832,12 @@ module ers_release_step
         RESCUE_ADDR: begin
           rescue_state <= RESCUE_REQ;
         end
+        // the bank keeps the request from this pulse to its grant
         RESCUE_REQ: begin
-          if (rescue_grant[rescue_bank]) begin
-            rescue_state <= RESCUE_WAIT;
-          end
+          rescue_state <= RESCUE_WAIT;
         end
         RESCUE_WAIT: begin
-          if (rescue_rsp_valid[rescue_bank]) begin
+          if (rescue_valid[rescue_bank]) begin
             if ((rescue_desc_conn == rescue_conn) && (rescue_desc_seq == rescue_seq)) begin
               rescue_state <= RESCUE_READY;
             end else begin

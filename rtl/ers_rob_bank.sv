@@ -1,33 +1,53 @@
 module ers_rob_bank
   import ers_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
 
-  // store from the crossbar register, data valid in the following cycle
-  input  logic                store_valid,
-  input  logic [ROW_W-1:0]    store_row,
-  input  logic [3:0][127:0]   store_payload,
-  input  logic [DESC_W-1:0]   store_desc,
+  // store, registered here at the end of the cycle of store_valid and written in the next
+  input  logic                                store_valid,
+  input  logic [ROW_W-1:0]                    store_row,
+  input  logic [3:0][127:0]                   store_payload,
+  input  logic [DESC_W-1:DESC_PLANE_LSB]      store_fields,
+  input  logic [8:0]                          store_link,
 
   // playout read
-  input  logic                read_valid,
-  input  logic [ROW_W-1:0]    read_row,
+  input  logic                                read_valid,
+  input  logic [ROW_W-1:0]                    read_row,
 
   // descriptor port
-  input  logic                dreq_valid,
-  input  logic                dreq_write,
-  input  logic [ROW_W-1:0]    dreq_row,
-  input  logic [DESC_W-1:0]   dreq_wdata,
-  output logic                dreq_grant,
-  output logic                drsp_valid,
-  output logic [DESC_W-1:0]   drsp_data,
+  input  logic                                dreq_valid,
+  input  logic                                dreq_write,
+  input  logic [ROW_W-1:0]                    dreq_row,
+  input  logic [DESC_W-1:0]                   dreq_wdata,
+  output logic                                dreq_grant,
+  output logic                                drsp_next,
+  output logic                                drsp_valid,
+  output logic [DESC_W-1:0]                   drsp_data,
 
-  // captured read data
-  output logic                capture_valid,
-  output logic [3:0][127:0]   capture_payload,
-  output logic [DESC_W-1:0]   capture_desc
+  // playout read data, zero in every cycle without one
+  output logic                                capture_valid,
+  output logic [CONN_W+SEQ_W-1:0]             capture_tag,
+  output logic [3:0][127:0]                   capture_payload
 );
+
+  // write data registers
+  logic write_clk;
+  logic [3:0][127:0] write_payload;
+  logic [DESC_W-1:DESC_PLANE_LSB] write_fields;
+
+  ers_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (store_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_payload <= store_payload;
+    write_fields <= store_fields;
+  end
 
   // address and enables beside the macros
   logic access_payload;
@@ -78,12 +98,13 @@ module ers_rob_bank
       .ce    (access_payload),
       .we    (access_write),
       .addr  (access_row),
-      .wdata (store_payload[j]),
+      .wdata (write_payload[j]),
       .rdata (payload_rdata[j])
     );
   end
 
-  assign desc_wdata = access_store ? store_desc : access_wdata;
+  // the wheel link of a store comes from the wheel in the write cycle
+  assign desc_wdata = access_store ? {write_fields, 3'b000, store_link} : access_wdata;
 
   ers_sram_256x64 u_desc (
     .clk   (clk),
@@ -112,12 +133,18 @@ module ers_rob_bank
     end
   end
 
-  // read data holds until the next access, so the capture needs no enable
+  assign drsp_next = read_data_dreq;
+
+  // The playout capture is cleared in every cycle without a playout read, so that the read merge along the
+  // spine is a plain OR of the banks.
   always_ff @(posedge clk) begin
-    capture_payload <= payload_rdata;
-    capture_desc <= desc_rdata;
+    capture_payload <= read_data_payload ? payload_rdata : '0;
+    capture_tag <= read_data_payload ? desc_rdata[DESC_W-1:DESC_SEQ_LSB] : '0;
   end
 
-  assign drsp_data = capture_desc;
+  // read data holds until the next access, so the descriptor capture needs no enable
+  always_ff @(posedge clk) begin
+    drsp_data <= desc_rdata;
+  end
 
 endmodule

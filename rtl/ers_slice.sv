@@ -37,17 +37,17 @@ module ers_slice
   output logic [CONN_W-1:0]    out_conn,
   output logic [PAYLOAD_W-1:0] out_data,
 
+  // chains 0 to 8 are the top's own, 9 to 20 the receivers' and two a bank from 21 on
   input  logic                 scan_en,
   input  logic                 test_mode,
   // the top's own chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [20:0]          scan_in,
+  input  logic [20 + 2 * NUM_BANKS:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [20:0]          scan_out
+  output logic [20 + 2 * NUM_BANKS:0] scan_out
 );
 
   localparam int BANK_W = $clog2(NUM_BANKS);
-  localparam int GROUPS = 2;
 
   // core reset and slot phase, one phase register for each of the scheduler, classifier and crossbar
   localparam int PHASE_SCHED = 0;
@@ -352,8 +352,9 @@ module ers_slice
   );
 
   // classifier
-  logic [NUM_BANKS-1:0][ROW_W-1:0] query_row;
-  logic [255:0] window_rows;
+  logic [ROW_W-1:0] query_row;
+  logic [ROW_W-1:0] window_base;
+  logic [2:0] window_size;
   logic [NUM_BANKS-1:0] query_busy;
   logic [NUM_BANKS-1:0] window_busy;
   logic su_valid;
@@ -420,7 +421,8 @@ module ers_slice
     .cache_write      (cache_write),
     .cache_write_hot  (cache_write_hot),
     .query_row        (query_row),
-    .window_rows      (window_rows),
+    .window_base      (window_base),
+    .window_size      (window_size),
     .query_busy       (query_busy),
     .window_busy      (window_busy),
     .su_valid         (su_valid),
@@ -443,18 +445,12 @@ module ers_slice
 
   // write crossbar
   logic ins_valid;
-  logic [BANK_W-1:0] ins_bank;
-  logic [ROW_W-1:0] ins_row;
   logic [TIME_W-1:0] ins_due;
-  logic [CONN_W-1:0] ins_conn;
-  logic [8:0] ins_link;
   logic [NUM_BANKS-1:0] store_valid;
+  logic [NUM_BANKS-1:0] abandon_valid;
   logic [ROW_W-1:0] store_row;
   logic [3:0][127:0] store_payload;
-  logic [DESC_W-1:0] store_desc;
-  logic write_valid;
-  logic [NUM_BANKS-1:0] update_hot;
-  logic [ROW_W-1:0] update_row;
+  logic [DESC_W-1:DESC_PLANE_LSB] store_fields;
   logic ev_valid;
   logic [CONN_W-1:0] ev_conn;
   logic count_discard;
@@ -479,18 +475,12 @@ module ers_slice
     .store_take      (store_take),
     .abandon_take    (abandon_take),
     .ins_valid       (ins_valid),
-    .ins_bank        (ins_bank),
-    .ins_row         (ins_row),
     .ins_due         (ins_due),
-    .ins_conn        (ins_conn),
-    .ins_link        (ins_link),
     .store_valid     (store_valid),
+    .abandon_valid   (abandon_valid),
     .store_row       (store_row),
     .store_payload   (store_payload),
-    .store_desc      (store_desc),
-    .write_valid     (write_valid),
-    .update_hot      (update_hot),
-    .update_row      (update_row),
+    .store_fields    (store_fields),
     .ev_valid        (ev_valid),
     .ev_conn         (ev_conn),
     .count_discard   (count_discard),
@@ -498,18 +488,20 @@ module ers_slice
   );
 
   // scheduler
-  logic [NUM_BANKS-1:0] dreq_valid;
-  logic [NUM_BANKS-1:0] dreq_write;
-  logic [NUM_BANKS-1:0][ROW_W-1:0] dreq_row;
-  logic [NUM_BANKS-1:0][DESC_W-1:0] dreq_wdata;
-  logic [NUM_BANKS-1:0] dreq_grant;
-  logic [NUM_BANKS-1:0] drsp_valid;
-  logic [NUM_BANKS-1:0][DESC_W-1:0] drsp_data;
-  logic [NUM_BANKS-1:0][ROW_W-1:0] sq_row;
-  logic [NUM_BANKS-1:0][1:0] sq_state;
-  logic [BANK_W-1:0] own_bank;
-  logic [ROW_W-1:0] own_row;
-  logic [1:0] own_state;
+  logic [1:0] ins_kind;
+  logic [19:0] fine_load;
+  logic [15:0] coarse_load;
+  logic walk_load;
+  logic [NUM_BANKS-1:0] fine_hold;
+  logic [NUM_BANKS-1:0] coarse_hold;
+  logic [NUM_BANKS-1:0] read_busy;
+  logic [NUM_BANKS-1:0] rescue_req;
+  logic [ROW_W-1:0] rescue_row;
+  logic [NUM_BANKS-1:0] rescue_valid;
+  logic [NUM_BANKS-1:0] drain_valid;
+  logic [NUM_BANKS-1:0][DESC_W-1:DESC_PLANE_LSB] desc_data;
+  logic [NUM_BANKS-1:0] hold_take;
+  logic room_ahead;
   logic rel_valid;
   logic [BANK_W-1:0] rel_bank;
   logic [ROW_W-1:0] rel_row;
@@ -530,24 +522,26 @@ module ers_slice
     .phase              (phase[PHASE_SCHED]),
     .now                (now),
     .ins_valid          (ins_valid),
-    .ins_bank           (ins_bank),
-    .ins_row            (ins_row),
     .ins_due            (ins_due),
-    .ins_conn           (ins_conn),
-    .ins_link           (ins_link),
-    .dreq_valid         (dreq_valid),
-    .dreq_write         (dreq_write),
-    .dreq_row           (dreq_row),
-    .dreq_wdata         (dreq_wdata),
-    .dreq_grant         (dreq_grant),
-    .drsp_valid         (drsp_valid),
-    .drsp_data          (drsp_data),
-    .sq_row             (sq_row),
-    .sq_state           (sq_state),
-    .own_bank           (own_bank),
-    .own_row            (own_row),
-    .own_state          (own_state),
+    .ins_kind           (ins_kind),
+    .fine_load          (fine_load),
+    .coarse_load        (coarse_load),
+    .walk_load          (walk_load),
+    .fine_hold          (fine_hold),
+    .coarse_hold        (coarse_hold),
+    .read_busy          (read_busy),
+    .rescue_req         (rescue_req),
+    .rescue_row         (rescue_row),
+    .rescue_valid       (rescue_valid),
+    .drain_valid        (drain_valid),
+    .desc_data          (desc_data),
+    .hold_take          (hold_take),
+    .room_ahead         (room_ahead),
+    .store_hot          (store_valid),
+    .abandon_hot        (abandon_valid),
+    .store_row          (store_row),
     .res_valid          (reserve_valid),
+    .res_hot            (reserve_hot),
     .res_bank           (reserve_bank),
     .res_row            (reserve_row),
     .su_valid           (su_valid),
@@ -579,92 +573,95 @@ module ers_slice
     .cnt_released       (cnt_released)
   );
 
-  // reorder buffer banks and slot states
-  logic [NUM_BANKS-1:0][1:0] own_state_bank;
-  logic [NUM_BANKS-1:0] capture_valid;
-  logic [NUM_BANKS-1:0][3:0][127:0] capture_payload;
-  logic [NUM_BANKS-1:0][DESC_W-1:0] capture_desc;
+  // banks
+  localparam int READ_W = 1 + CONN_W + SEQ_W + PAYLOAD_W;
+
+  logic [NUM_BANKS-1:0][READ_W-1:0] bank_read;
+  logic su_done;
+
+  assign su_done = su_op == SU_RESCUE;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    ers_rob_bank u_bank (
-      .clk             (core_clk),
+    logic capture_valid;
+    logic [CONN_W+SEQ_W-1:0] capture_tag;
+    logic [3:0][127:0] capture_payload;
+
+    ers_bank u_bank (
+      .core_clk        (core_clk),
       .rst             (rst),
+      .scan_en         (scan_en),
+      .test_mode       (test_mode),
+      .scan_in         (scan_in[21 + 2 * b +: 2]),
+      .scan_out        (scan_out[21 + 2 * b +: 2]),
       .store_valid     (store_valid[b]),
+      .abandon_valid   (abandon_valid[b]),
       .store_row       (store_row),
       .store_payload   (store_payload),
-      .store_desc      (store_desc),
+      .store_fields    (store_fields),
+      .store_kind      (ins_kind),
+      .store_period    (ins_due[12:4]),
       .read_valid      (rel_valid && (rel_bank == BANK_W'(b))),
       .read_row        (rel_row),
-      .dreq_valid      (dreq_valid[b]),
-      .dreq_write      (dreq_write[b]),
-      .dreq_row        (dreq_row[b]),
-      .dreq_wdata      (dreq_wdata[b]),
-      .dreq_grant      (dreq_grant[b]),
-      .drsp_valid      (drsp_valid[b]),
-      .drsp_data       (drsp_data[b]),
-      .capture_valid   (capture_valid[b]),
-      .capture_payload (capture_payload[b]),
-      .capture_desc    (capture_desc[b])
+      .capture_valid   (capture_valid),
+      .capture_tag     (capture_tag),
+      .capture_payload (capture_payload),
+      .reserve_valid   (reserve_hot[b]),
+      .reserve_row     (reserve_row),
+      .su_valid        (su_valid && (su_bank == BANK_W'(b))),
+      .su_row          (su_row),
+      .su_done         (su_done),
+      .query_row       (query_row),
+      .query_busy      (query_busy[b]),
+      .window_base     (window_base),
+      .window_size     (window_size),
+      .window_busy     (window_busy[b]),
+      .fine_next       (fine_load),
+      .coarse_next     (coarse_load),
+      .walk_next       (walk_load),
+      .fine_hold       (fine_hold[b]),
+      .coarse_hold     (coarse_hold[b]),
+      .read_busy       (read_busy[b]),
+      .rescue_req      (rescue_req[b]),
+      .rescue_row      (rescue_row),
+      .rescue_valid    (rescue_valid[b]),
+      .drain_valid     (drain_valid[b]),
+      .desc_data       (desc_data[b]),
+      .hold_take       (hold_take[b]),
+      .room_ahead      (room_ahead)
     );
 
-    ers_slot_states u_slots (
-      .clk           (core_clk),
-      .rst           (rst),
-      .reserve_valid (reserve_hot[b]),
-      .reserve_row   (reserve_row),
-      .store_valid   (update_hot[b]),
-      .store_write   (write_valid),
-      .store_row     (update_row),
-      .su_valid      (su_valid && (su_bank == BANK_W'(b))),
-      .su_row        (su_row),
-      .su_op         (su_op),
-      .sq_row        (sq_row[b]),
-      .sq_state      (sq_state[b]),
-      .own_row       (own_row),
-      .own_state     (own_state_bank[b]),
-      .query_row     (query_row[b]),
-      .query_busy    (query_busy[b]),
-      .window_rows   (window_rows),
-      .window_busy   (window_busy[b])
-    );
+    assign bank_read[b] = {capture_valid, capture_tag, capture_payload};
   end
 
-  assign own_state = own_state_bank[own_bank];
+  // Read merge along the spine, west to east, into the group register at the east end. The banks stand in two
+  // rows, and column c holds bank c south of the spine and bank c + NUM_BANKS / 2 north of it, so the list
+  // below gives the banks in the order in which they join the merge. A bank that is not read drives zeros.
+  localparam int HALF = NUM_BANKS / 2;
+  localparam int MERGE_ORDER [8] = '{0, HALF, 1, HALF + 1, 2, HALF + 2, 3, HALF + 3};
 
-  // read path and output
-  logic [GROUPS-1:0] group_valid;
-  logic [GROUPS-1:0][3:0][127:0] group_payload;
-  logic [GROUPS-1:0][CONN_W+SEQ_W-1:0] group_tag;
+  logic [HALF:0][READ_W-1:0] merge;
+
+  assign merge[0] = '0;
+
+  for (genvar c = 0; c < HALF; c++) begin : g_merge
+    assign merge[c + 1] = merge[c] | bank_read[MERGE_ORDER[2 * c]] | bank_read[MERGE_ORDER[2 * c + 1]];
+  end
+
+  // output
   logic release_credit_valid;
   logic [PLANE_W-1:0] release_credit_plane;
   logic count_mismatch;
 
-  ers_read_mux #(
-    .NUM_BANKS (NUM_BANKS),
-    .GROUPS    (GROUPS)
-  ) u_read_mux (
-    .clk             (core_clk),
-    .rst             (rst),
-    .capture_valid   (capture_valid),
-    .capture_payload (capture_payload),
-    .capture_desc    (capture_desc),
-    .group_valid     (group_valid),
-    .group_payload   (group_payload),
-    .group_tag       (group_tag)
-  );
-
-  ers_output #(
-    .GROUPS (GROUPS)
-  ) u_output (
+  ers_output u_output (
     .clk            (core_clk),
     .rst            (rst),
     .rel_valid      (rel_valid),
     .rel_conn       (rel_conn),
     .rel_seq        (rel_seq),
     .rel_plane      (rel_plane),
-    .group_valid    (group_valid),
-    .group_payload  (group_payload),
-    .group_tag      (group_tag),
+    .read_valid     (merge[HALF][READ_W-1]),
+    .read_tag       (merge[HALF][PAYLOAD_W +: CONN_W + SEQ_W]),
+    .read_payload   (merge[HALF][PAYLOAD_W-1:0]),
     .out_valid      (out_valid),
     .out_conn       (out_conn),
     .out_data       (out_data),

@@ -8,23 +8,19 @@ module ers_slot_states
   input  logic               reserve_valid,
   input  logic [ROW_W-1:0]   reserve_row,
   input  logic               store_valid,
-  input  logic               store_write,
+  input  logic               abandon_valid,
   input  logic [ROW_W-1:0]   store_row,
+
+  // release step updates, applied at the end of the next cycle
   input  logic               su_valid,
   input  logic [ROW_W-1:0]   su_row,
-  input  logic [1:0]         su_op,
+  input  logic               su_done,
 
-  // scheduler queries, combinational; a reservation counts from its own cycle on, and a release step update
-  // from the cycle after it
-  input  logic [ROW_W-1:0]   sq_row,
-  output logic [1:0]         sq_state,
-  input  logic [ROW_W-1:0]   own_row,
-  output logic [1:0]         own_state,
-
-  // classifier queries, registered
+  // classifier queries, registered here and answered from a register in the cycle after
   input  logic [ROW_W-1:0]   query_row,
   output logic               query_busy,
-  input  logic [255:0]       window_rows,
+  input  logic [ROW_W-1:0]   window_base,
+  input  logic [2:0]         window_size,
   output logic               window_busy
 );
 
@@ -34,7 +30,7 @@ module ers_slot_states
   // release step updates wait one cycle, so that their late row select stays off the state array
   logic update_valid;
   logic [ROW_W-1:0] update_row;
-  logic [1:0] update_state;
+  logic update_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,9 +39,8 @@ module ers_slot_states
       update_valid <= su_valid;
     end
     update_row <= su_row;
-    update_state <= (su_op == SU_RESCUE) ? SLOT_DONE : SLOT_FREE;
+    update_done <= su_done;
   end
-
 
   always_comb begin
     for (int r = 0; r < 256; r++) begin
@@ -53,20 +48,32 @@ module ers_slot_states
     end
   end
 
+  // classifier queries
+  logic [ROW_W-1:0] query_row_q;
+  logic [ROW_W-1:0] window_base_q;
+  logic [2:0] window_size_q;
+
+  always_ff @(posedge clk) begin
+    query_row_q <= query_row;
+    window_base_q <= window_base;
+    window_size_q <= window_size;
+  end
+
+  // window rows: the row bits above the size match the base, decoded in two halves
+  logic [ROW_W-1:0] window_care;
+  logic [15:0] window_high;
+  logic [15:0] window_low;
+  logic [255:0] window_rows;
+
+  assign window_care = 8'hff << window_size_q;
+
   always_comb begin
-    if (reserve_valid && (reserve_row == sq_row)) begin
-      sq_state = SLOT_RESERVED;
-    end else if (update_valid && (update_row == sq_row)) begin
-      sq_state = update_state;
-    end else begin
-      sq_state = state[sq_row];
+    for (int k = 0; k < 16; k++) begin
+      window_high[k] = ((4'(k) ^ window_base_q[7:4]) & window_care[7:4]) == 4'd0;
+      window_low[k] = ((4'(k) ^ window_base_q[3:0]) & window_care[3:0]) == 4'd0;
     end
-    if (reserve_valid && (reserve_row == own_row)) begin
-      own_state = SLOT_RESERVED;
-    end else if (update_valid && (update_row == own_row)) begin
-      own_state = update_state;
-    end else begin
-      own_state = state[own_row];
+    for (int r = 0; r < 256; r++) begin
+      window_rows[r] = window_high[r / 16] && window_low[r % 16];
     end
   end
 
@@ -75,7 +82,7 @@ module ers_slot_states
       query_busy <= 1'b0;
       window_busy <= 1'b0;
     end else begin
-      query_busy <= busy[query_row];
+      query_busy <= busy[query_row_q];
       window_busy <= (busy & window_rows) != '0;
     end
   end
@@ -94,11 +101,11 @@ module ers_slot_states
     for (int k = 0; k < 16; k++) begin
       reserve_high[k] = reserve_valid && (reserve_row[7:4] == 4'(k));
       reserve_low[k] = reserve_row[3:0] == 4'(k);
-      store_high[k] = store_valid && (store_row[7:4] == 4'(k));
-      held_high[k] = store_valid && store_write && (store_row[7:4] == 4'(k));
+      store_high[k] = (store_valid || abandon_valid) && (store_row[7:4] == 4'(k));
+      held_high[k] = store_valid && (store_row[7:4] == 4'(k));
       store_low[k] = store_row[3:0] == 4'(k);
       su_high[k] = update_valid && (update_row[7:4] == 4'(k));
-      done_high[k] = update_valid && update_state[0] && (update_row[7:4] == 4'(k));
+      done_high[k] = update_valid && update_done && (update_row[7:4] == 4'(k));
       su_low[k] = update_row[3:0] == 4'(k);
     end
   end

@@ -3,46 +3,44 @@ module ers_wheel_bank
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic [19:0]         fine_ptr,
-  input  logic [15:0]         coarse_ptr,
-  input  logic                walk_enable,
 
+  // next pointer values and walk enable of the top, registered here
+  input  logic [19:0]         fine_next,
+  input  logic [15:0]         coarse_next,
+  input  logic                walk_next,
+
+  // store insert
   input  logic                ins_push,
   input  logic [1:0]          ins_kind,
   input  logic [4:0]          ins_fine_index,
   input  logic [4:0]          ins_coarse_index,
   input  logic [ROW_W-1:0]    ins_row,
-  input  logic                store_append,
-  output logic                fix_room,
-  output logic [8:0]          cand_now,
-  output logic [8:0]          cand_fine,
-  output logic [8:0]          cand_coarse,
-  output logic [8:0]          cand_park,
+  output logic [8:0]          ins_link,
 
+  // descriptor port
   output logic                dreq_valid,
   output logic                dreq_write,
   output logic [ROW_W-1:0]    dreq_row,
   output logic [DESC_W-1:0]   dreq_wdata,
   input  logic                dreq_grant,
+  input  logic                drsp_next,
   input  logic                drsp_valid,
   input  logic [DESC_W-1:0]   drsp_data,
   input  logic                read_busy,
 
+  // rescue read, requested by a one-cycle pulse
   input  logic                rescue_req,
   input  logic [ROW_W-1:0]    rescue_row,
-  output logic                rescue_grant,
-  output logic                rescue_rsp_valid,
-  output logic [DESC_W-1:0]   rsp_data,
+  output logic                rescue_valid,
 
-  output logic                hold_valid,
-  output logic [DESC_W-1:0]   hold_desc,
+  // drained cells, held in the top; a take returns here a cycle later
+  output logic                drain_valid,
   input  logic                hold_take,
   input  logic                room_ahead,
 
-  output logic                fine_busy,
-  output logic                coarse_busy,
-  output logic                fine_block,
-  output logic                coarse_block
+  // pointer conditions for the present pointer values
+  output logic                fine_hold,
+  output logic                coarse_hold
 );
 
   localparam logic [1:0] KIND_NOW = 2'd0;
@@ -86,6 +84,24 @@ module ers_wheel_bank
   assign now_head[1] = {now_valid[1], now_row[1]};
   logic       now_input;
 
+  // pointers, equal to the top's in every cycle, since the top sends the value that its own registers load
+  logic [19:0] fine_ptr;
+  logic [15:0] coarse_ptr;
+  logic        walk_enable;
+
+  always_ff @(posedge clk) begin
+    fine_ptr <= fine_next;
+    coarse_ptr <= coarse_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_enable <= 1'b0;
+    end else begin
+      walk_enable <= walk_next;
+    end
+  end
+
   logic [4:0] fine_index;
   logic [4:0] ahead_index;
   logic [4:0] coarse_index;
@@ -114,6 +130,8 @@ module ers_wheel_bank
   logic [1:0]          chain_now;
   logic [4:0]          chain_bin [2];
   logic [1:0]          hold_count;
+  logic [1:0]          held;
+  logic                hold_take_last;
   logic                hold_room;
 
   // A store to a non-empty due-now list or fine bin is appended at its tail, so the drainer takes the list
@@ -128,6 +146,7 @@ module ers_wheel_bank
   logic [ROW_W-1:0]    fix_new_row [2];
   logic [DESC_W-1:9]   fix_word;
   logic                fix_pending;
+  logic                fix_room;
   logic                fix_on_now;
   logic                fix_on_fine;
   logic                fix_on_ahead;
@@ -174,10 +193,39 @@ module ers_wheel_bank
   assign drain_fine_row = fine_row[fine_index];
   assign drain_ahead_row = fine_row[ahead_index];
 
-  assign cand_now = now_head[now_input];
-  assign cand_fine = fine_head[ins_fine_index];
-  assign cand_coarse = coarse_head[ins_coarse_index];
-  assign cand_park = coarse_head[park_index];
+  // Candidate heads for the store insert are registered with its kind, and the link is chosen in the cycle
+  // after the insert, the cycle of the descriptor write. The lists cannot change in between: the bank takes
+  // no walker write in either cycle and no list under a pointer is a target.
+  logic [1:0] link_kind;
+  logic [8:0] link_now;
+  logic [8:0] link_fine;
+  logic [8:0] link_coarse;
+  logic [8:0] link_park;
+  logic       link_room;
+  logic [8:0] link_head;
+  logic       store_append;
+
+  always_ff @(posedge clk) begin
+    link_room <= fix_room;
+    link_kind <= ins_kind;
+    link_now <= now_head[now_input];
+    link_fine <= fine_head[ins_fine_index];
+    link_coarse <= coarse_head[ins_coarse_index];
+    link_park <= coarse_head[park_index];
+  end
+
+  always_comb begin
+    case (link_kind)
+      KIND_NOW: link_head = link_now;
+      KIND_FINE: link_head = link_fine;
+      KIND_COARSE: link_head = link_coarse;
+      default: link_head = link_park;
+    endcase
+  end
+
+  // a store to a due-now list or fine bin that holds cells goes to its tail while a fixup is free
+  assign store_append = link_room & (((link_kind == KIND_NOW) & link_now[8]) | ((link_kind == KIND_FINE) & link_fine[8]));
+  assign ins_link = store_append ? 9'h100 : {~link_head[8], link_head[7:0]};
 
   logic [8:0] walk_link_head;
 
@@ -232,8 +280,19 @@ module ers_wheel_bank
   logic want_fix_write;
   logic want_fix_read;
 
-  // the engine granted in this cycle asks no more
-  assign want_rescue = rescue_req & ~grant_rescue;
+  // the engine granted in this cycle asks no more; a rescue stays asked for from its pulse to its grant
+  logic rescue_pending;
+
+  assign want_rescue = (rescue_req | rescue_pending) & ~grant_rescue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rescue_pending <= 1'b0;
+    end else begin
+      rescue_pending <= want_rescue;
+    end
+  end
+
   // A walk write is not asked for either of the two cycles after a store insert, in which it would wait in the
   // request register and keep the drainer off the free cycles between a burst of stores.
   assign want_walk_write = (walk_state == WALK_WRITE) & ~grant_walk_write & ~store_pending & ~ins_push;
@@ -260,7 +319,7 @@ module ers_wheel_bank
                        (chain_busy[1] & ~chain_now[1] & (chain_bin[1] == ahead_index)) |
                        (grant_drain & ~req_now & (req_bin == ahead_index));
   assign chain_free = ~&chain_taken;
-  assign hold_room = (3'(hold_count) + 3'(chain_taken[0]) + 3'(chain_taken[1])) < 3'd3;
+  assign hold_room = (3'(held) + 3'(chain_taken[0]) + 3'(chain_taken[1])) < 3'd3;
   assign chain_next = chain_taken[0];
 
   assign want_drain_now = chain_free & hold_room & drain_list_valid & ~fix_on_now & ~now_taken;
@@ -340,7 +399,6 @@ module ers_wheel_bank
   assign grant_walk_read = req_granted & (req_engine == REQ_WALK_READ);
   assign grant_fix_write = req_granted & (req_engine == REQ_FIX_WRITE);
   assign grant_fix_read = req_granted & (req_engine == REQ_FIX_READ);
-  assign rescue_grant = grant_rescue;
 
   logic [2:0] grant_tag;
 
@@ -378,8 +436,16 @@ module ers_wheel_bank
   assign resp_valid = drsp_valid & (tag_pipe[2] != TAG_NONE);
   assign resp_tag = tag_pipe[2];
 
-  assign rescue_rsp_valid = resp_valid & (resp_tag == TAG_RESCUE);
-  assign rsp_data = drsp_data;
+  // rescue and drain answers leave from registers, loaded a cycle ahead from the tag pipe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rescue_valid <= 1'b0;
+      drain_valid <= 1'b0;
+    end else begin
+      rescue_valid <= drsp_next & (tag_pipe[1] == TAG_RESCUE);
+      drain_valid <= drsp_next & ((tag_pipe[1] == TAG_DRAIN) | (tag_pipe[1] == TAG_DRAIN_SECOND));
+    end
+  end
 
   logic       walk_pop;
   logic       drain_pop;
@@ -456,19 +522,15 @@ module ers_wheel_bank
   end
 
   // Drainer of the due-now lists and fine bins F and F+1, on two chains. Each chain records the list of its
-  // read, so a read of bin F+1 that is in flight when the pointer moves pops the same list, then bin F. Three
-  // hold registers take the cells of both reads while a drained cell still waits for the near queue.
-  logic [DESC_W-1:DESC_PLANE_LSB] hold_data [3];
-  logic [1:0]                     hold_head;
-  logic [1:0]                     hold_tail;
-
+  // read, so a read of bin F+1 that is in flight when the pointer moves pops the same list, then bin F. The
+  // top holds up to three drained cells for the near queue. Its take comes back a cycle late, so the count
+  // here still includes the cell taken in the cycle before, and the cells held are one fewer then.
   always_ff @(posedge clk) begin
     if (rst) begin
       chain_busy <= '0;
       now_input <= 1'b0;
       hold_count <= '0;
-      hold_head <= '0;
-      hold_tail <= '0;
+      hold_take_last <= 1'b0;
     end else begin
       for (int chain = 0; chain < 2; chain++) begin
         if (grant_drain & (req_chain == 1'(chain))) begin
@@ -480,15 +542,18 @@ module ers_wheel_bank
       if (drain_swap) begin
         now_input <= ~now_input;
       end
-      hold_count <= hold_count + 2'(drain_pop) - 2'(hold_take);
-      if (drain_pop) begin
-        hold_tail <= (hold_tail == 2'd2) ? 2'd0 : hold_tail + 2'd1;
-      end
-      if (hold_take) begin
-        hold_head <= (hold_head == 2'd2) ? 2'd0 : hold_head + 2'd1;
-      end
+      hold_count <= hold_count + 2'(drain_pop) - 2'(hold_take_last);
+      hold_take_last <= hold_take;
     end
   end
+
+  assign held = hold_count - 2'(hold_take_last);
+
+  // the top takes only a cell that it holds
+  hold_take_held: assert property (@(posedge clk) disable iff (rst || !reset_seen) hold_take |-> held != 2'd0);
+
+  // a rescue is asked for again only after the grant of the last one
+  rescue_once: assert property (@(posedge clk) disable iff (rst || !reset_seen) rescue_req |-> !rescue_pending);
 
   always_ff @(posedge clk) begin
     for (int chain = 0; chain < 2; chain++) begin
@@ -497,14 +562,8 @@ module ers_wheel_bank
         chain_bin[chain] <= req_bin;
       end
     end
-    if (drain_pop) begin
-      hold_data[hold_tail] <= drsp_data[DESC_W-1:DESC_PLANE_LSB];
-    end
   end
 
-  assign hold_valid = hold_count != 2'd0;
-  // the head counts 0 to 2, and code 3 reads the last entry, so no state of the counter selects past the array
-  assign hold_desc = {hold_head[1] ? hold_data[2] : hold_head[0] ? hold_data[1] : hold_data[0], DESC_PLANE_LSB'(0)};
 
   // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
   // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move
@@ -715,11 +774,28 @@ module ers_wheel_bank
     end
   end
 
-  // pointer advance conditions
+  // Pointer conditions: a bin that holds cells, or a walker about to write into the bin after the pointer,
+  // keeps the pointer. A pop makes the walker choose its target in the next cycle, against the pointers of
+  // that cycle. The conditions are registered for the pointer values of this cycle, and the top moves a pointer
+  // at most every other cycle, so a move is always judged on the bin that is still under the pointer.
+  logic fine_busy;
+  logic coarse_busy;
+  logic fine_block;
+  logic coarse_block;
+
   assign fine_busy = fine_list_valid;
   assign coarse_busy = walk_list_valid;
-  // a pop makes the walker choose its target in the next cycle, against the pointers of that cycle
   assign fine_block = (walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd2);
   assign coarse_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fine_hold <= 1'b0;
+      coarse_hold <= 1'b0;
+    end else begin
+      fine_hold <= fine_busy | fine_block;
+      coarse_hold <= coarse_busy | coarse_block;
+    end
+  end
 
 endmodule
