@@ -61,6 +61,7 @@ module ers_classifier
 
   // slot state queries, registered in the banks at the end of the even cycle and answered from their registers
   // in the next even cycle
+  output logic                              query_valid,
   output logic [ROW_W-1:0]                  query_row,
   output logic [ROW_W-1:0]                  window_base,
   output logic [2:0]                        window_size,
@@ -281,7 +282,8 @@ module ers_classifier
   assign bank_care = ~slot_mask[BANK_W-1:0];
 
   // A bank takes the row of the cell's slot and the window's rows as a base and a log2 size, registers them at
-  // the end of this even cycle, and answers in the next even cycle, as for the registers of stage c.
+  // the end of this even cycle with the registers of stage c, and answers in the next even cycle.
+  assign query_valid = even && b_valid;
   assign query_row = slot[SLOT_W-1:BANK_W];
   assign window_base = base[SLOT_W-1:BANK_W];
   assign window_size = (size_log > 4'(BANK_W)) ? 3'(size_log - 4'(BANK_W)) : 3'd0;

@@ -352,6 +352,7 @@ module ers_slice
   );
 
   // classifier
+  logic query_valid;
   logic [ROW_W-1:0] query_row;
   logic [ROW_W-1:0] window_base;
   logic [2:0] window_size;
@@ -420,6 +421,7 @@ module ers_slice
     .upd_expected     (upd_expected),
     .cache_write      (cache_write),
     .cache_write_hot  (cache_write_hot),
+    .query_valid      (query_valid),
     .query_row        (query_row),
     .window_base      (window_base),
     .window_size      (window_size),
@@ -610,6 +612,7 @@ module ers_slice
       .su_valid        (su_valid && (su_bank == BANK_W'(b))),
       .su_row          (su_row),
       .su_done         (su_done),
+      .query_valid     (query_valid),
       .query_row       (query_row),
       .query_busy      (query_busy[b]),
       .window_base     (window_base),

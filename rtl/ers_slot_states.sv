@@ -17,6 +17,7 @@ module ers_slot_states
   input  logic               su_done,
 
   // classifier queries, registered here and answered from a register in the cycle after
+  input  logic               query_valid,
   input  logic [ROW_W-1:0]   query_row,
   output logic               query_busy,
   input  logic [ROW_W-1:0]   window_base,
@@ -54,9 +55,11 @@ module ers_slot_states
   logic [2:0] window_size_q;
 
   always_ff @(posedge clk) begin
-    query_row_q <= query_row;
-    window_base_q <= window_base;
-    window_size_q <= window_size;
+    if (query_valid) begin
+      query_row_q <= query_row;
+      window_base_q <= window_base;
+      window_size_q <= window_size;
+    end
   end
 
   // window rows: the row bits above the size match the base, decoded in two halves
@@ -72,8 +75,10 @@ module ers_slot_states
       window_high[k] = ((4'(k) ^ window_base_q[7:4]) & window_care[7:4]) == 4'd0;
       window_low[k] = ((4'(k) ^ window_base_q[3:0]) & window_care[3:0]) == 4'd0;
     end
-    for (int r = 0; r < 256; r++) begin
-      window_rows[r] = window_high[r / 16] && window_low[r % 16];
+    for (int high = 0; high < 16; high++) begin
+      for (int low = 0; low < 16; low++) begin
+        window_rows[16 * high + low] = window_high[high] && window_low[low];
+      end
     end
   end
 
