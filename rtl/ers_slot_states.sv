@@ -4,14 +4,12 @@ module ers_slot_states
   input  logic               clk,
   input  logic               rst,
 
-  // updates, applied at the end of the cycle
+  // updates, registered here and applied a cycle after the top's copy applies them
   input  logic               reserve_valid,
   input  logic [ROW_W-1:0]   reserve_row,
   input  logic               store_valid,
   input  logic               abandon_valid,
   input  logic [ROW_W-1:0]   store_row,
-
-  // release step updates, applied at the end of the next cycle
   input  logic               su_valid,
   input  logic [ROW_W-1:0]   su_row,
   input  logic               su_done,
@@ -25,27 +23,88 @@ module ers_slot_states
   output logic               window_busy
 );
 
+  // The array runs one cycle behind the top's copy, so that every update enters a register at the port. A
+  // reservation, store or abandon is applied at the end of the cycle after its own, and a release step update,
+  // which the copy already delays by one cycle, at the end of the second cycle after its own. The queries
+  // read the array with the updates of this cycle applied, which is the copy's array of the cycle before.
   logic [255:0][1:0] state;
-  logic [255:0] busy;
 
-  // release step updates wait one cycle, so that their late row select stays off the state array
+  logic reserve_q;
+  logic [ROW_W-1:0] reserve_row_q;
+  logic store_q;
+  logic abandon_q;
+  logic [ROW_W-1:0] store_row_q;
+  logic su_q;
+  logic [ROW_W-1:0] su_row_q;
+  logic su_done_q;
   logic update_valid;
   logic [ROW_W-1:0] update_row;
   logic update_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reserve_q <= 1'b0;
+      store_q <= 1'b0;
+      abandon_q <= 1'b0;
+      su_q <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      update_valid <= su_valid;
+      reserve_q <= reserve_valid;
+      store_q <= store_valid;
+      abandon_q <= abandon_valid;
+      su_q <= su_valid;
+      update_valid <= su_q;
     end
-    update_row <= su_row;
-    update_done <= su_done;
+    reserve_row_q <= reserve_row;
+    store_row_q <= store_row;
+    su_row_q <= su_row;
+    su_done_q <= su_done;
+    update_row <= su_row_q;
+    update_done <= su_done_q;
   end
 
+  // row select in two halves, with the new state folded into the upper half
+  logic [15:0] reserve_high;
+  logic [15:0] reserve_low;
+  logic [15:0] store_high;
+  logic [15:0] held_high;
+  logic [15:0] store_low;
+  logic [15:0] su_high;
+  logic [15:0] done_high;
+  logic [15:0] su_low;
+
   always_comb begin
-    for (int r = 0; r < 256; r++) begin
-      busy[r] = state[r] != SLOT_FREE;
+    for (int k = 0; k < 16; k++) begin
+      reserve_high[k] = reserve_q && (reserve_row_q[7:4] == 4'(k));
+      reserve_low[k] = reserve_row_q[3:0] == 4'(k);
+      store_high[k] = (store_q || abandon_q) && (store_row_q[7:4] == 4'(k));
+      held_high[k] = store_q && (store_row_q[7:4] == 4'(k));
+      store_low[k] = store_row_q[3:0] == 4'(k);
+      su_high[k] = update_valid && (update_row[7:4] == 4'(k));
+      done_high[k] = update_valid && update_done && (update_row[7:4] == 4'(k));
+      su_low[k] = update_row[3:0] == 4'(k);
+    end
+  end
+
+  // state array; the updates never meet on one row
+  logic [255:0] busy_next;
+
+  for (genvar r = 0; r < 256; r++) begin : g_row
+    logic change;
+    logic [1:0] next;
+
+    assign change = (reserve_high[r / 16] && reserve_low[r % 16]) || (store_high[r / 16] && store_low[r % 16]) ||
+                    (su_high[r / 16] && su_low[r % 16]);
+    assign next[0] = (reserve_high[r / 16] && reserve_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
+    assign next[1] = (held_high[r / 16] && store_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
+    assign busy_next[r] = change ? (next != SLOT_FREE) : (state[r] != SLOT_FREE);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[r] <= SLOT_FREE;
+      end else if (change) begin
+        state[r] <= next;
+      end
     end
   end
 
@@ -87,50 +146,8 @@ module ers_slot_states
       query_busy <= 1'b0;
       window_busy <= 1'b0;
     end else begin
-      query_busy <= busy[query_row_q];
-      window_busy <= (busy & window_rows) != '0;
-    end
-  end
-
-  // row select in two halves, with the new state folded into the upper half
-  logic [15:0] reserve_high;
-  logic [15:0] reserve_low;
-  logic [15:0] store_high;
-  logic [15:0] held_high;
-  logic [15:0] store_low;
-  logic [15:0] su_high;
-  logic [15:0] done_high;
-  logic [15:0] su_low;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      reserve_high[k] = reserve_valid && (reserve_row[7:4] == 4'(k));
-      reserve_low[k] = reserve_row[3:0] == 4'(k);
-      store_high[k] = (store_valid || abandon_valid) && (store_row[7:4] == 4'(k));
-      held_high[k] = store_valid && (store_row[7:4] == 4'(k));
-      store_low[k] = store_row[3:0] == 4'(k);
-      su_high[k] = update_valid && (update_row[7:4] == 4'(k));
-      done_high[k] = update_valid && update_done && (update_row[7:4] == 4'(k));
-      su_low[k] = update_row[3:0] == 4'(k);
-    end
-  end
-
-  // state array; the ports never meet on one row
-  for (genvar r = 0; r < 256; r++) begin : g_row
-    logic change;
-    logic [1:0] next;
-
-    assign change = (reserve_high[r / 16] && reserve_low[r % 16]) || (store_high[r / 16] && store_low[r % 16]) ||
-                    (su_high[r / 16] && su_low[r % 16]);
-    assign next[0] = (reserve_high[r / 16] && reserve_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
-    assign next[1] = (held_high[r / 16] && store_low[r % 16]) || (done_high[r / 16] && su_low[r % 16]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        state[r] <= SLOT_FREE;
-      end else if (change) begin
-        state[r] <= next;
-      end
+      query_busy <= busy_next[query_row_q];
+      window_busy <= (busy_next & window_rows) != '0;
     end
   end
 

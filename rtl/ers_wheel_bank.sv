@@ -193,38 +193,51 @@ module ers_wheel_bank
   assign drain_fine_row = fine_row[fine_index];
   assign drain_ahead_row = fine_row[ahead_index];
 
-  // Candidate heads for the store insert are registered with its kind, and the link is chosen in the cycle
-  // after the insert, the cycle of the descriptor write. The lists cannot change in between: the bank takes
-  // no walker write in either cycle and no list under a pointer is a target.
-  logic [1:0] link_kind;
-  logic [8:0] link_now;
-  logic [8:0] link_fine;
-  logic [8:0] link_coarse;
-  logic [8:0] link_park;
-  logic       link_room;
+  // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
+  // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move
+  // can hand the list to an engine.
+  logic [1:0]       store_kind;
+  logic [4:0]       store_fine_index;
+  logic [4:0]       store_coarse_index;
+  logic [4:0]       store_park_index;
+  logic [ROW_W-1:0] store_row;
+  logic             store_list;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_pending <= 1'b0;
+    end else begin
+      store_pending <= ins_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_kind <= ins_kind;
+    store_fine_index <= ins_fine_index;
+    store_coarse_index <= ins_coarse_index;
+    store_park_index <= park_index;
+    store_row <= ins_row;
+    store_list <= now_input;
+  end
+
+  // The list of a store insert is chosen by the kind and indices registered with it, and its head is read in
+  // the cycle after the insert, the cycle of the descriptor write. The lists cannot change in between: the
+  // bank takes no walker write in either cycle, no list under a pointer is a target, and neither a due-now
+  // swap, a pointer move nor a fixup can come in the cycle of a store.
   logic [8:0] link_head;
   logic       store_append;
 
-  always_ff @(posedge clk) begin
-    link_room <= fix_room;
-    link_kind <= ins_kind;
-    link_now <= now_head[now_input];
-    link_fine <= fine_head[ins_fine_index];
-    link_coarse <= coarse_head[ins_coarse_index];
-    link_park <= coarse_head[park_index];
-  end
-
   always_comb begin
-    case (link_kind)
-      KIND_NOW: link_head = link_now;
-      KIND_FINE: link_head = link_fine;
-      KIND_COARSE: link_head = link_coarse;
-      default: link_head = link_park;
+    case (store_kind)
+      KIND_NOW: link_head = now_head[store_list];
+      KIND_FINE: link_head = fine_head[store_fine_index];
+      KIND_COARSE: link_head = coarse_head[store_coarse_index];
+      default: link_head = coarse_head[store_park_index];
     endcase
   end
 
   // a store to a due-now list or fine bin that holds cells goes to its tail while a fixup is free
-  assign store_append = link_room & (((link_kind == KIND_NOW) & link_now[8]) | ((link_kind == KIND_FINE) & link_fine[8]));
+  assign store_append = fix_room & ~store_kind[1] & link_head[8];
   assign ins_link = store_append ? 9'h100 : {~link_head[8], link_head[7:0]};
 
   logic [8:0] walk_link_head;
@@ -562,34 +575,6 @@ module ers_wheel_bank
         chain_bin[chain] <= req_bin;
       end
     end
-  end
-
-
-  // The store insert updates its list one cycle late, which keeps the insert rule off the head registers.
-  // In that cycle the walker does not write, and neither the due-now swap before it nor a pointer move
-  // can hand the list to an engine.
-  logic [1:0]       store_kind;
-  logic [4:0]       store_fine_index;
-  logic [4:0]       store_coarse_index;
-  logic [4:0]       store_park_index;
-  logic [ROW_W-1:0] store_row;
-  logic             store_list;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store_pending <= 1'b0;
-    end else begin
-      store_pending <= ins_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    store_kind <= ins_kind;
-    store_fine_index <= ins_fine_index;
-    store_coarse_index <= ins_coarse_index;
-    store_park_index <= park_index;
-    store_row <= ins_row;
-    store_list <= now_input;
   end
 
   // list tails and link fixups
