@@ -1,7 +1,7 @@
 module ers_slice
   import ers_pkg::*;
 #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 8
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
