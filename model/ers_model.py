@@ -21,7 +21,7 @@ WALK_START_NS = (208, 240)
 WALK_STEP_CYCLES = 8
 # cells of one bank in one coarse bin that the walk relinks in time
 WALK_IN_TIME = 36
-NUM_BANKS = 4
+NUM_BANKS = 8
 SLOTS = 256 * NUM_BANKS
 
 # a skip examines one slot per bank in each decision

@@ -1192,7 +1192,7 @@ def run_late():
     # A forward step of the timebase by 30 us over an empty wheel. F needs about 2.5 us to catch up, and C stops
     # some 46 bins on, at the park bin of the first cell stored, until F has reached it. The cells stored in the
     # first 400 ns thus lie over 63 coarse bins past C, and the walk of their park bin parks them again. They are
-    # stored at line rate, 2.4 us ahead of the timebase, and fall due from 4 us after the step, 40 in each bank.
+    # stored at line rate, 2.4 us ahead of the timebase, and fall due from 4 us after the step, 20 in each bank.
     # The probes are due 700 ns before them, and find no free near-queue entry if parked cells enter it early.
     t_step = quiet_after(run, 200.0)
     step = run.T(t_step) + 30000
@@ -1238,22 +1238,22 @@ def run_macro():
 
 
 def high_window(run, high=30):
-    """A 256-slot window over the top rows of every bank: a window-empty test that rests on one row, then every
+    """A 256-slot window over the top 32 rows of every bank: a window-empty test that rests on one row, then every
     slot held at once."""
     # configured once the traffic before has left, since a power-up entry's window may hold its cells
     run.wait_until(max(quiet_after(run, 50.0), run.ring_clock_ns))
-    entry = Entry(1, 768, 8, 248, 1500)
+    entry = Entry(1, model.SLOTS - 256, 8, 240, 1500)
     run.entries[high] = entry.copy()
     run.next_seq[high] = entry.expected
     run.configure(high, entry)
     offset = entry.offset
     t = run.ring_clock_ns + 100.0
 
-    # one held cell in row 254 (slots 1016 to 1019) and a cell beyond the window, which must be dropped
+    # one held cell in row 254 (slots 2032 to 2039) and a cell beyond the window, which must be dropped
     held = send_ending(run, 0, t, high, run.T(t) + 400 - offset)
     send_ending(run, 1, t + 30.0, high, run.T(t + 30.0) + 400 - offset, seq=held.seq + 256 + 8)
 
-    # every slot of the window held at once, then copies of the cells in the top row of each bank
+    # every slot of the window held at once, then copies of the last 16 cells, in rows 252 and 253
     t = quiet_after(run, 50.0)
     first_due = run.T(t) + 700
     cells = [send_ending(run, index % 4, t + 2.5 * index, high, first_due + 3 * index - offset)
@@ -1261,7 +1261,7 @@ def high_window(run, high=30):
     for index, cell in enumerate(cells[-16:]):
         send_ending(run, (index + 1) % 4, t + 650.0 + 2.5 * index, high, cell.timestamp, seq=cell.seq, tag=cell.tag,
                     backwards=True)
-    run.notes.append("a 256-slot window at slot 768: a window-empty test on row 254, every slot held and "
+    run.notes.append(f"a 256-slot window at slot {entry.base}: a window-empty test on row 254, every slot held and "
                      "duplicates in the top rows")
 
 
@@ -1295,30 +1295,32 @@ def fifo_overflow(run, links, count=8):
     run.notes.append("FIFO overflows of every link together with the core clock at 4 ns and the enable off")
 
 
-# Connections in step put number k of every window of four or more slots in bank k mod 4, whatever the bases and
-# starting numbers, so the cells due in one sequence period (39 / 0.4 = 97.5 ns) all come from one bank. With an
-# offset of eight periods and 56 ns, a bank stores the cells of number k + 8 while it drains those of number k
-# (48 to 63 ns before their due time) and then plays them out, and every cell is walked. With 96 ns a cell is
-# stored 70 to 85 ns before its due time into fine bin F+2 to F+4, which comes under the drainer within 40 ns.
-# The walked connections hold nine cells each at a time, so their windows have 16 slots.
+# Connections in step put number k of every window of eight or more slots in bank k mod 8, whatever the bases,
+# when their starting numbers are equal mod 8, so the cells due in one sequence period (39 / 0.4 = 97.5 ns) all
+# come from one bank. With an offset of eight periods and 56 ns, a bank stores the cells of number k + 8 while it
+# drains those of number k (48 to 63 ns before their due time) and then plays them out, and every cell is walked.
+# With 96 ns a cell is stored 70 to 85 ns before its due time into fine bin F+2 to F+4, which comes under the
+# drainer within 40 ns. The walked connections hold nine cells each at a time, so their windows have 16 slots, and
+# the direct ones have the smallest windows that the mapping spreads, 8 slots.
 STEP_CONNS = 39
 STEP_PERIOD_NS = STEP_CONNS / 0.4
 DIRECT_OFFSET = 96
 
 # The walked phase has 36 connections, the most whose cells of one coarse bin in one bank the specification's walk
-# bound brings to the fine wheel in time, so none of its releases may be late, whatever the phases.
+# bound brings to the fine wheel in time, so none of its releases may be late, whatever the phases. A bank comes
+# round every eight periods (720 ns), so it takes the 36 cells of one period in a coarse bin and no more.
 WALKED_CONNS = 36
-WALKED_OFFSET = round(8 * WALKED_CONNS / 0.4) + 56
+WALKED_OFFSET = round(model.NUM_BANKS * WALKED_CONNS / 0.4) + 56
 
 
 def in_step_entries(conns, size, base, offset):
-    """Windows laid in a shuffled order from base, each starting at its own multiple of four."""
+    """Windows laid in a shuffled order from base, each starting at its own multiple of the bank count."""
     rng = random.Random(base)
     order = list(range(len(conns)))
     rng.shuffle(order)
     entries = []
     for index, conn in enumerate(conns):
-        start = 4 * rng.randrange(model.SEQ_MOD // 4)
+        start = model.NUM_BANKS * rng.randrange(model.SEQ_MOD // model.NUM_BANKS)
         entries.append((conn, Entry(1, base + size * order[index], size.bit_length() - 1, start, offset)))
     return entries
 
@@ -1331,7 +1333,7 @@ def run_overrun():
     direct = list(range(200, 200 + STEP_CONNS))
     entries = windows([overrun], 16, offset=600) + windows(long_loss, 32, base=64, offset=400)
     entries += in_step_entries(walked, 16, 224, WALKED_OFFSET)
-    entries += in_step_entries(direct, 4, 848, DIRECT_OFFSET)
+    entries += in_step_entries(direct, model.NUM_BANKS, 848, DIRECT_OFFSET)
     start = run.startup(entries)
     pin_links(run, 87)
 
@@ -1392,7 +1394,8 @@ def run_overrun():
     # the same stored straight into fine bins, a microsecond later so that a backlog of the walked cells does
     # not reach them
     in_step(run, direct, quiet_after(run, 1000.0), 12, DIRECT_OFFSET)
-    run.notes.append(f"39 connections in step at line rate, 4-slot windows, offset {DIRECT_OFFSET} ns, fine bins")
+    run.notes.append(f"{STEP_CONNS} connections in step at line rate, {model.NUM_BANKS}-slot windows, offset "
+                     f"{DIRECT_OFFSET} ns, fine bins")
     run.wait_until(quiet_after(run, 100.0))
     run.table_check(walked[0])
     run.table_check(direct[0])

@@ -230,9 +230,9 @@ def test_a_number_one_window_ahead_is_beyond():
 
 
 def test_a_gap_costs_one_decision_per_bank_count_of_numbers_two_slots_apart():
-    assert model.SKIP_LIMIT == model.NUM_BANKS == 4
-    for gap, decisions in ((4, 1), (5, 2), (8, 2), (12, 3), (17, 5)):
-        slice_model = slice_with(Entry(1, 0, 5, 0, 100))
+    assert model.SKIP_LIMIT == model.NUM_BANKS == 8
+    for gap, decisions in ((8, 1), (9, 2), (16, 2), (24, 3), (33, 5)):
+        slice_model = slice_with(Entry(1, 0, 6, 0, 100))
         slice_model.add_cell(cell(1, 5, gap, 1000, 10.0))
         slice_model.run(1000.0)
         release = slice_model.releases[0]
@@ -244,15 +244,15 @@ def test_a_gap_costs_one_decision_per_bank_count_of_numbers_two_slots_apart():
 
 
 def test_the_steps_of_a_gap_stay_two_slots_apart_over_several_entries_of_one_connection():
-    slice_model = slice_with(Entry(1, 0, 5, 0, 100))
+    slice_model = slice_with(Entry(1, 0, 6, 0, 100))
     for number in range(3):
-        slice_model.add_cell(cell(1 + number, 5, 17 + number, 1000 + number, 10.0 + number))
+        slice_model.add_cell(cell(1 + number, 5, 33 + number, 1000 + number, 10.0 + number))
     slice_model.run(1000.0)
     first = slice_model.releases[0]
     slots = round((first.t_decision - slice_model.timebase.first_time(first.due)) / slice_model.timing.slot_ns + 0.5)
-    assert first.cell.seq == 17
+    assert first.cell.seq == 33
     assert slots == 2 * 5 - 1
-    assert counts(slice_model)["missing"] == 17
+    assert counts(slice_model)["missing"] == 33
 
 
 def test_a_done_slot_in_the_gap_counts_as_missing():
@@ -264,11 +264,11 @@ def test_a_done_slot_in_the_gap_counts_as_missing():
     assert counts(slice_model)["missing"] == 3
 
 
-def test_windows_fit_four_banks():
-    assert model.SLOTS == 1024
-    assert Entry(1, 768, 8, 0, 0).fits()
-    assert not Entry(1, 1024, 3, 0, 0).fits()
-    assert not Entry(1, 900, 7, 0, 0).fits()
+def test_windows_fit_eight_banks():
+    assert model.SLOTS == 2048
+    assert Entry(1, 1792, 8, 0, 0).fits()
+    assert not Entry(1, 2048, 3, 0, 0).fits()
+    assert not Entry(1, 1800, 7, 0, 0).fits()
 
 
 def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
