@@ -707,4 +707,30 @@ module ers_slice
     cnt_inc[CNT_TABLE_REFUSED] = CNT_ADD_W'(count_refused);
   end
 
+  // Set by the first reset edge and read by the assertions alone, which must not judge a random start state
+  // before it, nor a word lost to a reset in the read path. The initial values hold only in simulation, and
+  // synthesis drops the unread registers.
+  logic reset_seen;
+  logic [2:0] reset_age;
+
+  initial begin
+    reset_seen = 1'b0;
+    reset_age = 3'd0;
+  end
+
+  always @(posedge core_clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+      reset_age <= 3'd0;
+    end else if (reset_age != 3'd6) begin
+      reset_age <= reset_age + 3'd1;
+    end
+  end
+
+  // release latency: the command follows its decision by one cycle and its word by five more
+  release_word_latency: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || reset_age != 3'd6)
+                                         $past(rel_valid, 5) |-> out_valid && out_conn == $past(rel_conn, 5));
+  word_has_release: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || reset_age != 3'd6)
+                                     out_valid |-> $past(rel_valid, 5));
+
 endmodule
