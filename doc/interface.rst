@@ -396,8 +396,7 @@ Connection table entry
      - 1 accepts cells of the connection
    * - 11:1
      - base
-     - first slot of the window, a multiple of the window size. Bit 11 is written 0, since 1,024 slots need 10
-       bits.
+     - first slot of the window, a multiple of the window size, one of 2,048 slots
    * - 15:12
      - size
      - log2 of the window size, 0 to 8 (1 to 256 slots). Larger codes are taken as 8.
@@ -413,8 +412,8 @@ Connection table entry
 
 The windows of different connections must not overlap, and a base that is not a multiple of its window size is a
 configuration error that the table write does not detect. The slot of sequence number s is base + (s mod size),
-and slot bits 1:0 select one of the four banks. Connections with windows of fewer than four slots must have their
-bases spread over the banks, since the slot mapping does not spread them. The table is not cleared by any
+and slot bits 2:0 select one of the eight banks. Connections with windows of fewer than eight slots must have their
+bases spread over the banks, since the slot mapping does not spread them over all eight. The table is not cleared by any
 reset.
 
 To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and

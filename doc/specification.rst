@@ -24,20 +24,20 @@ Parameters and rates
      - value
      - derivation
    * - ``NUM_BANKS``
-     - 4
-     - power of two, 4 and 8 are supported, set from the cell count (see *Size*)
+     - 8
+     - power of two, 4 and 8 are supported
    * - slots
-     - 1,024
+     - 2,048
      - 256 rows per bank times ``NUM_BANKS``
    * - slot number width
-     - 10 bits
+     - 11 bits
      - 8 row bits plus log2(``NUM_BANKS``) bank bits
    * - window base field of the table entry
      - 11 bits
-     - wide enough for eight banks, its top bit is written 0 and ignored at four banks
+     - one slot number
    * - SRAM macros
-     - 24
-     - 16 ``fakeram_256x128`` for payload, 4 ``fakeram_256x64`` for descriptors and 4 for the connection table
+     - 44
+     - 32 ``fakeram_256x128`` for payload, 8 ``fakeram_256x64`` for descriptors and 4 for the connection table
    * - connections
      - 1,024
      - 10-bit connection number
@@ -505,15 +505,15 @@ A cell in its bank costs at most five descriptor accesses:
      - 5
 
 A walk relinks to a list head and costs no fixup. A cell parked beyond the coarse span is walked twice and
-costs two accesses more. A bank has 1.5 cycles per ns. Spread evenly over four banks, the links bring 0.1
-cells/ns to each bank and use 33% of its descriptor macro.
+costs two accesses more. A bank has 1.5 cycles per ns. Spread evenly over eight banks, the links bring 0.05
+cells/ns to each bank and use 17% of its descriptor macro.
 
 Load on one bank
 ----------------
 
 Evenly spread load is not the worst case. Connections that run in step, such as constant-rate connections set
 up together, carry the same sequence numbers at the same times, and the slot mapping puts number k of every
-window of four or more slots in bank k mod 4, whatever the bases. Every cell that falls due in one interval then
+window of eight or more slots in bank k mod 8, whatever the bases. Every cell that falls due in one interval then
 comes from one bank, at up to the links' 0.4 cells/ns. With N connections in step the interval lasts one
 sequence period of N / 0.4 ns, after which the next bank takes over. Every fine bin of such traffic lies in a
 single bank, so one bank alone must drain the whole line rate.
@@ -521,7 +521,7 @@ single bank, so one bank alone must drain the whole line rate.
 The drainer therefore keeps two reads in flight, on two different lists (see *Walks*), and takes up to two
 cells every five cycles, 0.6 cells/ns, less the cycles that stores and playout reads take from its port. The worst
 load on one bank is the line rate with the store, drain and playout of that bank at once, which happens when the
-delay offset is a multiple of four sequence periods plus the drain lead. Its descriptor port then carries, per
+delay offset is a multiple of eight sequence periods plus the drain lead. Its descriptor port then carries, per
 ns:
 
 .. list-table::
@@ -558,15 +558,16 @@ every eight cycles, and the walk of coarse bin C starts 208 to 240 ns before the
 coarse bin's share in one bank reaches the fine wheel in time while it holds at most 36 cells (288 cycles, 192
 ns, which leaves 16 ns for the drain, the near queue and the decision). Cells go to the coarse wheel when their
 delay offset exceeds about 240 ns. N connections in step put up to N cells of one sequence number into one
-coarse bin of one bank, so with more than 36 of them and such offsets the last cells of each walk reach the
-due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. A walk begins at the
+coarse bin of one bank. A bank comes round every eight sequence periods, so with 13 or more connections in step a
+bin holds at most one period of a bank. With more than 36 of them and such offsets the last cells of each walk
+reach the due-now list up to 5.3 ns a cell late, and are released late but not lost, as under *Walks*. A walk begins at the
 latest 208 ns before its bin's period and relinks its k-th cell 8k cycles later, so a cell due d ns into the period
 can be released up to 5.33k - 192 - d ns after its due time. The walks of a bank
 can also meet its drain of the bin before, when a bank's interval straddles a coarse boundary, and then take the
 cycles that the table above leaves them.
 
 Within those figures the concentration is independent of the connections' numbers and bases. Connections with
-windows of fewer than four slots are not spread by the slot mapping, and their bases must be spread over the banks by software, which is a
+windows of fewer than eight slots are not spread over all banks by the slot mapping, and their bases must be spread over the banks by software, which is a
 configuration rule of the slice.
 
 Playout scheduler
@@ -719,20 +720,22 @@ every cycle until it is granted, so a request that waits for the port never stan
 same list. A list takes a cell every five cycles when the port is free, so the drainer takes 0.6 cells/ns from two
 lists.
 
-A read of bin F+1 is made only while the near queue holds at most 16 cells. The staging registers (two), the hold
-registers (three a bank) and the reads in flight can hold 14 more cells that the count does not yet show, so the
-cells of bin F and the due-now list, which fall due first, always find room.
+A read of bin F+1 is made only while the near queue holds at most 6 cells. The staging registers (two), the hold
+registers (three a bank) and the reads in flight can hold 26 more cells that the count does not yet show, so the
+cells of bin F and the due-now list, which fall due first, always find room among the 32 entries.
 
 A read on bin F+1 that is in flight when F moves completes on the same list, which is then bin F. Each read
 records its list by bin index, and its pop updates that list.
 
 The walk of coarse bin C can start when F reaches 16C - 13, 208 to 240 ns before the bin's period begins,
-depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 26 in each of the four
-banks, which the walker relinks in 208 cycles (139 ns). A bin that holds all that the playout capacity can
-release in 256 ns holds 192 cells, 48 a bank, and its walk takes 384 cycles (256 ns), so its last cells reach
-the fine wheel or the due-now list 16 to 48 ns after the bin's period has begun, in list order rather than due
-order. Such cells are released late, but none is lost. The largest walk, 256 cells in
-one bank, occurs only when small windows are not spread over the banks or beyond the playout capacity.
+depending on how far F runs ahead of T. At line rate a coarse bin holds about 102 cells, 13 in each of the eight
+banks, which the walker relinks in 104 cycles (69 ns). A bin that holds all that the playout capacity can release
+in 256 ns holds 192 cells, 24 a bank, and its walk takes 192 cycles (128 ns), within the 36 cells that reach the
+fine wheel in time (*Load on one bank*). A bank's share of a bin grows beyond that only when connections run in
+step, or when small windows are not spread over the banks. Its last cells then reach the fine wheel or the
+due-now list after their time, in list order rather than due order, and are released late, but none is lost. The
+largest walk, 256 cells in one bank, occurs only when small windows are not spread over the banks or beyond the
+playout capacity.
 
 Under overload the fine pointer can fall behind the coarse pointer, because a drainer waits while the near queue
 is full, while C keeps moving over empty coarse bins. A cell due before C+1 whose fine distance then exceeds 30 is
@@ -850,8 +853,8 @@ decision before it updated the connection. A skip examines the slots of e, e+1, 
 missing alike, since a done slot holds a cell from an earlier lap of the window. When s - e <= ``NUM_BANKS`` and
 every examined slot is free or done, s is released in the same decision and the s - e numbers are counted
 ``missing``. Otherwise the examination stops at the first reserved or held slot, the slots before it are counted
-``missing`` and e moves past them, and the entry waits. When all four examined slots are free or done and the gap
-is larger than four, e moves by four and the entry stays eligible, so a gap of g numbers costs ceil(g / 4)
+``missing`` and e moves past them, and the entry waits. When all eight examined slots are free or done and the gap
+is larger than eight, e moves by eight and the entry stays eligible, so a gap of g numbers costs ceil(g / 8)
 decisions, which count against the playout capacity. Each further step of a wide gap comes two slots after the
 one before, because the next prepare must see the moved e. The classifier's reservation (``res_valid``,
 ``res_bank``, ``res_row``) of the update cycle was decided against the old e. When it falls on a slot that the
@@ -1036,7 +1039,7 @@ credit is still returned.
    * - 5
      - last multiplexer level, descriptor check, output register at the east edge (``out_valid`` in R+5)
 
-The path uses five cycles from the decision to ``out_valid``, against the limit of six. Stage 4 has a full cycle
+The path uses five cycles from the release command and six from the decision to ``out_valid``, the limit. Stage 4 has a full cycle
 for the run of up to 400 um across the bank field, so the far banks need no extra stage.
 
 Credits
@@ -1261,8 +1264,8 @@ FIFO. The counts in ``link_discard`` are therefore a lower bound, and the fabric
 the following sequence.
 
 1. Stop the affected planes from sending to this egress (all four for a core reset).
-2. Wait for the link flight time plus the longest hold of a cell, 8,191 ns of lead plus 1,365 ns to play out a
-   full buffer of 1,024 cells at 0.75 cells/ns, about 10 us. After this the slice holds no cell of those planes
+2. Wait for the link flight time plus the longest hold of a cell, 8,191 ns of lead plus 2,731 ns to play out a
+   full buffer of 2,048 cells at 0.75 cells/ns, about 11 us. After this the slice holds no cell of those planes
    and every credit that will return has returned.
 3. Set each stopped plane's credit pool for this egress back to its full size. The difference from the pool's
    value before this step is the number of cells lost, which is at least the plane's ``link_discard``.
@@ -1754,13 +1757,13 @@ Budgets
    * - item
      - figure
    * - read path
-     - 5 of 6 cycles
+     - 6 of 6 cycles from the decision to ``out_valid``
    * - write slots used at line rate
      - 53%
    * - table accesses per slot on one macro, sustained
      - 1.6 of 2
    * - descriptor accesses per cell in its bank
-     - at most 5 with the walk or the tail fixup, 33% of the macro with even spread over four banks
+     - at most 5 with the walk or the tail fixup, 17% of the macro with even spread over eight banks
    * - playout capacity
      - 48 releases in any 64 ns, missing-number skips included
    * - near queue
