@@ -184,3 +184,72 @@ The cases of release 1.1 (``15fccda``) put 36 connections in step into the walke
 of 39 (run record *Planted faults and testbench runs with pinned phases*), so no bank holds more than 36 cells
 of one coarse bin, no walked cell may be late, and the model writes check 56 as 0 to 0 again, the
 specification's own bound. The bench check of ``15fccda`` passes all twelve runs with these cases.
+
+Eight banks
+-----------
+
+The reference model runs at ``NUM_BANKS`` = 8 (2,048 slots), so a skip examines eight slots in each decision and
+a gap of g numbers costs ceil(g / 8) decisions. Every other window of the model is independent of the bank count.
+``python3 model/gen_cases.py`` wrote the cases again, and ``python3 -m pytest -q model`` passes 27 tests, two of
+them rewritten for eight banks (a gap of 33 numbers in five decisions, windows inside 2,048 slots).
+
+Three cases were built on the bank count and were rebuilt so that they test what they tested before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - case
+     - four banks
+     - eight banks
+   * - test=overrun, connections in step
+     - windows start on a multiple of four, so number k of every window is in bank k mod 4; the direct phase
+       has 4-slot windows
+     - windows start on a multiple of eight, number k is in bank k mod 8, and the direct phase has 8-slot
+       windows, the smallest that the mapping spreads over all banks
+   * - test=overrun, walked phase
+     - 36 connections, offset 776 ns (eight periods and 56 ns), so one bank stores, drains and plays out at once
+     - unchanged: eight periods are a multiple of the eight banks, a bank comes round every 720 ns and takes the
+       36 cells of one period in a coarse bin, the walk bound of the specification's section *Load on one bank*
+   * - test=duplicates, high window
+     - 256 slots at slot 768, the top 64 rows of every bank, held cell in row 254
+     - 256 slots at slot 1,792, the top 32 rows of every bank, held cell in row 254 (expected number 240)
+
+Check 56 of test=overrun (``group 1 late_release``) stays 0 to 0: no bank and coarse bin of the walked phase holds
+more than 36 cells. The other runs send the same cells as before. Their changed checks all narrowed, since the
+gaps that a reset leaves close in half as many decisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - run
+     - windows narrower
+     - checks changed
+   * - reset_link
+     - 79, up to 18.7 ns
+     - late_release 290 to 455 becomes 283 to 447
+   * - reset_core
+     - 127, up to 42.7 ns
+     - check 57 late_release 38 to 73 becomes 33 to 63
+   * - reset_all
+     - 127, up to 58.7 ns
+     - missing 140 to 588 becomes 140 to 551, late_release 80 to 143 becomes 74 to 124, words 1,174 to 1,259
+       becomes 1,175 to 1,259, released + missing 568 to 987 becomes 568 to 950
+   * - errors
+     - 4, up to 5.3 ns
+     -
+
+One release of reset_core and one of reset_all widened by 1.3 ns. The other runs' windows and checks are
+unchanged.
+
+The specification's figures that follow the bank count were computed again from the same rules: even load of
+0.05 cells/ns and 17% of a bank's descriptor port, walks of 13 cells a bank at line rate (104 cycles) and 24 at
+the playout capacity (192 cycles, within the bound of 36), and 26 cells in the staging and hold registers that the
+near queue's count does not show (2 + 3 x 8), which allows reads of bin F+1 only while the queue holds at most 6 of
+its 32 entries. The RTL of release 1.1 reads bin F+1 while it holds at most 16 (``room_ahead`` in
+``ers_near_queue``), which was right at four banks (2 + 3 x 4 = 14) and is not at eight. No run of the bench
+fails with it.
+
+``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on the release 1.1 RTL at ``NUM_BANKS`` = 8 with
+these cases passes all twelve runs.

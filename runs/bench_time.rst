@@ -294,3 +294,80 @@ the slice (mutants 1,166 s) and 8 min 31 s for the receiver. Slice: coverage 99.
 branches, mutants 29 of 30 and 16 of 20 with survivors 28, 101, 103, 105 and 109. Receiver: coverage 100% and
 100%, mutants 30 of 30 and 20 of 20.
 
+
+Eight banks
+-----------
+
+With ``NUM_BANKS`` = 8 in the release 1.1 RTL the slice simulates about 6.0 us of time per second of Verilator,
+against 9.5 at four banks, and the cases of eight banks end at the same simulated times as those of four (264 us
+over the twelve runs). ``signoff run signoff/ers_slice.toml --only design,bench -j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and cases
+     - load average
+     - runs, s
+   * - ``1c79d03``, cases of four banks
+     - 1.7
+     - 44
+   * - ``13e1d6b``, cases of eight banks
+     - about 3
+     - 50
+   * - ``2d5d27b``, with the release latency assertions
+     - 8.7
+     - 45
+
+The last of them, run by run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - s
+     - end, us
+   * - workload
+     - 2.1
+     - 13
+   * - burst
+     - 3.9
+     - 22
+   * - duplicates
+     - 3.3
+     - 19
+   * - late
+     - 3.6
+     - 21
+   * - macro
+     - 4.7
+     - 27
+   * - overrun
+     - 10.0
+     - 59
+   * - span
+     - 2.3
+     - 13
+   * - reconfig
+     - 3.7
+     - 21
+   * - reset_link
+     - 3.3
+     - 19
+   * - reset_core
+     - 2.4
+     - 14
+   * - reset_all
+     - 1.9
+     - 11
+   * - errors
+     - 4.1
+     - 25
+   * - all
+     - 45.3
+     - 264
+
+The twelve runs miss the 40 s by 4 to 10 s. The design at eight banks costs the time, not the cases, and about
+half of the simulated time is still the configuration before each epoch (256 connections at about 0.52 us each).
+The pacing of the ring work after the epoch (about 7 us, section *Not done* above) is what the cases could still
+give without a new configuration procedure. The hardened bank level of release 2.0 was not simulated, and these
+figures are to be taken again on it.
