@@ -37,7 +37,6 @@ module ers_slice_tb;
   logic out_valid;
   logic [9:0] out_conn;
   logic [511:0] out_data;
-  logic [20:0] scan_out;
   logic test_mode;
 
   ers_slice dut (
@@ -72,8 +71,8 @@ module ers_slice_tb;
     .out_data       (out_data),
     .scan_en        (1'b0),
     .test_mode      (test_mode),
-    .scan_in        (21'd0),
-    .scan_out       (scan_out)
+    .scan_in        ('0),
+    .scan_out       ()
   );
 
   // every time of the run counts from the epoch, set once the table is configured; epoch_next is the epoch's
