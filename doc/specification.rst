@@ -570,6 +570,348 @@ Within those figures the concentration is independent of the connections' number
 windows of fewer than eight slots are not spread over all banks by the slot mapping, and their bases must be spread over the banks by software, which is a
 configuration rule of the slice.
 
+Bank level
+==========
+
+The slice is built in three levels. The bank (``ers_bank``) is hardened once and placed ``NUM_BANKS`` times,
+instantiated as ``g_bank[b].u_bank`` without a parameter override. It holds no bank number, since its rows and
+lists are local, and every bank is the same block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - level
+     - contents
+     - copies
+   * - ``ers_link_rx``
+     - one link receiver
+     - 4
+   * - ``ers_bank``
+     - one reorder-buffer bank (``u_rob``: four payload macros, the descriptor macro, their address, enable and
+       write-data registers and the capture flip-flops), its slot-state array with the classifier's query
+       (``u_slots``) and its part of the timing wheel (``u_wheel``: list heads and tails, store insert, coarse
+       walk, drain chains and fixups)
+     - ``NUM_BANKS``
+   * - ``ers_slice``
+     - assembly, crossbar, classifier, connection table and cache, near queue, release step with its copy of the
+       slot states, wheel pointers, the held drained cells, read merge, output, credits, counters and ring, and
+       the blocks below it
+     - 1
+
+The bank's only clock is ``core_clk``. Its ``rst`` is the top's synchronized core reset, active high on
+``core_clk``. Every output of the bank leaves a flip-flop with no logic after it. The top forms every per-bank
+enable (``store_valid``, ``read_valid`` and the others) from its own registers, so the bank sees only its own
+traffic.
+
+Ports
+-----
+
+Cycles are those of the classifier (cycles 0 to 11 under *Connection table and classifier*), of the release step
+(P, from its pick, and R = P+5, the release command) and of the store (S, the classifier's cycle 10). An input
+given with a cycle enters the bank in that cycle.
+
+.. list-table:: Clock, reset and test
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - port
+     - width
+     - direction
+     - cycle
+   * - ``core_clk``
+     - 1
+     - in
+     -
+   * - ``rst``
+     - 1
+     - in
+     - synchronous, for the length of the core reset
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - held in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - in, out
+     - two chains, stitched after synthesis; ``scan_out`` is tied to 0 in the RTL
+
+.. list-table:: Store
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - port
+     - width
+     - direction
+     - cycle
+   * - ``store_valid``
+     - 1
+     - in
+     - S, a store to this bank
+   * - ``abandon_valid``
+     - 1
+     - in
+     - S, an abandon of a slot of this bank
+   * - ``store_row``
+     - 8
+     - in
+     - S, row of the store or abandon
+   * - ``store_payload``
+     - 512
+     - in
+     - S, registered in the bank at the end of S and written in S+1
+   * - ``store_fields``
+     - 52
+     - in
+     - S, descriptor bits 63:12 (conn, seq, due, plane), registered with the payload
+   * - ``store_kind``
+     - 2
+     - in
+     - S, list kind by the insert rule
+   * - ``store_period``
+     - 9
+     - in
+     - S, due[12:4] of the store
+
+.. list-table:: Playout read
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - port
+     - width
+     - direction
+     - cycle
+   * - ``read_valid``
+     - 1
+     - in
+     - R, a playout read of this bank
+   * - ``read_row``
+     - 8
+     - in
+     - R
+   * - ``capture_valid``
+     - 1
+     - out
+     - R+3, 0 in every other cycle
+   * - ``capture_tag``
+     - 26
+     - out
+     - R+3, the descriptor's conn and seq, 0 in every other cycle
+   * - ``capture_payload``
+     - 512
+     - out
+     - R+3, 0 in every other cycle
+
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - port
+     - width
+     - direction
+     - cycle
+   * - ``reserve_valid``, ``reserve_row``
+     - 1, 8
+     - in
+     - classifier cycle 7
+   * - ``su_valid``, ``su_row``
+     - 1, 8
+     - in
+     - P+5, a release step update of this bank
+   * - ``su_done``
+     - 1
+     - in
+     - P+5, 1 for a rescue (slot to done), 0 for a release, retire or stale case (slot to free)
+   * - ``query_valid``
+     - 1
+     - in
+     - classifier cycle 4, loads the query registers
+   * - ``query_row``
+     - 8
+     - in
+     - classifier cycle 4, row of the cell's slot
+   * - ``window_base``, ``window_size``
+     - 8, 3
+     - in
+     - classifier cycle 4, the window's first row and log2 of its rows (the size log2 less log2(``NUM_BANKS``),
+       at least 0)
+   * - ``query_busy``, ``window_busy``
+     - 1 each
+     - out
+     - classifier cycle 6, for the array as of cycle 5
+
+.. list-table:: Timing wheel
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - port
+     - width
+     - direction
+     - cycle
+   * - ``fine_next``, ``coarse_next``
+     - 20, 16
+     - in
+     - every cycle, the value that the top's pointer registers load at its end, the reset value included
+   * - ``walk_next``
+     - 1
+     - in
+     - every cycle, the value that the top's walk enable loads at its end
+   * - ``fine_hold``, ``coarse_hold``
+     - 1 each
+     - out
+     - every cycle, the bank's busy and block conditions for the pointer values of the cycle before
+   * - ``read_busy``
+     - 1
+     - in
+     - R, the cycle of a playout read, also of one whose skip is dropped
+   * - ``rescue_req``
+     - 1
+     - in
+     - P+3 of a rescue, one cycle
+   * - ``rescue_row``
+     - 8
+     - in
+     - from P+3 until the rescue's descriptor returns
+   * - ``rescue_valid``
+     - 1
+     - out
+     - the rescue read's data on ``desc_data``, three cycles after its grant (P+7 at the earliest)
+   * - ``drain_valid``
+     - 1
+     - out
+     - a drained cell on ``desc_data``, three cycles after the drain read's grant
+   * - ``desc_data``
+     - 52
+     - out
+     - descriptor bits 63:12 of the last descriptor read
+   * - ``hold_take``
+     - 1
+     - in
+     - the cycle in which the near queue takes the bank's oldest held cell
+   * - ``room_ahead``
+     - 1
+     - in
+     - every cycle, bin F+1 may be drained
+
+Inputs into logic
+-----------------
+
+Most inputs enter a register directly. The inputs below pass logic inside the bank before their first register,
+so the bank's constraints give each of them an input budget, which the flat timing across the levels confirms.
+The delay is that of a trial synthesis of the bank alone by the repository's synthesis script, with 300 ps
+budgets at every input, timed at SS without wires and with an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - input
+     - path inside the bank
+     - delay
+   * - ``store_valid``
+     - descriptor port grant, into the wheel engines' request and state registers, the address and enable
+       registers, and the enable of the write-data clock gate
+     - 380 ps
+   * - ``read_busy``
+     - descriptor request offer and grant, into the wheel engines' request and state registers
+     - 380 ps
+   * - ``rescue_req``
+     - request priority select into the request registers
+     - 294 ps
+   * - ``room_ahead``
+     - drain request select into the request registers
+     - 276 ps
+   * - ``rst``
+     - synchronous reset of every flip-flop that has one
+     - 253 ps
+   * - ``rescue_row``
+     - request row select
+     - 174 ps
+   * - ``read_valid``
+     - address and enable registers, descriptor port grant
+     - 118 ps
+   * - ``store_row``, ``read_row``
+     - address multiplexer
+     - 53 ps
+
+Bypasses
+--------
+
+The bank's slot-state array runs one cycle behind the top's copy. Every update enters a register at the port: a
+reservation, store or abandon is applied at the end of the cycle after its own, and a release step update at the
+end of the second cycle after its own, one cycle after the copy applies it. The queries read the array with the
+updates of their own cycle applied, which is the copy's array of the cycle before, so ``query_busy`` and
+``window_busy`` answer as an array that took every update in its own cycle. The classifier forwards its own
+reservation of cycle 5 and the release step's update of cycle 5 to its decision, as given under *Connection
+table and classifier*.
+
+The store insert registers its list kind and indices in S and reads the chosen list's head in S+1, the cycle of
+the descriptor write. No list can change in between: no walker writes in either cycle, no list under a pointer is
+a target, and neither a due-now swap, a pointer move nor a fixup comes in the cycle of a store.
+
+The near queue's take reaches the bank a cycle late. The bank's count of its held cells therefore still includes
+a cell taken in the cycle before, and the drainer's room is counted from the count less that take.
+
+A rescue is asked for by one pulse on ``rescue_req``. The bank keeps the request from the pulse to its grant and
+answers on ``rescue_valid``.
+
+Slot-state copy
+---------------
+
+The release step queries its own slot and the examined slots in P+3 and decides in P+4. It reads a copy of every
+bank's slot states beside it (``u_sched.u_slot_copy``, array ``state``, 256 by 2 bits for each bank), since an
+answer from a bank register would add the spine's wire and an eight-way select to the decision path. The copy
+takes the same reservations, stores, abandons and release step updates as the banks, from the same signals of
+the top, each in its own cycle and a release step update a cycle later. Its queries forward a reservation of
+the same cycle and a release step update that lands at the end of the same cycle. The copy's ``state[b]`` of a
+cycle equals ``g_bank[b].u_bank.u_slots.state`` of the cycle after it in every cycle from the end of a core reset.
+
+Wheel pointer loop
+------------------
+
+The pointers F and C move at most once in two cycles, on conditions for the bin under them. The top computes the
+next values in cycle t and loads them at its end, into its own pointer registers and, through ``fine_next`` and
+``coarse_next``, into each bank's. In t+1 each bank evaluates its busy and block conditions for those values and
+registers them at the end of t+1 as ``fine_hold`` and ``coarse_hold``. In t+2 the top combines them over the
+banks with its own timebase test, registered in t+1, and a pointer that moved in t may move again. A pointer
+that moved waits the cycle in between, so every move is judged on the bin that is under the pointer. The loop
+passes two registers, both in the bank, and so keeps the two cycles that it has in a single level. A forward
+step of the timebase moves F by one bin in two cycles while each bin it passes is empty, as under *Pointers*.
+
+Read merge
+----------
+
+A bank that is not read clears its capture flip-flops, so the read data of the banks is merged by a plain OR
+along the spine, one bus of 539 bits (valid, conn, seq and payload) at every cut. The chain runs west to east in
+the order of ``MERGE_ORDER`` in ``ers_slice``: column c of the bank rows holds bank c south of the spine and bank
+c + ``NUM_BANKS``/2 north of it, and both join the chain at that column. The chain ends in the group register at
+the east end (``ers_output``), followed by the output register, so a word leaves in R+5 (P+10). The
+longest path, from the capture flip-flops of the westmost column through four merge gates to the group register,
+has one cycle.
+
+Predictions
+-----------
+
+The top never waits for a bank's answer in the cycle of its request. Where it needs the answer at once, it
+predicts it from its own registers, and an assertion compares the prediction with the bank's answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - answer
+     - prediction
+     - assertion
+   * - descriptor port grant
+     - granted unless the bank's store or playout read takes the cycle, known to the wheel engine
+     - ``u_wheel.grant_matches``: the macros' grant equals the prediction
+   * - held drained cells
+     - the top keeps the bank's held cells (``u_sched.g_hold[b]``) from ``drain_valid`` and its own takes
+     - ``u_wheel.hold_take_held``: a take finds a held cell in the bank's count
+   * - rescue request
+     - the bank holds the request until its grant
+     - ``u_wheel.rescue_once``: no pulse while a request is pending
+
 Playout scheduler
 =================
 
