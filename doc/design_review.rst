@@ -416,8 +416,9 @@ Eight-bank derivative
 
 The derivative at eight banks hardens the logic that scales with the banks as a third level, ``ers_bank``
 (specification, sections *Bank level*, *Floorplan* and *Clock tree*). Its plan was reviewed before its RTL. The
-first pass found E1 to E5, and the plan was fixed as the table says. Each row is open until the runs that it names
-pass at eight banks.
+first pass found E1 to E5, and the plan was fixed as the table says. A second pass, by a reviewer given only the
+requirements and the plan with the bank's ports, found E6 to E13, and the Murphi wheel model found E14. Each row is
+open until the runs that it names pass at eight banks.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +489,92 @@ pass at eight banks.
        update keeps exact, about 1,500 cells a bank. The testbench asserts that the copy equals each bank's
        array.
      - the copy-equality assertion in every testbench run; setup at SS on the decision path at placement
+     - open
+   * - E6
+     - The bank's macros are turned a quarter turn so that their pin edge faces the spine. Their signal pins are
+       0.024-um M4 squares on a 0.288-um pitch, and turned, M4 runs across them. One macro with 19 pins turned R90
+       or R270 gave no access point (DRT-0073) at 13 of 14 x offsets tried, and 38 spacing violations at the
+       fourteenth, while R0, R180, MX and MY routed clean. The macro's M4 supply stripes then run parallel to the
+       bank's M5 straps and cannot join them.
+     - high
+     - The bank's macros stand at the offset and orientation at which the router reaches every pin, and the grid
+       joins their supply stripes on M5 crossings of the turned stripes; otherwise the macros stand upright in
+       back-to-back pairs facing a logic channel to the spine edge.
+     - detailed route of ``ers_bank`` with every pin reached and no violation; the sign-off command's DRC and LVS at
+       ``ers_bank``
+     - open
+   * - E7
+     - The port table said that the store insert in the top chooses the list. Had the kind and period ridden the
+       write bus from the crossbar's register, loaded at the end of pick cycle 9, the list would be chosen against
+       F of cycle 9 while F may move at the end of cycle 9; a cell due in F0+2 appended to a non-empty bin then
+       races the drainer's read of that bin and ends on no list.
+     - high
+     - The list is chosen in the insert cycle, against the pointers of that cycle, and no pointer moves at the
+       end of it; the specification's port table states the cycle.
+     - the Murphi wheel model (stores landing a cycle after their insert); ``test=burst``
+     - open
+   * - E8
+     - A release that frees the queried slot, or the last cell of the queried window, in the cycle of the
+       classifier's query: the own-slot test forwards it, but a bank's window answer is one OR bit from registers,
+       so a cell beyond a window that the release has just emptied is dropped as beyond the window where a restart
+       would follow.
+     - medium
+     - The order of a query and a release update of one window in one cycle is stated in the interface
+       specification, and the model follows the RTL's order.
+     - a bench case with the window's last cell released in the query's cycle, against the reference model
+     - open
+   * - E9
+     - ``read_busy`` keeps the bank's descriptor request off the playout read's port cycle. If it comes from the
+       P+4 decision, the slice's worst path (14.9 ps of setup slack at release 1.1) gains 105 to 197 um of spine
+       and a pin buffer, about -40 to -80 ps at SS.
+     - medium
+     - ``read_busy`` from a register of the stage before the decision, as a prediction that the playout read may
+       come, with an assertion that no read comes without it.
+     - the assertion in every testbench run; setup at SS on the decision path at placement
+     - open
+   * - E10
+     - The clock estimate applied the SLVT gain to the bank's 147 um and to its gates and leaves, which stay LVT:
+       100 + 0.54 x 425 + 0.62 x 147 = 421 ps, 41 ps over. With the channel between columns 1 and 2 the top's
+       west-edge registers come at 396 to 409 ps.
+     - medium
+     - SLVT clock buffers at all three levels within the 28% share, the bank's clock route held within about 80
+       to 110 um of its clock pin, and each stage re-budgeted; the trial tree decides.
+     - the trial tree, reported per level at SS and FF; the insertion and skew check at every routed layout
+     - open
+   * - E11
+     - The spine's track count left out the top's own wires from the west end to the middle: cache lookup,
+       fill and write-back, the ring's table access, counter increments and credits, about 350 to 475 wires at
+       the cut between columns 0 and 1, which take it to 89 to 96% of the usable tracks.
+     - medium
+     - The count includes them, the cache and the ring's table port stand beside the classifier, and the spine
+       is sized for at most 80% at every cut.
+     - global-route overflow of the top at its first placement; the track table in the specification
+     - open
+   * - E12
+     - The IR estimate used the die's mean power density. The spine holds about 70,000 of the top's cells in 16%
+       of the core, 1.3 to 1.5 times the mean density of release 1.1's logic regions, which scales its 1.60%
+       to 2.1 to 2.35% against the top's 2.0%.
+     - low
+     - Static IR of the placed top with each instance's workload power, and a denser M8 and M9 mesh over the
+       spine if it is needed.
+     - the sign-off command's IR check at the top and at each bank
+     - open
+   * - E13
+     - The specification's *Bank ports* still described the descriptor request, grant and response ports of
+       release 1.1 and an assertion on a grant that the bank's ports no longer carry.
+     - low
+     - The section describes the bank's internal arbitration, and the grant assertion stays inside the bank.
+     - the assertion in every testbench run
+     - open
+   * - E14
+     - The Murphi wheel model: a store into bin C is allowed in the cycle after C moves, while its walk is not
+       yet enabled. The cell reaches its list at the end of the next cycle, the cycle in which the bank's busy
+       register is written with the bin still empty, and C waits only in the insert cycle and the one after it,
+       so it moves past the cell, which waits about 8,192 ns for C to come round. It needs a forward timebase step
+       of more than about 224 ns, or such a backlog. Release 1.1 has the same timing.
+     - medium
+     - The bank's coarse busy register also counts a store that reaches the bin in that cycle.
+     - the Murphi wheel model (``make model``); a directed testbench section with a forward timebase step
      - open
 
 The review's recomputed budgets were 4 x 3,100 + 8 x 11,300 + 92,000, about 195,000 cells; 53,370 um2 of macros;

@@ -2117,14 +2117,15 @@ core-side registers at the west edge and the far bank of the east column then li
      - 572
      - the westmost receiver's clock pin is 413 um from the clock pin, with its own tree of 95 ps after it
 
-At release 1.1's rate the longest route gives 100 + 0.62 x 572 = 455 ps, 75 ps over the limit. The derivative's
-tree therefore uses SLVT buffers on the trunk and the spine distribution, and routes them on M7 and M6 at double
-width and spacing. With SLVT buffers about 13% faster, the estimate is 87 + 0.54 x 572 = 396 ps, still 16 ps over.
-The bank's share is the part that the bank shape can change, so a trial tree of the top with the placed banks is
-built on the first floorplan, before the RTL freeze, and its insertion and skew are measured over all three levels
-at SS. If the trial exceeds 380 ps or 60 ps, the floorplan or the bank shape changes until it doesn't, in this
-order: the clock wire model and layers of the tree, the channel's position and the bank's clock pin, and then the
-depth of the bank's macro stack.
+At release 1.1's rate the longest route gives 100 + 0.62 x 572 = 455 ps, 75 ps over the limit. With SLVT buffers
+on the trunk and the spine distribution, about 13% faster, and the bank's tree in LVT, the estimate is 100 + 0.54 x
+425 + 0.62 x 147 = 421 ps, still 41 ps over. The derivative's trees therefore use SLVT clock buffers at all three
+levels, within the 28% share, and the bank keeps its clock route within about 110 um of its clock pin, which gives
+87 + 0.54 x 535 = 376 ps. A trial tree of the top with the placed banks is built on the first floorplan, before
+the RTL freeze, and its insertion and skew are measured over all three levels at SS and FF, per level. If the
+trial exceeds 380 ps or 60 ps, the floorplan or the bank shape changes until it doesn't, in this order: the clock
+wire model and layers of the tree, the channel's position and the bank's clock pin, and then the depth of the
+bank's macro stack.
 
 The SRAMs' inputs need about 50 ps of hold at every corner. Inside a bank the macros' clock pins are taken off the
 net before the bank's tree is built and joined afterwards to the register leaf nearest to them, as at release 1.1,
@@ -2180,7 +2181,8 @@ Budgets
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
-     - 380 ps; estimated at 396 ps with SLVT trunk and spine buffers on a 572-um route, decided by the trial tree
+     - 380 ps; estimated at 421 ps with SLVT trunk and spine buffers on a 572-um route and at 376 ps with SLVT
+       buffers at all levels and the bank's clock route within 110 um, decided by the trial tree
    * - IR drop
      - 2.0% top, 1.0% bank, 0.5% receiver, macros 158 mW
    * - standard cells
