@@ -509,29 +509,36 @@ open until the runs that it names pass at eight banks.
        F of cycle 9 while F may move at the end of cycle 9; a cell due in F0+2 appended to a non-empty bin then
        races the drainer's read of that bin and ends on no list.
      - high
-     - The list is chosen in the insert cycle, against the pointers of that cycle, and no pointer moves at the
-       end of it; the specification's port table states the cycle.
-     - the Murphi wheel model (stores landing a cycle after their insert); ``test=burst``
-     - open
+     - None needed in the RTL: the insert rule chooses the kind in the insert cycle S from the pointers of S, no
+       pointer moves at the end of S, and the bank registers the kind in S and links the cell in S+1, when a
+       drain of the bin cannot be in flight and the queued fixup keeps the drainer off it. A directed bench of the
+       scheduler and one bank with 128 appends in the cycle of a move of F lost and repeated no cell. The
+       specification's *Insert rule* now says where the kind is chosen and registered.
+     - the Murphi wheel model (stores landing a cycle after their insert)
+     - not in the RTL
    * - E8
      - A release that frees the queried slot, or the last cell of the queried window, in the cycle of the
        classifier's query: the own-slot test forwards it, but a bank's window answer is one OR bit from registers,
        so a cell beyond a window that the release has just emptied is dropped as beyond the window where a restart
        would follow.
      - medium
-     - The order of a query and a release update of one window in one cycle is stated in the interface
-       specification, and the model follows the RTL's order.
-     - a bench case with the window's last cell released in the query's cycle, against the reference model
+     - The own-slot test takes the release of the query's cycle (``su_hit``), the window-empty test does not, as
+       at release 1.1. The specification promised both. It now states the order as built: a window whose last
+       cell is released in classifier cycle 5 still counts as holding a cell, and the connection's next cell
+       finds it empty. The reference model is to follow it.
+     - a bench case with the window's last cell released in the query's cycle, against the reference model (not
+       yet written; the twelve runs reach the case once, in ``test=reset_link``, without a changed outcome)
      - open
    * - E9
      - ``read_busy`` keeps the bank's descriptor request off the playout read's port cycle. If it comes from the
        P+4 decision, the slice's worst path (14.9 ps of setup slack at release 1.1) gains 105 to 197 um of spine
        and a pin buffer, about -40 to -80 ps at SS.
      - medium
-     - ``read_busy`` from a register of the stage before the decision, as a prediction that the playout read may
-       come, with an assertion that no read comes without it.
-     - the assertion in every testbench run; setup at SS on the decision path at placement
-     - open
+     - None needed: ``read_busy`` is a register of the release step, loaded at the end of the P+4 decision, and
+       goes straight to the bank pin in the read cycle, as at release 1.1. Its path in the read cycle, through
+       the spine into the bank's port arbitration, has an input budget in the bank's constraints.
+     - setup at SS on the decision path and on ``read_busy`` into the bank, at placement
+     - not in the RTL
    * - E10
      - The clock estimate applied the SLVT gain to the bank's 147 um and to its gates and leaves, which stay LVT:
        100 + 0.54 x 425 + 0.62 x 147 = 421 ps, 41 ps over. With the channel between columns 1 and 2 the top's
