@@ -1087,6 +1087,7 @@ def run_duplicates():
     conns = list(range(100, 118))
     entries = windows(conns, 32, offset=600)
     start = run.startup(entries)
+    pin_links(run, 9.7)
 
     # copies 0 to 10 ns apart on two links, and on one link 10 ns apart
     t = start

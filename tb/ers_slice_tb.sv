@@ -837,12 +837,18 @@ module ers_slice_tb;
     end
   endtask
 
-  // Configuration before the epoch sends its packets back to back, as the ring allows, and polls STATUS two idle
-  // cycles after each table command rather than after the command's return. A write leaves TBL_ADDR and, after a
-  // read, the data registers as the entry read, so the disabling write sends TBL_DATA_LO and the command only.
-  // Packets that need the command to have ended follow its poll at once, and are sent again after a poll that
-  // still finds it busy. Every power-up content of the table takes the same packets, so the epoch stays put.
-  localparam int COMMAND_IDLE_CYCLES = 2;
+  // Configuration before the epoch sends its packets back to back, as the ring allows, and polls STATUS twelve
+  // idle cycles after each table command rather than after the command's return. A write leaves TBL_ADDR and,
+  // after a read, the data registers as the entry read, so the disabling write sends TBL_DATA_LO and the command
+  // only. Packets that need the command to have ended follow its poll at once, and are sent again after a poll
+  // that still finds it busy. Every power-up content of the table takes the same packets, so the epoch stays put.
+  localparam int COMMAND_IDLE_CYCLES = 12;
+
+  // The core clock runs at 4 ns, the scan shift rate, from the end of the power-on reset until the configuration
+  // has ended, since the slice is idle then and its simulation costs a sixth of the core edges. The table's
+  // handshake is asynchronous, and the table operations after the epoch run at the run's own period. Twelve idle
+  // cycles are the fewest with which the first poll finds a command ended at 4 ns (two at 0.667 ns).
+  localparam int CONFIG_CLOCK_PS = 4000;
 
   task automatic stream_send(input bit write, input logic [15:0] addr, input logic [31:0] data, output int id);
     logic [7:0] bytes [8];
@@ -1153,6 +1159,7 @@ module ers_slice_tb;
     longint behind;
     #2;
     #(longint'(params[P_POWER_ON_PS]) + 100000);
+    clock_ps = CONFIG_CLOCK_PS;
     for (int i = 0; i < ring_count; i++) begin
       op = ring_ops[i];
       at = (epoch < 0 ? 0 : epoch) + longint'(op[255:224]) * 1000;
@@ -1206,6 +1213,11 @@ module ers_slice_tb;
         RING_EPOCH: begin
           int epoch_us;
           ring_drain();
+
+          // back to the run's period, which holds from the second falling edge on
+          clock_ps = core_ps;
+          repeat (2) @(negedge core_clk);
+          #1;
           at = (($time + 100000) / 100000 + 1) * 100000;
           // +epoch_us=N moves the epoch later, to N us, so that a run can be repeated at other phases
           if ($value$plusargs("epoch_us=%d", epoch_us)) begin
