@@ -1207,6 +1207,21 @@ def run_late():
         send_ending(run, index % 4, t_probe + 10.0 * index, conn, run.T(t_probe + 10.0 * index))
     run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
     run.notes.append("a forward step of the timebase by 30 us, with cells parked beyond a coarse turn")
+
+    # A forward step of about 2 us leaves F some 125 fine periods behind the timebase and C one bin ahead of it. When
+    # the timebase enters the period of bin C, 40 ns after the step, the walk of bin C is not enabled before F has
+    # come within 13 periods of it, about 150 ns after the step. A cell stored meanwhile and due in that period goes
+    # to bin C, and C may move on in the cycle after the cell has reached its list. The cells are stored at line
+    # rate from 35 ns after the step and fall due in the last 100 ns of the period, after F has caught up.
+    t_step = quiet_after(run, 200.0)
+    coarse_ns = model.FINE_BIN_NS * 16
+    value = run.T(t_step) + 2000
+    value += coarse_ns - 40 - value % coarse_ns
+    run.run_timebase(t_step, value)
+    for index in range(40):
+        due = value + 40 + 156 + 2 * index
+        send_ending(run, index % 4, t_step + 35.0 + 2.5 * index, early[index % 8], due - 300, slip=40)
+    run.notes.append("a forward step of the timebase by 2 us, with stores into the bin under C as C may move on")
     return finish(run)
 
 
