@@ -752,7 +752,7 @@ acquire offers the other staging register, so a cell whose connection is cached 
 under way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
 that a walk sends to the due-now list in place of bin F+2 at most 79 ns before it. At line rate 0.4 x 63 = 25
 cells fall due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait
-until entries leave. Since bin F+1 is read only while the queue holds at most 16 cells, the queue holds the cells
+until entries leave. Since bin F+1 is read only while the queue holds at most 6 cells, the queue holds the cells
 due first, and the releases are not delayed.
 
 The waiting cells then enter in the drainers' order, which is the order of the lists in each bank and round robin

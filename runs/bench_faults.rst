@@ -227,3 +227,87 @@ machine's. Three serial runs of each case on one binary gave 2.8 to 4.0 s for th
 
 Not run here: the four-state reset simulation of the routed receiver with X1's fault. The sign-off's runs of the
 release give the gate-level runs, coverage and mutants of the final cases (run record *Releases*).
+
+Eight banks
+-----------
+
+The runs below are on the hardened bank level at ``NUM_BANKS`` = 8 (``5c17d61``, merged as ``73639af``) with the
+testbench of ``c6c6773`` or later, built by Verilator as the bench check builds it and run from copies of the
+worktree.
+
+**T4, walk write holding the port.** The patch is re-based onto the wheel bank of the bank level (the same three
+lines, now at line 296, ``15ae792``) and applies to the RTL of ``5c17d61`` with every other patch. With it put
+back all twelve runs pass, test=overrun included, and its releases are the same as without it. A bank now comes
+round every eight sequence periods, 720 ns for the 36 connections of the walked phase, and a walk of a bank's
+cells starts 208 to 496 ns before they are due, so the walk never meets the drain and store of the round after.
+Four sections of test=overrun were tried that put a bank's walk, store and drain together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - section
+     - without the fault
+     - with it
+   * - 18 connections in step, 32-slot windows, offset 776 ns (two rounds of 360 ns and 56 ns), 32 periods
+     - passes
+     - passes, every release at the same time
+   * - the same with 22 and 18 connections, offset two rounds and 10 ns
+     - passes
+     - passes, every release at the same time
+   * - 24 of the walked connections in step with 12 new ones of offset 720 + 400 ns, 24 periods
+     - passes
+     - passes, every release at the same time
+   * - 30 and 27 walked connections with 6 and 9 new ones of offset 720 + 400 and 720 + 360 ns
+     - passes
+     - passes, every release at the same time
+
+A copy of the bench with a probe of each bank's descriptor port shows the three together in a few bank rounds. The
+longest stretch in which a waiting walk write kept a wanted drain read off the port was 22 cycles (bank 1), and
+the drain's lead of 48 to 63 ns absorbs it. At four banks a round took 360 ns with 36 cells, so the next round's
+walk of 36 cells fell on a store and drain of 90 ns. At eight banks a walk that can fall on the store of the next
+round holds at most about 22 cells, and a store burst lasts one sequence period, so no section tried keeps the
+drainer off long enough. The fault's ``[[fault]]`` entry still names test=overrun, which does not fail, so the
+sign-off's faults check will report T4 as not caught. The section that catches it is open, and the attempts'
+generator is not committed.
+
+**Coarse pointer passing a store (protocol models, wheel pointers).** test=late ends with a forward step of the
+timebase by about 2 us (to 40 ns before a coarse boundary), after which F lags the timebase by some 125 fine
+periods and C stands one bin ahead. Forty cells of the eight early connections are stored at line rate from 35 ns
+after the step and fall due in the last 100 ns of the period that the timebase enters 40 ns after the step. They
+go to bin C, whose walk is not enabled until F comes within 13 periods of it. On the RTL of ``5c17d61`` none of the
+40 is released before the run ends::
+
+    BENCH ERROR 23831200 ps: conn 200 seq 15 (due 8431004) never released
+    BENCH ERROR 23831200 ps: 40 expected cells never released
+    BENCH FAIL: 16 errors in run late
+
+In a copy of the case that ends 9 us later, the cells leave 7.8 us after their windows (conn 207 seq 15 at
+18,759,042 ps against 10,962,146 ps), once C has come round to the bin again. The cells before the section pass
+as before. The wheel bank's coarse busy register takes the bin's list head alone, and the section is to pass once
+it also counts a store that reaches the bin in its cycle. The run is listed in ``signoff/pending`` until then. A
+first version stored cells due 100 ns after their arrival, while F was still catching up. Those were released up to
+80 ns late in a burst when F reached them, which the specification allows (*Pointers*, cells mis-timed after a
+jump) and the model's windows do not. The section's cells therefore fall due after F has caught up.
+
+**Review row E3, two fine bins of one bank.** The 75 connections in step of test=overrun end with their next
+numbers in bank 4, and 64 of them sent one cell each, 32 due in each of two consecutive fine periods, stored 90 to
+250 ns ahead. No cell was released anywhere near a coarse turn or the 496 ns of the row's case: the 64 cells left
+within 114 ns, the last about 90 ns after its due time. The timebase-step sections of test=burst pass at eight
+banks. The section was not committed, because 36 of its releases came 4 to 27 ns after the reference model's
+windows. The model fills the near queue as soon as a bin comes under the drainer, while the RTL drains one bank at
+two lists, a cell every five cycles a list, and releases cells of bin F+1 ahead of the later cells of bin F. With
+a bank and list rate added to the model (2.5 and 5 cycles, or 3 and 6 while the bank plays out, from 48 ns before
+the bin) 12 releases still came up to 17 ns after their windows. The RTL reads bin F+1 while the near queue holds
+up to 16 cells, so the rest of bin F waits until F reaches it, which the model does not follow. The model change
+and the section are open.
+
+**Reads of bin F+1 above six entries.** No case was built. The E3 section above is the nearest seen: bin F+1's
+cells entered the queue and left before bin F's later cells, but nothing in it separates the RTL's threshold of 16
+from the specification's 6, which needs a run of the RTL with the threshold at 6 for comparison, and none was
+made.
+
+**Release latency and copy assertions.** ``release_word_latency`` and ``word_has_release`` at the end of
+``rtl/ers_slice.sv`` merged without a conflict and hold in all twelve runs on the bank level. No assertion compares
+the spine's copy of the slot states with the banks' arrays in this RTL, so that check of review row E5 is still to
+be written beside the copy.

@@ -371,3 +371,158 @@ half of the simulated time is still the configuration before each epoch (256 con
 The pacing of the ring work after the epoch (about 7 us, section *Not done* above) is what the cases could still
 give without a new configuration procedure. The hardened bank level of release 2.0 was not simulated, and these
 figures are to be taken again on it.
+
+Hardened bank level
+-------------------
+
+The hardened bank level (``5c17d61``, merged as ``73639af``) simulates at the same rate as the release 1.1 RTL
+at ``NUM_BANKS`` = 8, about 6 us of time per second, and the twelve runs took 45.0 s. A profile of the workload
+run (``perf record``) puts the time in the banks' and the top's clocked processes, with the testbench's own code
+below 1%. Half of the simulated time is the configuration before each epoch, in which the slice is idle and every
+core edge still evaluates every bank.
+
+The core clock now runs at 4 ns, the scan shift rate, from the end of the power-on reset until the configuration
+has ended, and is set back to the run's period two falling edges before the epoch is chosen. The packets of the
+configuration are unchanged. At 4 ns a table command ends later in ring cycles, and with two idle cycles after
+each command the first poll found the table busy 36 times in the workload run. Twelve idle cycles are the fewest
+with which no poll repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core clock during the configuration
+     - idle cycles after a command
+     - busy polls, workload
+     - epoch of test=workload, us
+   * - 0.667 ns
+     - 2
+     - 0
+     - 6.7
+   * - 4 ns
+     - 2
+     - 36
+     - 10.4
+   * - 4 ns
+     - 10
+     - 20
+     - 10.1
+   * - 4 ns
+     - 12
+     - 0
+     - 8.5
+   * - 8 ns
+     - 8 to 16
+     - 36
+     - 11.5 to 13.0
+
+At 4 ns the configuration of test=overrun (81 connections) takes 54 us of simulated time instead of 42 us, in
+about a third of the wall time. At 8 ns the gain is no larger, since the link and ring clocks then take most of
+the time, and the signoff command's clock check would see more slow cycles than fast ones in test=overrun. Slowing
+the link clocks as well during the configuration saved 0.3 s of the 5.5 s of that run and was not kept. The table
+operations after the epoch (test=reconfig, test=errors and the high window of test=duplicates) run at 0.667 ns, so
+the handshake at the run's period is still covered.
+
+Every epoch moved later (test=workload from 6.7 to 8.5 us). test=duplicates, which is not pinned, then failed
+check 13 (``late_release`` 27 against 0 to 24). The same check fails with the old testbench at
+``+epoch_us=12`` and ``17`` (27 and 25), while every release stays inside its window, so the model's range of the
+count does not cover every phase of that run. test=duplicates now keeps the phases of its former epoch (9.7 us),
+as test=burst and test=overrun keep theirs, and passes at ``+epoch_us=14`` to ``17`` with the same counts. The
+count's range was not widened.
+
+``signoff run signoff/ers_slice.toml --only design,bench -j 3`` at ``73639af`` (load average about 4), at
+``c6c6773`` (about 5) and at ``123f1b9``, which adds the directed section of test=late (load average 5 to 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``73639af``, s
+     - ``c6c6773``, s
+     - ``123f1b9``, s
+     - epoch, us
+     - end, us
+   * - workload
+     - 2.1
+     - 1.6
+     - 1.6
+     - 8.5
+     - 15
+   * - burst
+     - 3.6
+     - 1.9
+     - 1.9
+     - 21.7
+     - 27
+   * - duplicates
+     - 3.2
+     - 2.3
+     - 2.2
+     - 12.4
+     - 22
+   * - late
+     - 3.5
+     - 2.6
+     - 2.6
+     - 11.1
+     - 24
+   * - macro
+     - 4.6
+     - 2.4
+     - 2.3
+     - 25.6
+     - 33
+   * - overrun
+     - 9.9
+     - 5.5
+     - 5.2
+     - 54.0
+     - 71
+   * - span
+     - 2.5
+     - 1.7
+     - 1.7
+     - 6.5
+     - 15
+   * - reconfig
+     - 3.7
+     - 3.3
+     - 2.9
+     - 7.1
+     - 23
+   * - reset_link
+     - 3.3
+     - 2.9
+     - 2.6
+     - 8.5
+     - 21
+   * - reset_core
+     - 2.5
+     - 2.9
+     - 1.8
+     - 8.5
+     - 16
+   * - reset_all
+     - 1.9
+     - 1.9
+     - 1.4
+     - 5.8
+     - 13
+   * - errors
+     - 4.1
+     - 4.6
+     - 3.8
+     - 3.8
+     - 26
+   * - all
+     - 45.0
+     - 33.5
+     - 30.0
+     -
+     - 306
+
+The last column's runs are those of ``123f1b9``. Its test=late fails on the RTL of ``5c17d61`` (run record
+*Planted faults and testbench runs with pinned phases*, section *Eight banks*), and ends at the same time as it
+will when it passes. The runs after the epoch are unchanged, and the traffic, waits and checkpoints after the
+epoch (about 135 us) now take most of the time. The table commands after the epoch, which wait for each packet's
+return, and the checkpoints' 29 counter reads are what is left to shorten, and both need new cases. Gate-level
+runs, coverage and mutants were not repeated.
