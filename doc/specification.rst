@@ -980,10 +980,16 @@ one when all of the following hold, and at most once in two cycles:
 
 F can thus run up to two periods ahead of T[23:4]. The drainer takes bins F and F+1, and bin F+1 comes under
 the drainer at the earliest when T reaches period F-2, so a bin starts to drain 48 to 63 ns before its cells are
-due. The coarse pointer waits the cycle after a
-store, because a store may go to the bin under C before its walk and the bin shows as busy only once the store
-has reached its list. The conditions are registered, so a pointer that has moved waits a cycle for them to
-describe its new bin. When the walkers keep up, the pointers follow the timebase and the lists are those that
+due. The conditions are registered, so a pointer that has moved waits a cycle for them to describe its new bin.
+
+A store may go to the bin under C before its walk, and it reaches its list at the end of the cycle after its
+insert. C therefore waits in the insert cycle and the cycle after it, and the bank's coarse busy register,
+written at the end of that second cycle, counts a store that reaches bin C in that cycle as well as the list
+head. C moves again at the earliest in the third cycle, on a register that shows the store. Without the store in
+the busy register, C could move in the third cycle on the empty list head and leave the cell on a coarse list
+until C comes round again, 8,192 ns later. That needs C at or behind the timebase's coarse period while the walk
+of its bin is not enabled, as after a forward step of the timebase by more than 224 ns. The fine pointer needs
+no such rule, since a fine insert lands at least two bins past F. When the walkers keep up, the pointers follow the timebase and the lists are those that
 the timebase alone would choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch
 up. Cells are mis-timed meanwhile, but none is lost.
 

@@ -121,7 +121,8 @@ module ers_sched
   assign coarse_ready = ~|coarse_hold & coarse_time;
 
   // The coarse pointer also stays in the cycle after a store insert, because a store may go to the bin
-  // under the pointer before its walk, and the bin is seen busy only once the store has reached its list.
+  // under the pointer before its walk, and the bank's busy register counts it only from the cycle in which it
+  // reaches its list, a cycle after the insert.
   always_ff @(posedge clk) begin
     if (rst) begin
       store_pending <= 1'b0;

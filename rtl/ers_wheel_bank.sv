@@ -767,9 +767,15 @@ module ers_wheel_bank
   logic coarse_busy;
   logic fine_block;
   logic coarse_block;
+  logic coarse_landing;
+
+  // A store into bin C reaches its list at the end of the cycle in which this register is written, and the top
+  // holds C only in the store's cycle and the one after it. The store is therefore counted busy here, or C
+  // could move past it in the next cycle.
+  assign coarse_landing = store_pending & (store_kind == KIND_COARSE) & (store_coarse_index == coarse_index);
 
   assign fine_busy = fine_list_valid;
-  assign coarse_busy = walk_list_valid;
+  assign coarse_busy = walk_list_valid | coarse_landing;
   assign fine_block = (walk_state == WALK_WRITE) & (walk_kind == KIND_FINE) & (walk_index == fine_index + 5'd2);
   assign coarse_block = walk_pop | (walk_state == WALK_TARGET) | ((walk_state == WALK_WRITE) & walk_kind[1] & (walk_index == coarse_index + 5'd1));
 
