@@ -727,10 +727,35 @@ module ers_slice
     end
   end
 
-  // release latency: the command follows its decision by one cycle and its word by five more
+  // Release latency: the command follows its decision by one cycle and its word by five more. A word whose
+  // descriptor does not match is suppressed and counted in that cycle instead.
   release_word_latency: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || reset_age != 3'd6)
-                                         $past(rel_valid, 5) |-> out_valid && out_conn == $past(rel_conn, 5));
+                                         $past(rel_valid, 5) |-> (out_valid && out_conn == $past(rel_conn, 5)) ||
+                                                                 count_mismatch);
   word_has_release: assert property (@(posedge core_clk) disable iff (rst || !reset_seen || reset_age != 3'd6)
                                      out_valid |-> $past(rel_valid, 5));
+
+  // Every bank's slot-state array equals the release step's copy of the cycle before. The comparison starts
+  // after two reset cycles in a row, since both arrays are cleared by the first and the copy of the cycle
+  // before is judged only from the second.
+  logic reset_last;
+  logic reset_held;
+
+  initial begin
+    reset_last = 1'b0;
+    reset_held = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    reset_last <= rst;
+    if (rst && reset_last) begin
+      reset_held <= 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_copy_check
+    slot_copy_matches: assert property (@(posedge core_clk) disable iff (rst || !reset_held)
+                                        g_bank[b].u_bank.u_slots.state == $past(u_sched.u_slot_copy.state[b]));
+  end
 
 endmodule
