@@ -1,7 +1,16 @@
 // bound into the slice's testbench: one line per scheduler event that the rescue and refill latencies need
-module ers_sched_probe;
+module ers_sched_probe #(
+  parameter int NUM_BANKS = 8
+);
 
   int cycle = 0;
+
+  // the rescue read is granted in its bank
+  logic [NUM_BANKS-1:0] rescue_grant;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_grant
+    assign rescue_grant[b] = ers_slice_tb.dut.g_bank[b].u_bank.u_wheel.grant_rescue;
+  end
 
   always @(posedge ers_slice_tb.dut.core_clk) begin
     cycle <= cycle + 1;
@@ -16,7 +25,7 @@ module ers_sched_probe;
       if (ers_slice_tb.dut.u_sched.u_near.pick_valid && ers_slice_tb.dut.u_sched.u_near.pick_all) begin
         $display("PROBE %0d pick_all", cycle);
       end
-      if (|ers_slice_tb.dut.u_sched.u_release.rescue_grant) begin
+      if (|rescue_grant) begin
         $display("PROBE %0d grant", cycle);
       end
       if (ers_slice_tb.dut.u_sched.u_release.d_valid && !ers_slice_tb.dut.u_sched.u_release.phase &&

@@ -39,37 +39,44 @@ module ers_sched
   input  logic                               rst,
   input  logic                               phase,
   input  logic [TIME_W-1:0]                  now,
+
   input  logic                               ins_valid,
-  input  logic [BANK_W-1:0]                  ins_bank,
-  input  logic [ROW_W-1:0]                   ins_row,
   input  logic [TIME_W-1:0]                  ins_due,
-  input  logic [CONN_W-1:0]                  ins_conn,
-  output logic [8:0]                         ins_link,
-  output logic [NUM_BANKS-1:0]               dreq_valid,
-  output logic [NUM_BANKS-1:0]               dreq_write,
-  output logic [NUM_BANKS-1:0][ROW_W-1:0]    dreq_row,
-  output logic [NUM_BANKS-1:0][DESC_W-1:0]   dreq_wdata,
-  input  logic [NUM_BANKS-1:0]               dreq_grant,
-  input  logic [NUM_BANKS-1:0]               drsp_valid,
-  input  logic [NUM_BANKS-1:0][DESC_W-1:0]   drsp_data,
-  output logic [NUM_BANKS-1:0][ROW_W-1:0]    sq_row,
-  input  logic [NUM_BANKS-1:0][1:0]          sq_state,
-  output logic [BANK_W-1:0]                  own_bank,
-  output logic [ROW_W-1:0]                   own_row,
-  input  logic [1:0]                         own_state,
+  output logic [1:0]                         ins_kind,
+
+  output logic [19:0]                        fine_load,
+  output logic [15:0]                        coarse_load,
+  output logic                               walk_load,
+  input  logic [NUM_BANKS-1:0]               fine_hold,
+  input  logic [NUM_BANKS-1:0]               coarse_hold,
+  output logic [NUM_BANKS-1:0]               read_busy,
+  output logic [NUM_BANKS-1:0]               rescue_req,
+  output logic [ROW_W-1:0]                   rescue_row,
+  input  logic [NUM_BANKS-1:0]               rescue_valid,
+  input  logic [NUM_BANKS-1:0]               drain_valid,
+  input  logic [NUM_BANKS-1:0][DESC_W-1:DESC_PLANE_LSB] desc_data,
+  output logic [NUM_BANKS-1:0]               hold_take,
+  output logic                               room_ahead,
+
+  input  logic [NUM_BANKS-1:0]               store_hot,
+  input  logic [NUM_BANKS-1:0]               abandon_hot,
+  input  logic [ROW_W-1:0]                   store_row,
   input  logic                               res_valid,
+  input  logic [NUM_BANKS-1:0]               res_hot,
   input  logic [BANK_W-1:0]                  res_bank,
   input  logic [ROW_W-1:0]                   res_row,
   output logic                               su_valid,
   output logic [BANK_W-1:0]                  su_bank,
   output logic [ROW_W-1:0]                   su_row,
   output logic [1:0]                         su_op,
+
   output logic                               rel_valid,
   output logic [BANK_W-1:0]                  rel_bank,
   output logic [ROW_W-1:0]                   rel_row,
   output logic [CONN_W-1:0]                  rel_conn,
   output logic [SEQ_W-1:0]                   rel_seq,
   output logic [PLANE_W-1:0]                 rel_plane,
+
   output logic                               acq_valid,
   output logic [CONN_W-1:0]                  acq_conn,
   input  logic                               acq_ready,
@@ -80,22 +87,26 @@ module ers_sched
   output logic                               upd_valid,
   output logic [NQ_W-1:0]                    upd_idx,
   output logic [SEQ_W-1:0]                   upd_expected,
+
   input  logic                               ev_valid,
   input  logic [CONN_W-1:0]                  ev_conn,
+
   output logic [3:0]                         cnt_missing,
   output logic                               cnt_late_release,
   output logic                               cnt_rescue,
   output logic                               cnt_mismatch_stale,
   output logic                               cnt_released
 );
-  assign ins_link = ers_data_drive_pkg::ins_link;
-  assign dreq_valid = '0;
-  assign dreq_write = '0;
-  assign dreq_row = '0;
-  assign dreq_wdata = '0;
-  assign sq_row = '0;
-  assign own_bank = '0;
-  assign own_row = '0;
+
+  assign ins_kind = '0;
+  assign fine_load = '0;
+  assign coarse_load = '0;
+  assign walk_load = 1'b0;
+  assign read_busy = '0;
+  assign rescue_req = '0;
+  assign rescue_row = '0;
+  assign hold_take = '0;
+  assign room_ahead = 1'b0;
   assign su_valid = ers_data_drive_pkg::su_valid;
   assign su_bank = BANK_W'(ers_data_drive_pkg::su_bank);
   assign su_row = ers_data_drive_pkg::su_row;
@@ -118,6 +129,83 @@ module ers_sched
   assign cnt_rescue = 1'b0;
   assign cnt_mismatch_stale = 1'b0;
   assign cnt_released = 1'b0;
+
+  // the real copy of the slot states, which the slice's assertion compares with the banks
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_BANKS-1:0][1:0] sq_state;
+  logic [1:0]                own_state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ers_slot_copy #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_slot_copy (
+    .clk         (clk),
+    .rst         (rst),
+    .reserve_hot (res_hot),
+    .reserve_row (res_row),
+    .store_hot   (store_hot),
+    .abandon_hot (abandon_hot),
+    .store_row   (store_row),
+    .su_valid    (su_valid),
+    .su_bank     (su_bank),
+    .su_row      (su_row),
+    .su_op       (su_op),
+    .sq_row      ('0),
+    .sq_state    (sq_state),
+    .own_bank    ('0),
+    .own_row     ('0),
+    .own_state   (own_state)
+  );
+endmodule
+
+module ers_wheel_bank
+  import ers_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic [19:0]         fine_next,
+  input  logic [15:0]         coarse_next,
+  input  logic                walk_next,
+
+  input  logic                ins_push,
+  input  logic [1:0]          ins_kind,
+  input  logic [4:0]          ins_fine_index,
+  input  logic [4:0]          ins_coarse_index,
+  input  logic [ROW_W-1:0]    ins_row,
+  output logic [8:0]          ins_link,
+
+  output logic                dreq_valid,
+  output logic                dreq_write,
+  output logic [ROW_W-1:0]    dreq_row,
+  output logic [DESC_W-1:0]   dreq_wdata,
+  input  logic                dreq_grant,
+  input  logic                drsp_next,
+  input  logic                drsp_valid,
+  input  logic [DESC_W-1:0]   drsp_data,
+  input  logic                read_busy,
+
+  input  logic                rescue_req,
+  input  logic [ROW_W-1:0]    rescue_row,
+  output logic                rescue_valid,
+
+  output logic                drain_valid,
+  input  logic                hold_take,
+  input  logic                room_ahead,
+
+  output logic                fine_hold,
+  output logic                coarse_hold
+);
+
+  assign ins_link = ers_data_drive_pkg::ins_link;
+  assign dreq_valid = 1'b0;
+  assign dreq_write = 1'b0;
+  assign dreq_row = '0;
+  assign dreq_wdata = '0;
+  assign rescue_valid = 1'b0;
+  assign drain_valid = 1'b0;
+  assign fine_hold = 1'b0;
+  assign coarse_hold = 1'b0;
 endmodule
 
 module ers_ring

@@ -18,7 +18,7 @@ module ers_data_tb #(
   logic [PAYLOAD_W-1:0] out_data;
   logic [7:0] ring_out_data;
   logic ring_out_valid;
-  logic [20:0] scan_out;
+  logic [20 + 2 * NUM_BANKS:0] scan_out;
 
   always #0.333 core_clk = ~core_clk;
 
@@ -65,7 +65,7 @@ module ers_data_tb #(
     .out_data       (out_data),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (21'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 
@@ -102,10 +102,14 @@ module ers_data_tb #(
       last_out_conn = out_conn;
       last_out_data = out_data;
     end
-    if (dut.ins_valid) begin
+    if (dut.store_valid != '0) begin
       stores = stores + 1;
-      last_store_bank = 4'(dut.ins_bank);
-      last_store_row = dut.ins_row;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (dut.store_valid[b]) begin
+          last_store_bank = 4'(b);
+        end
+      end
+      last_store_row = dut.store_row;
     end
   end
 
@@ -312,7 +316,7 @@ module ers_data_tb #(
   logic [NUM_BANKS-1:0][255:0][1:0] states;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_states
-    assign states[b] = dut.g_bank[b].u_slots.state;
+    assign states[b] = dut.g_bank[b].u_bank.u_slots.state;
   end
 
   function automatic logic [1:0] slot_state(input int slot);

@@ -31,11 +31,8 @@ module ers_sched_tb;
   logic [NUM_BANKS-1:0]               dreq_grant;
   logic [NUM_BANKS-1:0]               drsp_valid;
   logic [NUM_BANKS-1:0][DESC_W-1:0]   drsp_data;
-  logic [NUM_BANKS-1:0][ROW_W-1:0]    sq_row;
-  logic [NUM_BANKS-1:0][1:0]          sq_state;
-  logic [BANK_W-1:0]                  own_bank;
-  logic [ROW_W-1:0]                   own_row;
-  logic [1:0]                         own_state;
+  logic [NUM_BANKS-1:0]               drsp_next;
+  logic [NUM_BANKS-1:0]               rescue_grant;
   logic                               res_valid = 1'b0;
   logic [BANK_W-1:0]                  res_bank = '0;
   logic [ROW_W-1:0]                   res_row = '0;
@@ -67,7 +64,7 @@ module ers_sched_tb;
   logic                               cnt_mismatch_stale;
   logic                               cnt_released;
 
-  ers_sched #(
+  ers_sched_banks #(
     .NUM_BANKS (NUM_BANKS)
   ) dut (
     .clk                (clk),
@@ -78,20 +75,16 @@ module ers_sched_tb;
     .ins_bank           (ins_bank),
     .ins_row            (ins_row),
     .ins_due            (ins_due),
-    .ins_conn           (ins_conn),
     .ins_link           (ins_link),
     .dreq_valid         (dreq_valid),
     .dreq_write         (dreq_write),
     .dreq_row           (dreq_row),
     .dreq_wdata         (dreq_wdata),
     .dreq_grant         (dreq_grant),
+    .drsp_next          (drsp_next),
     .drsp_valid         (drsp_valid),
     .drsp_data          (drsp_data),
-    .sq_row             (sq_row),
-    .sq_state           (sq_state),
-    .own_bank           (own_bank),
-    .own_row            (own_row),
-    .own_state          (own_state),
+    .rescue_grant       (rescue_grant),
     .res_valid          (res_valid),
     .res_bank           (res_bank),
     .res_row            (res_row),
@@ -169,11 +162,10 @@ module ers_sched_tb;
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       dreq_grant[b] = dreq_valid[b] & ~(ins_valid & (ins_bank == BANK_W'(b))) & ~(rel_valid & (rel_bank == BANK_W'(b)));
-      sq_state[b] = (res_valid && res_bank == BANK_W'(b) && res_row == sq_row[b]) ? SLOT_RESERVED : slot_state[b][sq_row[b]];
+      drsp_next[b] = rsp_pipe_valid[1][b];
       drsp_valid[b] = rsp_pipe_valid[2][b];
       drsp_data[b] = rsp_pipe_data[2][b];
     end
-    own_state = (res_valid && res_bank == own_bank && res_row == own_row) ? SLOT_RESERVED : slot_state[own_bank][own_row];
   end
 
   assign ev_valid = ins_valid;
@@ -785,22 +777,22 @@ module ers_sched_tb;
   endtask
 
   always @(posedge clk) begin
-    if (verbose && dut.u_release.rescue_state != 0) begin
-      $display("%0d rescue state %0d conn %0d cache %0d seq %0d bank %0d row %0d phase %0d expected %0d sel %0d", cycle, dut.u_release.rescue_state,
-               dut.u_release.rescue_conn, dut.u_release.rescue_cache, dut.u_release.rescue_seq, dut.u_release.rescue_bank,
-               dut.u_release.rescue_slot_row, phase, dut.u_release.expected, dut.u_release.entry_select);
+    if (verbose && dut.u_sched.u_release.rescue_state != 0) begin
+      $display("%0d rescue state %0d conn %0d cache %0d seq %0d bank %0d row %0d phase %0d expected %0d sel %0d", cycle, dut.u_sched.u_release.rescue_state,
+               dut.u_sched.u_release.rescue_conn, dut.u_sched.u_release.rescue_cache, dut.u_sched.u_release.rescue_seq, dut.u_sched.u_release.rescue_bank,
+               dut.u_sched.u_release.rescue_slot_row, phase, dut.u_sched.u_release.expected, dut.u_sched.u_release.entry_select);
     end
   end
 
   always @(posedge clk) begin
-    if (verbose && dut.u_near.ins_valid) begin
-      $display("%0d near insert %0d/%0d due %0d now %0d", cycle, dut.u_near.ins_conn, dut.u_near.ins_seq, dut.u_near.ins_due, now);
+    if (verbose && dut.u_sched.u_near.ins_valid) begin
+      $display("%0d near insert %0d/%0d due %0d now %0d", cycle, dut.u_sched.u_near.ins_conn, dut.u_sched.u_near.ins_seq, dut.u_sched.u_near.ins_due, now);
     end
-    if (verbose && dut.u_near.pick_enable) begin
-      $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_near.offered, dut.u_near.pick_exclude, dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, now);
+    if (verbose && dut.u_sched.u_near.pick_enable) begin
+      $display("%0d pickcycle cand %h excl %h valid %h wait %h passed %h now %0d", cycle, dut.u_sched.u_near.offered, dut.u_sched.u_near.pick_exclude, dut.u_sched.u_near.valid, dut.u_sched.u_near.waiting, dut.u_sched.u_near.due_passed, now);
     end
-    if (verbose && dut.u_release.f_valid && dut.u_release.phase) begin
-      $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_near.fetch_conn, dut.u_near.fetch_seq, dut.u_near.fetch_due, now);
+    if (verbose && dut.u_sched.u_release.f_valid && dut.u_sched.u_release.phase) begin
+      $display("%0d pick %0d/%0d due %0d now %0d", cycle, dut.u_sched.u_near.fetch_conn, dut.u_sched.u_near.fetch_seq, dut.u_sched.u_near.fetch_due, now);
     end
   end
 
@@ -808,17 +800,17 @@ module ers_sched_tb;
   int quiet_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst || dut.u_near.ins_valid || upd_valid) begin
+    if (rst || dut.u_sched.u_near.ins_valid || upd_valid) begin
       quiet_cycles = 0;
     end else begin
       quiet_cycles++;
     end
     if (quiet_cycles > 3) begin
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        if (dut.u_near.valid[j] && dut.u_near.in_order[j] !=
-            (dut.u_near.entry_seq[j] == entry_expected(cache_mem[dut.u_near.entry_cache[j]]))) begin
-          fail($sformatf("near-queue entry %0d (%0d/%0d) has a stale in-order bit", j, dut.u_near.entry_conn[j],
-                         dut.u_near.entry_seq[j]));
+        if (dut.u_sched.u_near.valid[j] && dut.u_sched.u_near.in_order[j] !=
+            (dut.u_sched.u_near.entry_seq[j] == entry_expected(cache_mem[dut.u_sched.u_near.entry_cache[j]]))) begin
+          fail($sformatf("near-queue entry %0d (%0d/%0d) has a stale in-order bit", j, dut.u_sched.u_near.entry_conn[j],
+                         dut.u_sched.u_near.entry_seq[j]));
         end
       end
     end
@@ -833,16 +825,16 @@ module ers_sched_tb;
   int retried = 0;
 
   always @(posedge clk) begin
-    if (!rst && |dut.rescue_grant) begin
+    if (!rst && |rescue_grant) begin
       rescue_grant_cycle = cycle;
     end
     if (!rst && rel_valid && su_valid && su_op == SU_RESCUE && rescue_grant_cycle >= 0) begin
       rescue_cycles = cycle - rescue_grant_cycle;
     end
-    if (!rst && dut.u_release.d_valid && !dut.u_release.phase && dut.u_release.q_cancel) begin
+    if (!rst && dut.u_sched.u_release.d_valid && !dut.u_sched.u_release.phase && dut.u_sched.u_release.q_cancel) begin
       cancelled++;
     end
-    if (!rst && !dut.u_release.phase && dut.u_release.retry_mark) begin
+    if (!rst && !dut.u_sched.u_release.phase && dut.u_sched.u_release.retry_mark) begin
       retried++;
     end
   end
@@ -850,27 +842,27 @@ module ers_sched_tb;
   // oldest-first check of every pick, among the preferred candidates (in order and close to due) when there
   // are any
   always @(posedge clk) begin
-    if (!rst && dut.u_near.pick_valid && !dut.u_near.pick_all && !dut.u_near.stuck) begin
+    if (!rst && dut.u_sched.u_near.pick_valid && !dut.u_sched.u_near.pick_all && !dut.u_sched.u_near.stuck) begin
       bit any_in_order;
       bit picked_in_order;
       int picked_due;
       picked_due = 0;
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        if (dut.u_near.pick_onehot[j]) begin
-          picked_due = int'(dut.u_near.entry_due[j]);
+        if (dut.u_sched.u_near.pick_onehot[j]) begin
+          picked_due = int'(dut.u_sched.u_near.entry_due[j]);
         end
       end
       any_in_order = 1'b0;
-      picked_in_order = |(dut.u_near.pick_onehot & dut.u_near.in_order & dut.u_near.due_close);
+      picked_in_order = |(dut.u_sched.u_near.pick_onehot & dut.u_sched.u_near.in_order & dut.u_sched.u_near.due_close);
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        any_in_order = any_in_order | (dut.u_near.candidate[j] & dut.u_near.in_order[j] & dut.u_near.due_close[j]);
+        any_in_order = any_in_order | (dut.u_sched.u_near.candidate[j] & dut.u_sched.u_near.in_order[j] & dut.u_sched.u_near.due_close[j]);
       end
       if (any_in_order && !picked_in_order) begin
         fail("pick passes over a preferred candidate");
       end
       for (int j = 0; j < NQ_ENTRIES; j++) begin
-        if (dut.u_near.candidate[j] && (dut.u_near.in_order[j] & dut.u_near.due_close[j]) == picked_in_order &&
-            time_diff(picked_due, int'(dut.u_near.entry_due[j])) > 0) begin
+        if (dut.u_sched.u_near.candidate[j] && (dut.u_sched.u_near.in_order[j] & dut.u_sched.u_near.due_close[j]) == picked_in_order &&
+            time_diff(picked_due, int'(dut.u_sched.u_near.entry_due[j])) > 0) begin
           fail("pick is not the oldest candidate");
         end
       end
@@ -944,10 +936,10 @@ module ers_sched_tb;
 
     // end state
     if (pending_count != 0) begin
-      $display("fine pointer %0d coarse pointer %0d walk enable %0d now %0d", dut.fine_ptr, dut.coarse_ptr, dut.walk_enable, now);
-      $display("near valid %h waiting %h passed %h stage %0d rescue state %0d", dut.u_near.valid, dut.u_near.waiting, dut.u_near.due_passed, dut.u_near.stage_valid, dut.u_release.rescue_state);
+      $display("fine pointer %0d coarse pointer %0d walk enable %0d now %0d", dut.u_sched.fine_ptr, dut.u_sched.coarse_ptr, dut.u_sched.walk_enable, now);
+      $display("near valid %h waiting %h passed %h stage %0d rescue state %0d", dut.u_sched.u_near.valid, dut.u_sched.u_near.waiting, dut.u_sched.u_near.due_passed, dut.u_sched.u_near.stage_valid, dut.u_sched.u_release.rescue_state);
       $display("bank 0 walk %0d chains %b hold %0d now heads %h %h input %0d", dut.g_bank[0].u_bank.walk_state, dut.g_bank[0].u_bank.chain_busy,
-               dut.g_bank[0].u_bank.hold_valid, dut.g_bank[0].u_bank.now_head[0], dut.g_bank[0].u_bank.now_head[1], dut.g_bank[0].u_bank.now_input);
+               dut.u_sched.hold_valid[0], dut.g_bank[0].u_bank.now_head[0], dut.g_bank[0].u_bank.now_head[1], dut.g_bank[0].u_bank.now_input);
       for (int i = 0; i < 32; i++) begin
         $display("bank 0 bin %0d coarse %h fine %h", i, dut.g_bank[0].u_bank.coarse_head[i], dut.g_bank[0].u_bank.fine_head[i]);
       end
@@ -962,7 +954,7 @@ module ers_sched_tb;
     if (pending_count != 0) begin
       fail($sformatf("%0d accepted cells never released", pending_count));
     end
-    if (!dut.u_near.empty) begin
+    if (!dut.u_sched.u_near.empty) begin
       fail("near queue not empty at the end");
     end
     if (released_counted != released) begin
