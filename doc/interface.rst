@@ -105,7 +105,7 @@ uncertainty. The receive budgets count from the clock at the pin, on both edges.
      - 0 in functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 21, 21
+     - 37, 37
      - each chain's own
      - scan chains
 
@@ -594,7 +594,8 @@ No port accepts a transfer while the logic behind it is in reset.
 
 In scan shift the resets are held off and every clock runs at 4.0 ns. Chains 0 to 7 are on ``core_clk``, chain 8
 on ``ring_clk``, and link p has chain 9+3p on the rising and chain 10+3p on the falling edge of ``rx_clkp`` and
-chain 11+3p on ``core_clk``.
+chain 11+3p on ``core_clk``. Reorder-buffer bank b (0 to 7) has chains 21+2b and 22+2b, both on
+``core_clk``.
 
 First beat after a reset
 ------------------------

@@ -301,11 +301,12 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - entry from the macro, or from a table write seen since the read
    * - 4
      - even
-     - slot, due time, lead over the timebase (due - T), window rows and banks, cache lookup with the updates
-       of cycle 5 forwarded
+     - slot, due time, lead over the timebase (due - T), the window's first row and size, cache lookup with the
+       updates of cycle 5 forwarded, the banks' query registers loaded (``query_valid``)
    * - 5
      - odd
-     - slot-state and window query, expected number, sequence distance, time tests for three timebase values
+     - slot-state and window query in every bank, window rows decoded there, expected number, sequence
+       distance, time tests for three timebase values
    * - 6
      - even
      - decision, ring write check
@@ -470,13 +471,13 @@ Bank ports
 ----------
 
 A bank's macros are driven from address and enable registers beside them. A store in an even cycle and a
-playout read in an odd cycle take the bank. The scheduler's descriptor request (``dreq_valid``, ``dreq_write``,
-``dreq_row``, ``dreq_wdata``) leaves from a register. It is never made in the cycle of a playout read of that
-bank, and the bank grants it in the same cycle (``dreq_grant``) unless a store targets the bank. The scheduler
-therefore knows the grant from its own store insert, and an assertion checks that the bank's grant agrees. Read
-data returns on ``drsp_valid`` and ``drsp_data`` three cycles after the granted request. Within a bank's wheel
-engine the requests are ranked, in falling priority, rescue read, walk write, drain reads, fixup write, fixup
-read and walk read.
+playout read in an odd cycle take the bank. The bank's wheel engine (``u_wheel``) reaches the descriptor macro
+through a port inside the bank (``dreq_valid``, ``dreq_write``, ``dreq_row``, ``dreq_wdata`` from a register).
+The engine makes no request in the cycle of a playout read of its bank (``read_busy``), and the macros grant a
+request in its own cycle (``dreq_grant``) unless a store takes them. The engine therefore knows the grant from the
+store enable, and the assertion ``u_wheel.grant_matches`` checks that the macros' grant agrees. Read data returns
+on ``drsp_valid`` and ``drsp_data`` three cycles after the grant. The engine ranks its requests, in falling
+priority, rescue read, walk write, drain reads, fixup write, fixup read and walk read.
 
 A cell in its bank costs at most five descriptor accesses:
 
@@ -1039,12 +1040,13 @@ The two due-now lists of a bank alternate. Inserts go to the input list while th
 they swap when the drained one is empty. A cell parked because it is more than 31 bins past C is relinked by the
 same rule when its park bin is walked, which happens before its due bin comes under C.
 
-The store insert (``ins_valid``) comes in the even cycle of the store. The scheduler registers the chosen list
-and its head and gives the link (``ins_link``) in the next cycle, in which the descriptor is written from the
-bank's registers. A push at the head takes the old head as its link, and an appended store takes the
-end-of-list link (``ins_link`` = 0x100). The head, or the tail and the queued fixup, are updated at the end of
-that cycle. Because of this delay the bank's walker
-does not write in either cycle, and neither a due-now swap nor a pointer move can hand the list to an engine.
+The store insert (``ins_valid``) comes in the even cycle of the store. The scheduler chooses the list kind by
+the rule above and sends it to the bank of the store (``store_kind``, with ``store_period``). The bank registers
+the kind and the list's indices, reads the list's head in the next cycle and gives the link to its descriptor
+write (``ins_link`` of ``u_wheel``), which is made in that cycle from the bank's registers. A push at the head
+takes the old head as its link, and an appended store takes the end-of-list link (0x100). The head, or the tail
+and the queued fixup, are updated at the end of that cycle. Because of this delay the bank's walker does not
+write in either cycle, and neither a due-now swap nor a pointer move can hand the list to an engine.
 
 Walks
 -----
@@ -1060,8 +1062,9 @@ after a store insert in its bank, so that while it waits the drainer takes the f
 walker has one cell in flight, so a step takes eight cycles when the port is free.
 
 The drainer takes three lists: the due-now drain list, fine bin F and fine bin F+1. It reads a list's head
-descriptor, pops it when the data returns, and keeps drained cells in three hold registers until the near queue
-takes them. A list has one read in flight at a time, since each read needs the link of the one before, but the
+descriptor, pops it when the data returns, and sends the cell to the top (``drain_valid``), which keeps up to
+three drained cells of each bank in hold registers (``u_sched.g_hold[b]``) until the near queue takes them. The
+bank counts the held cells from its pops and the takes (``hold_take``), as under *Bypasses*. A list has one read in flight at a time, since each read needs the link of the one before, but the
 drainer keeps two reads in flight on two different lists, each on a chain of its own. A new read takes the first
 list in the order above that holds a cell, has no read in flight and no queued fixup, and is made only while the
 hold registers have room for it and for the read already in flight. A read counts as in flight from its grant to
@@ -1070,9 +1073,23 @@ every cycle until it is granted, so a request that waits for the port never stan
 same list. A list takes a cell every five cycles when the port is free, so the drainer takes 0.6 cells/ns from two
 lists.
 
-A read of bin F+1 is made only while the near queue holds at most 6 cells. The staging registers (two), the hold
-registers (three a bank) and the reads in flight can hold 26 more cells that the count does not yet show, so the
-cells of bin F and the due-now list, which fall due first, always find room among the 32 entries.
+A read of bin F+1 is made only while the near queue's count of entries is below 16 (``room_ahead``, registered
+from the count, which takes a freed entry a cycle late). The limit is set by the load of one bank. With
+connections in step one bank drains the whole line rate of 0.4 cells/ns, and one list gives it about 0.25
+cells/ns (a read every six cycles, as under *Load on one bank*), so it must read bin F+1 beside bin F while the
+near queue still holds the cells due in the two fine periods before bin F+1, about 0.4 x 32 = 13 at line rate.
+The limit of 16 leaves three entries for the count's lag. A limit of 6, about 15 ns of line rate, lets a bank
+read bin F+1 only when its cells in the queue are nearly gone. The testbench's runs at eight banks then count 163
+late releases in test=macro and 190 in test=overrun, where both allow none, and none at 16.
+
+The staging registers and the hold registers can hold up to 26 cells that the count does not show (2 + 3 x 8,
+with the reads in flight counted against the hold registers), so the count alone cannot keep the cells of bin
+F+1 from filling the queue. Their number is bounded by the bin instead. Bin F+1 spans 16 ns, in which 12
+decisions are made, so within the playout capacity it holds at most 12 cells, and they take at most 12 entries
+wherever they wait. At least 20 entries stay for the cells of bin F and the due-now list, which fall due first,
+against the 5 to 7 that one decision per slot keeps in turn (an entry picked in P is picked again with its next
+cell from P+10 or P+14, as under *Near queue and pick*). Beyond the playout capacity the cells of bin F+1 can take
+the whole queue, and the cells due first then wait until those fall due. They are released late but not lost.
 
 A read on bin F+1 that is in flight when F moves completes on the same list, which is then bin F. Each read
 records its list by bin index, and its pop updates that list.
@@ -1102,8 +1119,8 @@ acquire offers the other staging register, so a cell whose connection is cached 
 under way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
 that a walk sends to the due-now list in place of bin F+2 at most 79 ns before it. At line rate 0.4 x 63 = 25
 cells fall due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait
-until entries leave. Since bin F+1 is read only while the queue holds at most 16 cells, the queue holds the cells
-due first, and the releases are not delayed.
+until entries leave. Bin F+1 is read only below 16 entries and its cells take at most 12 within the playout
+capacity (*Walks*), so the queue holds the cells due first, and the releases are not delayed.
 
 The waiting cells then enter in the drainers' order, which is the order of the lists in each bank and round robin
 over the banks. That follows the due time only to the fine bin, and a cell stored late into a due-now list, such as
@@ -1365,9 +1382,9 @@ effect, and the entry is picked again.
 Release path and output stage
 =============================
 
-A release reads the payload and the descriptor of the released slot. The read data passes a read multiplexer in
-two levels and one output register at the east edge (``ers_read_mux``, ``ers_output``). The descriptor's conn
-and seq are compared with the decision. On a mismatch the word is suppressed, ``mismatch`` is counted and the
+A release reads the payload and the descriptor of the released slot. The read data of the banks is merged along
+the spine into the group register at the east end and passes one output register (``ers_output``), as under
+*Read merge*. The descriptor's conn and seq are compared with the decision. On a mismatch the word is suppressed, ``mismatch`` is counted and the
 credit is still returned.
 
 .. list-table::
@@ -1379,18 +1396,17 @@ credit is still returned.
    * - 0
      - release command (``rel_valid``, odd cycle R, the cycle after the decision)
    * - 1
-     - bank address and chip enable, beside the bank
+     - bank address and chip enable, in the bank
    * - 2
      - SRAM read (clock to output 218 ps typical, with the 10% derate of the typical-only view)
    * - 3
-     - capture flip-flops beside each macro
+     - capture flip-flops beside each macro, cleared in a bank that is not read
    * - 4
-     - first multiplexer level, one register group per two banks
+     - OR merge along the spine, group register at the east end
    * - 5
-     - last multiplexer level, descriptor check, output register at the east edge (``out_valid`` in R+5)
+     - descriptor check, output register at the east edge (``out_valid`` in R+5)
 
-The path uses five cycles from the release command and six from the decision to ``out_valid``, the limit. Stage 4 has a full cycle
-for the run of up to 400 um across the bank field, so the far banks need no extra stage.
+The path uses five cycles from the release command and six from the decision to ``out_valid``, the limit.
 
 Credits
 -------
