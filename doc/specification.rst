@@ -990,9 +990,14 @@ head. C moves again at the earliest in the third cycle, on a register that shows
 the busy register, C could move in the third cycle on the empty list head and leave the cell on a coarse list
 until C comes round again, 8,192 ns later. That needs C at or behind the timebase's coarse period while the walk
 of its bin is not enabled, as after a forward step of the timebase by more than 224 ns. The fine pointer needs
-no such rule, since a fine insert lands at least two bins past F. When the walkers keep up, the pointers follow the timebase and the lists are those that
-the timebase alone would choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch
-up. Cells are mis-timed meanwhile, but none is lost.
+no such rule, since a fine insert lands at least two bins past F.
+
+When the walkers keep up, the pointers follow the timebase and the lists are those that the timebase alone would
+choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch up. Cells are mis-timed
+meanwhile, but none is lost. C may stand one coarse period ahead of the timebase, so a
+cell stored in that time and due in the timebase's own coarse period lies in bin C-1, and with F more than 30
+fine periods behind its due time (D above about 480 ns) the insert rule parks it. It is released about 8,192 ns
+late, when the park bin is walked.
 
 Coarse bin C is walked from 13 fine periods ahead of F, when 16C - F <= 13, so that every cell of it lands in the
 fine wheel or a due-now list. The walk enable is known a cycle ahead and is held off in the cycle after C moves,
