@@ -246,10 +246,13 @@ unchanged.
 The specification's figures that follow the bank count were computed again from the same rules: even load of
 0.05 cells/ns and 17% of a bank's descriptor port, walks of 13 cells a bank at line rate (104 cycles) and 24 at
 the playout capacity (192 cycles, within the bound of 36), and 26 cells in the staging and hold registers that the
-near queue's count does not show (2 + 3 x 8), which allows reads of bin F+1 only while the queue holds at most 6 of
-its 32 entries. The RTL of release 1.1 reads bin F+1 while it holds at most 16 (``room_ahead`` in
-``ers_near_queue``), which was right at four banks (2 + 3 x 4 = 14) and is not at eight. No run of the bench
-fails with it.
+near queue's count does not show (2 + 3 x 8). A first reading of that count allowed reads of bin F+1 only while
+the queue holds at most 6 of its 32 entries. The RTL keeps release 1.1's 16 (``room_ahead`` in ``ers_near_queue``),
+and the specification's *Near queue and pick* gives the reason: with connections in step one bank must drain 0.4
+cells/ns, which needs bin F+1 read while the queue holds about 13 cells, and within the playout capacity a 16-ns bin
+holds at most 12 cells, so the 26 hidden cells cannot all be bin F+1's and at least 20 entries stay for the cells
+due first. With the threshold at 6, ``test=macro`` counted 163 late releases and ``test=overrun`` 190, where both
+allow none. No run fails at 16.
 
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on the release 1.1 RTL at ``NUM_BANKS`` = 8 with
 these cases passes all twelve runs.
