@@ -260,6 +260,7 @@ module ers_sched_tb;
   int     last_progress = 0;
   int     cycle = 0;
   longint time_ps = 0;
+  int     timebase_step = 0;
   int     release_slots = 0;
   int     busy_slots = 0;
 
@@ -438,13 +439,66 @@ module ers_sched_tb;
     cells.sort() with (item.arrive_ps);
   endtask
 
+  // A forward step of the timebase by 1,200 ns leaves F 75 fine periods behind, so the walk of bin C is not
+  // enabled while C catches up. One cell is held after its reservation and stored in the first even cycle with
+  // bin C under C, its walk not enabled and C at or behind the timebase's coarse period, due in that bin. The
+  // cell reaches its list at the end of the next cycle, and C may move in the cycle after that unless the
+  // bank's coarse busy register counts the landing store. The due time is set when the store is let go.
+  localparam int STEP_NS = 1200;
+  localparam int STEP_LATE_NS = STEP_NS + 256;
+  int step_store_cycle = -1;
+  bit step_reached = 1'b0;
+
+  task automatic make_step();
+    cell_t arrival;
+    setup_conn(0, 0, 6, 0);
+    arrival.conn = 0;
+    arrival.seq = 0;
+    arrival.due = 0;
+    arrival.plane = 0;
+    arrival.write_delay = 1 << 30;
+    arrival.arrive_ps = 20000;
+    arrival.burst = 1'b0;
+    cells.push_back(arrival);
+  endtask
+
+  task automatic step_stimulus();
+    logic [TIME_W-1:0] due;
+    wait (!rst && writes.size() == 1);
+    repeat (400) @(posedge clk);
+    timebase_step = STEP_NS;
+    repeat (2) @(posedge clk);
+    forever begin
+      @(negedge clk);
+      // values of the even cycle to come, from the odd cycle before it
+      if (phase && !dut.u_sched.walk_enable_next && !dut.u_sched.walk_load &&
+          $signed(now[23:8] - dut.u_sched.coarse_load) >= 0) begin
+        break;
+      end
+    end
+    due = {dut.u_sched.coarse_load, 8'h80};
+    pending[key(writes[0].conn, writes[0].seq)] = int'(due);
+    writes[0].due = int'(due);
+    writes[0].ready_cycle = 0;
+    step_store_cycle = cycle + 1;
+    $display("step: store due %0d in cycle %0d, C %0d, F %0d, now %0d", due, step_store_cycle,
+             dut.u_sched.coarse_load, dut.u_sched.fine_load, now);
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst && cycle == step_store_cycle && ins_valid) begin
+      step_reached = (dut.u_sched.ins_kind == 2'd2) && (ins_due[23:8] == dut.u_sched.coarse_store) &&
+                     dut.u_sched.coarse_open;
+    end
+  end
+
   // model of the data path, updated at each clock edge
   always @(posedge clk) begin
     logic ended_phase;
     ended_phase = phase;
     cycle++;
     time_ps += PERIOD_PS;
-    now <= TIME_W'(time_ps / 1000);
+    now <= TIME_W'(time_ps / 1000 + timebase_step);
 
     if (rst) begin
       phase <= 1'b0;
@@ -898,6 +952,7 @@ module ers_sched_tb;
       "direct": make_direct_burst(1500);
       "rescue": make_rescue();
       "gaps": make_gaps(1500);
+      "step": make_step();
       "stall": begin
         ready_percent = 20;
         make_random(120, 200);
@@ -908,6 +963,11 @@ module ers_sched_tb;
 
     repeat (8) @(posedge clk);
     rst <= 1'b0;
+    if (test_name == "step") begin
+      fork
+        step_stimulus();
+      join_none
+    end
 
     cycles_limit = 400000;
     drained = 0;
@@ -986,6 +1046,15 @@ module ers_sched_tb;
       end
       if (cancelled != 0) begin
         fail($sformatf("%0d decisions of entries picked twice", cancelled));
+      end
+    end
+    if (test_name == "step") begin
+      $display("FIGURE step_lateness_ns %0d", max_lateness);
+      if (!step_reached) begin
+        fail("the step case made no store into bin C before its walk while C could move");
+      end
+      if (max_lateness > STEP_LATE_NS) begin
+        fail($sformatf("the step case released a cell %0d ns after its due time", max_lateness));
       end
     end
     // the burst must leave at one release per slot

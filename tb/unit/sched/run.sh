@@ -11,7 +11,7 @@ for banks in 8 4; do
     failed=$((failed + 1))
     continue
   fi
-  for test in random burst rescue stall playout direct gaps; do
+  for test in random burst rescue stall playout direct gaps step; do
     for seed in 1 2 3; do
       log="$out/$test.$seed.log"
       timeout 300 "$out/sim" +test=$test +seed=$seed > "$log" 2>&1
