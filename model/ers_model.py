@@ -340,6 +340,9 @@ class Slice:
         self.seq_owner = {}
         self.rescue_at = None
         self.moved = None
+        # cells parked by the insert rule, by tag, with the times between which the walk of their park bin takes
+        # them, set by the case writer
+        self.parked = {}
         self.writeback_from = {}
         self.expected_at = {}
         # lateness that a walk of more than 36 cells of one bank may add to a cell, by tag, set by the case writer
@@ -499,6 +502,9 @@ class Slice:
         late = self.walk_late.get(cell.tag, 0.0) * self.walk_share
         if late > 0.0:
             ready = max(ready, self.timebase.first_time(due) + late)
+        if cell.tag in self.parked:
+            first, last = self.parked[cell.tag]
+            ready = max(ready, first + self.walk_share * (last - first) + latency)
         self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch, t))
 
     def walked(self, due, t):

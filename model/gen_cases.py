@@ -123,6 +123,8 @@ class Run:
         self.table_ops = []
         self.enables = []
         self.lost = set()
+        # cells that the insert rule parks, by tag: the times between which the walk of their park bin takes them
+        self.parked = {}
         self.frame_errors = [0] * model.LINKS
         self.checkpoints = []
         self.extra_checks = []
@@ -491,6 +493,7 @@ def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_la
     rng = random.Random(seed * 7919 + len(run.name))
     timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank, walk_early_share=walk_early)
     slice_model = Slice(run.timebase, timing, enable=True)
+    slice_model.parked = run.parked
     slice_model.walk_late = walk_late if walk_late is not None else walk_lateness(run)
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
@@ -601,6 +604,8 @@ def expected_releases(run, models):
         lower = run.time_of(due) + DUE_TO_WORD_CYCLES * core_ns
         upper = record["latest"] + (OUTPUT_CYCLES + 2) * core_ns + RELEASE_MARGIN_NS
         upper = max(upper, arrival[tag] + ARRIVAL_TO_WORD_NS + RELEASE_MARGIN_NS)
+        if tag in run.parked:
+            lower = max(lower, run.parked[tag][0] + DUE_TO_WORD_CYCLES * core_ns)
         flags = 0
         if len(record["seen"]) != len(models):
             flags |= EXPECT_OPTIONAL
@@ -1208,21 +1213,56 @@ def run_late():
     run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
     run.notes.append("a forward step of the timebase by 30 us, with cells parked beyond a coarse turn")
 
-    # A forward step of about 2 us leaves F some 125 fine periods behind the timebase and C one bin ahead of it. When
-    # the timebase enters the period of bin C, 40 ns after the step, the walk of bin C is not enabled before F has
-    # come within 13 periods of it, about 150 ns after the step. A cell stored meanwhile and due in that period goes
-    # to bin C, and C may move on in the cycle after the cell has reached its list. The cells are stored at line
-    # rate from 35 ns after the step and fall due in the last 100 ns of the period, after F has caught up.
-    t_step = quiet_after(run, 200.0)
+    return late_step(run, early)
+
+
+def late_step(run, early, step_ns=3000):
+    """A forward step of the timebase, then 40 cells due in the timebase's own coarse period, which the insert rule
+    parks in bin C-1 and the walk of that bin releases a coarse turn later.
+
+    The step leaves the timebase 40 ns before the end of a coarse period, and C stands one period ahead of it once
+    the timebase has entered the next. The cells are stored at line rate from 60 ns after the step. F moves by at
+    most one bin in two cycles, so it stays more than 30 fine periods behind their due times at the latest store
+    that the latencies allow, and none of them fits a fine bin. The park bin comes under C again 32 coarse periods
+    on, and its walk starts 208 to 240 ns before that period."""
+    core_ns = CORE_PS / 1000.0
     coarse_ns = model.FINE_BIN_NS * 16
-    value = run.T(t_step) + 2000
+    t_step = quiet_after(run, 200.0)
+    fine_before = (run.T(t_step) + 1) // model.FINE_BIN_NS + 2
+    value = run.T(t_step) + step_ns
     value += coarse_ns - 40 - value % coarse_ns
     run.run_timebase(t_step, value)
+    period = (value + 40) // coarse_ns
+    cells = []
     for index in range(40):
-        due = value + 40 + 156 + 2 * index
-        send_ending(run, index % 4, t_step + 35.0 + 2.5 * index, early[index % 8], due - 300, slip=40)
-    run.notes.append("a forward step of the timebase by 2 us, with stores into the bin under C as C may move on")
-    return finish(run)
+        conn = early[index % 8]
+        due = period * coarse_ns + 156 + 2 * index
+        cells.append(send_ending(run, index % 4, t_step + 60.0 + 2.5 * index, conn, due - run.entries[conn].offset,
+                                 slip=40))
+
+    # the insert rule at the earliest and latest store of each cell
+    t_settled = run.time_of(period * coarse_ns) + 8 * core_ns
+    banks = {}
+    for cell in cells:
+        store_first = cell.t_end + Timing.classify_ns[0] + Timing.write_ns[0]
+        store_last = cell.t_end + Timing.classify_ns[1] + Timing.classify_jitter_ns + Timing.write_ns[1]
+        due = cell.timestamp + cell.offset
+        fine = min(run.T(store_last) // model.FINE_BIN_NS + 2,
+                   fine_before + math.ceil((store_last - t_step) / (2 * core_ns)))
+        if store_first < t_settled or run.T(store_last) // coarse_ns != period or (due >> 4) - fine <= 30:
+            raise ValueError(f"{run.name}: cell {cell.conn}/{cell.seq} of the step section may not be parked")
+        bank = run.entries[cell.conn].slot(cell.seq) % model.NUM_BANKS
+        banks[bank] = banks.get(bank, 0) + 1
+    walk_bin = period + model.COARSE_BINS
+    walk_first = run.time_of(walk_bin * coarse_ns - model.WALK_START_NS[1])
+    walk_last = run.time_of(walk_bin * coarse_ns - model.WALK_START_NS[0])
+    for cell in cells:
+        bank = run.entries[cell.conn].slot(cell.seq) % model.NUM_BANKS
+        steps = banks[bank] * model.WALK_STEP_CYCLES * core_ns
+        run.parked[cell.tag] = (walk_first, walk_last + steps)
+    run.notes.append(f"a forward step of the timebase by {step_ns / 1000:g} us, with 40 cells parked in bin C-1 and "
+                     "released a coarse turn late")
+    return finish(run, max(quiet_after(run), walk_last + 600.0))
 
 
 def run_macro():
