@@ -428,6 +428,36 @@ cycle (``busy_sees_store``). Holding C for two cycles after a store insert inste
 (1,453,590 states, 31 s). The fine pointer needs neither, because a fine insert lands at least two bins past
 F.
 
+The RTL takes the model's rule from ``08f886b``, and the scheduler's unit testbench repeats the trace on it
+(``+test=step`` in ``tb/unit/sched``, which ``scripts/unit_benches.sh`` runs at 8 and 4 banks). The scheduler and
+the banks' wheel engines see a forward step of the timebase by 1,200 ns, 400 cycles after the reset. One cell is
+held after its reservation and stored in the first even cycle with its walk not enabled and C at or behind the
+timebase's coarse period, due in bin C. In the run that was cycle 435, with C at 3, F at 20 and the timebase at
+1,489 ns, so the step had already passed the cell's due time (896 ns). The cell left 651 ns after it. The case
+fails if a cell leaves more than the step and one coarse period (1,456 ns) after its due time, or if its store
+does not go to bin C while C can move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and testbench
+     - lateness (ns)
+     - ``+test=step``
+   * - main
+     - 651
+     - pass at 8 and 4 banks
+   * - copy with the change of ``08f886b`` to the wheel bank and scheduler reverted
+     - 7,845
+     - fail at 8 and 4 banks
+   * - main, with a copy of the testbench that stores into bin C+1
+     - 418
+     - fail at 8 banks, no store into bin C
+
+The directed step section of ``test=late`` does not reach this race. Its cells are stored after C has moved a
+period ahead of the timebase, and the insert rule parks them, as the specification states under *Pointers*.
+On main its 40 cells left 7.8 us late, inside windows that the reference model now gives from the walk of
+their park bin.
+
 Each rule of the loop was also taken out once in a copy of the model. Without the walk's redirect of bin F+2
 (234,212 states) or without the fine block condition (188,417 states) the search stops on ``insert into a
 fine bin under the drainer``. Without the coarse block condition it reports no error (1,159,227 states),
