@@ -45,6 +45,7 @@
       "rtl/lib/ers_sram_256x64.sv",
       "rtl/ers_age_matrix.sv",
       "rtl/ers_assembly.sv",
+      "rtl/ers_bank.sv",
       "rtl/ers_classifier.sv",
       "rtl/ers_conn_cache.sv",
       "rtl/ers_conn_table.sv",
@@ -52,11 +53,11 @@
       "rtl/ers_counters.sv",
       "rtl/ers_credit.sv",
       "rtl/ers_crossbar.sv",
+      "rtl/ers_drain_hold.sv",
       "rtl/ers_handshake.sv",
       "rtl/ers_insert_rule.sv",
       "rtl/ers_near_queue.sv",
       "rtl/ers_output.sv",
-      "rtl/ers_read_mux.sv",
       "rtl/ers_release_step.sv",
       "rtl/ers_ring.sv",
       "rtl/ers_ring_cfg.sv",
@@ -65,6 +66,7 @@
       "rtl/ers_rob_bank.sv",
       "rtl/ers_sched.sv",
       "rtl/ers_slice.sv",
+      "rtl/ers_slot_copy.sv",
       "rtl/ers_slot_states.sv",
       "rtl/ers_wheel_bank.sv",
       "tb/models/fakeram_256x128.sv",

@@ -581,8 +581,10 @@ open until the runs that it names pass at eight banks.
        of more than about 224 ns, or such a backlog. Release 1.1 has the same timing.
      - medium
      - The bank's coarse busy register also counts a store that reaches the bin in that cycle.
-     - the Murphi wheel model (``make model``); a directed testbench section with a forward timebase step
-     - open
+     - the Murphi wheel model (``make model``); the scheduler unit testbench's ``+test=step`` (a 1,200-ns step and a
+       store that lands in bin C in the cycle the register is written: 651 ns late with the fix, 7,845 ns late
+       with it reverted)
+     - covered
 
 The review's recomputed budgets were 4 x 3,100 + 8 x 11,300 + 92,000, about 195,000 cells; 53,370 um2 of macros;
 a core of about 155,000 um2 at 62%; about 1,650 bank pins on a 97-um edge, which fit on three layers; and an IR
