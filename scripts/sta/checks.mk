@@ -1,8 +1,10 @@
 # timing, clock and cell checks of the routed levels; reports in build/checks/
 CHECK_STAGE ?= final
 CHECK_JOBS ?= 2
-check_levels := ers_link_rx ers_slice
-check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOW=$(LAYOUTS) CHECK_DIR=$(CHECK_DIR) python3 scripts/sta/checks.py \
+CHECK_BLOCKS ?= ers_link_rx ers_bank
+check_levels := $(CHECK_BLOCKS) ers_slice
+check_cmd = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOW=$(LAYOUTS) CHECK_DIR=$(CHECK_DIR) CHECK_BLOCKS="$(CHECK_BLOCKS)" \
+  python3 scripts/sta/checks.py \
   --stage $(CHECK_STAGE) --jobs $(CHECK_JOBS)
 
 .PHONY: sta-checks flat-timing lane-skew lane-table clock-tree cell-mix \

@@ -9,9 +9,10 @@ import time
 from pathlib import Path
 
 TOP = "ers_slice"
-PARTITION = "ers_link_rx"
-LEVELS = (PARTITION, TOP)
-COPIES = tuple(f"u_link{link}" for link in range(4))
+# hardened blocks, each built whole before the top; their instances are read from the top's netlist
+BLOCKS = tuple(os.environ.get("CHECK_BLOCKS", "ers_link_rx ers_bank").split())
+LEVELS = BLOCKS + (TOP,)
+MEMORIES = ("fakeram_256x128", "fakeram_256x64")
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 SCRIPTS = Path(__file__).resolve().parent
@@ -49,11 +50,40 @@ def layout(level, stage):
 
 
 def level_lefs(level):
-    lefs = []
+    lefs = [PLATFORM / f"lef/{memory}.lef" for memory in MEMORIES]
     if level == TOP:
-        lefs += [PLATFORM / "lef/fakeram_256x128.lef", PLATFORM / "lef/fakeram_256x64.lef",
-                 FLOW / PARTITION / "abstract" / f"{PARTITION}.lef"]
+        lefs += [FLOW / block / "abstract" / f"{block}.lef" for block in BLOCKS]
     return lefs
+
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def block_instances(stage):
+    """Instance name to block, for every hardened block placed in the top's netlist, in netlist order."""
+    path = netlist(TOP, stage)
+    require(path)
+    key = (str(path), path.stat().st_mtime_ns)
+    if key not in _instances:
+        found = {}
+        for cell, name in INSTANCE.findall(path.read_text()):
+            if cell in BLOCKS:
+                found[name[1:] if name.startswith("\\") else name] = cell
+        for block in BLOCKS:
+            if block not in found.values():
+                raise CheckError(f"{path} places no instance of {block}")
+        _instances[key] = found
+    return _instances[key]
+
+
+_instances = {}
+
+
+def copies_of(stage):
+    counts = {}
+    for block in block_instances(stage).values():
+        counts[block] = counts.get(block, 0) + 1
+    return counts
 
 
 def require(*paths):
@@ -91,12 +121,14 @@ def parasitics(level, stage):
 
 def design(top, stage):
     if top == TOP:
-        netlists = [netlist(PARTITION, stage), netlist(TOP, stage)]
-        spefs = [(".", parasitics(TOP, stage))] + [(copy, parasitics(PARTITION, stage)) for copy in COPIES]
-        copies = COPIES
+        placed = block_instances(stage)
+        netlists = [netlist(block, stage) for block in BLOCKS] + [netlist(TOP, stage)]
+        spefs = [(".", parasitics(TOP, stage))] + [(instance, parasitics(block, stage))
+                                                   for instance, block in placed.items()]
+        copies = tuple(placed)
     else:
-        netlists = [netlist(PARTITION, stage)]
-        spefs = [(".", parasitics(PARTITION, stage))]
+        netlists = [netlist(top, stage)]
+        spefs = [(".", parasitics(top, stage))]
         copies = ()
     require(*netlists)
     return netlists, spefs, copies
@@ -137,7 +169,7 @@ def session(top, mode, corner, task, stage):
             path.unlink()
     environment = dict(
         os.environ, PLATFORM_DIR=str(PLATFORM), CHECK_TOP=top, CHECK_MODE=mode, CHECK_CORNER=corner,
-        CHECK_STAGE=stage, CHECK_TASK=task, CHECK_OUT=str(records_path), CHECK_PARTITIONS=" ".join(copies),
+        CHECK_STAGE=stage, CHECK_TASK=task, CHECK_OUT=str(records_path), CHECK_BLOCK_INSTANCES=" ".join(copies),
         CHECK_NETLISTS=" ".join(str(path) for path in netlists),
         CHECK_SPEFS=" ".join(f"{instance} {path}" for instance, path in spefs))
     start = time.time()
@@ -263,11 +295,13 @@ def listed(rows, check, mode, corner, end):
     return False
 
 
-def place_of(end, crossing):
+def place_of(end, crossing, placed):
+    """Crossing an edge, inside one block (by block), or within the top."""
     if crossing == "1":
         return "crossing"
-    if any(end.startswith(copy + "/") for copy in COPIES):
-        return "inside"
+    instance = end.split("/", 1)[0]
+    if "/" in end and instance in placed:
+        return placed[instance]
     return "top"
 
 
@@ -276,9 +310,12 @@ def flat_timing(arguments):
     specs = [(TOP, mode, corner, "timing", stage) for mode in MODES for corner in CORNERS]
     results = run_sessions(arguments.jobs, specs)
     pending = read_pending(Path(arguments.pending))
-    lines = [f"Flat timing of {TOP} with {len(COPIES)} copies of {PARTITION}: {stage_note(stage)}.", ""]
+    placed = block_instances(stage)
+    counts_text = " and ".join(f"{count} copies of {block}" for block, count in copies_of(stage).items())
+    lines = [f"Flat timing of {TOP} with {counts_text}: {stage_note(stage)}.", ""]
     lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'fail':>5} "
-                 f"{'hold WNS':>9} {'hold TNS':>9} {'fail':>5} {'crossing':>8} {'inside':>6} {'top':>5} {'time s':>7}")
+                 f"{'hold WNS':>9} {'hold TNS':>9} {'fail':>5} {'crossing':>8} "
+                 + " ".join(f"{block:>11}" for block in BLOCKS) + f" {'top':>5} {'time s':>7}")
     unlisted = []
     failing_rows = []
     boundary_rows = []
@@ -289,10 +326,10 @@ def flat_timing(arguments):
         if set(figures) != {"setup", "hold"}:
             raise CheckError(f"timing {mode} {corner}: figures missing")
         counts = {"setup": 0, "hold": 0}
-        places = {"crossing": 0, "inside": 0, "top": 0}
+        places = dict.fromkeys(("crossing",) + BLOCKS + ("top",), 0)
         for check, slack, end, start, crossing in records["end"]:
             counts[check] += 1
-            places[place_of(end, crossing)] += 1
+            places[place_of(end, crossing, placed)] += 1
             failing_rows.append((number(slack), check, mode, corner, end, start, crossing == "1"))
             if not listed(pending, check, mode, corner, end):
                 unlisted.append((number(slack), check, mode, corner, end))
@@ -307,12 +344,13 @@ def flat_timing(arguments):
         hold = figures["hold"]
         lines.append(f"{mode:6} {corner:6} {number(setup[0]):10.1f} {number(setup[1]):11.1f} {int(setup[2]):5d} "
                      f"{number(hold[0]):9.1f} {number(hold[1]):9.1f} {int(hold[2]):5d} {places['crossing']:8d} "
-                     f"{places['inside']:6d} {places['top']:5d} {records['seconds']:7.0f}")
+                     + " ".join(f"{places[block]:11d}" for block in BLOCKS)
+                     + f" {places['top']:5d} {records['seconds']:7.0f}")
     lines += ["", "Figures in ps. TNS and failing ends count every end below zero slack. The failing ends are split "
-              "into paths that cross a partition's edge, paths inside one partition, and paths within the top, "
-              "which the top's own sign-off also times with the partition's view.", ""]
+              "into paths that cross a block's edge, paths inside one copy of each block, and paths within the top, "
+              "which the top's own sign-off also times with the blocks' views.", ""]
 
-    lines.append("Worst paths across a partition edge (in: ends inside a partition, out: ends in the top)")
+    lines.append("Worst paths across a block's edge (in: ends inside a block, out: ends in the top)")
     lines.append(f"{'check':6} {'way':4} {'mode':6} {'corner':6} {'slack':>8}  end / start")
     for check in ("setup", "hold"):
         for way in ("in", "out"):
@@ -327,7 +365,7 @@ def flat_timing(arguments):
     lines.append("Worst failing ends")
     for slack, check, mode, corner, end, start, crossing in sorted(failing_rows)[:25]:
         lines.append(f"{check:6} {mode:6} {corner:6} {slack:8.1f}  {end} / {start}"
-                     + ("  (crosses a partition edge)" if crossing else ""))
+                     + ("  (crosses a block's edge)" if crossing else ""))
     lines.append("")
     lines.append("Failing ends by unit of the end, worst first")
     units = {}
@@ -464,13 +502,24 @@ def lane_skew(arguments):
 
 # core clock
 
+def memory_count(level, stage):
+    """Memories of one level's netlist, with those of the blocks that it places."""
+    path = netlist(level, stage)
+    require(path)
+    count = len(re.findall(r"^\s*(?:%s)\s" % "|".join(MEMORIES), path.read_text(), re.M))
+    if level == TOP:
+        count += sum(copies * memory_count(block, stage) for block, copies in copies_of(stage).items())
+    return count
+
+
 def clock_tree(arguments):
     stage = arguments.stage
     specs = [(level, "func", corner, "clocks", stage) for level in arguments.levels for corner in CORNERS]
     results = run_sessions(arguments.jobs, specs)
     lines = [f"Core clock insertion and skew, func mode: {stage_note(stage)}.",
              "Insertion is the delay from the core_clk pin to each register's and memory's clock pin on its active "
-             "edge, midway between early and late; skew is the spread of those delays over all sinks.", ""]
+             "edge, midway between early and late; skew is the spread of those delays over all sinks. Each block "
+             "is measured alone and the top flat, with every copy of every block in it.", ""]
     lines.append(f"{'level':22} {'corner':6} {'sinks':>6} {'memories':>8} {'insertion':>9} {'least':>7} "
                  f"{'skew':>6} {'late max':>8} {'time s':>7}")
     misses = []
@@ -478,35 +527,42 @@ def clock_tree(arguments):
         level, _, corner, _, _ = spec
         records = results[spec]
         sinks = records["sink"]
+        name = f"{level} flat" if level == TOP else level
         if not sinks:
-            misses.append(f"{level} {corner}: no core_clk sink found")
+            misses.append(f"{name} {corner}: no core_clk sink found")
             continue
-        if level == TOP and not any(kind == "memory" for _, kind, _, _, _ in sinks):
-            misses.append(f"{level} {corner}: no memory clock pin among the sinks")
-        if level == TOP and {part for _, _, part, _, _ in sinks} != set(COPIES) | {"top"}:
-            misses.append(f"{level} {corner}: sinks missing in some partition copy")
+        memories = sum(kind == "memory" for _, kind, _, _, _ in sinks)
+        expected = memory_count(level, stage)
+        if memories != expected:
+            misses.append(f"{name} {corner}: {memories} memory clock pins among the sinks, {expected} memories "
+                          "in the netlists")
+        if level == TOP:
+            parts = {part for _, _, part, _, _ in sinks}
+            absent = sorted((set(block_instances(stage)) | {"top"}) - parts)
+            if absent:
+                misses.append(f"{name} {corner}: no sink in {', '.join(absent)}")
         middles = [(number(low) + number(high)) / 2 for _, _, _, low, high in sinks]
         insertion, least = max(middles), min(middles)
         skew = insertion - least
         late = max(number(high) for _, _, _, _, high in sinks)
-        memories = sum(kind == "memory" for _, kind, _, _, _ in sinks)
-        name = level if level == PARTITION else f"{level} flat"
         lines.append(f"{name:22} {corner:6} {len(sinks):6d} {memories:8d} {insertion:9.1f} {least:7.1f} {skew:6.1f} "
                      f"{late:8.1f} {records['seconds']:7.0f}")
-        if corner == "SS" and insertion > INSERTION_LIMIT_PS:
-            misses.append(f"{name} SS: insertion {insertion:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
-        if corner == "SS" and skew > SKEW_LIMIT_PS:
-            misses.append(f"{name} SS: skew {skew:.1f} ps over {SKEW_LIMIT_PS:.0f}")
+        if insertion > INSERTION_LIMIT_PS:
+            misses.append(f"{name} {corner}: insertion {insertion:.1f} ps over {INSERTION_LIMIT_PS:.0f}")
+        if skew > SKEW_LIMIT_PS:
+            misses.append(f"{name} {corner}: skew {skew:.1f} ps over {SKEW_LIMIT_PS:.0f}")
         if level == TOP:
             groups = {}
             for (pin, kind, part, low, high), middle in zip(sinks, middles):
-                group = "memories" if kind == "memory" else ("top registers" if part == "top" else f"{part} registers")
+                group = f"{part} {'memories' if kind == 'memory' else 'registers'}"
                 groups.setdefault(group, []).append((middle, pin))
-            for group, values in sorted(groups.items()):
-                lines.append(f"  {group:20} {corner:6} {len(values):6d} {'':8} {max(values)[0]:9.1f} "
+            order = ["top"] + list(block_instances(stage))
+            for group, values in sorted(groups.items(), key=lambda item: (order.index(item[0].rsplit(" ", 1)[0]),
+                                                                          item[0])):
+                lines.append(f"  {group:28} {corner:6} {len(values):6d} {max(values)[0]:9.1f} "
                              f"{min(values)[0]:7.1f} {max(values)[0] - min(values)[0]:6.1f}  latest {max(values)[1]}")
-    lines += ["", f"Limits at SS: insertion at most {INSERTION_LIMIT_PS:.0f} ps, skew at most {SKEW_LIMIT_PS:.0f} ps; "
-              "FF is reported.", ""]
+    lines += ["", f"Limits at SS and FF: insertion at most {INSERTION_LIMIT_PS:.0f} ps, skew at most "
+              f"{SKEW_LIMIT_PS:.0f} ps.", ""]
     lines += [f"miss: {miss}" for miss in misses]
     return finish(report_name("clock_tree", arguments), lines, bool(misses), stage)
 
@@ -514,7 +570,7 @@ def clock_tree(arguments):
 # cells, utilization and pins
 
 def cell_counts(path):
-    """Standard cells of one netlist by threshold; instances of the partition and memories aside."""
+    """Standard cells of one netlist by threshold; instances of blocks and memories aside."""
     counts = {"R": 0, "L": 0, "SL": 0}
     other = 0
     for line in open(path):
@@ -527,13 +583,13 @@ def cell_counts(path):
         flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
         if flavour:
             counts[flavour.group(1)] += 1
-        elif master not in ("fakeram_256x128", "fakeram_256x64", PARTITION):
+        elif master not in MEMORIES + BLOCKS:
             other += 1
     return counts, other
 
 
 def utilization(level, stage):
-    """Cells, taps and macros over the core rows; fill and decap cells are not counted."""
+    """Cells, taps, memories and blocks over the core rows; fill and decap cells are not counted."""
     sys.path.insert(0, "flow")
     import check_floorplan
     settings = check_floorplan.read_settings(f"flow/{level}.cfg")
@@ -550,7 +606,7 @@ def utilization(level, stage):
     x1 = max(x + count * step for x, y, count, step in rows) / dbu
     y0 = min(y for x, y, count, step in rows) / dbu
     y1 = max(y for x, y, count, step in rows) / dbu + masters_row_height(masters)
-    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    area = {"cells": 0.0, "taps": 0.0, "memories": 0.0, "blocks": 0.0, "fill": 0.0}
     for component in placed["components"].values():
         master = component["master"]
         if master not in masters:
@@ -560,8 +616,10 @@ def utilization(level, stage):
             area["fill"] += width * height
         elif master.startswith("TAPCELL"):
             area["taps"] += width * height
+        elif master in BLOCKS:
+            area["blocks"] += width * height
         elif masters[master]["class"].startswith("BLOCK"):
-            area["macros"] += width * height
+            area["memories"] += width * height
         else:
             area["cells"] += width * height
     core = (x1 - x0) * (y1 - y0)
@@ -593,15 +651,22 @@ def pin_rules(level, stage):
     return [(item.group(1) == "pass", item.group(2), item.group(3)) for item in items]
 
 
+def used_area(area):
+    return area["cells"] + area["taps"] + area["memories"] + area["blocks"]
+
+
 def cell_mix(arguments):
     stage = arguments.stage
+    flat = len(arguments.levels) == len(LEVELS)
     lines = [f"Threshold mix, utilization and pin rules: {stage_note(stage, True)}.", ""]
     lines.append(f"{'level':12} {'cells':>7} {'RVT':>6} {'LVT':>6} {'SLVT':>6} {'SLVT %':>7} {'placed %':>8} "
-                 f"{'util %':>7} {'target %':>8} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} "
-                 f"{'core um2':>9}")
+                 f"{'util %':>7} {'target %':>8} {'cells um2':>10} {'taps um2':>9} {'SRAM um2':>9} {'blocks um2':>10} "
+                 f"{'fill um2':>9} {'core um2':>9}")
     misses = []
     totals = {"R": 0, "L": 0, "SL": 0}
+    contents = {}
     sides = []
+    copies = copies_of(stage) if flat else {}
     for level in arguments.levels:
         require(netlist(level, stage), layout(level, stage), *level_lefs(level))
         counts, other = cell_counts(netlist(level, stage))
@@ -611,37 +676,63 @@ def cell_mix(arguments):
         if not cells:
             raise CheckError(f"no standard cell in {netlist(level, stage)}")
         share = counts["SL"] / cells
-        copies = len(COPIES) if level == PARTITION else 1
         for flavour in totals:
-            totals[flavour] += counts[flavour] * copies
+            totals[flavour] += counts[flavour] * copies.get(level, 1)
         area, core, target = utilization(level, stage)
-        used = (area["cells"] + area["taps"] + area["macros"]) / core
+        used = used_area(area) / core
+
         # the outline is sized from the placed design, so the target holds there; clock tree, hold and
         # repair cells come on top of it and are reported
         require(layout(level, "place"))
         placed_area, placed_core, _ = utilization(level, "place")
-        placed_used = (placed_area["cells"] + placed_area["taps"] + placed_area["macros"]) / placed_core
+        placed_used = used_area(placed_area) / placed_core
+        contents[level] = {"placed": placed_area, "placed_core": placed_core, "routed": area, "core": core,
+                           "target": target}
         lines.append(f"{level:12} {cells:7d} {counts['R']:6d} {counts['L']:6d} {counts['SL']:6d} {100 * share:7.1f} "
-                     f"{100 * placed_used:7.1f} {100 * used:7.1f} {100 * target:8.0f} {area['cells']:10.1f} "
-                     f"{area['taps']:9.1f} {area['macros']:10.1f} {area['fill']:9.1f} {core:9.1f}")
-        used = placed_used
-        if share > SLVT_LIMIT:
+                     f"{100 * placed_used:8.1f} {100 * used:7.1f} {100 * target:8.0f} {area['cells']:10.1f} "
+                     f"{area['taps']:9.1f} {area['memories']:9.1f} {area['blocks']:10.1f} {area['fill']:9.1f} "
+                     f"{core:9.1f}")
+        if not flat and share > SLVT_LIMIT:
             misses.append(f"{level}: SLVT {100 * share:.1f}% of cells, over {100 * SLVT_LIMIT:.0f}%")
-        if not target - 0.10 <= used <= target + 0.01:
-            misses.append(f"{level}: placed utilization {100 * used:.1f}%, outside {100 * target - 10:.0f} to "
+        if not target - 0.10 <= placed_used <= target + 0.01:
+            misses.append(f"{level}: placed utilization {100 * placed_used:.1f}%, outside {100 * target - 10:.0f} to "
                           f"{100 * target + 1:.0f}%")
         for passed, item, detail in pin_rules(level, stage):
             sides.append(f"{level:12} {item} {'pass' if passed else 'FAIL'}: {detail}")
             if not passed:
                 misses.append(f"{level}: {item}: {detail}")
-    flat = sum(totals.values())
-    if len(arguments.levels) == len(LEVELS):
-        lines.append(f"{'flat':12} {flat:7d} {totals['R']:6d} {totals['L']:6d} {totals['SL']:6d} "
-                     f"{100 * totals['SL'] / flat:7.1f}")
-    lines += ["", f"SLVT at most {100 * SLVT_LIMIT:.0f}% of a level's standard cells (flat is reported). Utilization "
-              "counts cells, taps and macros (the partitions at the top) over the core rows, fill and decap aside. "
-              "The placed layout, from which the outline is sized, is held to the level's target with at most one "
-              "point over and ten under; the routed figure (util) is reported.", ""]
+
+    # flat: every standard cell, tap and memory of every level and copy over the top's core
+    if flat:
+        cells = sum(totals.values())
+        share = totals["SL"] / cells
+        figures = {}
+        for kind, core_key in (("placed", "placed_core"), ("routed", "core")):
+            top = contents[TOP][kind]
+            area = {name: top[name] for name in ("cells", "taps", "memories")}
+            for block, count in copies.items():
+                for name in area:
+                    area[name] += count * contents[block][kind][name]
+            figures[kind] = (area, sum(area.values()) / contents[TOP][core_key])
+        area = figures["routed"][0]
+        target = contents[TOP]["target"]
+        lines.append(f"{'flat':12} {cells:7d} {totals['R']:6d} {totals['L']:6d} {totals['SL']:6d} {100 * share:7.1f} "
+                     f"{100 * figures['placed'][1]:8.1f} {100 * figures['routed'][1]:7.1f} {100 * target:8.0f} "
+                     f"{area['cells']:10.1f} {area['taps']:9.1f} {area['memories']:9.1f} {'':>10} {'':>9} "
+                     f"{contents[TOP]['core']:9.1f}")
+        lines.append("flat copies: " + ", ".join(f"{count} x {block}" for block, count in copies.items()))
+        if share > SLVT_LIMIT:
+            misses.append(f"flat: SLVT {100 * share:.1f}% of cells, over {100 * SLVT_LIMIT:.0f}%")
+        used = figures["placed"][1]
+        if not target - 0.10 <= used <= target + 0.01:
+            misses.append(f"flat: placed utilization {100 * used:.1f}%, outside {100 * target - 10:.0f} to "
+                          f"{100 * target + 1:.0f}%")
+    lines += ["", f"SLVT at most {100 * SLVT_LIMIT:.0f}% of the standard cells of all levels counted flat, every copy "
+              "of a block included (a level alone is judged only when checked alone). Utilization counts cells, "
+              "taps, memories and, at a level, the blocks' outlines over the core rows, fill and decap aside; flat, "
+              "it counts every cell, tap and memory of all levels over the top's core rows. The placed layouts, "
+              "from which the outlines are sized, are held to each level's target and flat to the top's, with at "
+              "most one point over and ten under; the routed figures (util) are reported.", ""]
     lines += sides
     lines.append("")
     lines += [f"miss: {miss}" for miss in misses]

@@ -104,7 +104,7 @@ proc delay {from to transition clock edge kind} {
   return $result
 }
 
-set partitions $::env(CHECK_PARTITIONS)
+set blocks $::env(CHECK_BLOCK_INSTANCES)
 
 # the pins where a port's signal ends, found through wires and buffers in the timing graph
 proc endpoints_from {port} {
@@ -139,7 +139,7 @@ proc endpoints_from {port} {
 
 proc level_of {pin} {
   set name [get_full_name $pin]
-  foreach instance $::partitions {
+  foreach instance $::blocks {
     if {[string first $instance/ $name] == 0} {
       return $instance
     }
@@ -184,12 +184,21 @@ proc timing_records {records} {
   }
 }
 
-# the worst ends of paths that cross a partition's edge, each way and at each check
-proc boundary_records {records} {
-  set edges [get_pins -quiet [lmap instance $::partitions {string cat $instance /*}]]
-  if {![llength $edges]} {
-    error "no partition pins found"
+# the worst ends of paths that cross a block's edge, each way and at each check
+proc block_pins {} {
+  set edges {}
+  foreach instance $::blocks {
+    set pins [get_pins -quiet $instance/*]
+    if {![llength $pins]} {
+      error "no pins found on $instance"
+    }
+    lappend edges {*}$pins
   }
+  return $edges
+}
+
+proc boundary_records {records} {
+  set edges [block_pins]
   foreach {check side} {setup max hold min} {
     set count 0
     foreach path_end [find_timing_paths -path_delay $side -through $edges -group_path_count 100000 \
@@ -205,7 +214,7 @@ proc boundary_records {records} {
 
 if {$task eq "timing"} {
   timing_records $records
-  if {[llength $partitions]} {
+  if {[llength $blocks]} {
     boundary_records $records
   }
   set text [file rootname $::env(CHECK_OUT)].paths.rpt
@@ -213,8 +222,8 @@ if {$task eq "timing"} {
     -digits 2 > $text
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
     -digits 2 >> $text
-  if {[llength $partitions]} {
-    set edges [get_pins [lmap instance $partitions {string cat $instance /*}]]
+  if {[llength $blocks]} {
+    set edges [block_pins]
     report_checks -path_delay max -through $edges -group_path_count 5 -endpoint_path_count 1 \
       -digits 2 >> $text
     report_checks -path_delay min -through $edges -group_path_count 5 -endpoint_path_count 1 \
