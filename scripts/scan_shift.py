@@ -304,6 +304,57 @@ def partition_chains(spec):
     return chains
 
 
+def block_chains(module, spec):
+    """CELL:TABLE[:PORT=TOPPORT,...] gives the chains of every instance of a block that the top stitches."""
+    fields = spec.split(":")
+    if len(fields) < 2:
+        raise NetlistError(f"block '{spec}' is not CELL:TABLE[:PORT=TOP,...]")
+    cell, table = fields[0], fields[1]
+    renames = dict(item.split("=") for item in fields[2].split(",")) if len(fields) > 2 and fields[2] else {}
+    chains = read_chain_table(table)
+    for chain in chains.values():
+        chain["clock"] = renames.get(chain["clock"], chain["clock"])
+    instances = sorted(name for name, (master, _) in module.instances.items() if master == cell)
+    if not instances:
+        raise NetlistError(f"{module.name} has no instance of {cell}")
+    return cell, {instance: chains for instance in instances}
+
+
+def insert_blocks(chain, tracer, blocks, entered, faults):
+    """Puts each block chain that the netlist stitches into a top chain at its place among the top's flops."""
+    try:
+        members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
+    except NetlistError as error:
+        faults.append(f"chain {chain['name']}: block chains not placed, {error}")
+        return
+    segments = []
+    top_flops = 0
+    for member in members:
+        if member[0] == "flop":
+            top_flops += 1
+            continue
+        instance, index = member[1], member[2]
+        if instance not in blocks:
+            continue
+        block_chain = blocks[instance].get(str(index))
+        if block_chain is None:
+            faults.append(f"chain {chain['name']}: enters {instance} on scan_in[{index}], which has no chain")
+            continue
+        if (block_chain["clock"], block_chain["edge"]) != (chain["clock"], chain["edge"]):
+            faults.append(f"chain {chain['name']} ({chain['clock']} {chain['edge']}) passes chain {index} of "
+                          f"{instance} ({block_chain['clock']} {block_chain['edge']})")
+        entered.setdefault((instance, str(index)), []).append(chain["name"])
+        segments.append((top_flops, instance, index, [f"{instance}/{flop}" for flop in block_chain["flops"]]))
+    flops = list(chain["flops"])
+    for position, _, _, segment in reversed(segments):
+        flops[position:position] = segment
+    chain["flops"] = flops
+    if segments:
+        chain["blocks"] = [[instance, index] for _, instance, index, _ in segments]
+        chain["through"] = ", ".join(f"{instance} chain {index} after top flop {position}"
+                                     for position, instance, index, _ in segments)
+
+
 # sequences
 
 def sequence(length, offset):
@@ -417,6 +468,11 @@ def command_bench(options):
 
     partition_cells = set()
     through = {}
+    blocks = {}
+    for spec in options.block:
+        cell, found = block_chains(module, spec)
+        partition_cells.add(cell)
+        blocks.update(found)
     for spec in options.partition:
         instance = spec.split(":")[0]
         if instance not in module.instances:
@@ -435,6 +491,25 @@ def command_bench(options):
         if name in chains:
             raise NetlistError(f"chain {name} is listed at the top and also passes a partition")
         chains[name] = chain
+
+    # block chains where the netlist stitches them; each must be entered exactly once
+    structure = []
+    entered = {}
+    tracer = Tracer(module, partition_cells)
+    if blocks:
+        for name, chain in chains.items():
+            if name not in through:
+                insert_blocks(chain, tracer, blocks, entered, structure)
+        for instance, block in sorted(blocks.items()):
+            for index in sorted(block, key=int):
+                times = entered.get((instance, index), [])
+                if len(times) != 1:
+                    structure.append(f"chain {index} of {instance} is entered {len(times)} times"
+                                     + (f" (top chains {', '.join(times)})" if times else ""))
+    ports = set(module.bits("scan_in")) if "scan_in" in module.directions else set()
+    unused = sorted(ports - {chain["scan_in"] for chain in chains.values()})
+    if unused:
+        structure.append(f"{len(unused)} scan inputs start no chain, first {unused[0]}")
 
     # every flop in the netlist is in exactly one chain
     listed = {}
@@ -456,7 +531,6 @@ def command_bench(options):
         raise NetlistError("the chains need more than one period of the sequence")
 
     # trace the netlist for the report's diagnosis
-    tracer = Tracer(module, partition_cells)
     for chain in chains.values():
         try:
             members, inversions = tracer.trace(chain["scan_in"], chain["scan_out"])
@@ -477,6 +551,7 @@ def command_bench(options):
     plan = {"level": options.top, "netlist": options.label or options.netlist, "netlist_sha256": digest(options.netlist),
             "chains_source": source, "cycles": cycles, "snapshots": SNAPSHOTS,
             "unlisted_flops": unlisted, "missing_flops": missing, "plain_flops": plain_flops,
+            "structure": structure, "blocks": len(blocks),
             "chains": {name: {key: chain[key] for key in ("name", "scan_in", "scan_out", "clock", "edge", "flops",
                                                           "offset", "trace")} | {"through": chain.get("through", "")}
                        for name, chain in chains.items()}}
@@ -535,6 +610,28 @@ def command_damage(options):
             set_pin(flops[order[k]], "SI", verilog_net(net))
         print(f"swap: chain {name}, positions {first} and {second} ({flops[first]}, {flops[second]}) exchanged;"
               f" old SI nets {scan_nets}")
+    for spec in options.bypass_block:
+        cell, index = spec.split(":")
+        instance = sorted(name for name, (master, _) in module.instances.items() if master == cell)[0]
+        pins = module.instances[instance][1]
+        entry = list(reversed(pins["scan_in"]))[int(index)]
+        exit_net = list(reversed(pins["scan_out"]))[int(index)]
+        loads = [(name, pin) for name, (_, other) in module.instances.items() if name != instance
+                 for pin, bits in other.items() if bits == [exit_net]]
+        if not loads:
+            raise NetlistError(f"scan_out[{index}] of {instance} drives no cell")
+        tracer = Tracer(module, {cell})
+        holders = []
+        for chain in chains.values():
+            members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
+            if ("partition", instance, int(index)) in members:
+                holders.append(chain["name"])
+        if len(holders) != 1:
+            raise NetlistError(f"chain {index} of {instance} is in {len(holders)} top chains of the intact netlist")
+        for name, pin in loads:
+            set_pin(name, pin, verilog_net(entry))
+        print(f"bypass: chain {index} of {instance} taken out, {', '.join(f'{n}/{p}' for n, p in loads)} moved "
+              f"from {exit_net} to {entry}, in top chain {holders[0]}")
     Path(options.out).write_text(text)
     return 0
 
@@ -596,6 +693,8 @@ def command_report(options):
     if plan["unlisted_flops"]:
         failures.append(f"{len(plan['unlisted_flops'])} scan flops of the netlist are in no chain,"
                         f" first {plan['unlisted_flops'][0]}")
+    for fault in plan.get("structure", []):
+        failures.append(fault)
     if plan["missing_flops"]:
         failures.append(f"{len(plan['missing_flops'])} flops of the table are not in the netlist,"
                         f" first {plan['missing_flops'][0]}")
@@ -709,7 +808,8 @@ def main():
     bench.add_argument("--chains")
     bench.add_argument("--chains-label", help="name of the chain table in the report")
     bench.add_argument("--derive", action="append", default=[], help="SCAN_IN,SCAN_OUT,CLOCK,EDGE")
-    bench.add_argument("--partition", action="append", default=[])
+    bench.add_argument("--partition", action="append", default=[], help="INSTANCE:TABLE:FIRST[:PORT=TOP,...]")
+    bench.add_argument("--block", action="append", default=[], help="CELL:TABLE[:PORT=TOP,...]")
     bench.add_argument("--clock", action="append", default=[])
     bench.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     bench.add_argument("--out", required=True)
@@ -720,6 +820,7 @@ def main():
     damage.add_argument("--chains", required=True)
     damage.add_argument("--cut", action="append", default=[], help="CHAIN:POSITION")
     damage.add_argument("--swap", action="append", default=[], help="CHAIN:POSITION:POSITION")
+    damage.add_argument("--bypass-block", action="append", default=[], help="CELL:CHAIN")
     damage.add_argument("--out", required=True)
 
     report = commands.add_parser("report")

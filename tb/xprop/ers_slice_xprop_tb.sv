@@ -21,8 +21,6 @@ module ers_slice_xprop_tb;
   logic [511:0] out_data;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [20:0]  scan_in = '0;
-  logic [20:0]  scan_out;
 
   ers_slice dut (
     .core_clk       (core_clk),
@@ -56,8 +54,8 @@ module ers_slice_xprop_tb;
     .out_data       (out_data),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .scan_in        ('0),
+    .scan_out       ()
   );
 
   // functional clocks at unrelated phases, idle framing code on every link
