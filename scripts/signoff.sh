@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# sign-off of both levels from the routed layouts: the sign-off command on each level, then the
+# sign-off of the three levels from the routed layouts: the sign-off command on each level, then the
 # project's own checks; every step runs and is reported, and the script fails if any step fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -23,24 +23,26 @@ step() {
 }
 
 # layouts, GDS and the bumps that feed the top's grid
-step layout make gds-ers_link_rx gds-ers_slice THREADS="$threads"
+step layout make gds-ers_link_rx gds-ers_bank gds-ers_slice THREADS="$threads"
 step bumps make bumps
 
-# the sign-off command, the partition first, since the top's run reads its verdict; the top at four
+# the sign-off command, the blocks first, since the top's run reads their verdicts; the top at four
 # jobs, at which its run of about 32 GB fits in memory beside the rest
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv in place of comparing them, after a change
 # that moves them
 record=()
 [ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
 step signoff_link signoff run signoff/ers_link_rx.toml -j "${SIGNOFF_LINK_JOBS:-8}" "${record[@]}"
+step signoff_bank signoff run signoff/ers_bank.toml -j "${SIGNOFF_BANK_JOBS:-8}" "${record[@]}"
 step signoff_slice signoff run signoff/ers_slice.toml -j "${SIGNOFF_SLICE_JOBS:-4}" "${record[@]}"
 
-# the project's own checks
-step scan_shift make scan-shift-ers_link_rx scan-shift-ers_slice
-step xprop make xprop-ers_link_rx xprop-ers_slice
+# the project's own checks, each level run even where another fails
+levels=(ers_link_rx ers_bank ers_slice)
+step scan_shift make -k "${levels[@]/#/scan-shift-}"
+step xprop make -k "${levels[@]/#/xprop-}"
 step sta_checks make sta-checks
 step pin_order make pin-order
-step equivalence make equivalence-ers_link_rx equivalence-ers_slice
+step equivalence make -k "${levels[@]/#/equivalence-}"
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 [ "${#failures[@]}" -eq 0 ]
