@@ -320,12 +320,13 @@ def block_chains(module, spec):
     return cell, {instance: chains for instance in instances}
 
 
-def insert_blocks(chain, tracer, blocks, entered, faults):
+def insert_blocks(chain, tracer, blocks, entered):
     """Puts each block chain that the netlist stitches into a top chain at its place among the top's flops."""
+    faults = chain.setdefault("faults", [])
     try:
         members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
     except NetlistError as error:
-        faults.append(f"chain {chain['name']}: block chains not placed, {error}")
+        faults.append(f"block chains not placed, {error}")
         return
     segments = []
     top_flops = 0
@@ -338,11 +339,10 @@ def insert_blocks(chain, tracer, blocks, entered, faults):
             continue
         block_chain = blocks[instance].get(str(index))
         if block_chain is None:
-            faults.append(f"chain {chain['name']}: enters {instance} on scan_in[{index}], which has no chain")
+            faults.append(f"enters {instance} on scan_in[{index}], which has no chain")
             continue
         if (block_chain["clock"], block_chain["edge"]) != (chain["clock"], chain["edge"]):
-            faults.append(f"chain {chain['name']} ({chain['clock']} {chain['edge']}) passes chain {index} of "
-                          f"{instance} ({block_chain['clock']} {block_chain['edge']})")
+            faults.append(f"passes chain {index} of {instance} ({block_chain['clock']} {block_chain['edge']})")
         entered.setdefault((instance, str(index)), []).append(chain["name"])
         segments.append((top_flops, instance, index, [f"{instance}/{flop}" for flop in block_chain["flops"]]))
     flops = list(chain["flops"])
@@ -496,17 +496,33 @@ def command_bench(options):
     structure = []
     entered = {}
     tracer = Tracer(module, partition_cells)
+    ports = set(module.bits("scan_in")) if "scan_in" in module.directions else set()
     if blocks:
         for name, chain in chains.items():
             if name not in through:
-                insert_blocks(chain, tracer, blocks, entered, structure)
+                insert_blocks(chain, tracer, blocks, entered)
+
+        # a top chain of block chains alone has no row in the top's table
+        for scan_in in sorted(ports - {chain["scan_in"] for chain in chains.values()}):
+            name = re.sub(r".*\[(\d+)\]$", r"\1", scan_in)
+            try:
+                members, _ = tracer.trace(scan_in, f"scan_out[{name}]")
+            except NetlistError:
+                continue
+            first = next((member for member in members if member[0] == "partition" and member[1] in blocks), None)
+            if first is None:
+                continue
+            block_chain = blocks[first[1]][str(first[2])]
+            chain = {"name": name, "scan_in": scan_in, "scan_out": f"scan_out[{name}]",
+                     "clock": block_chain["clock"], "edge": block_chain["edge"], "flops": []}
+            insert_blocks(chain, tracer, blocks, entered)
+            chains[name] = chain
         for instance, block in sorted(blocks.items()):
             for index in sorted(block, key=int):
                 times = entered.get((instance, index), [])
                 if len(times) != 1:
                     structure.append(f"chain {index} of {instance} is entered {len(times)} times"
                                      + (f" (top chains {', '.join(times)})" if times else ""))
-    ports = set(module.bits("scan_in")) if "scan_in" in module.directions else set()
     unused = sorted(ports - {chain["scan_in"] for chain in chains.values()})
     if unused:
         structure.append(f"{len(unused)} scan inputs start no chain, first {unused[0]}")
@@ -553,7 +569,8 @@ def command_bench(options):
             "unlisted_flops": unlisted, "missing_flops": missing, "plain_flops": plain_flops,
             "structure": structure, "blocks": len(blocks),
             "chains": {name: {key: chain[key] for key in ("name", "scan_in", "scan_out", "clock", "edge", "flops",
-                                                          "offset", "trace")} | {"through": chain.get("through", "")}
+                                                          "offset", "trace")}
+                       | {"through": chain.get("through", ""), "faults": chain.get("faults", [])}
                        for name, chain in chains.items()}}
     (out / "plan.json").write_text(json.dumps(plan))
     print(f"scan shift bench: {len(chains)} chains, {len(listed)} flops, {cycles} cycles")
@@ -761,6 +778,7 @@ def command_report(options):
                     seen = "".join(chain_snaps[cycle][position] for cycle in taken)
                     details.append(f"chain {name} position {position} {chain['flops'][position]}:"
                                    f" {len(hits)} of {SNAPSHOTS} snapshots differ, read {seen}")
+        verdict += chain.get("faults", [])
         result = "pass" if not verdict else "FAIL"
         passed += not verdict
         lines.append(f"{name:>5}  {chain['scan_in']:<12} {chain['clock']:<9} {chain['edge']:<4} {length:>6}"
