@@ -612,6 +612,13 @@ def utilization(level, stage):
         if master not in masters:
             raise CheckError(f"no LEF for {master}")
         width, height = masters[master]["size"]
+
+        # a level whose rows run beside its memories, not under them, has its core grown to take them in
+        if masters[master]["class"].startswith("BLOCK") and component["origin"]:
+            x, y = (value / dbu for value in component["origin"])
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x0, y0, x1, y1 = min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + height)
         if master in fill:
             area["fill"] += width * height
         elif master.startswith("TAPCELL"):
