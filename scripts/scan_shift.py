@@ -320,9 +320,25 @@ def block_chains(module, spec):
     return cell, {instance: chains for instance in instances}
 
 
+def table_markers(chain, blocks):
+    """Rows of the top's table that stand for a block chain (INSTANCE/scan_in[j]), taken out of its flops."""
+    flops = []
+    markers = []
+    for flop in chain["flops"]:
+        found = re.match(r"(.+)/scan_in\[(\d+)\]$", flop)
+        if found and found.group(1) in blocks:
+            markers.append((len(flops), found.group(1), int(found.group(2))))
+        else:
+            flops.append(flop)
+    chain["flops"] = flops
+    return markers
+
+
 def insert_blocks(chain, tracer, blocks, entered):
-    """Puts each block chain that the netlist stitches into a top chain at its place among the top's flops."""
+    """Puts each block chain that the netlist stitches into a top chain at its place among the top's flops;
+    where the top's table has a row for a block chain, the netlist must enter that chain at that place."""
     faults = chain.setdefault("faults", [])
+    markers = table_markers(chain, blocks)
     try:
         members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
     except NetlistError as error:
@@ -345,6 +361,11 @@ def insert_blocks(chain, tracer, blocks, entered):
             faults.append(f"passes chain {index} of {instance} ({block_chain['clock']} {block_chain['edge']})")
         entered.setdefault((instance, str(index)), []).append(chain["name"])
         segments.append((top_flops, instance, index, [f"{instance}/{flop}" for flop in block_chain["flops"]]))
+    stitched = [(position, instance, index) for position, instance, index, _ in segments]
+    if markers and stitched != markers:
+        first = next((k for k, (a, b) in enumerate(zip(stitched, markers)) if a != b), min(len(stitched), len(markers)))
+        faults.append(f"the netlist stitches {len(stitched)} block chains, the table lists {len(markers)}; they differ "
+                      f"from block chain {first} on")
     flops = list(chain["flops"])
     for position, _, _, segment in reversed(segments):
         flops[position:position] = segment
