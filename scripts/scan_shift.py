@@ -241,7 +241,8 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_chain_table(path):
+def read_chain_table(path, spans=False):
+    """With spans, a row may stand for a block chain and take as many positions as it has flops."""
     chains = {}
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
@@ -262,9 +263,13 @@ def read_chain_table(path):
             raise NetlistError(f"{path}:{number}: position {position} of chain {name} given twice")
         chain["rows"][int(position)] = unescape(instance)
     for chain in chains.values():
-        if sorted(chain["rows"]) != list(range(len(chain["rows"]))):
-            raise NetlistError(f"{path}: positions of chain {chain['name']} are not 0 to {len(chain['rows']) - 1}")
-        chain["flops"] = [chain["rows"][index] for index in range(len(chain["rows"]))]
+        positions = sorted(chain["rows"])
+        if not spans and positions != list(range(len(positions))):
+            raise NetlistError(f"{path}: positions of chain {chain['name']} are not 0 to {len(positions) - 1}")
+        if positions[0] != 0:
+            raise NetlistError(f"{path}: chain {chain['name']} does not start at position 0")
+        chain["flops"] = [chain["rows"][index] for index in positions]
+        chain["positions"] = positions
         del chain["rows"]
     return chains
 
@@ -324,12 +329,18 @@ def table_markers(chain, blocks):
     """Rows of the top's table that stand for a block chain (INSTANCE/scan_in[j]), taken out of its flops."""
     flops = []
     markers = []
-    for flop in chain["flops"]:
+    positions = chain.get("positions", list(range(len(chain["flops"]))))
+    for row, (position, flop) in enumerate(zip(positions, chain["flops"])):
         found = re.match(r"(.+)/scan_in\[(\d+)\]$", flop)
-        if found and found.group(1) in blocks:
+        span = 1
+        if found and found.group(1) in blocks and found.group(2) in blocks[found.group(1)]:
             markers.append((len(flops), found.group(1), int(found.group(2))))
+            span = len(blocks[found.group(1)][found.group(2)]["flops"])
         else:
             flops.append(flop)
+        if row + 1 < len(positions) and positions[row + 1] != position + span:
+            chain.setdefault("faults", []).append(f"the table's row at position {position} ({flop}) is followed "
+                                                  f"by position {positions[row + 1]}, not {position + span}")
     chain["flops"] = flops
     return markers
 
@@ -502,7 +513,7 @@ def command_bench(options):
         through.update(partition_chains(spec))
 
     if options.chains:
-        chains = read_chain_table(options.chains)
+        chains = read_chain_table(options.chains, spans=bool(options.block))
         source = f"{options.chains_label or options.chains} (sha256 {digest(options.chains)})"
     else:
         ports = [tuple(item.split(",")) for item in options.derive]
@@ -604,7 +615,7 @@ def command_damage(options):
     text = Path(options.netlist).read_text()
     modules = read_netlist(options.netlist)
     module = modules[options.top]
-    chains = read_chain_table(options.chains)
+    chains = read_chain_table(options.chains, spans=bool(options.bypass_block))
 
     def instance_text(name):
         escaped = name if SIMPLE_NAME.match(name) else f"\\{name} "
@@ -648,21 +659,27 @@ def command_damage(options):
             set_pin(flops[order[k]], "SI", verilog_net(net))
         print(f"swap: chain {name}, positions {first} and {second} ({flops[first]}, {flops[second]}) exchanged;"
               f" old SI nets {scan_nets}")
-    for spec in options.bypass_block:
-        cell, index = spec.split(":")
-        instance = sorted(name for name, (master, _) in module.instances.items() if master == cell)[0]
-        pins = module.instances[instance][1]
-        entry = list(reversed(pins["scan_in"]))[int(index)]
-        exit_net = list(reversed(pins["scan_out"]))[int(index)]
-        loads = [(name, pin) for name, (_, other) in module.instances.items() if name != instance
-                 for pin, bits in other.items() if bits == [exit_net]]
-        if not loads:
-            raise NetlistError(f"scan_out[{index}] of {instance} drives no cell")
+    # the first block chain, in instance order, whose scan output feeds a cell of the top
+    for cell in options.bypass_block:
         tracer = Tracer(module, {cell})
+        choice = None
+        for instance in sorted(name for name, (master, _) in module.instances.items() if master == cell):
+            pins = module.instances[instance][1]
+            for index, exit_net in enumerate(reversed(pins["scan_out"])):
+                loads = [(name, pin) for name, (_, other) in module.instances.items() if name != instance
+                         for pin, bits in other.items() if bits == [exit_net]]
+                if loads:
+                    choice = (instance, index, list(reversed(pins["scan_in"]))[index], exit_net, loads)
+                    break
+            if choice:
+                break
+        if choice is None:
+            raise NetlistError(f"no chain of a {cell} feeds a cell of {options.top}")
+        instance, index, entry, exit_net, loads = choice
         holders = []
         for chain in chains.values():
             members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
-            if ("partition", instance, int(index)) in members:
+            if ("partition", instance, index) in members:
                 holders.append(chain["name"])
         if len(holders) != 1:
             raise NetlistError(f"chain {index} of {instance} is in {len(holders)} top chains of the intact netlist")
@@ -859,7 +876,7 @@ def main():
     damage.add_argument("--chains", required=True)
     damage.add_argument("--cut", action="append", default=[], help="CHAIN:POSITION")
     damage.add_argument("--swap", action="append", default=[], help="CHAIN:POSITION:POSITION")
-    damage.add_argument("--bypass-block", action="append", default=[], help="CELL:CHAIN")
+    damage.add_argument("--bypass-block", action="append", default=[], help="CELL")
     damage.add_argument("--out", required=True)
 
     report = commands.add_parser("report")

@@ -21,8 +21,9 @@ sim-checks: $(addprefix scan-shift-,$(CHECK_LEVELS)) $(addprefix xprop-,$(CHECK_
 $(CELL_MODELS): scripts/sim_cells.py
 	@python3 scripts/sim_cells.py $(CELL_MODEL_DIR) $@
 
-# the blocks' routed netlists and chain tables, copied beside the top's
-block_copy = $(foreach block,$(CHECK_BLOCKS),cp $(SIM_LAYOUTS)/$(block)/$(CHECK_STAGE).v $$dir/$(block).v; \
+# the blocks' routed netlists and chain tables, copied beside the top's; a block is built whole before the top
+# places it, so its routed netlist serves at every stage of the top
+block_copy = $(foreach block,$(CHECK_BLOCKS),cp $(SIM_LAYOUTS)/$(block)/final.v $$dir/$(block).v; \
   cp $(SIM_LAYOUTS)/$(block)/scan_chains.tsv $$dir/$(block)_scan_chains.tsv;)
 block_netlists = $(foreach block,$(CHECK_BLOCKS),$$dir/$(block).v)
 
@@ -75,13 +76,12 @@ scan-shift-selftest: $(CELL_MODELS)
 	echo "scan shift self-test: the damaged chains 0 and 2 fail, chain 1 passes"
 
 # a copy of the top's netlist in which one bank chain is bypassed must fail on the top chain that held it
-SELFTEST_BYPASS ?= 0
 scan-shift-selftest-ers_slice: $(CELL_MODELS)
 	@dir=$(CHECKS_DIR)/selftest/scan_top; rm -rf $$dir; mkdir -p $$dir; \
 	cp $(SIM_LAYOUTS)/ers_slice/$(CHECK_STAGE).v $$dir/intact.v; cp $(SIM_LAYOUTS)/ers_slice/scan_chains.tsv $$dir/scan_chains.tsv; \
 	$(block_copy) \
 	python3 scripts/scan_shift.py damage --top ers_slice --netlist $$dir/intact.v --chains $$dir/scan_chains.tsv \
-	  --bypass-block ers_bank:$(SELFTEST_BYPASS) --out $$dir/netlist.v > $$dir/damage.log 2>&1 || { cat $$dir/damage.log; exit 1; }; \
+	  --bypass-block ers_bank --out $$dir/netlist.v > $$dir/damage.log 2>&1 || { cat $$dir/damage.log; exit 1; }; \
 	cat $$dir/damage.log; \
 	$(call scan_bench,ers_slice,$$dir,$$dir/netlist.v,"damaged copy of $(SIM_LAYOUTS)/ers_slice/$(CHECK_STAGE).v") \
 	  $(CHECKS_DIR)/selftest/scan_shift_top.rpt; \
