@@ -120,10 +120,11 @@ def parasitics(level, stage):
 
 
 def design(top, stage):
+    # a block is built whole before the top places it, so the top at any stage takes the routed blocks
     if top == TOP:
         placed = block_instances(stage)
-        netlists = [netlist(block, stage) for block in BLOCKS] + [netlist(TOP, stage)]
-        spefs = [(".", parasitics(TOP, stage))] + [(instance, parasitics(block, stage))
+        netlists = [netlist(block, "final") for block in BLOCKS] + [netlist(TOP, stage)]
+        spefs = [(".", parasitics(TOP, stage))] + [(instance, parasitics(block, "final"))
                                                    for instance, block in placed.items()]
         copies = tuple(placed)
     else:
