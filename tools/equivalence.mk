@@ -49,10 +49,10 @@ define eq_selftest
 endef
 
 # each passes only if the check finds the OR put in place of the AND before a register: the beat number of the
-# receiver's framer, and the bank's rescue grant
+# receiver's framer, and the bank's store access
 equivalence-selftest:
 	$(call eq_selftest,ers_link_rx,u_framer.out_beat[0],equivalence selftest)
 
-EQ_BANK_FAULT ?= rescue_grant
+EQ_BANK_FAULT ?= u_rob.access_store
 equivalence-selftest-ers_bank:
 	$(call eq_selftest,ers_bank,$(EQ_BANK_FAULT),equivalence selftest of ers_bank)
