@@ -212,15 +212,16 @@ class Tracer:
         seen = set()
         while True:
             # the last flops of a chain may also drive functional outputs
-            sinks = [sink for sink in self.sinks(net) if sink[0] != "port" or sink[1] == scan_out]
+            sinks = [sink for sink in self.sinks(net) if sink[0] != "port" or scan_out in (None, sink[1])]
             if len(sinks) != 1:
                 described = ", ".join(f"{kind} {name}" for kind, name, _, _ in sinks) or "nothing"
                 raise NetlistError(f"after {len(members)} members from {scan_in}, {net} reaches {described}")
             kind, name, index, inverted = sinks[0]
             inversions += inverted
             if kind == "port":
-                if name != scan_out:
+                if scan_out is not None and name != scan_out:
                     raise NetlistError(f"chain from {scan_in} leaves on {name}, not {scan_out}")
+                self.left_on = name
                 return members, inversions
             if (name, index) in seen:
                 raise NetlistError(f"chain from {scan_in} loops at {name}")
@@ -538,16 +539,20 @@ def command_bench(options):
         for scan_in in sorted(ports - {chain["scan_in"] for chain in chains.values()}):
             name = re.sub(r".*\[(\d+)\]$", r"\1", scan_in)
             try:
-                members, _ = tracer.trace(scan_in, f"scan_out[{name}]")
+                members, _ = tracer.trace(scan_in, None)
             except NetlistError:
                 continue
             first = next((member for member in members if member[0] == "partition" and member[1] in blocks), None)
             if first is None:
                 continue
             block_chain = blocks[first[1]][str(first[2])]
-            chain = {"name": name, "scan_in": scan_in, "scan_out": f"scan_out[{name}]",
+            left_on = tracer.left_on
+            chain = {"name": name, "scan_in": scan_in, "scan_out": left_on,
                      "clock": block_chain["clock"], "edge": block_chain["edge"], "flops": []}
             insert_blocks(chain, tracer, blocks, entered)
+            if left_on != f"scan_out[{name}]":
+                chain["scan_out"] = f"scan_out[{name}]"
+                chain["faults"].append(f"leaves on {left_on}")
             chains[name] = chain
         for instance, block in sorted(blocks.items()):
             for index in sorted(block, key=int):
@@ -615,7 +620,7 @@ def command_damage(options):
     text = Path(options.netlist).read_text()
     modules = read_netlist(options.netlist)
     module = modules[options.top]
-    chains = read_chain_table(options.chains, spans=bool(options.bypass_block))
+    chains = read_chain_table(options.chains, spans=bool(options.cross_block))
 
     def instance_text(name):
         escaped = name if SIMPLE_NAME.match(name) else f"\\{name} "
@@ -659,34 +664,35 @@ def command_damage(options):
             set_pin(flops[order[k]], "SI", verilog_net(net))
         print(f"swap: chain {name}, positions {first} and {second} ({flops[first]}, {flops[second]}) exchanged;"
               f" old SI nets {scan_nets}")
-    # the first block chain, in instance order, whose scan output feeds a cell of the top
-    for cell in options.bypass_block:
+    # the entries of the first two chains of the first block instance exchanged
+    for cell in options.cross_block:
         tracer = Tracer(module, {cell})
-        choice = None
-        for instance in sorted(name for name, (master, _) in module.instances.items() if master == cell):
-            pins = module.instances[instance][1]
-            for index, exit_net in enumerate(reversed(pins["scan_out"])):
-                loads = [(name, pin) for name, (_, other) in module.instances.items() if name != instance
-                         for pin, bits in other.items() if bits == [exit_net]]
-                if loads:
-                    choice = (instance, index, list(reversed(pins["scan_in"]))[index], exit_net, loads)
-                    break
-            if choice:
-                break
-        if choice is None:
-            raise NetlistError(f"no chain of a {cell} feeds a cell of {options.top}")
-        instance, index, entry, exit_net, loads = choice
-        holders = []
+        instances = sorted(name for name, (master, _) in module.instances.items() if master == cell)
+        if not instances:
+            raise NetlistError(f"{options.top} has no instance of {cell}")
+        instance = instances[0]
+        entries = list(reversed(module.instances[instance][1]["scan_in"]))
+        if len(entries) < 2:
+            raise NetlistError(f"{instance} has fewer than two chains")
+        holders = {}
         for chain in chains.values():
             members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
-            if ("partition", instance, index) in members:
-                holders.append(chain["name"])
-        if len(holders) != 1:
-            raise NetlistError(f"chain {index} of {instance} is in {len(holders)} top chains of the intact netlist")
-        for name, pin in loads:
-            set_pin(name, pin, verilog_net(entry))
-        print(f"bypass: chain {index} of {instance} taken out, {', '.join(f'{n}/{p}' for n, p in loads)} moved "
-              f"from {exit_net} to {entry}, in top chain {holders[0]}")
+            for index in (0, 1):
+                if ("partition", instance, index) in members:
+                    holders[index] = chain["name"]
+        for index in (0, 1):
+            if index not in holders:
+                scan_in = next((port for port in module.bits("scan_in")
+                                if port not in {chain["scan_in"] for chain in chains.values()}
+                                and ("partition", instance, index) in tracer.trace(
+                                    port, "scan_out" + port[len("scan_in"):])[0]), None)
+                if scan_in is None:
+                    raise NetlistError(f"chain {index} of {instance} is in no top chain of the intact netlist")
+                holders[index] = re.sub(r".*\[(\d+)\]$", r"\1", scan_in)
+        entries[0], entries[1] = entries[1], entries[0]
+        set_pin(instance, "scan_in", "{" + ", ".join(verilog_net(net) for net in reversed(entries)) + "}")
+        print(f"cross: chains 0 and 1 of {instance} take each other's scan input, in top chains {holders[0]} "
+              f"and {holders[1]}")
     Path(options.out).write_text(text)
     return 0
 
@@ -876,7 +882,7 @@ def main():
     damage.add_argument("--chains", required=True)
     damage.add_argument("--cut", action="append", default=[], help="CHAIN:POSITION")
     damage.add_argument("--swap", action="append", default=[], help="CHAIN:POSITION:POSITION")
-    damage.add_argument("--bypass-block", action="append", default=[], help="CELL")
+    damage.add_argument("--cross-block", action="append", default=[], help="CELL")
     damage.add_argument("--out", required=True)
 
     report = commands.add_parser("report")

@@ -75,21 +75,23 @@ scan-shift-selftest: $(CELL_MODELS)
 	grep -q '^    2 .* FAIL$$' $(CHECKS_DIR)/selftest/scan_shift.rpt && grep -q '^SCAN SHIFT FAIL$$' $(CHECKS_DIR)/selftest/scan_shift.rpt && \
 	echo "scan shift self-test: the damaged chains 0 and 2 fail, chain 1 passes"
 
-# a copy of the top's netlist in which one bank chain is bypassed must fail on the top chain that held it
+# a copy of the top's netlist in which two chains of a bank take each other's scan input must fail on both
+# top chains that hold them
 scan-shift-selftest-ers_slice: $(CELL_MODELS)
 	@dir=$(CHECKS_DIR)/selftest/scan_top; rm -rf $$dir; mkdir -p $$dir; \
 	cp $(SIM_LAYOUTS)/ers_slice/$(CHECK_STAGE).v $$dir/intact.v; cp $(SIM_LAYOUTS)/ers_slice/scan_chains.tsv $$dir/scan_chains.tsv; \
 	$(block_copy) \
 	python3 scripts/scan_shift.py damage --top ers_slice --netlist $$dir/intact.v --chains $$dir/scan_chains.tsv \
-	  --bypass-block ers_bank --out $$dir/netlist.v > $$dir/damage.log 2>&1 || { cat $$dir/damage.log; exit 1; }; \
+	  --cross-block ers_bank --out $$dir/netlist.v > $$dir/damage.log 2>&1 || { cat $$dir/damage.log; exit 1; }; \
 	cat $$dir/damage.log; \
 	$(call scan_bench,ers_slice,$$dir,$$dir/netlist.v,"damaged copy of $(SIM_LAYOUTS)/ers_slice/$(CHECK_STAGE).v") \
 	  $(CHECKS_DIR)/selftest/scan_shift_top.rpt; \
-	chain=$$(sed -n 's/^bypass: .* top chain \([0-9]*\)$$/\1/p' $$dir/damage.log); \
-	[ -n "$$chain" ] && grep -q "^ *$$chain .* FAIL$$" $(CHECKS_DIR)/selftest/scan_shift_top.rpt && \
-	grep -q 'is entered 0 times' $(CHECKS_DIR)/selftest/scan_shift_top.rpt && \
-	grep -q '^SCAN SHIFT FAIL$$' $(CHECKS_DIR)/selftest/scan_shift_top.rpt && \
-	echo "scan shift self-test of the top: top chain $$chain fails without its bank chain"
+	report=$(CHECKS_DIR)/selftest/scan_shift_top.rpt; \
+	set -- $$(sed -n 's/^cross: .* top chains \([0-9]*\) and \([0-9]*\)$$/\1 \2/p' $$dir/damage.log); \
+	[ $$# -eq 2 ] && grep -q '^SCAN SHIFT FAIL$$' $$report && \
+	{ grep -q "^ *$$1 .* FAIL$$" $$report || grep -q "^chain $$1: " $$report; } && \
+	{ grep -q "^ *$$2 .* FAIL$$" $$report || grep -q "^chain $$2: " $$report; } && \
+	echo "scan shift self-test of the top: top chains $$1 and $$2 fail with the bank's chains crossed"
 
 # four-state reset
 xprop_signals_ers_link_rx := beat_valid,link_reset,frame_error,crc_error,beat_data
