@@ -109,3 +109,12 @@ its placement it passes::
     level          cells    RVT    LVT   SLVT  SLVT % placed %  util % target %
     ers_link_rx     3742   3495    220     27     0.7    52.0    55.4       55
     ers_slice     133185  96952  20234  15999    12.0    62.1    63.9       62
+
+Three levels
+------------
+
+The SLVT share is judged once over every standard cell of all three levels, each block counted as
+often as the top places it, and a level alone only when ``cell-mix-LEVEL`` checks it alone. The
+flat utilization counts every cell, tap and memory of all levels over the top's core rows and is
+held to the top's target. A level whose rows run beside its memories, as in the bank, has its core
+taken to include them. The figures are in the run record *Project checks at three levels*.

@@ -108,3 +108,12 @@ On the placed layouts, whose core clock has no tree yet, the check failed (recei
 flat insertion over 30 ns). With a 30 s session limit it failed with ``timed out after 30 s``. In a
 run during which the flow copied a new layout into its folder, both flat sessions failed with
 ``its netlists or parasitics changed while it ran``, and the check with them.
+
+Three levels
+------------
+
+With the bank hardened the check measures each block alone with its own constraints (the receiver
+and the bank) and the top flat with all four receivers and eight banks in it. Every instance must
+give sinks, the memory clock pins among the sinks must equal the memories that the netlists hold,
+and both corners are judged against 380 ps and 60 ps. The figures are in the run record *Project
+checks at three levels*.

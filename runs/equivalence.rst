@@ -196,3 +196,12 @@ Open points
 - The stages must come from the synthesis of the netlist under proof. Stages
   of another run are only hints, so they cannot make a wrong netlist pass, but
   they can leave the proof without an answer.
+
+Three levels
+------------
+
+``make equivalence-ers_bank`` proves the bank's routed netlist against its RTL with its five
+memories compared at their pins, and the top is proved with the receiver and the bank as boxes.
+``make equivalence-selftest-ers_bank`` turns the AND gate before the bank's
+``u_rob.access_store`` register into an OR and passes only on a difference. Figures are in the run
+record *Project checks at three levels*.

@@ -169,3 +169,12 @@ their bounds. The budgets that count from the mean clock arrival (``at_mean_arri
 the receivers' registers as well as the top's, so their reference pin can differ from the one the
 top alone uses. The receiver's own budgets on its beat interface do not apply flat, where the real
 paths are timed instead.
+
+Three levels
+------------
+
+The flat run now links the routed netlists of both blocks under the top and reads each block's SPEF
+once for each of its instances, which it takes from the top's routed netlist. Failing ends are
+counted as crossings, ends inside a receiver, ends inside a bank and ends in the top, and the
+boundary paths run through the pins of all twelve instances. The figures are in the run record
+*Project checks at three levels*.

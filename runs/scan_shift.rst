@@ -109,3 +109,12 @@ paths, which the timing checks of the shift mode cover. Capture is not
 simulated, and neither are clock gates with ``scan_en`` low. The netlist trace
 at the end of the report follows buffers and inverters from each ``scan_in``
 and is there for diagnosis only.
+
+Three levels
+------------
+
+The bank is checked alone against its own table, and at the top its chains are placed in the top's
+chains where the netlist enters them, each exactly once (run record *Project checks at three
+levels*). ``make scan-shift-selftest-ers_slice`` crosses the scan inputs of the first two chains of
+``g_bank[0].u_bank`` in a copy of the top's netlist and passes only when both top chains that hold
+them fail.

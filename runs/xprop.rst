@@ -105,3 +105,13 @@ The links and the ring carry no traffic, so unknowns that only data would bring
 out (memory contents, unwritten descriptors) are not reached. The reset
 lengths and the release in one step are a single case; resets alone and
 releases in other cycles belong to the testbench.
+
+Three levels
+------------
+
+The bank's bench is written from its netlist's ports by ``scripts/xprop.py bench``: ``rst`` is held
+for 40 ns from time 0, ``core_clk`` runs at 0.6667 ns, every other input is 0, and every output is
+a control output except the data outputs that ``tb/checks.mk`` names with their valid. The top's
+bench leaves the scan ports unconnected, so it does not depend on their width.
+``make xprop-selftest-ers_bank`` cuts the bank's reset input in a copy of its netlist and passes
+only when a control output fails. Figures are in the run record *Project checks at three levels*.

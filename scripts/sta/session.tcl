@@ -184,7 +184,7 @@ proc timing_records {records} {
   }
 }
 
-# the worst ends of paths that cross a block's edge, each way and at each check
+# pins of every block instance
 proc block_pins {} {
   set edges {}
   foreach instance $::blocks {
@@ -197,6 +197,7 @@ proc block_pins {} {
   return $edges
 }
 
+# the worst ends of paths that cross a block's edge, each way and at each check
 proc boundary_records {records} {
   set edges [block_pins]
   foreach {check side} {setup max hold min} {
