@@ -676,17 +676,19 @@ def cell_mix(arguments):
     sides = []
     copies = copies_of(stage) if flat else {}
     for level in arguments.levels:
-        require(netlist(level, stage), layout(level, stage), *level_lefs(level))
-        counts, other = cell_counts(netlist(level, stage))
+        # a block is built whole before the top places it, so the top at any stage counts the routed blocks
+        level_stage = stage if level == TOP or not flat else "final"
+        require(netlist(level, level_stage), layout(level, level_stage), *level_lefs(level))
+        counts, other = cell_counts(netlist(level, level_stage))
         if other:
-            misses.append(f"{level}: {other} instances of unknown cells in {netlist(level, stage)}")
+            misses.append(f"{level}: {other} instances of unknown cells in {netlist(level, level_stage)}")
         cells = sum(counts.values())
         if not cells:
-            raise CheckError(f"no standard cell in {netlist(level, stage)}")
+            raise CheckError(f"no standard cell in {netlist(level, level_stage)}")
         share = counts["SL"] / cells
         for flavour in totals:
             totals[flavour] += counts[flavour] * copies.get(level, 1)
-        area, core, target = utilization(level, stage)
+        area, core, target = utilization(level, level_stage)
         used = used_area(area) / core
 
         # the outline is sized from the placed design, so the target holds there; clock tree, hold and
@@ -702,10 +704,10 @@ def cell_mix(arguments):
                      f"{core:9.1f}")
         if not flat and share > SLVT_LIMIT:
             misses.append(f"{level}: SLVT {100 * share:.1f}% of cells, over {100 * SLVT_LIMIT:.0f}%")
-        if not target - 0.10 <= placed_used <= target + 0.01:
+        if level != TOP and not target - 0.10 <= placed_used <= target + 0.01:
             misses.append(f"{level}: placed utilization {100 * placed_used:.1f}%, outside {100 * target - 10:.0f} to "
                           f"{100 * target + 1:.0f}%")
-        for passed, item, detail in pin_rules(level, stage):
+        for passed, item, detail in pin_rules(level, level_stage):
             sides.append(f"{level:12} {item} {'pass' if passed else 'FAIL'}: {detail}")
             if not passed:
                 misses.append(f"{level}: {item}: {detail}")
@@ -739,8 +741,9 @@ def cell_mix(arguments):
               "of a block included (a level alone is judged only when checked alone). Utilization counts cells, "
               "taps, memories and, at a level, the blocks' outlines over the core rows, fill and decap aside; flat, "
               "it counts every cell, tap and memory of all levels over the top's core rows. The placed layouts, "
-              "from which the outlines are sized, are held to each level's target and flat to the top's, with at "
-              "most one point over and ten under; the routed figures (util) are reported.", ""]
+              "from which the outlines are sized, are held with at most one point over and ten under to each "
+              "block's own target, and flat to the top's target; the top's own figure, which counts the blocks' "
+              "outlines, and the routed figures (util) are reported.", ""]
     lines += sides
     lines.append("")
     lines += [f"miss: {miss}" for miss in misses]
