@@ -59,8 +59,8 @@ Release 1.1 unchanged
 
 On copies of release 1.1's layouts (two levels, ``CHECK_BLOCKS=ers_link_rx``) the generalized checks
 give that release's figures: clock insertion 365.0 ps and skew 43.9 ps over 28,290 sinks at SS
-(234.5 and 33.8 ps at FF), the receiver alone 94.6 and 6.5 ps; SLVT 14.6% flat, utilization 62.5%
-placed at the top; 21 chains and 34,324 flops in the scan shift; no unknown output in the four-state
+(234.5 and 33.8 ps at FF), the receiver alone 94.6 and 6.5 ps; SLVT 14.6% flat; utilization 62.5%
+placed at the top with the receivers' outlines, 57.7% flat; 21 chains and 34,324 flops in the scan shift; no unknown output in the four-state
 runs; the receiver's equivalence self-test finds its fault.
 
 Results on the first derivative layouts
@@ -81,8 +81,8 @@ estimates for the top and the blocks' extracted parasitics. These are not sign-o
      - result
    * - flat timing, placed top (estimates, ideal clocks in the top)
      - func setup -260.1 ps at SS (24,663 ends, 17,145 of them crossing a block's edge), -54.5 ps at FF;
-       hold +19.5 ps at SS, -3.6 ps at FF (3 ends in the top); shift setup +356.8 and +533.1 ps, hold as
-       func
+       hold +19.5 ps at SS, -3.6 ps at FF (3 ends in the top); shift setup +356.8 and +533.1 ps, hold
+       +24.5 and -3.6 ps
      - FAIL
    * - core clock, bank alone
      - 3,002 sinks (5 memories), insertion 155.4 ps and skew 36.1 ps at SS, 102.7 and 30.4 ps at FF
