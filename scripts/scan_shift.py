@@ -212,15 +212,16 @@ class Tracer:
         seen = set()
         while True:
             # the last flops of a chain may also drive functional outputs
-            sinks = [sink for sink in self.sinks(net) if sink[0] != "port" or sink[1] == scan_out]
+            sinks = [sink for sink in self.sinks(net) if sink[0] != "port" or scan_out in (None, sink[1])]
             if len(sinks) != 1:
                 described = ", ".join(f"{kind} {name}" for kind, name, _, _ in sinks) or "nothing"
                 raise NetlistError(f"after {len(members)} members from {scan_in}, {net} reaches {described}")
             kind, name, index, inverted = sinks[0]
             inversions += inverted
             if kind == "port":
-                if name != scan_out:
+                if scan_out is not None and name != scan_out:
                     raise NetlistError(f"chain from {scan_in} leaves on {name}, not {scan_out}")
+                self.left_on = name
                 return members, inversions
             if (name, index) in seen:
                 raise NetlistError(f"chain from {scan_in} loops at {name}")
@@ -241,7 +242,8 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_chain_table(path):
+def read_chain_table(path, spans=False):
+    """With spans, a row may stand for a block chain and take as many positions as it has flops."""
     chains = {}
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle, delimiter="\t"))
@@ -262,9 +264,13 @@ def read_chain_table(path):
             raise NetlistError(f"{path}:{number}: position {position} of chain {name} given twice")
         chain["rows"][int(position)] = unescape(instance)
     for chain in chains.values():
-        if sorted(chain["rows"]) != list(range(len(chain["rows"]))):
-            raise NetlistError(f"{path}: positions of chain {chain['name']} are not 0 to {len(chain['rows']) - 1}")
-        chain["flops"] = [chain["rows"][index] for index in range(len(chain["rows"]))]
+        positions = sorted(chain["rows"])
+        if not spans and positions != list(range(len(positions))):
+            raise NetlistError(f"{path}: positions of chain {chain['name']} are not 0 to {len(positions) - 1}")
+        if positions[0] != 0:
+            raise NetlistError(f"{path}: chain {chain['name']} does not start at position 0")
+        chain["flops"] = [chain["rows"][index] for index in positions]
+        chain["positions"] = positions
         del chain["rows"]
     return chains
 
@@ -302,6 +308,84 @@ def partition_chains(spec):
             "through": f"{instance} {chain['scan_in']} to {chain['scan_out']}",
             "enters": [instance, int(re.sub(r".*\[(\d+)\]$", r"\1", chain["scan_in"]))]}
     return chains
+
+
+def block_chains(module, spec):
+    """CELL:TABLE[:PORT=TOPPORT,...] gives the chains of every instance of a block that the top stitches."""
+    fields = spec.split(":")
+    if len(fields) < 2:
+        raise NetlistError(f"block '{spec}' is not CELL:TABLE[:PORT=TOP,...]")
+    cell, table = fields[0], fields[1]
+    renames = dict(item.split("=") for item in fields[2].split(",")) if len(fields) > 2 and fields[2] else {}
+    chains = read_chain_table(table)
+    for chain in chains.values():
+        chain["clock"] = renames.get(chain["clock"], chain["clock"])
+    instances = sorted(name for name, (master, _) in module.instances.items() if master == cell)
+    if not instances:
+        raise NetlistError(f"{module.name} has no instance of {cell}")
+    return cell, {instance: chains for instance in instances}
+
+
+def table_markers(chain, blocks):
+    """Rows of the top's table that stand for a block chain (INSTANCE/scan_in[j]), taken out of its flops."""
+    flops = []
+    markers = []
+    positions = chain.get("positions", list(range(len(chain["flops"]))))
+    for row, (position, flop) in enumerate(zip(positions, chain["flops"])):
+        found = re.match(r"(.+)/scan_in\[(\d+)\]$", flop)
+        span = 1
+        if found and found.group(1) in blocks and found.group(2) in blocks[found.group(1)]:
+            markers.append((len(flops), found.group(1), int(found.group(2))))
+            span = len(blocks[found.group(1)][found.group(2)]["flops"])
+        else:
+            flops.append(flop)
+        if row + 1 < len(positions) and positions[row + 1] != position + span:
+            chain.setdefault("faults", []).append(f"the table's row at position {position} ({flop}) is followed "
+                                                  f"by position {positions[row + 1]}, not {position + span}")
+    chain["flops"] = flops
+    return markers
+
+
+def insert_blocks(chain, tracer, blocks, entered):
+    """Puts each block chain that the netlist stitches into a top chain at its place among the top's flops;
+    where the top's table has a row for a block chain, the netlist must enter that chain at that place."""
+    faults = chain.setdefault("faults", [])
+    markers = table_markers(chain, blocks)
+    try:
+        members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
+    except NetlistError as error:
+        faults.append(f"block chains not placed, {error}")
+        return
+    segments = []
+    top_flops = 0
+    for member in members:
+        if member[0] == "flop":
+            top_flops += 1
+            continue
+        instance, index = member[1], member[2]
+        if instance not in blocks:
+            continue
+        block_chain = blocks[instance].get(str(index))
+        if block_chain is None:
+            faults.append(f"enters {instance} on scan_in[{index}], which has no chain")
+            continue
+        if (block_chain["clock"], block_chain["edge"]) != (chain["clock"], chain["edge"]):
+            faults.append(f"passes chain {index} of {instance} ({block_chain['clock']} {block_chain['edge']})")
+        entered.setdefault((instance, str(index)), []).append(chain["name"])
+        segments.append((top_flops, instance, index, [f"{instance}/{flop}" for flop in block_chain["flops"]]))
+    stitched = [(position, instance, index) for position, instance, index, _ in segments]
+    if markers and stitched != markers:
+        first = next((k for k, (a, b) in enumerate(zip(stitched, markers)) if a != b), min(len(stitched), len(markers)))
+        faults.append(f"the netlist stitches {len(stitched)} block chains, the table lists {len(markers)}; they differ "
+                      f"from block chain {first} on")
+    flops = list(chain["flops"])
+    for position, _, _, segment in reversed(segments):
+        flops[position:position] = segment
+    chain["flops"] = flops
+    if segments:
+        chain["blocks"] = [[instance, index] for _, instance, index, _ in segments]
+        chain["through"] = ", ".join(f"{instance} chain {index} after top flop {position}"
+                                     for position, instance, index, _ in segments)
 
 
 # sequences
@@ -417,6 +501,11 @@ def command_bench(options):
 
     partition_cells = set()
     through = {}
+    blocks = {}
+    for spec in options.block:
+        cell, found = block_chains(module, spec)
+        partition_cells.add(cell)
+        blocks.update(found)
     for spec in options.partition:
         instance = spec.split(":")[0]
         if instance not in module.instances:
@@ -425,7 +514,7 @@ def command_bench(options):
         through.update(partition_chains(spec))
 
     if options.chains:
-        chains = read_chain_table(options.chains)
+        chains = read_chain_table(options.chains, spans=bool(options.block))
         source = f"{options.chains_label or options.chains} (sha256 {digest(options.chains)})"
     else:
         ports = [tuple(item.split(",")) for item in options.derive]
@@ -435,6 +524,45 @@ def command_bench(options):
         if name in chains:
             raise NetlistError(f"chain {name} is listed at the top and also passes a partition")
         chains[name] = chain
+
+    # block chains where the netlist stitches them; each must be entered exactly once
+    structure = []
+    entered = {}
+    tracer = Tracer(module, partition_cells)
+    ports = set(module.bits("scan_in")) if "scan_in" in module.directions else set()
+    if blocks:
+        for name, chain in chains.items():
+            if name not in through:
+                insert_blocks(chain, tracer, blocks, entered)
+
+        # a top chain of block chains alone has no row in the top's table
+        for scan_in in sorted(ports - {chain["scan_in"] for chain in chains.values()}):
+            name = re.sub(r".*\[(\d+)\]$", r"\1", scan_in)
+            try:
+                members, _ = tracer.trace(scan_in, None)
+            except NetlistError:
+                continue
+            first = next((member for member in members if member[0] == "partition" and member[1] in blocks), None)
+            if first is None:
+                continue
+            block_chain = blocks[first[1]][str(first[2])]
+            left_on = tracer.left_on
+            chain = {"name": name, "scan_in": scan_in, "scan_out": left_on,
+                     "clock": block_chain["clock"], "edge": block_chain["edge"], "flops": []}
+            insert_blocks(chain, tracer, blocks, entered)
+            if left_on != f"scan_out[{name}]":
+                chain["scan_out"] = f"scan_out[{name}]"
+                chain["faults"].append(f"leaves on {left_on}")
+            chains[name] = chain
+        for instance, block in sorted(blocks.items()):
+            for index in sorted(block, key=int):
+                times = entered.get((instance, index), [])
+                if len(times) != 1:
+                    structure.append(f"chain {index} of {instance} is entered {len(times)} times"
+                                     + (f" (top chains {', '.join(times)})" if times else ""))
+    unused = sorted(ports - {chain["scan_in"] for chain in chains.values()})
+    if unused:
+        structure.append(f"{len(unused)} scan inputs start no chain, first {unused[0]}")
 
     # every flop in the netlist is in exactly one chain
     listed = {}
@@ -456,7 +584,6 @@ def command_bench(options):
         raise NetlistError("the chains need more than one period of the sequence")
 
     # trace the netlist for the report's diagnosis
-    tracer = Tracer(module, partition_cells)
     for chain in chains.values():
         try:
             members, inversions = tracer.trace(chain["scan_in"], chain["scan_out"])
@@ -477,8 +604,10 @@ def command_bench(options):
     plan = {"level": options.top, "netlist": options.label or options.netlist, "netlist_sha256": digest(options.netlist),
             "chains_source": source, "cycles": cycles, "snapshots": SNAPSHOTS,
             "unlisted_flops": unlisted, "missing_flops": missing, "plain_flops": plain_flops,
+            "structure": structure, "blocks": len(blocks),
             "chains": {name: {key: chain[key] for key in ("name", "scan_in", "scan_out", "clock", "edge", "flops",
-                                                          "offset", "trace")} | {"through": chain.get("through", "")}
+                                                          "offset", "trace")}
+                       | {"through": chain.get("through", ""), "faults": chain.get("faults", [])}
                        for name, chain in chains.items()}}
     (out / "plan.json").write_text(json.dumps(plan))
     print(f"scan shift bench: {len(chains)} chains, {len(listed)} flops, {cycles} cycles")
@@ -491,7 +620,7 @@ def command_damage(options):
     text = Path(options.netlist).read_text()
     modules = read_netlist(options.netlist)
     module = modules[options.top]
-    chains = read_chain_table(options.chains)
+    chains = read_chain_table(options.chains, spans=bool(options.cross_block))
 
     def instance_text(name):
         escaped = name if SIMPLE_NAME.match(name) else f"\\{name} "
@@ -535,6 +664,35 @@ def command_damage(options):
             set_pin(flops[order[k]], "SI", verilog_net(net))
         print(f"swap: chain {name}, positions {first} and {second} ({flops[first]}, {flops[second]}) exchanged;"
               f" old SI nets {scan_nets}")
+    # the entries of the first two chains of the first block instance exchanged
+    for cell in options.cross_block:
+        tracer = Tracer(module, {cell})
+        instances = sorted(name for name, (master, _) in module.instances.items() if master == cell)
+        if not instances:
+            raise NetlistError(f"{options.top} has no instance of {cell}")
+        instance = instances[0]
+        entries = list(reversed(module.instances[instance][1]["scan_in"]))
+        if len(entries) < 2:
+            raise NetlistError(f"{instance} has fewer than two chains")
+        holders = {}
+        for chain in chains.values():
+            members, _ = tracer.trace(chain["scan_in"], chain["scan_out"])
+            for index in (0, 1):
+                if ("partition", instance, index) in members:
+                    holders[index] = chain["name"]
+        for index in (0, 1):
+            if index not in holders:
+                scan_in = next((port for port in module.bits("scan_in")
+                                if port not in {chain["scan_in"] for chain in chains.values()}
+                                and ("partition", instance, index) in tracer.trace(
+                                    port, "scan_out" + port[len("scan_in"):])[0]), None)
+                if scan_in is None:
+                    raise NetlistError(f"chain {index} of {instance} is in no top chain of the intact netlist")
+                holders[index] = re.sub(r".*\[(\d+)\]$", r"\1", scan_in)
+        entries[0], entries[1] = entries[1], entries[0]
+        set_pin(instance, "scan_in", "{" + ", ".join(verilog_net(net) for net in reversed(entries)) + "}")
+        print(f"cross: chains 0 and 1 of {instance} take each other's scan input, in top chains {holders[0]} "
+              f"and {holders[1]}")
     Path(options.out).write_text(text)
     return 0
 
@@ -596,6 +754,8 @@ def command_report(options):
     if plan["unlisted_flops"]:
         failures.append(f"{len(plan['unlisted_flops'])} scan flops of the netlist are in no chain,"
                         f" first {plan['unlisted_flops'][0]}")
+    for fault in plan.get("structure", []):
+        failures.append(fault)
     if plan["missing_flops"]:
         failures.append(f"{len(plan['missing_flops'])} flops of the table are not in the netlist,"
                         f" first {plan['missing_flops'][0]}")
@@ -662,6 +822,7 @@ def command_report(options):
                     seen = "".join(chain_snaps[cycle][position] for cycle in taken)
                     details.append(f"chain {name} position {position} {chain['flops'][position]}:"
                                    f" {len(hits)} of {SNAPSHOTS} snapshots differ, read {seen}")
+        verdict += chain.get("faults", [])
         result = "pass" if not verdict else "FAIL"
         passed += not verdict
         lines.append(f"{name:>5}  {chain['scan_in']:<12} {chain['clock']:<9} {chain['edge']:<4} {length:>6}"
@@ -709,7 +870,8 @@ def main():
     bench.add_argument("--chains")
     bench.add_argument("--chains-label", help="name of the chain table in the report")
     bench.add_argument("--derive", action="append", default=[], help="SCAN_IN,SCAN_OUT,CLOCK,EDGE")
-    bench.add_argument("--partition", action="append", default=[])
+    bench.add_argument("--partition", action="append", default=[], help="INSTANCE:TABLE:FIRST[:PORT=TOP,...]")
+    bench.add_argument("--block", action="append", default=[], help="CELL:TABLE[:PORT=TOP,...]")
     bench.add_argument("--clock", action="append", default=[])
     bench.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     bench.add_argument("--out", required=True)
@@ -720,6 +882,7 @@ def main():
     damage.add_argument("--chains", required=True)
     damage.add_argument("--cut", action="append", default=[], help="CHAIN:POSITION")
     damage.add_argument("--swap", action="append", default=[], help="CHAIN:POSITION:POSITION")
+    damage.add_argument("--cross-block", action="append", default=[], help="CELL")
     damage.add_argument("--out", required=True)
 
     report = commands.add_parser("report")
