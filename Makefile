@@ -19,7 +19,11 @@ LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz 
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
 .PHONY: all ci model FORCE
-all: final-ers_link_rx final-ers_slice
+# hardened blocks first, each built whole before the top that places it
+HARD_BLOCKS := ers_link_rx ers_bank
+TOP := ers_slice
+LEVELS := $(HARD_BLOCKS) $(TOP)
+all: $(addprefix final-,$(LEVELS))
 
 # the landing checks
 ci:
@@ -27,11 +31,21 @@ ci:
 
 ers_link_rx_MACROS :=
 ers_link_rx_BLOCKS :=
-ers_slice_MACROS := fakeram_256x128 fakeram_256x64
-ers_slice_BLOCKS := ers_link_rx
+ers_bank_MACROS := fakeram_256x128 fakeram_256x64
+ers_bank_BLOCKS :=
+ers_slice_MACROS := fakeram_256x64
+ers_slice_BLOCKS := ers_link_rx ers_bank
+
+# run-time copies of the memories' LEFs, whose M4 obstruction leaves the pins room for a via when the
+# memory is turned on its side
+MACRO_LEF_DIR := $(B)/lef
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64,$(MACRO_LEF_DIR)/$(macro).lef)
+$(MACRO_LEF_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef flow/macro_lef.py
+	@mkdir -p $(@D)
+	@flow/macro_lef.py $< $@
 
 stage_env = FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$(1) FLOW_BUILD=$(B)/$(1) FLOW_SDC=$(call flow_sdc_of,$(1)) \
-  PLATFORM_DIR=$(PLATFORM_DIR)
+  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR)
 
 # one level: synthesis, then one checkpoint a stage
 define level
@@ -40,8 +54,8 @@ $(1)_BLOCK_KEYS := $(foreach block,$($(1)_BLOCKS),$(B)/$(block)/abstract.key)
 $(1)_BLOCK_LIBS := $(foreach block,$($(1)_BLOCKS),$(B)/$(block)/abstract/$(block)_SS.lib)
 $(1)_MACRO_LIBS := $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(B)/$(1)/synth.key: $$($(1)_BLOCK_KEYS) FORCE
-	@flow/stamp.sh $$@ $$(RTL) $$(CONSTRAINTS) tools/synth.tcl tools/flow.mk $$($(1)_BLOCK_KEYS)
+$(B)/$(1)/synth.key: $$($(1)_BLOCK_KEYS) $(MACRO_LEFS) FORCE
+	@flow/stamp.sh $$@ $$(RTL) $$(CONSTRAINTS) tools/synth.tcl tools/flow.mk $$($(1)_BLOCK_KEYS) $(MACRO_LEFS)
 
 $(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth.key
 	@mkdir -p $$(@D)
@@ -67,7 +81,7 @@ units-$(1): $(B)/$(1)/synth/$(1).v
 endef
 
 # cells by unit of the slice, written into the specification's Size section and doc/size.rst
-size: units-ers_slice synth-ers_link_rx
+size: units-ers_slice synth-ers_link_rx synth-ers_bank
 	flow/size.py --build $(B) --spec doc/specification.rst --summary doc/size.rst
 .PHONY: size
 
@@ -88,41 +102,45 @@ $(2)-$(1): $(B)/$(1)/$(2).odb
 .PHONY: $(2)-$(1)
 endef
 
-$(foreach lv,ers_link_rx ers_slice,$(eval $(call level,$(lv))))
-$(foreach lv,ers_link_rx ers_slice,$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
-$(foreach lv,ers_link_rx ers_slice,\
+$(foreach lv,$(LEVELS),$(eval $(call level,$(lv))))
+$(foreach lv,$(LEVELS),$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
+$(foreach lv,$(LEVELS),\
   $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap cts:place grt:cts route:grt eco:route final:eco,\
     $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
 
-# abstract of the partition: each corner's view in a session of its own, from constraints without
+# abstract of a hardened block: each corner's view in a session of its own, from constraints without
 # driving cells; a view whose session fails is removed, so the next run makes it again
-LINK_VIEWS := $(foreach corner,$(CORNERS),$(B)/ers_link_rx/abstract/ers_link_rx_$(corner).lib)
+define abstract
+$(1)_VIEWS := $(foreach corner,$(CORNERS),$(B)/$(1)/abstract/$(1)_$(corner).lib)
 
-$(B)/ers_link_rx/abstract.key: $(B)/ers_link_rx/final.key FORCE
-	@flow/stamp.sh $@ flow/abstract.tcl flow/setup.tcl $(B)/ers_link_rx/final.key
+$(B)/$(1)/abstract.key: $(B)/$(1)/final.key FORCE
+	@flow/stamp.sh $$@ flow/abstract.tcl flow/setup.tcl $(B)/$(1)/final.key
 
-$(B)/ers_link_rx/abstract/ers_link_rx_%.lib: $(B)/ers_link_rx/abstract.key $(B)/ers_link_rx/final.odb
-	@mkdir -p $(@D)
-	@echo "abstract of ers_link_rx at $*"
-	@$(call stage_env,ers_link_rx) SDC_VIEWS=1 FLOW_CORNER=$* FLOW_IN=$(B)/ers_link_rx/final.odb \
-	  FLOW_SPEF=$(B)/ers_link_rx/final.spef FLOW_OUT=$(@D) \
-	  $(pnr_cmd) flow/abstract.tcl > $(@D)/abstract_$*.log 2>&1 || (rm -f $@; tail -30 $(@D)/abstract_$*.log; exit 1)
+$(B)/$(1)/abstract/$(1)_%.lib: $(B)/$(1)/abstract.key $(B)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	@echo "abstract of $(1) at $$*"
+	@$(call stage_env,$(1)) SDC_VIEWS=1 FLOW_CORNER=$$* FLOW_IN=$(B)/$(1)/final.odb \
+	  FLOW_SPEF=$(B)/$(1)/final.spef FLOW_OUT=$$(@D) \
+	  $$(pnr_cmd) flow/abstract.tcl > $$(@D)/abstract_$$*.log 2>&1 || (rm -f $$@; tail -30 $$(@D)/abstract_$$*.log; exit 1)
 
 # the slow session writes the LEF
-$(B)/ers_link_rx/abstract/ers_link_rx.lef: $(B)/ers_link_rx/abstract/ers_link_rx_SS.lib
+$(B)/$(1)/abstract/$(1).lef: $(B)/$(1)/abstract/$(1)_SS.lib
 
-abstract-ers_link_rx: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
-.PHONY: abstract-ers_link_rx
+abstract-$(1): $$($(1)_VIEWS) $(B)/$(1)/abstract/$(1).lef
+.PHONY: abstract-$(1)
+endef
+$(foreach block,$(HARD_BLOCKS),$(eval $(call abstract,$(block))))
 
-# the top reads the partition's views
-$(B)/ers_slice/synth/ers_slice.v: $(LINK_VIEWS) $(B)/ers_link_rx/abstract/ers_link_rx.lef
+# the top reads the blocks' views
+$(B)/$(TOP)/synth/$(TOP).v: $(foreach block,$(HARD_BLOCKS),$($(block)_VIEWS) $(B)/$(block)/abstract/$(block).lef)
 
-# hand-off of both levels from the routed layouts in LAYOUTS: GDS, netlist and parasitics as built; each corner's
+# hand-off of every level from the routed layouts in LAYOUTS: GDS, netlist and parasitics as built; each corner's
 # Liberty, and at SS the LEF, in a session of its own from constraints without driving cells, as the partition's
 # abstract is written; each mode's constraints as the timer reads them on the layout; the pin order and the lane table
 HANDOFF := build/handoff
 MODES := func shift
 handoff_env = FLOW_DIR=flow FLOW_ROOT=$(LAYOUTS) FLOW_LEVEL=$(1) FLOW_BUILD=$(HANDOFF)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACRO_LEF_DIR=$(LAYOUTS)/lef \
   FLOW_IN=$(LAYOUTS)/$(1)/final.odb
 
 define handoff_level
@@ -160,7 +178,7 @@ $(HANDOFF)/$(1)/$(1).v: $(LAYOUTS)/$(1)/final.v
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
 endef
-$(foreach lv,ers_link_rx ers_slice,$(eval $(call handoff_level,$(lv))))
+$(foreach lv,$(LEVELS),$(eval $(call handoff_level,$(lv))))
 
 handoff: $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory pin-order lane-table
@@ -169,11 +187,11 @@ handoff: $(HANDOFF_FILES)
 .PHONY: handoff
 
 # the pin order of the slice and of its receivers in it, from the routed DEFs, and both routed levels held to it
-pin-order: $(LAYOUTS)/ers_slice/final.def $(LAYOUTS)/ers_link_rx/final.def
+pin-order: $(foreach lv,$(LEVELS),$(LAYOUTS)/$(lv)/final.def)
 	@flow/pin_order.py --def $(LAYOUTS)/ers_slice/final.def --partition-def $(LAYOUTS)/ers_link_rx/final.def \
 	  --csv doc/pin_order.csv --rst doc/pin_order.rst
 	@mkdir -p $(CHECK_DIR)
-	@status=0; for level in ers_link_rx ers_slice; do \
+	@status=0; for level in $(LEVELS); do \
 	  flow/check_floorplan.py --only pins --level $$level --def $(LAYOUTS)/$$level/final.def --settings flow/$$level.cfg \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(CHECK_DIR)/pin_order_$$level.rpt || status=1; \
 	  echo "$$level:"; cat $(CHECK_DIR)/pin_order_$$level.rpt; \
@@ -189,8 +207,8 @@ FORCE:
 OPENROAD ?= openroad
 image-%: $(B)/%/final.odb
 	@mkdir -p doc/images
-	@FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_IN=$(B)/$*/final.def \
-	  FLOW_OUT=doc/images/$*_routed.png IMAGE_WIDTH=$(if $(filter ers_slice,$*),900,400) QT_QPA_PLATFORM=offscreen \
+	@FLOW_DIR=flow FLOW_ROOT=$(B) FLOW_LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEF_DIR=$(MACRO_LEF_DIR) FLOW_IN=$(B)/$*/final.def \
+	  FLOW_OUT=doc/images/$*_routed.png IMAGE_WIDTH=$(if $(filter $(TOP),$*),900,400) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
 
 # the placed level against the floorplan and scan targets
@@ -198,7 +216,7 @@ check-floorplan-%: $(B)/%/place.odb
 	flow/check_floorplan.py --level $* --def $(B)/$*/place.def --settings flow/$*.cfg \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach macro,$($*_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach macro,$($*_MACROS),--lef $(MACRO_LEF_DIR)/$(macro).lef) \
 	  $(foreach block,$($*_BLOCKS),--lef $(B)/$(block)/abstract/$(block).lef)
 
 # GDS, and the project's own checks of the routed levels
@@ -206,9 +224,9 @@ include tb/checks.mk
 include scripts/sta/checks.mk
 include tools/equivalence.mk
 include flow/gds.mk
-$(foreach lv,ers_link_rx ers_slice,$(eval $(B)/$(lv)/final.def $(B)/$(lv)/final.v $(B)/$(lv)/final.spef: $(B)/$(lv)/final.odb ;))
-$(foreach lv,ers_link_rx ers_slice,$(eval gds-$(lv): $(B)/$(lv)/final.gds))
-.PHONY: gds-ers_link_rx gds-ers_slice
+$(foreach lv,$(LEVELS),$(eval $(B)/$(lv)/final.def $(B)/$(lv)/final.v $(B)/$(lv)/final.spef: $(B)/$(lv)/final.odb ;))
+$(foreach lv,$(LEVELS),$(eval gds-$(lv): $(B)/$(lv)/final.gds))
+.PHONY: $(addprefix gds-,$(LEVELS))
 
 # power sources of the top at its bumps, from the routed DEF
 bumps: $(B)/ers_slice/final.def

@@ -8,4 +8,81 @@ set out $::env(FLOW_OUT)
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
+
+# a layer left free over the memories: its obstruction is the die less the free areas, and the grid's
+# vias there; the parent level routes through the rest
+if {$corner eq "SS" && [info exists keep_free_over_macros]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  foreach name $keep_free_over_macros {
+    set free {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $name} {
+        lappend free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set free [lsort -integer -index 1 $free]
+
+    # the die less the free areas, band by band from the south
+    set rects {}
+    set y [$die yMin]
+    foreach area $free {
+      lassign $area x0 y0 x1 y1
+      if {$y0 > $y} {
+        lappend rects [list [$die xMin] $y [$die xMax] $y0]
+      }
+      lappend rects [list [$die xMin] $y0 $x0 $y1] [list $x1 $y0 [$die xMax] $y1]
+      set y $y1
+    }
+    lappend rects [list [$die xMin] $y [$die xMax] [$die yMax]]
+
+    # the grid's own shapes on the layer within the free areas
+    set pads 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+          foreach shape $shapes {
+            if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $name} {
+              continue
+            }
+            set xy [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach area $free {
+              lassign $area x0 y0 x1 y1
+              if {[lindex $xy 2] > $x0 && [lindex $xy 0] < $x1 && [lindex $xy 3] > $y0 && [lindex $xy 1] < $y1} {
+                lappend rects $xy
+                incr pads
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+
+    # the obstruction of the layer in the LEF
+    set text [read [set handle [open $out/$level.lef]]]
+    close $handle
+    set lines {}
+    foreach rect $rects {
+      if {[lindex $rect 2] > [lindex $rect 0] && [lindex $rect 3] > [lindex $rect 1]} {
+        lappend lines "     RECT  [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}] { }] ;"
+      }
+    }
+    set pattern "(\n    LAYER $name ;\n)(     RECT  \[^\n\]*\n)+"
+    if {![regsub $pattern $text "\\1[join $lines \n]\n" text]} {
+      error "abstract: no $name obstruction in $out/$level.lef"
+    }
+    set handle [open $out/$level.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "abstract: $name free over [llength $free] areas, apart from $pads vias of the grid"
+  }
+}
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -9,9 +9,17 @@ set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# ports by name, a bus in the order of its bits
+# ports by name, a bus in the order of its bits; * stands for every signal port that no group names
 proc ports_matching {pattern} {
   set found {}
+  if {$pattern eq "*"} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::named} {
+        lappend found $bterm
+      }
+    }
+    return $found
+  }
   if {[regexp {^(.*)\[\*\]$} $pattern -> bus]} {
     regsub -all {[][\\.*+?(){}^$|]} $bus {\\&} literal
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -57,8 +65,19 @@ proc facing_position {bterm} {
   error "pins: [$bterm getName] reaches no hard block"
 }
 
+# ports that a group names by pattern, so that * leaves them out
+set named {}
 foreach group $pin_groups {
-  lassign $group edge layer mode where patterns
+  foreach pattern [lindex $group 4] {
+    if {$pattern ne "*"} {
+      lappend named {*}[lmap bterm [ports_matching $pattern] {$bterm getName}]
+    }
+  }
+}
+
+# a group with two layers takes them in turn, pin by pin
+foreach group $pin_groups {
+  lassign $group edge layers mode where patterns
   set bterms {}
   foreach pattern $patterns {
     lappend bterms {*}[ports_matching $pattern]
@@ -81,6 +100,7 @@ foreach group $pin_groups {
         set position [expr {[$box yMin] / double($dbu) - $pin_gap_offset - $index * 0.48}]
       }
     }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
     place_pin -pin_name [$bterm getName] -layer $layer \
       -location [edge_location $edge $position] -force_to_die_boundary
     incr index

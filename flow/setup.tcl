@@ -17,7 +17,7 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
+  read_lef $::env(MACRO_LEF_DIR)/$macro.lef
 }
 foreach block $hard_blocks {
   read_lef $::env(FLOW_ROOT)/$block/abstract/$block.lef
