@@ -41,6 +41,7 @@
       "rtl/ers_credit.sv",
       "rtl/ers_crossbar.sv",
       "rtl/ers_ddr_capture.sv",
+      "rtl/ers_drain_hold.sv",
       "rtl/ers_event_sync.sv",
       "rtl/ers_handshake.sv",
       "rtl/ers_insert_rule.sv",
@@ -49,7 +50,6 @@
       "rtl/ers_link_rx.sv",
       "rtl/ers_near_queue.sv",
       "rtl/ers_output.sv",
-      "rtl/ers_read_mux.sv",
       "rtl/ers_release_step.sv",
       "rtl/ers_ring.sv",
       "rtl/ers_ring_cfg.sv",
@@ -57,6 +57,7 @@
       "rtl/ers_ring_node.sv",
       "rtl/ers_sched.sv",
       "rtl/ers_slice.sv",
+      "rtl/ers_slot_copy.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",

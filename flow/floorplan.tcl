@@ -10,6 +10,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
+    # a hardened block counts flat, as the cells and memories that its timing view gives as its area
+    if {[$master getName] in $hard_blocks} {
+      set area [get_property [lindex [get_lib_cells */[$master getName]] 0] area]
+    }
     set fixed_area [expr {$fixed_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -24,6 +28,13 @@ set needed [expr {($cell_area * $area_growth + $fixed_area) / ($target_utilizati
 # whole row pairs; the small offset keeps an exact multiple from rounding up a step
 proc pairs {length} {
   return [expr {ceil($length / 2.16 - 1e-6) * 2.16}]
+}
+
+# rows of blocks across the height, with the least spine between them
+if {[info exists block_rows]} {
+  lassign $block_rows block_master rows least_spine
+  set master [[ord::get_db] findMaster $block_master]
+  set least_core_height [expr {max($least_core_height, $rows * [$master getHeight] / double($dbu) + $least_spine)}]
 }
 
 if {![info exists stack_macros]} {

@@ -60,11 +60,10 @@ if {[info exists stack_macros]} {
     error "macros: [dict size $found] memories for a stack of [llength $stack_macros]"
   }
 } else {
-  # macros by query: master, then bank, slice or index from the instance path
-  set payload {}
-  set descriptors {}
-  set tables {}
+  # blocks and memories by query: receivers and banks by instance path, the table by master and index
   set links {}
+  set banks {}
+  set tables {}
   foreach inst [$block getInsts] {
     if {![$inst isBlock]} {
       continue
@@ -72,19 +71,16 @@ if {[info exists stack_macros]} {
     set master [[$inst getMaster] getName]
     # the database escapes the brackets of flattened names
     set name [string map {\\ {}} [$inst getName]]
-    if {$master eq "fakeram_256x128" && [regexp $data_macro_regex $name -> bank slice]} {
-      dict set payload $bank $slice $inst
-    } elseif {$master eq "fakeram_256x64" && [regexp $desc_macro_regex $name -> bank]} {
-      dict set descriptors $bank $inst
+    if {[regexp $link_block_regex $name -> link]} {
+      dict set links $link $inst
+    } elseif {[regexp $bank_block_regex $name -> bank]} {
+      dict set banks $bank $inst
     } elseif {$master eq "fakeram_256x64" && [regexp $table_macro_regex $name -> table]} {
       dict set tables $table $inst
-    } elseif {[regexp $link_block_regex $name -> link]} {
-      dict set links $link $inst
     } else {
       error "macros: no place for $name ($master)"
     }
   }
-  set banks [dict size $payload]
   set placed 0
 
   # receivers stacked from the north, each in its quarter of the height
@@ -98,74 +94,50 @@ if {[info exists stack_macros]} {
     incr placed
   }
 
-  if {$banks} {
-    # bank field against the east edge: slice s of bank b in column (s % groups) * banks + b,
-    # macro row s / groups, so each macro row of a group holds one slice across all banks
-    lassign [size_of [dict get $payload 0 0]] data_width data_height
-    set slices [dict size [dict get $payload 0]]
-    set groups [expr {$slices / $payload_rows}]
-    set columns [expr {$groups * $banks}]
-    set pair_width [expr {2 * $data_width}]
-    set field_width [expr {$columns * $data_width + ($columns / 2 - 1) * $bank_channel}]
-    set field_x0 [expr {$core_x1 - $east_channel - $field_width}]
-    set desc_height 0.0
-    if {[dict size $descriptors]} {
-      lassign [size_of [dict get $descriptors 0]] desc_width desc_height
-    }
-    # flush with the south edge, so that no row under the field is too short for taps;
-    # M4 pins stay on track with a y on the 0.048 grid
-    set field_y0 [snap $core_y0 0.048]
-
-    # the descriptor row lies between the lower and upper payload rows, in the middle of the height
-    # beside the scheduler; the east group keeps the same rows and leaves that strip to logic
-    set desc_y [expr {$field_y0 + ($payload_rows / 2) * ($data_height + $macro_gap)}]
-    proc row_y {row} {
-      set y [expr {$::field_y0 + $row * ($::data_height + $::macro_gap)}]
-      if {$row >= $::payload_rows / 2} {
-        set y [expr {$y + $::desc_height + $::macro_gap}]
-      }
-      return $y
-    }
-
-    proc column_x {column} {
-      set pair [expr {$column / 2}]
-      set origin [snap [expr {$::field_x0 + $pair * ($::pair_width + $::bank_channel)}] 0.576]
-      return [expr {$origin + ($column % 2) * $::data_width}]
-    }
-
-    # pins west in even columns, east in odd ones: back-to-back pairs
-    proc column_orient {column} {
-      return [expr {$column % 2 ? "MY" : "R0"}]
-    }
-
-    dict for {bank by_slice} $payload {
-      dict for {slice inst} $by_slice {
-        set column [expr {($slice % $groups) * $banks + $bank}]
-        set row [expr {$slice / $groups}]
-        put $inst [column_x $column] [row_y $row] [column_orient $column]
-        incr placed
-      }
-    }
-
-    # each descriptor macro in its bank's column of the west group, pins on the same channel
-    dict for {bank inst} $descriptors {
-      put $inst [column_x $bank] $desc_y [column_orient $bank]
+  # connection table as one back-to-back pair in the middle of the height, east of the assembly column
+  if {[dict size $tables]} {
+    lassign [size_of [dict get $tables 0]] table_width table_height
+    set table_x0 [snap [expr {$links_x1 + $assembly_width}] 0.576]
+    set table_y0 [snap [expr {($core_y0 + $core_y1 - $macro_gap) / 2.0 - $table_height}] 0.048]
+    dict for {table inst} $tables {
+      put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
+        [expr {$table_y0 + ($table / 2) * ($table_height + $macro_gap)}] [expr {$table % 2 ? "MY" : "R0"}]
       incr placed
     }
+    set table_x1 [expr {$table_x0 + 2 * $table_width}]
+  }
 
-    # connection table as one back-to-back pair, two macros a column, in the middle of the height
-    # at the west end of the control region, so that the scheduler, cache and classifier
-    # lie together between it and the bank field
-    if {[dict size $tables]} {
-      lassign [size_of [dict get $tables 0]] table_width table_height
-      set table_x0 [snap [expr {$links_x1 + $table_channel}] 0.576]
-      set table_y0 [snap [expr {($core_y0 + $core_y1 - $macro_gap) / 2.0 - $table_height}] 0.048]
-      dict for {table inst} $tables {
-        put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
-          [expr {$table_y0 + ($table / 2) * ($table_height + $macro_gap)}] [column_orient $table]
-        incr placed
-      }
+  # bank field against the east channel: column c holds bank c in the south row, as drawn with its pins
+  # to the north, and bank c + 4 in the north row, mirrored so that its pins face south; the clock
+  # channel runs between two columns; blocks go on the tracks of their vertical pin layers
+  if {[dict size $banks]} {
+    lassign [size_of [dict get $banks 0]] bank_width bank_height
+    set columns [expr {[dict size $banks] / 2}]
+    set field_width [expr {$columns * $bank_width + $clock_channel_width}]
+    set field_x0 [snap [expr {$core_x1 - $east_channel - $field_width}] 0.192]
+    if {$field_x0 < $table_x1 + $table_channel} {
+      error [format "macros: the bank field starts at %.2f um, %.2f um east of the table, which needs %.2f" \
+        $field_x0 [expr {$field_x0 - $table_x1}] $table_channel]
     }
+    proc column_x {column} {
+      set x [expr {$::field_x0 + $column * $::bank_width}]
+      if {$column > $::clock_channel_after} {
+        set x [expr {$x + $::clock_channel_width}]
+      }
+      return [snap $x 0.192]
+    }
+    dict for {bank inst} $banks {
+      set column [expr {$bank % $columns}]
+      if {$bank < $columns} {
+        put $inst [column_x $column] $core_y0 R0
+      } else {
+        put $inst [column_x $column] [expr {$core_y1 - $bank_height}] MX
+      }
+      incr placed
+    }
+    set spine [expr {$core_y1 - $core_y0 - 2 * $bank_height}]
+    puts [format "macros: bank field %.2f to %.2f um, spine %.2f um high, %.2f um from the table to the field" \
+      $field_x0 [expr {$field_x0 + $field_width}] $spine [expr {$field_x0 - $table_x1}]]
   }
 
   set expected 0

@@ -65,6 +65,16 @@ proc facing_position {bterm} {
   error "pins: [$bterm getName] reaches no hard block"
 }
 
+# a block by its instance path, whose brackets the database escapes
+proc block_named {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "pins: no instance $name"
+}
+
 # ports that a group names by pattern, so that * leaves them out
 set named {}
 foreach group $pin_groups {
@@ -93,6 +103,12 @@ foreach group $pin_groups {
       }
       facing {
         set position [facing_position $bterm]
+      }
+      between {
+        # evenly across the gap between two blocks, half a micron clear of each
+        set west [expr {[[[block_named [lindex $where 0]] getBBox] xMax] / double($dbu) + 0.5}]
+        set east [expr {[[[block_named [lindex $where 1]] getBBox] xMin] / double($dbu) - 0.5}]
+        set position [expr {$west + ($east - $west) * ($index + 0.5) / $count}]
       }
       below {
         set inst [$block findInst $where]

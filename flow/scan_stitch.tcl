@@ -58,6 +58,64 @@ foreach inst [$block getInsts] {
   dict lappend domains "$clock $edge" $inst
 }
 
+# chains of hardened blocks whose scan inputs the netlist ties off: each joins the top's chains of its
+# clock as one segment, as long as the block's own listing of its stitched chains says
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $hard_blocks} {
+    continue
+  }
+  set listing $::env(FLOW_ROOT)/$master/scan_chains.tsv
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getBTermCount] > 0} {
+      continue
+    }
+    if {![file exists $listing]} {
+      error "scan: no chain listing $listing for [$inst getName]"
+    }
+    set flops 0
+    set clock {}
+    set handle [open $listing]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      lassign [split $line "\t"] index - - block_clock block_edge
+      if {$index == $chain} {
+        incr flops
+        set clock [list $block_clock $block_edge]
+      }
+    }
+    close $handle
+    if {!$flops} {
+      error "scan: chain $chain of [$inst getName] has no flops in $listing"
+    }
+    set source [clock_source [$inst findITerm [lindex $clock 0]]]
+    if {[lindex $clock 1] eq "fall"} {
+      lset source 1 [expr {[lindex $source 1] eq "rise" ? "fall" : "rise"}]
+    }
+    dict lappend domains [join $source] [list segment $iterm [$inst findITerm "scan_out\[$chain\]"] $flops]
+  }
+}
+
+proc is_segment {member} {
+  return [expr {[llength $member] == 4 && [lindex $member 0] eq "segment"}]
+}
+
+proc location_of {member} {
+  if {[is_segment $member]} {
+    lassign [[lindex $member 1] getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [$member getLocation]
+}
+
+proc flops_of {member} {
+  return [expr {[is_segment $member] ? [lindex $member 3] : 1}]
+}
+
 # serpentine over columns of 10 um
 proc by_location {a b} {
   set ax [lindex $a 1]
@@ -79,22 +137,41 @@ dict for {domain insts} $domains {
     error "scan: no chain is given for $domain, which has [llength $insts] flops"
   }
   set order {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    lappend order [list $inst [expr {int($x / (10.0 * $dbu))}] $y]
+  set total 0
+  foreach member $insts {
+    lassign [location_of $member] x y
+    lappend order [list $member [expr {int($x / (10.0 * $dbu))}] $y]
+    incr total [flops_of $member]
   }
   set order [lmap entry [lsort -command by_location $order] {lindex $entry 0}]
   set count [llength $chains]
-  set length [expr {int(ceil([llength $order] / double($count)))}]
+
+  # chains of equal length in flops, a segment counted whole
+  set cuts {}
+  set members {}
+  set length 0
+  foreach member $order {
+    lappend members $member
+    incr length [flops_of $member]
+    if {$length >= $total * ([llength $cuts] + 1) / double($count) && [llength $cuts] < $count - 1} {
+      lappend cuts $members
+      set members {}
+    }
+  }
+  lappend cuts $members
+
   for {set k 0} {$k < $count} {incr k} {
     lassign [lindex $chains $k] name scan_in scan_out
-    set members [lrange $order [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+    set members [lindex $cuts $k]
 
-    # a chain never ends on the first flop of a synchronizer
-    set last [lindex $members end]
-    if {[string match *meta* [$last getName]] && [llength $members] > 1} {
-      set members [linsert [lrange $members 0 end-1] end-1 $last]
+    # a chain ends on a flop of its own level, never on the first flop of a synchronizer
+    for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+      set last [lindex $members $index]
+      if {![is_segment $last] && ![string match *meta* [$last getName]]} {
+        break
+      }
     }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
     set previous [[$block findBTerm $scan_in] getNet]
     if {$previous eq "NULL"} {
@@ -102,11 +179,21 @@ dict for {domain insts} $domains {
       [$block findBTerm $scan_in] connect $previous
     }
     set position 0
-    foreach inst $members {
-      [$inst findITerm SI] connect $previous
-      set previous [output_net [$inst findITerm QN]]
-      puts $listing [join [list [regsub {.*\[(\d+)\]$} $scan_in {\1}] $scan_in $scan_out {*}$domain $position [$inst getName]] "\t"]
-      incr position
+    foreach member $members {
+      if {[is_segment $member]} {
+        lassign $member - input output flops
+        $input disconnect
+        $input connect $previous
+        set previous [output_net $output]
+        set member_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+      } else {
+        [$member findITerm SI] connect $previous
+        set previous [output_net [$member findITerm QN]]
+        set member_name [$member getName]
+        set flops 1
+      }
+      puts $listing [join [list [regsub {.*\[(\d+)\]$} $scan_in {\1}] $scan_in $scan_out {*}$domain $position $member_name] "\t"]
+      incr position $flops
     }
 
     # the scan output leaves its tie cell for the last flop
@@ -126,8 +213,8 @@ dict for {domain insts} $domains {
         odb::dbNet_destroy $old
       }
     }
-    puts "scan: chain $name $scan_in to $scan_out, $domain, [llength $members] flops"
-    incr chained [llength $members]
+    puts "scan: chain $name $scan_in to $scan_out, $domain, $position flops"
+    incr chained $position
   }
 }
 close $listing
