@@ -211,13 +211,32 @@ image-%: $(B)/%/final.odb
 	  FLOW_OUT=doc/images/$*_routed.png IMAGE_WIDTH=$(if $(filter $(TOP),$*),900,400) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
 
+# trial of the core clock at SS over every level: the top at its clock tree stage with estimated wires, the
+# blocks as routed and extracted
+TRIAL_DIR := $(B)/$(TOP)/clock_trial
+clock-trial: $(B)/$(TOP)/cts.odb $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/final.spef)
+	@mkdir -p $(TRIAL_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(B)/$(TOP)/cts.def CHECK_SPEF=$(TRIAL_DIR)/$(TOP).spef \
+	  CHECK_LEFS="$(foreach macro,$($(TOP)_MACROS),$(MACRO_LEF_DIR)/$(macro).lef) \
+	    $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/abstract/$(block).lef)" \
+	  $(OPENROAD) -no_init -exit scripts/sta/estimate.tcl > $(TRIAL_DIR)/estimate.log 2>&1 \
+	  || (tail -20 $(TRIAL_DIR)/estimate.log; exit 1)
+	@PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_CORNER=SS TRIAL_TOP=$(TOP) TRIAL_SDC=$(call sdc_of,$(TOP)) \
+	  TRIAL_NETLISTS="$(B)/$(TOP)/cts.v $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/final.v)" \
+	  TRIAL_SPEFS=". $(TRIAL_DIR)/$(TOP).spef $(foreach link,0 1 2 3,u_link$(link) $(B)/ers_link_rx/final.spef) \
+	    $(foreach bank,0 1 2 3 4 5 6 7,g_bank[$(bank)].u_bank $(B)/ers_bank/final.spef)" \
+	  TRIAL_OUT=$(TRIAL_DIR)/sinks.tsv sta -no_init -exit flow/clock_trial.tcl > $(TRIAL_DIR)/sta.log 2>&1 \
+	  || (tail -20 $(TRIAL_DIR)/sta.log; exit 1)
+	@cat $(TRIAL_DIR)/sinks.rpt
+.PHONY: clock-trial
+
 # the placed level against the floorplan and scan targets
 check-floorplan-%: $(B)/%/place.odb
 	flow/check_floorplan.py --level $* --def $(B)/$*/place.def --settings flow/$*.cfg \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,$($*_MACROS),--lef $(MACRO_LEF_DIR)/$(macro).lef) \
-	  $(foreach block,$($*_BLOCKS),--lef $(B)/$(block)/abstract/$(block).lef)
+	  $(foreach block,$($*_BLOCKS),--lef $(B)/$(block)/abstract/$(block).lef --lib $(B)/$(block)/abstract/$(block)_SS.lib)
 
 # GDS, and the project's own checks of the routed levels
 include tb/checks.mk

@@ -42,13 +42,15 @@ set_input_delay {*}$core_outside -max 400 $spine_inputs
 set_input_delay {*}$core_outside -min 0 $spine_inputs
 
 # inputs with logic in the bank
-# these pass gates in the bank before their register (the reset's fan-out tree, and the scheduler's
-# queries and wheel inputs), so the top sends them from a register within 100 um of the bank pin
+# these pass a few gates in the bank before their register, so the top keeps 250 ps, enough for its
+# launching register and about 200 um of spine wire
 set logic_inputs [get_ports -quiet $bank_logic_inputs]
-if {[llength $logic_inputs]} {
-  set_input_delay {*}$core_outside -max 250 $logic_inputs
-  set_input_delay {*}$core_outside -min 0 $logic_inputs
-}
+set_input_delay {*}$core_outside -max 250 $logic_inputs
+set_input_delay {*}$core_outside -min 0 $logic_inputs
+# these pass ten or so gates, so the top keeps 200 ps and sends them from a register within about 100 um
+set deep_inputs [get_ports -quiet $bank_deep_inputs]
+set_input_delay {*}$core_outside -max 200 $deep_inputs
+set_input_delay {*}$core_outside -min 0 $deep_inputs
 
 # spine outputs
 # every output comes from a bank register, which leaves the top 400 ps for the spine wire and the

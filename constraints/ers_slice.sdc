@@ -81,6 +81,9 @@ foreach link {0 1 2 3} {
   set first [expr {9 + 3 * $link}]
   lappend chains $first rx_clk$link rise [expr {$first + 1}] rx_clk$link fall [expr {$first + 2}] core_clk rise
 }
+for {set chain 21} {$chain < 37} {incr chain} {
+  lappend chains $chain core_clk rise
+}
 set period(core_clk) $core_period
 set period(ring_clk) $ring_period
 foreach link {0 1 2 3} {

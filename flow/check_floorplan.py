@@ -157,7 +157,7 @@ def expand(pattern):
     return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
 
 
-def check_pins(design, settings, report):
+def check_pins(design, settings, report, masters):
     dbu = design["dbu"]
     die = tuple(value / dbu for value in design["die"])
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
@@ -170,14 +170,17 @@ def check_pins(design, settings, report):
         edge, layer, patterns = fields[0], fields[1], tcl_list(fields[4])
         for pattern in patterns:
             regex = "^" + re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]").replace(r"\?", ".") + "$"
-            sides[regex] = edge
+            if pattern == "*":
+                regex = ".*"
+            sides.setdefault(regex, edge)
     top_signal = settings["signal_layers"].split("-")[1]
     wrong_side = []
     too_high = []
     unruled = []
     for name, pin in signal_pins.items():
         side = side_of(place[name], die)
-        expected = [edge for regex, edge in sides.items() if re.match(regex, name)]
+        expected = [edge for regex, edge in sides.items() if re.match(regex, name) and regex != ".*"] \
+            or [edge for regex, edge in sides.items() if regex == ".*"]
         if not expected:
             unruled.append(name)
         elif side != expected[0]:
@@ -197,46 +200,44 @@ def check_pins(design, settings, report):
         report.item("output order", ys == sorted(ys) and len(set(ys)) == len(ys),
                     f"{len(out_data)} out_data pins, bit 0 at {ys[0] / dbu:.1f} um, bit {out_data[-1][0]} at {ys[-1] / dbu:.1f} um")
 
-    if "pin_order" not in settings:
-        return too_high
-
-    # pin order: each edge's pins from its south or west end exactly as listed, on the edge's layer
-    order_faults = []
-    layer_faults = []
-    listed = set()
-    counts = []
-    for rule in tcl_list(settings["pin_order"]):
-        edge, layer, patterns = tcl_list(rule)
-        expected = [name for pattern in tcl_list(patterns) for name in expand(pattern)]
-        listed.update(expected)
-        along = 0 if edge in ("north", "south") else 1
-        found = sorted((place[name][along], name) for name in signal_pins if side_of(place[name], die) == edge)
-        names = [name for position, name in found]
-        counts.append(f"{edge} {len(names)}")
-        missing = [name for name in expected if name not in signal_pins]
-        if missing:
-            order_faults.append(f"{edge}: no pin {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
-        for index, (seen, wanted) in enumerate(zip(names, expected)):
-            if seen != wanted:
-                order_faults.append(f"{edge}: pin {index + 1} from the {'west' if along == 0 else 'south'} end "
-                                    f"is {seen}, the order has {wanted}")
-                break
-        else:
-            if len(names) != len(expected):
-                extra = names[len(expected):] or expected[len(names):]
-                order_faults.append(f"{edge}: {len(names)} pins against {len(expected)} in the order, such as {extra[0]}")
-        positions = [position for position, name in found]
-        if len(set(positions)) != len(positions):
-            order_faults.append(f"{edge}: two pins share one position")
-        layer_faults += [f"{name} on {signal_pins[name]['layer']}, not {layer}" for name in expected
-                         if name in signal_pins and signal_pins[name]["layer"] != layer]
-    unlisted = sorted(set(signal_pins) - listed)
-    if unlisted:
-        order_faults.append(f"{unlisted[0]} is in no edge's order" + (f", nor {len(unlisted) - 1} more" if len(unlisted) > 1 else ""))
-    report.item("pin order", not order_faults,
-                f"{', '.join(counts)} pins in the settings' order" + (f"; {order_faults[0]}" if order_faults else ""))
-    report.item("pin layers", not layer_faults,
-                f"{len(listed)} pins on their edge's layer" + (f"; {layer_faults[0]}" if layer_faults else ""))
+    if "pin_order" in settings:
+        # pin order: each edge's pins from its south or west end exactly as listed, on the edge's layer
+        order_faults = []
+        layer_faults = []
+        listed = set()
+        counts = []
+        for rule in tcl_list(settings["pin_order"]):
+            edge, layer, patterns = tcl_list(rule)
+            expected = [name for pattern in tcl_list(patterns) for name in expand(pattern)]
+            listed.update(expected)
+            along = 0 if edge in ("north", "south") else 1
+            found = sorted((place[name][along], name) for name in signal_pins if side_of(place[name], die) == edge)
+            names = [name for position, name in found]
+            counts.append(f"{edge} {len(names)}")
+            missing = [name for name in expected if name not in signal_pins]
+            if missing:
+                order_faults.append(f"{edge}: no pin {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+            for index, (seen, wanted) in enumerate(zip(names, expected)):
+                if seen != wanted:
+                    order_faults.append(f"{edge}: pin {index + 1} from the {'west' if along == 0 else 'south'} end "
+                                        f"is {seen}, the order has {wanted}")
+                    break
+            else:
+                if len(names) != len(expected):
+                    extra = names[len(expected):] or expected[len(names):]
+                    order_faults.append(f"{edge}: {len(names)} pins against {len(expected)} in the order, such as {extra[0]}")
+            positions = [position for position, name in found]
+            if len(set(positions)) != len(positions):
+                order_faults.append(f"{edge}: two pins share one position")
+            layer_faults += [f"{name} on {signal_pins[name]['layer']}, not {layer}" for name in expected
+                             if name in signal_pins and signal_pins[name]["layer"] != layer]
+        unlisted = sorted(set(signal_pins) - listed)
+        if unlisted:
+            order_faults.append(f"{unlisted[0]} is in no edge's order" + (f", nor {len(unlisted) - 1} more" if len(unlisted) > 1 else ""))
+        report.item("pin order", not order_faults,
+                    f"{', '.join(counts)} pins in the settings' order" + (f"; {order_faults[0]}" if order_faults else ""))
+        report.item("pin layers", not layer_faults,
+                    f"{len(listed)} pins on their edge's layer" + (f"; {layer_faults[0]}" if layer_faults else ""))
 
     # a pin at the middle of its edge, within one track of its layer
     for rule in tcl_list(settings.get("centre_pins", "")):
@@ -255,6 +256,19 @@ def check_pins(design, settings, report):
         side = side_of(place[name], die)
         report.item("centre pin", side == edge and abs(offset) <= pitch,
                     f"{name} on {side}, {offset:+.3f} um from the middle of the {edge} edge, within {pitch} um")
+    # a pin above the gap between two blocks, which the layout reads from the placed components
+    for rule in tcl_list(settings.get("channel_pins", "")):
+        edge, name, blocks = tcl_list(rule)
+        west, east = tcl_list(blocks)
+        pin = signal_pins.get(name)
+        if pin is None or west not in design["components"] or east not in design["components"]:
+            report.item("channel pin", False, f"no pin {name} or no block {west} or {east}")
+            continue
+        gap_x0 = design["components"][west]["origin"][0] / dbu + masters[design["components"][west]["master"]]["size"][0]
+        gap_x1 = design["components"][east]["origin"][0] / dbu
+        x = place[name][0]
+        report.item("channel pin", side_of(place[name], die) == edge and gap_x0 < x < gap_x1,
+                    f"{name} on the {side_of(place[name], die)} edge at {x:.2f} um, the gap from {gap_x0:.2f} to {gap_x1:.2f} um")
     return too_high
 
 
@@ -264,17 +278,23 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lib", action="append", default=[], help="a hardened block's timing view")
     parser.add_argument("--only", choices=("pins",), help="the pin rules alone, as on a routed layout")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     masters = read_lefs(arguments.lef)
+    block_areas = {}
+    for path in arguments.lib:
+        text = open(path).read()
+        for cell, area in re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)", text):
+            block_areas[cell] = float(area)
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
     report = Report()
 
     if arguments.only == "pins":
-        check_pins(design, settings, report)
+        check_pins(design, settings, report, masters)
         print(f"{report.failures} failed")
         return 1 if report.failures else 0
 
@@ -283,10 +303,10 @@ def main():
     if not rows:
         sys.exit("check: the layout has no rows")
     row_height = 0.27
-    core_x0 = min(x for x, y, count, step in rows) / dbu
-    core_y0 = min(y for x, y, count, step in rows) / dbu
-    core_x1 = max(x + count * step for x, y, count, step in rows) / dbu
-    core_y1 = max(y for x, y, count, step in rows) / dbu + row_height
+    # the core is the die less its margin; rows cut around macros need not reach its edges
+    margin = float(settings["die_margin"])
+    die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
+    core_x0, core_y0, core_x1, core_y1 = die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin
     core_w = core_x1 - core_x0
     core_h = core_y1 - core_y0
     core_area = core_w * core_h
@@ -295,7 +315,9 @@ def main():
         report.item("aspect ratio", abs(core_w / core_h - ratio) <= 0.02 * ratio,
                     f"core {core_w:.2f} x {core_h:.2f} um, {core_w / core_h:.3f} against {ratio}")
 
-    # utilization: cells, taps and macros over the core
+    # utilization: cells, taps and macros over the core, a hardened block counted flat by the area of its
+    # timing view (its own cells and memories); in a block around a stack of memories, the cells over the rows
+    hard_blocks = set(tcl_list(settings.get("hard_blocks", "")))
     cell_area = 0.0
     macro_area = 0.0
     unplaced = []
@@ -306,18 +328,30 @@ def main():
         width, height = master["size"]
         if component["status"] == "UNPLACED":
             unplaced.append(name)
-        if master["class"].startswith("BLOCK"):
+        if component["master"] in hard_blocks:
+            if component["master"] not in block_areas:
+                sys.exit(f"check: no timing view gives the area of {component['master']}")
+            macro_area += block_areas[component["master"]]
+        elif master["class"].startswith("BLOCK"):
             macro_area += width * height
         else:
             cell_area += width * height
-    utilization = (cell_area + macro_area) / core_area
     target = float(settings["target_utilization"])
     report.item("placed", not unplaced, f"{len(unplaced)} unplaced instances")
-    report.item("utilization", target - 0.10 <= utilization <= target + 0.01,
-                f"{100 * utilization:.1f}% placed, target {100 * target:.0f}% once the tree and repairs are in")
+    if "stack_macros" in settings:
+        row_area = sum(count * step for x, y, count, step in rows) / dbu * row_height
+        utilization = cell_area / row_area
+        report.item("utilization", target - 0.10 <= utilization <= target + 0.05,
+                    f"{100 * utilization:.1f}% of the rows placed, target {100 * target:.0f}% once the tree and repairs are in")
+    else:
+        utilization = (cell_area + macro_area) / core_area
+        report.item("utilization", target - 0.10 <= utilization <= target + 0.01,
+                    f"{100 * utilization:.1f}% placed{' counted flat' if hard_blocks else ''}, "
+                    f"target {100 * target:.0f}% once the tree and repairs are in")
 
     # keep-outs around macros
-    halo = float(settings["macro_halo"])
+    halo = float(settings["macro_halo"]) if "macro_halo" in settings else \
+        min(float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
     boxes = {}
     for name, component in design["components"].items():
         master = masters[component["master"]]
@@ -348,21 +382,24 @@ def main():
                 f"{len(intruders)} cells within {halo} um of a macro"
                 + (f", such as {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
 
-    # macros: memories upright with their pin edge on a free channel, receivers at the west edge
-    least_channel = float(settings.get("bank_channel", "0")) * 0.9
+    # memories: the pin edge, the west one as drawn, faces a channel free of other macros and inside the core
+    pin_edge = {"N": "west", "FS": "west", "FN": "east", "S": "east", "E": "north", "W": "south"}
+    least_channel = 0.9 * float(settings.get("macro_gap" if "stack_macros" in settings else "table_channel", "0"))
     blocked = []
     for name, (x0, y0, x1, y1, component) in boxes.items():
         if not component["master"].startswith("fakeram"):
             continue
-        orient = component["orient"]
-        if orient not in ("N", "FN"):
-            blocked.append(f"{name} turned {orient}")
+        edge = pin_edge.get(component["orient"])
+        front = {"west": (x0 - least_channel, y0, x0, y1), "east": (x1, y0, x1 + least_channel, y1),
+                 "south": (x0, y0 - least_channel, x1, y0), "north": (x0, y1, x1, y1 + least_channel)}.get(edge)
+        if front is None:
+            blocked.append(f"{name} turned {component['orient']}")
             continue
-        edge_x0, edge_x1 = (x0 - least_channel, x0) if orient == "N" else (x1, x1 + least_channel)
-        if edge_x0 < core_x0 - 0.01 or edge_x1 > core_x1 + 0.01:
+        fx0, fy0, fx1, fy1 = front
+        if fx0 < core_x0 - 0.01 or fx1 > core_x1 + 0.01 or fy0 < core_y0 - 0.01 or fy1 > core_y1 + 0.01:
             blocked.append(f"{name} faces the core edge")
         for other, (ox0, oy0, ox1, oy1, _) in boxes.items():
-            if other != name and ox0 < edge_x1 and ox1 > edge_x0 and oy0 < y1 and oy1 > y0:
+            if other != name and ox0 < fx1 and ox1 > fx0 and oy0 < fy1 and oy1 > fy0:
                 blocked.append(f"{name} faces {other}")
     memories = sum(1 for box in boxes.values() if box[4]["master"].startswith("fakeram"))
 
@@ -398,48 +435,70 @@ def main():
                     f"{len(links)} receivers {inset} um inside the west edge, north to south {order}"
                     + (f"; {misplaced}" if misplaced else ""))
 
-    # bank field: each slice in one macro row, banks west to east, slices in bit order from the
-    # south-west, the field against the east edge and each descriptor macro in its bank's column,
-    # the gap of stacked macros above or below a payload macro of its bank
-    if "data_macro_regex" in settings:
-        payload = {}
+    # a block's stack of memories: turned with their pin edges toward the block's pin edge, centred on one
+    # line, in the settings' order from the logic strip down to the far edge, the gaps as set
+    if "stack_macros" in settings:
+        found = {}
         for name, box in boxes.items():
-            found = re.search(settings["data_macro_regex"], name)
-            if found and box[4]["master"] == "fakeram_256x128":
-                payload[(int(found.group(1)), int(found.group(2)))] = box
-        banks = sorted({bank for bank, slice_ in payload})
-        slices = sorted({slice_ for bank, slice_ in payload})
+            if re.search(settings["desc_macro_regex"], name):
+                found["desc"] = box
+            else:
+                match = re.search(settings["data_macro_regex"], name)
+                if match:
+                    found[f"payload{match.group(1)}"] = box
+        order = tcl_list(settings["stack_macros"])
         faults = []
-        if not payload or len(payload) != len(banks) * len(slices):
-            faults.append(f"{len(payload)} payload macros for {len(banks)} banks and {len(slices)} slices")
-        for slice_ in slices:
-            row = [payload[(bank, slice_)] for bank in banks if (bank, slice_) in payload]
-            if len({round(box[1], 3) for box in row}) != 1:
-                faults.append(f"slice {slice_} spans several macro rows")
-            if [box[0] for box in row] != sorted(box[0] for box in row):
-                faults.append(f"slice {slice_} has its banks out of order")
-        firsts = [(payload[(banks[0], slice_)][1], payload[(banks[0], slice_)][0], slice_)
-                  for slice_ in slices if (banks[0], slice_) in payload]
-        if [entry[2] for entry in sorted(firsts)] != slices:
-            faults.append("slices are not in bit order from the south-west")
-        east = max((box[2] for box in payload.values()), default=0.0)
-        east_channel = float(settings["east_channel"])
-        if abs(core_x1 - east - east_channel) > 1.0:
-            faults.append(f"field ends {core_x1 - east:.1f} um from the east edge")
-        # stacked macros stand the settings' gap apart
-        gap = float(settings.get("macro_gap", 0.0))
+        if sorted(found) != sorted(order):
+            faults.append(f"memories {sorted(found)} against the stack {order}")
+        else:
+            stack = [found[key] for key in order]
+            if any(box[4]["orient"] != settings["stack_orient"] for box in stack):
+                faults.append(f"a memory not turned {settings['stack_orient']}")
+            centres = [(box[0] + box[2]) / 2 for box in stack]
+            if max(centres) - min(centres) > float(settings["pdn_rail_pitch"]):
+                faults.append("memories not centred on one line")
+            gap = float(settings["macro_gap"])
+            for upper, lower in zip(stack, stack[1:]):
+                if not gap - 0.05 <= upper[1] - lower[3] <= gap + 0.05:
+                    faults.append(f"a gap of {upper[1] - lower[3]:.3f} um in the stack, not {gap}")
+            if abs(stack[-1][1] - core_y0) > 0.05:
+                faults.append("the stack does not start at the far edge")
+        report.item("memory stack", not faults,
+                    f"{len(found)} memories from the strip to the far edge" + (f"; {faults[0]}" if faults else ""))
+
+    # bank rows: column c holds bank c south of the spine, as drawn, and bank c + columns north of it,
+    # mirrored; both rows flush with the core's edges, the clock channel between two columns
+    if "bank_block_regex" in settings:
+        banks = {}
         for name, box in boxes.items():
-            found = re.search(settings.get("desc_macro_regex", "^$"), name)
-            if not found:
-                continue
-            bank = int(found.group(1))
-            column = [other for (other_bank, _), other in payload.items()
-                      if other_bank == bank and abs(other[0] - box[0]) < 0.01 and other[4]["orient"] == box[4]["orient"]]
-            if not any(abs(other[1] - box[3] - gap) < 0.01 or abs(box[1] - other[3] - gap) < 0.01 for other in column):
-                faults.append(f"descriptor of bank {bank} is not in a column of its bank")
-        report.item("bank field", not faults,
-                    f"{len(payload)} payload macros, {len(banks)} banks, {len(slices)} slices, "
-                    f"field {core_x1 - east:.1f} um from the east edge" + (f"; {faults[0]}" if faults else ""))
+            match = re.search(settings["bank_block_regex"], name)
+            if match:
+                banks[int(match.group(1))] = box
+        columns = len(banks) // 2
+        faults = []
+        if len(banks) != 8:
+            faults.append(f"{len(banks)} banks")
+        for bank, (x0, y0, x1, y1, component) in sorted(banks.items()):
+            south = bank < columns
+            partner = banks.get(bank + columns if south else bank - columns)
+            if component["orient"] != ("N" if south else "FS"):
+                faults.append(f"bank {bank} turned {component['orient']}")
+            if south and abs(y0 - core_y0) > 0.05 or not south and abs(y1 - core_y1) > 0.05:
+                faults.append(f"bank {bank} not flush with the core's {'south' if south else 'north'} edge")
+            if partner and abs(partner[0] - x0) > 0.01:
+                faults.append(f"bank {bank} not in its column")
+        xs = sorted({round(box[0], 3) for box in banks.values()})
+        width = max(box[2] - box[0] for box in banks.values()) if banks else 0.0
+        gaps = [round(right - left - width, 2) for left, right in zip(xs, xs[1:])]
+        after = int(settings["clock_channel_after"])
+        channel = float(settings["clock_channel_width"])
+        if len(gaps) != columns - 1 or abs(gaps[after] - channel) > 0.2 or any(
+                abs(gap) > 0.2 for index, gap in enumerate(gaps) if index != after):
+            faults.append(f"column gaps {gaps}, the channel of {channel} um after column {after}")
+        spine = min(box[1] for box in banks.values() if box[4]["orient"] == "FS") - \
+            max(box[3] for box in banks.values() if box[4]["orient"] == "N") if banks else 0.0
+        report.item("bank rows", not faults,
+                    f"{len(banks)} banks in two rows of {columns}, spine {spine:.2f} um high" + (f"; {faults[0]}" if faults else ""))
 
     if "table_macro_regex" in settings:
         tables = [box for name, box in boxes.items() if re.search(settings["table_macro_regex"], name)]
@@ -448,7 +507,7 @@ def main():
         report.item("table macros", len(tables) == 4 and abs(centre - middle) <= 0.05 * core_h,
                     f"{len(tables)} macros, centred {centre - middle:+.1f} um from the middle of the height")
 
-    too_high = check_pins(design, settings, report)
+    too_high = check_pins(design, settings, report, masters)
 
     # routing layers: signals up to the limit, the grid up to its own top layer
     top_signal = settings["signal_layers"].split("-")[1]

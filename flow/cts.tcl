@@ -210,6 +210,7 @@ check_placement -verbose
 
 save_stage $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period

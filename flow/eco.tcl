@@ -5,7 +5,8 @@ hook eco_setup
 
 # the last setup and hold misses, repaired on extracted wires and routed again in place
 set extraction [list -ext_model_file $::platform/rcx_patterns.rules]
-set routing [list -bottom_routing_layer M2 -top_routing_layer M7]
+lassign [split $signal_layers -] bottom_layer top_layer
+set routing [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args $extraction -route_args $routing
 

@@ -4,7 +4,7 @@ load_stage $::env(FLOW_IN) 1
 hook grt_setup
 
 set stem [file rootname $::env(FLOW_OUT)]
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $stem.congestion.rpt -verbose
 
 # timing on the global routes, repaired where the routes are kept up to date

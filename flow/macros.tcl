@@ -94,19 +94,6 @@ if {[info exists stack_macros]} {
     incr placed
   }
 
-  # connection table as one back-to-back pair in the middle of the height, east of the assembly column
-  if {[dict size $tables]} {
-    lassign [size_of [dict get $tables 0]] table_width table_height
-    set table_x0 [snap [expr {$links_x1 + $assembly_width}] 0.576]
-    set table_y0 [snap [expr {($core_y0 + $core_y1 - $macro_gap) / 2.0 - $table_height}] 0.048]
-    dict for {table inst} $tables {
-      put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
-        [expr {$table_y0 + ($table / 2) * ($table_height + $macro_gap)}] [expr {$table % 2 ? "MY" : "R0"}]
-      incr placed
-    }
-    set table_x1 [expr {$table_x0 + 2 * $table_width}]
-  }
-
   # bank field against the east channel: column c holds bank c in the south row, as drawn with its pins
   # to the north, and bank c + 4 in the north row, mirrored so that its pins face south; the clock
   # channel runs between two columns; blocks go on the tracks of their vertical pin layers
@@ -115,10 +102,6 @@ if {[info exists stack_macros]} {
     set columns [expr {[dict size $banks] / 2}]
     set field_width [expr {$columns * $bank_width + $clock_channel_width}]
     set field_x0 [snap [expr {$core_x1 - $east_channel - $field_width}] 0.192]
-    if {$field_x0 < $table_x1 + $table_channel} {
-      error [format "macros: the bank field starts at %.2f um, %.2f um east of the table, which needs %.2f" \
-        $field_x0 [expr {$field_x0 - $table_x1}] $table_channel]
-    }
     proc column_x {column} {
       set x [expr {$::field_x0 + $column * $::bank_width}]
       if {$column > $::clock_channel_after} {
@@ -136,8 +119,26 @@ if {[info exists stack_macros]} {
       incr placed
     }
     set spine [expr {$core_y1 - $core_y0 - 2 * $bank_height}]
-    puts [format "macros: bank field %.2f to %.2f um, spine %.2f um high, %.2f um from the table to the field" \
-      $field_x0 [expr {$field_x0 + $field_width}] $spine [expr {$field_x0 - $table_x1}]]
+    puts [format "macros: bank field %.2f to %.2f um, spine %.2f um high" \
+      $field_x0 [expr {$field_x0 + $field_width}] $spine]
+  }
+
+  # connection table as one back-to-back pair in the middle of the height, its channel's width west of the
+  # bank field, which leaves the assembly column between it and the receivers
+  if {[dict size $tables]} {
+    lassign [size_of [dict get $tables 0]] table_width table_height
+    set table_x0 [snap [expr {$field_x0 - $table_channel - 2 * $table_width}] 0.576]
+    if {$table_x0 < $links_x1 + $assembly_width} {
+      error [format "macros: the assembly column is %.2f um wide, and needs %.2f" \
+        [expr {$table_x0 - $links_x1}] $assembly_width]
+    }
+    set table_y0 [snap [expr {($core_y0 + $core_y1 - $macro_gap) / 2.0 - $table_height}] 0.048]
+    dict for {table inst} $tables {
+      put $inst [expr {$table_x0 + ($table % 2) * $table_width}] \
+        [expr {$table_y0 + ($table / 2) * ($table_height + $macro_gap)}] [expr {$table % 2 ? "MY" : "R0"}]
+      incr placed
+    }
+    puts [format "macros: assembly column %.2f um wide" [expr {$table_x0 - $links_x1}]]
   }
 
   set expected 0

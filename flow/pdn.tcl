@@ -76,9 +76,19 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # layers left to the parent level over the memories, apart from the grid's own vias and a band along
-# each pin edge, where the routes from the pins turn
+# each pin edge, where the routes from the pins turn; over a memory as wide as the stack the band runs
+# from one side of the die to the other, so that the parent's routes can pass
 if {[info exists keep_free_over_macros]} {
   set band [expr {round($pin_band * $dbu)}]
+  set die [$block getDieArea]
+  set stack_x0 [$die xMax]
+  set stack_x1 [$die xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set stack_x0 [expr {min($stack_x0, [[$inst getBBox] xMin])}]
+      set stack_x1 [expr {max($stack_x1, [[$inst getBBox] xMax])}]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -96,6 +106,10 @@ if {[info exists keep_free_over_macros]} {
       y0 { set y0 [expr {$y0 + $band}] }
       x1 { set x1 [expr {$x1 - $band}] }
       x0 { set x0 [expr {$x0 + $band}] }
+    }
+    if {$edge in {y0 y1} && $x0 == $stack_x0 && $x1 == $stack_x1} {
+      set x0 [$die xMin]
+      set x1 [$die xMax]
     }
     foreach name $keep_free_over_macros {
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1

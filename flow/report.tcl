@@ -180,7 +180,7 @@ close $summary
 
 # congestion by a trial global route; the routed database is not kept
 if {$report_congestion} {
-  global_route -allow_congestion -verbose
+  global_route -allow_congestion -verbose -congestion_report_file $stem.congestion.rpt
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -4,8 +4,9 @@ load_stage $::env(FLOW_IN) 1
 hook route_setup
 
 set stem [file rootname $::env(FLOW_OUT)]
-set_global_routing_layer_adjustment M2-M7 $layer_adjustment
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -verbose
-detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 save_stage $::env(FLOW_OUT)

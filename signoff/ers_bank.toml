@@ -53,7 +53,7 @@ output_ns = [0.0, 1.200]
 # budgets of the bank's ports in the top's cycle, the reasons in the constraints document; shift keeps them
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
