@@ -3,12 +3,19 @@
 
 Reads the router's last violation count from the routing stage's log and the slack that the final
 stage reports on its extracted wires. A miss passes only where signoff/pending has the row
-flow:LEVEL:ITEM (ITEM is drc, setup or hold); a figure that can't be read fails.
+flow:LEVEL:ITEM (ITEM is drc, setup or hold); a figure that can't be read fails. With --make, the gate
+first runs the level's flow to GDS; a level that does not get there passes only while signoff/pending
+has the row flow:LEVEL:route, and then reports the last stage that it reached.
 """
 
 import argparse
+import os
 import re
+import shlex
+import subprocess
 import sys
+
+STAGES = ("floorplan", "macros", "pins", "pdn", "scan_swap", "place", "cts", "grt", "route", "eco", "final")
 
 
 def last_match(path, pattern):
@@ -36,9 +43,24 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--make", help="make arguments that take the level to GDS first")
     args = parser.parse_args()
 
     stage = f"{args.build}/{args.level}"
+    if args.make:
+        result = subprocess.run(["make"] + shlex.split(args.make))
+        if result.returncode != 0:
+            try:
+                rows = pending_rows(args.pending)
+            except OSError as error:
+                sys.exit(f"flow gate {args.level}: FAIL, {error}")
+            reached = [name for name in STAGES if os.path.exists(f"{stage}/{name}.odb")]
+            last = reached[-1] if reached else "none"
+            key = f"flow:{args.level}:route"
+            if key in rows:
+                print(f"flow gate {args.level}: not routed, listed as {key}; last stage reached: {last}")
+                return
+            sys.exit(f"flow gate {args.level}: FAIL, the flow stopped after {last} and {key} is not listed")
     figures = {}
     problems = []
     try:
