@@ -344,6 +344,11 @@ class Slice:
         self.expected_at = {}
         # lateness that a walk of more than 36 cells of one bank may add to a cell, by tag, set by the case writer
         self.walk_late = {}
+        # cells whose classifier query the case writer timed into the slot in which the release step frees the
+        # last slot of their window; they are held until that release and classified in its slot
+        self.meets_release = set()
+        self.held_queries = {}
+        self.freed_at = {}
         self.wake_ns = timing.core_ns * round(timing.pick(timing.wake_cycles, self.rng))
         self.rescue_ns = timing.core_ns * round(timing.pick(timing.rescue_cycles, self.rng))
         self.refill_ns = timing.core_ns * round(timing.pick(timing.refill_cycles, self.rng))
@@ -390,8 +395,29 @@ class Slice:
     def slot_state(self, slot):
         return self.slots.get(slot, (FREE, None))[0]
 
-    def window_empty(self, entry):
-        return all(self.slot_state(slot) == FREE for slot in entry.window())
+    def window_empty(self, entry, t=None):
+        """Whether the window holds no cell, as the classifier's window test sees it at t.
+
+        The test does not take the release step's update of its own slot, so a slot that the release step freed
+        in the slot of the query still counts as holding a cell (specification, section Classifier pipeline)."""
+        for slot in entry.window():
+            if self.slot_state(slot) != FREE:
+                return False
+            if t is not None and t - self.freed_at.get(slot, -math.inf) < self.timing.slot_ns - 1e-9:
+                return False
+        return True
+
+    def free_slot(self, slot):
+        """A slot freed by the release step."""
+        self.slots[slot] = (FREE, None)
+        self.freed_at[slot] = self.attribution.now
+
+    def classify_held(self, t):
+        """Held queries whose window the decision of this slot has emptied are classified in the same slot."""
+        for conn in list(self.held_queries):
+            if self.window_empty(self.table[conn]):
+                for cell in self.held_queries.pop(conn):
+                    self.classify(cell, t, held=True)
 
     def clear_waits(self, conn):
         # a woken entry is offered, picked and decided again, so it waits for the pick pipeline
@@ -416,7 +442,7 @@ class Slice:
     def add_table_write(self, t, conn, entry, mask=(1 << 64) - 1, label=None):
         self.schedule(t, 1, "table", (conn, entry.copy(), mask, label))
 
-    def classify(self, cell, t):
+    def classify(self, cell, t, held=False):
         key = cell.key()
         link = cell.link
         if t < self.link_reset_until[link] or t < self.core_reset_until:
@@ -439,19 +465,25 @@ class Slice:
             self.drop(cell, "drop_early")
             return
         distance = seq_distance(cell.seq, entry.expected)
+        query_t = t
+        if cell.tag in self.meets_release and not held:
+            if not self.window_empty(entry):
+                self.held_queries.setdefault(cell.conn, []).append(cell)
+                return
+            query_t = max(self.freed_at.get(slot, -math.inf) for slot in entry.window())
         if distance < entry.size:
             if self.slot_state(entry.slot(cell.seq)) != FREE:
                 self.drop(cell, "drop_duplicate")
                 return
         elif distance < HALF_SEQ:
-            if not (self.window_empty(entry) and ahead > 0):
+            if not (self.window_empty(entry, query_t) and ahead > 0):
                 self.drop(cell, "drop_beyond")
                 return
             self.charge(key, "missing", distance)
             self.charge(key, "restart")
             self.set_expected(cell.conn, cell.seq)
         else:
-            if not (self.window_empty(entry) and ahead > 0):
+            if not (self.window_empty(entry, query_t) and ahead > 0):
                 self.drop(cell, "drop_late")
                 return
             self.charge(key, "restart")
@@ -635,7 +667,7 @@ class Slice:
         entry = self.table[conn]
         state = self.slot_state(item["slot"])
         if state == DONE:
-            self.slots[item["slot"]] = (FREE, None)
+            self.free_slot(item["slot"])
             self.remove(item)
             return True
         if state == RESERVED:
@@ -651,7 +683,7 @@ class Slice:
             self.release(item, t, now)
             return True
         if distance >= entry.size:
-            self.slots[item["slot"]] = (FREE, None)
+            self.free_slot(item["slot"])
             self.charge(cell.key(), "mismatch")
             self.fates[cell.key()] = "stale"
             self.remove(item)
@@ -676,7 +708,7 @@ class Slice:
         cell = item["cell"]
         entry = self.table[cell.conn]
         late = now - item["due"] > LATE_LIMIT_NS
-        self.slots[item["slot"]] = (FREE, None)
+        self.free_slot(item["slot"])
         self.record_release(cell, item["due"], t, late, False)
         self.set_expected(cell.conn, entry.expected + 1)
         self.remove(item)
@@ -715,7 +747,7 @@ class Slice:
     def table_write(self, conn, value, mask, label, t):
         stored = self.table.get(conn, Entry())
         new = Entry.decode((stored.encode() & ~mask) | (value.encode() & mask))
-        result = table_write_result(stored, new, self.window_empty(stored))
+        result = table_write_result(stored, new, self.window_empty(stored, t))
         allowed = result is not None
         if allowed:
             self.table[conn] = result
@@ -795,6 +827,8 @@ class Slice:
                     break
                 self.attribution.now = t_decision
                 self.decide(t_decision)
+                if self.held_queries:
+                    self.classify_held(t_decision)
                 t_slot = t_decision + slot_ns
                 continue
             if t_event > t_stop:

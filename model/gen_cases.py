@@ -140,6 +140,7 @@ class Run:
         self.power_on_ps = 60000
         self.link_pins_ps = None
         self.pin_edge = 0
+        self.meets_release = set()
 
     # clocks
 
@@ -492,6 +493,7 @@ def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_la
     timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank, walk_early_share=walk_early)
     slice_model = Slice(run.timebase, timing, enable=True)
     slice_model.walk_late = walk_late if walk_late is not None else walk_lateness(run)
+    slice_model.meets_release = run.meets_release
     for conn, entry in run.config:
         slice_model.configure(conn, entry)
     for cell in run.cells:
@@ -1079,7 +1081,27 @@ def run_burst():
     # entry still waiting for the timebase. The first step does not, and without the dropped decision the
     # younger pick would be released first.
     stepped_entries(run, conns, 112.0)
+    release_meets_query(run, conns[31])
     return finish(run)
+
+
+def release_meets_query(run, conn):
+    """A window's only cell is released in the slot of the classifier's query for a cell beyond the window, which
+    is dropped as beyond, and the connection's next cell finds the window empty and restarts it.
+
+    The beyond cell ends 8 ns before the timebase shows the due time, which at this run's pinned phases puts its
+    query (classifier cycle 5) in the cycle of the release step's update, and a nanosecond later in the slot
+    after it."""
+    t_send = quiet_after(run, 100.0)
+    offset = run.entries[conn].offset
+    due = run.T(t_send + 200.0)
+    send_ending(run, 0, t_send, conn, due - offset)
+    beyond = run.next_seq[conn] + 29
+    query = send_ending(run, 0, run.time_of(due) - 8.0, conn, due + 100 - offset, seq=beyond)
+    run.meets_release.add(query.tag)
+    send_ending(run, 0, run.time_of(due) + 100.0, conn, due + 200 - offset, seq=beyond + 1)
+    run.next_seq[conn] = beyond + 2
+    run.notes.append(f"conn {conn}: its window's last cell released in the slot of the query for seq {beyond}")
 
 
 def run_duplicates():

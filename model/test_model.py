@@ -111,6 +111,34 @@ def test_beyond_window_restarts_only_an_empty_window():
     assert result["missing"] == 29
 
 
+def test_the_window_test_misses_a_release_of_its_own_slot():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    entry = slice_model.table[5]
+    slice_model.slots[3] = (model.HELD, None)
+    slice_model.attribution.now = 100.0
+    slice_model.free_slot(3)
+    slot_ns = slice_model.timing.slot_ns
+    assert not slice_model.window_empty(entry, 100.0)
+    assert not slice_model.window_empty(entry, 100.0 + slot_ns / 2)
+    assert slice_model.window_empty(entry, 100.0 + slot_ns)
+    assert slice_model.window_empty(entry)
+
+
+def test_a_query_in_the_slot_of_the_last_release_drops_and_the_next_cell_restarts():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+    slice_model.add_cell(cell(2, 5, 29, 1100, 300.0))
+    slice_model.add_cell(cell(3, 5, 30, 1200, 500.0))
+    slice_model.meets_release = {2}
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [0, 30]
+    assert slice_model.fates[("cell", 2)] == "drop_beyond"
+    result = counts(slice_model)
+    assert result["drop_beyond"] == 1
+    assert result["restart"] == 1
+    assert result["missing"] == 29
+
+
 def test_long_loss_restarts_only_while_ahead_of_the_timebase():
     slice_model = slice_with(Entry(1, 0, 3, 100, 300))
     slice_model.add_cell(cell(1, 5, 100 + 40000, 1100, 50.0))
