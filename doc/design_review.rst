@@ -526,9 +526,10 @@ open until the runs that it names pass at eight banks.
        at release 1.1. The specification promised both. It now states the order as built: a window whose last
        cell is released in classifier cycle 5 still counts as holding a cell, and the connection's next cell
        finds it empty. The reference model is to follow it.
-     - a bench case with the window's last cell released in the query's cycle, against the reference model (not
-       yet written; the twelve runs reach the case once, in ``test=reset_link``, without a changed outcome)
-     - open
+     - ``test=burst``, whose last section releases the only cell of conn 31's window in the cycle of the query
+       for seq 43, beyond the window: seq 43 is dropped as beyond and seq 44 restarts the connection. The run
+       fails with cases from a model that forwards the release (bench record *Window test and release update*)
+     - covered
    * - E9
      - ``read_busy`` keeps the bank's descriptor request off the playout read's port cycle. If it comes from the
        P+4 decision, the slice's worst path (14.9 ps of setup slack at release 1.1) gains 105 to 197 um of spine

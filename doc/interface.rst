@@ -659,9 +659,17 @@ Requests that meet
        connection, and it is dropped as beyond the window or as late.
    * - an arrival and a release decision of one connection in the same slot
      - The classifier and the scheduler update in odd cycles, each seeing the other's updates of the same
-       cycle. An expected cell reserved before the decision makes a later due cell wait. One
-       classified after it has been given up is dropped as late, its number counted ``missing``. Which of the two
-       occurs depends on the cycle and is free at ns resolution.
+       cycle, except the window test below. An expected cell reserved before the decision makes a later due cell
+       wait. One classified after it has been given up is dropped as late, its number counted ``missing``. Which
+       of the two occurs depends on the cycle and is free at ns resolution.
+   * - the release of a window's last cell and the classification of a cell beyond or behind that window, the
+       release's slot-state update in the classification's query cycle
+     - The window still counts as holding a cell, so the cell is dropped as beyond or as late and does not
+       restart the connection. The connection's next cell finds the window empty. Since the two requests meet in
+       one cycle, which outcome a cell arriving near the release gets is free at ns resolution.
+   * - the release of a window's last cell and a ring write to the disabled connection, in the same query cycle
+     - The window still counts as holding a cell, so a write that changes base, size or offset is refused, and
+       one that keeps them takes only its enable bit. A repeated write finds the window empty.
    * - a table write from the ring and a release of one connection
      - A write accepted while the connection holds cells changes only its enable bit, which the release does not
        use, so the release is made either way. Held cells of a disabled connection are still released.

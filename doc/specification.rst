@@ -66,7 +66,8 @@ Every core cycle has a parity. A free-running bit ``phase`` (``u_core_reset``) i
 core reset ends and toggles every cycle. Cell writes to the banks happen in even cycles (``phase`` = 0) and
 playout reads in odd cycles, so a single-port bank never sees a write and a read in the same cycle. The
 classifier and the release step both decide in even cycles and update slot states and expected numbers in odd
-cycles, and each forwards the other's updates into its own queries, as given under *Scheduler pipeline*.
+cycles, and each forwards the other's updates into its own queries, as given under *Scheduler pipeline*. The
+classifier's window test is the one query that does not take the release step's update of the same cycle.
 
 Cells
 =====
@@ -324,8 +325,13 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - assembly buffer free
 
 One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
-slot states as of cycle 5 with the release step's update of cycle 5 forwarded, and the expected number with the
-cache update of cycle 5 forwarded. The time tests (early, and delta > 0 for a restart) are made in cycle 5 from
+slot states as of cycle 5 and the expected number with the cache update of cycle 5 forwarded. The own-slot test
+takes the release step's update of cycle 5. The window-empty test takes the classifier's own reservation of
+cycle 5 but not the release step's update of cycle 5, because each bank answers it from a register loaded at the
+end of cycle 5 from an array that holds the release step's updates up to cycle 3. A window whose last cell is
+released in cycle 5 therefore still counts as holding a cell. A cell beyond or behind that window is dropped as
+beyond or late rather than restarting the connection, and a ring write that changes base, size or offset is
+refused. The connection's next cell, or a repeated write, finds the window empty. The time tests (early, and delta > 0 for a restart) are made in cycle 5 from
 the lead of cycle 4, for the timebase as it stood in cycle 4 and for one and two nanoseconds later. The decision
 takes the result that matches the timebase of cycle 6. A timebase that has moved by more than 2 ns, or
 backwards, matches none of them, and the cell is retried. Every outcome leaves the classifier from registers.
@@ -427,7 +433,8 @@ Slot states
 An update that does not fit the slot's state is ignored. Only a free slot is allocated, only a held slot is
 released, and a done slot becomes free only when its own wheel entry retires it. A slot is never relinked while
 its entry is queued, so the wheel lists cannot join or loop. The window-empty test is an OR over the aligned
-window of all slots that are not free, a reservation of the same cycle included.
+window of all slots that are not free, a reservation of the same cycle included. A slot that the release step
+frees in the cycle of the query still counts as not free (*Classifier pipeline*).
 
 An abandoned cell returns no credit and is counted in ``link_discard`` of its plane. Abandon and store of one
 slot never meet, because the crossbar takes abandons before stores and a reset link's cell is never stored.
@@ -844,8 +851,8 @@ reservation, store or abandon is applied at the end of the cycle after its own, 
 end of the second cycle after its own, one cycle after the copy applies it. The queries read the array with the
 updates of their own cycle applied, which is the copy's array of the cycle before, so ``query_busy`` and
 ``window_busy`` answer as an array that took every update in its own cycle. The classifier forwards its own
-reservation of cycle 5 and the release step's update of cycle 5 to its decision, as given under *Connection
-table and classifier*.
+reservation of cycle 5 to both tests and the release step's update of cycle 5 to the own-slot test only, as
+given under *Classifier pipeline*.
 
 The store insert registers its list kind and indices in S and reads the chosen list's head in S+1, the cycle of
 the descriptor write. No list can change in between: no walker writes in either cycle, no list under a pointer is
@@ -1348,7 +1355,8 @@ so five decisions are in flight at once, and the pick exclusions above keep them
      - ``out_valid``
 
 The classifier and the release step both decide in even cycles and make their updates in odd cycles. The
-classifier's query forwards the release step's slot-state and cache updates of the same cycle. The release
+classifier's own-slot query and its expected number take the release step's slot-state and cache updates of the
+same cycle, and its window test does not (*Classifier pipeline*). The release
 step's query forwards the classifier's reservation of the same cycle, and a reservation in the cycle of its own
 updates cancels a skip over that slot. A cell whose timebase value at the port first equals its due time in
 cycle t has T = due from t+1, so its decision comes in the first even cycle from t+1, and ``out_valid`` follows

@@ -253,3 +253,66 @@ fails with it.
 
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on the release 1.1 RTL at ``NUM_BANKS`` = 8 with
 these cases passes all twelve runs.
+
+Window test and release update
+------------------------------
+
+The classifier's own-slot test takes the release step's slot-state update of its query cycle (cycle 5), but the
+window-empty test does not, since each bank registers ``window_busy`` at the end of cycle 5 from an array that
+holds the release step's updates up to cycle 3. The specification had promised the forwarding for both tests and
+now states the order as built (sections *Classifier pipeline*, *Slot states*, *Bypasses* and *Scheduler
+pipeline*, and the interface specification's *Requests that meet*). The reference model follows it: a slot that
+the release step freed in the slot of a classification still counts as holding a cell for the window test and the
+ring write check, and for nothing else.
+
+The model's classification time is a range of 3 to 23 ns after the last beat, far wider than a slot, so the case
+writer names the cells whose query was timed into the release's cycle, and the model classifies such a cell in
+the slot of the release that empties its window. ``test=burst`` ends with one such section. Conn 31 (8-slot
+window) sends seq 14, then seq 43, 29 numbers past the next expected one and due 100 ns later, whose last beat
+ends 8 ns before the timebase shows the due time of seq 14, then seq 44. A probe bound into the testbench (not
+committed) showed, at the run's pinned phases:
+
+.. code-block:: text
+
+    PROBE 11835 su bank 5 row 31
+    PROBE 11836 decide conn 31 seq 43 in_window 0 window_empty 0 window_busy 00100000 su_hit 0 ... drop 010000
+    PROBE 11998 decide conn 31 seq 44 in_window 0 window_empty 1 ... accept 1 restart 1
+
+With seq 43 a nanosecond later its decision came two cycles later, found the window empty and restarted the
+connection, and at 7 ns earlier or more the cell found seq 14 still held. The section's checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - check of test=burst
+     - RTL
+     - model, window test as built
+     - model that forwards the release
+   * - ``drop_beyond``
+     - 1
+     - 1 to 1
+     - 0 to 0
+   * - ``missing``
+     - 61
+     - 61 to 61
+     - 60 to 60
+   * - ``released``, ``words``, ``accepted total``
+     - 265
+     - 265 to 265
+     - 266 to 266
+   * - ``accepted0``
+     - 69
+     - 69 to 69
+     - 70 to 70
+
+With cases from the forwarding model the run fails on seven errors, the first of them::
+
+    BENCH ERROR 25885601 ps: conn 31 seq 43 skipped: seq 44 released before it
+
+Logs: ``/var/cache/ers-logs/bench8c_e8_new_model_burst.log`` and ``bench8c_e8_old_model_burst.log``, with the
+bench binary of ``39e95e5``. ``python3 model/gen_cases.py`` writes the other eleven runs' cases unchanged, so
+the rule changes no outcome there, including the one release of ``test=reset_link`` that meets a query. Two
+tests of ``model/test_model.py`` cover the rule and fail on the forwarding model. The section depends on the
+pinned phases of ``test=burst``. A change of the RTL that moves the release or the classification by a slot
+leaves seq 43 dropped because seq 14 is still held, or restarts the connection and fails the run.
