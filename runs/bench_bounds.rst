@@ -278,8 +278,8 @@ committed) showed, at the run's pinned phases:
     PROBE 11836 decide conn 31 seq 43 in_window 0 window_empty 0 window_busy 00100000 su_hit 0 ... drop 010000
     PROBE 11998 decide conn 31 seq 44 in_window 0 window_empty 1 ... accept 1 restart 1
 
-With seq 43 a nanosecond later its decision came two cycles later, found the window empty and restarted the
-connection, and at 7 ns earlier or more the cell found seq 14 still held. The section's checks:
+With seq 43 ending 1 to 12 ns later (13 offsets tried) its decision found the window empty and restarted the
+connection. The section's checks:
 
 .. list-table::
    :header-rows: 1
