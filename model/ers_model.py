@@ -21,6 +21,25 @@ WALK_START_NS = (208, 240)
 WALK_STEP_CYCLES = 8
 # cells of one bank in one coarse bin that the walk relinks in time
 WALK_IN_TIME = 36
+# a list's drain read takes five cycles from grant to pop, six while the bank's odd cycles carry playout reads
+LIST_CYCLES = (5, 6)
+# The drainer reads bin F+1 only while the near queue held at most 15 cells two cycles before, since the count
+# and its test are registered. F moves on the timebase of three cycles before, registered at the port, in the
+# scheduler's copy and in the move condition.
+AHEAD_LIMIT = 15
+AHEAD_LAG_CYCLES = 2
+FINE_LAG_CYCLES = 3
+# A drained cell is held in the top from the cycle after its pop and taken into one of two staging registers a
+# cycle later at the earliest. It enters the near queue four cycles after its take when its connection needs a
+# cache fill, and the cache makes one fill every three cycles. A bank holds three cells, its reads in flight
+# counted.
+HOLD_CELLS = 3
+STAGING = 2
+TAKE_CYCLES = 2
+ENTER_CYCLES = 4
+FILL_CYCLES = 3
+# an entry is offered in the cycle after its insert, picked in the next even cycle and decided four cycles later
+DECIDE_CYCLES = 6
 NUM_BANKS = 8
 SLOTS = 256 * NUM_BANKS
 
@@ -277,6 +296,9 @@ class Timing:
     # The order is free among entries of equal due time that the rescue can take, and among cells of different
     # connections that wait in the wheel for a full near queue. A variant takes the rank-th of them, oldest first.
     rank: int = 0
+    # A draining variant passes the stores of fine bins and due-now lists through the fine pointer and the banks'
+    # drainers, whose rate bounds the release of cells that crowd one bank.
+    drain: bool = False
 
     @property
     def slot_ns(self):
@@ -357,6 +379,21 @@ class Slice:
         self.walk_share = {"low": 0.0, "high": 1.0}.get(timing.mode, random.Random(timing.seed + 404).random())
         self.refill_rng = random.Random(timing.seed + 202)
         self.in_order_ns = timing.core_ns * round(timing.pick(timing.in_order_cycles, random.Random(timing.seed + 303)))
+        # the fine pointer, two lists at a time in each bank, a list every five or six cycles, and bin F+1 only
+        # while the near queue has room
+        self.draining = timing.drain
+        self.lists = {}
+        self.list_busy = {}
+        self.chains = [[0.0, 0.0] for _ in range(NUM_BANKS)]
+        self.fine = None
+        self.fine_moved = -math.inf
+        self.fine_empty = {}
+        self.playout_until = [-math.inf] * NUM_BANKS
+        self.held = [[] for _ in range(NUM_BANKS)]
+        self.staging = [-math.inf] * STAGING
+        self.fill_free = -math.inf
+        self.counts = []
+        self.tick_at = None
 
     # configuration
 
@@ -531,7 +568,121 @@ class Slice:
         late = self.walk_late.get(cell.tag, 0.0) * self.walk_share
         if late > 0.0:
             ready = max(ready, self.timebase.first_time(due) + late)
+        if self.draining and not self.walked(due, t):
+            self.list_store(cell, slot, due, t, ready)
+            return
         self.schedule(ready, 4, "ready", (cell, slot, due, self.core_epoch, t))
+
+    # drainer
+
+    def list_store(self, cell, slot, due, t, ready):
+        """A store appended to its fine bin, or to the due-now list when its bin is F or F+1."""
+        fine = self.fine_at(t)
+        period = due >> 4
+        key = (slot % NUM_BANKS, None if period - fine <= 1 else period)
+        self.lists.setdefault(key, []).append((cell, slot, due, self.core_epoch, t, ready))
+        self.wake_drainer(t)
+
+    def fine_at(self, t):
+        if self.fine is None:
+            return (self.T(t) >> 4) + 2
+        return self.fine
+
+    def wake_drainer(self, t):
+        core_ns = self.timing.core_ns
+        t_next = math.ceil(t / core_ns - 1e-9) * core_ns
+        if self.tick_at is None or t_next < self.tick_at - 1e-9:
+            self.tick_at = t_next
+            self.schedule(t_next, 5, "tick", t_next)
+
+    def tick(self, t_tick, t):
+        """One cycle of the fine pointer and of every bank's drainer."""
+        if t_tick != self.tick_at:
+            return
+        self.tick_at = None
+        core_ns = self.timing.core_ns
+        if not self.lists and all(max(chain) <= t for chain in self.chains):
+            self.fine = None
+            return
+        periods = [key[1] for key in self.lists if key[1] is not None]
+        first = min(periods) if periods else math.inf
+        limit = (self.T(t - FINE_LAG_CYCLES * core_ns) >> 4) + 1
+        if self.fine is None:
+            self.fine = min(limit + 1, first)
+        elif self.fine < first and self.fine <= limit and t - self.fine_moved >= 2 * core_ns - 1e-9:
+            if t - self.fine_empty.get(self.fine, -math.inf) >= 3 * core_ns - 1e-9 or self.fine < first - 1:
+                self.fine += 1
+                self.fine_moved = t
+        room = self.queue_count(t - AHEAD_LAG_CYCLES * core_ns) <= AHEAD_LIMIT
+        readable = False
+        for bank in range(NUM_BANKS):
+            # one read request a cycle, to the first list in the drainer's order that holds a cell and has none
+            # in flight
+            for key in ((bank, None), (bank, self.fine), (bank, self.fine + 1)):
+                cells = self.lists.get(key)
+                if not cells or self.list_busy.get(key, -math.inf) > t + 1e-9:
+                    continue
+                if key[1] == self.fine + 1 and not room:
+                    continue
+                readable = True
+                chains = self.chains[bank]
+                chain = 0 if chains[0] <= t + 1e-9 else 1
+                in_flight = sum(1 for other in chains if other > t + 1e-9)
+                held = sum(1 for take in self.held[bank] if take > t + 1e-9)
+                if chains[chain] <= t + 1e-9 and held + in_flight < HOLD_CELLS:
+                    cycles = LIST_CYCLES[1 if t < self.playout_until[bank] else 0]
+                    t_pop = t + cycles * core_ns
+                    chains[chain] = t_pop
+                    self.list_busy[key] = t_pop
+                    entry = cells.pop(0)
+                    if not cells:
+                        del self.lists[key]
+                        if key[1] is not None:
+                            self.fine_empty[key[1]] = max(self.fine_empty.get(key[1], -math.inf), t_pop)
+                    self.schedule(t_pop, 4, "pop", entry)
+                break
+        busy = any(max(chain) > t + 1e-9 for chain in self.chains)
+        if self.lists:
+            if readable or busy or self.fine < min(periods + [math.inf]) - 1:
+                t_next = t + core_ns
+            else:
+                # nothing to read until the timebase lets F move on
+                t_next = max(t + core_ns, self.timebase.first_time(16 * (self.fine - 1)) + core_ns)
+                t_next = math.ceil(t_next / core_ns - 1e-9) * core_ns
+            self.tick_at = t_next
+            self.schedule(t_next, 5, "tick", t_next)
+        elif busy:
+            self.tick_at = t + core_ns
+            self.schedule(t + core_ns, 5, "tick", t + core_ns)
+
+    def queue_count(self, t):
+        """The near queue's count at t, from the counts after each change."""
+        while len(self.counts) > 1 and self.counts[1][0] <= t + 1e-9:
+            self.counts.pop(0)
+        return self.counts[0][1] if self.counts and self.counts[0][0] <= t + 1e-9 else len(self.queue)
+
+    def pop(self, cell, slot, due, epoch, stored, ready, t):
+        """A drained cell waits in its bank's hold registers for the near queue, and for a cache fill when its
+        connection has no near-queue entry."""
+        if epoch != self.core_epoch:
+            return
+        core_ns = self.timing.core_ns
+        register = min(range(STAGING), key=lambda index: self.staging[index])
+        take = max(t + TAKE_CYCLES * core_ns, self.staging[register])
+        enter = take + ENTER_CYCLES * core_ns
+        if self.refcount.get(cell.conn, 0) == 0:
+            enter = max(enter, self.fill_free + FILL_CYCLES * core_ns)
+            self.fill_free = enter
+        self.staging[register] = enter
+        bank = slot % NUM_BANKS
+        self.held[bank] = [other for other in self.held[bank] if other > t] + [take]
+        self.schedule(max(ready, enter), 4, "insert", (cell, slot, due, epoch, stored))
+
+    def insert_drained(self, cell, slot, due, epoch, stored, t):
+        if epoch != self.core_epoch:
+            return
+        self.wake_drainer(t)
+        self.ready(cell, slot, due, epoch, stored, t + DECIDE_CYCLES * self.timing.core_ns)
 
     def walked(self, due, t):
         """Whether the store may go to the coarse wheel: the walk of a coarse bin starts 208 to 240 ns before the
@@ -546,10 +697,12 @@ class Slice:
 
     # near queue
 
-    def ready(self, cell, slot, due, epoch, stored=0.0):
+    def ready(self, cell, slot, due, epoch, stored=0.0, ready_at=0.0):
         if epoch != self.core_epoch:
             return
         item = {"cell": cell, "slot": slot, "due": due, "wait": False, "order": 0, "epoch": epoch, "stored": stored}
+        if ready_at:
+            item["ready_at"] = ready_at
         if len(self.queue) < NQ_ENTRIES:
             self.insert(item)
         else:
@@ -563,10 +716,14 @@ class Slice:
             self.settle_writeback(conn, self.attribution.now)
         self.refcount[conn] = self.refcount.get(conn, 0) + 1
         self.queue.append(item)
+        if self.draining:
+            self.counts.append((self.attribution.now, len(self.queue)))
         self.clear_waits(conn)
 
     def remove(self, item):
         self.queue.remove(item)
+        if self.draining:
+            self.counts.append((self.attribution.now, len(self.queue)))
         conn = item["cell"].conn
         self.refcount[conn] -= 1
         if self.refcount[conn] == 0:
@@ -741,6 +898,8 @@ class Slice:
             self.charge(key, "late_release")
         self.credit(cell, 2)
         self.releases.append(Release(cell, due, t, late, rescue))
+        bank = self.table[cell.conn].slot(cell.seq) % NUM_BANKS
+        self.playout_until[bank] = t + 2 * self.timing.slot_ns
 
     # configuration over the ring
 
@@ -763,6 +922,13 @@ class Slice:
         sync = self.timing.pick(self.timing.reset_sync_ns, self.rng)
         if "core" in domains:
             self.core_epoch += 1
+            self.lists = {}
+            self.list_busy = {}
+            self.chains = [[0.0, 0.0] for _ in range(NUM_BANKS)]
+            self.held = [[] for _ in range(NUM_BANKS)]
+            self.staging = [-math.inf] * STAGING
+            self.counts = [(t, 0)]
+            self.fine = None
             self.lose_read_path(t)
             for slot, (state, owner) in list(self.slots.items()):
                 if owner is not None and state in (RESERVED, HELD, DONE):
@@ -844,6 +1010,12 @@ class Slice:
                 self.write(*payload, t)
             elif kind == "ready":
                 self.ready(*payload)
+            elif kind == "tick":
+                self.tick(payload, t)
+            elif kind == "pop":
+                self.pop(*payload, t)
+            elif kind == "insert":
+                self.insert_drained(*payload, t)
             elif kind == "refill":
                 self.refill(payload)
             elif kind == "table":

@@ -390,6 +390,11 @@ VARIANTS = [("low", 0, 0), ("high", 0, 0), ("mixed", 1, 0), ("mixed", 2, 0), ("m
 VARIANTS += [(mode, 0, rank) for rank in (*range(1, 7), -1, -2, -3) for mode in ("low", "high")]
 VARIANTS = [(*variant, share) for share in (0.0, 1.0) for variant in VARIANTS]
 
+# Variants that drain the fine bins as the banks do, beside those that take only the drain lead. They add the
+# cycles by which one bank's drainer falls behind when the cells of one or two bins crowd its lists, and leave the
+# other variants as they were.
+DRAINING = [(mode, seed, 0, share) for share in (0.0, 1.0) for mode, seed in (("high", 0), ("mixed", 1), ("mixed", 2))]
+
 # The first cell of each connection accepted after a global enable is written heads the gap of the cells dropped
 # before it, and its release waits for the skips of that gap. Which cell that is follows the time at which the
 # enable takes effect, so runs that write the enable also take the slow variant at these shares of its range.
@@ -488,9 +493,10 @@ def walk_lateness(run):
     return lateness
 
 
-def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_late=None):
+def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_late=None, drain=False):
     rng = random.Random(seed * 7919 + len(run.name))
-    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank, walk_early_share=walk_early)
+    timing = Timing(core_ns=CORE_PS / 1000.0, mode=mode, seed=seed, rank=rank, walk_early_share=walk_early,
+                    drain=drain)
     slice_model = Slice(run.timebase, timing, enable=True)
     slice_model.walk_late = walk_late if walk_late is not None else walk_lateness(run)
     slice_model.meets_release = run.meets_release
@@ -673,6 +679,7 @@ def variant_totals(run, models, t_ns, terms):
 def evaluate(run):
     walk_late = walk_lateness(run)
     models = [simulate(run, *variant, walk_late=walk_late) for variant in VARIANTS]
+    models += [simulate(run, *variant, walk_late=walk_late, drain=True) for variant in DRAINING]
     if run.enables:
         models += [simulate(run, "high", 0, 0, early, share, walk_late) for share in ENABLE_SHARES for early in (0.0, 1.0)]
     releases = expected_releases(run, models)
@@ -1045,6 +1052,7 @@ def run_burst():
     run = Run("burst", 2, timebase_start=0x3FFC00)
     conns = list(range(32))
     entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
+    entries += windows(range(32, 96), 8, base=256, offset=500, expected=5)
     run.startup(entries)
     pin_links(run, 44)
 
@@ -1082,7 +1090,29 @@ def run_burst():
     # younger pick would be released first.
     stepped_entries(run, conns, 112.0)
     release_meets_query(run, conns[31])
+    one_bank_bins(run, list(range(32, 96)), 5)
     return finish(run)
+
+
+def one_bank_bins(run, conns, bank):
+    """Two fine bins of one bank, 32 cells due in each, two to a nanosecond.
+
+    The connections' windows start on a multiple of eight and each sends its number in the bank, so every cell
+    lies in one bank. The cells are stored one every 5 ns, from 400 to 85 ns before the first bin's period. That
+    bin is the 15th fine bin of its coarse bin, so the walk of the coarse bin has been enabled before the first
+    store and no cell is walked. At that rate a store to a list that holds cells always finds a free fixup, and
+    both lists keep store order."""
+    t_start = quiet_after(run, 100.0) + 300.0
+    coarse_ns = 16 * model.FINE_BIN_NS
+    first = run.T(t_start) + 400
+    first += (224 - first % coarse_ns) % coarse_ns
+    for index, conn in enumerate(conns):
+        if run.next_seq[conn] % model.NUM_BANKS != bank:
+            raise ValueError(f"{run.name}: conn {conn} is not in bank {bank}")
+        due = first + model.FINE_BIN_NS * (index // 32) + (index % 32) // 2
+        send_ending(run, index % model.LINKS, run.time_of(first) - 400.0 + 5.0 * index, conn,
+                    due - run.entries[conn].offset, slip=40)
+    run.notes.append(f"two fine bins of bank {bank}, 32 cells due in each")
 
 
 def release_meets_query(run, conn):

@@ -303,16 +303,44 @@ def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
     # bin 100 begins at 1,600 ns on the timebase, and its last cell is due 15 ns later; a store from 1,400 ns comes
     # after the walk of coarse bin 6 (1,536 ns) has begun and goes straight to a fine bin
     due = 1600 + 15
-    for mode, lead, latency in (("high", 48, 8.0), ("low", 16, 1.0)):
-        slice_model = Slice(Timebase(1400), Timing(mode=mode))
+    # a draining variant adds the drainer's read, hold and staging cycles to the fastest lead
+    for mode, drain, lead, latency, cycles in (("high", False, 48, 8.0, 0), ("high", True, 48, 8.0, 4),
+                                               ("low", False, 16, 1.0, 0)):
+        slice_model = Slice(Timebase(1400), Timing(mode=mode, drain=drain))
         slice_model.configure(5, Entry(1, 0, 4, 0, 200))
         slice_model.add_cell(cell(1, 5, 0, due - 200, 10.0))
         t_ready = (1600 - lead) - 1400 + latency
         slice_model.run(t_ready - 0.1)
         assert not slice_model.queue
-        slice_model.run(t_ready + 0.1)
+        slice_model.run(t_ready + cycles * slice_model.timing.core_ns + 0.1)
         assert len(slice_model.queue) == 1
     assert due - (1600 - 48) == 63
+
+
+def test_one_bank_drains_a_list_every_five_cycles_and_two_lists_at_once():
+    # 16 cells in each of bins 100 and 101 of bank 0, stored long before, are popped in store order, at most two
+    # every five cycles, and at most one every five from each list
+    slice_model = Slice(Timebase(1300), Timing(mode="high", drain=True))
+    for conn in range(32):
+        slice_model.configure(conn, Entry(1, 8 * conn, 3, 0, 200))
+        due = 1600 + 16 * (conn // 16) + conn % 16
+        slice_model.add_cell(cell(conn + 1, conn, 0, due - 200, 10.0 + 2.5 * conn, link=conn % 4))
+    popped = {}
+    original = slice_model.pop
+
+    def pop(held_cell, *rest):
+        popped[held_cell.conn] = rest[-1]
+        original(held_cell, *rest)
+
+    slice_model.pop = pop
+    slice_model.run(2000.0)
+    assert len(slice_model.releases) == 32
+    cycle = slice_model.timing.core_ns
+    for conns in (range(16), range(16, 32)):
+        times = [popped[conn] for conn in conns]
+        assert all(later - earlier >= 5 * cycle - 1e-6 for earlier, later in zip(times, times[1:]))
+    times = sorted(popped.values())
+    assert all(later - earlier >= 5 * cycle - 1e-6 for earlier, later in zip(times, times[2:]))
 
 
 def test_a_walked_cell_enters_the_near_queue_at_most_79_ns_before_it_is_due():
