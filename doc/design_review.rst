@@ -462,9 +462,11 @@ open until the runs that it names pass at eight banks.
      - high
      - The top sends the next pointer value straight into bank registers, and the bank registers its busy and
        block conditions for that value, so the loop stays two cycles on current conditions.
-     - ``test=burst`` (two-bin burst and timebase-step sections) with no late release; the Murphi pipeline
-       model with the registered conditions
-     - open
+     - ``test=burst``: its two-bin section (64 cells of bank 5 due in two fine bins) and its timebase-step
+       sections, every release within the reference model's window, which follows one bank's drain rate and the
+       bin F+1 rule (bench record *Two fine bins of one bank*); the Murphi wheel model with the registered
+       conditions (``make model``, ``ers_wheel``)
+     - covered
    * - E4
      - Release 1.1's tree measured 365.0 ps at SS on a longest route of 428 um, about 0.62 ps/um beyond 100 ps
        of gates and leaves, against the 0.41 ps/um of the first plan. The derivative's longest route from the

@@ -316,3 +316,96 @@ the rule changes no outcome there, including the one release of ``test=reset_lin
 tests of ``model/test_model.py`` cover the rule and fail on the forwarding model. The section depends on the
 pinned phases of ``test=burst``. A change of the RTL that moves the release or the classification by a slot
 leaves seq 43 dropped because seq 14 is still held, or restarts the connection and fails the run.
+
+Two fine bins of one bank
+-------------------------
+
+``test=burst`` has a section with 64 cells in bank 5, 32 due in each of two fine bins, two to a nanosecond (fine
+periods 262334 and 262335, the 15th and 16th of their coarse bin). Each cell is the only one of its connection
+(conns 32 to 95, new 8-slot windows whose expected number is 5). The cells are stored one every 5 ns from 400 to
+85 ns before the first bin's period, so that no cell is walked and every append finds a free fixup. At one store
+every 2.5 ns the lists lost store order, since stores that found both fixups taken were pushed at the head, and
+the order of the releases within a bin changed from run to run of the generator's stimulus.
+
+A probe of bank 5's drain pops, F and ``room_ahead`` (bound into the testbench, not committed) gave, in ns after
+the epoch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - time
+     - event
+   * - 5,050.9
+     - F moves to the bin before the first, which the drainer reads as bin F+1, a cell every five cycles
+   * - 5,066.9
+     - F moves to the first bin, and both bins are read, a cell from each every five cycles
+   * - 5,076 on
+     - a cell from each bin every six cycles, one cell every three cycles in all
+   * - 5,096.2 to 5,111.6
+     - ``room_ahead`` falls with 16 cells in the near queue, and the second bin is not read
+   * - 5,174.3
+     - the first bin's last pop, F moves three cycles later and the second bin drains alone
+
+Every cell is of a connection with no near-queue entry and needs a cache fill, and the cache makes one fill
+every three cycles, which sets the rate from 5,076 ns, before the bank plays out. From 5,100 ns the bank's
+playout reads take its odd cycles as well. The RTL released the 64 cells between 5,100.9 and 5,212.9 ns, the
+first bin's cells first and then both bins' alternately.
+
+The model's variants took a bin from 16 to 48 ns before its period with a queue latency of 1 to 8 ns, whatever
+the number of cells in a bank's lists. Against their windows 26 of the 64 releases came late, by up to 37.7 ns,
+all from the second half of each bin. The model now has six draining variants beside the others (``high`` and
+two ``mixed`` seeds, each with both walk leads), in which a store to a fine bin or a due-now list waits for the
+bank's drainer:
+
+- F moves by one at most every other cycle, on the timebase of three cycles before, and three cycles after
+  the last pop of its bin;
+- each bank reads the due-now list, bin F and bin F+1 in that order, one request a cycle, two lists in
+  flight, a list every five cycles or six while the bank has released a cell within two slots;
+- bin F+1 is read while the near queue held at most 15 cells two cycles before (``room_ahead`` of the RTL);
+- a bank holds three cells with its reads in flight counted, two staging registers take them two cycles after
+  the pop, a cell enters the queue four cycles after its take and at one cache fill every three cycles, and is
+  decided six cycles after its entry at the earliest.
+
+With them every release of the section lies within its window, which ends 2.3 to 10.3 ns after the RTL's word for
+the last cells of each bin and up to 30.3 ns after it for the second bin's first cells, which the model holds
+behind the first bin's cells in the near queue, as the age matrix ranks them, while the RTL had already taken
+them. ``python3 -m pytest -q model`` passes 30 tests, one of them the drainer's rates.
+
+The draining variants were first made by changing the ``high`` and ``mixed`` variants themselves. Their cells
+then entered the near queue later, fewer connections kept their cached expected number over a core reset, and
+test=reset_core failed check 55 (``missing`` 171 against 131 to 162, before 119 to 283). As added variants they
+can only widen a window or a range. Against ``39e95e5`` the cases of the other runs changed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - run
+     - windows wider by 0.1 ns or more
+     - checks changed
+   * - late
+     - 151, up to 4.3 ns
+     - ``late_release`` 126 to 221 becomes 126 to 233
+   * - reset_all
+     - 4, up to 9.3 ns
+     - ``missing`` 140 to 551 becomes 140 to 554, ``released + missing over the cells`` 568 to 950 becomes 568
+       to 953
+   * - reconfig, reset_core, reset_link
+     - 2, 1 and 2, up to 1.3 ns
+     -
+   * - duplicates, errors, macro, overrun, span, workload
+     - 0
+     -
+
+In test=burst the windows of the first burst's 32 cells due together narrowed by 1.3 ns, since its ``mixed``
+variants draw their latencies from one random sequence for every cell of the run, and 64 more cells move it.
+Generation takes 1 min 55 s instead of 1 min 35 s. ``signoff run signoff/ers_slice.toml --only design,bench -j 3``
+passes 11 of 12 runs. test=late fails with the same 16 errors as before on the RTL of ``39e95e5`` (run record
+*Planted faults and testbench runs with pinned phases*, section *Eight banks*). The twelve runs with these cases
+on the RTL of the coarse busy register change (branch ``rtl2`` at ``cda021a``, built outside the sign-off
+command) give the same result, test=burst passing.
+
+Not modelled: the fixups, so a bank whose stores outrun them gets lists out of store order and windows that do
+not follow; the port cycles of stores and walks; the cache's hits on clean entries, which the draining variants
+count as fills.
