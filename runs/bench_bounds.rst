@@ -323,9 +323,9 @@ Two fine bins of one bank
 ``test=burst`` has a section with 64 cells in bank 5, 32 due in each of two fine bins, two to a nanosecond (fine
 periods 262334 and 262335, the 15th and 16th of their coarse bin). Each cell is the only one of its connection
 (conns 32 to 95, new 8-slot windows whose expected number is 5). The cells are stored one every 5 ns from 400 to
-85 ns before the first bin's period, so that no cell is walked and every append finds a free fixup. At one store
-every 2.5 ns the lists lost store order, since stores that found both fixups taken were pushed at the head, and
-the order of the releases within a bin changed from run to run of the generator's stimulus.
+85 ns before the first bin's period, so that no cell is walked and every append finds a free fixup. With one
+store every 2.5 ns (220 to 62 ns before) the RTL released the first bin's cells out of store order (conn 42 first,
+conns 32 to 34 after 15 others), since stores that found both fixups taken were pushed at the head of the list.
 
 A probe of bank 5's drain pops, F and ``room_ahead`` (bound into the testbench, not committed) gave, in ns after
 the epoch:
