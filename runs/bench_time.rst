@@ -526,3 +526,61 @@ will when it passes. The runs after the epoch are unchanged, and the traffic, wa
 epoch (about 135 us) now take most of the time. The table commands after the epoch, which wait for each packet's
 return, and the checkpoints' 29 counter reads are what is left to shorten, and both need new cases. Gate-level
 runs, coverage and mutants were not repeated.
+
+Window test and two-bin sections
+--------------------------------
+
+test=burst gains two sections at its end (run record *Testbench bounds*, sections *Window test and release
+update* and *Two fine bins of one bank*). The second needs 64 more connections, whose configuration moves the
+run's epoch from 21.7 to 63.9 us, and the run ends at 71 us instead of 27. The other runs' stimulus is unchanged.
+``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on the RTL of ``39e95e5``, with the cases of
+``39e95e5`` (load average about 6) and of ``f872c72`` (about 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``39e95e5``, s
+     - ``f872c72``, s
+   * - workload
+     - 1.4
+     - 1.3
+   * - burst
+     - 1.7
+     - 3.6
+   * - duplicates
+     - 2.1
+     - 1.9
+   * - late
+     - 2.6
+     - 2.3
+   * - macro
+     - 2.2
+     - 2.1
+   * - overrun
+     - 4.7
+     - 4.8
+   * - span
+     - 1.6
+     - 1.5
+   * - reconfig
+     - 2.7
+     - 2.6
+   * - reset_link
+     - 2.4
+     - 2.5
+   * - reset_core
+     - 1.6
+     - 1.6
+   * - reset_all
+     - 1.4
+     - 1.3
+   * - errors
+     - 3.3
+     - 3.3
+   * - all
+     - 27.7
+     - 29.0
+
+The times are the runs' own walltimes from their logs. The command reported 44 s and 43 s for its bench step,
+which includes the build. test=burst costs 1.9 s more, most of it the configuration at the 4-ns core clock.
