@@ -325,16 +325,18 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - assembly buffer free
 
 One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
-slot states as of cycle 5 and the expected number with the cache update of cycle 5 forwarded. The own-slot test
-takes the release step's update of cycle 5. The window-empty test takes the classifier's own reservation of
-cycle 5 but not the release step's update of cycle 5, because each bank answers it from a register loaded at the
-end of cycle 5 from an array that holds the release step's updates up to cycle 3. A window whose last cell is
-released in cycle 5 therefore still counts as holding a cell. A cell beyond or behind that window is dropped as
-beyond or late rather than restarting the connection, and a ring write that changes base, size or offset is
-refused. The connection's next cell, or a repeated write, finds the window empty. The time tests (early, and delta > 0 for a restart) are made in cycle 5 from
-the lead of cycle 4, for the timebase as it stood in cycle 4 and for one and two nanoseconds later. The decision
-takes the result that matches the timebase of cycle 6. A timebase that has moved by more than 2 ns, or
-backwards, matches none of them, and the cell is retried. Every outcome leaves the classifier from registers.
+slot states as of cycle 5 and the expected number with the cache update of cycle 5 forwarded. The time tests
+(early, and delta > 0 for a restart) are made in cycle 5 from the lead of cycle 4, for the timebase as it stood in
+cycle 4 and for one and two nanoseconds later. The decision takes the result that matches the timebase of cycle
+6. A timebase that has moved by more than 2 ns, or backwards, matches none of them, and the cell is retried.
+Every outcome leaves the classifier from registers.
+
+The own-slot test takes the release step's update of cycle 5. The window-empty test takes the classifier's own
+reservation of cycle 5 but not the release step's update of cycle 5, because each bank answers it from a register
+loaded at the end of cycle 5 from an array that holds the release step's updates up to cycle 3. A window whose
+last cell is released in cycle 5 therefore still counts as holding a cell. A cell beyond or behind that window is
+dropped as beyond or late rather than restarting the connection, and a ring write that changes base, size or
+offset is refused. The connection's next cell, or a repeated write, finds the window empty.
 
 Table accesses
 --------------
