@@ -327,9 +327,9 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
 One operation enters every slot, so the classifier makes one decision per slot. The decision in cycle 6 uses the
 slot states as of cycle 5 and the expected number with the cache update of cycle 5 forwarded. The time tests
 (early, and delta > 0 for a restart) are made in cycle 5 from the lead of cycle 4, for the timebase as it stood in
-cycle 4 and for one and two nanoseconds later. The decision takes the result that matches the timebase of cycle
-6. A timebase that has moved by more than 2 ns, or backwards, matches none of them, and the cell is retried.
-Every outcome leaves the classifier from registers.
+cycle 4 and for one and two nanoseconds later. The decision takes the result that matches the timebase of
+cycle 6. A timebase that has moved by more than 2 ns, or backwards, matches none of them, and the cell is
+retried. Every outcome leaves the classifier from registers.
 
 The own-slot test takes the release step's update of cycle 5. The window-empty test takes the classifier's own
 reservation of cycle 5 but not the release step's update of cycle 5, because each bank answers it from a register
