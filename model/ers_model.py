@@ -610,7 +610,7 @@ class Slice:
         if self.fine is None:
             self.fine = min(limit + 1, first)
         elif self.fine < first and self.fine <= limit and t - self.fine_moved >= 2 * core_ns - 1e-9:
-            if t - self.fine_empty.get(self.fine, -math.inf) >= 3 * core_ns - 1e-9 or self.fine < first - 1:
+            if t - self.fine_empty.get(self.fine, -math.inf) >= 3 * core_ns - 1e-9:
                 self.fine += 1
                 self.fine_moved = t
         room = self.queue_count(t - AHEAD_LAG_CYCLES * core_ns) <= AHEAD_LIMIT
@@ -622,9 +622,9 @@ class Slice:
                 cells = self.lists.get(key)
                 if not cells or self.list_busy.get(key, -math.inf) > t + 1e-9:
                     continue
+                readable = True
                 if key[1] == self.fine + 1 and not room:
                     continue
-                readable = True
                 chains = self.chains[bank]
                 chain = 0 if chains[0] <= t + 1e-9 else 1
                 in_flight = sum(1 for other in chains if other > t + 1e-9)
@@ -643,11 +643,10 @@ class Slice:
                 break
         busy = any(max(chain) > t + 1e-9 for chain in self.chains)
         if self.lists:
-            if readable or busy or self.fine < min(periods + [math.inf]) - 1:
-                t_next = t + core_ns
-            else:
+            t_next = t + core_ns
+            if not readable and not busy:
                 # nothing to read until the timebase lets F move on
-                t_next = max(t + core_ns, self.timebase.first_time(16 * (self.fine - 1)) + core_ns)
+                t_next = max(t_next, self.timebase.first_time(16 * (self.fine - 1)) + FINE_LAG_CYCLES * core_ns)
                 t_next = math.ceil(t_next / core_ns - 1e-9) * core_ns
             self.tick_at = t_next
             self.schedule(t_next, 5, "tick", t_next)

@@ -388,11 +388,11 @@ can only widen a window or a range. Against ``39e95e5`` the cases of the other r
      - 151, up to 4.3 ns
      - ``late_release`` 126 to 221 becomes 126 to 233
    * - reset_all
-     - 4, up to 9.3 ns
-     - ``missing`` 140 to 551 becomes 140 to 554, ``released + missing over the cells`` 568 to 950 becomes 568
-       to 953
+     - 4, up to 12.0 ns
+     - ``missing`` 140 to 551 becomes 140 to 565, ``released + missing over the cells`` 568 to 950 becomes 568
+       to 964
    * - reconfig, reset_core, reset_link
-     - 2, 1 and 2, up to 1.3 ns
+     - 1, 2 and 2, up to 1.3 ns
      -
    * - duplicates, errors, macro, overrun, span, workload
      - 0
@@ -403,8 +403,14 @@ variants draw their latencies from one random sequence for every cell of the run
 Generation takes 1 min 55 s instead of 1 min 35 s. ``signoff run signoff/ers_slice.toml --only design,bench -j 3``
 passes 11 of 12 runs. test=late fails with the same 16 errors as before on the RTL of ``39e95e5`` (run record
 *Planted faults and testbench runs with pinned phases*, section *Eight banks*). The twelve runs with these cases
-on the RTL of the coarse busy register change (branch ``rtl2`` at ``cda021a``, built outside the sign-off
-command) give the same result, test=burst passing.
+on the RTL of ``cda021a``, which adds the landing store to the coarse busy register, built outside the sign-off
+command, give the same result, test=burst passing.
+
+``signoff run signoff/ers_slice.toml --only faults -j 3`` (384 s) catches 8 of the 9 planted faults, as before.
+T3 (``rescue_wake_query_cycle``) fails test=burst on one cell, ``conn 1 seq 6 released at 2594297 ps, after the
+latest allowed 2593964 ps``, and the same binary gives the same line with the cases of ``39e95e5``. The fault
+``pick_passes_waiting_entry`` fails it on a younger cell released first. T4 (``walk_write_holds_port``) is still
+not caught by test=overrun, as recorded under *Planted faults and testbench runs with pinned phases*.
 
 Not modelled: the fixups, so a bank whose stores outrun them gets lists out of store order and windows that do
 not follow; the port cycles of stores and walks; the cache's hits on clean entries, which the draining variants
