@@ -464,7 +464,8 @@ open until the runs that it names pass at eight banks.
        block conditions for that value, so the loop stays two cycles on current conditions.
      - ``test=burst``: its two-bin section (64 cells of bank 5 due in two fine bins) and its timebase-step
        sections, every release within the reference model's window, which follows one bank's drain rate and the
-       bin F+1 rule (bench record *Two fine bins of one bank*); the Murphi wheel model with the registered
+       bin F+1 rule (run record *Testbench bounds of the rescue, the refill, the CRC count, the window size code
+       and the release windows*, section *Two fine bins of one bank*); the Murphi wheel model with the registered
        conditions (``make model``, ``ers_wheel``)
      - covered
    * - E4
@@ -528,9 +529,10 @@ open until the runs that it names pass at eight banks.
        at release 1.1. The specification promised both. It now states the order as built: a window whose last
        cell is released in classifier cycle 5 still counts as holding a cell, and the connection's next cell
        finds it empty. The reference model is to follow it.
-     - ``test=burst``, whose last section releases the only cell of conn 31's window in the cycle of the query
+     - ``test=burst``, a section of which releases the only cell of conn 31's window in the cycle of the query
        for seq 43, beyond the window: seq 43 is dropped as beyond and seq 44 restarts the connection. The run
-       fails with cases from a model that forwards the release (bench record *Window test and release update*)
+       fails with cases from a model that forwards the release (the run record named under E3, section *Window
+       test and release update*)
      - covered
    * - E9
      - ``read_busy`` keeps the bank's descriptor request off the playout read's port cycle. If it comes from the

@@ -530,18 +530,18 @@ runs, coverage and mutants were not repeated.
 Window test and two-bin sections
 --------------------------------
 
-test=burst gains two sections at its end (run record *Testbench bounds*, sections *Window test and release
-update* and *Two fine bins of one bank*). The second needs 64 more connections, whose configuration moves the
+test=burst gains two sections at its end (run record *Testbench bounds of the rescue, the refill, the CRC count, the window size code and the release windows*, sections *Window test and release update* and *Two
+fine bins of one bank*). The second needs 64 more connections, whose configuration moves the
 run's epoch from 21.7 to 63.9 us, and the run ends at 71 us instead of 27. The other runs' stimulus is unchanged.
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` on the RTL of ``39e95e5``, with the cases of
-``39e95e5`` (load average about 6) and of ``f872c72`` (about 4):
+``39e95e5`` (load average about 6) and of ``6dcff4d`` (5 to 7):
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - ``39e95e5``, s
-     - ``f872c72``, s
+     - ``6dcff4d``, s
    * - workload
      - 1.4
      - 1.3
@@ -550,13 +550,13 @@ run's epoch from 21.7 to 63.9 us, and the run ends at 71 us instead of 27. The o
      - 3.6
    * - duplicates
      - 2.1
-     - 1.9
+     - 2.0
    * - late
      - 2.6
      - 2.3
    * - macro
      - 2.2
-     - 2.1
+     - 2.2
    * - overrun
      - 4.7
      - 4.8
@@ -565,22 +565,23 @@ run's epoch from 21.7 to 63.9 us, and the run ends at 71 us instead of 27. The o
      - 1.5
    * - reconfig
      - 2.7
-     - 2.6
+     - 2.7
    * - reset_link
      - 2.4
-     - 2.5
+     - 2.4
    * - reset_core
      - 1.6
      - 1.6
    * - reset_all
      - 1.4
-     - 1.3
+     - 1.6
    * - errors
      - 3.3
-     - 3.3
+     - 3.5
    * - all
      - 27.7
-     - 29.0
+     - 29.7
 
-The times are the runs' own walltimes from their logs. The command reported 44 s and 43 s for its bench step,
-which includes the build. test=burst costs 1.9 s more, most of it the configuration at the 4-ns core clock.
+The times are the runs' own walltimes from their logs. The command reported 44 s and 49 s for its bench step,
+which includes the build. test=burst costs 1.9 s more: 42 us more of configuration at the 4-ns core clock and
+1.8 us more of traffic at the run's clock.
