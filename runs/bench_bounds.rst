@@ -267,7 +267,7 @@ ring write check, and for nothing else.
 
 The model's classification time is a range of 3 to 23 ns after the last beat, far wider than a slot, so the case
 writer names the cells whose query was timed into the release's cycle, and the model classifies such a cell in
-the slot of the release that empties its window. ``test=burst`` ends with one such section. Conn 31 (8-slot
+the slot of the release that empties its window. ``test=burst`` has one such section. Conn 31 (8-slot
 window) sends seq 14, then seq 43, 29 numbers past the next expected one and due 100 ns later, whose last beat
 ends 8 ns before the timebase shows the due time of seq 14, then seq 44. A probe bound into the testbench (not
 committed) showed, at the run's pinned phases:
@@ -311,8 +311,8 @@ With cases from the forwarding model the run fails on seven errors, the first of
     BENCH ERROR 25885601 ps: conn 31 seq 43 skipped: seq 44 released before it
 
 Logs: ``/var/cache/ers-logs/bench8c_e8_new_model_burst.log`` and ``bench8c_e8_old_model_burst.log``, with the
-bench binary of ``39e95e5``. ``python3 model/gen_cases.py`` writes the other eleven runs' cases unchanged, so
-the rule changes no outcome there, including the one release of ``test=reset_link`` that meets a query. Two
+bench binary of ``39e95e5``. With the rule alone (``5bba9ea``) ``python3 model/gen_cases.py`` writes the other
+eleven runs' cases unchanged, so the rule changes no outcome there, including the one release of ``test=reset_link`` that meets a query. Two
 tests of ``model/test_model.py`` cover the rule and fail on the forwarding model. The section depends on the
 pinned phases of ``test=burst``. A change of the RTL that moves the release or the classification by a slot
 leaves seq 43 dropped because seq 14 is still held, or restarts the connection and fails the run.
