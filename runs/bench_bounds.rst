@@ -268,8 +268,8 @@ ring write check, and for nothing else.
 The model's classification time is a range of 3 to 23 ns after the last beat, far wider than a slot, so the case
 writer names the cells whose query was timed into the release's cycle, and the model classifies such a cell in
 the slot of the release that empties its window. ``test=burst`` has one such section. Conn 31 (8-slot
-window) sends seq 14, then seq 43, 29 numbers past the next expected one and due 100 ns later, whose last beat
-ends 8 ns before the timebase shows the due time of seq 14, then seq 44. A probe bound into the testbench (not
+window) sends seq 13, then seq 43, 29 numbers past the next expected one and due 100 ns later, whose last beat
+ends 8 ns before the timebase shows the due time of seq 13, then seq 44. A probe bound into the testbench (not
 committed) showed, at the run's pinned phases:
 
 .. code-block:: text
