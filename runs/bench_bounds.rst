@@ -315,7 +315,7 @@ bench binary of ``39e95e5``. With the rule alone (``5bba9ea``) ``python3 model/g
 eleven runs' cases unchanged, so the rule changes no outcome there, including the one release of ``test=reset_link`` that meets a query. Two
 tests of ``model/test_model.py`` cover the rule and fail on the forwarding model. The section depends on the
 pinned phases of ``test=burst``. A change of the RTL that moves the release or the classification by a slot
-leaves seq 43 dropped because seq 14 is still held, or restarts the connection and fails the run.
+leaves seq 43 dropped because seq 13 is still held, or restarts the connection and fails the run.
 
 Two fine bins of one bank
 -------------------------
