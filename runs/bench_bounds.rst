@@ -406,7 +406,8 @@ passes 11 of 12 runs. test=late fails with the same 16 errors as before on the R
 on the RTL of ``cda021a``, which adds the landing store to the coarse busy register, built outside the sign-off
 command, give the same result, test=burst passing.
 
-``signoff run signoff/ers_slice.toml --only faults -j 3`` (384 s) catches 8 of the 9 planted faults, as before.
+``signoff run signoff/ers_slice.toml --only faults -j 3`` with these cases (392 s) catches 8 of the 9 planted
+faults, as before.
 T3 (``rescue_wake_query_cycle``) fails test=burst on one cell, ``conn 1 seq 6 released at 2594297 ps, after the
 latest allowed 2593964 ps``, and the same binary gives the same line with the cases of ``39e95e5``. The fault
 ``pick_passes_waiting_entry`` fails it on a younger cell released first. T4 (``walk_write_holds_port``) is still
