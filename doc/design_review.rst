@@ -462,9 +462,12 @@ open until the runs that it names pass at eight banks.
      - high
      - The top sends the next pointer value straight into bank registers, and the bank registers its busy and
        block conditions for that value, so the loop stays two cycles on current conditions.
-     - ``test=burst`` (two-bin burst and timebase-step sections) with no late release; the Murphi pipeline
-       model with the registered conditions
-     - open
+     - ``test=burst``: its two-bin section (64 cells of bank 5 due in two fine bins) and its timebase-step
+       sections, every release within the reference model's window, which follows one bank's drain rate and the
+       bin F+1 rule (run record *Testbench bounds of the rescue, the refill, the CRC count, the window size code
+       and the release windows*, section *Two fine bins of one bank*); the Murphi wheel model with the registered
+       conditions (``make model``, ``ers_wheel``)
+     - covered
    * - E4
      - Release 1.1's tree measured 365.0 ps at SS on a longest route of 428 um, about 0.62 ps/um beyond 100 ps
        of gates and leaves, against the 0.41 ps/um of the first plan. The derivative's longest route from the
@@ -526,9 +529,11 @@ open until the runs that it names pass at eight banks.
        at release 1.1. The specification promised both. It now states the order as built: a window whose last
        cell is released in classifier cycle 5 still counts as holding a cell, and the connection's next cell
        finds it empty. The reference model is to follow it.
-     - a bench case with the window's last cell released in the query's cycle, against the reference model (not
-       yet written; the twelve runs reach the case once, in ``test=reset_link``, without a changed outcome)
-     - open
+     - ``test=burst``, a section of which releases the only cell of conn 31's window in the cycle of the query
+       for seq 43, beyond the window: seq 43 is dropped as beyond and seq 44 restarts the connection. The run
+       fails with cases from a model that forwards the release (the run record named under E3, section *Window
+       test and release update*)
+     - covered
    * - E9
      - ``read_busy`` keeps the bank's descriptor request off the playout read's port cycle. If it comes from the
        P+4 decision, the slice's worst path (14.9 ps of setup slack at release 1.1) gains 105 to 197 um of spine

@@ -111,6 +111,34 @@ def test_beyond_window_restarts_only_an_empty_window():
     assert result["missing"] == 29
 
 
+def test_the_window_test_misses_a_release_of_its_own_slot():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    entry = slice_model.table[5]
+    slice_model.slots[3] = (model.HELD, None)
+    slice_model.attribution.now = 100.0
+    slice_model.free_slot(3)
+    slot_ns = slice_model.timing.slot_ns
+    assert not slice_model.window_empty(entry, 100.0)
+    assert not slice_model.window_empty(entry, 100.0 + slot_ns / 2)
+    assert slice_model.window_empty(entry, 100.0 + slot_ns)
+    assert slice_model.window_empty(entry)
+
+
+def test_a_query_in_the_slot_of_the_last_release_drops_and_the_next_cell_restarts():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 0, 1000, 10.0))
+    slice_model.add_cell(cell(2, 5, 29, 1100, 300.0))
+    slice_model.add_cell(cell(3, 5, 30, 1200, 500.0))
+    slice_model.meets_release = {2}
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [0, 30]
+    assert slice_model.fates[("cell", 2)] == "drop_beyond"
+    result = counts(slice_model)
+    assert result["drop_beyond"] == 1
+    assert result["restart"] == 1
+    assert result["missing"] == 29
+
+
 def test_long_loss_restarts_only_while_ahead_of_the_timebase():
     slice_model = slice_with(Entry(1, 0, 3, 100, 300))
     slice_model.add_cell(cell(1, 5, 100 + 40000, 1100, 50.0))
@@ -275,16 +303,44 @@ def test_a_cell_enters_the_near_queue_at_most_63_ns_before_it_is_due():
     # bin 100 begins at 1,600 ns on the timebase, and its last cell is due 15 ns later; a store from 1,400 ns comes
     # after the walk of coarse bin 6 (1,536 ns) has begun and goes straight to a fine bin
     due = 1600 + 15
-    for mode, lead, latency in (("high", 48, 8.0), ("low", 16, 1.0)):
-        slice_model = Slice(Timebase(1400), Timing(mode=mode))
+    # a draining variant adds the drainer's read, hold and staging cycles to the fastest lead
+    for mode, drain, lead, latency, cycles in (("high", False, 48, 8.0, 0), ("high", True, 48, 8.0, 4),
+                                               ("low", False, 16, 1.0, 0)):
+        slice_model = Slice(Timebase(1400), Timing(mode=mode, drain=drain))
         slice_model.configure(5, Entry(1, 0, 4, 0, 200))
         slice_model.add_cell(cell(1, 5, 0, due - 200, 10.0))
         t_ready = (1600 - lead) - 1400 + latency
         slice_model.run(t_ready - 0.1)
         assert not slice_model.queue
-        slice_model.run(t_ready + 0.1)
+        slice_model.run(t_ready + cycles * slice_model.timing.core_ns + 0.1)
         assert len(slice_model.queue) == 1
     assert due - (1600 - 48) == 63
+
+
+def test_one_bank_drains_a_list_every_five_cycles_and_two_lists_at_once():
+    # 16 cells in each of bins 100 and 101 of bank 0, stored long before, are popped in store order, at most two
+    # every five cycles, and at most one every five from each list
+    slice_model = Slice(Timebase(1300), Timing(mode="high", drain=True))
+    for conn in range(32):
+        slice_model.configure(conn, Entry(1, 8 * conn, 3, 0, 200))
+        due = 1600 + 16 * (conn // 16) + conn % 16
+        slice_model.add_cell(cell(conn + 1, conn, 0, due - 200, 10.0 + 2.5 * conn, link=conn % 4))
+    popped = {}
+    original = slice_model.pop
+
+    def pop(held_cell, *rest):
+        popped[held_cell.conn] = rest[-1]
+        original(held_cell, *rest)
+
+    slice_model.pop = pop
+    slice_model.run(2000.0)
+    assert len(slice_model.releases) == 32
+    cycle = slice_model.timing.core_ns
+    for conns in (range(16), range(16, 32)):
+        times = [popped[conn] for conn in conns]
+        assert all(later - earlier >= 5 * cycle - 1e-6 for earlier, later in zip(times, times[1:]))
+    times = sorted(popped.values())
+    assert all(later - earlier >= 5 * cycle - 1e-6 for earlier, later in zip(times, times[2:]))
 
 
 def test_a_walked_cell_enters_the_near_queue_at_most_79_ns_before_it_is_due():
