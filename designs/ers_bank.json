@@ -2,8 +2,10 @@
   "top": "ers_bank",
   "files": [
     "rtl/ers_pkg.sv",
+    "rtl/lib/ers_clock_gate.sv",
     "rtl/lib/ers_sram_256x128.sv",
     "rtl/lib/ers_sram_256x64.sv",
+    "rtl/ers_insert_rule.sv",
     "rtl/ers_rob_bank.sv",
     "rtl/ers_slot_states.sv",
     "rtl/ers_wheel_bank.sv",
@@ -25,8 +27,6 @@
   "bench": {
     "top": "ers_slice_tb",
     "files": [
-      "rtl/ers_pkg.sv",
-      "rtl/lib/ers_clock_gate.sv",
       "rtl/lib/ers_sync_bit.sv",
       "rtl/lib/ers_sync_reset.sv",
       "rtl/ers_age_matrix.sv",
@@ -44,7 +44,6 @@
       "rtl/ers_drain_hold.sv",
       "rtl/ers_event_sync.sv",
       "rtl/ers_handshake.sv",
-      "rtl/ers_insert_rule.sv",
       "rtl/ers_link_framer.sv",
       "rtl/ers_link_reset.sv",
       "rtl/ers_link_rx.sv",

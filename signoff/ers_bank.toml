@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after placement; scan_en selects their scan input"
+
+# test_mode reaches every level with the scan ports; the bank has no reset or clock of its own to bypass with it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank takes the top's synchronized reset and core_clk alone, so test mode changes nothing inside it; the port keeps the scan interface of the three levels alike"
