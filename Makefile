@@ -211,16 +211,13 @@ image-%: $(B)/%/final.odb
 	  FLOW_OUT=doc/images/$*_routed.png IMAGE_WIDTH=$(if $(filter $(TOP),$*),900,400) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl > $(B)/$*/image.log 2>&1 || (tail -20 $(B)/$*/image.log; exit 1)
 
-# trial of the core clock at SS over every level: the top at its clock tree stage with estimated wires, the
-# blocks as routed and extracted
+# trial of the core clock at SS over every level: the top at its clock tree stage with its wires estimated as
+# that stage does, the blocks as routed and extracted
 TRIAL_DIR := $(B)/$(TOP)/clock_trial
 clock-trial: $(B)/$(TOP)/cts.odb $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/final.spef)
 	@mkdir -p $(TRIAL_DIR)
-	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(B)/$(TOP)/cts.def CHECK_SPEF=$(TRIAL_DIR)/$(TOP).spef \
-	  CHECK_LEFS="$(foreach macro,$($(TOP)_MACROS),$(MACRO_LEF_DIR)/$(macro).lef) \
-	    $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/abstract/$(block).lef)" \
-	  $(OPENROAD) -no_init -exit scripts/sta/estimate.tcl > $(TRIAL_DIR)/estimate.log 2>&1 \
-	  || (tail -20 $(TRIAL_DIR)/estimate.log; exit 1)
+	@$(call stage_env,$(TOP)) FLOW_IN=$(B)/$(TOP)/cts.odb FLOW_OUT=$(TRIAL_DIR)/$(TOP).spef \
+	  $(pnr_cmd) flow/clock_trial_estimate.tcl > $(TRIAL_DIR)/estimate.log 2>&1 || (tail -20 $(TRIAL_DIR)/estimate.log; exit 1)
 	@PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_CORNER=SS TRIAL_TOP=$(TOP) TRIAL_SDC=$(call sdc_of,$(TOP)) \
 	  TRIAL_NETLISTS="$(B)/$(TOP)/cts.v $(foreach block,$(HARD_BLOCKS),$(B)/$(block)/final.v)" \
 	  TRIAL_SPEFS=". $(TRIAL_DIR)/$(TOP).spef $(foreach link,0 1 2 3,u_link$(link) $(B)/ers_link_rx/final.spef) \

@@ -2,8 +2,8 @@
 Gaggenau-ERS timing constraints
 ===============================
 
-The constraints time the link receiver ``ers_link_rx`` and the slice ``ers_slice`` in the two modes of the
-specification, ``func`` and ``shift``. Times are in picoseconds and capacitances in femtofarads, the units of
+The constraints time the link receiver ``ers_link_rx``, the bank ``ers_bank`` and the slice ``ers_slice`` in
+the two modes of the specification, ``func`` and ``shift``. Times are in picoseconds and capacitances in femtofarads, the units of
 the ASAP7 Liberty files.
 
 Each level has one file per mode, which sets the periods and the case analysis of that mode and then reads the
@@ -22,6 +22,12 @@ written once, by query on leaf cells, in a file that both common files read.
      - partition, shift mode: every clock at 4.0 ns, ``scan_en`` and ``test_mode`` held at 1, resets held off
    * - ``constraints/ers_link_rx.sdc``
      - partition clocks, variation, drivers, loads, port budgets and scan ports
+   * - ``constraints/ers_bank_func.sdc``, ``constraints/ers_bank_shift.sdc``
+     - bank, the same two modes; ``ers_bank_flow.sdc`` leaves ``scan_en`` and ``test_mode`` free for the layout
+   * - ``constraints/ers_bank.sdc``
+     - bank clock, variation with the SRAM derate, drivers, loads and the budgets of its spine ports
+   * - ``constraints/ers_bank_ports.sdc``
+     - the bank's scan chain count and the lists of its inputs that pass logic before their register
    * - ``constraints/ers_slice_func.sdc``, ``constraints/ers_slice_shift.sdc``
      - the same two modes for the slice
    * - ``constraints/ers_slice.sdc``
@@ -274,6 +280,73 @@ the earlier share of 400 ps. Every partition output leaves a flip-flop, and 166.
 the output buffer and 20 ps of uncertainty. The framing and CRC events keep 400 ps. ``beat_ready`` leaves 246.67 ps for the FIFO's load decision and its clock gate
 enable. The lane side takes the receive window of the slice unchanged.
 
+Bank interfaces
+---------------
+
+Every pin of the bank faces the spine, where the top's registers, the write bus and the read merge lie. Every
+bank output leaves a flip-flop, and most inputs go straight into one, so most of each cycle belongs to the top,
+which carries the signal along the spine to the far bank. The inputs that pass logic before their register are
+listed in ``ers_bank_ports.sdc`` by the depth of that logic in the synthesized bank, and keep more of the cycle in
+the bank. The budgets are the project's own and are chosen here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 8 26
+
+   * - ports
+     - clock
+     - delay max / min
+     - load
+     - driving cell
+   * - ``core_clk``
+     -
+     -
+     -
+     - ``BUFx8_ASAP7_75t_L``
+   * - inputs into a register: ``store_payload``, ``store_fields``, ``store_kind``, the pointers, the queries'
+       rows and windows, ``su_*``, ``read_row``, ``hold_take``, ``walk_next``
+     - ``core_clk``
+     - in 400 / 0
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - inputs through a few gates: ``rst``, ``store_valid``, ``query_valid``, ``read_valid``
+     - ``core_clk``
+     - in 250 / 0
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - inputs through ten or so gates: ``store_row``, ``store_period``, ``abandon_valid``, ``reserve_valid``,
+       ``reserve_row``, ``read_busy``, ``rescue_req``, ``rescue_row``, ``room_ahead``
+     - ``core_clk``
+     - in 200 / 0
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - every output
+     - ``core_clk``
+     - out 400 / 0
+     - 3
+     -
+   * - ``scan_en``, ``test_mode``
+     - held by case analysis
+     -
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 30% of its period / 0
+     - 3
+     - ``BUFx4_ASAP7_75t_L``
+
+An input that goes straight into a register gives the top 400 ps, enough for its launching register, the
+repeaters and about 350 um of spine from the crossbar or the scheduler to the far bank column, and leaves the
+bank 246.67 ps for its port buffer, up to 120 um of wire to the register and 20 ps of uncertainty. The reset
+fans out to every register of the bank, and the three enables decode into the memories' enables and the slot
+update, so they keep 250 ps on the top's side. The wheel's store insert, the reservation decode and the drain and
+rescue arbitration pass ten to thirteen gates in the bank (the synthesized bank's longest input paths), so the
+top sends them from registers within about 100 um of the bank and keeps 200 ps. Every output leaves a flip-flop,
+and 266.67 ps cover its clock-to-output, the wire to the pin and the uncertainty. The top's 400 ps carry the
+read data through the merge to the group register at the east end, the longest of these paths. The top's
+timing of the same paths reads the bank's views, and flat timing across the levels confirms the split.
+
 Scan ports
 ----------
 
@@ -287,9 +360,12 @@ Chain ``k`` of a level is timed against that chain's clock and edge, as the flow
      - chains
    * - partition
      - 0 on rising ``rx_clk``, 1 on falling ``rx_clk``, 2 on ``core_clk``
+   * - bank
+     - 0 and 1 on ``core_clk``
    * - slice
      - 0 to 7 on ``core_clk``, 8 on ``ring_clk``, 9 + 3p on rising ``rx_clkp``, 10 + 3p on falling
-       ``rx_clkp`` and 11 + 3p on ``core_clk``, for links p = 0 to 3
+       ``rx_clkp`` and 11 + 3p on ``core_clk``, for links p = 0 to 3, and 21 + 2b and 22 + 2b on ``core_clk``
+       through bank b
 
 The test logic outside the south edge gets 30% of the chain clock's period on either side, and the chain keeps
 the remaining 70% between its port and its first or last flip-flop. The scan ports are timed in ``func`` too,

@@ -1526,128 +1526,137 @@ receiver's 3,089 cells against 2,500 are mostly its FIFO of 16 entries of 70 bit
 Floorplan
 =========
 
+The slice is built in three levels. The four link receivers (``ers_link_rx``) and the eight banks
+(``ers_bank``) are hardened blocks that the top places, and the top (``ers_slice``) holds the rest of the logic
+flat with the four connection-table macros. Data flows along the long side, from the die-to-die interface on the
+west edge to the framer on the east edge, and a spine at mid-height carries the write bus past every bank and the
+merged read data to the output register.
+
 Outline
 -------
 
-The outline is 1.6 times as wide (east to west) as it is tall, so that data flows along the long side from the
-die-to-die interface on the west edge to the framer on the east edge. It was derived at RTL freeze from the placed
-design, sized for 62% utilization counting cells, taps and macros, and is fixed in the floorplan settings
-(``core_outline``).
+The outline is 1.6 times as wide as it is tall and is sized for 62% utilization counted flat, as every standard
+cell and memory of all three levels over the top's core, so that hardening a unit does not change it. A block
+counts by the area of its timing view, which is its own cells and memories. The top's synthesized cells get 30%
+for scan, port buffers, the clock tree and repair, and the taps (0.108 um every 25 um of row) come off the
+target. The figures below are those of the flow's floorplan stage on the eight-bank RTL. The outline is fixed at
+the derivative's RTL freeze from the placed design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 20 30
 
    * - item
      - area (um2)
      - note
-   * - 16 x ``fakeram_256x128``, 16.72 x 84.0 um
-     - 22,472
-     - payload
-   * - 8 x ``fakeram_256x64``, 16.72 x 42.0 um
-     - 5,618
-     - descriptors and connection table
-   * - 4 x ``ers_link_rx``, 38.88 x 47.52 um
-     - 7,390
-     -
-   * - standard cells, placed
-     - 19,393
-     - after port buffers and placement repair
-   * - taps
-     - 545
-     - 0.108 um wide, one every 25 um of row
-   * - sum
-     - 55,418
-     -
-   * - core at 62%
-     - 89,383
-     - 55,418 / 0.62
-   * - height, sqrt(89,383 / 1.6)
-     - 236.4 um
-     - 235.44 um, 109 row pairs
+   * - 8 x ``ers_bank``, each 6,320.2 of memories and 2,398.3 of cells
+     - 69,748
+     - four ``fakeram_256x128`` and one ``fakeram_256x64`` a bank
+   * - 4 x ``ers_link_rx``
+     - 3,268
+     - cells alone
+   * - 4 x ``fakeram_256x64``, 16.72 x 42.0 um
+     - 2,809
+     - connection table
+   * - top, synthesized cells, 1.30 times
+     - 18,262
+     - 14,048 as synthesized
+   * - core at 62% less the taps' 0.43%
+     - 152,813
+     - 94,087 / 0.6157
+   * - height, sqrt(152,813 / 1.6)
+     - 309.0 um
+     - 311.04 um, 144 row pairs
    * - width, 1.6 x height
-     - 376.7 um
-     - 378.00 um, 175 row pairs
+     - 497.7 um
+     - 498.96 um, 231 row pairs
 
-The core is 378.00 x 235.44 um (88,996 um2, 1.605:1), so the placed design fills 62.3% of it, and the die, with
-2.16 um on each side, is 382.32 x 239.76 um. The macros and receivers take 40% of the core. Both sides are whole
-2.16-um row pairs. The clock tree, hold repair and repair on the routes add cells after placement, which the
-utilization figure does not count.
+The core is 498.96 x 311.04 um and the die, with 2.16 um on each side, 503.28 x 315.36 um.
 
 Regions
 -------
 
-From west to east the core holds four regions. The four link receivers sit 5 um inside the west edge, each
-centred in its quarter of the height with link 0 to the north, and each credit pin lies just below its link. The
-strip in front of them holds the top's port buffers, placed by script in a column at equal distance from pin to
-buffer to receiver pin, so the top adds the same delay to every lane. The four connection-table macros follow 15
-um east of the receivers in the middle of the height, as one back-to-back pair with two 42-um macros in each
-column. The control region between the table and the bank field holds the classifier, the connection cache, the
-scheduler and the ring nodes, and the assembly buffers and the crossbar lie along the west end of the bank field.
-The bank field lies against the east edge, and the output register runs along the east edge in the order of the
-``out_data`` pins. Cells are placed at a target density of 0.65.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-Bank field
-----------
+   * - region
+     - contents
+   * - west
+     - the four receivers 5 um inside the west edge, each centred in its quarter of the height with link 0 to
+       the north, the top's port buffers in front of them, the assembly buffers and the crossbar east of them
+   * - table
+     - the four table macros as one back-to-back pair in the middle of the height, 8 um west of the bank field,
+       with the cache and the classifier around them
+   * - bank rows
+     - banks 0 to 3 south of the spine and 4 to 7 north of it, column c holding banks c and c + 4, counted from
+       the west; the south row as drawn, with its pin edge to the north, the north row mirrored (MX), each row
+       flush with its core edge
+   * - spine
+     - 69.12 um between the rows, from the bank field's west end to its east end: the write bus, the
+       scheduler and the read merge
+   * - clock channel
+     - 10.75 um between the second and third bank columns, which carries ``core_clk``, ``core_rst_n``,
+       ``timebase`` and the ring from the north edge to the spine
+   * - east
+     - 25 um along the east edge, with the group and output registers in the order of the ``out_data`` pins
 
-The bank field holds the 20 bank macros in two groups of four columns. Columns are counted from the west and
-rows from the south. Slice s of bank b stands in column 4 x (s mod 2) + b and in payload row s / 2, so each macro
-row of a group keeps one slice across the four banks, and the slices follow the bit order from the south-west.
-The descriptor row lies between the two payload rows, beside the scheduler, whose wheel walks read and rewrite
-the descriptors. The east group keeps the same rows and leaves the strip between them to logic. The field stands
-flush with the south edge of the core, so that no row under it is too short for taps. Macros stacked in a column
-stand 0.96 um apart, and so do the two rows of the connection table, since the router could not reach the end pins
-of abutted macros without spacing faults.
+The bank field is 375.17 um wide and starts 25 um from the east edge. The merge order of the read data, west to
+east, is banks 0, 4, 1, 5, 2, 6, 3 and 7, as the top's RTL gives it. The placer is left to place the top's units
+in these regions. Placement regions (groups) for the scheduler, the slot-state copy and the cache were tried on
+the first floorplan and made the slack worse by 2 to 4 ns, since the global placer keeps every other cell out of a
+region and the units' gates are unnamed in the flat netlist (run record *First placements of the eight-bank top*).
+
+Bank
+----
+
+A bank's five memories are turned so that their pin edge, the long edge that carries every pin on M4, runs east
+to west and faces the bank's pin edge (orientation E), and they are stacked from the far edge: payload slices 3,
+2, 1 and 0, then the descriptor macro, which the wheel reads and writes most, below the logic strip. Stacked
+memories stand 0.96 um apart. The logic strip lies between the stack and the pin edge, and the rows beside the
+descriptor macro belong to it. ``core_clk`` is the pin at the middle of the pin edge, on M5, and every other pin
+lies on the same edge on M3 and M5 in turn, the read and write pins of each payload bit side by side. The north
+row is mirrored by the top, so every bank's pin edge and memories face the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - columns
-     - row 0 (south, 84 um)
-     - middle (42 um)
-     - row 1 (north, 84 um)
-   * - c0 to c3 (bank b in column b)
-     - slice 0
-     - descriptor of bank b
-     - slice 2
-   * - c4 to c7 (bank b in column 4 + b)
-     - slice 1
-     - logic
-     - slice 3
-
-The read data of slices 0 and 1 runs east from the south row to ``out_data[255:0]`` on the south half of the east
-edge, and that of slices 2 and 3 from the north row to ``out_data[511:256]``. The columns form four back-to-back
-pairs. The west column of a pair has its pins on its west edge (R0), the east column is mirrored (MY) so its pins
-face east, and every pin edge faces logic: a 15-um channel between pairs, a 15-um channel along the east edge, and
-the control region for column c0. A channel holds the address registers and capture flip-flops of the macros
-that face it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 40
 
    * - item
      - size (um)
      - derivation
-   * - eight macro columns
-     - 133.8
-     - 8 x 16.72
-   * - three channels between pairs
-     - 45.0
-     - 3 x 15
-   * - channel along the east edge
-     - 15.0
-     -
-   * - bank field, width
-     - 193.8
-     -
-   * - bank field, height
-     - 211.9
-     - 2 x 84 + 42 and two gaps of 0.96 um, of the 235.44-um core
-   * - receivers, table and control region
-     - 184.2
-     - 378.00 - 193.8
+   * - memory stack, east to west
+     - 84.00
+     - the payload macro's long edge
+   * - core, east to west
+     - 86.78
+     - the stack and 1.2 um on each side, on the 0.768-um rail lattice; 1,287 pins need 40 um at 1.5 tracks of
+       M3 and M5
+   * - memory stack, north to south
+     - 88.40
+     - 5 x 16.72 + 5 x 0.96
+   * - logic strip
+     - 27.01
+     - 1,834 um2 of synthesized cells, 1.25 times, at 75% of the rows, less the rows beside the descriptor
+   * - core, north to south
+     - 116.64
+     - stack and strip in whole row pairs
+   * - die
+     - 91.10 x 120.96
+     - 2.16 um on each side
+
+The rows beside the stack are too short for taps, so no row is kept there (pieces under 14 um are dropped), and
+rows keep 0.48 um from the memories above and below. The strip is packed to 75% of its rows rather than the 62
+to 65% of the first plan, because every micron of bank height is two microns of spine. The memories' abstract
+views put their M4 obstruction over the pins and stop the supply rails 24 nm short of every fourth pin, which a
+via from above cannot reach. The flow reads run-time copies of the views with both standing 0.1 um back from the
+pin edge (``flow/macro_lef.py``); the memories have no layout of their own.
+
+The bank routes its signals on M2 to M6. Over the memories its routes run north on M5, M6 is kept free from one
+side of the die to the other over the four payload macros (apart from a 1-um band along each pin edge where the
+routes turn, and the grid's via pads), and M7 carries only the bank's grid. The bank's timing view obstructs
+exactly that, so the top routes north to south on M7 across a bank and east to west on M6 over its payload
+macros.
 
 Pins
 ----
@@ -1662,87 +1671,82 @@ Pins
      - each link's ``rx_clkp``, ``rx_rst_np``, ``rx_datap`` and ``rx_framep`` facing the receiver's own pins,
        ``cr_return[p]`` just below link p
    * - north, M5
-     - ``core_clk`` and ``core_rst_n`` at the centre, ``timebase`` from 14% to 30% and the ring ports from 32%
-       to 42% of the width
+     - ``timebase``, ``core_clk``, ``core_rst_n`` and the ring ports, evenly above the clock channel, with
+       ``core_clk`` near its middle
    * - east, M4
      - ``out_data[0]`` to ``out_data[511]``, ``out_conn`` and ``out_valid``, evenly from 2% to 98% of the height,
        south to north
    * - south, M5
-     - ``scan_in`` and ``scan_out`` of the receivers' chains 20 to 9 from 2% to 10% of the width, then
-       ``scan_en``, ``test_mode`` and chains 0 to 8 from 30% to 70%
+     - ``scan_en``, ``test_mode`` and the 37 chains' ``scan_in`` and ``scan_out``, from 1% to 16% of the width,
+       under the west region
 
-Signals route on M2 to M7 and clocks on M4 to M7, within the specification's M1 to M7. M8 and M9 carry the top's
-power mesh. The macros' pins are on their west edge on M4, before mirroring.
+Signals route on M2 to M7 and clocks on M4 to M7 at the top, within the specification's M1 to M7. M8 and M9 carry
+the top's power mesh.
 
 Clock tree
 ==========
 
-The core clock enters at the centre of the north edge. Its trunk, on M6 and M7 with double width and spacing,
-reaches the middle of the die, and a balanced tree of LVT clock buffers spreads from there over about 40 leaf
-regions, with the clock gates (``ers_clock_gate``) above the leaf buffers. Repeated M6 and M7 wire costs 0.38 to
-0.41 ps/um with LVT buffers at SS and 0.45 to 0.49 ps/um with RVT buffers. The tree uses LVT buffers. With RVT buffers
-the trunk and distribution would take up to 209 ps of their 210-ps budget, against 176 ps with LVT.
+The core clock enters at the north edge above the clock channel. The trunk runs down the channel to the spine,
+and a tree along the spine feeds the top's leaves and the eight bank clock pins, each at the middle of its bank's
+pin edge. Each bank builds its own tree from its pin, and the top's tree matches its arrival at the bank pins to
+the bank's insertion, which the bank's timing view gives. The top's tree uses the SLVT buffers ``BUFx8``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of 25
+ps. The first two levels below the ``core_clk`` pin are routed on M6 and M7 at double width and spacing. A bank
+uses LVT buffers with clusters of 24 sinks within 25 um. The memories' clock pins are taken off the net before the
+tree is built and joined afterwards to the register leaf whose driver is nearest, at every level.
+
+Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and memory clock pin of all
+three levels at SS. Release 1.1's tree measured 0.62 ps per um of its longest route beyond 100 ps of gates and
+leaves, which gives 410 to 440 ps for the derivative's longest route of 500 to 550 um with LVT buffers. The
+trial tree was built on the first eight-bank floorplan and measured flat at SS (``make clock-trial``, the top's
+wires estimated as the flow's clock tree stage does, each block routed and extracted):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 30 14 18 18 20
 
-   * - stage
-     - budget (ps)
-     - derivation at SS
-   * - trunk
-     - 60
-     - 118 um from the north edge to the middle of the 235.44-um core, 48 ps at 0.41 ps/um
-   * - distribution
-     - 150
-     - 309 um from the middle to a corner (190 + 119), 127 ps at 0.41 ps/um
-   * - gates, leaf buffers, leaf wires
-     - 100
-     - clock gate, one leaf buffer and about 30 um of leaf wire
-   * - margin
-     - 70
-     -
-   * - insertion limit
-     - 380
-     -
+   * - level
+     - sinks
+     - insertion (ps)
+     - least (ps)
+     - skew (ps)
+   * - all
+     - 46,546
+     - 386.6
+     - 332.5
+     - 54.1
+   * - top
+     - 21,990
+     - 386.6
+     - 365.5
+     - 21.2
+   * - banks
+     - 24,016
+     - 382.8
+     - 332.5
+     - 50.3
+   * - receivers
+     - 540
+     - 375.6
+     - 351.2
+     - 24.4
 
-On the four-bank outline the estimate is 49 + 127 + 100 = 276 ps, which leaves 104 ps against the limit. The
-farthest sink lies 309 um from the middle and 309 + 119 = 428 um from the clock pin. Skew must stay within 60 ps
-over every core-clock register and SRAM clock pin, at every level. The SRAMs' inputs
-need about 50 ps of hold at every corner, so the macros' clock arrival is kept close to that of the channel
-registers that drive them, which avoids several hold buffers per pin. The stage budgets are checked on the first
-clock tree, and the flow's clock wire estimate against the extracted result.
-
-Each link receiver's capture flip-flops are clocked from a short branch of its own ``rx_clk``. The receive
-window at the pin is 150 ps on each side of each edge, so after 20 ps of setup uncertainty and 35 ps of allowed
-lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew 107 ps for
-its hold time.
-
-The trees are built by the flow's clock tree stage. The core clock's tree uses the LVT buffers ``BUFx8``,
-``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of
-25 ps. The first two levels below the ``core_clk`` pin form the trunk and are routed on M6 and M7 at double width
-and spacing. The memories' clock pins are taken off the net before the tree is built and joined afterwards to
-the register leaf whose driver is nearest, so that a memory is clocked with the channel registers that drive
-it. In each receiver one ``BUFx16f`` beside the ``rx_clk`` pin drives the 68 capture flip-flops and nothing
-else, and every lane passes one port buffer at the pin in front of its two flip-flops. The top gives
-``rx_clk0`` to ``rx_clk3`` no tree of its own, so that the receiver's branch alone sets the clock that its lanes
-are matched to. The port constraints are read again once the tree stands, so that the port budgets count from
-the mean arrival.
+A bank's own tree takes 120 to 137 ps from its pin. The latest sinks are the assembly buffers behind their clock
+gates in the west region, 250 um west of the channel. The trial is over the insertion limit by 6.6 ps (run record
+*Clock trial over three levels*).
 
 Power grid
 ==========
 
-The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add.
-The top takes 2.5% (15.75 mV) and the partition 0.5% (3.15 mV). The top's mesh of 2.0-um straps on a 6-um pitch
-on M8 and M9 (the widest that M8 allows) joins the macros on M4 and M5 and the receivers on M7 and M8, and is fed
-from power bumps on a 40 um
-grid with VDD and VSS alternating, which gives each rail 30 bumps over the 382.32 x 239.76 um die. The 24
-macros alone draw 84 mW (16 x 4 mW per 256x128 and 8 x 2.5 mW per 256x64 macro), 133 mA, or 4.8 mA per VDD
-bump. The logic's share comes from
-the activity of the testbench's sustained workload and is added in the grid analysis. Each bump's pad, taken as
-16 um across, feeds its rail on every M9 strap of that rail under it. With 1.6-um straps on a 20-um pitch and one
-feed point a bump, the first routed slice dropped 7.95% on VDD and 6.06% on VSS, most of it along the M9 straps
-between the bumps and the M8 crossings.
+The static IR drop limit of 3% of 0.63 V per rail is shared as 2.0% at the top, 1.0% in a bank and 0.5% in a
+receiver, because the drops of the levels add. The top's mesh of 2.0-um straps on a 6-um pitch on M8 and M9
+crosses the banks and joins each bank's M7 straps, and the receivers' likewise, so a bank has no ring of its own.
+The top's grid below M8 (rails, M5, M6 and M7 straps) stops at the blocks. A bank's grid is rails on M1 and M2 in
+its rows and 0.544-um M7 straps, VDD and VSS 5.76 um apart, over the whole bank. Each strap lies over a rail of
+its net in every memory, since the turned memories' M4 rails run north to south under M7 on a 0.768-um lattice,
+and joins it by a via stack whose M5 and M6 metal is kept to the least width. The straps join the rails of the
+rows through stacks from M2 to M7. The macros' stated power (4 mW a payload macro and 2.5 mW a descriptor macro)
+is 18.5 mW a bank, 29 mA on VDD. The top is fed from power bumps on a 40 um grid with VDD and VSS alternating.
 
 Budgets
 =======
@@ -1772,8 +1776,8 @@ Budgets
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
-     - 310 ps of stages plus 70 ps margin, against 380 ps, estimated at 276 ps
+     - 380 ps over all levels at SS; 386.6 ps in the trial tree on the first eight-bank floorplan
    * - IR drop
-     - 2.5% top, 0.5% partition, macros 84 mW
+     - 2.0% top, 1.0% bank, 0.5% receiver; macros 18.5 mW a bank
    * - standard cells
      - as synthesized, given by unit under *Size*

@@ -62,7 +62,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   set kind [expr {[string match fakeram* $master] ? "memory" : "register"}]
   set middle [expr {($early + $late) / 2}]
   puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f" $name $kind $level $early $late $middle]
-  foreach group [list all $level [regsub {\[\d+\]} $level {[*]}]] {
+  foreach group [lsort -unique [list all $level [regsub {\[\d+\]} $level {[*]}]]] {
     dict lappend middles $group $middle
   }
 }

@@ -84,7 +84,9 @@ if {[info exists stack_macros]} {
     }
   }
   set width [expr {max($stack_width + 2 * $stack_margin, $pins / $per_um)}]
-  set width [expr {ceil($width / 0.768 - 1e-6) * 0.768}]
+  # the die a whole number of 0.576 um, the pitch common to M3, M5 and M7, so that a parent placing blocks
+  # side by side on that lattice keeps every block's pins on its own tracks
+  set width [expr {ceil(($width + 2 * $die_margin) / 0.576 - 1e-6) * 0.576 - 2 * $die_margin}]
   set side [expr {($width - $stack_width) / 2}]
   set beside [expr {($width - $first_width - 2 * $side) * ($first_height + $macro_gap)}]
   set rows [expr {$cell_area * $area_growth / ($target_utilization - $tap_share)}]

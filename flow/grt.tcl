@@ -5,7 +5,8 @@ hook grt_setup
 
 set stem [file rootname $::env(FLOW_OUT)]
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_report_file $stem.congestion.rpt -verbose
+set congestion [expr {[info exists allow_congestion] && $allow_congestion ? {-allow_congestion} : {}}]
+global_route {*}$congestion -congestion_report_file $stem.congestion.rpt -verbose
 
 # timing on the global routes, repaired where the routes are kept up to date
 estimate_parasitics -global_routing

@@ -96,18 +96,19 @@ if {[info exists stack_macros]} {
 
   # bank field against the east channel: column c holds bank c in the south row, as drawn with its pins
   # to the north, and bank c + 4 in the north row, mirrored so that its pins face south; the clock
-  # channel runs between two columns; blocks go on the tracks of their vertical pin layers
+  # channel runs between two columns; blocks go on the 0.576-um lattice, where the tracks of their vertical pin
+  # layers (M3, M5 and M7) meet the top's
   if {[dict size $banks]} {
     lassign [size_of [dict get $banks 0]] bank_width bank_height
     set columns [expr {[dict size $banks] / 2}]
     set field_width [expr {$columns * $bank_width + $clock_channel_width}]
-    set field_x0 [snap [expr {$core_x1 - $east_channel - $field_width}] 0.192]
+    set field_x0 [snap [expr {$core_x1 - $east_channel - $field_width}] 0.576]
     proc column_x {column} {
       set x [expr {$::field_x0 + $column * $::bank_width}]
       if {$column > $::clock_channel_after} {
         set x [expr {$x + $::clock_channel_width}]
       }
-      return [snap $x 0.192]
+      return [snap $x 0.576]
     }
     dict for {bank inst} $banks {
       set column [expr {$bank % $columns}]

@@ -26,6 +26,57 @@ proc pin_y {bterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# the row piece that holds x nearest a height
+proc row_at {x y} {
+  set best {}
+  set at_x [expr {round($x * $::dbu)}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$at_x < [$box xMin] || $at_x >= [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] / double($::dbu) - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "place: no row holds x = $x"
+  }
+  return $best
+}
+
+# the first site at or east of x on a row that no fixed cell covers
+proc free_site {row x width} {
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set site [expr {[$box xMin] + int(ceil((round($x * $::dbu) - [$box xMin]) / double($step))) * $step}]
+  set size [expr {round($width * $::dbu)}]
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]
+        && [$other xMax] > [$box xMin] && [$other xMin] < [$box xMin] + 200 * $step} {
+      lappend fixed [list [$other xMin] [$other xMax]]
+    }
+  }
+  while {$site + $size <= [$box xMax]} {
+    set clear 1
+    foreach span $fixed {
+      if {[lindex $span 0] < $site + $size && [lindex $span 1] > $site} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [expr {$site / double($::dbu)}]
+    }
+    incr site $step
+  }
+  error "place: no free site on [$row getName] from x = $x"
+}
+
 proc at {inst x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
@@ -90,7 +141,13 @@ proc fixed_cells {} {
         if {[[$load getInst] isBlock]} {
           set x [expr {([[$load getBBox] xMin] / double($::dbu) + $::die_x0) / 2.0}]
           set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
-          at $inst [expr {$x - $width / 2.0}] [expr {$y - 0.135}]
+          # on a site of the nearest row and held there, so that legalizing the cells that the placer put
+          # into the strip moves them and not the lane's buffer
+          set row [row_at [expr {$x - $width / 2.0}] [expr {$y - 0.135}]]
+          set site [free_site $row [expr {$x - $width / 2.0}] $width]
+          $inst setOrient [$row getOrient]
+          at $inst $site [expr {[lindex [$row getOrigin] 1] / double($::dbu)}]
+          $inst setPlacementStatus FIRM
           lappend cells $inst
         }
       }

@@ -5,7 +5,8 @@ hook route_setup
 
 set stem [file rootname $::env(FLOW_OUT)]
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -verbose
+set congestion [expr {[info exists allow_congestion] && $allow_congestion ? {-allow_congestion} : {}}]
+global_route {*}$congestion -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the landing checks: function at both levels (bench, coverage and mutants, beside the flow), the flow at full
+# the landing checks: function at every level (bench, coverage and mutants, beside the flow), the flow at full
 # size to GDS, router violations and slack of the routed levels, early sign-off on the placed layouts, the
 # floorplan rules and the equivalence of the routed netlists with the RTL; each step is reported and the
 # script fails if any step fails
@@ -36,14 +36,17 @@ wait_run() {
   return "$status"
 }
 
-# function: lock, design, bench, coverage and mutants at both levels, beside the flow, on the seven cores that its eight leave
+# function: lock, design, bench, coverage and mutants at every level, beside the flow, on the seven cores that
+# its eight leave; the bank is tested where it stands, by the slice's testbench
 function_checks="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
-signoff run signoff/ers_link_rx.toml --only "$function_checks" -j "${LINK_FUNCTION_JOBS:-2}" --out "$out/signoff_link_function" \
-  > "$out/link_function.run.log" 2>&1 &
-link_function_pid=$!
-signoff run signoff/ers_slice.toml --only "$function_checks" -j "${SLICE_FUNCTION_JOBS:-5}" --out "$out/signoff_slice_function" \
-  > "$out/slice_function.run.log" 2>&1 &
-slice_function_pid=$!
+declare -A function_jobs=([ers_link_rx]="${LINK_FUNCTION_JOBS:-1}" [ers_bank]="${BANK_FUNCTION_JOBS:-2}"
+                          [ers_slice]="${SLICE_FUNCTION_JOBS:-4}")
+declare -A function_pids
+for level in ers_link_rx ers_bank ers_slice; do
+  signoff run "signoff/$level.toml" --only "$function_checks" -j "${function_jobs[$level]}" \
+    --out "$out/signoff_${level}_function" > "$out/${level}_function.run.log" 2>&1 &
+  function_pids[$level]=$!
+done
 
 # reference model
 step model_tests python3 -m pytest -q model
@@ -51,26 +54,33 @@ step model_tests python3 -m pytest -q model
 # unit testbenches
 step unit_benches scripts/unit_benches.sh
 
-# flow at full size to GDS, then router violations and slack that the open items don't list
-step link_flow make gds-ers_link_rx THREADS="$threads"
-step slice_flow make gds-ers_slice THREADS="$threads"
-step link_gate python3 scripts/flow_gate.py --level ers_link_rx
-step slice_gate python3 scripts/flow_gate.py --level ers_slice
+# flow at full size to GDS, blocks first, then router violations and slack that the open items don't list
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_flow" make "gds-$level" THREADS="$threads"
+done
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_gate" python3 scripts/flow_gate.py --level "$level"
+done
 
 # early sign-off on the placed layouts
-step link_early signoff run signoff/ers_link_rx.toml --early build/flow/ers_link_rx/place.def --out "$out/signoff_link_early"
-step slice_early signoff run signoff/ers_slice.toml --early build/flow/ers_slice/place.def --out "$out/signoff_slice_early"
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_early" signoff run "signoff/$level.toml" --early "build/flow/$level/place.def" \
+    --out "$out/signoff_${level}_early"
+done
 
 # floorplan and scan rules on the placed layouts
-step link_floorplan make check-floorplan-ers_link_rx
-step slice_floorplan make check-floorplan-ers_slice
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_floorplan" make "check-floorplan-$level"
+done
 
 # the routed netlists against the RTL
-step link_equivalence make equivalence-ers_link_rx
-step slice_equivalence make equivalence-ers_slice
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_equivalence" make "equivalence-$level"
+done
 
-step link_function wait_run "$link_function_pid" "$out/link_function.run.log"
-step slice_function wait_run "$slice_function_pid" "$out/slice_function.run.log"
+for level in ers_link_rx ers_bank ers_slice; do
+  step "${level}_function" wait_run "${function_pids[$level]}" "$out/${level}_function.run.log"
+done
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

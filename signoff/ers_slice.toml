@@ -7,12 +7,16 @@ synth = "build/flow/ers_slice/synth/ers_slice.v"
 def = "build/flow/ers_slice/final.def"
 gds = "build/flow/ers_slice/final.gds"
 
+# the memories by the layout's run-time copies of their views, whose M4 obstruction and rails stand back from
+# the pins; the payload memories stand inside the banks alone
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/flow/lef/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/flow/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
@@ -20,6 +24,12 @@ name = "ers_link_rx"
 lef = "build/flow/ers_link_rx/abstract/ers_link_rx.lef"
 gds = "build/flow/ers_link_rx/final.gds"
 lib = { slow = "build/flow/ers_link_rx/abstract/ers_link_rx_SS.lib", typical = "build/flow/ers_link_rx/abstract/ers_link_rx_TT.lib", fast = "build/flow/ers_link_rx/abstract/ers_link_rx_FF.lib" }
+
+[[macro]]
+name = "ers_bank"
+lef = "build/flow/ers_bank/abstract/ers_bank.lef"
+gds = "build/flow/ers_bank/final.gds"
+lib = { slow = "build/flow/ers_bank/abstract/ers_bank_SS.lib", typical = "build/flow/ers_bank/abstract/ers_bank_TT.lib", fast = "build/flow/ers_bank/abstract/ers_bank_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -7,12 +7,9 @@ EQ_CHECKS ?= build/checks
 EQ_WORK ?= build/eq
 EQ_FAULT ?=
 
-ers_link_rx_NETLIST ?= build/flow/ers_link_rx/final.v
-ers_slice_NETLIST ?= build/flow/ers_slice/final.v
-ers_link_rx_STAGES ?= build/flow/ers_link_rx/synth/stages
-ers_slice_STAGES ?= build/flow/ers_slice/synth/stages
-ers_link_rx_EQ_BOXES :=
-ers_slice_EQ_BOXES := ers_link_rx
+$(foreach level,$(LEVELS),$(eval $(level)_NETLIST ?= build/flow/$(level)/final.v))
+$(foreach level,$(LEVELS),$(eval $(level)_STAGES ?= build/flow/$(level)/synth/stages))
+$(foreach level,$(LEVELS),$(eval $(level)_EQ_BOXES := $($(level)_BLOCKS)))
 
 # scan shift is held off, and the scan outputs, which the RTL ties or passes through, are left out
 EQ_HELD := scan_en=0
@@ -26,8 +23,8 @@ eq_command = EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck.s
   $(foreach pair,$(EQ_HELD),--hold $(pair)) $(foreach port,$(EQ_REMOVED),--remove-output $(port)) \
   $(foreach fault,$(4),--fault '$(fault)') -- $(RTL)
 
-.PHONY: equivalence-ers_link_rx equivalence-ers_slice equivalence-selftest
-equivalence-ers_link_rx equivalence-ers_slice: equivalence-%:
+.PHONY: $(addprefix equivalence-,$(LEVELS)) equivalence-selftest
+$(addprefix equivalence-,$(LEVELS)): equivalence-%:
 	@echo "equivalence of $* ($($*_NETLIST))"
 	@$(call eq_command,$*,$(EQ_CHECKS),$(EQ_WORK)/$*$(if $(EQ_FAULT),-fault),$(EQ_FAULT))
 

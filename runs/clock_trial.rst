@@ -1,0 +1,47 @@
+Clock trial over three levels
+=============================
+
+The trial tree was built by the top's clock tree stage on the first eight-bank floorplan (flow commit
+``bf09f12``, spine 69.12 um, clock channel between the second and third bank columns, SLVT buffers at the top),
+with the banks and receivers routed and extracted. ``make clock-trial`` estimates the top's wires as the clock
+tree stage does (``set_wire_rc -clock -layer M5``), reads the top's netlist with every block's routed netlist and
+SPEF flat in OpenSTA at SS in ``func`` mode, and takes each sink's delay from the ``core_clk`` pin midway between
+early and late, as the project's clock check does. Sinks are every core-clock register and memory clock pin of
+the three levels.
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46546      386.6    332.5    54.1
+   g_bank[*].u_bank         24016      382.8    332.5    50.3
+   top                      21990      386.6    365.5    21.2
+   u_link0                    135      375.6    369.0     6.5
+   u_link3                    135      357.7    351.2     6.5
+
+The first reading, with the wires estimated by the platform's mean clock wire, gave 614.4 ps and 172.7 ps; the
+platform's clock estimate is about 2.7 times M5's resistance, so the trial now estimates as the tree stage does.
+Each sink was counted twice at the top and in the receivers in that reading, which the summary no longer does.
+
+The latest sinks are the assembly buffers of link 0 and link 3 behind their clock gates, about 250 um west of
+the clock channel, at 386.6 ps. A bank's own tree takes 120 to 137 ps from its pin (its clock tree stage), and
+the top's tree brings every bank pin to within the top's own arrivals. Skew over all levels is 54.1 ps, within
+the 60-ps limit, and insertion is 6.6 ps over the 380-ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - insertion (ps)
+     - skew (ps)
+   * - platform's clock wire estimate (not the tree stage's)
+     - 614.4
+     - 172.7
+   * - the tree stage's estimate
+     - 386.6
+     - 54.1
+   * - limit
+     - 380
+     - 60
+
+Not done: a floorplan or bank change that brings the trial within 380 ps; the trial is listed as open with its
+figure. The measurement takes about 10 minutes, most of it in reading the eight banks' parasitics.
