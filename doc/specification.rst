@@ -1930,135 +1930,145 @@ receiver's 3,089 cells against 2,500 are mostly its FIFO of 16 entries of 70 bit
 Floorplan
 =========
 
-The slice is built in three levels. The four link receivers and the eight banks are hardened blocks placed by
-the top, and the top holds the rest of the logic flat with the four connection-table macros. The floorplan keeps
-the data flow of the slice along its long side, from the die-to-die interface on the west edge to the framer on
-the east edge, and puts the banks on both sides of a spine that carries the write bus west to east and the merged
-read data to the output register.
+The slice is built in three levels. The four link receivers (``ers_link_rx``) and the eight banks
+(``ers_bank``) are hardened blocks that the top places, and the top (``ers_slice``) holds the rest of the logic
+flat with the four connection-table macros. Data flows along the long side, from the die-to-die interface on the
+west edge to the framer on the east edge, and a spine at mid-height carries the write bus past every bank and the
+merged read data to the output register.
 
 Outline
 -------
 
-The outline is 1.6 times as wide as it is tall and is sized for 62% utilization, counted flat as every standard
-cell and SRAM of all three levels over the top's core area, so that hardening a unit does not change it. The
-estimate below takes the cells per level from the plan and the placed area per cell of release 1.1 (19,393 um2
-for 110,636 synthesized cells, 0.175 um2), with 10% added for the port buffers, scan and clock cells of the three
-levels. The outline is fixed at the RTL freeze from the placed design, when the synthesized counts replace the
-estimates.
+The outline is 1.6 times as wide as it is tall and is sized for 62% utilization counted flat, as every standard
+cell and memory of all three levels over the top's core, so that hardening a unit does not change it. A block
+counts by the area of its timing view, which is its own cells and memories. The top's synthesized cells get 30%
+for scan, port buffers, the clock tree and repair, and the taps (0.108 um every 25 um of row) come off the
+target. The figures below are those of the flow's floorplan stage on the eight-bank RTL. The outline is fixed at
+the derivative's RTL freeze from the placed design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 50 20 30
 
    * - item
      - area (um2)
      - note
-   * - 32 x ``fakeram_256x128``, 16.72 x 84.0 um
-     - 44,944
-     - payload, four a bank
-   * - 12 x ``fakeram_256x64``, 16.72 x 42.0 um
-     - 8,427
-     - one descriptor macro a bank, four for the connection table
-   * - top, 92,000 cells
-     - 17,710
-     - 92,000 x 0.175 x 1.1
-   * - banks, 8 x 11,300 cells
-     - 17,402
-     -
-   * - receivers, 4 x 3,100 cells
-     - 2,387
-     -
-   * - taps
-     - 1,100
-     -
-   * - sum
-     - 91,970
-     -
-   * - core at 62%
-     - 148,340
-     - 91,970 / 0.62
-   * - height, sqrt(148,340 / 1.6)
-     - 304.5 um
-     -
+   * - 8 x ``ers_bank``, each 6,320.2 of memories and 2,398.3 of cells
+     - 69,748
+     - four ``fakeram_256x128`` and one ``fakeram_256x64`` a bank
+   * - 4 x ``ers_link_rx``
+     - 3,268
+     - cells alone
+   * - 4 x ``fakeram_256x64``, 16.72 x 42.0 um
+     - 2,809
+     - connection table
+   * - top, synthesized cells, 1.30 times
+     - 18,262
+     - 14,048 as synthesized
+   * - core at 62% less the taps' 0.43%
+     - 152,813
+     - 94,087 / 0.6157
+   * - height, sqrt(152,813 / 1.6)
+     - 309.0 um
+     - 311.04 um, 144 row pairs
    * - width, 1.6 x height
-     - 487.2 um
-     -
+     - 497.7 um
+     - 498.96 um, 231 row pairs
 
-A core of about 487 x 305 um holds two rows of four banks and a spine between them, with the receivers, the
-assembly buffers, the crossbar and the table macros in a west region about 95 um wide.
+The core is 498.96 x 311.04 um and the die, with 2.16 um on each side, 503.28 x 315.36 um.
 
 Regions
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 80
 
    * - region
      - contents
    * - west
-     - the four receivers 5 um inside the west edge, each centred in its quarter of the height with link 0 to the
-       north, their port-buffer columns in front of them, the assembly buffers and the crossbar east of them
-   * - spine, west end
-     - the write bus register of the crossbar, the classifier and the four table macros as one back-to-back pair
-   * - spine, middle
-     - the scheduler's shared parts: wheel pointers and store insert, near queue and age matrix, connection
-       cache, release step with its copy of the slot states, counters and ring nodes
-   * - spine, east end
-     - the last stages of the read merge, the group register and the output register, along the ``out_data``
-       pins
+     - the four receivers 5 um inside the west edge, each centred in its quarter of the height with link 0 to
+       the north, the top's port buffers in front of them, the assembly buffers and the crossbar east of them
+   * - table
+     - the four table macros as one back-to-back pair in the middle of the height, 8 um west of the bank field,
+       with the cache and the classifier around them
    * - bank rows
      - banks 0 to 3 south of the spine and 4 to 7 north of it, column c holding banks c and c + 4, counted from
-       the west
-   * - channel
-     - a north-south channel between the north row's columns 0 and 1 that carries ``core_clk``, ``timebase`` and
-       the ring ports from the north edge to the spine
+       the west; the south row as drawn, with its pin edge to the north, the north row mirrored (MX), each row
+       flush with its core edge
+   * - spine
+     - 69.12 um between the rows, from the bank field's west end to its east end: the write bus, the
+       scheduler and the read merge
+   * - clock channel
+     - 10.75 um between the second and third bank columns, which carries ``core_clk``, ``core_rst_n``,
+       ``timebase`` and the ring from the north edge to the spine
+   * - east
+     - 25 um along the east edge, with the group and output registers in the order of the ``out_data`` pins
+
+The bank field is 375.17 um wide and starts 25 um from the east edge. The merge order of the read data, west to
+east, is banks 0, 4, 1, 5, 2, 6, 3 and 7, as the top's RTL gives it. The placer is left to place the top's units
+in these regions. Placement regions (groups) for the scheduler, the slot-state copy and the cache were tried on
+the first floorplan and made the slack worse by 2 to 4 ns, since the global placer keeps every other cell out of a
+region and the units' gates are unnamed in the flat netlist (run record *First placements of the eight-bank top*).
 
 Bank
 ----
 
-A bank (``ers_bank``) is about 97 um east to west and 122 um north to south. Its pins lie on the edge that faces
-the spine, with ``core_clk`` at that edge's middle. Its five macros are turned so that their pin edge, the long
-edge that carries every pin on M4, runs east to west and faces the spine, and they are stacked one above the
-other, 0.96 um apart so that the router can reach the pins of each. The bank's logic lies in a strip of about 32
-um between the macros and its pin edge, with the address, enable and write-data registers of each macro and the
-capture flip-flops closest to the macro pins. The descriptor macro stands nearest the strip, since the wheel
-engine reads and writes it most.
-
-The south row is placed as drawn (R0), with its pin edge to the north, and the north row mirrored about the
-x axis (MX), so that both rows' pin edges and macros face the spine.
+A bank's five memories are turned so that their pin edge, the long edge that carries every pin on M4, runs east
+to west and faces the bank's pin edge (orientation E), and they are stacked from the far edge: payload slices 3,
+2, 1 and 0, then the descriptor macro, which the wheel reads and writes most, below the logic strip. Stacked
+memories stand 0.96 um apart. The logic strip lies between the stack and the pin edge, and the rows beside the
+descriptor macro belong to it. ``core_clk`` is the pin at the middle of the pin edge, on M5, and every other pin
+lies on the same edge on M3 and M5 in turn, the read and write pins of each payload bit side by side. The north
+row is mirrored by the top, so every bank's pin edge and memories face the spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 40 20 40
 
    * - item
      - size (um)
      - derivation
-   * - macro stack
-     - 88.4
+   * - memory stack, east to west
+     - 84.00
+     - the payload macro's long edge
+   * - core, east to west
+     - 86.78
+     - the stack and 1.2 um on each side, on the 0.768-um rail lattice; 1,287 pins need 40 um at 1.5 tracks of
+       M3 and M5
+   * - memory stack, north to south
+     - 88.40
      - 5 x 16.72 + 5 x 0.96
    * - logic strip
-     - 32
-     - about 11,300 cells at 0.19 um2 in 97 um of width at 70%
-   * - bank, north to south
-     - 122
-     -
-   * - bank, east to west
-     - 97
-     - the 84-um macro edge and 6.5 um on each side for the power grid and the macro halo
+     - 27.01
+     - 1,834 um2 of synthesized cells, 1.25 times, at 75% of the rows, less the rows beside the descriptor
+   * - core, north to south
+     - 116.64
+     - stack and strip in whole row pairs
+   * - die
+     - 91.10 x 120.96
+     - 2.16 um on each side
 
-The bank routes its signals on M2 to M7. Over its macros it uses M5 and M7, the vertical layers on which the
-lower macros' pins reach the strip, and leaves M6 free, so that the top can route east to west over the bank
-rows. The bank's own grid has no ring, and the top's M8 and M9 mesh joins its M7 straps (section *Power grid*).
+The rows beside the stack are too short for taps, so no row is kept there (pieces under 14 um are dropped), and
+rows keep 0.48 um from the memories above and below. The strip is packed to 75% of its rows rather than the 62
+to 65% of the first plan, because every micron of bank height is two microns of spine. The memories' abstract
+views put their M4 obstruction over the pins and stop the supply rails 24 nm short of every fourth pin, which a
+via from above cannot reach. The flow reads run-time copies of the views with both standing 0.1 um back from the
+pin edge (``flow/macro_lef.py``); the memories have no layout of their own.
+
+The bank routes its signals on M2 to M6. Over the memories its routes run north on M5, M6 is kept free from one
+side of the die to the other over the four payload macros (apart from a 1-um band along each pin edge where the
+routes turn, and the grid's via pads), and M7 carries only the bank's grid. The bank's timing view obstructs
+exactly that, so the top routes north to south on M7 across a bank and east to west on M6 over its payload
+macros.
 
 Spine track count
 -----------------
 
-The spine's height is what the outline leaves between the bank rows, about 305 - 2 x 122 = 61 um. Wires run east
-to west on M2, M4 and M6. At 61 um M4 gives 1,271 tracks and M6 953, of which the power straps take 18%, and the
-cells leave about 30% of M2's 1,694 to routing. With the flow's 25% capacity reduction for global routing, about
-1,920 tracks are usable at every cut of the spine.
+The spine's height is what the outline leaves between the bank rows, 69.12 um at the first eight-bank floorplan.
+Wires run east to west on M2, M4 and M6. At 69.12 um M4 gives 1,440 tracks and M6 1,080, of which the power straps
+take 18%, and the cells leave about 30% of M2's 1,920 to routing. With the flow's 25% capacity reduction for global
+routing, about 2,170 tracks are usable at every cut of the spine.
 
 The count is taken from the bank's ports (section *Bank level*) at the cuts between bank columns, west to east.
 The write bus (payload, descriptor fields, row, list kind and period, 583 wires) comes from the crossbar at the
@@ -2097,41 +2107,80 @@ wires) leave the middle of the spine with six enables for each bank, and each ba
      - 112
      - 224
      - 112
+   * - the top's own wires from the west end to the middle
+     - 350 to 475
+     - 350 to 475
+     - 0
    * - sum
-     - 1,366
-     - 1,480
+     - 1,716 to 1,841
+     - 1,830 to 1,955
      - 1,346
-   * - share of 1,920 usable tracks
-     - 71%
-     - 77%
-     - 70%
+   * - share of 2,170 usable tracks
+     - 79 to 85%
+     - 84 to 90%
+     - 62%
 
-A spine of 52 um, as in the first plan, gives about 1,640 usable tracks, and the middle cut would need 90% of
-them. Eight separate read buses to a multiplexer at the east end would put 3,234 read wires alone at the cut west
+The top's own wires from the west end to the middle are the cache's lookup, fill and write-back, the ring's table
+access, the counter increments and the credits, which cross the cuts west of the scheduler (design review E11). A
+spine of 52 um, as in the first plan, gives about 1,640 usable tracks, which the middle cut would overfill. At the
+first eight-bank floorplan the top's global route still overflows in the spine's middle, where the scheduler's own
+logic meets these wires (run record *First placements of the eight-bank top*), so the count above is short of what
+the router sees. Eight separate read buses to a multiplexer at the east end would put 3,234 read wires alone at the cut west
 of the last column, twice the spine's tracks. The banks leave M6 free over their macros, which gives the top about
 1,300 more east-west tracks over each bank row for its long nets that do not touch the banks, such as the
 receivers' beats to the assembly buffers and the ring. The channel carries 24 timebase bits, 20 ring wires and the
 clock, about 50 wires.
 
 A bank has about 1,290 pins: 583 for the write bus, 539 for the read data, and the rest for the slot states, the
-wheel, the clock, the reset and scan. On its 97-um spine-facing edge the vertical layers give 2,020 tracks on M5
-and 1,515 on M7, so the pins fit on those two layers at every other track.
+wheel, the clock, the reset and scan. On its 86.78-um core edge M3 and M5 give 2,410 and 1,808 tracks, so the pins
+fit on those two layers at 1.5 tracks a pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - west, M4
+     - each link's ``rx_clkp``, ``rx_rst_np``, ``rx_datap`` and ``rx_framep`` facing the receiver's own pins,
+       ``cr_return[p]`` just below link p
+   * - north, M5
+     - ``timebase``, ``core_clk``, ``core_rst_n`` and the ring ports, evenly above the clock channel, with
+       ``core_clk`` near its middle
+   * - east, M4
+     - ``out_data[0]`` to ``out_data[511]``, ``out_conn`` and ``out_valid``, evenly from 2% to 98% of the height,
+       south to north
+   * - south, M5
+     - ``scan_en``, ``test_mode`` and the 37 chains' ``scan_in`` and ``scan_out``, from 1% to 16% of the width,
+       under the west region
+
+Signals route on M2 to M7 and clocks on M4 to M7 at the top, within the specification's M1 to M7. M8 and M9 carry
+the top's power mesh.
 
 Clock tree
 ==========
 
-The core clock enters at the north edge above the channel between the north row's bank columns 0 and 1. Its trunk
-runs down the channel to the spine, and a tree along the spine feeds the top's leaf regions, the receivers' clock
-pins and the eight bank clock pins. Each bank's clock pin lies at the middle of its spine-facing edge, and the
-bank's own tree starts with its clock gates at its root. The top's tree matches its arrival at the bank pins to
-the bank's insertion, so that a bank's registers and the top's registers that talk to them see the same edge
-within the skew limit. Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and SRAM
-clock pin of all three levels at SS.
+The core clock enters at the north edge above the clock channel. The trunk runs down the channel to the spine,
+and a tree along the spine feeds the top's leaves and the eight bank clock pins, each at the middle of its bank's
+pin edge. Each bank builds its own tree from its pin, and the top's tree matches its arrival at the bank pins to
+the bank's insertion, which the bank's timing view gives. The top's tree uses the SLVT buffers ``BUFx8``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of 25
+ps. The first two levels below the ``core_clk`` pin are routed on M6 and M7 at double width and spacing. A bank
+uses LVT buffers with clusters of 24 sinks within 25 um. The memories' clock pins are taken off the net before the
+tree is built and joined afterwards to the register leaf whose driver is nearest, at every level.
+
+Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and memory clock pin of all
+three levels at SS.
 
 Release 1.1's tree measured 365.0 ps at SS on a longest route of 428 um from the clock pin, which is 100 ps of clock
 gates, leaf buffers and leaf wire and about 0.62 ps for each um of route, against the 0.41 that its plan assumed.
-The channel stands between columns 0 and 1, rather than at the middle of the die, because the receivers'
-core-side registers at the west edge and the far bank of the east column then lie at about the same distance.
+The budgets below were derived for a channel between columns 0 and 1, where the receivers' core-side registers
+at the west edge and the far bank of the east column lie at about the same distance from the clock pin. The first
+floorplan put the channel between columns 1 and 2, which leaves the west region's registers farthest, and the
+trial below measured that floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -2164,31 +2213,55 @@ trial exceeds 380 ps or 60 ps, the floorplan or the bank shape changes until it 
 wire model and layers of the tree, the channel's position and the bank's clock pin, and then the depth of the
 bank's macro stack.
 
-The SRAMs' inputs need about 50 ps of hold at every corner. Inside a bank the macros' clock pins are taken off the
-net before the bank's tree is built and joined afterwards to the register leaf nearest to them, as at release 1.1,
-so that a macro is clocked with the registers that drive it.
+The trial tree was built on the first eight-bank floorplan and measured flat at SS (``make clock-trial``, the top's
+wires estimated as the flow's clock tree stage does, each block routed and extracted):
 
-Each link receiver's capture flip-flops are clocked from a short branch of its own ``rx_clk``. The receive
-window at the pin is 150 ps on each side of each edge, so after 20 ps of setup uncertainty and 35 ps of allowed
-lane skew 95 ps remain for the flip-flop's setup time, and after 8 ps of hold uncertainty and the skew 107 ps for
-its hold time. The top gives ``rx_clk0`` to ``rx_clk3`` no tree of its own, so that the receiver's branch alone
-sets the clock that its lanes are matched to.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - level
+     - sinks
+     - insertion (ps)
+     - least (ps)
+     - skew (ps)
+   * - all
+     - 46,546
+     - 386.6
+     - 332.5
+     - 54.1
+   * - top
+     - 21,990
+     - 386.6
+     - 365.5
+     - 21.2
+   * - banks
+     - 24,016
+     - 382.8
+     - 332.5
+     - 50.3
+   * - receivers
+     - 540
+     - 375.6
+     - 351.2
+     - 24.4
+
+A bank's own tree takes 120 to 137 ps from its pin. The latest sinks are the assembly buffers behind their clock
+gates in the west region, 250 um west of the channel. The trial is over the insertion limit by 6.6 ps (run record
+*Clock trial over three levels*).
 
 Power grid
 ==========
 
-The static IR drop limit of 3% of 0.63 V (18.9 mV) per rail is shared between the levels, because their drops add:
-2.0% (12.6 mV) at the top, 1.0% (6.3 mV) in each bank and 0.5% (3.15 mV) in each receiver. A bank's cells see
-the top's drop and their own, 3.0% together, the whole limit. The top's mesh of 2.0-um straps on a 6-um pitch on
-M8 and M9 crosses the bank rows and joins each bank's M7 straps and each receiver's M7 straps from M8. A bank has
-no power ring. It is fed from its own straps on M5 to M7 and the standard-cell rails, and its macros join its grid
-on M4 and M5. The mesh is fed from power bumps on a 40-um grid with VDD and VSS alternating.
-
-The 44 macros draw 158 mW by their stated power (32 x 4 mW and 12 x 2.5 mW), 251 mA at 0.63 V, and a bank's five
-macros 18.5 mW. The logic's share comes from the activity of the testbench's sustained workload, each bank's and
-receiver's from its own instance in that run. At release 1.1 the four-bank top drew 249.4 mW on a 382.32 x 239.76
-um die and dropped 1.60% on its mesh. The derivative's estimated 1.6 to 1.7 times the power on 1.66 times the
-area keeps about the same power density, so the top's drop is expected near 1.6%, within its 2.0%.
+The static IR drop limit of 3% of 0.63 V per rail is shared as 2.0% at the top, 1.0% in a bank and 0.5% in a
+receiver, because the drops of the levels add. The top's mesh of 2.0-um straps on a 6-um pitch on M8 and M9
+crosses the banks and joins each bank's M7 straps, and the receivers' likewise, so a bank has no ring of its own.
+The top's grid below M8 (rails, M5, M6 and M7 straps) stops at the blocks. A bank's grid is rails on M1 and M2 in
+its rows and 0.544-um M7 straps, VDD and VSS 5.76 um apart, over the whole bank. Each strap lies over a rail of
+its net in every memory, since the turned memories' M4 rails run north to south under M7 on a 0.768-um lattice,
+and joins it by a via stack whose M5 and M6 metal is kept to the least width. The straps join the rails of the
+rows through stacks from M2 to M7. The macros' stated power (4 mW a payload macro and 2.5 mW a descriptor macro)
+is 18.5 mW a bank, 29 mA on VDD. The top is fed from power bumps on a 40 um grid with VDD and VSS alternating.
 
 Budgets
 =======
@@ -2218,9 +2291,8 @@ Budgets
    * - receive window after uncertainty and skew
      - 95 ps setup, 107 ps hold
    * - core clock insertion
-     - 380 ps; estimated at 421 ps with SLVT trunk and spine buffers on a 572-um route and at 376 ps with SLVT
-       buffers at all levels and the bank's clock route within 110 um, decided by the trial tree
+     - 380 ps over all levels at SS; 386.6 ps in the trial tree on the first eight-bank floorplan
    * - IR drop
-     - 2.0% top, 1.0% bank, 0.5% receiver, macros 158 mW
+     - 2.0% top, 1.0% bank, 0.5% receiver; macros 18.5 mW a bank
    * - standard cells
      - as synthesized, given by unit under *Size*

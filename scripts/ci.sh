@@ -57,14 +57,15 @@ step model_tests python3 -m pytest -q model
 # unit testbenches
 step unit_benches scripts/unit_benches.sh
 
-# the blocks to GDS, then the top as far as it goes: until the top first routes, its routing is a listed open
-# item (flow:ers_slice:route in signoff/pending) and the checks run on its last stage
+# the blocks to GDS, then the top as far as it goes: until the top first routes, CI takes it through global
+# routing, its detailed routing is a listed open item (flow:ers_slice:route in signoff/pending) and the checks
+# run on its last stage
 for level in ers_link_rx ers_bank; do
   step "${level}_flow" make "gds-$level" THREADS="$threads"
   step "${level}_gate" python3 scripts/flow_gate.py --level "$level"
 done
-step ers_slice_placed make "cts-ers_slice" THREADS="$threads"
-step ers_slice_flow python3 scripts/flow_gate.py --level ers_slice --make "gds-ers_slice THREADS=$threads"
+step ers_slice_flow make "grt-ers_slice" THREADS="$threads"
+step ers_slice_gate python3 scripts/flow_gate.py --level ers_slice
 
 # early sign-off on the placed layouts
 for level in ers_link_rx ers_bank ers_slice; do
@@ -80,8 +81,13 @@ done
 for level in ers_link_rx ers_bank; do
   step "${level}_equivalence" make "equivalence-$level"
 done
-top_netlist=build/flow/ers_slice/final.v
-[ -f "$top_netlist" ] || top_netlist=build/flow/ers_slice/cts.v
+top_netlist=
+for stage in final eco route grt cts place; do
+  if [ -f "build/flow/ers_slice/$stage.v" ]; then
+    top_netlist="build/flow/ers_slice/$stage.v"
+    break
+  fi
+done
 step ers_slice_equivalence make equivalence-ers_slice ers_slice_NETLIST="$top_netlist"
 
 for entry in "${function_pids[@]}"; do
