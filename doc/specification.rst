@@ -1796,9 +1796,46 @@ Size
 
 The slice's size is set by ``NUM_BANKS``. The plan estimated 75,000 cells for the top and 2,500 for each link
 receiver, within a target of about 85,000 standard cells for the slice, and about 55,000 at four banks. The
-eight-bank top at RTL ``a7a7015`` synthesized to 137,927 cells (run record *Placement of the slice at RTL
-a7a7015*), more than one level can be signed off with on this kit, so ``NUM_BANKS`` is 4, its lowest accepted
-value, and the RTL still builds at 8.
+eight-bank top at RTL ``a7a7015`` synthesized flat to 137,927 cells (run record *Placement of the slice at RTL
+a7a7015*), more than one level can be signed off with on this kit, which is why release 1.1 has four banks and the
+eight-bank derivative hardens the bank as a level of its own.
+
+At eight banks the flow's synthesis gives, per level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16 24
+
+   * - level
+     - copies
+     - cells
+     - registers
+     - cells in all
+   * - ``ers_slice``, top
+     - 1
+     - 97,209
+     - 22,440
+     - 97,209
+   * - ``ers_bank``
+     - 8
+     - 13,744
+     - 2,987
+     - 109,952
+   * - ``ers_link_rx``
+     - 4
+     - 3,089
+     - 1,536
+     - 12,356
+   * - slice, flat
+     -
+     -
+     -
+     - 219,517
+
+Against the plan's 92,000, 11,300 and 3,100, the top is 6% over and the bank 22% over. The bank's registered
+outputs and write data, and the top's copy of the slot states, which the plan estimated at 1,500 cells a bank,
+account for most of the difference. The table by unit below is that of release 1.1's four-bank flat top and is
+not yet regenerated for the three levels.
 
 The estimate is corrected to the synthesized count, which the table below gives by unit. The rows come from a
 synthesis that keeps every unit's hierarchy, so that each cell carries its unit's instance path. The flat

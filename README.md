@@ -6,12 +6,21 @@ delay offset, and hands it to the egress framer as one 512-bit word, so that eve
 connection leaves every egress at the same time. It takes four DDR link receivers of 32 data lanes each,
 keeps 1,024 connections in a connection table, buffers cells in a reorder buffer of `NUM_BANKS` banks and
 releases them through a two-level timing wheel with a 32-entry near queue. It is built on ASAP7 for
-1.5 GHz at the SS corner (0.63 V, 100 C), in two levels: the link receiver `ers_link_rx`, hardened once
-and placed four times, and the flat top `ers_slice` with the SRAM macros.
+1.5 GHz at the SS corner (0.63 V, 100 C).
 
-![Routed slice: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
+Main carries the eight-bank derivative in three levels: the link receiver `ers_link_rx`, hardened once and
+placed four times, the reorder-buffer bank `ers_bank` with its five SRAM macros, hardened once and placed eight
+times, and the top `ers_slice` with the four connection-table macros. It is not signed off. The signed-off
+release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed layout is shown
+below and whose figures are in the table under *Release 1.1*.
 
-## Targets
+![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
+
+## Status of the eight-bank derivative
+
+STATUS_PLACEHOLDER
+
+## Release 1.1
 
 The figures are those of release 1.1 (commit `15fccda`), from its release run: `SIGNOFF_RECORD=1 make signoff
 THREADS=8` on a clean checkout with an empty `build/`, which ran the sign-off command at both levels (both modes,
