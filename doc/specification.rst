@@ -1832,9 +1832,9 @@ At eight banks the flow's synthesis gives, per level:
      -
      - 219,517
 
-Against the plan's 92,000, 11,300 and 3,100, the top is 6% over and the bank 22% over. The bank's registered
-outputs and write data, and the top's copy of the slot states, which the plan estimated at 1,500 cells a bank,
-account for most of the difference. The table by unit below is that of release 1.1's four-bank flat top and is
+Against the plan's 92,000, 11,300 and 3,100, the top is 6% over and the bank 22% over. A bank holds 2,987
+registers against 2,467 in a bank's units at release 1.1, and the difference has not yet been broken down by
+unit. The table by unit below is that of release 1.1's four-bank flat top and is
 not yet regenerated for the three levels.
 
 The estimate is corrected to the synthesized count, which the table below gives by unit. The rows come from a
