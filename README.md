@@ -18,7 +18,40 @@ below and whose figures are in the table under *Release 1.1*.
 
 ## Status of the eight-bank derivative
 
-STATUS_PLACEHOLDER
+The derivative is at its first pass: the RTL is at eight banks and passes its testbench, the two blocks are
+routed to GDS with sign-off verdicts, and the top is placed with its clock tree but does not route yet. The RTL is
+not frozen, since the clock trial and the top's routing are still open. The figures below name their run; the
+bank's and the receiver's come from `signoff run` on the layouts that main's flow built at commit `f378bd5`.
+
+| item | eight-bank derivative | run or record |
+| --- | --- | --- |
+| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1) | specification, sections *Bank level* and *Pointers* |
+| testbench, 12 runs on RTL | 12 of 12 pass at eight banks, 29.7 s for the twelve; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench`; [runs/bench_time.rst](runs/bench_time.rst) |
+| planted faults | 8 of 9 caught at eight banks; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E8, E3 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout | [doc/design_review.rst](doc/design_review.rst), section *Eight-bank derivative* |
+| protocol models | the wheel pointer model passes (1,174,963 states) and its three must-fail variants fail | `make model`; [runs/murphi.rst](runs/murphi.rst) |
+| cells per level | top 97,209; bank 13,744 (x 8); receiver 3,089 (x 4); 219,517 flat | flow's synthesis; specification, section *Size* |
+| `ers_link_rx` | SIGNOFF PASS, 26 checks | `signoff run signoff/ers_link_rx.toml --record` |
+| `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
+| `ers_slice` | placed and clock tree built on a 503.28 x 315.36 um die; setup at SS after the tree -285.6 ps; global route overflows (about 520,000 tracks), so the top is not routed and has no sign-off verdict | flow on main; [runs/place_ers_slice_eight_banks.rst](runs/place_ers_slice_eight_banks.rst) |
+| core clock, trial tree over all levels at SS | 386.6 ps insertion and 54.1 ps skew over 46,546 sinks, 6.6 ps over the 380-ps limit | `make clock-trial`; [runs/clock_trial.rst](runs/clock_trial.rst) |
+| CI | the three-level flow: both blocks to GDS, the top through global routing | `make ci` |
+
+Open, in `signoff/pending` or here:
+
+- the top's routing (global route overflow in the spine's middle and at the east edge's output pins), and with it
+  its GDS, its sign-off run in both modes, flat timing, lane skew and the clock check on extracted parasitics;
+- the clock trial's 6.6 ps over the insertion limit, and the top's setup at placement, far from the 5% of the
+  period that the floorplan aims at;
+- the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
+  inside alone;
+- T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
+- the table by unit in the specification's *Size* and the RTL freeze with its outline;
+- the integration notes and the pin order in `doc/` are still those of release 1.1.
+
+The placed top is pictured in [doc/images/ers_slice_placed.png](doc/images/ers_slice_placed.png): the receivers
+and the table pair in the west, the two bank rows around the spine and the clock channel between the second and
+third columns.
 
 ## Release 1.1
 
@@ -50,9 +83,9 @@ section *Release 1.1*). The last column names the check.
 | standard cells | estimate corrected to the synthesized count | 110,636 in the flow's synthesis; breakdown by unit in [doc/size.rst](doc/size.rst) | sign-off command, size | closed (specification, section *Size*) |
 | power (workload, TT) | reported | slice 249.4 mW, receiver 1.26 mW | sign-off command, power | estimate |
 
-## Status
+### Status of release 1.1
 
-Closed: every target above, with nothing on the pending list (`signoff/pending`). Release 1.1 (`15fccda`) is
+Closed at release 1.1: every target above, with nothing on its pending list. Release 1.1 (`15fccda`) is
 signed off: SIGNOFF PASS at both levels in its clean-checkout `make signoff` and in `signoff run --release`. The two faults of the design
 found after release 1.0 (design review T3 and T4) are fixed. They and seven more faults of the review (T2, U1,
 S1/M1, M2, L4, D7, G1) are planted faults of the sign-off: each patch in `tests/faults` puts one back, and the
@@ -62,7 +95,7 @@ epochs at which the release 1.0 RTL failed, however long their configuration tak
 windows are the specification's (the bench record [runs/bench_bounds.rst](runs/bench_bounds.rst) says which are
 exact), and the first beat that a link takes after a reset is stated and tested in its first cycle.
 
-Open:
+Open at release 1.1:
 
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
@@ -77,8 +110,11 @@ Open:
   variants rather than on a stated bound ([runs/mutants.rst](runs/mutants.rst));
 - the refill orders of a full near queue are sampled by the model's variants, not enumerated.
 
-Release 1.0 (`7ba09f4`) carries faults T3 and T4; its figures and how to rebuild it are in
-[runs/release.rst](runs/release.rst).
+Release 1.1 is rebuilt from its commit alone: clone the repository, `git checkout 15fccda`, and run
+`SIGNOFF_RECORD=1 make signoff THREADS=8` in the clone with an empty `build/`, then `signoff run --release` at
+each level ([runs/release.rst](runs/release.rst), section *Rebuilding release 1.1*, which also says how the
+specification's limits changed for the derivative after it). Release 1.0 (`7ba09f4`) carries faults T3 and T4;
+its figures and how to rebuild it are in the same record.
 
 ## Building and testing
 
@@ -86,16 +122,18 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels in the
-background and, beside them, the reference model's tests, the unit testbenches, the flow at full size to GDS
-for both levels, the router violations and slack of each routed level against `signoff/pending`, the sign-off
-command's early run on each placed layout, the floorplan and scan check, and the equivalence of both routed
-netlists with the RTL. `bash .ci/run` installs what it needs and runs the same command.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks at the receiver, the bank and the
+slice in the background and, beside them, the reference model's tests, the unit testbenches, the flow at full
+size to GDS for the receiver and the bank and through global routing for the top (until the top first routes),
+the router violations and slack of each routed level against `signoff/pending`, the sign-off command's early run
+on each placed layout, the floorplan and scan check of each level, and the equivalence of each level's last
+netlist with the RTL. `bash .ci/run` installs what it needs and runs the same command.
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels to GDS, the sign-off command on the receiver and then the slice, and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and the SDC of each mode of both levels, with the pin order and the lane table, in `build/handoff/` |
+| `make signoff` | every level to GDS, the sign-off command on the receiver, the bank and then the slice, and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make clock-trial` | the core clock's insertion and skew over every sink of the three levels at SS, with the top at its clock tree stage |
+| `make handoff` | GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF and the SDC of each mode of every level, with the pin order and the lane table, in `build/handoff/` |
 | `make gds-LEVEL`, `make final-LEVEL` | one level to GDS, or to its routed and extracted database |
 | `make sta-checks`, `make lane-skew`, `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL`, `make pin-order` | the project's own checks, reports in `build/checks/` |
 | `make synth-LEVEL`, `make units-LEVEL`, `make size` | synthesis alone; cells by unit |
