@@ -35,3 +35,6 @@ main_slice_1ce092c,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,
 main_slice_1ce092c_release,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,signoff run --release on the layouts of the run on 1ce092c: SIGNOFF PASS 29 checks; record compared against runs/signoff.csv; 2 h 18 min at four jobs
 rel11_link_15fccda,ers_link_rx,final,dceb5b6,41.0,0.0,9.9,0,0,3745,816.9,55.5,0.7,release 1.1: SIGNOFF_RECORD=1 make signoff on a clean checkout of 15fccda: SIGNOFF PASS 26 checks; signoff run --release PASS 27 checks; routed DEF identical to the run on 1ce092c; power 1.257 mW from release 1.1's workload run
 rel11_slice_15fccda,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7,16.1,release 1.1: the same make signoff: SIGNOFF PASS 30 checks with 9 of 9 planted faults caught; signoff run --release -j 6 PASS 31 checks (lock and record compared; 9 of 9 faults; 73 min 46 s); own checks pass; routed DEF identical to the run on 1ce092c; power 249.4 mW; IR 1.60% VDD and 1.61% VSS; 160 min in all
+d8_link_f378bd5,ers_link_rx,final,f378bd5,41.0,0.0,9.9,0,0,3089,816.9,,,eight-bank derivative: main's flow at three levels; signoff run --record: SIGNOFF PASS 26 checks (power 1.107 mW from the eight-bank workload run)
+d8_bank_f378bd5,ers_bank,final,f378bd5,22.7,0.0,9.4,0,0,13739,2620.8,,,eight-bank derivative: first bank to GDS on main; signoff run --record: SIGNOFF OPEN 23 checks passed; mutants gatesim power ir open (copy-equality assertion names the bank's array); die 91.10 x 120.96 um
+d8_slice_f378bd5,ers_slice,grt,f378bd5,-3023.5,-16049133.3,-66.1,522478,,97209,,,,eight-bank derivative: top placed with its clock tree and globally routed through overflow (24.5% of the die over capacity); setup -285.6 ps after the tree; not routed
