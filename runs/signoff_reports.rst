@@ -258,3 +258,61 @@ counts as above (327 s)::
     PASS  faults       9 of 9 items passed, 327 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ers_slice: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Eight-bank derivative, first pass
+---------------------------------
+
+``signoff run signoff/ers_bank.toml -j 3 --record`` and ``signoff run signoff/ers_link_rx.toml -j 3 --record`` on
+the layouts that main's flow built at ``f378bd5``, three levels. The bank's four open checks stop at the same
+line: the slice's copy-equality assertion names the array inside the bank, which a netlist or mutant of the bank
+does not keep.
+
+Bank:
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  design       14 of 14 items passed, 26 s
+    PASS  lvs          7 of 7 items passed, 69 s
+    PASS  crossings    2 of 2 items passed, 90 s
+    OPEN  gatesim      0 of 2 items passed, 160 s
+    OPEN  power        0 of 1 items passed, 164 s
+    OPEN  ir           0 of 1 items passed, 164 s
+    PASS  routing      5 of 5 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  macros       11 of 11 items passed, 254 s
+    PASS  electrical   13 of 13 items passed, 261 s
+    PASS  parasitics   3 of 3 items passed, 262 s
+    PASS  corners      11 of 11 items passed, 262 s
+    PASS  slack        36 of 36 items passed, 262 s
+    OPEN  mutants      0 of 1 items passed, 263 s
+    PASS  rtl          6 of 6 items passed, 392 s
+    PASS  coverage     3 of 3 items passed, 406 s
+    PASS  bench        15 of 15 items passed, 454 s
+    PASS  exceptions   3 of 3 items passed, 576 s
+    PASS  clocks       10 of 10 items passed, 577 s
+    PASS  constrained  19 of 19 items passed, 577 s
+    PASS  sdc          20 of 20 items passed, 578 s
+    PASS  drc          3 of 3 items passed, 677 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ers_bank (not signed off): 23 passed; open: mutants, gatesim, power, ir; not applicable: frozen, ...
+    error (gatesim, power, ir, mutants): the bench does not build: %Error: rtl/ers_slice.sv:758:58: Can't find
+      definition of 'u_slots' in dotted scope/variable: 'g_bank__BRA__??__KET__.u_bank.u_slots'
+
+Receiver:
+
+.. code-block:: text
+
+    SIGNOFF PASS ers_link_rx: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The top has no sign-off verdict: it is not routed (open item ``flow:ers_slice:route``).
