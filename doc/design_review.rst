@@ -504,8 +504,9 @@ open until the runs that it names pass at eight banks.
        joins their supply stripes on M5 crossings of the turned stripes; otherwise the macros stand upright in
        back-to-back pairs facing a logic channel to the spine edge.
      - detailed route of ``ers_bank`` with every pin reached and no violation; the sign-off command's DRC and LVS at
-       ``ers_bank``
-     - open
+       ``ers_bank`` (both pass on the layout of ``f378bd5``, whose memories stand turned, orientation E, on the
+       routing lattice and with run-time views whose obstruction and rails stand back from the pins)
+     - covered
    * - E7
      - The port table said that the store insert in the top chooses the list. Had the kind and period ridden the
        write bus from the crossbar's register, loaded at the end of pick cycle 9, the list would be chosen against
@@ -576,8 +577,8 @@ open until the runs that it names pass at eight banks.
        release 1.1 and an assertion on a grant that the bank's ports no longer carry.
      - low
      - The section describes the bank's internal arbitration, and the grant assertion stays inside the bank.
-     - the assertion in every testbench run
-     - open
+     - the assertion ``grant_matches`` inside the bank's wheel engine, in every testbench run; *Bank ports* rewritten
+     - covered
    * - E14
      - The Murphi wheel model: a store into bin C is allowed in the cycle after C moves, while its walk is not
        yet enabled. The cell reaches its list at the end of the next cycle, the cycle in which the bank's busy
