@@ -45,3 +45,24 @@ the 60-ps limit, and insertion is 6.6 ps over the 380-ps limit.
 
 Not done: a floorplan or bank change that brings the trial within 380 ps; the trial is listed as open with its
 figure. The measurement takes about 10 minutes, most of it in reading the eight banks' parasitics.
+
+Trial at ``f378bd5``
+--------------------
+
+The same measurement on main's build at ``f378bd5`` (the flow of ``73757c5``: blocks on the 0.576-um lattice, the
+bank's die a whole number of it, the top's lane buffers held before legalizing), ``make clock-trial``, 10 min 42 s:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46466      393.6    324.3    69.4
+   g_bank[*].u_bank         23936      384.2    324.3    59.9
+   top                      21990      393.6    371.7    22.0
+   u_link0                    135      376.7    370.2     6.5
+   u_link1                    135      377.2    370.7     6.5
+   u_link2                    135      382.8    376.2     6.5
+   u_link3                    135      378.9    372.4     6.5
+
+Insertion is 13.6 ps over the 380-ps limit and skew 9.4 ps over the 60-ps limit. The spread now lies between the
+banks' earliest sinks (324.3 ps) and the top's latest (393.6 ps); the bank pins are reached earlier than at
+``bf09f12``. Not done: the change of floorplan or bank shape that brings both within their limits.
