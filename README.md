@@ -28,7 +28,7 @@ bank's and the receiver's come from `signoff run` on the layouts that main's flo
 | RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1) | specification, sections *Bank level* and *Pointers* |
 | testbench, 12 runs on RTL | 12 of 12 pass at eight banks, 29.7 s for the twelve; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench`; [runs/bench_time.rst](runs/bench_time.rst) |
 | planted faults | 8 of 9 caught at eight banks; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
-| design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E8, E3 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout | [doc/design_review.rst](doc/design_review.rst), section *Eight-bank derivative* |
+| design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout | [doc/design_review.rst](doc/design_review.rst), section *Eight-bank derivative* |
 | protocol models | the wheel pointer model passes (1,174,963 states) and its three must-fail variants fail | `make model`; [runs/murphi.rst](runs/murphi.rst) |
 | cells per level | top 97,209; bank 13,744 (x 8); receiver 3,089 (x 4); 219,517 flat | flow's synthesis; specification, section *Size* |
 | `ers_link_rx` | SIGNOFF PASS, 26 checks | `signoff run signoff/ers_link_rx.toml --record` |
