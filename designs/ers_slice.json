@@ -140,6 +140,7 @@
   "model": "model/ers_model.py",
   "macros": [
     "ers_link_rx",
+    "ers_bank",
     "fakeram_256x128",
     "fakeram_256x64",
     "ICGx1_ASAP7_75t_L"
