@@ -35,7 +35,7 @@ bank's and the receiver's come from `signoff run` on the layouts that main's flo
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
 | `ers_slice` | placed and clock tree built on a 503.28 x 315.36 um die; setup at SS after the tree -285.6 ps; the global route leaves 24.5% of the die over capacity (522,478 tracks of overflow) and, after repair on the global routes, -3,023 ps of setup and -66 ps of hold at SS, so the top is not routed and has no sign-off verdict | flow on main; [runs/place_ers_slice_eight_banks.rst](runs/place_ers_slice_eight_banks.rst) |
 | core clock, trial tree over all levels at SS | 393.6 ps insertion and 69.4 ps skew over 46,466 sinks, 13.6 ps and 9.4 ps over the limits (386.6 ps and 54.1 ps at the flow's earlier floorplan of `bf09f12`) | `make clock-trial` at `f378bd5`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing | `make ci` |
+| CI | the three-level flow: both blocks to GDS, the top through global routing; a clean-clone run of `bash .ci/run` at six threads on a loaded machine took 51 min, 19 of its 20 steps passing, and the slice's design description was then given the bank as a macro, which its function checks alone confirmed | `make ci` |
 
 Open, in `signoff/pending` or here:
 
