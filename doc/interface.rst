@@ -253,7 +253,7 @@ At most one cell is released per two core cycles.
 
 The cells of one connection appear in sequence order, each at most once. A cell is due at timestamp + offset
 (mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
-time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
+time, and ``out_valid`` follows six cycles after the decision. A cell that is already in the near queue and has
 no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
 due time, and never earlier. A cell enters the near queue at most 63 ns before its due time, or 79 ns when a walk has sent it to the due-now
 list. Across connections
