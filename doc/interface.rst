@@ -289,7 +289,12 @@ Timebase
 
 ``timebase`` counts nanoseconds modulo 2^24. It is registered once at the port. In normal use it is monotonic
 and advances by 0 or 1 per core cycle. A jump mis-times releases and can drop cells as early or late, but it
-never releases a cell twice or out of sequence order. Cells that are in the near queue at a forward jump of D ns
+never releases a cell twice or out of sequence order. After a forward jump of D ns a release can be up to about D ns
+late. A cell that arrives shortly after the jump and falls due more than about 480 ns after the timebase before
+the jump, and no later than the end of the timebase's present 256-ns period, can be released about a turn of the
+coarse wheel (8,192 ns) late. The later cells of its connection wait behind it, and when the rescue of a full
+near queue releases it earlier, a later cell of the connection for the same slot that arrives within about
+8,192 ns of it is dropped as a duplicate. Cells that are in the near queue at a forward jump of D ns
 keep their order of due time, and a cell that enters it after the jump can leave ahead of them for up to D ns.
 
 Register ring

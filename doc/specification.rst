@@ -1003,10 +1003,12 @@ no such rule, since a fine insert lands at least two bins past F.
 
 When the walkers keep up, the pointers follow the timebase and the lists are those that the timebase alone would
 choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch up. Cells are mis-timed
-meanwhile, but none is lost. C may stand one coarse period ahead of the timebase, so a
+meanwhile, and some can be lost. C may stand one coarse period ahead of the timebase, so a
 cell stored in that time and due in the timebase's own coarse period lies in bin C-1, and with F more than 30
-fine periods behind its due time (D above about 480 ns) the insert rule parks it. It is released about 8,192 ns
-late, when the park bin is walked.
+fine periods behind its due time (due more than about 480 ns after the timebase before the jump, so D above
+about 240 ns) the insert rule parks it. It is released about 8,192 ns late, when the park bin is walked. If the
+rescue releases it first, its slot stays done until its entry, relinked by that walk, is retired, and a later cell
+of the connection for that slot is dropped as a duplicate.
 
 Coarse bin C is walked from 13 fine periods ahead of F, when 16C - F <= 13, so that every cell of it lands in the
 fine wheel or a due-now list. The walk enable is known a cycle ahead and is held off in the cycle after C moves,
