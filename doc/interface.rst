@@ -296,6 +296,9 @@ coarse wheel (8,192 ns) late. The later cells of its connection wait behind it, 
 near queue releases it earlier, a later cell of the connection for the same slot that arrives within about
 8,192 ns of it is dropped as a duplicate. Cells that are in the near queue at a forward jump of D ns
 keep their order of due time, and a cell that enters it after the jump can leave ahead of them for up to D ns.
+For a release decision within three cycles after a jump, due and ``late_release`` follow the registered timebase
+of three cycles before the decision plus the movement that its two low bits show since then (0 to 3), rather
+than the timebase of the decision's own cycle.
 
 Register ring
 =============

@@ -1153,8 +1153,10 @@ P+10 or P+14.
 
 Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
-cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
-timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
+cycles from pick to decision. The count is only a hint. The prepare stage takes the full due time's lead over
+the timebase of the cycle before it, and the decision compares that lead with the movement of the timebase's two
+low bits since then (0 to 3). A count that is off after a jump mis-times a pick, and a jump within the
+three cycles before a decision mis-times the decision and its ``late_release`` count. An entry is in
 order when its sequence number is its connection's expected number, as seen at its insert and at every update of
 that number.
 
