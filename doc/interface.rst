@@ -326,7 +326,8 @@ has seen ``ring_in_valid`` low since the reset, so a packet started earlier is d
 Registers are 32 bits wide at addresses that are multiples of 4. The ring passes two nodes, each of which
 delays every byte by three ``ring_clk`` cycles, so each byte leaves on ``ring_out_valid`` and ``ring_out_data``
 six cycles after it enters. The node that holds the address executes the packet and sets done. A read returns the
-register's value at the time byte 2 passes the node, in place of the data bytes. A write takes effect after byte
+register's value at the time byte 2 passes the node, in place of the data bytes, and a write or a packet that
+comes back with error set leaves the data bytes unchanged. A write takes effect after byte
 6 has arrived. A packet that already has done set, or whose address no node holds, passes unchanged, so an
 unknown address comes back with done = 0. A write to a counter, a read of ``TBL_CMD`` or ``SNAP``, a read of a
 counter while a snapshot is busy, and a table or snapshot command while the previous one of its kind is busy come
