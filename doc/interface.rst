@@ -390,6 +390,8 @@ Register map
      - 0
      - value of counter i at the last snapshot, 0 before the first snapshot after a ring reset
 
+The bits of ``CTRL``, ``STATUS`` and ``TBL_ADDR`` outside the fields above read as 0 and are ignored on a write.
+
 Connection table entry
 ----------------------
 
