@@ -407,7 +407,8 @@ Connection table entry
      - 1 accepts cells of the connection
    * - 11:1
      - base
-     - first slot of the window, a multiple of the window size, one of 2,048 slots
+     - first slot of the window, a multiple of the window size, below 256 x ``NUM_BANKS`` (2,048 at eight banks).
+       At ``NUM_BANKS`` = 4 bit 11 is ignored, so a base of 1,024 or more places the window 1,024 slots lower.
    * - 15:12
      - size
      - log2 of the window size, 0 to 8 (1 to 256 slots). Larger codes are taken as 8.
