@@ -35,8 +35,9 @@ foreach destination [all_clocks] {
 # fifo words
 set words [get_cells -hierarchical -quiet {*u_fifo.g_entry*.word*}]
 if {[llength $words]} {
-  # a word is written a full rx_clk cycle before its Gray pointer moves and is read two core_clk
-  # cycles after the pointer passes its synchronizer at the earliest, so one core_clk period bounds it
+  # a word is loaded on the rx_clk edge that moves its Gray pointer, a clock gate's delay later, and the
+  # read side takes it two core_clk cycles after the synchronizer's first stage samples that pointer, at
+  # least 1.33 ns after the edge, so one core_clk period bounds it
   set_max_delay -ignore_clock_latency $crossing_bound -from $words -to [get_clocks core_clk]
   # the word stays unchanged until the read side has taken it, so there is no hold requirement
   set_false_path -hold -from $words -to [get_clocks core_clk]
@@ -53,9 +54,10 @@ if {[llength $requests]} {
 }
 set answers [get_cells -hierarchical -quiet {*u_ring_cfg.result_* *u_counters.snap_counts*}]
 if {[llength $answers]} {
-  # table answers and counter copies stay unchanged from the acknowledge to the next request, and the
-  # ring side uses them two ring_clk cycles after the acknowledge at the earliest, so one core_clk
-  # period bounds them with wide margin
+  # a table answer is loaded with the rising acknowledge and taken when the acknowledge has passed its
+  # synchronizer, while the counter copy is complete two core_clk cycles after the acknowledge and is used
+  # only by a read made while no snapshot is busy, both 10 ns or more after the acknowledge, so one
+  # core_clk period bounds them with wide margin
   set_max_delay -ignore_clock_latency $crossing_bound -from $answers -to [get_clocks ring_clk]
   # the core holds the copy until the next request, so there is no hold requirement
   set_false_path -hold -from $answers -to [get_clocks ring_clk]

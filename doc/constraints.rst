@@ -399,16 +399,19 @@ keeps the functional figure because its wiring is the same and its clocks are sl
        within one cycle of both clocks, so a change is seen whole one cycle late at most.
    * - FIFO words
      - ``u_fifo.g_entry*.word*`` of ``ers_async_fifo`` to every ``core_clk`` register
-     - a word is written one ``rx_clk`` cycle before its pointer moves, and the read side selects it two
-       ``core_clk`` cycles after the pointer passes its synchronizer at the earliest
+     - a word is loaded on the ``rx_clk`` edge that moves its Gray pointer, a clock gate's delay later, and the
+       read side takes it two ``core_clk`` cycles after the synchronizer's first stage samples that pointer, at
+       least 1.33 ns after the edge
    * - table requests
      - ``u_ring_cfg.request_*`` to every ``core_clk`` register
      - the request is loaded on the ``ring_clk`` edge that raises its flag, and the core takes it two
        ``core_clk`` cycles after the flag passes its synchronizer
    * - table answers and counter copies
      - ``u_ring_cfg.result_*`` and ``u_counters.snap_counts*`` to every ``ring_clk`` register
-     - both stay unchanged from the acknowledge to the next request, and the ring side uses them only after
-       the acknowledge has passed its synchronizer, two ``ring_clk`` cycles (10 ns) at the earliest
+     - a table answer is loaded with the rising acknowledge and taken when the acknowledge has passed its
+       synchronizer, two ``ring_clk`` cycles (10 ns) later at the earliest. The counter copy is complete two
+       ``core_clk`` cycles after the acknowledge, and the ring side uses it only in a read made while no snapshot
+       is busy, which is also 10 ns or more after the acknowledge.
 
 Resets
 ======
