@@ -253,7 +253,7 @@ At most one cell is released per two core cycles.
 
 The cells of one connection appear in sequence order, each at most once. A cell is due at timestamp + offset
 (mod 2^24). The release decision for a cell is made once the timebase registered at the port has reached its due
-time, and ``out_valid`` follows five cycles after the decision. A cell that is already in the near queue and has
+time, and ``out_valid`` follows six cycles after the decision. A cell that is already in the near queue and has
 no other eligible cell before it appears 7 or 8 core cycles after the cycle in which ``timebase`` first equals its
 due time, and never earlier. A cell enters the near queue at most 63 ns before its due time, or 79 ns when a walk has sent it to the due-now
 list. Across connections
@@ -289,8 +289,16 @@ Timebase
 
 ``timebase`` counts nanoseconds modulo 2^24. It is registered once at the port. In normal use it is monotonic
 and advances by 0 or 1 per core cycle. A jump mis-times releases and can drop cells as early or late, but it
-never releases a cell twice or out of sequence order. Cells that are in the near queue at a forward jump of D ns
+never releases a cell twice or out of sequence order. After a forward jump of D ns a release can be up to about D ns
+late. A cell that arrives shortly after the jump and falls due more than about 480 ns after the timebase before
+the jump, and no later than the end of the timebase's present 256-ns period, can be released about a turn of the
+coarse wheel (8,192 ns) late. The later cells of its connection wait behind it, and when the rescue of a full
+near queue releases it earlier, a later cell of the connection for the same slot that arrives within about
+8,192 ns of it is dropped as a duplicate. Cells that are in the near queue at a forward jump of D ns
 keep their order of due time, and a cell that enters it after the jump can leave ahead of them for up to D ns.
+For a release decision within three cycles after a jump, due and ``late_release`` follow the registered timebase
+of three cycles before the decision plus the movement that its two low bits show since then (0 to 3), rather
+than the timebase of the decision's own cycle.
 
 Register ring
 =============
@@ -318,7 +326,8 @@ has seen ``ring_in_valid`` low since the reset, so a packet started earlier is d
 Registers are 32 bits wide at addresses that are multiples of 4. The ring passes two nodes, each of which
 delays every byte by three ``ring_clk`` cycles, so each byte leaves on ``ring_out_valid`` and ``ring_out_data``
 six cycles after it enters. The node that holds the address executes the packet and sets done. A read returns the
-register's value at the time byte 2 passes the node, in place of the data bytes. A write takes effect after byte
+register's value at the time byte 2 passes the node, in place of the data bytes, and a write or a packet that
+comes back with error set leaves the data bytes unchanged. A write takes effect after byte
 6 has arrived. A packet that already has done set, or whose address no node holds, passes unchanged, so an
 unknown address comes back with done = 0. A write to a counter, a read of ``TBL_CMD`` or ``SNAP``, a read of a
 counter while a snapshot is busy, and a table or snapshot command while the previous one of its kind is busy come
@@ -381,6 +390,8 @@ Register map
      - 0
      - value of counter i at the last snapshot, 0 before the first snapshot after a ring reset
 
+The bits of ``CTRL``, ``STATUS`` and ``TBL_ADDR`` outside the fields above read as 0 and are ignored on a write.
+
 Connection table entry
 ----------------------
 
@@ -396,7 +407,8 @@ Connection table entry
      - 1 accepts cells of the connection
    * - 11:1
      - base
-     - first slot of the window, a multiple of the window size, one of 2,048 slots
+     - first slot of the window, a multiple of the window size, below 256 x ``NUM_BANKS`` (2,048 at eight banks).
+       At ``NUM_BANKS`` = 4 bit 11 is ignored, so a base of 1,024 or more places the window 1,024 slots lower.
    * - 15:12
      - size
      - log2 of the window size, 0 to 8 (1 to 256 slots). Larger codes are taken as 8.

@@ -1003,10 +1003,12 @@ no such rule, since a fine insert lands at least two bins past F.
 
 When the walkers keep up, the pointers follow the timebase and the lists are those that the timebase alone would
 choose. After a forward jump of the timebase by D ns, F needs about D/8 cycles to catch up. Cells are mis-timed
-meanwhile, but none is lost. C may stand one coarse period ahead of the timebase, so a
+meanwhile, and some can be lost. C may stand one coarse period ahead of the timebase, so a
 cell stored in that time and due in the timebase's own coarse period lies in bin C-1, and with F more than 30
-fine periods behind its due time (D above about 480 ns) the insert rule parks it. It is released about 8,192 ns
-late, when the park bin is walked.
+fine periods behind its due time (due more than about 480 ns after the timebase before the jump, so D above
+about 240 ns) the insert rule parks it. It is released about 8,192 ns late, when the park bin is walked. If the
+rescue releases it first, its slot stays done until its entry, relinked by that walk, is retired, and a later cell
+of the connection for that slot is dropped as a duplicate.
 
 Coarse bin C is walked from 13 fine periods ahead of F, when 16C - F <= 13, so that every cell of it lands in the
 fine wheel or a due-now list. The walk enable is known a cycle ahead and is held off in the cycle after C moves,
@@ -1151,8 +1153,10 @@ P+10 or P+14.
 
 Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
-cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
-timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
+cycles from pick to decision. The count is only a hint. The prepare stage takes the full due time's lead over
+the timebase of the cycle before it, and the decision compares that lead with the movement of the timebase's two
+low bits since then (0 to 3). A count that is off after a jump mis-times a pick, and a jump within the
+three cycles before a decision mis-times the decision and its ``late_release`` count. An entry is in
 order when its sequence number is its connection's expected number, as seen at its insert and at every update of
 that number.
 
