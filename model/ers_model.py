@@ -181,15 +181,16 @@ class Entry:
 def table_write_result(stored, new, window_empty):
     """The entry a table write leaves, or None when it is refused.
 
-    A disabled entry with an empty window takes every field. Otherwise the write must keep base, size and offset,
-    and only its enable bit is taken: the stored expected number stays, whatever the write carries."""
+    A write that keeps base, size and offset takes only its enable bit, whatever the state of the connection, so
+    the stored expected number stays whatever the write carries. A write that changes one of them takes every
+    field of a disabled entry with an empty window and is refused otherwise."""
+    if (new.base, new.log_size, new.offset) == (stored.base, stored.log_size, stored.offset):
+        result = stored.copy()
+        result.enable = new.enable
+        return result
     if stored.enable == 0 and window_empty:
         return new.copy()
-    if (new.base, new.log_size, new.offset) != (stored.base, stored.log_size, stored.offset):
-        return None
-    result = stored.copy()
-    result.enable = new.enable
-    return result
+    return None
 
 
 def table_write_allowed(stored, new, window_empty):

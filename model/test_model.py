@@ -56,6 +56,12 @@ def test_a_live_write_takes_only_the_enable_bit():
     assert model.table_write_result(held, Entry(0, 64, 5, 10, 300), window_empty=False) is None
 
 
+def test_an_idle_write_of_the_same_window_takes_only_the_enable_bit():
+    idle = Entry(0, 64, 4, 11, 300)
+    assert model.table_write_result(idle, Entry(1, 64, 4, 10, 300), window_empty=True) == Entry(1, 64, 4, 11, 300)
+    assert model.table_write_result(idle, Entry(1, 64, 4, 10, 400), window_empty=True) == Entry(1, 64, 4, 10, 400)
+
+
 def test_in_order_cells_leave_at_their_due_time():
     slice_model = slice_with(Entry(1, 0, 4, 0, 200))
     for seq in range(4):
