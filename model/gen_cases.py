@@ -32,6 +32,12 @@ TABLE_PREPARE_NS = 3 * TABLE_WRITE_NS + TABLE_READ_NS
 CHECKPOINT_NS = 3 * READ_NS + WRITE_NS + model.COUNTER_COUNT * WRITE_NS + 100.0
 PACKET_NS = WRITE_NS
 
+# From the time of a table command's ring operation to the classifier's table write: the packet starts on the
+# next ring edge, its data arrive with byte 6, and the request crosses into the core and waits for the ring's
+# classification slot. The epoch comes within 0.7 ns after a multiple of 100 ns and the ring edges 1.2 ns after
+# those, so a command at a multiple of 5 ns goes out on a ring edge 0.5 to 1.2 ns later.
+COMMAND_TO_CORE_NS = (45.0, 53.0)
+
 # after ring_rst_n rises the ring takes packets again four ring cycles later; a packet sent in its first cycle
 # is dropped, and the testbench waits 16 ring cycles to see that it does not come back
 RING_GUARD_NS = 4 * RING_PS / 1000.0
@@ -63,6 +69,7 @@ RING_WAIT = 7
 RING_END = 8
 RING_EPOCH = 9
 RING_TABLE_RESET = 10
+RING_WRITE_BACK_CHECK = 16
 
 RING_OPTIONAL = 1
 TABLE_REFUSED = 2
@@ -279,6 +286,41 @@ class Run:
         self.ring_guard()
         self.ring_op(RING_TABLE_CHECK, 0, 0, conn, -1 if entry is None else entry.encode(), mask)
         self.ring_clock_ns += TABLE_READ_NS
+
+    def table_write_only(self, conn, entry, t_ns=None, command_ns=None, poll=True, label=None):
+        """A table write with no read of its own, of an entry that software has read before. The command goes out
+        at command_ns when that is given, and the model applies the write within the window that it returns.
+        Without the poll the next table command must wait for the write, which it does when it comes 100 ns or
+        more after this one."""
+        if t_ns is not None:
+            self.wait_until(t_ns)
+        self.ring_guard()
+        start = self.ring_clock_ns
+        word = entry.encode()
+        self.ring_write(ADDR_TBL_ADDR, conn)
+        self.ring_write(ADDR_TBL_LO, word & 0xFFFFFFFF)
+        self.ring_write(ADDR_TBL_HI, word >> 32)
+        if command_ns is not None:
+            self.wait_until(command_ns)
+        command = self.ring_clock_ns
+        self.ring_write(ADDR_TBL_CMD, 2, t_ns=0.0 if command_ns is None else command_ns)
+        if poll:
+            self.ring_op(RING_POLL, 0, 0, ADDR_STATUS, 0, 0x3, 0)
+            self.ring_clock_ns += 2 * READ_NS
+        if command_ns is None:
+            window = (start, max(self.ring_clock_ns, command + WRITE_NS + COMMAND_TO_CORE_NS[1]))
+        else:
+            window = (command + COMMAND_TO_CORE_NS[0] - 3 * PACKET_NS, command + COMMAND_TO_CORE_NS[1])
+        self.table_ops.append((*window, conn, entry.copy(), ENTRY_ALL, label))
+        stored = self.entries[conn]
+        self.entries[conn] = model.table_write_result(stored, entry, stored.enable == 0) or stored
+        return window
+
+    def enable_check(self, kind, conn, entry):
+        """A table read that must find entry, with a message of its own for the rule that kind stands for."""
+        self.ring_guard()
+        self.ring_op(kind, 0, 0, conn, entry.encode(), ENTRY_ALL)
+        self.ring_clock_ns += TABLE_READ_NS + 30.0
 
     def enable(self, value, t_ns=None):
         if t_ns is not None:
@@ -1558,6 +1600,8 @@ def run_reconfig():
     entries += windows([live_offset, live_expected], 64, base=64, offset=500)
     entries += [(spare, Entry(0, 512, 3, 0, 100))]
     entries += windows(traffic, 64, base=256, offset=400)
+    write_back = 606
+    entries += [(write_back, Entry(1, 48, 4, 700, 500))]
     start = run.startup(entries)
 
     # cells held in the connections to be changed
@@ -1621,6 +1665,28 @@ def run_reconfig():
         run.ring_op(RING_TABLE_RESET, 0, 0, spare, value.encode(), 0, (RESET_MIN_PS["ring"] << 32) | delay)
         run.ring_clock_ns += 2 * TABLE_READ_NS + 4 * WRITE_NS + 3 * READ_NS + 300.0
     run.notes.append("refused and accepted table writes, a ring reset in mid-traffic and 6 in a table write")
+
+    # The documented disable while a cell is held, a read of the entry before that cell's release and the
+    # entry written back as read with the enable bit set after it. A late copy of the released cell follows.
+    # Taken whole, the write would move the expected number back and let the copy out a second time.
+    t_held = max(run.ring_clock_ns, quiet_after(run, 100.0)) + 50.0
+    held = run.entries[write_back].copy()
+    due = run.T(t_held) + 1300
+    cell = send_ending(run, 0, t_held, write_back, due - held.offset)
+    run.table_set(write_back, Entry(0), t_ns=t_held + 60.0, mask=ENTRY_ENABLE, label="disable with its cell held")
+    read_before = Entry(0, held.base, held.log_size, held.expected, held.offset)
+    run.table_check(write_back, read_before)
+    if run.ring_clock_ns > run.time_of(due) - 50.0:
+        raise ValueError(f"{run.name}: the read before the release ends at {run.ring_clock_ns:.0f} ns")
+    written = read_before.copy()
+    written.enable = 1
+    run.table_write_only(write_back, written, t_ns=run.time_of(due) + 100.0, label="enable written as read before")
+    after = Entry(1, held.base, held.log_size, (held.expected + 1) % model.SEQ_MOD, held.offset)
+    run.enable_check(RING_WRITE_BACK_CHECK, write_back, after)
+    copy = send_ending(run, 2, run.ring_clock_ns + 50.0, write_back, cell.timestamp, seq=cell.seq, tag=cell.tag,
+                       untracked=True)
+    run.notes.append("the documented disable and enable around a release, then a late copy of the released cell")
+    run.wait_until(max(run.ring_clock_ns, copy.t_end + 100.0))
     return finish(run, wait=False)
 
 

@@ -1038,6 +1038,20 @@ module ers_slice_tb;
     sweep_entry = after;
   endtask
 
+  // an entry read back after a write that kept base, size and offset, which must have taken its enable bit and
+  // nothing else
+  task automatic write_back_check(input logic [9:0] conn, input logic [63:0] value);
+    logic [63:0] entry;
+    table_read(conn, entry);
+    if (entry[31:16] != value[31:16]) begin
+      fail({$sformatf("conn %0d reads expected %0d, not %0d, after its entry as read before a release was written back: ",
+                      conn, entry[31:16], value[31:16]),
+            "a write that keeps base, size and offset must take only its enable bit"});
+    end else if (entry != value) begin
+      fail($sformatf("conn %0d reads 0x%016h, expected 0x%016h, after its entry read before a release was written back",
+                     conn, entry, value));
+    end
+  endtask
 
   // counters and bench quantities against the model's ranges
   task automatic checkpoint(input int group);
@@ -1251,6 +1265,7 @@ module ers_slice_tb;
             fail($sformatf("the epoch came at %0t ps, announced for %0t ps", epoch, epoch_next));
           end
         end
+        RING_WRITE_BACK_CHECK: write_back_check(addr[9:0], data);
         default: fail($sformatf("unknown ring operation %0d", kind));
       endcase
     end
