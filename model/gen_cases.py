@@ -70,6 +70,7 @@ RING_END = 8
 RING_EPOCH = 9
 RING_TABLE_RESET = 10
 RING_WRITE_BACK_CHECK = 16
+RING_FILL_CHECK = 17
 
 RING_OPTIONAL = 1
 TABLE_REFUSED = 2
@@ -287,19 +288,23 @@ class Run:
         self.ring_op(RING_TABLE_CHECK, 0, 0, conn, -1 if entry is None else entry.encode(), mask)
         self.ring_clock_ns += TABLE_READ_NS
 
-    def table_write_only(self, conn, entry, t_ns=None, command_ns=None, poll=True, label=None):
+    def table_write_only(self, conn, entry, t_ns=None, command_ns=None, poll=True, held=None, label=None):
         """A table write with no read of its own, of an entry that software has read before. The command goes out
         at command_ns when that is given, and the model applies the write within the window that it returns.
         Without the poll the next table command must wait for the write, which it does when it comes 100 ns or
-        more after this one."""
+        more after this one. held, when given, has the values that TBL_ADDR and the data registers hold already,
+        which are not written again."""
         if t_ns is not None:
             self.wait_until(t_ns)
         self.ring_guard()
         start = self.ring_clock_ns
         word = entry.encode()
-        self.ring_write(ADDR_TBL_ADDR, conn)
-        self.ring_write(ADDR_TBL_LO, word & 0xFFFFFFFF)
-        self.ring_write(ADDR_TBL_HI, word >> 32)
+        values = {ADDR_TBL_ADDR: conn, ADDR_TBL_LO: word & 0xFFFFFFFF, ADDR_TBL_HI: word >> 32}
+        for addr, value in values.items():
+            if held is None or held.get(addr) != value:
+                self.ring_write(addr, value)
+        if held is not None:
+            held.update(values)
         if command_ns is not None:
             self.wait_until(command_ns)
         command = self.ring_clock_ns
@@ -317,10 +322,14 @@ class Run:
         return window
 
     def enable_check(self, kind, conn, entry):
-        """A table read that must find entry, with a message of its own for the rule that kind stands for."""
+        """A table read that must find entry, with a message of its own for the rule that kind stands for. The
+        check after a cache fill reads the low word alone, of the connection that TBL_ADDR holds already."""
         self.ring_guard()
         self.ring_op(kind, 0, 0, conn, entry.encode(), ENTRY_ALL)
-        self.ring_clock_ns += TABLE_READ_NS + 30.0
+        if kind == RING_FILL_CHECK:
+            self.ring_clock_ns += WRITE_NS + 2 * READ_NS + 60.0
+        else:
+            self.ring_clock_ns += TABLE_READ_NS + 30.0
 
     def enable(self, value, t_ns=None):
         if t_ns is not None:
@@ -1602,6 +1611,7 @@ def run_reconfig():
     entries += windows(traffic, 64, base=256, offset=400)
     write_back = 606
     entries += [(write_back, Entry(1, 48, 4, 700, 500))]
+    entries += fill_entries()
     start = run.startup(entries)
 
     # cells held in the connections to be changed
@@ -1686,8 +1696,75 @@ def run_reconfig():
     copy = send_ending(run, 2, run.ring_clock_ns + 50.0, write_back, cell.timestamp, seq=cell.seq, tag=cell.tag,
                        untracked=True)
     run.notes.append("the documented disable and enable around a release, then a late copy of the released cell")
+
     run.wait_until(max(run.ring_clock_ns, copy.t_end + 100.0))
-    return finish(run, wait=False)
+    enable_meets_fill(run)
+    return finish(run)
+
+
+# leads of the enable writes over their cells' due times at the core, the connections that take them, and the
+# due times' place in their 16-ns fine bins
+FILL_LEADS_NS = range(41, 53)
+FILL_CONN = 800
+FILL_DUE_PHASE = 8
+
+
+def fill_entries():
+    count = 2 * len(FILL_LEADS_NS)
+    conns = [FILL_CONN + index for index in range(count)]
+    return windows(conns, 8, base=1024, offset=1000, expected=[100 * index for index in range(count)])
+
+
+def enable_meets_fill(run):
+    """Each connection of fill_entries() holds one cell, stored 700 ns or more before it is due, and its entry is
+    written with the enable bit changed as the cell is drained into the near queue and the connection's entry is
+    loaded into the cache. Enabling writes follow a disable. The command packets start on ring edges 5 ns apart
+    and the due times take one place in their fine bins, so that the drain comes at one lead and the writes step
+    over it by 1 ns, while the core clock takes a new phase against the ring's at each step. The registers that
+    keep their values from one write to the next are not written again."""
+    trials = [(lead, enable) for lead in FILL_LEADS_NS for enable in (0, 1)]
+    conns = [conn for conn, _ in fill_entries()]
+    held = {}
+    busy = (-math.inf, -math.inf)
+    for index, (lead, enable) in enumerate(trials):
+        conn = conns[index]
+        entry = run.entries[conn].copy()
+        setup = 3 * WRITE_NS + (100.0 if enable else 0.0) + 10.0
+        t_command = 5.0 * math.ceil((run.ring_clock_ns + setup) / 5.0)
+        while (run.T(t_command + sum(COMMAND_TO_CORE_NS) / 2) + lead) % 16 != FILL_DUE_PHASE:
+            t_command += 5.0
+        due = run.T(t_command + sum(COMMAND_TO_CORE_NS) / 2) + lead
+        t_arrive = run.time_of(due) - 800.0
+        while busy[0] - 30.0 < t_arrive < busy[1] + 30.0:
+            t_arrive -= 100.0
+        cell = send_ending(run, index % model.LINKS, t_arrive, conn, due - entry.offset)
+        if enable:
+            disabled = entry.copy()
+            disabled.enable = 0
+            run.table_write_only(conn, disabled, command_ns=t_command - 100.0, poll=False, held=held,
+                                 label="disable with its cell held")
+            if cell.t_end + 60.0 > t_command - 100.0:
+                raise ValueError(f"{run.name}: conn {conn} is disabled before its cell has arrived")
+        written = entry.copy()
+        written.enable = enable
+        window = run.table_write_only(conn, written, command_ns=t_command, poll=False, held=held,
+                                      label=f"enable {enable}, {lead} ns ahead")
+        busy = (window[0], run.time_of(due) + 10.0)
+        after = written.copy()
+        after.expected = (entry.expected + 1) % model.SEQ_MOD
+
+        # the read command reaches the core some 50 ns after the cell has left
+        run.wait_until(max(run.ring_clock_ns + 10.0, run.time_of(due) + 5.0))
+        run.enable_check(RING_FILL_CHECK, conn, after)
+        held.update({ADDR_TBL_LO: after.encode() & 0xFFFFFFFF, ADDR_TBL_HI: after.encode() >> 32})
+
+    # the next cell of every connection, dropped as disabled or taken by the enable bit as written
+    t_next = max(run.ring_clock_ns, quiet_after(run, 50.0))
+    for index, conn in enumerate(conns):
+        t_end = t_next + 12.0 * index
+        send_ending(run, index % model.LINKS, t_end, conn, run.T(t_end) + 300 - run.entries[conn].offset)
+    run.notes.append(f"{len(trials)} writes of the enable bit {FILL_LEADS_NS[0]} to {FILL_LEADS_NS[-1]} ns before "
+                     "the due time of their connection's one cell, then a cell of each connection")
 
 
 def link_starts(run, link, t_from, t_to):

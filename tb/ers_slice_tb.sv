@@ -1053,6 +1053,24 @@ module ers_slice_tb;
     end
   endtask
 
+  // the same after a write that met the cache fill of its connection, from the low word alone, which holds the
+  // enable bit and the expected number; TBL_ADDR holds the connection already
+  task automatic fill_check(input logic [9:0] conn, input logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] status;
+    ring_write(ADDR_TBL_CMD, 32'd1);
+    ring_poll(ADDR_STATUS, 32'd0, 32'h1, status);
+    ring_read(ADDR_TBL_LO, low);
+    if (low[0] != value[0]) begin
+      fail({$sformatf("conn %0d reads enable %0d after its cell left, though %0d was written as its entry was loaded ",
+                      conn, low[0], value[0]),
+            "into the cache: a write that keeps base, size and offset must take its enable bit"});
+    end else if (low != value[31:0]) begin
+      fail($sformatf("conn %0d reads 0x%08h after an enable write that met its cache fill, expected 0x%08h", conn, low,
+                     value[31:0]));
+    end
+  endtask
+
   // counters and bench quantities against the model's ranges
   task automatic checkpoint(input int group);
     logic [31:0] counter [COUNTERS];
@@ -1266,6 +1284,7 @@ module ers_slice_tb;
           end
         end
         RING_WRITE_BACK_CHECK: write_back_check(addr[9:0], data);
+        RING_FILL_CHECK: fill_check(addr[9:0], data);
         default: fail($sformatf("unknown ring operation %0d", kind));
       endcase
     end

@@ -56,6 +56,7 @@ package ers_tb_pkg;
   localparam int RING_EPOCH = 9;
   localparam int RING_TABLE_RESET = 10;
   localparam int RING_WRITE_BACK_CHECK = 16;
+  localparam int RING_FILL_CHECK = 17;
 
   localparam int RING_OPTIONAL = 0;
   localparam int RING_EARLY = 3;
