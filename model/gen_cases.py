@@ -76,6 +76,7 @@ TIMED_RESET_LINK = 3
 TIMED_TEST_MODE = 4
 TIMED_CORE_CLOCK = 5
 TIMED_RESET_FIRST = 6
+TIMED_TIMEBASE_STEPS = 7
 
 DOMAIN_BITS = {"core": 0, "rx0": 1, "rx1": 2, "rx2": 3, "rx3": 4, "ring": 5}
 
@@ -94,6 +95,8 @@ EXPECT_OPTIONAL = 1
 EXPECT_BURST = 2
 EXPECT_ONTIME = 4
 EXPECT_SORTED = 8
+EXPECT_PROMPT = 16
+EXPECT_BACKLOG = 32
 
 FIGURE_WORKLOAD = 1
 FIGURE_BURST = 2
@@ -143,6 +146,11 @@ class Run:
         self.link_pins_ps = None
         self.pin_edge = 0
         self.meets_release = set()
+        # cells of a backlog that must end within backlog_slots slots of its first release (0: not checked)
+        self.backlog = set()
+        self.backlog_slots = 0
+        # cells checked against the cycle in which the timebase port first shows their due time
+        self.prompt = set()
 
     # clocks
 
@@ -749,6 +757,13 @@ def write_run(run, root):
     expect_lines = []
     for due, conn, seq, tag, lower, upper, flags in releases:
         group = 0
+        if tag in run.backlog:
+            flags |= EXPECT_BACKLOG
+        if tag in run.prompt:
+            # the testbench times these cells from the timebase it drives, which can lead or trail the model's
+            flags |= EXPECT_PROMPT
+            lower -= PROMPT_SLACK_NS
+            upper += PROMPT_SLACK_NS
         for index, (start, end) in enumerate(run.sorted_groups):
             if start <= due % model.TIME_MOD <= end or start <= due <= end:
                 group = index + 1
@@ -800,6 +815,7 @@ def write_run(run, root):
         0 if run.link_pins_ps is None else 1,
         *(run.link_pins_ps or (0,) * model.LINKS),
         run.pin_edge,
+        run.backlog_slots,
     ]
     write_file(folder, "params.hex", [f"{value & 0xFFFFFFFF:08x}" for value in params])
     write_file(folder, "cells.hex", cell_lines or [words(0, 0, 0, 0)])
@@ -1058,7 +1074,8 @@ def run_burst():
     conns = list(range(32))
     entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
     entries += windows(range(32, 96), 8, base=256, offset=500, expected=5)
-    run.startup(entries)
+    backlog_conns, more = backlog_entries()
+    run.startup(entries + more)
     pin_links(run, 44)
 
     # two bursts of 64 cells, each due within 1 ns, 100 ns apart
@@ -1096,6 +1113,7 @@ def run_burst():
     stepped_entries(run, conns, 112.0)
     release_meets_query(run, conns[31])
     one_bank_bins(run, list(range(32, 96)), 5)
+    backlog(run, backlog_conns)
     return finish(run)
 
 
@@ -1322,7 +1340,9 @@ def run_macro():
     conns = [4 * index for index in range(36)]
     pair = [900, 904]
     entries = windows(conns, 16, offset=700) + windows(pair, 128, base=768, offset=700)
-    start = run.startup(entries)
+    restart_conns, more = restart_entries()
+    start = run.startup(entries + more)
+    pin_links(run, 50)
 
     # every connection on table macro 0, due times 2.5 ns apart at line rate
     plane = (80.0, 120.0, 160.0, 200.0)
@@ -1342,6 +1362,7 @@ def run_macro():
         link = index % 4
         send_ending(run, link, run.time_of(due) - 520.0 - 2.0 * link, conn, due - 700, slip=40)
     run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
+    restarts(run, restart_conns)
     return finish(run)
 
 
@@ -1519,7 +1540,7 @@ def run_span():
     early = [530]
     entries = windows(held, 128, offset=500) + windows(short, 64, base=768, offset=100)
     entries += windows(early, 32, base=896, offset=4095)
-    start = run.startup(entries)
+    start = run.startup(entries + jitter_entries())
 
     # timestamps 0, 4,000 and 9,000 ns ahead of the timebase, mixed at line rate for 1.6 us
     def pattern(run, link, cycle):
@@ -1546,6 +1567,7 @@ def run_span():
         if mine:
             run.last_timestamp[conn] = previous
     run.notes.append("timestamps 0, 4,000 and 9,000 ns ahead of the timebase across a timebase wrap")
+    jitter(run)
     return finish(run)
 
 
@@ -1953,6 +1975,196 @@ def run_errors():
     run.notes.append("a FIFO overflow of link 0 with the core clock at 4 ns")
     core_reset_status(run)
     return run
+
+
+# Restarts at line rate: each link sends back to back, and its cell i goes to connection i mod 72, each link
+# starting at its own quarter of the connections, so each connection takes a cell every 180 ns and links 0 and 1,
+# like links 2 and 3, send to one table macro at a time. Every cell is due 120 to 140 ns after its last beat, so its
+# connection's previous cell has left and its window is empty when it is classified, and it restarts the
+# connection from behind (case 8) or from beyond (case 6).
+RESTART_CONNS = 72
+RESTART_CELLS = 144
+RESTART_FIRST = (0, 36, 18, 54)
+RESTART_BASE = 1024
+
+
+def restart_section(run, conns, behind, t_start, lags):
+    """One section of restarts; lags gives each link's start after t_start in ns."""
+    for link in range(model.LINKS):
+        first = run.link_cycle_at(link, t_start + lags[link])
+        for number in range(RESTART_CELLS):
+            conn = conns[(RESTART_FIRST[link] + number) % len(conns)]
+            cycle = first + model.CELL_BEATS * number
+            t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
+            expected = run.next_seq[conn]
+            if behind:
+                seq = expected + (1 << 15) + run.rng.randrange(1 << 15)
+            else:
+                seq = expected + run.rng.randrange(run.entries[conn].size, 1 << 15)
+            due = run.T(t_end) + run.rng.randint(120, 140)
+            run.next_seq[conn] = (seq + 1) % model.SEQ_MOD
+            run.send(link, cycle, conn, seq, due - run.entries[conn].offset)
+
+
+def restart_entries():
+    conns = list(range(600, 600 + RESTART_CONNS))
+    rng = random.Random(RESTART_CONNS)
+    return conns, windows(conns, 4, base=RESTART_BASE, offset=800,
+                          expected=[rng.randrange(model.SEQ_MOD) for _ in conns])
+
+
+def restarts(run, conns):
+    """Four sections of restarts at line rate, each checked on its own, the last by the run's final checkpoint."""
+    # each link's start after the section's, in ns
+    sections = [(True, (0.0, 8.0, 3.0, 11.0)), (False, (0.0, 8.0, 3.0, 11.0)), (True, (0.0, 6.7, 3.0, 9.7)),
+                (False, (0.0, 6.7, 3.0, 9.7))]
+    t = quiet_after(run, 300.0)
+    for number, (behind, lags) in enumerate(sections):
+        restart_section(run, conns, behind, t, lags)
+        if number < len(sections) - 1:
+            run.checkpoint(quiet_after(run, 100.0))
+        t += 2400.0
+    run.notes.append(f"{RESTART_CONNS} connections of 4-slot windows restarted by every cell at line rate on every "
+                     "link, behind the expected number and beyond the window in turn")
+
+
+# A backlog of 96 cells of connections that are not in the connection cache, all due in one nanosecond, plays
+# out one cell every two core cycles, so it must end within 96 slots of its first release.
+BACKLOG_CONNS = 96
+BACKLOG_BASE = 1024
+
+
+def backlog_entries():
+    conns = list(range(200, 200 + BACKLOG_CONNS))
+    return conns, windows(conns, 8, base=BACKLOG_BASE, offset=1000,
+                          expected=[index % model.NUM_BANKS for index in range(BACKLOG_CONNS)])
+
+
+def backlog(run, conns):
+    due = run.T(quiet_after(run, 300.0) + 900.0)
+    for cell in burst(run, conns, due, lead=900.0, mark=False):
+        run.backlog.add(cell.tag)
+    run.backlog_slots = BACKLOG_CONNS
+
+    # the same backlog again, due in another nanosecond of its fine bin, with its releases checked one by one
+    due = run.T(quiet_after(run, 200.0) + 1000.0) | 0x9
+    burst(run, conns, due, lead=900.0, mark=False)
+    run.notes.append(f"{BACKLOG_CONNS} cells of uncached connections over the four table macros, all due in one "
+                     "nanosecond and stored 660 to 900 ns before")
+
+
+# Lone cells on a timebase whose steps are moved off the real-time pattern. A stretch of the timebase is given to
+# the testbench as a step mask for each 32 cycles, from a falling core edge on, and the model keeps the real-time
+# timebase, which the stretch leaves within a few nanoseconds. The testbench times every such cell from the cycle
+# in which the port first shows its due time.
+JITTER_CYCLES = 64
+JITTER_OFFSET_PS = -300
+PROMPT_SLACK_NS = 10.0
+
+
+def port_value(run, t_ps):
+    """The port's value after the rising core edge at t_ps (the testbench's edges fall on multiples of CORE_PS)."""
+    return run.T(t_ps / 1000.0)
+
+
+def nominal_values(run, edge):
+    """The real-time port values after each rising edge from the one before falling edge `edge` on."""
+    rise = [edge * CORE_PS - (CORE_PS - CORE_PS // 2)] + [edge * CORE_PS + CORE_PS // 2 + k * CORE_PS
+                                                           for k in range(JITTER_CYCLES + 1)]
+    return [port_value(run, t) for t in rise]
+
+
+def jitter_values(run, edge, shape, rng):
+    """The port's values after each rising edge of a stretch that starts at falling edge `edge`; index 0 is the
+    value before the stretch. A sample takes rng as the moves of the nominal steps, by their number."""
+    nominal = nominal_values(run, edge)
+    values = [nominal[0]]
+    if shape in ("shift", "sample"):
+        steps = [k for k in range(1, JITTER_CYCLES + 1) if nominal[k] > nominal[k - 1]]
+        moved = []
+        for index, k in enumerate(steps):
+            if shape == "sample":
+                move = rng.get(index, 0)
+            elif 2 < k < JITTER_CYCLES - 2:
+                move = rng.choice((-1, 0, 1))
+            else:
+                move = 0
+            low = moved[-1] + 1 if moved else 1
+            moved.append(min(max(k + move, low, k - 1), JITTER_CYCLES))
+        if len(set(moved)) != len(moved) or any(abs(a - b) > 1 for a, b in zip(moved, steps)):
+            raise ValueError(f"{run.name}: a jittered step leaves its cycle by more than one")
+        for k in range(1, JITTER_CYCLES + 1):
+            values.append(values[-1] + (1 if k in moved else 0))
+    else:
+        first, last = 12, 30
+        for k in range(1, JITTER_CYCLES + 1):
+            value = values[-1]
+            if first <= k < last:
+                value += 1 if shape == "fast" or k % 3 == 0 else 0
+            elif k >= last and value > nominal[k]:
+                value += 1 if k % 3 == 0 else 0
+            elif k >= last and value < nominal[k]:
+                value += 1
+            else:
+                value = nominal[k]
+            values.append(value)
+    for k in range(1, JITTER_CYCLES + 1):
+        if values[k] - values[k - 1] not in (0, 1):
+            raise ValueError(f"{run.name}: jittered timebase steps by {values[k] - values[k - 1]}")
+    if nominal[JITTER_CYCLES + 1] - values[JITTER_CYCLES] not in (0, 1):
+        raise ValueError(f"{run.name}: jittered stretch does not join the timebase")
+    return values
+
+
+def jitter_stretch(run, edge, values):
+    for block in range(JITTER_CYCLES // 32):
+        mask = 0
+        for bit in range(32):
+            k = 32 * block + bit
+            mask |= (values[k + 1] - values[k]) << bit
+        t_ps = (edge + 32 * block) * CORE_PS
+        kind = TIMED_TIMEBASE_STEPS | ((JITTER_OFFSET_PS & 0xFFFF) << 16)
+        run.timed.append((t_ps / 1000.0, t_ps, kind, (values[32 * block] % model.TIME_MOD, mask)))
+
+
+# A count that crosses into the core clock can show, around the first cycle n that shows the due time D: D-2, D-1,
+# D-1, D-1, D, D+1, D+2, D+3, D+4, D+4, D+4 in cycles n-4 to n+6. From nominal steps to D-1 to D+5 spaced 2, 1, 2,
+# 1, 2 and 1 cycles, the steps to D to D+5 move by these cycles.
+SAMPLE_MOVES = {0: 1, 1: 1, 2: 0, 3: 0, 4: -1, 5: 1}
+JITTER_CONN = 321
+
+
+def jitter_entries():
+    return windows([JITTER_CONN], 16, base=1024, offset=400, expected=40)
+
+
+def jitter(run):
+    conn = JITTER_CONN
+    offset = run.entries[conn].offset
+    shapes = ["shift"] * 24 + ["sample"] * 8 + ["fast"] * 8 + ["slow"] * 8
+    t = quiet_after(run, 250.0)
+    for number, shape in enumerate(shapes):
+        edge = math.ceil(t * 1000.0 / CORE_PS)
+        if shape == "sample":
+            nominal = nominal_values(run, edge)
+            steps = [k for k in range(1, JITTER_CYCLES + 1) if nominal[k] > nominal[k - 1]]
+            index = next(i for i in range(10, len(steps) - 6)
+                         if [steps[i + j] - steps[i + j - 1] for j in range(5)] == [2, 1, 2, 1, 2])
+            values = jitter_values(run, edge, "sample", {index + j: move for j, move in SAMPLE_MOVES.items()})
+            first = steps[index] + 1
+        else:
+            values = jitter_values(run, edge, shape, run.rng)
+            window = range(14, 30) if shape in ("fast", "slow") else range(20, 44)
+            first = run.rng.choice([k for k in window if values[k] > values[k - 1]])
+        jitter_stretch(run, edge, values)
+        due = values[first]
+        lead = run.rng.uniform(165.0, 215.0)
+        t_edge = (edge * CORE_PS + CORE_PS // 2 + (first - 1) * CORE_PS) / 1000.0
+        cell = send_ending(run, number % model.LINKS, t_edge - lead, conn, due - offset, slip=0)
+        run.prompt.add(cell.tag)
+        t += 260.0
+    run.notes.append(f"{len(shapes)} lone cells, each due in a stretch of the timebase whose steps leave the "
+                     "real-time pattern by a cycle, or that advances in every cycle or every third cycle")
 
 
 RUNS = {

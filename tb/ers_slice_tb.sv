@@ -252,8 +252,34 @@ module ers_slice_tb;
     timebase = '0;
   end
 
+  // A jittered stretch takes the port's steps from a mask, one bit for each rising edge, for 32 edges from a
+  // falling edge on. Stretches that follow each other on 32-edge boundaries join without a gap.
+  logic [23:0] steps_value;
+  logic [31:0] steps_mask;
+  int steps_left = 0;
+
   always @(posedge core_clk) begin
-    timebase <= timebase_at($time);
+    if (steps_left > 0) begin
+      steps_value = steps_value + 24'(steps_mask[0]);
+      steps_mask = steps_mask >> 1;
+      steps_left--;
+      timebase <= steps_value;
+    end else begin
+      timebase <= timebase_at($time);
+    end
+  end
+
+  // the rising edge after which the port first showed each value, by its low 12 bits
+  longint shown_edge [4096];
+  logic [23:0] shown_value [4096];
+  logic [23:0] shown_last = '0;
+
+  always @(negedge core_clk) begin
+    if (timebase !== shown_last) begin
+      shown_edge[timebase[11:0]] = core_rise;
+      shown_value[timebase[11:0]] = timebase;
+      shown_last = timebase;
+    end
   end
 
   // power-on reset, then resets and timebase changes at their times
@@ -419,6 +445,11 @@ module ers_slice_tb;
         timebase_value = timed[i][55:32];
         timebase_rate = int'(timed[i][31:0]);
         timebase_start = $time;
+      end else if (kind == TIMED_TIMEBASE_STEPS) begin
+        @(negedge core_clk);
+        steps_value = timed[i][55:32];
+        steps_mask = timed[i][31:0];
+        steps_left = 32;
       end else if (kind == TIMED_TEST_MODE) begin
         test_mode = timed[i][32];
       end else if (kind == TIMED_CORE_CLOCK) begin
@@ -459,6 +490,9 @@ module ers_slice_tb;
   longint burst_first;
   longint burst_last;
   int burst_count;
+  longint backlog_first;
+  longint backlog_last;
+  int backlog_count = 0;
 
   initial begin
     #1;
@@ -536,6 +570,20 @@ module ers_slice_tb;
       fail($sformatf("conn %0d seq %0d released at %0d ps, after the latest allowed %0d ps (due %0d)", conn,
                      field(i, 6), t_cycle, field(i, 2), field(i, 4)));
     end
+    if (flags[EXPECT_PROMPT]) begin
+      automatic logic [23:0] due = field(i, 4)[23:0];
+      automatic longint cycles;
+      if (shown_value[due[11:0]] !== due) begin
+        fail($sformatf("conn %0d seq %0d released, but the timebase never showed its due time %0d", conn, field(i, 6),
+                       due));
+      end else begin
+        cycles = (t_cycle + epoch - shown_edge[due[11:0]] + core_ps / 2) / core_ps;
+        if (cycles < 7 || cycles > 8) begin
+          fail({$sformatf("conn %0d seq %0d appeared %0d cycles after the timebase first showed its due time %0d,",
+                          conn, field(i, 6), cycles, due), " where a lone cell appears after 7 or 8"});
+        end
+      end
+    end
     if (flags[EXPECT_SORTED]) begin
       automatic int group = int'(field(i, 0)) & 255;
       automatic logic [23:0] due = field(i, 4)[23:0];
@@ -545,6 +593,11 @@ module ers_slice_tb;
       end
       sorted_seen[group] = 1'b1;
       sorted_due[group] = due;
+    end
+    if (flags[EXPECT_BACKLOG]) begin
+      if (backlog_count == 0) backlog_first = t_cycle;
+      backlog_last = t_cycle;
+      backlog_count++;
     end
     if (flags[EXPECT_BURST]) begin
       if (burst_count == 0) burst_first = t_cycle;
@@ -1119,6 +1172,12 @@ module ers_slice_tb;
         figure = real'(burst_last - burst_first) / real'(core_ps) / real'(burst_count - 1);
         $display("FIGURE playout_cycles_per_cell %0.3f", figure);
       end
+    end
+    if (params[P_BACKLOG_SLOTS] != 0 && backlog_count >= 2 &&
+        backlog_last - backlog_first > longint'(params[P_BACKLOG_SLOTS] - 1) * 2 * core_ps) begin
+      fail({$sformatf("the backlog of %0d due cells took %0d cycles from its first release to its last,", backlog_count,
+                      (backlog_last - backlog_first) / core_ps),
+            $sformatf(" where due cells leave one every two cycles (%0d slots)", params[P_BACKLOG_SLOTS])});
     end
     // cycles of the measured line-rate cells over the cells the link took, every credit missing counted lost
     if (params[P_FIGURES][0]) begin

@@ -27,6 +27,7 @@ package ers_tb_pkg;
   localparam int P_PINNED = 21;
   localparam int P_PIN_PS = 22;
   localparam int P_PIN_EDGE = 26;
+  localparam int P_BACKLOG_SLOTS = 27;
 
   // cell flags
   localparam int CELL_BAD_CRC = 0;
@@ -43,6 +44,8 @@ package ers_tb_pkg;
   localparam int EXPECT_BURST = 1;
   localparam int EXPECT_ONTIME = 2;
   localparam int EXPECT_SORTED = 3;
+  localparam int EXPECT_PROMPT = 4;
+  localparam int EXPECT_BACKLOG = 5;
 
   // ring operations
   localparam int RING_WRITE = 1;
@@ -69,6 +72,7 @@ package ers_tb_pkg;
   localparam int TIMED_TEST_MODE = 4;
   localparam int TIMED_CORE_CLOCK = 5;
   localparam int TIMED_RESET_FIRST = 6;
+  localparam int TIMED_TIMEBASE_STEPS = 7;
 
   // register map
   localparam logic [15:0] ADDR_CTRL = 16'h000;
