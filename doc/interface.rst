@@ -425,27 +425,34 @@ in the near queue.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 35 35
 
-   * - current entry
-     - table write
-   * - disabled, and its window holds no cell
+   * - table write
+     - current entry
+     - outcome
+   * - same base, size and offset
+     - any
+     - accepted, only the enable bit is taken
+   * - base, size or offset changed
+     - disabled, and its window holds no cell
      - accepted, every field written
-   * - enabled, or its window holds a cell, and the write has the same base, size and offset
-     - accepted, only the enable bit is taken and the expected number is kept
-   * - enabled, or its window holds a cell, and the write changes the base, size or offset
+   * - base, size or offset changed
+     - enabled, or its window holds a cell
      - refused, refused set in ``STATUS``, ``table_refused`` counted
 
 A connection is therefore enabled or disabled by a read of its entry and a write of the same entry with the
-enable bit changed. Its window, size, offset and expected number change only after it has been disabled and its
-cells have left, and a refused write may be repeated.
+enable bit changed, and neither moves its expected number, whatever cells are released between the read and the
+write. Its window, size, offset and expected number change only after it has been disabled and its cells have
+left, and a refused write may be repeated. A new expected number with the same window and offset is set by two
+writes, the first with another offset and the enable bit cleared, the second with the entry as wanted.
 
 The table's contents after power-up are undefined, so an entry that was never written can read as enabled, with
 any window, and a write that changes it would be refused. A cell is classified with its connection's entry as
 stored, so every connection that can receive cells must be written before the global enable is set. Software
 configures a connection by reading its entry, writing the same entry back with the enable bit cleared, which is
-never refused, and then writing the new entry. The sequence takes the same ring packets whatever the power-up
-contents are.
+never refused, then writing the new entry disabled and with the lowest bit of its offset inverted, and last
+writing the new entry. Whatever the power-up contents are, the last write changes the offset of a disabled entry, so it
+writes every field, and the sequence takes the same ring packets.
 
 Counters
 --------
@@ -669,16 +676,16 @@ Requests that meet
        restart the connection. The connection's next cell finds the window empty. Since the two requests meet in
        one cycle, which outcome a cell arriving near the release gets is free at ns resolution.
    * - the release of a window's last cell and a ring write to the disabled connection, in the same query cycle
-     - The window still counts as holding a cell, so a write that changes base, size or offset is refused, and
-       one that keeps them takes only its enable bit. A repeated write finds the window empty.
+     - The window still counts as holding a cell, so a write that changes base, size or offset is refused. A
+       repeated write finds the window empty.
    * - a table write from the ring and a release of one connection
      - A write accepted while the connection holds cells changes only its enable bit, which the release does not
        use, so the release is made either way. Held cells of a disabled connection are still released.
    * - a table write from the ring and an arrival of one connection
-     - The arrival is classified with the entry before or after the write, and the order is free. A write that
-       keeps base, size and offset takes only its enable bit, so it never undoes a restart's expected number. For
-       example, a disable that meets a restart is accepted either way, and the cell is either dropped as disabled
-       or accepted and later released.
+     - The arrival is classified with the entry before or after the write, and the order is free. Under the
+       rule of *Connection table entry* the write never undoes a restart's expected number. For example, a
+       disable that meets a restart is accepted either way, and the cell is either dropped as disabled or
+       accepted and later released.
    * - two credits on one plane in one cycle
      - They cannot coincide. Drop credits are issued in odd cycles and release credits in even cycles, and each
        appears on ``cr_return[p]`` three cycles after its event, so credits of one plane come out in the order of

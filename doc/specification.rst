@@ -1492,13 +1492,13 @@ acknowledges. The ring side then copies the result into the data registers, or m
 valid. The core drops a latched request when a ring reset reaches it, so a table write is made whole or not at
 all. A command that the ring side accepts while it sees the core in reset ends at once without effect.
 
-A table write to a connection whose stored entry is disabled and whose window holds no cell writes every field.
-When the stored entry is enabled or its window holds a cell, the write is accepted only if its base, size and
-offset equal the stored ones, and then only its enable bit is taken. The stored expected number is kept, whatever
-the write carries. Any other write is refused, the sticky refused flag is set and ``table_refused`` is counted.
-The stored entry carries the cached expected number when the connection is in the cache. A live connection can
-thus be disabled or enabled at any time, while its window, size and offset change only after it is disabled and
-its cells have left.
+A table write whose base, size and offset equal the stored ones takes only its enable bit, whatever the state of
+the connection, and the stored expected number is kept. A write that changes any of the three writes every field
+when the stored entry is disabled and its window holds no cell. Any other write is refused, the sticky refused
+flag is set and ``table_refused`` is counted. The stored entry carries the cached expected number when the
+connection is in the cache. A connection can thus be disabled or enabled at any time by a read and a write of its
+entry, which never moves its expected number, while its window, size, offset and expected number change only after
+it is disabled and its cells have left.
 
 Clocks, modes and resets
 ========================

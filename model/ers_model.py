@@ -181,11 +181,12 @@ class Entry:
 def table_write_result(stored, new, window_empty):
     """The entry a table write leaves, or None when it is refused.
 
-    A disabled entry with an empty window takes every field. Otherwise the write must keep base, size and offset,
-    and only its enable bit is taken: the stored expected number stays, whatever the write carries."""
-    if stored.enable == 0 and window_empty:
-        return new.copy()
+    A write that keeps base, size and offset takes only its enable bit, whatever the connection's state, and the
+    stored expected number stays. A write that changes any of them replaces a disabled entry whose window is empty
+    and is refused otherwise."""
     if (new.base, new.log_size, new.offset) != (stored.base, stored.log_size, stored.offset):
+        if stored.enable == 0 and window_empty:
+            return new.copy()
         return None
     result = stored.copy()
     result.enable = new.enable

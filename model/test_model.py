@@ -56,6 +56,12 @@ def test_a_live_write_takes_only_the_enable_bit():
     assert model.table_write_result(held, Entry(0, 64, 5, 10, 300), window_empty=False) is None
 
 
+def test_an_enable_keeps_the_expected_number_of_an_empty_connection():
+    idle = Entry(0, 64, 4, 11, 300)
+    assert model.table_write_result(idle, Entry(1, 64, 4, 10, 300), window_empty=True) == Entry(1, 64, 4, 11, 300)
+    assert model.table_write_result(idle, Entry(0, 64, 4, 10, 301), window_empty=True) == Entry(0, 64, 4, 10, 301)
+
+
 def test_in_order_cells_leave_at_their_due_time():
     slice_model = slice_with(Entry(1, 0, 4, 0, 200))
     for seq in range(4):

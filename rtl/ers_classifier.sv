@@ -610,12 +610,13 @@ module ers_classifier
     end
   end
 
-  // a live entry takes only the enable bit, and only from a write that keeps its window and offset
+  // A write that keeps window and offset takes only the enable bit, so a read-and-write enable never moves the
+  // expected number. A write that changes them replaces a disabled entry whose window is empty.
   logic ring_free;
   logic ring_keeps;
   logic [ENTRY_W-1:0] ring_entry;
 
-  assign ring_free = !stored[ENT_ENABLE] && window_empty;
+  assign ring_free = !stored[ENT_ENABLE] && window_empty && !ring_keeps;
   assign ring_keeps = (treq_wdata[ENT_EXP_LSB-1:ENT_BASE_LSB] == stored[ENT_EXP_LSB-1:ENT_BASE_LSB]) && (treq_wdata[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB] == stored[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB]);
   assign ring_ok = !treq_write || ring_free || ring_keeps;
   assign ring_entry = ring_free ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
