@@ -177,8 +177,8 @@ beat that arrives while a cell is partial discards the partial cell. Such a cell
 counted as a discard and returns no credit. ``beat_ready`` is 0 while the buffer next in turn still holds a cell, and
 while ``link_reset`` is 1.
 
-A completed cell requests classification. When the classifier returns a retry (the table read was not granted,
-or a ring write went ahead of it), the cell requests again. An accepted cell requests the write crossbar
+A completed cell requests classification. When the classifier returns a retry (a ring write went ahead of it, or
+the timebase jumped during its classification), the cell requests again. An accepted cell requests the write crossbar
 (``ers_crossbar``, 4 links to ``NUM_BANKS`` banks, 512 payload bits and 64 descriptor bits), which picks one cell
 in each odd cycle in round-robin order, abandons first, and stores it in the following even cycle. An abandon
 follows the level of ``link_reset``. Every accepted cell of the link that has not been stored is abandoned while
@@ -296,7 +296,7 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - round-robin pick over four links and the ring (``cls_take``)
    * - 1
      - odd
-     - table read request, granted unless a higher-priority access uses the macro
+     - table read request, always granted (*Table accesses*)
    * - 3
      - odd
      - entry from the macro, or from a table write seen since the read
@@ -313,8 +313,11 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - decision, ring write check
    * - 7
      - odd
-     - outcome applied: reservation, drop credit, counters, table and cache write of a restart or a ring write,
-       result to the assembly buffer (``result_valid``)
+     - outcome applied: reservation, drop credit, counters, cache write and table write request of a restart
+       or a ring write, result to the assembly buffer (``result_valid``)
+   * - 8
+     - even
+     - table write of cycle 7 when the read of cycle 1 three slots later uses its macro
    * - 9
      - odd
      - crossbar pick (``store_take``)
@@ -343,37 +346,78 @@ Table accesses
 --------------
 
 Every table update is a read-modify-write, since the macros have no bit mask. Each macro has two cycles per
-slot. The arbitration of each macro is, in falling priority, an entry write from the classifier (restart or ring
-write), a cache write-back, a classifier read and a cache fill. A classifier read that waits holds up the links'
-cells, whose FIFOs overflow within a few cells, while a fill that waits only delays a cell that is still well
-ahead of its due time, so the read goes first. Read data returns two cycles after the grant, and
-every reader takes the data of a write to the same row that it sees in the meantime. A connection's accesses all
-fall on one macro, so the worst case puts all traffic on connections of one macro:
+slot, and the classifier's accesses are placed so that they never refuse each other. Its read comes in cycle 1,
+an odd cycle. Its entry write of a restart or a ring write is requested in cycle 7, which is also odd and is
+cycle 1 of the operation three slots later. The write is made in cycle 7 when that operation reads another macro,
+and in cycle 8 when it reads the same one, since no classifier read comes in an even cycle. On each macro the
+classifier's read goes first, then its write, a cache write-back and a cache fill. A classifier read that waited
+would hold up the links' cells, whose FIFOs overflow within a few cells, while a fill that waits only delays a
+cell that is still well ahead of its due time, and a write-back that waits only keeps its cache entry.
+
+Read data returns two cycles after the grant, and every reader takes the data of a write to the same row that it
+sees in the meantime. The table shows the classifier's write to the readers in cycle 7, and a write made in cycle
+8 again in cycle 8, because the read granted in cycle 7 reaches the macro before it. No fill is granted on the
+write's macro in cycle 7, nor in cycle 8 when the write is made then, so every fill that reads the row before the
+write is under way or done in cycle 7, when the cache takes the classifier's write (*Connection cache*).
+
+A connection's accesses all fall on one macro, so the worst case puts all traffic on connections of one macro.
+A ring table operation takes the classifier's read and write like a cell, and its command needs a ring packet of
+eight ring cycles (40 ns), so the ring adds at most 0.033 operations per slot. The operation after an accepted
+ring write is retried, which adds as many reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 40 20 15 25
 
    * - access
+     - cycle
      - per cell
      - per slot at line rate
    * - classifier read
+     - odd
      - 1
      - 0.53
+   * - classifier write of a restart
+     - odd, or the even cycle after
+     - at most 1
+     - 0.53
+   * - ring table operations and the retries after ring writes
+     - as above
+     -
+     - at most 0.1
+   * - retry of a cell for its table read
+     -
+     - 0
+     - 0
    * - cache fill when a connection's first cell enters the near queue
+     - any left
      - at most 1
      - 0.53
    * - cache write-back when its last cell leaves
+     - any left
      - at most 1
      - 0.53
-   * - total against 2 cycles
+   * - total against 2 cycles, without restarts
+     -
      -
      - 1.6 (80%)
+   * - total against 2 cycles, every cell a restart
+     -
+     -
+     - 2.13 (107%)
 
-Sustained releases cannot exceed accepted arrivals, so the 80% holds at any line rate. A burst of releases of
-single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53 = 79% of the
-slot rate, so a burst of 48 such cells leaves over 81 ns rather than 64 ns and its last cells are counted late.
-Restarts and ring accesses use the remaining cycles.
+The classifier takes at most one operation per slot, so it needs at most one read and one write per slot, and a
+write never takes the cycle of a read on its macro. No cell is therefore retried for the table, whatever the share
+of restarts. At line rate on four links with every cell a restart, each cell is classified in one pass and its
+assembly buffer is free in cycle 11, as the FIFO depth above assumes. Write-backs and fills take the cycles that the classifier leaves. With every
+cell a restart and all traffic on one macro they need 1.07 accesses per slot of the 0.93 left, so they fall
+behind, the near queue's refills are delayed and releases can be late, while every cell is still accepted. The
+same traffic spread over the four macros needs 0.53 accesses per macro and slot (27%).
+
+Sustained releases cannot exceed accepted arrivals, so the 80% without restarts holds at any line rate. A burst
+of releases of single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53
+= 79% of the slot rate, so a burst of 48 such cells leaves over 81 ns rather than 64 ns and its last cells are
+counted late.
 
 Reorder buffer
 ==============
@@ -1329,7 +1373,7 @@ update the expected number in the cache only, in odd cycles, so back-to-back dec
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
 brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when
-other write-backs or a classifier write to the same macro go first. A cell of the connection that enters the
+other write-backs or a classifier access to the same macro go first. A cell of the connection that enters the
 near queue by P+8 is acquired by P+7 and raises the count again before the request, so the entry stays dirty and
 the table keeps the number of the last write-back that was granted. A connection that always returns to the near
 queue within four cycles of the decision that freed its last entry is not written back at all, and a core reset
@@ -1779,7 +1823,9 @@ numbers that it used shortly before. No rule of the slice prevents it, and only 
 start number does.
 
 Neither model has the ring, the counters, table writes from the ring or the descriptor mismatch count, and the
-pipeline model asserts that no mismatch happens. Header errors, disabled connections, early cells and the
+pipeline model asserts that no mismatch happens. The pipeline model's table has one port per cycle, on which the
+classifier's read comes after write-backs, the classifier's write and fills, while in the slice it goes first
+(*Table accesses*). Header errors, disabled connections, early cells and the
 credit counter are in the message model only, where credits return at once. Descriptor reads complete in the
 cycle of their grant instead of three cycles later. Time counts fine periods, a coarse period is two of them,
 and the timebase may step by one fine period once per slot, far faster than the slice allows, while the walkers
@@ -2314,7 +2360,7 @@ Budgets
    * - write slots used at line rate
      - 53%
    * - table accesses per slot on one macro, sustained
-     - 1.6 of 2
+     - 1.6 of 2, 2.13 with every cell a restart, no classifier read refused
    * - descriptor accesses per cell in its bank
      - at most 5 with the walk or the tail fixup, 17% of the macro with even spread over eight banks
    * - playout capacity

@@ -701,6 +701,7 @@ module ers_classifier
   assign result_row = o_row;
   assign result_due = o_due;
 
+  // o_conn and o_data hold through the next even cycle, in which the table makes a write that a read deferred
   assign entry_write = apply_table_write;
   assign entry_write_conn = o_conn;
   assign entry_write_data = o_data;

@@ -4,7 +4,7 @@ module ers_conn_table
   input  logic                      clk,
   input  logic                      rst,
 
-  // requesters, in priority order
+  // requesters; the classifier's write keeps conn and data for one more cycle
   input  logic                      entry_write,
   input  logic [CONN_W-1:0]         entry_write_conn,
   input  logic [ENTRY_W-1:0]        entry_write_data,
@@ -28,24 +28,38 @@ module ers_conn_table
   output logic [3:0][ENTRY_W-1:0]   wr_data
 );
 
-  logic [3:0] busy_entry;
+  logic [3:0] on_read;
+  logic [3:0] on_entry;
+  logic [3:0] deferred;
+  logic [3:0] write_entry;
   logic [3:0] busy_wb;
-  logic [3:0] busy_read;
+  logic [3:0] busy_fill;
 
-  // Per macro arbitration. The classifier's read goes ahead of a cache fill, because a read that waits
-  // holds up the links' cells, while a fill that waits only delays a cell that is still well ahead of its
-  // due time.
+  // Per macro arbitration. The classifier's read comes in odd cycles and is never refused, since a read that
+  // waits holds up the links' cells. The classifier's write, also odd, gives way to a read of its macro and is
+  // then made in the even cycle after, where no read comes. The write-back and the fill come after both, and a
+  // fill that waits only delays a cell that is still well ahead of its due time.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      busy_entry[m] = entry_write && (entry_write_conn[1:0] == 2'(m));
-      busy_wb[m] = busy_entry[m] || (wb_request && (wb_conn[1:0] == 2'(m)));
-      busy_read[m] = busy_wb[m] || (read_request && (read_conn[1:0] == 2'(m)));
+      on_read[m] = read_request && (read_conn[1:0] == 2'(m));
+      on_entry[m] = entry_write && (entry_write_conn[1:0] == 2'(m));
+      write_entry[m] = (on_entry[m] && !on_read[m]) || deferred[m];
+      busy_wb[m] = on_read[m] || on_entry[m] || deferred[m];
+      busy_fill[m] = busy_wb[m] || (wb_request && (wb_conn[1:0] == 2'(m)));
     end
   end
 
-  assign wb_grant = wb_request && !busy_entry[wb_conn[1:0]];
-  assign read_grant = read_request && !busy_wb[read_conn[1:0]];
-  assign fill_grant = fill_request && !busy_read[fill_conn[1:0]];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deferred <= '0;
+    end else begin
+      deferred <= on_entry & on_read;
+    end
+  end
+
+  assign read_grant = read_request;
+  assign wb_grant = wb_request && !busy_wb[wb_conn[1:0]];
+  assign fill_grant = fill_request && !busy_fill[fill_conn[1:0]];
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic access;
@@ -60,9 +74,11 @@ module ers_conn_table
     assign take_fill = fill_grant && (fill_conn[1:0] == 2'(m));
     assign take_read = read_grant && (read_conn[1:0] == 2'(m));
 
-    assign wr_valid[m] = busy_entry[m] || take_wb;
-    assign wr_row[m] = busy_entry[m] ? entry_write_conn[CONN_W-1:2] : wb_conn[CONN_W-1:2];
-    assign wr_data[m] = busy_entry[m] ? entry_write_data : wb_data;
+    // The classifier's write is shown to readers in the cycle of its request, and a deferred one again in the
+    // cycle in which it is made, since the read granted in the first reaches the macro before it.
+    assign wr_valid[m] = on_entry[m] || deferred[m] || take_wb;
+    assign wr_row[m] = (on_entry[m] || deferred[m]) ? entry_write_conn[CONN_W-1:2] : wb_conn[CONN_W-1:2];
+    assign wr_data[m] = (on_entry[m] || deferred[m]) ? entry_write_data : wb_data;
 
     // address register beside the macro
     always_ff @(posedge clk) begin
@@ -70,16 +86,16 @@ module ers_conn_table
         access <= 1'b0;
         access_write <= 1'b0;
       end else begin
-        access <= wr_valid[m] || take_fill || take_read;
-        access_write <= wr_valid[m];
+        access <= write_entry[m] || take_wb || take_fill || take_read;
+        access_write <= write_entry[m] || take_wb;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (wr_valid[m]) begin
-        access_row <= wr_row[m];
-      end else if (take_read) begin
+      if (take_read) begin
         access_row <= read_conn[CONN_W-1:2];
+      end else if (write_entry[m] || take_wb) begin
+        access_row <= wr_row[m];
       end else begin
         access_row <= fill_conn[CONN_W-1:2];
       end
