@@ -611,15 +611,18 @@ module ers_classifier
   end
 
   // A write that keeps window and offset takes only the enable bit, so a read-and-write enable never moves the
-  // expected number. A write that changes them replaces a disabled entry whose window is empty.
+  // expected number. A write that changes them replaces a disabled entry whose window is empty. The window test
+  // comes late from the banks, so it enters the select last.
   logic ring_free;
   logic ring_keeps;
+  logic ring_replace;
   logic [ENTRY_W-1:0] ring_entry;
 
-  assign ring_free = !stored[ENT_ENABLE] && window_empty && !ring_keeps;
+  assign ring_free = !stored[ENT_ENABLE] && window_empty;
   assign ring_keeps = (treq_wdata[ENT_EXP_LSB-1:ENT_BASE_LSB] == stored[ENT_EXP_LSB-1:ENT_BASE_LSB]) && (treq_wdata[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB] == stored[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB]);
   assign ring_ok = !treq_write || ring_free || ring_keeps;
-  assign ring_entry = ring_free ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
+  assign ring_replace = (treq_write && !stored[ENT_ENABLE] && !ring_keeps) && window_empty;
+  assign ring_entry = ring_replace ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
 
   // stage o: outcome; the apply registers are loaded in every cycle, so they pulse in the odd cycle
   logic cell_taken;
