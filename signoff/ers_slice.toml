@@ -248,3 +248,13 @@ fails = "bench:run/test=duplicates"
 name = "pick_passes_waiting_entry"
 patch = "tests/faults/pick_passes_waiting_entry.patch"
 fails = "bench:run/test=burst"
+
+[[fault]]
+name = "enable_write_takes_expected"
+patch = "tests/faults/enable_write_takes_expected.patch"
+fails = "bench"
+
+[[fault]]
+name = "restart_write_refuses_read"
+patch = "tests/faults/restart_write_refuses_read.patch"
+fails = "bench"
