@@ -409,10 +409,11 @@ ring write is retried, which adds as many reads.
 The classifier takes at most one operation per slot, so it needs at most one read and one write per slot, and a
 write never takes the cycle of a read on its macro. No cell is therefore retried for the table, whatever the share
 of restarts. At line rate on four links with every cell a restart, each cell is classified in one pass and its
-assembly buffer is free in cycle 11, as the FIFO depth above assumes. Write-backs and fills take the cycles that the classifier leaves. With every
-cell a restart and all traffic on one macro they need 1.07 accesses per slot of the 0.93 left, so they fall
-behind, the near queue's refills are delayed and releases can be late, while every cell is still accepted. The
-same traffic spread over the four macros needs 0.53 accesses per macro and slot (27%).
+assembly buffer is free in cycle 11, as *FIFO depth* assumes. Write-backs and fills take the cycles that the
+classifier leaves. With every cell a restart and all traffic on one macro they need 1.07 accesses per slot of the
+0.93 left, so they fall behind and delay the near queue's refills, which can make releases late, while every
+cell is still accepted. The same traffic spread over the four macros needs 0.53 accesses per macro and slot
+(27%).
 
 Sustained releases cannot exceed accepted arrivals, so the 80% without restarts holds at any line rate. A burst
 of releases of single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53
