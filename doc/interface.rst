@@ -451,8 +451,8 @@ any window, and a write that changes it would be refused. A cell is classified w
 stored, so every connection that can receive cells must be written before the global enable is set. Software
 configures a connection by reading its entry, writing the same entry back with the enable bit cleared, which is
 never refused, then writing the new entry disabled and with the lowest bit of its offset inverted, and last
-writing the new entry. Whatever the power-up contents are, the last write changes the offset of a disabled entry, so it
-writes every field, and the sequence takes the same ring packets.
+writing the new entry. Whatever the power-up contents are, the last write changes the offset of a disabled entry
+whose window is empty, so it writes every field, and the sequence takes the same ring packets.
 
 Counters
 --------
