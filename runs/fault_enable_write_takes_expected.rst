@@ -63,5 +63,7 @@ twelve runs (its ``test=burst`` places cells in bank 5), and all eleven pass wit
 Verilator outside the sign-off command. The unit testbenches and the model's tests pass.
 The testbench's own configuration task still disables and writes in two writes, which sets the expected number
 only when the power-up entry differs in base, size or offset. No run of the testbench yet contains this fault's
-sequence, so the planted fault ``enable_write_takes_expected`` is not caught, and ``--only faults`` was not run.
+sequence, so the planted fault ``enable_write_takes_expected`` is not caught: ``signoff run
+signoff/ers_slice.toml --only faults -j 3`` at ``da738fc`` passed 8 of 11 faults and failed this one, the
+restart write's and ``walk_write_holds_port``, which is listed as open.
 The layout was not run again.

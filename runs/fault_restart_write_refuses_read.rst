@@ -110,6 +110,9 @@ busy OR of their macro.
 banks, and the unit testbenches and the model's tests pass. At four banks the reference model generates eleven of
 the twelve runs (its ``test=burst`` places cells in bank 5), and all eleven pass. The pipeline model of the
 protocol models keeps its single table port with the classifier's read last and was not run again. No run of the
-testbench yet has restarts at line rate, so the planted fault ``restart_write_refuses_read`` is not caught, and
-``--only faults`` was not run. The layout was not run again, and the one-macro case with every cell a restart
+testbench yet has restarts at line rate, so the planted fault ``restart_write_refuses_read`` is not caught.
+``signoff run signoff/ers_slice.toml --only faults -j 3`` at ``da738fc`` passed 8 of 11 faults and failed this
+one, the enable write's and ``walk_write_holds_port``, which is listed as open. ``fill_above_table_read`` was
+written again for the new arbitration (a fill refuses the classifier's read of its macro) and is caught by
+``test=macro`` as before. The layout was not run again, and the one-macro case with every cell a restart
 (107% of the macro's cycles) was not simulated.
