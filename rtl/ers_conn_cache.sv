@@ -20,8 +20,6 @@ module ers_conn_cache
   output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
 
   // classifier side
-  input  logic                               cache_write,
-  input  logic [NQ_ENTRIES-1:0]              cache_write_hot,
   input  logic [ENTRY_W-1:0]                 cache_write_data,
   input  logic                               entry_write,
   input  logic [CONN_W-1:0]                  entry_write_conn,
@@ -212,10 +210,9 @@ module ers_conn_cache
 
   assign wb_request = (needs_wb & wb_hot) != '0;
 
-  // entries; a classifier write to an unused entry drops the copy, since the table holds the new entry. The
-  // classifier looks its entry up three cycles before the write and drops it when it is invalid in the cycle
-  // before, and the entry drops it when invalid in the cycle of the write. An allocation keeps the valid bit
-  // low for the two cycles of the fill at least, so an entry reallocated since the lookup is never written.
+  // Entries. A classifier write goes to the valid entry of its connection in the cycle of the write, which
+  // may have been filled since the classifier's lookup. A write to an unused entry drops the copy, since the
+  // table holds the new entry.
   for (genvar i = 0; i < NQ_ENTRIES; i++) begin : g_entry
     logic take;
     logic drop;
@@ -236,7 +233,7 @@ module ers_conn_cache
     assign take = acq_valid && hit[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
     assign update = upd_valid && (upd_idx == NQ_W'(i));
-    assign write = cache_write && cache_write_hot[i] && cache_valid[i];
+    assign write = entry_write && cache_valid[i] && (cache_conn[i] == entry_write_conn);
     assign fill_here = fill_done && fill_hot[i];
     assign invalidate = write && (refcount[i] == 6'd0) && !take;
 

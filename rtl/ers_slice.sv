@@ -317,8 +317,6 @@ module ers_slice
   logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry;
   logic [NQ_ENTRIES-1:0] cache_valid;
   logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
-  logic cache_write;
-  logic [NQ_ENTRIES-1:0] cache_write_hot;
 
   ers_conn_cache u_cache (
     .clk              (core_clk),
@@ -336,8 +334,6 @@ module ers_slice
     .cache_entry      (cache_entry),
     .cache_valid      (cache_valid),
     .cache_conn       (cache_conn),
-    .cache_write      (cache_write),
-    .cache_write_hot  (cache_write_hot),
     .cache_write_data (entry_write_data),
     .entry_write      (entry_write),
     .entry_write_conn (entry_write_conn),
@@ -419,8 +415,8 @@ module ers_slice
     .upd_valid        (upd_valid),
     .upd_idx          (upd_idx),
     .upd_expected     (upd_expected),
-    .cache_write      (cache_write),
-    .cache_write_hot  (cache_write_hot),
+    .cache_write      (),
+    .cache_write_hot  (),
     .query_valid      (query_valid),
     .query_row        (query_row),
     .window_base      (window_base),
