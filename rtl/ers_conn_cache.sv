@@ -9,6 +9,7 @@ module ers_conn_cache
   input  logic                               acq_valid,
   input  logic [CONN_W-1:0]                  acq_conn,
   output logic                               acq_ready,
+  output logic                               acq_filled,
   output logic [NQ_W-1:0]                    acq_idx,
   input  logic                               deref_valid,
   input  logic [NQ_W-1:0]                    deref_idx,
@@ -17,6 +18,7 @@ module ers_conn_cache
   input  logic [SEQ_W-1:0]                   upd_expected,
   output logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
   output logic [NQ_ENTRIES-1:0]              cache_valid,
+  output logic [NQ_ENTRIES-1:0]              cache_ready,
   output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
 
   // classifier side
@@ -49,7 +51,7 @@ module ers_conn_cache
     lowest = candidates & ~below;
   endfunction
 
-  // fill, one at a time; the next one is allocated in the data cycle of the last
+  // two fills in flight; a fill is allocated while no other one waits for its grant
   typedef enum logic [1:0] {
     FILL_IDLE,
     FILL_REQUEST,
@@ -57,36 +59,44 @@ module ers_conn_cache
     FILL_DATA
   } fill_state_t;
 
-  fill_state_t fill_state;
-  logic [NQ_ENTRIES-1:0] fill_hot;
-  logic [CONN_W-1:0] fill_conn_q;
-  logic fill_snoop;
-  logic [ENTRY_W-1:0] fill_snoop_data;
-  logic fill_hit;
+  fill_state_t fill_state [2];
+  logic [1:0][NQ_ENTRIES-1:0] slot_hot;
+  logic [1:0][CONN_W-1:0] slot_conn;
+  logic [1:0] slot_snoop;
+  logic [1:0][ENTRY_W-1:0] slot_snoop_data;
+  logic [1:0] slot_hit;
+  logic [1:0] slot_free;
+  logic [1:0] slot_request;
+  logic [1:0] slot_data;
+  logic [1:0] slot_allocate;
   logic allocate;
   logic fill_done;
+  logic [NQ_ENTRIES-1:0] fill_hot;
   logic [ENTRY_W-1:0] fill_data;
 
-  // lookup; a connection whose fill data arrives in this cycle is ready at once
+  // lookup of a staged cell's connection; an entry under fill is present and takes the reference, and one
+  // whose fill data arrives in this cycle is filled at once
   logic [NQ_ENTRIES-1:0] hit;
   logic [NQ_ENTRIES-1:0] present;
 
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
-      hit[i] = (cache_valid[i] || (fill_done && fill_hot[i])) && (cache_conn[i] == acq_conn);
       present[i] = (cache_valid[i] || filling[i]) && (cache_conn[i] == acq_conn);
+      hit[i] = present[i] && (cache_valid[i] || fill_hot[i]);
     end
     acq_idx = '0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
-      acq_idx = acq_idx | (hit[i] ? NQ_W'(i) : '0);
+      acq_idx = acq_idx | (present[i] ? NQ_W'(i) : '0);
     end
   end
 
-  assign acq_ready = acq_valid && (hit != '0);
+  assign acq_ready = acq_valid && (present != '0);
+  assign acq_filled = acq_valid && (hit != '0);
+  assign cache_ready = cache_valid | fill_hot;
 
-  // Victim for a miss, an empty entry first. An entry that the acquire takes in this cycle still shows a
-  // count of 0, so it is kept out, since the allocation would otherwise win and hand the new near-queue
-  // entry the index of another connection.
+  // Victim for a miss, an empty entry first. An entry that the lookup takes in this cycle still shows a
+  // count of 0, so it is kept out, since the allocation would otherwise win and hand the staged cell the
+  // index of another connection.
   logic [NQ_ENTRIES-1:0] empty;
   logic [NQ_ENTRIES-1:0] reusable;
   logic [NQ_ENTRIES-1:0] victim_hot;
@@ -95,15 +105,15 @@ module ers_conn_cache
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       empty[i] = !cache_valid[i] && !filling[i];
-      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(acq_valid && hit[i]);
+      reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(acq_valid && present[i]);
     end
     victim_hot = lowest((empty != '0) ? empty : reusable);
     victim_valid = (empty | reusable) != '0;
   end
 
-  // a miss is allocated in the next cycle, so that the scheduler's late acquire stays off the table
-  // arbitration; only this allocation can make the connection present in between, and a read without a
-  // victim is dropped
+  // A miss is allocated in the next cycle, so that the lookup stays off the table arbitration. The connection
+  // is not present until the end of that cycle, so a lookup of it then is not taken as a miss again. A miss
+  // without a victim or a free fill is dropped, and the lookup is repeated.
   logic miss_q;
   logic [CONN_W-1:0] miss_conn;
 
@@ -111,65 +121,76 @@ module ers_conn_cache
     if (rst) begin
       miss_q <= 1'b0;
     end else begin
-      miss_q <= acq_valid && (present == '0);
+      miss_q <= acq_valid && (present == '0) && !(miss_q && (miss_conn == acq_conn));
     end
     miss_conn <= acq_conn;
   end
 
-  assign allocate = miss_q && victim_valid && ((fill_state == FILL_IDLE) || (fill_state == FILL_DATA));
-  assign fill_request = allocate || (fill_state == FILL_REQUEST);
-  assign fill_conn = (fill_state == FILL_REQUEST) ? fill_conn_q : miss_conn;
-  assign fill_done = (fill_state == FILL_DATA);
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_free[s] = (fill_state[s] == FILL_IDLE) || (fill_state[s] == FILL_DATA);
+      slot_request[s] = fill_state[s] == FILL_REQUEST;
+      slot_data[s] = fill_state[s] == FILL_DATA;
+      // only the classifier writes a connection that is being filled, since a write-back needs a valid entry
+      // and a valid entry makes the connection present
+      slot_hit[s] = entry_write && (entry_write_conn == slot_conn[s]);
+    end
+    slot_allocate[0] = slot_free[0];
+    slot_allocate[1] = slot_free[1] && !slot_free[0];
+  end
 
-  // only the classifier writes a connection that is being filled, since a write-back needs a valid entry and
-  // a valid entry makes the connection present
-  assign fill_hit = entry_write && (entry_write_conn == fill_conn_q);
+  assign allocate = miss_q && victim_valid && (slot_free != 2'b00) && (slot_request == 2'b00);
+  assign fill_request = allocate || (slot_request != 2'b00);
+  assign fill_conn = slot_request[0] ? slot_conn[0] : slot_request[1] ? slot_conn[1] : miss_conn;
+
+  // grants come one a cycle, so at most one fill is in its data cycle
+  assign fill_done = slot_data != 2'b00;
+  assign fill_hot = slot_data[0] ? slot_hot[0] : slot_data[1] ? slot_hot[1] : '0;
 
   always_comb begin
-    if (fill_hit) begin
+    int s;
+    s = slot_data[1] ? 1 : 0;
+    if (slot_hit[s]) begin
       fill_data = cache_write_data;
-    end else if (fill_snoop) begin
-      fill_data = fill_snoop_data;
+    end else if (slot_snoop[s]) begin
+      fill_data = slot_snoop_data[s];
     end else begin
-      fill_data = tbl_rdata[fill_conn_q[1:0]];
+      fill_data = tbl_rdata[slot_conn[s][1:0]];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_state <= FILL_IDLE;
-    end else begin
-      case (fill_state)
-        FILL_IDLE: begin
-          if (allocate) begin
-            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
-          end
-        end
-        FILL_REQUEST: begin
-          if (fill_grant) begin
-            fill_state <= FILL_WAIT;
-          end
-        end
-        FILL_WAIT: fill_state <= FILL_DATA;
-        default: begin
-          if (allocate) begin
-            fill_state <= fill_grant ? FILL_WAIT : FILL_REQUEST;
-          end else begin
-            fill_state <= FILL_IDLE;
-          end
-        end
-      endcase
-    end
-  end
+  for (genvar s = 0; s < 2; s++) begin : g_fill
+    logic start;
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      fill_hot <= victim_hot;
-      fill_conn_q <= miss_conn;
+    assign start = allocate && slot_allocate[s];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fill_state[s] <= FILL_IDLE;
+      end else if (start) begin
+        fill_state[s] <= fill_grant ? FILL_WAIT : FILL_REQUEST;
+      end else begin
+        case (fill_state[s])
+          FILL_REQUEST: begin
+            if (fill_grant) begin
+              fill_state[s] <= FILL_WAIT;
+            end
+          end
+          FILL_WAIT: fill_state[s] <= FILL_DATA;
+          default: fill_state[s] <= FILL_IDLE;
+        endcase
+      end
     end
-    if (fill_state == FILL_WAIT) begin
-      fill_snoop <= fill_hit;
-      fill_snoop_data <= cache_write_data;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        slot_hot[s] <= victim_hot;
+        slot_conn[s] <= miss_conn;
+      end
+      if (fill_state[s] == FILL_WAIT) begin
+        slot_snoop[s] <= slot_hit[s];
+        slot_snoop_data[s] <= cache_write_data;
+      end
     end
   end
 
@@ -230,7 +251,7 @@ module ers_conn_cache
     assign refcount_up = refcount[i] + 6'd1;
     assign refcount_down = refcount[i] - 6'd1;
 
-    assign take = acq_valid && hit[i];
+    assign take = acq_valid && present[i];
     assign drop = deref_valid && (deref_idx == NQ_W'(i));
     assign update = upd_valid && (upd_idx == NQ_W'(i));
     assign write = entry_write && cache_valid[i] && (cache_conn[i] == entry_write_conn);

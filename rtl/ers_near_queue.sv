@@ -14,6 +14,7 @@ module ers_near_queue
   output logic                              acq_valid,
   output logic [CONN_W-1:0]                 acq_conn,
   input  logic                              acq_ready,
+  input  logic                              acq_filled,
   input  logic [NQ_W-1:0]                   acq_idx,
 
   input  logic                              ev_valid,
@@ -33,6 +34,7 @@ module ers_near_queue
   output logic [NQ_ENTRIES-1:0]             fetch_same,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  input  logic [NQ_ENTRIES-1:0]             cache_ready,
   input  logic [SEQ_W-1:0]                  upd_expected,
   input  logic [NQ_W-1:0]                   match_cache,
   input  logic [NQ_ENTRIES-1:0]             dec_free,
@@ -58,20 +60,29 @@ module ers_near_queue
   logic [PLANE_W-1:0]    entry_plane [NQ_ENTRIES];
   logic [NQ_W-1:0]       entry_cache [NQ_ENTRIES];
 
-  // Two staging registers in front of the cache acquire. A drainer's cell is taken while a register is
-  // free at the start of the cycle, so the take does not wait for the acquire's answer from the cache. The
-  // acquire offers the other register after a miss, so a cell whose connection is cached goes ahead of one
-  // whose fill is under way.
-  logic [1:0]            stage_valid;
-  logic [CONN_W-1:0]     stage_conn [2];
-  logic [SEQ_W-1:0]      stage_seq [2];
-  logic [TIME_W-1:0]     stage_due [2];
-  logic [PLANE_W-1:0]    stage_plane [2];
-  logic                  stage_head;
-  logic                  stage_tail;
-  logic                  miss;
+  // Three staging registers in front of the near queue. A drainer's cell is taken while a register is free at
+  // the start of the cycle, so the take does not wait for the cache's answer. Each staged cell looks its
+  // connection up in the cache once, which takes a reference to the connection's entry or starts a fill, and
+  // enters the near queue once that entry holds its data. The lookups go round the registers, so that the
+  // fills of several staged cells are under way together.
+  localparam int STAGES = 3;
 
-  // cell accepted by the cache, inserted in the next cycle
+  logic [STAGES-1:0]     stage_valid;
+  logic [STAGES-1:0]     stage_held;
+  logic [NQ_W-1:0]       stage_cache [STAGES];
+  logic [CONN_W-1:0]     stage_conn [STAGES];
+  logic [SEQ_W-1:0]      stage_seq [STAGES];
+  logic [TIME_W-1:0]     stage_due [STAGES];
+  logic [PLANE_W-1:0]    stage_plane [STAGES];
+  logic [6:0]            stage_count [STAGES];
+  logic [STAGES-1:0]     stage_ready;
+  logic [STAGES-1:0]     stage_tail;
+  logic [STAGES-1:0]     look_hot;
+  logic [STAGES-1:0]     take_hot;
+  logic [1:0]            look_last;
+  logic                  look_take;
+
+  // cell taken from a register, inserted in the next cycle
   logic                  ins_valid;
   logic [CONN_W-1:0]     ins_conn;
   logic [SEQ_W-1:0]      ins_seq;
@@ -86,17 +97,60 @@ module ers_near_queue
   logic       full;
   logic       accept;
   logic       stage_load;
+  logic [NQ_W-1:0] take_cache;
 
-  // an acquire needs an entry left after the insert still pending
+  // an insert needs an entry left after the insert still pending
   assign room = (used <= 6'd30) | ((used == 6'd31) & ~ins_valid);
   assign full = &valid;
   assign empty = ~|valid & ~|stage_valid & ~ins_valid;
-  assign acq_valid = stage_valid[stage_head] & room;
-  assign acq_conn = stage_conn[stage_head];
-  assign accept = acq_valid & acq_ready;
-  assign miss = acq_valid & ~acq_ready;
   assign stage_load = ~&stage_valid;
-  assign stage_tail = stage_valid[0];
+
+  // lookup, the next register round from the last one that needs it
+  always_comb begin
+    logic [STAGES-1:0] need;
+    need = stage_valid & ~stage_held;
+    look_hot = '0;
+    for (int step = STAGES; step >= 1; step--) begin
+      if (need[(int'(look_last) + step) % STAGES]) begin
+        look_hot = '0;
+        look_hot[(int'(look_last) + step) % STAGES] = 1'b1;
+      end
+    end
+    acq_conn = '0;
+    for (int k = 0; k < STAGES; k++) begin
+      acq_conn = acq_conn | (look_hot[k] ? stage_conn[k] : '0);
+    end
+  end
+
+  assign acq_valid = look_hot != '0;
+
+  // a held cell whose entry holds its data enters first, else the cell looked up now when it is cached
+  always_comb begin
+    for (int k = 0; k < STAGES; k++) begin
+      stage_ready[k] = stage_held[k] & cache_ready[stage_cache[k]];
+    end
+    look_take = (stage_ready == '0) & acq_filled;
+    take_hot = look_take ? look_hot : (stage_ready & (~stage_ready + STAGES'(1)));
+    take_cache = acq_idx;
+    for (int k = 0; k < STAGES; k++) begin
+      if (take_hot[k] & stage_held[k]) begin
+        take_cache = stage_cache[k];
+      end
+    end
+  end
+
+  assign accept = room & (take_hot != '0);
+
+  // first free register
+  always_comb begin
+    stage_tail = '0;
+    for (int k = STAGES - 1; k >= 0; k--) begin
+      if (!stage_valid[k]) begin
+        stage_tail = '0;
+        stage_tail[k] = 1'b1;
+      end
+    end
+  end
 
   // round robin over the drainers: the lowest holding bank above the last winner, else the lowest
   logic [NUM_BANKS-1:0] rr_above;
@@ -129,20 +183,25 @@ module ers_near_queue
     if (rst) begin
       rr_above <= '0;
       stage_valid <= '0;
-      stage_head <= 1'b0;
+      stage_held <= '0;
+      look_last <= '0;
       ins_valid <= 1'b0;
     end else begin
       if (stage_load & any_hold) begin
         rr_above <= ~(winner | (winner - NUM_BANKS'(1)));
       end
-      if (accept | miss | ~stage_valid[stage_head]) begin
-        stage_head <= ~stage_head;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (stage_load & any_hold & (stage_tail == 1'(k))) begin
+      for (int k = 0; k < STAGES; k++) begin
+        if (look_hot[k]) begin
+          look_last <= 2'(k);
+        end
+        if (stage_load & any_hold & stage_tail[k]) begin
           stage_valid[k] <= 1'b1;
-        end else if (accept & (stage_head == 1'(k))) begin
+          stage_held[k] <= 1'b0;
+        end else if (accept & take_hot[k]) begin
           stage_valid[k] <= 1'b0;
+          stage_held[k] <= 1'b0;
+        end else if (look_hot[k] & acq_ready) begin
+          stage_held[k] <= 1'b1;
         end
       end
       ins_valid <= accept;
@@ -150,21 +209,33 @@ module ers_near_queue
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (stage_load & (stage_tail == 1'(k))) begin
+    for (int k = 0; k < STAGES; k++) begin
+      if (stage_load & stage_tail[k]) begin
         stage_conn[k] <= winner_desc[DESC_CONN_LSB +: CONN_W];
         stage_seq[k] <= winner_desc[DESC_SEQ_LSB +: SEQ_W];
         stage_due[k] <= winner_desc[DESC_DUE_LSB +: TIME_W];
         stage_plane[k] <= winner_desc[DESC_PLANE_LSB +: PLANE_W];
       end
+      if (look_hot[k] & acq_ready) begin
+        stage_cache[k] <= acq_idx;
+      end
     end
-    ins_conn <= stage_conn[stage_head];
-    ins_seq <= stage_seq[stage_head];
-    ins_due <= stage_due[stage_head];
-    ins_plane <= stage_plane[stage_head];
-    ins_cache <= acq_idx;
-    ins_update <= acq_idx == match_cache;
-    ins_count_taken <= stage_count;
+    ins_conn <= '0;
+    ins_seq <= '0;
+    ins_due <= '0;
+    ins_plane <= '0;
+    ins_count_taken <= '0;
+    for (int k = 0; k < STAGES; k++) begin
+      if (take_hot[k]) begin
+        ins_conn <= stage_conn[k];
+        ins_seq <= stage_seq[k];
+        ins_due <= stage_due[k];
+        ins_plane <= stage_plane[k];
+        ins_count_taken <= stage_count[k];
+      end
+    end
+    ins_cache <= take_cache;
+    ins_update <= take_cache == match_cache;
   end
 
   // An entry is in order when it holds its connection's expected number. The pick prefers such entries,
@@ -232,14 +303,15 @@ module ers_near_queue
   // count's own lag and the four cycles from pick to decision. The count is only a hint: the decision
   // itself compares the full due time with the timebase, so a count that is off after a jump of the
   // timebase mis-times a pick but never a release.
-  logic [TIME_W-1:0] stage_lead;
-  logic [6:0]        stage_count;
   logic [6:0]        ins_count;
   logic              now_parity;
   logic              now_moved;
 
-  assign stage_lead = stage_due[stage_head] - now;
-  assign stage_count = stage_lead[TIME_W-1] ? 7'd0 : ((stage_lead[TIME_W-2:7] != '0) ? 7'd127 : stage_lead[6:0]);
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage_count
+    logic [TIME_W-1:0] lead;
+    assign lead = stage_due[k] - now;
+    assign stage_count[k] = lead[TIME_W-1] ? 7'd0 : ((lead[TIME_W-2:7] != '0) ? 7'd127 : lead[6:0]);
+  end
   assign ins_count = (now_moved && ins_count_taken != 7'd0) ? ins_count_taken - 7'd1 : ins_count_taken;
   assign ins_passed = ins_count <= 7'd6;
 

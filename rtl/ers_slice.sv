@@ -308,6 +308,7 @@ module ers_slice
   logic acq_valid;
   logic [CONN_W-1:0] acq_conn;
   logic acq_ready;
+  logic acq_filled;
   logic [NQ_W-1:0] acq_idx;
   logic deref_valid;
   logic [NQ_W-1:0] deref_idx;
@@ -316,6 +317,7 @@ module ers_slice
   logic [SEQ_W-1:0] upd_expected;
   logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry;
   logic [NQ_ENTRIES-1:0] cache_valid;
+  logic [NQ_ENTRIES-1:0] cache_ready;
   logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
 
   ers_conn_cache u_cache (
@@ -325,6 +327,7 @@ module ers_slice
     .acq_valid        (acq_valid),
     .acq_conn         (acq_conn),
     .acq_ready        (acq_ready),
+    .acq_filled       (acq_filled),
     .acq_idx          (acq_idx),
     .deref_valid      (deref_valid),
     .deref_idx        (deref_idx),
@@ -333,6 +336,7 @@ module ers_slice
     .upd_expected     (upd_expected),
     .cache_entry      (cache_entry),
     .cache_valid      (cache_valid),
+    .cache_ready      (cache_ready),
     .cache_conn       (cache_conn),
     .cache_write_data (entry_write_data),
     .entry_write      (entry_write),
@@ -555,10 +559,12 @@ module ers_slice
     .acq_valid          (acq_valid),
     .acq_conn           (acq_conn),
     .acq_ready          (acq_ready),
+    .acq_filled         (acq_filled),
     .acq_idx            (acq_idx),
     .deref_valid        (deref_valid),
     .deref_idx          (deref_idx),
     .cache_entry        (cache_entry),
+    .cache_ready        (cache_ready),
     .upd_valid          (upd_valid),
     .upd_idx            (upd_idx),
     .upd_expected       (upd_expected),

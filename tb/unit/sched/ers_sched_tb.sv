@@ -49,6 +49,7 @@ module ers_sched_tb;
   logic                               acq_valid;
   logic [CONN_W-1:0]                  acq_conn;
   logic                               acq_ready;
+  logic                               acq_filled;
   logic [NQ_W-1:0]                    acq_idx;
   logic                               deref_valid;
   logic [NQ_W-1:0]                    deref_idx;
@@ -101,10 +102,12 @@ module ers_sched_tb;
     .acq_valid          (acq_valid),
     .acq_conn           (acq_conn),
     .acq_ready          (acq_ready),
+    .acq_filled         (acq_filled),
     .acq_idx            (acq_idx),
     .deref_valid        (deref_valid),
     .deref_idx          (deref_idx),
     .cache_entry        (cache_entry),
+    .cache_ready        (cache_ready),
     .upd_valid          (upd_valid),
     .upd_idx            (upd_idx),
     .upd_expected       (upd_expected),
@@ -178,6 +181,17 @@ module ers_sched_tb;
   int                 cache_refs [NQ_ENTRIES];
   logic [ENTRY_W-1:0] cache_mem [NQ_ENTRIES];
   logic               cache_ready_allow = 1'b1;
+
+  // the model's entries hold their data from the cycle that allocates them
+  logic [NQ_ENTRIES-1:0] cache_ready;
+
+  assign acq_filled = acq_ready;
+
+  always_comb begin
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      cache_ready[j] = cache_used[j];
+    end
+  end
 
   always_comb begin
     acq_ready = 1'b0;
