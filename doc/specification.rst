@@ -1096,7 +1096,7 @@ The limit of 16 leaves three entries for the count's lag. A limit of 6, about 15
 read bin F+1 only when its cells in the queue are nearly gone. The testbench's runs at eight banks then count 163
 late releases in test=macro and 190 in test=overrun, where both allow none, and none at 16.
 
-The staging registers and the hold registers can hold up to 26 cells that the count does not show (2 + 3 x 8,
+The staging registers and the hold registers can hold up to 27 cells that the count does not show (3 + 3 x 8,
 with the reads in flight counted against the hold registers), so the count alone cannot keep the cells of bin
 F+1 from filling the queue. Their number is bounded by the bin instead. Bin F+1 spans 16 ns, in which 12
 decisions are made, so within the playout capacity it holds at most 12 cells, and they take at most 12 entries
@@ -1126,11 +1126,14 @@ Near queue and pick
 -------------------
 
 The near queue (``ers_near_queue``) has 32 entries. An entry holds valid, wait, conn, seq, due, plane, the
-connection's cache index, an in-order bit and a 7-bit count of the nanoseconds to its due time. Two staging
-registers take held cells from the banks' drainers in round-robin order. A staged cell enters an entry in the
-cycle after the connection cache has acquired its connection, either by a hit or by a fill. After a miss the
-acquire offers the other staging register, so a cell whose connection is cached goes ahead of one whose fill is
-under way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
+connection's cache index, an in-order bit and a 7-bit count of the nanoseconds to its due time. Three staging
+registers take held cells from the banks' drainers in round-robin order. Each staged cell looks its connection up
+in the connection cache once, which takes a reference to the connection's cache entry or starts a fill of one
+(*Connection cache*). The lookup serves one register a cycle, round the registers that still need it, so the
+fills of several staged cells are under way together. A staged cell enters an entry in the cycle after its cache
+entry holds the connection's data, which for a cached connection is the cycle after its lookup. Cells whose
+entries hold their data enter first, so a cell whose connection is cached goes ahead of one whose fill is under
+way. A cell drained from bin F or F+1 enters the near queue at most 63 ns before its due time, and a cell
 that a walk sends to the due-now list in place of bin F+2 at most 79 ns before it. At line rate 0.4 x 63 = 25
 cells fall due in such a horizon, and at the playout capacity 47, more than the 32 entries. The drainers then wait
 until entries leave. Bin F+1 is read only below 16 entries and its cells take at most 12 within the playout
@@ -1143,11 +1146,14 @@ of different connections that are due within 16 ns of the earliest waiting cell,
 enter first, and the order in which they leave is free.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 frees its entry in P+5. When the queue
-was full, a staged cell
-takes the entry in P+8 when its connection is cached, and in P+11 at the earliest when it needs a fill. The
-refill latency is therefore 4 to 7 cycles from the decision while the fill is granted at once, and every cycle
-that the fill waits for its table macro or for the fill before it adds one. The refilled entry can be picked from
-P+10 or P+14.
+was full, a staged cell takes the entry in P+8 when its cache entry holds its data by then, as it does when its
+connection is cached or its fill was started while the queue was full. When every cache entry is referenced, the
+fill waits for the entry that the decision freed. That entry is written back in P+8 and can be allocated from
+P+9, and the cell takes the near-queue entry in P+12 at the earliest. The refill latency is therefore 4 or 8
+cycles from the decision while the table grants at once, and every cycle that a write-back or a fill waits for
+its table macro adds one. The refilled entry can be picked from P+10 or P+14. Since the staged cells' fills
+overlap, a backlog of due cells of uncached connections is refilled at one cell per slot and plays out at the
+playout capacity.
 
 Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
 the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
@@ -1318,26 +1324,30 @@ Connection cache
 ----------------
 
 The cache (``ers_conn_cache``) has 32 entries, one per near-queue entry. An entry holds valid, conn, the 64-bit
-table entry, a count of near-queue entries and a dirty bit. A miss allocates an empty entry first, or else a
-clean entry with a count of 0, and fills it by a table read, one fill at a time. The miss is registered, and
-the entry is allocated and its table read requested in the next cycle. The data returns two cycles after the
-grant, and the entry answers the acquire in that cycle, so at the earliest three cycles after the miss. The next
-fill can be allocated in the data cycle of the last. An entry that is dirty and has a count of 0 is written back,
+table entry, a count of references and a dirty bit. A staged cell's lookup takes a reference to the entry of its
+connection, valid or under fill, and its near-queue entry keeps the reference until it is freed. A lookup that
+finds no entry is a miss, which allocates an empty entry first, or else a clean entry with a count of 0, and fills
+it by a table read. The miss is registered, and the entry is allocated and its table read requested in the next
+cycle. The data returns two cycles after the grant, and the entry holds it from that cycle, so at the earliest
+three cycles after the miss. Two fills can be under way, and a fill is allocated while the other one is not
+waiting for its grant, so that fills can be granted in consecutive cycles. The connection is present from the end
+of the allocation cycle, and a lookup of it in that cycle is not taken as a second miss. A miss that finds no
+victim or no free fill is dropped, and the staged cell's lookup is repeated. An entry that is dirty and has a count of 0 is written back,
 and then stays as a clean copy until it is reallocated. The write-back candidate is chosen a cycle ahead without
 waiting for the grant, and moves off an entry whose write is in flight when another one waits. Release decisions
 update the expected number in the cache only, in odd cycles, so back-to-back decisions need no table access.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
 brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when
-other write-backs or a classifier write to the same macro go first. A cell of the connection that enters the
-near queue by P+8 is acquired by P+7 and raises the count again before the request, so the entry stays dirty and
-the table keeps the number of the last write-back that was granted. A connection that always returns to the near
-queue within four cycles of the decision that freed its last entry is not written back at all, and a core reset
-then finds that older number.
+other write-backs or a classifier write to the same macro go first. A staged cell of the connection whose lookup
+comes by P+7 raises the count again before the request, so the entry stays dirty and the table keeps the number of
+the last write-back that was granted. A connection whose next cell is always looked up within three cycles of the
+decision that freed its last entry is not written back at all, and a core reset then finds that older number.
 
 The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
 is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
-copy and a later write-back would undo the write. A fill takes the data of a table write to its row that it sees
+copy and a later write-back would undo the write. The write goes to the valid entry that holds the connection in
+the cycle of the write, so it also reaches an entry whose fill completed after the classifier's lookup. A fill takes the data of a table write to its row that it sees
 while its read is in flight. Only the classifier's own write can reach a connection under fill, since a
 write-back needs a valid entry, so the fill's bypass is taken from the classifier's write.
 
@@ -1952,7 +1962,7 @@ Beside the banks, the largest parts belong to the playout scheduler. The near qu
 connection cache and the wheel pointers take 36,495 cells together. Each near-queue entry has its own due-time
 countdown and wait and in-order logic, and the 496-bit age matrix compares a new entry's due time with all 32. The
 connection cache holds 32 table entries of 64 bits, looked up by connection for the classifier and for the near
-queue's acquire. The age matrix and the cache were added by the design review (B4 and O3) after the estimate was
+queue's staged cells. The age matrix and the cache were added by the design review (B4 and O3) after the estimate was
 made. In each bank the wheel keeps 66 list heads of 9 bits and 34 tails of 8 bits in flip-flops, which the store
 insert, the coarse walker and the drainer each read through a 64-to-1 port, and the drainer's two read chains and
 three hold registers (section *Load on one bank*) come on top, 6,357 cells a bank. The two-read drainer cost 1,681
