@@ -220,6 +220,16 @@ patch = "tests/faults/cache_victim_taken_entry.patch"
 fails = "bench"
 
 [[fault]]
+name = "cache_write_lookup_entry"
+patch = "tests/faults/cache_write_lookup_entry.patch"
+fails = "bench"
+
+[[fault]]
+name = "fill_one_at_a_time"
+patch = "tests/faults/fill_one_at_a_time.patch"
+fails = "bench"
+
+[[fault]]
 name = "round_robin_three_bits"
 patch = "tests/faults/round_robin_three_bits.patch"
 fails = "bench"
