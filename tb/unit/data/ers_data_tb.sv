@@ -247,6 +247,13 @@ module ers_data_tb #(
     idx = int'(dut.acq_idx);
     @(negedge core_clk);
     acq_valid = 1'b0;
+
+    // the lookup takes the entry while its fill may still be under way
+    while (!dut.cache_valid[idx] && guard < 100) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    check(dut.cache_valid[idx], "cache entry filled");
   endtask
 
   // two misses on one table macro, offered in turn as the near queue does after a miss
