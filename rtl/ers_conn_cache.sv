@@ -66,10 +66,11 @@ module ers_conn_cache
   logic [1:0][ENTRY_W-1:0] slot_snoop_data;
   logic [1:0] slot_hit;
   logic [1:0] slot_free;
-  logic [1:0] slot_request;
   logic [1:0] slot_data;
   logic [1:0] slot_allocate;
   logic allocate;
+  logic requesting;
+  logic [CONN_W-1:0] request_conn;
   logic fill_done;
   logic [NQ_ENTRIES-1:0] fill_hot;
   logic [ENTRY_W-1:0] fill_data;
@@ -129,7 +130,6 @@ module ers_conn_cache
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_free[s] = (fill_state[s] == FILL_IDLE) || (fill_state[s] == FILL_DATA);
-      slot_request[s] = fill_state[s] == FILL_REQUEST;
       slot_data[s] = fill_state[s] == FILL_DATA;
       // only the classifier writes a connection that is being filled, since a write-back needs a valid entry
       // and a valid entry makes the connection present
@@ -139,9 +139,23 @@ module ers_conn_cache
     slot_allocate[1] = slot_free[1] && !slot_free[0];
   end
 
-  assign allocate = miss_q && victim_valid && (slot_free != 2'b00) && (slot_request == 2'b00);
-  assign fill_request = allocate || (slot_request != 2'b00);
-  assign fill_conn = slot_request[0] ? slot_conn[0] : slot_request[1] ? slot_conn[1] : miss_conn;
+  assign allocate = miss_q && victim_valid && (slot_free != 2'b00) && !requesting;
+  assign fill_request = allocate || requesting;
+  assign fill_conn = requesting ? request_conn : miss_conn;
+
+  // the fill that waits for its grant, at most one
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requesting <= 1'b0;
+    end else if (fill_grant) begin
+      requesting <= 1'b0;
+    end else if (allocate) begin
+      requesting <= 1'b1;
+    end
+    if (allocate) begin
+      request_conn <= miss_conn;
+    end
+  end
 
   // grants come one a cycle, so at most one fill is in its data cycle
   assign fill_done = slot_data != 2'b00;

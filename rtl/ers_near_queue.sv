@@ -77,9 +77,13 @@ module ers_near_queue
   logic [6:0]            stage_count [STAGES];
   logic [STAGES-1:0]     stage_ready;
   logic [STAGES-1:0]     stage_tail;
+  logic [STAGES-1:0]     stage_valid_next;
+  logic [STAGES-1:0]     stage_held_next;
   logic [STAGES-1:0]     look_hot;
+  logic [STAGES-1:0]     look_from;
+  logic [STAGES-1:0]     look_last;
+  logic [STAGES-1:0]     look_select;
   logic [STAGES-1:0]     take_hot;
-  logic [1:0]            look_last;
   logic                  look_take;
 
   // cell taken from a register, inserted in the next cycle
@@ -105,17 +109,8 @@ module ers_near_queue
   assign empty = ~|valid & ~|stage_valid & ~ins_valid;
   assign stage_load = ~&stage_valid;
 
-  // lookup, the next register round from the last one that needs it
+  // lookup of the register chosen in the cycle before
   always_comb begin
-    logic [STAGES-1:0] need;
-    need = stage_valid & ~stage_held;
-    look_hot = '0;
-    for (int step = STAGES; step >= 1; step--) begin
-      if (need[(int'(look_last) + step) % STAGES]) begin
-        look_hot = '0;
-        look_hot[(int'(look_last) + step) % STAGES] = 1'b1;
-      end
-    end
     acq_conn = '0;
     for (int k = 0; k < STAGES; k++) begin
       acq_conn = acq_conn | (look_hot[k] ? stage_conn[k] : '0);
@@ -179,31 +174,54 @@ module ers_near_queue
 
   assign hold_take = stage_load ? winner : '0;
 
+  // The next lookup goes to the first register after the last one looked up that will need it. It is chosen
+  // from the registers' next state and registered, so that the lookup starts the cache's compare from flops.
+  always_comb begin
+    for (int k = 0; k < STAGES; k++) begin
+      if (stage_load & any_hold & stage_tail[k]) begin
+        stage_valid_next[k] = 1'b1;
+        stage_held_next[k] = 1'b0;
+      end else if (accept & take_hot[k]) begin
+        stage_valid_next[k] = 1'b0;
+        stage_held_next[k] = 1'b0;
+      end else begin
+        stage_valid_next[k] = stage_valid[k];
+        stage_held_next[k] = stage_held[k] | (look_hot[k] & acq_ready);
+      end
+    end
+    look_from = acq_valid ? look_hot : look_last;
+    look_select = '0;
+    for (int from = 0; from < STAGES; from++) begin
+      logic [STAGES-1:0] need;
+      logic [STAGES-1:0] first;
+      need = stage_valid_next & ~stage_held_next;
+      first = '0;
+      for (int step = STAGES; step >= 1; step--) begin
+        if (need[(from + step) % STAGES]) begin
+          first = '0;
+          first[(from + step) % STAGES] = 1'b1;
+        end
+      end
+      look_select = look_select | (look_from[from] ? first : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_above <= '0;
       stage_valid <= '0;
       stage_held <= '0;
-      look_last <= '0;
+      look_hot <= '0;
+      look_last <= STAGES'(1) << (STAGES - 1);
       ins_valid <= 1'b0;
     end else begin
       if (stage_load & any_hold) begin
         rr_above <= ~(winner | (winner - NUM_BANKS'(1)));
       end
-      for (int k = 0; k < STAGES; k++) begin
-        if (look_hot[k]) begin
-          look_last <= 2'(k);
-        end
-        if (stage_load & any_hold & stage_tail[k]) begin
-          stage_valid[k] <= 1'b1;
-          stage_held[k] <= 1'b0;
-        end else if (accept & take_hot[k]) begin
-          stage_valid[k] <= 1'b0;
-          stage_held[k] <= 1'b0;
-        end else if (look_hot[k] & acq_ready) begin
-          stage_held[k] <= 1'b1;
-        end
-      end
+      stage_valid <= stage_valid_next;
+      stage_held <= stage_held_next;
+      look_hot <= look_select;
+      look_last <= look_from;
       ins_valid <= accept;
     end
   end
