@@ -3,7 +3,8 @@
 
 enable_sweep: one held cell per connection, and a write of the connection's enable bit timed to reach the core
 from 66 to 34 ns before the cell's due time. backlog: 96 single-cell connections on all four table macros, all
-due in the same nanosecond."""
+due in the same nanosecond. backlog_pairs: the same with 48 connections of two cells each. Both backlogs read
+every entry back once the cells have left."""
 import os
 import sys
 
@@ -53,14 +54,35 @@ def backlog():
         lead = 900.0 - 240.0 * index / 95
         gen.send_ending(run, index % 4, t_due - lead, conn, due - 1000, slip=40)
     run.notes.append(f"96 cells due at {due}")
-    return gen.finish(run)
+    run.wait_until(gen.quiet_after(run))
+    for conn in conns:
+        run.table_check(conn)
+    return gen.finish(run, wait=False)
+
+
+def backlog_pairs():
+    run = gen.Run("backlog_pairs", 33, timebase_start=0x380000)
+    conns = list(range(200, 248))
+    entries = gen.windows(conns, 8, base=512, offset=1000, expected=[index % 8 for index in range(48)])
+    start = run.startup(entries)
+    due = run.T(start + 1200.0)
+    t_due = run.time_of(due)
+    for index in range(96):
+        conn = conns[index % 48]
+        lead = 900.0 - 240.0 * index / 95
+        gen.send_ending(run, index % 4, t_due - lead, conn, due - 1000 + index // 48, slip=40)
+    run.notes.append(f"48 connections with two cells each, due at {due} and {due + 1}")
+    run.wait_until(gen.quiet_after(run))
+    for conn in conns:
+        run.table_check(conn)
+    return gen.finish(run, wait=False)
 
 
 if __name__ == "__main__":
     root = sys.argv[1]
-    names = sys.argv[2:] or ["enable_sweep", "backlog"]
+    names = sys.argv[2:] or ["enable_sweep", "backlog", "backlog_pairs"]
     for name in names:
-        made = {"enable_sweep": enable_sweep, "backlog": backlog}[name]()
+        made = {"enable_sweep": enable_sweep, "backlog": backlog, "backlog_pairs": backlog_pairs}[name]()
         models, releases, checks = gen.write_run(made, root)
         print(f"{name}: {len(made.cells)} cells, {len(releases)} releases, {len(checks)} checks, "
               f"ends at {made.end_ns:.0f} ns")
