@@ -1681,10 +1681,10 @@ are released in timestamp order, and a released cell is its connection's expecte
 payload read after a release still finds the released cell in its slot. A near-queue entry never refers to a
 free or reserved slot or to a cell behind the expected number. In every state a written slot is on exactly one
 wheel list, walker or drainer hold or near-queue entry, no list loops, and a reserved or held cell lies in its
-window. The pipeline model also holds the cache reference counts equal to the near queue's entries, and the
-message model conserves credits per plane. Once the ingress has sent everything and the slice has drained,
-every accepted cell has been released, and such a drained state must be reachable from every state, which
-covers deadlock and livelock.
+window. The pipeline model also holds the cache reference counts equal to the near queue's entries and the
+held cells that have looked their connections up, and the message model conserves credits per plane. Once the
+ingress has sent everything and the slice has drained, every accepted cell has been released, and such a drained
+state must be reachable from every state, which covers deadlock and livelock.
 
 The pipeline model's drainer keeps two cells from two different lists among the due-now drain list, bin F and
 bin F+1, and reads bin F+1 only while the near queue is not full. Every insert into a fine bin is asserted to be

@@ -75,6 +75,52 @@ cells due in the same nanosecond give 94 such releases at the playout capacity i
 model's range for the count is 86 to 96. The table entries read back after the backlog match the model's in
 both cases, so the write-backs of the expected numbers are complete.
 
+Protocol model
+--------------
+
+In the pipeline model (``model/murphi/ers_pipeline.m``) a held cell's lookup now takes a reference to its
+connection's cache entry, valid or under fill, or allocates one with the reference, and the reference passes to
+the near-queue entry at the insert. The invariant on the reference counts counts the held cells that have looked
+up their connections beside the near queue's entries, and a held cell asserts that its entry still holds its
+connection. ``make model murphi_threads=3`` took 11 min 39 s, and every verifier reports no error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - verifier
+     - states before
+     - states after
+     - time after (s)
+   * - ers_messages (unchanged)
+     - 4,991,789
+     - 4,991,789
+     - 208
+   * - ers_pipeline
+     - 482,940
+     - 509,818
+     - 83
+   * - ers_pipeline_wheel_reset
+     - 1,007,185
+     - 1,044,041
+     - 112
+   * - ers_pipeline_wheel_loss
+     - 632,278
+     - 663,765
+     - 79
+   * - ers_pipeline_cache
+     - 415,498
+     - 421,308
+     - 67
+   * - ers_pipeline_drain
+     - 396,878
+     - 396,507
+     - 46
+
+The states before are those of the run record of the protocol models. With the victim choice of the lookup
+allowed to take a valid entry that still has references, the cache variant stops after 24,164 states on
+``cache references match the near queue and the held cells``. The model has no staging registers and no second
+fill of its own, and its table port serves one fill a cycle as before.
+
 Table accesses
 --------------
 
@@ -119,4 +165,4 @@ Not run
 The planted fault ``fill_one_at_a_time`` is not caught by the testbench's current runs, and the reference
 model still times the staging and the fills as before (two registers, one fill at a time), which every run
 passes with. The testbench's twelve runs were made at eight banks only, since the case generator's runs are laid
-out for eight banks. The protocol models were not changed or run.
+out for eight banks.

@@ -46,7 +46,7 @@ type
   pick_t: 0..near;
   link_pick_t: 0..links;
   cache_t: 0..cache_entries-1;
-  refs_t: 0..near;
+  refs_t: 0..near+2*banks;
   index_t: 0..sends-1;
   count_t: 0..sends;
   time_t: 0..time_max;
@@ -133,6 +133,7 @@ var
   drain_bin: array[bank_t] of fine_t;
   drain_hold: array[bank_t] of array[hold_t] of link_t;
   drain_now: array[bank_t] of array[hold_t] of boolean;
+  drain_ref: array[bank_t] of array[hold_t] of boolean;
 
   -- near queue and connection cache
   queue: array[entry_t] of entry_r;
@@ -364,6 +365,15 @@ begin
     if queue[i].valid then
       if queue[i].cache = k then n := n + 1; endif;
     endif;
+  endfor;
+  for b: bank_t do
+    for h: hold_t do
+      if drain_hold[b][h] != rows then
+        if drain_ref[b][h] & cache[k].state != INVALID then
+          if cache[k].conn = conn_of(slot_at(b, drain_hold[b][h])) then n := n + 1; endif;
+        endif;
+      endif;
+    endfor;
   endfor;
   return n;
 end;
@@ -861,27 +871,37 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
       endif;
     endfor;
 
-    -- near queue insertion, one per cycle, needs an entry and the connection in the cache
+    -- Near queue insertion, one per cycle. A held cell's lookup takes a reference to its connection's cache
+    -- entry, valid or under fill, or allocates one, and the cell enters once the entry is valid and the queue
+    -- has an entry. The reference passes to the queue entry.
     if drain_hold[insert_bank][insert_hold] != rows then
       x := slot_at(insert_bank, drain_hold[insert_bank][insert_hold]);
       c := conn_of(x);
       hit := cache_hit(c);
-      ready := false;
-      if hit != cache_entries then
-        ready := cache[hit].state = VALID;
-      else
-        for j: cache_t do
-          if hit = cache_entries & (cache[j].state = INVALID | cache[j].state = VALID & cache[j].refs = 0 & !cache[j].dirty) then
-            hit := j;
+      if !drain_ref[insert_bank][insert_hold] then
+        if hit = cache_entries then
+          for j: cache_t do
+            if hit = cache_entries & (cache[j].state = INVALID | cache[j].state = VALID & cache[j].refs = 0 & !cache[j].dirty) then
+              hit := j;
+            endif;
+          endfor;
+          if hit != cache_entries then
+            cache[hit].state := MISSING;
+            cache[hit].conn := c;
+            undefine cache[hit].expected;
+            cache[hit].refs := 0;
+            cache[hit].dirty := false;
           endif;
-        endfor;
-        if hit != cache_entries then
-          cache[hit].state := MISSING;
-          cache[hit].conn := c;
-          undefine cache[hit].expected;
-          cache[hit].refs := 0;
-          cache[hit].dirty := false;
         endif;
+        if hit != cache_entries then
+          cache[hit].refs := cache[hit].refs + 1;
+          drain_ref[insert_bank][insert_hold] := true;
+        endif;
+      endif;
+      ready := drain_ref[insert_bank][insert_hold];
+      if ready then
+        assert hit != cache_entries "held cell without its cache entry";
+        ready := cache[hit].state = VALID;
       endif;
       if ready & free_entry != near then
         i := free_entry;
@@ -889,7 +909,6 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         queue[i].wait := false;
         queue[i].slot := x;
         queue[i].cache := hit;
-        cache[hit].refs := cache[hit].refs + 1;
         for j: entry_t do
           if j != i & queue[j].valid then
             older[i][j] := slot[x].cell.due < slot[queue[j].slot].cell.due;
@@ -898,6 +917,7 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         endfor;
         drain_hold[insert_bank][insert_hold] := rows;
         undefine drain_now[insert_bank][insert_hold];
+        drain_ref[insert_bank][insert_hold] := false;
         wake[c] := true;
       endif;
     endif;
@@ -981,6 +1001,7 @@ begin
     for h: hold_t do
       drain_hold[b][h] := rows;
       undefine drain_now[b][h];
+      drain_ref[b][h] := false;
     endfor;
   endfor;
   for i: entry_t do
@@ -1005,7 +1026,7 @@ invariant "written slots sit on exactly one list, hold or entry"
     listed(x) = (slot[x].state = HELD | slot[x].state = DONE ? 1 : 0)
   endforall;
 
-invariant "cache references match the near queue"
+invariant "cache references match the near queue and the held cells"
   forall j: cache_t do
     cache[j].refs = (sum_refs(j))
   endforall;
