@@ -1332,10 +1332,11 @@ cycle. The data returns two cycles after the grant, and the entry holds it from 
 three cycles after the miss. Two fills can be under way, and a fill is allocated while the other one is not
 waiting for its grant, so that fills can be granted in consecutive cycles. The connection is present from the end
 of the allocation cycle, and a lookup of it in that cycle is not taken as a second miss. A miss that finds no
-victim or no free fill is dropped, and the staged cell's lookup is repeated. An entry that is dirty and has a count of 0 is written back,
-and then stays as a clean copy until it is reallocated. The write-back candidate is chosen a cycle ahead without
-waiting for the grant, and moves off an entry whose write is in flight when another one waits. Release decisions
-update the expected number in the cache only, in odd cycles, so back-to-back decisions need no table access.
+victim or no free fill is dropped, and the staged cell's lookup is repeated. An entry that is dirty and has a
+count of 0 is written back, and then stays as a clean copy until it is reallocated. The write-back candidate is
+chosen a cycle ahead without waiting for the grant, and moves off an entry whose write is in flight when another
+one waits. Release decisions update the expected number in the cache only, in odd cycles, so back-to-back
+decisions need no table access.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
 brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when
@@ -1347,9 +1348,10 @@ decision that freed its last entry is not written back at all, and a core reset 
 The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
 is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
 copy and a later write-back would undo the write. The write goes to the valid entry that holds the connection in
-the cycle of the write, so it also reaches an entry whose fill completed after the classifier's lookup. A fill takes the data of a table write to its row that it sees
-while its read is in flight. Only the classifier's own write can reach a connection under fill, since a
-write-back needs a valid entry, so the fill's bypass is taken from the classifier's write.
+the cycle of the write, so it also reaches an entry whose fill completed after the classifier's lookup. A fill
+takes the data of a table write to its row that it sees while its read is in flight. Only the classifier's own
+write can reach a connection under fill, since a write-back needs a valid entry, so the fill's bypass is taken
+from the classifier's write.
 
 Scheduler pipeline
 ------------------
@@ -1962,8 +1964,8 @@ Beside the banks, the largest parts belong to the playout scheduler. The near qu
 connection cache and the wheel pointers take 36,495 cells together. Each near-queue entry has its own due-time
 countdown and wait and in-order logic, and the 496-bit age matrix compares a new entry's due time with all 32. The
 connection cache holds 32 table entries of 64 bits, looked up by connection for the classifier and for the near
-queue's staged cells. The age matrix and the cache were added by the design review (B4 and O3) after the estimate was
-made. In each bank the wheel keeps 66 list heads of 9 bits and 34 tails of 8 bits in flip-flops, which the store
+queue's staged cells. The age matrix and the cache were added by the design review (B4 and O3) after the estimate
+was made. In each bank the wheel keeps 66 list heads of 9 bits and 34 tails of 8 bits in flip-flops, which the store
 insert, the coarse walker and the drainer each read through a 64-to-1 port, and the drainer's two read chains and
 three hold registers (section *Load on one bank*) come on top, 6,357 cells a bank. The two-read drainer cost 1,681
 cells in the four wheel banks (25,428 against 23,747 at RTL ``068ab65``), and the flat top grew from 108,646 to
