@@ -203,7 +203,7 @@ module = "ers_handshake"
 text = ["default: core_next = CORE_IDLE;"]
 reason = "core_state_t has three codes; core_state is reset to CORE_IDLE and loaded only from core_next, which always holds a named code, so code 3 never occurs"
 
-# design faults of the review rows, each restored by its patch
+# design faults, each restored by its patch: the review rows first, then those found at the ports
 [[fault]]
 name = "rescue_wake_query_cycle"
 patch = "tests/faults/rescue_wake_query_cycle.patch"
@@ -222,12 +222,12 @@ fails = "bench"
 [[fault]]
 name = "cache_write_lookup_entry"
 patch = "tests/faults/cache_write_lookup_entry.patch"
-fails = "bench"
+fails = "bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9"
 
 [[fault]]
 name = "fill_one_at_a_time"
 patch = "tests/faults/fill_one_at_a_time.patch"
-fails = "bench"
+fails = "bench:run/test=burst"
 
 [[fault]]
 name = "round_robin_three_bits"
@@ -262,9 +262,9 @@ fails = "bench:run/test=burst"
 [[fault]]
 name = "enable_write_takes_expected"
 patch = "tests/faults/enable_write_takes_expected.patch"
-fails = "bench"
+fails = "bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9"
 
 [[fault]]
 name = "restart_write_refuses_read"
 patch = "tests/faults/restart_write_refuses_read.patch"
-fails = "bench"
+fails = "bench:run/test=macro"
