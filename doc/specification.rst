@@ -1150,7 +1150,7 @@ that the fill waits for its table macro or for the fill before it adds one. The 
 P+10 or P+14.
 
 Each entry's count starts from its lead (7 bits, at most 127) and counts down as the timebase moves. An entry is offered to
-the pick when it is valid, not waiting, and its count is at most 6, which covers the count's own lag and the four
+the pick when it is valid, not waiting, and its count is at most 7, which covers the count's own lag and the four
 cycles from pick to decision. The count is only a hint: the decision compares the full due time with the
 timebase, so a count that is off after a timebase jump mis-times a pick but never a release. An entry is in
 order when its sequence number is its connection's expected number, as seen at its insert and at every update of
@@ -1169,14 +1169,21 @@ The pick excludes the following entries:
 * the entry that the last update took,
 * the entry under decision when it will be due at its decision, unless it is a wide gap whose examined slots are
   all free or done and whose own slot is held, so that the next step of the gap can be picked at once,
-* the entry under preparation when it will be due at its decision,
+* the entry under preparation when it will be due at its decision and the pick has another entry to take,
 * every entry of the connection of the entry under preparation, when that entry will be due and is neither in
   order nor the successor of the entry prepared before it.
 
 An entry under preparation counts as due at its decision when its lead at the fetch was at most 2 ns, or 3 ns
-when the timebase stepped in the fetch cycle. At its rate of two steps in three cycles the timebase then moves by
-three until the decision, and by two otherwise. A due entry that stayed eligible would be picked a second time,
-and that decision would find it released and leave its slot unused.
+when the timebase stepped in the fetch cycle. A timebase at the rate of two steps in three cycles moves by two
+from the fetch to the decision, or by three when it stepped in the fetch cycle, so it reaches the due time. A due
+entry that stayed eligible would be picked a second time, and that decision would find it released and leave its
+slot unused. A timebase that advances more slowly can leave such an entry not yet due at its decision, and an
+excluded entry then missed the pick in between. It is therefore excluded only when the pick has another entry to
+take, that is, when an offered entry is left after setting aside the entry under preparation, the entries that
+the updates of its fetch cycle take and, under the last exclusion, the entries of its connection. Otherwise it is
+picked again and decided in every slot until it is due, whatever the steps of the timebase, and a decision after
+its release uses a slot that no other entry wanted. The entry under decision is excluded when its decision finds
+it due with the timebase of that cycle, so a timebase that holds never keeps it out of a pick.
 
 The last exclusion is needed because such a decision can move the connection's expected number after the other
 entries were prepared, and their decisions would then be taken again. The successor of a released entry is
@@ -1345,7 +1352,8 @@ Scheduler pipeline
 ------------------
 
 Cycles are counted from the pick P, which is always an even cycle. Every stage works in one cycle of each slot,
-so five decisions are in flight at once, and the pick exclusions above keep them from taking one entry twice.
+so five decisions are in flight at once, and the pick exclusions above keep them from taking one entry twice while
+another entry could take the slot.
 
 .. list-table::
    :header-rows: 1

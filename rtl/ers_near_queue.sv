@@ -31,6 +31,8 @@ module ers_near_queue
   output logic [PLANE_W-1:0]                fetch_plane,
   output logic [NQ_W-1:0]                   fetch_cache,
   output logic [NQ_ENTRIES-1:0]             fetch_same,
+  output logic                              fetch_others,
+  output logic                              fetch_apart,
 
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
   input  logic [SEQ_W-1:0]                  upd_expected,
@@ -228,10 +230,10 @@ module ers_near_queue
 
   // Each entry counts down the nanoseconds to its due time, from at most 127, as the timebase moves
   // (by at most one a cycle). The count of a staged cell is taken a cycle ahead of its insert. Entries are
-  // offered to the pick from 6 ns before their due time by the delayed timebase copy, which covers the
-  // count's own lag and the four cycles from pick to decision. The count is only a hint: the decision
-  // itself compares the full due time with the timebase, so a count that is off after a jump of the
-  // timebase mis-times a pick but never a release.
+  // offered to the pick from 7 ns before their due time by the delayed timebase copy, which covers the
+  // count's own lag and the four cycles from pick to decision at a timebase that steps in every cycle. The
+  // count is only a hint: the decision itself compares the full due time with the timebase, so a count that
+  // is off after a jump of the timebase mis-times a pick but never a release.
   logic [TIME_W-1:0] stage_lead;
   logic [6:0]        stage_count;
   logic [6:0]        ins_count;
@@ -241,7 +243,7 @@ module ers_near_queue
   assign stage_lead = stage_due[stage_head] - now;
   assign stage_count = stage_lead[TIME_W-1] ? 7'd0 : ((stage_lead[TIME_W-2:7] != '0) ? 7'd127 : stage_lead[6:0]);
   assign ins_count = (now_moved && ins_count_taken != 7'd0) ? ins_count_taken - 7'd1 : ins_count_taken;
-  assign ins_passed = ins_count <= 7'd6;
+  assign ins_passed = ins_count <= 7'd7;
 
   always_ff @(posedge clk) begin
     now_parity <= now[0];
@@ -323,7 +325,7 @@ module ers_near_queue
         if (dec_clear & match[j]) begin
           in_order[j] <= entry_seq[j] == upd_expected;
         end
-        due_passed[j] <= count_next <= 7'd6;
+        due_passed[j] <= count_next <= 7'd7;
         due_close[j] <= count_next <= 7'd3;
         entry_lead[j] <= count_next;
       end
@@ -372,15 +374,24 @@ module ers_near_queue
     end
   end
 
-  // entries of the fetched cell's connection when that cell is not in order, for the pick in the next cycle
-  logic fetch_in_order;
+  // Entries of the fetched cell's connection when that cell is not in order, for the pick in the next cycle,
+  // and whether that pick is offered an entry other than the fetched one and those that the updates of this
+  // cycle take, and one apart from these entries too.
+  logic                  fetch_in_order;
+  logic [NQ_ENTRIES-1:0] same_next;
 
   assign fetch_in_order = |(fetch_onehot & in_order);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int j = 0; j < NQ_ENTRIES; j++) begin
-      fetch_same[j] <= (entry_cache[j] == fetch_cache) & ~fetch_in_order;
+      same_next[j] = (entry_cache[j] == fetch_cache) & ~fetch_in_order;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_same <= same_next;
+    fetch_others <= |(eligible & ~fetch_onehot & ~dec_free & ~dec_wait);
+    fetch_apart <= |(eligible & ~fetch_onehot & ~same_next & ~dec_free & ~dec_wait);
   end
 
   always_ff @(posedge clk) begin

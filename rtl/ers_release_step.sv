@@ -25,6 +25,8 @@ module ers_release_step
   input  logic [PLANE_W-1:0]                fetch_plane,
   input  logic [NQ_W-1:0]                   fetch_cache,
   input  logic [NQ_ENTRIES-1:0]             fetch_same,
+  input  logic                              fetch_others,
+  input  logic                              fetch_apart,
   input  logic                              rescue_cond,
 
   output logic [NQ_W-1:0]                   match_cache,
@@ -137,8 +139,6 @@ module ers_release_step
   logic [ROW_W-1:0]      p_mask;
   logic [SEQ_W-1:0]      p_expected;
   logic                  p_soon;
-  logic                  p_near;
-  logic                  p_twin;
   logic                  p_chain;
   logic [SEQ_W-1:0]      p_seq_next;
   logic                  p_void_decided;
@@ -173,7 +173,7 @@ module ers_release_step
   logic                                d_lead_eq2;
   logic                                d_lead_eq3;
   logic                                d_void;
-  logic                                d_lead_due;
+  logic                                d_lead_near;
 
   // the last update, for the prepare stage after the fetch stage's cache read missed it
   logic              last_valid;
@@ -235,7 +235,8 @@ module ers_release_step
 
   // A pick that passed over an older entry excluded as due at its decision must not be released ahead of it
   // when that decision finds it still waiting for the timebase, which happens when the timebase holds or
-  // steps. The fetched due time is compared with those of the entries decided in this slot and in the next.
+  // jumps, or drops it for the order in turn. The fetched due time is compared with those of the entries
+  // decided in this slot and in the next.
   logic              f_behind_decided;
   logic              f_behind_prepared;
   logic [TIME_W-1:0] prior_due;
@@ -273,8 +274,6 @@ module ers_release_step
       p_due <= fetch_due;
       p_plane <= fetch_plane;
       p_soon <= fetch_lead[TIME_W-1] | ((fetch_lead[TIME_W-2:2] == '0) & (~&fetch_lead[1:0] | time_stepped));
-      p_near <= fetch_lead[TIME_W-1] | (fetch_lead <= TIME_W'(3));
-      p_twin <= p_valid & (f_onehot == p_onehot);
       p_chain <= p_valid & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
       p_seq_next <= fetch_seq + SEQ_W'(1);
       p_void_decided <= f_behind_decided & after_decided[TIME_W-1];
@@ -361,8 +360,8 @@ module ers_release_step
         d_lead_eq0 <= rescue_lead == '0;
         d_lead_eq1 <= rescue_lead == TIME_W'(1);
         d_lead_eq2 <= rescue_lead == TIME_W'(2);
-        d_lead_due <= rescue_lead[TIME_W-1] | (rescue_lead <= TIME_W'(2));
         d_lead_eq3 <= rescue_lead == TIME_W'(3);
+        d_lead_near <= rescue_lead[TIME_W-1] | (rescue_lead <= TIME_W'(3));
       end else begin
         d_onehot <= p_onehot;
         d_conn <= p_conn;
@@ -387,8 +386,8 @@ module ers_release_step
         d_lead_eq0 <= due_lead == '0;
         d_lead_eq1 <= due_lead == TIME_W'(1);
         d_lead_eq2 <= due_lead == TIME_W'(2);
-        d_lead_due <= (due_lead[TIME_W-1] | (due_lead <= TIME_W'(2))) & ~prepare_void;
         d_lead_eq3 <= due_lead == TIME_W'(3);
+        d_lead_near <= (due_lead[TIME_W-1] | (due_lead <= TIME_W'(3))) & ~prepare_void;
       end
       d_mask_low <= p_mask[BANK_W-1:0];
       d_exam_row <= exam_row;
@@ -476,13 +475,14 @@ module ers_release_step
     q_cancel <= (e_consumed & |(e_onehot & d_onehot)) | |(consumed_last & d_onehot) | d_void;
   end
 
-  // Pick exclusions: the entry that the last updates took, and the entries under decision and under
-  // preparation once they will be due at their decisions. A lead of at most two when it was taken counts as
-  // due, since a timebase at its rate of two steps in three cycles moves by two until the decision, or by
-  // three when it stepped in the fetch cycle, which then makes a lead of three due as well. A lead of three
-  // also counts when the entry is under decision too, so one of its two decisions releases it. Otherwise
-  // the entry may be picked again, so that a decision that finds it not yet due, or skips part of a wide
-  // gap, is followed by another soon.
+  // Pick exclusions: the entry that the last updates took, the entry under decision when this decision
+  // finds it due, and the entry under preparation when it will be due at its decision and the pick has
+  // another entry to take. That entry counts as due from a lead of two at the fetch, or three when the
+  // timebase stepped in the fetch cycle, which a timebase at the rate of two steps in three cycles reaches
+  // by the decision. A slower timebase leaves it not yet due there, and an entry excluded alone would then
+  // have lost the pick in between, so it is picked again instead and the second decision finds it taken.
+  // Any other entry may be picked again, so that a decision that finds it not yet due, or skips part of a
+  // wide gap, is followed by another at once.
   logic [NQ_ENTRIES-1:0] consumed_last;
   logic                  decide_due;
   logic                  prep_due;
@@ -548,8 +548,26 @@ module ers_release_step
   // A wide gap whose examined slots show a reserved or held one, or whose own slot is not held, waits at
   // this decision, so it is excluded too; otherwise its next step may be picked now.
   assign wide_stops = (q_own != SLOT_HELD) | |(q_exam & blocked);
-  assign decide_due = d_valid & (~d_wide | wide_stops) & d_lead_due;
-  assign prep_due = p_valid & (p_soon | (p_near & p_twin & d_valid));
+
+  // due at this decision by the timebase of the query cycle, or after one more step, which the port
+  // register shows in this cycle
+  logic [1:0] query_moved;
+  logic       q_due_hold;
+  logic       q_due_step;
+
+  assign query_moved = now_low - d_now_low;
+
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      q_due_hold <= d_lead_near & (d_lead_le0 | (d_lead_eq1 & (query_moved != 2'd0)) |
+                                   (d_lead_eq2 & query_moved[1]));
+      q_due_step <= d_lead_near & (d_lead_le0 | d_lead_eq1 | (d_lead_eq2 & (query_moved != 2'd0)) |
+                                   (d_lead_eq3 & query_moved[1]));
+    end
+  end
+
+  assign decide_due = d_valid & (~d_wide | wide_stops) & (q_due_hold | (q_due_step & time_stepped));
+  assign prep_due = p_valid & p_soon & (p_chain ? fetch_others : fetch_apart);
   // Every entry of the connection under preparation is excluded too when that entry is due and neither in
   // order nor the successor of the entry before it. Its decision may move the expected number after their
   // preparation, so their decisions would be taken again. The successor of an entry that is released is

@@ -243,6 +243,8 @@ module ers_sched
   logic [PLANE_W-1:0]    fetch_plane;
   logic [NQ_W-1:0]       fetch_cache;
   logic [NQ_ENTRIES-1:0] fetch_same;
+  logic                  fetch_others;
+  logic                  fetch_apart;
   logic [NQ_W-1:0]       match_cache;
   logic [NQ_ENTRIES-1:0] dec_free;
   logic [NQ_ENTRIES-1:0] dec_wait;
@@ -281,6 +283,8 @@ module ers_sched
     .fetch_plane  (fetch_plane),
     .fetch_cache  (fetch_cache),
     .fetch_same   (fetch_same),
+    .fetch_others (fetch_others),
+    .fetch_apart  (fetch_apart),
     .cache_entry  (cache_entry),
     .upd_expected (upd_expected),
     .match_cache  (match_cache),
@@ -315,6 +319,8 @@ module ers_sched
     .fetch_plane        (fetch_plane),
     .fetch_cache        (fetch_cache),
     .fetch_same         (fetch_same),
+    .fetch_others       (fetch_others),
+    .fetch_apart        (fetch_apart),
     .rescue_cond        (rescue_cond),
     .match_cache        (match_cache),
     .dec_free           (dec_free),
