@@ -248,3 +248,8 @@ fails = "bench:run/test=duplicates"
 name = "pick_passes_waiting_entry"
 patch = "tests/faults/pick_passes_waiting_entry.patch"
 fails = "bench:run/test=burst"
+
+[[fault]]
+name = "pick_counts_on_timebase_rate"
+patch = "tests/faults/pick_counts_on_timebase_rate.patch"
+fails = "bench"
