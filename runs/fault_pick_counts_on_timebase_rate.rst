@@ -115,4 +115,7 @@ run either. The testbench drives the real-time timebase, on which ``f0103c7`` pa
 fault ``pick_counts_on_timebase_rate`` is not caught until a run drives a timebase off that pattern. With a
 younger eligible cell beside it, an entry under preparation is still excluded on the real-time rule, and a
 timebase that holds at that moment delays it by a slot, while the younger cell's decision is dropped for the
-order. That case was not probed.
+order. A variant of the probe, not kept, added a second connection's cell due 1, 2 or 3 ns after each cell.
+On the jittered timebase (two seeds, 96 pairs for each gap) the older cell of a pair came out at 9 or 10 cycles
+for 11, 15 and 8 pairs at ``fb5a42a``, against 10 to 12 cycles for 16, 18 and 12 pairs at ``f0103c7``, and
+always at 7 or 8 on the real-time pattern at both commits.
