@@ -268,3 +268,8 @@ fails = "bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9"
 name = "restart_write_refuses_read"
 patch = "tests/faults/restart_write_refuses_read.patch"
 fails = "bench:run/test=macro"
+
+[[fault]]
+name = "pick_counts_on_timebase_rate"
+patch = "tests/faults/pick_counts_on_timebase_rate.patch"
+fails = "bench:run/test=span"
