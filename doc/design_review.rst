@@ -371,8 +371,8 @@ after that release, with which both pass at every epoch swept.
      - A near-queue limit of 24 cells for reads of bin F+1 ignored the 10 cells that staging, hold registers and
        reads in flight can add, so bin F's cells could find the queue full of later ones.
      - medium
-     - The limit is 16 cells, against 14 that the count does not yet show (two staging, three hold registers a
-       bank).
+     - The limit is 16 cells. The cells that the count does not yet show are bounded by the bin, as the
+       specification's section *Walks* derives.
      - ``test=macro``, the in-step phases of the directed run
      - covered
    * - D4
