@@ -57,4 +57,23 @@ On main the testbench reports, for example::
 ``94af07e`` alone passed the sweep at 528.5 ns. At four banks (``NUM_BANKS`` = 4 in the slice and in the
 reference model, in a copy of the tree) the sweep at 528.5 ns loses 2 of 28 writes on main and none at
 ``4ead43f``. With the planted fault ``cache_write_lookup_entry`` applied at ``4ead43f`` the sweep loses 2 of 28
-again. The testbench's own runs do not catch the fault.
+again.
+
+Testbench
+---------
+
+The last section of ``test=reconfig`` gives 24 connections (800 to 823) one cell each, stored at least 800 ns
+before its due time, and writes each entry with the same base, size and offset and the enable bit changed: 12
+disables and 12 enables (each after a disable made while the cell was held), reaching the core 41 to 52 ns before
+the due time in 1-ns steps of each kind. Every due time lies 8 ns into its 16-ns fine bin, so the drain comes at a
+fixed lead of about 45 to 46.6 ns and the sweep crosses it. After each cell has left, the entry must read back
+the enable bit as written and the expected number one past the cell, and a last cell of every connection must be
+dropped as disabled or released by that bit. On ``f0103c7`` with the section added, 5 of 24 writes are lost::
+
+    conn 803 reads enable 0 after its cell left, though 1 was written as its entry was loaded into the cache: a write that keeps base, size and offset must take its enable bit
+    conn 804 reads enable 1 after its cell left, though 0 was written as its entry was loaded into the cache: ...
+    conn 803 seq 301 (due 5275742) never released
+
+The sweep rests on the drain's lead as the RTL now has it: a change that moves the drain by more than about
+4 ns can leave the section passing on a faulty cache. On main with every mend merged (``863c8bc``) the twelve runs
+pass, and the fault check reports ``cache_write_lookup_entry`` caught by ``test=reconfig``.

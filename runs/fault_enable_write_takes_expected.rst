@@ -62,8 +62,22 @@ the slice's ``NUM_BANKS`` set to 4. ``signoff run signoff/ers_slice.toml --only 
 twelve runs (its ``test=burst`` places cells in bank 5), and all eleven pass with the testbench built by
 Verilator outside the sign-off command. The unit testbenches and the model's tests pass.
 The testbench's own configuration task still disables and writes in two writes, which sets the expected number
-only when the power-up entry differs in base, size or offset. No run of the testbench yet contains this fault's
-sequence, so the planted fault ``enable_write_takes_expected`` is not caught: ``signoff run
-signoff/ers_slice.toml --only faults -j 3`` at ``da738fc`` passed 8 of 11 faults and failed this one, the
-restart write's and ``walk_write_holds_port``, which is listed as open.
-The layout was not run again.
+only when the power-up entry differs in base, size or offset.
+
+Testbench
+---------
+
+``test=reconfig`` has a section, after the ring-reset sweep, with the fault's six steps in order. Connection 606
+(16 slots, expected 700) takes one cell due 1,300 ns later. It is disabled by a read and a write, its entry is
+read (enable 0, expected 700), the cell is released, the entry is written back as read with the enable bit set
+and read again, which must show expected 701, and a late copy of cell 700 with the same timestamp and payload
+arrives on link 2. The copy must be counted in ``drop_late`` (the model's range is 1 to 1), and cell 700 must
+leave once. The reference model took the whole write of a disabled connection with an empty window, as the RTL
+did, and now follows the corrected rule. On ``f0103c7`` with the section added, ``reconfig`` fails::
+
+    conn 606 reads expected 700, not 701, after its entry as read before a release was written back: a write that keeps base, size and offset must take only its enable bit
+    conn 606 seq 700 released twice
+    check 10 (tests/cases/reconfig/checks.txt) at checkpoint 0: 0, expected 1 to 1
+
+On main with every mend merged (``863c8bc``) the twelve runs pass, and ``signoff run signoff/ers_slice.toml --only
+faults -j 5`` reports the planted fault ``enable_write_takes_expected`` caught by ``test=reconfig``.

@@ -159,10 +159,23 @@ script for both versions) gives these paths, arrival in ps from the launching ed
 The cache grows from 10,633 to 11,314 cells and the near queue from 16,381 to 17,018. The slice was not
 synthesized or laid out with the change.
 
+Testbench
+---------
+
+``test=burst`` ends with the fault's backlog: 96 connections (200 to 295) with windows of 8 slots, one cell
+each, all due in one nanosecond and stored 660 to 900 ns before it, then a second such backlog. The first
+backlog's cells must all leave within 96 two-cycle slots of its first release, and every cell of both by the
+model's latest allowed time. On ``f0103c7`` with the section added::
+
+    the backlog of 96 due cells took 210 cycles from its first release to its last, where due cells leave one every two cycles (96 slots)
+    conn 290 seq 2 released at 6466899 ps, after the latest allowed 6465231 ps (due 4198575)
+
+On main with every mend merged (``863c8bc``) the twelve runs pass, and the fault check reports ``fill_one_at_a_time``
+caught by ``test=burst``. The backlog's bound of 96 slots has no slack.
+
 Not run
 -------
 
-The planted fault ``fill_one_at_a_time`` is not caught by the testbench's current runs, and the reference
-model still times the staging and the fills as before (two registers, one fill at a time), which every run
-passes with. The testbench's twelve runs were made at eight banks only, since the case generator's runs are laid
-out for eight banks.
+The reference model still times the staging and the fills as before (two registers, one fill at a time), which
+every run passes with. The testbench's twelve runs were made at eight banks only, since the case generator's runs
+are laid out for eight banks.

@@ -110,12 +110,27 @@ Not run
 -------
 
 The port register ``now`` sits at the timebase pins on the north edge, and its bit 0 now reaches the pick. The
-top's placement, which would show that wire on the pick path, was not run. The sign-off's fault check was not
-run either. The testbench drives the real-time timebase, on which ``f0103c7`` passes every run, so the planted
-fault ``pick_counts_on_timebase_rate`` is not caught until a run drives a timebase off that pattern. With a
+top's placement, which would show that wire on the pick path, is in the run record of the top's layout after
+these mends. With a
 younger eligible cell beside it, an entry under preparation is still excluded on the real-time rule, and a
 timebase that holds at that moment delays it by a slot, while the younger cell's decision is dropped for the
 order. A variant of the probe, not kept, added a second connection's cell due 1, 2 or 3 ns after each cell.
 On the jittered timebase (two seeds, 96 pairs for each gap) the older cell of a pair came out at 9 or 10 cycles
 for 11, 15 and 8 pairs at ``fb5a42a``, against 10 to 12 cycles for 16, 18 and 12 pairs at ``f0103c7``, and
 always at 7 or 8 on the real-time pattern at both commits.
+
+Testbench
+---------
+
+``test=span`` ends with 48 lone cells of connection 321, stored 150 to 210 ns before due, each falling due inside
+a 64-cycle stretch of a timebase that the testbench drives off the real-time pattern: 24 with each step moved by
+up to one cycle at random, 8 with the sample above, 8 with a step in every cycle and 8 with a step in every third
+cycle. Each cell must appear 7 or 8 cycles after the port first shows its due time. With the stretches left at
+the real-time pattern, an earlier version of 72 cells passed on ``f0103c7``. With the jittered stretches 13 of 48
+cells fail there::
+
+    conn 321 seq 69 appeared 12 cycles after the timebase first showed its due time 1909, where a lone cell appears after 7 or 8
+
+On main with every mend merged (``863c8bc``) the twelve runs pass, and the fault check reports
+``pick_counts_on_timebase_rate`` caught by ``test=span``. The close pairs above are not in the testbench and stay
+open.

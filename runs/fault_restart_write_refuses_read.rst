@@ -109,10 +109,24 @@ busy OR of their macro.
 ``signoff run signoff/ers_slice.toml --only design,bench -j 3`` at ``c885f40`` passes all twelve runs at eight
 banks, and the unit testbenches and the model's tests pass. At four banks the reference model generates eleven of
 the twelve runs (its ``test=burst`` places cells in bank 5), and all eleven pass. The pipeline model of the
-protocol models keeps its single table port with the classifier's read last and was not run again. No run of the
-testbench yet has restarts at line rate, so the planted fault ``restart_write_refuses_read`` is not caught.
-``signoff run signoff/ers_slice.toml --only faults -j 3`` at ``da738fc`` passed 8 of 11 faults and failed this
-one, the enable write's and ``walk_write_holds_port``, which is listed as open. ``fill_above_table_read`` was
-written again for the new arbitration (a fill refuses the classifier's read of its macro) and is caught by
-``test=macro`` as before. The layout was not run again, and the one-macro case with every cell a restart
-(107% of the macro's cycles) was not simulated.
+protocol models keeps its single table port with the classifier's read last and was not run again.
+``fill_above_table_read`` was written again for the new arbitration (a fill refuses the classifier's read of its
+macro) and is caught by ``test=macro`` as before. The one-macro case with every cell a restart (107% of the
+macro's cycles) was not simulated.
+
+Testbench
+---------
+
+``test=macro`` ends with four sections of restarts at line rate: 72 connections (600 to 671) with windows of 4
+slots, each link sending 144 cells back to back with cell i of a link to connection i mod 72, the links starting
+at their own quarters (0, 36, 18, 54), so that two links meet one table macro at a time. Every cell is a
+restart due 120 to 140 ns after it arrives, case 8, case 6, case 8 and case 6, at two sets of link start
+offsets, each section with its own checkpoint and the link phases pinned as at a 50 us epoch. The model expects
+no framing error. On ``f0103c7`` with the sections added, link 0 loses 6, 3, 4 and 2 cells::
+
+    check 20 (tests/cases/macro/checks.txt) at checkpoint 0: 6, expected 0 to 0
+    check 149 (tests/cases/macro/checks.txt) at checkpoint 3: 15, expected 0 to 0
+    15 x conn # seq # skipped: seq # released before it
+
+On main with every mend merged (``863c8bc``) the twelve runs pass, and the fault check reports
+``restart_write_refuses_read`` caught by ``test=macro``.
