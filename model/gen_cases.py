@@ -1126,7 +1126,8 @@ def run_burst():
     entries = windows(conns, 8, offset=500, expected=[index % 8 for index in range(32)])
     entries += windows(range(32, 96), 8, base=256, offset=500, expected=5)
     backlog_conns, more = backlog_entries()
-    run.startup(entries + more)
+    woken, rescued, other, pair = rescue_pair_entries()
+    run.startup(entries + more + pair)
     pin_links(run, 44)
 
     # two bursts of 64 cells, each due within 1 ns, 100 ns apart
@@ -1165,7 +1166,53 @@ def run_burst():
     release_meets_query(run, conns[31])
     one_bank_bins(run, list(range(32, 96)), 5)
     backlog(run, backlog_conns)
+    rescue_pair(run, woken, rescued, other)
     return finish(run)
+
+
+def rescue_pair_entries():
+    woken, rescued, other = 96, 97, 98
+    entries = windows([woken], 32, base=768, offset=500) + windows([rescued], 8, base=800, offset=500)
+    return woken, rescued, other, entries + windows([other], 32, base=832, offset=500)
+
+
+def rescue_pair(run, woken, rescued, other):
+    """Two rescues in a row beside the waiting entries of two other connections.
+
+    The near queue fills under a held timebase with number 2 of `rescued`, due first, and numbers 1 to 16 of
+    `woken` and 1 to 15 of `other`, due in turn a nanosecond apart, so that no two entries of one connection are
+    decided in a row. Numbers 0 and 1 of `rescued` and number 0 of the others arrive after the queue is full.
+    Every entry waits, the first rescue releases number 0 of `rescued`, and its number 2 waits again for the
+    second rescue. Only then are entries freed.
+
+    `woken` is the first connection of the section to reach the near queue, so that it takes the lowest cache
+    entry, and the slot of its number 0 stays held until the end. While the pick is held for a rescue, the
+    release step's decision registers point at that entry and slot, and a wake taken from them in the rescue's
+    query cycle would cost a slot for each of its entries before the second rescue."""
+    t_hold = quiet_after(run, 200.0)
+    value = run.T(t_hold)
+    value += (-value) % 16
+    t_hold = run.time_of(value)
+    run.hold_timebase(t_hold, value)
+    woken_first = run.next_seq[woken]
+    other_first = run.next_seq[other]
+    rescued_first = run.next_seq[rescued]
+    early = [(woken, woken_first + 1 + index, value + 2 + 2 * index) for index in range(16)]
+    early += [(other, other_first + 1 + index, value + 3 + 2 * index) for index in range(15)]
+    early[4:4] = [(rescued, rescued_first + 2, value + 1)]
+    for index, (conn, seq, due) in enumerate(early):
+        send_ending(run, index % 4, t_hold + 30.0 + 10.0 * (index // 4), conn, due - run.entries[conn].offset,
+                    seq=seq)
+    late = [(rescued, rescued_first, value - 6), (rescued, rescued_first + 1, value - 5),
+            (woken, woken_first, value - 4), (other, other_first, value - 3)]
+    t_late = t_hold + 200.0
+    for index, (conn, seq, due) in enumerate(late):
+        send_ending(run, index, t_late, conn, due - run.entries[conn].offset, seq=seq, backwards=True)
+    run.next_seq[woken] = woken_first + 17
+    run.next_seq[other] = other_first + 16
+    run.next_seq[rescued] = rescued_first + 3
+    run.run_timebase(t_late + 100.0, value)
+    run.notes.append(f"conn {rescued} rescued twice beside the waiting entries of conns {woken} and {other}")
 
 
 def one_bank_bins(run, conns, bank):
