@@ -300,7 +300,8 @@ after that release, with which both pass at every epoch swept.
      - The wake is taken in the rescue's decision cycle only, and an assertion checks that it comes there and
        matches the rescued connection (RTL ``a6abd48``, 4 cells more in a synthesis of the release step alone).
      - ``test=burst``, which keeps the phases of an epoch at 44 us, and with ``+epoch_us=30`` to ``65`` (36 of
-       36 pass), run record *Rescue wake in test=burst at other epochs*
+       36 pass), run record *Rescue wake in test=burst at other epochs*, and its section of two rescues in a row
+       beside the waiting entries of the connection in cache entry 0
      - covered
    * - T4
      - ``test=overrun`` at ``+epoch_us=79`` to ``130`` on the release RTL passed at 41 of 52 epochs. In the walked
@@ -621,7 +622,7 @@ that must fail. T3 and T4 passed every run at its own epoch, so ``test=burst`` a
    * - T3
      - ``rescue_wake_query_cycle``
      - ``test=burst``
-     - conn 4 seq 9 5.7 ns past its window, seven cells late behind it
+     - conn 97 seq 1 31 ns past its window at the second of two rescues in a row, and the 34 cells after it
    * - T4
      - ``walk_write_holds_port``
      - ``test=overrun``

@@ -192,6 +192,64 @@ minimum 20 ns still reaches CONFIRM before it ends, so the testbench's first-bea
 That follows from the handshake's timing and was not run. The routed netlist's four-state run, which found the
 row, was not made with the fault.
 
+Row T3 after the near-queue and release-step mends
+--------------------------------------------------
+
+With the mends merged on main (``393b6e7``) all twelve runs passed with ``rescue_wake_query_cycle`` put back. A
+probe bound into the testbench printed the decisions, wakes and near-queue inserts of ``test=burst``. While the
+pick is held for a rescue the fetch stage reads no entry, so in the rescue's query cycle the decision registers
+hold cache index 0 and the slot of number 0 of the connection in that cache entry. The fault wakes that
+connection's entries whenever the slot is held. In the rescue section of five connections that was conn 0. Its
+woken entries lost the pick to the in-order successors of the rescued conn 2, and its expected cell was refilled
+24 cycles after the rescue, so three slots were lost and every window held.
+
+A section at the end of ``test=burst`` now makes the woken connection cost slots that the reference windows
+count. Under a held timebase the near queue fills with number 2 of conn 97, due first, and with numbers 1 to 16
+of conn 96 and 1 to 15 of conn 98, due in turn one nanosecond apart. Conn 96 reaches the near queue first and
+takes cache entry 0. Numbers 0 and 1 of conn 97 and number 0 of conns 96 and 98 arrive after the queue is full
+and stay in the wheel. Every entry waits, the first rescue releases conn 97 seq 0, its entry waits again, and a
+second rescue releases seq 1 20 cycles after the first. Only then are entries freed. With the fault the first
+rescue's query cycle also wakes the 16 entries of conn 96. Each is decided and waits again, one every four
+cycles, since the pick sets aside the other entries of a connection whose out-of-order entry is under
+preparation, and the second rescue comes 82 cycles after the first::
+
+   BENCH ERROR 137348208 ps: conn 97 seq 1 released at 8147739 ps, after the latest allowed 8116723 ps (due 4199979)
+   BENCH ERROR 137352210 ps: conn 97 seq 2 released at 8151741 ps, after the latest allowed 8122059 ps (due 4199985)
+   BENCH FAIL: 35 errors in run burst
+
+The 35 errors are the second rescue and every later cell of the section. On main the section's releases leave
+7.7 to 23.7 ns before their latest allowed times, the first rescue closest.
+
+A first version gave conn 96 alone 30 entries due one nanosecond apart, and main failed it. The release step then
+decided one entry every four cycles for the same reason, while the reference model decides one a slot, and the
+first rescue left 30 ns after its latest allowed time. The model leaves that exclusion out, and the windows of
+other traffic absorb it, so the section interleaves two connections and the model is unchanged.
+
+The 36 cells of the section add as many draws of the model's random latencies before the first event, which
+changes the mixed variants of the earlier sections. Of the 521 earlier windows, 41 moved their latest time by up
+to 4 ns either way, and their cells are unchanged. Three more connections are configured before the epoch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``cfa0350``
+     - without the fault
+     - with ``rescue_wake_query_cycle``
+   * - bench check at four jobs, the fault put back in a copy of the commit
+     - 12 of 12 pass, runs 62 s in all
+     - ``test=burst`` fails with 35 errors, 11 of 12 pass
+   * - ``test=burst``, simulated time after the epoch
+     - 10,297 ns (9,757 ns before)
+     -
+   * - sign-off's faults check, this fault alone
+     -
+     - caught by ``test=burst``, 161 s at three jobs
+
+The failing run is the one that the fault's entry in the sign-off configuration names, so the entry stays as it
+was. The faults check of the other two entries that name ``test=burst`` gives the same results as on main:
+``fill_one_at_a_time`` is caught with 11 errors, and ``pick_passes_waiting_entry`` is not caught.
+
 Bench time
 ----------
 
