@@ -159,6 +159,8 @@ class Run:
         self.backlog_slots = 0
         # cells checked against the cycle in which the timebase port first shows their due time
         self.prompt = set()
+        # cells due in a jittered stretch, with the slack of the prompt cells but no count of cycles
+        self.jittered = set()
 
     # clocks
 
@@ -811,8 +813,9 @@ def write_run(run, root):
         if tag in run.backlog:
             flags |= EXPECT_BACKLOG
         if tag in run.prompt:
-            # the testbench times these cells from the timebase it drives, which can lead or trail the model's
             flags |= EXPECT_PROMPT
+        if tag in run.prompt or tag in run.jittered:
+            # the testbench times these cells from the timebase it drives, which can lead or trail the model's
             lower -= PROMPT_SLACK_NS
             upper += PROMPT_SLACK_NS
         for index, (start, end) in enumerate(run.sorted_groups):
@@ -1619,7 +1622,15 @@ def run_span():
             run.last_timestamp[conn] = previous
     run.notes.append("timestamps 0, 4,000 and 9,000 ns ahead of the timebase across a timebase wrap")
     jitter(run)
-    return finish(run)
+
+    # The close pairs come after the snapshot of this checkpoint, so that their late releases on the jittered
+    # timebase are counted at a checkpoint of their own.
+    t_check = quiet_after(run)
+    run.checkpoint(t_check)
+    close_pairs(run, t_check + SNAPSHOT_WINDOW_NS + 250.0)
+    run.checkpoint_only(max(quiet_after(run), run.ring_clock_ns), pair_checks())
+    run.end_ns = run.ring_clock_ns + 300.0
+    return run
 
 
 def run_reconfig():
@@ -2308,6 +2319,53 @@ def jitter(run):
         t += 260.0
     run.notes.append(f"{len(shapes)} lone cells, each due in a stretch of the timebase whose steps leave the "
                      "real-time pattern by a cycle, or that advances in every cycle or every third cycle")
+
+
+# A pair's older cell falls due at a step of the timebase that comes a cycle late, and its younger cell, of
+# another connection, at the next step in the cycle after. The pick passes over the older entry as due at its
+# decision, which then finds it not yet due, and two cycles later the younger entry's decision finds it due. The
+# late step is one whose nominal spacings from the steps before and after are 1 and 2, or 2 and 1 with the next
+# step moved as well. The pick's slot can fall on either parity of the stretch's cycles, so the pairs take both.
+PAIR_CONNS = (JITTER_CONN, 500, 501)
+PAIR_SHAPES = (((1, 2), (1,)), ((2, 1), (1, 1)))
+PAIR_COUNT = 12
+
+
+def close_pairs(run, t, count=PAIR_COUNT, spacing=110.0):
+    for number in range(count):
+        spacings, moves = PAIR_SHAPES[number % 2]
+        parity = (number // 2) % 2
+        edge = math.ceil(t * 1000.0 / CORE_PS)
+        nominal = nominal_values(run, edge)
+        steps = [k for k in range(1, JITTER_CYCLES + 1) if nominal[k] > nominal[k - 1]]
+        index = run.rng.choice([i for i in range(8, len(steps) - 8)
+                                if (steps[i] - steps[i - 1], steps[i + 1] - steps[i]) == spacings
+                                and (edge + steps[i]) % 2 == parity])
+        values = jitter_values(run, edge, "sample", {index + j: move for j, move in enumerate(moves)})
+        first = steps[index] + 1
+        jitter_stretch(run, edge, values)
+        older, younger = run.rng.sample(PAIR_CONNS, 2)
+        lead = run.rng.uniform(165.0, 215.0)
+        t_edge = (edge * CORE_PS + CORE_PS // 2 + (first - 1) * CORE_PS) / 1000.0
+        due = values[first]
+        run.sorted_groups.append((due, due + 1))
+        for slot, (conn, later) in enumerate(((older, 0), (younger, 1))):
+            link = (2 * number + slot) % model.LINKS
+            cell = send_ending(run, link, t_edge - lead, conn, due + later - run.entries[conn].offset, slip=0)
+            run.jittered.add(cell.tag)
+        t += spacing
+    run.notes.append(f"{count} pairs of cells of two connections due 1 ns apart, the older at a timebase step "
+                     "that comes a cycle late")
+
+
+def pair_checks():
+    """The standard checks after the close pairs. The model keeps the real-time timebase, while each pair's older
+    cell can be decided two slots late on the jittered one, and the younger after it."""
+    checks = []
+    for label, terms in standard_terms():
+        late = terms == {COUNTERS["late_release"]: 1}
+        checks.append((label, terms, 0, 2 * PAIR_COUNT if late else 0))
+    return checks
 
 
 RUNS = {
