@@ -257,7 +257,7 @@ fails = "bench:run/test=duplicates"
 [[fault]]
 name = "pick_passes_waiting_entry"
 patch = "tests/faults/pick_passes_waiting_entry.patch"
-fails = "bench:run/test=burst"
+fails = "bench:run/test=span"
 
 [[fault]]
 name = "enable_write_takes_expected"
