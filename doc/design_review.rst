@@ -348,8 +348,8 @@ after that release, with which both pass at every epoch swept.
        while the rescue's choice among equal due times and the refill order of a full near queue within 16 ns
        are free, and the reference model's variants take each choice.
      - ``test=burst`` on RTL from the default state, random starts 1 to 12 and all ones, and with
-       ``+epoch_us=30`` to ``65`` (36 of 36 pass since T3); gate-level runs of ``test=burst``; the repeated
-       timebase step of ``test=burst`` fails without the dropped decision
+       ``+epoch_us=30`` to ``65`` (36 of 36 pass since T3); gate-level runs of ``test=burst``; the close pairs
+       of ``test=span`` on a jittered timebase fail without the dropped decision
      - covered
    * - D1
      - 80 connections in step with a store lead under 48 ns put 0.4 cells/ns into one bank's due-now list, which
@@ -636,8 +636,8 @@ that must fail. T3 and T4 passed every run at its own epoch, so ``test=burst`` a
      - the trace of the row, seq 9 of conn 100 released twice
    * - G1
      - ``pick_passes_waiting_entry``
-     - ``test=burst``
-     - a younger cell released ahead of an older one after the repeated timebase step
+     - ``test=span``
+     - a younger cell of a close pair released ahead of the older one on a jittered timebase
    * - S1, M1
      - ``restart_behind_due_now``
      - ``test=duplicates``

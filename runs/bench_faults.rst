@@ -165,6 +165,58 @@ at the same commit, passes all nine in 404 s::
 T3's fault now gives one error in ``test=burst`` (``conn 4 seq 9 released at 2595631 ps, after the latest allowed
 2591296 ps``), as it does on the cases of ``c1863d9``, whose reference windows are those of the specification.
 
+G1 after the mend of the pick's exclusions
+------------------------------------------
+
+With the release step's mend of the pick's exclusions (run record *Lone cells late on a timebase off the
+real-time pattern*) and the cache and table mends on main, ``pick_passes_waiting_entry`` passed all twelve runs,
+the repeated timebase step of ``test=burst`` included. The entry under preparation is still excluded on the
+real-time rule when the pick has another entry to take, so the fault now needs a timebase that holds at that
+moment.
+
+``test=span`` ends with twelve pairs of cells on a jittered timebase, after a checkpoint that keeps the run's
+earlier checks as they were. In each pair a cell of one of connections 321, 500 and 501 falls due at a step of the
+timebase that comes one cycle late, and a cell of another of them 1 ns later, at the next step in the cycle after.
+The pick passes over the older entry as due at its decision, that decision finds it not yet due, and two cycles
+later the younger entry's decision finds it due. Each pair is a sorted group of the testbench, and its windows
+take the lone cells' slack of 10 ns without their count of cycles. The pairs alternate the parity of the late
+step's cycle, and the six of one parity meet the pick's slot. On main the younger decision is dropped, the older
+cell is decided two slots late and the younger one after it, and both count ``late_release`` (34 at the end
+against 22 before the pairs). The pairs' own checkpoint allows two such releases a pair above the model's range.
+With the fault put back the younger cell leaves first in all six pairs::
+
+   BENCH ERROR 26799981 ps: conn 321 seq 88 (due 7404) released after a younger cell (due 7405)
+   BENCH ERROR 26925377 ps: conn 501 seq 75 (due 7529) released after a younger cell (due 7530)
+   BENCH ERROR 27258877 ps: conn 500 seq 69 (due 7863) released after a younger cell (due 7864)
+   BENCH ERROR 27356259 ps: conn 501 seq 78 (due 7960) released after a younger cell (due 7961)
+   BENCH ERROR 27695095 ps: conn 500 seq 72 (due 8299) released after a younger cell (due 8300)
+   BENCH ERROR 27795145 ps: conn 501 seq 80 (due 8399) released after a younger cell (due 8400)
+   BENCH FAIL: 6 errors in run span
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run, at ``c6f8405``
+     - result
+   * - ``--only design,bench -j 4``
+     - 12 of 12 pass, the runs took 62 s in all
+   * - the same on a copy with the fault's patch
+     - ``test=span`` fails alone, with the six errors above
+   * - ``--only faults -j 3`` on a copy whose configuration lists this fault alone
+     - ``caught by bench:run/test=span``, 166 s
+   * - ``test=span`` with ``+epoch_us`` of 9 to 16, main and fault
+     - main passes at all eight, the fault fails with six errors at each (the other parity's six pairs at 9,
+       11, 12 and 14 us)
+   * - ``test=span`` at ``NUM_BANKS`` = 4, main and fault
+     - main passes, the fault fails with the same six errors
+
+The copy for the faults check also failed the pending row of ``walk_write_holds_port``, whose fault it left
+out. At four banks the window of connection 321 was moved to base 960, since at 1,024 it does not fit the 1,024
+slots, which the lone cells' section needs as well. The run is 2.0 us longer (21.1 to 23.1 us). Pairs due 2 or 3
+ns apart were not tried. By the decision's timing the younger entry can be found due two cycles after the older
+one was found not yet due only when their due times differ by 1 ns.
+
 Rows without a fault
 --------------------
 
