@@ -1162,9 +1162,7 @@ def run_burst():
     run.notes.append("a full near queue of waiting entries released by the rescue")
     unordered_sort(run, conns)
 
-    # The step is made once more, 112 ns further on, at which the links' phases let a pick pass over an older
-    # entry still waiting for the timebase. The first step does not, and without the dropped decision the
-    # younger pick would be released first.
+    # the step once more, 112 ns further on, at other phases of the links against the pick
     stepped_entries(run, conns, 112.0)
     release_meets_query(run, conns[31])
     one_bank_bins(run, list(range(32, 96)), 5)
