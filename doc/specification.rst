@@ -1871,7 +1871,7 @@ eight-bank top at RTL ``a7a7015`` synthesized flat to 137,927 cells (run record 
 a7a7015*), more than one level can be signed off with on this kit, which is why release 1.1 has four banks and the
 eight-bank derivative hardens the bank as a level of its own.
 
-At eight banks the flow's synthesis gives, per level:
+At eight banks the flow's synthesis of RTL ``f6ef807`` gives, per level:
 
 .. list-table::
    :header-rows: 1
@@ -1884,9 +1884,9 @@ At eight banks the flow's synthesis gives, per level:
      - cells in all
    * - ``ers_slice``, top
      - 1
-     - 97,209
-     - 22,440
-     - 97,209
+     - 99,372
+     - 22,642
+     - 99,372
    * - ``ers_bank``
      - 8
      - 13,744
@@ -1901,9 +1901,9 @@ At eight banks the flow's synthesis gives, per level:
      -
      -
      -
-     - 219,517
+     - 221,680
 
-Against the plan's 92,000, 11,300 and 3,100, the top is 6% over and the bank 22% over. A bank holds 2,987
+Against the plan's 92,000, 11,300 and 3,100, the top is 8% over and the bank 22% over. A bank holds 2,987
 registers against 2,467 in a bank's units at release 1.1, and the difference has not yet been broken down by
 unit. The table by unit below is that of release 1.1's four-bank flat top and is
 not yet regenerated for the three levels.

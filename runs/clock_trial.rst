@@ -66,3 +66,24 @@ bank's die a whole number of it, the top's lane buffers held before legalizing),
 Insertion is 13.6 ps over the 380-ps limit and skew 9.4 ps over the 60-ps limit. The spread now lies between the
 banks' earliest sinks (324.3 ps) and the top's latest (393.6 ps); the bank pins are reached earlier than at
 ``bf09f12``. Not done: the change of floorplan or bank shape that brings both within their limits.
+
+Trial after the port-fault mends
+--------------------------------
+
+The same measurement on the build of ``f6ef807`` (run record *The top's layout after the mends of the faults found
+at the ports*), whose top has 202 more registers, ``make clock-trial``:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46668      386.5    318.8    67.7
+   g_bank[*].u_bank         23936      379.7    318.8    60.9
+   top                      22192      386.5    367.0    19.5
+   u_link0                    135      370.1    363.6     6.5
+   u_link1                    135      366.5    360.0     6.5
+   u_link2                    135      371.4    364.8     6.5
+   u_link3                    135      367.0    360.4     6.5
+
+Insertion is 6.5 ps over the 380-ps limit and skew 7.7 ps over the 60-ps limit. The floorplan and the bank did
+not change, so the move from ``f378bd5`` comes from the new placement of the top's logic and its tree. The
+trial stays open.
