@@ -585,3 +585,61 @@ run's epoch from 21.7 to 63.9 us, and the run ends at 71 us instead of 27. The o
 The times are the runs' own walltimes from their logs. The command reported 44 s and 49 s for its bench step,
 which includes the build. test=burst costs 1.9 s more: 42 us more of configuration at the 4-ns core clock and
 1.8 us more of traffic at the run's clock.
+
+Sections of the faults found at the ports
+-----------------------------------------
+
+The sections that catch the five faults found at the ports, and the two that catch rows T3 and G1 again after
+their mends, went into ``test=reconfig``, ``test=macro``, ``test=burst`` and ``test=span``, since the sign-off
+allows twelve runs. ``signoff run signoff/ers_slice.toml --only design,bench -j 6`` at ``99e4a52``, beside a
+sign-off run of the receiver, reported 72 s for its bench step and 66 s for the runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated, us
+     - walltime, s
+   * - workload
+     - 15
+     - 1.8
+   * - burst
+     - 139
+     - 11.2
+   * - duplicates
+     - 22
+     - 3.0
+   * - late
+     - 32
+     - 6.5
+   * - macro
+     - 89
+     - 7.2
+   * - overrun
+     - 71
+     - 8.3
+   * - span
+     - 30
+     - 6.1
+   * - reconfig
+     - 58
+     - 8.1
+   * - reset_link
+     - 21
+     - 4.5
+   * - reset_core
+     - 16
+     - 2.9
+   * - reset_all
+     - 13
+     - 1.9
+   * - errors
+     - 26
+     - 4.9
+   * - all
+     -
+     - 66.3
+
+The load of the machine moves these walltimes by up to half, so they are not compared with the table above run
+by run. The twelve runs now take more than the 40 s at which the sign-off notes that gate-level runs and mutants
+slow down, which lengthens CI's mutant step.

@@ -38,3 +38,6 @@ rel11_slice_15fccda,ers_slice,final,dceb5b6,14.9,0.0,7.7,0,0,138642,21772.2,64.7
 d8_link_f378bd5,ers_link_rx,final,f378bd5,41.0,0.0,9.9,0,0,3089,816.9,,,eight-bank derivative: main's flow at three levels; signoff run --record: SIGNOFF PASS 26 checks (power 1.107 mW from the eight-bank workload run)
 d8_bank_f378bd5,ers_bank,final,f378bd5,22.7,0.0,9.4,0,0,13739,2620.8,,,eight-bank derivative: first bank to GDS on main; signoff run --record: SIGNOFF OPEN 23 checks passed; mutants gatesim power ir open (copy-equality assertion names the bank's array); die 91.10 x 120.96 um
 d8_slice_f378bd5,ers_slice,grt,f378bd5,-3023.5,-16049133.3,-66.1,522478,,97209,,,,eight-bank derivative: top placed with its clock tree and globally routed through overflow (24.5% of the die over capacity); setup -285.6 ps after the tree; not routed
+d8_slice_f6ef807,ers_slice,grt,f6ef807,-3310.2,-21510692.9,-55.5,637426,,99372,,,,eight-bank derivative after the five port-fault mends: make grt-ers_slice THREADS=8 in 34 min; setup -327.6 ps after the tree; 29.2% of the die over capacity at the first route and 849053 tracks after repair; not routed
+d8_link_99e4a52,ers_link_rx,final,f6ef807,41.0,0.0,9.9,0,0,3089,816.9,,,after the five port-fault mends: layout rebuilt by the crossing constraints' new reasons; signoff run --record at 99e4a52: SIGNOFF PASS 26 checks; figures equal to f378bd5's
+d8_bank_99e4a52,ers_bank,final,f6ef807,22.7,0.0,9.4,0,0,13739,2620.8,,,after the five port-fault mends: layout rebuilt by the crossing constraints' new reasons; signoff run --record at 99e4a52: SIGNOFF OPEN 23 checks passed; mutants gatesim power ir open as before; figures equal to f378bd5's

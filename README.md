@@ -10,9 +10,10 @@ releases them through a two-level timing wheel with a 32-entry near queue. It is
 
 Main carries the eight-bank derivative in three levels: the link receiver `ers_link_rx`, hardened once and
 placed four times, the reorder-buffer bank `ers_bank` with its five SRAM macros, hardened once and placed eight
-times, and the top `ers_slice` with the four connection-table macros. It is not signed off. The signed-off
-release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed layout is shown
-below and whose figures are in the table under *Release 1.1*.
+times, and the top `ers_slice` with the four connection-table macros. It is not signed off. Main also mends five
+faults of the slice's RTL that were found at its ports after release 1.1 (section *Faults found at the ports*).
+The signed-off release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed
+layout is shown below and whose figures are in the table under *Release 1.1*. Release 1.1 has those five faults.
 
 ![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
 
@@ -21,37 +22,65 @@ below and whose figures are in the table under *Release 1.1*.
 The derivative is at its first pass: the RTL is at eight banks and passes its testbench, the two blocks are
 routed to GDS with sign-off verdicts, and the top is placed with its clock tree but does not route yet. The RTL is
 not frozen, since the clock trial and the top's routing are still open. The figures below name their run; the
-bank's and the receiver's come from `signoff run` on the layouts that main's flow built at commit `f378bd5`.
+bank's and the receiver's come from `signoff run` at `99e4a52` on the layouts that main's flow built at commit
+`f6ef807`, the RTL of the five mends, and the top's from the same flow run.
 
 | item | eight-bank derivative | run or record |
 | --- | --- | --- |
 | RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1) | specification, sections *Bank level* and *Pointers* |
-| testbench, 12 runs on RTL | 12 of 12 pass at eight banks, 29.7 s for the twelve; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench`; [runs/bench_time.rst](runs/bench_time.rst) |
-| planted faults | 8 of 9 caught at eight banks; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| testbench, 12 runs on RTL | 12 of 12 pass at eight banks, 66 s for the twelve at six jobs (29.7 s before the sections of the five faults found at the ports); release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench`; [runs/bench_time.rst](runs/bench_time.rst) |
+| planted faults | 13 of 14 caught at eight banks at `99e4a52`: the five faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout | [doc/design_review.rst](doc/design_review.rst), section *Eight-bank derivative* |
 | protocol models | the wheel pointer model passes (1,174,963 states) and its three must-fail variants fail | `make model`; [runs/murphi.rst](runs/murphi.rst) |
-| cells per level | top 97,209; bank 13,744 (x 8); receiver 3,089 (x 4); 219,517 flat | flow's synthesis; specification, section *Size* |
+| cells per level | top 99,372; bank 13,744 (x 8); receiver 3,089 (x 4); 221,680 flat | flow's synthesis at `f6ef807` (97,209 at the top before the mends); specification, section *Size* |
 | `ers_link_rx` | SIGNOFF PASS, 26 checks | `signoff run signoff/ers_link_rx.toml --record` |
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
-| `ers_slice` | placed and clock tree built on a 503.28 x 315.36 um die; setup at SS after the tree -285.6 ps; the global route leaves 24.5% of the die over capacity (522,478 tracks of overflow) and, after repair on the global routes, -3,023 ps of setup and -66 ps of hold at SS, so the top is not routed and has no sign-off verdict | flow on main; [runs/place_ers_slice_eight_banks.rst](runs/place_ers_slice_eight_banks.rst) |
-| core clock, trial tree over all levels at SS | 393.6 ps insertion and 69.4 ps skew over 46,466 sinks, 13.6 ps and 9.4 ps over the limits (386.6 ps and 54.1 ps at the flow's earlier floorplan of `bf09f12`) | `make clock-trial` at `f378bd5`; [runs/clock_trial.rst](runs/clock_trial.rst) |
+| `ers_slice` | placed and clock tree built on a 503.28 x 315.36 um die; setup at SS after the tree -327.6 ps; the global route leaves 29.2% of the die over capacity (637,426 tracks of overflow) and, after repair on the global routes, -3,310 ps of setup and -55.5 ps of hold at SS, so the top is not routed and has no sign-off verdict (before the mends, at `f378bd5`: -285.6 ps, 24.5%, 522,478 tracks, -3,023 ps and -66 ps) | `make grt-ers_slice` at `f6ef807`; [runs/layout_ers_slice_port_faults.rst](runs/layout_ers_slice_port_faults.rst) |
+| core clock, trial tree over all levels at SS | 386.5 ps insertion and 67.7 ps skew over 46,668 sinks, 6.5 ps and 7.7 ps over the limits (393.6 ps and 69.4 ps at `f378bd5`) | `make clock-trial` at `f6ef807`; [runs/clock_trial.rst](runs/clock_trial.rst) |
 | CI | the three-level flow: both blocks to GDS, the top through global routing; a clean-clone run of `bash .ci/run` at six threads on a loaded machine took 51 min, 19 of its 20 steps passing, and the slice's design description was then given the bank as a macro, which its function checks alone confirmed | `make ci` |
 
 Open, in `signoff/pending` or here:
 
 - the top's routing (global route overflow in the spine's middle and at the east edge's output pins), and with it
   its GDS, its sign-off run in both modes, flat timing, lane skew and the clock check on extracted parasitics;
-- the clock trial's 13.6 ps over the insertion limit and 9.4 ps over the skew limit, and the top's setup at
+- the clock trial's 6.5 ps over the insertion limit and 7.7 ps over the skew limit, and the top's setup at
   placement, far from the 5% of the period that the floorplan aims at;
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
+- an older cell with a younger one of another connection due 1 to 3 ns after it, on a timebase that steps off the
+  real-time pattern, can still leave 9 or 10 cycles after the timebase shows its due time, where the interface
+  specification's *Output to the framer* gives 7 or 8 for a cell with no eligible cell before it (a probe, not a
+  testbench run; [runs/fault_pick_counts_on_timebase_rate.rst](runs/fault_pick_counts_on_timebase_rate.rst));
+- the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
+  in copies of the tree with moved windows, and `test=burst` and `test=span` do not generate at four banks;
 - the table by unit in the specification's *Size* and the RTL freeze with its outline;
 - the integration notes and the pin order in `doc/` are still those of release 1.1.
 
 The placed top is pictured in [doc/images/ers_slice_placed.png](doc/images/ers_slice_placed.png): the receivers
 and the table pair in the west, the two bank rows around the spine and the clock channel between the second and
 third columns.
+
+## Faults found at the ports
+
+Five faults of the slice's RTL were found at its ports after release 1.1, at eight banks and at four. Each is
+mended at its cause in the RTL of main, a section of the testbench fails on the RTL before the mend and passes
+after it, and a planted fault of the sign-off puts the old RTL back and names that run. The top's layout was run
+again through global routing on the mended RTL; the blocks' RTL did not change.
+
+| fault | mend | testbench section that catches it | planted fault | record |
+| --- | --- | --- | --- | --- |
+| an enable by a read and a write of the entry moved the expected number back, so a late copy of a released cell was released twice | a table write that keeps base, size and offset takes only its enable bit, in every state of the connection (`ers_classifier`) | `test=reconfig`, the documented enable around a release | `enable_write_takes_expected` | [runs/fault_enable_write_takes_expected.rst](runs/fault_enable_write_takes_expected.rst) |
+| restarts at line rate on four links overflowed the link FIFOs | the classifier's table read is never refused, and its write gives way to it and is made in the next, even cycle (`ers_conn_table`) | `test=macro`, four sections of restarts at line rate | `restart_write_refuses_read` | [runs/fault_restart_write_refuses_read.rst](runs/fault_restart_write_refuses_read.rst) |
+| a write of the enable bit that met the cache fill of its connection was lost | the write reaches the cache entry that holds the connection in the cycle of the write (`ers_conn_cache`) | `test=reconfig`, 24 enable writes swept across the drain | `cache_write_lookup_entry` | [runs/fault_cache_write_lookup_entry.rst](runs/fault_cache_write_lookup_entry.rst) |
+| a backlog of due cells of uncached connections played out at two cells per three slots | three staging registers that look their connection up once, and two fills in flight (`ers_near_queue`, `ers_conn_cache`) | `test=burst`, a backlog of 96 uncached connections | `fill_one_at_a_time` | [runs/fault_fill_one_at_a_time.rst](runs/fault_fill_one_at_a_time.rst) |
+| a lone cell came out up to four cycles late on a timebase off the real-time pattern | the entry under decision is excluded only when its decision finds it due, the entry under preparation only when the pick has another entry, and entries are offered from a count of 7 (`ers_release_step`, `ers_near_queue`) | `test=span`, lone cells on a jittered timebase | `pick_counts_on_timebase_rate` | [runs/fault_pick_counts_on_timebase_rate.rst](runs/fault_pick_counts_on_timebase_rate.rst) |
+
+The mends moved the timing inside the near queue and the release step, so two older planted faults (design
+review rows T3 and G1) were no longer caught by their run. Two new sections catch them again: two rescues in a
+row in `test=burst`, and pairs of cells due 1 ns apart on a jittered timebase in `test=span`
+([runs/bench_faults.rst](runs/bench_faults.rst)). No ECO script or patch exists for these faults: the layouts
+are rebuilt from the mended RTL.
 
 ## Release 1.1
 
@@ -97,6 +126,8 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open at release 1.1:
 
+- the five faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
+  which are mended on main only;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
   section *Load on one bank*);
