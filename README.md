@@ -37,7 +37,7 @@ bank's and the receiver's come from `signoff run` at `99e4a52` on the layouts th
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
 | `ers_slice` | placed and clock tree built on a 503.28 x 315.36 um die; setup at SS after the tree -327.6 ps; the global route leaves 29.2% of the die over capacity (637,426 tracks of overflow) and, after repair on the global routes, -3,310 ps of setup and -55.5 ps of hold at SS, so the top is not routed and has no sign-off verdict (before the mends, at `f378bd5`: -285.6 ps, 24.5%, 522,478 tracks, -3,023 ps and -66 ps) | `make grt-ers_slice` at `f6ef807`; [runs/layout_ers_slice_port_faults.rst](runs/layout_ers_slice_port_faults.rst) |
 | core clock, trial tree over all levels at SS | 386.5 ps insertion and 67.7 ps skew over 46,668 sinks, 6.5 ps and 7.7 ps over the limits (393.6 ps and 69.4 ps at `f378bd5`) | `make clock-trial` at `f6ef807`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing; a clean-clone run of `bash .ci/run` at six threads on a loaded machine took 51 min, 19 of its 20 steps passing, and the slice's design description was then given the bank as a macro, which its function checks alone confirmed | `make ci` |
+| CI | the three-level flow: both blocks to GDS, the top through global routing; a clean-clone run of `bash .ci/run` at `fe1dab6` with eight threads passed 20 of 20 steps in 69 min 24 s, most of it the slice's mutants at four jobs (69 min; survivors listed in the run's report), over the 30 minutes that CI aims at since the twelve runs grew to about 66 s | `make ci` |
 
 Open, in `signoff/pending` or here:
 
