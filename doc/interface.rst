@@ -424,8 +424,9 @@ Connection table entry
 
 The windows of different connections must not overlap, and a base that is not a multiple of its window size is a
 configuration error that the table write does not detect. The slot of sequence number s is base + (s mod size),
-and slot bits 2:0 select one of the eight banks. Connections with windows of fewer than eight slots must have their
-bases spread over the banks, since the slot mapping does not spread them over all eight. The table is not cleared by any
+and the slot's low log2(``NUM_BANKS``) bits select its bank (bits 2:0 at eight banks, bits 1:0 at four). Connections
+with windows of fewer than ``NUM_BANKS`` slots must have their bases spread over the banks, since the slot mapping does
+not spread them over all banks. The table is not cleared by any
 reset.
 
 To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls ``STATUS`` until busy is 0 and

@@ -624,7 +624,7 @@ can also meet its drain of the bin before, when a bank's interval straddles a co
 cycles that the table above leaves them.
 
 Within those figures the concentration is independent of the connections' numbers and bases. Connections with
-windows of fewer than eight slots are not spread over all banks by the slot mapping, and their bases must be spread over the banks by software, which is a
+windows of fewer than ``NUM_BANKS`` slots are not spread over all banks by the slot mapping, and their bases must be spread over the banks by software, which is a
 configuration rule of the slice.
 
 Bank level
