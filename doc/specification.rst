@@ -1236,9 +1236,16 @@ slot unused. A timebase that advances more slowly can leave such an entry not ye
 excluded entry then missed the pick in between. It is therefore excluded only when the pick has another entry to
 take, that is, when an offered entry is left after setting aside the entry under preparation, the entries that
 the updates of its fetch cycle take and, under the last exclusion, the entries of its connection. Otherwise it is
-picked again and decided in every slot until it is due, whatever the steps of the timebase, and a decision after
-its release uses a slot that no other entry wanted. The entry under decision is excluded when its decision finds
-it due with the timebase of that cycle, so a timebase that holds never keeps it out of a pick.
+picked again, and a decision after its release uses a slot that no other entry wanted. When an excluded entry's
+decision finds it not yet due, it is retaken: the prepare stage of that cycle keeps it in place of the entry that
+the pick took while it was excluded, when that entry is due later or the pick took none, and it is decided again in
+the next slot. The entry that gives way stays offered, and the pick of the retake's cycle excludes the retaken
+entry as the entry under preparation. An entry that was excluded in this way is therefore decided in every slot
+until it is due, whatever the steps of the timebase. A retake keeps the entry's prepared slots and gap, takes the
+update of the decision before it when that made the entry the expected one, and takes its lead again against the
+timebase of its cycle. It is not made during a rescue, after a decision that the query stage cancelled, or after
+one that must be taken again for a changed expected number. The entry under decision is excluded when its decision
+finds it due with the timebase of that cycle, so a timebase that holds never keeps it out of a pick.
 
 The last exclusion is needed because such a decision can move the connection's expected number after the other
 entries were prepared, and their decisions would then be taken again. The successor of a released entry is
@@ -1251,7 +1258,8 @@ first. The decision of a picked entry is therefore dropped, and the entry picked
 entries excluded at its pick, under decision or under preparation, has an earlier due time and stays offered
 after its own decision, either not yet due or dropped in turn. The fetch stage compares the picked entry's due
 time with those two, and the prepare stage registers the result with the outcome of the decision in its cycle, so
-the drop reaches the decision through the query stage's cancel and the pick gains no logic. An entry whose
+the drop reaches the decision through the query stage's cancel and the pick gains no logic. When the entry excluded
+under preparation is retaken, the picked entry gives way to it instead of being dropped. An entry whose
 decision is dropped is not excluded from the pick in its decision cycle, so that it is picked again at once and
 the entry behind it is not dropped as well. Equal due times drop nothing, since their order is free.
 
@@ -1461,7 +1469,8 @@ updates cancels a skip over that slot. A cell whose timebase value at the port f
 cycle t has T = due from t+1, so its decision comes in the first even cycle from t+1, and ``out_valid`` follows
 in t+7 or t+8 when the cell was already in the near queue and no other entry took the picks. It never comes
 before t+7. A decision that finds its entry not yet due, and a decision that is cancelled or retried, has no
-effect, and the entry is picked again.
+effect, and the entry is picked again, or retaken in the next slot when it was excluded as under preparation
+(*Near queue and pick*).
 
 Release path and output stage
 =============================

@@ -243,12 +243,18 @@ module ers_release_step
   logic [TIME_W-1:0] after_decided;
   logic [TIME_W-1:0] after_prepared;
 
+  // After a retake the entry under preparation at the pick is the retaken one, whose due time prior_due keeps.
+  logic              retake;
+  logic              retook;
+  logic [TIME_W-1:0] prepared_due;
+
+  assign prepared_due = retook ? prior_due : p_due;
   assign after_decided = prior_due - fetch_due;
-  assign after_prepared = p_due - fetch_due;
+  assign after_prepared = prepared_due - fetch_due;
 
   always_ff @(posedge clk) begin
     if (phase) begin
-      prior_due <= p_due;
+      prior_due <= prepared_due;
     end
   end
 
@@ -274,7 +280,7 @@ module ers_release_step
       p_due <= fetch_due;
       p_plane <= fetch_plane;
       p_soon <= fetch_lead[TIME_W-1] | ((fetch_lead[TIME_W-2:2] == '0) & (~&fetch_lead[1:0] | time_stepped));
-      p_chain <= p_valid & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
+      p_chain <= p_valid & ~retook & (fetch_cache == p_cache) & (fetch_seq == p_seq_next);
       p_seq_next <= fetch_seq + SEQ_W'(1);
       p_void_decided <= f_behind_decided & after_decided[TIME_W-1];
       p_void_prepared <= f_behind_prepared & after_prepared[TIME_W-1];
@@ -294,7 +300,7 @@ module ers_release_step
   assign gap = p_seq - expected;
   assign gap_large = |gap[SEQ_W-1:BANK_W];
   assign in_window = (gap & ~{8'h00, p_mask}) == '0;
-  assign due_lead = p_due - now_delayed;
+  assign due_lead = (retake ? prior_due : p_due) - now_delayed;
 
   // one examined slot per bank from the expected number on
   logic [NUM_BANKS-1:0][ROW_W-1:0] exam_row;
@@ -314,7 +320,7 @@ module ers_release_step
     if (rst) begin
       d_valid <= 1'b0;
     end else if (!phase) begin
-      d_valid <= p_valid | rescue_load;
+      d_valid <= p_valid | rescue_load | retake;
     end
   end
 
@@ -323,6 +329,7 @@ module ers_release_step
   logic              rescue_load;
   logic              rescue_same;
   logic              prepare_void;
+  logic              prepare_dropped;
   logic [TIME_W-1:0] rescue_lead;
   logic              rescue_moved;
 
@@ -333,6 +340,7 @@ module ers_release_step
   // A decision dropped for the order leaves its entry offered, so that the entry is not excluded from the
   // pick in its decision cycle and the next decision is not dropped behind it in turn.
   assign prepare_void = p_void_decided | (p_void_prepared & decide_pending);
+  assign prepare_dropped = prepare_void & ~retake;
 
   always_ff @(posedge clk) begin
     if (!phase) begin
@@ -363,21 +371,32 @@ module ers_release_step
         d_lead_eq3 <= rescue_lead == TIME_W'(3);
         d_lead_near <= rescue_lead[TIME_W-1] | (rescue_lead <= TIME_W'(3));
       end else begin
-        d_onehot <= p_onehot;
-        d_conn <= p_conn;
-        d_seq <= p_seq;
-        d_bank <= own_slot[BANK_W-1:0];
-        d_row <= own_slot[SLOT_W-1:BANK_W];
-        d_plane <= p_plane;
-        d_cache <= p_cache;
-        d_in_window <= in_window;
-        d_gap_zero <= gap == '0;
-        d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
-        d_gap_large <= gap_large;
-        d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
-        d_gap_low <= gap[BANK_W:0];
-        d_bank_in_window <= bank_in_window;
-        d_expected <= expected;
+        if (!retake) begin
+          d_onehot <= p_onehot;
+          d_conn <= p_conn;
+          d_seq <= p_seq;
+          d_bank <= own_slot[BANK_W-1:0];
+          d_row <= own_slot[SLOT_W-1:BANK_W];
+          d_plane <= p_plane;
+          d_cache <= p_cache;
+          d_in_window <= in_window;
+          d_gap_zero <= gap == '0;
+          d_gap_small <= ~gap_large | (gap == SEQ_W'(NUM_BANKS));
+          d_gap_large <= gap_large;
+          d_wide <= in_window & gap_large & (gap != SEQ_W'(NUM_BANKS));
+          d_gap_low <= gap[BANK_W:0];
+          d_bank_in_window <= bank_in_window;
+          d_expected <= expected;
+        end else if (q_upd_hit) begin
+          // the update that the decision took made the retaken entry the expected one
+          d_in_window <= 1'b1;
+          d_gap_zero <= 1'b1;
+          d_gap_small <= 1'b1;
+          d_gap_large <= 1'b0;
+          d_wide <= 1'b0;
+          d_gap_low <= '0;
+          d_expected <= d_seq;
+        end
         // The lead is taken against the delayed timebase copy, which is one cycle behind the timebase. The
         // decision adds the timebase's movement since then, at most three.
         d_lead_le_m2 <= due_lead[TIME_W-1] & (due_lead != {TIME_W{1'b1}});
@@ -387,11 +406,13 @@ module ers_release_step
         d_lead_eq1 <= due_lead == TIME_W'(1);
         d_lead_eq2 <= due_lead == TIME_W'(2);
         d_lead_eq3 <= due_lead == TIME_W'(3);
-        d_lead_near <= (due_lead[TIME_W-1] | (due_lead <= TIME_W'(3))) & ~prepare_void;
+        d_lead_near <= (due_lead[TIME_W-1] | (due_lead <= TIME_W'(3))) & ~prepare_dropped;
       end
-      d_mask_low <= p_mask[BANK_W-1:0];
-      d_exam_row <= exam_row;
-      d_void <= ~rescue_load & prepare_void;
+      if (!retake) begin
+        d_mask_low <= p_mask[BANK_W-1:0];
+        d_exam_row <= exam_row;
+      end
+      d_void <= ~rescue_load & prepare_dropped;
     end
   end
 
@@ -568,12 +589,28 @@ module ers_release_step
 
   assign decide_due = d_valid & (~d_wide | wide_stops) & (q_due_hold | (q_due_step & time_stepped));
   assign prep_due = p_valid & p_soon & (p_chain ? fetch_others : fetch_apart);
+
+  // An entry excluded as under preparation whose decision finds it not yet due is decided again in the next
+  // slot, in place of the entry that the pick took instead when that one is due later or none was taken. The
+  // taken entry stays offered, and the retaken one counts as under preparation for this pick, so a timebase
+  // slower than two steps in three cycles costs the entry no slot.
+  assign retake = ~phase & (rescue_state == RESCUE_IDLE) & f_behind_prepared & (~p_valid | p_void_prepared) &
+                  d_valid & ~d_rescue & ~q_cancel & ~q_consumed & ~(q_upd_hit & ~q_upd_match) &
+                  ~(q_due_hold | (q_due_step & time_stepped));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retook <= 1'b0;
+    end else if (!phase) begin
+      retook <= retake;
+    end
+  end
   // Every entry of the connection under preparation is excluded too when that entry is due and neither in
   // order nor the successor of the entry before it. Its decision may move the expected number after their
   // preparation, so their decisions would be taken again. The successor of an entry that is released is
   // decided with the update instead.
   assign pick_exclude = consumed_last | (decide_due ? d_onehot : '0) |
-                        (prep_due ? p_onehot : '0) |
+                        (retake ? d_onehot : (prep_due ? p_onehot : '0)) |
                         ((p_valid & p_soon & ~p_chain) ? fetch_same : '0);
 
   logic [1:0] time_moved;
@@ -622,7 +659,7 @@ module ers_release_step
   always_ff @(posedge clk) begin
     if (!phase) begin
       f_behind_decided <= decide_due & decide_pending;
-      f_behind_prepared <= prep_due;
+      f_behind_prepared <= retake | prep_due;
     end
   end
 

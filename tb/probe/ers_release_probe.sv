@@ -28,6 +28,11 @@ module ers_release_probe;
     if (pattern == "every") return previous + 1;
     if (pattern == "third") return previous + 3;
     if (pattern == "real") return nominal(k);
+    if (pattern == "random") begin
+      at = previous + 1;
+      while ($urandom_range(2) == 0) at++;
+      return at;
+    end
     forever begin
       choice = int'($urandom_range(2)) - 1;
       at = nominal(k) + choice;
@@ -62,6 +67,7 @@ module ers_release_probe;
   int port_at [int];
   int due_queue [$];
   int rel_queue [$];
+  int conn_queue [$];
   int latency_count [int];
 
   always @(posedge ers_slice_tb.core_clk) core <= core + 1;
@@ -75,19 +81,21 @@ module ers_release_probe;
           if (ers_slice_tb.dut.u_sched.u_release.e_onehot[j]) begin
             due_queue.push_back(int'(ers_slice_tb.dut.u_sched.u_near.entry_due[j]));
             rel_queue.push_back(core);
+            conn_queue.push_back(int'(ers_slice_tb.dut.u_sched.u_near.entry_conn[j]));
           end
         end
       end
       if (ers_slice_tb.out_valid === 1'b1 && due_queue.size() > 0) begin
         automatic int due = due_queue.pop_front();
         automatic int rel = rel_queue.pop_front();
+        automatic int conn = conn_queue.pop_front();
         automatic int n = first_seen.exists(due) ? first_seen[due] : -1;
         automatic string around = "";
         for (int c = n - 4; c <= n + 6; c++) begin
           around = {around, $sformatf(" %0d", port_at.exists(c) ? port_at[c] - due : 999)};
         end
-        $display("LONE due %0d n %0d out %0d latency %0d release %0d timebase-due n-4..n+6:%s", due, n, core,
-                 core - n, core - rel, around);
+        $display("LONE conn %0d due %0d n %0d out %0d latency %0d release %0d timebase-due n-4..n+6:%s", conn, due,
+                 n, core, core - n, core - rel, around);
         latency_count[core - n] = latency_count.exists(core - n) ? latency_count[core - n] + 1 : 1;
       end
     end
