@@ -2266,40 +2266,49 @@ def port_value(run, t_ps):
     return run.T(t_ps / 1000.0)
 
 
-def nominal_values(run, edge):
+def nominal_values(run, edge, cycles=JITTER_CYCLES):
     """The real-time port values after each rising edge from the one before falling edge `edge` on."""
     rise = [edge * CORE_PS - (CORE_PS - CORE_PS // 2)] + [edge * CORE_PS + CORE_PS // 2 + k * CORE_PS
-                                                           for k in range(JITTER_CYCLES + 1)]
+                                                           for k in range(cycles + 1)]
     return [port_value(run, t) for t in rise]
 
 
-def jitter_values(run, edge, shape, rng):
+def jitter_values(run, edge, shape, rng, cycles=JITTER_CYCLES, stretch=(12, 30)):
     """The port's values after each rising edge of a stretch that starts at falling edge `edge`; index 0 is the
-    value before the stretch. A sample takes rng as the moves of the nominal steps, by their number."""
-    nominal = nominal_values(run, edge)
+    value before the stretch. A sample takes rng as the moves of the nominal steps, by their number. The shapes
+    fast, slow and random hold their own pattern over the cycles of stretch, then join the nominal steps."""
+    nominal = nominal_values(run, edge, cycles)
     values = [nominal[0]]
     if shape in ("shift", "sample"):
-        steps = [k for k in range(1, JITTER_CYCLES + 1) if nominal[k] > nominal[k - 1]]
+        steps = [k for k in range(1, cycles + 1) if nominal[k] > nominal[k - 1]]
         moved = []
         for index, k in enumerate(steps):
             if shape == "sample":
                 move = rng.get(index, 0)
-            elif 2 < k < JITTER_CYCLES - 2:
+            elif 2 < k < cycles - 2:
                 move = rng.choice((-1, 0, 1))
             else:
                 move = 0
             low = moved[-1] + 1 if moved else 1
-            moved.append(min(max(k + move, low, k - 1), JITTER_CYCLES))
+            moved.append(min(max(k + move, low, k - 1), cycles))
         if len(set(moved)) != len(moved) or any(abs(a - b) > 1 for a, b in zip(moved, steps)):
             raise ValueError(f"{run.name}: a jittered step leaves its cycle by more than one")
-        for k in range(1, JITTER_CYCLES + 1):
+        for k in range(1, cycles + 1):
             values.append(values[-1] + (1 if k in moved else 0))
     else:
-        first, last = 12, 30
-        for k in range(1, JITTER_CYCLES + 1):
+        first, last = stretch
+        # two steps at random in each three cycles
+        stepped = set()
+        if shape == "random":
+            for start in range(first, last, 3):
+                stepped.update(start + k for k in rng.sample(range(3), 2))
+        for k in range(1, cycles + 1):
             value = values[-1]
             if first <= k < last:
-                value += 1 if shape == "fast" or k % 3 == 0 else 0
+                if shape == "random":
+                    value += 1 if k in stepped else 0
+                else:
+                    value += 1 if shape == "fast" or k % 3 == 0 else 0
             elif k >= last and value > nominal[k]:
                 value += 1 if k % 3 == 0 else 0
             elif k >= last and value < nominal[k]:
@@ -2307,16 +2316,16 @@ def jitter_values(run, edge, shape, rng):
             else:
                 value = nominal[k]
             values.append(value)
-    for k in range(1, JITTER_CYCLES + 1):
+    for k in range(1, cycles + 1):
         if values[k] - values[k - 1] not in (0, 1):
             raise ValueError(f"{run.name}: jittered timebase steps by {values[k] - values[k - 1]}")
-    if nominal[JITTER_CYCLES + 1] - values[JITTER_CYCLES] not in (0, 1):
+    if nominal[cycles + 1] - values[cycles] not in (0, 1):
         raise ValueError(f"{run.name}: jittered stretch does not join the timebase")
     return values
 
 
 def jitter_stretch(run, edge, values):
-    for block in range(JITTER_CYCLES // 32):
+    for block in range((len(values) - 1) // 32):
         mask = 0
         for bit in range(32):
             k = 32 * block + bit
