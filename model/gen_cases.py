@@ -1639,7 +1639,7 @@ def run_span():
     early = [530]
     entries = windows(held, 128, offset=500) + windows(short, 64, base=768, offset=100)
     entries += windows(early, 32, base=896, offset=4095)
-    start = run.startup(entries + jitter_entries())
+    start = run.startup(entries + jitter_entries() + uneven_entries())
 
     # timestamps 0, 4,000 and 9,000 ns ahead of the timebase, mixed at line rate for 1.6 us
     def pattern(run, link, cycle):
@@ -1673,7 +1673,8 @@ def run_span():
     t_check = quiet_after(run)
     run.checkpoint(t_check)
     close_pairs(run, t_check + SNAPSHOT_WINDOW_NS + 250.0)
-    run.checkpoint_only(max(quiet_after(run), run.ring_clock_ns), pair_checks())
+    uneven = uneven_pairs(run, quiet_after(run, 150.0))
+    run.checkpoint_only(max(quiet_after(run), run.ring_clock_ns), pair_checks(uneven))
     run.end_ns = run.ring_clock_ns + 300.0
     return run
 
@@ -2412,13 +2413,71 @@ def close_pairs(run, t, count=PAIR_COUNT, spacing=110.0):
                      "that comes a cycle late")
 
 
-def pair_checks():
-    """The standard checks after the close pairs. The model keeps the real-time timebase, while each pair's older
-    cell can be decided two slots late on the jittered one, and the younger after it."""
+# Pairs on uneven timebases. The older cell of one connection is due at d and the younger of the other at d+1
+# to d+3, so nothing is eligible before the older one, which must leave 7 or 8 cycles after the port first shows
+# d. The timebase steps every third cycle until 9 cycles after it shows the younger cell's due time, or keeps
+# the real-time rate with each step moved by up to a cycle, or steps in two random cycles of every three. Each
+# pattern takes the younger cell's lead and the pick's parity in turn. The slow stretch also starts 3 to 12
+# cycles before d in turn, because the steps before d decide which parity a pick meets that counts on the
+# real-time rate.
+# the older and younger cells take the lone cells' connection and this one in random order
+UNEVEN_CONN = 322
+UNEVEN_SHAPES = (("slow", 24), ("shift", 12), ("random", 12))
+UNEVEN_CYCLES = 96
+UNEVEN_SPACING_NS = 100.0
+UNEVEN_LEAD_NS = (150.0, 210.0)
+# the slow stretch's cycle that shows d, and how far ahead of it the stretch starts
+UNEVEN_SLOW_DUE = 24
+UNEVEN_SLOW_AHEAD = (12, 4, 6, 3)
+
+
+def uneven_entries():
+    return windows([UNEVEN_CONN], 16, base=1040, offset=400)
+
+
+def uneven_pairs(run, t):
+    count = 0
+    for shape, pairs in UNEVEN_SHAPES:
+        for number in range(pairs):
+            later = 1 + number % 3
+            parity = (number // 3) % 2
+            edge = math.ceil(t * 1000.0 / CORE_PS)
+            if shape == "slow":
+                first = UNEVEN_SLOW_DUE
+                edge += (edge + first + parity) % 2
+                ahead = UNEVEN_SLOW_AHEAD[(number // 6) % len(UNEVEN_SLOW_AHEAD)]
+                stretch = (first - ahead, first + 3 * later + 9)
+                values = jitter_values(run, edge, shape, run.rng, UNEVEN_CYCLES, stretch)
+            else:
+                values = jitter_values(run, edge, shape, run.rng, UNEVEN_CYCLES, (12, 42))
+                first = run.rng.choice([k for k in range(24, 34)
+                                        if values[k] > values[k - 1] and (edge + k) % 2 == parity])
+            jitter_stretch(run, edge, values)
+            older, younger = run.rng.sample((JITTER_CONN, UNEVEN_CONN), 2)
+            t_edge = (edge * CORE_PS + CORE_PS // 2 + (first - 1) * CORE_PS) / 1000.0
+            due = values[first]
+            run.sorted_groups.append((due, due + later))
+            for index, (conn, behind) in enumerate(((older, 0), (younger, later))):
+                link = (2 * count + index) % model.LINKS
+                arrival = t_edge - run.rng.uniform(*UNEVEN_LEAD_NS)
+                cell = send_ending(run, link, arrival, conn, due + behind - run.entries[conn].offset, slip=0)
+                (run.jittered if behind else run.prompt).add(cell.tag)
+            count += 1
+            t += UNEVEN_SPACING_NS
+    run.notes.append(f"{count} pairs of cells of two connections due 1 to 3 ns apart, the older one timed from its "
+                     "due time, on a timebase that steps every third cycle, off the real-time steps by a cycle or "
+                     "in two random cycles of three")
+    return count
+
+
+def pair_checks(uneven):
+    """The standard checks after the close pairs and the uneven ones. The model keeps the real-time timebase,
+    while each close pair's older cell can be decided two slots late on the jittered one and the younger after
+    it, and an uneven pair's younger cell can be decided late behind the older."""
     checks = []
     for label, terms in standard_terms():
         late = terms == {COUNTERS["late_release"]: 1}
-        checks.append((label, terms, 0, 2 * PAIR_COUNT if late else 0))
+        checks.append((label, terms, 0, 2 * PAIR_COUNT + uneven if late else 0))
     return checks
 
 
