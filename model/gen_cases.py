@@ -1639,7 +1639,7 @@ def run_span():
     early = [530]
     entries = windows(held, 128, offset=500) + windows(short, 64, base=768, offset=100)
     entries += windows(early, 32, base=896, offset=4095)
-    start = run.startup(entries + jitter_entries())
+    start = run.startup(entries + jitter_entries() + uneven_entries())
 
     # timestamps 0, 4,000 and 9,000 ns ahead of the timebase, mixed at line rate for 1.6 us
     def pattern(run, link, cycle):
@@ -1673,7 +1673,8 @@ def run_span():
     t_check = quiet_after(run)
     run.checkpoint(t_check)
     close_pairs(run, t_check + SNAPSHOT_WINDOW_NS + 250.0)
-    run.checkpoint_only(max(quiet_after(run), run.ring_clock_ns), pair_checks())
+    uneven = uneven_pairs(run, quiet_after(run, 150.0))
+    run.checkpoint_only(max(quiet_after(run), run.ring_clock_ns), pair_checks(uneven))
     run.end_ns = run.ring_clock_ns + 300.0
     return run
 
@@ -2266,40 +2267,49 @@ def port_value(run, t_ps):
     return run.T(t_ps / 1000.0)
 
 
-def nominal_values(run, edge):
+def nominal_values(run, edge, cycles=JITTER_CYCLES):
     """The real-time port values after each rising edge from the one before falling edge `edge` on."""
     rise = [edge * CORE_PS - (CORE_PS - CORE_PS // 2)] + [edge * CORE_PS + CORE_PS // 2 + k * CORE_PS
-                                                           for k in range(JITTER_CYCLES + 1)]
+                                                           for k in range(cycles + 1)]
     return [port_value(run, t) for t in rise]
 
 
-def jitter_values(run, edge, shape, rng):
+def jitter_values(run, edge, shape, rng, cycles=JITTER_CYCLES, stretch=(12, 30)):
     """The port's values after each rising edge of a stretch that starts at falling edge `edge`; index 0 is the
-    value before the stretch. A sample takes rng as the moves of the nominal steps, by their number."""
-    nominal = nominal_values(run, edge)
+    value before the stretch. A sample takes rng as the moves of the nominal steps, by their number. The shapes
+    fast, slow and random hold their own pattern over the cycles of stretch, then join the nominal steps."""
+    nominal = nominal_values(run, edge, cycles)
     values = [nominal[0]]
     if shape in ("shift", "sample"):
-        steps = [k for k in range(1, JITTER_CYCLES + 1) if nominal[k] > nominal[k - 1]]
+        steps = [k for k in range(1, cycles + 1) if nominal[k] > nominal[k - 1]]
         moved = []
         for index, k in enumerate(steps):
             if shape == "sample":
                 move = rng.get(index, 0)
-            elif 2 < k < JITTER_CYCLES - 2:
+            elif 2 < k < cycles - 2:
                 move = rng.choice((-1, 0, 1))
             else:
                 move = 0
             low = moved[-1] + 1 if moved else 1
-            moved.append(min(max(k + move, low, k - 1), JITTER_CYCLES))
+            moved.append(min(max(k + move, low, k - 1), cycles))
         if len(set(moved)) != len(moved) or any(abs(a - b) > 1 for a, b in zip(moved, steps)):
             raise ValueError(f"{run.name}: a jittered step leaves its cycle by more than one")
-        for k in range(1, JITTER_CYCLES + 1):
+        for k in range(1, cycles + 1):
             values.append(values[-1] + (1 if k in moved else 0))
     else:
-        first, last = 12, 30
-        for k in range(1, JITTER_CYCLES + 1):
+        first, last = stretch
+        # two steps at random in each three cycles
+        stepped = set()
+        if shape == "random":
+            for start in range(first, last, 3):
+                stepped.update(start + k for k in rng.sample(range(3), 2))
+        for k in range(1, cycles + 1):
             value = values[-1]
             if first <= k < last:
-                value += 1 if shape == "fast" or k % 3 == 0 else 0
+                if shape == "random":
+                    value += 1 if k in stepped else 0
+                else:
+                    value += 1 if shape == "fast" or k % 3 == 0 else 0
             elif k >= last and value > nominal[k]:
                 value += 1 if k % 3 == 0 else 0
             elif k >= last and value < nominal[k]:
@@ -2307,16 +2317,16 @@ def jitter_values(run, edge, shape, rng):
             else:
                 value = nominal[k]
             values.append(value)
-    for k in range(1, JITTER_CYCLES + 1):
+    for k in range(1, cycles + 1):
         if values[k] - values[k - 1] not in (0, 1):
             raise ValueError(f"{run.name}: jittered timebase steps by {values[k] - values[k - 1]}")
-    if nominal[JITTER_CYCLES + 1] - values[JITTER_CYCLES] not in (0, 1):
+    if nominal[cycles + 1] - values[cycles] not in (0, 1):
         raise ValueError(f"{run.name}: jittered stretch does not join the timebase")
     return values
 
 
 def jitter_stretch(run, edge, values):
-    for block in range(JITTER_CYCLES // 32):
+    for block in range((len(values) - 1) // 32):
         mask = 0
         for bit in range(32):
             k = 32 * block + bit
@@ -2403,13 +2413,71 @@ def close_pairs(run, t, count=PAIR_COUNT, spacing=110.0):
                      "that comes a cycle late")
 
 
-def pair_checks():
-    """The standard checks after the close pairs. The model keeps the real-time timebase, while each pair's older
-    cell can be decided two slots late on the jittered one, and the younger after it."""
+# Pairs on uneven timebases. The older cell of one connection is due at d and the younger of the other at d+1
+# to d+3, so nothing is eligible before the older one, which must leave 7 or 8 cycles after the port first shows
+# d. The timebase steps every third cycle until 9 cycles after it shows the younger cell's due time, or keeps
+# the real-time rate with each step moved by up to a cycle, or steps in two random cycles of every three. Each
+# pattern takes the younger cell's lead and the pick's parity in turn. The slow stretch also starts 3 to 12
+# cycles before d in turn, because the steps before d decide which parity a pick meets that counts on the
+# real-time rate.
+# the older and younger cells take the lone cells' connection and this one in random order
+UNEVEN_CONN = 322
+UNEVEN_SHAPES = (("slow", 24), ("shift", 12), ("random", 12))
+UNEVEN_CYCLES = 96
+UNEVEN_SPACING_NS = 100.0
+UNEVEN_LEAD_NS = (150.0, 210.0)
+# the slow stretch's cycle that shows d, and how far ahead of it the stretch starts
+UNEVEN_SLOW_DUE = 24
+UNEVEN_SLOW_AHEAD = (12, 4, 6, 3)
+
+
+def uneven_entries():
+    return windows([UNEVEN_CONN], 16, base=1040, offset=400)
+
+
+def uneven_pairs(run, t):
+    count = 0
+    for shape, pairs in UNEVEN_SHAPES:
+        for number in range(pairs):
+            later = 1 + number % 3
+            parity = (number // 3) % 2
+            edge = math.ceil(t * 1000.0 / CORE_PS)
+            if shape == "slow":
+                first = UNEVEN_SLOW_DUE
+                edge += (edge + first + parity) % 2
+                ahead = UNEVEN_SLOW_AHEAD[(number // 6) % len(UNEVEN_SLOW_AHEAD)]
+                stretch = (first - ahead, first + 3 * later + 9)
+                values = jitter_values(run, edge, shape, run.rng, UNEVEN_CYCLES, stretch)
+            else:
+                values = jitter_values(run, edge, shape, run.rng, UNEVEN_CYCLES, (12, 42))
+                first = run.rng.choice([k for k in range(24, 34)
+                                        if values[k] > values[k - 1] and (edge + k) % 2 == parity])
+            jitter_stretch(run, edge, values)
+            older, younger = run.rng.sample((JITTER_CONN, UNEVEN_CONN), 2)
+            t_edge = (edge * CORE_PS + CORE_PS // 2 + (first - 1) * CORE_PS) / 1000.0
+            due = values[first]
+            run.sorted_groups.append((due, due + later))
+            for index, (conn, behind) in enumerate(((older, 0), (younger, later))):
+                link = (2 * count + index) % model.LINKS
+                arrival = t_edge - run.rng.uniform(*UNEVEN_LEAD_NS)
+                cell = send_ending(run, link, arrival, conn, due + behind - run.entries[conn].offset, slip=0)
+                (run.jittered if behind else run.prompt).add(cell.tag)
+            count += 1
+            t += UNEVEN_SPACING_NS
+    run.notes.append(f"{count} pairs of cells of two connections due 1 to 3 ns apart, the older one timed from its "
+                     "due time, on a timebase that steps every third cycle, off the real-time steps by a cycle or "
+                     "in two random cycles of three")
+    return count
+
+
+def pair_checks(uneven):
+    """The standard checks after the close pairs and the uneven ones. The model keeps the real-time timebase,
+    while each close pair's older cell can be decided two slots late on the jittered one and the younger after
+    it, and an uneven pair's younger cell can be decided late behind the older."""
     checks = []
     for label, terms in standard_terms():
         late = terms == {COUNTERS["late_release"]: 1}
-        checks.append((label, terms, 0, 2 * PAIR_COUNT if late else 0))
+        checks.append((label, terms, 0, 2 * PAIR_COUNT + uneven if late else 0))
     return checks
 
 
