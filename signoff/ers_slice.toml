@@ -273,3 +273,8 @@ fails = "bench:run/test=macro"
 name = "pick_counts_on_timebase_rate"
 patch = "tests/faults/pick_counts_on_timebase_rate.patch"
 fails = "bench:run/test=span"
+
+[[fault]]
+name = "pick_drops_prepared_entry"
+patch = "tests/faults/pick_drops_prepared_entry.patch"
+fails = "bench:run/test=span"
