@@ -421,3 +421,33 @@ made.
 ``rtl/ers_slice.sv`` merged without a conflict and hold in all twelve runs on the bank level. No assertion compares
 the spine's copy of the slot states with the banks' arrays in this RTL, so that check of review row E5 is still to
 be written beside the copy.
+
+Faults of the release step after the retake
+-------------------------------------------
+
+The retake of an excluded entry (run record *The older cell of a close pair late on an uneven timebase*) changed
+the release step, so the patches of ``pick_passes_waiting_entry`` (G1) and ``pick_counts_on_timebase_rate`` no
+longer applied and were written again on the new RTL, and the retake got a planted fault of its own.
+
+* ``pick_passes_waiting_entry``: besides dropping no decision for the order, the patch now retakes an excluded
+  entry only when the pick took none. The retake replaces a younger pick by the older entry that the pick passed
+  over, which is G1's order rule in another form, and with only the first half of the patch put back the fault
+  passed all twelve runs.
+* ``pick_counts_on_timebase_rate``: the exclusions on leads that count on the timebase's rate and the offer count
+  of 6 are put back beside the retake, whose not-due test keeps the query cycle's two due flags.
+* ``pick_drops_prepared_entry``: the release step of ``42a7024``, without the retake.
+
+``signoff run signoff/ers_slice.toml --only faults -j 6`` on the tree of ``ba5f641`` with these patches (commit
+``371e207``), in 781 s:
+
+.. code-block:: text
+
+   OPEN  faults       14 of 15 items passed, 781 s
+   pick_passes_waiting_entry: caught by bench:run/test=span: BENCH FAIL: 26 errors in run span
+   pick_counts_on_timebase_rate: caught by bench:run/test=span: BENCH FAIL: 3 errors in run span
+   pick_drops_prepared_entry: caught by bench:run/test=span: BENCH FAIL: 19 errors in run span
+
+The one item that fails is ``walk_write_holds_port`` (T4), which is pending as before. The lone-cell fault is
+now caught by 3 lone cells of ``test=span`` only, and not by the pairs on uneven timebases, since the retake takes
+back most of the slots that its exclusions lose. That catch is thin, and a change of the lone cells' timing could
+lose it.

@@ -643,3 +643,11 @@ sign-off run of the receiver, reported 72 s for its bench step and 66 s for the 
 The load of the machine moves these walltimes by up to half, so they are not compared with the table above run
 by run. The twelve runs now take more than the 40 s at which the sign-off notes that gate-level runs and mutants
 slow down, which lengthens CI's mutant step.
+
+After the pairs on uneven timebases
+-----------------------------------
+
+The 48 pairs at the end of ``test=span`` (run record *The older cell of a close pair late on an uneven timebase*)
+and their table entry lengthen the run from 30 to 35 us simulated. ``signoff run signoff/ers_slice.toml --only
+design,bench -j 6`` at ``371e207`` reports 65 s for the twelve runs, as at ``99e4a52``, within the machine's
+noise.

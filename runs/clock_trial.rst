@@ -87,3 +87,25 @@ at the ports*), whose top has 202 more registers, ``make clock-trial``:
 Insertion is 6.5 ps over the 380-ps limit and skew 7.7 ps over the 60-ps limit. The floorplan and the bank did
 not change, so the move from ``f378bd5`` comes from the new placement of the top's logic and its tree. The
 trial stays open.
+
+Trial after the retake
+----------------------
+
+The same measurement on the build of ``d5ce581`` (run record *The top's layout after the retake*), whose top has
+one more register, ``make clock-trial``:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46669      391.6    312.8    78.9
+   g_bank[*].u_bank         23936      385.4    312.8    72.6
+   top                      22193      391.6    366.3    25.3
+   u_link0                    135      370.7    364.2     6.5
+   u_link1                    135      376.0    369.5     6.5
+   u_link2                    135      381.1    374.6     6.5
+   u_link3                    135      373.5    367.0     6.5
+
+Insertion is 11.6 ps over the 380-ps limit and skew 18.9 ps over the 60-ps limit. The floorplan, the bank and
+the receiver did not change, so the move from ``f6ef807`` comes from the new placement of the top's logic and its
+tree, which now reaches the banks' earliest sinks 6 ps sooner and the top's latest 5 ps later. The trial stays
+open.

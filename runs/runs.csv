@@ -41,3 +41,4 @@ d8_slice_f378bd5,ers_slice,grt,f378bd5,-3023.5,-16049133.3,-66.1,522478,,97209,,
 d8_slice_f6ef807,ers_slice,grt,f6ef807,-3310.2,-21510692.9,-55.5,637426,,99372,,,,eight-bank derivative after the five port-fault mends: make grt-ers_slice THREADS=8 in 34 min; setup -327.6 ps after the tree; 29.2% of the die over capacity at the first route and 849053 tracks after repair; not routed
 d8_link_99e4a52,ers_link_rx,final,f6ef807,41.0,0.0,9.9,0,0,3089,816.9,,,after the five port-fault mends: layout rebuilt by the crossing constraints' new reasons; signoff run --record at 99e4a52: SIGNOFF PASS 26 checks; figures equal to f378bd5's
 d8_bank_99e4a52,ers_bank,final,f6ef807,22.7,0.0,9.4,0,0,13739,2620.8,,,after the five port-fault mends: layout rebuilt by the crossing constraints' new reasons; signoff run --record at 99e4a52: SIGNOFF OPEN 23 checks passed; mutants gatesim power ir open as before; figures equal to f378bd5's
+d8_slice_d5ce581,ers_slice,grt,d5ce581,-864.0,-3908009.0,-138.2,632438,,99485,,,,after the retake of an excluded entry: make grt-ers_slice THREADS=8 in 25 min; setup -312.1 ps after the tree; 29.5% of the die over capacity at the first route and 39% after repair; clock trial 391.6 ps and 78.9 ps; not routed
