@@ -350,9 +350,10 @@ slot, and the classifier's accesses are placed so that they never refuse each ot
 an odd cycle. Its entry write of a restart or a ring write is requested in cycle 7, which is also odd and is
 cycle 1 of the operation three slots later. The write is made in cycle 7 when that operation reads another macro,
 and in cycle 8 when it reads the same one, since no classifier read comes in an even cycle. On each macro the
-classifier's read goes first, then its write, a cache write-back and a cache fill. A classifier read that waited
-would hold up the links' cells, whose FIFOs overflow within a few cells, while a fill that waits only delays a
-cell that is still well ahead of its due time, and a write-back that waits only keeps its cache entry.
+classifier's read goes first, then its write, a cache fill and a cache write-back. A classifier read that waited
+would hold up the links' cells, whose FIFOs overflow within a few cells. A fill that waits delays the near queue's
+refill, while a write-back that waits only keeps its cache entry dirty, and a restart of its connection can then
+take its place.
 
 Read data returns two cycles after the grant, and every reader takes the data of a write to the same row that it
 sees in the meantime. The table shows the classifier's write to the readers in cycle 7, and a write made in cycle
@@ -409,11 +410,20 @@ ring write is retried, which adds as many reads.
 The classifier takes at most one operation per slot, so it needs at most one read and one write per slot, and a
 write never takes the cycle of a read on its macro. No cell is therefore retried for the table, whatever the share
 of restarts. At line rate on four links with every cell a restart, each cell is classified in one pass and its
-assembly buffer is free in cycle 11, as *FIFO depth* assumes. Write-backs and fills take the cycles that the
-classifier leaves. With every cell a restart and all traffic on one macro they need 1.07 accesses per slot of the
-0.93 left, so they fall behind and delay the near queue's refills, which can make releases late, while every
-cell is still accepted. The same traffic spread over the four macros needs 0.53 accesses per macro and slot
-(27%).
+assembly buffer is free in cycle 11, as *FIFO depth* assumes. Fills and write-backs take the cycles that the
+classifier leaves, fills first. With every cell a restart and all traffic on one macro, a fill and a write-back for
+every cell would need 1.07 accesses per slot of the 0.93 left. A connection whose entry still waits, dirty, for
+its write-back when its next cell restarts it needs no write-back, since the restart writes the whole entry to
+the table and drops the cache's copy (*Connection cache*). Write-backs then wait while fills keep up, and the
+restarts take the place of most of them. The testbench's restarts on one macro (72 connections, each taking a cell
+every 180 ns, due 120 to 140 ns after it arrives) need 0.37 write-backs per slot and are released within the same
+bounds as over four macros. The saving holds only while the dirty entries stay in the cache until their
+connections' next cells. With more connections, whose cells come further apart than the 32 entries can bridge,
+the accesses exceed the macro's two cycles. With 200 connections on one macro, each taking a cell every 500 ns,
+fills fall behind and releases come up to 92 ns late in a probe of that input. Every cell is still accepted
+unless a connection's previous cell is still held when its next one arrives beyond the window, which drops it
+under cases 7 and 9 of the classifier's table. The same traffic spread over the four macros needs 0.53 accesses
+per macro and slot (27%).
 
 Sustained releases cannot exceed accepted arrivals, so the 80% without restarts holds at any line rate. A burst
 of releases of single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53
@@ -1404,14 +1414,15 @@ decisions need no table access.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
 brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when
-other write-backs or a classifier access to the same macro go first. A staged cell of the connection whose lookup
+other write-backs, a fill or a classifier access to the same macro go first. A staged cell of the connection whose lookup
 comes by P+7 raises the count again before the request, so the entry stays dirty and the table keeps the number of
 the last write-back that was granted. A connection whose next cell is always looked up within three cycles of the
 decision that freed its last entry is not written back at all, and a core reset then finds that older number.
 
 The classifier reads the cache before the table. A ring write or a restart of a connection that is in the cache
 is applied to the cache entry as well as to the table, since otherwise the classifier would keep using the old
-copy and a later write-back would undo the write. The write goes to the valid entry that holds the connection in
+copy and a later write-back would undo the write. An entry with a count of 0 drops its copy instead, dirty or not,
+since the table then holds the whole entry, and its write-back is not made. The write goes to the valid entry that holds the connection in
 the cycle of the write, so it also reaches an entry whose fill completed after the classifier's lookup. A fill
 takes the data of a table write to its row that it sees while its read is in flight. Only the classifier's own
 write can reach a connection under fill, since a write-back needs a valid entry, so the fill's bypass is taken
@@ -1880,7 +1891,7 @@ eight-bank top at RTL ``a7a7015`` synthesized flat to 137,927 cells (run record 
 a7a7015*), more than one level can be signed off with on this kit, which is why release 1.1 has four banks and the
 eight-bank derivative hardens the bank as a level of its own.
 
-At eight banks the flow's synthesis of RTL ``f6ef807`` gives, per level:
+At eight banks the flow's synthesis of RTL ``d5ce581`` gives, per level:
 
 .. list-table::
    :header-rows: 1
@@ -1893,9 +1904,9 @@ At eight banks the flow's synthesis of RTL ``f6ef807`` gives, per level:
      - cells in all
    * - ``ers_slice``, top
      - 1
-     - 99,372
-     - 22,642
-     - 99,372
+     - 99,485
+     - 22,643
+     - 99,485
    * - ``ers_bank``
      - 8
      - 13,744
@@ -1910,7 +1921,7 @@ At eight banks the flow's synthesis of RTL ``f6ef807`` gives, per level:
      -
      -
      -
-     - 221,680
+     - 221,793
 
 Against the plan's 92,000, 11,300 and 3,100, the top is 8% over and the bank 22% over. A bank holds 2,987
 registers against 2,467 in a bank's units at release 1.1, and the difference has not yet been broken down by

@@ -1439,7 +1439,7 @@ def run_macro():
     conns = [4 * index for index in range(36)]
     pair = [900, 904]
     entries = windows(conns, 16, offset=700) + windows(pair, 128, base=768, offset=700)
-    restart_conns, more = restart_entries()
+    restart_conns, one_macro, more = restart_entries()
     start = run.startup(entries + more)
     pin_links(run, 50)
 
@@ -1461,7 +1461,7 @@ def run_macro():
         link = index % 4
         send_ending(run, link, run.time_of(due) - 520.0 - 2.0 * link, conn, due - 700, slip=40)
     run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
-    restarts(run, restart_conns)
+    restarts(run, restart_conns, one_macro)
     return finish(run)
 
 
@@ -2186,6 +2186,10 @@ RESTART_CONNS = 72
 RESTART_CELLS = 144
 RESTART_FIRST = (0, 36, 18, 54)
 RESTART_BASE = 1024
+# The same restarts on 72 connections of one table macro (numbers 1 mod 4), whose reads, restart writes, fills
+# and write-backs would take 2.13 accesses a slot of the macro's two cycles if every write-back were made.
+RESTART_ONE_MACRO = 673
+RESTART_ONE_BASE = RESTART_BASE + 4 * RESTART_CONNS
 
 
 def restart_section(run, conns, behind, t_start, lags):
@@ -2209,23 +2213,29 @@ def restart_section(run, conns, behind, t_start, lags):
 def restart_entries():
     conns = list(range(600, 600 + RESTART_CONNS))
     rng = random.Random(RESTART_CONNS)
-    return conns, windows(conns, 4, base=RESTART_BASE, offset=800,
-                          expected=[rng.randrange(model.SEQ_MOD) for _ in conns])
+    entries = windows(conns, 4, base=RESTART_BASE, offset=800, expected=[rng.randrange(model.SEQ_MOD) for _ in conns])
+    one_macro = [RESTART_ONE_MACRO + 4 * index for index in range(RESTART_CONNS)]
+    entries += windows(one_macro, 4, base=RESTART_ONE_BASE, offset=800,
+                       expected=[rng.randrange(model.SEQ_MOD) for _ in one_macro])
+    return conns, one_macro, entries
 
 
-def restarts(run, conns):
-    """Four sections of restarts at line rate, each checked on its own, the last by the run's final checkpoint."""
+def restarts(run, conns, one_macro):
+    """Six sections of restarts at line rate, each checked on its own, the last by the run's final checkpoint: four
+    over the table macros, then two on one macro."""
     # each link's start after the section's, in ns
-    sections = [(True, (0.0, 8.0, 3.0, 11.0)), (False, (0.0, 8.0, 3.0, 11.0)), (True, (0.0, 6.7, 3.0, 9.7)),
-                (False, (0.0, 6.7, 3.0, 9.7))]
+    sections = [(conns, True, (0.0, 8.0, 3.0, 11.0)), (conns, False, (0.0, 8.0, 3.0, 11.0)),
+                (conns, True, (0.0, 6.7, 3.0, 9.7)), (conns, False, (0.0, 6.7, 3.0, 9.7)),
+                (one_macro, False, (0.0, 8.0, 3.0, 11.0)), (one_macro, True, (0.0, 6.7, 3.0, 9.7))]
     t = quiet_after(run, 300.0)
-    for number, (behind, lags) in enumerate(sections):
-        restart_section(run, conns, behind, t, lags)
+    for number, (section, behind, lags) in enumerate(sections):
+        restart_section(run, section, behind, t, lags)
         if number < len(sections) - 1:
             run.checkpoint(quiet_after(run, 100.0))
         t += 2400.0
     run.notes.append(f"{RESTART_CONNS} connections of 4-slot windows restarted by every cell at line rate on every "
-                     "link, behind the expected number and beyond the window in turn")
+                     "link, behind the expected number and beyond the window in turn, over the four table macros "
+                     f"and then {RESTART_CONNS} more on one macro")
 
 
 # A backlog of 96 cells of connections that are not in the connection cache, all due in one nanosecond, plays

@@ -37,15 +37,16 @@ module ers_conn_table
 
   // Per macro arbitration. The classifier's read comes in odd cycles and is never refused, since a read that
   // waits holds up the links' cells. The classifier's write, also odd, gives way to a read of its macro and is
-  // then made in the even cycle after, where no read comes. The write-back and the fill come after both, and a
-  // fill that waits only delays a cell that is still well ahead of its due time.
+  // then made in the even cycle after, where no read comes. The fill comes after both and the write-back last:
+  // a fill that waits delays the near queue's refill, while a write-back that waits only keeps its entry dirty,
+  // and a restart's write of the same connection then takes its place.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       on_read[m] = read_request && (read_conn[1:0] == 2'(m));
       on_entry[m] = entry_write && (entry_write_conn[1:0] == 2'(m));
       write_entry[m] = (on_entry[m] && !on_read[m]) || deferred[m];
-      busy_wb[m] = on_read[m] || on_entry[m] || deferred[m];
-      busy_fill[m] = busy_wb[m] || (wb_request && (wb_conn[1:0] == 2'(m)));
+      busy_fill[m] = on_read[m] || on_entry[m] || deferred[m];
+      busy_wb[m] = busy_fill[m] || (fill_request && (fill_conn[1:0] == 2'(m)));
     end
   end
 
