@@ -278,3 +278,8 @@ fails = "bench:run/test=span"
 name = "pick_drops_prepared_entry"
 patch = "tests/faults/pick_drops_prepared_entry.patch"
 fails = "bench:run/test=span"
+
+[[fault]]
+name = "write_back_ahead_of_fill"
+patch = "tests/faults/write_back_ahead_of_fill.patch"
+fails = "bench:run/test=macro"
