@@ -1891,7 +1891,7 @@ eight-bank top at RTL ``a7a7015`` synthesized flat to 137,927 cells (run record 
 a7a7015*), more than one level can be signed off with on this kit, which is why release 1.1 has four banks and the
 eight-bank derivative hardens the bank as a level of its own.
 
-At eight banks the flow's synthesis of RTL ``d5ce581`` gives, per level:
+At eight banks the flow's synthesis of RTL ``2036ca8`` gives, per level:
 
 .. list-table::
    :header-rows: 1
@@ -1904,9 +1904,9 @@ At eight banks the flow's synthesis of RTL ``d5ce581`` gives, per level:
      - cells in all
    * - ``ers_slice``, top
      - 1
-     - 99,485
+     - 99,060
      - 22,643
-     - 99,485
+     - 99,060
    * - ``ers_bank``
      - 8
      - 13,744
@@ -1921,7 +1921,7 @@ At eight banks the flow's synthesis of RTL ``d5ce581`` gives, per level:
      -
      -
      -
-     - 221,793
+     - 221,368
 
 Against the plan's 92,000, 11,300 and 3,100, the top is 8% over and the bank 22% over. A bank holds 2,987
 registers against 2,467 in a bank's units at release 1.1, and the difference has not yet been broken down by
@@ -2069,10 +2069,11 @@ Outline
 
 The outline is 1.6 times as wide as it is tall and is sized for 62% utilization counted flat, as every standard
 cell and memory of all three levels over the top's core, so that hardening a unit does not change it. A block
-counts by the area of its timing view, which is its own cells and memories. The top's synthesized cells get 30%
-for scan, port buffers, the clock tree and repair, and the taps (0.108 um every 25 um of row) come off the
-target. The figures below are those of the flow's floorplan stage on the eight-bank RTL. The outline is fixed at
-the derivative's RTL freeze from the placed design.
+counts by the area of its timing view, which is its own cells and memories. The top's synthesized cells get 50%
+for scan, port buffers, the clock tree and repair, since the placed top grew to 1.43 and 1.51 times its
+synthesized cells in the flow's last two placements, and the taps (0.108 um every 25 um of row) come off the
+target. The figures below are those of the flow's floorplan stage on the RTL of ``2036ca8``. The outline is fixed
+at the derivative's RTL freeze from the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -2081,8 +2082,8 @@ the derivative's RTL freeze from the placed design.
    * - item
      - area (um2)
      - note
-   * - 8 x ``ers_bank``, each 6,320.2 of memories and 2,398.3 of cells
-     - 69,748
+   * - 8 x ``ers_bank``, each 6,320.2 of memories and 2,492.4 of cells
+     - 70,500
      - four ``fakeram_256x128`` and one ``fakeram_256x64`` a bank
    * - 4 x ``ers_link_rx``
      - 3,268
@@ -2090,20 +2091,20 @@ the derivative's RTL freeze from the placed design.
    * - 4 x ``fakeram_256x64``, 16.72 x 42.0 um
      - 2,809
      - connection table
-   * - top, synthesized cells, 1.30 times
-     - 18,262
-     - 14,048 as synthesized
+   * - top, synthesized cells, 1.50 times
+     - 21,335
+     - 14,223 as synthesized
    * - core at 62% less the taps' 0.43%
-     - 152,813
-     - 94,087 / 0.6157
-   * - height, sqrt(152,813 / 1.6)
-     - 309.0 um
-     - 311.04 um, 144 row pairs
+     - 159,025
+     - 97,912 / 0.6157
+   * - height, sqrt(159,025 / 1.6)
+     - 315.3 um
+     - 315.36 um, 146 row pairs
    * - width, 1.6 x height
-     - 497.7 um
-     - 498.96 um, 231 row pairs
+     - 504.6 um
+     - 505.44 um, 234 row pairs
 
-The core is 498.96 x 311.04 um and the die, with 2.16 um on each side, 503.28 x 315.36 um.
+The core is 505.44 x 315.36 um and the die, with 2.16 um on each side, 509.76 x 319.68 um.
 
 Regions
 -------
