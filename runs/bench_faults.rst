@@ -451,3 +451,17 @@ The one item that fails is ``walk_write_holds_port`` (T4), which is pending as b
 now caught by 3 lone cells of ``test=span`` only, and not by the pairs on uneven timebases, since the retake takes
 back most of the slots that its exclusions lose. That catch is thin, and a change of the lone cells' timing could
 lose it.
+
+The table's new order (run record *Restarts at line rate on one table macro released late*) changed the lines of
+``ers_conn_table`` that ``restart_write_refuses_read`` replaces, so its patch was written again on them, and the
+order got a planted fault of its own, ``write_back_ahead_of_fill``, which restores the table of ``371e207``.
+``signoff run signoff/ers_slice.toml --only faults -j 6`` at ``7754356``, in 939 s:
+
+.. code-block:: text
+
+   OPEN  faults       15 of 16 items passed, 939 s
+   write_back_ahead_of_fill: caught by bench:run/test=macro: BENCH FAIL: 691 errors in run macro
+   restart_write_refuses_read: caught by bench:run/test=macro: BENCH FAIL: 240 errors in run macro
+   fill_above_table_read: caught by bench:run/test=macro: BENCH FAIL: 138 errors in run macro
+
+The other twelve are caught as before, and ``walk_write_holds_port`` (T4) is the one that fails.

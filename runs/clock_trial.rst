@@ -109,3 +109,26 @@ Insertion is 11.6 ps over the 380-ps limit and skew 18.9 ps over the 60-ps limit
 the receiver did not change, so the move from ``f6ef807`` comes from the new placement of the top's logic and its
 tree, which now reaches the banks' earliest sinks 6 ps sooner and the top's latest 5 ps later. The trial stays
 open.
+
+Trial on the outline for the placed growth
+------------------------------------------
+
+The same measurement on the build of ``2036ca8`` with the outline sized for 1.50 times the top's synthesized
+cells (core 505.44 x 315.36 um, run record *The top's layout after the retake and the table's new order*),
+``make clock-trial``:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46669      415.3    351.2    64.1
+   g_bank[*].u_bank         23936      407.0    351.2    55.9
+   top                      22193      415.3    394.5    20.7
+   u_link0                    135      401.0    394.4     6.5
+   u_link1                    135      387.4    380.8     6.5
+   u_link2                    135      406.3    399.8     6.5
+   u_link3                    135      405.9    399.4     6.5
+
+Insertion is 35.3 ps over the 380-ps limit and skew 4.1 ps over the 60-ps limit. The larger core moves every
+sink about 30 ps later, the top's and the receivers' most, while the spread between the banks' earliest sinks and
+the top's latest shrinks by 15 ps. The trial stays open, and the floorplan change that brings it within both
+limits is still to be made before the RTL freeze.

@@ -128,5 +128,6 @@ The worst path after repair on the global routes is the wheel pointer loop betwe
 spine (-1,574.9 ps), in the congestion that the first eight-bank floorplan already had. The placements of these
 runs differ far more than their RTL does: the same flow gave -306.4 ps at ``d5ce581`` and -471.0 ps at
 ``2036ca8`` with an outline 1.30 times the cells, so neither the retake nor the table's order is read from these
-figures. The top still does not route. The picture of the placed top, ``doc/images/ers_slice_placed.png``, was
-drawn again from this run's clock tree stage.
+figures. The top still does not route. The clock trial on this build gives 415.3 ps of insertion and 64.1 ps
+of skew (run record *Clock trial*). The picture of the placed top, ``doc/images/ers_slice_placed.png``, was drawn
+again from this run's clock tree stage.

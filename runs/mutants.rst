@@ -228,3 +228,28 @@ After release 1.0
 ``make signoff`` on a clean checkout of ``dceb5b6``, whose RTL carries the fixes of design review rows T3 and T4,
 left the same six survivors, by number and mutation (slice 29 of 30 and 16 of 20, receiver 29 of 30 and 20 of
 20). Survivor 109 of the slice now stands at ``ers_wheel_bank.sv:270``, two lines further down.
+
+Eight-bank derivative after the retake
+--------------------------------------
+
+``signoff run signoff/ers_slice.toml --only coverage,mutants -j 8`` at ``371e207``, 2,620 s for the mutants: 26
+of 30 caught over all modules (at least 85% asked, so one more survivor fails the check) and 16 of 20 in control
+logic (at least 70%), none proved equivalent. ``--only lock,design,bench,coverage,mutants -j 8`` at ``2036ca8``
+(3,093 s for the mutants, on a loaded machine) gave the same counts and the same survivors. The draw follows the
+RTL, so its numbers are not those of the earlier runs. The survivors, as the report gives them:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/ers_release_step.sv:713: u_sched.u_release.skipped[4] inverted
+   survivor 4 (all): rtl/ers_slice.sv:614: 'su_bank == BANK_W'(b)' stuck at 1, in the logic of g_bank[7].u_bank.u_slots.su_valid
+   survivor 7 (all): rtl/ers_slot_states.sv:97: 'su_high[r / 16] && su_low[r % 16]' inverted, in the logic of g_bank[2].u_bank.u_slots.g_row[169].change
+   survivor 12 (all): rtl/ers_slot_copy.sv:55: u_sched.u_slot_copy.update_valid stuck at 0 in 'update_valid && (update_bank == BANK_W'(b))', in the logic of u_sched.u_slot_copy.g_query[1].update_here
+   survivor 91 (control): rtl/ers_wheel_bank.sv:666: 'store_kind == KIND_FINE' stuck at 1 in 'store_pending & store_append & (store_kind == KIND_FINE)', in the logic of g_bank[0].u_bank.u_wheel.g_bin[27].fine_append
+   survivor 96 (control): rtl/ers_wheel_bank.sv:729: 'store_pending & store_append & (store_kind == KIND_NOW)' inverted in 'store_pending & store_append & (store_kind == KIND_NOW) & (store_list == list)', in the logic of g_bank[0].u_bank.u_wheel.g_now[0].now_append
+   survivor 106 (control): rtl/ers_classifier.sv:636: u_classifier.ring_stale inverted
+   survivor 108 (control): rtl/ers_conn_cache.sv:276: bit 4 of a constant inverted in 'if (rst) begin', in the logic of u_cache.refcount (Yosys's $mux, pin A, bit 4 of 6)
+
+None of them has a test of its own yet, and none was examined for this run. Survivor 2 is in the skip logic of
+the release step, not in the retake; survivors 4, 7 and 12 are in the slot-state update paths of the spine and the
+banks, 91 and 96 in the wheel bank's store, 106 in the classifier's ring operations and 108 in the reset value
+of a cache reference count. Coverage passed with 6 of 6 items.
