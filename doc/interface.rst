@@ -261,8 +261,9 @@ the cells that are next in their connections and in the near queue are released 
 order of equal due times is free. The order also holds when the timebase stops or steps
 forward while release decisions are in flight. A cell that waits for a missing number of its own
 connection can be released after younger cells of other connections. A release whose decision comes 2 ns or more after the due time
-(T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that fall due faster are released
-late, and never lost.
+(T - due >= 2 with the registered timebase T) is counted ``late_release``, releases by the rescue included. The slice releases up to 48 cells in any 64 ns. Cells that are each the only cell of their connection, all on
+connections of one table macro (the same two low bits of the connection number), are released at 2 / 2.53 of that
+rate, 48 in about 81 ns. Cells that fall due faster are released late, and never lost.
 
 While the near queue is full, cells wait in the wheel and enter it as entries are freed, by wheel order rather than
 by due time. Of the cells of different connections that are due within 16 ns of the earliest waiting cell, or are

@@ -137,7 +137,7 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open at release 1.1:
 
-- the five faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
+- the seven faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
   which are mended on main only;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
