@@ -593,6 +593,69 @@ open until the runs that it names pass at eight banks.
        with it reverted)
      - covered
 
+Restarts without a write-back
+-----------------------------
+
+Restarts at line rate on one table macro, over more connections than the connection cache holds, needed more
+accesses than the macro has. The change that gives a restart the entry's advance bit (specification, sections
+*Classification* and *Table accesses*) was reviewed as the plan was, from the requirements, the plan and the
+change alone, by working cases through it. Rows A2 to A5 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 28 14 10
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - 200 connections of one table macro, a window of 4 slots each, cell i of every link for connection i mod
+       200, every cell a restart due 120 to 140 ns after it arrives. Each cell cost the macro a classifier read,
+       the restart's write, a fill and a write-back, 2.13 accesses per slot, since 32 cache entries cannot keep
+       200 connections across their 500-ns gaps. About 1,400 of 1,600 cells were decided 2 ns or more late, the
+       latest 141 ns.
+     - high
+     - The restart sets the entry's advance bit, which means the number after the expected one once the
+       restart's slot is free, so the release of its cell leaves the cache entry clean. A restart costs three
+       accesses, and the worst mix 1.87 per slot.
+     - ``test=macro``, restarts on 200 connections of one macro
+     - covered
+   * - A2
+     - A link or core reset discards the restart's cell while it waits, and a copy of it arrives later with
+       delta > 0. With the bit read as "the cell has left", the copy is dropped as late or restarts the
+       connection, where it was accepted before.
+     - medium
+     - A cell with s equal to the entry's number and delta > 0 keeps that number, since a released cell was
+       due. Left as a stated difference: after such a reset the number is not counted missing, and a copy with
+       delta <= 0 is dropped as late.
+     - the classifier's rule in the specification; no testbench section
+     - open
+   * - A3
+     - Ring writes and the bit. A write that keeps window and offset but takes the bit from the request or from
+       the table, while the expected number comes from the cache, pairs them wrongly and loses a cell. A write
+       that replaces the entry with the bit set drops the next cell as late.
+     - high
+     - A write that keeps window and offset takes the number and the bit as one pair from the classifier's view,
+       and a write that replaces the entry stores the bit as 0. The bit is read only at the interface.
+     - the interface's *Connection table entry*; no testbench section writes the bit
+     - open
+   * - A4
+     - A ring read of a cached dirty connection shows the table's number if it reads the table's entry.
+     - low
+     - A read returns the pair that a keeping write would store, the cached one while the connection is cached.
+     - none: the read is formed as before the change, from the classifier's view
+     - open
+   * - A5
+     - A skip by exactly one that leaves an entry clean without the bit set lets a lost number come back out
+       of order after the entry is reallocated.
+     - low
+     - Only an entry with the bit set stays clean after a step of one.
+     - none: the proposal's wording only, and the RTL takes the bit as the condition
+     - fixed in the specification
+
 The review's recomputed budgets were 4 x 3,100 + 8 x 11,300 + 92,000, about 195,000 cells; 53,370 um2 of macros;
 a core of about 155,000 um2 at 62%; about 1,650 bank pins on a 97-um edge, which fit on three layers; and an IR
 drop on a bank's cells of 2.0 + 1.0 = 3.0%, the whole limit.

@@ -419,7 +419,12 @@ Connection table entry
    * - 43:32
      - offset
      - delay offset, 0 to 4,095 ns
-   * - 63:44
+   * - 44
+     - advance
+     - read only. 1 after a restart, while the cell numbered expected was accepted by that restart. Once that
+       cell's slot is free again, the next number to release is expected + 1. A write that replaces the entry
+       stores 0, and a write that keeps window and offset keeps the bit.
+   * - 63:45
      - reserved
      - written 0
 
@@ -434,8 +439,9 @@ To read an entry, software writes ``TBL_ADDR``, writes 1 to ``TBL_CMD``, polls `
 reads ``TBL_DATA_LO`` and ``TBL_DATA_HI``. To write one it writes ``TBL_ADDR``, ``TBL_DATA_LO`` and
 ``TBL_DATA_HI``, writes 2 to ``TBL_CMD`` and polls busy. The connection and data of a command are copied when the command
 is accepted. After a write the data registers hold the entry as stored, and after a refused write the current
-entry. A read returns the current entry, whose expected number is the cached one while the connection has cells
-in the near queue.
+entry. A read returns the current entry, whose expected number and advance bit are the cached ones while the
+connection's entry is in the connection cache. The expected number read is one below the next number to release
+when the advance bit is 1 and the slot of that number is free.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +455,7 @@ in the near queue.
      - accepted, only the enable bit is taken
    * - base, size or offset changed
      - disabled, and its window holds no cell
-     - accepted, every field written
+     - accepted, every field written, the advance bit as 0
    * - base, size or offset changed
      - enabled, or its window holds a cell
      - refused, refused set in ``STATUS``, ``table_refused`` counted

@@ -244,10 +244,36 @@ The tests are made in this order, and the first that applies decides:
      - d >= 2^15 otherwise
      - drop, counted ``drop_late``
 
-A restart sets the expected number to s and counts ``restart``. In case 6 the d skipped numbers are also added to
-``missing``. In case 8 the sequence has gone backwards or wrapped after a loss of 2^15 or more cells, the gap
-cannot be counted, and nothing is added to ``missing``. Case 6 keeps a connection alive after a window overrun,
-and case 8 after a long loss.
+A restart sets the expected number to s, sets the entry's advance bit and counts ``restart``. In case 6 the d
+skipped numbers are also added to ``missing``. In case 8 the sequence has gone backwards or wrapped after a loss of
+2^15 or more cells, the gap cannot be counted, and nothing is added to ``missing``. Case 6 keeps a connection
+alive after a window overrun, and case 8 after a long loss.
+
+The advance bit says that the cell of the expected number was accepted by a restart. Once that cell's slot is
+free again, the expected number is the one after it. The entry therefore need not be written again when the cell
+is released, which saves a table access (*Table accesses*). Every reader applies the bit as follows.
+
+* The classifier takes the expected number as e + 1, where e is the entry's number, when the bit is set and it
+  knows that slot(e) is free: when the window holds no cell, or when the cell's own slot is slot(e) and is free.
+  A cell with s = e and delta > 0 is the exception. It is a copy of the restart's cell, which cannot have been
+  released, since a released cell was due, so its slot was freed by a reset and the copy takes it with e
+  unchanged. In every other case the outcome of the table above is the same for e and e + 1, because d and d - 1
+  then fall in the same row and give the same slot. The distance d and the ``missing`` count of a restart are
+  taken from the expected number so found.
+* A cell other than the restart's that is accepted into slot(e) would make the bit read as the restart's cell
+  still waiting, so the classifier writes the entry with the number e + 1 and the bit cleared, in the cycle of a
+  restart's write. The same write is made for a cached entry whose release step has already moved the number to
+  e + 1 without a write-back (*Connection cache*), when a cell is accepted into slot(e) of that older number.
+* The release step reads the bit from the cache entry. A slot(e) that is reserved or held holds the restart's
+  cell, and later cells of the connection wait for it as for any cell. A decision that releases it, or that passes
+  slot(e) free or done, moves the expected number by one without marking the entry dirty, and slot(e) passed in
+  this way is not counted ``missing``.
+* A ring write stores the bit as the classifier's view of the entry holds it when it keeps window and offset, and
+  clears it when it replaces the entry. A ring read shows the number and the bit as the classifier sees them.
+
+Two outcomes differ from an entry written again at every release, and both follow a reset that discards the
+restart's cell while it waits. Its number is not counted ``missing``, and a copy of it that arrives with delta <= 0
+is dropped as late, where it would have been accepted and released late.
 
 Both restarts require delta > 0, strictly. A released cell had T >= due when it was released, and a rescued cell
 too, because the entry that starts a rescue is due and younger than the rescued cell. Every later copy of a
@@ -378,7 +404,7 @@ ring write is retried, which adds as many reads.
      - odd
      - 1
      - 0.53
-   * - classifier write of a restart
+   * - classifier write of a restart, or of an entry whose advance bit is cleared
      - odd, or the even cycle after
      - at most 1
      - 0.53
@@ -394,7 +420,7 @@ ring write is retried, which adds as many reads.
      - any left
      - at most 1
      - 0.53
-   * - cache write-back when its last cell leaves
+   * - cache write-back when its last cell leaves, unless the entry is clean
      - any left
      - at most 1
      - 0.53
@@ -405,25 +431,29 @@ ring write is retried, which adds as many reads.
    * - total against 2 cycles, every cell a restart
      -
      -
-     - 2.13 (107%)
+     - 1.6 (80%)
+   * - total against 2 cycles, restarts and advance-bit writes alternating
+     -
+     -
+     - 1.87 (93%)
 
 The classifier takes at most one operation per slot, so it needs at most one read and one write per slot, and a
 write never takes the cycle of a read on its macro. No cell is therefore retried for the table, whatever the share
 of restarts. At line rate on four links with every cell a restart, each cell is classified in one pass and its
 assembly buffer is free in cycle 11, as *FIFO depth* assumes. Fills and write-backs take the cycles that the
-classifier leaves, fills first. With every cell a restart and all traffic on one macro, a fill and a write-back for
-every cell would need 1.07 accesses per slot of the 0.93 left. A connection whose entry still waits, dirty, for
-its write-back when its next cell restarts it needs no write-back, since the restart writes the whole entry to
-the table and drops the cache's copy (*Connection cache*). Write-backs then wait while fills keep up, and the
-restarts take the place of most of them. The testbench's restarts on one macro (72 connections, each taking a cell
-every 180 ns, due 120 to 140 ns after it arrives) need 0.37 write-backs per slot and are released within the same
-bounds as over four macros. The saving holds only while the dirty entries stay in the cache until their
-connections' next cells. With more connections, whose cells come further apart than the 32 entries can bridge,
-the accesses exceed the macro's two cycles. With 200 connections on one macro, each taking a cell every 500 ns,
-fills fall behind and releases come up to 92 ns late in a probe of that input. Every cell is still accepted
-unless a connection's previous cell is still held when its next one arrives beyond the window, which drops it
-under cases 7 and 9 of the classifier's table. The same traffic spread over the four macros needs 0.53 accesses
-per macro and slot (27%).
+classifier leaves, fills first.
+
+A restart writes its entry with the advance bit set (*Classification*), and the release of the restart's cell
+moves the cached expected number by one to the number that the table's entry already means, so the cache entry
+stays clean and is never written back. A restart therefore costs its macro the classifier's read, its write and
+the fill, three accesses, as many as a cell accepted without a restart costs with its read, the fill and the
+write-back. The write that clears the advance bit, when another cell is accepted into the restart's slot, follows
+at most one restart, and that cell's connection is written back later. The worst mix, a restart and such a cell
+in turn on every connection, costs 3.5 accesses per cell, 1.87 per slot and 1.97 with ring operations at their
+most, within the macro's two cycles. A connection whose entry still waits, dirty, for its write-back when its next
+cell restarts it needs no write-back either, since the restart writes the whole entry to the table and drops the
+cache's copy (*Connection cache*). The same traffic spread over the four macros needs 0.4 accesses per macro and
+slot (20%).
 
 Sustained releases cannot exceed accepted arrivals, so the 80% without restarts holds at any line rate. A burst
 of releases of single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53
@@ -1427,6 +1457,15 @@ the cycle of the write, so it also reaches an entry whose fill completed after t
 takes the data of a table write to its row that it sees while its read is in flight. Only the classifier's own
 write can reach a connection under fill, since a write-back needs a valid entry, so the fill's bypass is taken
 from the classifier's write.
+
+An entry holds the table's advance bit (*Classification*) and a trailing bit of its own. A release decision that
+moves the expected number of an entry with the advance bit set by exactly one, by releasing the restart's cell or
+passing its free slot, clears the advance bit and sets the trailing bit, and leaves the entry clean, since the
+table's entry with the bit set means the same number once that slot is free. Any other update clears both bits
+and marks the entry dirty, and its write-back writes the advance bit as 0. A fill or a classifier write loads the
+advance bit from its data and clears the trailing bit. A clean entry with the trailing bit is reallocated without
+a write-back like any clean entry. The classifier takes both bits with the expected number, and writes the entry
+when it accepts a cell into the slot of the number below a trailing entry's, which the table's entry still names.
 
 Scheduler pipeline
 ------------------

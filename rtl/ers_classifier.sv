@@ -53,9 +53,11 @@ module ers_classifier
   input  logic [NQ_ENTRIES-1:0]             cache_valid,
   input  logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn,
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  input  logic [NQ_ENTRIES-1:0]             cache_trail,
   input  logic                              upd_valid,
   input  logic [NQ_W-1:0]                   upd_idx,
   input  logic [SEQ_W-1:0]                  upd_expected,
+  input  logic                              upd_clean,
   output logic                              cache_write,
   output logic [NQ_ENTRIES-1:0]             cache_write_hot,
 
@@ -299,16 +301,22 @@ module ers_classifier
   logic cam_hit;
   logic [NQ_W-1:0] cam_idx;
   logic [SEQ_W-1:0] cam_expected;
+  logic cam_advance;
+  logic cam_trail;
 
   always_comb begin
     cam_hit = 1'b0;
     cam_idx = '0;
     cam_expected = '0;
+    cam_advance = 1'b0;
+    cam_trail = 1'b0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       cam_match[i] = cache_valid[i] && (cache_conn[i] == b_conn);
       cam_hit = cam_hit | cam_match[i];
       cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
       cam_expected = cam_expected | (cam_match[i] ? cache_entry[i][ENT_EXP_LSB +: SEQ_W] : '0);
+      cam_advance = cam_advance | (cam_match[i] & cache_entry[i][ENT_ADVANCE]);
+      cam_trail = cam_trail | (cam_match[i] & cache_trail[i]);
     end
   end
 
@@ -349,6 +357,8 @@ module ers_classifier
   logic [NQ_ENTRIES-1:0] c_match;
   logic [NQ_W-1:0] c_idx;
   logic [SEQ_W-1:0] c_cache_expected;
+  logic c_cache_advance;
+  logic c_cache_trail;
   logic [TIME_W-1:0] c_lead;
   logic [TIME_W-1:0] c_time;
 
@@ -388,6 +398,8 @@ module ers_classifier
     c_match <= cam_match;
     c_idx <= cam_idx;
     c_cache_expected <= cam_expected;
+    c_cache_advance <= cam_advance;
+    c_cache_trail <= cam_trail;
     c_bank_in_window <= bank_in_window;
     c_base <= base & ~slot_mask;
     c_slot_mask <= slot_mask;
@@ -437,6 +449,7 @@ module ers_classifier
 
   logic [2:0][TIME_W-1:0] lead_step;
   logic [SEQ_W-1:0] expected_now_late;
+  logic advance_now_late;
   logic own_forward;
 
   // dc = (lead + T[7:0])[23:8], and one less after a carry out of T[7:0]
@@ -457,16 +470,34 @@ module ers_classifier
   always_comb begin
     if (c_hit) begin
       expected_now_late = own_forward ? o_data[ENT_EXP_LSB +: SEQ_W] : c_cache_expected;
+      advance_now_late = own_forward ? o_data[ENT_ADVANCE] : c_cache_advance;
     end else if (c_hit_now) begin
       expected_now_late = o_data[ENT_EXP_LSB +: SEQ_W];
+      advance_now_late = o_data[ENT_ADVANCE];
     end else begin
       expected_now_late = c_table_expected;
+      advance_now_late = c_entry_high[ENT_ADVANCE];
     end
   end
+
+  // distance to the expected number, and to the one below it, within the window
+  logic [SEQ_W-1:0] distance_late;
+  logic [SEQ_W-1:0] distance_updated_late;
+
+  assign distance_late = c_seq - expected_now_late;
+  assign distance_updated_late = c_seq - upd_expected;
 
   logic [SEQ_W-1:0] c_expected;
   logic [SEQ_W-1:0] c_distance;
   logic [SEQ_W-1:0] c_distance_updated;
+  logic [SEQ_W-1:0] c_distance_less;
+  logic [SEQ_W-1:0] c_expected_next;
+  logic c_advance;
+  logic c_trail;
+  logic c_own_at_expected;
+  logic c_at_expected;
+  logic c_own_below;
+  logic c_own_below_updated;
   logic c_reserved;
   logic c_reserved_in_window;
   logic [2:0][TIME_W-1:0] c_time_step;
@@ -492,8 +523,16 @@ module ers_classifier
     c_reserved <= apply_reserve && (o_bank == c_bank) && (o_row == c_row);
     c_reserved_in_window <= apply_reserve && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
     c_expected <= expected_now_late;
-    c_distance <= c_seq - expected_now_late;
-    c_distance_updated <= c_seq - upd_expected;
+    c_distance <= distance_late;
+    c_distance_updated <= distance_updated_late;
+    c_distance_less <= distance_late - SEQ_W'(1);
+    c_expected_next <= expected_now_late + SEQ_W'(1);
+    c_advance <= advance_now_late;
+    c_trail <= c_hit && !own_forward && c_cache_trail;
+    c_own_at_expected <= (distance_late & c_window_mask) == '0;
+    c_at_expected <= distance_late == '0;
+    c_own_below <= (distance_late & c_window_mask) == c_window_mask;
+    c_own_below_updated <= (distance_updated_late & c_window_mask) == c_window_mask;
     for (int k = 0; k < 3; k++) begin
       c_time_step[k] <= c_time + TIME_W'(k);
       c_early[k] <= early_test(lead_step[k]);
@@ -508,6 +547,7 @@ module ers_classifier
   // updates of the scheduler in the odd cycle, forwarded to the decision
   logic upd_hit;
   logic [SEQ_W-1:0] upd_value;
+  logic upd_value_clean;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -516,6 +556,7 @@ module ers_classifier
       upd_hit <= upd_valid && c_hit && (upd_idx == c_idx);
     end
     upd_value <= upd_expected;
+    upd_value_clean <= upd_clean;
   end
 
   always_ff @(posedge clk) begin
@@ -541,6 +582,12 @@ module ers_classifier
   logic window_empty;
   logic own_busy;
   logic [ENTRY_W-1:0] stored;
+  logic advance_now;
+  logic trail_now;
+  logic released;
+  logic own_below;
+  logic [SEQ_W-1:0] normal_expected;
+  logic fix;
   logic retry;
   logic accept;
   logic restart;
@@ -568,13 +615,25 @@ module ers_classifier
     too_early = too_early || coarse_early;
   end
 
-  assign distance = upd_hit ? c_distance_updated : c_distance;
-  assign expected_now = upd_hit ? upd_value : c_expected;
-  assign in_window = (distance & ~c_window_mask) == '0;
-  assign behind = distance[SEQ_W-1];
+  // With the advance bit set, the expected number's cell came with a restart, and the number after it is the
+  // expected one once that cell's slot is free. The classifier knows this when the window is empty or its own
+  // slot is that slot, and in every other case the outcome does not depend on it. A copy of that cell that is
+  // not yet due shows that the cell never left, since a released cell was due, so the slot was freed by a reset
+  // and the copy takes it again. A scheduler update of the same cycle clears the bit, and marks the entry as one
+  // above the table's when it moved the number by one.
+  assign advance_now = !upd_hit && c_advance;
+  assign trail_now = upd_hit ? (c_advance && upd_value_clean) : c_trail;
   assign window_empty = ((window_busy & c_bank_in_window) == '0) && !c_reserved_in_window;
   assign own_busy = su_hit ? (su_next != SLOT_FREE) : (c_reserved || query_busy[c_bank]);
-  assign stored = {c_entry_high, expected_now, c_entry_low};
+  assign released = advance_now && !(c_at_expected && ahead) && (window_empty || (c_own_at_expected && !own_busy));
+  assign own_below = upd_hit ? c_own_below_updated : c_own_below;
+  assign distance = upd_hit ? c_distance_updated : (released ? c_distance_less : c_distance);
+  assign expected_now = upd_hit ? upd_value : c_expected;
+  assign normal_expected = advance_now ? c_expected_next : expected_now;
+  assign in_window = (distance & ~c_window_mask) == '0;
+  assign behind = distance[SEQ_W-1];
+  assign stored = {c_entry_high[ENTRY_W-1:ENT_ADVANCE+1], advance_now, c_entry_high[ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W],
+                   expected_now, c_entry_low};
   assign retry = !c_granted || ring_stale || (time_jump && !c_ring);
 
   always_comb begin
@@ -610,6 +669,10 @@ module ers_classifier
     end
   end
 
+  // Another cell accepted into the slot that the table's advance bit names would make that bit read as the
+  // restart's cell still waiting, so the entry is written with the bit cleared and the number after it.
+  assign fix = accept && !restart && ((advance_now && c_own_at_expected && !c_at_expected) || (trail_now && own_below));
+
   // A write that keeps window and offset takes only the enable bit, so a read-and-write enable never moves the
   // expected number. A write that changes them replaces a disabled entry whose window is empty. The window test
   // comes late from the banks, so it enters the select last.
@@ -622,7 +685,8 @@ module ers_classifier
   assign ring_keeps = (treq_wdata[ENT_EXP_LSB-1:ENT_BASE_LSB] == stored[ENT_EXP_LSB-1:ENT_BASE_LSB]) && (treq_wdata[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB] == stored[ENT_OFFSET_LSB+11:ENT_OFFSET_LSB]);
   assign ring_ok = !treq_write || ring_free || ring_keeps;
   assign ring_replace = (treq_write && !stored[ENT_ENABLE] && !ring_keeps) && window_empty;
-  assign ring_entry = ring_replace ? treq_wdata : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
+  assign ring_entry = ring_replace ? {treq_wdata[ENTRY_W-1:ENT_ADVANCE+1], 1'b0, treq_wdata[ENT_ADVANCE-1:0]}
+                                   : {stored[ENTRY_W-1:ENT_ENABLE+1], treq_wdata[ENT_ENABLE]};
 
   // stage o: outcome; the apply registers are loaded in every cycle, so they pulse in the odd cycle
   logic cell_taken;
@@ -660,8 +724,8 @@ module ers_classifier
       apply_credit <= cell_taken && (drop != '0);
       apply_drop <= cell_taken ? drop : '0;
       apply_restart <= cell_taken && restart;
-      apply_table_write <= (cell_taken && restart) || ring_write;
-      apply_cache_write <= ((cell_taken && restart) || ring_write) && c_hit;
+      apply_table_write <= (cell_taken && (restart || fix)) || ring_write;
+      apply_cache_write <= ((cell_taken && (restart || fix)) || ring_write) && c_hit;
       apply_tack <= ring_taken;
       apply_ring <= even && c_valid && c_ring;
     end
@@ -692,8 +756,12 @@ module ers_classifier
     o_refused <= c_ring && !ring_ok;
     if (c_ring) begin
       o_data <= (treq_write && ring_ok) ? ring_entry : stored;
+    end else if (restart) begin
+      o_data <= {stored[ENTRY_W-1:ENT_ADVANCE+1], 1'b1, stored[ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W], c_seq,
+                 stored[ENT_EXP_LSB-1:0]};
     end else begin
-      o_data <= {stored[ENTRY_W-1:ENT_EXP_LSB+SEQ_W], c_seq, stored[ENT_EXP_LSB-1:0]};
+      o_data <= {stored[ENTRY_W-1:ENT_ADVANCE+1], 1'b0, stored[ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W], normal_expected,
+                 stored[ENT_EXP_LSB-1:0]};
     end
   end
 

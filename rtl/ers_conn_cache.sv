@@ -16,7 +16,9 @@ module ers_conn_cache
   input  logic                               upd_valid,
   input  logic [NQ_W-1:0]                    upd_idx,
   input  logic [SEQ_W-1:0]                   upd_expected,
+  input  logic                               upd_clean,
   output logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  output logic [NQ_ENTRIES-1:0]              cache_trail,
   output logic [NQ_ENTRIES-1:0]              cache_valid,
   output logic [NQ_ENTRIES-1:0]              cache_ready,
   output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
@@ -256,8 +258,12 @@ module ers_conn_cache
     logic fill_here;
     logic invalidate;
     logic enable_q;
+    logic advance_q;
+    logic trail_q;
+    logic marked_step;
     logic [SEQ_W-1:0] expected_q;
-    logic [ENTRY_W-1:ENT_EXP_LSB+SEQ_W] high_q;
+    logic [ENTRY_W-1:ENT_ADVANCE+1] high_q;
+    logic [ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W] offset_q;
     logic [ENT_EXP_LSB-1:1] low_q;
     logic [5:0] refcount_up;
     logic [5:0] refcount_down;
@@ -271,6 +277,10 @@ module ers_conn_cache
     assign write = entry_write && cache_valid[i] && (cache_conn[i] == entry_write_conn);
     assign fill_here = fill_done && fill_hot[i];
     assign invalidate = write && (refcount[i] == 6'd0) && !take;
+
+    // The release of a restart's cell, or a skip past its free slot, leaves the entry equal to the table's
+    // marked form, so it needs no write-back.
+    assign marked_step = update && upd_clean && advance_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -290,7 +300,7 @@ module ers_conn_cache
         end else if (invalidate) begin
           cache_valid[i] <= 1'b0;
         end
-        if (update) begin
+        if (update && !marked_step) begin
           dirty[i] <= 1'b1;
         end else if (invalidate || (wb_grant && wb_hot[i])) begin
           dirty[i] <= 1'b0;
@@ -314,6 +324,23 @@ module ers_conn_cache
       end
     end
 
+    // advance bit and the mark that the table holds the entry one number below with its advance bit set
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        advance_q <= 1'b0;
+        trail_q <= 1'b0;
+      end else if (fill_here) begin
+        advance_q <= fill_data[ENT_ADVANCE];
+        trail_q <= 1'b0;
+      end else if (update) begin
+        advance_q <= 1'b0;
+        trail_q <= marked_step;
+      end else if (write) begin
+        advance_q <= cache_write_data[ENT_ADVANCE];
+        trail_q <= 1'b0;
+      end
+    end
+
     // fields that only a fill changes
     logic static_clk;
 
@@ -325,7 +352,8 @@ module ers_conn_cache
     );
 
     always_ff @(posedge static_clk) begin
-      high_q <= fill_data[ENTRY_W-1:ENT_EXP_LSB+SEQ_W];
+      high_q <= fill_data[ENTRY_W-1:ENT_ADVANCE+1];
+      offset_q <= fill_data[ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W];
       low_q <= fill_data[ENT_EXP_LSB-1:1];
     end
 
@@ -349,7 +377,8 @@ module ers_conn_cache
       end
     end
 
-    assign cache_entry[i] = {high_q, expected_q, low_q, enable_q};
+    assign cache_entry[i] = {high_q, advance_q, offset_q, expected_q, low_q, enable_q};
+    assign cache_trail[i] = trail_q;
   end
 
 endmodule

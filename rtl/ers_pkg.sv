@@ -38,6 +38,7 @@ package ers_pkg;
   localparam int ENT_SIZE_LSB = 12;
   localparam int ENT_EXP_LSB = 16;
   localparam int ENT_OFFSET_LSB = 32;
+  localparam int ENT_ADVANCE = 44;
 
   // counters
   localparam int CNT_ACCEPTED0 = 0;

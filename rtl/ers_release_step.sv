@@ -61,6 +61,7 @@ module ers_release_step
   output logic                              upd_valid,
   output logic [NQ_W-1:0]                   upd_idx,
   output logic [SEQ_W-1:0]                  upd_expected,
+  output logic                              upd_clean,
   output logic                              deref_valid,
   output logic [NQ_W-1:0]                   deref_idx,
 
@@ -117,6 +118,7 @@ module ers_release_step
   logic [CONN_W-1:0]     rescue_conn;
   logic [NQ_W-1:0]       rescue_cache;
   logic [SEQ_W-1:0]      rescue_seq;
+  logic                  rescue_advance;
   logic [BANK_W-1:0]     rescue_bank;
   logic [ROW_W-1:0]      rescue_slot_row;
   logic [PLANE_W-1:0]    rescue_plane;
@@ -138,6 +140,7 @@ module ers_release_step
   logic [SLOT_W-1:0]     p_base;
   logic [ROW_W-1:0]      p_mask;
   logic [SEQ_W-1:0]      p_expected;
+  logic                  p_advance;
   logic                  p_soon;
   logic                  p_chain;
   logic [SEQ_W-1:0]      p_seq_next;
@@ -164,6 +167,7 @@ module ers_release_step
   logic [NUM_BANKS-1:0]                d_bank_in_window;
   logic [NUM_BANKS-1:0][ROW_W-1:0]     d_exam_row;
   logic [SEQ_W-1:0]                    d_expected;
+  logic                                d_advance;
   logic [1:0]                          d_now_low;
   logic                                d_lead_le_m2;
   logic                                d_lead_eq_m1;
@@ -214,6 +218,7 @@ module ers_release_step
   logic [NQ_W-1:0]       fields_cache;
   logic [NQ_ENTRIES-1:0] entry_select;
   logic [31:0]           entry_fields;
+  logic                  entry_advance;
   logic [3:0]            size_log;
   logic [ROW_W-1:0]      mask;
   logic [TIME_W-1:0]     fetch_lead;
@@ -226,6 +231,13 @@ module ers_release_step
     entry_fields = '0;
     for (int j = 0; j < NQ_ENTRIES; j++) begin
       entry_fields = entry_fields | ({32{entry_select[j]}} & cache_entry[j][31:0]);
+    end
+  end
+
+  always_comb begin
+    entry_advance = 1'b0;
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      entry_advance = entry_advance | (entry_select[j] & cache_entry[j][ENT_ADVANCE]);
     end
   end
 
@@ -274,6 +286,7 @@ module ers_release_step
       p_base <= entry_fields[ENT_BASE_LSB +: SLOT_W];
       p_mask <= mask;
       p_expected <= entry_fields[ENT_EXP_LSB +: SEQ_W];
+      p_advance <= entry_advance;
       p_onehot <= f_onehot;
       p_conn <= fetch_conn;
       p_seq <= fetch_seq;
@@ -295,7 +308,10 @@ module ers_release_step
   logic              in_window;
   logic [TIME_W-1:0] due_lead;
 
+  logic advance;
+
   assign expected = (last_valid && (last_idx == p_cache)) ? last_expected : p_expected;
+  assign advance = p_advance & ~(last_valid && (last_idx == p_cache));
   assign own_slot = p_base | SLOT_W'(p_seq[ROW_W-1:0] & p_mask);
   assign gap = p_seq - expected;
   assign gap_large = |gap[SEQ_W-1:BANK_W];
@@ -362,6 +378,7 @@ module ers_release_step
         d_gap_low <= '0;
         d_bank_in_window <= '0;
         d_expected <= rescue_seq;
+        d_advance <= rescue_advance;
         d_lead_le_m2 <= rescue_lead[TIME_W-1] & (rescue_lead != {TIME_W{1'b1}});
         d_lead_eq_m1 <= rescue_lead == {TIME_W{1'b1}};
         d_lead_le0 <= rescue_lead[TIME_W-1] | (rescue_lead == '0);
@@ -387,6 +404,7 @@ module ers_release_step
           d_gap_low <= gap[BANK_W:0];
           d_bank_in_window <= bank_in_window;
           d_expected <= expected;
+          d_advance <= advance;
         end else if (q_upd_hit) begin
           // the update that the decision took made the retaken entry the expected one
           d_in_window <= 1'b1;
@@ -396,6 +414,7 @@ module ers_release_step
           d_wide <= 1'b0;
           d_gap_low <= '0;
           d_expected <= d_seq;
+          d_advance <= 1'b0;
         end
         // The lead is taken against the delayed timebase copy, which is one cycle behind the timebase. The
         // decision adds the timebase's movement since then, at most three.
@@ -453,6 +472,8 @@ module ers_release_step
   logic                           e_release_skip;
   logic                           e_su;
   logic                           e_upd_plain;
+  logic                           e_upd_clean;
+  logic                           e_passed_mark;
   logic                           e_skip;
   logic                           e_free;
   logic                           e_wait_plain;
@@ -692,6 +713,13 @@ module ers_release_step
   assign skip_update = skip & ~skip_onehot[0];
   assign skip_wait = skip & any_blocked;
 
+  // With the advance bit set, the expected number's slot holds the restart's cell until it leaves. A decision
+  // that releases that cell, or passes its slot once free, moves the expected number one up to what the table's
+  // marked form already means, and a passed slot is not missing.
+  logic marked;
+
+  assign marked = d_advance & ~q_upd_hit;
+
   logic [SEQ_W-1:0] next_expected;
 
   always_comb begin
@@ -720,6 +748,8 @@ module ers_release_step
       e_release_skip <= 1'b0;
       e_su <= 1'b0;
       e_upd_plain <= 1'b0;
+      e_upd_clean <= 1'b0;
+      e_passed_mark <= 1'b0;
       e_skip <= 1'b0;
       e_free <= 1'b0;
       e_wait_plain <= 1'b0;
@@ -734,6 +764,8 @@ module ers_release_step
       e_release_skip <= release_skip;
       e_su <= release_direct | rescue_go | retire | stale_held;
       e_upd_plain <= release_direct | rescue_go;
+      e_upd_clean <= marked & (release_direct | rescue_go | (skip_update & skip_onehot[1]));
+      e_passed_mark <= marked & (release_skip | skip_update);
       e_skip <= release_skip | skip_update;
       e_free <= retire | stale_free | stale_held | release_direct;
       e_wait_plain <= wait_reserved | (skip_wait & ~skip_update);
@@ -800,6 +832,7 @@ module ers_release_step
   assign upd_valid = e_upd_plain | (e_skip & skip_ok);
   assign upd_idx = e_cache;
   assign upd_expected = e_expected;
+  assign upd_clean = e_upd_clean;
 
   assign dec_free = (e_free | (e_release_skip & skip_ok)) ? e_onehot : '0;
   assign dec_wait = (e_wait_plain | (e_wait_skip & skip_ok)) ? e_onehot : '0;
@@ -816,7 +849,7 @@ module ers_release_step
       cnt_released <= 1'b0;
     end else begin
       deref_valid <= e_free | (e_release_skip & skip_ok);
-      cnt_missing <= (e_skip & skip_ok) ? 4'(e_missing) : '0;
+      cnt_missing <= (e_skip & skip_ok) ? 4'(e_missing - COUNT_W'(e_passed_mark)) : '0;
       cnt_late_release <= release_any & e_late;
       cnt_rescue <= e_rescue;
       cnt_mismatch_stale <= e_stale;
@@ -836,8 +869,17 @@ module ers_release_step
   logic [SEQ_W-1:0]      rescue_expected;
   logic [ROW_W-1:0]      rescue_mask;
   logic [SLOT_W-1:0]     expected_slot;
+  logic                  rescue_marked;
 
   assign rescue_select = NQ_ENTRIES'(1) << rescue_cache;
+
+  logic [NQ_ENTRIES-1:0] marked_entries;
+
+  always_comb begin
+    for (int j = 0; j < NQ_ENTRIES; j++) begin
+      marked_entries[j] = cache_entry[j][ENT_ADVANCE];
+    end
+  end
 
   always_comb begin
     rescue_fields = '0;
@@ -849,6 +891,7 @@ module ers_release_step
   assign rescue_base = rescue_fields[ENT_BASE_LSB +: SLOT_W];
   assign rescue_size_log = rescue_fields[ENT_SIZE_LSB +: 4];
   assign rescue_expected = rescue_fields[ENT_EXP_LSB +: SEQ_W];
+  assign rescue_marked = |(rescue_select & marked_entries);
   assign rescue_mask = (rescue_size_log >= 4'd8) ? 8'hff : ((8'd1 << rescue_size_log[2:0]) - 8'd1);
   assign expected_slot = rescue_base | SLOT_W'(rescue_expected[ROW_W-1:0] & rescue_mask);
 
@@ -916,6 +959,7 @@ module ers_release_step
     end
     if (rescue_state == RESCUE_ADDR) begin
       rescue_seq <= rescue_expected;
+      rescue_advance <= rescue_marked;
       rescue_bank <= expected_slot[BANK_W-1:0];
       rescue_slot_row <= expected_slot[SLOT_W-1:BANK_W];
     end

@@ -63,6 +63,7 @@ module ers_sched
   output logic                               upd_valid,
   output logic [NQ_W-1:0]                    upd_idx,
   output logic [SEQ_W-1:0]                   upd_expected,
+  output logic                               upd_clean,
 
   input  logic                               ev_valid,
   input  logic [CONN_W-1:0]                  ev_conn,
@@ -353,6 +354,7 @@ module ers_sched
     .upd_valid          (upd_valid),
     .upd_idx            (upd_idx),
     .upd_expected       (upd_expected),
+    .upd_clean          (upd_clean),
     .deref_valid        (deref_valid),
     .deref_idx          (deref_idx),
     .rescue_req         (rescue_req),
