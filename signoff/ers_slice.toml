@@ -283,3 +283,8 @@ fails = "bench:run/test=span"
 name = "write_back_ahead_of_fill"
 patch = "tests/faults/write_back_ahead_of_fill.patch"
 fails = "bench:run/test=macro"
+
+[[fault]]
+name = "restart_without_advance"
+patch = "tests/faults/restart_without_advance.patch"
+fails = "bench:run/test=macro"

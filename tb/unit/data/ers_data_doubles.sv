@@ -89,6 +89,7 @@ module ers_sched
   output logic                               upd_valid,
   output logic [NQ_W-1:0]                    upd_idx,
   output logic [SEQ_W-1:0]                   upd_expected,
+  output logic                               upd_clean,
 
   input  logic                               ev_valid,
   input  logic [CONN_W-1:0]                  ev_conn,
@@ -126,6 +127,7 @@ module ers_sched
   assign upd_valid = ers_data_drive_pkg::upd_valid;
   assign upd_idx = ers_data_drive_pkg::upd_idx;
   assign upd_expected = ers_data_drive_pkg::upd_expected;
+  assign upd_clean = 1'b0;
   assign cnt_missing = '0;
   assign cnt_late_release = 1'b0;
   assign cnt_rescue = 1'b0;
