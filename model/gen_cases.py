@@ -1439,7 +1439,7 @@ def run_macro():
     conns = [4 * index for index in range(36)]
     pair = [900, 904]
     entries = windows(conns, 16, offset=700) + windows(pair, 128, base=768, offset=700)
-    restart_conns, one_macro, more = restart_entries()
+    restart_conns, one_macro, wide, more = restart_entries()
     start = run.startup(entries + more)
     pin_links(run, 50)
 
@@ -1461,7 +1461,7 @@ def run_macro():
         link = index % 4
         send_ending(run, link, run.time_of(due) - 520.0 - 2.0 * link, conn, due - 700, slip=40)
     run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
-    restarts(run, restart_conns, one_macro)
+    restarts(run, restart_conns, one_macro, wide)
     return finish(run)
 
 
@@ -2190,19 +2190,29 @@ RESTART_BASE = 1024
 # and write-backs would take 2.13 accesses a slot of the macro's two cycles if every write-back were made.
 RESTART_ONE_MACRO = 673
 RESTART_ONE_BASE = RESTART_BASE + 4 * RESTART_CONNS
+# Restarts on 200 connections of table macro 1, so that each takes a cell every 500 ns, longer than a dirty cache
+# entry stays for its connection's next restart. They are the 72 above, the 18 of macro 1 among the spread ones and
+# 110 more with windows from slot 1,600.
+RESTART_WIDE_CONNS = 200
+RESTART_WIDE_CELLS = 200
+RESTART_WIDE_FIRST = (0, 100, 50, 150)
+RESTART_WIDE_BASE = RESTART_ONE_BASE + 4 * RESTART_CONNS
 
 
-def restart_section(run, conns, behind, t_start, lags):
-    """One section of restarts; lags gives each link's start after t_start in ns."""
+def restart_section(run, conns, behind, t_start, lags, cells=RESTART_CELLS, first_conn=RESTART_FIRST, clear=False):
+    """One section of restarts; lags gives each link's start after t_start in ns and first_conn its first
+    connection. A cell from behind is 2^15 or more behind the expected number and, with clear, more than a window
+    below the last number used."""
     for link in range(model.LINKS):
         first = run.link_cycle_at(link, t_start + lags[link])
-        for number in range(RESTART_CELLS):
-            conn = conns[(RESTART_FIRST[link] + number) % len(conns)]
+        for number in range(cells):
+            conn = conns[(first_conn[link] + number) % len(conns)]
             cycle = first + model.CELL_BEATS * number
             t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
             expected = run.next_seq[conn]
             if behind:
-                seq = expected + (1 << 15) + run.rng.randrange(1 << 15)
+                below = run.entries[conn].size + 1 if clear else 0
+                seq = expected + (1 << 15) + run.rng.randrange((1 << 15) - below)
             else:
                 seq = expected + run.rng.randrange(run.entries[conn].size, 1 << 15)
             due = run.T(t_end) + run.rng.randint(120, 140)
@@ -2217,25 +2227,34 @@ def restart_entries():
     one_macro = [RESTART_ONE_MACRO + 4 * index for index in range(RESTART_CONNS)]
     entries += windows(one_macro, 4, base=RESTART_ONE_BASE, offset=800,
                        expected=[rng.randrange(model.SEQ_MOD) for _ in one_macro])
-    return conns, one_macro, entries
+    added = [1 + 4 * index for index in range(RESTART_WIDE_CONNS - RESTART_CONNS - RESTART_CONNS // 4)]
+    entries += windows(added, 4, base=RESTART_WIDE_BASE, offset=800,
+                       expected=[rng.randrange(model.SEQ_MOD) for _ in added])
+    wide = sorted(added + one_macro + [conn for conn in conns if conn % 4 == 1])
+    return conns, one_macro, wide, entries
 
 
-def restarts(run, conns, one_macro):
-    """Six sections of restarts at line rate, each checked on its own, the last by the run's final checkpoint: four
-    over the table macros, then two on one macro."""
+def restarts(run, conns, one_macro, wide):
+    """Eight sections of restarts at line rate, each checked on its own, the last by the run's final checkpoint: four
+    over the table macros, two on 72 connections of one macro, then two on 200 of one macro."""
     # each link's start after the section's, in ns
     sections = [(conns, True, (0.0, 8.0, 3.0, 11.0)), (conns, False, (0.0, 8.0, 3.0, 11.0)),
                 (conns, True, (0.0, 6.7, 3.0, 9.7)), (conns, False, (0.0, 6.7, 3.0, 9.7)),
                 (one_macro, False, (0.0, 8.0, 3.0, 11.0)), (one_macro, True, (0.0, 6.7, 3.0, 9.7))]
     t = quiet_after(run, 300.0)
-    for number, (section, behind, lags) in enumerate(sections):
+    for section, behind, lags in sections:
         restart_section(run, section, behind, t, lags)
-        if number < len(sections) - 1:
-            run.checkpoint(quiet_after(run, 100.0))
+        run.checkpoint(quiet_after(run, 100.0))
         t += 2400.0
+    for behind, lags in ((False, (0.0, 8.0, 3.0, 11.0)), (True, (0.0, 6.7, 3.0, 9.7))):
+        restart_section(run, wide, behind, t, lags, RESTART_WIDE_CELLS, RESTART_WIDE_FIRST, clear=True)
+        if not behind:
+            run.checkpoint(quiet_after(run, 100.0))
+        t += 10.0 * RESTART_WIDE_CELLS + 960.0
     run.notes.append(f"{RESTART_CONNS} connections of 4-slot windows restarted by every cell at line rate on every "
-                     "link, behind the expected number and beyond the window in turn, over the four table macros "
-                     f"and then {RESTART_CONNS} more on one macro")
+                     "link, behind the expected number and beyond the window in turn, over the four table macros, "
+                     f"then {RESTART_CONNS} on one macro, then {len(wide)} on one macro with "
+                     f"{RESTART_WIDE_CELLS} cells a link each time")
 
 
 # A backlog of 96 cells of connections that are not in the connection cache, all due in one nanosecond, plays
