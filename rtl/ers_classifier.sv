@@ -480,12 +480,13 @@ module ers_classifier
     end
   end
 
-  // distance to the expected number, and to the one below it, within the window
+  // distance to the expected number; slot tests compare low bits, since s - e = 0 or -1 modulo the size is
+  // s = e or s + 1 = e there
   logic [SEQ_W-1:0] distance_late;
-  logic [SEQ_W-1:0] distance_updated_late;
+  logic [SEQ_W-1:0] seq_next;
 
   assign distance_late = c_seq - expected_now_late;
-  assign distance_updated_late = c_seq - upd_expected;
+  assign seq_next = c_seq + SEQ_W'(1);
 
   logic [SEQ_W-1:0] c_expected;
   logic [SEQ_W-1:0] c_distance;
@@ -524,15 +525,15 @@ module ers_classifier
     c_reserved_in_window <= apply_reserve && ((({o_row, o_bank} ^ c_base) & ~c_slot_mask) == '0);
     c_expected <= expected_now_late;
     c_distance <= distance_late;
-    c_distance_updated <= distance_updated_late;
-    c_distance_less <= distance_late - SEQ_W'(1);
+    c_distance_updated <= c_seq - upd_expected;
+    c_distance_less <= c_seq + ~expected_now_late;
     c_expected_next <= expected_now_late + SEQ_W'(1);
     c_advance <= advance_now_late;
     c_trail <= c_hit && !own_forward && c_cache_trail;
-    c_own_at_expected <= (distance_late & c_window_mask) == '0;
-    c_at_expected <= distance_late == '0;
-    c_own_below <= (distance_late & c_window_mask) == c_window_mask;
-    c_own_below_updated <= (distance_updated_late & c_window_mask) == c_window_mask;
+    c_own_at_expected <= ((c_seq ^ expected_now_late) & c_window_mask) == '0;
+    c_at_expected <= c_seq == expected_now_late;
+    c_own_below <= ((seq_next ^ expected_now_late) & c_window_mask) == '0;
+    c_own_below_updated <= ((seq_next ^ upd_expected) & c_window_mask) == '0;
     for (int k = 0; k < 3; k++) begin
       c_time_step[k] <= c_time + TIME_W'(k);
       c_early[k] <= early_test(lead_step[k]);
@@ -630,8 +631,9 @@ module ers_classifier
   assign distance = upd_hit ? c_distance_updated : (released ? c_distance_less : c_distance);
   assign expected_now = upd_hit ? upd_value : c_expected;
   assign normal_expected = advance_now ? c_expected_next : expected_now;
-  assign in_window = (distance & ~c_window_mask) == '0;
-  assign behind = distance[SEQ_W-1];
+  assign in_window = upd_hit ? ((c_distance_updated & ~c_window_mask) == '0) :
+                     released ? ((c_distance_less & ~c_window_mask) == '0) : ((c_distance & ~c_window_mask) == '0);
+  assign behind = upd_hit ? c_distance_updated[SEQ_W-1] : released ? c_distance_less[SEQ_W-1] : c_distance[SEQ_W-1];
   assign stored = {c_entry_high[ENTRY_W-1:ENT_ADVANCE+1], advance_now, c_entry_high[ENT_ADVANCE-1:ENT_EXP_LSB+SEQ_W],
                    expected_now, c_entry_low};
   assign retry = !c_granted || ring_stale || (time_jump && !c_ring);
