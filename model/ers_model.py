@@ -139,6 +139,7 @@ class Entry:
     log_size: int = 0
     expected: int = 0
     offset: int = 0
+    advance: int = 0
 
     # a size code above 8 is taken as 8 (Gaggenau-ERS egress resequencer specification, section Connection
     # table and classifier); the table keeps the code as written
@@ -153,6 +154,7 @@ class Entry:
             | ((self.log_size & 0xF) << 12)
             | ((self.expected & 0xFFFF) << 16)
             | ((self.offset & 0xFFF) << 32)
+            | ((self.advance & 1) << 44)
         )
 
     @classmethod
@@ -163,10 +165,11 @@ class Entry:
             log_size=(word >> 12) & 0xF,
             expected=(word >> 16) & 0xFFFF,
             offset=(word >> 32) & 0xFFF,
+            advance=(word >> 44) & 1,
         )
 
     def copy(self):
-        return Entry(self.enable, self.base, self.log_size, self.expected, self.offset)
+        return Entry(self.enable, self.base, self.log_size, self.expected, self.offset, self.advance)
 
     def slot(self, seq):
         return self.base + (seq % self.size)
@@ -344,7 +347,9 @@ class Slice:
         self.lag_ns = timing.core_ns * round(timing.pick(timing.lag_cycles, self.rng))
         self.classify_ns = timing.pick(timing.classify_ns, self.rng)
         self.table = {}
+        # the table's own expected number and advance bit, where self.table holds the number in use
         self.table_stored = {}
+        self.table_advance = {}
         self.enable = enable
         self.slots = {}
         self.queue = []
@@ -367,6 +372,7 @@ class Slice:
         # them, set by the case writer
         self.parked = {}
         self.writeback_from = {}
+        self.evict_rng = random.Random(timing.seed + 505)
         self.expected_at = {}
         # lateness that a walk of more than 36 cells of one bank may add to a cell, by tag, set by the case writer
         self.walk_late = {}
@@ -403,7 +409,57 @@ class Slice:
 
     def configure(self, conn, entry):
         self.table[conn] = entry.copy()
-        self.table_stored[conn] = entry.expected
+        self.store(conn, entry.expected, entry.advance)
+
+    # table contents
+
+    def store(self, conn, expected, advance=0):
+        """A write of the whole entry to the table. An entry stored with the advance bit set and an empty window
+        stands for the next number."""
+        self.table_stored[conn] = expected % SEQ_MOD
+        self.table_advance[conn] = advance
+        if advance:
+            entry = self.table[conn]
+            entry.advance = 0
+            if self.window_empty(entry):
+                entry.expected = (expected + 1) % SEQ_MOD
+
+    def table_clean(self, conn):
+        """Whether the table's entry gives the number in use, so that the cache has nothing to write back.
+
+        The table's (s, advance 1) stands for s while the restart's cell s is in its slot and for s + 1 once it has
+        left, and the release of that cell leaves the cache entry clean."""
+        stored = self.table_stored.get(conn, self.table[conn].expected)
+        distance = seq_distance(self.table[conn].expected, stored)
+        return distance == 0 or distance == self.table_advance.get(conn, 0)
+
+    def table_word(self, conn, t=None):
+        """The entry as a ring read finds it in the table, with its own expected number and advance bit, once a
+        write-back that is due by t (or by now when t is None) has been made."""
+        entry = self.table[conn].copy()
+        entry.expected = self.table_stored.get(conn, entry.expected)
+        entry.advance = self.table_advance.get(conn, 0)
+        start = self.writeback_from.get(conn)
+        if start is not None and self.refcount.get(conn, 0) == 0 and not self.table_clean(conn):
+            if t is None or t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
+                entry.expected = self.table[conn].expected
+                entry.advance = 0
+        return entry.encode()
+
+    def classifier_expected(self, conn):
+        """The expected number that the classifier takes.
+
+        Once the connection has left the cache, the table's (s, 1) gives s while slot(s) is done, since a done slot
+        counts as not free, although the rescue has released s. A variant takes the connection as evicted."""
+        entry = self.table[conn]
+        stored = self.table_stored.get(conn, entry.expected)
+        if not self.table_advance.get(conn) or self.refcount.get(conn, 0):
+            return entry.expected
+        if entry.expected != (stored + 1) % SEQ_MOD or self.slot_state(entry.slot(stored)) != DONE:
+            return entry.expected
+        if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.evict_rng.random() < 0.5):
+            return stored
+        return entry.expected
 
     # event queue
 
@@ -495,6 +551,8 @@ class Slice:
             self.credit(cell)
             return
         entry = self.table.get(cell.conn)
+        if entry is not None and self.refcount.get(cell.conn, 0) == 0:
+            self.settle_due_writeback(cell.conn, t)
         if not self.enable or entry is None or not entry.enable:
             self.drop(cell, "drop_disabled")
             return
@@ -505,13 +563,14 @@ class Slice:
         if coarse_ahead >= COARSE_BINS or ahead > EARLY_LIMIT_NS:
             self.drop(cell, "drop_early")
             return
-        distance = seq_distance(cell.seq, entry.expected)
+        distance = seq_distance(cell.seq, self.classifier_expected(cell.conn))
         query_t = t
         if cell.tag in self.meets_release and not held:
             if not self.window_empty(entry):
                 self.held_queries.setdefault(cell.conn, []).append(cell)
                 return
             query_t = max(self.freed_at.get(slot, -math.inf) for slot in entry.window())
+        restart = distance >= entry.size
         if distance < entry.size:
             if self.slot_state(entry.slot(cell.seq)) != FREE:
                 self.drop(cell, "drop_duplicate")
@@ -523,13 +582,20 @@ class Slice:
             self.charge(key, "missing", distance)
             self.charge(key, "restart")
             self.set_expected(cell.conn, cell.seq)
+            self.restart_write(cell.conn, cell.seq)
         else:
             if not (self.window_empty(entry, query_t) and ahead > 0):
                 self.drop(cell, "drop_late")
                 return
             self.charge(key, "restart")
             self.set_expected(cell.conn, cell.seq)
+            self.restart_write(cell.conn, cell.seq)
         slot = entry.slot(cell.seq)
+        # a cell taken into the slot of the table's (s, 1) must not leave that entry standing for s
+        stored = self.table_stored.get(cell.conn)
+        if not restart and self.table_advance.get(cell.conn) and slot == entry.slot(stored):
+            if self.table_clean(cell.conn):
+                self.store(cell.conn, entry.expected)
         self.slots[slot] = (RESERVED, cell)
         self.fates[key] = "accepted"
         self.charge(key, f"accepted{link}")
@@ -546,9 +612,13 @@ class Slice:
         entry = self.table[conn]
         entry.expected = value % SEQ_MOD
         self.expected_at[conn] = self.attribution.now
-        if self.refcount.get(conn, 0) == 0:
-            self.table_stored[conn] = entry.expected
         self.clear_waits(conn)
+
+    def restart_write(self, conn, seq):
+        # the restart writes the whole entry, and a cached copy with no reference is dropped unwritten
+        self.writeback_from.pop(conn, None)
+        self.table_stored[conn] = seq % SEQ_MOD
+        self.table_advance[conn] = 1
 
     def write(self, cell, slot, due, epoch, t):
         if epoch != self.core_epoch:
@@ -699,7 +769,13 @@ class Slice:
         self.slots[slot] = (FREE, None)
         self.fates[cell.key()] = "abandoned"
         self.charge(cell.key(), f"link_discard{cell.link}")
-        self.clear_waits(cell.conn)
+        # the table's (s, 1) gives s + 1 once slot(s) is free, so an abandoned restart cell is not missed
+        conn = cell.conn
+        entry = self.table[conn]
+        if self.table_advance.get(conn) and cell.seq == self.table_stored.get(conn) == entry.expected:
+            entry.expected = (cell.seq + 1) % SEQ_MOD
+            self.expected_at[conn] = self.attribution.now
+        self.clear_waits(conn)
 
     # near queue
 
@@ -764,10 +840,16 @@ class Slice:
                 heads.append(other)
         return heads
 
+    def settle_due_writeback(self, conn, t):
+        start = self.writeback_from.get(conn)
+        if start is not None and t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
+            self.settle_writeback(conn, t)
+
     def settle_writeback(self, conn, t):
         start = self.writeback_from.pop(conn, None)
         if start is not None and t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
-            self.table_stored[conn] = self.table[conn].expected
+            if not self.table_clean(conn):
+                self.store(conn, self.table[conn].expected)
 
     def refill(self, item):
         if item.get("epoch", self.core_epoch) != self.core_epoch:
@@ -911,16 +993,33 @@ class Slice:
 
     def table_write(self, conn, value, mask, label, t):
         stored = self.table.get(conn, Entry())
-        new = Entry.decode((stored.encode() & ~mask) | (value.encode() & mask))
+        # software merges its fields into the entry as a ring read gives it
+        word = self.table_word(conn, t) if conn in self.table else stored.encode()
+        new = Entry.decode((word & ~mask) | (value.encode() & mask))
         result = table_write_result(stored, new, self.window_empty(stored, t))
         allowed = result is not None
         if allowed:
+            replaced = (result.base, result.log_size, result.offset) != (stored.base, stored.log_size, stored.offset)
             self.table[conn] = result
-            if self.refcount.get(conn, 0) == 0:
-                self.table_stored[conn] = result.expected
+            if replaced:
+                self.store(conn, result.expected, result.advance)
+            elif self.refcount.get(conn, 0) == 0:
+                self.keep_write(conn)
         else:
             self.charge(("table", label, conn), "table_refused")
         self.table_results.append((label, conn, allowed))
+
+    def keep_write(self, conn):
+        """A write that takes only the enable bit writes the entry as the classifier holds it, from a cached copy
+        when the connection has one and from the table otherwise. Whether a clean copy with no reference is still
+        cached is not known, so the high variant takes the cache's (s + 1, 0) and the others keep the table's
+        (s, 1)."""
+        if not self.table_clean(conn):
+            self.writeback_from.pop(conn, None)
+            self.store(conn, self.table[conn].expected)
+        elif self.table_advance.get(conn) and self.timing.mode == "high":
+            if self.table[conn].expected != self.table_stored[conn]:
+                self.store(conn, self.table[conn].expected)
 
     # resets
 
@@ -947,11 +1046,19 @@ class Slice:
             self.moved = None
             for conn in list(self.writeback_from):
                 self.settle_writeback(conn, t)
+            # Every slot is free after the reset, so the table's (s, 1) gives s + 1, also when the restart's cell
+            # s was still held.
             for conn, entry in self.table.items():
-                stale = self.table_stored.get(conn, entry.expected)
+                stored = self.table_stored.get(conn, entry.expected)
+                advance = self.table_advance.get(conn, 0)
+                stale = (stored + advance) % SEQ_MOD
+                if advance and entry.expected == stored:
+                    entry.expected = stale
                 if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.rng.random() < 0.5):
                     entry.expected = stale
-                self.table_stored[conn] = entry.expected
+                if entry.expected != stale:
+                    self.table_stored[conn] = entry.expected
+                    self.table_advance[conn] = 0
             self.core_reset_until = t_release + sync
         for link in range(LINKS):
             if f"rx{link}" in domains or "core" in domains:

@@ -417,3 +417,110 @@ def test_a_connection_back_in_the_near_queue_within_four_cycles_is_not_written_b
         slice_model.reset({"core"}, slice_model.attribution.now, slice_model.attribution.now + 20.0,
                           slice_model.attribution.now)
         assert slice_model.table[5].expected == expected
+
+
+def table_fields(slice_model, conn=5):
+    word = Entry.decode(slice_model.table_word(conn))
+    return word.expected, word.advance
+
+
+def test_bit_44_is_the_advance_bit():
+    entry = Entry(1, 0x300, 6, 0xBEEF, 4095, advance=1)
+    assert (entry.encode() >> 44) & 1 == 1
+    assert Entry.decode(entry.encode()) == entry
+    assert Entry.decode(entry.encode() & ~(1 << 44)).advance == 0
+
+
+def test_a_restart_leaves_its_number_marked_in_the_table_and_its_release_writes_nothing_back():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0))
+    slice_model.run(1000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20]
+    assert table_fields(slice_model) == (20, 1)
+    assert slice_model.table[5].expected == 21
+
+    # the next cell is taken as the expected one, and its release is written back with the bit clear
+    slice_model.add_cell(cell(2, 5, 21, 1800, 1000.0))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20, 21]
+    assert table_fields(slice_model) == (22, 0)
+    assert counts(slice_model)["missing"] == 20
+
+
+def test_a_cell_taken_into_the_slot_of_the_marked_number_clears_the_advance_bit():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0))
+    slice_model.run(1000.0)
+    assert table_fields(slice_model) == (20, 1)
+
+    # 28 falls into the slot of 20, which has left
+    slice_model.add_cell(cell(2, 5, 28, 1700, 1000.0))
+    slice_model.run(1050.0)
+    assert slice_model.fates[("cell", 2)] == "accepted"
+    assert slice_model.slot_state(4) == model.HELD
+    assert table_fields(slice_model) == (21, 0)
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20, 28]
+    assert counts(slice_model)["missing"] == 20 + 7
+
+
+def test_a_core_reset_that_discards_a_restart_cell_leaves_its_number_uncounted():
+    for mode in ("low", "high", "mixed"):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 3, 0, 400))
+        slice_model.add_cell(cell(1, 5, 20, 1000, 10.0))
+        slice_model.add_reset({"core"}, 100.0, 120.0)
+        slice_model.run(200.0)
+        assert not slice_model.releases
+        assert table_fields(slice_model) == (20, 1)
+        assert slice_model.table[5].expected == 21
+
+        slice_model.add_cell(cell(2, 5, 21, 1300, 300.0))
+        slice_model.run(2000.0)
+        assert [release.cell.seq for release in slice_model.releases] == [21]
+        assert counts(slice_model)["missing"] == 20
+
+
+def test_an_abandoned_restart_cell_is_not_counted_missing():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    # the link reset comes between the restart's classification (13 ns) and its write (14 ns)
+    slice_model.add_reset({"rx0"}, 13.5, 20.0)
+    slice_model.add_cell(cell(2, 5, 21, 1100, 100.0, link=1))
+    slice_model.run(2000.0)
+    assert slice_model.fates[("cell", 1)] == "abandoned"
+    assert [release.cell.seq for release in slice_model.releases] == [21]
+    assert counts(slice_model)["missing"] == 20
+    assert table_fields(slice_model) == (22, 0)
+
+
+def test_a_copy_of_a_rescued_restart_cell_is_a_duplicate_once_its_connection_is_evicted():
+    for mode, outcome in (("low", "drop_late"), ("high", "drop_duplicate")):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 3, 0, 400))
+        restart = cell(1, 5, 20, 1000, 10.0)
+        slice_model.classify(restart, 20.0)
+        # released by the rescue while its wheel entry is still queued
+        slice_model.slots[4] = (model.DONE, restart)
+        slice_model.set_expected(5, 21)
+        slice_model.classify(cell(1, 5, 20, 1000, 30.0, link=1), 40.0)
+        assert slice_model.fates[("cell", 1)] == outcome
+
+
+def test_ring_writes_and_the_advance_bit():
+    # an enable write keeps the table's (s, 1), or takes a cached (s + 1, 0)
+    for mode, fields in (("low", (20, 1)), ("high", (21, 0))):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 3, 0, 400))
+        slice_model.add_cell(cell(1, 5, 20, 1000, 10.0))
+        slice_model.add_table_write(1100.0, 5, Entry(0), mask=1)
+        slice_model.run(1200.0)
+        assert Entry.decode(slice_model.table_word(5)).enable == 0
+        assert table_fields(slice_model) == fields
+        assert slice_model.table[5].expected == 21
+
+    # a write of every field stores bit 44 as written
+    slice_model.add_table_write(1300.0, 5, Entry(0, 64, 3, 7, 100, advance=1))
+    slice_model.run(1400.0)
+    assert table_fields(slice_model) == (7, 1)
+    assert slice_model.table[5].expected == 8
