@@ -113,6 +113,7 @@ ENTRY_ALL = (1 << 64) - 1
 ENTRY_ENABLE = 1
 ENTRY_OFFSET = 0xFFF << 32
 ENTRY_EXPECTED = 0xFFFF << 16
+ENTRY_ADVANCE = 1 << 44
 
 
 class Run:
@@ -829,10 +830,10 @@ def write_run(run, root):
     ring_lines = []
     for t_ns, kind, flags, addr, data, mask, expect in run.ring:
         if kind == RING_TABLE_CHECK and data == -1:
-            finals = {slice_model.table[addr].encode() for slice_model in models}
-            data = models[0].table[addr].encode()
+            finals = {slice_model.table_word(addr) for slice_model in models}
+            data = models[0].table_word(addr)
             if len(finals) > 1:
-                mask &= ~ENTRY_EXPECTED
+                mask &= ~(ENTRY_EXPECTED | ENTRY_ADVANCE)
         ring_lines.append(
             words(t_ns, (kind << 24) | (flags << 16) | addr, data >> 32, data, mask >> 32, mask, expect >> 32, expect)
         )
