@@ -339,8 +339,8 @@ Cycles are counted from the even cycle in which the classifier takes an operatio
      - decision, ring write check
    * - 7
      - odd
-     - outcome applied: reservation, drop credit, counters, cache write and table write request of a restart
-       or a ring write, result to the assembly buffer (``result_valid``)
+     - outcome applied: reservation, drop credit, counters, cache write and table write request of a restart,
+       of an entry whose advance bit is cleared or of a ring write, result to the assembly buffer (``result_valid``)
    * - 8
      - even
      - table write of cycle 7 when the read of cycle 1 three slots later uses its macro
@@ -2445,7 +2445,7 @@ Budgets
    * - write slots used at line rate
      - 53%
    * - table accesses per slot on one macro, sustained
-     - 1.6 of 2, 2.13 with every cell a restart, no classifier read refused
+     - 1.6 of 2 with or without restarts, 1.87 at most, no classifier read refused
    * - descriptor accesses per cell in its bank
      - at most 5 with the walk or the tail fixup, 17% of the macro with even spread over eight banks
    * - playout capacity

@@ -53,11 +53,9 @@ module ers_classifier
   input  logic [NQ_ENTRIES-1:0]             cache_valid,
   input  logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn,
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
-  input  logic [NQ_ENTRIES-1:0]             cache_trail,
   input  logic                              upd_valid,
   input  logic [NQ_W-1:0]                   upd_idx,
   input  logic [SEQ_W-1:0]                  upd_expected,
-  input  logic                              upd_clean,
   output logic                              cache_write,
   output logic [NQ_ENTRIES-1:0]             cache_write_hot,
 
@@ -302,21 +300,18 @@ module ers_classifier
   logic [NQ_W-1:0] cam_idx;
   logic [SEQ_W-1:0] cam_expected;
   logic cam_advance;
-  logic cam_trail;
 
   always_comb begin
     cam_hit = 1'b0;
     cam_idx = '0;
     cam_expected = '0;
     cam_advance = 1'b0;
-    cam_trail = 1'b0;
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       cam_match[i] = cache_valid[i] && (cache_conn[i] == b_conn);
       cam_hit = cam_hit | cam_match[i];
       cam_idx = cam_idx | (cam_match[i] ? NQ_W'(i) : '0);
       cam_expected = cam_expected | (cam_match[i] ? cache_entry[i][ENT_EXP_LSB +: SEQ_W] : '0);
       cam_advance = cam_advance | (cam_match[i] & cache_entry[i][ENT_ADVANCE]);
-      cam_trail = cam_trail | (cam_match[i] & cache_trail[i]);
     end
   end
 
@@ -358,7 +353,6 @@ module ers_classifier
   logic [NQ_W-1:0] c_idx;
   logic [SEQ_W-1:0] c_cache_expected;
   logic c_cache_advance;
-  logic c_cache_trail;
   logic [TIME_W-1:0] c_lead;
   logic [TIME_W-1:0] c_time;
 
@@ -399,7 +393,6 @@ module ers_classifier
     c_idx <= cam_idx;
     c_cache_expected <= cam_expected;
     c_cache_advance <= cam_advance;
-    c_cache_trail <= cam_trail;
     c_bank_in_window <= bank_in_window;
     c_base <= base & ~slot_mask;
     c_slot_mask <= slot_mask;
@@ -480,13 +473,18 @@ module ers_classifier
     end
   end
 
-  // distance to the expected number; slot tests compare low bits, since s - e = 0 or -1 modulo the size is
-  // s = e or s + 1 = e there
+  // the table's own entry, which the classifier's write of this cycle replaces
+  logic [SEQ_W-1:0] table_expected_late;
+  logic table_advance_late;
+
+  assign table_expected_late = c_hit_now ? o_data[ENT_EXP_LSB +: SEQ_W] : c_table_expected;
+  assign table_advance_late = c_hit_now ? o_data[ENT_ADVANCE] : c_entry_high[ENT_ADVANCE];
+
+  // distance to the expected number; the slot tests compare low bits, since s - e = 0 modulo the size is
+  // s = e there
   logic [SEQ_W-1:0] distance_late;
-  logic [SEQ_W-1:0] seq_next;
 
   assign distance_late = c_seq - expected_now_late;
-  assign seq_next = c_seq + SEQ_W'(1);
 
   logic [SEQ_W-1:0] c_expected;
   logic [SEQ_W-1:0] c_distance;
@@ -494,11 +492,9 @@ module ers_classifier
   logic [SEQ_W-1:0] c_distance_less;
   logic [SEQ_W-1:0] c_expected_next;
   logic c_advance;
-  logic c_trail;
   logic c_own_at_expected;
   logic c_at_expected;
-  logic c_own_below;
-  logic c_own_below_updated;
+  logic c_table_marks;
   logic c_reserved;
   logic c_reserved_in_window;
   logic [2:0][TIME_W-1:0] c_time_step;
@@ -529,11 +525,10 @@ module ers_classifier
     c_distance_less <= c_seq + ~expected_now_late;
     c_expected_next <= expected_now_late + SEQ_W'(1);
     c_advance <= advance_now_late;
-    c_trail <= c_hit && !own_forward && c_cache_trail;
     c_own_at_expected <= ((c_seq ^ expected_now_late) & c_window_mask) == '0;
     c_at_expected <= c_seq == expected_now_late;
-    c_own_below <= ((seq_next ^ expected_now_late) & c_window_mask) == '0;
-    c_own_below_updated <= ((seq_next ^ upd_expected) & c_window_mask) == '0;
+    c_table_marks <= table_advance_late && (((c_seq ^ table_expected_late) & c_window_mask) == '0) &&
+                     (c_seq != table_expected_late);
     for (int k = 0; k < 3; k++) begin
       c_time_step[k] <= c_time + TIME_W'(k);
       c_early[k] <= early_test(lead_step[k]);
@@ -548,7 +543,6 @@ module ers_classifier
   // updates of the scheduler in the odd cycle, forwarded to the decision
   logic upd_hit;
   logic [SEQ_W-1:0] upd_value;
-  logic upd_value_clean;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -557,7 +551,6 @@ module ers_classifier
       upd_hit <= upd_valid && c_hit && (upd_idx == c_idx);
     end
     upd_value <= upd_expected;
-    upd_value_clean <= upd_clean;
   end
 
   always_ff @(posedge clk) begin
@@ -584,9 +577,7 @@ module ers_classifier
   logic own_busy;
   logic [ENTRY_W-1:0] stored;
   logic advance_now;
-  logic trail_now;
   logic released;
-  logic own_below;
   logic [SEQ_W-1:0] normal_expected;
   logic fix;
   logic retry;
@@ -620,14 +611,11 @@ module ers_classifier
   // expected one once that cell's slot is free. The classifier knows this when the window is empty or its own
   // slot is that slot, and in every other case the outcome does not depend on it. A copy of that cell that is
   // not yet due shows that the cell never left, since a released cell was due, so the slot was freed by a reset
-  // and the copy takes it again. A scheduler update of the same cycle clears the bit, and marks the entry as one
-  // above the table's when it moved the number by one.
+  // and the copy takes it again. A scheduler update of the same cycle clears the bit.
   assign advance_now = !upd_hit && c_advance;
-  assign trail_now = upd_hit ? (c_advance && upd_value_clean) : c_trail;
   assign window_empty = ((window_busy & c_bank_in_window) == '0) && !c_reserved_in_window;
   assign own_busy = su_hit ? (su_next != SLOT_FREE) : (c_reserved || query_busy[c_bank]);
   assign released = advance_now && !(c_at_expected && ahead) && (window_empty || (c_own_at_expected && !own_busy));
-  assign own_below = upd_hit ? c_own_below_updated : c_own_below;
   assign distance = upd_hit ? c_distance_updated : (released ? c_distance_less : c_distance);
   assign expected_now = upd_hit ? upd_value : c_expected;
   assign normal_expected = advance_now ? c_expected_next : expected_now;
@@ -672,8 +660,8 @@ module ers_classifier
   end
 
   // Another cell accepted into the slot that the table's advance bit names would make that bit read as the
-  // restart's cell still waiting, so the entry is written with the bit cleared and the number after it.
-  assign fix = accept && !restart && ((advance_now && c_own_at_expected && !c_at_expected) || (trail_now && own_below));
+  // restart's cell still waiting, so the entry is written with the bit cleared, whatever the cache holds.
+  assign fix = accept && !restart && c_table_marks;
 
   // A write that keeps window and offset takes only the enable bit, so a read-and-write enable never moves the
   // expected number. A write that changes them replaces a disabled entry whose window is empty. The window test

@@ -18,7 +18,6 @@ module ers_conn_cache
   input  logic [SEQ_W-1:0]                   upd_expected,
   input  logic                               upd_clean,
   output logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
-  output logic [NQ_ENTRIES-1:0]              cache_trail,
   output logic [NQ_ENTRIES-1:0]              cache_valid,
   output logic [NQ_ENTRIES-1:0]              cache_ready,
   output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
@@ -259,7 +258,6 @@ module ers_conn_cache
     logic invalidate;
     logic enable_q;
     logic advance_q;
-    logic trail_q;
     logic marked_step;
     logic [SEQ_W-1:0] expected_q;
     logic [ENTRY_W-1:ENT_ADVANCE+1] high_q;
@@ -324,20 +322,16 @@ module ers_conn_cache
       end
     end
 
-    // advance bit and the mark that the table holds the entry one number below with its advance bit set
+    // advance bit
     always_ff @(posedge clk) begin
       if (rst) begin
         advance_q <= 1'b0;
-        trail_q <= 1'b0;
       end else if (fill_here) begin
         advance_q <= fill_data[ENT_ADVANCE];
-        trail_q <= 1'b0;
       end else if (update) begin
         advance_q <= 1'b0;
-        trail_q <= marked_step;
       end else if (write) begin
         advance_q <= cache_write_data[ENT_ADVANCE];
-        trail_q <= 1'b0;
       end
     end
 
@@ -378,7 +372,6 @@ module ers_conn_cache
     end
 
     assign cache_entry[i] = {high_q, advance_q, offset_q, expected_q, low_q, enable_q};
-    assign cache_trail[i] = trail_q;
   end
 
 endmodule

@@ -316,7 +316,6 @@ module ers_slice
   logic [NQ_W-1:0] upd_idx;
   logic [SEQ_W-1:0] upd_expected;
   logic upd_clean;
-  logic [NQ_ENTRIES-1:0] cache_trail;
   logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry;
   logic [NQ_ENTRIES-1:0] cache_valid;
   logic [NQ_ENTRIES-1:0] cache_ready;
@@ -338,7 +337,6 @@ module ers_slice
     .upd_expected     (upd_expected),
     .upd_clean        (upd_clean),
     .cache_entry      (cache_entry),
-    .cache_trail      (cache_trail),
     .cache_valid      (cache_valid),
     .cache_ready      (cache_ready),
     .cache_conn       (cache_conn),
@@ -420,11 +418,9 @@ module ers_slice
     .cache_valid      (cache_valid),
     .cache_conn       (cache_conn),
     .cache_entry      (cache_entry),
-    .cache_trail      (cache_trail),
     .upd_valid        (upd_valid),
     .upd_idx          (upd_idx),
     .upd_expected     (upd_expected),
-    .upd_clean        (upd_clean),
     .cache_write      (),
     .cache_write_hot  (),
     .query_valid      (query_valid),
