@@ -260,10 +260,11 @@ is released, which saves a table access (*Table accesses*). Every reader applies
   unchanged. In every other case the outcome of the table above is the same for e and e + 1, because d and d - 1
   then fall in the same row and give the same slot. The distance d and the ``missing`` count of a restart are
   taken from the expected number so found.
-* A cell other than the restart's that is accepted into slot(e) would make the bit read as the restart's cell
-  still waiting, so the classifier writes the entry with the number e + 1 and the bit cleared, in the cycle of a
-  restart's write. The same write is made for a cached entry whose release step has already moved the number to
-  e + 1 without a write-back (*Connection cache*), when a cell is accepted into slot(e) of that older number.
+* A cell other than the restart's that is accepted into the slot that the table's own entry marks would make
+  the bit read as the restart's cell still waiting. The classifier reads the table's entry for every cell, so it
+  then writes the entry with the bit cleared, in the cycle of a restart's write, whatever the cache holds. The
+  number written is the one after the marked one, or the cached number when the connection is cached. The table
+  therefore never holds the bit while another cell has that slot.
 * The release step reads the bit from the cache entry. A slot(e) that is reserved or held holds the restart's
   cell, and later cells of the connection wait for it as for any cell. A decision that releases it, or that passes
   slot(e) free or done, moves the expected number by one without marking the entry dirty, and slot(e) passed in
@@ -1458,14 +1459,11 @@ takes the data of a table write to its row that it sees while its read is in fli
 write can reach a connection under fill, since a write-back needs a valid entry, so the fill's bypass is taken
 from the classifier's write.
 
-An entry holds the table's advance bit (*Classification*) and a trailing bit of its own. A release decision that
-moves the expected number of an entry with the advance bit set by exactly one, by releasing the restart's cell or
-passing its free slot, clears the advance bit and sets the trailing bit, and leaves the entry clean, since the
-table's entry with the bit set means the same number once that slot is free. Any other update clears both bits
-and marks the entry dirty, and its write-back writes the advance bit as 0. A fill or a classifier write loads the
-advance bit from its data and clears the trailing bit. A clean entry with the trailing bit is reallocated without
-a write-back like any clean entry. The classifier takes both bits with the expected number, and writes the entry
-when it accepts a cell into the slot of the number below a trailing entry's, which the table's entry still names.
+An entry holds the table's advance bit (*Classification*). A release decision that moves the expected number of
+an entry with the bit set by exactly one, by releasing the restart's cell or passing its free slot, clears the bit
+and leaves the entry clean, since the table's entry with the bit set means the same number once that slot is free.
+Any other update clears the bit and marks the entry dirty, and its write-back writes the bit as 0. A fill or a
+classifier write loads the bit from its data. The classifier takes the bit with the expected number.
 
 Scheduler pipeline
 ------------------
