@@ -524,3 +524,16 @@ def test_ring_writes_and_the_advance_bit():
     slice_model.run(1400.0)
     assert table_fields(slice_model) == (7, 1)
     assert slice_model.table[5].expected == 8
+
+
+def test_a_copy_that_survives_an_abandoned_restart_cell_restarts_the_connection_again():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_reset({"rx0"}, 13.5, 20.0)
+    slice_model.add_cell(cell(1, 5, 20, 1000, 30.0, link=1))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20]
+    result = counts(slice_model)
+    assert result["restart"] == 2
+    assert result["missing"] == 20
+    assert table_fields(slice_model) == (20, 1)
