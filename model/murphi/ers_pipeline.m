@@ -17,6 +17,16 @@ const
   copy_modes: 3;
   ingress_restarts: 0;
   link_resets: 0;
+  -- connection 0's expected number at the start, 8 to restart it behind with its first cell
+  first_expected: 0;
+  -- a write-back may wait any number of cycles, as behind the classifier's accesses and fills in the slice
+  writeback_may_wait: false;
+  -- A table entry may keep a mark on a slot that another cell has taken while the connection's cache entry is
+  -- dirty, since its write-back clears the mark. The check fails without this exception.
+  mark_check_skips_dirty: true;
+  -- A write-back that overtakes the classifier's write to the same connection leaves the older number in the
+  -- table, behind a clean cache entry. This variant lets it.
+  writeback_first: false;
 
   -- time counts fine periods, a coarse period is two of them
   time_max: 1;
@@ -85,10 +95,21 @@ type
     cache: cache_t;
   end;
 
+  -- the advance bit says that cell who (a ghost) was accepted by a restart as number expected
+  table_r: record
+    expected: seq_t;
+    advance: boolean;
+    who: index_t;
+  end;
+
+  -- marked: the table holds this number less one with the advance bit
   cache_r: record
     state: fill_t;
     conn: conn_t;
     expected: seq_t;
+    advance: boolean;
+    marked: boolean;
+    who: index_t;
     refs: refs_t;
     dirty: boolean;
   end;
@@ -110,13 +131,13 @@ var
 
   -- data path
   buffer: array[plane_t] of buffer_r;
-  table: array[conn_t] of seq_t;
+  table: array[conn_t] of table_r;
   slot: array[slot_t] of slot_r;
   classifier_link: link_pick_t;
-  classifier_data: seq_t;
+  classifier_data: table_r;
   table_write_pending: boolean;
   table_write_conn: conn_t;
-  table_write_value: seq_t;
+  table_write_value: table_r;
   read_valid: boolean;
   read_slot: slot_t;
   read_cell: cell_t;
@@ -378,23 +399,98 @@ begin
   return n;
 end;
 
--- expected number as the classifier would see it
-function current_expected(c: conn_t): seq_t;
+-- whether slot(e) holds a cell other than cell n of the restart
+function held_by_other(c: conn_t; e: seq_t; n: index_t): boolean;
 var
-  k: pick_t;
+  x: slot_t;
 begin
-  k := cache_hit(c);
-  if k != cache_entries then
-    if cache[k].state = VALID | cache[k].state = ARRIVING then
-      return cache[k].expected;
+  x := slot_of(c, e);
+  if slot[x].state = FREE then
+    return false;
+  endif;
+  return slot[x].cell.index != n;
+end;
+
+-- an entry marked by a restart stands for the next number once the restart's cell has left its slot
+function stands_for(c: conn_t; t: table_r): seq_t;
+var
+  x: slot_t;
+begin
+  if t.advance then
+    x := slot_of(c, t.expected);
+    if slot[x].state = FREE then
+      return (t.expected + 1) % seqs;
+    elsif slot[x].cell.index != t.who | slot[x].state = DONE then
+      return (t.expected + 1) % seqs;
     endif;
   endif;
+  return t.expected;
+end;
+
+-- the table as it stands once the classifier's pending write is made, which fills cannot overtake
+function table_after(c: conn_t): table_r;
+begin
   if table_write_pending then
     if table_write_conn = c then
       return table_write_value;
     endif;
   endif;
   return table[c];
+end;
+
+function dirty_copy(c: conn_t): boolean;
+begin
+  return exists j: cache_t do cache[j].state = VALID & cache[j].conn = c & cache[j].dirty endexists;
+end;
+
+function marks_other(c: conn_t): boolean;
+var
+  t: table_r;
+begin
+  t := table_after(c);
+  return t.advance & held_by_other(c, t.expected, t.who);
+end;
+
+-- expected number as the classifier would see it
+function current_expected(c: conn_t): seq_t;
+var
+  k: pick_t;
+  t: table_r;
+begin
+  k := cache_hit(c);
+  if k != cache_entries then
+    if cache[k].state = VALID | cache[k].state = ARRIVING then
+      if cache[k].advance then
+        t.expected := cache[k].expected;
+        t.advance := true;
+        t.who := cache[k].who;
+        return stands_for(c, t);
+      endif;
+      return cache[k].expected;
+    endif;
+  endif;
+  return stands_for(c, table_after(c));
+end;
+
+procedure clear_mark(k: cache_t);
+begin
+  cache[k].advance := false;
+  cache[k].marked := false;
+  undefine cache[k].who;
+end;
+
+-- a release-step update of the expected number, clean when it moves a marked number on by one
+procedure cache_update(k: cache_t; e: seq_t; moved: seq_t);
+begin
+  if cache[k].advance & moved = 1 then
+    cache[k].advance := false;
+    cache[k].marked := true;
+    undefine cache[k].who;
+  else
+    clear_mark(k);
+    cache[k].dirty := true;
+  endif;
+  cache[k].expected := (e + moved) % seqs;
 end;
 
 function queue_count(): 0..near;
@@ -563,9 +659,10 @@ endrule;
 -- one core cycle
 
 ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; insert_bank: bank_t;
-        insert_hold: hold_t do
+        insert_hold: hold_t; writeback_waits: boolean do
   rule "core cycle"
-    (write_link = links | phase = 0 & buffer[write_link].state = ACCEPTED & !link_reset[write_link])
+    (!writeback_waits | writeback_may_wait)
+    & (write_link = links | phase = 0 & buffer[write_link].state = ACCEPTED & !link_reset[write_link])
     & (class_link = links | phase = 1 & classifier_link = links & buffer[class_link].state = ARRIVED)
     & (drain_hold[insert_bank][insert_hold] != rows
        | insert_bank = 0 & insert_hold = 0
@@ -597,6 +694,9 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
     have: boolean;
     oldest: pick_t;
     ready: boolean;
+    raw: boolean;
+    marked: boolean;
+    named: seq_t;
   begin
     for b: bank_t do
       bank_busy[b] := b = stall;
@@ -627,10 +727,13 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
       endif;
     endif;
 
-    -- table port: write-back, classifier write, fill, classifier read
+    -- table port: classifier write, write-back, fill, classifier read
     for j: cache_t do
-      if !port_used & cache[j].state = VALID & cache[j].refs = 0 & cache[j].dirty then
-        table[cache[j].conn] := cache[j].expected;
+      if !port_used & !writeback_waits & (writeback_first | !table_write_pending)
+         & cache[j].state = VALID & cache[j].refs = 0 & cache[j].dirty then
+        table[cache[j].conn].expected := cache[j].expected;
+        table[cache[j].conn].advance := false;
+        undefine table[cache[j].conn].who;
         cache[j].dirty := false;
         wb_valid := true;
         wb_conn := cache[j].conn;
@@ -650,7 +753,12 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
     endfor;
     for j: cache_t do
       if !port_used & cache[j].state = MISSING then
-        cache[j].expected := table[cache[j].conn];
+        cache[j].expected := table[cache[j].conn].expected;
+        cache[j].advance := table[cache[j].conn].advance;
+        cache[j].marked := false;
+        if table[cache[j].conn].advance then
+          cache[j].who := table[cache[j].conn].who;
+        endif;
         cache[j].state := ARRIVING;
         port_used := true;
       endif;
@@ -672,18 +780,30 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         c := cell.conn;
         hit := cache_hit(c);
         have := true;
+        raw := false;
+        marked := false;
         if hit != cache_entries & cache[hit].state = VALID then
           e := cache[hit].expected;
-        elsif isundefined(classifier_data) then
+          raw := cache[hit].advance;
+          marked := cache[hit].marked;
+        elsif isundefined(classifier_data.expected) then
           have := false;
         elsif wb_valid & wb_conn = c then
           e := wb_value;
         else
-          e := classifier_data;
+          e := classifier_data.expected;
+          raw := classifier_data.advance;
         endif;
         if have then
-          d := distance(cell.seq, e);
           x := slot_of(c, cell.seq);
+          named := (marked ? (e + seqs - 1) % seqs : e);
+          -- a marked number counts as released where the classifier sees that its slot is free
+          if raw then
+            if window_empty(c) | x = slot_of(c, e) & slot[x].state = FREE then
+              e := (e + 1) % seqs;
+            endif;
+          endif;
+          d := distance(cell.seq, e);
           k := 0;
           if d < size then
             if slot[x].state = FREE then k := 1; endif;
@@ -703,16 +823,36 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
             buffer[classifier_link].state := ACCEPTED;
             buffer[classifier_link].slot := x;
             if k = 2 then
+              -- the restart writes the table, and a cached copy without references is dropped
               wake[c] := true;
-              if hit != cache_entries & cache[hit].state = VALID then
-                cache[hit].expected := cell.seq;
-                cache[hit].dirty := true;
-              else
-                assert hit = cache_entries "restart of a connection whose cache entry is filling";
-                assert !table_write_pending "second table write before the first";
-                table_write_pending := true;
-                table_write_conn := c;
-                table_write_value := cell.seq;
+              if hit != cache_entries then
+                assert cache[hit].state = VALID "restart of a connection whose cache entry is filling";
+                assert cache[hit].refs = 0 "restart of a connection with references";
+                cache[hit].state := INVALID;
+                undefine cache[hit].conn;
+                undefine cache[hit].expected;
+                clear_mark(hit);
+                cache[hit].dirty := false;
+              endif;
+              assert !table_write_pending "second table write before the first";
+              table_write_pending := true;
+              table_write_conn := c;
+              table_write_value.expected := cell.seq;
+              table_write_value.advance := true;
+              table_write_value.who := cell.index;
+            elsif (raw | marked) & x = slot_of(c, named) then
+              -- a cell in the slot of the marked number: table and cache take the number without the mark
+              assert !table_write_pending "second table write before the first";
+              table_write_pending := true;
+              table_write_conn := c;
+              table_write_value.expected := e;
+              table_write_value.advance := false;
+              undefine table_write_value.who;
+              if hit != cache_entries then
+                if cache[hit].state = VALID | cache[hit].state = ARRIVING then
+                  cache[hit].expected := e;
+                  clear_mark(hit);
+                endif;
               endif;
             endif;
           endif;
@@ -745,6 +885,7 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         assert cache[queue[i].cache].state = VALID & cache[queue[i].cache].conn = c
                "near queue entry without its connection in the cache";
         e := cache[queue[i].cache].expected;
+        raw := cache[queue[i].cache].advance;
         if slot[x].state = DONE then
           deref(i);
           free_slot(x);
@@ -764,17 +905,27 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
               endif;
             endif;
           endfor;
+          -- A marked number whose slot is free has been released, and the others that the skip passes are
+          -- missing. The checks compare them with the scoreboard, where the sequence number is the index.
+          for j: 0..size-1 do
+            if j < free_run then
+              if raw & j = 0 then
+                assert released[c][cache[queue[i].cache].who] | !accepted[c][cache[queue[i].cache].who]
+                       "marked number passed before its cell has left";
+              elsif ingress_restarts = 0 & (e + j) % seqs < sends then
+                assert !released[c][(e + j) % seqs] "released number counted missing";
+              endif;
+            endif;
+          endfor;
           if free_run = d then
-            cache[queue[i].cache].expected := (e + d + 1) % seqs;
-            cache[queue[i].cache].dirty := true;
+            cache_update(queue[i].cache, e, d + 1);
             bank_busy[bank_of(x)] := true;
             release(x, false);
             deref(i);
             wake[c] := true;
           else
             if free_run > 0 then
-              cache[queue[i].cache].expected := (e + free_run) % seqs;
-              cache[queue[i].cache].dirty := true;
+              cache_update(queue[i].cache, e, free_run);
               wake[c] := true;
             endif;
             queue[i].wait := true;
@@ -795,8 +946,7 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         x := slot_of(c, e);
         if slot[x].state = HELD then
           assert slot[x].cell.seq = e "expected slot holds another cell";
-          cache[hit].expected := (e + 1) % seqs;
-          cache[hit].dirty := true;
+          cache_update(hit, e, 1);
           bank_busy[bank_of(x)] := true;
           release(x, true);
           wake[c] := true;
@@ -808,8 +958,11 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         classifier_link := class_link;
         undefine classifier_data;
       endif;
-      if classifier_link != links & isundefined(classifier_data) & !port_used then
+      if classifier_link != links & isundefined(classifier_data.expected) & !port_used then
         classifier_data := table[buffer[classifier_link].cell.conn];
+        if !classifier_data.advance then
+          undefine classifier_data.who;
+        endif;
         port_used := true;
       endif;
     endif;
@@ -891,6 +1044,7 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
             undefine cache[hit].expected;
             cache[hit].refs := 0;
             cache[hit].dirty := false;
+            clear_mark(hit);
           endif;
         endif;
         if hit != cache_entries then
@@ -962,7 +1116,9 @@ begin
     source_seq[c] := 0;
     restarted[c] := false;
     undefine last_due[c];
-    table[c] := 0;
+    table[c].expected := (c = 0 ? first_expected : 0);
+    table[c].advance := false;
+    undefine table[c].who;
     for n: index_t do
       accepted[c][n] := false;
       released[c][n] := false;
@@ -1018,6 +1174,9 @@ begin
     undefine cache[i].expected;
     cache[i].refs := 0;
     cache[i].dirty := false;
+    cache[i].advance := false;
+    cache[i].marked := false;
+    undefine cache[i].who;
   endfor;
 endstartstate;
 
@@ -1035,6 +1194,20 @@ invariant "held cells lie in their window"
   forall x: slot_t do
     slot[x].state != HELD & slot[x].state != RESERVED
     | distance(slot[x].cell.seq, current_expected(conn_of(x))) < size
+  endforall;
+
+invariant "the table never marks a number whose slot holds another cell"
+  forall c: conn_t do
+    !marks_other(c) | mark_check_skips_dirty & dirty_copy(c)
+  endforall;
+
+invariant "clean cache entries stand for the number in the table"
+  forall j: cache_t do
+    cache[j].state = VALID & !cache[j].dirty & !table_write_pending
+    ->
+    (cache[j].marked
+     ? table[cache[j].conn].advance & cache[j].expected = (table[cache[j].conn].expected + 1) % seqs
+     : cache[j].advance = table[cache[j].conn].advance & cache[j].expected = table[cache[j].conn].expected)
   endforall;
 
 invariant "every accepted cell released once drained"

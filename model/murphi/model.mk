@@ -13,18 +13,29 @@ pipeline_wheel_reset := conns=1 cache_entries=1 time_max=5 ingress_restarts=1 li
 pipeline_wheel_loss := conns=1 cache_entries=1 sends=3 time_max=5
 pipeline_cache := conns=3 other_sends=1 copy_modes=2
 pipeline_drain := conns=2 other_sends=1 copy_modes=1 time_max=4
+pipeline_advance := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 writeback_may_wait=true
+pipeline_advance_rescue := other_sends=2 copy_modes=1 first_expected=8 time_max=2
+pipeline_advance_copies := conns=1 cache_entries=1 sends=3 first_expected=8 time_max=3 link_resets=1 \
+  writeback_may_wait=true
 
-# variants of the wheel pointer model that must fail, with the property that fails
+# variants that must fail, with the property that fails
 wheel_naive := naive_fine=true naive_coarse=true
 wheel_naive_fine := naive_fine=true
 wheel_store := busy_sees_store=false
+pipeline_advance_strict := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 writeback_may_wait=true \
+  mark_check_skips_dirty=false
+pipeline_advance_writeback_first := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 \
+  writeback_may_wait=true writeback_first=true
 fails_ers_wheel_naive := pointer passes a bin that still holds cells
 fails_ers_wheel_naive_fine := fine pointer passes a bin that still holds cells
 fails_ers_wheel_store := coarse pointer passes a bin that still holds cells
+fails_ers_pipeline_advance_strict := the table never marks a number whose slot holds another cell
+fails_ers_pipeline_advance_writeback_first := clean cache entries stand for the number in the table
 
 murphi_models := ers_messages ers_pipeline ers_pipeline_wheel_reset ers_pipeline_wheel_loss ers_pipeline_cache ers_pipeline_drain \
-  ers_wheel
-murphi_failing := ers_wheel_naive ers_wheel_naive_fine ers_wheel_store
+  ers_pipeline_advance ers_pipeline_advance_rescue ers_pipeline_advance_copies ers_wheel
+murphi_failing := ers_wheel_naive ers_wheel_naive_fine ers_wheel_store ers_pipeline_advance_strict \
+  ers_pipeline_advance_writeback_first
 
 .PHONY: model $(addprefix model-,$(murphi_models) $(murphi_failing))
 
