@@ -2296,10 +2296,17 @@ The core clock enters at the north edge above the clock channel. The trunk runs 
 and a tree along the spine feeds the top's leaves and the eight bank clock pins, each at the middle of its bank's
 pin edge. Each bank builds its own tree from its pin, and the top's tree matches its arrival at the bank pins to
 the bank's insertion, which the bank's timing view gives. The top's tree uses the SLVT buffers ``BUFx8``,
-``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of 25
-ps. The first two levels below the ``core_clk`` pin are routed on M6 and M7 at double width and spacing. A bank
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (root), with clusters of at most 32 sinks within 40 um and a skew aim of 45
+ps. The first four levels below the ``core_clk`` pin are routed on M6 and M7 at double width and spacing. A bank
 uses LVT buffers with clusters of 24 sinks within 25 um. The memories' clock pins are taken off the net before the
 tree is built and joined afterwards to the register leaf whose driver is nearest, at every level.
+
+The top's clock gates are placed at the middle of the registers that they clock before the tree is built. A
+bank's own tree spreads its sinks over about 47 ps, which the tree builder counts in its skew, so a tighter aim
+than 45 ps cannot be met and only makes the tree deeper. At 45 ps the builder reaches the bank pins early, and the
+clock tree stage then sizes the buffer that drives each bank pin, or adds buffers before it, until the bank's
+latest sink by its timing view comes 2 ps before the latest arrival at the top's registers, memories and
+receivers.
 
 Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and memory clock pin of all
 three levels at SS.

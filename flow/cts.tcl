@@ -89,6 +89,43 @@ foreach net $unbuffered_clocks {
   set_cts_config -skip_nets $net
 }
 
+# clock gates move to the middle of their registers, so that the tree below each gate is centred on its
+# sinks; the placer leaves a gate beside its enable logic, in the west region up to 200 um from the
+# registers that it clocks, and the tree below it then sets the latest arrival of the clock
+if {[info exists gate_move_distance]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_move_distance * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "cts: $moved clock gates moved to their registers"
+}
+
 # trees of LVT buffers, sinks clustered by count and span
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
@@ -194,6 +231,151 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
   }
   puts "cts: trunk level $level, [llength $level_nets] nets"
   set level_nets $next
+}
+
+# with a skew limit that the banks' own spread leaves room for, the tree builder no longer holds the bank
+# pins back, so each bank pin is delayed until the bank's latest sink, by its timing view, comes a margin
+# before the latest arrival at the top's registers, memories and receivers; arrivals are the slow corner's
+# late ones less the late derate, since the fast corner shares the session
+proc arrival {pin side} {
+  set worst {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "*$::trunk_clock ^*" [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$worst eq {} || ($side eq "max" ? $time > $worst : $time < $worst)} {
+          set worst $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $worst
+}
+proc middle_arrival {pin} {
+  return [expr {[arrival $pin max] / $::clock_late_derate}]
+}
+
+# a block's insertion from its slow timing view, at the slew that reaches its pin
+proc tree_path {view kind slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+  set at [string first "cell_rise(" $text $at]
+  set template [string range $text [expr {$at + 10}] [expr {[string first ")" $text $at] - 1}]]
+  set at [string first "values(\"" $text $at]
+  set values [split [string range $text [expr {$at + 8}] [expr {[string first "\"" $text [expr {$at + 8}]] - 1}]] ,]
+  set at [string first "index_1(\"" $text [string first "lu_table_template($template)" $text]]
+  set index [split [string range $text [expr {$at + 9}] [expr {[string first "\"" $text [expr {$at + 9}]] - 1}]] ,]
+  for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+proc block_insertion {master pin} {
+  set view $::env(FLOW_ROOT)/$master/abstract/${master}_SS.lib
+  return [tree_path $view max [get_property $pin slew_max]]
+}
+
+# delay of a buffer before the pin, measured in place and taken out again
+proc delay_at {pin iterm cell location name} {
+  set net [$iterm getNet]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+    -buffer_name $name -net_name ${name}_clock]
+  estimate_parasitics -placement
+  set time [middle_arrival $pin]
+  set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+  set inserted [[$buffer findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inserted
+  $iterm connect $net
+  estimate_parasitics -placement
+  return $time
+}
+
+if {[info exists aligned_blocks]} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set low inf
+  set high -inf
+  set aligned {}
+  set sinks [all_registers -clock $trunk_clock -clock_pins]
+  foreach master $hard_blocks {
+    lappend sinks {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "name == $trunk_clock"]
+  }
+  foreach pin [lsort -unique $sinks] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(ICG|SDFL)} $master] || [arrival $pin max] eq {}} {
+      continue
+    }
+    if {[regexp $aligned_blocks $master]} {
+      lappend aligned $pin
+      continue
+    }
+    set time [middle_arrival $pin]
+    if {$master in $hard_blocks} {
+      set time [expr {$time + [block_insertion $master $pin]}]
+    }
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  puts [format "cts: registers, memories and receivers from %.1f to %.1f ps" $low $high]
+
+  foreach pin $aligned {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    lassign [center $iterm] x y
+    set y [expr {$y > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2 ? $y - 3 * $dbu : $y + 3 * $dbu}]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set target [expr {$high - $align_margin - [block_insertion $master $pin]}]
+    set now [middle_arrival $pin]
+    set stem [string map {[ _ ] _ . _} [get_full_name $cell]]_delay
+
+    # a driver of the pin alone is sized first, in steps of a few ps, then buffers of 10 ps and more follow
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+    if {$loads == 1 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set best [list [$driver getMaster] $now]
+      foreach name [lsort -unique [concat $clock_buffers $delay_buffers]] {
+        $driver swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set time [middle_arrival $pin]
+        if {abs($time - $target) < abs([lindex $best 1] - $target)} {
+          set best [list [$driver getMaster] $time]
+        }
+      }
+      $driver swapMaster [lindex $best 0]
+      estimate_parasitics -placement
+      set now [middle_arrival $pin]
+    }
+    set step 0
+    while {$now < $target - $align_tolerance} {
+      set best {}
+      foreach delay_cell $delay_buffers {
+        set time [delay_at $pin $iterm $delay_cell $location $stem$step]
+        if {$best eq {} || abs($time - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $delay_cell $time]
+        }
+      }
+      if {abs([lindex $best 1] - $target) >= abs($now - $target)} {
+        break
+      }
+      insert_buffer -buffer_cell [lindex $best 0] -load_pins [list $pin] -location $location \
+        -buffer_name $stem$step -net_name $stem${step}_clock
+      estimate_parasitics -placement
+      set now [middle_arrival $pin]
+      incr step
+    }
+    puts [format "cts: %s at %.1f ps for %.1f, driver %s, %d delay buffers" [get_full_name $pin] $now $target \
+      [[$driver getMaster] getName] $step]
+  }
+  detailed_placement
 }
 
 # port budgets count from the mean arrival once the tree stands
