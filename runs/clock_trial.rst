@@ -132,3 +132,107 @@ Insertion is 35.3 ps over the 380-ps limit and skew 4.1 ps over the 60-ps limit.
 sink about 30 ps later, the top's and the receivers' most, while the spread between the banks' earliest sinks and
 the top's latest shrinks by 15 ps. The trial stays open, and the floorplan change that brings it within both
 limits is still to be made before the RTL freeze.
+
+Trial with the clock gates at their registers and the bank pins delayed
+-----------------------------------------------------------------------
+
+The same measurement after the change of the top's clock tree stage at ``b3e57f3`` (RTL of ``2036ca8``, outline
+unchanged at 505.44 x 315.36 um), ``make cts-ers_slice THREADS=8`` and then ``make clock-trial THREADS=8``:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46669      398.9    338.6    60.3
+   g_bank[*].u_bank         23936      398.9    338.6    60.3
+   top                      22193      392.5    365.1    27.4
+   u_link0                    135      381.4    374.9     6.5
+   u_link1                    135      376.2    369.7     6.5
+   u_link2                    135      377.0    370.5     6.5
+   u_link3                    135      374.4    367.8     6.5
+
+The tree on the stage's database was read before anything was changed. Its root buffer stands 86 um below the
+``core_clk`` pin, and its first branch point lies 90 um west of the channel, towards the west region, which holds
+17,614 of the top's 22,205 sinks. The top's registers sit 11 to 13 buffers deep, the bank pins 5 deep. The tree
+builder brings every sink to the arrival of its slowest branch, and that branch is behind a clock gate that the
+placer left beside its enable logic rather than among its registers: ``u_classifier.u_gate_late`` at x = 55 um with
+registers out to x = 217 um, ``u_classifier.u_gate_c`` and ``u_gate_o`` with 279 and 146 registers over most of
+the west half, and the 32 ``u_cache.g_entry[*].u_gate_static`` gates with 47 registers each over 260 um of height.
+Three to six levels of tree follow each such gate. The near sinks were padded up to them, so that a register
+about 110 um from the root buffer (``u_sched.u_slot_copy``) was the trial's latest sink at 415.3 ps.
+
+The skew limit of 25 ps that the stage gave the builder cannot be met, since the builder counts the banks' own
+spread in its skew (their timing views give 114 to 125 ps to the earliest sink and 168 to 175 ps to the latest).
+It then balances as far as it can, and that costs insertion: with the limit at 45 ps the builder's own range of
+latency fell from 233-421 ps to 179-392 ps on the same placement. The builder aims each bank pin at the bank's
+latest sink, and with the top's tail above it the trial's skew ran from the banks' earliest sinks (351.2 ps) to
+the top's latest (415.3 ps).
+
+The clock tree stage now does four things differently (``flow/cts.tcl``, settings in ``flow/ers_slice.cfg``):
+
+- before the tree, every clock gate farther than 20 um from the middle of its registers is moved there (142 of
+  the 147 gates), so that the tree behind each gate is centred on its sinks;
+- the skew aim is 45 ps;
+- after the tree, the buffer that drives a bank pin alone is resized, and buffers are added before the pin where
+  that is not enough, until the bank's latest sink by its timing view comes 2 ps before the latest arrival at the
+  top's registers, memories and receivers (receivers by their views too);
+- the trunk's double-width rule on M6 and M7 covers four levels below the pin rather than two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (main's stage on this placement)
+     - after
+   * - insertion over all levels (ps)
+     - 415.3
+     - 398.9
+   * - skew over all levels (ps)
+     - 64.1
+     - 60.3
+   * - top's own sinks (ps)
+     - 394.5 to 415.3
+     - 365.1 to 392.5
+   * - banks' sinks (ps)
+     - 351.2 to 407.0
+     - 338.6 to 398.9
+   * - clock buffers of core_clk built by the tree
+     - 2,063
+     - 1,688
+   * - setup at SS after the stage's repair, WNS and TNS (ps)
+     - -279.7 and -889,257
+     - -277.9 and -931,990
+   * - hold after the stage's repair, worst (ps)
+     - +0.76
+     - +0.58
+   * - SLVT share of the top's cells at the stage
+     - 36.2%
+     - 35.3%
+
+The "before" column is main's clock tree stage and settings run on the same placement as the "after" column
+(``make`` placed the top identically), and its trial repeats the listed 415.3 ps and 64.1 ps exactly.
+
+Insertion is 18.9 ps over the 380-ps limit and 5.3 ps over the 393.6 ps listed before, and skew 0.3 ps over the
+60-ps limit, so the trial stays open. The latest sinks are now the banks: bank 7 reaches 398.9 ps and the other
+banks 385.9 to 393.5 ps, against the top's latest at 392.5 ps. The bank pins were aimed within 1.6 ps of each other
+by the tree stage's own timing, but that timing reaches the bank pins 18 to 24 ps sooner than the written estimate
+that the trial and the later stages read, and the top's registers about 19 ps sooner: the builder prices its upper
+levels by the layers that it plans for them, which the saved database does not keep. The 2-ps margin was taken
+from that measured difference. Bank 7's pin is also driven by the ``BUFx2`` that the sizing chose, and its slower
+edge lengthens the bank's own tree more than the timing view foretells. Without bank 7 the trial would read about
+393.5 ps and 55 ps. Earlier runs of the same change on this placement gave 402.7 ps and 63.4 ps when the bank pins
+were delayed by whole buffers alone (which overshot by up to 9 ps), and about 392 ps and 68 to 70 ps, by the
+top-level estimate only, with a margin of 8 ps and no resizing.
+
+Below the banks, the insertion is set by the top's own latest sinks at about 392 ps: the cache entries' and the
+classifier's gated registers, which are spread over the west region wherever the gate stands, and the depth of
+the builder's tree (the top's earliest register is at 365 ps). A tree built in one corner came out about 12 ps
+earlier than the stage's tree, which is built at SS and FF together.
+
+Not done: the trial at FF; the top through global and detailed routing with the new tree, so the router's
+result and the hold repair on the routes were not seen; a check of the clock gates' enable paths beyond the
+stage's own setup figures; the flat SLVT share over all levels (the top's own share was above 28% before and
+after). The layers that the clock tree stage gives the trunk (``set_net_routing``) are not kept in the saved
+database, so the global router of the next stage sees only the trunk's double-width rule. Moving the clock pin
+90 um or 146 um west, tried on the stage's placement before the change, did not lower the insertion (386 to
+389 ps against 387 ps, in the tree stage's own timing), and the tree builder's own copies of clock gates made it
+later (427 ps against 397 ps).
