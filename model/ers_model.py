@@ -186,10 +186,12 @@ def table_write_result(stored, new, window_empty):
 
     A write that keeps base, size and offset takes only its enable bit, whatever the connection's state, and the
     stored expected number stays. A write that changes any of them replaces a disabled entry whose window is empty
-    and is refused otherwise."""
+    and is refused otherwise, and stores the advance bit as 0."""
     if (new.base, new.log_size, new.offset) != (stored.base, stored.log_size, stored.offset):
         if stored.enable == 0 and window_empty:
-            return new.copy()
+            result = new.copy()
+            result.advance = 0
+            return result
         return None
     result = stored.copy()
     result.enable = new.enable
@@ -525,9 +527,9 @@ class Slice:
 
     # arrivals
 
-    def add_cell(self, cell):
+    def add_cell(self, cell, rng=None):
         jitter = self.timing.classify_jitter_ns
-        latency = self.classify_ns + self.timing.pick((0.0, jitter), self.rng)
+        latency = self.classify_ns + self.timing.pick((0.0, jitter), rng or self.rng)
         self.schedule(cell.t_end + latency, 2, "classify", cell)
 
     def add_reset(self, domains, t_assert, t_release):
@@ -563,7 +565,15 @@ class Slice:
         if coarse_ahead >= COARSE_BINS or ahead > EARLY_LIMIT_NS:
             self.drop(cell, "drop_early")
             return
-        distance = seq_distance(cell.seq, self.classifier_expected(cell.conn))
+        expected = self.classifier_expected(cell.conn)
+        stored = self.table_stored.get(cell.conn)
+        # A copy of the restart's cell that is not yet due shows that the cell never left, since a released cell
+        # was due. Its slot was freed by a reset, and the copy takes it with the table's number.
+        again = bool(self.table_advance.get(cell.conn)) and cell.seq == stored and ahead > 0
+        again = again and expected == (stored + 1) % SEQ_MOD and self.slot_state(entry.slot(stored)) == FREE
+        if again:
+            expected = stored
+        distance = seq_distance(cell.seq, expected)
         query_t = t
         if cell.tag in self.meets_release and not held:
             if not self.window_empty(entry):
@@ -591,9 +601,11 @@ class Slice:
             self.set_expected(cell.conn, cell.seq)
             self.restart_write(cell.conn, cell.seq)
         slot = entry.slot(cell.seq)
+        if again:
+            self.set_expected(cell.conn, cell.seq)
         # a cell taken into the slot of the table's (s, 1) must not leave that entry standing for s
         stored = self.table_stored.get(cell.conn)
-        if not restart and self.table_advance.get(cell.conn) and slot == entry.slot(stored):
+        if not restart and not again and self.table_advance.get(cell.conn) and slot == entry.slot(stored):
             if self.table_clean(cell.conn):
                 self.store(cell.conn, entry.expected)
         self.slots[slot] = (RESERVED, cell)

@@ -519,21 +519,43 @@ def test_ring_writes_and_the_advance_bit():
         assert table_fields(slice_model) == fields
         assert slice_model.table[5].expected == 21
 
-    # a write of every field stores bit 44 as written
+    # a write of every field stores bit 44 as 0, whatever it writes
     slice_model.add_table_write(1300.0, 5, Entry(0, 64, 3, 7, 100, advance=1))
     slice_model.run(1400.0)
-    assert table_fields(slice_model) == (7, 1)
-    assert slice_model.table[5].expected == 8
+    assert table_fields(slice_model) == (7, 0)
+    assert slice_model.table[5].expected == 7
 
 
-def test_a_copy_that_survives_an_abandoned_restart_cell_restarts_the_connection_again():
-    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
-    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
-    slice_model.add_reset({"rx0"}, 13.5, 20.0)
-    slice_model.add_cell(cell(1, 5, 20, 1000, 30.0, link=1))
-    slice_model.run(2000.0)
-    assert [release.cell.seq for release in slice_model.releases] == [20]
-    result = counts(slice_model)
-    assert result["restart"] == 2
-    assert result["missing"] == 20
-    assert table_fields(slice_model) == (20, 1)
+def test_a_copy_of_an_abandoned_restart_cell_takes_its_slot_while_it_is_not_due():
+    for successor in (False, True):
+        slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+        slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+        slice_model.add_reset({"rx0"}, 13.5, 20.0)
+        if successor:
+            slice_model.add_cell(cell(2, 5, 21, 1100, 100.0, link=2))
+        slice_model.add_cell(cell(3, 5, 20, 1000, 200.0, link=1))
+        slice_model.run(2000.0)
+        assert slice_model.fates[("cell", 1)] == "abandoned"
+        assert slice_model.fates[("cell", 3)] == "released"
+        assert [release.cell.seq for release in slice_model.releases] == ([20, 21] if successor else [20])
+        totals = counts(slice_model)
+        assert (totals["restart"], totals["missing"], totals["drop_late"]) == (1, 20, 0)
+
+
+def test_a_due_copy_of_a_discarded_restart_cell_is_late():
+    for mode in ("low", "high", "mixed"):
+        slice_model = Slice(Timebase(1000), Timing(mode=mode))
+        slice_model.configure(5, Entry(1, 0, 3, 0, 400))
+        slice_model.configure(6, Entry(1, 8, 3, 0, 400))
+        slice_model.add_cell(cell(1, 5, 20, 1000, 10.0))
+        slice_model.add_cell(cell(2, 6, 30, 1000, 12.0, link=1))
+        slice_model.add_reset({"core"}, 100.0, 120.0)
+        # conn 5's copy is not yet due, conn 6's is
+        slice_model.add_cell(cell(3, 5, 20, 1000, 300.0, link=2))
+        slice_model.add_cell(cell(4, 6, 30, 500, 302.0, link=3))
+        slice_model.run(2000.0)
+        assert [release.cell.seq for release in slice_model.releases] == [20]
+        assert slice_model.fates[("cell", 4)] == "drop_late"
+        totals = counts(slice_model)
+        # both restarts come before the reset, and neither copy restarts its connection again
+        assert (totals["restart"], totals["drop_late"]) == (2, 1)
