@@ -141,6 +141,12 @@ class Run:
         self.checkpoints = []
         self.extra_checks = []
         self.group_checks = {}
+        # checks of a checkpoint's own, each bounded by the variants' totals rather than by each cause's range
+        self.total_checks = {}
+        # Cells from this index on draw their classification jitter from a generator of their own. The variants
+        # draw every cell's jitter before their first event, so cells added at the end of a run would otherwise
+        # move the draws of the run's earlier resets and change the outcomes of its earlier sections.
+        self.own_jitter_from = None
         self.figures = 0
         self.copy_count = 0
         self.tag_count = 1 + (seed << 20)
@@ -569,7 +575,8 @@ def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_la
         slice_model.configure(conn, entry)
     for cell in run.cells:
         slice_model.seq_owner.setdefault((cell.conn, cell.seq), cell.key())
-    for cell in run.cells:
+    own_rng = random.Random(seed * 7919 + 101 + len(run.name))
+    for index, cell in enumerate(run.cells):
         slice_model.attribution.now = run.link_ns(cell.link, cell.start_cycle)
         if cell.flags & CELL_UNMODELLED:
             continue
@@ -594,7 +601,8 @@ def simulate(run, mode, seed, rank=0, walk_early=1.0, enable_share=None, walk_la
                 slice_model.attribution.now = cell.t_end
                 slice_model.charge(cell.key(), f"frame_error{cell.link}", errors)
             continue
-        slice_model.add_cell(cell)
+        own = run.own_jitter_from is not None and index >= run.own_jitter_from
+        slice_model.add_cell(cell, own_rng if own else None)
     for domains, t_assert, t_release in run.resets:
         if t_assert <= 0.0:
             continue
@@ -764,6 +772,9 @@ def evaluate(run):
                 least, most = variant_totals(run, models, t_ns, terms)
                 low = max(low, int(math.floor(least - below - share * least)))
                 high = min(high, int(math.ceil(most + above + share * most)))
+            checks.append((group, label, terms, low, high))
+        for label, terms in run.total_checks.get(group, []):
+            low, high = variant_totals(run, models, t_ns, terms)
             checks.append((group, label, terms, low, high))
     return models, releases, checks
 
@@ -1974,7 +1985,8 @@ def run_reset_link():
     # link resets of the minimum length and of 12 ns, each with a cell in the first cycle after it
     links = [f"rx{link}" for link in range(model.LINKS)]
     run.notes.append("a cell in the first cycle after link resets of 4 and 12 ns, and one in the cycle before")
-    return first_beat_resets(run, conns, [links] * 4, [RESET_MIN_PS["rx"]] * 2 + [12000] * 2)
+    first_beat_resets(run, conns, [links] * 4, [RESET_MIN_PS["rx"]] * 2 + [12000] * 2)
+    return restart_copies_after_link_reset(run, conns)
 
 
 def run_reset_core():
@@ -1997,7 +2009,100 @@ def run_reset_core():
 
     # the core reset discards held cells, so each cell is due before the next reset
     run.notes.append("a cell in the first cycle after core resets of 20 ns, and one in the cycle before")
-    return first_beat_resets(run, conns, [["core"]] * 2, [RESET_MIN_PS["core"]] * 2, spacing=100.0, lead=60)
+    first_beat_resets(run, conns, [["core"]] * 2, [RESET_MIN_PS["core"]] * 2, spacing=100.0, lead=60)
+    return restart_copies_after_core_reset(run, conns)
+
+
+# A restart's cell discarded by a reset leaves the table's entry marked, and a copy of that cell that is not yet
+# due takes the slot again. The link resets fall from 1 to 24 ns after the restart's last beat, in steps of 1 ns
+# (2 ns for the copies past their due time), so that some of them reach the cell between its acceptance and its
+# write, whichever latency the classifier has.
+RESET_COPY_LEADS_NS = [1.0 + step for step in range(24)]
+RESET_LATE_COPY_LEADS_NS = [1.0 + 2 * step for step in range(12)]
+RESET_COPY_SPACING_NS = 60.0
+
+
+def restart_behind(run, conn):
+    """A number 50 behind the last one used, which restarts an empty window without a missing count. It stays
+    behind the expected number whichever earlier restarts of the connection a reset has discarded."""
+    seq = (run.next_seq[conn] - 50) % model.SEQ_MOD
+    run.next_seq[conn] = (seq + 1) % model.SEQ_MOD
+    return seq
+
+
+def appended(run):
+    """Marks the start of sections added after a run's others, whose cells take their own jitter."""
+    if run.own_jitter_from is None:
+        run.own_jitter_from = len(run.cells)
+
+
+def reset_copy_trials(run, conns, t_start, leads, due_after, copy_after):
+    """One restart a trial, each on its own connection and on links 0 to 3 in turn, its link reset at one of the
+    leads after its last beat, and a copy of it copy_after ns after that beat on the link two further on."""
+    for index, lead in enumerate(leads):
+        link = index % model.LINKS
+        conn = conns[index % len(conns)]
+        t_end = t_start + RESET_COPY_SPACING_NS * index
+        offset = run.entries[conn].offset
+        seq = restart_behind(run, conn)
+        cell = send_ending(run, link, t_end, conn, run.T(t_end) + due_after - offset, seq=seq, untracked=True)
+        run.reset([f"rx{link}"], cell.t_end + lead)
+        send_ending(run, (link + 2) % model.LINKS, cell.t_end + copy_after, conn, cell.timestamp, seq=seq,
+                    tag=cell.tag, untracked=True)
+    return t_start + RESET_COPY_SPACING_NS * len(leads)
+
+
+def restart_copies_after_link_reset(run, conns):
+    """Restarts whose link is reset as they are classified or written, each followed by a copy on another link.
+
+    A copy not yet due is accepted once a reset has discarded the restart's cell, and is a duplicate once the
+    cell was written, so the number is released in every case and counts one restart. A copy that arrives after
+    its due time is dropped as late in every case. Each half is checked on its own."""
+    appended(run)
+    restart = {COUNTERS["restart"]: 1}
+    t = run.ring_clock_ns + 100.0
+    reset_copy_trials(run, conns, t, RESET_COPY_LEADS_NS, 150, 40.0)
+    group = run.checkpoint(quiet_after(run, 100.0))
+    run.total_checks[group] = [("restart, one for each number", restart)]
+
+    t = run.ring_clock_ns + 100.0
+    reset_copy_trials(run, conns, t, RESET_LATE_COPY_LEADS_NS, 30, 60.0)
+    run.notes.append(f"{len(RESET_COPY_LEADS_NS)} restarts whose link is reset 1 to 24 ns after their last beat, "
+                     f"each with a copy not yet due on another link, then {len(RESET_LATE_COPY_LEADS_NS)} with a copy "
+                     "30 ns past its due time")
+    return finish(run)
+
+
+def restart_copies_after_core_reset(run, conns):
+    """Three restarts held in their slots when a core reset discards them. A copy of the first, not yet due, is
+    accepted and released. The second's copy comes after its due time and is dropped as late. The third's
+    successor is accepted before its copy, not yet due, which is accepted into the restart's slot and released
+    first. Nothing after the reset counts as a restart or as missing."""
+    appended(run)
+    first, second, third = conns[4], conns[5], conns[6]
+    t = run.ring_clock_ns + 100.0
+    cells = {}
+    for link, (conn, due_after) in enumerate(((first, 300), (second, 90), (third, 300))):
+        t_end = t + 3.0 * link
+        seq = restart_behind(run, conn)
+        cells[conn] = send_ending(run, link, t_end, conn, run.T(t) + due_after - run.entries[conn].offset, seq=seq,
+                                  untracked=True)
+    t_reset = t + 45.0
+    run.reset(["core"], t_reset)
+    t_after = t_reset + RESET_MIN_PS["core"] / 1000.0 + 30.0
+
+    copy = cells[first]
+    send_ending(run, 3, t_after, first, copy.timestamp, seq=copy.seq, tag=copy.tag, untracked=True)
+    successor = send_ending(run, 0, t_after, third, cells[third].timestamp + 1, seq=(cells[third].seq + 1) % model.SEQ_MOD,
+                            untracked=True)
+    run.next_seq[third] = (successor.seq + 1) % model.SEQ_MOD
+    copy = cells[third]
+    send_ending(run, 1, t_after + 30.0, third, copy.timestamp, seq=copy.seq, tag=copy.tag, untracked=True)
+    copy = cells[second]
+    send_ending(run, 2, t_after + 15.0, second, copy.timestamp, seq=copy.seq, tag=copy.tag, untracked=True)
+    run.notes.append("three restarts discarded by a core reset while held: a copy not yet due released, one past "
+                     "its due time dropped as late, and one released ahead of its successor that came first")
+    return finish(run)
 
 
 def run_reset_all():
