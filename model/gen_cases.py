@@ -1790,7 +1790,8 @@ def run_reconfig():
 
     run.wait_until(max(run.ring_clock_ns, copy.t_end + 100.0))
     enable_meets_fill(run)
-    return finish(run)
+    finish(run)
+    return advance_bit_writes(run)
 
 
 # leads of the enable writes over their cells' due times at the core, the connections that take them, and the
@@ -1856,6 +1857,106 @@ def enable_meets_fill(run):
         send_ending(run, index % model.LINKS, t_end, conn, run.T(t_end) + 300 - run.entries[conn].offset)
     run.notes.append(f"{len(trials)} writes of the enable bit {FILL_LEADS_NS[0]} to {FILL_LEADS_NS[-1]} ns before "
                      "the due time of their connection's one cell, then a cell of each connection")
+
+
+def marked(entry, expected, enable=None, advance=1):
+    """The entry as a ring read shows it with the given expected number and advance bit."""
+    shown = entry.copy()
+    shown.expected = expected % model.SEQ_MOD
+    shown.advance = advance
+    if enable is not None:
+        shown.enable = enable
+    return shown
+
+
+def advance_bit_writes(run):
+    """Ring reads and writes of entries that a restart has marked with the advance bit, in each of its states.
+
+    Connections of fill_entries() whose last cell has left, enabled ones restarted from 50 below their last
+    number. Their counters restart from 0 with a core reset, and nothing after it is counted missing.
+
+    * left, uncached: the restart's cell has left and the core reset has emptied the cache, so the entry reads
+      (s, 1). A read and write disable it and a write of the enable with bit 44 clear, as software may write it,
+      enables it again. Both keep the entry marked. Its next two cells arrive in reverse order.
+    * pending, uncached: the restart's cell is held while a disable and an enable, each by read and write, keep
+      the entry at (s, 1). Its next cell follows the release.
+    * replaced: meanwhile a disabled connection whose window is empty is written with a new offset and expected
+      number and bit 44 set, which is stored as 0. The new number's successor arrives first, then that number
+      5 ns past its due time, which is accepted and released late. With the bit stored as 1 it would be dropped
+      as late.
+    * cached: the restart's cell has left and its successor waits in the near queue under a held timebase, so
+      the cache holds (s + 1, 0) with a reference. The entry reads so, and a disable by read and write stores it
+      so."""
+    appended(run)
+    left, pending, cached = FILL_CONN + 1, FILL_CONN + 3, FILL_CONN + 5
+    replaced = FILL_CONN
+    entries = {conn: run.entries[conn].copy() for conn in (left, pending, cached, replaced)}
+
+    def restart(link, t_end, conn, due_after):
+        seq = restart_behind(run, conn)
+        return send_ending(run, link, t_end, conn, run.T(t_end) + due_after - entries[conn].offset, seq=seq,
+                           untracked=True)
+
+    def follow(link, t_end, conn, seq, due):
+        return send_ending(run, link, t_end, conn, due - run.entries[conn].offset, seq=seq % model.SEQ_MOD,
+                           untracked=True)
+
+    # left, uncached
+    t = run.ring_clock_ns + 100.0
+    first = restart(0, t, left, 120)
+    t_reset = quiet_after(run, 50.0)
+    run.reset(["core"], t_reset)
+    run.wait_until(t_reset + 100.0)
+    s_left = first.seq
+    run.table_check(left, marked(entries[left], s_left))
+    run.table_set(left, Entry(0), mask=ENTRY_ENABLE, label="disable a marked entry whose cell has left")
+    written = marked(entries[left], s_left, enable=1, advance=0)
+    run.table_write_only(left, written, label="enable with bit 44 clear")
+    run.table_check(left, marked(entries[left], s_left, enable=1))
+    t = run.ring_clock_ns + 50.0
+    due = run.T(t) + 200
+    follow(1, t, left, s_left + 2, due)
+    follow(2, t + 20.0, left, s_left + 1, due - 1)
+
+    # pending, uncached, and replaced
+    t = run.ring_clock_ns + 50.0
+    due_after = 2 * TABLE_READ_NS + 4 * TABLE_SET_NS + 200.0
+    held = restart(3, t, pending, int(due_after))
+    s_pending = held.seq
+    run.wait_until(t + 60.0)
+    run.table_set(pending, Entry(0), mask=ENTRY_ENABLE, label="disable a marked entry whose cell is held")
+    run.table_set(pending, Entry(1), mask=ENTRY_ENABLE, label="enable a marked entry whose cell is held")
+    run.table_check(pending, marked(entries[pending], s_pending, enable=1))
+    fresh = Entry(0, entries[replaced].base, entries[replaced].log_size, 5000, 600, advance=1)
+    run.table_set(replaced, fresh, label="replace with bit 44 set")
+    run.table_check(replaced, marked(fresh, 5000, advance=0))
+    run.table_set(replaced, Entry(1), mask=ENTRY_ENABLE, label="enable the replaced entry")
+    due_held = held.timestamp + entries[pending].offset
+    if run.ring_clock_ns > run.time_of(due_held) - 50.0:
+        raise ValueError(f"{run.name}: the writes of the held cell's entry end at {run.ring_clock_ns:.0f} ns")
+    run.next_seq[replaced] = 5002
+    t = run.ring_clock_ns + 20.0
+    follow(0, t, replaced, 5001, run.T(t) + 200)
+    follow(1, t + 20.0, replaced, 5000, run.T(t + 20.0) - 5)
+    follow(2, run.time_of(due_held) + 30.0, pending, s_pending + 1, due_held + 150)
+
+    # cached
+    t = max(run.ring_clock_ns, quiet_after(run, 30.0)) + 20.0
+    released = restart(1, t, cached, 150)
+    s_cached = released.seq
+    due = released.timestamp + entries[cached].offset
+    follow(2, t + 30.0, cached, s_cached + 1, due + 16)
+    run.hold_timebase(run.time_of(due + 6), due + 6)
+    run.wait_until(run.time_of(due + 6) + 20.0)
+    run.table_check(cached, marked(entries[cached], s_cached + 1, advance=0))
+    run.table_set(cached, Entry(0), mask=ENTRY_ENABLE, label="disable a cached entry one above its marked number")
+    run.table_check(cached, marked(entries[cached], s_cached + 1, enable=0, advance=0))
+    run.run_timebase(run.ring_clock_ns + 20.0, due + 6)
+    run.wait_until(run.ring_clock_ns + 60.0)
+
+    run.notes.append("ring reads and enable writes of entries marked by a restart, with its cell left and uncached, "
+                     "held and uncached, and left and cached, and a replacing write with bit 44 set")
+    return finish(run, max(run.ring_clock_ns + 200.0, quiet_after(run)))
 
 
 def link_starts(run, link, t_from, t_to):
