@@ -1452,7 +1452,7 @@ def run_macro():
     pair = [900, 904]
     entries = windows(conns, 16, offset=700) + windows(pair, 128, base=768, offset=700)
     restart_conns, one_macro, wide, more = restart_entries()
-    start = run.startup(entries + more)
+    start = run.startup(entries + more + fix_entries())
     pin_links(run, 50)
 
     # every connection on table macro 0, due times 2.5 ns apart at line rate
@@ -1474,7 +1474,8 @@ def run_macro():
         send_ending(run, link, run.time_of(due) - 520.0 - 2.0 * link, conn, due - 700, slip=40)
     run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
     restarts(run, restart_conns, one_macro, wide)
-    return finish(run)
+    finish(run)
+    return restarts_and_fixes(run, one_macro)
 
 
 def high_window(run, high=30):
@@ -2462,6 +2463,55 @@ def restarts(run, conns, one_macro, wide):
                      "link, behind the expected number and beyond the window in turn, over the four table macros, "
                      f"then {RESTART_CONNS} on one macro, then {len(wide)} on one macro with "
                      f"{RESTART_WIDE_CELLS} cells a link each time")
+
+
+# Restarts and the cells that clear their advance bit, in turn on each connection at line rate on one table
+# macro: 72 connections of 1-slot windows on macro 2 (numbers 2 mod 4), then the 72 of 4-slot windows on macro 1.
+# A restart's cell is released before its connection's next cell arrives 180 ns later, which takes the restart's
+# slot and so makes the classifier write the entry again. Each pair thus costs the macro two reads, two writes,
+# two fills and a write-back, 1.87 accesses a slot.
+FIX_CONNS = [2 + 4 * index for index in range(RESTART_CONNS)]
+FIX_BASE = 576
+
+
+def fix_entries():
+    rng = random.Random(len(FIX_CONNS) + 1)
+    return windows(FIX_CONNS, 1, base=FIX_BASE, offset=800, expected=[rng.randrange(model.SEQ_MOD) for _ in FIX_CONNS])
+
+
+def fix_section(run, conns, t_start, lags, cells=RESTART_CELLS, first_conn=RESTART_FIRST):
+    """Each connection's cells, in the order of their arrival, are a restart beyond the window, then the cell
+    one window above it, and so on."""
+    slots = []
+    for link in range(model.LINKS):
+        first = run.link_cycle_at(link, t_start + lags[link])
+        for number in range(cells):
+            cycle = first + model.CELL_BEATS * number
+            t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
+            slots.append((t_end, link, cycle, conns[(first_conn[link] + number) % len(conns)]))
+    restarted = {}
+    for t_end, link, cycle, conn in sorted(slots):
+        size = run.entries[conn].size
+        if conn in restarted:
+            seq = (restarted.pop(conn) + size) % model.SEQ_MOD
+        else:
+            seq = (run.next_seq[conn] + run.rng.randrange(size, 1 << 15)) % model.SEQ_MOD
+            restarted[conn] = seq
+        due = run.T(t_end) + run.rng.randint(120, 140)
+        run.next_seq[conn] = (seq + 1) % model.SEQ_MOD
+        run.send(link, cycle, conn, seq, due - run.entries[conn].offset)
+
+
+def restarts_and_fixes(run, one_macro):
+    appended(run)
+    # after the snapshot of the checkpoint before, whose counts would otherwise take in the section's first cells
+    t = run.checkpoints[-1][0] + SNAPSHOT_WINDOW_NS + 50.0
+    fix_section(run, FIX_CONNS, t, (0.0, 8.0, 3.0, 11.0))
+    run.checkpoint(quiet_after(run, 100.0))
+    fix_section(run, one_macro, quiet_after(run, 300.0), (0.0, 6.7, 3.0, 9.7))
+    run.notes.append(f"restarts and the cells that clear their advance bit in turn at line rate, on {len(FIX_CONNS)} "
+                     f"connections of 1-slot windows on one macro, then on {len(one_macro)} of 4-slot windows")
+    return finish(run)
 
 
 # A backlog of 96 cells of connections that are not in the connection cache, all due in one nanosecond, plays
