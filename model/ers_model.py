@@ -186,7 +186,7 @@ def table_write_result(stored, new, window_empty):
 
     A write that keeps base, size and offset takes only its enable bit, whatever the connection's state, and the
     stored expected number stays. A write that changes any of them replaces a disabled entry whose window is empty
-    and is refused otherwise, and stores the advance bit as 0."""
+    and is refused otherwise. A replacing write stores the advance bit as 0."""
     if (new.base, new.log_size, new.offset) != (stored.base, stored.log_size, stored.offset):
         if stored.enable == 0 and window_empty:
             result = new.copy()
@@ -352,6 +352,9 @@ class Slice:
         # the table's own expected number and advance bit, where self.table holds the number in use
         self.table_stored = {}
         self.table_advance = {}
+        # connections whose cache entry holds the number after the table's marked one, clean, since the release
+        # step moved it
+        self.normalized = set()
         self.enable = enable
         self.slots = {}
         self.queue = []
@@ -374,7 +377,6 @@ class Slice:
         # them, set by the case writer
         self.parked = {}
         self.writeback_from = {}
-        self.evict_rng = random.Random(timing.seed + 505)
         self.expected_at = {}
         # lateness that a walk of more than 36 cells of one bank may add to a cell, by tag, set by the case writer
         self.walk_late = {}
@@ -420,6 +422,7 @@ class Slice:
         stands for the next number."""
         self.table_stored[conn] = expected % SEQ_MOD
         self.table_advance[conn] = advance
+        self.normalized.discard(conn)
         if advance:
             entry = self.table[conn]
             entry.advance = 0
@@ -435,32 +438,40 @@ class Slice:
         distance = seq_distance(self.table[conn].expected, stored)
         return distance == 0 or distance == self.table_advance.get(conn, 0)
 
-    def table_word(self, conn, t=None):
-        """The entry as a ring read finds it in the table, with its own expected number and advance bit, once a
-        write-back that is due by t (or by now when t is None) has been made."""
-        entry = self.table[conn].copy()
-        entry.expected = self.table_stored.get(conn, entry.expected)
-        entry.advance = self.table_advance.get(conn, 0)
-        start = self.writeback_from.get(conn)
-        if start is not None and self.refcount.get(conn, 0) == 0 and not self.table_clean(conn):
-            if t is None or t - start > self.timing.writeback_cycles * self.timing.core_ns + 1e-9:
-                entry.expected = self.table[conn].expected
-                entry.advance = 0
-        return entry.encode()
+    def view(self, conn):
+        """The expected number and advance bit as the classifier sees them: the cache's while the connection is
+        cached, and the table's otherwise.
 
-    def classifier_expected(self, conn):
-        """The expected number that the classifier takes.
-
-        Once the connection has left the cache, the table's (s, 1) gives s while slot(s) is done, since a done slot
-        counts as not free, although the rescue has released s. A variant takes the connection as evicted."""
+        The cache holds the table's (s, 1) from its fill until the release step moves the number, and then
+        (s + 1, 0), clean. Whether a clean entry with no reference is still cached is not known, so the high
+        variant keeps it and the others take it as evicted."""
         entry = self.table[conn]
         stored = self.table_stored.get(conn, entry.expected)
-        if not self.table_advance.get(conn) or self.refcount.get(conn, 0):
+        if self.table_advance.get(conn) and conn not in self.normalized:
+            if seq_distance(entry.expected, stored) <= 1:
+                return stored, 1
+        return entry.expected, 0
+
+    def table_word(self, conn):
+        """The entry as a ring read gives it, with the classifier's view of the expected number and advance bit."""
+        entry = self.table[conn].copy()
+        entry.expected, entry.advance = self.view(conn)
+        return entry.encode()
+
+    def classifier_expected(self, conn, seq, ahead):
+        """The expected number that the classifier takes.
+
+        With the view (s, 1) the classifier takes s + 1 only where it sees slot(s) free, and a done slot counts as
+        not free. A copy of s that is not yet due keeps s, since a released cell was due, so its slot was freed by
+        a reset."""
+        entry = self.table[conn]
+        number, advance = self.view(conn)
+        if not advance:
             return entry.expected
-        if entry.expected != (stored + 1) % SEQ_MOD or self.slot_state(entry.slot(stored)) != DONE:
-            return entry.expected
-        if self.timing.mode == "high" or (self.timing.mode == "mixed" and self.evict_rng.random() < 0.5):
-            return stored
+        if seq == number and ahead > 0:
+            return number
+        if self.slot_state(entry.slot(number)) == DONE:
+            return number
         return entry.expected
 
     # event queue
@@ -565,14 +576,7 @@ class Slice:
         if coarse_ahead >= COARSE_BINS or ahead > EARLY_LIMIT_NS:
             self.drop(cell, "drop_early")
             return
-        expected = self.classifier_expected(cell.conn)
-        stored = self.table_stored.get(cell.conn)
-        # A copy of the restart's cell that is not yet due shows that the cell never left, since a released cell
-        # was due. Its slot was freed by a reset, and the copy takes it with the table's number.
-        again = bool(self.table_advance.get(cell.conn)) and cell.seq == stored and ahead > 0
-        again = again and expected == (stored + 1) % SEQ_MOD and self.slot_state(entry.slot(stored)) == FREE
-        if again:
-            expected = stored
+        expected = self.classifier_expected(cell.conn, cell.seq, ahead)
         distance = seq_distance(cell.seq, expected)
         query_t = t
         if cell.tag in self.meets_release and not held:
@@ -601,13 +605,13 @@ class Slice:
             self.set_expected(cell.conn, cell.seq)
             self.restart_write(cell.conn, cell.seq)
         slot = entry.slot(cell.seq)
-        if again:
-            self.set_expected(cell.conn, cell.seq)
-        # a cell taken into the slot of the table's (s, 1) must not leave that entry standing for s
+        if not restart and expected != entry.expected and distance == 0:
+            self.set_expected(cell.conn, expected)
+        # Another cell taken into the slot of the table's (s, 1) would make it stand for s, so the table takes the
+        # classifier's number with the bit clear, whatever the cache holds.
         stored = self.table_stored.get(cell.conn)
-        if not restart and not again and self.table_advance.get(cell.conn) and slot == entry.slot(stored):
-            if self.table_clean(cell.conn):
-                self.store(cell.conn, entry.expected)
+        if not restart and self.table_advance.get(cell.conn) and slot == entry.slot(stored) and cell.seq != stored:
+            self.fix_write(cell.conn)
         self.slots[slot] = (RESERVED, cell)
         self.fates[key] = "accepted"
         self.charge(key, f"accepted{link}")
@@ -629,8 +633,16 @@ class Slice:
     def restart_write(self, conn, seq):
         # the restart writes the whole entry, and a cached copy with no reference is dropped unwritten
         self.writeback_from.pop(conn, None)
+        self.normalized.discard(conn)
         self.table_stored[conn] = seq % SEQ_MOD
         self.table_advance[conn] = 1
+
+    def fix_write(self, conn):
+        """A classifier write of its view, with the bit clear, to the table and the cache. A cached copy with no
+        reference is dropped, so a dirty one needs no write-back."""
+        if not self.refcount.get(conn, 0):
+            self.writeback_from.pop(conn, None)
+        self.store(conn, self.table[conn].expected)
 
     def write(self, cell, slot, due, epoch, t):
         if epoch != self.core_epoch:
@@ -822,6 +834,8 @@ class Slice:
         self.refcount[conn] -= 1
         if self.refcount[conn] == 0:
             self.writeback_from[conn] = self.attribution.now
+            if self.timing.mode != "high":
+                self.normalized.discard(conn)
         if self.overflow:
             heads = self.refill_candidates()
             if self.timing.mode == "mixed":
@@ -952,6 +966,8 @@ class Slice:
         for number in range(skipped):
             seq = (entry.expected + number) % SEQ_MOD
             self.charge(self.seq_owner.get((conn, seq), ("missing", conn, seq)), "missing")
+        # from the table's (s, 1) the decision passes slot(s) and leaves the cache at s + 1 or beyond
+        self.normalized.add(conn)
         if skipped:
             self.set_expected(conn, entry.expected + skipped)
             self.moved = (conn, t)
@@ -967,6 +983,7 @@ class Slice:
         late = now - item["due"] > LATE_LIMIT_NS
         self.free_slot(item["slot"])
         self.record_release(cell, item["due"], t, late, False)
+        self.normalized.add(cell.conn)
         self.set_expected(cell.conn, entry.expected + 1)
         self.remove(item)
         self.moved = (cell.conn, t)
@@ -986,6 +1003,7 @@ class Slice:
         self.slots[slot] = (DONE, owner)
         self.charge(owner.key(), "rescue")
         self.record_release(owner, due, t, late, True)
+        self.normalized.add(conn)
         self.set_expected(conn, entry.expected + 1)
         self.moved = (conn, t)
 
@@ -1006,7 +1024,7 @@ class Slice:
     def table_write(self, conn, value, mask, label, t):
         stored = self.table.get(conn, Entry())
         # software merges its fields into the entry as a ring read gives it
-        word = self.table_word(conn, t) if conn in self.table else stored.encode()
+        word = self.table_word(conn) if conn in self.table else stored.encode()
         new = Entry.decode((word & ~mask) | (value.encode() & mask))
         result = table_write_result(stored, new, self.window_empty(stored, t))
         allowed = result is not None
@@ -1014,24 +1032,23 @@ class Slice:
             replaced = (result.base, result.log_size, result.offset) != (stored.base, stored.log_size, stored.offset)
             self.table[conn] = result
             if replaced:
-                self.store(conn, result.expected, result.advance)
-            elif self.refcount.get(conn, 0) == 0:
+                self.writeback_from.pop(conn, None)
+                self.store(conn, result.expected)
+            else:
                 self.keep_write(conn)
         else:
             self.charge(("table", label, conn), "table_refused")
         self.table_results.append((label, conn, allowed))
 
     def keep_write(self, conn):
-        """A write that takes only the enable bit writes the entry as the classifier holds it, from a cached copy
-        when the connection has one and from the table otherwise. Whether a clean copy with no reference is still
-        cached is not known, so the high variant takes the cache's (s + 1, 0) and the others keep the table's
-        (s, 1)."""
-        if not self.table_clean(conn):
+        """A write that takes only the enable bit stores the classifier's view of the expected number and bit, and
+        a cached copy with no reference is dropped."""
+        expected, advance = self.view(conn)
+        if not self.refcount.get(conn, 0):
             self.writeback_from.pop(conn, None)
-            self.store(conn, self.table[conn].expected)
-        elif self.table_advance.get(conn) and self.timing.mode == "high":
-            if self.table[conn].expected != self.table_stored[conn]:
-                self.store(conn, self.table[conn].expected)
+            self.normalized.discard(conn)
+        if (expected, advance) != (self.table_stored.get(conn), self.table_advance.get(conn, 0)):
+            self.store(conn, expected, advance)
 
     # resets
 
@@ -1056,6 +1073,7 @@ class Slice:
             self.refcount = {}
             self.rescue_at = None
             self.moved = None
+            self.normalized = set()
             for conn in list(self.writeback_from):
                 self.settle_writeback(conn, t)
             # Every slot is free after the reset, so the table's (s, 1) gives s + 1, also when the restart's cell

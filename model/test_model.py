@@ -495,14 +495,19 @@ def test_an_abandoned_restart_cell_is_not_counted_missing():
 
 
 def test_a_copy_of_a_rescued_restart_cell_is_a_duplicate_once_its_connection_is_evicted():
-    for mode, outcome in (("low", "drop_late"), ("high", "drop_duplicate")):
+    # the low variant takes a clean cache entry as evicted once it has no reference, the high one keeps it
+    for mode, outcome in (("low", "drop_duplicate"), ("high", "drop_late")):
         slice_model = Slice(Timebase(1000), Timing(mode=mode))
         slice_model.configure(5, Entry(1, 0, 3, 0, 400))
         restart = cell(1, 5, 20, 1000, 10.0)
         slice_model.classify(restart, 20.0)
-        # released by the rescue while its wheel entry is still queued
-        slice_model.slots[4] = (model.DONE, restart)
-        slice_model.set_expected(5, 21)
+        slice_model.slots[4] = (model.HELD, restart)
+        item = {"cell": restart, "slot": 4, "due": 1400, "wait": True}
+        slice_model.insert(item)
+        slice_model.rescue(30.0, 1400)
+        assert slice_model.slot_state(4) == model.DONE
+        # the rescued cell's wheel entry retires later, outside the near queue
+        slice_model.remove(item)
         slice_model.classify(cell(1, 5, 20, 1000, 30.0, link=1), 40.0)
         assert slice_model.fates[("cell", 1)] == outcome
 
@@ -520,6 +525,7 @@ def test_ring_writes_and_the_advance_bit():
         assert slice_model.table[5].expected == 21
 
     # a write of every field stores bit 44 as 0, whatever it writes
+    # a write of every field stores bit 44 as 0, whatever the request holds
     slice_model.add_table_write(1300.0, 5, Entry(0, 64, 3, 7, 100, advance=1))
     slice_model.run(1400.0)
     assert table_fields(slice_model) == (7, 0)
@@ -559,3 +565,80 @@ def test_a_due_copy_of_a_discarded_restart_cell_is_late():
         totals = counts(slice_model)
         # both restarts come before the reset, and neither copy restarts its connection again
         assert (totals["restart"], totals["drop_late"]) == (2, 1)
+def test_a_copy_that_survives_an_abandoned_restart_cell_takes_its_slot():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_reset({"rx0"}, 13.5, 20.0)
+    slice_model.add_cell(cell(1, 5, 20, 1000, 30.0, link=1))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20]
+    result = counts(slice_model)
+    assert result["restart"] == 1
+    assert result["missing"] == 20
+    assert table_fields(slice_model) == (20, 1)
+
+    # a copy at or after its due time is dropped as late
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_reset({"rx0"}, 13.5, 20.0)
+    slice_model.add_cell(cell(1, 5, 20, 1000, 400.0, link=1))
+    slice_model.run(2000.0)
+    assert not slice_model.releases
+    assert slice_model.fates[("cell", 1)] == "drop_late"
+    assert counts(slice_model)["restart"] == 1
+
+
+def test_a_copy_of_a_restart_cell_that_a_core_reset_discarded_takes_its_slot():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_reset({"core"}, 100.0, 120.0)
+    slice_model.add_cell(cell(1, 5, 20, 1000, 300.0, link=1))
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20]
+    result = counts(slice_model)
+    assert result["restart"] == 1
+    assert result["missing"] == 20
+
+
+def test_the_fix_write_is_made_under_a_dirty_cache_entry():
+    slice_model = slice_with(Entry(1, 0, 1, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_cell(cell(2, 5, 21, 1001, 11.0, link=1))
+    slice_model.run(450.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20, 21]
+    assert table_fields(slice_model) == (22, 0)
+
+    # the write-back of 22 has not been made when 22 takes slot 0, which the table's (20, 1) marks
+    t = slice_model.releases[-1].t_decision + 0.5
+    slice_model.attribution.now = t
+    slice_model.classify(cell(3, 5, 22, 1002, t - 3.0), t)
+    assert slice_model.fates[("cell", 3)] == "accepted"
+    assert (slice_model.table_stored[5], slice_model.table_advance[5]) == (22, 0)
+
+
+def test_a_ring_read_shows_the_cached_number_and_bit():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    for tag, seq in ((1, 20), (2, 21), (3, 22)):
+        slice_model.add_cell(cell(tag, 5, seq, 1000 + 5 * (seq - 20), 10.0 + seq - 20, link=seq - 20))
+    slice_model.run(100.0)
+    assert table_fields(slice_model) == (20, 1)
+
+    # 20 and 21 have left, and the cache holds 22, dirty, while 22 waits
+    slice_model.run(407.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20, 21]
+    assert (slice_model.table_stored[5], slice_model.table_advance[5]) == (20, 1)
+    assert table_fields(slice_model) == (22, 0)
+
+
+def test_an_enable_write_stores_the_cached_number_while_the_connection_is_cached():
+    slice_model = slice_with(Entry(1, 0, 3, 0, 400))
+    slice_model.add_cell(cell(1, 5, 20, 1000, 10.0, link=0))
+    slice_model.add_cell(cell(2, 5, 21, 1010, 11.0, link=1))
+    # 20 has left and 21 waits in the near queue, so the cache holds (21, 0), clean
+    slice_model.add_table_write(405.0, 5, Entry(0), mask=1)
+    slice_model.run(407.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20]
+    assert (slice_model.table_stored[5], slice_model.table_advance[5]) == (21, 0)
+    assert Entry.decode(slice_model.table_word(5)).enable == 0
+    slice_model.run(2000.0)
+    assert [release.cell.seq for release in slice_model.releases] == [20, 21]
