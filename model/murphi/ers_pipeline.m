@@ -21,9 +21,9 @@ const
   first_expected: 0;
   -- a write-back may wait any number of cycles, as behind the classifier's accesses and fills in the slice
   writeback_may_wait: false;
-  -- A table entry may keep a mark on a slot that another cell has taken while the connection's cache entry is
-  -- dirty, since its write-back clears the mark. The check fails without this exception.
-  mark_check_skips_dirty: true;
+  -- The classifier's write that clears the advance bit is made whenever the table marks the slot that another
+  -- cell takes. A variant skips it while the connection's cache entry is dirty, and then the mark check fails.
+  fix_skips_dirty: false;
   -- A write-back that overtakes the classifier's write to the same connection leaves the older number in the
   -- table, behind a clean cache entry. This variant lets it.
   writeback_first: false;
@@ -102,13 +102,11 @@ type
     who: index_t;
   end;
 
-  -- marked: the table holds this number less one with the advance bit
   cache_r: record
     state: fill_t;
     conn: conn_t;
     expected: seq_t;
     advance: boolean;
-    marked: boolean;
     who: index_t;
     refs: refs_t;
     dirty: boolean;
@@ -475,21 +473,17 @@ end;
 procedure clear_mark(k: cache_t);
 begin
   cache[k].advance := false;
-  cache[k].marked := false;
   undefine cache[k].who;
 end;
 
--- a release-step update of the expected number, clean when it moves a marked number on by one
+-- A release-step update of the expected number. One that moves a marked number on by one leaves the number
+-- that the table's entry already stands for, so the entry stays clean.
 procedure cache_update(k: cache_t; e: seq_t; moved: seq_t);
 begin
-  if cache[k].advance & moved = 1 then
-    cache[k].advance := false;
-    cache[k].marked := true;
-    undefine cache[k].who;
-  else
-    clear_mark(k);
+  if !(cache[k].advance & moved = 1) then
     cache[k].dirty := true;
   endif;
+  clear_mark(k);
   cache[k].expected := (e + moved) % seqs;
 end;
 
@@ -695,8 +689,8 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
     oldest: pick_t;
     ready: boolean;
     raw: boolean;
-    marked: boolean;
-    named: seq_t;
+    marks: boolean;
+    fixed: seq_t;
   begin
     for b: bank_t do
       bank_busy[b] := b = stall;
@@ -755,7 +749,6 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
       if !port_used & cache[j].state = MISSING then
         cache[j].expected := table[cache[j].conn].expected;
         cache[j].advance := table[cache[j].conn].advance;
-        cache[j].marked := false;
         if table[cache[j].conn].advance then
           cache[j].who := table[cache[j].conn].who;
         endif;
@@ -774,31 +767,30 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
         endif;
       endfor;
 
-      -- classifier decision, cache first
+      -- classifier decision, cache first, with the table's own entry always read
       if classifier_link != links then
         cell := buffer[classifier_link].cell;
         c := cell.conn;
         hit := cache_hit(c);
-        have := true;
+        have := !isundefined(classifier_data.expected);
         raw := false;
-        marked := false;
-        if hit != cache_entries & cache[hit].state = VALID then
-          e := cache[hit].expected;
-          raw := cache[hit].advance;
-          marked := cache[hit].marked;
-        elsif isundefined(classifier_data.expected) then
-          have := false;
-        elsif wb_valid & wb_conn = c then
-          e := wb_value;
-        else
-          e := classifier_data.expected;
-          raw := classifier_data.advance;
-        endif;
         if have then
+          if hit != cache_entries & cache[hit].state = VALID then
+            e := cache[hit].expected;
+            raw := cache[hit].advance;
+          elsif wb_valid & wb_conn = c then
+            e := wb_value;
+          else
+            e := classifier_data.expected;
+            raw := classifier_data.advance;
+          endif;
           x := slot_of(c, cell.seq);
-          named := (marked ? (e + seqs - 1) % seqs : e);
-          -- a marked number counts as released where the classifier sees that its slot is free
-          if raw then
+          marks := classifier_data.advance & x = slot_of(c, classifier_data.expected)
+                   & cell.seq != classifier_data.expected;
+          fixed := (raw ? (e + 1) % seqs : e);
+          -- A marked number counts as released where the classifier sees that its slot is free. A copy of the
+          -- marked cell that is not yet due keeps it, since a released cell was due.
+          if raw & !(cell.seq = e & cell.due >= time + restart_margin) then
             if window_empty(c) | x = slot_of(c, e) & slot[x].state = FREE then
               e := (e + 1) % seqs;
             endif;
@@ -840,17 +832,24 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
               table_write_value.expected := cell.seq;
               table_write_value.advance := true;
               table_write_value.who := cell.index;
-            elsif (raw | marked) & x = slot_of(c, named) then
-              -- a cell in the slot of the marked number: table and cache take the number without the mark
+            elsif marks & !(fix_skips_dirty & dirty_copy(c)) then
+              -- Another cell in the slot that the table marks: table and cache take the classifier's number
+              -- without the bit, and a cached copy without references is dropped.
               assert !table_write_pending "second table write before the first";
               table_write_pending := true;
               table_write_conn := c;
-              table_write_value.expected := e;
+              table_write_value.expected := fixed;
               table_write_value.advance := false;
               undefine table_write_value.who;
               if hit != cache_entries then
-                if cache[hit].state = VALID | cache[hit].state = ARRIVING then
-                  cache[hit].expected := e;
+                if cache[hit].state = VALID & cache[hit].refs = 0 then
+                  cache[hit].state := INVALID;
+                  undefine cache[hit].conn;
+                  undefine cache[hit].expected;
+                  clear_mark(hit);
+                  cache[hit].dirty := false;
+                elsif cache[hit].state = VALID | cache[hit].state = ARRIVING then
+                  cache[hit].expected := fixed;
                   clear_mark(hit);
                 endif;
               endif;
@@ -896,16 +895,17 @@ ruleset stall: 0..banks; write_link: link_pick_t; class_link: link_pick_t; inser
           assert d < size "stale descriptor in the near queue";
           free_run := 0;
           blocked := false;
+          -- a done slot holds a rescued cell of the window's previous lap, so its number is passed as missing
           for j: 0..size-1 do
             if j < d & j < banks & !blocked then
-              if slot[slot_of(c, (e + j) % seqs)].state = FREE then
+              if slot[slot_of(c, (e + j) % seqs)].state = FREE | slot[slot_of(c, (e + j) % seqs)].state = DONE then
                 free_run := free_run + 1;
               else
                 blocked := true;
               endif;
             endif;
           endfor;
-          -- A marked number whose slot is free has been released, and the others that the skip passes are
+          -- A marked number whose slot is free or done has left, and the others that the skip passes are
           -- missing. The checks compare them with the scoreboard, where the sequence number is the index.
           for j: 0..size-1 do
             if j < free_run then
@@ -1175,7 +1175,6 @@ begin
     cache[i].refs := 0;
     cache[i].dirty := false;
     cache[i].advance := false;
-    cache[i].marked := false;
     undefine cache[i].who;
   endfor;
 endstartstate;
@@ -1198,16 +1197,17 @@ invariant "held cells lie in their window"
 
 invariant "the table never marks a number whose slot holds another cell"
   forall c: conn_t do
-    !marks_other(c) | mark_check_skips_dirty & dirty_copy(c)
+    !marks_other(c)
   endforall;
 
 invariant "clean cache entries stand for the number in the table"
   forall j: cache_t do
     cache[j].state = VALID & !cache[j].dirty & !table_write_pending
     ->
-    (cache[j].marked
-     ? table[cache[j].conn].advance & cache[j].expected = (table[cache[j].conn].expected + 1) % seqs
-     : cache[j].advance = table[cache[j].conn].advance & cache[j].expected = table[cache[j].conn].expected)
+    (cache[j].advance
+     ? table[cache[j].conn].advance & cache[j].expected = table[cache[j].conn].expected
+     : cache[j].expected = stands_for(cache[j].conn, table[cache[j].conn])
+       & (table[cache[j].conn].advance -> cache[j].expected = (table[cache[j].conn].expected + 1) % seqs))
   endforall;
 
 invariant "every accepted cell released once drained"

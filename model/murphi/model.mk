@@ -22,19 +22,19 @@ pipeline_advance_copies := conns=1 cache_entries=1 sends=3 first_expected=8 time
 wheel_naive := naive_fine=true naive_coarse=true
 wheel_naive_fine := naive_fine=true
 wheel_store := busy_sees_store=false
-pipeline_advance_strict := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 writeback_may_wait=true \
-  mark_check_skips_dirty=false
+pipeline_advance_clean_fix := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 writeback_may_wait=true \
+  fix_skips_dirty=true
 pipeline_advance_writeback_first := sends=3 other_sends=1 copy_modes=1 first_expected=8 time_max=3 \
   writeback_may_wait=true writeback_first=true
 fails_ers_wheel_naive := pointer passes a bin that still holds cells
 fails_ers_wheel_naive_fine := fine pointer passes a bin that still holds cells
 fails_ers_wheel_store := coarse pointer passes a bin that still holds cells
-fails_ers_pipeline_advance_strict := the table never marks a number whose slot holds another cell
+fails_ers_pipeline_advance_clean_fix := the table never marks a number whose slot holds another cell
 fails_ers_pipeline_advance_writeback_first := clean cache entries stand for the number in the table
 
 murphi_models := ers_messages ers_pipeline ers_pipeline_wheel_reset ers_pipeline_wheel_loss ers_pipeline_cache ers_pipeline_drain \
   ers_pipeline_advance ers_pipeline_advance_rescue ers_pipeline_advance_copies ers_wheel
-murphi_failing := ers_wheel_naive ers_wheel_naive_fine ers_wheel_store ers_pipeline_advance_strict \
+murphi_failing := ers_wheel_naive ers_wheel_naive_fine ers_wheel_store ers_pipeline_advance_clean_fix \
   ers_pipeline_advance_writeback_first
 
 .PHONY: model $(addprefix model-,$(murphi_models) $(murphi_failing))
