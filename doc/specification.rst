@@ -1802,14 +1802,16 @@ held cells that have looked their connections up, and the message model conserve
 ingress has sent everything and the slice has drained, every accepted cell has been released, and such a drained
 state must be reachable from every state, which covers deadlock and livelock.
 
-The pipeline model's table entries hold the advance bit of a restart, and its cache entries the bit and the mark
-that the table holds the number one below with the bit. A cell accepted into the slot of a marked number writes the
-number without the bit to the table and the cache (the fix write). A decision that passes a marked number finds
-that the restart's cell has left its slot, and no number that a skip counts missing has been released. A clean
-cache entry stands for the number in the table, and the table never marks a number whose slot holds another cell
-while the connection has no dirty copy in the cache. The variants with the bit restart connection 0 with its first
-cell, and a write-back can wait any number of cycles there, as behind the classifier's accesses and fills of a
-macro.
+The pipeline model's table entries hold the advance bit of a restart. A cache entry takes the bit with its fill
+and loses it at the release step's first move of the number, which leaves the entry clean when it moves the number
+by one. The classifier takes the number after a marked one where it sees that number's slot free, except for a
+copy of the marked cell that is not yet due. A cell other than the restart's that is accepted into the slot that
+the table's own entry marks writes the classifier's number without the bit to the table and the cache (the fix
+write), whatever the cache holds. A decision that passes a marked number, with its slot free or done, finds that
+the restart's cell has left its slot, and no number that a skip counts missing has been released. A clean cache
+entry stands for the number in the table, and the table never marks a number whose slot holds another cell. The
+variants with the bit restart connection 0 with its first cell, and a write-back can wait any number of cycles
+there, as behind the classifier's accesses and fills of a macro.
 
 The pipeline model's drainer keeps two cells from two different lists among the due-now drain list, bin F and
 bin F+1, and reads bin F+1 only while the near queue is not full. Every insert into a fine bin is asserted to be
@@ -1844,56 +1846,61 @@ therefore also count a store that reaches the bin in that cycle, which the model
      - 2 connections, windows of 2, 2 planes with 2 credits each, 3 cells per connection, near queue of 2, one
        link reset
      - 4,991,789
-     - 278
+     - 270
    * - pipeline
      - 2 connections with 2 cells each, 2 banks, near queue and cache of 2, due times 0 and 1
-     - 509,818
-     - 122
+     - 540,594
+     - 129
    * - pipeline, wheel and reset
      - 1 connection with 2 cells, due times 0 to 5 over 4 coarse and 4 fine bins, one ingress sequence restart,
        one link reset
-     - 1,055,608
-     - 167
+     - 1,121,532
+     - 182
    * - pipeline, wheel and loss
      - 1 connection with 3 cells, due times 0 to 5
-     - 663,765
-     - 119
+     - 707,447
+     - 126
    * - pipeline, cache
      - 3 connections (one with 2 cells, two with 1), cache and near queue of 2, single copies
-     - 421,308
+     - 426,356
      - 102
    * - pipeline, drain
      - 2 connections (one with 2 cells, one with 1), single copies, due times 0 to 4, so that a bank holds
        cells on two lists
-     - 396,507
+     - 399,333
      - 69
    * - pipeline, advance
      - 2 connections (one with 3 cells from a restart, one with 1), single copies, due times 0 to 3, waiting
        write-backs
-     - 376,837
-     - 99
+     - 386,097
+     - 104
    * - pipeline, advance and rescue
      - 2 connections with 2 cells each, the first from a restart, single copies, due times 0 to 2
-     - 155,844
-     - 31
+     - 157,333
+     - 29
    * - pipeline, advance and copies
-     - 1 connection with 3 cells from a restart, due times 0 to 3, one link reset, waiting write-backs
-     - 288,199
-     - 76
+     - 1 connection with 3 cells from a restart, copies on both links, due times 0 to 3, one link reset, waiting
+       write-backs
+     - 319,100
+     - 115
    * - wheel pointers
      - 1 bank with 2 cells, due times 0 to 11, coarse periods of 4 fine periods, one timebase step of 2 to 6
        periods
      - 1,174,963
-     - 36
+     - 35
 
 Every run is a complete search on two threads and reports no error. Run with the rules that the counterexamples
-below replace, the same models stop with an error within seconds. A probe on each path that matters (abandon, both
-restarts, coarse walk and relink to the due-now list, skip with release, wait and duplicate, payload read after the
-slot was reserved again, rescue and retire, cache reallocation, two drain reads on different lists, a read of bin
-F+1 and its hold for a full near queue, a walk's redirect of bin F+2, a marked cache entry, a decision that passes
-a marked number, the fix write, the rescue of a marked cell, an abandoned restart cell) was reached in at least one
-variant. A marked table entry whose slot is done while the connection is not cached was never reached, so a copy of
-a rescued restart cell found as a duplicate is not checked. The classifier's use of write-back data was never
+below replace, the same models stop with an error, the two rules of the advance bit after 44 and 96 s on one
+thread and the others within seconds. A probe on each path that matters (abandon, both restarts, coarse walk and
+relink to the due-now list, skip with release, wait and duplicate, payload read after the slot was reserved
+again, rescue and retire, cache reallocation, two drain reads on different lists, a read of bin F+1 and its hold
+for a full near queue, a walk's redirect of bin F+2, a clean cache entry over a marked table entry, a decision
+that passes a marked free slot, the fix write under a dirty, a referenced, an arriving and an unreferenced cache
+entry and for an uncached connection, the rescue of a marked cell, an abandoned restart cell and its copy taking
+its slot or dropped as late) was reached in at least one variant. No skip over a done slot was reached, so the
+missing count of a done slot, marked or not, is not checked by the protocol models. A marked
+table entry whose slot is done while the connection is not cached was never reached either, so a copy of a
+rescued restart cell found as a duplicate is not checked. The classifier's use of write-back data was never
 reached, because an entry that is written back in the cycle of the classifier's decision is still valid in the
 cache, which answers first.
 
@@ -1926,20 +1933,20 @@ The models found six counterexamples:
      - none, the pipeline model uses 16 numbers and compares order only on one side of a restart
    * - mark left under a dirty copy
      - Seq 0 restarts the connection with the mark (0, 1), and 0 and 1 are released, so the cache holds 2,
-       dirty. While its write-back waits, seq 2 is accepted into slot 0 without a fix write, since the dirty
-       entry has neither bit, and the table marks 0 with slot 0 reserved by another cell.
-     - none, the write-back clears the mark, and a dirty entry is not reallocated before it
+       dirty. While its write-back waits, seq 2 is accepted into slot 0, and a fix write made only under a clean
+       entry leaves the table marking 0 with slot 0 reserved by another cell.
+     - the fix write follows the table's own bit, whatever the cache holds
    * - fix write after its connection's write-back
-     - Seq 0 restarts the connection and is released, and seq 2 takes slot 0 of the marked entry and requests
-       the fix write (1, 0). Another connection's write-back takes the port, seq 1 is released, and its
+     - Seq 0 restarts the connection and is released, and seq 2 takes slot 0, which the table marks, and
+       requests the fix write (1, 0). Another connection's write-back takes the port, seq 1 is released, and its
        connection's write-back of (2, 0) goes ahead of the waiting fix write, which then leaves 1 in the table
        behind a clean cache entry of 2.
      - the classifier's write takes the port ahead of write-backs
 
-The mark left under a dirty copy is harmless, because the connection's cache entry answers every lookup until its
-write-back, which clears the bit. A core reset in that time leaves a stale number, as a lost write-back does. Made
-whenever the table marks the slot that the cell takes, whatever the cache holds, the fix write removes the case,
-and the mark check then passes without its exception (376,813 states).
+Under a dirty copy the connection's cache entry answers every lookup until its write-back, which clears the bit,
+but a core reset in that time leaves the table's marked number, which then reads as the one after it. The fix
+write is therefore made whenever the table marks the slot that another cell takes, and the variant that skips it
+under a dirty entry must fail the mark check.
 
 The old-numbers case remains open with 16-bit numbers whenever an ingress restarts a connection within one window
 of numbers that it used shortly before. No rule of the slice prevents it, and only the sender's choice of a distant
@@ -1948,19 +1955,20 @@ start number does.
 Neither model has the ring, the counters, table writes from the ring or the descriptor mismatch count, and the
 pipeline model asserts that no mismatch happens. The pipeline model's table has one port per cycle, on which the
 classifier's read comes after the classifier's write, write-backs and fills, while in the slice it goes first and
-fills go ahead of write-backs (*Table accesses*). In the slice the fix write is made in cycle 7 or 8 of its
-classification, and a release-step update that its cache lookup did not see is written back from P+8, three cycles
-after that update, which is cycle 10 at the earliest. The pipeline model has no core reset, so the table's advance
-bit after a reset is checked by the reference model alone. Header errors, disabled connections, early cells and the
-credit counter are in the message model only, where credits return at once. Descriptor reads complete in the cycle
-of their grant instead of three cycles later. Time counts fine periods, a coarse period is two of them, and the
-timebase may step by one fine period once per slot, far faster than the slice allows, while the walkers may fall at
-most one coarse period behind. The rescue, retire and age matrix are checked with due times 0 and 1 only, the
-coarse wheel with one connection only, and cache reallocation without multicast copies. The message model has no
-ingress sequence restart, so its restarts behind the window come from duplicates only. Neither model has the tail
-appends of the wheel lists and their fixups, which came later, so the link fixup and its descriptor-port priority
-are not checked by them. Both pick and decide in one slot without the pick's pipeline and its exclusions, so the
-drop of a decision that would overtake an older entry is checked by the testbench alone.
+fills go ahead of write-backs (*Table accesses*). The model's classifier therefore waits for its read, also for a
+cached connection, where the slice reads the table for every cell in cycle 1. In the slice the fix write is made in
+cycle 7 or 8 of its classification, and a release-step update that its cache lookup did not see is written back from
+P+8, three cycles after that update, which is cycle 10 at the earliest. The pipeline model has no core reset, so the
+table's advance bit after a reset is checked by the reference model alone. Header errors, disabled connections,
+early cells and the credit counter are in the message model only, where credits return at once. Descriptor reads
+complete in the cycle of their grant instead of three cycles later. Time counts fine periods, a coarse period is two
+of them, and the timebase may step by one fine period once per slot, far faster than the slice allows, while the
+walkers may fall at most one coarse period behind. The rescue, retire and age matrix are checked with due times 0
+and 1 only, the coarse wheel with one connection only, and cache reallocation without multicast copies. The message
+model has no ingress sequence restart, so its restarts behind the window come from duplicates only. Neither model
+has the tail appends of the wheel lists and their fixups, which came later, so the link fixup and its
+descriptor-port priority are not checked by them. Both pick and decide in one slot without the pick's pipeline and
+its exclusions, so the drop of a decision that would overtake an older entry is checked by the testbench alone.
 
 Size
 ====

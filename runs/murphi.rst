@@ -317,150 +317,170 @@ verifier reports no error with the state counts of the table above:
 Advance bit of a restart
 ------------------------
 
-The pipeline model takes the table's advance bit (bit 44). A restart writes (s, 1) and drops a cached copy
-without references instead of writing it, as the specification's *Connection cache* gives it. A fill takes the
-bit, the release or rescue of the marked cell leaves the cache entry clean and marked (the table holds the
-number one below with the bit), and so does a move of a raw entry by one past a free slot. Every other update
-makes the entry dirty and clears both, and its write-back writes the bit as 0. The classifier takes s + 1 where
-it sees slot(s) free, with the window empty or its own slot that of s, and a cell accepted into the slot that
-the mark names writes the number without the bit to the table and to a valid or arriving cache entry (the fix
-write). A ghost in the table entry names the restart's cell.
+The pipeline model takes the table's advance bit (bit 44) as the classifier, the connection cache and the
+release step build it. A restart writes (s, 1) and drops a cached copy without references instead of writing
+it, as the specification's *Connection cache* gives it. A fill takes the bit, and the release step's first move
+of the number clears it. That move leaves the entry clean when it moves the number by one (the release or
+rescue of the marked cell, or a skip past its slot to the next) and dirty otherwise, and a write-back writes the
+bit as 0. The classifier takes s + 1 where it sees slot(s) free, with the window empty or its own slot that of
+s, except that a copy of cell s that is not yet due keeps s and takes its slot. A cell other than s that is
+accepted into the slot that the table's own entry marks writes the classifier's number with the bit clear (the
+cached number, or s + 1 from a raw view) to the table and the cache, and drops a cached copy without references
+(the fix write). The fix write is made whatever the cache holds, so the classifier's decision now waits for its
+table read also when the connection is cached. As in the slice, a skip passes done slots as well as free ones
+and counts them missing. A ghost in the table entry names the restart's cell.
 
-New checks: a decision that passes a marked number finds that the restart's cell has left its slot, no number
-that a skip counts missing has been released (sequence numbers equal cell indices without an ingress restart),
-a clean valid cache entry stands for the number in the table, and the table, with a pending classifier write
-taken, never marks a number whose slot holds a cell other than the restart's, while the connection has no dirty
-copy in the cache. The table port now serves the classifier's write ahead of write-backs, as the slice's macros
-do, since the fix write is the first classifier write that can meet a live cache entry of its connection. In
-the new variants connection 0 starts at expected number 8, so its first cell restarts it behind the window, and
-a write-back may wait any number of cycles (``writeback_may_wait``).
+Checks: a decision that passes a marked number, with its slot free or done, finds that the restart's cell has
+left its slot; no number that a skip counts missing has been released (sequence numbers equal cell indices
+without an ingress restart); a clean valid cache entry stands for the number in the table, which is the table's
+own number or the one after a marked number whose cell has left; and the table, with a pending classifier write
+taken, never marks a number whose slot holds a cell other than the restart's. The table port serves the
+classifier's write ahead of write-backs. In the variants with the bit, connection 0 starts at expected number 8,
+so that its first cell restarts it behind the window, and a write-back may wait any number of cycles
+(``writeback_may_wait``).
 
-``make model murphi_threads=2`` at the model's commit took 23 min 33 s, and every verifier gives its expected
-result:
+The model's first version of the bit, at ``8038c0b``, had a second bit in the cache entry after the release of
+the marked cell, which said that the table still held the number one below with the bit. Its fix write was made
+from that bit or from a raw cache entry, and so not under a dirty one, and the mark check excepted a connection
+with a dirty copy. A copy of an abandoned restart cell restarted the connection a second time there. The model
+now follows the RTL, in which the fix write follows the table's own bit and the cache keeps the bit alone.
+
+``make model murphi_threads=2`` at ``363a7b6`` took 23 min 43 s, beside other work that kept the machine's load
+at 17 to 22, and every verifier gives its expected result:
 
 .. list-table::
    :header-rows: 1
 
    * - verifier
-     - size or setting
      - result
+     - states at ``8038c0b``
      - states
      - time (s)
    * - ers_messages (unchanged)
-     -
      - no error
      - 4,991,789
-     - 278
+     - 4,991,789
+     - 270
    * - ers_pipeline
-     -
      - no error
      - 509,818
-     - 122
+     - 540,594
+     - 129
    * - ers_pipeline_wheel_reset
-     -
      - no error
      - 1,055,608
-     - 167
+     - 1,121,532
+     - 182
    * - ers_pipeline_wheel_loss
-     -
      - no error
      - 663,765
-     - 119
+     - 707,447
+     - 126
    * - ers_pipeline_cache
-     -
      - no error
      - 421,308
+     - 426,356
      - 102
    * - ers_pipeline_drain
-     -
      - no error
      - 396,507
+     - 399,333
      - 69
    * - ers_pipeline_advance
-     - 3 cells on connection 0, 1 on connection 1, single copies, due times 0 to 3
      - no error
      - 376,837
-     - 99
+     - 386,097
+     - 104
    * - ers_pipeline_advance_rescue
-     - 2 cells on each connection, single copies, due times 0 to 2
      - no error
      - 155,844
-     - 31
+     - 157,333
+     - 29
    * - ers_pipeline_advance_copies
-     - 1 connection with 3 cells and a cache entry, copies, one link reset, due times 0 to 3
      - no error
      - 288,199
-     - 76
+     - 319,100
+     - 115
    * - ers_wheel (unchanged)
-     -
      - no error
      - 1,174,963
-     - 36
-   * - ers_pipeline_advance_strict
-     - as ers_pipeline_advance, the mark check without its exception for a dirty copy
+     - 1,174,963
+     - 35
+   * - ers_pipeline_advance_clean_fix, the former rule: no fix write while the cache entry is dirty
      - ``the table never marks a number whose slot holds another cell``
-     - 175,595
-     - 43
-   * - ers_pipeline_advance_writeback_first
-     - as ers_pipeline_advance, write-backs ahead of the classifier's write
+     -
+     - 178,262
+     - 44
+   * - ers_pipeline_advance_writeback_first, write-backs ahead of the classifier's write
      - ``clean cache entries stand for the number in the table``
      - 343,623
-     - 92
+     - 351,183
+     - 96
 
-The three wheel variants that must fail stop as before. The pipeline variants' counts moved because of the
-restart's dropped copy and the new fields. ers_messages took 278 s on two threads, close to the time-out.
-A run of ers_pipeline_advance with copies on both links (``copy_modes`` = 3) and a second connection was stopped
-after 10 minutes, and one with ``copy_modes`` = 2 took 180 s on one thread (534,533 states), so copies are
-checked on one connection only.
+The three wheel variants that must fail stop as before (15,397, 29,144 and 15,757 states, within 1 s). The variant
+``ers_pipeline_advance_strict`` of ``8038c0b``, the mark check without its exception, is gone, since that check is
+now the model's own. The pipeline variants' counts rose by 1 to 11%. The classifier now waits for its table read
+also for a cached connection, which adds states in every variant, and advance_copies also accepts the copy of an
+abandoned restart cell. ers_messages took 270 s on two threads, 30 s short of the time-out.
 
-Probes, each an invariant that fails once its state is reached, on copies of the model (one thread):
+Probes, each a ``cover`` statement in a copy of the model with the liveness property taken out, were run on one
+thread in every pipeline variant:
 
 .. list-table::
    :header-rows: 1
 
-   * - state
+   * - state or step
      - reached in
-   * - cache entry marked
-     - advance, wheel_reset
-   * - raw cache entry with references whose marked slot is free, which the next decision passes
-     - advance, advance_copies
-   * - fix write pending
-     - advance, advance_copies
-   * - cache entry dirty while the table marks its number
-     - advance
-   * - restart's cell done after a rescue, with the mark in the table
+   * - classification of a cached connection waiting for its table read
+     - every variant
+   * - clean cache entry whose table entry still marks the number below
+     - advance, advance_rescue, advance_copies, wheel_reset, wheel_loss
+   * - fix write, under a dirty cache entry, into an entry with references, into an arriving entry, dropping an
+       entry without references, for an uncached connection, from a raw view
+     - advance, advance_copies (each)
+   * - decision that passes a marked slot while it is free
+     - advance, advance_rescue, advance_copies, wheel_reset
+   * - rescue of the marked cell
      - advance_rescue
    * - mark in the table whose restart cell was abandoned by a link reset
-     - wheel_reset, advance_copies
+     - advance_copies, wheel_reset
+   * - copy of the marked cell, not yet due, keeping the marked number, and accepted into its slot
+     - advance_copies, wheel_reset
+   * - copy of the marked cell, due, dropped as late
+     - advance_copies, wheel_reset
+   * - decision that passes a done slot, marked or not
+     - not reached
    * - mark in the table with its slot done and no cache entry of the connection
-     - not reached (advance_rescue, complete search)
+     - not reached
 
-The last state is the one in which a copy of a rescued restart cell would be dropped as a duplicate rather than
-late. After a rescue the waiting entry of the connection is decided next, and that decision makes the cache
-entry dirty, so the mark is written back before the connection can leave the cache.
+A skip meets a done slot only where a rescued cell of the window's previous lap still waits for its retire, which
+needs a rescue and more numbers after it than the window holds, and advance_rescue has two cells a connection. The
+skip of a done slot, with its missing count and the missing count that a marked done slot saves, is therefore
+not checked by the protocol models. As at ``8038c0b``, a copy of a rescued restart cell found
+as a duplicate is not reached either. After a rescue the waiting entry of the connection is decided next, and that
+decision makes the cache entry dirty, so the mark is written back before the connection can leave the cache.
 
-**Mark left under a dirty copy.** ers_pipeline_advance_strict, connection 0 with window 2 (slots 0 and 1):
+**Mark left under a dirty copy (former rule).** ers_pipeline_advance_clean_fix, connection 0 with window 2
+(slots 0 and 1):
 
 #. Cell seq 0 (due 1) is classified at T = 0, behind the expected 8 on an empty window, and restarts the
    connection. The table holds (0, 1) from the next cycle.
 #. Seq 1 (due 2) is accepted into slot 1, since slot 0 is held. Both cells reach the near queue through a fill
    that reads (0, 1).
-#. Seq 0 is released (cache 1, marked, clean), then seq 1 (cache 2, dirty, no references).
+#. Seq 0 is released (cache 1, clean), then seq 1 (cache 2, dirty, no references).
 #. The write-back waits. Seq 2 (due 3) is classified with the cache's 2, lies in the window, and its own slot 0
-   is free, so it is accepted. The dirty entry has neither bit, so no fix write is made, and the table marks 0
-   while slot 0 is reserved by seq 2.
+   is free, so it is accepted into the slot that the table marks. The cache entry is dirty, so the former rule
+   makes no fix write, and the table marks 0 while slot 0 is reserved by seq 2.
 
-The mark lasts until the write-back writes (2, 0), and a dirty entry is not reallocated before it, so every
-lookup meets the cache in that time. A core reset then would leave the table's (0, 1), which reads as 1 with
-every slot free, a stale number like that of any lost write-back. A copy of the model in which the fix write is
-made whenever the table marks the slot that the cell takes, whatever the cache holds, writing the cache's number
-with the bit clear, passes the check without the exception (376,813 states, 100 s on two threads).
+Every lookup meets the cache until the write-back writes (2, 0), since a dirty entry is not reallocated before
+it, but a core reset in that time leaves the table's (0, 1), which reads as 1 with every slot free. With the fix
+write made whatever the cache holds, the check passes without the exception.
 
 **Fix write after its connection's write-back.** ers_pipeline_advance_writeback_first:
 
 #. Seq 0 restarts connection 0 as above, seq 1 is accepted and connection 1's one cell as well.
-#. Seq 0 is released (cache 1, marked). Seq 2 is classified with the marked entry, takes slot 0, which the mark
-   names, and requests the fix write (1, 0). The cache entry loses its mark.
+#. Seq 0 is released (cache 1, clean). Seq 2 is classified, takes slot 0, which the table marks, and requests
+   the fix write (1, 0).
 #. Connection 1's cell is released, and its write-back takes the port, so the fix write waits.
 #. Seq 1 is released (cache 2, dirty, no references), and its connection's write-back of (2, 0) takes the port
    ahead of the waiting fix write.
@@ -470,7 +490,7 @@ with the bit clear, passes the check without the exception (376,813 states, 100 
 In the slice the classifier's write is made in cycle 7 or 8 of its classification. A release-step update that
 its cache lookup did not see is made from cycle 7, and that entry's write-back is granted from P+8, cycle 10,
 so the fix write always lands first. The fix write's cache update in cycle 7 meets a release-step update of the
-same cycle, which must win, as the cache's update wins over a classifier write today.
+same cycle, which must win, as the cache's update wins over a classifier write.
 
 Wheel pointers of the eight-bank slice
 --------------------------------------
