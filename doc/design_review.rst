@@ -599,7 +599,8 @@ Restarts without a write-back
 Restarts at line rate on one table macro, over more connections than the connection cache holds, needed more
 accesses than the macro has. The change that gives a restart the entry's advance bit (specification, sections
 *Classification* and *Table accesses*) was reviewed as the plan was, from the requirements, the plan and the
-change alone, by working cases through it. Rows A2 to A5 are the review's findings.
+change alone, by working cases through it. Rows A2 to A5 are the review's findings, and A6 and A7 the Murphi
+pipeline model's with the bit.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +622,8 @@ change alone, by working cases through it. Rows A2 to A5 are the review's findin
      - The restart sets the entry's advance bit, which means the number after the expected one once the
        restart's slot is free, so the release of its cell leaves the cache entry clean. A restart costs three
        accesses, and the worst mix 1.87 per slot.
-     - ``test=macro``, restarts on 200 connections of one macro
+     - ``test=macro``, restarts on 200 connections of one macro, and restarts in turn with the cells that clear
+       their bit on connections of one macro with windows of 1 and 4 slots
      - covered
    * - A2
      - A link or core reset discards the restart's cell while it waits, and a copy of it arrives later with
@@ -631,8 +633,9 @@ change alone, by working cases through it. Rows A2 to A5 are the review's findin
      - A cell with s equal to the entry's number and delta > 0 keeps that number, since a released cell was
        due. Left as a stated difference: after such a reset the number is not counted missing, and a copy with
        delta <= 0 is dropped as late.
-     - the classifier's rule in the specification; no testbench section
-     - open
+     - ``test=reset_link``, 24 link resets 1 to 24 ns after a restart's cell, each with a copy not yet due, and
+       12 with a copy past due; ``test=reset_core``, three restart cells discarded by a core reset
+     - covered
    * - A3
      - Ring writes and the bit. A write that keeps window and offset but takes the bit from the request or from
        the table, while the expected number comes from the cache, pairs them wrongly and loses a cell. A write
@@ -640,14 +643,15 @@ change alone, by working cases through it. Rows A2 to A5 are the review's findin
      - high
      - A write that keeps window and offset takes the number and the bit as one pair from the classifier's view,
        and a write that replaces the entry stores the bit as 0. The bit is read only at the interface.
-     - the interface's *Connection table entry*; no testbench section writes the bit
-     - open
+     - ``test=reconfig``, keeping writes of marked entries with the cell held, gone and uncached, and cached, and
+       a replacing write with bit 44 set
+     - covered
    * - A4
      - A ring read of a cached dirty connection shows the table's number if it reads the table's entry.
      - low
      - A read returns the pair that a keeping write would store, the cached one while the connection is cached.
-     - none: the read is formed as before the change, from the classifier's view
-     - open
+     - ``test=reconfig``, reads of those entries, the cached one showing the cached number
+     - covered
    * - A5
      - A skip by exactly one that leaves an entry clean without the bit set lets a lost number come back out
        of order after the entry is reallocated.
@@ -655,6 +659,24 @@ change alone, by working cases through it. Rows A2 to A5 are the review's findin
      - Only an entry with the bit set stays clean after a step of one.
      - none: the proposal's wording only, and the RTL takes the bit as the condition
      - fixed in the specification
+   * - A6
+     - The Murphi pipeline model: seq 0 restarts the connection and is released with seq 1, the cache holds 2
+       dirty, and seq 2 is accepted into slot 0 while the write-back waits. The write that clears the bit was
+       made only for a clean copy, so the table marked 0 while another cell held slot 0 until the write-back.
+     - low
+     - The classifier reads the table's entry for every cell, so the write follows the table's own bit whatever
+       the cache holds, and the cache needs no mark of its own.
+     - the Murphi pipeline model's advance variants, with the table never marking a slot that another cell holds
+     - covered
+   * - A7
+     - The Murphi pipeline model with write-backs ahead of the classifier's write: the write that clears the bit
+       waits, the connection's write-back of a later number lands first, and the late write puts the table back
+       one number behind a clean cached copy, so a copy of that number is released twice after reallocation.
+     - medium
+     - None needed in the RTL: the classifier's write is made in cycle 7 or 8 of its operation and is never
+       refused, and a write-back of the connection that it could meet comes later.
+     - the Murphi variant with write-backs first, which must fail
+     - covered
 
 The review's recomputed budgets were 4 x 3,100 + 8 x 11,300 + 92,000, about 195,000 cells; 53,370 um2 of macros;
 a core of about 155,000 um2 at 62%; about 1,650 bank pins on a 97-um edge, which fit on three layers; and an IR

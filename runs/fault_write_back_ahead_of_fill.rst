@@ -118,7 +118,9 @@ between a connection's cells less their wait, the fill across the wait itself. W
 held by the near queue, and 0.4 cells/ns arriving, the free entries bridge some tens of nanoseconds, and an input
 can make both gaps long. Carrying every restart on one macro for every such input takes more table bandwidth per
 macro (a second port, or more macros than the memory plan's four single-port ``ers_sram_256x64``) or a restart
-that costs fewer table accesses by design, which are changes of the plan. The case stays open in the README.
+that costs fewer table accesses by design, which are changes of the plan. The second was made at ``0631deb``, the
+advance bit of the table entry, and is recorded in *Restarts on one table macro over more connections than the
+cache holds*.
 
 Logic
 -----
