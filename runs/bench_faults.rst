@@ -465,3 +465,21 @@ order got a planted fault of its own, ``write_back_ahead_of_fill``, which restor
    fill_above_table_read: caught by bench:run/test=macro: BENCH FAIL: 138 errors in run macro
 
 The other twelve are caught as before, and ``walk_write_holds_port`` (T4) is the one that fails.
+
+The advance bit (run record *Restarts on one table macro over more connections than the cache holds*) took the
+write-backs out of the one-macro restart sections, so ``write_back_ahead_of_fill`` no longer changed them, and
+three patches (``cache_write_lookup_entry``, ``enable_write_takes_expected``, ``pick_drops_prepared_entry``) were
+written again on the changed lines. The bit got a planted fault of its own, ``restart_without_advance``, and
+``test=macro`` a section of restarts in turn with the cells that clear their bit, which catches
+``write_back_ahead_of_fill`` again. ``signoff run signoff/ers_slice.toml --only faults -j 4`` at ``bce1e2e``, in
+1,188 s:
+
+.. code-block:: text
+
+   OPEN  faults       16 of 17 items passed, 1188 s
+   restart_without_advance: caught by bench:run/test=macro: BENCH FAIL: 966 errors in run macro
+   write_back_ahead_of_fill: caught by bench:run/test=macro: BENCH FAIL: 110 errors in run macro
+   enable_write_takes_expected: caught by bench:run/test=reconfig,verilator+rand+reset+2,verilator+seed+9: BENCH FAIL: 10 errors in run reconfig
+   pick_counts_on_timebase_rate: caught by bench:run/test=span: BENCH FAIL: 3 errors in run span
+
+The other twelve are caught as before, and ``walk_write_holds_port`` (T4) is the one that fails.

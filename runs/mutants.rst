@@ -253,3 +253,14 @@ None of them has a test of its own yet, and none was examined for this run. Surv
 the release step, not in the retake; survivors 4, 7 and 12 are in the slot-state update paths of the spine and the
 banks, 91 and 96 in the wheel bank's store, 106 in the classifier's ring operations and 108 in the reset value
 of a cache reference count. Coverage passed with 6 of 6 items.
+
+Eight-bank derivative with the advance bit
+------------------------------------------
+
+``signoff run signoff/ers_slice.toml --only coverage,mutants -j 6`` at ``cc9cc5f`` (the RTL of the advance bit,
+with the testbench of ``e05bc27``, before the sections of the review's rows), 4,152 s for the mutants on a machine
+loaded about 20 deep: coverage 6 of 6, mutants 26 of 30 over all modules and 16 of 20 in control logic, with the
+same eight survivors as at ``2036ca8``, at the lines to which the edits moved them (survivor 2 at
+``ers_release_step.sv:741``, 4 at ``ers_slice.sv:617``, 106 at ``ers_classifier.sv:690``, 108 at
+``ers_conn_cache.sv:284``). No mutant was drawn in the new lines. The sections added after that run were not run
+against the mutants.
