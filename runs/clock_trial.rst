@@ -236,3 +236,27 @@ database, so the global router of the next stage sees only the trunk's double-wi
 90 um or 146 um west, tried on the stage's placement before the change, did not lower the insertion (386 to
 389 ps against 387 ps, in the tree stage's own timing), and the tree builder's own copies of clock gates made it
 later (427 ps against 397 ps).
+
+Trial with the bank pins driven by x4 buffers
+---------------------------------------------
+
+``bddc486`` takes the x2 buffers out of the cells that the stage may put at a bank pin, as the section above
+suggests, and the RTL of the advance bit placed the top again (run record *The top's layout with the advance bit
+and the new clock tree stage*). ``make grt-ers_slice THREADS=8`` and ``make clock-trial`` at ``bddc486``:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46710      390.7    332.7    58.0
+   g_bank[*].u_bank         23936      390.7    332.7    58.0
+   top                      22234      385.4    358.5    26.9
+   u_link0                    135      358.1    351.6     6.5
+   u_link1                    135      358.8    352.3     6.5
+   u_link2                    135      350.7    344.1     6.5
+   u_link3                    135      358.1    351.5     6.5
+
+Every bank pin got a ``BUFx4`` driver and no delay buffer, each within 6 ps of its aim by the stage's timing.
+Skew is within the 60-ps limit, and insertion is 10.7 ps over the 380-ps limit and 2.9 ps below the 393.6 ps
+listed at ``f378bd5``. The latest sinks are the clock pins of each bank's fourth payload macro, at 380.0 to
+390.7 ps, with banks 1, 3 and 7 the latest, and the top's latest are classifier registers at 385.4 ps. The
+trial stays open for its insertion. Not done: the trial at FF, and a change of floorplan or bank shape.

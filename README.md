@@ -10,11 +10,10 @@ releases them through a two-level timing wheel with a 32-entry near queue. It is
 
 Main carries the eight-bank derivative in three levels: the link receiver `ers_link_rx`, hardened once and
 placed four times, the reorder-buffer bank `ers_bank` with its five SRAM macros, hardened once and placed eight
-times, and the top `ers_slice` with the four connection-table macros. It is not signed off. Main also mends seven
-faults of the slice's RTL that were found at its ports after release 1.1, the last of them only in part (section
-*Faults found at the ports*). The signed-off release is release 1.1 (commit `15fccda`), the slice at four banks in two
-levels, whose routed layout is shown below and whose figures are in the table under *Release 1.1*. Release 1.1
-has those seven faults.
+times, and the top `ers_slice` with the four connection-table macros. It is not signed off. Main also mends eight
+faults of the slice's RTL that were found at its ports after release 1.1 (section *Faults found at the ports*). The
+signed-off release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed layout is
+shown below and whose figures are in the table under *Release 1.1*. Release 1.1 has those eight faults.
 
 ![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
 
@@ -24,40 +23,38 @@ The derivative is at its first pass: the RTL is at eight banks and passes its te
 routed to GDS with sign-off verdicts, and the top is placed with its clock tree but does not route yet. The RTL is
 not frozen, since the clock trial and the top's routing are still open. The figures below name their run; the
 bank's and the receiver's come from `signoff run` at `99e4a52` on the layouts that main's flow built at commit
-`f6ef807`, whose bank and receiver RTL main still has, and the top's from the flow run at `2036ca8`, the RTL of
-the seven mends, with the outline that main's flow now sizes.
+`f6ef807`, whose bank and receiver RTL main still has, and the top's from the flow run at `bddc486`, the RTL of
+the eight mends, with the outline and the clock tree stage that main's flow now has.
 
 | item | eight-bank derivative | run or record |
 | --- | --- | --- |
-| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1) | specification, sections *Bank level* and *Pointers* |
-| testbench, 12 runs on RTL | 12 of 12 pass at eight banks at `2036ca8`, 68 s for the twelve at six jobs (29.7 s before the sections of the faults found at the ports); coverage passes; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench,coverage`; [runs/bench_time.rst](runs/bench_time.rst) |
-| planted faults | 15 of 16 caught at eight banks at `7754356`: the seven faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
-| design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout | [doc/design_review.rst](doc/design_review.rst), section *Eight-bank derivative* |
-| protocol models | the wheel pointer model passes (1,174,963 states) and its three must-fail variants fail | `make model`; [runs/murphi.rst](runs/murphi.rst) |
-| cells per level | top 99,060; bank 13,744 (x 8); receiver 3,089 (x 4); 221,368 flat | flow's synthesis at `2036ca8` (97,209 at the top before the mends); specification, section *Size* |
+| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1) | specification, sections *Bank level*, *Pointers* and *Classification* |
+| testbench, 12 runs on RTL | 12 of 12 pass at eight banks at `41a8332`, 82 s for the twelve at four jobs (29.7 s before the sections of the faults found at the ports); coverage passes at `cc9cc5f`; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench,coverage`; [runs/bench_time.rst](runs/bench_time.rst) |
+| planted faults | 16 of 17 caught at eight banks at `bce1e2e`: the eight faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout; A1 to A7 (a review of the advance bit and the Murphi pipeline model with it), all covered | [doc/design_review.rst](doc/design_review.rst), sections *Eight-bank derivative* and *Restarts without a write-back* |
+| protocol models | every model passes, the pipeline model's three variants with the advance bit included, and the must-fail variants fail; the message model takes 270 s of its 300-s limit on two threads | `make model` at `41a8332`; [runs/murphi.rst](runs/murphi.rst) |
+| cells per level | top 99,314; bank 13,744 (x 8); receiver 3,089 (x 4); 221,622 flat | flow's synthesis at `cc9cc5f` (97,209 at the top before the mends); specification, section *Size* |
 | `ers_link_rx` | SIGNOFF PASS, 26 checks | `signoff run signoff/ers_link_rx.toml --record` |
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
-| `ers_slice` | placed and clock tree built on a 509.76 x 319.68 um die (503.28 x 315.36 before the outline was sized for the placed top's growth), 61.4% placed counted flat; setup at SS -266.0 ps at placement and -279.7 ps after the tree; the global route leaves 25.8% of the die over capacity (518,467 tracks of overflow) and, after repair on the global routes, -1,569 ps of setup and -64 ps of hold at SS, so the top is not routed and has no sign-off verdict (at `f6ef807`: -327.6 ps after the tree, 29.2%, 637,426 tracks, -3,310 ps and -55.5 ps) | `make grt-ers_slice` at `2036ca8`; [runs/layout_ers_slice_retake.rst](runs/layout_ers_slice_retake.rst) |
-| core clock, trial tree over all levels at SS | 415.3 ps insertion and 64.1 ps skew over 46,669 sinks, 35.3 ps and 4.1 ps over the limits, on the outline sized for the placed growth (391.6 ps and 78.9 ps at `d5ce581` on the earlier outline) | `make clock-trial` at `2036ca8`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing; a clean-clone run of `bash .ci/run` at `fe1dab6` with eight threads passed 20 of 20 steps in 69 min 24 s, most of it the slice's mutants at four jobs (69 min; survivors listed in the run's report), over the 30 minutes that CI aims at since the twelve runs grew to about 66 s. At `aadd5e7` the steps that its changes reach were run one by one in the working build, not from a clean clone: the model's tests, the unit testbenches, the top's flow to global routing with its gate, early sign-off, floorplan check and equivalence (proved), the slice's lock, design, bench, coverage and mutants (26 of 30 and 16 of 20) and the bank's function checks | `make ci` |
+| `ers_slice` | placed and clock tree built on a 509.76 x 319.68 um die, 61.3% placed counted flat; setup at SS -282.2 ps at placement and -276.8 ps after the tree; the global route leaves 23.9% of the die over capacity (516,224 tracks of overflow) and, after repair on the global routes, -2,642 ps of setup and -18.1 ps of hold at SS, so the top is not routed and has no sign-off verdict (at `2036ca8`: -279.7 ps after the tree, 25.8%, 518,467 tracks, -1,569 ps and -63.7 ps) | `make grt-ers_slice` at `bddc486`; [runs/layout_ers_slice_advance.rst](runs/layout_ers_slice_advance.rst) |
+| core clock, trial tree over all levels at SS | 390.7 ps insertion and 58.0 ps skew over 46,710 sinks: skew within its limit, insertion 10.7 ps over it and below the 393.6 ps listed at `f378bd5` (415.3 ps and 64.1 ps at `2036ca8`, before the clock tree stage moved the clock gates to their registers and aligned the bank pins on the top's latest arrival) | `make clock-trial` at `bddc486`; [runs/clock_trial.rst](runs/clock_trial.rst) |
+| CI | the three-level flow: both blocks to GDS, the top through global routing; the landing of `0bba86f` passed CI's clean-clone run of `bash .ci/run` in 78 min (4,671 s), most of it the slice's mutants at four jobs, over the 30 minutes that CI aims at, and the twelve runs have since grown from 68 s to 82 s. At `c7cb11d` the steps that its changes reach were run one by one in the working build, not from a clean clone: the model's tests, the unit testbenches, the top's flow to global routing with its gate, early sign-off, floorplan check and equivalence (proved), the slice's lock, design, bench, coverage, mutants (26 of 30 and 16 of 20, at `cc9cc5f`) and planted faults | `make ci` |
 
 Open, in `signoff/pending` or here:
 
 - the top's routing (global route overflow in the spine's middle and at the east edge's output pins), and with it
   its GDS, its sign-off run in both modes, flat timing, lane skew and the clock check on extracted parasitics;
-- the clock trial's 35.3 ps over the insertion limit and 4.1 ps over the skew limit, and the top's setup at
-  placement, far from the 5% of the period that the floorplan aims at;
+- the clock trial's 10.7 ps over the insertion limit (390.7 ps, with 58.0 ps of skew within its limit), and the
+  top's setup at placement, far from the 5% of the period that the floorplan aims at;
+- the SLVT share of the top's own cells, 33.7% by a count of its netlist after the tree (21.6% over all levels
+  counted flat), which the project's check measures only on the routed top;
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
-- restarts at line rate on one table macro are mended only while the cache can hold a released connection's
-  entry until its next cell: with 200 connections on one macro, each taking a cell every 500 ns and every cell a
-  restart, releases still come up to 92 ns late in a probe, since a cell then costs the macro a read, a write, a
-  fill and a write-back, 2.13 accesses per slot of its two cycles; three more attempts on the cache were measured
-  and none mends every such input, which takes more table bandwidth than the plan's four single-port macros
-  ([runs/fault_write_back_ahead_of_fill.rst](runs/fault_write_back_ahead_of_fill.rst));
 - eight surviving mutants of the slice's last mutants run, none with a test of its own yet
-  ([runs/mutants.rst](runs/mutants.rst), section *Eight-bank derivative after the retake*);
+  ([runs/mutants.rst](runs/mutants.rst), section *Eight-bank derivative with the advance bit*);
+- the restarts on 200 connections of one macro run at eight banks only, with one seed, and no section runs ring
+  table traffic at its most on one macro beside the worst mix of restarts and the writes that clear their bit;
 - the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
   in copies of the tree with moved windows, and `test=burst` and `test=span` do not generate at four banks;
 - the table by unit in the specification's *Size* and the RTL freeze with its outline;
@@ -69,12 +66,10 @@ third columns.
 
 ## Faults found at the ports
 
-Seven faults of the slice's RTL were found at its ports after release 1.1, at eight banks and at four. Each is
+Eight faults of the slice's RTL were found at its ports after release 1.1, at eight banks and at four. Each is
 mended at its cause in the RTL of main, a section of the testbench fails on the RTL before the mend and passes
-after it, and a planted fault of the sign-off puts the old RTL back and names that run. The last one is mended
-for the input that showed it but not for every input of its kind, which stays open (section *Status of the
-eight-bank derivative*). The top's layout was run again through global routing on the mended RTL; the blocks' RTL
-did not change.
+after it, and a planted fault of the sign-off puts the old RTL back and names that run. The top's layout was run
+again through global routing on the mended RTL; the blocks' RTL did not change.
 
 | fault | mend | testbench section that catches it | planted fault | record |
 | --- | --- | --- | --- | --- |
@@ -84,14 +79,18 @@ did not change.
 | a backlog of due cells of uncached connections played out at two cells per three slots | three staging registers that look their connection up once, and two fills in flight (`ers_near_queue`, `ers_conn_cache`) | `test=burst`, a backlog of 96 uncached connections | `fill_one_at_a_time` | [runs/fault_fill_one_at_a_time.rst](runs/fault_fill_one_at_a_time.rst) |
 | a lone cell came out up to four cycles late on a timebase off the real-time pattern | the entry under decision is excluded only when its decision finds it due, the entry under preparation only when the pick has another entry, and entries are offered from a count of 7 (`ers_release_step`, `ers_near_queue`) | `test=span`, lone cells on a jittered timebase | `pick_counts_on_timebase_rate` | [runs/fault_pick_counts_on_timebase_rate.rst](runs/fault_pick_counts_on_timebase_rate.rst) |
 | the older cell of a pair due 1 to 3 ns apart came out 9 or 10 cycles late on a timebase slower than the real-time pattern | an entry excluded as under preparation whose decision finds it not yet due is retaken in the next slot, in place of a later entry picked meanwhile (`ers_release_step`) | `test=span`, 48 pairs on uneven timebases | `pick_drops_prepared_entry` | [runs/fault_pick_drops_prepared_entry.rst](runs/fault_pick_drops_prepared_entry.rst) |
-| restarts at line rate on one table macro were released up to 89 ns late, and cells were dropped behind them | fills go ahead of write-backs, so a waiting write-back is taken over by the connection's next restart (`ers_conn_table`); open for inputs whose connections are too many for the cache | `test=macro`, two sections of restarts on one macro | `write_back_ahead_of_fill` | [runs/fault_write_back_ahead_of_fill.rst](runs/fault_write_back_ahead_of_fill.rst) |
+| restarts at line rate on one table macro were released up to 89 ns late, and cells were dropped behind them | fills go ahead of write-backs, so a waiting write-back is taken over by the connection's next restart (`ers_conn_table`) | `test=macro`, two sections of restarts on one macro | `write_back_ahead_of_fill` | [runs/fault_write_back_ahead_of_fill.rst](runs/fault_write_back_ahead_of_fill.rst) |
+| restarts at line rate on one table macro, over more connections than the connection cache holds, were released up to 141 ns late, since each cost the macro four accesses, 2.13 per slot | a restart sets the table entry's advance bit, so the release of its cell leaves the cached entry clean and a restart costs the macro three accesses (`ers_classifier`, `ers_conn_cache`, `ers_release_step`; design review rows A1 to A7) | `test=macro`, restarts on 200 connections of one macro | `restart_without_advance` | [runs/fault_restart_without_advance.rst](runs/fault_restart_without_advance.rst) |
 
 The mends moved the timing inside the near queue and the release step, so two older planted faults (design
 review rows T3 and G1) were no longer caught by their run. Two new sections catch them again: two rescues in a
 row in `test=burst`, and pairs of cells due 1 ns apart on a jittered timebase in `test=span`
 ([runs/bench_faults.rst](runs/bench_faults.rst)). The retake of the sixth mend carries part of G1's order rule,
 so G1's patch, like those of the lone-cell fault and of the restart write, was written again on the changed RTL.
-No ECO script or patch exists for these faults: the layouts are rebuilt from the mended RTL.
+The advance bit of the eighth mend took the write-backs out of the one-macro restart sections, so
+`write_back_ahead_of_fill` is now caught by a section of `test=macro` in which restarts and the cells that clear
+their bit come in turn. No ECO script or patch exists for these faults: the layouts are rebuilt from the mended
+RTL.
 
 ## Release 1.1
 
@@ -137,7 +136,7 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open at release 1.1:
 
-- the seven faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
+- the eight faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
   which are mended on main only;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
