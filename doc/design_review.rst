@@ -598,7 +598,7 @@ Restarts without a write-back
 
 Restarts at line rate on one table macro, over more connections than the connection cache holds, needed more
 accesses than the macro has. The change that gives a restart the entry's advance bit (specification, sections
-*Classification* and *Table accesses*) was reviewed as the plan was, from the requirements, the plan and the
+*Connection table and classifier* and *Table accesses*) was reviewed as the plan was, from the requirements, the plan and the
 change alone, by working cases through it. Rows A2 to A5 are the review's findings, and A6 and A7 the Murphi
 pipeline model's with the bit.
 

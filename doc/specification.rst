@@ -444,7 +444,7 @@ of restarts. At line rate on four links with every cell a restart, each cell is 
 assembly buffer is free in cycle 11, as *FIFO depth* assumes. Fills and write-backs take the cycles that the
 classifier leaves, fills first.
 
-A restart writes its entry with the advance bit set (*Classification*), and the release of the restart's cell
+A restart writes its entry with the advance bit set (*Connection table and classifier*), and the release of the restart's cell
 moves the cached expected number by one to the number that the table's entry already means, so the cache entry
 stays clean and is never written back. A restart therefore costs its macro the classifier's read, its write and
 the fill, three accesses, as many as a cell accepted without a restart costs with its read, the fill and the
@@ -1459,7 +1459,7 @@ takes the data of a table write to its row that it sees while its read is in fli
 write can reach a connection under fill, since a write-back needs a valid entry, so the fill's bypass is taken
 from the classifier's write.
 
-An entry holds the table's advance bit (*Classification*). A release decision that moves the expected number of
+An entry holds the table's advance bit (*Connection table and classifier*). A release decision that moves the expected number of
 an entry with the bit set by exactly one, by releasing the restart's cell or passing its free slot, clears the bit
 and leaves the entry clean, since the table's entry with the bit set means the same number once that slot is free.
 Any other update clears the bit and marks the entry dirty, and its write-back writes the bit as 0. A fill or a
@@ -2394,7 +2394,8 @@ bank's own tree spreads its sinks over about 47 ps, which the tree builder count
 than 45 ps cannot be met and only makes the tree deeper. At 45 ps the builder reaches the bank pins early, and the
 clock tree stage then sizes the buffer that drives each bank pin, or adds buffers before it, until the bank's
 latest sink by its timing view comes 2 ps before the latest arrival at the top's registers, memories and
-receivers.
+receivers. A bank pin is driven by an x4 buffer at least, since the slower edge of an x2 lengthens the bank's tree
+by more than its timing view gives.
 
 Insertion is at most 380 ps and skew at most 60 ps over every core-clock register and memory clock pin of all
 three levels at SS.

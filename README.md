@@ -28,7 +28,7 @@ the eight mends, with the outline and the clock tree stage that main's flow now 
 
 | item | eight-bank derivative | run or record |
 | --- | --- | --- |
-| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1) | specification, sections *Bank level*, *Pointers* and *Classification* |
+| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1) | specification, sections *Bank level*, *Pointers* and *Connection table and classifier* |
 | testbench, 12 runs on RTL | 12 of 12 pass at eight banks at `41a8332`, 82 s for the twelve at four jobs (29.7 s before the sections of the faults found at the ports); coverage passes at `cc9cc5f`; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench,coverage`; [runs/bench_time.rst](runs/bench_time.rst) |
 | planted faults | 16 of 17 caught at eight banks at `bce1e2e`: the eight faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout; A1 to A7 (a review of the advance bit and the Murphi pipeline model with it), all covered | [doc/design_review.rst](doc/design_review.rst), sections *Eight-bank derivative* and *Restarts without a write-back* |
