@@ -38,7 +38,7 @@ the eight mends, with the outline and the clock tree stage that main's flow now 
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
 | `ers_slice` | placed and clock tree built on a 509.76 x 319.68 um die, 61.3% placed counted flat; setup at SS -282.2 ps at placement and -276.8 ps after the tree; the global route leaves 23.9% of the die over capacity (516,224 tracks of overflow) and, after repair on the global routes, -2,642 ps of setup and -18.1 ps of hold at SS, so the top is not routed and has no sign-off verdict (at `2036ca8`: -279.7 ps after the tree, 25.8%, 518,467 tracks, -1,569 ps and -63.7 ps) | `make grt-ers_slice` at `bddc486`; [runs/layout_ers_slice_advance.rst](runs/layout_ers_slice_advance.rst) |
 | core clock, trial tree over all levels at SS | 390.7 ps insertion and 58.0 ps skew over 46,710 sinks: skew within its limit, insertion 10.7 ps over it and below the 393.6 ps listed at `f378bd5` (415.3 ps and 64.1 ps at `2036ca8`, before the clock tree stage moved the clock gates to their registers and aligned the bank pins on the top's latest arrival) | `make clock-trial` at `bddc486`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing; the landing of `0bba86f` passed CI's clean-clone run of `bash .ci/run` in 78 min (4,671 s), most of it the slice's mutants at four jobs, over the 30 minutes that CI aims at, and the twelve runs have since grown from 68 s to 82 s. At `c7cb11d` the steps that its changes reach were run one by one in the working build, not from a clean clone: the model's tests, the unit testbenches, the top's flow to global routing with its gate, early sign-off, floorplan check and equivalence (proved), the slice's lock, design, bench, coverage, mutants (26 of 30 and 16 of 20, at `cc9cc5f`) and planted faults | `make ci` |
+| CI | the three-level flow: both blocks to GDS, the top through global routing; the landing of `0bba86f` passed CI's clean-clone run of `bash .ci/run` in 78 min (4,671 s), most of it the slice's mutants at four jobs, over the 30 minutes that CI aims at, and the twelve runs have since grown from 68 s to 82 s. At `d62e6af`, whose RTL and flow are those of `bddc486`, the steps that its changes reach were run one by one in the working build, not from a clean clone: the model's tests, the unit testbenches, the top's flow to global routing with its gate, early sign-off, floorplan check and equivalence (proved), the slice's lock, design, bench, coverage, mutants (26 of 30 and 16 of 20, at `cc9cc5f`) and planted faults, and the bank's and the receiver's lock, design, bench and coverage | `make ci` |
 
 Open, in `signoff/pending` or here:
 
