@@ -187,15 +187,18 @@ handoff: $(HANDOFF_FILES)
 .PHONY: handoff
 
 # the pin order of the slice and of its receivers in it, from the routed DEFs, and both routed levels held to it
-pin-order: $(foreach lv,$(LEVELS),$(LAYOUTS)/$(lv)/final.def)
+# the blocks' LEFs give the widths that the pin rules of their parent read
+pin-order: $(foreach lv,$(LEVELS),$(LAYOUTS)/$(lv)/final.def) $(foreach block,$(HARD_BLOCKS),$(LAYOUTS)/$(block)/abstract/$(block).lef)
 	@flow/pin_order.py --def $(LAYOUTS)/ers_slice/final.def --partition-def $(LAYOUTS)/ers_link_rx/final.def \
 	  --csv doc/pin_order.csv --rst doc/pin_order.rst
 	@mkdir -p $(CHECK_DIR)
-	@status=0; for level in $(LEVELS); do \
-	  flow/check_floorplan.py --only pins --level $$level --def $(LAYOUTS)/$$level/final.def --settings flow/$$level.cfg \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(CHECK_DIR)/pin_order_$$level.rpt || status=1; \
-	  echo "$$level:"; cat $(CHECK_DIR)/pin_order_$$level.rpt; \
-	done; exit $$status
+	@status=0; $(foreach lv,$(LEVELS),\
+	  flow/check_floorplan.py --only pins --level $(lv) --def $(LAYOUTS)/$(lv)/final.def --settings flow/$(lv).cfg \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach block,$($(lv)_BLOCKS),--lef $(LAYOUTS)/$(block)/abstract/$(block).lef) \
+	    > $(CHECK_DIR)/pin_order_$(lv).rpt || status=1; \
+	  echo "$(lv):"; cat $(CHECK_DIR)/pin_order_$(lv).rpt;) \
+	exit $$status
 .PHONY: pin-order
 
 model:

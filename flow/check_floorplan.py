@@ -264,7 +264,11 @@ def check_pins(design, settings, report, masters):
         if pin is None or west not in design["components"] or east not in design["components"]:
             report.item("channel pin", False, f"no pin {name} or no block {west} or {east}")
             continue
-        gap_x0 = design["components"][west]["origin"][0] / dbu + masters[design["components"][west]["master"]]["size"][0]
+        west_master = design["components"][west]["master"]
+        if west_master not in masters:
+            report.item("channel pin", False, f"{name}: no LEF gives the width of {west_master}")
+            continue
+        gap_x0 = design["components"][west]["origin"][0] / dbu + masters[west_master]["size"][0]
         gap_x1 = design["components"][east]["origin"][0] / dbu
         x = place[name][0]
         report.item("channel pin", side_of(place[name], die) == edge and gap_x0 < x < gap_x1,
