@@ -141,13 +141,24 @@ module ers_slot_states
     end
   end
 
+  // the query registers load only with a query, so both answers stay low until the first one
+  logic queried;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queried <= 1'b0;
+    end else if (query_valid) begin
+      queried <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       query_busy <= 1'b0;
       window_busy <= 1'b0;
     end else begin
-      query_busy <= busy_next[query_row_q];
-      window_busy <= (busy_next & window_rows) != '0;
+      query_busy <= queried && busy_next[query_row_q];
+      window_busy <= queried && (busy_next & window_rows) != '0;
     end
   end
 
