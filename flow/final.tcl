@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_IN) 1
+set extract_options {}
 hook final_setup
 
 set stem [file rootname $::env(FLOW_OUT)]
@@ -14,7 +15,7 @@ write_def $stem.def
 write_verilog $stem.v
 write_sdc $stem.sdc
 
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics {*}$extract_options -ext_model_file $::platform/rcx_patterns.rules
 write_spef $stem.spef
 read_spef $stem.spef
 report_clock_skew
