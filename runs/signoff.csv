@@ -1,17 +1,17 @@
 name,figure,value
 ers_bank,bench_link_cycles_per_cell,10
 ers_bank,bench_playout_cycles_per_cell,2
-ers_bank,cell_area_um2,2620.83
+ers_bank,cell_area_um2,2578.98
 ers_bank,core_area_um2,4188.76
 ers_bank,die_area_um2,11204.9
 ers_bank,excepted_endpoints,0
 ers_bank,exceptions,5
-ers_bank,hold_slack_ns,0.009379
+ers_bank,hold_slack_ns,0.003657
 ers_bank,period_ns,0.66667
-ers_bank,setup_slack_ns,0.022708
-ers_bank,synth_cells,13739
-ers_bank,timed_endpoints,14400
-ers_bank,wire_length_um,215792
+ers_bank,setup_slack_ns,0.016489
+ers_bank,synth_cells,13681
+ers_bank,timed_endpoints,14404
+ers_bank,wire_length_um,209917
 ers_link_rx,bench_link_cycles_per_cell,10
 ers_link_rx,bench_playout_cycles_per_cell,2
 ers_link_rx,cell_area_um2,816.932
