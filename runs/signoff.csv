@@ -27,18 +27,3 @@ ers_link_rx,setup_slack_ns,0.040971
 ers_link_rx,synth_cells,3089
 ers_link_rx,timed_endpoints,6332
 ers_link_rx,wire_length_um,20745
-ers_slice,bench_link_cycles_per_cell,10
-ers_slice,bench_playout_cycles_per_cell,2
-ers_slice,cell_area_um2,21772.2
-ers_slice,core_area_um2,88996.3
-ers_slice,die_area_um2,91665
-ers_slice,excepted_endpoints,738
-ers_slice,exceptions,13
-ers_slice,hold_slack_ns,0.007713
-ers_slice,max_delays_ns,0.66667
-ers_slice,period_ns,0.66667
-ers_slice,power_mw,249.387
-ers_slice,setup_slack_ns,0.01493
-ers_slice,synth_cells,110636
-ers_slice,timed_endpoints,120017
-ers_slice,wire_length_um,1.39732e+06
