@@ -15,54 +15,59 @@ faults of the slice's RTL that were found at its ports after release 1.1 (sectio
 signed-off release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed layout is
 shown below and whose figures are in the table under *Release 1.1*. Release 1.1 has those eight faults.
 
-![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_routed.png)
+![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_release_1_1_routed.png)
 
 ## Status of the eight-bank derivative
 
-The derivative is at its first pass: the RTL is at eight banks and passes its testbench, the two blocks are
-routed to GDS with sign-off verdicts, and the top is placed with its clock tree but does not route yet. The RTL is
-not frozen, since the clock trial and the top's routing are still open. The figures below name their run; the
-bank's and the receiver's come from `signoff run` at `99e4a52` on the layouts that main's flow built at commit
-`f6ef807`, whose bank and receiver RTL main still has, and the top's from the flow run at `bddc486`, the RTL of
-the eight mends, with the outline and the clock tree stage that main's flow now has.
+The derivative is at its first pass. The RTL is at eight banks and passes its testbench, and both blocks are
+routed to GDS with sign-off verdicts. The top is taken to GDS by `make signoff`, but its route does not close,
+so its GDS carries the router's faults and its sign-off run fails where those faults and its timing reach. The
+RTL is not frozen, since the clock trial and the top's routing are still open. Unless a row names another run,
+the figures come from the runs of this tree at `f2fc88f`: the flow from RTL to GDS at all three levels
+(`make gds-LEVEL THREADS=8`), `signoff run` on each level, and the project's own checks of `make signoff`, each
+run as a step of its own in the working build ([runs/layout_ers_slice_gds.rst](runs/layout_ers_slice_gds.rst)).
 
 | item | eight-bank derivative | run or record |
 | --- | --- | --- |
 | RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1) | specification, sections *Bank level*, *Pointers* and *Connection table and classifier* |
-| testbench, 12 runs on RTL | 12 of 12 pass at eight banks at `41a8332`, 82 s for the twelve at four jobs (29.7 s before the sections of the faults found at the ports); coverage passes at `cc9cc5f`; release latency and copy-equality assertions in the RTL | `signoff run signoff/ers_slice.toml --only design,bench,coverage`; [runs/bench_time.rst](runs/bench_time.rst) |
+| testbench, 12 runs on RTL | 20 of 20 items pass at eight banks, and coverage passes, in the slice's sign-off run | `signoff run signoff/ers_slice.toml`, bench and coverage; [runs/bench_time.rst](runs/bench_time.rst) |
 | planted faults | 16 of 17 caught at eight banks at `bce1e2e`: the eight faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout; A1 to A7 (a review of the advance bit and the Murphi pipeline model with it), all covered | [doc/design_review.rst](doc/design_review.rst), sections *Eight-bank derivative* and *Restarts without a write-back* |
 | protocol models | every model passes, the pipeline model's three variants with the advance bit included, and the must-fail variants fail; the message model takes 270 s of its 300-s limit on two threads | `make model` at `41a8332`; [runs/murphi.rst](runs/murphi.rst) |
-| cells per level | top 99,314; bank 13,744 (x 8); receiver 3,089 (x 4); 221,622 flat | flow's synthesis at `cc9cc5f` (97,209 at the top before the mends); specification, section *Size* |
-| `ers_link_rx` | SIGNOFF PASS, 26 checks | `signoff run signoff/ers_link_rx.toml --record` |
-| `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +22.7 ps setup and +9.4 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml --record` |
-| `ers_slice` | placed and clock tree built on a 509.76 x 319.68 um die, 61.3% placed counted flat; setup at SS -282.2 ps at placement and -276.8 ps after the tree; the global route leaves 23.9% of the die over capacity (516,224 tracks of overflow) and, after repair on the global routes, -2,642 ps of setup and -18.1 ps of hold at SS, so the top is not routed and has no sign-off verdict (at `2036ca8`: -279.7 ps after the tree, 25.8%, 518,467 tracks, -1,569 ps and -63.7 ps) | `make grt-ers_slice` at `bddc486`; [runs/layout_ers_slice_advance.rst](runs/layout_ers_slice_advance.rst) |
-| core clock, trial tree over all levels at SS | 390.7 ps insertion and 58.0 ps skew over 46,710 sinks: skew within its limit, insertion 10.7 ps over it and below the 393.6 ps listed at `f378bd5` (415.3 ps and 64.1 ps at `2036ca8`, before the clock tree stage moved the clock gates to their registers and aligned the bank pins on the top's latest arrival) | `make clock-trial` at `bddc486`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing; the landing of `0bba86f` passed CI's clean-clone run of `bash .ci/run` in 78 min (4,671 s), most of it the slice's mutants at four jobs, over the 30 minutes that CI aims at, and the twelve runs have since grown from 68 s to 82 s. At `d62e6af`, whose RTL and flow are those of `bddc486`, the steps that its changes reach were run one by one in the working build, not from a clean clone: the model's tests, the unit testbenches, the top's flow to global routing with its gate, early sign-off, floorplan check and equivalence (proved), the slice's lock, design, bench, coverage, mutants (26 of 30 and 16 of 20, at `cc9cc5f`) and planted faults, and the bank's and the receiver's lock, design, bench and coverage | `make ci` |
+| cells per level | top 99,461; bank 13,686 (x 8); receiver 3,089 (x 4); 221,305 flat | flow's synthesis at `f2fc88f`; specification, section *Size*, at `2036ca8` |
+| `ers_link_rx` | SIGNOFF PASS, 27 checks; setup +41.0 ps and hold +9.9 ps | `signoff run signoff/ers_link_rx.toml -j 4` |
+| `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +16.5 ps setup and +3.7 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml -j 4 --record` |
+| `ers_slice` | no verdict: the whole run was stopped after 2 h 45 min, with its DRC at 67 of 327 windows of the GDS; by then lock, size, design, bench, structure, placement, coverage, equiv, rtl, grid and gatesim had passed, crossings had failed on the raw core reset and lvs on the route's 2,756 shorts and 4,239 open nets, and every timing session had stopped on the command's own SPEF of this layout (STA-1670); so `runs/signoff.csv` holds no slice figures | `signoff run signoff/ers_slice.toml -j 4 --record`, stopped |
+| `ers_slice` layout | 509.76 x 319.68 um die; setup at SS -406.2 ps at placement and -375.0 ps after the tree; the global route stage leaves 33.5% of the die over capacity (775,500 tracks of overflow); the detailed route stops after its first pass with 2,027,451 violations; extracted with its faults, the final stage reads -3,197 ps of setup and -61.7 ps of hold at SS | `make gds-ers_slice THREADS=8`; [runs/layout_ers_slice_gds.rst](runs/layout_ers_slice_gds.rst) |
+| project's own checks | scan shift through 37 chains of the slice (52,731 flops) and through the blocks' chains, and the four-state reset runs of all three levels, pass; equivalence of all three routed netlists with the RTL is proved; the pin items of all three levels pass; flat timing fails (func setup -3,190.6 ps at SS, hold -61.5 ps at SS and -43.5 ps at FF; shift setup met, hold -5.6 ps at SS and -22.6 ps at FF); lane skew passes (136 of 136 lanes within ±35 ps, -10.1 to +6.2 ps at SS); the clock check fails (flat insertion 479.8 ps and skew 137.0 ps at SS), and the cell-mix check fails on the bank's placed utilization of 84.0% (65% to 76% allowed), with the SLVT share at 21.8% counted flat | `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL`, `make pin-order`, `make sta-checks` |
+| core clock, trial tree over all levels at SS | 397.8 ps insertion and 57.7 ps skew over 46,718 sinks: skew within its limit, insertion 17.8 ps over it | `make clock-trial`; [runs/clock_trial.rst](runs/clock_trial.rst) |
+| CI | the three-level flow: both blocks to GDS, the top through global routing, and the function checks of every level; the landing of `3ac7e63` passed CI's clean-clone run of `bash .ci/run` in 92 min (5,528 s), over the 30 minutes that CI aims at | `make ci` |
 
 Open, in `signoff/pending` or here:
 
-- the top's routing (global route overflow in the spine's middle and at the east edge's output pins), and with it
-  its GDS, its sign-off run in both modes, flat timing, lane skew and the clock check on extracted parasitics;
-- the clock trial's 10.7 ps over the insertion limit (390.7 ps, with 58.0 ps of skew within its limit), and the
+- the top's routing (global route overflow on the horizontal layers in the spine between the bank rows), and
+  with it every check of the slice's sign-off that its router faults or its timing reach, flat timing and the
+  flat clock check;
+- the raw core reset's structure at the top, where synthesis merged the reset's test-mode bypass into the logic
+  that the reset drives;
+- the clock trial's 17.8 ps over the insertion limit (397.8 ps, with 57.7 ps of skew within its limit), and the
   top's setup at placement, far from the 5% of the period that the floorplan aims at;
-- the SLVT share of the top's own cells, 33.7% by a count of its netlist after the tree (21.6% over all levels
-  counted flat), which the project's check measures only on the routed top;
+- the bank's placed utilization of 84.0%, over the 76% that the cell-mix check allows;
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
-- eight surviving mutants of the slice's last mutants run, none with a test of its own yet
+- eight surviving mutants of the slice's last whole mutants run, none with a test of its own yet
   ([runs/mutants.rst](runs/mutants.rst), section *Eight-bank derivative with the advance bit*);
 - the restarts on 200 connections of one macro run at eight banks only, with one seed, and no section runs ring
   table traffic at its most on one macro beside the worst mix of restarts and the writes that clear their bit;
 - the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
   in copies of the tree with moved windows, and `test=burst` and `test=span` do not generate at four banks;
 - the table by unit in the specification's *Size* and the RTL freeze with its outline;
-- the integration notes and the pin order in `doc/` are still those of release 1.1.
+- the integration notes in `doc/` are still those of release 1.1.
 
-The placed top is pictured in [doc/images/ers_slice_placed.png](doc/images/ers_slice_placed.png): the receivers
-and the table pair in the west, the two bank rows around the spine and the clock channel between the second and
-third columns.
+The routed top is pictured in [doc/images/ers_slice_routed.png](doc/images/ers_slice_routed.png), and the placed
+top of the run at `bddc486` in [doc/images/ers_slice_placed.png](doc/images/ers_slice_placed.png): the receivers and the table pair in the
+west, the two bank rows around the spine and the clock channel between the second and third columns.
 
 ## Faults found at the ports
 
