@@ -939,7 +939,8 @@ The bank's slot-state array runs one cycle behind the top's copy. Every update e
 reservation, store or abandon is applied at the end of the cycle after its own, and a release step update at the
 end of the second cycle after its own, one cycle after the copy applies it. The queries read the array with the
 updates of their own cycle applied, which is the copy's array of the cycle before, so ``query_busy`` and
-``window_busy`` answer as an array that took every update in its own cycle. The classifier forwards its own
+``window_busy`` answer as an array that took every update in its own cycle. The query registers load only with
+a query, so both answers are held low from reset until the bank's first query. The classifier forwards its own
 reservation of cycle 5 to both tests and the release step's update of cycle 5 to the own-slot test only, as
 given under *Classifier pipeline*.
 
