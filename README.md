@@ -56,8 +56,8 @@ Open, in `signoff/pending` or here:
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
-- eight surviving mutants of the slice's last whole mutants run, none with a test of its own yet
-  ([runs/mutants.rst](runs/mutants.rst), section *Eight-bank derivative with the advance bit*);
+- eight surviving mutants (2, 4, 7, 12, 91, 96, 106 and 108) of the slice's mutants run at `f2fc88f`, which passes
+  with them, none with a test of its own yet ([runs/mutants.rst](runs/mutants.rst) gives the earlier run's reasons);
 - the restarts on 200 connections of one macro run at eight banks only, with one seed, and no section runs ring
   table traffic at its most on one macro beside the worst mix of restarts and the writes that clear their bit;
 - the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
