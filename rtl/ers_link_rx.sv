@@ -45,7 +45,14 @@ module ers_link_rx (
     .link_reset_next  (link_reset_next)
   );
 
-  assign rx_reset_source_n = test_mode ? reset_in_n : !rx_reset_request;
+  // the port's gate stays a cell of its own, as in the synchronizer, so the raw reset stays out of the
+  // request's path in function
+  (* keep *) logic rx_reset_scan_n;
+  (* keep *) logic rx_reset_func_n;
+
+  assign rx_reset_scan_n = test_mode & reset_in_n;
+  assign rx_reset_func_n = !test_mode & !rx_reset_request;
+  assign rx_reset_source_n = rx_reset_scan_n | rx_reset_func_n;
 
   ers_sync_reset u_rx_reset (
     .clk       (rx_clk),

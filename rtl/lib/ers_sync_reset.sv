@@ -14,7 +14,13 @@ module ers_sync_reset (
     stable <= meta;
   end
 
-  // scan controls the reset directly from the port
-  assign rst_n_out = test_mode ? rst_n_in : stable;
+  // scan controls the reset directly from the port; the port's gate stays a cell of its own, held off by
+  // test_mode in function, so that synthesis cannot fold the raw reset into the logic that the reset drives
+  (* keep *) logic scan_reset;
+  (* keep *) logic func_reset;
+
+  assign scan_reset = test_mode & rst_n_in;
+  assign func_reset = !test_mode & stable;
+  assign rst_n_out = scan_reset | func_reset;
 
 endmodule
