@@ -67,6 +67,10 @@ $(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth.key
 	  $$(synth_cmd) > $(B)/$(1)/synth/synth.log 2>&1 || (tail -20 $(B)/$(1)/synth/synth.log; exit 1)
 	@grep -h 'FLOW-040' $(B)/$(1)/synth/synth.log || true
 
+# the stages below start again only when the netlist changes, not on every change of another level's RTL
+$(B)/$(1)/netlist.key: $(B)/$(1)/synth/$(1).v FORCE
+	@flow/stamp.sh $$@ $(B)/$(1)/synth/$(1).v
+
 synth-$(1): $(B)/$(1)/synth/$(1).v
 
 # cells by unit, from a second synthesis that keeps the hierarchy
@@ -103,7 +107,7 @@ $(2)-$(1): $(B)/$(1)/$(2).odb
 endef
 
 $(foreach lv,$(LEVELS),$(eval $(call level,$(lv))))
-$(foreach lv,$(LEVELS),$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/synth.key)))
+$(foreach lv,$(LEVELS),$(eval $(call stage,$(lv),floorplan,$(B)/$(lv)/synth/$(lv).v,$(B)/$(lv)/netlist.key)))
 $(foreach lv,$(LEVELS),\
   $(foreach pair,macros:floorplan pins:macros pdn:pins scan_swap:pdn place:scan_swap cts:place grt:cts route:grt eco:route final:eco,\
     $(eval $(call stage,$(lv),$(word 1,$(subst :, ,$(pair))),$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).odb,$(B)/$(lv)/$(word 2,$(subst :, ,$(pair))).key))))
