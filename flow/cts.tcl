@@ -165,6 +165,7 @@ proc tree_nets {root} {
   return $found
 }
 set joined 0
+set copies {}
 foreach entry $parked {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
@@ -208,6 +209,7 @@ foreach entry $parked {
   lassign [$leaf getLocation] leaf_x leaf_y
   $buffer setLocation $leaf_x $leaf_y
   $buffer setPlacementStatus PLACED
+  lappend copies [list $iterm $buffer $best $root]
   incr joined
 }
 global_connect
@@ -233,10 +235,7 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
   set level_nets $next
 }
 
-# with a skew limit that the banks' own spread leaves room for, the tree builder no longer holds the bank
-# pins back, so each bank pin is delayed until the bank's latest sink, by its timing view, comes a margin
-# before the latest arrival at the top's registers, memories and receivers; arrivals are the slow corner's
-# late ones less the late derate, since the fast corner shares the session
+# arrival of the clock's rising edge at a pin, in ps
 proc arrival {pin side} {
   set worst {}
   foreach vertex [$pin vertices] {
@@ -254,6 +253,68 @@ proc arrival {pin side} {
   }
   return $worst
 }
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+# a memory whose clock pin lies far from the rows, as the bank's stacked payload memories do, is reached
+# late through its long wire; its buffer is sized, or fed from the tree level above its leaf, so that the
+# memory is clocked with the registers of that leaf
+if {[info exists memory_feed_levels] && [llength $copies]} {
+  estimate_parasitics -placement
+  foreach copy $copies {
+    lassign $copy iterm buffer leaf_net root
+    set target -inf
+    foreach load [$leaf_net getITerms] {
+      if {[is_register_clock $load]} {
+        set target [expr {max($target, [arrival [sta_pin $load] max])}]
+      }
+    }
+
+    # feeds: the leaf's input and the levels above it, within the memory's own clock
+    set input [$buffer findITerm A]
+    set feeds [list [$input getNet]]
+    set tree [tree_nets $root]
+    while {[llength $feeds] <= $memory_feed_levels} {
+      set driver [[lindex $feeds end] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {$above eq "NULL" || $above ni $tree} {
+        break
+      }
+      lappend feeds $above
+    }
+
+    set pin [sta_pin $iterm]
+    set best {}
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      foreach cell $clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set time [arrival $pin max]
+        if {$best eq {} || abs($time - $target) < abs([lindex $best 2] - $target)} {
+          set best [list $feed $cell $time]
+        }
+      }
+    }
+    lassign $best feed cell time
+    $input disconnect
+    $input connect $feed
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %s at %.1f ps for %.1f, %s %d levels above its leaf" [get_full_name $pin] $time $target \
+      $cell [lsearch $feeds $feed]]
+  }
+  estimate_parasitics -placement
+}
+
+# with a skew limit that the banks' own spread leaves room for, the tree builder no longer holds the bank
+# pins back, so each bank pin is delayed until the bank's latest sink, by its timing view, comes a margin
+# before the latest arrival at the top's registers, memories and receivers; arrivals are the slow corner's
+# late ones less the late derate, since the fast corner shares the session
 proc middle_arrival {pin} {
   return [expr {[arrival $pin max] / $::clock_late_derate}]
 }

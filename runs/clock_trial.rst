@@ -260,3 +260,124 @@ Skew is within the 60-ps limit, and insertion is 10.7 ps over the 380-ps limit a
 listed at ``f378bd5``. The latest sinks are the clock pins of each bank's fourth payload macro, at 380.0 to
 390.7 ps, with banks 1, 3 and 7 the latest, and the top's latest are classifier registers at 385.4 ps. The
 trial stays open for its insertion. Not done: the trial at FF, and a change of floorplan or bank shape.
+
+Trial with the bank's memories clocked with their registers
+-----------------------------------------------------------
+
+``make clock-trial`` on the build of ``f2fc88f`` read 397.8 ps and 57.7 ps, with the fourth payload memories of
+banks 7, 5 and 3 the latest sinks (397.8, 396.1 and 394.8 ps) and the classifier's registers next (393.8 ps):
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46718      397.8    340.1    57.7
+   g_bank[*].u_bank         23944      397.8    340.1    57.7
+   top                      22234      393.8    363.9    29.9
+   u_link0                    135      368.8    362.3     6.5
+   u_link1                    135      374.0    367.4     6.5
+   u_link2                    135      386.2    379.7     6.5
+   u_link3                    135      378.9    372.4     6.5
+
+The bank stacks its five memories below the logic strip, and each memory's clock pin lies at the east end of
+its pin edge, in the gap between two memories, where there are no rows. The clock tree stage joins a memory to
+a copy of the nearest register leaf, placed beside that leaf, so the copy drives up to 59 um of M5 into the
+memory's 25-fF clock pin. The wire's resistance times the pin's load made the memories the bank's latest sinks.
+In the routed bank at SS (derates off), the registers are reached 142.9 to 160.2 ps after the pin, the
+descriptor memory at 162.0 ps and the payload memories at 167.1, 171.9, 179.1 and 185.2 ps. The bank's view
+carries that last figure as its insertion (``max_clock_tree_path`` 175.6 ps at zero slew), and the top's tree
+builder balances every sink to the bank pins plus that insertion. Every top sink, even one beside the root
+buffer, is 9 to 11 cells deep. A diagnostic run of the top's clock tree stage on a copy of the bank's views with
+``max_clock_tree_path`` lowered by 24 ps showed this. The builder's latency fell from 194.3-400.4 ps to
+179.6-389.6 ps, and the top's registers fell from 344.7-371.5 ps to 331.0-364.3 ps (in the stage's own timing).
+
+The clock tree stage now aligns every joined memory after the tree. Its copy is sized from the clock buffers
+and may hang on the leaf's input or one buffer level above it (``memory_feed_levels``, never across a clock
+gate). The choice that brings the memory's arrival closest to the latest register of the leaf that it copies is
+kept. In the bank the first two payload memories and the descriptor stay on the leaf's input, and the third and
+fourth move one level up:
+
+.. code-block:: text
+
+   cts: u_rob.g_payload[0].u_payload.u_macro/clk at 160.0 ps for 158.4, BUFx24_ASAP7_75t_L 0 levels above its leaf
+   cts: u_rob.g_payload[1].u_payload.u_macro/clk at 164.9 ps for 160.0, BUFx12f_ASAP7_75t_L 0 levels above its leaf
+   cts: u_rob.g_payload[2].u_payload.u_macro/clk at 148.1 ps for 161.6, BUFx8_ASAP7_75t_L 1 levels above its leaf
+   cts: u_rob.g_payload[3].u_payload.u_macro/clk at 163.7 ps for 163.4, BUFx8_ASAP7_75t_L 1 levels above its leaf
+   cts: u_rob.u_desc.u_macro/clk at 158.7 ps for 160.3, BUFx24_ASAP7_75t_L 0 levels above its leaf
+
+The bank was taken again from its placement through routing and its three views, and the top's clock tree stage
+was run again on those views from the same ``place.odb``. The stages and the trial were run by hand with the
+commands of ``make -n`` (``THREADS=4``) on a copy of the build, because the working tree's RTL differs from the
+build's and the stamps would have synthesized every level again:
+
+.. code-block:: text
+
+   level                    sinks  insertion    least    skew
+   all                      46718      388.8    339.3    49.5
+   g_bank[*].u_bank         23944      388.8    352.5    36.3
+   top                      22234      384.2    358.9    25.3
+   u_link0                    135      352.2    345.7     6.5
+   u_link1                    135      352.9    346.4     6.5
+   u_link2                    135      345.8    339.3     6.5
+   u_link3                    135      356.4    349.9     6.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``f2fc88f``
+     - memories aligned
+   * - insertion over all levels (ps)
+     - 397.8
+     - 388.8
+   * - skew over all levels (ps)
+     - 57.7
+     - 49.5
+   * - bank's memories after its pin, routed, SS (ps)
+     - 162.0 to 185.2
+     - 133.8 to 160.7
+   * - bank's latest sink after its pin, routed, SS (ps)
+     - 185.2
+     - 161.8
+   * - bank view, SS clock tree path at zero slew, min and max (ps)
+     - 125.6 and 175.6
+     - 121.3 and 152.1
+   * - bank's hold buffers at its clock tree stage
+     - 2,634
+     - 2,120
+   * - bank routed at SS with 5% derates, worst setup and hold (ps)
+     - +15.0 and +31.0
+     - +13.6 and +30.7
+   * - top's clock buffers of core_clk
+     - 1,673
+     - 1,720
+   * - top's setup at SS after the stage's repair, WNS and TNS (ps)
+     - -375.0 and -1,071,433
+     - -377.7 and -1,107,327
+   * - top's hold after the stage's repair, worst (ps)
+     - +0.53
+     - +0.83
+   * - top's hold buffers at the stage
+     - 3,537
+     - 2,953
+
+Insertion is 8.8 ps over the 380-ps limit and 4.8 ps below the 393.6 ps listed at ``f378bd5``. Skew is within its
+limit, so the trial stays open for its insertion. The routed bank's own spread fell from 42.3 to 28.0 ps. The third
+payload memory is now the bank's earliest sink, 7 ps before its earliest register in the trial. The latest sinks
+are the registers and first payload memory of bank 7 (388.8 ps) and bank 4 (387.8 ps). The top's latest are at
+384.2 ps: slot-copy registers of the scheduler, reached through 675 to 685 um of tree wire although they stand
+about 230 um from the root buffer, a crossbar register and the fourth table memory. The other banks end 0.5 to 6.5
+ps before the top.
+
+The bank pins are aimed in the stage's own timing. That timing reaches the pins of banks 7 and 4 32.8 and 28.0 ps
+earlier than the written estimate that the trial reads, the pins of banks 2 and 6 15.8 ps earlier, and the top's
+latest registers 26.5 ps earlier. Neither the trunk's rule nor ``set_net_routing`` changes the written estimate,
+so the difference comes from the builder's own pricing of its upper levels, which the saved database does not
+keep. A run with ``align_margin`` at 8 ps on the same placement read 388.8 ps and 49.5 ps again. Bank 7 was
+already on its fastest driver, and only banks 2 and 4 moved, so the margin stays at 2 ps. Sizing the trunk's
+drivers to ``BUFx24`` on the saved tree made the top's latest registers 6.5 ps later, so that was not kept.
+
+Not run: the trial at FF; the bank's GDS, its sign-off run and the equivalence of its new netlist; the top
+beyond its clock tree stage, so routing and the hold repair on routes were not seen; the flat SLVT share. The
+fourth payload memory's clock pin still has 82 ps of slew at SS, as before the change. The routed trial took
+21 min 42 s and 4.5 GB on a loaded machine, the top's clock tree stage 5 min 51 s and 2.7 GB, and the bank's
+stages from placement to its views about 2 min.
