@@ -133,8 +133,8 @@ reason = "four-phase reset handshake between the FIFO's read and write sides, on
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
-to = ["u_core_reset.meta", "u_rx_reset.meta"]
-reason = "raw asynchronous resets, asserted and released through two-stage ers_sync_reset synchronizers"
+to = ["u_core_reset.meta"]
+reason = "raw asynchronous resets, asserted and released through the core side's two-stage ers_sync_reset. The receive side's synchronizer takes the pins only through its test-mode gate, which is held off in function"
 
 [[crossing]]
 scheme = "qualified"
