@@ -1271,7 +1271,7 @@ def release_meets_query(run, conn):
 def run_duplicates():
     run = Run("duplicates", 3, timebase_start=0x001000)
     conns = list(range(100, 118))
-    entries = windows(conns, 32, offset=600)
+    entries = windows(conns, 32, offset=600) + windows([ROW_CONN], 8, base=1352, offset=600)
     start = run.startup(entries)
     pin_links(run, 9.7)
 
@@ -1332,6 +1332,8 @@ def run_duplicates():
     run.extra_checks.append(("missing - drop_late", {COUNTERS["missing"]: 1, COUNTERS["drop_late"]: -1}))
     run.notes.append("multicast copies 0 to 10 ns apart, copies after the release, expected cell in flight")
     high_window(run)
+    row_copies(run, ROW_CONN)
+    expected_meets_skip(run, conns)
     return finish(run)
 
 
@@ -1394,7 +1396,9 @@ def run_late():
     run.notes.append("late arrivals, line-rate coarse bins, and a full near queue of waiting entries")
     run.notes.append("a forward step of the timebase by 30 us, with cells parked beyond a coarse turn")
 
-    return late_step(run, early)
+    walk_last = late_step(run, early)
+    due_now_appends(run, line[:4])
+    return finish(run, max(quiet_after(run), walk_last + 600.0))
 
 
 def late_step(run, early, step_ns=3000):
@@ -1443,7 +1447,7 @@ def late_step(run, early, step_ns=3000):
         run.parked[cell.tag] = (walk_first, walk_last + steps)
     run.notes.append(f"a forward step of the timebase by {step_ns / 1000:g} us, with 40 cells parked in bin C-1 and "
                      "released a coarse turn late")
-    return finish(run, max(quiet_after(run), walk_last + 600.0))
+    return walk_last
 
 
 def run_macro():
@@ -1504,6 +1508,91 @@ def high_window(run, high=30):
                     backwards=True)
     run.notes.append(f"a 256-slot window at slot {entry.base}: a window-empty test on row 254, every slot held and "
                      "duplicates in the top rows")
+
+
+ROW_CONN = 121
+
+
+def row_copies(run, conn):
+    """Copies of held cells in row 169 of every bank. Numbers 0 and 1 leave first, and the copies of numbers 2 to 7
+    arrive 200 ns later, while their cells are still held, so each must be dropped as a duplicate. Row 169 of bank 2
+    is tested alone, and that of bank 7 after the release of the same row in banks 0 and 1."""
+    t = quiet_after(run, 100.0)
+    offset = run.entries[conn].offset
+    first_due = run.T(t) + 300
+    cells = []
+    for index in range(8):
+        due = first_due + index + (600 if index >= 2 else 0)
+        cells.append(send_ending(run, index % 4, t + 2.5 * index, conn, due - offset))
+    t_copy = run.time_of(first_due + 200)
+    for index, cell in enumerate(cells[2:]):
+        send_ending(run, (index + 1) % 4, t_copy + 2.5 * index, conn, cell.timestamp, seq=cell.seq, tag=cell.tag,
+                    backwards=True)
+    run.notes.append(f"conn {conn}: copies of six held cells of row 169 after the release of the row's first two")
+
+
+def expected_meets_skip(run, conns):
+    """The expected cell in flight when its successor falls due, with the expected slot in bank 4. In-order cells
+    first bring each connection's expected number to 4 mod 8. Then each connection's window holds the next number
+    but one alone, and the expected cell ends 12.0 to 7.75 ns before that cell's due time, in steps of 0.25 ns, so
+    that in some of them its reservation meets the update of the skip over its slot."""
+    t = quiet_after(run, 100.0)
+    index = 0
+    for conn in conns:
+        offset = run.entries[conn].offset
+        for _ in range((4 - run.next_seq[conn]) % model.NUM_BANKS):
+            t_send = t + 2.5 * index
+            send_ending(run, index % 4, t_send, conn, run.T(t_send) + 200 - offset)
+            index += 1
+    t = quiet_after(run, 100.0)
+    late = []
+    for index, conn in enumerate(conns):
+        offset = run.entries[conn].offset
+        due = run.T(t) + 700
+        expected = run.next_seq[conn]
+        send_ending(run, index % 4, t, conn, due - offset, seq=expected + 1)
+        late.append((run.time_of(due) - 12.0 + 0.25 * index, (index + 1) % 4, conn, due - 1 - offset, expected))
+        run.next_seq[conn] = expected + 2
+        t += 17.0
+    for t_late, link, conn, timestamp, seq in sorted(late):
+        send_ending(run, link, t_late, conn, timestamp, seq=seq, backwards=True)
+    run.notes.append(f"{len(conns)} expected cells in bank 4 in flight when their successors fall due")
+
+
+def due_now_appends(run, conns):
+    """Stores appended to bank 0's due-now lists and to its fine bin 27 in turn, while the cells parked by the step
+    before wait for their walk.
+
+    Three cells of conns[0] due in a fine period p = 27 mod 32, 16 periods ahead, fill fine bin 27 of bank 0. A
+    burst of 24 cells at line rate follows. Two of every three are of conns[1] and conns[2] in bank 0, due in period
+    p - 32 and so 256 ns late, and carry fine index 27 too. The third is of conns[3] in bank 1, due ahead, so that a
+    store of another bank comes between two stores to one due-now list. Bank 0's drainer falls behind, and both
+    due-now lists take appended stores. The last cell of conns[0], due in period p, is appended to fine bin 27 once
+    the late cells have left, and its fixup must link it to the bin's own tail. Each connection's cells lie eight
+    numbers apart, in one bank."""
+    t = max(quiet_after(run, 200.0), run.ring_clock_ns + 100.0)
+    period = run.T(t) // model.FINE_BIN_NS + 1
+    period += (11 - period) % 32
+    t_start = run.time_of(period * model.FINE_BIN_NS)
+    ahead = (period + 16) * model.FINE_BIN_NS
+    behind = (period - 16) * model.FINE_BIN_NS
+    sends = [(conns[0], t_start + 2.5 * index, ahead + 2 + index) for index in range(3)]
+    late = 0
+    for index in range(24):
+        t_send = t_start + 15.0 + 2.5 * index
+        if index % 3 == 2:
+            sends.append((conns[3], t_send, ahead + 5 + index))
+        else:
+            sends.append((conns[1 + late % 2], t_send, behind + 1 + late))
+            late += 1
+    sends.append((conns[0], t_start + 150.0, ahead + 12))
+    for conn, bank in zip(conns, (0, 0, 0, 1)):
+        run.next_seq[conn] += (bank - run.next_seq[conn]) % model.NUM_BANKS
+    for index, (conn, t_send, due) in enumerate(sends):
+        seq = run.next_seq[conn]
+        run.next_seq[conn] = seq + model.NUM_BANKS
+        send_ending(run, index % 4, t_send, conn, due - run.entries[conn].offset, seq=seq)
+    run.notes.append("appended stores to both due-now lists of bank 0 and to its fine bin 27 in turn")
 
 
 def fifo_overflow(run, links, count=8):
@@ -2327,6 +2416,16 @@ def run_errors():
         conn = conns[index % 4]
         send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
     run.notes.append("every reset together in test mode, then traffic again")
+
+    # traffic in test mode with scan off, where each synchronizer passes its reset pin straight through
+    t_mode = max(quiet_after(run, 50.0), run.ring_clock_ns + 50.0)
+    run.test_mode(t_mode, 1)
+    t = t_mode + 50.0
+    for index in range(16):
+        conn = conns[index % 4]
+        send_ending(run, index % 4, t + 10.0 * index, conn, run.T(t + 10.0 * index) - 100)
+    run.test_mode(quiet_after(run, 50.0), 0)
+    run.notes.append("cells on every link in test mode with scan off and no reset")
 
     # the largest window, written once with its own size code and once with a larger code that means the same
     # 256 slots; once both have drained, a cell 256 numbers past the expected one restarts each of them

@@ -264,3 +264,187 @@ same eight survivors as at ``2036ca8``, at the lines to which the edits moved th
 ``ers_release_step.sv:741``, 4 at ``ers_slice.sv:617``, 106 at ``ers_classifier.sv:690``, 108 at
 ``ers_conn_cache.sv:284``). No mutant was drawn in the new lines. The sections added after that run were not run
 against the mutants.
+
+Survivors of the eight-bank draw
+--------------------------------
+
+Four of the eight survivors of the runs at ``cc9cc5f`` and ``f2fc88f`` are in the draw over all modules (2, 4, 7 and 12), whose count stands
+at its bar of 26, and two in control logic (91 and 96). Five of them now fail a run of the testbench. Survivor 12
+changes nothing that any register in use samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 30 34
+
+   * - number
+     - mutant
+     - change
+     - answer
+   * - 2 (all)
+     - ``ers_release_step.sv:741``, ``u_sched.u_release.skipped[4]`` inverted
+     - a reservation of bank 4's skipped slot in the cycle of the skip's updates no longer drops the skip
+     - caught by the added phase of test=duplicates (4 stale cells, one credit short on every plane)
+   * - 4 (all)
+     - ``ers_slice.sv:617``, bank 7's ``su_bank == BANK_W'(b)`` stuck at 1
+     - bank 7's array takes the release step updates of every bank
+     - caught by the added phase of test=duplicates (46 cells never released)
+   * - 7 (all)
+     - ``ers_slot_states.sv:97``, the update match of bank 2, row 169, inverted
+     - the row is written in every cycle without an update of its own, so it reads free
+     - caught by the added phase of test=duplicates (46 cells never released)
+   * - 12 (all)
+     - ``ers_slot_copy.sv:55``, ``update_valid`` stuck at 0 in ``update_here`` of bank 1's query
+     - the copy's answers for bank 1 in the cycle of an update leave that update out
+     - not visible: the answers of those cycles are sampled only into registers that nothing reads then
+   * - 91 (control)
+     - ``ers_wheel_bank.sv:666``, bank 0, fine bin 27: ``store_kind == KIND_FINE`` stuck at 1 in ``fine_append``
+     - a store appended to a due-now list with fine index 27 moves the tail of fine bin 27
+     - caught by the added phase of test=late (one cell never released)
+   * - 96 (control)
+     - ``ers_wheel_bank.sv:729``, bank 0, due-now list 0: the append term of ``now_append`` inverted
+     - the list's tail follows the store row in every cycle without an append, and an append leaves it
+     - caught by the added phase of test=late (8 cells never released)
+
+**Survivors 4 and 7.** Both leave a held slot free in one bank's array, which only the classifier's duplicate and
+window tests read. The release step answers its own queries from the copy in the spine, so the releases stay
+right, and no run sent a copy of a held cell to either slot. With mutant 7, row 169 of bank 2 reads free from
+the cycle after any write to it. With mutant 4, a release of row r in any bank frees row r in bank 7. The added
+phase at the end of test=duplicates gives conn 121 an 8-slot window at slot 1352, so that its numbers 0 to 7 fill
+row 169 of banks 0 to 7. Numbers 0 and 1 fall due 300 ns after their arrival, and 2 to 7 600 ns later. Copies of
+2 to 7 arrive 200 ns after the release of 0 and 1, and every copy must be dropped as a duplicate. With either
+mutant the copy in the broken bank is accepted and stored again, which relinks a slot whose entry is still
+queued, and from there on cells are released late or not at all::
+
+    BENCH ERROR 21845870 ps: conn 121 seq 6 released at 8744704 ps, after the latest allowed 8742369 ps (due 12824)
+    BENCH ERROR 25001200 ps: check 15 (tests/cases/duplicates/checks.txt) at checkpoint 0: 578, expected 0 to 0
+    BENCH ERROR 25001200 ps: 46 expected cells never released
+    BENCH FAIL: 21 errors in run duplicates
+
+Check 15 is the mismatch counter. Mutant 4 fails the same checks and leaves the same 46 cells, without the two
+late releases (19 errors).
+
+**Survivor 2.** A skip over a free slot is dropped when the classifier reserves that slot in the cycle of the
+skip's updates, since the reservation was decided against the old expected number. With bit 4 of ``skipped``
+inverted, a skip over bank 4's slot goes ahead, the reserved cell later finds its number behind the expected one,
+and it is freed as stale without its credit. The section of test=duplicates with the expected cell in flight met
+this cycle once in 36 trials, in bank 2. The added phase first sends in-order cells on conns 100 to 117 until each
+expected number is 4 mod 8, so that the expected slot of every trial lies in bank 4. Each trial then sends the
+next number but one, due 700 ns later, and the expected cell ends 12.0 to 7.75 ns before that due time in steps
+of 0.25 ns. A probe bound into the release step of a local build (outside the repository) saw 4 of the 18 trials
+meet the skip's update cycle in bank 4. With the mutant::
+
+    BENCH ERROR 25001200 ps: check 15 (tests/cases/duplicates/checks.txt) at checkpoint 0: 4, expected 0 to 0
+    BENCH ERROR 25001200 ps: check 29 (tests/cases/duplicates/checks.txt) at checkpoint 0: 150, expected 151 to 151
+    BENCH ERROR 25001200 ps: check 44 (tests/cases/duplicates/checks.txt) at checkpoint 0: -12, expected -16 to -14
+    BENCH FAIL: 10 errors in run duplicates
+
+**Survivors 91 and 96.** Mutant 96 shows only when another store falls between two stores to due-now list 0 of
+bank 0, because the store row register otherwise still holds the list's tail. Mutant 91 shows only when fine bin
+27 of bank 0 holds cells and takes an appended store after a due-now append with fine index 27. No run made
+either case. The added phase of test=late runs while the cells parked by the timebase step wait for
+their walk, so the run ends at the same time as before. It uses conns 300 to 303, each with cells eight numbers
+apart in one bank. Three cells due 16 fine periods ahead, in a period that is 27 mod 32, fill fine bin 27 of bank
+0. A burst of 24 cells at line rate follows, in which two of every three cells are in bank 0 and due 256 ns late,
+in the period 32 before, so that they carry fine index 27 too, and the third is in bank 1. Bank 0's drainer falls
+behind, and both of its due-now lists take appended stores with a store of bank 1 between them. A last cell due in
+the period of bin 27 is appended to that bin after the late cells have left. With mutant 96 the fixup of a
+due-now append goes to the row of the store before it, so the list ends at its true tail and the appended cells
+are never drained. With mutant 91 the fixup of the last cell goes to a late cell's descriptor::
+
+    BENCH ERROR 31881200 ps: conn 301 seq 104 (due 8432567) never released
+    BENCH ERROR 31881200 ps: 8 expected cells never released
+    BENCH FAIL: 17 errors in run late
+
+    BENCH ERROR 31881200 ps: check 4 (tests/cases/late/checks.txt) at checkpoint 0: 698, expected 699 to 699
+    BENCH ERROR 31881200 ps: conn 300 seq 104 (due 8433084) never released
+    BENCH FAIL: 6 errors in run late
+
+**Survivor 12.** The effect registers of the release step (``e_release``, ``e_su`` and the others) are cleared
+at the end of every odd cycle and loaded at the end of every even one, so ``su_valid`` is high only in odd cycles,
+and the copy's ``update_valid``, one cycle later, only in even cycles. The bypass therefore changes ``sq_state``
+and ``own_state`` in even cycles only, and the release step samples them into ``q_state`` and ``q_own`` at the end
+of those cycles, for the odd cycle after. Nothing that is decided in an odd cycle is kept: the effect registers
+are cleared, ``e_missing``, ``e_skipped``, ``e_expected``, ``e_su_op``, the decision stage and
+``f_behind_decided`` load in even cycles only, ``retake`` and ``wake_valid`` include the even phase, and
+``pick_exclude`` reaches only the pick, which ``pick_enable`` allows in even cycles alone. The decision of an even
+cycle reads the query of the odd cycle before, in which ``update_valid`` is low and the last decision's update is
+still on ``su_valid`` and is handled through ``q_upd_hit`` and ``q_cancel`` rather than through the copy. The bypass is thus unused for every
+bank, not only bank 1, and the mutant is equivalent at the ports. The probe mentioned above saw no copy update in
+an odd cycle in test=duplicates, and the mutated bench passes test=duplicates with ``+signoff_mutant=12``.
+
+Runs
+~~~~
+
+The kills were found with the mutated bench that the mutants run at ``f2fc88f`` built, whose RTL of these units is
+the same as now. It reads ``tests/cases`` at run time, so it ran the new cases with ``+signoff_mutant=N`` and without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - no mutant
+     - 2
+     - 4
+     - 7
+     - 12
+     - 91
+     - 96
+   * - test=duplicates
+     - pass
+     - fail, 10 errors
+     - fail, 19 errors
+     - fail, 21 errors
+     - pass
+     - not run
+     - not run
+   * - test=late
+     - pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - fail, 6 errors
+     - fail, 17 errors
+
+A bench of the present sources (Verilator, the design's files and the bench's files) passes both runs. The other
+ten runs were not repeated, since their cases did not change, and the mutants check itself was not run, so the
+new counts are those of the runs by hand above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - bench of the present sources
+     - mutated bench
+   * - test=duplicates
+     - 22 us
+     - 25 us
+     - 3.39 s, then 3.41 s
+     - 21.5 s, then 25.1 s
+   * - test=late
+     - 32 us
+     - 32 us
+     - 5.0 to 6.8 s, then 5.2 to 7.2 s
+     - 37.3 s, then 35.5 s
+
+The times are wall-clock seconds of single runs on a machine with a load average of about 4, with before and after
+run side by side, so the spread of test=late comes from the machine. test=duplicates grows by one table entry at
+power-up and two phases of about 1 us each.
+
+The test-mode bypass
+--------------------
+
+Once the reset synchronizer's bypass became gates of its own (``400a713``), the slice's mutants check of CI at
+``43794e8`` drew mutant 13 in it, ``ers_sync_reset.sv:24``, ``u_link1.u_rx_reset.scan_reset`` stuck at 0 in
+``scan_reset | func_reset``, and the draw over all modules fell to 25 of 30, under its bar. With it, link 1's
+receive side is held in reset for as long as test_mode is high. The only run in test mode, in test=errors,
+returned to function mode before any cell was sent, so nothing showed. A phase added to test=errors sends 16
+cells on the four links in test mode with scan off and no reset, and leaves test mode only once they are
+released. A bench built from a copy of the sources in which the receivers' receive-side synchronizers have that
+mutant (all four links, not link 1 alone) fails it, and the present sources pass::
+
+    BENCH ERROR 1 x # expected cells never released (first at 25596200 ps: 16 expected cells never released)
+    BENCH ERROR 5 x conn # seq # (due #) never released (first at 25596200 ps: conn 800 seq 12 (due 11267633) never released)
+    BENCH FAIL: 36 errors in run errors
