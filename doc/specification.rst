@@ -377,10 +377,10 @@ slot, and the classifier's accesses are placed so that they never refuse each ot
 an odd cycle. Its entry write of a restart or a ring write is requested in cycle 7, which is also odd and is
 cycle 1 of the operation three slots later. The write is made in cycle 7 when that operation reads another macro,
 and in cycle 8 when it reads the same one, since no classifier read comes in an even cycle. On each macro the
-classifier's read goes first, then its write, a cache fill and a cache write-back. A classifier read that waited
-would hold up the links' cells, whose FIFOs overflow within a few cells. A fill that waits delays the near queue's
-refill, while a write-back that waits only keeps its cache entry dirty, and a restart of its connection can then
-take its place.
+classifier's read goes first, then its write, a cache fill and a write-back, from the write-back buffer before the
+cache. A classifier read that waited would hold up the links' cells, whose FIFOs overflow within a few cells. A
+fill that waits delays the near queue's refill, while a write-back that waits only keeps its entry dirty, in the
+cache or in the write-back buffer, and a restart of its connection can then take its place.
 
 Read data returns two cycles after the grant, and every reader takes the data of a write to the same row that it
 sees in the meantime. The table shows the classifier's write to the readers in cycle 7, and a write made in cycle
@@ -456,10 +456,18 @@ cell restarts it needs no write-back either, since the restart writes the whole 
 cache's copy (*Connection cache*). The same traffic spread over the four macros needs 0.4 accesses per macro and
 slot (20%).
 
+At 1.87 accesses per slot the write-backs, which come last, wait tens of cycles, and the entries whose cells
+cleared the advance bit stay dirty meanwhile, most of the cache's entries when many connections share the macro.
+A miss that finds no clean entry therefore moves the write-back candidate into the write-back buffer
+(*Connection cache*), so that waiting write-backs do not hold up the near queue's refill. Its 32 entries keep the
+worst mix on 200 connections of one macro within the one-macro release rate below.
+
 Sustained releases cannot exceed accepted arrivals, so the 80% without restarts holds at any line rate. A burst
 of releases of single-cell connections all on one macro needs 2.53 accesses per slot and is released at 2 / 2.53
 = 79% of the slot rate, so a burst of 48 such cells leaves over 81 ns rather than 64 ns and its last cells are
-counted late.
+counted late. A cell on connections of one macro must therefore be decided no later than a queue would decide it
+that takes the cells by due time, each no earlier than its due time and 2.53 core cycles after the one before,
+plus 2 ns.
 
 Reorder buffer
 ==============
@@ -1432,8 +1440,9 @@ Connection cache
 The cache (``ers_conn_cache``) has 32 entries, one per near-queue entry. An entry holds valid, conn, the 64-bit
 table entry, a count of references and a dirty bit. A staged cell's lookup takes a reference to the entry of its
 connection, valid or under fill, and its near-queue entry keeps the reference until it is freed. A lookup that
-finds no entry is a miss, which allocates an empty entry first, or else a clean entry with a count of 0, and fills
-it by a table read. The miss is registered, and the entry is allocated and its table read requested in the next
+finds no entry is a miss, which allocates an empty entry first, or else a clean entry with a count of 0, or else
+the write-back candidate, whose connection and data then move into the write-back buffer, and fills it by a
+table read. The miss is registered, and the entry is allocated and its table read requested in the next
 cycle. The data returns two cycles after the grant, and the entry holds it from that cycle, so at the earliest
 three cycles after the miss. Two fills can be under way, and a fill is allocated while the other one is not
 waiting for its grant, so that fills can be granted in consecutive cycles. The connection is present from the end
@@ -1443,6 +1452,16 @@ count of 0 is written back, and then stays as a clean copy until it is reallocat
 chosen a cycle ahead without waiting for the grant, and moves off an entry whose write is in flight when another
 one waits. Release decisions update the expected number in the cache only, in odd cycles, so back-to-back
 decisions need no table access.
+
+The write-back buffer holds 32 entries (``WB_ENTRIES``) of a connection number and its 64-bit table entry. An
+entry moves there only in an even cycle, only while the buffer has room, and not when the classifier writes the
+connection, the candidate's write-back is granted or the staged cell's lookup takes the candidate in that cycle.
+The buffer's entries are written back ahead of the cache's own candidate, one chosen a cycle ahead as in the
+cache. The classifier looks the buffer up with the cache and takes a buffered entry as a cached one. A
+classifier write to a buffered connection drops the copy, as for a cache entry with a count of 0. A connection
+has at most one copy in the cache and the buffer together, because a miss of a buffered connection is not
+allocated until the copy has been written back, and that copy is then written back first, since the fill would
+otherwise read the table's older entry.
 
 Counted from the pick P as under *Scheduler pipeline*, a decision in P+4 that frees a connection's last entry
 brings its count to 0 in P+7, and the write-back is requested and granted in P+8 at the earliest, later when

@@ -168,6 +168,8 @@ class Run:
         self.prompt = set()
         # cells due in a jittered stretch, with the slack of the prompt cells but no count of cycles
         self.jittered = set()
+        # cells of one table macro at line rate, by tag: the latest word that the one-macro release rate allows
+        self.macro_bound = {}
 
     # clocks
 
@@ -826,6 +828,8 @@ def write_run(run, root):
             flags |= EXPECT_BACKLOG
         if tag in run.prompt:
             flags |= EXPECT_PROMPT
+        if tag in run.macro_bound:
+            upper = max(upper, run.macro_bound[tag])
         if tag in run.prompt or tag in run.jittered:
             # the testbench times these cells from the timebase it drives, which can lead or trail the model's
             lower -= PROMPT_SLACK_NS
@@ -1479,7 +1483,7 @@ def run_macro():
     run.notes.append("all traffic on one table macro, then two 0.2 cells/ns connections held 520 ns")
     restarts(run, restart_conns, one_macro, wide)
     finish(run)
-    return restarts_and_fixes(run, one_macro)
+    return restarts_and_fixes(run, one_macro, wide)
 
 
 def high_window(run, high=30):
@@ -2601,7 +2605,7 @@ def fix_section(run, conns, t_start, lags, cells=RESTART_CELLS, first_conn=RESTA
         run.send(link, cycle, conn, seq, due - run.entries[conn].offset)
 
 
-def restarts_and_fixes(run, one_macro):
+def restarts_and_fixes(run, one_macro, wide):
     appended(run)
     # after the snapshot of the checkpoint before, whose counts would otherwise take in the section's first cells
     t = run.checkpoints[-1][0] + SNAPSHOT_WINDOW_NS + 50.0
@@ -2610,7 +2614,88 @@ def restarts_and_fixes(run, one_macro):
     fix_section(run, one_macro, quiet_after(run, 300.0), (0.0, 6.7, 3.0, 9.7))
     run.notes.append(f"restarts and the cells that clear their advance bit in turn at line rate, on {len(FIX_CONNS)} "
                      f"connections of 1-slot windows on one macro, then on {len(one_macro)} of 4-slot windows")
-    return finish(run)
+    run.checkpoint(quiet_after(run, 100.0))
+    t = max(quiet_after(run, 300.0), run.checkpoints[-1][0] + SNAPSHOT_WINDOW_NS + 50.0, run.ring_clock_ns + 100.0)
+    count = mix_section(run, wide, t, True)
+    run.notes.append(f"restarts and the cells that clear their bit in turn on the {len(wide)} connections of macro 1, "
+                     f"{MIX_CELLS} cells a link, with table reads over the ring, every cell within the one-macro "
+                     "release bound")
+    return finish_late(run, count)
+
+
+def finish_late(run, count):
+    """The final checkpoint, where up to count more cells than the model's may be counted late_release, since
+    the model does not share out the table macro's cycles."""
+    checks = []
+    for label, terms in standard_terms():
+        late = terms == {COUNTERS["late_release"]: 1}
+        checks.append((label, terms, 0, count if late else 0))
+    run.checkpoint_only(quiet_after(run), checks)
+    run.end_ns = run.ring_clock_ns + 300.0
+    return run
+
+
+# Restarts and the cells that clear their bit in turn on the 200 connections of macro 1, so that each connection
+# takes a cell every 500 ns and the write-back of its entry, dirty once the second cell has left, waits behind the
+# macro's other accesses with no restart of the connection to take its place. Cell i of the section goes to link
+# i mod 4 and to connection i mod 200, and a restart is from beyond the window or from behind it at random.
+MIX_CELLS = 120
+MIX_LAGS = (0.0, 2.5, 5.0, 7.5)
+
+
+def mix_section(run, conns, t_start, reads):
+    """One section, each cell's latest word bounded by the one-macro release rate; with reads, table reads over
+    the ring go on back to back until the section's cells are due. Gives the section's number of cells."""
+    first = len(run.cells)
+    arrivals = []
+    for index in range(model.LINKS * MIX_CELLS):
+        link = index % model.LINKS
+        cycle = run.link_cycle_at(link, t_start + MIX_LAGS[link]) + model.CELL_BEATS * (index // model.LINKS)
+        arrivals.append((run.link_ns(link, cycle), link, cycle, conns[index % len(conns)]))
+    restarted = {}
+    for _, link, cycle, conn in sorted(arrivals):
+        t_end = model.cell_end_time(LINK_PS[link] / 1000.0, MODEL_PHASE_PS[link] / 1000.0, cycle)
+        size = run.entries[conn].size
+        if conn in restarted:
+            seq = (restarted.pop(conn) + size) % model.SEQ_MOD
+        else:
+            expected = run.next_seq[conn]
+            if run.rng.random() < 0.5:
+                seq = expected + run.rng.randrange(size, 1 << 15)
+            else:
+                seq = expected + (1 << 15) + run.rng.randrange((1 << 15) - size - 1)
+            seq %= model.SEQ_MOD
+            restarted[conn] = seq
+        due = run.T(t_end) + run.rng.randint(120, 140)
+        run.next_seq[conn] = (seq + 1) % model.SEQ_MOD
+        run.send(link, cycle, conn, seq, due - run.entries[conn].offset)
+    one_macro_bound(run, run.cells[first:])
+    if reads:
+        t_quiet = quiet_after(run, 0.0)
+        run.wait_until(t_start)
+        static = ENTRY_ALL & ~(ENTRY_EXPECTED | ENTRY_ADVANCE)
+        number = 0
+        while run.ring_clock_ns + TABLE_READ_NS < t_quiet - 300.0:
+            conn = conns[(37 * number) % len(conns)]
+            run.table_check(conn, run.entries[conn], static)
+            number += 1
+    return len(run.cells) - first
+
+
+# Cells on connections of one table macro are released at 2 / 2.53 of the playout capacity (specification, section
+# Table accesses): the queue below decides them by due time, each no earlier than its due time and 2.53 core cycles
+# after the one before, and a cell's word may come the queue's delay plus 2 ns after a lone cell's would.
+MACRO_CYCLES_PER_DECISION = 2.53
+MACRO_GRAIN_NS = 2.0
+
+
+def one_macro_bound(run, cells):
+    core_ns = CORE_PS / 1000.0
+    decided = -math.inf
+    for cell in sorted(cells, key=lambda item: run.time_of((item.timestamp + item.offset) % model.TIME_MOD)):
+        t_due = run.time_of((cell.timestamp + cell.offset) % model.TIME_MOD)
+        decided = max(t_due, decided + MACRO_CYCLES_PER_DECISION * core_ns)
+        run.macro_bound[cell.tag] = decided + MACRO_GRAIN_NS + (DUE_TO_WORD_CYCLES + 1) * core_ns
 
 
 # A backlog of 96 cells of connections that are not in the connection cache, all due in one nanosecond, plays

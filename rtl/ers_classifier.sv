@@ -53,6 +53,9 @@ module ers_classifier
   input  logic [NQ_ENTRIES-1:0]             cache_valid,
   input  logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn,
   input  logic [NQ_ENTRIES-1:0][ENTRY_W-1:0] cache_entry,
+  input  logic [WB_ENTRIES-1:0]             buffer_valid,
+  input  logic [WB_ENTRIES-1:0][CONN_W-1:0] buffer_conn,
+  input  logic [WB_ENTRIES-1:0][ENTRY_W-1:0] buffer_entry,
   input  logic                              upd_valid,
   input  logic [NQ_W-1:0]                   upd_idx,
   input  logic [SEQ_W-1:0]                  upd_expected,
@@ -294,8 +297,37 @@ module ers_classifier
     end
   end
 
+  // Write-back buffer lookup, one cycle ahead of the cache's. The buffer is loaded only at the end of even
+  // cycles, so an entry found in the odd cycle still holds its connection in the lookup, and only those that
+  // have been written back or dropped since are masked. A connection has at most one valid entry.
+  logic [WB_ENTRIES-1:0] buffer_found;
+  logic [WB_ENTRIES-1:0] buffer_match;
+  logic [SEQ_W-1:0] buffer_expected;
+  logic buffer_advance;
+
+  always_comb begin
+    for (int p = 0; p < WB_ENTRIES; p++) begin
+      buffer_found[p] = buffer_valid[p] && (buffer_conn[p] == b_conn);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      buffer_match <= buffer_found;
+      buffer_expected <= '0;
+      buffer_advance <= 1'b0;
+      for (int p = 0; p < WB_ENTRIES; p++) begin
+        if (buffer_found[p]) begin
+          buffer_expected <= buffer_entry[p][ENT_EXP_LSB +: SEQ_W];
+          buffer_advance <= buffer_entry[p][ENT_ADVANCE];
+        end
+      end
+    end
+  end
+
   // cache lookup for stage c; cache updates land only in odd cycles, so those of the next one are forwarded there
   logic [NQ_ENTRIES-1:0] cam_match;
+  logic cam_buffer;
   logic cam_hit;
   logic [NQ_W-1:0] cam_idx;
   logic [SEQ_W-1:0] cam_expected;
@@ -313,6 +345,10 @@ module ers_classifier
       cam_expected = cam_expected | (cam_match[i] ? cache_entry[i][ENT_EXP_LSB +: SEQ_W] : '0);
       cam_advance = cam_advance | (cam_match[i] & cache_entry[i][ENT_ADVANCE]);
     end
+    cam_buffer = (buffer_match & buffer_valid) != '0;
+    cam_hit = cam_hit | cam_buffer;
+    cam_expected = cam_expected | (cam_buffer ? buffer_expected : '0);
+    cam_advance = cam_advance | (cam_buffer & buffer_advance);
   end
 
   // lead of the due time over this cycle's timebase, timestamp + offset - T in one carry-save step
@@ -454,7 +490,9 @@ module ers_classifier
   assign lead_step[0] = c_lead;
   assign lead_step[1] = c_lead - TIME_W'(1);
   assign lead_step[2] = c_lead - TIME_W'(2);
-  assign own_forward = apply_cache_write && ((o_hot & c_match) != '0);
+  // An entry can move from the cache to the write-back buffer between two lookups, so the classifier's own
+  // write is forwarded by connection rather than by cache index.
+  assign own_forward = apply_cache_write && (o_conn == c_conn);
 
   // Without a cache hit in stage c the connection has no dirty entry in this cycle, so the only table write to
   // it that can land now is this classifier's own.
@@ -548,7 +586,7 @@ module ers_classifier
     if (rst) begin
       upd_hit <= 1'b0;
     end else begin
-      upd_hit <= upd_valid && c_hit && (upd_idx == c_idx);
+      upd_hit <= upd_valid && (c_match != '0) && (upd_idx == c_idx);
     end
     upd_value <= upd_expected;
   end

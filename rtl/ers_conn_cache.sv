@@ -4,6 +4,7 @@ module ers_conn_cache
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               scan_en,
+  input  logic                               phase,
 
   // scheduler side
   input  logic                               acq_valid,
@@ -21,6 +22,9 @@ module ers_conn_cache
   output logic [NQ_ENTRIES-1:0]              cache_valid,
   output logic [NQ_ENTRIES-1:0]              cache_ready,
   output logic [NQ_ENTRIES-1:0][CONN_W-1:0]  cache_conn,
+  output logic [WB_ENTRIES-1:0]              buffer_valid,
+  output logic [WB_ENTRIES-1:0][CONN_W-1:0]  buffer_conn,
+  output logic [WB_ENTRIES-1:0][ENTRY_W-1:0] buffer_entry,
 
   // classifier side
   input  logic [ENTRY_W-1:0]                 cache_write_data,
@@ -50,6 +54,15 @@ module ers_conn_cache
       below = below | (below << step);
     end
     lowest = candidates & ~below;
+  endfunction
+
+  function automatic logic [WB_ENTRIES-1:0] lowest_buffer(input logic [WB_ENTRIES-1:0] candidates);
+    logic [WB_ENTRIES-1:0] below;
+    below = candidates << 1;
+    for (int step = 1; step < WB_ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest_buffer = candidates & ~below;
   endfunction
 
   // two fills in flight; a fill is allocated while no other one waits for its grant
@@ -96,21 +109,33 @@ module ers_conn_cache
   assign acq_filled = acq_valid && (hit != '0);
   assign cache_ready = cache_valid | fill_hot;
 
-  // Victim for a miss, an empty entry first. An entry that the lookup takes in this cycle still shows a
-  // count of 0, so it is kept out, since the allocation would otherwise win and hand the staged cell the
-  // index of another connection.
+  // Victim for a miss, an empty entry first, then a clean one, then the write-back candidate, whose data moves
+  // to the write-back buffer. An entry that the lookup takes in this cycle still shows a count of 0, so it is
+  // kept out, since the allocation would otherwise win and hand the staged cell the index of another connection.
   logic [NQ_ENTRIES-1:0] empty;
   logic [NQ_ENTRIES-1:0] reusable;
   logic [NQ_ENTRIES-1:0] victim_hot;
   logic victim_valid;
+  logic spill;
+  logic spill_ready;
+  logic cache_wb_request;
+  logic buffer_space;
+  logic [NQ_ENTRIES-1:0] needs_wb;
+  logic [NQ_ENTRIES-1:0] wb_hot;
+
+  assign cache_wb_request = (needs_wb & wb_hot) != '0;
+  // A spill is made only in even cycles, since the classifier compares the buffer's connections in the odd
+  // cycle before its lookup.
+  assign spill_ready = !phase && cache_wb_request && buffer_space && !(acq_valid && ((present & wb_hot) != '0));
 
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
       empty[i] = !cache_valid[i] && !filling[i];
       reusable[i] = cache_valid[i] && (refcount[i] == 6'd0) && !dirty[i] && !(acq_valid && present[i]);
     end
-    victim_hot = lowest((empty != '0) ? empty : reusable);
-    victim_valid = (empty | reusable) != '0;
+    spill = (empty | reusable) == '0;
+    victim_hot = spill ? wb_hot : lowest((empty != '0) ? empty : reusable);
+    victim_valid = !spill || spill_ready;
   end
 
   // A miss is allocated in the next cycle, so that the lookup stays off the table arbitration. The connection
@@ -140,7 +165,7 @@ module ers_conn_cache
     slot_allocate[1] = slot_free[1] && !slot_free[0];
   end
 
-  assign allocate = miss_q && victim_valid && (slot_free != 2'b00) && !requesting;
+  assign allocate = miss_q && victim_valid && (slot_free != 2'b00) && !requesting && (buffer_miss == '0);
   assign fill_request = allocate || requesting;
   assign fill_conn = requesting ? request_conn : miss_conn;
 
@@ -211,13 +236,13 @@ module ers_conn_cache
 
   // write-back candidate and its data, taken one cycle ahead, since an entry with no reference does not
   // change; the pick moves off the entry in flight when another one waits, so it does not wait for the grant
-  logic [NQ_ENTRIES-1:0] needs_wb;
-  logic [NQ_ENTRIES-1:0] wb_hot;
   logic [NQ_ENTRIES-1:0] wb_other;
   logic [NQ_ENTRIES-1:0] wb_candidates;
   logic [NQ_ENTRIES-1:0] wb_pick;
   logic [CONN_W-1:0] wb_pick_conn;
   logic [ENTRY_W-1:0] wb_pick_data;
+  logic [CONN_W-1:0] wb_conn_q;
+  logic [ENTRY_W-1:0] wb_data_q;
 
   always_comb begin
     for (int i = 0; i < NQ_ENTRIES; i++) begin
@@ -240,11 +265,116 @@ module ers_conn_cache
     end else begin
       wb_hot <= wb_pick;
     end
-    wb_conn <= wb_pick_conn;
-    wb_data <= wb_pick_data;
+    wb_conn_q <= wb_pick_conn;
+    wb_data_q <= wb_pick_data;
   end
 
-  assign wb_request = (needs_wb & wb_hot) != '0;
+  // Write-back buffer. A miss with neither an empty nor a clean victim takes the write-back candidate, and its
+  // connection and data move here from the candidate's registers. The buffer's entries are written back ahead
+  // of the cache's own candidate, and the classifier looks them up with the cache. A classifier write to a
+  // buffered connection drops the copy, as for a cache entry with no reference. A miss of a buffered connection
+  // is not allocated until the copy has left, since its fill would read the table's older entry, and that
+  // copy is written back first.
+  logic [WB_ENTRIES-1:0] buffer_wanted;
+  logic [WB_ENTRIES-1:0] buffer_hot;
+  logic [WB_ENTRIES-1:0] buffer_urgent;
+  logic [WB_ENTRIES-1:0] buffer_other;
+  logic [WB_ENTRIES-1:0] buffer_pick;
+  logic [WB_ENTRIES-1:0] buffer_free;
+  logic [WB_ENTRIES-1:0] buffer_miss;
+  logic [WB_ENTRIES-1:0] buffer_written;
+  logic [CONN_W-1:0] buffer_pick_conn;
+  logic [ENTRY_W-1:0] buffer_pick_data;
+  logic [CONN_W-1:0] buffer_wb_conn;
+  logic [ENTRY_W-1:0] buffer_wb_data;
+  logic buffer_request;
+  logic buffer_grant;
+  logic cache_wb_grant;
+  logic buffer_load;
+  logic miss_written;
+
+  assign miss_written = entry_write && (entry_write_conn == miss_conn);
+  assign buffer_free = lowest_buffer(~buffer_valid);
+  assign buffer_space = buffer_free != '0;
+  assign buffer_load = allocate && spill && !cache_wb_grant && !(entry_write && (entry_write_conn == wb_conn_q));
+
+  always_comb begin
+    for (int p = 0; p < WB_ENTRIES; p++) begin
+      buffer_miss[p] = buffer_valid[p] && (buffer_conn[p] == miss_conn) && !miss_written;
+      buffer_written[p] = entry_write && (buffer_conn[p] == entry_write_conn);
+    end
+    buffer_urgent = buffer_valid & buffer_wanted;
+    buffer_other = buffer_valid & ~buffer_hot;
+    if (buffer_urgent != '0) begin
+      buffer_pick = lowest_buffer(buffer_urgent);
+    end else begin
+      buffer_pick = lowest_buffer((buffer_other != '0) ? buffer_other : buffer_valid);
+    end
+    buffer_pick_conn = '0;
+    buffer_pick_data = '0;
+    for (int p = 0; p < WB_ENTRIES; p++) begin
+      buffer_pick_conn = buffer_pick_conn | (buffer_pick[p] ? buffer_conn[p] : '0);
+      buffer_pick_data = buffer_pick_data | (buffer_pick[p] ? buffer_entry[p] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_hot <= '0;
+    end else begin
+      buffer_hot <= buffer_pick;
+    end
+    buffer_wb_conn <= buffer_pick_conn;
+    buffer_wb_data <= buffer_pick_data;
+  end
+
+  assign buffer_request = (buffer_valid & buffer_hot) != '0;
+  assign buffer_grant = wb_grant && buffer_request;
+  assign cache_wb_grant = wb_grant && !buffer_request;
+  assign wb_request = buffer_request || cache_wb_request;
+  assign wb_conn = buffer_request ? buffer_wb_conn : wb_conn_q;
+  assign wb_data = buffer_request ? buffer_wb_data : wb_data_q;
+
+  for (genvar p = 0; p < WB_ENTRIES; p++) begin : g_buffer
+    logic load;
+
+    assign load = buffer_load && buffer_free[p];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_valid[p] <= 1'b0;
+        buffer_wanted[p] <= 1'b0;
+      end else if (load) begin
+        buffer_valid[p] <= 1'b1;
+        buffer_wanted[p] <= 1'b0;
+      end else if (buffer_written[p] || (buffer_grant && buffer_hot[p])) begin
+        buffer_valid[p] <= 1'b0;
+        buffer_wanted[p] <= 1'b0;
+      end else if (miss_q && buffer_miss[p]) begin
+        buffer_wanted[p] <= 1'b1;
+      end
+    end
+
+    logic buffer_clk;
+
+    ers_clock_gate u_gate_buffer (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk)
+    );
+
+    logic [CONN_W-1:0] conn_q;
+    logic [ENTRY_W-1:0] data_q;
+
+    always_ff @(posedge buffer_clk) begin
+      conn_q <= wb_conn_q;
+      data_q <= wb_data_q;
+    end
+
+    assign buffer_conn[p] = conn_q;
+    assign buffer_entry[p] = data_q;
+  end
 
   // Entries. A classifier write goes to the valid entry of its connection in the cycle of the write, which
   // may have been filled since the classifier's lookup. A write to an unused entry drops the copy, since the
@@ -300,7 +430,7 @@ module ers_conn_cache
         end
         if (update && !marked_step) begin
           dirty[i] <= 1'b1;
-        end else if (invalidate || (wb_grant && wb_hot[i])) begin
+        end else if (invalidate || (cache_wb_grant && wb_hot[i])) begin
           dirty[i] <= 1'b0;
         end
         if (take && !drop) begin

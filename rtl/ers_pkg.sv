@@ -13,6 +13,7 @@ package ers_pkg;
   localparam int ENTRY_W = 64;
   localparam int NQ_ENTRIES = 32;
   localparam int NQ_W = 5;
+  localparam int WB_ENTRIES = 32;
 
   // slot states
   localparam logic [1:0] SLOT_FREE = 2'd0;

@@ -320,11 +320,15 @@ module ers_slice
   logic [NQ_ENTRIES-1:0] cache_valid;
   logic [NQ_ENTRIES-1:0] cache_ready;
   logic [NQ_ENTRIES-1:0][CONN_W-1:0] cache_conn;
+  logic [WB_ENTRIES-1:0] buffer_valid;
+  logic [WB_ENTRIES-1:0][CONN_W-1:0] buffer_conn;
+  logic [WB_ENTRIES-1:0][ENTRY_W-1:0] buffer_entry;
 
   ers_conn_cache u_cache (
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .phase            (phase[PHASE_SCHED]),
     .acq_valid        (acq_valid),
     .acq_conn         (acq_conn),
     .acq_ready        (acq_ready),
@@ -340,6 +344,9 @@ module ers_slice
     .cache_valid      (cache_valid),
     .cache_ready      (cache_ready),
     .cache_conn       (cache_conn),
+    .buffer_valid     (buffer_valid),
+    .buffer_conn      (buffer_conn),
+    .buffer_entry     (buffer_entry),
     .cache_write_data (entry_write_data),
     .entry_write      (entry_write),
     .entry_write_conn (entry_write_conn),
@@ -418,6 +425,9 @@ module ers_slice
     .cache_valid      (cache_valid),
     .cache_conn       (cache_conn),
     .cache_entry      (cache_entry),
+    .buffer_valid     (buffer_valid),
+    .buffer_conn      (buffer_conn),
+    .buffer_entry     (buffer_entry),
     .upd_valid        (upd_valid),
     .upd_idx          (upd_idx),
     .upd_expected     (upd_expected),

@@ -288,3 +288,8 @@ fails = "bench:run/test=macro"
 name = "restart_without_advance"
 patch = "tests/faults/restart_without_advance.patch"
 fails = "bench:run/test=macro"
+
+[[fault]]
+name = "miss_waits_for_clean_victim"
+patch = "tests/faults/miss_waits_for_clean_victim.patch"
+fails = "bench:run/test=macro"

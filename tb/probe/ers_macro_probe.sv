@@ -25,6 +25,9 @@ module ers_macro_probe;
   longint at_take [KINDS];
   longint at_release [KINDS];
   longint states [4];
+  longint buffered = 0;
+  longint buffered_at_release = 0;
+  int buffered_most = 0;
   longint states_at_release [4];
   int most [4];
   int restarts = 0;
@@ -96,6 +99,13 @@ module ers_macro_probe;
         else if (is_dirty) dirty++;
         else clean++;
       end
+`ifdef PROBE_BUFFER
+      begin
+        automatic int held = $countones(ers_slice_tb.dut.u_cache.buffer_valid);
+        buffered += held;
+        if (held > buffered_most) buffered_most = held;
+      end
+`endif
       states[0] += referenced;
       states[1] += clean;
       states[2] += dirty;
@@ -160,6 +170,7 @@ module ers_macro_probe;
         releases++;
         for (int k = 0; k < KINDS; k++) at_release[k] = count[k];
         for (int s = 0; s < 4; s++) states_at_release[s] = states[s];
+        buffered_at_release = buffered;
       end
     end
   end
@@ -188,6 +199,8 @@ module ers_macro_probe;
              real'(states_at_release[1]) / real'(at_release[CYCLES]),
              real'(states_at_release[2]) / real'(at_release[CYCLES]),
              real'(states_at_release[3]) / real'(at_release[CYCLES]), most[0], most[1], most[2], most[3]);
+    $display("PROBE write-back buffer, mean over the burst: %0.1f; most %0d",
+             real'(buffered_at_release) / real'(at_release[CYCLES]), buffered_most);
     $display("PROBE restarts %0d, cached at classification %0d, writes meeting a valid entry %0d (no reference %0d)",
              restarts, restarts_cached, restarts_idle, restart_writes_idle);
     $display("PROBE releases %0d, decisions %0d, decided 2 ns or more late %0d, latest %0d ns, counted late %0d",

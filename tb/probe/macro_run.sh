@@ -11,11 +11,14 @@ out=$(cd "$out" && pwd)
 files=$(cd "$src" && python3 -c "import json; d = json.load(open('designs/ers_slice.json')); print(' '.join(d['files'] + d['bench']['files']))")
 (cd "$src" && verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --top-module ers_slice_tb -Itb/models -Itb -Irtl -Irtl/lib -Mdir "$out/obj" -o bench $files \
-  "$root/tb/probe/ers_macro_probe.sv") > "$out/build.log" 2>&1 \
+  $(grep -q WB_ENTRIES rtl/ers_pkg.sv && echo +define+PROBE_BUFFER) "$root/tb/probe/ers_macro_probe.sv") \
+  > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 cd "$out"
 runs=${*:-$(ls tests/cases)}
-echo $runs | tr ' ' '\n' | xargs -P "${JOBS:-1}" -I {} sh -c './obj/bench +test={} +probe_macro=0 > {}.log 2>&1'
+# the hot macro is named in a mix run's name (mix_m2_...), and is macro 0 otherwise
+echo $runs | tr ' ' '\n' | xargs -P "${JOBS:-1}" -I {} sh -c \
+  'hot=$(echo {} | sed -n "s/^mix_m\([0-3]\)_.*/\1/p"); ./obj/bench +test={} +probe_macro=${hot:-0} > {}.log 2>&1'
 for test in $runs; do
   echo "$test: $(grep -E '^BENCH (PASS|FAIL)' $test.log)"
   grep -E '^PROBE' $test.log

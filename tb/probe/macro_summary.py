@@ -10,7 +10,7 @@ def numbers(line):
 
 print(f"{'run':32} {'rel':>4} {'late':>4} {'max':>4} {'beyond':>6} {'latedrop':>8} {'frame':>5}  "
       f"{'read':>5} {'write':>5} {'fill':>5} {'wb':>5} {'idle':>5} {'miss':>4} {'dirty':>5}  "
-      f"{'ref':>4} {'clean':>5} {'dirty':>5} {'empty':>5}  cached")
+      f"{'ref':>4} {'clean':>5} {'dirty':>5} {'empty':>5} {'buffer':>6}  cached")
 for path in sys.argv[1:]:
     fields = {}
     for line in open(path):
@@ -23,6 +23,9 @@ for path in sys.argv[1:]:
             fields["idle_dirty"], fields["idle_miss"] = int(values[1]), int(values[2])
         elif line.startswith("PROBE cache entries"):
             fields["entries"] = numbers(line)[:4]
+        elif line.startswith("PROBE write-back buffer"):
+            values = numbers(line)
+            fields["buffer"] = f"{values[0]:.1f}/{int(values[1])}"
         elif line.startswith("PROBE restarts"):
             values = numbers(line)
             fields["cached"] = f"{int(values[1])}/{int(values[0])}"
@@ -40,4 +43,4 @@ for path in sys.argv[1:]:
     rates = " ".join(f"{rate:5.3f}" for rate in fields["rates"])
     entries = " ".join(f"{value:5.1f}" for value in fields["entries"])
     print(f"{name:32} {releases:4} {late:4} {latest:4} {beyond:6} {behind:8} {frame:5}  {rates} "
-          f"{fields['idle_miss']:4} {fields['idle_dirty']:5}  {entries}  {fields['cached']}")
+          f"{fields['idle_miss']:4} {fields['idle_dirty']:5}  {entries} {fields.get('buffer', '-'):>6}  {fields['cached']}")

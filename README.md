@@ -58,8 +58,8 @@ Open, in `signoff/pending` or here:
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
 - eight surviving mutants (2, 4, 7, 12, 91, 96, 106 and 108) of the slice's mutants run at `f2fc88f`, which passes
   with them, none with a test of its own yet ([runs/mutants.rst](runs/mutants.rst) gives the earlier run's reasons);
-- the restarts on 200 connections of one macro run at eight banks only, with one seed, and no section runs ring
-  table traffic at its most on one macro beside the worst mix of restarts and the writes that clear their bit;
+- the restarts on 200 connections of one macro, and the worst mix of restarts and the cells that clear their bit
+  on them with table reads over the ring, run in the testbench at eight banks only, with one seed;
 - the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
   in copies of the tree with moved windows, and `test=burst` and `test=span` do not generate at four banks;
 - the table by unit in the specification's *Size* and the RTL freeze with its outline;
@@ -85,7 +85,7 @@ again through global routing on the mended RTL; the blocks' RTL did not change.
 | a lone cell came out up to four cycles late on a timebase off the real-time pattern | the entry under decision is excluded only when its decision finds it due, the entry under preparation only when the pick has another entry, and entries are offered from a count of 7 (`ers_release_step`, `ers_near_queue`) | `test=span`, lone cells on a jittered timebase | `pick_counts_on_timebase_rate` | [runs/fault_pick_counts_on_timebase_rate.rst](runs/fault_pick_counts_on_timebase_rate.rst) |
 | the older cell of a pair due 1 to 3 ns apart came out 9 or 10 cycles late on a timebase slower than the real-time pattern | an entry excluded as under preparation whose decision finds it not yet due is retaken in the next slot, in place of a later entry picked meanwhile (`ers_release_step`) | `test=span`, 48 pairs on uneven timebases | `pick_drops_prepared_entry` | [runs/fault_pick_drops_prepared_entry.rst](runs/fault_pick_drops_prepared_entry.rst) |
 | restarts at line rate on one table macro were released up to 89 ns late, and cells were dropped behind them | fills go ahead of write-backs, so a waiting write-back is taken over by the connection's next restart (`ers_conn_table`) | `test=macro`, two sections of restarts on one macro | `write_back_ahead_of_fill` | [runs/fault_write_back_ahead_of_fill.rst](runs/fault_write_back_ahead_of_fill.rst) |
-| restarts at line rate on one table macro, over more connections than the connection cache holds, were released up to 141 ns late, since each cost the macro four accesses, 2.13 per slot | a restart sets the table entry's advance bit, so the release of its cell leaves the cached entry clean and a restart costs the macro three accesses (`ers_classifier`, `ers_conn_cache`, `ers_release_step`; design review rows A1 to A7) | `test=macro`, restarts on 200 connections of one macro | `restart_without_advance` | [runs/fault_restart_without_advance.rst](runs/fault_restart_without_advance.rst) |
+| restarts at line rate on one table macro, over more connections than the connection cache holds, were released up to 141 ns late, since each cost the macro four accesses, 2.13 per slot; with the advance bit, restarts and the cells that clear it in turn on 200 connections of one macro were still decided up to 53 ns late, since the waiting write-backs left no clean cache entry for a miss | a restart sets the table entry's advance bit, so the release of its cell leaves the cached entry clean and a restart costs the macro three accesses (`ers_classifier`, `ers_conn_cache`, `ers_release_step`; design review rows A1 to A7); a miss that finds no clean entry moves the write-back candidate into a write-back buffer of 32 entries, which the classifier looks up with the cache (`ers_conn_cache`, `ers_classifier`) | `test=macro`, restarts on 200 connections of one macro, and restarts with the cells that clear their bit on the same 200 with table reads over the ring | `restart_without_advance`, `miss_waits_for_clean_victim` | [runs/fault_restart_without_advance.rst](runs/fault_restart_without_advance.rst), [runs/fault_miss_waits_for_clean_victim.rst](runs/fault_miss_waits_for_clean_victim.rst) |
 
 The mends moved the timing inside the near queue and the release step, so two older planted faults (design
 review rows T3 and G1) were no longer caught by their run. Two new sections catch them again: two rescues in a
