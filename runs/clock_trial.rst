@@ -381,3 +381,48 @@ beyond its clock tree stage, so routing and the hold repair on routes were not s
 fourth payload memory's clock pin still has 82 ps of slew at SS, as before the change. The routed trial took
 21 min 42 s and 4.5 GB on a loaded machine, the top's clock tree stage 5 min 51 s and 2.7 GB, and the bank's
 stages from placement to its views about 2 min.
+
+Trials on the layout of the three mends
+---------------------------------------
+
+The top was placed again on the receivers and the bank routed with the stage above, once at ``43794e8`` (the reset
+synchronizer's bypass as gates of its own) and once at ``9f0c11d`` (with the connection cache's write-back buffer
+as well). Each trial is ``make cts-ers_slice THREADS=8`` (or the whole ``make gds-ers_slice``) and then
+``make clock-trial``.
+
+::
+
+    level                    sinks  insertion    least    skew
+    all                      49274      384.0    351.3    32.7
+    g_bank[*].u_bank         23944      382.0    351.3    30.6
+    top                      24790      384.0    354.9    29.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - trial
+     - ``f2fc88f``
+     - ``43794e8``
+     - ``9f0c11d``
+   * - sinks
+     - 46,718
+     - 46,718
+     - 49,274
+   * - insertion, latest sink (ps)
+     - 397.8
+     - 377.3
+     - 384.0
+   * - skew (ps)
+     - 57.7
+     - 39.5
+     - 32.7
+   * - latest bank sink, latest top sink (ps)
+     - 397.8, 393.8
+     - 377.3, 376.6
+     - 382.0, 384.0
+
+At ``43794e8`` both limits are met. The write-back buffer adds 2,556 registers to the top, and at ``9f0c11d`` the latest sinks are the beat registers of the assembly buffers
+(``g_assembly[0].u_assembly.g_buffer[1].g_beat[9]`` at 384.0 ps, ``g_assembly[1]`` at 384.0 ps), with the banks'
+latest at 382.0 ps. Insertion is 4.0 ps over the 380-ps limit and 9.6 ps under the 393.6 ps listed before the
+work on these faults, so the trial stays open for its insertion. Not run: the trial at FF.

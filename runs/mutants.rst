@@ -448,3 +448,12 @@ mutant (all four links, not link 1 alone) fails it, and the present sources pass
     BENCH ERROR 1 x # expected cells never released (first at 25596200 ps: 16 expected cells never released)
     BENCH ERROR 5 x conn # seq # (due #) never released (first at 25596200 ps: conn 800 seq 12 (due 11267633) never released)
     BENCH FAIL: 36 errors in run errors
+
+The mutants check at ``9f0c11d``
+--------------------------------
+
+``signoff run signoff/ers_slice.toml --only mutants -j 5`` on the sources of ``9f0c11d`` (the write-back buffer and
+every phase above) passed in 3,607 s: 29 of 30 caught over all modules and 18 of 20 in control logic. The
+survivors are 12 (all), the slot copy's bypass above, and in control logic 106, ``ring_stale`` inverted
+(``ers_classifier.sv:728``), and 107, bit 4 of ``refcount``'s reset value (``ers_conn_cache.sv:414``), the two
+equivalent mutants of the first table at their moved lines.
