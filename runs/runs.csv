@@ -47,3 +47,4 @@ d8_slice_2036ca8,ers_slice,grt,2036ca8,-1569.2,-8032446.6,-63.7,518467,,99060,,6
 d8_slice_b3e57f3_cts,ers_slice,cts,2036ca8,-277.9,-931990.1,0.58,,,99060,,61.4,35.3,clock tree stage with gates at their registers; skew aim 45 ps and bank pins sized onto the top's latest arrival: make cts-ers_slice then make clock-trial THREADS=8; clock trial 398.9 ps and 60.3 ps (415.3 ps and 64.1 ps with main's stage on the same placement: -279.7 ps; -889257 ps; +0.76 ps); SLVT share of the top's cells alone; not routed
 d8_slice_bddc486,ers_slice,grt,bddc486,-2642.4,-14812992.5,-18.1,516224,,99314,,61.3,33.7,advance bit and the clock tree stage of b3e57f3 with bank pins driven by x4: make grt-ers_slice then make clock-trial THREADS=8; placement setup -282.2 ps; -276.8 ps and +0.61 ps after the tree; 23.9% of the die over capacity at the first global route and 31% after repair; clock trial 390.7 ps and 58.0 ps; SLVT share of the top netlist after the tree by an instance count; not routed
 d8_slice_f2fc88f_gds,ers_slice,final,f2fc88f,-3197.1,-18114949.3,-61.7,775500,2027451,99461,37620.1,76.1,27.7,query-answer gate in the bank and the slice extracted with its faults: make gds-ers_slice THREADS=8; placement setup -406.2 ps; -375.0 ps and +0.53 ps after the tree; 33.5% of the die over capacity at the global route stage; detailed route stops after its first pass; sign-off: crossings and lvs fail and the run was stopped with DRC at 67 of 327 windows; flat timing func setup -3190.6 ps and hold -61.5 ps at SS; utilization and SLVT share of the top level alone from the cell-mix check
+d8_slice_9f0c11d_gds,ers_slice,final,9f0c11d,-1333.1,-7216685.9,-17.1,478741,915491,106955,32981.9,82.3,45.4,"write-back buffer and reset bypass gates with the memory-aligned tree: make gds-ers_slice THREADS=8; placement setup -327.7 ps; -368.1 ps and +0.69 ps after the tree; 27% of the die over capacity at the global route stage; detailed route rests after two rounds; clock trial 384.0 ps and 32.7 ps; sign-off: crossings passes, lvs fails, timing stopped on the SPEF (STA-1670); flat timing func setup -1332.8 ps and hold -8.7 ps at SS; cell area, routed utilization and SLVT share of the top level alone from the cell-mix check"

@@ -10,10 +10,10 @@ releases them through a two-level timing wheel with a 32-entry near queue. It is
 
 Main carries the eight-bank derivative in three levels: the link receiver `ers_link_rx`, hardened once and
 placed four times, the reorder-buffer bank `ers_bank` with its five SRAM macros, hardened once and placed eight
-times, and the top `ers_slice` with the four connection-table macros. It is not signed off. Main also mends eight
+times, and the top `ers_slice` with the four connection-table macros. It is not signed off. Main also mends nine
 faults of the slice's RTL that were found at its ports after release 1.1 (section *Faults found at the ports*). The
 signed-off release is release 1.1 (commit `15fccda`), the slice at four banks in two levels, whose routed layout is
-shown below and whose figures are in the table under *Release 1.1*. Release 1.1 has those eight faults.
+shown below and whose figures are in the table under *Release 1.1*. Release 1.1 has those nine faults.
 
 ![Release 1.1, routed: receivers on the west edge, the connection table, the control region and the bank field; routes on M2 and M3](doc/images/ers_slice_release_1_1_routed.png)
 
@@ -23,41 +23,42 @@ The derivative is at its first pass. The RTL is at eight banks and passes its te
 routed to GDS with sign-off verdicts. The top is taken to GDS by `make signoff`, but its route does not close,
 so its GDS carries the router's faults and its sign-off run fails where those faults and its timing reach. The
 RTL is not frozen, since the clock trial and the top's routing are still open. Unless a row names another run,
-the figures come from the runs of this tree at `f2fc88f`: the flow from RTL to GDS at all three levels
-(`make gds-LEVEL THREADS=8`), `signoff run` on each level, and the project's own checks of `make signoff`, each
-run as a step of its own in the working build ([runs/layout_ers_slice_gds.rst](runs/layout_ers_slice_gds.rst)).
+the flow's figures come from `make gds-ers_slice THREADS=8` at `9f0c11d` and the sign-off figures from
+`signoff run` on each level of that layout with the sources of `451ab79`, whose RTL is the same, each run as a
+step of its own in the working build ([runs/layout_ers_slice_mends.rst](runs/layout_ers_slice_mends.rst)).
 
 | item | eight-bank derivative | run or record |
 | --- | --- | --- |
-| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1) | specification, sections *Bank level*, *Pointers* and *Connection table and classifier* |
+| RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1); a write-back buffer of 32 entries beside the connection cache; each reset synchronizer's test-mode bypass as gates of its own | specification, sections *Bank level*, *Pointers*, *Connection table and classifier*, *Table accesses* and *Connection cache* |
 | testbench, 12 runs on RTL | 20 of 20 items pass at eight banks, and coverage passes, in the slice's sign-off run | `signoff run signoff/ers_slice.toml`, bench and coverage; [runs/bench_time.rst](runs/bench_time.rst) |
-| planted faults | 16 of 17 caught at eight banks at `bce1e2e`: the eight faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not | `signoff run ... --only faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. The sign-off's faults check on the sources of `9f0c11d` caught 15 and could not apply `cache_write_lookup_entry` and `fill_one_at_a_time`, whose patches were then written again on the cache with its write-back buffer; each patched tree fails its run (29 and 11 errors) in a bench built by hand, and the faults check was not run again | `signoff run ... --only bench,faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout; A1 to A7 (a review of the advance bit and the Murphi pipeline model with it), all covered | [doc/design_review.rst](doc/design_review.rst), sections *Eight-bank derivative* and *Restarts without a write-back* |
 | protocol models | every model passes, the pipeline model's three variants with the advance bit included, and the must-fail variants fail; the message model takes 270 s of its 300-s limit on two threads | `make model` at `41a8332`; [runs/murphi.rst](runs/murphi.rst) |
-| cells per level | top 99,461; bank 13,686 (x 8); receiver 3,089 (x 4); 221,305 flat | flow's synthesis at `f2fc88f`; specification, section *Size*, at `2036ca8` |
-| `ers_link_rx` | SIGNOFF PASS, 27 checks; setup +41.0 ps and hold +9.9 ps | `signoff run signoff/ers_link_rx.toml -j 4` |
-| `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +16.5 ps setup and +3.7 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml -j 4 --record` |
-| `ers_slice` | no verdict: the whole run was stopped after 2 h 45 min, with its DRC at 67 of 327 windows of the GDS; by then lock, size, design, bench, structure, placement, coverage, equiv, rtl, grid and gatesim had passed, crossings had failed on the raw core reset and lvs on the route's 2,756 shorts and 4,239 open nets, and every timing session had stopped on the command's own SPEF of this layout (STA-1670); so `runs/signoff.csv` holds no slice figures | `signoff run signoff/ers_slice.toml -j 4 --record`, stopped |
-| `ers_slice` layout | 509.76 x 319.68 um die; setup at SS -406.2 ps at placement and -375.0 ps after the tree; the global route stage leaves 33.5% of the die over capacity (775,500 tracks of overflow); the detailed route stops after its first pass with 2,027,451 violations; extracted with its faults, the final stage reads -3,197 ps of setup and -61.7 ps of hold at SS | `make gds-ers_slice THREADS=8`; [runs/layout_ers_slice_gds.rst](runs/layout_ers_slice_gds.rst) |
-| project's own checks | scan shift through 37 chains of the slice (52,731 flops) and through the blocks' chains, and the four-state reset runs of all three levels, pass; equivalence of all three routed netlists with the RTL is proved; the pin items of all three levels pass; flat timing fails (func setup -3,190.6 ps at SS, hold -61.5 ps at SS and -43.5 ps at FF; shift setup met, hold -5.6 ps at SS and -22.6 ps at FF); lane skew passes (136 of 136 lanes within ±35 ps, -10.1 to +6.2 ps at SS); the clock check fails (flat insertion 479.8 ps and skew 137.0 ps at SS), and the cell-mix check fails on the bank's placed utilization of 84.0% (65% to 76% allowed), with the SLVT share at 21.8% counted flat | `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL`, `make pin-order`, `make sta-checks` |
-| core clock, trial tree over all levels at SS | 397.8 ps insertion and 57.7 ps skew over 46,718 sinks: skew within its limit, insertion 17.8 ps over it | `make clock-trial`; [runs/clock_trial.rst](runs/clock_trial.rst) |
-| CI | the three-level flow: both blocks to GDS, the top through global routing, and the function checks of every level; the landing of `3ac7e63` passed CI's clean-clone run of `bash .ci/run` in 92 min (5,528 s), over the 30 minutes that CI aims at | `make ci` |
+| cells per level | top 106,955 (25,239 registers); bank 13,686 (x 8); receiver 3,089 (x 4); 228,799 flat | flow's synthesis at `9f0c11d`; specification, section *Size*, at `2036ca8` |
+| `ers_link_rx` | SIGNOFF PASS, 26 checks; setup +39.8 ps and hold +7.0 ps | `signoff run signoff/ers_link_rx.toml -j 3 --record` |
+| `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +21.9 ps setup and +10.6 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml -j 3 --record` |
+| `ers_slice` | no verdict: the run of every check but drc and mutants was stopped at 2 h 17 min, with its routing check unfinished and its faults check not started; by then lock, size, design, bench, structure, placement, coverage, equiv, rtl, grid, crossings (8 of 8), gatesim and macros had passed, lvs had failed on the route's 3,661 shorts and 1,376 open nets, and every timing session, with power and IR, had stopped on the command's own SPEF of this layout (STA-1670); mutants pass on their own (29 of 30 and 18 of 20); drc was not run; so `runs/signoff.csv` holds no slice figures | `signoff run signoff/ers_slice.toml -j 6 --record --only ...`, stopped; `--only mutants -j 5` |
+| `ers_slice` layout | 509.76 x 319.68 um die; setup at SS -327.7 ps at placement and -368.1 ps after the tree; the global route stage leaves 27% of the die over capacity (478,741 tracks of overflow); the detailed route rests after two rounds with 915,491 violations; extracted with its faults, the final stage reads -1,333 ps of setup and -17.1 ps of hold at SS | `make gds-ers_slice THREADS=8`; [runs/layout_ers_slice_mends.rst](runs/layout_ers_slice_mends.rst) |
+| project's own checks | on the layout of `9f0c11d`: flat timing fails (func setup -1,332.8 ps at SS and -545.5 ps at FF, hold -8.7 ps at SS and -17.1 ps at FF; shift setup met, hold +13.7 ps at SS and -6.6 ps at FF); lane skew passes (136 of 136 lanes within ±35 ps, -14.2 to +0.8 ps at SS); the clock check fails (flat insertion 486.8 ps and skew 93.9 ps at SS), and the cell-mix check fails on the bank's placed utilization of 84.0% (65% to 76% allowed) and on the SLVT share of 31.9% counted flat (28% allowed). At `f2fc88f`, not run again on this layout: scan shift through 37 chains of the slice (52,731 flops) and through the blocks' chains, and the four-state reset runs of all three levels, pass; equivalence of all three routed netlists with the RTL is proved; the pin items of all three levels pass | `make sta-checks`; `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL`, `make pin-order` |
+| core clock, trial tree over all levels at SS | 384.0 ps insertion and 32.7 ps skew over 49,274 sinks: skew within its limit, insertion 4.0 ps over it | `make clock-trial`; [runs/clock_trial.rst](runs/clock_trial.rst) |
+| CI | the three-level flow: both blocks to GDS, the top through global routing, and the function checks of every level; the landing of `3ac7e63` passed CI's clean-clone run of `bash .ci/run` in 92 min (5,528 s), over the 30 minutes that CI aims at; CI's run at `43794e8` failed after 80 min (4,778 s) on the slice's mutants, 25 of 30 over all modules, and the same check at `9f0c11d` passes with 29 of 30 and 18 of 20 in 3,607 s on five jobs | `make ci`; [runs/mutants.rst](runs/mutants.rst) |
 
 Open, in `signoff/pending` or here:
 
-- the top's routing (global route overflow on the horizontal layers in the spine between the bank rows), and
-  with it every check of the slice's sign-off that its router faults or its timing reach, flat timing and the
-  flat clock check;
-- the raw core reset's structure at the top, where synthesis merged the reset's test-mode bypass into the logic
-  that the reset drives;
-- the clock trial's 17.8 ps over the insertion limit (397.8 ps, with 57.7 ps of skew within its limit), and the
+- the top's routing (global route overflow in the spine between the bank rows), and with it every check of the
+  slice's sign-off that its router faults or its timing reach, flat timing and the flat clock check;
+- the clock trial's 4.0 ps over the insertion limit (384.0 ps, with 32.7 ps of skew within its limit), and the
   top's setup at placement, far from the 5% of the period that the floorplan aims at;
-- the bank's placed utilization of 84.0%, over the 76% that the cell-mix check allows;
+- the bank's placed utilization of 84.0%, over the 76% that the cell-mix check allows, and the SLVT share of 31.9%
+  counted flat, over its 28%, which the top's repair of its open route's timing raised;
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
-- eight surviving mutants (2, 4, 7, 12, 91, 96, 106 and 108) of the slice's mutants run at `f2fc88f`, which passes
-  with them, none with a test of its own yet ([runs/mutants.rst](runs/mutants.rst) gives the earlier run's reasons);
+- the sign-off's faults check since `cache_write_lookup_entry` and `fill_one_at_a_time` were written again, and
+  the slice's drc check, neither run on this layout;
+- three surviving mutants of the slice's mutants run at `9f0c11d` (29 of 30 and 18 of 20 caught), 12, 106 and 107,
+  each changing nothing that the slice's outputs show, by the reasons in [runs/mutants.rst](runs/mutants.rst), which
+  are reasoned from the RTL and not proved;
 - the restarts on 200 connections of one macro, and the worst mix of restarts and the cells that clear their bit
   on them with table reads over the ring, run in the testbench at eight banks only, with one seed;
 - the case generator lays its runs out for eight banks, so the testbench's runs at `NUM_BANKS` = 4 were made only
@@ -71,10 +72,10 @@ west, the two bank rows around the spine and the clock channel between the secon
 
 ## Faults found at the ports
 
-Eight faults of the slice's RTL were found at its ports after release 1.1, at eight banks and at four. Each is
+Nine faults of the slice's RTL were found at its ports after release 1.1, at eight banks and at four. Each is
 mended at its cause in the RTL of main, a section of the testbench fails on the RTL before the mend and passes
-after it, and a planted fault of the sign-off puts the old RTL back and names that run. The top's layout was run
-again through global routing on the mended RTL; the blocks' RTL did not change.
+after it, and a planted fault of the sign-off puts the old RTL back and names that run. The top was laid out
+again to GDS on the mended RTL at `9f0c11d`; the bank's RTL did not change for any of them.
 
 | fault | mend | testbench section that catches it | planted fault | record |
 | --- | --- | --- | --- | --- |
@@ -85,7 +86,8 @@ again through global routing on the mended RTL; the blocks' RTL did not change.
 | a lone cell came out up to four cycles late on a timebase off the real-time pattern | the entry under decision is excluded only when its decision finds it due, the entry under preparation only when the pick has another entry, and entries are offered from a count of 7 (`ers_release_step`, `ers_near_queue`) | `test=span`, lone cells on a jittered timebase | `pick_counts_on_timebase_rate` | [runs/fault_pick_counts_on_timebase_rate.rst](runs/fault_pick_counts_on_timebase_rate.rst) |
 | the older cell of a pair due 1 to 3 ns apart came out 9 or 10 cycles late on a timebase slower than the real-time pattern | an entry excluded as under preparation whose decision finds it not yet due is retaken in the next slot, in place of a later entry picked meanwhile (`ers_release_step`) | `test=span`, 48 pairs on uneven timebases | `pick_drops_prepared_entry` | [runs/fault_pick_drops_prepared_entry.rst](runs/fault_pick_drops_prepared_entry.rst) |
 | restarts at line rate on one table macro were released up to 89 ns late, and cells were dropped behind them | fills go ahead of write-backs, so a waiting write-back is taken over by the connection's next restart (`ers_conn_table`) | `test=macro`, two sections of restarts on one macro | `write_back_ahead_of_fill` | [runs/fault_write_back_ahead_of_fill.rst](runs/fault_write_back_ahead_of_fill.rst) |
-| restarts at line rate on one table macro, over more connections than the connection cache holds, were released up to 141 ns late, since each cost the macro four accesses, 2.13 per slot; with the advance bit, restarts and the cells that clear it in turn on 200 connections of one macro were still decided up to 53 ns late, since the waiting write-backs left no clean cache entry for a miss | a restart sets the table entry's advance bit, so the release of its cell leaves the cached entry clean and a restart costs the macro three accesses (`ers_classifier`, `ers_conn_cache`, `ers_release_step`; design review rows A1 to A7); a miss that finds no clean entry moves the write-back candidate into a write-back buffer of 32 entries, which the classifier looks up with the cache (`ers_conn_cache`, `ers_classifier`) | `test=macro`, restarts on 200 connections of one macro, and restarts with the cells that clear their bit on the same 200 with table reads over the ring | `restart_without_advance`, `miss_waits_for_clean_victim` | [runs/fault_restart_without_advance.rst](runs/fault_restart_without_advance.rst), [runs/fault_miss_waits_for_clean_victim.rst](runs/fault_miss_waits_for_clean_victim.rst) |
+| restarts at line rate on one table macro, over more connections than the connection cache holds, were released up to 141 ns late, since each cost the macro four accesses, 2.13 per slot | a restart sets the table entry's advance bit, so the release of its cell leaves the cached entry clean and a restart costs the macro three accesses (`ers_classifier`, `ers_conn_cache`, `ers_release_step`; design review rows A1 to A7) | `test=macro`, restarts on 200 connections of one macro | `restart_without_advance` | [runs/fault_restart_without_advance.rst](runs/fault_restart_without_advance.rst) |
+| restarts and the cells that clear their advance bit in turn, on 200 connections of one table macro at line rate, were decided up to 53 ns after their due time, since the waiting write-backs left no clean cache entry for a miss | a miss that finds no empty or clean entry moves the write-back candidate into a write-back buffer of 32 entries, written back ahead of the cache and looked up by the classifier with it (`ers_conn_cache`, `ers_classifier`) | `test=macro`, the same mix on the 200 connections with table reads over the ring, each word within the one-macro release rate plus 2 ns | `miss_waits_for_clean_victim` | [runs/fault_miss_waits_for_clean_victim.rst](runs/fault_miss_waits_for_clean_victim.rst) |
 
 The mends moved the timing inside the near queue and the release step, so two older planted faults (design
 review rows T3 and G1) were no longer caught by their run. Two new sections catch them again: two rescues in a
@@ -121,7 +123,7 @@ section *Release 1.1*). The last column names the check.
 | testbench, 12 runs | all pass | 12 of 12 at both levels, on RTL and on the synthesized and routed netlists from three random starts and all ones; 27.9 s for the twelve runs ([runs/bench_time.rst](runs/bench_time.rst)) | sign-off command, bench and gatesim | met |
 | coverage | 90% of lines and branches | slice 99.89% and 99.86%, receiver 100% and 100% | sign-off command, coverage | met |
 | mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 30 of 30 and 20 of 20 | sign-off command, mutants | met |
-| planted faults | each caught by the run its entry names | 9 of 9 at the slice | sign-off command, faults | met |
+| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. The sign-off's faults check on the sources of `9f0c11d` caught 15 and could not apply `cache_write_lookup_entry` and `fill_one_at_a_time`, whose patches were then written again on the cache with its write-back buffer; each patched tree fails its run (29 and 11 errors) in a bench built by hand, and the faults check was not run again | `signoff run ... --only bench,faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | equivalence, routed netlists to RTL | proved | both levels proved | `make equivalence-LEVEL` | met |
 | scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice (34,324 flops) and 3 of the receiver (1,536); no unknown output after reset | `make scan-shift-LEVEL`, `make xprop-LEVEL` | met |
 | standard cells | estimate corrected to the synthesized count | 110,636 in the flow's synthesis; breakdown by unit in [doc/size.rst](doc/size.rst) | sign-off command, size | closed (specification, section *Size*) |
@@ -141,7 +143,7 @@ exact), and the first beat that a link takes after a reset is stated and tested 
 
 Open at release 1.1:
 
-- the eight faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
+- the nine faults of the section *Faults found at the ports*, which release 1.1's RTL has in the same units and
   which are mended on main only;
 - the due-now path stays at 0.3 cells/ns a bank, so connections in step need a delay offset at least 64 ns
   over their fabric delay, and a walk keeps 36 cells of one bank in one coarse bin on time (specification,
