@@ -86,11 +86,12 @@ most of a top's run, and mutants ran on their own.
      - SIGNOFF OPEN, 23 checks pass, setup +21.9 ps and hold +10.6 ps; mutants, gatesim, power and ir stay open
        under their rows
    * - ``ers_slice``
-     - no verdict: the run was stopped at 2 h 17 min with its faults check not started. Passed: lock, size, design,
-       bench, structure, placement, coverage, equiv, rtl, grid, crossings (8 of 8), gatesim, macros and goals.
-       Open: lvs and routing (3 of 48 items, 1,389 open signal nets and the route's shorts and spacing faults),
-       levels (the bank). Stopped on the SPEF: parasitics, slack, clocks, electrical, sdc, constrained,
-       exceptions, corners, power and ir. Mutants, on their own, pass (29 of 30 and 18 of 20)
+     - SIGNOFF FAIL after 2 h 44 min, 14 checks passed: lock, size, design, bench, structure, placement,
+       coverage, equiv, rtl, grid, crossings (8 of 8), gatesim, macros and goals. Open: lvs and routing (3 of
+       48 items, 1,389 open signal nets and the route's shorts and spacing faults), slack, levels (the bank) and
+       faults (17 of 18, T4). Failed: parasitics, clocks, electrical, sdc, constrained, exceptions, corners,
+       power and ir, each stopped on the SPEF below, and listed since then under the slack row's reason.
+       Mutants, on their own, pass (29 of 30 and 18 of 20)
 
 At the slice, crossings passes 8 of 8 items, so the raw core reset no longer reaches logic that is not a
 flip-flop. Lvs reports the route's faults::
@@ -135,10 +136,9 @@ timing, moved it to 45.4% of the top's cells here.
 Not run
 -------
 
-The slice's drc check (most of a top's run) and its faults check, which the stop cut off. The faults check ran on its
-own on ``9f0c11d``: 15 of 18 caught, T4 open, and the patches of ``cache_write_lookup_entry`` and
-``fill_one_at_a_time`` did not apply to the cache with its buffer. Both were written again (``451ab79``) and each
-patched tree fails its run in a bench built by hand (29 and 11 errors), but the check was not run again. Scan
+The slice's drc check, most of a top's run. The faults check run on its own on ``9f0c11d`` could not apply the
+patches of ``cache_write_lookup_entry`` and ``fill_one_at_a_time`` to the cache with its buffer. Both were written
+again (``451ab79``), and in the run above they fail ``test=reconfig`` (29 errors) and ``test=burst`` (11 errors). Scan
 shift, the four-state runs, equivalence of the routed netlists, the pin items and the trial at FF were not run on
 this layout. The receiver's and the bank's stages ran again in this build on the netlists of ``43794e8``, and the
 bank's sign-off figures equal those of its run at ``43794e8``.

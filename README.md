@@ -31,13 +31,13 @@ step of its own in the working build ([runs/layout_ers_slice_mends.rst](runs/lay
 | --- | --- | --- |
 | RTL | `NUM_BANKS` = 8; `ers_bank` in a file of its own with every output from a register; the spine's copy of the slot states (E5), the wheel pointers' next values into bank registers (E3), the window sent as base and size, the read merged by an OR chain with no added stage (E1); the table entry's advance bit, so that a restart costs its table macro three accesses (A1); a write-back buffer of 32 entries beside the connection cache; each reset synchronizer's test-mode bypass as gates of its own | specification, sections *Bank level*, *Pointers*, *Connection table and classifier*, *Table accesses* and *Connection cache* |
 | testbench, 12 runs on RTL | 20 of 20 items pass at eight banks, and coverage passes, in the slice's sign-off run | `signoff run signoff/ers_slice.toml`, bench and coverage; [runs/bench_time.rst](runs/bench_time.rst) |
-| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. The sign-off's faults check on the sources of `9f0c11d` caught 15 and could not apply `cache_write_lookup_entry` and `fill_one_at_a_time`, whose patches were then written again on the cache with its write-back buffer; each patched tree fails its run (29 and 11 errors) in a bench built by hand, and the faults check was not run again | `signoff run ... --only bench,faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. `cache_write_lookup_entry` and `fill_one_at_a_time` were written again on the cache with its write-back buffer, since their patches no longer applied | the slice's sign-off run, faults; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | design review | E1 to E14 (plan review, a second review of the plan with the bank's ports, the Murphi wheel model); E3, E6, E8, E13 and E14 covered, E7 and E9 not in the RTL, the rest open on the top's layout; A1 to A7 (a review of the advance bit and the Murphi pipeline model with it), all covered | [doc/design_review.rst](doc/design_review.rst), sections *Eight-bank derivative* and *Restarts without a write-back* |
 | protocol models | every model passes, the pipeline model's three variants with the advance bit included, and the must-fail variants fail; the message model takes 270 s of its 300-s limit on two threads | `make model` at `41a8332`; [runs/murphi.rst](runs/murphi.rst) |
 | cells per level | top 106,955 (25,239 registers); bank 13,686 (x 8); receiver 3,089 (x 4); 228,799 flat | flow's synthesis at `9f0c11d`; specification, section *Size*, at `2036ca8` |
 | `ers_link_rx` | SIGNOFF PASS, 26 checks; setup +39.8 ps and hold +7.0 ps | `signoff run signoff/ers_link_rx.toml -j 3 --record` |
 | `ers_bank` | SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack +21.9 ps setup and +10.6 ps hold, equivalence, coverage); mutants, gate-level runs, power and IR listed open, since the slice's copy-equality assertion names the array inside the bank; die 91.10 x 120.96 um | `signoff run signoff/ers_bank.toml -j 3 --record` |
-| `ers_slice` | no verdict: the run of every check but drc and mutants was stopped at 2 h 17 min, with its routing check unfinished and its faults check not started; by then lock, size, design, bench, structure, placement, coverage, equiv, rtl, grid, crossings (8 of 8), gatesim and macros had passed, lvs had failed on the route's 3,661 shorts and 1,376 open nets, and every timing session, with power and IR, had stopped on the command's own SPEF of this layout (STA-1670); mutants pass on their own (29 of 30 and 18 of 20); drc was not run; so `runs/signoff.csv` holds no slice figures | `signoff run signoff/ers_slice.toml -j 6 --record --only ...`, stopped; `--only mutants -j 5` |
+| `ers_slice` | SIGNOFF FAIL in a run of every check but drc and mutants (2 h 44 min): 14 checks pass, among them bench, coverage, equiv, rtl, structure, placement, grid, gatesim, macros and crossings (8 of 8); lvs and routing fail on the route's 3,661 shorts and 1,389 open nets; every timing session, with power and IR, stopped on the command's own SPEF of this layout (STA-1670), and those nine checks, which the run reported as failed, are now listed under the slack row's reason; faults 17 of 18 with T4 open; mutants pass on their own (29 of 30 and 18 of 20); drc was not run; so `runs/signoff.csv` holds no slice figures | `signoff run signoff/ers_slice.toml -j 6 --record --only ...`; `--only mutants -j 5` |
 | `ers_slice` layout | 509.76 x 319.68 um die; setup at SS -327.7 ps at placement and -368.1 ps after the tree; the global route stage leaves 27% of the die over capacity (478,741 tracks of overflow); the detailed route rests after two rounds with 915,491 violations; extracted with its faults, the final stage reads -1,333 ps of setup and -17.1 ps of hold at SS | `make gds-ers_slice THREADS=8`; [runs/layout_ers_slice_mends.rst](runs/layout_ers_slice_mends.rst) |
 | project's own checks | on the layout of `9f0c11d`: flat timing fails (func setup -1,332.8 ps at SS and -545.5 ps at FF, hold -8.7 ps at SS and -17.1 ps at FF; shift setup met, hold +13.7 ps at SS and -6.6 ps at FF); lane skew passes (136 of 136 lanes within ±35 ps, -14.2 to +0.8 ps at SS); the clock check fails (flat insertion 486.8 ps and skew 93.9 ps at SS), and the cell-mix check fails on the bank's placed utilization of 84.0% (65% to 76% allowed) and on the SLVT share of 31.9% counted flat (28% allowed). At `f2fc88f`, not run again on this layout: scan shift through 37 chains of the slice (52,731 flops) and through the blocks' chains, and the four-state reset runs of all three levels, pass; equivalence of all three routed netlists with the RTL is proved; the pin items of all three levels pass | `make sta-checks`; `make scan-shift-LEVEL`, `make xprop-LEVEL`, `make equivalence-LEVEL`, `make pin-order` |
 | core clock, trial tree over all levels at SS | 384.0 ps insertion and 32.7 ps skew over 49,274 sinks: skew within its limit, insertion 4.0 ps over it | `make clock-trial`; [runs/clock_trial.rst](runs/clock_trial.rst) |
@@ -54,8 +54,7 @@ Open, in `signoff/pending` or here:
 - the bank's mutants, gate-level runs, power and IR, which wait on a copy-equality check that leaves the bank's
   inside alone;
 - T4's planted fault, which no run catches at eight banks ([runs/bench_faults.rst](runs/bench_faults.rst));
-- the sign-off's faults check since `cache_write_lookup_entry` and `fill_one_at_a_time` were written again, and
-  the slice's drc check, neither run on this layout;
+- the slice's drc check, not run on this layout;
 - three surviving mutants of the slice's mutants run at `9f0c11d` (29 of 30 and 18 of 20 caught), 12, 106 and 107,
   each changing nothing that the slice's outputs show, by the reasons in [runs/mutants.rst](runs/mutants.rst), which
   are reasoned from the RTL and not proved;
@@ -123,7 +122,7 @@ section *Release 1.1*). The last column names the check.
 | testbench, 12 runs | all pass | 12 of 12 at both levels, on RTL and on the synthesized and routed netlists from three random starts and all ones; 27.9 s for the twelve runs ([runs/bench_time.rst](runs/bench_time.rst)) | sign-off command, bench and gatesim | met |
 | coverage | 90% of lines and branches | slice 99.89% and 99.86%, receiver 100% and 100% | sign-off command, coverage | met |
 | mutants | 26 of 30 and 14 of 20 caught | slice 29 of 30 and 16 of 20, receiver 30 of 30 and 20 of 20 | sign-off command, mutants | met |
-| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. The sign-off's faults check on the sources of `9f0c11d` caught 15 and could not apply `cache_write_lookup_entry` and `fill_one_at_a_time`, whose patches were then written again on the cache with its write-back buffer; each patched tree fails its run (29 and 11 errors) in a bench built by hand, and the faults check was not run again | `signoff run ... --only bench,faults`; [runs/bench_faults.rst](runs/bench_faults.rst) |
+| planted faults | 17 of 18 caught at eight banks: the nine faults found at the ports and eight of the nine review rows; T4 (`walk_write_holds_port`) is not. `cache_write_lookup_entry` and `fill_one_at_a_time` were written again on the cache with its write-back buffer, since their patches no longer applied | the slice's sign-off run, faults; [runs/bench_faults.rst](runs/bench_faults.rst) |
 | equivalence, routed netlists to RTL | proved | both levels proved | `make equivalence-LEVEL` | met |
 | scan shift, four-state reset | every chain, no unknown control output | 21 chains of the slice (34,324 flops) and 3 of the receiver (1,536); no unknown output after reset | `make scan-shift-LEVEL`, `make xprop-LEVEL` | met |
 | standard cells | estimate corrected to the synthesized count | 110,636 in the flow's synthesis; breakdown by unit in [doc/size.rst](doc/size.rst) | sign-off command, size | closed (specification, section *Size*) |
